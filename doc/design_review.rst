@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan of the VENC channel was reviewed against the requirements before
+any design work, by readings for ordinary operation, for limits, errors and
+mode changes, and for the budgets. A second reading of the plan raised five
+more cases (R1 to R5). Each finding below gives the failing case, its
+severity, the fix that is now in the specification or the reason for none,
+and the test or run that covers it. A cover marked "planned" does not exist
+yet and is listed in ``signoff/pending``.
+
+Ordinary operation
+------------------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   O1    A block starting with a DC difference and   Serious   Own VC-3-class format with joint run-level  ``+test=smoke`` checks DC, escape and
+         AC events needed three code lookups in one            codes, so every event is one table entry;   end-of-block codewords against the model
+         cycle, and VC-3's own tables exceed 256               DC size, end-of-block and escape share the
+         words                                                 table (specification, Bitstream)
+   O2    The analyzer needed quantizer weights while Moderate  Register copy of the trial factors, loaded  ``+test=ahb`` loads the table, and every
+         the second pass owned the single-port table           by the same host writes, and a table-free   rate-controlled run compares the chosen
+                                                               length model (specification, First pass)    scales through the bitstream
+   O3    The virus rate left out end-of-block and    Moderate  Rate stated in events per cycle, events     ``+test=virus`` prints
+         header codewords                                      carried across groups, end of block left    ``virus_cycles_per_mb`` and fails above
+                                                               out after a nonzero last level              281; ``+test=sustained`` at most 256
+   O4    A 40-cycle turnaround measured from the     Moderate  Turnaround runs from the later of the last  RTL assertion of the interval, active in
+         last codeword alone fails in every window             codeword of window n and the analyzer's     every run
+                                                               last record of window n+1
+   ====  ==========================================  ========  ==========================================  ==========================================
+
+Limits, errors and mode changes
+-------------------------------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   L1    Closed clock gates block the synchronous    Serious   Every gate enable is ORed with the          Four-state simulation from reset with
+         reset and the BIST                                    synchronized reset, ``bist_hold`` and       every gate closed (planned);
+                                                               ``STRESS``                                  ``+test=reset``, ``+test=bist``
+   L2    A reset of one domain left settings and     Serious   Settings in a bank on ``clk`` reached       ``+test=reset`` in every cycle of a
+         the crossing inconsistent                             through the handshake, IDLE decided by      crossing; ``+test=ahb`` in the first
+                                                               the core, waiting access ends with ERROR    cycle after each reset
+   L3    Nothing limited a frame whose coded bits    Serious   The packer drops codewords past the         ``+test=rate`` with overrunning
+         pass the budget                                       budget and sets the sticky ``OVERRUN``      fixed-scale frames
+   L4    ``BIST_EN`` changed while the functional    Moderate  ``bist_hold`` forces functional and stress  Wrapper assertions; ``+test=bist``
+         port was active                                       enables low, and the BIST idles ``MEN``     entered from traffic with ``STRESS``
+                                                               around each change
+   L5    The FIFO could present one address on both  Moderate  A freed slot is written one edge later,     Wrapper assertion;
+         ports in one cycle                                    ``STRESS`` reads use an address away from   ``+test=backpressure`` with a full FIFO
+                                                               the write pointer
+   ====  ==========================================  ========  ==========================================  ==========================================
+
+Budgets
+-------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   B1    SRAM inputs driven from a flop miss the     Serious   SRAM clock pins clocked 0.8 to 1.3 ns       Sign-off hold at both corners and the
+         1.05 ns hold time by 0.75 ns                          early, giving the read path the time back   clock-window script (planned)
+   B2    The chip's TopMetal2 straps also take part  Serious   Not adopted as a tighter limit. The block   IR run with the ten taps as the only
+         of the 24 mV                                          keeps 2% from its taps, and the             sources (planned); tap currents in the
+                                                               integration notes give each tap's current   integration notes
+   B3    The 31,000-cell estimate left about 12,000  Moderate  Flops, ties, tree buffers and logic         First synthesis run record
+         cells for the logic                                   counted on their own lines
+   B4    No signal can cross an SRAM row             Moderate  Each row split by a 120 um channel that     Floorplan check in CI and global route
+                                                               takes the north and south pins              with no overflow (planned)
+   ====  ==========================================  ========  ==========================================  ==========================================
+
+Second reading
+--------------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   R1    The last window of a frame has no later     Serious   Each window aims at 15/16 of its share.     ``+test=rate`` (rate-controlled frames
+         window to absorb its estimate error, so               This lowers the risk but gives no           complete without ``OVERRUN``); the
+         an ordinary frame can lose its last                   guarantee; a reserve with early block       guarantee stays open in
+         macroblocks                                           ends in the coder is not built              ``signoff/pending``
+   R2    A budget or frame-size write during video   Serious   Frame size, budget and fixed scale are      ``+test=rate`` changes the settings in
+         reaches the units in different frames                 taken at a frame's first beat and travel    mid-frame, acting from the next frame
+                                                               with the frame
+   R3    A fabric reset during a register write can  Serious   The crossing payload is registered in both  ``+test=reset`` sweeps a fabric reset
+         corrupt the running core's settings                   directions, not reset, and held until the   over every cycle of a write and checks
+                                                               other side has seen the request fall        every setting
+   R4    ``bist_mode`` reached clock gates and SRAM  Moderate  ``bist_mode`` is synchronized and one       ``+test=bist``; wrapper assertions
+         enables unsynchronized                                sequencer drives gates, enables and
+                                                               ``BIST_EN`` from that copy; a core reset
+                                                               and table reload follow a BIST run
+   R5    No outcome was defined for the frame in     Moderate  Framing rules 1 to 5: fill short            ``+test=framing``
+         progress on a framing error                           macroblocks, discard surplus beats, close
+                                                               a frame early and pad it
+   ====  ==========================================  ========  ==========================================  ==========================================

@@ -1,0 +1,525 @@
+VENC channel specification
+==========================
+
+The VENC channel codes one 4:2:2 10-bit video stream into an intra bitstream of
+constant frame size. Pixels arrive in macroblock order on a 32-bit AXI4-Stream,
+pass through a two-lane 8x8 DCT and are coded in two passes over windows of
+sixteen macroblocks. The first pass measures every macroblock and stores its
+coefficients in a double-buffered coefficient window. A rate controller then
+picks a quantizer scale for each macroblock from those measurements and from
+the bits left in the frame. The second pass quantizes, scans, run-level codes
+and variable-length codes the window, and a packer writes the bits into an
+output FIFO that drains on a 64-bit AXI4-Stream. Software loads the tables and
+the frame settings over a 32-bit AHB-Lite port.
+
+The block is one hardened level, ``venc``, laid out flat in IHP SG13G2 with
+thirteen SRAM macros. Four channels sit on the capture chip, one for each SDI
+input, each coding 1080p50 in real time at 115 MHz.
+
+The ports and registers, and the outcome wherever two requests meet on one
+resource, are given in the interface description (VENC interface, all
+sections). This document gives the function exactly enough for the reference
+model (``model/venc_model.py``) and the RTL to agree bit for bit.
+
+Data flow
+---------
+
+.. table:: Units in data-flow order
+
+   ===================  ===================  =====================================================
+   Unit                 Module               Work per cycle at full rate
+   ===================  ===================  =====================================================
+   Pixel input          ``venc_pixel_in``    One beat of two samples, framing checks
+   DCT                  ``venc_dct``         Two samples in, two coefficients out
+   Analyzer             ``venc_analyzer``    Activity and trial bit estimates of two coefficients
+   Coefficient window   ``venc_window``      Two coefficients written, four read in zigzag order
+   Rate controller      ``venc_rate_ctrl``   Window budget once a window, one scale a macroblock
+   Quantizer            ``venc_quant``       Four coefficients, one quantizer-table read
+   Run-level coder      ``venc_rlc``         Up to four levels in, up to two events out
+   Variable-length      ``venc_vlc``         Two codewords, one from each code-table copy
+   Packer               ``venc_packer``      Two codewords into the 64-bit word stream
+   Output FIFO          ``venc_out_fifo``    512 x 64 words in two two-port SRAMs
+   Host interface       ``venc_ahb``         AHB-Lite slave on ``hclk`` and its crossings
+   Register bank        ``venc_regs``        Settings and status on ``clk``
+   Memory BIST          ``venc_bist``        March test of all thirteen SRAMs
+   ===================  ===================  =====================================================
+
+Macroblocks and blocks
+----------------------
+
+A macroblock is 256 beats of two 10-bit samples, the first sample in
+``pix_tdata[9:0]`` and the second in ``pix_tdata[25:16]``. Beats 0 to 127
+carry sixteen rows of sixteen luma samples, beats 128 to 191 sixteen rows of
+eight Cb samples, and beats 192 to 255 sixteen rows of eight Cr samples, each
+in raster order. The macroblock is cut into eight 8x8 blocks, numbered in this
+order:
+
+.. table:: Blocks of a macroblock
+
+   =====  =========  ====================  =====================
+   Block  Component  Rows, columns         Class
+   =====  =========  ====================  =====================
+   0      Y          0 to 7, 0 to 7        0 (luma)
+   1      Y          0 to 7, 8 to 15       0
+   2      Y          8 to 15, 0 to 7       0
+   3      Y          8 to 15, 8 to 15      0
+   4      Cb         0 to 7                1 (chroma)
+   5      Cb         8 to 15               1
+   6      Cr         0 to 7                1
+   7      Cr         8 to 15               1
+   =====  =========  ====================  =====================
+
+Transform
+---------
+
+Each block is transformed by a separable integer DCT. Rows are transformed
+first, then columns. The samples are level-shifted, ``x = sample - 512``. With
+the constant matrix ``A`` below, where ``k`` is the frequency and ``n`` the
+sample index, the row stage computes for each row ``m`` of the block
+
+``r[m][k] = (sum over n of A[k][n] * x[m][n] + 512) >>> 10``
+
+and the column stage computes for each column ``u``
+
+``F[v][u] = (sum over m of A[v][m] * r[m][u] + 8192) >>> 14``
+
+where ``>>>`` is an arithmetic shift right, that is, rounding towards minus
+infinity. ``A[k][n]`` is ``4096 * s(k) * cos((2n + 1) k pi / 16)`` rounded half
+away from zero, with ``s(0)`` the square root of 1/8 and ``s(k) = 1/2``
+otherwise:
+
+.. table:: DCT matrix A (rows k = 0 to 7, columns n = 0 to 7)
+
+   ==  ======  ======  ======  ======  ======  ======  ======  ======
+   k   n=0     1       2       3       4       5       6       7
+   ==  ======  ======  ======  ======  ======  ======  ======  ======
+   0   1448    1448    1448    1448    1448    1448    1448    1448
+   1   2009    1703    1138    400     -400    -1138   -1703   -2009
+   2   1892    784     -784    -1892   -1892   -784    784     1892
+   3   1703    -400    -2009   -1138   1138    2009    400     -1703
+   4   1448    -1448   -1448   1448    1448    -1448   -1448   1448
+   5   1138    -2009   400     1703    -1703   -400    2009    -1138
+   6   784     -1892   1892    -784    -784    1892    -1892   784
+   7   400     -1138   1703    -2009   2009    -1703   1138    -400
+   ==  ======  ======  ======  ======  ======  ======  ======  ======
+
+The matrix is symmetric or antisymmetric about its middle column, so the
+butterfly form of the transform gives exactly the same sums. Row results lie
+in -5792 to 5791 (14 bits) and coefficients in -4095 to 4095, so a
+coefficient is stored as a 16-bit two's complement number without saturation.
+``F[v][u]`` has raster index ``8v + u``, with ``v`` the vertical frequency.
+
+Zigzag order
+------------
+
+Coefficients are scanned in the usual zigzag order. Zigzag position ``z``
+holds raster index ``ZZ[z]``:
+
+``0 1 8 16 9 2 3 10 17 24 32 25 18 11 4 5 12 19 26 33 40 48 41 34 27 20 13 6
+7 14 21 28 35 42 49 56 57 50 43 36 29 22 15 23 30 37 44 51 58 59 52 45 38 31
+39 46 53 60 61 54 47 55 62 63``
+
+Position 0 is the DC coefficient. Group ``g`` (0 to 15) is positions ``4g``
+to ``4g + 3``.
+
+Quantizer table
+---------------
+
+The quantizer table holds 256 words of four 8-bit factors. The word at
+address ``32 s + 16 c + g`` holds the factors for scale index ``s`` (0 to 7),
+class ``c`` and group ``g``, with the factor of position ``4g + i`` in bits
+``8i + 7`` to ``8i``. A factor ``R`` is the reciprocal of the weighted
+quantizer step in units of 1/256, which software computes from its own weight
+matrix and step sizes. Scale index 0 is the finest.
+
+A coefficient ``F`` at position ``z`` of a block of class ``c``, in a
+macroblock coded at scale index ``s``, is quantized to the level
+
+``L = sign(F) * ((|F| * R + 128) >> 8)``
+
+with ``R`` the factor of ``(s, c, z)``. A factor of 0 gives level 0. Levels
+lie in -4094 to 4094. The DC coefficient is quantized in the same way.
+
+First pass
+----------
+
+The analyzer measures each macroblock from its 512 coefficients.
+
+Its activity ``ACT`` is the sum of ``|F|`` over the 504 AC coefficients (every
+position but DC) of the eight blocks. It fits in 21 bits.
+
+For each trial scale ``t`` it computes a bit estimate ``EST[t]``. The trial
+scale indices depend on the parameter ``TRIAL_SCALES``:
+
+.. table:: Trial scale indices
+
+   ==============  ===================
+   TRIAL_SCALES    Trial indices T
+   ==============  ===================
+   1               3
+   2               1, 4
+   3               1, 3, 5
+   ==============  ===================
+
+The analyzer cannot read the quantizer table, which the second pass owns. It
+keeps a register copy ``RA[t][c][g]`` of byte 0 (the factor of position
+``4g``) of the table word at address ``32 T[t] + 16 c + g``, written whenever
+the host writes that word. A core reset does not clear the copy, just as it
+does not clear the table. For every coefficient, DC included, the analyzer
+forms the trial level ``l = (|F| * RA[t][c][g] + 128) >> 8`` with ``g`` the
+coefficient's group, and its length ``len(l)``: 0 for ``l = 0``,
+``2 * bitlength(l) + 1`` for ``l`` from 1 to 12, and 24 above 12, which is the
+length of an escape with a 4-bit escape code. Then
+
+``EST[t] = 35 + sum over the 512 coefficients of len(l)``
+
+where 35 stands for the scale field and eight ends of block. ``EST`` fits in
+16 bits. The records of a window are ``ACT`` and ``EST`` of each of its
+macroblocks, and their sums ``SUM_ACT`` and ``SUM_EST[t]`` over the window.
+
+Windows and frames
+------------------
+
+A frame has ``FRAME_MBS`` macroblocks and is coded into exactly
+``FRAME_WORDS`` 64-bit words. Both values, with the fixed-scale bit and scale,
+are taken from the register bank at the frame's first beat and stay with that
+frame through the rate controller, the packer and the output. A write to them
+takes effect at the next frame.
+
+Macroblocks are grouped into windows of sixteen, counted from the start of
+each frame, so a frame has ``NW = ceil(FRAME_MBS / 16)`` windows and its last
+window may be partial. A frame that is closed early by a new frame start (see
+Framing) ends with a window of the macroblocks received so far, which can hold
+none. A window never holds macroblocks of two frames.
+
+Rate control
+------------
+
+The rate controller works on bits. At the first window of a frame it sets the
+bits left to
+
+``LEFT = 64 * FRAME_WORDS - 64``
+
+which is the frame less its header. At each later window ``k`` (0 is the
+first) of the frame it subtracts the bits coded in window ``k - 1``:
+
+``LEFT = max(0, LEFT - CODED[k - 1])``
+
+``CODED`` of a window is the sum of the lengths of all codewords of its
+macroblocks, scale fields included, whether or not the packer dropped them.
+The window budget is
+
+``B = W - (W >> 4)``, with ``W = (LEFT * INV) >> 24``
+
+and ``INV = floor(2^24 * min(16, M) / M)``, where ``M = FRAME_MBS - 16 k`` is
+the number of macroblocks left in the frame. A full window thus gets its share
+of the bits left by macroblock count, and the last window all of them. The
+budget aims at 15/16 of that share to leave a margin for the estimate error
+of the frame's last window. ``INV`` depends only on the window index, so the
+hardware computes it while the previous window is still being coded.
+
+The window's base scale index is the smallest ``s`` from 0 to 7 whose estimate
+passes the test below, or 7 if none does. With ``T[0] < ... < T[K-1]`` the
+trial indices and ``E[i] = SUM_EST[i]``, scale ``s`` passes when
+
+- ``s < T[0]``: ``(2 + T[0] - s) * E[0] <= 2 * B``,
+- ``T[i] <= s <= T[i+1]``: ``(T[i+1] - s) * E[i] + (s - T[i]) * E[i+1] <= (T[i+1] - T[i]) * B``,
+- ``s > T[K-1]``: ``4 * E[K-1] <= (4 + s - T[K-1]) * B``,
+
+so each step finer than the first trial adds half its estimate, and each step
+coarser than the last removes a quarter of the way towards zero. For ``s``
+equal to a trial index both applicable tests reduce to ``E[i] <= B``.
+
+Each macroblock ``m`` of a window of ``n`` macroblocks is then coded at
+
+``s(m) = clamp(base + adj(m), 0, 7)``
+
+with ``adj(m) = 0`` where ``SUM_ACT = 0``, otherwise ``+1`` where
+``n * ACT(m) >= 2 * SUM_ACT``, ``-1`` where ``2 * n * ACT(m) < SUM_ACT``, and
+0 in between. Busy macroblocks thus get a coarser scale and flat ones a finer
+scale.
+
+When the frame's fixed-scale bit is set, every macroblock of the frame is
+coded at the frame's fixed scale index, and the rate controller's result is
+not used.
+
+Bitstream
+---------
+
+The bitstream is a sequence of codewords written most significant bit first
+into 64-bit words, whose bit 63 is sent first. Every frame is exactly
+``FRAME_WORDS`` words long, and ``bs_tlast`` marks its last word.
+
+A frame starts with a 64-bit header, sent as two 32-bit codewords:
+``0x56433031`` (ASCII ``VC01``), then ``FRAME_MBS`` in bits 31 to 16 and the
+frame number in bits 15 to 0. The frame number counts frames from 0 after a
+core reset, modulo 65536.
+
+Each macroblock starts with its 3-bit scale index. Its eight blocks follow in
+block order. A block is coded as a DC difference, AC run-level events in
+zigzag order, and an end-of-block code:
+
+- DC. The predictor of each component (Y, Cb, Cr) is 0 at the start of every
+  macroblock and then takes the DC level of the component's previous block.
+  The difference ``d = L(0) - predictor`` has size ``S``, the bit length of
+  ``|d|`` (0 for ``d = 0``). The codeword is code-table entry ``192 + S``
+  followed by ``S`` bits, ``d`` itself where ``d > 0`` and ``d + 2^S - 1``
+  where ``d < 0``.
+- AC. For each nonzero level ``v`` at positions 1 to 63, ``run`` is the count
+  of zero levels since the previous nonzero AC level (or since position 1).
+  Where ``run <= 15`` and ``|v| <= 12`` the codeword is entry
+  ``12 * run + |v| - 1`` followed by one sign bit (1 for negative). Otherwise
+  it is an escape: entry 208 followed by ``run`` in 6 bits, the sign bit and
+  ``|v|`` in 13 bits.
+- End of block. Entry 207, after the last nonzero AC level, or right after the
+  DC codeword where every AC level is zero. It is left out where the level at
+  position 63 is nonzero.
+
+The code table holds 256 words. Bits 31 to 27 of an entry give its code
+length ``N`` (0 to 27) and bits ``N - 1`` to 0 its code. Entries 209 to 255
+are not used. Software must keep every codeword within 32 bits: ``N`` at most
+18 for the DC entries and at most 12 for the escape. The hardware sends what
+the entry says.
+
+After the last macroblock of a frame the packer fills the frame with zero
+bits up to its last word. A codeword that would pass the end of the frame's
+last word is dropped, and so is every later codeword of that frame. The frame
+then ends on its last word as usual, and the sticky ``OVERRUN`` status bit is
+set. The coders keep running, so the activity and the rate controller's
+``CODED`` count do not change.
+
+The format has the structure of VC-3 but is not meant to be read by a SMPTE
+VC-3 decoder.
+
+Framing
+-------
+
+The pixel input counts beats within a macroblock and macroblocks within a
+frame. ``pix_tlast`` and ``pix_tuser`` are checked against the count, and any
+mismatch sets the sticky ``FRAMING`` status bit. The rules are applied in this
+order:
+
+1. A beat with ``pix_tuser`` starts a new frame. If a macroblock is in
+   progress, it is first completed with fill samples, and the frame in
+   progress, if it has fewer than ``FRAME_MBS`` macroblocks, is closed early.
+   The beat then becomes beat 0 of macroblock 0 of the new frame, and the
+   frame settings are taken.
+2. After a core reset, beats are discarded until one carries ``pix_tuser``.
+3. After a frame's last macroblock, a beat without ``pix_tuser`` starts the
+   next frame all the same.
+4. ``pix_tlast`` on beat ``b`` below 255 ends the macroblock early. Beats
+   ``b + 1`` to 255 are filled.
+5. Where beat 255 lacks ``pix_tlast``, the macroblock still ends there, and
+   following beats are discarded up to and including the next one with
+   ``pix_tlast``, unless rule 1 applies first.
+
+A fill sample is 512, which is zero after the level shift. While the pixel
+input fills, ``pix_tready`` is low. A closed frame is coded as usual and then
+padded to ``FRAME_WORDS``, so the output stays aligned to whole frames.
+
+While ``ENABLE`` is low, the pixel input does not start a frame, so
+``pix_tready`` stays low at a frame boundary and the channel drains. A frame
+in progress is completed.
+
+Throughput and turnaround
+-------------------------
+
+The first pass takes one beat a cycle, 256 cycles a macroblock. Beat 0 of a
+macroblock is accepted only when the window half that will hold it is free,
+so ``pix_tready`` also falls when the second pass falls behind.
+
+The second pass reads four coefficients a cycle, a block in sixteen cycles,
+and emits up to two codewords a cycle. The run-level coder carries events
+across group boundaries, so a block costs about half its codeword count in
+cycles. The window turnaround is the time from the later of the last codeword
+of window ``n`` and the analyzer's last record of window ``n + 1`` to the
+first quantized coefficient of window ``n + 1``. It is at most 40 cycles.
+
+In the power virus every level is nonzero, so a block has 64 codewords and no
+end of block, and a macroblock 513. Its rate is derived in the section
+Power-virus rate once the second pass is built.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks
+
+   =======  ==========  =========  ====================================
+   Clock    Frequency   Period     Domain
+   =======  ==========  =========  ====================================
+   ``clk``  115 MHz     8.695 ns   Every unit but the AHB slave
+   ``hclk`` 75 MHz      13.333 ns  AHB slave and its side of the crossing
+   =======  ==========  =========  ====================================
+
+The two clocks are asynchronous. Each active-low reset is synchronized into
+its own domain by two flops and then used as a synchronous reset. Every unit
+of the core has its own clock gate. Its enable is the unit's own request ORed
+with the synchronized core reset, the synchronized ``bist_mode`` and
+``STRESS``, so that a reset and the BIST reach every flop.
+
+``rst_n`` must stay low for at least 8 cycles of ``hclk`` (107 ns), and
+``hresetn`` for at least 8 cycles of ``hclk``. This covers the synchronizer,
+the clock-gate latch and one round trip of the crossing handshake, so that no
+request or acknowledge stays high across a reset of the other side.
+
+A core reset alone returns the core to its reset state. The settings return
+to their reset values, the pixel and bitstream ports take no transfer
+(``pix_tready`` and ``bs_tvalid`` low), and a frame in progress is lost. The
+quantizer and code tables keep their contents. An AHB access that needs the
+core gets an ERROR response while the core is in reset.
+
+A fabric reset alone returns the AHB slave to its reset state. The core codes
+on with its own settings. The crossing payload registers are not reset and
+hold their value until the other side has seen the request or acknowledge
+fall, so a fabric reset in mid-access cannot change a setting.
+
+The exact behaviour at the ports around each reset is given in the interface
+description (VENC interface, Resets).
+
+Modes
+-----
+
+.. table:: Modes
+
+   =========  ==================================  ==============================================
+   Mode       Clocks                              Held by case analysis
+   =========  ==================================  ==============================================
+   ``func``   ``clk`` 8.695 ns, ``hclk`` 13.333   ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+   ``shift``  both 40 ns from the tester          ``test_mode`` 1, ``scan_en`` 1
+   ``bist``   ``clk`` 8.695 ns, ``hclk`` 13.333   ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0
+   =========  ==================================  ==============================================
+
+``bist_mode`` is synchronized into ``clk``. One sequencer drives the clock
+gates, the functional SRAM enables and ``BIST_EN`` from that copy, so every
+SRAM sees its functional enable forced low at least one cycle before and after
+its ``BIST_EN`` changes. After a BIST run you must reset the core and reload
+both tables.
+
+Memory BIST
+-----------
+
+In ``bist`` mode a rising edge of the synchronized ``bist_start`` runs a March
+C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all
+thirteen SRAMs at once through their BIST ports, with a solid and then a
+checkerboard background. ``bist_done`` rises when every SRAM has finished and
+``bist_fail`` is set on any mismatch. Both hold until the next start.
+
+Scan
+----
+
+Every flop is replaced by ``sg13g2_sdfrbpq_1`` after synthesis and stitched
+into eight balanced chains by location. A lockup latch sits wherever a chain
+passes from ``hclk`` flops to ``clk`` flops. ``scan_out`` is gated by
+``scan_en``.
+
+Memories
+--------
+
+.. table:: SRAM macros
+
+   ==================  =================================  =====  ===================  ==========
+   Use                 Macro                              Count  Size (um)            Area (mm2)
+   ==================  =================================  =====  ===================  ==========
+   Window half A, B    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8    784.48 x 191.34      1.201
+   Quantizer table     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1    416.64 x 118.78      0.049
+   Code tables         ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2    416.64 x 118.78      0.099
+   Output FIFO         ``RM_IHPSG13_2P_512x32_c2_bm_bist``  2    685.49 x 219.77      0.301
+   Total                                                   13                         1.651
+   ==================  =================================  =====  ===================  ==========
+
+A window half holds 16 macroblocks of 512 coefficients, 8,192 coefficients in
+4 x 512 words of four. Each block is spread over the four SRAMs of its half so
+that the four positions of a zigzag group lie in four different SRAMs and the
+two coefficients written in one cycle never share one. Byte masks write single
+coefficients. The FIFO SRAMs hold bits 63 to 32 and 31 to 0 of each word;
+port A writes and port B reads.
+
+Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1,
+passes the BIST ports through and holds the register that takes ``DOUT``.
+That register is placed at the macro's pin edge and is shared by the datapath
+and the BIST, and all multiplexing follows it. Every SRAM input is driven
+from a flop. The wrappers assert the datasheet rules in simulation: no
+functional access one cycle before and after a ``BIST_EN`` change, and never
+one address on both FIFO ports in a cycle in which either port writes.
+
+At the slow corner the 512-word macros give ``DOUT`` 6.4 to 6.7 ns after the
+clock and the 256-word ones 5.1 to 5.3 ns, against a period of 8.695 ns less
+0.30 ns of uncertainty and 5% derate, about 7.96 ns. The inputs need 1.05 ns
+of hold on ``DIN`` and ``BM`` and 0.85 ns on ``ADDR``, against a flop's
+clock-to-output of about 0.33 ns. The SRAM clock pins are therefore clocked
+0.8 to 1.3 ns before the mean arrival at the registers. This covers the hold
+time without delay cells and gives the read path the same time back. The
+register skew limit of 0.6 ns applies to the registers of each clock, and the
+SRAM clock pins are held to that early window instead.
+
+Floorplan
+---------
+
+The core is a wide rectangle with the data flowing from west to east. Window
+half A is a row of four 512x64 SRAMs along the north edge and half B a row of
+four along the south edge, each flipped so that its pins face the center. The
+SRAMs fill Metal1 to Metal4 and Metal5 runs east to west, so no signal can
+cross a macro row. Each row is therefore split into two pairs by a channel of
+about 120 um at mid-width. The AHB pins and ``hclk`` enter the north channel,
+and ``clk``, ``rst_n`` and the scan and BIST pins enter the south channel,
+which also puts the clock root at the middle of the core. The pixel pins are on
+the west edge and the bitstream pins on the east edge.
+
+The band between the rows holds the logic in data-flow order: pixel input and
+DCT at the west end, the analyzer and the window write port behind them, the
+rate controller and the register bank in the middle, then the quantizer,
+coders and packer, and the output FIFO at the east end. The quantizer table,
+the code tables and the FIFO SRAMs stand in the band with their pins facing
+its center line, never in front of a window row's pin edge. Every macro keeps
+a placement keep-out of about 30 um along its pin edge for its ``DOUT``
+registers and input flops.
+
+.. table:: Sizes of the core, from the plan's estimate
+
+   ====================================================  ================
+   Item                                                  Value
+   ====================================================  ================
+   Row of four 512x64 SRAMs and the channel              4 x 784.48 + 120 = 3,258 um
+   Core width                                            about 3,300 um
+   Band between the rows                                 1,100 - 2 x 191.34 = 717 um
+   Core area                                             3.63 mm2
+   Macro area                                            1.65 mm2
+   Pin-edge keep-outs (8 x 784 + 3 x 417 + 2 x 685) x 30  0.27 mm2
+   Placeable area                                        1.71 mm2
+   Standard-cell area at 56%                             0.96 mm2
+   ====================================================  ================
+
+Utilization is the standard-cell area, with scan, tree and repair cells and
+without fill and decap, over the core area less the macros and their
+keep-outs. It must be 56% on the routed database. The outline is set from the
+first full synthesis and then fixed.
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip.
+
+Power grid and IR drop
+----------------------
+
+Metal5 stripes cross the SRAMs' Metal4 supply pins, and TopMetal1 straps run
+above them. Each rail is fed through exactly five taps on TopMetal1, where the
+chip's TopMetal2 straps drop their vias. ``VDD`` has three taps on the north
+edge, at one sixth, one half and five sixths of the width, and two on the
+south edge, at one third and two thirds. ``VSS`` has the mirror arrangement.
+These ten points are the only power sources in the IR analysis.
+
+The static drop must stay within 2% of the supply, 24 mV, per rail at every
+instance at 1.2 times the power-virus power. The drop is linear in the
+current, so at the power-virus power itself the limit is 2% / 1.2 = 1.66% of
+the 1.2 V typical supply, 19.9 mV. The chip's straps up to the taps belong to
+the chip's own budget. The integration notes give each tap's current.
+
+Power virus
+-----------
+
+The ``STRESS`` bit opens every clock gate and turns every idle SRAM cycle into
+a read, so that every SRAM is accessed in every cycle. A FIFO read caused by
+``STRESS`` uses an address away from the write pointer. The power-virus run
+(``+test=virus``) codes noise-only frames at scale index 0 with ``STRESS`` set,
+so that every level is nonzero and the codes are the longest. Its frame budget
+is above its coded size, so nothing is dropped, and it runs for under 50,000
+cycles. Its activity gives the power for the IR analysis.
