@@ -1,0 +1,1604 @@
+// VENC channel testbench
+
+`timescale 1ns/1ps
+
+module venc_tb;
+
+    // Case storage
+    localparam int BEAT_SLOTS  = 65536;
+    localparam int WORD_SLOTS  = 65536;
+    localparam int WRITE_SLOTS = 4096;
+    localparam int OP_SLOTS    = 4096;
+    localparam int MB_SLOTS    = 256;
+    localparam int FRAME_SLOTS = 64;
+
+    // Scratch beats built by the bench, above any case's stream
+    localparam int SCRATCH_BEAT = 60000;
+
+    // Register map
+    localparam logic [11:0] ADDR_CTRL        = 12'h000;
+    localparam logic [11:0] ADDR_FRAME_MBS   = 12'h004;
+    localparam logic [11:0] ADDR_FRAME_WORDS = 12'h008;
+    localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+    localparam logic [11:0] ADDR_FRAME_COUNT = 12'h010;
+    localparam logic [11:0] ADDR_ID          = 12'h014;
+    localparam logic [11:0] ADDR_PARAMS      = 12'h018;
+    localparam logic [11:0] ADDR_QTABLE      = 12'h400;
+    localparam logic [11:0] ADDR_CTABLE      = 12'h800;
+
+    localparam logic [31:0] MASK_CTRL        = 32'h0000_0077;
+    localparam logic [31:0] MASK_FRAME_MBS   = 32'h0000_FFFF;
+    localparam logic [31:0] MASK_FRAME_WORDS = 32'h00FF_FFFF;
+    localparam logic [31:0] ID_VALUE         = 32'h5645_4E43;
+    localparam logic [31:0] PARAMS_VALUE     = 32'h0000_0001;
+
+    localparam logic [31:0] CTRL_ENABLE = 32'h1;
+    localparam logic [31:0] CTRL_STRESS = 32'h2;
+    localparam logic [31:0] CTRL_FIXED  = 32'h4;
+
+    localparam logic [31:0] STATUS_IDLE    = 32'h1;
+    localparam logic [31:0] STATUS_OVERRUN = 32'h2;
+    localparam logic [31:0] STATUS_FRAMING = 32'h4;
+
+    localparam logic [31:0] HEADER_MARK = 32'h5643_3031;
+
+    // Response codes of one AHB transfer
+    localparam int OP_PENDING = 0;
+    localparam int OP_OKAY    = 1;
+    localparam int OP_ERROR   = 2;
+    localparam int OP_ABORTED = 3;
+
+    localparam int AHB_WAIT_LIMIT = 64;
+
+    // Clocks
+    localparam real HCLK_PERIOD_NS = 13.333;
+    localparam real HCLK_PHASE_NS  = 2.917;
+    localparam real DRIVE_DELAY_NS = 1.0;
+
+    real period_ns = 8.695;
+
+    logic clk  = 1'b0;
+    logic hclk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 8.695;
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    initial begin
+        #(HCLK_PHASE_NS);
+        forever begin
+            hclk = 1'b1;
+            #(HCLK_PERIOD_NS / 2.0);
+            hclk = 1'b0;
+            #(HCLK_PERIOD_NS / 2.0);
+        end
+    end
+
+    longint clk_cycle  = 0;
+    longint hclk_cycle = 0;
+
+    always @(posedge clk)
+        clk_cycle <= clk_cycle + 1;
+
+    always @(posedge hclk)
+        hclk_cycle <= hclk_cycle + 1;
+
+    // Device under test
+    logic        rst_n      = 1'b0;
+    logic        hresetn    = 1'b0;
+    logic [31:0] pix_tdata  = 32'h0;
+    logic        pix_tvalid = 1'b0;
+    logic        pix_tlast  = 1'b0;
+    logic        pix_tuser  = 1'b0;
+    wire         pix_tready;
+    wire  [63:0] bs_tdata;
+    wire         bs_tvalid;
+    logic        bs_tready  = 1'b0;
+    wire         bs_tlast;
+    logic        ahb_sel    = 1'b0;
+    logic [11:0] ahb_addr   = 12'h0;
+    logic [1:0]  ahb_trans  = 2'b00;
+    logic        ahb_write  = 1'b0;
+    logic [2:0]  ahb_size   = 3'b010;
+    logic [31:0] ahb_wdata  = 32'h0;
+    wire         ahb_ready;
+    wire         ahb_readyout;
+    wire         ahb_resp;
+    wire  [31:0] ahb_rdata;
+    logic        scan_en    = 1'b0;
+    logic        test_mode  = 1'b0;
+    logic [7:0]  scan_in    = 8'h0;
+    wire  [7:0]  scan_out;
+    logic        bist_mode  = 1'b0;
+    logic        bist_start = 1'b0;
+    wire         bist_done;
+    wire         bist_fail;
+
+    // Drive HREADY from the only slave on the bus
+    assign ahb_ready = ahb_readyout;
+
+    venc dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .hclk         (hclk),
+        .hresetn      (hresetn),
+        .pix_tdata    (pix_tdata),
+        .pix_tvalid   (pix_tvalid),
+        .pix_tready   (pix_tready),
+        .pix_tlast    (pix_tlast),
+        .pix_tuser    (pix_tuser),
+        .bs_tdata     (bs_tdata),
+        .bs_tvalid    (bs_tvalid),
+        .bs_tready    (bs_tready),
+        .bs_tlast     (bs_tlast),
+        .ahb_sel      (ahb_sel),
+        .ahb_addr     (ahb_addr),
+        .ahb_trans    (ahb_trans),
+        .ahb_write    (ahb_write),
+        .ahb_size     (ahb_size),
+        .ahb_wdata    (ahb_wdata),
+        .ahb_ready    (ahb_ready),
+        .ahb_readyout (ahb_readyout),
+        .ahb_resp     (ahb_resp),
+        .ahb_rdata    (ahb_rdata),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out),
+        .bist_mode    (bist_mode),
+        .bist_start   (bist_start),
+        .bist_done    (bist_done),
+        .bist_fail    (bist_fail)
+    );
+
+    // ------------------------------------------------------------------
+    // Verdict
+    // ------------------------------------------------------------------
+
+    string test_name = "smoke";
+    int    failures  = 0;
+
+    bit finished = 1'b0;
+
+    // End the run once; the caller stops here, since $finish takes effect only after the time step
+    task automatic finish_run();
+        if (!finished) begin
+            finished = 1'b1;
+            $display("%s: %0d clk cycles, %0d failures", test_name, clk_cycle, failures);
+            $display("FIGURE cycles %0d", clk_cycle);
+            if (failures == 0)
+                $display("BENCH PASS");
+            else
+                $display("BENCH FAIL");
+            $finish;
+        end
+        wait (1'b0);
+    endtask
+
+    // Report with $display under Verilator, whose first $error ends the run before the verdict line.
+    task automatic fail(input string message);
+        failures = failures + 1;
+        $display("[%0t] %s: FAIL %s", $time, test_name, message);
+`ifndef VERILATOR
+        $error("%s", message);
+`endif
+    endtask
+
+    // Watchdog
+    longint progress_cycle = 0;
+    longint stall_limit    = 20000;
+    longint run_limit      = 200000;
+
+    initial begin
+        forever begin
+            @(posedge clk);
+            if (failures >= 20)
+                finish_run();
+            if (clk_cycle - progress_cycle > stall_limit) begin
+                fail($sformatf("watchdog: no progress for %0d cycles", stall_limit));
+                finish_run();
+            end
+            if (clk_cycle > run_limit) begin
+                fail($sformatf("watchdog: run longer than %0d cycles", run_limit));
+                finish_run();
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------
+
+    logic [31:0] setup_mem  [0:WRITE_SLOTS-1];
+    logic [31:0] mid_mem    [0:WRITE_SLOTS-1];
+    logic [35:0] pixel_mem  [0:BEAT_SLOTS-1];
+    logic [67:0] expect_mem [0:WORD_SLOTS-1];
+    logic [31:0] info_mem   [0:7];
+
+    int    setup_count  = 0;
+    int    mid_count    = 0;
+    int    beat_count   = 0;
+    int    word_count   = 0;
+    int    info_frames  = 0;
+    int    info_mbs     = 0;
+    int    info_windows = 0;
+    int    info_words0  = 0;
+    logic [31:0] info_status = 32'h0;
+
+    function automatic bit file_exists(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    task automatic need_file(input string path);
+        if (!file_exists(path)) begin
+            fail($sformatf("cannot read %s", path));
+            finish_run();
+        end
+    endtask
+
+    task automatic load_case(input string name);
+        string directory;
+        directory = {"tests/cases/", name, "/"};
+        need_file({directory, "setup.hex"});
+        need_file({directory, "pixels.hex"});
+        need_file({directory, "expect.hex"});
+        need_file({directory, "info.hex"});
+
+        $readmemh({directory, "setup.hex"}, setup_mem);
+        setup_count = int'(setup_mem[0]);
+        mid_count = 0;
+        if (file_exists({directory, "mid.hex"})) begin
+            $readmemh({directory, "mid.hex"}, mid_mem);
+            mid_count = int'(mid_mem[0]);
+        end
+        $readmemh({directory, "pixels.hex"}, pixel_mem);
+        beat_count = int'(pixel_mem[0]);
+        $readmemh({directory, "expect.hex"}, expect_mem);
+        word_count = int'(expect_mem[0]);
+        $readmemh({directory, "info.hex"}, info_mem);
+        info_frames  = int'(info_mem[0]);
+        info_mbs     = int'(info_mem[1]);
+        info_windows = int'(info_mem[2]);
+        info_words0  = int'(info_mem[3]);
+        info_status  = info_mem[4];
+
+        if (2 * setup_count + 1 > WRITE_SLOTS || 2 * mid_count + 1 > WRITE_SLOTS)
+            fail($sformatf("case %s: too many writes", name));
+        if (beat_count + 1 > SCRATCH_BEAT)
+            fail($sformatf("case %s: %0d beats do not fit", name, beat_count));
+        if (word_count + 1 > WORD_SLOTS)
+            fail($sformatf("case %s: %0d words do not fit", name, word_count));
+        if (failures > 0)
+            finish_run();
+        $display("%s: case %s, %0d setup writes, %0d mid writes, %0d beats, %0d words, %0d frames, %0d macroblocks, %0d windows",
+                 test_name, name, setup_count, mid_count, beat_count, word_count, info_frames, info_mbs, info_windows);
+    endtask
+
+    // ------------------------------------------------------------------
+    // AHB-Lite master
+    // ------------------------------------------------------------------
+
+    logic        op_sel    [0:OP_SLOTS-1];
+    logic [1:0]  op_trans  [0:OP_SLOTS-1];
+    logic        op_write  [0:OP_SLOTS-1];
+    logic [11:0] op_addr   [0:OP_SLOTS-1];
+    logic [2:0]  op_size   [0:OP_SLOTS-1];
+    logic [31:0] op_wdata  [0:OP_SLOTS-1];
+    logic [31:0] op_rdata  [0:OP_SLOTS-1];
+    int          op_status [0:OP_SLOTS-1];
+    int          op_waits  [0:OP_SLOTS-1];
+    int          op_fill   = 0;
+    bit          ahb_busy  = 1'b0;
+
+    function automatic int op_add(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                  input logic [2:0] size = 3'b010, input logic [1:0] trans = 2'b10,
+                                  input bit sel = 1'b1);
+        int index;
+        index = op_fill;
+        op_sel[index]    = sel;
+        op_trans[index]  = trans;
+        op_write[index]  = write;
+        op_addr[index]   = addr;
+        op_size[index]   = size;
+        op_wdata[index]  = wdata;
+        op_rdata[index]  = 32'h0;
+        op_status[index] = OP_PENDING;
+        op_waits[index]  = 0;
+        op_fill = op_fill + 1;
+        return index;
+    endfunction
+
+    task automatic bus_idle();
+        ahb_sel   = 1'b0;
+        ahb_trans = 2'b00;
+        ahb_write = 1'b0;
+        ahb_addr  = 12'h0;
+        ahb_size  = 3'b010;
+    endtask
+
+    task automatic bus_address(input int index);
+        ahb_sel   = op_sel[index];
+        ahb_trans = op_trans[index];
+        ahb_write = op_write[index];
+        ahb_addr  = op_addr[index];
+        ahb_size  = op_size[index];
+    endtask
+
+    // Run the queued transfers back to back, each address phase overlapping the previous data phase.
+    // With aligned set the caller stands just after a rising hclk edge, so the first address phase
+    // is taken at the next edge.
+    task automatic ahb_engine(input bit aligned);
+        int   next;
+        int   address_op;
+        int   data_op;
+        int   waits;
+        bit   error_first;
+        logic ready;
+        logic resp;
+        logic [31:0] rdata;
+
+        ahb_busy = 1'b1;
+        next = 0;
+        address_op = -1;
+        data_op = -1;
+        waits = 0;
+        error_first = 1'b0;
+        if (!aligned) begin
+            @(posedge hclk);
+            #(DRIVE_DELAY_NS);
+        end
+        if (op_fill > 0) begin
+            bus_address(0);
+            address_op = 0;
+            next = 1;
+        end
+
+        while (address_op >= 0 || data_op >= 0) begin
+            @(negedge hclk);
+            ready = ahb_readyout;
+            resp  = ahb_resp;
+            rdata = ahb_rdata;
+
+            // Abandon the sequence in a bus reset
+            if (hresetn !== 1'b1) begin
+                if (data_op >= 0)
+                    op_status[data_op] = OP_ABORTED;
+                for (int i = (address_op >= 0 ? address_op : next); i < op_fill; i++)
+                    op_status[i] = OP_ABORTED;
+                bus_idle();
+                break;
+            end
+
+            if ($isunknown(ready) || $isunknown(resp))
+                fail($sformatf("ahb_readyout %b or ahb_resp %b unknown", ready, resp));
+
+            // Check the response shape
+            if (data_op < 0) begin
+                if (ready !== 1'b1 || resp !== 1'b0)
+                    fail($sformatf("readyout %b resp %b with no transfer in its data phase", ready, resp));
+            end else if (op_sel[data_op] !== 1'b1 || op_trans[data_op][1] !== 1'b1) begin
+                if (ready !== 1'b1 || resp !== 1'b0)
+                    fail($sformatf("readyout %b resp %b after an IDLE, BUSY or unselected transfer", ready, resp));
+            end else if (ready !== 1'b1) begin
+                if (resp === 1'b1) begin
+                    if (error_first)
+                        fail($sformatf("ERROR first cycle repeated at %h", op_addr[data_op]));
+                    error_first = 1'b1;
+                end else if (error_first) begin
+                    fail($sformatf("ERROR first cycle followed by a wait state at %h", op_addr[data_op]));
+                end
+                waits = waits + 1;
+                if (waits > AHB_WAIT_LIMIT) begin
+                    fail($sformatf("AHB transfer at %h stalled for %0d cycles", op_addr[data_op], waits));
+                    finish_run();
+                end
+            end else begin
+                if (resp === 1'b1 && !error_first)
+                    fail($sformatf("one-cycle ERROR response at %h", op_addr[data_op]));
+                if (resp === 1'b0 && error_first)
+                    fail($sformatf("ERROR first cycle followed by OKAY at %h", op_addr[data_op]));
+                if (resp === 1'b1 && rdata !== 32'h0)
+                    fail($sformatf("rdata %h with an ERROR at %h", rdata, op_addr[data_op]));
+                if (resp === 1'b0 && op_write[data_op] && rdata !== 32'h0)
+                    fail($sformatf("rdata %h with a write at %h", rdata, op_addr[data_op]));
+                if (resp === 1'b0 && !op_write[data_op] && $isunknown(rdata))
+                    fail($sformatf("rdata %h unknown at %h", rdata, op_addr[data_op]));
+            end
+
+            @(posedge hclk);
+            #(DRIVE_DELAY_NS);
+            if (ready === 1'b1) begin
+                if (data_op >= 0) begin
+                    op_rdata[data_op]  = rdata;
+                    op_status[data_op] = (resp === 1'b1) ? OP_ERROR : OP_OKAY;
+                    op_waits[data_op]  = waits;
+                    progress_cycle = clk_cycle;
+                end
+                data_op = address_op;
+                waits = 0;
+                error_first = 1'b0;
+                if (data_op >= 0)
+                    ahb_wdata = op_write[data_op] ? op_wdata[data_op] : ~op_wdata[data_op];
+                if (next < op_fill) begin
+                    bus_address(next);
+                    address_op = next;
+                    next = next + 1;
+                end else begin
+                    bus_idle();
+                    address_op = -1;
+                end
+            end
+        end
+        ahb_busy = 1'b0;
+    endtask
+
+    // Hand the queue to the one master process, so that the engine exists once in the compiled bench
+    bit ahb_request = 1'b0;
+    bit ahb_request_aligned = 1'b0;
+
+    initial begin
+        forever begin
+            wait (ahb_request);
+            ahb_engine(ahb_request_aligned);
+            ahb_request = 1'b0;
+        end
+    end
+
+    task automatic ahb_run(input bit aligned = 1'b0);
+        if (ahb_request)
+            fail("two AHB sequences at once");
+        ahb_request_aligned = aligned;
+        ahb_request = 1'b1;
+        wait (!ahb_request);
+    endtask
+
+    function automatic string status_name(input int status);
+        case (status)
+            OP_OKAY:    return "OKAY";
+            OP_ERROR:   return "ERROR";
+            OP_ABORTED: return "aborted";
+            default:    return "pending";
+        endcase
+    endfunction
+
+    // Single transfers with their checks, served by one process for the same reason as the engine
+    localparam int CHECK_NONE  = 0;
+    localparam int CHECK_OKAY  = 1;
+    localparam int CHECK_VALUE = 2;
+    localparam int CHECK_ERROR = 3;
+
+    bit          single_request  = 1'b0;
+    int          single_check    = CHECK_NONE;
+    bit          single_write    = 1'b0;
+    logic [11:0] single_addr     = 12'h0;
+    logic [31:0] single_wdata    = 32'h0;
+    logic [31:0] single_expected = 32'h0;
+    logic [2:0]  single_size     = 3'b010;
+    string       single_what     = "";
+    logic [31:0] single_rdata    = 32'h0;
+    int          single_status   = OP_PENDING;
+
+    initial begin
+        int index;
+        forever begin
+            wait (single_request);
+            op_fill = 0;
+            index = op_add(single_write, single_addr, single_wdata, single_size);
+            ahb_run();
+            single_rdata = op_rdata[index];
+            single_status = op_status[index];
+            case (single_check)
+                CHECK_OKAY, CHECK_VALUE: begin
+                    if (single_status != OP_OKAY)
+                        fail($sformatf("%s: %s at %h, %s, expected OKAY", single_what,
+                                       single_write ? "write" : "read", single_addr, status_name(single_status)));
+                    else if (single_check == CHECK_VALUE && single_rdata !== single_expected)
+                        fail($sformatf("%s: read %h at %h, expected %h", single_what, single_rdata,
+                                       single_addr, single_expected));
+                end
+                CHECK_ERROR: begin
+                    if (single_status != OP_ERROR)
+                        fail($sformatf("%s: %s at %h, size %0d, %s, expected ERROR", single_what,
+                                       single_write ? "write" : "read", single_addr, single_size,
+                                       status_name(single_status)));
+                end
+                default: ;
+            endcase
+            single_request = 1'b0;
+        end
+    end
+
+    task automatic ahb_single(input int check, input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [31:0] expected, input logic [2:0] size, input string what);
+        single_check = check;
+        single_write = write;
+        single_addr = addr;
+        single_wdata = wdata;
+        single_expected = expected;
+        single_size = size;
+        single_what = what;
+        single_request = 1'b1;
+        wait (!single_request);
+    endtask
+
+    task automatic write_ok(input logic [11:0] addr, input logic [31:0] data);
+        ahb_single(CHECK_OKAY, 1'b1, addr, data, 32'h0, 3'b010, "write");
+    endtask
+
+    task automatic read_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+        ahb_single(CHECK_VALUE, 1'b0, addr, 32'h0, expected, 3'b010, what);
+    endtask
+
+    task automatic read_value(input logic [11:0] addr, output logic [31:0] data);
+        ahb_single(CHECK_OKAY, 1'b0, addr, 32'h0, 32'h0, 3'b010, "read");
+        data = single_rdata;
+    endtask
+
+    task automatic expect_error(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                input logic [2:0] size, input string what);
+        ahb_single(CHECK_ERROR, write, addr, data, 32'h0, size, what);
+    endtask
+
+    // Poll the ID register until the core answers
+    task automatic wait_ready(input string what);
+        int tries;
+        tries = 0;
+        do begin
+            ahb_single(CHECK_NONE, 1'b0, ADDR_ID, 32'h0, 32'h0, 3'b010, what);
+            tries = tries + 1;
+        end while (!(single_status == OP_OKAY && single_rdata === ID_VALUE) && tries < 64);
+        if (tries >= 64) begin
+            fail($sformatf("%s: the channel does not answer after reset", what));
+            finish_run();
+        end
+    endtask
+
+    // Settings as last written, for read-back
+    logic [31:0] shadow_ctrl        = 32'h0;
+    logic [31:0] shadow_frame_mbs   = 32'h0;
+    logic [31:0] shadow_frame_words = 32'h0;
+
+    function automatic void shadow_write(input logic [11:0] addr, input logic [31:0] data);
+        case ({addr[11:2], 2'b00})
+            ADDR_CTRL:        shadow_ctrl        = data & MASK_CTRL;
+            ADDR_FRAME_MBS:   shadow_frame_mbs   = data & MASK_FRAME_MBS;
+            ADDR_FRAME_WORDS: shadow_frame_words = data & MASK_FRAME_WORDS;
+            default: ;
+        endcase
+    endfunction
+
+    // Run a write list of the case. skip_tables leaves out table words; hold_enable runs
+    // the writes that set ENABLE last, after the pixel gate check is lifted.
+    bit pix_forbidden = 1'b0;
+
+    task automatic run_writes(input bit from_mid, input bit skip_tables, input bit hold_enable, input string what);
+        int count;
+        int done;
+        int held;
+        longint start_cycle;
+        logic [11:0] addr;
+        logic [31:0] data;
+
+        count = from_mid ? mid_count : setup_count;
+        start_cycle = hclk_cycle;
+        done = 0;
+        held = -1;
+        op_fill = 0;
+        for (int i = 0; i < count; i++) begin
+            addr = from_mid ? mid_mem[1 + 2 * i][11:0] : setup_mem[1 + 2 * i][11:0];
+            data = from_mid ? mid_mem[2 + 2 * i] : setup_mem[2 + 2 * i];
+            if (skip_tables && addr >= ADDR_QTABLE)
+                continue;
+            if (hold_enable && held < 0 && {addr[11:2], 2'b00} == ADDR_CTRL && data[0]) begin
+                held = i;
+                break;
+            end
+            void'(op_add(1'b1, addr, data));
+        end
+        ahb_run();
+        for (int i = 0; i < op_fill; i++) begin
+            if (op_status[i] != OP_OKAY)
+                fail($sformatf("%s write %0d (%h to %h): %s", what, i, op_wdata[i], op_addr[i], status_name(op_status[i])));
+            shadow_write(op_addr[i], op_wdata[i]);
+        end
+        done = op_fill;
+
+        if (held >= 0) begin
+            pix_forbidden = 1'b0;
+            op_fill = 0;
+            for (int i = held; i < count; i++) begin
+                addr = from_mid ? mid_mem[1 + 2 * i][11:0] : setup_mem[1 + 2 * i][11:0];
+                data = from_mid ? mid_mem[2 + 2 * i] : setup_mem[2 + 2 * i];
+                if (skip_tables && addr >= ADDR_QTABLE)
+                    continue;
+                void'(op_add(1'b1, addr, data));
+            end
+            ahb_run();
+            for (int i = 0; i < op_fill; i++) begin
+                if (op_status[i] != OP_OKAY)
+                    fail($sformatf("%s write (%h to %h): %s", what, op_wdata[i], op_addr[i], status_name(op_status[i])));
+                shadow_write(op_addr[i], op_wdata[i]);
+            end
+            done = done + op_fill;
+        end
+        $display("%s: %s, %0d writes in %0d hclk cycles", test_name, what, done, hclk_cycle - start_cycle);
+    endtask
+
+    // Value the case's setup writes to a table word, or the fallback
+    function automatic logic [31:0] setup_value(input logic [11:0] addr, input logic [31:0] fallback);
+        logic [31:0] value;
+        value = fallback;
+        for (int i = 0; i < setup_count; i++)
+            if ({setup_mem[1 + 2 * i][11:2], 2'b00} == addr)
+                value = setup_mem[2 + 2 * i];
+        return value;
+    endfunction
+
+    task automatic check_settings(input string what);
+        read_expect(ADDR_CTRL, shadow_ctrl, {what, " CTRL"});
+        read_expect(ADDR_FRAME_MBS, shadow_frame_mbs, {what, " FRAME_MBS"});
+        read_expect(ADDR_FRAME_WORDS, shadow_frame_words, {what, " FRAME_WORDS"});
+    endtask
+
+    task automatic check_reset_values(input string what);
+        read_expect(ADDR_CTRL, 32'h0, {what, " CTRL"});
+        read_expect(ADDR_FRAME_MBS, 32'h0, {what, " FRAME_MBS"});
+        read_expect(ADDR_FRAME_WORDS, 32'h0, {what, " FRAME_WORDS"});
+        read_expect(ADDR_STATUS, STATUS_IDLE, {what, " STATUS"});
+        read_expect(ADDR_FRAME_COUNT, 32'h0, {what, " FRAME_COUNT"});
+        shadow_ctrl = 32'h0;
+        shadow_frame_mbs = 32'h0;
+        shadow_frame_words = 32'h0;
+    endtask
+
+    // Poll STATUS until the channel is idle, then check the sticky bits and the frame count
+    task automatic check_end_status(input logic [31:0] sticky, input int frames);
+        logic [31:0] status_value;
+        int tries;
+        tries = 0;
+        do begin
+            read_value(ADDR_STATUS, status_value);
+            tries = tries + 1;
+        end while (status_value[0] !== 1'b1 && tries < 200);
+        if (status_value[0] !== 1'b1)
+            fail($sformatf("STATUS %h: the channel does not become idle", status_value));
+        if ((status_value & (STATUS_OVERRUN | STATUS_FRAMING)) !== (sticky & (STATUS_OVERRUN | STATUS_FRAMING)))
+            fail($sformatf("STATUS %h: OVERRUN and FRAMING expected %b%b", status_value,
+                           sticky[2], sticky[1]));
+        read_expect(ADDR_FRAME_COUNT, frames % 65536, "FRAME_COUNT");
+        $display("%s: STATUS %h, %0d frames counted", test_name, status_value, frames);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------
+
+    localparam int RESET_HCLK_CYCLES = 8;
+
+    bit monitor_on = 1'b0;
+
+    // Hold the chosen resets low for the minimum length; return just after the edge that ends it
+    task automatic reset_pulse(input bit core, input bit fabric, input bit aligned = 1'b0);
+        if (!aligned) begin
+            @(posedge hclk);
+            #(DRIVE_DELAY_NS);
+        end
+        if (core)
+            rst_n = 1'b0;
+        if (fabric)
+            hresetn = 1'b0;
+        repeat (RESET_HCLK_CYCLES) @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        if (core)
+            rst_n = 1'b1;
+        if (fabric)
+            hresetn = 1'b1;
+    endtask
+
+    function automatic string reset_name(input bit core, input bit fabric);
+        if (core && fabric)
+            return "both resets";
+        else if (core)
+            return "rst_n";
+        else
+            return "hresetn";
+    endfunction
+
+    // Make one access in the first hclk cycle after the resets end, standing just after the edge
+    // that ended them. A fabric reset ignores it; a core reset alone answers ERROR.
+    task automatic first_access(input bit core, input bit fabric, input bit write,
+                                input logic [11:0] addr, input logic [31:0] data);
+        int index;
+        if (ahb_busy) begin
+            fail($sformatf("an access is still waiting when %s ends", reset_name(core, fabric)));
+            return;
+        end
+        op_fill = 0;
+        index = op_add(write, addr, data);
+        ahb_run(1'b1);
+        if (fabric) begin
+            if (op_status[index] != OP_OKAY || op_waits[index] != 0 || op_rdata[index] !== 32'h0)
+                fail($sformatf("access in the first cycle after %s: %s after %0d waits, rdata %h, expected to be ignored",
+                               reset_name(core, fabric), status_name(op_status[index]), op_waits[index], op_rdata[index]));
+        end else begin
+            if (op_status[index] != OP_ERROR)
+                fail($sformatf("access in the first cycle after rst_n: %s, expected ERROR",
+                               status_name(op_status[index])));
+        end
+    endtask
+
+    task automatic reset_with_first_access(input bit core, input bit fabric, input bit write,
+                                           input logic [11:0] addr, input logic [31:0] data);
+        reset_pulse(core, fabric);
+        first_access(core, fabric, write, addr, data);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Pixel source and bitstream sink
+    // ------------------------------------------------------------------
+
+    bit     pix_run         = 1'b0;
+    int     pix_base        = 0;
+    int     pix_next        = 0;
+    int     pix_end         = 0;
+    int     pix_taken       = 0;
+    int     pix_gap_percent = 0;
+    int     pix_long_gaps   = 0;
+    int     pix_gap_left    = 0;
+    int     pix_hold_beat   = -1;
+    longint mb_accept_cycle [0:MB_SLOTS-1];
+
+    bit     word_check         = 1'b1;
+    int     word_next          = 0;
+    int     word_end           = 0;
+    int     frame_number_base  = 0;
+    bit     header_next        = 1'b1;
+    int     expect_frame       = 0;
+    int     bs_ready_percent   = 100;
+    int     bs_hold_cycles     = 0;
+    int     words_taken        = 0;
+    int     frames_taken       = 0;
+    int     frame_words        = 0;
+    int     first_frame_words  = 0;
+    longint tlast_cycle  [0:FRAME_SLOTS-1];
+    realtime tlast_time  [0:FRAME_SLOTS-1];
+    logic [64:0] seen_word [0:15];
+
+    int     core_low_edges  = 0;
+    int     core_high_edges = 0;
+    int     core_last_low   = 0;
+    int     out_stall       = 0;
+    int     in_stall        = 0;
+    int     full_episodes   = 0;
+    bit     full_counted    = 1'b0;
+    logic [7:0] scan_out_first = 8'h0;
+    bit     scan_out_known  = 1'b0;
+
+    task automatic check_word();
+        logic [67:0] expected;
+        logic [64:0] got;
+        got = {bs_tlast, bs_tdata};
+        seen_word[words_taken % 16] = got;
+        words_taken = words_taken + 1;
+        progress_cycle = clk_cycle;
+        frame_words = frame_words + 1;
+        if (bs_tlast === 1'b1) begin
+            if (frames_taken < FRAME_SLOTS) begin
+                tlast_cycle[frames_taken] = clk_cycle + 1;
+                tlast_time[frames_taken] = $realtime;
+            end
+            if (frames_taken == 0)
+                first_frame_words = frame_words;
+            $display("%s: frame %0d done, %0d words, cycle %0d", test_name, frames_taken, frame_words, clk_cycle + 1);
+            frames_taken = frames_taken + 1;
+            frame_words = 0;
+        end
+        if (!word_check)
+            return;
+        if (word_next >= word_end) begin
+            fail($sformatf("unexpected word %h, tlast %b", got[63:0], got[64]));
+            return;
+        end
+        expected = expect_mem[word_next + 1];
+        if (header_next)
+            expected[15:0] = expected[15:0] + frame_number_base[15:0];
+        if (got !== expected[64:0])
+            fail($sformatf("word %0d (frame %0d): got %h tlast %b, expected %h tlast %b",
+                           word_next, expect_frame, got[63:0], got[64], expected[63:0], expected[64]));
+        header_next = expected[64];
+        if (expected[64])
+            expect_frame = expect_frame + 1;
+        word_next = word_next + 1;
+    endtask
+
+    initial begin
+        bit pix_take;
+        bit bs_take;
+        bit in_reset;
+        int beat;
+        forever begin
+            @(negedge clk);
+            pix_take = (pix_tvalid === 1'b1) && (pix_tready === 1'b1);
+            bs_take  = (bs_tvalid === 1'b1) && (bs_tready === 1'b1);
+
+            // Outputs held low while the core is in reset
+            in_reset = (rst_n === 1'b0 && core_low_edges >= 4) ||
+                       (rst_n === 1'b1 && core_high_edges < 2 && core_last_low >= 4);
+            if (in_reset && (pix_tready !== 1'b0 || bs_tvalid !== 1'b0))
+                fail($sformatf("pix_tready %b, bs_tvalid %b while the core is in reset", pix_tready, bs_tvalid));
+
+            if (monitor_on) begin
+                if ($isunknown(pix_tready) || $isunknown(bs_tvalid))
+                    fail($sformatf("pix_tready %b or bs_tvalid %b unknown", pix_tready, bs_tvalid));
+                if (bs_tvalid === 1'b1 && $isunknown({bs_tlast, bs_tdata}))
+                    fail($sformatf("bs_tdata %h or bs_tlast %b unknown", bs_tdata, bs_tlast));
+                if (!scan_out_known) begin
+                    scan_out_first = scan_out;
+                    scan_out_known = 1'b1;
+                end else if (scan_out !== scan_out_first) begin
+                    fail($sformatf("scan_out changed from %h to %h outside shift mode", scan_out_first, scan_out));
+                    scan_out_first = scan_out;
+                end
+                if (pix_take && pix_forbidden)
+                    fail("a pixel beat was accepted while ENABLE was low");
+                if (bs_take)
+                    check_word();
+            end
+
+            // Count a full FIFO once per stall of the output
+            out_stall = (bs_tvalid === 1'b1 && bs_tready === 1'b0) ? out_stall + 1 : 0;
+            in_stall  = (pix_tvalid === 1'b1 && pix_tready === 1'b0) ? in_stall + 1 : 0;
+            if (out_stall == 0)
+                full_counted = 1'b0;
+            if (out_stall > 2000 && in_stall > 1000 && !full_counted) begin
+                full_counted = 1'b1;
+                full_episodes = full_episodes + 1;
+                $display("%s: output FIFO full, input held for %0d cycles behind bs_tready low for %0d, cycle %0d",
+                         test_name, in_stall, out_stall, clk_cycle);
+            end
+
+            @(posedge clk);
+            #(DRIVE_DELAY_NS);
+
+            if (rst_n === 1'b0) begin
+                core_low_edges = core_low_edges + 1;
+                core_high_edges = 0;
+            end else begin
+                if (core_low_edges > 0)
+                    core_last_low = core_low_edges;
+                core_low_edges = 0;
+                core_high_edges = core_high_edges + 1;
+            end
+
+            // Advance the pixel stream
+            if (pix_take) begin
+                beat = pix_next - pix_base;
+                if (beat % 256 == 0 && beat / 256 < MB_SLOTS)
+                    mb_accept_cycle[beat / 256] = clk_cycle;
+                pix_taken = pix_taken + 1;
+                pix_next = pix_next + 1;
+                progress_cycle = clk_cycle;
+                if (beat % 8192 == 8191)
+                    $display("%s: %0d macroblocks sent, cycle %0d", test_name, (beat + 1) / 256, clk_cycle);
+            end
+            if (pix_gap_left > 0)
+                pix_gap_left = pix_gap_left - 1;
+            if (pix_run && pix_tvalid === 1'b1 && !pix_take) begin
+                pix_tvalid = 1'b1;
+            end else if (pix_run && pix_next < pix_end && pix_next != pix_hold_beat && pix_gap_left == 0 &&
+                         $urandom_range(99) >= pix_gap_percent) begin
+                pix_tvalid = 1'b1;
+                pix_tuser  = pixel_mem[pix_next + 1][33];
+                pix_tlast  = pixel_mem[pix_next + 1][32];
+                pix_tdata  = pixel_mem[pix_next + 1][31:0];
+            end else begin
+                pix_tvalid = 1'b0;
+                if (pix_long_gaps > 0 && $urandom_range(999) < pix_long_gaps)
+                    pix_gap_left = $urandom_range(400, 50);
+            end
+
+            // Drive the sink
+            if (bs_hold_cycles > 0) begin
+                bs_tready = 1'b0;
+                bs_hold_cycles = bs_hold_cycles - 1;
+            end else begin
+                bs_tready = ($urandom_range(99) < bs_ready_percent);
+            end
+        end
+    end
+
+    // Start a stream of beats [beat_first, beat_end) against words [word_first, word_end)
+    task automatic stream_start(input int beat_first, input int beat_last, input int word_first, input int word_last,
+                                input int frame_base);
+        pix_base = beat_first;
+        pix_next = beat_first;
+        pix_end = beat_last;
+        pix_taken = 0;
+        for (int i = 0; i < MB_SLOTS; i++)
+            mb_accept_cycle[i] = 0;
+        word_next = word_first;
+        word_end = word_last;
+        frame_number_base = frame_base;
+        header_next = 1'b1;
+        expect_frame = 0;
+        words_taken = 0;
+        frames_taken = 0;
+        frame_words = 0;
+        first_frame_words = 0;
+        pix_run = 1'b1;
+    endtask
+
+    // Wait until every beat is taken and every word seen, then watch for stray words
+    task automatic stream_finish(input string what);
+        while (pix_next < pix_end || word_next < word_end)
+            @(posedge clk);
+        pix_run = 1'b0;
+        bs_hold_cycles = 0;
+        bs_ready_percent = 100;
+        repeat (300) @(posedge clk);
+        $display("%s: %s done, %0d beats, %0d words, %0d frames, cycle %0d",
+                 test_name, what, pix_taken, words_taken, frames_taken, clk_cycle);
+    endtask
+
+    task automatic check_frames(input int frames, input int first_words);
+        if (frames_taken != frames)
+            fail($sformatf("%0d frames ended with bs_tlast, expected %0d", frames_taken, frames));
+        if (first_words != 0 && first_frame_words != first_words)
+            fail($sformatf("first frame has %0d words, expected %0d", first_frame_words, first_words));
+    endtask
+
+    // Index of the first beat of the second frame, or -1
+    function automatic int second_frame_beat();
+        for (int i = 1; i < beat_count; i++)
+            if (pixel_mem[i + 1][33])
+                return i;
+        return -1;
+    endfunction
+
+    // Number of words up to the first bs_tlast
+    function automatic int first_frame_end();
+        for (int i = 0; i < word_count; i++)
+            if (expect_mem[i + 1][64])
+                return i + 1;
+        return word_count;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------
+
+    // Code a whole case and check every word, the frame count and the sticky status
+    task automatic run_case(input string name, input bit gate_check);
+        int hold;
+        bit gate;
+        load_case(name);
+        gate = gate_check && pixel_mem[1][33];
+        hold = -1;
+        if (mid_count > 0)
+            hold = second_frame_beat();
+
+        // Offer the first beat before ENABLE is set; the channel must not take it
+        if (gate) begin
+            pix_forbidden = 1'b1;
+            pix_hold_beat = hold;
+            stream_start(0, beat_count, 0, word_count, 0);
+        end
+        run_writes(1'b0, 1'b0, gate, "setup");
+        pix_forbidden = 1'b0;
+        check_settings("after setup");
+        if (!gate) begin
+            pix_hold_beat = hold;
+            stream_start(0, beat_count, 0, word_count, 0);
+        end
+
+        // Change the settings from the second frame on
+        if (mid_count > 0) begin
+            while (pix_taken == 0)
+                @(posedge clk);
+            run_writes(1'b1, 1'b0, 1'b0, "mid-stream writes");
+            pix_hold_beat = -1;
+        end
+
+        // Read STATUS while the channel is busy
+        while (pix_taken < beat_count / 2)
+            @(posedge clk);
+        begin
+            logic [31:0] status_value;
+            read_value(ADDR_STATUS, status_value);
+            if (status_value[0] !== 1'b0)
+                fail($sformatf("STATUS %h reports IDLE in mid-stream", status_value));
+        end
+
+        stream_finish(name);
+        check_frames(info_frames, info_words0);
+        check_end_status(info_status, info_frames);
+    endtask
+
+    task automatic test_sustained();
+        real cycles_per_mb;
+        pix_gap_percent = 0;
+        bs_ready_percent = 100;
+        run_case("sustained", 1'b0);
+        if (info_mbs < 97) begin
+            fail($sformatf("sustained case has %0d macroblocks, at least 97 needed", info_mbs));
+            return;
+        end
+        cycles_per_mb = real'(mb_accept_cycle[96] - mb_accept_cycle[32]) / 64.0;
+        $display("%s: beat 0 of macroblock 32 taken at cycle %0d, of macroblock 96 at %0d",
+                 test_name, mb_accept_cycle[32], mb_accept_cycle[96]);
+        $display("FIGURE cycles_per_mb %0.2f", cycles_per_mb);
+        if (cycles_per_mb > 256.0)
+            fail($sformatf("%0.2f cycles per macroblock, above 256", cycles_per_mb));
+    endtask
+
+    task automatic test_virus();
+        real cycles_per_mb;
+        int  frame_mbs;
+        pix_gap_percent = 0;
+        bs_ready_percent = 100;
+        run_limit = 50000;
+        run_case("virus", 1'b0);
+        if (info_frames < 2 || frames_taken < 2) begin
+            fail("virus case needs two frames");
+            return;
+        end
+        frame_mbs = info_mbs / info_frames;
+        cycles_per_mb = real'(tlast_cycle[1] - tlast_cycle[0]) / real'(frame_mbs);
+        $display("%s: second frame coded from cycle %0d to %0d, %0d macroblocks",
+                 test_name, tlast_cycle[0], tlast_cycle[1], frame_mbs);
+        $display("FIGURE virus_from_ns %0.1f", tlast_time[0]);
+        $display("FIGURE virus_to_ns %0.1f", tlast_time[1]);
+        $display("FIGURE virus_cycles_per_mb %0.2f", cycles_per_mb);
+        if (cycles_per_mb > 281.0)
+            fail($sformatf("%0.2f cycles per macroblock in the power virus, above 281", cycles_per_mb));
+        if (clk_cycle >= 50000)
+            fail($sformatf("power virus run took %0d cycles, 50000 allowed", clk_cycle));
+    endtask
+
+    task automatic test_backpressure();
+        string name;
+        int beat_end;
+        int word_end_first;
+        if (!$value$plusargs("case=%s", name))
+            name = "virus";
+        load_case(name);
+        run_writes(1'b0, 1'b0, 1'b0, "setup");
+        beat_end = second_frame_beat();
+        if (beat_end < 0)
+            beat_end = beat_count;
+        word_end_first = first_frame_end();
+
+        pix_gap_percent = 25;
+        pix_long_gaps = 3;
+        bs_ready_percent = 60;
+        stream_start(0, beat_end, 0, word_end_first, 0);
+
+        // Hold the output long enough to fill the FIFO and stall the input
+        for (int hold = 0; hold < 2; hold++) begin
+            while (word_next < word_end_first * (1 + 2 * hold) / 10 + 1 && word_next < word_end_first)
+                @(posedge clk);
+            bs_hold_cycles = 12000;
+            $display("%s: bs_tready held low from word %0d, cycle %0d", test_name, word_next, clk_cycle);
+            while (bs_hold_cycles > 0)
+                @(posedge clk);
+        end
+
+        stream_finish("first frame with gaps");
+        check_frames(1, info_words0);
+        if (full_episodes == 0)
+            fail("the output FIFO never filled");
+        check_end_status(info_status, 1);
+    endtask
+
+    // Table word patterns
+    function automatic logic [31:0] qt_pattern(input int addr);
+        logic [7:0] a;
+        a = addr[7:0];
+        return {a ^ 8'h5A, ~a, a, a ^ 8'hC3};
+    endfunction
+
+    function automatic logic [31:0] ct_pattern(input int addr);
+        logic [7:0] a;
+        a = addr[7:0];
+        return {~a, a ^ 8'h96, a ^ 8'h3C, a};
+    endfunction
+
+    task automatic test_ahb();
+        logic [31:0] value;
+        logic [31:0] patterns [0:3];
+        logic [11:0] unmapped [0:7];
+        logic [31:0] qt_word;
+
+        // Reset values
+        read_expect(ADDR_CTRL, 32'h0, "CTRL reset value");
+        read_expect(ADDR_FRAME_MBS, 32'h0, "FRAME_MBS reset value");
+        read_expect(ADDR_FRAME_WORDS, 32'h0, "FRAME_WORDS reset value");
+        read_expect(ADDR_STATUS, STATUS_IDLE, "STATUS reset value");
+        read_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT reset value");
+        read_expect(ADDR_ID, ID_VALUE, "ID");
+        read_expect(ADDR_PARAMS, PARAMS_VALUE, "PARAMS");
+        $display("%s: reset values checked", test_name);
+
+        // Write and read back each setting
+        patterns[0] = 32'hFFFF_FFFF;
+        patterns[1] = 32'hA5A5_A5A5;
+        patterns[2] = 32'h5A5A_5A5A;
+        patterns[3] = 32'h0000_0000;
+        for (int i = 0; i < 4; i++) begin
+            op_fill = 0;
+            void'(op_add(1'b1, ADDR_CTRL, patterns[i]));
+            void'(op_add(1'b1, ADDR_FRAME_MBS, ~patterns[i]));
+            void'(op_add(1'b1, ADDR_FRAME_WORDS, patterns[i] ^ 32'h0F0F_0F0F));
+            void'(op_add(1'b0, ADDR_CTRL, 32'h0));
+            void'(op_add(1'b0, ADDR_FRAME_MBS, 32'h0));
+            void'(op_add(1'b0, ADDR_FRAME_WORDS, 32'h0));
+            ahb_run();
+            for (int j = 0; j < 6; j++)
+                if (op_status[j] != OP_OKAY)
+                    fail($sformatf("setting access %0d at %h: %s", j, op_addr[j], status_name(op_status[j])));
+            if (op_rdata[3] !== (patterns[i] & MASK_CTRL))
+                fail($sformatf("CTRL reads %h after writing %h", op_rdata[3], patterns[i]));
+            if (op_rdata[4] !== (~patterns[i] & MASK_FRAME_MBS))
+                fail($sformatf("FRAME_MBS reads %h after writing %h", op_rdata[4], ~patterns[i]));
+            if (op_rdata[5] !== ((patterns[i] ^ 32'h0F0F_0F0F) & MASK_FRAME_WORDS))
+                fail($sformatf("FRAME_WORDS reads %h after writing %h", op_rdata[5], patterns[i] ^ 32'h0F0F_0F0F));
+        end
+
+        // Ignore address bits 1 and 0
+        write_ok(ADDR_FRAME_MBS | 12'h3, 32'h0000_1234);
+        read_expect(ADDR_FRAME_MBS, 32'h0000_1234, "FRAME_MBS written at offset 3");
+        read_expect(ADDR_ID | 12'h2, ID_VALUE, "ID read at offset 2");
+        write_ok(ADDR_FRAME_MBS, 32'h0);
+        $display("%s: settings read and write checked", test_name);
+
+        // Leave read-only registers as they are
+        write_ok(ADDR_STATUS, 32'hFFFF_FFF9);
+        read_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after writing its read-only bits");
+        write_ok(ADDR_FRAME_COUNT, 32'hFFFF_FFFF);
+        read_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a write");
+        write_ok(ADDR_ID, 32'h0);
+        read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+        write_ok(ADDR_PARAMS, 32'hFFFF_FFFF);
+        read_expect(ADDR_PARAMS, PARAMS_VALUE, "PARAMS after a write");
+        $display("%s: read-only registers checked", test_name);
+
+        // Answer unmapped addresses with ERROR
+        write_ok(ADDR_FRAME_WORDS, 32'h0000_0123);
+        unmapped[0] = 12'h01C;
+        unmapped[1] = 12'h020;
+        unmapped[2] = 12'h1F0;
+        unmapped[3] = 12'h3FC;
+        unmapped[4] = 12'hC00;
+        unmapped[5] = 12'hD24;
+        unmapped[6] = 12'hFFC;
+        unmapped[7] = 12'h3FF;
+        for (int i = 0; i < 8; i++) begin
+            expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF, 3'b010, "unmapped address");
+            expect_error(1'b0, unmapped[i], 32'h0, 3'b010, "unmapped address");
+        end
+
+        // Answer byte, halfword and wider sizes with ERROR
+        for (int size = 0; size < 8; size++) begin
+            if (size == 2)
+                continue;
+            expect_error(1'b1, ADDR_CTRL, 32'h0000_0077, size[2:0], "non-word size");
+            expect_error(1'b0, ADDR_FRAME_WORDS, 32'h0, size[2:0], "non-word size");
+            expect_error(1'b1, ADDR_QTABLE + 12'h10, 32'hFFFF_FFFF, size[2:0], "non-word size");
+            expect_error(1'b1, ADDR_CTABLE + 12'h10, 32'hFFFF_FFFF, size[2:0], "non-word size");
+        end
+        read_expect(ADDR_CTRL, 32'h0, "CTRL after rejected writes");
+        read_expect(ADDR_FRAME_WORDS, 32'h0000_0123, "FRAME_WORDS after rejected writes");
+
+        // Take no IDLE, BUSY or unselected transfer
+        op_fill = 0;
+        void'(op_add(1'b1, ADDR_CTRL, 32'h77, 3'b010, 2'b00, 1'b1));
+        void'(op_add(1'b1, ADDR_CTRL, 32'h77, 3'b010, 2'b01, 1'b1));
+        void'(op_add(1'b1, ADDR_CTRL, 32'h77, 3'b010, 2'b10, 1'b0));
+        void'(op_add(1'b1, ADDR_FRAME_WORDS, 32'h77, 3'b010, 2'b00, 1'b1));
+        ahb_run();
+        read_expect(ADDR_CTRL, 32'h0, "CTRL after IDLE, BUSY and unselected transfers");
+        read_expect(ADDR_FRAME_WORDS, 32'h0000_0123, "FRAME_WORDS after an IDLE transfer");
+
+        // Take the next transfer in the second cycle of an ERROR
+        op_fill = 0;
+        void'(op_add(1'b0, 12'hE00, 32'h0));
+        void'(op_add(1'b0, ADDR_FRAME_WORDS, 32'h0));
+        void'(op_add(1'b1, 12'h024, 32'h0));
+        void'(op_add(1'b1, ADDR_FRAME_WORDS, 32'h0000_0456));
+        void'(op_add(1'b0, ADDR_FRAME_WORDS, 32'h0));
+        ahb_run();
+        if (op_status[0] != OP_ERROR || op_status[2] != OP_ERROR)
+            fail("unmapped accesses in a pipelined sequence did not get ERROR");
+        if (op_status[1] != OP_OKAY || op_rdata[1] !== 32'h0000_0123)
+            fail($sformatf("read after an ERROR: %s, %h", status_name(op_status[1]), op_rdata[1]));
+        if (op_status[3] != OP_OKAY || op_status[4] != OP_OKAY || op_rdata[4] !== 32'h0000_0456)
+            fail($sformatf("write and read after an ERROR: %s, %s, %h", status_name(op_status[3]),
+                           status_name(op_status[4]), op_rdata[4]));
+        $display("%s: ERROR responses checked", test_name);
+
+        // Write and read back both tables while idle
+        op_fill = 0;
+        for (int a = 0; a < 256; a++) begin
+            void'(op_add(1'b1, ADDR_QTABLE + 12'(4 * a), qt_pattern(a)));
+            void'(op_add(1'b1, ADDR_CTABLE + 12'(4 * a), ct_pattern(a)));
+        end
+        ahb_run();
+        for (int i = 0; i < op_fill; i++)
+            if (op_status[i] != OP_OKAY)
+                fail($sformatf("table write at %h: %s", op_addr[i], status_name(op_status[i])));
+        op_fill = 0;
+        for (int a = 0; a < 256; a++) begin
+            void'(op_add(1'b0, ADDR_QTABLE + 12'(4 * a), 32'h0));
+            void'(op_add(1'b0, ADDR_CTABLE + 12'(4 * a), 32'h0));
+        end
+        ahb_run();
+        for (int a = 0; a < 256; a++) begin
+            if (op_status[2 * a] != OP_OKAY || op_rdata[2 * a] !== qt_pattern(a))
+                fail($sformatf("QTABLE[%0d] reads %h (%s), expected %h", a, op_rdata[2 * a],
+                               status_name(op_status[2 * a]), qt_pattern(a)));
+            if (op_status[2 * a + 1] != OP_OKAY || op_rdata[2 * a + 1] !== ct_pattern(a))
+                fail($sformatf("CTABLE[%0d] reads %h (%s), expected %h", a, op_rdata[2 * a + 1],
+                               status_name(op_status[2 * a + 1]), ct_pattern(a)));
+        end
+        $display("%s: both tables written and read back", test_name);
+
+        // Code a short malformed frame that overruns its budget
+        load_case("smoke");
+        run_writes(1'b0, 1'b0, 1'b0, "smoke tables");
+        for (int i = 0; i < 356; i++)
+            pixel_mem[SCRATCH_BEAT + 1 + i] = pixel_mem[1 + i];
+        pixel_mem[SCRATCH_BEAT + 1][33] = 1'b1;
+        pixel_mem[SCRATCH_BEAT + 1 + 355][32] = 1'b1;
+        op_fill = 0;
+        void'(op_add(1'b1, ADDR_FRAME_MBS, 32'd2));
+        void'(op_add(1'b1, ADDR_FRAME_WORDS, 32'd2));
+        void'(op_add(1'b1, ADDR_STATUS, STATUS_OVERRUN | STATUS_FRAMING));
+        void'(op_add(1'b1, ADDR_CTRL, CTRL_ENABLE | CTRL_FIXED | 32'h20));
+        ahb_run();
+        for (int i = 0; i < op_fill; i++)
+            if (op_status[i] != OP_OKAY)
+                fail($sformatf("frame setting at %h: %s", op_addr[i], status_name(op_status[i])));
+        qt_word = setup_value(ADDR_QTABLE + 12'h1C, qt_pattern(7));
+        word_check = 1'b0;
+        pix_gap_percent = 50;
+        stream_start(SCRATCH_BEAT, SCRATCH_BEAT + 356, 0, 0, 0);
+        while (pix_taken < 8)
+            @(posedge clk);
+
+        // Refuse table accesses while coding
+        read_value(ADDR_STATUS, value);
+        if (value[0] !== 1'b0)
+            fail($sformatf("STATUS %h reports IDLE while coding", value));
+        expect_error(1'b1, ADDR_QTABLE + 12'h1C, 32'h1234_5678, 3'b010, "QTABLE write while coding");
+        expect_error(1'b0, ADDR_QTABLE + 12'h1C, 32'h0, 3'b010, "QTABLE read while coding");
+        expect_error(1'b1, ADDR_CTABLE + 12'h24, 32'h1234_5678, 3'b010, "CTABLE write while coding");
+        expect_error(1'b0, ADDR_CTABLE + 12'h24, 32'h0, 3'b010, "CTABLE read while coding");
+        pix_gap_percent = 0;
+
+        while (pix_next < pix_end || frames_taken < 1)
+            @(posedge clk);
+        pix_run = 1'b0;
+        repeat (300) @(posedge clk);
+        word_check = 1'b1;
+        if (words_taken != 2 || frames_taken != 1)
+            fail($sformatf("two-word frame gave %0d words and %0d frames", words_taken, frames_taken));
+        if (seen_word[0] !== {1'b0, HEADER_MARK, 32'h0002_0000})
+            fail($sformatf("header of the two-word frame is %h", seen_word[0]));
+        if (seen_word[1][64] !== 1'b1)
+            fail("second word of the two-word frame lacks bs_tlast");
+        check_end_status(STATUS_OVERRUN | STATUS_FRAMING, 1);
+        read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] after a refused write");
+        read_expect(ADDR_CTABLE + 12'h24, setup_value(ADDR_CTABLE + 12'h24, ct_pattern(9)), "CTABLE[9] after a refused write");
+        $display("%s: table accesses while coding refused", test_name);
+
+        // Clear the sticky bits one at a time
+        write_ok(ADDR_STATUS, 32'h0);
+        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_OVERRUN | STATUS_FRAMING, "STATUS after writing 0");
+        write_ok(ADDR_STATUS, STATUS_OVERRUN);
+        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_FRAMING, "STATUS after clearing OVERRUN");
+        write_ok(ADDR_STATUS, STATUS_FRAMING | STATUS_IDLE);
+        read_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after clearing FRAMING");
+        write_ok(ADDR_QTABLE + 12'h1C, qt_word);
+        read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] written while idle");
+        $display("%s: sticky status bits cleared", test_name);
+
+        // Ignore an access in the first cycle after hresetn
+        value = CTRL_ENABLE | CTRL_FIXED | 32'h20;
+        reset_with_first_access(1'b0, 1'b1, 1'b1, ADDR_CTRL, 32'h0000_0052);
+        wait_ready("hresetn");
+        read_expect(ADDR_CTRL, value, "CTRL after a write in the first cycle after hresetn");
+        reset_with_first_access(1'b0, 1'b1, 1'b0, ADDR_ID, 32'h0);
+        wait_ready("hresetn");
+        read_expect(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT after hresetn");
+
+        // Answer ERROR in the first cycle after rst_n
+        reset_with_first_access(1'b1, 1'b0, 1'b1, ADDR_FRAME_MBS, 32'h0000_0055);
+        wait_ready("rst_n");
+        check_reset_values("after rst_n");
+        read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] after rst_n");
+        read_expect(ADDR_CTABLE + 12'h24, setup_value(ADDR_CTABLE + 12'h24, ct_pattern(9)), "CTABLE[9] after rst_n");
+        $display("%s: accesses in the first cycle after each reset checked", test_name);
+    endtask
+
+    // Sweep one reset over the cycles of a write crossing and check every setting afterwards
+    task automatic crossing_sweep(input bit core, input bit fabric, input bit table_target, input int offsets);
+        logic [31:0] base_ctrl;
+        logic [31:0] base_mbs;
+        logic [31:0] base_words;
+        logic [31:0] new_value;
+        logic [31:0] old_table;
+        logic [11:0] target;
+        logic [31:0] got_ctrl;
+        logic [31:0] got_mbs;
+        logic [31:0] got_words;
+        logic [31:0] got_table;
+        string outcome;
+        string line;
+        int index;
+        int result;
+
+        line = "";
+        for (int offset = 0; offset < offsets; offset++) begin
+            base_ctrl  = CTRL_FIXED | 32'(offset % 8) << 4;
+            base_mbs   = 32'h0000_0A50 + 32'(offset);
+            base_words = 32'h003C_3C00 + 32'(offset);
+            old_table  = 32'h1357_0000 + 32'(offset);
+            new_value  = table_target ? 32'hECA8_0000 + 32'(offset) : 32'h00C3_C300 + 32'(offset);
+            target     = table_target ? ADDR_QTABLE + 12'h0F8 : ADDR_FRAME_WORDS;
+
+            op_fill = 0;
+            void'(op_add(1'b1, ADDR_CTRL, base_ctrl));
+            void'(op_add(1'b1, ADDR_FRAME_MBS, base_mbs));
+            void'(op_add(1'b1, ADDR_FRAME_WORDS, base_words));
+            void'(op_add(1'b1, ADDR_QTABLE + 12'h0F8, old_table));
+            ahb_run();
+            for (int i = 0; i < op_fill; i++)
+                if (op_status[i] != OP_OKAY)
+                    fail($sformatf("sweep base write at %h: %s", op_addr[i], status_name(op_status[i])));
+
+            // Start the write and the reset from the same edge
+            op_fill = 0;
+            index = op_add(1'b1, target, new_value);
+            @(posedge hclk);
+            #(DRIVE_DELAY_NS);
+            result = OP_PENDING;
+            fork
+                ahb_run(1'b1);
+                begin
+                    repeat (offset) @(posedge hclk);
+                    #(DRIVE_DELAY_NS);
+                    reset_pulse(core, fabric, 1'b1);
+                    result = op_status[index];
+                    first_access(core, fabric, 1'b1, ADDR_FRAME_MBS, 32'h0000_FFFF);
+                end
+            join
+            wait_ready(reset_name(core, fabric));
+
+            read_value(ADDR_CTRL, got_ctrl);
+            read_value(ADDR_FRAME_MBS, got_mbs);
+            read_value(ADDR_FRAME_WORDS, got_words);
+            read_value(ADDR_QTABLE + 12'h0F8, got_table);
+
+            // Settings: kept across a fabric reset, reset values after a core reset
+            if (core) begin
+                if (got_ctrl !== 32'h0 || got_mbs !== 32'h0 || got_words !== 32'h0)
+                    fail($sformatf("%s at offset %0d: settings %h %h %h, expected reset values",
+                                   reset_name(core, fabric), offset, got_ctrl, got_mbs, got_words));
+            end else begin
+                if (got_ctrl !== base_ctrl || got_mbs !== base_mbs)
+                    fail($sformatf("%s at offset %0d: CTRL %h FRAME_MBS %h, expected %h %h",
+                                   reset_name(core, fabric), offset, got_ctrl, got_mbs, base_ctrl, base_mbs));
+                if (got_words !== base_words && (table_target || got_words !== new_value))
+                    fail($sformatf("%s at offset %0d: FRAME_WORDS %h, expected %h%s", reset_name(core, fabric), offset,
+                                   got_words, base_words, table_target ? "" : $sformatf(" or %h", new_value)));
+                if (!table_target && result == OP_OKAY && got_words !== new_value)
+                    fail($sformatf("%s at offset %0d: write answered OKAY but FRAME_WORDS is %h",
+                                   reset_name(core, fabric), offset, got_words));
+            end
+
+            // Table word: old or new, and new where the write was answered OKAY
+            if (got_table !== old_table && (!table_target || got_table !== new_value))
+                fail($sformatf("%s at offset %0d: table word %h, expected %h%s", reset_name(core, fabric), offset,
+                               got_table, old_table, table_target ? $sformatf(" or %h", new_value) : ""));
+            if (table_target && result == OP_OKAY && got_table !== new_value)
+                fail($sformatf("%s at offset %0d: table write answered OKAY but the word is %h",
+                               reset_name(core, fabric), offset, got_table));
+
+            if (table_target)
+                outcome = (got_table === new_value) ? "new" : "old";
+            else if (core)
+                outcome = "reset";
+            else
+                outcome = (got_words === new_value) ? "new" : "old";
+            line = {line, $sformatf(" %0d:%s/%s", offset, status_name(result), outcome)};
+        end
+        $display("%s: %s over a %s write:%s", test_name, reset_name(core, fabric),
+                 table_target ? "table" : "setting", line);
+    endtask
+
+    task automatic reset_in_traffic(input bit core, input bit fabric, input int frame_base);
+        int index;
+        int waiting;
+        int cut_word;
+
+        // Wait until pixels and words both flow
+        stream_start(0, beat_count, 0, word_count, frame_base);
+        while (words_taken < 50 && pix_next < pix_end)
+            @(posedge clk);
+        if (pix_next >= pix_end)
+            fail("the smoke stream ended before its words began");
+
+        // Reset with an access waiting on the bus, then access in the first cycle after it
+        op_fill = 0;
+        index = op_add(1'b0, ADDR_STATUS, 32'h0);
+        waiting = OP_PENDING;
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        fork
+            ahb_run(1'b1);
+            begin
+                repeat (3) @(posedge hclk);
+                #(DRIVE_DELAY_NS);
+                if (core)
+                    pix_run = 1'b0;
+                reset_pulse(core, fabric, 1'b1);
+                waiting = op_status[index];
+                first_access(core, fabric, 1'b1, ADDR_CTRL, 32'h0000_0000);
+            end
+        join
+        $display("%s: %s in mid-stream at beat %0d and word %0d, waiting access %s, cycle %0d", test_name,
+                 reset_name(core, fabric), pix_taken, words_taken, status_name(waiting), clk_cycle);
+
+        // A core reset loses the frame in progress
+        if (core) begin
+            cut_word = word_next;
+            word_end = word_next;
+        end
+        wait_ready(reset_name(core, fabric));
+
+        if (!core) begin
+            check_settings("after hresetn in mid-stream");
+            stream_finish("stream across hresetn");
+            check_frames(info_frames, info_words0);
+            check_end_status(info_status, frame_base + info_frames);
+        end else begin
+            repeat (100) @(posedge clk);
+            $display("%s: stream cut at word %0d", test_name, cut_word);
+            check_reset_values({"after ", reset_name(core, fabric)});
+
+            // Tables survive: set up the registers only
+            run_writes(1'b0, 1'b1, 1'b0, "register setup");
+            check_settings("after register setup");
+            stream_start(0, beat_count, 0, word_count, 0);
+            stream_finish({"stream after ", reset_name(core, fabric)});
+            check_frames(info_frames, info_words0);
+            check_end_status(info_status, info_frames);
+        end
+    endtask
+
+    task automatic test_reset();
+        load_case("smoke");
+        run_writes(1'b0, 1'b0, 1'b0, "setup");
+        reset_in_traffic(1'b0, 1'b1, 0);
+        reset_in_traffic(1'b1, 1'b0, 1);
+        reset_in_traffic(1'b1, 1'b1, 1);
+
+        for (int kind = 0; kind < 3; kind++) begin
+            crossing_sweep(kind != 0, kind != 1, 1'b0, 12);
+            crossing_sweep(kind != 0, kind != 1, 1'b1, 12);
+        end
+    endtask
+
+    task automatic test_bist();
+        longint start_cycle;
+        longint done_cycle;
+        logic [31:0] ctrl;
+
+        load_case("smoke");
+        run_writes(1'b0, 1'b0, 1'b0, "setup");
+        read_value(ADDR_CTRL, ctrl);
+        write_ok(ADDR_CTRL, ctrl | CTRL_STRESS);
+        stream_start(0, beat_count, 0, word_count, 0);
+        while (pix_taken < 6 * 256)
+            @(posedge clk);
+
+        // Enter BIST mode with frames flowing; the stream is no longer checked
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b1;
+        word_check = 1'b0;
+        $display("%s: bist_mode raised at beat %0d, word %0d, cycle %0d", test_name, pix_taken, words_taken, clk_cycle);
+        repeat (300) @(posedge clk);
+        pix_run = 1'b0;
+        repeat (20) @(posedge clk);
+
+        #(DRIVE_DELAY_NS);
+        bist_start = 1'b1;
+        start_cycle = clk_cycle;
+        repeat (4) @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        bist_start = 1'b0;
+        repeat (16) @(posedge clk);
+        if (bist_done !== 1'b0)
+            fail($sformatf("bist_done %b after bist_start", bist_done));
+
+        // A March C- run over 512 words with two backgrounds takes at least 10240 cycles
+        stall_limit = 400000;
+        while (bist_done !== 1'b1 && clk_cycle - start_cycle < 300000)
+            @(posedge clk);
+        done_cycle = clk_cycle;
+        stall_limit = 20000;
+        progress_cycle = clk_cycle;
+        $display("%s: bist_done after %0d cycles, bist_fail %b", test_name, done_cycle - start_cycle, bist_fail);
+        if (bist_done !== 1'b1)
+            fail("bist_done never rose");
+        if (done_cycle - start_cycle < 10240)
+            fail($sformatf("bist_done after %0d cycles, a full March C- needs at least 10240", done_cycle - start_cycle));
+        if (bist_fail !== 1'b0)
+            fail($sformatf("bist_fail %b", bist_fail));
+        repeat (50) @(posedge clk);
+        if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+            fail($sformatf("bist_done %b, bist_fail %b not held", bist_done, bist_fail));
+
+        // Leave BIST mode, reset the core, reload the tables and code again
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b0;
+        repeat (20) @(posedge clk);
+        reset_pulse(1'b1, 1'b0);
+        word_end = word_next;
+        word_check = 1'b1;
+        wait_ready("rst_n after BIST");
+        check_reset_values("after BIST");
+        run_writes(1'b0, 1'b0, 1'b0, "setup after BIST");
+        stream_start(0, beat_count, 0, word_count, 0);
+        stream_finish("stream after BIST");
+        check_frames(info_frames, info_words0);
+        check_end_status(info_status, info_frames);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "smoke";
+        $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, HCLK_PERIOD_NS);
+
+        // Hold both resets from the start, for the minimum length and more
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        repeat (RESET_HCLK_CYCLES + 1) @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+        repeat (4) @(posedge clk);
+        monitor_on = 1'b1;
+        wait_ready("power-up reset");
+        $display("%s: out of reset, cycle %0d", test_name, clk_cycle);
+
+        case (test_name)
+            "smoke":        run_case("smoke", 1'b1);
+            "sustained":    test_sustained();
+            "virus":        test_virus();
+            "backpressure": test_backpressure();
+            "ahb":          test_ahb();
+            "reset":        test_reset();
+            "rate":         run_case("rate", 1'b0);
+            "framing":      run_case("framing", 1'b0);
+            "bist":         test_bist();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
