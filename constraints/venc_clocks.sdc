@@ -1,0 +1,31 @@
+# VENC clocks
+
+# Choose the periods of the mode
+if {$venc_mode eq "shift"} {
+    set core_period 40.0
+    set fabric_period 40.0
+} else {
+    set core_period 8.695
+    set fabric_period 13.333
+}
+
+# Core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.30 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Fabric clock
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 0.40 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Apply on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
