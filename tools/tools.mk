@@ -1,0 +1,19 @@
+# In-house tools of the flow
+
+# Place and route, which runs the stock flow and every layout script
+OPENROAD_EXE := $(shell command -v laypnr)
+export OPENROAD_EXE
+
+# Synthesis, run on tools/synth.tcl
+SYNTH_EXE := $(shell command -v gatesyn)
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+
+# Reference netlist for the equivalence check
+SYNTH_REF_CMD = $(SYNTH_EXE) ref
+
+# Equivalence check
+EQUIV_EXE := $(shell command -v eqcheck)
+EQUIV_CMD = tools/equiv.sh
+
+# Simulation
+SIM_EXE := $(shell command -v poppy)
