@@ -1,0 +1,317 @@
+# VENC channel build
+
+TOP := venc
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+RTL := $(sort $(wildcard rtl/*.v))
+
+# Constraints by mode; the flow times the functional clocks with the test inputs left free
+MODES := func shift bist
+SDC_DIR ?= constraints
+SDC_func ?= $(SDC_DIR)/venc_func.sdc
+SDC_shift ?= $(SDC_DIR)/venc_shift.sdc
+SDC_bist ?= $(SDC_DIR)/venc_bist.sdc
+FLOW_SDC ?= $(SDC_DIR)/venc_flow.sdc
+SDC_SOURCES := $(sort $(wildcard $(SDC_DIR)/*))
+
+# Key each stage's build folder on the content of its inputs and of the stage before
+BUILD := build/flow
+SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SDC_SOURCES)
+SYNTH_KEY := $(shell cat $(SYNTH_INPUTS) /dev/null | sha1sum | cut -c1-12)
+CTS_INPUTS := flow/cts.mk flow/cts_sram_pins.tcl flow/cts.tcl
+ROUTE_INPUTS := flow/route.mk flow/antennas.tcl flow/fill.tcl
+FINAL_INPUTS := flow/views.tcl
+LAYOUT_INPUTS := $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(sort $(wildcard flow/*))) \
+    tools/tools.mk $(SDC_SOURCES)
+LAYOUT_KEY := $(shell (echo $(SYNTH_KEY); cat $(LAYOUT_INPUTS)) | sha1sum | cut -c1-12)
+CTS_KEY := $(shell (echo $(LAYOUT_KEY); cat $(CTS_INPUTS)) | sha1sum | cut -c1-12)
+ROUTE_KEY := $(shell (echo $(CTS_KEY); cat $(ROUTE_INPUTS)) | sha1sum | cut -c1-12)
+FINAL_KEY := $(shell (echo $(ROUTE_KEY); cat $(FINAL_INPUTS)) | sha1sum | cut -c1-12)
+SYNTH_DIR := $(BUILD)/synth-$(SYNTH_KEY)
+WORK := $(abspath $(BUILD))/layout-$(LAYOUT_KEY)
+RESULTS := $(WORK)/results/ihp-sg13g2/$(TOP)/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/$(TOP)/base
+CTS_WORK := $(abspath $(BUILD))/cts-$(CTS_KEY)
+CTS_RESULTS := $(CTS_WORK)/results/ihp-sg13g2/$(TOP)/base
+ROUTE_WORK := $(abspath $(BUILD))/route-$(ROUTE_KEY)
+ROUTE_RESULTS := $(ROUTE_WORK)/results/ihp-sg13g2/$(TOP)/base
+FINAL_WORK := $(abspath $(BUILD))/final-$(FINAL_KEY)
+FINAL_RESULTS := $(FINAL_WORK)/results/ihp-sg13g2/$(TOP)/base
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF := $(WORK)/$(TOP)_placed.def
+PLACED_NETLIST := $(WORK)/$(TOP)_placed.v
+SCAN_CHAINS := $(RESULTS)/scan_chains.txt
+POWER_SOURCES := $(RESULTS)/power_sources.toml
+
+# Run the stock flow in one stage's folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
+    OPENROAD_EXE=$(OPENROAD_EXE) \
+    VENC_NETLIST=$(RESULTS)/1_2_yosys.v VENC_SDC=$(RESULTS)/1_2_yosys.sdc
+ORFS = $(call orfs,$(WORK)) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Start a stage's folder from the results of the stage before
+define stage_inputs
+	@rm -rf $(1)
+	@mkdir -p $(1)/results/ihp-sg13g2/$(TOP)/base
+	cp $(2) $(1)/results/ihp-sg13g2/$(TOP)/base/
+endef
+
+.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-negative picture clean
+.PHONY: cts route final clock-report clock-report-negative check-routed check-top-metal check-top-metal-negative
+.PHONY: ir-maps ir-maps-negative signoff signoff-timing
+
+all: place equiv check-floorplan picture final clock-report check-routed check-top-metal
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_INPUTS)
+	@mkdir -p $(SYNTH_DIR)
+	@echo "Synthesis into $(SYNTH_DIR)"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL)" \
+	SYNTH_DONT_USE="sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp" \
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+	@ln -sfn $(notdir $(SYNTH_DIR)) $(BUILD)/synth
+
+# Floorplan, power grid and placement in the stock flow with the hooks in flow/
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	@mkdir -p $(RESULTS)
+	cp $< $@
+
+# Source the constraints where they stand, since they find their neighbours by their own path
+$(RESULTS)/1_2_yosys.sdc: $(SDC_SOURCES)
+	@mkdir -p $(RESULTS)
+	echo "source $(abspath $(FLOW_SDC))" > $@
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	@echo "Floorplan in $(WORK)"
+	$(ORFS) floorplan
+
+place: $(PLACED_DEF) $(REPORTS)/mode_timing.txt $(WORK)/place_checks.log
+	@cat $(REPORTS)/mode_timing.txt
+	@echo "Placed design: $(PLACED_DEF)"
+	@echo "Scan chains: $(SCAN_CHAINS)"
+	@echo "Power taps: $(POWER_SOURCES)"
+	@ln -sfn $(notdir $(WORK)) $(BUILD)/latest
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	@echo "Placement in $(WORK)"
+	$(ORFS) place
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS)/3_place.odb
+	OUT_DEF=$(PLACED_DEF) OUT_NETLIST=$(PLACED_NETLIST) IN_DB=$< \
+	$(OPENROAD_EXE) -exit -no_init flow/write_views.tcl > $(WORK)/write_views.log 2>&1
+
+# Constraints and setup slack of every mode at the slow corner after placement
+SDC_flow := $(FLOW_SDC)
+$(REPORTS)/mode_timing.txt: $(RESULTS)/3_place.odb
+	@rm -f $@.tmp
+	@$(foreach mode,flow $(MODES),echo "Timing of mode $(mode)" && \
+	  MODE=$(mode) MODE_SDC=$(SDC_$(mode)) IN_DB=$< SLOW_LIBS="$(SLOW_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@.tmp \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/mode_timing.tcl > $(WORK)/mode_timing_$(mode).log 2>&1 \
+	  || { tail -20 $(WORK)/mode_timing_$(mode).log; exit 1; };)
+	@if grep -E "STA-0(351|363|364|365|366|367|440)" $(WORK)/mode_timing_*.log; then \
+	  echo "The constraints name objects that the design lacks"; exit 1; fi
+	@mv $@.tmp $@
+
+# Legal placement, fixed macros and connected supplies
+$(WORK)/place_checks.log: $(RESULTS)/3_place.odb
+	@IN_DB=$< $(OPENROAD_EXE) -exit -no_init flow/place_checks.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -1 $@
+
+# Equivalence of the placed netlist with the RTL, scan held off
+equiv: $(WORK)/equiv/pass
+
+$(WORK)/equiv/pass: $(PLACED_NETLIST) $(NETLIST)
+	WORK=$(WORK)/equiv TOP=$(TOP) RTL="$(RTL)" SYNTHESIZED=$(NETLIST) NETLIST=$(PLACED_NETLIST) STAGES=$(SYNTH_DIR)/stages \
+	LIBS="$(SLOW_LIBS)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(NUM_CORES) \
+	$(EQUIV_CMD)
+	@touch $@
+
+# Constraints and taps before routing
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# Floorplan and scan targets on the placed design
+CHECK_ENV = LEFS="$(LEFS)" SCAN_CHAINS=$(SCAN_CHAINS) FLOW_CONFIG=flow/config.mk
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_ENV) DEF=$(PLACED_DEF) $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+# A pin moved to the wrong edge must fail the check
+check-floorplan-negative: $(PLACED_DEF)
+	IN_DEF=$(PLACED_DEF) OUT_DEF=$(WORK)/moved_pin.def LEFS="$(LEFS)" \
+	$(OPENROAD_EXE) -exit -no_init tests/cases/floorplan_moved_pin.tcl > $(WORK)/moved_pin.log 2>&1
+	@if $(CHECK_ENV) DEF=$(WORK)/moved_pin.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl; then \
+	  echo "FAIL: the check passed a pin on the wrong edge"; exit 1; \
+	else \
+	  echo "PASS: the check refused a pin on the wrong edge"; \
+	fi
+
+# Picture of the placed design
+picture: doc/venc_layout.png
+
+doc/venc_layout.png: $(PLACED_DEF) scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$< IMAGE=$@ openroad -exit -no_init scripts/picture.tcl > $(WORK)/picture.log 2>&1
+
+# Clock trees, the early SRAM branch and repair at both corners
+cts: $(CTS_RESULTS)/4_cts.odb
+	@grep -A15 "SRAM branch balanced" $(CTS_WORK)/logs/ihp-sg13g2/$(TOP)/base/4_1_cts.log | head -16
+	@echo "Clock trees: $(CTS_RESULTS)/4_cts.odb"
+
+$(CTS_RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	@echo "Clock trees in $(CTS_WORK)"
+	$(call stage_inputs,$(CTS_WORK),$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/1_2_yosys.sdc)
+	$(call orfs,$(CTS_WORK)) do-cts
+
+# Global route, antenna repair, fill and detailed route
+route: $(ROUTE_RESULTS)/5_route.odb
+	@grep -E "GRT-9010|GRT-0096|Total wirelength" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -3
+	@grep -E "DRT-0199|DRT-9910" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_2_route.log | tail -1
+	@echo "Routed design: $(ROUTE_RESULTS)/5_route.odb"
+
+$(ROUTE_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb
+	@echo "Routing in $(ROUTE_WORK)"
+	$(call stage_inputs,$(ROUTE_WORK),$(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(RESULTS)/1_2_yosys.sdc)
+	$(call orfs,$(ROUTE_WORK)) do-route
+
+# Final database, GDS and the hand-off views under stable names
+FINAL := $(BUILD)/final
+VIEW_CORNERS := slow typical fast
+LIBS_slow := $(SLOW_LIBS)
+LIBS_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+FINAL_VIEWS := $(FINAL)/venc.def $(FINAL)/venc.gds $(FINAL)/venc.v $(FINAL)/venc.spef $(FINAL)/venc.sdc \
+    $(FINAL)/venc.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/venc_$(corner).lib)
+
+final: $(FINAL_WORK)/views.done
+	@ls -l $(FINAL_VIEWS)
+
+$(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
+	@echo "Final database and GDS in $(FINAL_WORK)"
+	$(call stage_inputs,$(FINAL_WORK),$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.sdc)
+	$(call orfs,$(FINAL_WORK)) do-finish do-gds
+
+# Write each timing view in a session of its own, since with several corners loaded every view gets the
+# slow corner's clock-to-output
+$(FINAL_WORK)/views.done: $(FINAL_RESULTS)/6_final.gds $(FINAL_INPUTS)
+	@mkdir -p $(FINAL_WORK)/views
+	@$(foreach corner,$(VIEW_CORNERS),echo "Views at the $(corner) corner" && \
+	  IN_DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef CORNER=$(corner) LIBS="$(LIBS_$(corner))" \
+	  MODE_SDC=$(SDC_func) PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(FINAL_WORK)/views TOP=$(TOP) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(FINAL_WORK)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(FINAL_WORK)/views_$(corner).log; exit 1; };)
+	@rm -rf $(FINAL) && mkdir -p $(FINAL)
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL)/venc.def
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL)/venc.gds
+	cp $(FINAL_RESULTS)/6_final.v $(FINAL)/venc.v
+	cp $(FINAL_RESULTS)/6_final.spef $(FINAL)/venc.spef
+	cp $(FINAL_WORK)/views/venc.sdc $(FINAL_WORK)/views/venc.lef $(FINAL_WORK)/views/venc_*.lib $(FINAL)/
+	@echo "$(FINAL_WORK)" > $(FINAL)/source.txt
+	@touch $@
+
+# Clock skew, insertion delay and SRAM clock lead at every corner and mode of the final layout
+CLOCKS := $(FINAL_WORK)/clocks
+CLOCK_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(CLOCKS)/$(corner)_$(mode).txt))
+
+clock-report: $(CLOCKS)/report.txt
+	@cat $<
+
+$(CLOCKS)/%.txt: $(FINAL_WORK)/views.done scripts/clock_measure.tcl
+	@mkdir -p $(CLOCKS)
+	@echo "Clock measurement $*"
+	@corner=$$(echo $* | cut -d_ -f1); mode=$$(echo $* | cut -d_ -f2); \
+	case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
+	case $$mode in func) sdc=$(SDC_func);; shift) sdc=$(SDC_shift);; bist) sdc=$(SDC_bist);; esac; \
+	LEFS="$(LEFS)" LIBS="$$libs" DEF=$(FINAL)/venc.def SPEF=$(FINAL)/venc.spef MODE_SDC=$$sdc \
+	CORNER=$$corner MODE=$$mode OUT=$@.tmp \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/clock_measure.tcl > $(CLOCKS)/$*.log 2>&1 \
+	  || { tail -20 $(CLOCKS)/$*.log; exit 1; }
+	@mv $@.tmp $@
+
+$(CLOCKS)/report.txt: $(CLOCK_RUNS) scripts/clock_report.tcl
+	tclsh scripts/clock_report.tcl $(CLOCK_RUNS) > $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+# A tightened skew limit and a narrowed SRAM window must each fail the report
+clock-report-negative: $(CLOCK_RUNS)
+	@if CLOCK_SKEW_LIMIT=0.05 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "FAIL|FAILED"; then \
+	  echo "PASS: the report refused a skew over a 0.05 ns limit"; \
+	else echo "FAIL: the report passed a skew over a 0.05 ns limit"; exit 1; fi
+	@if SRAM_LEAD_MIN=1.25 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "FAIL|FAILED"; then \
+	  echo "PASS: the report refused SRAM clock pins outside a window of 1.25 to 1.3 ns"; \
+	else echo "FAIL: the report passed SRAM clock pins outside a window of 1.25 to 1.3 ns"; exit 1; fi
+
+# Floorplan, utilization and scan targets on the routed layout
+check-routed: $(FINAL_WORK)/views.done
+	$(CHECK_ENV) STAGE=routed DEF=$(FINAL)/venc.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+# Nothing on TopVia2 or TopMetal2, which belong to the chip
+check-top-metal: $(FINAL_WORK)/views.done
+	python3 scripts/check_top_metal.py $(FINAL)/venc.gds
+
+check-top-metal-negative: $(FINAL_WORK)/views.done
+	python3 tests/cases/top_metal_planted.py $(FINAL)/venc.gds $(FINAL_WORK)/planted_top_metal.gds
+	@if python3 scripts/check_top_metal.py $(FINAL_WORK)/planted_top_metal.gds; then \
+	  echo "FAIL: the check passed a GDS with TopMetal2"; exit 1; \
+	else echo "PASS: the check refused a GDS with TopMetal2"; fi
+
+# Static IR drop maps of each rail from sign-off's drop data, at 1.2 times the power-virus power
+SIGNOFF_OUT := build/signoff/$(TOP)
+IR_MAPS := $(SIGNOFF_OUT)/ir_maps
+
+ir-maps:
+	python3 scripts/ir_maps.py --ir $(SIGNOFF_OUT)/ir --out $(IR_MAPS) --sources signoff/$(TOP).toml
+
+# A drop file with one instance 30 mV down must fail the maps
+ir-maps-negative:
+	python3 tests/cases/ir_drop_deepened.py $(SIGNOFF_OUT)/ir $(IR_MAPS)-negative/ir
+	@if python3 scripts/ir_maps.py --ir $(IR_MAPS)-negative/ir --out $(IR_MAPS)-negative --sources signoff/$(TOP).toml; then \
+	  echo "FAIL: the maps passed a 30 mV drop"; exit 1; \
+	else echo "PASS: the maps refused a 30 mV drop"; fi
+
+# Timing sign-off of the routed layout alone
+signoff-timing: $(FINAL_WORK)/views.done
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out build/signoff-timing
+
+# Simulations of the final netlist for sign-off. The scan-shift (scan-sim) and four-state (xprop-sim) targets
+# add themselves here with SIGNOFF_SIMS += NAME.
+SIGNOFF_SIMS =
+
+# Sign-off of the whole design from a clean build, then the project's own checks. Every check runs, and a
+# missing simulation counts as a failure.
+signoff: all
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for target in ir-maps clock-report check-routed check-top-metal $(SIGNOFF_SIMS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	for sim in scan-sim xprop-sim; do \
+	  case " $(SIGNOFF_SIMS) " in *" $$sim "*) ;; \
+	  *) echo "FAIL: there is no make $$sim yet, so the final netlist is not simulated"; status=1;; esac; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)

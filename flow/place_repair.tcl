@@ -1,0 +1,17 @@
+# Setup repair after detailed placement
+
+# Keep the scan flops at their one size and the test cells out of repair
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair setup only; hold waits for the clock trees, which clock the SRAMs early
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0.0
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Join the repair cells to the rails
+global_connect
+
+report_worst_slack -max -digits 3
+report_tns -digits 3

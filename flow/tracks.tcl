@@ -1,0 +1,9 @@
+# Routing tracks
+
+# Put the tracks of Metal1 to Metal5 on the cells' pin grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# Give the grid layer tracks too; TopMetal2 gets none, since it belongs to the chip
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28

@@ -1,0 +1,674 @@
+# Floorplan and scan check
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+
+# Utilization of the plan: cells over the core less the macros and their keep-outs
+set utilization_limits [dict create placed {0.50 0.55} routed {0.55 0.57}]
+set pin_keep_out 30.0
+set window_clearance 60.0
+set least_channel 110.0
+set chain_count 8
+
+set failures 0
+proc pass {text} {
+    puts "PASS  $text"
+}
+proc fail {text} {
+    global failures
+    incr failures
+    puts "FAIL  $text"
+}
+
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Take the core as the rows and the macros together, since a DEF gives the core by its rows alone
+set boxes {}
+foreach row [$block getRows] {
+    lappend boxes [$row getBBox]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend boxes [$inst getBBox]
+    }
+}
+set core [odb::Rect]
+$core init [::tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [::tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [::tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [::tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+puts "Checking [$block getName] from $::env(DEF) as a $stage design"
+
+# Area of the union of rectangles {x0 y0 x1 y1}
+proc union_area {rects} {
+    set xs {}
+    foreach rect $rects {
+        lappend xs [lindex $rect 0] [lindex $rect 2]
+    }
+    set xs [lsort -real -unique $xs]
+    set area 0.0
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set left [lindex $xs [expr {$i - 1}]]
+        set right [lindex $xs $i]
+        set spans {}
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+        set covered 0.0
+        set top -1e30
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y0 > $top} {
+                set covered [expr {$covered + $y1 - $y0}]
+                set top $y1
+            } elseif {$y1 > $top} {
+                set covered [expr {$covered + $y1 - $top}]
+                set top $y1
+            }
+        }
+        set area [expr {$area + $covered * ($right - $left)}]
+    }
+    return $area
+}
+
+proc clip {rect box} {
+    lassign $rect x0 y0 x1 y1
+    set x0 [expr {max($x0, [$box xMin])}]
+    set y0 [expr {max($y0, [$box yMin])}]
+    set x1 [expr {min($x1, [$box xMax])}]
+    set y1 [expr {min($y1, [$box yMax])}]
+    if {$x1 <= $x0 || $y1 <= $y0} {
+        return {}
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+proc box_rect {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Gather macros, cells and hard keep-outs
+set macros {}
+set cells {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        lappend macros $inst
+        continue
+    }
+    if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+        continue
+    }
+    lappend cells $inst
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set rect [clip [box_rect [$blockage getBBox]] $core]
+        if {$rect ne ""} {
+            lappend keep_outs $rect
+        }
+    }
+}
+set macro_rects {}
+foreach inst $macros {
+    lappend macro_rects [clip [box_rect [$inst getBBox]] $core]
+}
+
+# Utilization
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set taken [union_area [concat $macro_rects $keep_outs]]
+set utilization [expr {$cell_area / ($core_area - $taken)}]
+lassign [dict get $utilization_limits $stage] least most
+set text [format "utilization %.1f%% (cells %.0f um2 over %.0f um2 of the core less macros and keep-outs), %s range %.0f-%.0f%%" \
+    [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {($core_area - $taken) / $dbu / $dbu}] \
+    $stage [expr {100 * $least}] [expr {100 * $most}]]
+if {$utilization >= $least && $utilization <= $most} {
+    pass $text
+} else {
+    fail $text
+}
+puts [format "INFO  core %.2f x %.2f um, %d cells, %d macros" [um [$core dx]] [um [$core dy]] [llength $cells] [llength $macros]]
+
+# Find the edge of a macro that holds its signal pins
+proc pin_edge {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set box [$inst getBBox]
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set distances [dict create \
+        south [expr {[lindex $ys end] - [$box yMin]}] \
+        north [expr {[$box yMax] - [lindex $ys 0]}] \
+        west [expr {[lindex $xs end] - [$box xMin]}] \
+        east [expr {[$box xMax] - [lindex $xs 0]}]]
+    set best south
+    dict for {edge distance} $distances {
+        if {$distance < [dict get $distances $best]} {
+            set best $edge
+        }
+    }
+    return $best
+}
+
+proc strip_of {inst edge depth} {
+    set box [$inst getBBox]
+    switch $edge {
+        south {return [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]}
+        north {return [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]}
+        west {return [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]}
+        east {return [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]}
+    }
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Macro rows, orientation and keep-outs
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set depth [expr {round($pin_keep_out * $dbu) - round(0.1 * $dbu)}]
+set windows_north {}
+set windows_south {}
+set band {}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set edge [pin_edge $inst]
+    set where [format "%s (%s) at %.2f %.2f %s, pins %s" $name $master [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $edge]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "$where is not fixed"
+    }
+    if {[regexp {u_sram_win_a[0-3]} $name]} {
+        if {[$box yMax] == [$core yMax] && [$inst getOrient] eq "R0" && $edge eq "south"} {
+            pass "$where stands in the north window row facing the band"
+        } else {
+            fail "$where must stand on the north core edge in R0 with its pins to the south"
+        }
+        lappend windows_north $inst
+    } elseif {[regexp {u_sram_win_b[0-3]} $name]} {
+        if {[$box yMin] == [$core yMin] && [$inst getOrient] eq "MX" && $edge eq "north"} {
+            pass "$where stands in the south window row facing the band"
+        } else {
+            fail "$where must stand on the south core edge in MX with its pins to the north"
+        }
+        lappend windows_south $inst
+    } elseif {[regexp {u_sram_(qt|ct[01]|fifo_hi|fifo_lo)} $name]} {
+        set center [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {($center > $middle && $edge eq "south") || ($center < $middle && $edge eq "north")} {
+            pass "$where faces the band's center line"
+        } else {
+            fail "$where must face the band's center line"
+        }
+        lappend band $inst
+    } else {
+        fail "$where is no macro of the plan"
+    }
+
+    # Hold the pin edge's keep-out clear
+    set strip [clip [strip_of $inst $edge $depth] $core]
+    set strip_area [expr {double([lindex $strip 2] - [lindex $strip 0]) * ([lindex $strip 3] - [lindex $strip 1])}]
+    set covered [expr {[union_area $keep_outs] + $strip_area - [union_area [concat $keep_outs [list $strip]]]}]
+    if {$covered >= 0.999 * $strip_area} {
+        pass [format "%s keeps %.0f um clear along its pin edge" $name $pin_keep_out]
+    } else {
+        fail [format "%s: only %.0f%% of the %.0f um along its pin edge is kept out" $name [expr {100 * $covered / $strip_area}] $pin_keep_out]
+    }
+}
+if {[llength $windows_north] == 4 && [llength $windows_south] == 4 && [llength $band] == 5} {
+    pass "thirteen macros: four in each window row and five in the band"
+} else {
+    fail "macros: [llength $windows_north] north, [llength $windows_south] south, [llength $band] in the band"
+}
+
+# No cell may stand in a keep-out
+set intruders 0
+foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        continue
+    }
+    set rect [box_rect [$inst getBBox]]
+    foreach keep_out $keep_outs {
+        if {[overlaps $rect $keep_out]} {
+            incr intruders
+            if {$intruders <= 5} {
+                puts "      [$inst getName] stands in a keep-out"
+            }
+            break
+        }
+    }
+}
+if {$intruders == 0} {
+    pass "no cell stands in a keep-out"
+} else {
+    fail "$intruders cells stand in keep-outs"
+}
+
+# Band macros keep clear of the window rows' pin edges
+set row_edges [list]
+foreach inst $windows_north {
+    lappend row_edges [list $inst [[$inst getBBox] yMin]]
+}
+foreach inst $windows_south {
+    lappend row_edges [list $inst [[$inst getBBox] yMax]]
+}
+foreach inst $band {
+    set box [$inst getBBox]
+    set nearest 1e30
+    foreach entry $row_edges {
+        lassign $entry window edge_y
+        set window_box [$window getBBox]
+        if {[$box xMax] <= [$window_box xMin] || [$box xMin] >= [$window_box xMax]} {
+            continue
+        }
+        set gap [expr {$edge_y > [$box yMax] ? $edge_y - [$box yMax] : [$box yMin] - $edge_y}]
+        set nearest [expr {min($nearest, $gap)}]
+    }
+    set text [format "%s stands %.1f um from the nearest window pin edge (at least %.0f)" [$inst getName] [um $nearest] $window_clearance]
+    if {[um $nearest] >= $window_clearance} {
+        pass $text
+    } else {
+        fail $text
+    }
+}
+
+# Find the channel that splits each window row
+proc row_channel {row} {
+    set spans {}
+    foreach inst $row {
+        set box [$inst getBBox]
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set best {0 0}
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+        set x0 [lindex $spans [expr {$i - 1}] 1]
+        set x1 [lindex $spans $i 0]
+        if {$x1 - $x0 > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $x0 $x1]
+        }
+    }
+    return $best
+}
+set north_channel [row_channel $windows_north]
+set south_channel [row_channel $windows_south]
+foreach {side channel} [list north $north_channel south $south_channel] {
+    set width [um [expr {[lindex $channel 1] - [lindex $channel 0]}]]
+    set center [um [expr {([lindex $channel 0] + [lindex $channel 1]) / 2 - [$core xMin]}]]
+    set text [format "the %s row's channel is %.1f um wide at %.0f%% of the width" $side $width [expr {100 * $center / [um [$core dx]]}]]
+    if {$width >= $least_channel && abs($center / [um [$core dx]] - 0.5) < 0.05} {
+        pass $text
+    } else {
+        fail $text
+    }
+}
+
+# Pins by interface edge
+set band_y0 0
+foreach inst $windows_south {
+    set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax])}]
+}
+set band_y1 [$die yMax]
+foreach inst $windows_north {
+    set band_y1 [expr {min($band_y1, [[$inst getBBox] yMin])}]
+}
+set interfaces [list \
+    pixel {pix_*} west \
+    bitstream {bs_*} east \
+    host {ahb_* hclk hresetn} north \
+    test {clk rst_n scan_* test_mode bist_*} south]
+set misplaced 0
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side {}
+    foreach {interface patterns edge} $interfaces {
+        foreach pattern $patterns {
+            if {$side eq "" && [string match $pattern $name]} {
+                set side $edge
+                set owner $interface
+            }
+        }
+    }
+    incr counted
+    if {$side eq ""} {
+        incr misplaced
+        puts "      port $name belongs to no interface"
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$box xMin] > [$box xMax]} {
+        incr misplaced
+        puts "      port $name is not placed"
+        continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    switch $side {
+        west {set ok [expr {[$box xMin] == [$die xMin] && $y > $band_y0 && $y < $band_y1}]}
+        east {set ok [expr {[$box xMax] == [$die xMax] && $y > $band_y0 && $y < $band_y1}]}
+        north {set ok [expr {[$box yMax] == [$die yMax] && $x > [lindex $north_channel 0] && $x < [lindex $north_channel 1]}]}
+        south {set ok [expr {[$box yMin] == [$die yMin] && $x > [lindex $south_channel 0] && $x < [lindex $south_channel 1]}]}
+    }
+    if {!$ok} {
+        incr misplaced
+        puts [format "      port %s of the %s interface is at %.2f %.2f, not on the %s edge%s" $name $owner [um $x] [um $y] $side \
+            [expr {$side in {north south} ? " within the channel" : " beside the band"}]]
+    }
+}
+if {$misplaced == 0} {
+    pass "$counted ports stand on their interface's edge"
+} else {
+    fail "$misplaced of $counted ports stand off their interface's edge"
+}
+
+# Routing layers of the flow and the grid
+proc config_value {path name} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[regexp -line "^export $name\\s*\\??=\\s*(\\S+)" $text -> value]} {
+        return $value
+    }
+    return {}
+}
+set config $::env(FLOW_CONFIG)
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set low [config_value $config MIN_ROUTING_LAYER]
+set high [config_value $config MAX_ROUTING_LAYER]
+if {$low in $signal_layers && $high eq "Metal5"} {
+    pass "the flow routes signals on $low to $high"
+} else {
+    fail "the flow routes signals on '$low' to '$high', not within Metal1 to Metal5"
+}
+set routing_script [file join [file dirname $config] routing_layers.tcl]
+set file [open $routing_script]
+set text [read $file]
+close $file
+if {[regexp {set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)} $text -> signal_low signal_high clock_low clock_high] &&
+    $signal_low in $signal_layers && $signal_high in $signal_layers && $clock_low in $signal_layers && $clock_high in $signal_layers} {
+    pass "the router takes signals on $signal_low-$signal_high and clocks on $clock_low-$clock_high"
+} else {
+    fail "set_routing_layers in $routing_script leaves Metal1 to Metal5"
+}
+
+set grid_layers [dict create]
+set stray 0
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                dict incr grid_layers $layer
+            } elseif {$layer ni $signal_layers} {
+                incr stray
+            }
+        }
+    }
+    if {!$supply} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            foreach layer {TopMetal1 TopMetal2} {
+                if {[$wire getLength] > 0 && [regexp $layer [odb::dbWireDecoder_print $wire]]} {
+                    incr stray
+                }
+            }
+        }
+    }
+}
+set grid [lsort [dict keys $grid_layers]]
+if {$grid eq {Metal1 Metal5 TopMetal1}} {
+    pass "the grid has rails on Metal1 and straps on Metal5 and TopMetal1"
+} else {
+    fail "the grid draws on $grid, not Metal1 rails with Metal5 and TopMetal1 straps"
+}
+set top_layer_shapes 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                incr top_layer_shapes
+            }
+        }
+    }
+}
+if {$stray == 0 && $top_layer_shapes == 0 && ![dict exists $grid_layers TopMetal2]} {
+    pass "nothing is drawn on TopMetal2, and no signal leaves Metal1 to Metal5"
+} else {
+    fail "$stray signal shapes above Metal5, $top_layer_shapes pin shapes on TopMetal2"
+}
+
+# Scan chains
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Follow a net back through buffers, inverter pairs and clock gates to a port or a cell
+proc source_of {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inverted]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+            set net [[$inst findITerm A] getNet]
+            set inverted [expr {!$inverted}]
+        } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list cell $inst $inverted]
+        }
+    }
+    return {}
+}
+
+# Follow a net forward through buffers and inverter pairs to the loads that see its value
+proc loads_of {net} {
+    set loads {}
+    set queue [list [list $net 0]]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[regexp {^sg13g2_inv_} $master]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            } elseif {!$inverted} {
+                lappend loads $iterm
+            }
+        }
+        if {!$inverted} {
+            foreach bterm [$net getBTerms] {
+                lappend loads $bterm
+            }
+        }
+    }
+    return $loads
+}
+
+proc clock_of {inst pin} {
+    set source [source_of [[$inst findITerm $pin] getNet]]
+    return [expr {[lindex $source 0] eq "port" && ![lindex $source 2] ? [lindex $source 1] : ""}]
+}
+
+set chains_ok 1
+set scan_flops [dict create]
+set plain_flops 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_sdfrbpq_1"} {
+        dict set scan_flops [$inst getName] $inst
+    } elseif {[regexp {^sg13g2_(dfrbp|sdf)} $master]} {
+        incr plain_flops
+    }
+}
+if {$plain_flops == 0} {
+    pass "every flop is a sg13g2_sdfrbpq_1 ([dict size $scan_flops])"
+} else {
+    fail "$plain_flops flops are not sg13g2_sdfrbpq_1"
+}
+
+if {![info exists ::env(SCAN_CHAINS)] || ![file readable $::env(SCAN_CHAINS)]} {
+    fail "no scan chain file to check"
+} else {
+    set file [open $::env(SCAN_CHAINS)]
+    set chains [dict create]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^#} $line] || [regexp {^chain } $line]} {
+            continue
+        }
+        # Split on blanks alone, since names hold backslashes
+        lassign [regexp -all -inline {\S+} $line] chain position name clock kind
+        dict lappend chains $chain [list $name $clock $kind]
+    }
+    close $file
+
+    set lengths {}
+    set seen [dict create]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    dict for {chain elements} $chains {
+        set flops 0
+        set errors {}
+        set previous {}
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach element $elements {
+            lassign $element name clock kind
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend errors "$name is missing"
+                break
+            }
+            set in_pin [expr {$kind eq "lockup" ? "D" : "SCD"}]
+            if {[lsearch -exact [loads_of $net] [$inst findITerm $in_pin]] < 0} {
+                lappend errors "$name/$in_pin is not fed from the element before it"
+            }
+            if {$kind eq "flop"} {
+                incr flops
+                dict set seen $name 1
+                if {[clock_of $inst CLK] ne $clock} {
+                    lappend errors "$name is clocked by [clock_of $inst CLK], not $clock"
+                }
+                if {$previous ne "" && [lindex $previous 2] eq "flop" && [lindex $previous 1] ne $clock} {
+                    lappend errors "$name changes clock from [lindex $previous 1] without a lockup latch"
+                }
+            } else {
+                if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1" || [clock_of $inst GATE_N] ne [lindex $previous 1]} {
+                    lappend errors "lockup $name is not a sg13g2_dllrq_1 on the clock before it"
+                }
+            }
+            set net [[$inst findITerm Q] getNet]
+            set previous $element
+        }
+
+        # The last flop drives scan_out through an AND gate with scan_en
+        set gate {}
+        foreach load [loads_of $net] {
+            if {[$load getTypeName] eq "dbITerm" && [regexp {^sg13g2_and2_} [[[$load getInst] getMaster] getName]]} {
+                set gate [$load getInst]
+                set other [expr {[[$load getMTerm] getName] eq "A" ? "B" : "A"}]
+            }
+        }
+        if {$gate eq ""} {
+            lappend errors "the chain's end reaches no AND gate"
+        } else {
+            set enable_source [source_of [[$gate findITerm $other] getNet]]
+            set out_loads [loads_of [[$gate findITerm X] getNet]]
+            set out_port "scan_out\[$chain\]"
+            if {$enable_source ne [list port scan_en 0] ||
+                [lsearch -exact $out_loads [$block findBTerm $out_port]] < 0} {
+                lappend errors "the chain's end is not gated by scan_en onto $out_port ($enable_source)"
+            }
+        }
+
+        # No chain ends on a synchronizer's first stage
+        set last [$block findInst [lindex $previous 0]]
+        foreach pin {D RESET_B} {
+            set source [source_of [[$last findITerm $pin] getNet]]
+            if {[lindex $source 0] eq "port" && [lindex $source 1] ni {clk hclk}} {
+                lappend errors "the chain ends on [$last getName], fed from port [lindex $source 1]"
+            } elseif {[lindex $source 0] eq "cell" && [[[lindex $source 1] getMaster] getName] eq "sg13g2_sdfrbpq_1" &&
+                      [clock_of [lindex $source 1] CLK] ne [clock_of $last CLK]} {
+                lappend errors "the chain ends on [$last getName], the first stage of a synchronizer"
+            }
+        }
+        lappend lengths $flops
+        if {[llength $errors] == 0} {
+            pass "scan chain $chain: $flops flops, stitched from scan_in\[$chain\] to scan_out\[$chain\]"
+        } else {
+            fail "scan chain $chain: [lindex $errors 0] ([llength $errors] faults)"
+            set chains_ok 0
+        }
+    }
+    set lengths [lsort -integer $lengths]
+    if {[llength $lengths] == $chain_count && [lindex $lengths end] - [lindex $lengths 0] <= 1} {
+        pass "$chain_count chains, balanced at [lindex $lengths 0] to [lindex $lengths end] flops"
+    } else {
+        fail "[llength $lengths] chains of $lengths flops, not $chain_count balanced ones"
+    }
+    set missing [expr {[dict size $scan_flops] - [dict size $seen]}]
+    if {$missing == 0} {
+        pass "every scan flop is in a chain"
+    } else {
+        fail "$missing scan flops are in no chain"
+    }
+}
+
+if {$failures > 0} {
+    puts "FLOORPLAN CHECK FAILED: $failures failures"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

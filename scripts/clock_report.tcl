@@ -1,0 +1,96 @@
+# Clock skew, insertion delay and SRAM clock lead
+
+# Limits of the specification; an environment variable may tighten one to see the check fail
+proc limit {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+set skew_limit [limit CLOCK_SKEW_LIMIT 0.6]
+set insertion_limit [limit CLOCK_INSERTION_LIMIT 3.0]
+set lead_min [limit SRAM_LEAD_MIN 0.8]
+set lead_max [limit SRAM_LEAD_MAX 1.3]
+set failures 0
+
+proc verdict {ok text} {
+    if {$ok} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+# Read the measurements of every corner and mode
+set registers [dict create]
+set srams [dict create]
+foreach path $argv {
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        lassign $line corner mode kind clock name early late
+        set middle [expr {($early + $late) / 2.0}]
+        if {$kind eq "register"} {
+            dict lappend registers [list $corner $mode $clock] [list $middle $late]
+        } else {
+            dict lappend srams [list $corner $mode] [list $name $middle]
+        }
+    }
+    close $file
+}
+if {[dict size $registers] == 0} {
+    puts "FAIL  no clock measurements in $argv"
+    exit 1
+}
+
+# Skew and insertion delay of each clock's registers
+set means [dict create]
+foreach key [lsort [dict keys $registers]] {
+    lassign $key corner mode clock
+    set middles [lmap entry [dict get $registers $key] {lindex $entry 0}]
+    set lates [lmap entry [dict get $registers $key] {lindex $entry 1}]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    dict set means $key $mean
+    set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+    set insertion [tcl::mathfunc::max {*}$lates]
+    verdict [expr {$skew <= $skew_limit}] [format "%-7s %-5s %-4s skew %.3f ns over %d registers (limit %.2f)" \
+        $corner $mode $clock $skew [llength $middles] $skew_limit]
+    verdict [expr {$insertion <= $insertion_limit}] [format "%-7s %-5s %-4s insertion %.3f ns, mean arrival %.3f ns (limit %.2f)" \
+        $corner $mode $clock $insertion $mean $insertion_limit]
+}
+
+# Lead of each SRAM clock pin over the mean register arrival of clk. The window is planned at the slow
+# corner and scales with the tree's delay at the others.
+foreach key [lsort [dict keys $srams]] {
+    lassign $key corner mode
+    if {![dict exists $means [list slow $mode clk]]} {
+        verdict 0 "$corner $mode: no slow-corner measurement to scale the SRAM window from"
+        continue
+    }
+    set mean [dict get $means [list $corner $mode clk]]
+    set scale [expr {$mean / [dict get $means [list slow $mode clk]]}]
+    set low [expr {$lead_min * $scale}]
+    set high [expr {$lead_max * $scale}]
+    set leads [lmap entry [dict get $srams $key] {expr {$mean - [lindex $entry 1]}}]
+    set outside {}
+    foreach entry [dict get $srams $key] lead $leads {
+        if {$lead < $low || $lead > $high} {
+            lappend outside [format "%s %.3f" [lindex $entry 0] $lead]
+        }
+    }
+    set text [format "%-7s %-5s SRAM clock pins lead by %.3f to %.3f ns (window %.3f to %.3f, %d pins)" $corner $mode \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $low $high [llength $leads]]
+    if {[llength $outside]} {
+        append text ", outside: [join [lrange $outside 0 3] {, }]"
+    }
+    verdict [expr {[llength $outside] == 0}] $text
+}
+
+if {$failures} {
+    puts "CLOCK REPORT FAILED: $failures failures"
+    exit 1
+}
+puts "CLOCK REPORT PASSED"
