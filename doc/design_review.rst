@@ -83,10 +83,11 @@ Second reading
    ====  ==========================================  ========  ==========================================  ==========================================
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
-   R1    The last window of a frame has no later     Serious   Each window aims at 15/16 of its share.     ``+test=rate`` (rate-controlled frames
-         window to absorb its estimate error, so               This lowers the risk but gives no           complete without ``OVERRUN``); the
-         an ordinary frame can lose its last                   guarantee; a reserve with early block       guarantee stays open in
-         macroblocks                                           ends in the coder is not built              ``signoff/pending``
+   R1    The last window of a frame has no later     Serious   Each window aims at 15/16 of its share and  ``+test=rate`` (rate-controlled frames
+         window to absorb its estimate error, so               the last window at 3/4. In the model no     complete without ``OVERRUN``); the
+         an ordinary frame can lose its last                   frame of 40 test pictures overruns, but     guarantee stays open in
+         macroblocks                                           there is no guarantee; a reserve with       ``signoff/pending``
+                                                               early block ends in the coder is not built
    R2    A budget or frame-size write during video   Serious   Frame size, budget and fixed scale are      ``+test=rate`` changes the settings in
          reaches the units in different frames                 taken at a frame's first beat and travel    mid-frame, acting from the next frame
                                                                with the frame

@@ -174,8 +174,9 @@ length of an escape with a 4-bit escape code. Then
 ``EST[t] = 35 + sum over the 512 coefficients of len(l)``
 
 where 35 stands for the scale field and eight ends of block. ``EST`` fits in
-16 bits. The records of a window are ``ACT`` and ``EST`` of each of its
-macroblocks, and their sums ``SUM_ACT`` and ``SUM_EST[t]`` over the window.
+16 bits. The records of a window are the ``ACT`` of each of its macroblocks
+and the sums ``SUM_ACT`` and ``SUM_EST[t]`` over the window. The rate
+controller needs no estimate of a single macroblock, so none is kept.
 
 Windows and frames
 ------------------
@@ -209,14 +210,16 @@ first) of the frame it subtracts the bits coded in window ``k - 1``:
 macroblocks, scale fields included, whether or not the packer dropped them.
 The window budget is
 
-``B = W - (W >> 4)``, with ``W = (LEFT * INV) >> 24``
+``B = W - (W >> 4)`` where ``M > 16``, and ``B = W - (W >> 2)`` for the
+frame's last window (``M <= 16``), with ``W = (LEFT * INV) >> 24``
 
 and ``INV = floor(2^24 * min(16, M) / M)``, where ``M = FRAME_MBS - 16 k`` is
 the number of macroblocks left in the frame. A full window thus gets its share
 of the bits left by macroblock count, and the last window all of them. The
-budget aims at 15/16 of that share to leave a margin for the estimate error
-of the frame's last window. ``INV`` depends only on the window index, so the
-hardware computes it while the previous window is still being coded.
+budget aims at 15/16 of that share to leave a margin for the estimate error,
+and the last window, which no later window can correct, at 3/4. ``INV``
+depends only on the window index, so the hardware computes it while the
+previous window is still being coded.
 
 The window's base scale index is the smallest ``s`` from 0 to 7 whose estimate
 passes the test below, or 7 if none does. With ``T[0] < ... < T[K-1]`` the
@@ -337,7 +340,35 @@ first quantized coefficient of window ``n + 1``. It is at most 40 cycles.
 
 In the power virus every level is nonzero, so a block has 64 codewords and no
 end of block, and a macroblock 513. Its rate is derived in the section
-Power-virus rate once the second pass is built.
+Power-virus rate.
+
+Power-virus rate
+----------------
+
+The run-level coder sends two events a cycle and pairs them across group,
+block and macroblock boundaries, and the code-table lookups and the packer,
+which takes at most 64 bits a cycle, keep that pace. A power-virus macroblock
+of 513 codewords therefore costs 256.5 cycles, and a window of 16 macroblocks
+4,104 cycles, with no bubble at a block boundary. The window after next cannot
+start its first pass until the window is freed, so two windows take the sum
+of three terms:
+
+.. table:: Power-virus cycles for two windows
+
+   =====================================================  ======
+   Term                                                   Cycles
+   =====================================================  ======
+   Half freed to its next window complete: 4,096 beats
+   and the first pass's latency                           4,179
+   Window complete to the first quantized coefficient     9
+   First quantized coefficient to the last window read    4,116
+   Two windows                                            8,304
+   =====================================================  ======
+
+That is 259.5 cycles a macroblock. 1080p50 needs 115 MHz / (8,160 x 50) =
+281.9 cycles a macroblock, so the power virus keeps real time, and the
+testbench fails above 281. With ordinary content the second pass takes about
+145 cycles a macroblock and the first pass sets the rate, exactly 256 cycles.
 
 Clocks and resets
 -----------------
