@@ -169,13 +169,18 @@ module venc_out_fifo (
             skid_last[skid_wp] <= read_tlast[2];
         end
 
-        if (from_skid) begin
+        if (from_skid)
             bs_tdata <= skid_data[skid_rp];
-            bs_tlast <= skid_last[skid_rp];
-        end else if (bypass) begin
+        else if (bypass)
             bs_tdata <= fs_dout;
+
+        // Reset the frame mark so that no control output is unknown after reset
+        if (rst)
+            bs_tlast <= 1'b0;
+        else if (from_skid)
+            bs_tlast <= skid_last[skid_rp];
+        else if (bypass)
             bs_tlast <= read_tlast[2];
-        end
     end
 
     assign idle = empty & (outstanding == 3'd0) & ~st_frame_sent;
