@@ -67,7 +67,9 @@
       "+test=reset",
       "+test=rate",
       "+test=framing",
-      "+test=bist"
+      "+test=bist",
+      "+test=corners",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

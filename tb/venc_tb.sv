@@ -216,12 +216,14 @@ module venc_tb;
 
     logic [31:0] setup_mem  [0:WRITE_SLOTS-1];
     logic [31:0] mid_mem    [0:WRITE_SLOTS-1];
+    logic [31:0] hold_mem   [0:WRITE_SLOTS-1];
     logic [35:0] pixel_mem  [0:BEAT_SLOTS-1];
     logic [67:0] expect_mem [0:WORD_SLOTS-1];
     logic [31:0] info_mem   [0:7];
 
     int    setup_count  = 0;
     int    mid_count    = 0;
+    int    hold_count   = 0;
     int    beat_count   = 0;
     int    word_count   = 0;
     int    info_frames  = 0;
@@ -261,6 +263,11 @@ module venc_tb;
             $readmemh({directory, "mid.hex"}, mid_mem);
             mid_count = int'(mid_mem[0]);
         end
+        hold_count = 0;
+        if (file_exists({directory, "hold.hex"})) begin
+            $readmemh({directory, "hold.hex"}, hold_mem);
+            hold_count = int'(hold_mem[0]);
+        end
         $readmemh({directory, "pixels.hex"}, pixel_mem);
         beat_count = int'(pixel_mem[0]);
         $readmemh({directory, "expect.hex"}, expect_mem);
@@ -272,7 +279,7 @@ module venc_tb;
         info_words0  = int'(info_mem[3]);
         info_status  = info_mem[4];
 
-        if (2 * setup_count + 1 > WRITE_SLOTS || 2 * mid_count + 1 > WRITE_SLOTS)
+        if (2 * setup_count + 1 > WRITE_SLOTS || 2 * mid_count + 1 > WRITE_SLOTS || 2 * hold_count + 1 > WRITE_SLOTS)
             fail($sformatf("case %s: too many writes", name));
         if (beat_count + 1 > SCRATCH_BEAT)
             fail($sformatf("case %s: %0d beats do not fit", name, beat_count));
@@ -280,8 +287,9 @@ module venc_tb;
             fail($sformatf("case %s: %0d words do not fit", name, word_count));
         if (failures > 0)
             finish_run();
-        $display("%s: case %s, %0d setup writes, %0d mid writes, %0d beats, %0d words, %0d frames, %0d macroblocks, %0d windows",
-                 test_name, name, setup_count, mid_count, beat_count, word_count, info_frames, info_mbs, info_windows);
+        $display("%s: case %s, %0d setup writes, %0d mid writes, %0d holds, %0d beats, %0d words, %0d frames, %0d macroblocks, %0d windows",
+                 test_name, name, setup_count, mid_count, hold_count, beat_count, word_count, info_frames, info_mbs,
+                 info_windows);
     endtask
 
     // ------------------------------------------------------------------
@@ -1565,6 +1573,139 @@ module venc_tb;
         check_end_status(info_status, info_frames);
     endtask
 
+    // Hold the input at a beat inside a frame until the words before it are sent. While the channel
+    // drains, it must never report IDLE and must refuse a table access.
+    localparam int HOLD_CYCLES = 3000;
+
+    task automatic hold_in_frame(input int beat, input int words);
+        logic [31:0] status_value;
+        longint hold_end;
+        int reads;
+        pix_hold_beat = beat;
+        while (pix_next < beat || words_taken < words)
+            @(posedge clk);
+        $display("%s: input held at beat %0d after %0d words, cycle %0d", test_name, beat, words_taken, clk_cycle);
+        hold_end = clk_cycle + HOLD_CYCLES;
+        reads = 0;
+        while (clk_cycle < hold_end) begin
+            read_value(ADDR_STATUS, status_value);
+            reads = reads + 1;
+            if (status_value[0] !== 1'b0) begin
+                fail($sformatf("STATUS %h reports IDLE inside a frame, %0d cycles into the hold", status_value,
+                               clk_cycle - hold_end + HOLD_CYCLES));
+                break;
+            end
+        end
+        expect_error(1'b0, ADDR_QTABLE + 12'h10, 32'h0, 3'b010, "QTABLE read inside a held frame");
+        $display("%s: %0d STATUS reads without IDLE while held, input released at cycle %0d", test_name, reads,
+                 clk_cycle);
+        pix_hold_beat = -1;
+    endtask
+
+    // Play one corner case after a core reset, with its own setup, mid-stream writes and holds
+    task automatic run_corner(input string name);
+        reset_pulse(1'b1, 1'b0);
+        wait_ready({"rst_n before ", name});
+        check_reset_values({"before ", name});
+        load_case(name);
+        run_writes(1'b0, 1'b0, 1'b0, {name, " setup"});
+        check_settings({name, " setup"});
+        pix_hold_beat = -1;
+        if (mid_count > 0)
+            pix_hold_beat = second_frame_beat();
+        else if (hold_count > 0)
+            pix_hold_beat = int'(hold_mem[1]);
+        stream_start(0, beat_count, 0, word_count, 0);
+        if (mid_count > 0) begin
+            while (pix_taken == 0)
+                @(posedge clk);
+            run_writes(1'b1, 1'b0, 1'b0, {name, " mid-stream writes"});
+            pix_hold_beat = -1;
+        end
+        for (int i = 0; i < hold_count; i++)
+            hold_in_frame(int'(hold_mem[1 + 2 * i]), int'(hold_mem[2 + 2 * i]));
+        stream_finish(name);
+        check_frames(info_frames, info_words0);
+        check_end_status(info_status, info_frames);
+    endtask
+
+    task automatic test_corners();
+        pix_gap_percent = 0;
+        bs_ready_percent = 100;
+        run_corner("corner_single");
+        run_corner("corner_activity");
+        run_corner("corner_fill");
+    endtask
+
+    // In test mode each reset pin acts at the first edge of its clock, without the synchronizer
+    task automatic test_testmode();
+        int waited;
+
+        #(DRIVE_DELAY_NS);
+        test_mode = 1'b1;
+        $display("%s: test_mode raised, scan_en low, cycle %0d", test_name, clk_cycle);
+
+        // Take pix_tready low at the first clk edge after rst_n falls
+        load_case("corner_single");
+        run_writes(1'b0, 1'b0, 1'b0, "setup in test mode");
+        waited = 0;
+        while (pix_tready !== 1'b1 && waited < 100) begin
+            @(posedge clk);
+            waited = waited + 1;
+        end
+        if (pix_tready !== 1'b1)
+            fail("pix_tready does not rise after ENABLE is set");
+        @(negedge clk);
+        #(DRIVE_DELAY_NS);
+        rst_n = 1'b0;
+        @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        if (pix_tready !== 1'b0)
+            fail($sformatf("pix_tready %b after the first clk edge of rst_n low in test mode", pix_tready));
+        else
+            $display("%s: pix_tready low at the first clk edge after rst_n fell, cycle %0d", test_name, clk_cycle);
+        repeat (RESET_HCLK_CYCLES) @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        rst_n = 1'b1;
+        wait_ready("rst_n in test mode");
+        check_reset_values("after rst_n in test mode");
+
+        // Cut a waiting transfer with hresetn low for one hclk edge
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        ahb_sel   = 1'b1;
+        ahb_trans = 2'b10;
+        ahb_write = 1'b0;
+        ahb_addr  = ADDR_ID;
+        ahb_size  = 3'b010;
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        bus_idle();
+        repeat (4) @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        if (ahb_readyout !== 1'b0)
+            fail($sformatf("ahb_readyout %b in the fifth data-phase cycle of an ID read", ahb_readyout));
+        hresetn = 1'b0;
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        hresetn = 1'b1;
+        if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== 32'h0)
+            fail($sformatf("readyout %b resp %b rdata %h after one hclk edge of hresetn low in test mode",
+                           ahb_readyout, ahb_resp, ahb_rdata));
+        else
+            $display("%s: ID read cut by one hclk edge of hresetn low, cycle %0d", test_name, clk_cycle);
+        wait_ready("hresetn in test mode");
+
+        // Code in test mode with scan_en low, then in functional mode after both resets
+        run_corner("corner_single");
+        #(DRIVE_DELAY_NS);
+        test_mode = 1'b0;
+        $display("%s: test_mode lowered, cycle %0d", test_name, clk_cycle);
+        reset_pulse(1'b1, 1'b1);
+        wait_ready("both resets after test mode");
+        run_corner("corner_activity");
+    endtask
+
     // ------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------
@@ -1596,6 +1737,8 @@ module venc_tb;
             "rate":         run_case("rate", 1'b0);
             "framing":      run_case("framing", 1'b0);
             "bist":         test_bist();
+            "corners":      test_corners();
+            "testmode":     test_testmode();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
