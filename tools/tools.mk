@@ -17,3 +17,7 @@ EQUIV_CMD = tools/equiv.sh
 
 # Simulation
 SIM_EXE := $(shell command -v poppy)
+
+# Four-state reset and scan-shift simulations of netlists
+XPROP_CMD = tools/xprop.sh
+SCAN_SIM_CMD = tools/scan_sim.sh
