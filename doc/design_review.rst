@@ -21,8 +21,8 @@ Ordinary operation
          AC events needed three code lookups in one            codes, so every event is one table entry;   end-of-block codewords against the model
          cycle, and VC-3's own tables exceed 256               DC size, end-of-block and escape share the
          words                                                 table (specification, Bitstream)
-   O2    The analyzer needed quantizer weights while Moderate  Register copy of the trial factors, loaded  ``+test=ahb`` loads the table, and every
-         the second pass owned the single-port table           by the same host writes, and a table-free   rate-controlled run compares the chosen
+   O2    The analyzer needed the weights while the   Moderate  Register copy of the trial factors, loaded  ``+test=ahb`` loads the table, and every
+         second pass owned the single-port table               by the same host writes, and a table-free   rate-controlled run compares the chosen
                                                                length model (specification, First pass)    scales through the bitstream
    O3    The virus rate left out end-of-block and    Moderate  Rate stated in events per cycle, events     ``+test=virus`` prints
          header codewords                                      carried across groups, end of block left    ``virus_cycles_per_mb`` and fails above
@@ -40,9 +40,9 @@ Limits, errors and mode changes
    ====  ==========================================  ========  ==========================================  ==========================================
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
-   L1    Closed clock gates block the synchronous    Serious   Every gate enable is ORed with the          Four-state simulation from reset with
-         reset and the BIST                                    synchronized reset, ``bist_hold`` and       every gate closed (planned);
-                                                               ``STRESS``                                  ``+test=reset``, ``+test=bist``
+   L1    Closed clock gates block the synchronous    Serious   Every gate enable is ORed with the          ``make xprop-sim``, a four-state
+         reset and the BIST                                    synchronized reset, ``bist_hold`` and       simulation from reset with every gate
+                                                               ``STRESS``                                  closed; ``+test=reset``, ``+test=bist``
    L2    A reset of one domain left settings and     Serious   Settings in a bank on ``clk`` reached       ``+test=reset`` in every cycle of a
          the crossing inconsistent                             through the handshake, IDLE decided by      crossing; ``+test=ahb`` in the first
                                                                the core, waiting access ends with ERROR    cycle after each reset

@@ -10,17 +10,17 @@ Deliverables
 
 .. table::
 
-   =====================  ====================================  ==============================
-   View                   File (after ``make``)                 Note
-   =====================  ====================================  ==============================
-   Layout                 ``build/flow/final/venc.gds``         SRAMs and kit cells included
-   Abstract               ``build/flow/final/venc.lef``         Pins, obstructions, supply pins
-   Netlist                ``build/flow/final/venc.v``           With scan chains
-   Timing views           ``build/flow/final/venc_<corner>.lib``  One session per corner
-   Parasitics             ``build/flow/final/venc_<corner>.spef``
-   Constraints            ``constraints/``                      One set for each mode
-   IR drop maps           ``runs/ir/``                          One for each rail
-   =====================  ====================================  ==============================
+   ============  ======================================  ===============================
+   View          File (after ``make``)                   Note
+   ============  ======================================  ===============================
+   Layout        ``build/flow/final/venc.gds``           SRAMs and kit cells included
+   Abstract      ``build/flow/final/venc.lef``           Pins, obstructions, supply pins
+   Netlist       ``build/flow/final/venc.v``             With scan chains
+   Timing views  ``build/flow/final/venc_<corner>.lib``  One session for each corner
+   Parasitics    ``build/flow/final/venc.spef``
+   Constraints   ``constraints/``                        One set for each mode
+   IR drop maps  ``runs/ir/``                            One for each rail
+   ============  ======================================  ===============================
 
 Bitstream format
 ----------------

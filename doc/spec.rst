@@ -375,12 +375,12 @@ Clocks and resets
 
 .. table:: Clocks
 
-   =======  ==========  =========  ====================================
-   Clock    Frequency   Period     Domain
-   =======  ==========  =========  ====================================
-   ``clk``  115 MHz     8.695 ns   Every unit but the AHB slave
-   ``hclk`` 75 MHz      13.333 ns  AHB slave and its side of the crossing
-   =======  ==========  =========  ====================================
+   ========  =========  =========  ======================================
+   Clock     Frequency  Period     Domain
+   ========  =========  =========  ======================================
+   ``clk``   115 MHz    8.695 ns   Every unit but the AHB slave
+   ``hclk``  75 MHz     13.333 ns  AHB slave and its side of the crossing
+   ========  =========  =========  ======================================
 
 The two clocks are asynchronous. Each active-low reset is synchronized into
 its own domain by two flops and then used as a synchronous reset. Every unit
@@ -448,15 +448,15 @@ Memories
 
 .. table:: SRAM macros
 
-   ==================  =================================  =====  ===================  ==========
-   Use                 Macro                              Count  Size (um)            Area (mm2)
-   ==================  =================================  =====  ===================  ==========
-   Window half A, B    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8    784.48 x 191.34      1.201
-   Quantizer table     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1    416.64 x 118.78      0.049
-   Code tables         ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2    416.64 x 118.78      0.099
-   Output FIFO         ``RM_IHPSG13_2P_512x32_c2_bm_bist``  2    685.49 x 219.77      0.301
-   Total                                                   13                         1.651
-   ==================  =================================  =====  ===================  ==========
+   ================  ===================================  =====  ===============  ==========
+   Use               Macro                                Count  Size (um)        Area (mm2)
+   ================  ===================================  =====  ===============  ==========
+   Window half A, B  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8      784.48 x 191.34  1.201
+   Quantizer table   ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1      416.64 x 118.78  0.049
+   Code tables       ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2      416.64 x 118.78  0.099
+   Output FIFO       ``RM_IHPSG13_2P_512x32_c2_bm_bist``  2      685.49 x 219.77  0.301
+   Total                                                  13                      1.651
+   ================  ===================================  =====  ===============  ==========
 
 A window half holds 16 macroblocks of 512 coefficients, 8,192 coefficients in
 4 x 512 words of four. Each block is spread over the four SRAMs of its half so
@@ -507,18 +507,18 @@ registers and input flops.
 
 .. table:: Sizes of the core, from the plan's estimate
 
-   ====================================================  ================
-   Item                                                  Value
-   ====================================================  ================
-   Row of four 512x64 SRAMs and the channel              4 x 784.48 + 120 = 3,258 um
-   Core width                                            about 3,300 um
-   Band between the rows                                 1,100 - 2 x 191.34 = 717 um
-   Core area                                             3.63 mm2
-   Macro area                                            1.65 mm2
-   Pin-edge keep-outs (8 x 784 + 3 x 417 + 2 x 685) x 30  0.27 mm2
-   Placeable area                                        1.71 mm2
-   Standard-cell area at 56%                             0.96 mm2
-   ====================================================  ================
+   =========================================================  ===========================
+   Item                                                       Value
+   =========================================================  ===========================
+   Row of four 512x64 SRAMs and the channel                   4 x 784.48 + 120 = 3,258 um
+   Core width                                                 about 3,300 um
+   Band between the rows                                      1,100 - 2 x 191.34 = 717 um
+   Core area                                                  3.63 mm2
+   Macro area                                                 1.65 mm2
+   Pin-edge keep-outs, (8 x 784 + 3 x 417 + 2 x 685) x 30 um  0.27 mm2
+   Placeable area                                             1.71 mm2
+   Standard-cell area at 56%                                  0.96 mm2
+   =========================================================  ===========================
 
 Utilization is the standard-cell area, with scan, tree and repair cells and
 without fill and decap, over the core area less the macros and their
@@ -554,3 +554,48 @@ a read, so that every SRAM is accessed in every cycle. A FIFO read caused by
 so that every level is nonzero and the codes are the longest. Its frame budget
 is above its coded size, so nothing is dropped, and it runs for under 50,000
 cycles. Its activity gives the power for the IR analysis.
+
+Verification
+------------
+
+The reference model (``model/venc_model.py``) follows this specification and
+writes the testbench's cases with ``tests/gen_cases.py``. The self-checking
+testbench ``venc_tb`` compares every output word and ``bs_tlast`` with the
+model's stream and the status bits at the end of each case.
+
+.. table:: Testbench runs
+
+   ========================  ==============================================================
+   Run                       What it checks
+   ========================  ==============================================================
+   ``+test=smoke``           One frame of 20 macroblocks at a fixed scale, with DC, escape and
+                             end-of-block codewords in one macroblock
+   ``+test=sustained``       128 macroblocks at full rate with rate control, prints
+                             ``FIGURE cycles_per_mb`` (at most 256)
+   ``+test=virus``           The power virus, prints ``FIGURE virus_cycles_per_mb`` (at most 281),
+                             under 50,000 cycles
+   ``+test=backpressure``    Random gaps on ``pix_tvalid`` and ``bs_tready``, with a full FIFO
+   ``+test=ahb``             Registers, tables, ERROR responses, the first cycle after each reset
+   ``+test=reset``           Each reset alone and both together at the minimum length, in
+                             mid-traffic and in each cycle of a crossing
+   ``+test=rate``            Constant frame size, a partial last window, and frames that overrun
+                             after a mid-frame change of settings
+   ``+test=framing``         Every framing rule
+   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
+   ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame filled
+                             exactly before its last codewords
+   ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
+   ========================  ==============================================================
+
+Each case folder under ``tests/cases`` holds ``$readmemh`` files whose first
+value is a count: ``setup.hex`` and ``mid.hex`` (AHB writes as address and data,
+before the stream and after its first beat), ``pixels.hex`` (each beat with
+``pix_tuser`` in bit 33 and ``pix_tlast`` in bit 32), ``expect.hex`` (each
+word with ``bs_tlast`` in bit 64) and the optional ``hold.hex`` (beats at which
+the input pauses). ``info.hex`` holds the frame, macroblock and window counts,
+the first frame's size and the expected status bits.
+
+The 40-cycle turnaround is asserted in the RTL in every run. The netlist checks
+are ``make xprop-sim`` (no control output unknown after reset, started with
+every clock gate closed) and ``make scan-sim`` (a pattern shifted through all
+eight chains).
