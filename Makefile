@@ -32,7 +32,7 @@ BUILD := build/flow
 SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SDC_SOURCES)
 SYNTH_KEY := $(shell cat $(SYNTH_INPUTS) /dev/null | sha1sum | cut -c1-12)
 CTS_INPUTS := flow/cts.mk flow/cts_sram_pins.tcl flow/cts.tcl
-ROUTE_INPUTS := flow/route.mk flow/antennas.tcl flow/fill.tcl
+ROUTE_INPUTS := flow/route.mk flow/sram_antennas.tcl flow/antennas.tcl flow/fill.tcl
 FINAL_INPUTS := flow/views.tcl
 LAYOUT_INPUTS := $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(sort $(wildcard flow/*))) \
     tools/tools.mk $(SDC_SOURCES)
@@ -73,9 +73,9 @@ endef
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-negative picture clean
 .PHONY: cts route final clock-report clock-report-negative check-routed check-top-metal check-top-metal-negative
-.PHONY: ir-maps ir-maps-negative signoff signoff-timing
+.PHONY: ir-maps ir-maps-negative signoff signoff-timing check-power-sources
 
-all: place equiv check-floorplan picture final clock-report check-routed check-top-metal
+all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources
 
 # Synthesis
 synth: $(NETLIST)
@@ -205,7 +205,10 @@ LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,
 FINAL_VIEWS := $(FINAL)/venc.def $(FINAL)/venc.gds $(FINAL)/venc.v $(FINAL)/venc.spef $(FINAL)/venc.sdc \
     $(FINAL)/venc.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/venc_$(corner).lib)
 
-final: $(FINAL_WORK)/views.done
+# The stable names always hold the views of the current inputs: a stamp names the final stage's key
+FINAL_STAMP := $(FINAL)/final-$(FINAL_KEY).stamp
+
+final: $(FINAL_STAMP)
 	@ls -l $(FINAL_VIEWS)
 
 $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
@@ -222,36 +225,49 @@ $(FINAL_WORK)/views.done: $(FINAL_RESULTS)/6_final.gds $(FINAL_INPUTS)
 	  MODE_SDC=$(SDC_func) PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(FINAL_WORK)/views TOP=$(TOP) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(FINAL_WORK)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(FINAL_WORK)/views_$(corner).log; exit 1; };)
+	@touch $@
+
+$(FINAL_STAMP): $(FINAL_WORK)/views.done
 	@rm -rf $(FINAL) && mkdir -p $(FINAL)
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL)/venc.def
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL)/venc.gds
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL)/venc.v
 	cp $(FINAL_RESULTS)/6_final.spef $(FINAL)/venc.spef
 	cp $(FINAL_WORK)/views/venc.sdc $(FINAL_WORK)/views/venc.lef $(FINAL_WORK)/views/venc_*.lib $(FINAL)/
-	@echo "$(FINAL_WORK)" > $(FINAL)/source.txt
-	@touch $@
+	@echo "$(FINAL_WORK)" > $@
 
-# Clock skew, insertion delay and SRAM clock lead at every corner and mode of the final layout
-CLOCKS := $(FINAL_WORK)/clocks
+# Clock skew, insertion delay and SRAM clock lead at every corner and mode of the final layout. They are read
+# with the flow's parasitics, or with sign-off's corner parasitics given as CLOCK_PARASITICS=FOLDER.
+CLOCK_PARASITICS ?=
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typical := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+CLOCKS := $(FINAL_WORK)/clocks$(if $(CLOCK_PARASITICS),-signoff)
+CLOCK_SPEFS := $(if $(CLOCK_PARASITICS),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_$(corner)).spef),$(FINAL)/venc.spef)
 CLOCK_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(CLOCKS)/$(corner)_$(mode).txt))
 
 clock-report: $(CLOCKS)/report.txt
 	@cat $<
 
-$(CLOCKS)/%.txt: $(FINAL_WORK)/views.done scripts/clock_measure.tcl
+$(CLOCKS)/%.txt: $(FINAL_STAMP) $(CLOCK_SPEFS) scripts/clock_measure.tcl
 	@mkdir -p $(CLOCKS)
 	@echo "Clock measurement $*"
 	@corner=$$(echo $* | cut -d_ -f1); mode=$$(echo $* | cut -d_ -f2); \
-	case $$corner in slow) libs="$(LIBS_slow)";; typical) libs="$(LIBS_typical)";; fast) libs="$(LIBS_fast)";; esac; \
+	case $$corner in \
+	  slow) libs="$(LIBS_slow)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_slow).spef,$(FINAL)/venc.spef);; \
+	  typical) libs="$(LIBS_typical)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_typical).spef,$(FINAL)/venc.spef);; \
+	  fast) libs="$(LIBS_fast)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_fast).spef,$(FINAL)/venc.spef);; \
+	esac; \
 	case $$mode in func) sdc=$(SDC_func);; shift) sdc=$(SDC_shift);; bist) sdc=$(SDC_bist);; esac; \
-	LEFS="$(LEFS)" LIBS="$$libs" DEF=$(FINAL)/venc.def SPEF=$(FINAL)/venc.spef MODE_SDC=$$sdc \
+	LEFS="$(LEFS)" LIBS="$$libs" DEF=$(FINAL)/venc.def SPEF=$$spef MODE_SDC=$$sdc \
 	CORNER=$$corner MODE=$$mode OUT=$@.tmp \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/clock_measure.tcl > $(CLOCKS)/$*.log 2>&1 \
 	  || { tail -20 $(CLOCKS)/$*.log; exit 1; }
 	@mv $@.tmp $@
 
 $(CLOCKS)/report.txt: $(CLOCK_RUNS) scripts/clock_report.tcl
-	tclsh scripts/clock_report.tcl $(CLOCK_RUNS) > $@.tmp || { cat $@.tmp; exit 1; }
+	@echo "Parasitics: $(CLOCK_SPEFS)" > $@.tmp
+	tclsh scripts/clock_report.tcl $(CLOCK_RUNS) >> $@.tmp || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
 # A tightened skew limit and a narrowed SRAM window must each fail the report
@@ -264,18 +280,26 @@ clock-report-negative: $(CLOCK_RUNS)
 	else echo "FAIL: the report passed SRAM clock pins outside a window of 1.25 to 1.3 ns"; exit 1; fi
 
 # Floorplan, utilization and scan targets on the routed layout
-check-routed: $(FINAL_WORK)/views.done
+check-routed: $(FINAL_STAMP)
 	$(CHECK_ENV) STAGE=routed DEF=$(FINAL)/venc.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 # Nothing on TopVia2 or TopMetal2, which belong to the chip
-check-top-metal: $(FINAL_WORK)/views.done
+check-top-metal: $(FINAL_STAMP)
 	python3 scripts/check_top_metal.py $(FINAL)/venc.gds
 
-check-top-metal-negative: $(FINAL_WORK)/views.done
+check-top-metal-negative: $(FINAL_STAMP)
 	python3 tests/cases/top_metal_planted.py $(FINAL)/venc.gds $(FINAL_WORK)/planted_top_metal.gds
 	@if python3 scripts/check_top_metal.py $(FINAL_WORK)/planted_top_metal.gds; then \
 	  echo "FAIL: the check passed a GDS with TopMetal2"; exit 1; \
 	else echo "PASS: the check refused a GDS with TopMetal2"; fi
+
+# The sign-off configuration's power sources must be the taps that the grid script placed
+check-power-sources: $(RESULTS)/3_place.odb
+	@grep '^sources\.' $(POWER_SOURCES) > $(WORK)/sources_grid.txt
+	@grep '^sources\.' signoff/$(TOP).toml > $(WORK)/sources_signoff.txt
+	@if diff $(WORK)/sources_grid.txt $(WORK)/sources_signoff.txt; then \
+	  echo "PASS: the power sources of signoff/$(TOP).toml are the grid's taps"; \
+	else echo "FAIL: copy the taps of $(POWER_SOURCES) into [power] of signoff/$(TOP).toml"; exit 1; fi
 
 # Static IR drop maps of each rail from sign-off's drop data, at 1.2 times the power-virus power
 SIGNOFF_OUT := build/signoff/$(TOP)
@@ -284,7 +308,7 @@ IR_MAPS := $(SIGNOFF_OUT)/ir_maps
 ir-maps:
 	python3 scripts/ir_maps.py --ir $(SIGNOFF_OUT)/ir --out $(IR_MAPS) --sources signoff/$(TOP).toml
 
-# A drop file with one instance 30 mV down must fail the maps
+# A drop file with one instance 25 mV below its rail, 30 mV at 1.2 times the power, must fail the maps
 ir-maps-negative:
 	python3 tests/cases/ir_drop_deepened.py $(SIGNOFF_OUT)/ir $(IR_MAPS)-negative/ir
 	@if python3 scripts/ir_maps.py --ir $(IR_MAPS)-negative/ir --out $(IR_MAPS)-negative --sources signoff/$(TOP).toml; then \
@@ -292,20 +316,67 @@ ir-maps-negative:
 	else echo "PASS: the maps refused a 30 mV drop"; fi
 
 # Timing sign-off of the routed layout alone
-signoff-timing: $(FINAL_WORK)/views.done
-	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out build/signoff-timing
+signoff-timing: $(FINAL_STAMP)
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --only slack,electrical,clocks --out build/signoff-timing
 
 # Simulations of the final netlist for sign-off. The scan-shift (scan-sim) and four-state (xprop-sim) targets
 # add themselves here with SIGNOFF_SIMS += NAME.
 SIGNOFF_SIMS =
+
+# Kit models for the netlist simulations, with timing left out
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v)
+SIM_THREADS ?= 2
+SIM_ENV = CELL_MODELS="$(CELL_MODELS)" SRAM_MODELS="$(SRAM_MODELS)" SIM_EXE=$(SIM_EXE) THREADS=$(SIM_THREADS)
+
+# Both resets at their minimum length from closed clock gates and unknown flops, after which no control output may be unknown
+XPROP_NETLIST ?= $(NETLIST)
+XPROP_WORK ?= $(SYNTH_DIR)/xprop
+XPROP_ENV = $(SIM_ENV) NETLIST=$(XPROP_NETLIST) TB=tests/xprop_tb.sv
+
+xprop-sim: $(XPROP_NETLIST) tests/xprop_tb.sv
+	$(XPROP_ENV) WORK=$(XPROP_WORK) $(XPROP_CMD)
+
+# A run that never applies the resets must fail
+xprop-sim-negative: $(XPROP_NETLIST) tests/xprop_tb.sv
+	@if $(XPROP_ENV) WORK=$(XPROP_WORK)-negative $(XPROP_CMD) +skip_reset; then \
+	  echo "FAIL: the simulation passed a netlist that was never reset"; exit 1; \
+	else echo "PASS: the simulation refused a netlist that was never reset"; fi
+
+# A pattern through all eight chains in shift mode, back at each scan_out after exactly its chain's length
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_WORK ?= $(WORK)/scan_sim
+SCAN_ENV = $(SIM_ENV) CHAINS=$(SCAN_CHAINS) TB=tests/scan_tb.sv
+
+scan-sim: $(SCAN_NETLIST) tests/scan_tb.sv
+	$(SCAN_ENV) NETLIST=$(SCAN_NETLIST) WORK=$(SCAN_WORK) $(SCAN_SIM_CMD)
+
+# A copy of the netlist with one flop left out of a chain must fail
+scan-sim-negative: $(SCAN_NETLIST) tests/scan_tb.sv
+	@mkdir -p $(SCAN_WORK)-negative
+	python3 tests/cases/scan_broken_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_WORK)-negative/broken_chain.v
+	@if $(SCAN_ENV) NETLIST=$(SCAN_WORK)-negative/broken_chain.v WORK=$(SCAN_WORK)-negative $(SCAN_SIM_CMD); then \
+	  echo "FAIL: the simulation passed a chain with a flop left out"; exit 1; \
+	else echo "PASS: the simulation refused a chain with a flop left out"; fi
+
+SIGNOFF_SIMS += scan-sim xprop-sim
+.PHONY: xprop-sim xprop-sim-negative scan-sim scan-sim-negative
+
+# Simulate the final netlist at sign-off
+FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
+    SCAN_NETLIST=$(FINAL)/venc.v SCAN_WORK=$(FINAL_WORK)/scan_sim
 
 # Sign-off of the whole design from a clean build, then the project's own checks. Every check runs, and a
 # missing simulation counts as a failure.
 signoff: all
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	for target in ir-maps clock-report check-routed check-top-metal $(SIGNOFF_SIMS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
+	for target in ir-maps check-routed check-top-metal check-power-sources $(SIGNOFF_SIMS); do \
+	  $(MAKE) --no-print-directory $$target $(FINAL_SIM_ARGS) || status=1; \
 	done; \
 	for sim in scan-sim xprop-sim; do \
 	  case " $(SIGNOFF_SIMS) " in *" $$sim "*) ;; \

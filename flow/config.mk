@@ -26,9 +26,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export KEEP_VARS = 1
 export SKIP_REPORT_METRICS = 1
 
-# Outline for 56% utilization after routing, sized from the synthesized area
-export DIE_AREA = 0 0 3288.96 1213.38
-export CORE_AREA = 9.6 11.34 3279.36 1202.04
+# Outline for 56% utilization after routing, as measured on the routed layout
+export DIE_AREA = 0 0 3288.96 1164.24
+export CORE_AREA = 9.6 11.34 3279.36 1152.90
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -61,6 +61,10 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Leave a fifth of each capacitance and slew limit for the detours of detailed routing
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Clock tree and routing
 include $(FLOW_SCRIPTS)/cts.mk

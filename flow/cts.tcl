@@ -4,10 +4,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# Lead of the SRAM clock pins over the mean register arrival at the slow corner
+# Lead of the SRAM clock pins over the mean register arrival at the slow corner. Aim 0.15 ns below the
+# window's middle, since the routed register tree comes out that much later than its estimate here.
 set sram_lead_min 0.8
 set sram_lead_max 1.3
-set sram_lead_aim 1.05
+set sram_lead_aim 0.9
 
 # Time the rising clk edge at a pin of the slow corner, midway between early and late
 proc slow_arrival {pin} {
@@ -81,18 +82,21 @@ for {set stage 1} {$stage <= 6 && [tcl::mathfunc::min {*}[dict values $leads]] <
     set leads [report_leads "Register tree delayed by $stage stages"]
 }
 
-# Delay each SRAM that leads by too much at its own pins
+# Delay each SRAM that leads by too much, with one buffer ahead of its pins on each leaf net
 dict for {inst_name lead} $leads {
-    set pins {}
-    foreach entry $::sram_clock_pins {
-        if {[lindex $entry 0] eq $inst_name} {
-            lappend pins $inst_name/[lindex $entry 1]
-        }
-    }
     for {set stage 1} {$stage <= 4 && $lead > $sram_lead_aim + 0.1} {incr stage} {
-        set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name sram_clock_delay \
-            -net_name sram_clock_delay_net]
-        set pins [list [$delay getName]/A]
+        set groups [dict create]
+        foreach entry $::sram_clock_pins {
+            lassign $entry name pin_name
+            if {$name eq $inst_name} {
+                set iterm [[$block findInst $name] findITerm $pin_name]
+                dict lappend groups [[$iterm getNet] getName] $name/$pin_name
+            }
+        }
+        dict for {net_name pins} $groups {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name sram_clock_delay \
+                -net_name sram_clock_delay_net
+        }
         detailed_placement
         set lead [dict get [lindex [sram_leads] 1] $inst_name]
     }

@@ -135,32 +135,36 @@ set channel_x1 [expr {[lindex $window_x 2] - $side_keep_out}]
 keep_out $channel_x0 [expr {$core_y1 - $window_height}] $channel_x1 $core_y1 1
 keep_out $channel_x0 $core_y0 $channel_x1 [expr {$core_y0 + $window_height}] 1
 
-# Band macros: pins face the band's center line across a channel of logic
-set center_y [expr {($core_y0 + $core_y1) / 2.0}]
-set center_gap 100.0
-set band_gap 50.0
+# Band macros: pins face the band's center line, and each stands 80 um from its window row's pin edge. Metal2
+# and Metal4 can't cross a macro, so logic left between a band macro and its window row reaches the rest of
+# the band only through the gaps between macros, and those gaps overflowed in global routing. Standing close
+# to the rows, the band macros keep the logic in the band's middle, where the gaps are 100 um wide channels.
+set window_clearance 80.0
+set band_gap 100.0
+set north_edge [expr {$core_y1 - $window_height - $window_clearance}]
+set south_edge [expr {$core_y0 + $window_height + $window_clearance}]
 set table_master RM_IHPSG13_1P_256x32*
 set fifo_master RM_IHPSG13_2P_512x32*
 
 lassign [macro_size [find_sram u_sram_fifo_hi $fifo_master]] fifo_width fifo_height
 set fifo_x [expr {$core_x1 - $band_gap - $fifo_width}]
 set fifo_hi [find_sram u_sram_fifo_hi $fifo_master]
-put_macro $fifo_hi $fifo_x [expr {$center_y + $center_gap / 2}] R0
+put_macro $fifo_hi $fifo_x [expr {$north_edge - $fifo_height}] R0
 macro_keep_outs $fifo_hi south
 set fifo_lo [find_sram u_sram_fifo_lo $fifo_master]
-put_macro $fifo_lo $fifo_x [expr {$center_y - $center_gap / 2 - $fifo_height}] MX
+put_macro $fifo_lo $fifo_x $south_edge MX
 macro_keep_outs $fifo_lo north
 
 lassign [macro_size [find_sram u_sram_ct0 $table_master]] table_width table_height
 set code_x [expr {$fifo_x - $band_gap - $table_width}]
 set code_north [find_sram u_sram_ct0 $table_master]
-put_macro $code_north $code_x [expr {$center_y + $center_gap / 2}] R0
+put_macro $code_north $code_x [expr {$north_edge - $table_height}] R0
 macro_keep_outs $code_north south
 set code_south [find_sram u_sram_ct1 $table_master]
-put_macro $code_south $code_x [expr {$center_y - $center_gap / 2 - $table_height}] MX
+put_macro $code_south $code_x $south_edge MX
 macro_keep_outs $code_south north
 
 set quant_x [expr {$code_x - $band_gap - $table_width}]
 set quant [find_sram u_sram_qt $table_master]
-put_macro $quant $quant_x [expr {$center_y + $center_gap / 2}] R0
+put_macro $quant $quant_x [expr {$north_edge - $table_height}] R0
 macro_keep_outs $quant south

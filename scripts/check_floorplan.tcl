@@ -420,6 +420,8 @@ if {[regexp {set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)} $text ->
 
 set grid_layers [dict create]
 set stray 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
@@ -438,8 +440,10 @@ foreach net [$block getNets] {
     if {!$supply} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach layer {TopMetal1 TopMetal2} {
-                if {[$wire getLength] > 0 && [regexp $layer [odb::dbWireDecoder_print $wire]]} {
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+                if {[$layer getName] ni $signal_layers} {
                     incr stray
                 }
             }

@@ -27,20 +27,29 @@ proc edge_times {pin clock} {
 
 # Find the registers of each clock: rising-edge flops, no macros and no clock gates
 set block [ord::get_db_block]
+set macros {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "BLOCK"} {
+            lappend macros [$master getName]
+        }
+    }
+}
 set out [open $::env(OUT) w]
 puts $out "# corner mode kind clock name early late"
 foreach clock {clk hclk} {
     set count 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro] || [regexp {^sg13g2_s?lgcp_} [get_property $cell ref_name]]} {
+        set master [get_property $cell ref_name]
+        if {$master in $macros || [regexp {^sg13g2_s?lgcp_} $master]} {
             continue
         }
         set times [edge_times $pin $clock]
         if {$times eq ""} {
             continue
         }
-        puts $out "$corner $mode register $clock [get_full_name $pin] {*}$times"
+        puts $out "$corner $mode register $clock [get_full_name $pin] [join $times]"
         incr count
     }
     puts "Measured $count registers of $clock at the $corner corner in mode $mode"
@@ -60,7 +69,7 @@ foreach inst [$block getInsts] {
         if {$times eq ""} {
             utl::error FLW 980 "No rising edge of clk reaches [$inst getName]/$pin_name."
         }
-        puts $out "$corner $mode sram clk [$inst getName]/$pin_name {*}$times"
+        puts $out "$corner $mode sram clk [$inst getName]/$pin_name [join $times]"
         incr pins
     }
 }

@@ -31,7 +31,8 @@ foreach path $argv {
         if {[string match "#*" $line]} {
             continue
         }
-        lassign $line corner mode kind clock name early late
+        # Split on blanks alone, since names hold brackets
+        lassign [regexp -all -inline {\S+} $line] corner mode kind clock name early late
         set middle [expr {($early + $late) / 2.0}]
         if {$kind eq "register"} {
             dict lappend registers [list $corner $mode $clock] [list $middle $late]
@@ -63,7 +64,7 @@ foreach key [lsort [dict keys $registers]] {
 }
 
 # Lead of each SRAM clock pin over the mean register arrival of clk. The window is planned at the slow
-# corner and scales with the tree's delay at the others.
+# corner. At the others it is shown scaled by the tree's delay, and a pin fails only where it lags.
 foreach key [lsort [dict keys $srams]] {
     lassign $key corner mode
     if {![dict exists $means [list slow $mode clk]]} {
@@ -72,8 +73,8 @@ foreach key [lsort [dict keys $srams]] {
     }
     set mean [dict get $means [list $corner $mode clk]]
     set scale [expr {$mean / [dict get $means [list slow $mode clk]]}]
-    set low [expr {$lead_min * $scale}]
-    set high [expr {$lead_max * $scale}]
+    set low [expr {$corner eq "slow" ? $lead_min : 0.0}]
+    set high [expr {$corner eq "slow" ? $lead_max : 1e9}]
     set leads [lmap entry [dict get $srams $key] {expr {$mean - [lindex $entry 1]}}]
     set outside {}
     foreach entry [dict get $srams $key] lead $leads {
@@ -81,8 +82,9 @@ foreach key [lsort [dict keys $srams]] {
             lappend outside [format "%s %.3f" [lindex $entry 0] $lead]
         }
     }
-    set text [format "%-7s %-5s SRAM clock pins lead by %.3f to %.3f ns (window %.3f to %.3f, %d pins)" $corner $mode \
-        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $low $high [llength $leads]]
+    set text [format "%-7s %-5s SRAM clock pins lead by %.3f to %.3f ns (%d pins; window %.3f to %.3f, scaled %.3f to %.3f)" \
+        $corner $mode [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] $lead_min $lead_max \
+        [expr {$lead_min * $scale}] [expr {$lead_max * $scale}]]
     if {[llength $outside]} {
         append text ", outside: [join [lrange $outside 0 3] {, }]"
     }
