@@ -384,5 +384,27 @@ signoff: all
 	done; \
 	exit $$status
 
+
+# Continuous integration: the sources and bench, then the flow through placement and its checks
+CI_OUT := build/ci
+CI_STEPS := ci-function place equiv ci-early check-floorplan check-floorplan-negative
+
+.PHONY: ci ci-function ci-early
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
+
+ci-early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_OUT)/early
+
 clean:
 	rm -rf $(BUILD)
