@@ -90,6 +90,21 @@ foreach entry $flops {
 }
 puts "Found [dict size $first_stages] synchronizer first stages"
 
+proc move_first_stage_off_end {members first_stages} {
+    set last [expr {[llength $members] - 1}]
+    if {$last < 1 || ![dict exists $first_stages [lindex $members $last]]} {
+        return $members
+    }
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        set candidate [lindex $members $i]
+        if {![dict exists $first_stages $candidate]} {
+            set members [lreplace $members $i $i [lindex $members $last]]
+            return [lreplace $members $last $last $candidate]
+        }
+    }
+    return $members
+}
+
 # Order the flops along a snake of narrow vertical strips and cut it into balanced chains
 set strip [expr {100 * $dbu}]
 set ordered [sort_by_snake $flops $strip]
@@ -114,22 +129,11 @@ for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
             lappend core $inst
         }
     }
-    set members [concat $fabric $core]
 
-    # End no chain on a synchronizer's first stage
-    set last [expr {[llength $members] - 1}]
-    if {[dict exists $first_stages [lindex $members $last]]} {
-        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-            set candidate [lindex $members $i]
-            if {![dict exists $first_stages $candidate] &&
-                [dict get $domain_of $candidate] eq [dict get $domain_of [lindex $members $last]]} {
-                set members [lreplace $members $i $i [lindex $members $last]]
-                set members [lreplace $members $last $last $candidate]
-                break
-            }
-        }
-    }
-    lappend chains $members
+    # End no segment on a synchronizer's first stage, since a lockup latch or scan_out would load it
+    set fabric [move_first_stage_off_end $fabric $first_stages]
+    set core [move_first_stage_off_end $core $first_stages]
+    lappend chains [concat $fabric $core]
 }
 
 proc output_net {inst pin} {
