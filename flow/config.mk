@@ -44,7 +44,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_taps.tcl
-export EDGE_BUS_WIDTH = 40
+export EDGE_BUS_WIDTH = 24
 
 # Pins and scan chains
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
