@@ -373,7 +373,7 @@ FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
 # missing simulation counts as a failure.
 signoff: all
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
 	for target in ir-maps check-routed check-top-metal check-power-sources $(SIGNOFF_SIMS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_SIM_ARGS) || status=1; \
