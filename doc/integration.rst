@@ -46,3 +46,26 @@ straps must drop their vias. The block draws no TopMetal2. The drop from the
 taps to any instance is within the block's 2% budget; the drop in the chip's
 straps up to the taps is the chip's own. The current of each tap at 1.2 times
 the power-virus power is given below for that budget.
+
+.. table:: Tap currents at 1.2 times the power-virus power (sign-off run of the final layout)
+
+   ====  ==========  =================  ============
+   Rail  Edge        Position (um)      Current (mA)
+   ====  ==========  =================  ============
+   VDD   north       554.56, 1147.90    30.72
+   VDD   north       1644.48, 1147.90   30.31
+   VDD   north       2734.40, 1147.90   29.75
+   VDD   south       1099.52, 16.34     9.70
+   VDD   south       2189.44, 16.34     9.92
+   VSS   south       554.56, 16.34      31.36
+   VSS   south       1644.48, 16.34     30.15
+   VSS   south       2734.40, 16.34     30.51
+   VSS   north       1120.14, 1147.90   8.99
+   VSS   north       2209.99, 1147.90   9.39
+   ====  ==========  =================  ============
+
+Each rail carries 110.4 mA in total. The three taps on each rail's own edge
+feed a 24 um TopMetal1 bus along that edge and take most of the current. Each
+tap is a 6 um square pin on TopMetal1 at the position given, in the block's
+coordinates. The block's own drop from the taps is at most 4.4 mV per rail at
+this current, which leaves the rest of the 24 mV for the chip's straps.

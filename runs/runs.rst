@@ -4,7 +4,8 @@ Runs
 One row per run that reached a stage and was read. WNS and TNS are setup slack
 of the ``func`` mode at the slow corner, hold the worst hold slack at the fast
 corner, overflow the global-route overflow and DRC the router's violation
-count. Area is the standard-cell area.
+count (for sign-off runs, the markers of the kit's DRC deck that sign-off
+counts). Area is the standard-cell area.
 
 .. table::
 
@@ -14,4 +15,15 @@ count. Area is the standard-cell area.
    synth-ts2-first     synthesis       --        --        --         --        --     0.921       synthesis-trial-scales.rst
    synth-ts1           synthesis       --        --        --         --        --     0.780       synthesis-trial-scales.rst
    place-ts2           placement       +0.804    0         not run    --        --     0.825       placement-first.rst
+   route-1             route           -1.145    --        --         2,126     542    --          route-first-pass.rst
+   route-3             route           +0.473    0         +0.082     3,574     0      --          route-first-pass.rst
+   route-7             route           +0.263    0         +0.065     6         0      --          route-first-pass.rst
+   route-15            final           +0.690    0         +0.065     1         0      0.998       route-first-pass.rst
+   signoff-1           sign-off        +0.690    0         +0.065     1         --     0.998       signoff-first.rst
+   signoff-2           sign-off        pass      0         pass       1         33     0.998       signoff-first.rst
+   signoff-3           sign-off        +0.643    0         +0.071     1         0      0.996       signoff-first.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
+
+Run signoff-1 was stopped during its DRC once the crossing failure was known;
+its deck reports were read, but sign-off gave no DRC count. The slack of
+signoff-2 passed, and its figures were overwritten by the next run.
