@@ -6,8 +6,8 @@ any design work, by readings for ordinary operation, for limits, errors and
 mode changes, and for the budgets. A second reading of the plan raised five
 more cases (R1 to R5). Each finding below gives the failing case, its
 severity, the fix that is now in the specification or the reason for none,
-and the test or run that covers it. A cover marked "planned" does not exist
-yet and is listed in ``signoff/pending``.
+and the test or run that covers it. A cover that falls short is listed in
+``signoff/pending``.
 
 Ordinary operation
 ------------------
@@ -64,15 +64,15 @@ Budgets
    ====  ==========================================  ========  ==========================================  ==========================================
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
-   B1    SRAM inputs driven from a flop miss the     Serious   SRAM clock pins clocked 0.8 to 1.3 ns       Sign-off hold at both corners and the
-         1.05 ns hold time by 0.75 ns                          early, giving the read path the time back   clock-window script (planned)
-   B2    The chip's TopMetal2 straps also take part  Serious   Not adopted as a tighter limit. The block   IR run with the ten taps as the only
-         of the 24 mV                                          keeps 2% from its taps, and the             sources (planned); tap currents in the
-                                                               integration notes give each tap's current   integration notes
+   B1    SRAM inputs driven from a flop miss the     Serious   SRAM clock pins clocked 0.8 to 1.3 ns       Sign-off hold at every corner and
+         1.05 ns hold time by 0.75 ns                          early, giving the read path the time back   ``make clock-report``
+   B2    The chip's TopMetal2 straps also take part  Serious   Not adopted as a tighter limit. The block   Sign-off's IR check with the ten taps as
+         of the 24 mV                                          keeps 2% from its taps, and the             the only sources; ``make ir-maps`` and
+                                                               integration notes give each tap's current   the tap currents in the integration notes
    B3    The 31,000-cell estimate left about 12,000  Moderate  Flops, ties, tree buffers and logic         First synthesis run record
          cells for the logic                                   counted on their own lines
-   B4    No signal can cross an SRAM row             Moderate  Each row split by a 120 um channel that     Floorplan check in CI and global route
-                                                               takes the north and south pins              with no overflow (planned)
+   B4    No signal can cross an SRAM row             Moderate  Each row split by a 120 um channel that     Floorplan check in CI; global route ends
+                                                               takes the north and south pins              with 1 track over, listed as pending
    ====  ==========================================  ========  ==========================================  ==========================================
 
 Second reading
