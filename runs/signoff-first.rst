@@ -82,3 +82,21 @@ The kit's extra DRC rules were not part of the run. Run separately on this
 layout, their slit rule ``Slt.c.TM1`` still marked the six edge-bus segments:
 with the 11.34 um between die and core, each bus is 35.34 um wide. This stays
 open in ``signoff/pending``.
+
+Run 4: a clean checkout
+-----------------------
+
+``make signoff`` in a fresh clone of commit ``6fc9c2b``, with an empty build
+folder, rebuilt every stage from synthesis to GDS and gave the same verdict in
+16 minutes 15 seconds on this machine, with every figure within 2% of
+``runs/signoff.csv``::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The clock report, IR maps, routed floorplan check, TopMetal2 check and the
+scan-shift and four-state reset simulations passed in the same run.
+
+A layout with 16 um edge buses, tried for ``Slt.c.TM1``, broke the slew limit
+at the slow corner on two pins by 14 ps after placement moved, and was not
+kept.

@@ -12,7 +12,8 @@ IHP SG13G2 at 115 MHz with thirteen SRAM macros.
 
 The routed database of commit `04efa82` gave **SIGNOFF PASS** in the whole
 run of `signoff run signoff/venc.toml`, and the project's own checks passed on
-the same database (run record `runs/signoff-first.rst`, run 3). The RTL is
+the same database (run record `runs/signoff-first.rst`, run 3). `make signoff`
+from a clean checkout repeats that verdict in about 16 minutes (run 4). The RTL is
 frozen at commit `04b92a7`; a later RTL change needs a reason from a report, a
 review or a failing test. The open items of the project's own are listed in
 `signoff/pending`.
