@@ -13,8 +13,11 @@ ir_drop_pct = 1.66
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# Power-virus power: the steady coding of noise-only frames, between two figures that the run prints
 [power]
 workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 # Core clock
 [[timing.clock]]
@@ -82,3 +85,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_mb"
 max = 256.0
+
+# Rectangular outline at 56% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3830000.0
