@@ -80,7 +80,7 @@ all: place equiv check-floorplan picture final clock-report check-routed check-t
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(SYNTH_INPUTS)
+$(NETLIST): | $(SYNTH_INPUTS)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis into $(SYNTH_DIR)"
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(NUM_CORES) \
@@ -96,7 +96,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	cp $< $@
 
 # Source the constraints where they stand, since they find their neighbours by their own path
-$(RESULTS)/1_2_yosys.sdc: $(SDC_SOURCES)
+$(RESULTS)/1_2_yosys.sdc: | $(SDC_SOURCES)
 	@mkdir -p $(RESULTS)
 	echo "source $(abspath $(FLOW_SDC))" > $@
 
@@ -218,7 +218,7 @@ $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
 
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output
-$(FINAL_WORK)/views.done: $(FINAL_RESULTS)/6_final.gds $(FINAL_INPUTS)
+$(FINAL_WORK)/views.done: $(FINAL_RESULTS)/6_final.gds | $(FINAL_INPUTS)
 	@mkdir -p $(FINAL_WORK)/views
 	@$(foreach corner,$(VIEW_CORNERS),echo "Views at the $(corner) corner" && \
 	  IN_DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef CORNER=$(corner) LIBS="$(LIBS_$(corner))" \
@@ -278,6 +278,24 @@ clock-report-negative: $(CLOCK_RUNS)
 	@if SRAM_LEAD_MIN=1.25 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "FAIL|FAILED"; then \
 	  echo "PASS: the report refused SRAM clock pins outside a window of 1.25 to 1.3 ns"; \
 	else echo "FAIL: the report passed SRAM clock pins outside a window of 1.25 to 1.3 ns"; exit 1; fi
+
+# Five worst setup paths of func at the slow corner and hold paths at the fast corner, on sign-off's parasitics
+WORST_PATHS := $(FINAL_WORK)/worst_paths
+.PHONY: worst-paths
+
+worst-paths: $(FINAL_STAMP)
+	@mkdir -p $(WORST_PATHS)
+	@for run in slow:setup fast:hold; do \
+	  corner=$${run%%:*}; check=$${run##*:}; \
+	  case $$corner in slow) libs="$(LIBS_slow)"; spef=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_slow).spef;; \
+	    fast) libs="$(LIBS_fast)"; spef=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_fast).spef;; esac; \
+	  test -f $$spef || { echo "FAIL: no sign-off parasitics at $$spef"; exit 1; }; \
+	  LEFS="$(LEFS)" LIBS="$$libs" DEF=$(FINAL)/venc.def SPEF=$$spef MODE_SDC=$(SDC_func) \
+	  CORNER=$$corner MODE=func CHECK=$$check OUT=$(WORST_PATHS)/func_$${corner}_$$check.txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/worst_paths.tcl > $(WORST_PATHS)/func_$${corner}_$$check.log 2>&1 \
+	    || { tail -20 $(WORST_PATHS)/func_$${corner}_$$check.log; exit 1; }; \
+	  cat $(WORST_PATHS)/func_$${corner}_$$check.txt; \
+	done
 
 # Floorplan, utilization and scan targets on the routed layout
 check-routed: $(FINAL_STAMP)
