@@ -4,6 +4,7 @@ TOP := venc
 NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
@@ -174,6 +175,14 @@ picture: doc/venc_layout.png
 
 doc/venc_layout.png: $(PLACED_DEF) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$< IMAGE=$@ openroad -exit -no_init scripts/picture.tcl > $(WORK)/picture.log 2>&1
+
+# Picture of the routed layout with the SRAMs named, for the README
+.PHONY: picture-routed
+picture-routed: doc/venc_routed.png
+
+doc/venc_routed.png: $(FINAL_STAMP) scripts/picture_routed.py
+	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 \
+	LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PYTHON_EXE) scripts/picture_routed.py
 
 # Clock trees, the early SRAM branch and repair at both corners
 cts: $(CTS_RESULTS)/4_cts.odb
