@@ -385,6 +385,70 @@ signoff: all
 	exit $$status
 
 
+# Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, and for each corner
+# the timing view and parasitics, and for each mode the resolved constraints
+HANDOFF := build/handoff
+HANDOFF_WORK := $(FINAL_WORK)/handoff
+HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+    $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+HANDOFF_STAMP := $(HANDOFF)/handoff-$(FINAL_KEY).stamp
+FINAL_DB := $(FINAL_RESULTS)/6_final.odb
+CORNER_LIBS = LIBS_slow="$(LIBS_slow)" LIBS_typical="$(LIBS_typical)" LIBS_fast="$(LIBS_fast)"
+CORNER_SPEFS = $(foreach corner,$(VIEW_CORNERS),SPEF_$(corner)=$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
+
+# Capacitance of sign-off's RC corners against the nominal extraction
+RC_SCALE_slow := 1.12
+RC_SCALE_fast := 0.88
+
+handoff: $(HANDOFF_STAMP)
+	@cat $(HANDOFF)/views.txt
+
+$(HANDOFF_WORK)/$(TOP)_typical.spef: $(FINAL_STAMP) scripts/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Extraction of the final layout"
+	@IN_DB=$(FINAL_DB) TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_SPEF=$@ \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+
+$(HANDOFF_WORK)/$(TOP)_slow.spef $(HANDOFF_WORK)/$(TOP)_fast.spef: $(HANDOFF_WORK)/$(TOP)_%.spef: \
+    $(HANDOFF_WORK)/$(TOP)_typical.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $(RC_SCALE_$*) $@ $*
+
+# Resolve each mode's constraints with all three corners loaded, so that one file serves them all
+$(HANDOFF_WORK)/$(TOP)_%.sdc: $(HANDOFF_SPEFS) $(SDC_SOURCES) scripts/handoff_sdc.tcl
+	@echo "Constraints of mode $*"
+	@MODE=$* MODE_SDC=$(SDC_$*) IN_DB=$(FINAL_DB) $(CORNER_LIBS) $(CORNER_SPEFS) \
+	OUT_SDC=$@ OUT_FIGURES=$(HANDOFF_WORK)/slack_$*.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# Write each corner's timing view in a session of its own, from the functional constraints
+$(HANDOFF_WORK)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.spef $(HANDOFF_WORK)/$(TOP)_func.sdc scripts/handoff_lib.tcl
+	@echo "Timing view at the $* corner"
+	@CORNER=$* TOP=$(TOP) LIBS="$(LIBS_$*)" IN_DB=$(FINAL_DB) SPEF=$(HANDOFF_WORK)/$(TOP)_$*.spef \
+	MODE_SDC=$(HANDOFF_WORK)/$(TOP)_func.sdc OUT_LIB=$@ \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+	@grep "Leakage" $(HANDOFF_WORK)/lib_$*.log
+
+$(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/$(TOP).v &: $(FINAL_STAMP) scripts/handoff_layout_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Abstract and netlist"
+	@IN_DB=$(FINAL_DB) OUT_LEF=$(HANDOFF_WORK)/$(TOP).lef OUT_NETLIST=$(HANDOFF_WORK)/$(TOP).v \
+	$(OPENROAD_EXE) -exit -no_init scripts/handoff_layout_views.tcl > $(HANDOFF_WORK)/layout_views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/layout_views.log; exit 1; }
+
+$(HANDOFF_STAMP): $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_VIEWS))
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $^ $(HANDOFF)/
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	@{ echo "Views of layout $(notdir $(FINAL_WORK)) from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with changes')"; \
+	  cd $(HANDOFF) && ls -l $(TOP).* $(TOP)_* | awk '{printf "%-22s %12d bytes\n", $$9, $$5}'; } > $(HANDOFF)/views.txt
+	@echo "$(FINAL_WORK)" > $@
+
+.PHONY: handoff
+
 # Continuous integration: the sources and bench, then the flow through placement and its checks
 CI_OUT := build/ci
 CI_STEPS := ci-function place equiv ci-early check-floorplan check-floorplan-negative
