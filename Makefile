@@ -447,7 +447,129 @@ $(HANDOFF_STAMP): $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_VIEWS))
 	  cd $(HANDOFF) && ls -l $(TOP).* $(TOP)_* | awk '{printf "%-22s %12d bytes\n", $$9, $$5}'; } > $(HANDOFF)/views.txt
 	@echo "$(FINAL_WORK)" > $@
 
-.PHONY: handoff
+# Read every view back: the GDS and abstract against the DEF, the netlist's connections against the DEF's, each
+# SDC in the STA and against the slack of the mode's own constraints, and the abstract and timing view in a
+# top against the flat layout at each corner
+HANDOFF_CHECK := $(FINAL_WORK)/handoff-check
+HANDOFF_CHECKS := gds lef netlist sdc timing
+HANDOFF_LIB_DIR ?= $(HANDOFF)
+HANDOFF_SDC_DIR ?= $(HANDOFF)
+HANDOFF_NETLIST ?= $(HANDOFF)/$(TOP).v
+HANDOFF_CHECK_CORNERS ?= $(VIEW_CORNERS)
+PORT_TOLERANCE := 0.010
+SDC_TOLERANCE := 0.0005
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+.PHONY: handoff handoff-check handoff-check-negative $(addprefix handoff-check-,$(HANDOFF_CHECKS))
+
+handoff-check: $(HANDOFF_STAMP)
+	@pass=0; fail=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  echo "== handoff-check-$$check"; \
+	  if $(MAKE) --no-print-directory handoff-check-$$check; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "FAILED: handoff-check-$$check"; fi; \
+	done; \
+	echo "handoff-check: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+handoff-check-gds: $(HANDOFF_STAMP)
+	python3 scripts/handoff_gds_check.py $(HANDOFF)/$(TOP).gds $(FINAL)/$(TOP).def $(TOP) $(KIT_GDS)
+	python3 scripts/check_top_metal.py $(HANDOFF)/$(TOP).gds
+
+handoff-check-lef: $(HANDOFF_STAMP)
+	python3 scripts/handoff_lef_check.py $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).def signoff/$(TOP).toml $(POWER_SOURCES)
+
+$(HANDOFF_CHECK)/connections_def.txt: $(FINAL_STAMP) scripts/handoff_connectivity.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	@SOURCE=def LEFS="$(LEFS)" IN_FILE=$(FINAL)/$(TOP).def OUT=$@ \
+	$(OPENROAD_EXE) -exit -no_init scripts/handoff_connectivity.tcl > $(HANDOFF_CHECK)/connections_def.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/connections_def.log; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/connections_def.log
+
+handoff-check-netlist: $(HANDOFF_CHECK)/connections_def.txt $(HANDOFF_STAMP)
+	@SOURCE=verilog LEFS="$(LEFS)" LIBS="$(LIBS_slow)" TOP=$(TOP) IN_FILE=$(HANDOFF_NETLIST) \
+	OUT=$(HANDOFF_CHECK)/connections_netlist.txt \
+	$(OPENROAD_EXE) -exit -no_init scripts/handoff_connectivity.tcl > $(HANDOFF_CHECK)/connections_netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/connections_netlist.log; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/connections_netlist.log
+	@if diff $(HANDOFF_CHECK)/connections_def.txt $(HANDOFF_CHECK)/connections_netlist.txt > $(HANDOFF_CHECK)/connections.diff; then \
+	  echo "PASS  $(HANDOFF_NETLIST) has the DEF's instances and connections"; \
+	else head -6 $(HANDOFF_CHECK)/connections.diff; \
+	  echo "FAIL  $(HANDOFF_NETLIST) differs from the DEF in $$(grep -c '^[<>]' $(HANDOFF_CHECK)/connections.diff) lines"; exit 1; fi
+
+handoff-check-sdc: $(HANDOFF_STAMP)
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	for mode in $(MODES); do \
+	  sdc=$(HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc; \
+	  case $$mode in func) own=$(SDC_func);; shift) own=$(SDC_shift);; bist) own=$(SDC_bist);; esac; \
+	  python3 scripts/handoff_sdc_syntax.py $$sdc $$own || status=1; \
+	  LIBS="$(LIBS_slow)" NETLIST=$(HANDOFF_NETLIST) TOP=$(TOP) SDC=$$sdc \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/handoff_sdc_read.tcl > $(HANDOFF_CHECK)/sdc_read_$$mode.log 2>&1 || status=1; \
+	  if grep -iE "warning|error" $(HANDOFF_CHECK)/sdc_read_$$mode.log; then \
+	    echo "FAIL  the STA warned on $$sdc"; status=1; \
+	  elif ! grep -q "Read the constraints" $(HANDOFF_CHECK)/sdc_read_$$mode.log; then \
+	    echo "FAIL  the STA did not finish reading $$sdc"; status=1; \
+	  else echo "PASS  the STA read $$sdc without a warning"; fi; \
+	  MODE=$$mode SDC=$$sdc FIGURES=$(HANDOFF_WORK)/slack_$$mode.txt TOLERANCE=$(SDC_TOLERANCE) IN_DB=$(FINAL_DB) \
+	  $(CORNER_LIBS) $(CORNER_SPEFS) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_sdc_slack.tcl > $(HANDOFF_CHECK)/sdc_slack_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -E "^(PASS|FAIL)  |SDC SLACK|FLW-09" $(HANDOFF_CHECK)/sdc_slack_$$mode.log || { echo "FAIL  no slack comparison for $$mode"; status=1; }; \
+	done; \
+	exit $$status
+
+$(HANDOFF_CHECK)/$(TOP)_top.v: $(HANDOFF_STAMP) scripts/handoff_top.py
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/handoff_top.py $(HANDOFF)/$(TOP).lef $(TOP) $(TOP)_top $@
+
+$(HANDOFF_CHECK)/ports_flat_%.txt: $(HANDOFF_STAMP) scripts/handoff_ports.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	@echo "Port slack of the flat layout at the $* corner"
+	@VIEW=flat CORNER=$* LIBS="$(LIBS_$*)" IN_DB=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP)_$*.spef \
+	MODE_SDC=$(HANDOFF)/$(TOP)_func.sdc OUT=$@.tmp \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $(HANDOFF_CHECK)/ports_flat_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/ports_flat_$*.log; exit 1; }
+	@mv $@.tmp $@
+
+# The top may warn that a pin has no arc (STA-9716): scan_out is constant in the functional mode, and a missing
+# arc on any other port fails the comparison with the flat layout
+handoff-check-timing: $(HANDOFF_CHECK)/$(TOP)_top.v $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK)/ports_flat_$(corner).txt)
+	@status=0; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  log=$(HANDOFF_CHECK)/ports_views_$$corner.log; \
+	  VIEW=views CORNER=$$corner TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(HANDOFF)/$(TOP).lef BLOCK_LIB=$(HANDOFF_LIB_DIR)/$(TOP)_$$corner.lib \
+	  TOP_NETLIST=$(HANDOFF_CHECK)/$(TOP)_top.v TOP=$(TOP)_top MODE_SDC=$(HANDOFF)/$(TOP)_func.sdc \
+	  OUT=$(HANDOFF_CHECK)/ports_views_$$corner.txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; status=1; continue; }; \
+	  if grep -E "WARNING|ERROR" $$log | grep -vE "STA-0347|STA-9716"; then echo "FAIL  the top warned on the views at $$corner"; status=1; fi; \
+	  python3 scripts/handoff_compare_ports.py --corner $$corner --flat $(HANDOFF_CHECK)/ports_flat_$$corner.txt \
+	    --model $(HANDOFF_CHECK)/ports_views_$$corner.txt --tolerance $(PORT_TOLERANCE) \
+	    --table $(HANDOFF_CHECK)/ports_$$corner.txt || status=1; \
+	done; \
+	python3 scripts/handoff_clock_to_output.py $(foreach corner,slow typical fast,$(HANDOFF_LIB_DIR)/$(TOP)_$(corner).lib) || status=1; \
+	exit $$status
+
+# A timing view with one arc removed, an SDC naming a missing pin and a netlist without one tie cell must each fail
+HANDOFF_NEGATIVE := $(HANDOFF_CHECK)/negative
+
+handoff-check-negative: $(HANDOFF_STAMP)
+	@rm -rf $(HANDOFF_NEGATIVE) && mkdir -p $(HANDOFF_NEGATIVE)/lib $(HANDOFF_NEGATIVE)/sdc
+	@cp $(HANDOFF)/$(TOP)_*.lib $(HANDOFF_NEGATIVE)/lib/
+	python3 tests/cases/handoff_arc_removed.py $(HANDOFF)/$(TOP)_slow.lib "pix_tdata[3]" setup_rising $(HANDOFF_NEGATIVE)/lib/$(TOP)_slow.lib
+	@if $(MAKE) --no-print-directory handoff-check-timing HANDOFF_LIB_DIR=$(HANDOFF_NEGATIVE)/lib HANDOFF_CHECK_CORNERS=slow; then \
+	  echo "FAIL: the check passed a timing view without the setup arc of pix_tdata[3]"; exit 1; \
+	else echo "PASS: the check refused a timing view without the setup arc of pix_tdata[3]"; fi
+	@cp $(HANDOFF)/$(TOP)_*.sdc $(HANDOFF_NEGATIVE)/sdc/
+	python3 tests/cases/handoff_pin_renamed.py $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF_NEGATIVE)/sdc/$(TOP)_func.sdc
+	@if $(MAKE) --no-print-directory handoff-check-sdc HANDOFF_SDC_DIR=$(HANDOFF_NEGATIVE)/sdc MODES=func; then \
+	  echo "FAIL: the check passed an SDC that names a missing pin"; exit 1; \
+	else echo "PASS: the check refused an SDC that names a missing pin"; fi
+	python3 tests/cases/handoff_instance_removed.py $(HANDOFF)/$(TOP).v sg13g2_tiehi $(HANDOFF_NEGATIVE)/$(TOP).v
+	@if $(MAKE) --no-print-directory handoff-check-netlist HANDOFF_NETLIST=$(HANDOFF_NEGATIVE)/$(TOP).v; then \
+	  echo "FAIL: the check passed a netlist without one tie cell"; exit 1; \
+	else echo "PASS: the check refused a netlist without one tie cell"; fi
 
 # Continuous integration: the sources and bench, then the flow through placement and its checks
 CI_OUT := build/ci
