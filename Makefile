@@ -551,6 +551,23 @@ handoff-check-timing: $(HANDOFF_CHECK)/$(TOP)_top.v $(foreach corner,$(HANDOFF_C
 	python3 scripts/handoff_clock_to_output.py $(foreach corner,slow typical fast,$(HANDOFF_LIB_DIR)/$(TOP)_$(corner).lib) || status=1; \
 	exit $$status
 
+# Port slack of each interface against its budget, counted from the mean register arrival as specified. The
+# stem is the mode and the corner, as in func_slow.
+$(HANDOFF_CHECK)/ports_budget_%.txt: $(HANDOFF_STAMP) scripts/handoff_ports.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	VIEW=flat BUDGET_FROM=register CORNER=$$corner LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" IN_DB=$(FINAL_DB) \
+	SPEF=$(HANDOFF)/$(TOP)_$$corner.spef MODE_SDC=$(HANDOFF)/$(TOP)_$$mode.sdc OUT=$@.tmp \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $(HANDOFF_CHECK)/ports_budget_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/ports_budget_$*.log; exit 1; }
+	@mv $@.tmp $@
+
+INTERFACE_SLACK := $(foreach run,func_slow func_fast shift_slow shift_fast,$(HANDOFF_CHECK)/ports_budget_$(run).txt)
+
+.PHONY: handoff-interface-slack
+handoff-interface-slack: $(INTERFACE_SLACK) scripts/handoff_interface_slack.py
+	python3 scripts/handoff_interface_slack.py $(INTERFACE_SLACK)
+
 # A timing view with one arc removed, an SDC naming a missing pin and a netlist without one tie cell must each fail
 HANDOFF_NEGATIVE := $(HANDOFF_CHECK)/negative
 

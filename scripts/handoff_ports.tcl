@@ -38,14 +38,18 @@ close $in
 close $constraints
 read_sdc $::env(OUT).sdc
 
-# Count every budget from the clock port in both views, since the reference registers lie inside the block
+# Count every budget from the clock port to compare the views, since the reference registers lie inside the
+# block. Keep the reference registers to measure the port slack against the budgets as specified.
+set budget_from [expr {[info exists ::env(BUDGET_FROM)] ? $::env(BUDGET_FROM) : "port"}]
 set count 0
 foreach line $delays {
-    regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line "" line
+    if {$budget_from eq "port"} {
+        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line "" line
+    }
     eval $line
     incr count
 }
-puts "Applied $count port delays without reference pins"
+puts "Applied $count port delays counted from the clock $budget_from"
 
 # Record the worst setup and hold slack from each input and to each output
 proc port_slack {port side} {
