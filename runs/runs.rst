@@ -23,6 +23,7 @@ counts). Area is the standard-cell area.
    signoff-2           sign-off        pass      0         pass       1         33     0.998       signoff-first.rst
    signoff-3           sign-off        +0.643    0         +0.071     1         0      0.996       signoff-first.rst
    signoff-4-clean     sign-off        pass      0         pass       1         0      0.996       signoff-first.rst
+   handoff-1           hand-off views  +0.644    0         +0.072     --        0      --          handoff.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;

@@ -54,6 +54,8 @@ versions and steps.
 | `make ci` | The test command: sign-off of the sources, bench, coverage and mutants, the flow through placement, equivalence, early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/venc.toml` and the project's own checks |
+| `make handoff` | The hand-off views (GDS, abstract, netlist, timing views, SPEF and SDC of each corner and mode) in `build/handoff` |
+| `make handoff-check` | Reads every hand-off view back against the DEF and the flat layout |
 | `python3 tests/gen_cases.py` | Writes the testbench cases from the reference model |
 | `python3 model/check_model.py` | Checks the reference model |
 
@@ -67,7 +69,7 @@ versions and steps.
 | `model/` | Bit-exact reference model |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | Layout settings and hook scripts |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and the hand-off view scripts |
 | `tools/` | Everything that names the in-house tools |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and a record of each run that decided something |
