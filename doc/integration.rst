@@ -5,49 +5,175 @@ The VENC channel is delivered as one hardened block, ``venc``, for the capture
 chip, which carries four copies stacked north to south. This page gives what
 you need to place, supply, time and test it at the chip level.
 
+Figures marked *handoff-1* come from the hand-off run recorded in the run
+record Hand-off views: layout ``final-0ad3cf0a099b`` with the views and checks
+of commit ``ec159bf``. That layout is not yet signed off, and the closure run
+will replace these figures.
+
 Deliverables
 ------------
 
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``, and ``make handoff-check`` reads each of them back (see the
+run record Hand-off views, Read-back).
+
 .. table::
 
-   ============  ======================================  ===============================
-   View          File (after ``make``)                   Note
-   ============  ======================================  ===============================
-   Layout        ``build/flow/final/venc.gds``           SRAMs and kit cells included
-   Abstract      ``build/flow/final/venc.lef``           Pins, obstructions, supply pins
-   Netlist       ``build/flow/final/venc.v``             With scan chains
-   Timing views  ``build/flow/final/venc_<corner>.lib``  One session for each corner
-   Parasitics    ``build/flow/final/venc.spef``
-   Constraints   ``constraints/``                        One set for each mode
-   IR drop maps  ``runs/ir/``                            One for each rail
-   ============  ======================================  ===============================
+   =============  ================================================  ================================================
+   View           File in ``build/handoff``                         Content
+   =============  ================================================  ================================================
+   Layout         ``venc.gds``                                      Merged, SRAMs and standard cells included
+   Abstract       ``venc.lef``                                      Outline, signal pins, supply taps, obstructions
+   Netlist        ``venc.v``                                        Final, with scan chains, lockup latches, tie
+                                                                    cells and antenna diodes, without fill
+   Timing views   ``venc_slow.lib``, ``_typical``, ``_fast``        ``func`` mode, with leakage
+   Parasitics     ``venc_slow.spef``, ``_typical``, ``_fast``       Sign-off's three RC corners
+   Constraints    ``venc_func.sdc``, ``_shift``, ``_bist``          Every budget resolved to a number
+   IR drop maps   ``runs/ir/`` (in the repository)                  One for each rail
+   =============  ================================================  ================================================
 
-Bitstream format
-----------------
+``views.txt`` in the same folder names the layout and commit of the views and
+gives each file's size.
 
-The bitstream has the structure of VC-3, but its code tables and headers are
-the project's own. It is not meant to be read by a SMPTE VC-3 decoder. Software
-loads the code table and the quantizer table, so a decoder must use the same
-tables.
+Outline and placement
+---------------------
+
+The block is a rectangle of 3,288.96 um by 1,164.24 um with its origin at the
+lower left corner. Place every copy unrotated (orientation N). The views were
+checked in that orientation only. A copy flipped about its horizontal axis
+would put the AHB pins and the ``VDD`` taps on its south edge.
+
+No edge may abut another copy or any other block. A 24 um ``VDD`` bus on
+TopMetal1 runs along the north edge up to the outline, and a ``VSS`` bus along
+the south edge, so the north edge of one copy against the south edge of the
+next would short the rails. The north and south edges also carry the AHB,
+clock, reset, scan and BIST pins, which your routing must reach from outside
+the outline. Leave a channel between the copies that holds at least the
+TopMetal1 spacing (1.64 um) and the routes to those pins. The west edge faces
+the frame-store reader and the east edge the DMA.
+
+The abstract closes Metal1 to Metal5 and TopMetal1 over the whole outline. Your
+router may use TopMetal2 over the block and nothing else, and reaches the
+supply only at the ten taps.
+
+Interfaces
+----------
+
+Every signal pin is a 0.2 um wide pin at the outline. The budgets are the
+specification's and count from the mean clock arrival at the block's
+registers. The slack is the worst of the interface's ports in the flat layout
+with the hand-off SDC and SPEF (*handoff-1*, ``make handoff-interface-slack``),
+setup at the slow corner and hold at the fast corner.
+
+.. table::
+
+   ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
+   Interface                 Edge    Layer   Pins   Position (um)           Clock   Budget      Setup slack  Hold slack
+   ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
+   Pixel input               west    Metal3  36     y 207.8 to 956.4        clk     3.5 ns      +1.583 ns    +0.088 ns
+   Bitstream output          east    Metal3  67     y 348.1 to 790.1        clk     4.3 ns      +1.101 ns    +0.109 ns
+   AHB-Lite                  north   Metal2  88     x 1,589.2 to 1,699.8    hclk    6.0 ns      +4.302 ns    +0.123 ns
+   Scan, in ``shift``        south   Metal2  16     x 1,589.2 to 1,699.8    clk     16 ns       +21.025 ns   +0.038 ns
+   BIST results, ``func``    south   Metal2  2      x 1,589.2 to 1,699.8    clk     4.35 ns     +2.004 ns    +0.364 ns
+   ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
+
+The north pins include ``hclk`` and ``hresetn``. The south pins include
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``bist_mode`` and
+``bist_start``. Outside ``shift`` the specification gives the scan and BIST
+ports no budget, so the constraints give them half the core period.
+
+The timing views hold the ``func`` mode alone. ``scan_out`` has no arc in them
+because ``scan_en`` is low in that mode, and the asynchronous inputs
+(``rst_n``, ``hresetn``, ``bist_mode``, ``bist_start``) get a plain setup arc
+where the flat layout bounds them by one core period. Time scan shift and
+those inputs flat, with ``venc.v``, the SPEF and ``venc_shift.sdc``. In a top
+with one copy the views gave every other port's slack within 4 ps of the flat
+layout at every corner (*handoff-1*).
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 115 MHz and ``hclk`` at 75 MHz, asynchronous to each other. Both
-resets are active low and asynchronous at the pins, and each must stay low for
-at least 8 cycles of ``hclk``. In scan shift both clocks come from the tester
-at 25 MHz with the same edges.
+``clk`` runs at 115 MHz and ``hclk`` at 75 MHz, asynchronous to each other.
+The clock arcs of the timing views include the block's insertion delay, so
+your tree must deliver each clock pin early by that much to meet the budgets
+as specified.
+
+.. table:: Mean clock arrival at the registers after the clock pin (*handoff-1*, ``make clock-report``, flow parasitics)
+
+   =========  ========  ========  ========
+   Clock      Slow      Typical   Fast
+   =========  ========  ========  ========
+   ``clk``    2.322 ns  1.476 ns  1.000 ns
+   ``hclk``   0.530 ns  0.344 ns  0.240 ns
+   =========  ========  ========  ========
+
+The SRAM clock pins lead the ``clk`` registers by 0.91 to 1.07 ns at the slow
+corner, by design. Both resets are active low and asynchronous at the pins.
+Each must stay low for at least 8 cycles of ``hclk`` (107 ns) while both clocks
+run. You may release them in either order. The logic runs from the third
+rising edge of its own clock after its pin rises, and the register port
+answers ERROR until ``clk`` has had 3 rising edges and then ``hclk`` 3 after
+``rst_n`` rises. The VENC interface description (Resets) gives the ports'
+behaviour around each reset.
+
+Scan
+----
+
+Every flop is a scan flop in one of eight chains. Shift runs at up to 25 MHz
+with ``test_mode`` and ``scan_en`` high, both clocks driven by the tester with
+the same edges. A chain shifts on the rising edge, and a pattern reaches its
+``scan_out`` after exactly its length in cycles. ``scan_out`` is an AND of the
+last element and ``scan_en``, so it is low outside shift.
+
+.. table:: Scan chains (*handoff-1*, the stitch's chain list)
+
+   =====  ===============  ================  ======  =========================================
+   Chain  Input            Output            Length  Content
+   =====  ===============  ================  ======  =========================================
+   0      ``scan_in[0]``   ``scan_out[0]``   1,059   ``clk`` flops
+   1      ``scan_in[1]``   ``scan_out[1]``   1,059   ``clk`` flops
+   2      ``scan_in[2]``   ``scan_out[2]``   1,059   ``clk`` flops
+   3      ``scan_in[3]``   ``scan_out[3]``   1,058   ``clk`` flops
+   4      ``scan_in[4]``   ``scan_out[4]``   1,058   ``clk`` flops
+   5      ``scan_in[5]``   ``scan_out[5]``   1,058   122 ``hclk`` flops, a lockup latch, 936 ``clk`` flops
+   6      ``scan_in[6]``   ``scan_out[6]``   1,058   8 ``hclk`` flops, a lockup latch, 1,050 ``clk`` flops
+   7      ``scan_in[7]``   ``scan_out[7]``   1,058   ``clk`` flops
+   =====  ===============  ================  ======  =========================================
+
+The lockup latches (``sg13g2_dllrq_1``) hold the last ``hclk`` bit for half a
+cycle, where the chain passes to the ``clk`` tree. They add no shift cycle.
+The chain lengths change with every new layout. Take them from the chain list
+that the layout build writes (``scan_chains.txt``) and from ``make scan-sim``.
+
+Memory BIST
+-----------
+
+The memory BIST tests all thirteen SRAMs at once at the core clock. The VENC
+interface description (Memory BIST) gives the sequence:
+
+1. Set ``bist_mode``, which stops every functional SRAM access.
+2. After at least 8 ``clk`` cycles, raise ``bist_start`` for at least 3
+   cycles.
+3. Wait for ``bist_done``, which rises 10,248 ``clk`` cycles after
+   ``bist_start`` rises (the testbench's ``+test=bist`` run prints
+   ``bist_done after 10248 cycles``), within one cycle of synchronizer delay.
+4. Read ``bist_fail``, which is high if any SRAM returned wrong data. Both
+   outputs hold until the next start.
+5. Clear ``bist_mode``, reset the core with ``rst_n`` and load the quantizer
+   and code tables again, since the test overwrites them.
 
 Supply
 ------
 
-Each rail enters through five taps on TopMetal1, where the chip's TopMetal2
-straps must drop their vias. The block draws no TopMetal2. The drop from the
-taps to any instance is within the block's 2% budget; the drop in the chip's
-straps up to the taps is the chip's own. The current of each tap at 1.2 times
-the power-virus power is given below for that budget.
+Each rail enters through five taps on TopMetal1, where your TopMetal2 straps
+must drop their vias. Each tap is a 6 um square pin on TopMetal1, and the
+block draws no TopVia2 or TopMetal2. Keep 5 um between TopMetal2 lines where
+one is wider than 5 um and they run side by side for over 50 um (the kit's
+TM2.bR). The drop from the taps to any instance is within the block's 2%
+budget. The drop in your straps up to the taps is the chip's own, and the
+current of each tap is given below for that budget.
 
-.. table:: Tap currents at 1.2 times the power-virus power (sign-off run of the final layout)
+.. table:: Tap currents at 1.2 times the power-virus power (sign-off run 3 of the record First whole sign-off runs, layout of commit 04efa82)
 
    ====  ==========  =================  ============
    Rail  Edge        Position (um)      Current (mA)
@@ -65,7 +191,34 @@ the power-virus power is given below for that budget.
    ====  ==========  =================  ============
 
 Each rail carries 110.4 mA in total. The three taps on each rail's own edge
-feed a 24 um TopMetal1 bus along that edge and take most of the current. Each
-tap is a 6 um square pin on TopMetal1 at the position given, in the block's
-coordinates. The block's own drop from the taps is at most 4.4 mV per rail at
-this current, which leaves the rest of the 24 mV for the chip's straps.
+feed the edge bus and take most of the current. The positions are the feed
+points in the block's coordinates, and each lies inside its tap's pin (the
+abstract of *handoff-1* was checked for that). The pins are not always centred
+on these points: the ``VDD`` pin at 1099.52 spans x 1,096.44 to 1,102.44, and
+the ``VSS`` pin at 1120.14 spans x 1,119.15 to 1,125.15. The block's own drop
+from the taps was at most 4.4 mV per rail at this current, which leaves the
+rest of the 24 mV for the chip's straps. The currents of the layout in
+``build/handoff`` were not measured. The closure run will give them.
+
+Estimates
+---------
+
+These figures rest on models rather than on a measurement of this layout:
+
+- The tap currents and the drop rest on the simulated power-virus activity and
+  the Liberty power of the standard cells and SRAMs, on an earlier layout.
+- The slow and fast parasitics are the one extraction with every capacitance
+  scaled by 1.12 and 0.88, as sign-off takes its RC corners. Resistance is
+  nominal in all three.
+- The leakage in the timing views (77.4 uW slow, 15.9 uW typical, 37.0 uW fast,
+  *handoff-1*) comes from the Liberty leakage of the cells and SRAMs.
+- The clock arrivals above were read with the flow's single nominal
+  extraction, and carry the flow's via resistance.
+
+Bitstream format
+----------------
+
+The bitstream has the structure of VC-3, but its code tables and headers are
+the project's own. It is not meant to be read by a SMPTE VC-3 decoder. Software
+loads the code table and the quantizer table, so a decoder must use the same
+tables.
