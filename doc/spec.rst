@@ -206,9 +206,10 @@ first) of the frame it subtracts the bits coded in window ``k - 1``:
 
 ``LEFT = max(0, LEFT - CODED[k - 1])``
 
-``CODED`` of a window is the sum of the lengths of all codewords of its
-macroblocks, scale fields included, whether or not the packer dropped them.
-The window budget is
+``CODED`` of a window is the sum of the lengths of the codewords that the
+coder sends for its macroblocks, scale fields included. Codewords left out by
+the frame-size guarantee (see Frame size) do not count, and codewords that
+the packer drops do. The window budget is
 
 ``B = W - (W >> 4)`` where ``M > 16``, and ``B = W - (W >> 2)`` for the
 frame's last window (``M <= 16``), with ``W = (LEFT * INV) >> 24``
@@ -289,10 +290,91 @@ bits up to its last word. A codeword that would pass the end of the frame's
 last word is dropped, and so is every later codeword of that frame. The frame
 then ends on its last word as usual, and the sticky ``OVERRUN`` status bit is
 set. The coders keep running, so the activity and the rate controller's
-``CODED`` count do not change.
+``CODED`` count do not change. The frame-size guarantee below keeps every
+frame of at least its minimum size clear of this rule, so the packer drops
+codewords only from a smaller frame.
 
 The format has the structure of VC-3 but is not meant to be read by a SMPTE
 VC-3 decoder.
+
+Frame size
+----------
+
+Every frame must arrive complete at ``FRAME_WORDS`` words, however far its
+last window's estimate falls short. The variable-length coder therefore
+holds back a reserve for the rest of the frame: the shortest coding that it
+can still promise for every block to come, which is a DC codeword and an end
+of block. Before it sends an AC codeword it checks that the bits already sent,
+the codeword itself and the reserve of all that follows still fit in the
+frame. Where they do not, the block ends early. The AC codeword and every
+later AC codeword of the block are left out, and the block's end of block is
+sent as usual. The next block starts afresh.
+
+The reserve is exact and does not depend on the content still to come. With
+``E`` the code length of entry 207 (end of block), it is
+
+- 3 bits for every macroblock of the frame not yet started (its scale field),
+- ``32 + E`` bits for every block not yet started, since a DC codeword is at
+  most 32 bits long (see Bitstream) and an end of block follows it,
+- ``E`` bits for the block in progress, until its end of block is sent or its
+  AC codeword at position 63 is sent in place of one.
+
+The count covers ``FRAME_MBS`` macroblocks from the frame's first codeword.
+The coder keeps the count as the spare bits ``SPARE``, which are the frame's
+bits after the header less the bits sent and less the reserve. At the frame's
+start
+
+``SPARE = 64 * FRAME_WORDS - 64 - FRAME_MBS * (3 + 8 * (32 + E))``
+
+and then for each codeword of length ``n`` in bitstream order:
+
+.. table:: Spare bits of the frame-size guarantee
+
+   ==============================  ============================================  ====================
+   Codeword                        Sent where                                    ``SPARE`` after it
+   ==============================  ============================================  ====================
+   Scale field                     Always                                        ``SPARE``
+   DC codeword                     Always                                        ``SPARE + 32 - n``
+   AC codeword below position 63   The block has not ended, ``n <= SPARE``       ``SPARE - n``
+   AC codeword at position 63      The block has not ended, ``n <= SPARE + E``   ``SPARE + E - n``
+   End of block                    Always                                        ``SPARE``
+   ==============================  ============================================  ====================
+
+An AC codeword that is not sent ends its block, so the block's later AC
+codewords are not sent either. Where the block's last codeword would have
+been its AC codeword at position 63, the end-of-block codeword (entry 207) is
+sent in its place, with ``SPARE`` unchanged. An end of block is never sent
+twice. The scale, the DC codewords and the levels that the coder does not leave out
+are the same as without the guarantee, and the DC predictors follow the DC
+levels as usual.
+
+While ``SPARE`` starts at zero or above it never falls below zero, so the bits
+sent never pass the frame and the packer drops nothing. You must therefore
+give every frame at least
+
+``64 * FRAME_WORDS - 64 >= FRAME_MBS * (3 + 8 * (32 + E))``
+
+which is 291 bits a macroblock with the default code table (``E = 4``). A
+smaller frame starts with ``SPARE`` below zero. Its blocks then end early
+until the reserve that each DC codeword releases brings ``SPARE`` back to
+zero, and the packer's drop rule and ``OVERRUN`` remain the last resort.
+
+A decoder sees an ordinary frame. A block that ended early decodes with zero
+levels after its last sent AC codeword, and nothing in the stream marks it.
+The rule applies to fixed-scale frames as well, whose macroblocks all keep
+the fixed scale. A frame closed early by a new frame start (Framing, rule 1)
+holds back the reserve of the macroblocks that never arrive, and those bits
+become padding. Fill samples and discarded beats (rules 4 and 5) change no
+macroblock count, so they do not touch the reserve.
+
+The rate controller's choice of scales does not change. Its budgets aim
+below the bits left, so in most frames the reserve is never reached and
+no block ends early. The last window's margin now only sets how often the
+guarantee acts.
+
+The coder keeps its own copy of entry 207, written whenever the host writes
+that entry. A core reset does not clear the copy, just as it does not clear
+the table.
 
 Framing
 -------
@@ -578,8 +660,10 @@ model's stream and the status bits at the end of each case.
    ``+test=ahb``             Registers, tables, ERROR responses, the first cycle after each reset
    ``+test=reset``           Each reset alone and both together at the minimum length, in
                              mid-traffic and in each cycle of a crossing
-   ``+test=rate``            Constant frame size, a partial last window, and frames that overrun
-                             after a mid-frame change of settings
+   ``+test=rate``            Constant frame size, a partial last window, frames that overrun
+                             after a mid-frame change of settings, and a rate-controlled frame
+                             whose last window is underestimated by more than a quarter, which
+                             arrives complete with blocks ended early
    ``+test=framing``         Every framing rule
    ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame filled
