@@ -289,7 +289,7 @@ def check_dropped(report, reader):
         else:
             continue
         break
-    assert used < capacity or used == sum(length for e in report["events"] for _, _, length in e["codewords"])
+    assert used <= capacity
     kept = "".join(expected)
     assert reader.bits[64:64 + len(kept)] == kept, "kept codewords differ"
     assert reader.bits[64 + len(kept):] == "0" * (capacity - len(kept)), "dropped codewords were sent"
@@ -320,7 +320,7 @@ def check_decode(name):
         for m, event in enumerate(report["events"]):
             scale, blocks = decode_macroblock(reader, decode_map)
             assert scale == scales[m], "frame %d macroblock %d: scale" % (report["number"], m)
-            assert blocks == event["levels"], "frame %d macroblock %d: levels" % (report["number"], m)
+            assert blocks == event["sent_levels"], "frame %d macroblock %d: levels" % (report["number"], m)
             decoded += 1
         assert reader.position == report["kept_bits"]
         assert reader.read(reader.size - reader.position) == 0, "padding is not zero"
@@ -330,6 +330,109 @@ def check_decode(name):
                     sum(len(r["windows"]) for r in encoder.reports), encoder.reports[0]["frame_words"],
                     encoder.status()], "info.hex differs from the model"
     return "%d macroblocks decoded" % decoded
+
+
+# Frame-size guarantee
+
+def spec_sent(codewords, spare, eob_length):
+    # Apply the spare-bit table to one macroblock's codewords, as the specification states it
+    sent = []
+    ended = False
+    for i, (kind, value, length) in enumerate(codewords):
+        block_last = kind in ("ac", "escape") and (i + 1 == len(codewords) or codewords[i + 1][0] == "dc")
+        if kind == "scale" or kind == "eob":
+            sent.append(length)
+        elif kind == "dc":
+            ended = False
+            spare += 32 - length
+            sent.append(length)
+        elif not ended and length <= spare + (eob_length if block_last else 0):
+            spare += (eob_length if block_last else 0) - length
+            sent.append(length)
+        else:
+            ended = True
+            if block_last:
+                sent.append(eob_length)
+    return sent, spare
+
+
+def guarantee_holds(encoder, rate_controlled_only=True):
+    # Recompute every frame's sent codewords from the spare-bit table and see it complete
+    eob_length = model.code_entry(encoder.ctable, tables.ENTRY_EOB)[1]
+    ended = 0
+    for report in encoder.reports:
+        spare = 64 * report["frame_words"] - 64 - report["frame_mbs"] * (3 + 8 * (32 + eob_length))
+        fits = spare >= 0
+        for m, event in enumerate(report["events"]):
+            expected, spare = spec_sent(event["quantized_codewords"], spare, eob_length)
+            lengths = [length for _, _, length in event["codewords"]]
+            assert lengths == expected, "frame %d macroblock %d: sent codewords differ from the rule" % (
+                report["number"], m)
+        if fits and not (rate_controlled_only and report["fixed"]):
+            assert not report["overrun"], "frame %d of %d words overran" % (report["number"], report["frame_words"])
+            assert report["kept_bits"] == report["coded_bits"], "frame %d lost codewords" % report["number"]
+        ended += report["ended_blocks"]
+    return ended
+
+
+def underestimated_frame(guard_class):
+    # Code flat windows and a last window of sparse noise that the analyzer underestimates twofold
+    sys.path.insert(0, os.path.join(HERE, "..", "tests"))
+    from content import flat_then_noise_macroblocks
+    encoder = model.Encoder()
+    encoder.guard_class = guard_class
+    for address, data in ([(model.QTABLE_BASE + 4 * a, w) for a, w in enumerate(tables.quantizer_table())] +
+                          [(model.CTABLE_BASE + 4 * a, w) for a, w in enumerate(tables.code_table())]):
+        encoder.write(address, data)
+    encoder.write(model.REG_FRAME_MBS, 40)
+    encoder.write(model.REG_FRAME_WORDS, (400 * 40 + 63) // 64 + 1)
+    encoder.write(model.REG_CTRL, model.CTRL_ENABLE)
+    for m, samples in enumerate(flat_then_noise_macroblocks(40, 8, seed=5)):
+        for b in range(256):
+            encoder.push(1 if m == 0 and b == 0 else 0, 1 if b == 255 else 0,
+                         (samples[2 * b + 1] << 16) | samples[2 * b])
+    encoder.finish()
+    return encoder
+
+
+class UnguardedFrame(model.FrameGuard):
+    def macroblock(self, codewords, block_levels):
+        return codewords, block_levels
+
+
+def check_guarantee():
+    # Check the rule on the cases and on an underestimated last window, and see the check reject the same
+    # window coded without the reserve
+    ended = 0
+    for name in ("smoke", "sustained", "virus", "rate", "framing", "corner_single", "corner_activity", "corner_fill"):
+        ended += guarantee_holds(run_case(name)[0])
+    encoder = underestimated_frame(model.FrameGuard)
+    frame_ended = guarantee_holds(encoder)
+    assert frame_ended > 0, "the underestimated frame ended no block early"
+    check_decoded_frame(encoder)
+    try:
+        guarantee_holds(underestimated_frame(UnguardedFrame))
+    except AssertionError as error:
+        seen = str(error)
+    else:
+        raise AssertionError("the check passed a frame coded without the reserve")
+    return "%d blocks ended early in the cases, %d in the underestimated frame; unguarded frame rejected (%s)" % (
+        ended, frame_ended, seen)
+
+
+def check_decoded_frame(encoder):
+    decode_map = {}
+    for entry in range(tables.USED_ENTRIES):
+        code, length = model.code_entry(encoder.ctable, entry)
+        decode_map[(length, code)] = entry
+    words = [word for _, word in encoder.output]
+    report = encoder.reports[0]
+    reader = BitReader(words)
+    reader.read(64)
+    for m, event in enumerate(report["events"]):
+        scale, blocks = decode_macroblock(reader, decode_map)
+        assert blocks == event["sent_levels"], "underestimated frame macroblock %d: levels" % m
+    assert reader.position == report["kept_bits"] <= 64 * report["frame_words"]
 
 
 def check_virus_levels():
@@ -356,7 +459,9 @@ CHECKS = [
     ("sustained bitstream decodes to its levels", lambda: check_decode("sustained")),
     ("virus bitstream decodes to its levels", lambda: check_decode("virus")),
     ("rate bitstream decodes where not overrun", lambda: check_decode("rate")),
+    ("corner_fill bitstream keeps what fits", lambda: check_decode("corner_fill")),
     ("virus levels are all nonzero", check_virus_levels),
+    ("frame-size guarantee", check_guarantee),
 ]
 
 

@@ -217,6 +217,67 @@ def macroblock_codewords(block_levels, scale, ctable):
     return codewords
 
 
+# Frame-size guarantee
+
+GUARANTEE_DC_BITS = 32
+
+
+class FrameGuard:
+    def __init__(self, frame_words, frame_mbs, eob):
+        self.eob_code, self.eob_length = eob
+        self.block_reserve = GUARANTEE_DC_BITS + self.eob_length
+        self.spare = 64 * frame_words - 64 - frame_mbs * (3 + 8 * self.block_reserve)
+        self.ended_blocks = 0
+        self.left_out = 0
+
+    def macroblock(self, codewords, block_levels):
+        # Send what fits beside the reserve, ending a block at its first AC codeword that does not
+        sent = []
+        sent_levels = []
+        block = -1
+        ended = False
+        kept = 0
+        for i, (kind, value, length) in enumerate(codewords):
+            if kind == "scale" or kind == "eob":
+                sent.append((kind, value, length))
+            elif kind == "dc":
+                if block >= 0:
+                    sent_levels.append(self._cut(block_levels[block], kept))
+                block += 1
+                ended = False
+                kept = 0
+                self.spare += GUARANTEE_DC_BITS - length
+                sent.append((kind, value, length))
+            else:
+                block_last = i + 1 == len(codewords) or codewords[i + 1][0] == "dc"
+                room = self.spare + self.eob_length if block_last else self.spare
+                if not ended and length <= room:
+                    self.spare = room - length
+                    kept += 1
+                    sent.append((kind, value, length))
+                    continue
+                if not ended:
+                    self.ended_blocks += 1
+                ended = True
+                self.left_out += 1
+                if block_last:
+                    sent.append(("eob", self.eob_code, self.eob_length))
+        sent_levels.append(self._cut(block_levels[block], kept))
+        return sent, sent_levels
+
+    @staticmethod
+    def _cut(levels, kept):
+        # Keep the DC level and the first kept AC levels, as a decoder reads them
+        result = list(levels)
+        count = 0
+        for position in range(1, 64):
+            if result[position]:
+                count += 1
+                if count > kept:
+                    result[position] = 0
+        return result
+
+
 # Packer
 
 class FramePacker:
@@ -264,6 +325,8 @@ class Frame:
 
 
 class Encoder:
+    guard_class = FrameGuard
+
     def __init__(self, trial_scales=1):
         self.trial_indices = TRIAL_INDICES[trial_scales]
         self.trial_scales = trial_scales
@@ -401,6 +464,7 @@ class Encoder:
         assert len(windows) <= window_count
 
         packer = FramePacker(frame.frame_words)
+        guard = self.guard_class(frame.frame_words, frame.frame_mbs, code_entry(self.ctable, ENTRY_EOB))
         packer.add(HEADER_MAGIC, 32)
         packer.add((frame.frame_mbs << 16) | frame.number, 32)
 
@@ -440,13 +504,15 @@ class Encoder:
             coded = 0
             for m in range(n):
                 levels = [quantize(coefficients[m][b], self.qtable, scales[m], BLOCK_CLASS[b]) for b in range(8)]
-                codewords = macroblock_codewords(levels, scales[m], self.ctable)
+                quantized_codewords = macroblock_codewords(levels, scales[m], self.ctable)
+                codewords, sent_levels = guard.macroblock(quantized_codewords, levels)
                 kinds = {}
                 for kind, value, length in codewords:
                     coded += length
                     kinds[kind] = kinds.get(kind, 0) + 1
                     packer.add(value, length)
-                report["events"].append({"levels": levels, "kinds": kinds, "codewords": codewords})
+                report["events"].append({"levels": levels, "sent_levels": sent_levels, "kinds": kinds,
+                                         "codewords": codewords, "quantized_codewords": quantized_codewords})
             report["windows"].append({"macroblocks": n, "left": left, "inverse": inverse, "budget": budget, "base": base,
                                       "scales": scales, "coded": coded, "activity_sum": activity_sum,
                                       "estimate_sums": estimate_sums, "activities": activities,
@@ -456,6 +522,8 @@ class Encoder:
         if packer.dropping:
             self.overrun = True
         report["overrun"] = packer.dropping
+        report["ended_blocks"] = guard.ended_blocks
+        report["left_out"] = guard.left_out
         report["kept_bits"] = packer.bits
         report["coded_bits"] = sum(w["coded"] for w in report["windows"]) + 64
         words = packer.words()

@@ -118,3 +118,19 @@ class CameraPicture:
 
 def noise_macroblock(generator):
     return [generator.randrange(1024) for i in range(512)]
+
+
+def flat_then_noise_macroblocks(frame_mbs, noise_mbs, seed, amplitude=5, density=0.1):
+    # Keep every macroblock flat but the last ones, which carry sparse low-amplitude noise. The analyzer's
+    # length model leaves out the runs, so it underestimates such a window by far more than a quarter.
+    generator = random.Random(seed)
+    macroblocks = [[400] * 512 for m in range(frame_mbs - noise_mbs)]
+    for m in range(noise_mbs):
+        samples = []
+        for i in range(512):
+            if generator.random() < density:
+                samples.append(512 + generator.choice((-amplitude, amplitude)))
+            else:
+                samples.append(512)
+        macroblocks.append(samples)
+    return macroblocks

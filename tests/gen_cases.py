@@ -64,6 +64,12 @@ def budget_words(macroblocks):
     return words_for_bits(BITS_PER_MB * macroblocks) + 1
 
 
+def guarantee_words(macroblocks):
+    # Give the smallest frame that the frame-size guarantee keeps clear of the packer's drop rule
+    eob_length = code_table()[model.ENTRY_EOB] >> 27
+    return words_for_bits(macroblocks * (3 + 8 * (model.GUARANTEE_DC_BITS + eob_length))) + 1
+
+
 # Encoding of a case
 
 class Case:
@@ -188,9 +194,9 @@ def make_virus(trial_scales):
 
 
 def make_rate(trial_scales):
+    # Take a quarter of the smallest guaranteed frame, so that even blocks ended after their DC overrun
     frames = [CameraPicture(8, 5, seed=25, shift=3 * f).macroblocks() for f in range(3)]
-    words = coded_words_at_fixed_scale("rate", frames[1:], 40, 0, trial_scales)
-    overrun_words = min(words) // 4
+    overrun_words = guarantee_words(40) // 4
 
     case = Case("rate")
     case.setup = table_writes() + settings_writes(40, budget_words(40), model.CTRL_ENABLE)
@@ -201,6 +207,7 @@ def make_rate(trial_scales):
 
     # Check the overruns and the constant frame size
     assert [r["overrun"] for r in encoder.reports] == [False, True, True], "rate-controlled frame 0 overran"
+    assert all(r["ended_blocks"] for r in encoder.reports[1:]), "an overrunning frame ended no block early"
     assert [r["frame_words"] for r in encoder.reports] == [budget_words(40), overrun_words, overrun_words]
     assert len(encoder.output) == budget_words(40) + 2 * overrun_words
     return case
@@ -389,11 +396,11 @@ def make_corner_activity(trial_scales):
 
 
 def codeword_groups(report):
-    # Number each codeword by the zigzag group that carries it, counted over the frame
+    # Number each sent codeword by the zigzag group that carries it, counted over the frame
     groups = []
     for m, event in enumerate(report["events"]):
         groups.append(128 * m)
-        for b, levels in enumerate(event["levels"]):
+        for b, levels in enumerate(event["sent_levels"]):
             base = 128 * m + 16 * b
             groups.append(base)
             groups += [base + p // 4 for p in range(1, 64) if levels[p]]
@@ -404,29 +411,36 @@ def codeword_groups(report):
 
 
 def make_corner_fill(trial_scales):
-    # Code a frame at a fixed scale, then cut it where a codeword ends exactly on a word boundary late in the
-    # first window. The codeword there must end its group and the next come two empty groups later, so that
+    # Code a frame below the guarantee's smallest size at a fixed scale, so that its blocks end early and
+    # the packer still drops. Take the size at which a sent codeword ends exactly on the last word late in
+    # the first window. That codeword must end its group and the next come two empty groups later, so that
     # the coder sends them in different transfers.
     window_end = 128 * 16
+    words = None
     for seed, scale in [(s, c) for s in range(17, 40) for c in (3, 4, 2)]:
         macroblocks = CameraPicture(17, 1, seed=seed).macroblocks()
-        probe = Case("corner_fill")
-        probe.setup = table_writes() + settings_writes(17, 0x10000, fixed_ctrl(scale))
-        probe.beats = frame_beats(macroblocks)
-        report = probe.run(trial_scales).reports[0]
-        lengths = [length for e in report["events"] for _, _, length in e["codewords"]]
-        groups = codeword_groups(report)
-        bits = 64
-        words = None
-        for i, length in enumerate(lengths[:-1]):
-            bits += length
-            if bits % 64 == 0 and 128 * 12 <= groups[i] and groups[i + 1] < window_end and \
-                    groups[i + 1] - groups[i] >= 3:
-                words = bits // 64
+        for size in range(2, guarantee_words(17)):
+            probe = Case("corner_fill")
+            probe.setup = table_writes() + settings_writes(17, size, fixed_ctrl(scale))
+            probe.beats = frame_beats(macroblocks)
+            report = probe.run(trial_scales).reports[0]
+            if not report["overrun"] or report["kept_bits"] != 64 * size:
+                continue
+            lengths = [length for e in report["events"] for _, _, length in e["codewords"]]
+            groups = codeword_groups(report)
+            bits = 64
+            for i, length in enumerate(lengths[:-1]):
+                bits += length
+                if bits == 64 * size:
+                    break
+            if 128 * 12 <= groups[i] and groups[i + 1] < window_end and groups[i + 1] - groups[i] >= 3:
+                words = size
+                break
         if words:
             break
     else:
         raise AssertionError("no codeword ends on a word boundary late in the first window")
+    print("  corner_fill: seed %d, scale %d, %d words" % (seed, scale, words), flush=True)
 
     # Hold the second window back until the frame is sent, so the channel drains in mid-frame
     case = Case("corner_fill")
