@@ -41,10 +41,10 @@ module venc_rlc (
     localparam EV_EOB   = 2'd2;
     localparam EV_SCALE = 2'd3;
 
-    // Event queue: kind, payload, last event of a window
+    // Event queue: kind, end of block, payload, last event of a window
     localparam QUEUE = 8;
 
-    wire [21:0] queue [0:QUEUE-1];
+    wire [22:0] queue [0:QUEUE-1];
     reg [2:0]   queue_wp;
     reg [2:0]   queue_rp;
     reg [3:0]   occupancy;
@@ -104,17 +104,18 @@ module venc_rlc (
         end
     end
 
-    // Candidate events in order: scale, DC, AC 0 to 3, end of block
-    reg  [20:0] cand [0:6];
+    // Candidate events in order: scale, DC, AC 0 to 3, end of block. An AC event at position 63 is
+    // marked, since it ends its block in place of an end of block.
+    reg  [21:0] cand [0:6];
     reg  [6:0]  present;
     integer c;
 
     always @(*) begin
-        cand[0] = {EV_SCALE, 16'd0, q_mb_scale};
-        cand[1] = {EV_DC, 5'd0, dc_diff};
+        cand[0] = {EV_SCALE, 17'd0, q_mb_scale};
+        cand[1] = {EV_DC, 6'd0, dc_diff};
         for (c = 0; c < 4; c = c + 1)
-            cand[2 + c] = {EV_AC, run_at[c], sign[c], mag[c]};
-        cand[6] = {EV_EOB, 19'd0};
+            cand[2 + c] = {EV_AC, eob_group & (c == 3), run_at[c], sign[c], mag[c]};
+        cand[6] = {EV_EOB, 20'd0};
 
         present[0] = q_mb_first;
         present[1] = dc_group;
@@ -126,7 +127,7 @@ module venc_rlc (
     end
 
     // Pack the present events into consecutive lanes
-    reg  [20:0] lane [0:7];
+    reg  [21:0] lane [0:7];
     reg  [2:0]  count;
 
     always @(*) begin
@@ -143,8 +144,8 @@ module venc_rlc (
 
     // Events to the output, never two of different windows together
     wire [2:0]  next_rp = queue_rp + 3'd1;
-    wire [21:0] head0 = queue[queue_rp];
-    wire [21:0] head1 = queue[next_rp];
+    wire [22:0] head0 = queue[queue_rp];
+    wire [22:0] head1 = queue[next_rp];
     wire        pop_two = (occupancy >= 4'd2) & ~head0[0];
     wire        pop_events = out_free & (occupancy != 4'd0);
     wire [1:0]  pops = pop_events ? (pop_two ? 2'd2 : 2'd1) : 2'd0;
@@ -178,7 +179,7 @@ module venc_rlc (
     generate
         for (e = 0; e < QUEUE; e = e + 1) begin : g_entry
             wire [2:0] offset = e - queue_wp;
-            reg  [21:0] entry;
+            reg  [22:0] entry;
 
             always @(posedge clk)
                 if (take_levels && offset < count)
@@ -202,8 +203,8 @@ module venc_rlc (
     end
 
     // Output register
-    wire [31:0] lane0 = {head0[21:20], 11'd0, head0[19:1]};
-    wire [31:0] lane1 = pop_two ? {head1[21:20], 11'd0, head1[19:1]} : 32'd0;
+    wire [31:0] lane0 = {head0[22:21], 10'd0, head0[20:1]};
+    wire [31:0] lane1 = pop_two ? {head1[22:21], 10'd0, head1[20:1]} : 32'd0;
 
     always @(posedge clk) begin
         if (out_free) begin

@@ -61,13 +61,18 @@ module venc_vlc (
 
     reg [2:0]   pending;
 
-    assign ev_ready = pending < DEPTH;
+    wire        frame_hold_now;
+
+    assign ev_ready = (pending < DEPTH) & ~frame_hold_now;
 
     wire        accept = ev_valid & ev_ready;
     wire        events = ev_ctrl == CTRL_EVENTS;
 
     // Table address and suffix of each lane
     wire [1:0]  lookup;
+    wire [1:0]  lane_ac;
+    wire [1:0]  lane_dc;
+    wire [1:0]  lane_end;
     wire [15:0] lookup_addr;
     wire [19:0] suffix [0:1];
     wire [4:0]  suffix_len [0:1];
@@ -132,6 +137,9 @@ module venc_vlc (
             end
 
             assign lookup[i] = present & (kind != EV_SCALE);
+            assign lane_ac[i] = present & (kind == EV_AC);
+            assign lane_dc[i] = present & (kind == EV_DC);
+            assign lane_end[i] = lane[19];
             assign lookup_addr[8*i+7:8*i] = addr;
             assign suffix[i] = present ? tail : ((ev_ctrl == CTRL_FRAME) ? ev_data[20*i+19:20*i] : 20'd0);
             assign suffix_len[i] = present ? tail_len : 5'd0;
@@ -178,6 +186,19 @@ module venc_vlc (
         end
     end
 
+    // Copy of the end-of-block codeword, left-aligned, for the frame-size guarantee. Like the table, it is
+    // not reset.
+    reg [4:0]   eob_len;
+    reg [31:0]  eob_word;
+
+    wire [63:0] eob_wide = {32'd0, ct_wdata} << (6'd32 - {1'b0, ct_wdata[31:27]});
+
+    always @(posedge clk)
+        if (ct_req & ct_write & (ct_addr == ENTRY_EOB) & ~bist_hold) begin
+            eob_len <= ct_wdata[31:27];
+            eob_word <= eob_wide[31:0];
+        end
+
     assign cs_din = {host_data, host_data};
     assign cs_bm = {64{host_write}};
     assign ct_rdata = cs_dout[31:0];
@@ -187,6 +208,11 @@ module venc_vlc (
     reg [1:0]   stage_ctrl [0:2];
     reg [2:0]   stage_window_last;
     reg [1:0]   stage_lookup [0:2];
+    reg [1:0]   stage_ac [0:2];
+    reg [1:0]   stage_dc [0:2];
+    reg [1:0]   stage_end [0:2];
+    reg [7:0]   stage_adjust0;
+    reg [7:0]   stage_adjust1;
     reg [19:0]  stage_suffix0 [0:2];
     reg [19:0]  stage_suffix1 [0:2];
     reg [4:0]   stage_len0 [0:2];
@@ -205,15 +231,27 @@ module venc_vlc (
         stage_ctrl[0] <= ev_ctrl;
         stage_window_last[0] <= ev_window_last;
         stage_lookup[0] <= lookup;
+        stage_ac[0] <= lane_ac;
+        stage_dc[0] <= lane_dc;
+        stage_end[0] <= lane_end;
         stage_suffix0[0] <= suffix[0];
         stage_suffix1[0] <= suffix[1];
         stage_len0[0] <= suffix_len[0];
         stage_len1[0] <= suffix_len[1];
 
+        // Credit of each lane less its suffix, so that only the table's code length is left for stage 2
+        stage_adjust0 <= (stage_dc[1][0] ? 8'd32 : ((stage_ac[1][0] & stage_end[1][0]) ? {3'd0, eob_len} : 8'd0))
+                       - {3'd0, stage_len0[1]};
+        stage_adjust1 <= (stage_dc[1][1] ? 8'd32 : ((stage_ac[1][1] & stage_end[1][1]) ? {3'd0, eob_len} : 8'd0))
+                       - {3'd0, stage_len1[1]};
+
         for (k = 1; k < 3; k = k + 1) begin
             stage_ctrl[k] <= stage_ctrl[k-1];
             stage_window_last[k] <= stage_window_last[k-1];
             stage_lookup[k] <= stage_lookup[k-1];
+            stage_ac[k] <= stage_ac[k-1];
+            stage_dc[k] <= stage_dc[k-1];
+            stage_end[k] <= stage_end[k-1];
             stage_suffix0[k] <= stage_suffix0[k-1];
             stage_suffix1[k] <= stage_suffix1[k-1];
             stage_len0[k] <= stage_len0[k-1];
@@ -238,6 +276,128 @@ module venc_vlc (
             assign word_len[i] = {1'b0, code_len} + {1'b0, tail_len};
         end
     endgenerate
+
+    // Frame-size guarantee. The exact spare bits are SPARE_FULL + SPARE_STEP, the last step being added one
+    // cycle late. The lane decisions run on SPARE_NEAR, the spare bits clamped to -128 to 255, which gives
+    // the same answers because a lane moves the spare bits by less than 64. That keeps the full-width sum
+    // out of the decision loop.
+    reg  [32:0] spare_full;
+    reg  [7:0]  spare_step;
+    reg  [10:0] spare_near;
+    reg         block_ended;
+
+    // Reserve of the frame, FRAME_MBS times 259 + 8 E, subtracted one partial product a cycle. The
+    // transfers behind a frame start wait for it.
+    reg         frame_hold;
+    reg [8:0]   reserve_factor;
+
+    assign frame_hold_now = frame_hold;
+    reg [24:0]  reserve_mbs;
+
+    wire        frame_accept = accept & (ev_ctrl == CTRL_FRAME);
+    wire        frame_push = push & (stage_ctrl[2] == CTRL_FRAME);
+    wire        events_push = push & (stage_ctrl[2] == CTRL_EVENTS);
+    wire [23:0] frame_words_in = {stage_suffix1[2], stage_suffix0[2][19:16]};
+    wire [32:0] frame_bits = {3'd0, frame_words_in, 6'd0} - 33'd64;
+    wire [8:0]  mb_reserve = 9'd259 + {1'b0, eob_len, 3'b000};
+    wire [24:0] partial = reserve_factor[0] ? reserve_mbs : 25'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            frame_hold <= 1'b0;
+            reserve_factor <= 9'd0;
+        end else begin
+            if (frame_accept)
+                frame_hold <= 1'b1;
+            else if (reserve_factor == 9'd1)
+                frame_hold <= 1'b0;
+
+            if (frame_push)
+                reserve_factor <= mb_reserve;
+            else
+                reserve_factor <= {1'b0, reserve_factor[8:1]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_push)
+            reserve_mbs <= {9'd0, stage_suffix0[2][15:0]};
+        else
+            reserve_mbs <= {reserve_mbs[23:0], 1'b0};
+    end
+
+    // Decide both lanes in bitstream order
+    wire [10:0] near_in [0:2];
+    wire [2:0]  ended_in;
+    wire [1:0]  lane_sent;
+    wire [1:0]  lane_eob;
+    wire [31:0] sent_word [0:1];
+    wire [5:0]  sent_len [0:1];
+
+    assign near_in[0] = spare_near;
+    assign ended_in[0] = block_ended;
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_guard
+            wire        ac = stage_ac[2][i];
+            wire        dc = stage_dc[2][i];
+            wire        block_end = stage_end[2][i];
+            wire [7:0]  adjust = (i == 0) ? stage_adjust0 : stage_adjust1;
+            wire [4:0]  code_len = stage_lookup[2][i] ? cs_dout[32*i+31:32*i+27] : 5'd0;
+            wire [10:0] left = near_in[i] + {{3{adjust[7]}}, adjust} - {6'd0, code_len};
+            wire        fits = ~ended_in[i] & ~left[10];
+
+            assign lane_sent[i] = ~ac | fits;
+            assign lane_eob[i] = ac & ~fits & block_end;
+            assign near_in[i + 1] = (dc | (ac & fits)) ? left : near_in[i];
+            assign ended_in[i + 1] = dc ? 1'b0 : (ended_in[i] | (ac & ~fits));
+            assign sent_word[i] = lane_eob[i] ? eob_word : (lane_sent[i] ? word[i] : 32'd0);
+            assign sent_len[i] = lane_eob[i] ? {1'b0, eob_len} : (lane_sent[i] ? word_len[i] : 6'd0);
+        end
+    endgenerate
+
+    // Next spare bits, exact from the registers and clamped after this transfer's step. Two steps move
+    // the spare bits by at most 252, so outside -256 to 506 the clamp is known without them. The reserve's
+    // partial products come only while no step is pending.
+    wire [10:0] step = near_in[2] - spare_near;
+    wire [32:0] spare_change = (reserve_factor != 9'd0) ? ~{8'd0, partial} + 33'd1 : {{25{spare_step[7]}}, spare_step};
+    wire [32:0] spare_next = frame_push ? frame_bits : spare_full + spare_change;
+    wire        far_high = ~spare_full[32] & ((|spare_full[31:9]) | (spare_full[8:0] >= 9'd507));
+    wire        far_low = spare_full[32] & ~(&spare_full[31:8]);
+    wire [10:0] offset = spare_full[10:0] + {{3{spare_step[7]}}, spare_step} - spare_near;
+    wire [10:0] stepped = near_in[2] + offset;
+    wire        next_high = ~spare_next[32] & (|spare_next[31:8]);
+    wire        next_low = spare_next[32] & ~(&spare_next[31:7]);
+
+    always @(posedge clk) begin
+        spare_full <= spare_next;
+        spare_step <= events_push ? step[7:0] : 8'd0;
+
+        if (events_push) begin
+            if (far_high)
+                spare_near <= 11'd255;
+            else if (far_low)
+                spare_near <= 11'h780;
+            else if (~stepped[10] & (stepped[9:8] != 2'b00))
+                spare_near <= 11'd255;
+            else if (stepped[10] & (stepped[9:7] != 3'b111))
+                spare_near <= 11'h780;
+            else
+                spare_near <= stepped;
+        end else begin
+            if (next_high)
+                spare_near <= 11'd255;
+            else if (next_low)
+                spare_near <= 11'h780;
+            else
+                spare_near <= spare_next[10:0];
+        end
+
+        if (frame_push)
+            block_ended <= 1'b0;
+        else if (events_push)
+            block_ended <= ended_in[2];
+    end
 
     // Output queue
     reg [1:0]   queue_ctrl [0:DEPTH-1];
@@ -266,8 +426,8 @@ module venc_vlc (
     always @(posedge clk) begin
         if (push) begin
             queue_ctrl[queue_wp] <= stage_ctrl[2];
-            queue_bits[queue_wp] <= (stage_ctrl[2] == CTRL_FRAME) ? {24'd0, stage_suffix1[2], stage_suffix0[2]} : {word[1], word[0]};
-            queue_len[queue_wp] <= {word_len[1], word_len[0]};
+            queue_bits[queue_wp] <= (stage_ctrl[2] == CTRL_FRAME) ? {24'd0, stage_suffix1[2], stage_suffix0[2]} : {sent_word[1], sent_word[0]};
+            queue_len[queue_wp] <= {sent_len[1], sent_len[0]};
         end
     end
 
@@ -312,14 +472,14 @@ module venc_vlc (
 
     always @(posedge clk) begin
         count_window_last <= stage_window_last[2];
-        count_len0 <= word_len[0];
-        count_len1 <= word_len[1];
+        count_len0 <= sent_len[0];
+        count_len1 <= sent_len[1];
 
         if (count_valid & count_window_last)
             coded_bits <= coded_next;
     end
 
-    assign idle = (pending == 3'd0) & (stage_valid == 3'b000) & ~count_valid & ~coded_valid
+    assign idle = (pending == 3'd0) & (stage_valid == 3'b000) & ~count_valid & ~coded_valid & ~frame_hold
                 & ~host_p1 & ~host_p2 & ~ct_ack;
     assign clk_req = ~idle | (cs_men != 2'b00) | ev_valid | ct_req;
 
