@@ -211,16 +211,16 @@ coder sends for its macroblocks, scale fields included. Codewords left out by
 the frame-size guarantee (see Frame size) do not count, and codewords that
 the packer drops do. The window budget is
 
-``B = W - (W >> 4)`` where ``M > 16``, and ``B = W - (W >> 2)`` for the
-frame's last window (``M <= 16``), with ``W = (LEFT * INV) >> 24``
+``B = W - (W >> 4)``, with ``W = (LEFT * INV) >> 24``
 
 and ``INV = floor(2^24 * min(16, M) / M)``, where ``M = FRAME_MBS - 16 k`` is
 the number of macroblocks left in the frame. A full window thus gets its share
-of the bits left by macroblock count, and the last window all of them. The
-budget aims at 15/16 of that share to leave a margin for the estimate error,
-and the last window, which no later window can correct, at 3/4. ``INV``
-depends only on the window index, so the hardware computes it while the
-previous window is still being coded.
+of the bits left by macroblock count, and the last window all of them. Every
+budget, the last window's included, aims at 15/16 of that share to leave a
+margin for the estimate error. No later window can correct the last window's
+error, so the frame-size guarantee (see Frame size) keeps the frame complete
+where that estimate falls short. ``INV`` depends only on the window index, so
+the hardware computes it while the previous window is still being coded.
 
 The window's base scale index is the smallest ``s`` from 0 to 7 whose estimate
 passes the test below, or 7 if none does. With ``T[0] < ... < T[K-1]`` the
@@ -368,9 +368,11 @@ become padding. Fill samples and discarded beats (rules 4 and 5) change no
 macroblock count, so they do not touch the reserve.
 
 The rate controller's choice of scales does not change. Its budgets aim
-below the bits left, so in most frames the reserve is never reached and
-no block ends early. The last window's margin now only sets how often the
-guarantee acts.
+below the bits left, so in most frames the reserve is never reached and no
+block ends early. The margin of the last window sets how often the guarantee
+acts. At 1/16, the reference model's 40 test pictures fill 0.953 of their
+frames on average, and 19 of their 12,800 blocks end early, in 3 of the 40
+frames (run record Margin of the last window, Results).
 
 The coder keeps its own copy of entry 207, written whenever the host writes
 that entry. A core reset does not clear the copy, just as it does not clear

@@ -151,11 +151,11 @@ def check_window_share():
 def spec_budget(left, frame_mbs, window):
     left_mbs = frame_mbs - 16 * window
     share = (left * ((1 << 24) * min(16, left_mbs) // left_mbs)) >> 24
-    return share - (share >> 4) if left_mbs > 16 else share - (share >> 2)
+    return share - (share >> 4)
 
 
 def check_window_budget():
-    # Hold each window to 15/16 of its share and the frame's last window to 3/4
+    # Hold every window, the frame's last one included, to 15/16 of its share
     generator = random.Random(4)
     largest_left = 64 * 0xFFFFFF - 64
     for frame_mbs in range(1, 8161):

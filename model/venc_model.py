@@ -140,10 +140,14 @@ def window_inverse(frame_mbs, window):
     return (1 << 24) * min(WINDOW_MBS, left_mbs) // left_mbs
 
 
+MARGIN_SHIFT = 4
+LAST_MARGIN_SHIFT = 4
+
+
 def window_budget(left, frame_mbs, window):
-    # Keep a quarter back in the frame's last window, as no later window can absorb its estimate error
+    # Keep a sixteenth of the share back. The frame-size guarantee covers the last window's estimate error.
     share = (left * window_inverse(frame_mbs, window)) >> 24
-    margin_shift = 2 if frame_mbs - WINDOW_MBS * window <= WINDOW_MBS else 4
+    margin_shift = LAST_MARGIN_SHIFT if frame_mbs - WINDOW_MBS * window <= WINDOW_MBS else MARGIN_SHIFT
     return share - (share >> margin_shift)
 
 

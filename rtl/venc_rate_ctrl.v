@@ -436,7 +436,7 @@ module venc_rate_ctrl #(
         end
 
         if (budget_stage)
-            budget <= window_share - ((mbs_left <= 16'd16) ? {2'd0, window_share[29:2]} : {4'd0, window_share[29:4]});
+            budget <= window_share - {4'd0, window_share[29:4]};
 
         if (test_stage)
             base <= base_now;
