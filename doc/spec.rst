@@ -146,7 +146,44 @@ First pass
 The analyzer measures each macroblock from its 512 coefficients.
 
 Its activity ``ACT`` is the sum of ``|F|`` over the 504 AC coefficients (every
-position but DC) of the eight blocks. It fits in 21 bits.
+position but DC) of the eight blocks. It is at most 260,406, so it fits in 18
+bits, and the window sum ``SUM_ACT`` of sixteen macroblocks fits in 22 bits.
+
+The coefficient range alone would allow 504 x 4095 = 2,063,880, which needs
+21 bits, but no block reaches the limit at every position. The bound follows
+from the transform. With ``X`` the block of level-shifted samples and
+``Ã = A / 4096``, each coefficient is ``Ã X Ãᵀ`` plus its rounding error. The
+row stage rounds by at most 0.5, which reaches a coefficient through the
+largest row sum of ``|A|`` (11,584) divided by 16,384, and the column stage
+adds its own 0.5, so each coefficient is within 0.854 of the exact product.
+Every row of ``A`` but the first sums to zero, so the mean of ``X`` reaches
+only DC. By the Cauchy-Schwarz inequality the 63 exact AC magnitudes then sum
+to at most ``sqrt(63) * σ² * 8 * 511.5 = 32,497.0``, where ``σ = 1.000273``
+is the largest singular value of ``Ã`` and ``64 * 511.5²`` is the largest
+energy of 64 samples from 0 to 1023 about their mean. With the rounding a
+block sums to at most 32,550.8, and eight blocks to 260,406 < 2^18.
+
+The largest ``ACT`` that a search over blocks of samples 0 and 1023 found is
+247,536, which sets bit 17. It comes from a macroblock whose eight blocks
+all carry the pattern below, 30,942 a block. A 1 stands for sample 1023 and
+a 0 for sample 0. Luma sample ``(r, c)`` of the macroblock takes the pattern's
+row ``r mod 8`` and column ``c mod 8``, and Cb and Cr sample ``(r, c)`` its
+row ``r mod 8`` and column ``c``.
+
+.. table:: Block pattern of the largest activity found
+
+   ===  ==============
+   Row  Columns 0 to 7
+   ===  ==============
+   0    10000010
+   1    10100111
+   2    00111101
+   3    10001100
+   4    10101010
+   5    01100100
+   6    00011111
+   7    01110111
+   ===  ==============
 
 For each trial scale ``t`` it computes a bit estimate ``EST[t]``. The trial
 scale indices depend on the parameter ``TRIAL_SCALES``:

@@ -69,6 +69,68 @@ def check_dct_range():
     return "largest row result %d, largest coefficient %d" % (worst_row, worst_coefficient)
 
 
+# Activity range
+
+ACTIVITY_PATTERN = ["10000010", "10100111", "00111101", "10001100", "10101010", "01100100", "00011111", "01110111"]
+
+
+def activity_bound():
+    # Bound the AC magnitudes of a block by Cauchy-Schwarz on the exact transform plus the rounding of both stages
+    scaled = [[a / 4096 for a in row] for row in model.DCT_MATRIX]
+    gram = [[sum(scaled[k][i] * scaled[k][j] for k in range(8)) for j in range(8)] for i in range(8)]
+    # Diagonalize the symmetric Gram matrix by Jacobi rotations; its largest eigenvalue is sigma squared
+    matrix = [row[:] for row in gram]
+    for sweep in range(50):
+        for p in range(8):
+            for q in range(p + 1, 8):
+                if abs(matrix[p][q]) < 1e-18:
+                    continue
+                theta = 0.5 * math.atan2(2 * matrix[p][q], matrix[q][q] - matrix[p][p])
+                c = math.cos(theta)
+                t = math.sin(theta)
+                for k in range(8):
+                    kp = matrix[k][p]
+                    kq = matrix[k][q]
+                    matrix[k][p] = c * kp - t * kq
+                    matrix[k][q] = t * kp + c * kq
+                for k in range(8):
+                    pk = matrix[p][k]
+                    qk = matrix[q][k]
+                    matrix[p][k] = c * pk - t * qk
+                    matrix[q][k] = t * pk + c * qk
+    assert max(abs(matrix[i][j]) for i in range(8) for j in range(8) if i != j) < 1e-12, "Jacobi did not converge"
+    largest = max(matrix[i][i] for i in range(8))
+    assert all(sum(row) == 0 for row in model.DCT_MATRIX[1:]), "a row of A but the first does not sum to zero"
+    rounding = 0.5 + max(sum(abs(a) for a in row) for row in model.DCT_MATRIX) * 0.5 / 16384
+    block = math.sqrt(63) * largest * 8 * 511.5 + 63 * rounding
+    return 8 * block, math.sqrt(largest)
+
+
+def activity_fits(width):
+    bound, sigma = activity_bound()
+    assert bound < 1 << width, "ACT may reach %.0f, above %d bits" % (bound, width)
+    return bound, sigma
+
+
+def check_activity_range():
+    # Bound ACT, see the bound reject 17 bits, and measure the largest activity found
+    bound, sigma = activity_fits(18)
+    try:
+        activity_fits(17)
+    except AssertionError as error:
+        seen = str(error)
+    else:
+        raise AssertionError("the bound passed 17 bits")
+    block = [1023 if bit == "1" else 0 for row in ACTIVITY_PATTERN for bit in row]
+    samples = [block[8 * (r % 8) + c % 8] for r in range(16) for c in range(16)]
+    samples += [block[8 * (r % 8) + c] for plane in range(2) for r in range(16) for c in range(8)]
+    blocks = [model.transform_block(b) for b in model.macroblock_blocks(samples)]
+    activity, _ = model.analyze(blocks, [[[0] * 16 for c in range(2)]], 1)
+    assert activity == 247536, "the pattern's activity is %d, not 247,536" % activity
+    assert activity < bound and activity >= 1 << 17
+    return "sigma %.6f, ACT at most %.0f, pattern %d; 17 bits rejected (%s)" % (sigma, bound, activity, seen)
+
+
 # Tables
 
 def check_zigzag():
@@ -447,6 +509,7 @@ CHECKS = [
     ("DCT matrix against its formula", check_dct_matrix),
     ("integer DCT against the exact DCT", check_dct_accuracy),
     ("DCT ranges at extreme inputs", check_dct_range),
+    ("activity range", check_activity_range),
     ("zigzag order", check_zigzag),
     ("quantizer table", check_quantizer_table),
     ("code table", check_code_table),

@@ -165,8 +165,8 @@ module venc #(
     // Analyzer records of the window being coded
     wire                rec_half;
     wire [3:0]          rec_mb;
-    wire [20:0]         rec_act;
-    wire [24:0]         rec_act_sum;
+    wire [17:0]         rec_act;
+    wire [21:0]         rec_act_sum;
     wire [SUM_BITS-1:0] rec_est_sum;
 
     // Coefficient reads in zigzag groups

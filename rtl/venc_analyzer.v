@@ -25,8 +25,8 @@ module venc_analyzer #(
 
     input                            rec_half,
     input      [3:0]                 rec_mb,
-    output     [20:0]                rec_act,
-    output     [24:0]                rec_act_sum,
+    output     [17:0]                rec_act,
+    output     [21:0]                rec_act_sum,
     output     [TRIAL_SCALES*20-1:0] rec_est_sum
 );
 
@@ -262,8 +262,9 @@ module venc_analyzer #(
     endgenerate
 
     // Stage 3: accumulate the macroblock.
-    // An estimate is at most 35 + 512 x 24 = 12,323, so it fits 14 bits.
-    reg [20:0] act_acc;
+    // An estimate is at most 35 + 512 x 24 = 12,323, so it fits 14 bits. The activity is at most 260,406,
+    // so it fits 18 bits and the sum never wraps.
+    reg [17:0] act_acc;
     reg [13:0] est_acc [0:TRIALS-1];
     reg        s3_end;
 
@@ -276,15 +277,15 @@ module venc_analyzer #(
 
     always @(posedge clk) begin
         if (s2_valid) begin
-            act_acc <= (s2_first ? 21'd0 : act_acc) + {8'd0, s2_act};
+            act_acc <= (s2_first ? 18'd0 : act_acc) + {5'd0, s2_act};
             for (t = 0; t < TRIALS; t = t + 1)
                 est_acc[t] <= (s2_first ? 14'd35 : est_acc[t]) + {8'd0, s2_length[t]};
         end
     end
 
     // Stage 4: write the activity record and the window sums.
-    // Sixteen estimates fit 18 bits.
-    reg [24:0] act_sum [0:1];
+    // Sixteen estimates fit 18 bits and sixteen activities 22 bits.
+    reg [21:0] act_sum [0:1];
     reg [17:0] est_sum [0:TRIALS*2-1];
 
     always @(posedge clk) begin
@@ -304,15 +305,15 @@ module venc_analyzer #(
     end
 
     // Keep the activity records, one kit multiplexer holding each bit
-    wire [20:0] act_record [0:31];
+    wire [17:0] act_record [0:31];
 
     generate
         for (entry = 0; entry < 32; entry = entry + 1) begin : g_record
             wire        write = s3_end & ({end_half, end_slot} == entry);
-            reg  [20:0] activity;
-            wire [20:0] next;
+            reg  [17:0] activity;
+            wire [17:0] next;
 
-            for (b = 0; b < 21; b = b + 1) begin : g_bit
+            for (b = 0; b < 18; b = b + 1) begin : g_bit
                 sg13g2_mux2_1 u_hold (
                     .A0 (activity[b]),
                     .A1 (act_acc[b]),

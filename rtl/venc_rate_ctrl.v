@@ -20,8 +20,8 @@ module venc_rate_ctrl #(
 
     output reg                      rec_half,
     output reg [3:0]                rec_mb,
-    input      [20:0]               rec_act,
-    input      [24:0]               rec_act_sum,
+    input      [17:0]               rec_act,
+    input      [21:0]               rec_act_sum,
     input      [20*TRIAL_SCALES-1:0] rec_est_sum,
 
     input                           coded_valid,
@@ -113,7 +113,7 @@ module venc_rate_ctrl #(
     reg         w_fixed;
     reg [2:0]   w_fixed_scale;
     reg         sums_wait;
-    reg [24:0]  act_sum;
+    reg [21:0]  act_sum;
     reg [20*K-1:0] est_sum;
 
     wire take = win_valid & ~holding;
@@ -152,10 +152,10 @@ module venc_rate_ctrl #(
     // Activity adjustment pipeline
     reg [4:0]   adj_reads;
     reg         act_valid;
-    reg [20:0]  act;
+    reg [17:0]  act;
     reg [3:0]   act_mb;
     reg         prod_valid;
-    reg [25:0]  prod;
+    reg [21:0]  prod;
     reg [3:0]   prod_mb;
     reg [15:0]  adj_up;
     reg [15:0]  adj_down;
@@ -443,9 +443,9 @@ module venc_rate_ctrl #(
     end
 
     // Activity adjustment of each macroblock
-    wire [26:0] twice_prod = {prod, 1'b0};
-    wire [25:0] twice_sum = {act_sum, 1'b0};
-    wire        sum_zero = (act_sum == 25'd0);
+    wire [22:0] twice_prod = {prod, 1'b0};
+    wire [22:0] twice_sum = {act_sum, 1'b0};
+    wire        sum_zero = (act_sum == 22'd0);
     wire        act_read = ~take & (adj_reads != 5'd0);
 
     always @(posedge clk) begin
@@ -486,7 +486,7 @@ module venc_rate_ctrl #(
 
         if (prod_valid) begin
             adj_up[prod_mb] <= ~sum_zero & (prod >= twice_sum);
-            adj_down[prod_mb] <= ~sum_zero & (twice_prod < {2'b00, act_sum});
+            adj_down[prod_mb] <= ~sum_zero & (twice_prod < {1'b0, act_sum});
         end
     end
 
