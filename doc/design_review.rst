@@ -47,7 +47,9 @@ Limits, errors and mode changes
          the crossing inconsistent                             through the handshake, IDLE decided by      crossing; ``+test=ahb`` in the first
                                                                the core, waiting access ends with ERROR    cycle after each reset
    L3    Nothing limited a frame whose coded bits    Serious   The packer drops codewords past the         ``+test=rate`` with overrunning
-         pass the budget                                       budget and sets the sticky ``OVERRUN``      fixed-scale frames
+         pass the budget                                       budget and sets the sticky ``OVERRUN``.     fixed-scale frames below the minimum
+                                                               Since R1 this only happens to a frame       size, ``+test=corners``
+                                                               below the guarantee's minimum size
    L4    ``BIST_EN`` changed while the functional    Moderate  ``bist_hold`` forces functional and stress  Wrapper assertions; ``+test=bist``
          port was active                                       enables low, and the BIST idles ``MEN``     entered from traffic with ``STRESS``
                                                                around each change
@@ -83,11 +85,14 @@ Second reading
    ====  ==========================================  ========  ==========================================  ==========================================
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
-   R1    The last window of a frame has no later     Serious   Each window aims at 15/16 of its share and  ``+test=rate`` (rate-controlled frames
-         window to absorb its estimate error, so               the last window at 3/4. In the model no     complete without ``OVERRUN``); the
-         an ordinary frame can lose its last                   frame of 40 test pictures overruns, but     guarantee stays open in
-         macroblocks                                           there is no guarantee; a reserve with       ``signoff/pending``
-                                                               early block ends in the coder is not built
+   R1    The last window of a frame has no later     Serious   The coder reserves a DC codeword and an     ``+test=rate`` with a rate-controlled
+         window to absorb its estimate error, so               end of block for every block to come and    frame whose last window is
+         an ordinary frame can lose its last                   ends a block early rather than eat into     underestimated by more than a quarter,
+         macroblocks                                           it, so every frame of at least its          complete without ``OVERRUN``; the
+                                                               minimum size arrives complete               model's guarantee check; run record
+                                                               (specification, Frame size). Every          Margin of the last window
+                                                               window, the last included, then aims at
+                                                               15/16 of its share
    R2    A budget or frame-size write during video   Serious   Frame size, budget and fixed scale are      ``+test=rate`` changes the settings in
          reaches the units in different frames                 taken at a frame's first beat and travel    mid-frame, acting from the next frame
                                                                with the frame

@@ -128,7 +128,8 @@ does not list read as 0, and writes to them are ignored.
    ====  ============  ============================================================================
    0     ``IDLE``      Read only. The pixel input, the DCT, both window halves, the second pass,
                        the packer and the FIFO are empty, so the tables may be accessed.
-   1     ``OVERRUN``   Sticky. A frame's coded data passed ``FRAME_WORDS``. Write 1 to clear.
+   1     ``OVERRUN``   Sticky. A frame's coded data passed ``FRAME_WORDS``, which only a frame
+                       below the frame-size guarantee's minimum can do. Write 1 to clear.
    2     ``FRAMING``   Sticky. The pixel input found a framing error. Write 1 to clear.
    ====  ============  ============================================================================
 
@@ -137,7 +138,9 @@ first beat of each frame, so a write takes effect at the next frame. Set
 ``FRAME_MBS`` to at least 1 and ``FRAME_WORDS`` to at least 2, load both
 tables, and write ``CTRL`` with ``ENABLE`` last. A table write goes to the
 quantizer table and to the analyzer's copy of its factors, and a ``CTABLE``
-write goes to both code table copies. A ``CTABLE`` read returns copy 0.
+write goes to both code table copies. A ``CTABLE`` write to entry 207 also
+goes to the coder's copy of the end-of-block codeword. A ``CTABLE`` read
+returns copy 0.
 The settings live on ``clk``, so a read always returns what the core uses.
 
 Register port
