@@ -328,8 +328,9 @@ last word is dropped, and so is every later codeword of that frame. The frame
 then ends on its last word as usual, and the sticky ``OVERRUN`` status bit is
 set. The coders keep running, so the activity and the rate controller's
 ``CODED`` count do not change. The frame-size guarantee below keeps every
-frame of at least its minimum size clear of this rule, so the packer drops
-codewords only from a smaller frame.
+frame of at least its minimum size clear of this rule, so with a code table
+that keeps the rule above the packer drops codewords only from a smaller
+frame.
 
 The format has the structure of VC-3 but is not meant to be read by a SMPTE
 VC-3 decoder.
@@ -339,27 +340,29 @@ Frame size
 
 Every frame must arrive complete at ``FRAME_WORDS`` words, however far its
 last window's estimate falls short. The variable-length coder therefore
-holds back a reserve for the rest of the frame: the shortest coding that it
-can still promise for every block to come, which is a DC codeword and an end
-of block. Before it sends an AC codeword it checks that the bits already sent,
-the codeword itself and the reserve of all that follows still fit in the
-frame. Where they do not, the block ends early. The AC codeword and every
+holds back a reserve for the rest of the frame: the most that the shortest
+coding of every block still to come can take, which is a DC codeword and an
+end of block. Before it sends an AC codeword it checks that the bits already
+sent, the codeword itself and the reserve of all that follows still fit in
+the frame. Where they do not, the block ends early. The AC codeword and every
 later AC codeword of the block are left out, and the block's end of block is
 sent as usual. The next block starts afresh.
 
-The reserve is exact and does not depend on the content still to come. With
-``E`` the code length of entry 207 (end of block), it is
+The reserve is fixed at the frame's start and does not depend on the content
+still to come. With ``E`` the code length of entry 207 (end of block), it is
 
 - 3 bits for every macroblock of the frame not yet started (its scale field),
-- ``32 + E`` bits for every block not yet started, since a DC codeword is at
-  most 32 bits long (see Bitstream) and an end of block follows it,
+- ``32 + E`` bits for every block not yet started, because a DC codeword is
+  at most 31 bits long (``N`` at most 18 and ``S`` at most 13, see below),
+  rounded up to 32, and an end of block follows it,
 - ``E`` bits for the block in progress, until its end of block is sent or its
   AC codeword at position 63 is sent in place of one.
 
-The count covers ``FRAME_MBS`` macroblocks from the frame's first codeword.
-The coder keeps the count as the spare bits ``SPARE``, which are the frame's
-bits after the header less the bits sent and less the reserve. At the frame's
-start
+The levels lie in -4094 to 4094 (Quantizer table), so a DC difference lies
+in -8188 to 8188 and ``S`` is at most 13. The count covers ``FRAME_MBS``
+macroblocks from the frame's first codeword. The coder keeps the count as the
+spare bits ``SPARE``, which are the frame's bits after the header less the
+bits sent and less the reserve. At the frame's start
 
 ``SPARE = 64 * FRAME_WORDS - 64 - FRAME_MBS * (3 + 8 * (32 + E))``
 
@@ -381,9 +384,9 @@ An AC codeword that is not sent ends its block, so the block's later AC
 codewords are not sent either. Where the block's last codeword would have
 been its AC codeword at position 63, the end-of-block codeword (entry 207) is
 sent in its place, with ``SPARE`` unchanged. An end of block is never sent
-twice. The scale, the DC codewords and the levels that the coder does not leave out
-are the same as without the guarantee, and the DC predictors follow the DC
-levels as usual.
+twice. The scale, the DC codewords and the levels that the coder does not
+leave out are the same as without the guarantee, and the DC predictors follow
+the DC levels as usual.
 
 While ``SPARE`` starts at zero or above it never falls below zero, so the bits
 sent never pass the frame and the packer drops nothing. You must therefore
@@ -396,24 +399,98 @@ smaller frame starts with ``SPARE`` below zero. Its blocks then end early
 until the reserve that each DC codeword releases brings ``SPARE`` back to
 zero, and the packer's drop rule and ``OVERRUN`` remain the last resort.
 
-A decoder sees an ordinary frame. A block that ended early decodes with zero
-levels after its last sent AC codeword, and nothing in the stream marks it.
+The guarantee holds only for a code table that keeps the rule of the section
+Bitstream, ``N`` at most 18 for the DC entries. A DC entry with a longer code
+can make a DC codeword longer than 32 bits (``N = 20`` and ``S = 13`` give 33).
+Each such codeword then takes ``SPARE`` one or more bits below where the
+table above leaves it, so a frame at its minimum size can overrun, and the
+packer's drop rule and ``OVERRUN`` apply as for a smaller frame.
+
+When blocks end early
+~~~~~~~~~~~~~~~~~~~~~
+
+A block ends early wherever the bits sent so far, the next AC codeword and
+the reserve of everything still to come would together pass the end of the
+frame. The reserve counts 291 bits for each macroblock to come (with
+``E = 4``), whatever its content, while a flat macroblock may take far fewer.
+Blocks can therefore end early in a frame whose content would fit, where busy
+macroblocks come first and flat ones follow, in frames of up to about twice
+the minimum size. Above that the reserve is never reached by content that
+fits. For example, a frame of 16 macroblocks and 110 words has 6,976 bits
+after its header and starts with ``SPARE`` at 2,320. Its first four
+macroblocks each hold eight blocks of a 6-bit DC codeword, fifteen 8-bit AC
+codewords and an end of block (1,043 bits a macroblock), and its last twelve
+are flat at 83 bits each. The whole content takes 5,168 bits, yet ``SPARE``
+is 64 after the third macroblock, so the fourth keeps only 272 of its 960 AC
+bits, all eight of its blocks end early, and the frame ends with 2,496 bits
+of padding.
+
+The rate controller's budgets aim at 15/16 of the bits left, so with camera
+content the reserve is seldom reached. At a last-window margin of 1/16 the
+reference model's 40 test pictures fill 0.953 of their frames on average,
+and 19 of their 12,800 blocks end early, in 3 of the 40 frames (run record
+Margin of the last window, Results). The sticky ``SHORTENED`` status bit is
+set when a block of any frame ends early, so that software can tell a frame
+that lost levels to the guarantee.
+
 The rule applies to fixed-scale frames as well, whose macroblocks all keep
 the fixed scale. A frame closed early by a new frame start (Framing, rule 1)
 holds back the reserve of the macroblocks that never arrive, and those bits
 become padding. Fill samples and discarded beats (rules 4 and 5) change no
-macroblock count, so they do not touch the reserve.
+macroblock count, so they do not touch the reserve. A decoder sees an
+ordinary frame. A block that ended early decodes with zero levels after its
+last sent AC codeword, and nothing in the stream marks it.
 
-The rate controller's choice of scales does not change. Its budgets aim
-below the bits left, so in most frames the reserve is never reached and no
-block ends early. The margin of the last window sets how often the guarantee
-acts. At 1/16, the reference model's 40 test pictures fill 0.953 of their
-frames on average, and 19 of their 12,800 blocks end early, in 3 of the 40
-frames (run record Margin of the last window, Results).
+End of block and table writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The coder keeps its own copy of entry 207, written whenever the host writes
-that entry. A core reset does not clear the copy, just as it does not clear
-the table.
+The coder keeps its own copy of entry 207 (code and length) and sends every
+end of block from that copy, those that replace a left-out codeword and the
+ordinary ones alike. ``E`` is the copy's length when the frame's header
+passes the coder, which is before the frame's first output word. A
+``CTABLE`` write to entry 207 updates the copy in the same cycle as the
+table, and a core reset that meets the write leaves both old. A core reset
+does not clear the copy, just as it does not clear the table.
+
+The code and quantizer tables must be written only while the channel is
+drained, with ``ENABLE`` low and the last frame out. A change of any entry
+while a frame is coded would mix two tables in one frame, and a change of
+entry 207 would also break the reserve. The core therefore refuses a table
+access with an AHB ERROR, and leaves the table and the copy unchanged,
+unless ``IDLE`` is set (see the VENC interface, Where requests meet).
+``IDLE`` falls in the cycle after a frame's first beat is taken and rises
+only after the frame's last word has left the FIFO. A table write that meets
+the first beat of a frame completes within three cycles, long before the
+frame's first codeword, so every codeword of a frame, its ends of block
+included, comes from one table.
+
+Range of the spare bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``FRAME_MBS`` is at most 65,535, ``FRAME_WORDS`` at least 2 and at most
+16,777,215, and ``E`` at most 27. ``SPARE`` is largest at the frame's bits
+after the header, 1,073,741,760, because the reserve and the bits sent are
+never negative. It is smallest at the start of a frame of 2 words, 65,535
+macroblocks and ``E = 27``, at 64 - 65,535 * 475 = -31,129,061, and a table
+that keeps the rule of the section Bitstream never takes it lower. ``SPARE``
+thus needs 31 bits in two's complement, and the coder keeps it in 33 bits, so
+it never wraps. The frame's reserve is at most 65,535 * (259 + 8 * 31) =
+33,226,245 for any 5-bit length field, which fits the coder's 25 bits.
+
+Timing
+~~~~~~
+
+Leaving codewords out changes no timing. The run-level coder reads and codes
+every group of a block that ended early, and the variable-length coder takes
+each of its transfers in the same cycle as without the guarantee, with the
+left-out codewords as zero-length slots. The end of block of a block that
+ended early is sent in the transfer that carries the block's last event, its
+ordinary end of block or its AC event at position 63, which is the cycle in
+which that codeword would have been sent without the guarantee. The last
+codeword of each window, ``CODED`` and the window turnaround (see Throughput
+and turnaround) therefore keep their timing whatever the guarantee leaves
+out. The frame's reserve is multiplied out while the transfers behind the
+frame's header wait, which takes a fixed 9 cycles.
 
 Framing
 -------
@@ -458,6 +535,7 @@ across group boundaries, so a block costs about half its codeword count in
 cycles. The window turnaround is the time from the later of the last codeword
 of window ``n`` and the analyzer's last record of window ``n + 1`` to the
 first quantized coefficient of window ``n + 1``. It is at most 40 cycles.
+Blocks that end early do not move the last codeword (Frame size, Timing).
 
 In the power virus every level is nonzero, so a block has 64 codewords and no
 end of block, and a macroblock 513. Its rate is derived in the section
@@ -699,14 +777,16 @@ model's stream and the status bits at the end of each case.
    ``+test=ahb``             Registers, tables, ERROR responses, the first cycle after each reset
    ``+test=reset``           Each reset alone and both together at the minimum length, in
                              mid-traffic and in each cycle of a crossing
-   ``+test=rate``            Constant frame size, a partial last window, frames that overrun
-                             after a mid-frame change of settings, and a rate-controlled frame
-                             whose last window is underestimated by more than a quarter, which
-                             arrives complete with blocks ended early
+   ``+test=rate``            Constant frame size, a partial last window, fixed-scale frames
+                             below the guarantee's minimum size that overrun, taken after a
+                             change of settings during the first frame, and a rate-controlled
+                             frame whose last window is underestimated by more than a quarter,
+                             which arrives complete with blocks ended early
    ``+test=framing``         Every framing rule
    ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
-   ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame filled
-                             exactly before its last codewords
+   ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame below
+                             the guarantee's minimum size filled exactly before its last
+                             codewords, which the packer then drops
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
 
@@ -717,6 +797,50 @@ before the stream and after its first beat), ``pixels.hex`` (each beat with
 word with ``bs_tlast`` in bit 64) and the optional ``hold.hex`` (beats at which
 the input pauses). ``info.hex`` holds the frame, macroblock and window counts,
 the first frame's size and the expected status bits.
+
+The frame-size guarantee adds the boundary cases below. Each runs with the
+default code table (``E = 4``) unless it says otherwise, and the testbench
+compares its output with the reference model as in every run. The model
+reports, for every AC decision of the guarantee, the margin ``room - n``,
+where ``room`` is ``SPARE`` below position 63 and ``SPARE + E`` at it, so a
+case that needs a margin of 0 or -1 is found by stepping ``FRAME_WORDS``
+and the content's seed in the model.
+
+.. table:: Boundary cases of the frame-size guarantee
+
+   ===========================  ===============================================  ============================================
+   Case (run)                   Content and settings                             Expected outcome
+   ===========================  ===============================================  ============================================
+   Spare bits 0 at the start    64 macroblocks of camera content at fixed        The frame arrives complete at 292 words,
+   (``+test=corners``)          scale 0, ``FRAME_MBS`` 64, ``FRAME_WORDS`` 292   ``OVERRUN`` stays clear, ``SHORTENED`` is
+                                (``SPARE`` starts at 0)                          set, and the last block sends only its DC
+                                                                                 codeword and end of block
+   Spare bits -1 at the start   11 macroblocks of camera content at fixed        ``SPARE`` is back at 0 or above after the
+   (``+test=corners``)          scale 0, ``FRAME_MBS`` 11, ``FRAME_WORDS`` 51    first DC codeword, so the frame arrives
+                                (``SPARE`` starts at -1, one bit below the       complete and ``OVERRUN`` stays clear
+                                minimum)
+   AC codeword at the margin    One macroblock of noise at fixed scale 0,        The codeword of margin 0 is sent, the one
+   (``+test=corners``)          ``FRAME_MBS`` 1, with ``FRAME_WORDS`` and seed   of margin -1 is left out and ends its
+                                chosen so that an AC codeword below position     block, and the block's end of block follows
+                                63 meets margin 0, and in a second frame -1
+   Position 63 at the margin    One macroblock of noise at fixed scale 0 with    The codeword of margin 0 is sent with no
+   (``+test=corners``)          nonzero level 63, ``FRAME_MBS`` 1, with          end of block. At margin -1 it is left out
+                                ``FRAME_WORDS`` and seed chosen so that the      and the end of block is sent in its place,
+                                codeword at position 63 meets margin 0           with ``SPARE`` unchanged
+                                (``n = SPARE + E``), and in a second frame -1
+   Entry 207 written while      A ``CTABLE`` write of entry 207 with ``N = 12``  ERROR, entry 207 and the coder's copy keep
+   coding (``+test=rate``)      after the first output word of a busy frame      their value, and the frame matches the
+                                at ``FRAME_MBS`` 64, ``FRAME_WORDS`` 292         model coded with the old entry
+   Frame below the minimum      The ``+test=rate`` frames at a quarter of the    Blocks end early from the first, the packer
+   (``+test=rate``)             minimum size                                     drops codewords, ``OVERRUN`` and
+                                                                                 ``SHORTENED`` are set, and the frame ends on
+                                                                                 its last word
+   Limits of the spare bits     Entry 207 with ``N = 27``, ``FRAME_MBS`` 65,535, ``SPARE`` starts at -31,129,061. Every AC
+   (``+test=corners``)          ``FRAME_WORDS`` 2, one macroblock of camera      codeword is left out, the frame is 2 words
+                                content at fixed scale 0, then the next frame's  long, and ``OVERRUN``, ``SHORTENED`` and
+                                first beat, which closes the frame early         ``FRAMING`` are set. A counter that wraps
+                                                                                 sends AC codewords and fails the comparison.
+   ===========================  ===============================================  ============================================
 
 The 40-cycle turnaround is asserted in the RTL in every run. The netlist checks
 are ``make xprop-sim`` (no control output unknown after reset, started with
