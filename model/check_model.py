@@ -433,6 +433,9 @@ def guarantee_holds(encoder, rate_controlled_only=True):
         if fits and not (rate_controlled_only and report["fixed"]):
             assert not report["overrun"], "frame %d of %d words overran" % (report["number"], report["frame_words"])
             assert report["kept_bits"] == report["coded_bits"], "frame %d lost codewords" % report["number"]
+        if report["left_out"]:
+            assert encoder.status() & model.STATUS_SHORTENED or encoder.reports[-1] is not report, \
+                "frame %d left codewords out but SHORTENED is clear" % report["number"]
         ended += report["ended_blocks"]
     return ended
 
@@ -482,6 +485,64 @@ def check_guarantee():
         ended, frame_ended, seen)
 
 
+def spare_range(frame_mbs_max, frame_words_max, eob_max, dc_max=32):
+    # Take SPARE's extremes from the field limits, as the specification derives them
+    highest = 64 * frame_words_max - 64
+    lowest = 64 * 2 - 64 - frame_mbs_max * (3 + 8 * (dc_max + eob_max))
+    return lowest, highest
+
+
+def signed_fits(value, width):
+    return -(1 << (width - 1)) <= value < 1 << (width - 1)
+
+
+def check_spare_range():
+    # Check the stated range and widths, and see the check reject a 30-bit counter
+    lowest, highest = spare_range(65535, (1 << 24) - 1, 27)
+    assert (lowest, highest) == (-31129061, 1073741696), "SPARE ranges from %d to %d" % (lowest, highest)
+    width = next(w for w in range(2, 64) if signed_fits(lowest, w) and signed_fits(highest, w))
+    assert width == 31 and width <= 33, "SPARE needs %d bits" % width
+    assert 65535 * (259 + 8 * 31) < 1 << 25, "the frame's reserve passes 25 bits"
+    try:
+        assert signed_fits(lowest, 30) and signed_fits(highest, 30), "a 30-bit SPARE wraps at %d" % highest
+    except AssertionError as error:
+        seen = str(error)
+    else:
+        raise AssertionError("the range check passed a 30-bit counter")
+    return "SPARE from %d to %d, %d bits; 30 bits rejected (%s)" % (lowest, highest, width, seen)
+
+
+def block_codewords_of(dc, ac, eob):
+    return [("dc", 0, dc)] + [("ac", 0, length) for length in ac] + ([("eob", 0, eob)] if eob else [])
+
+
+def check_early_end_example():
+    # Work the specification's 16-macroblock example: busy content first in a frame that fits
+    busy = [("scale", 0, 3)] + [c for b in range(8) for c in block_codewords_of(6, [8] * 15, 4)]
+    flat = [("scale", 0, 3)] + [c for b in range(8) for c in block_codewords_of(6, [], 4)]
+    assert sum(c[2] for c in busy) == 1043 and sum(c[2] for c in flat) == 83
+    assert 4 * 1043 + 12 * 83 == 5168
+    spare = 64 * 110 - 64 - 16 * 291
+    assert spare == 2320
+    trace = []
+    sent = 0
+    for codewords in [busy] * 4 + [flat] * 12:
+        lengths, spare = spec_sent(codewords, spare, 4)
+        trace.append(spare)
+        sent += sum(lengths)
+    assert trace[:3] == [1568, 816, 64], "SPARE after the first busy macroblocks is %s" % trace[:3]
+    kept_ac = sum(spec_sent(busy, 64, 4)[0]) - 3 - 8 * 10
+    assert kept_ac == 272, "the fourth macroblock keeps %d AC bits" % kept_ac
+    padding = 64 * 110 - 64 - sent
+    assert padding == 2496, "padding %d" % padding
+
+    # See a DC entry of N = 20 take a frame at its minimum one bit below zero
+    _, low = spec_sent([("scale", 0, 3)] + block_codewords_of(33, [], 4), 0, 4)
+    assert low == -1, "a 33-bit DC codeword leaves SPARE at %d" % low
+    return "SPARE %s after the busy macroblocks, 272 AC bits kept, %d bits of padding; a 33-bit DC codeword leaves %d" % (
+        trace[:3], padding, low)
+
+
 def check_decoded_frame(encoder):
     decode_map = {}
     for entry in range(tables.USED_ENTRIES):
@@ -525,6 +586,8 @@ CHECKS = [
     ("corner_fill bitstream keeps what fits", lambda: check_decode("corner_fill")),
     ("virus levels are all nonzero", check_virus_levels),
     ("frame-size guarantee", check_guarantee),
+    ("range of the spare bits", check_spare_range),
+    ("blocks ended early in a frame that fits", check_early_end_example),
 ]
 
 

@@ -34,6 +34,7 @@ CTRL_STRESS = 0x02
 CTRL_FIXED = 0x04
 STATUS_OVERRUN = 0x2
 STATUS_FRAMING = 0x4
+STATUS_SHORTENED = 0x8
 
 
 # Transform
@@ -233,6 +234,8 @@ class FrameGuard:
         self.spare = 64 * frame_words - 64 - frame_mbs * (3 + 8 * self.block_reserve)
         self.ended_blocks = 0
         self.left_out = 0
+        self.lowest = self.spare
+        self.margins = []
 
     def macroblock(self, codewords, block_levels):
         # Send what fits beside the reserve, ending a block at its first AC codeword that does not
@@ -251,10 +254,13 @@ class FrameGuard:
                 ended = False
                 kept = 0
                 self.spare += GUARANTEE_DC_BITS - length
+                self.lowest = min(self.lowest, self.spare)
                 sent.append((kind, value, length))
             else:
                 block_last = i + 1 == len(codewords) or codewords[i + 1][0] == "dc"
                 room = self.spare + self.eob_length if block_last else self.spare
+                if not ended:
+                    self.margins.append((block_last, room - length))
                 if not ended and length <= room:
                     self.spare = room - length
                     kept += 1
@@ -339,6 +345,7 @@ class Encoder:
         self.frame_words = 0
         self.overrun = False
         self.framing = False
+        self.shortened = False
         self.qtable = [0] * 256
         self.ctable = [0] * 256
         self.analyzer_copy = [[[0] * 16 for c in range(2)] for t in range(trial_scales)]
@@ -369,6 +376,8 @@ class Encoder:
                 self.overrun = False
             if data & STATUS_FRAMING:
                 self.framing = False
+            if data & STATUS_SHORTENED:
+                self.shortened = False
         elif address in (REG_FRAME_COUNT, REG_ID, REG_PARAMS):
             pass
         elif QTABLE_BASE <= address < QTABLE_BASE + 0x400:
@@ -383,7 +392,8 @@ class Encoder:
             raise ValueError("write to unmapped address 0x%03x" % address)
 
     def status(self):
-        return (STATUS_OVERRUN if self.overrun else 0) | (STATUS_FRAMING if self.framing else 0)
+        return ((STATUS_OVERRUN if self.overrun else 0) | (STATUS_FRAMING if self.framing else 0)
+                | (STATUS_SHORTENED if self.shortened else 0))
 
     # Pixel input
 
@@ -526,8 +536,13 @@ class Encoder:
         if packer.dropping:
             self.overrun = True
         report["overrun"] = packer.dropping
+        if guard.left_out:
+            self.shortened = True
         report["ended_blocks"] = guard.ended_blocks
         report["left_out"] = guard.left_out
+        report["spare_start"] = 64 * frame.frame_words - 64 - frame.frame_mbs * (3 + 8 * guard.block_reserve)
+        report["spare_lowest"] = guard.lowest
+        report["margins"] = guard.margins
         report["kept_bits"] = packer.bits
         report["coded_bits"] = sum(w["coded"] for w in report["windows"]) + 64
         words = packer.words()

@@ -552,8 +552,9 @@ def describe(case):
     print("  codewords: " + ", ".join("%s %d" % (kind, kinds.get(kind, 0))
                                       for kind in ("scale", "dc", "ac", "escape", "eob")))
     status = encoder.status()
-    print("  STATUS at the end: 0x%x (OVERRUN %d, FRAMING %d)" % (
-        status, bool(status & model.STATUS_OVERRUN), bool(status & model.STATUS_FRAMING)))
+    print("  STATUS at the end: 0x%x (OVERRUN %d, FRAMING %d, SHORTENED %d)" % (
+        status, bool(status & model.STATUS_OVERRUN), bool(status & model.STATUS_FRAMING),
+        bool(status & model.STATUS_SHORTENED)))
 
 
 def main():
