@@ -469,7 +469,7 @@ Range of the spare bits
 
 ``FRAME_MBS`` is at most 65,535, ``FRAME_WORDS`` at least 2 and at most
 16,777,215, and ``E`` at most 27. ``SPARE`` is largest at the frame's bits
-after the header, 1,073,741,760, because the reserve and the bits sent are
+after the header, 1,073,741,696, because the reserve and the bits sent are
 never negative. It is smallest at the start of a frame of 2 words, 65,535
 macroblocks and ``E = 27``, at 64 - 65,535 * 475 = -31,129,061, and a table
 that keeps the rule of the section Bitstream never takes it lower. ``SPARE``
