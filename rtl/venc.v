@@ -123,6 +123,7 @@ module venc #(
     wire back_idle;
     wire st_framing;
     wire st_overrun;
+    wire st_shortened;
     wire st_frame_sent;
 
     // Table access from the register bank
@@ -583,6 +584,7 @@ module venc #(
         .cw_ready       (cw_ready),
         .coded_valid    (coded_valid),
         .coded_bits     (coded_bits),
+        .st_shortened   (st_shortened),
         .idle           (vlc_idle)
     );
 
@@ -731,6 +733,7 @@ module venc #(
         .core_idle       (front_idle & back_idle),
         .st_framing      (st_framing),
         .st_overrun      (st_overrun),
+        .st_shortened    (st_shortened),
         .st_frame_sent   (st_frame_sent),
         .qt_req          (qt_req),
         .qt_write        (qt_write),

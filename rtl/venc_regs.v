@@ -26,6 +26,7 @@ module venc_regs #(
     input             core_idle,
     input             st_framing,
     input             st_overrun,
+    input             st_shortened,
     input             st_frame_sent,
 
     output reg        qt_req,
@@ -58,6 +59,7 @@ module venc_regs #(
 
     reg        overrun;
     reg        framing;
+    reg        shortened;
     reg [15:0] frame_count;
     reg        table_busy;
     reg        table_code;
@@ -85,7 +87,7 @@ module venc_regs #(
             REG_CTRL:        read_data = {25'd0, cfg_fixed_scale, 1'b0, cfg_fixed, cfg_stress, cfg_enable};
             REG_FRAME_MBS:   read_data = {16'd0, cfg_frame_mbs};
             REG_FRAME_WORDS: read_data = {8'd0, cfg_frame_words};
-            REG_STATUS:      read_data = {29'd0, framing, overrun, core_idle};
+            REG_STATUS:      read_data = {28'd0, shortened, framing, overrun, core_idle};
             REG_FRAME_COUNT: read_data = {16'd0, frame_count};
             REG_ID:          read_data = ID_VALUE;
             REG_PARAMS:      read_data = TRIAL_SCALES;
@@ -108,6 +110,7 @@ module venc_regs #(
             cfg_frame_words <= 24'd0;
             overrun <= 1'b0;
             framing <= 1'b0;
+            shortened <= 1'b0;
             frame_count <= 16'd0;
             table_busy <= 1'b0;
             qt_req <= 1'b0;
@@ -146,6 +149,10 @@ module venc_regs #(
                 framing <= 1'b1;
             else if (write_status && hx_wdata[2])
                 framing <= 1'b0;
+            if (st_shortened)
+                shortened <= 1'b1;
+            else if (write_status && hx_wdata[3])
+                shortened <= 1'b0;
 
             // Count frames sent
             if (st_frame_sent)
@@ -190,6 +197,6 @@ module venc_regs #(
     assign ct_wdata = table_wdata;
 
     // Clock while a request, a table access, an event or the end of reset is pending
-    assign clk_req = (hx_req_sync ^ hx_ack) | table_busy | st_framing | st_overrun | st_frame_sent | core_in_reset;
+    assign clk_req = (hx_req_sync ^ hx_ack) | table_busy | st_framing | st_overrun | st_shortened | st_frame_sent | core_in_reset;
 
 endmodule

@@ -37,6 +37,7 @@ module venc_vlc (
 
     output reg        coded_valid,
     output reg [25:0] coded_bits,
+    output reg        st_shortened,
 
     output            idle
 );
@@ -72,6 +73,7 @@ module venc_vlc (
     wire [1:0]  lookup;
     wire [1:0]  lane_ac;
     wire [1:0]  lane_dc;
+    wire [1:0]  lane_eob_event;
     wire [1:0]  lane_end;
     wire [15:0] lookup_addr;
     wire [19:0] suffix [0:1];
@@ -139,6 +141,7 @@ module venc_vlc (
             assign lookup[i] = present & (kind != EV_SCALE);
             assign lane_ac[i] = present & (kind == EV_AC);
             assign lane_dc[i] = present & (kind == EV_DC);
+            assign lane_eob_event[i] = present & (kind == EV_EOB);
             assign lane_end[i] = lane[19];
             assign lookup_addr[8*i+7:8*i] = addr;
             assign suffix[i] = present ? tail : ((ev_ctrl == CTRL_FRAME) ? ev_data[20*i+19:20*i] : 20'd0);
@@ -186,15 +189,15 @@ module venc_vlc (
         end
     end
 
-    // Copy of the end-of-block codeword, left-aligned, for the frame-size guarantee. Like the table, it is
-    // not reset.
+    // Copy of the end-of-block codeword, left-aligned, from which every end of block is sent. Like the
+    // table, it is not reset. It skips a write that meets the reset, as the table does, so the two agree.
     reg [4:0]   eob_len;
     reg [31:0]  eob_word;
 
     wire [63:0] eob_wide = {32'd0, ct_wdata} << (6'd32 - {1'b0, ct_wdata[31:27]});
 
     always @(posedge clk)
-        if (ct_req & ct_write & (ct_addr == ENTRY_EOB) & ~bist_hold) begin
+        if (ct_req & ct_write & (ct_addr == ENTRY_EOB) & ~bist_hold & ~rst) begin
             eob_len <= ct_wdata[31:27];
             eob_word <= eob_wide[31:0];
         end
@@ -210,6 +213,7 @@ module venc_vlc (
     reg [1:0]   stage_lookup [0:2];
     reg [1:0]   stage_ac [0:2];
     reg [1:0]   stage_dc [0:2];
+    reg [1:0]   stage_eob [0:2];
     reg [1:0]   stage_end [0:2];
     reg [7:0]   stage_adjust0;
     reg [7:0]   stage_adjust1;
@@ -233,6 +237,7 @@ module venc_vlc (
         stage_lookup[0] <= lookup;
         stage_ac[0] <= lane_ac;
         stage_dc[0] <= lane_dc;
+        stage_eob[0] <= lane_eob_event;
         stage_end[0] <= lane_end;
         stage_suffix0[0] <= suffix[0];
         stage_suffix1[0] <= suffix[1];
@@ -251,6 +256,7 @@ module venc_vlc (
             stage_lookup[k] <= stage_lookup[k-1];
             stage_ac[k] <= stage_ac[k-1];
             stage_dc[k] <= stage_dc[k-1];
+            stage_eob[k] <= stage_eob[k-1];
             stage_end[k] <= stage_end[k-1];
             stage_suffix0[k] <= stage_suffix0[k-1];
             stage_suffix1[k] <= stage_suffix1[k-1];
@@ -331,6 +337,7 @@ module venc_vlc (
     wire [2:0]  ended_in;
     wire [1:0]  lane_sent;
     wire [1:0]  lane_eob;
+    wire [1:0]  lane_cut;
     wire [31:0] sent_word [0:1];
     wire [5:0]  sent_len [0:1];
 
@@ -348,9 +355,10 @@ module venc_vlc (
             wire        fits = ~ended_in[i] & ~left[10];
 
             assign lane_sent[i] = ~ac | fits;
-            assign lane_eob[i] = ac & ~fits & block_end;
+            assign lane_eob[i] = (ac & ~fits & block_end) | stage_eob[2][i];
             assign near_in[i + 1] = (dc | (ac & fits)) ? left : near_in[i];
             assign ended_in[i + 1] = dc ? 1'b0 : (ended_in[i] | (ac & ~fits));
+            assign lane_cut[i] = ac & ~fits;
             assign sent_word[i] = lane_eob[i] ? eob_word : (lane_sent[i] ? word[i] : 32'd0);
             assign sent_len[i] = lane_eob[i] ? {1'b0, eob_len} : (lane_sent[i] ? word_len[i] : 6'd0);
         end
@@ -397,6 +405,14 @@ module venc_vlc (
             block_ended <= 1'b0;
         else if (events_push)
             block_ended <= ended_in[2];
+    end
+
+    // Report a left-out codeword to the sticky status
+    always @(posedge clk) begin
+        if (rst)
+            st_shortened <= 1'b0;
+        else
+            st_shortened <= events_push & (lane_cut != 2'b00);
     end
 
     // Output queue

@@ -39,6 +39,7 @@ module venc_tb;
     localparam logic [31:0] STATUS_IDLE    = 32'h1;
     localparam logic [31:0] STATUS_OVERRUN = 32'h2;
     localparam logic [31:0] STATUS_FRAMING = 32'h4;
+    localparam logic [31:0] STATUS_SHORTENED = 32'h8;
 
     localparam logic [31:0] HEADER_MARK = 32'h5643_3031;
 
@@ -1311,10 +1312,10 @@ module venc_tb;
 
         // Clear the sticky bits one at a time
         write_ok(ADDR_STATUS, 32'h0);
-        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_OVERRUN | STATUS_FRAMING, "STATUS after writing 0");
+        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_OVERRUN | STATUS_FRAMING | STATUS_SHORTENED, "STATUS after writing 0");
         write_ok(ADDR_STATUS, STATUS_OVERRUN);
-        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_FRAMING, "STATUS after clearing OVERRUN");
-        write_ok(ADDR_STATUS, STATUS_FRAMING | STATUS_IDLE);
+        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_FRAMING | STATUS_SHORTENED, "STATUS after clearing OVERRUN");
+        write_ok(ADDR_STATUS, STATUS_FRAMING | STATUS_SHORTENED | STATUS_IDLE);
         read_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after clearing FRAMING");
         write_ok(ADDR_QTABLE + 12'h1C, qt_word);
         read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] written while idle");
