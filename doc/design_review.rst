@@ -107,3 +107,43 @@ Second reading
          progress on a framing error                           macroblocks, discard surplus beats, close
                                                                a frame early and pad it
    ====  ==========================================  ========  ==========================================  ==========================================
+
+Frame-size guarantee review
+---------------------------
+
+The change for R1 was reviewed against the requirements and its
+specification text alone. Each row gives the failing case worked from that
+text and what the specification, the model and the RTL now do.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   G1    Entry 207 rewritten with ``N = 12`` after   High      Every end of block comes from the coder's   ``+test=ahb`` refuses a ``CTABLE`` write
+         the first macroblock of a 64-macroblock,              copy, ``E`` is the copy at the frame's      while coding; ``+test=rate`` entry-207
+         292-word frame makes 504 ends of block 8              header, and tables are written only while   write after a frame's first word (case to
+         bits longer than reserved, and the frame              drained. The core already refused table     be added)
+         loses 12 macroblocks                                  writes unless ``IDLE``, which the text
+                                                               did not say. The copy now also skips a
+                                                               write that meets a core reset, as the
+                                                               table does
+   G2    The text implied that blocks end early      Medium    The trigger is restated with a worked       ``+test=rate`` (case to be added);
+         only when the last window is                          16-macroblock example, and the sticky       ``SHORTENED`` in ``+test=ahb``; the
+         underestimated, but a 16-macroblock frame             ``SHORTENED`` status bit reports a frame    model's early-end check
+         of 110 words with busy content first cuts             that lost levels
+         8 blocks although its content fits
+   G3    The time of a cut block's end of block,     Medium    Cut codewords stay in the pipeline as       The RTL's turnaround assertion in every
+         and so the start of the 40-cycle                      zero-length slots, and the end of block     run
+         turnaround, had two readings                          goes in the transfer of the block's last
+                                                               event, so no timing moves
+   G4    No width was given for ``SPARE``, which     Medium    Range from the field limits is              The model's range check;
+         reaches -31,129,061 at 65,535                         -31,129,061 to 1,073,741,696 (31 bits);     ``+test=corners`` limit case (case to be
+         macroblocks and ``E = 27``                            the coder keeps 33 bits                     added)
+   G5    The runs' descriptions contradicted the     Medium    The rate and corners rows are reworded,     ``+test=corners`` and ``+test=rate``
+         guarantee, and its boundaries were not                and the specification lists seven           (cases to be added)
+         listed                                                boundary cases with their settings
+   G6    The DC reserve of 32 bits was called        Low       "At most 31, rounded up to 32" and          The model's early-end check sees a 33-bit
+         exact, and the guarantee relied on DC                 "fixed"; the guarantee is stated for DC     DC codeword take ``SPARE`` to -1
+         entries with ``N`` at most 18 unstated                entries with ``N`` at most 18 only
+   ====  ==========================================  ========  ==========================================  ==========================================

@@ -123,15 +123,17 @@ does not list read as 0, and writes to them are ignored.
 
 .. table:: STATUS fields
 
-   ====  ============  ============================================================================
-   Bit   Name          Meaning
-   ====  ============  ============================================================================
-   0     ``IDLE``      Read only. The pixel input, the DCT, both window halves, the second pass,
-                       the packer and the FIFO are empty, so the tables may be accessed.
-   1     ``OVERRUN``   Sticky. A frame's coded data passed ``FRAME_WORDS``, which only a frame
-                       below the frame-size guarantee's minimum can do. Write 1 to clear.
-   2     ``FRAMING``   Sticky. The pixel input found a framing error. Write 1 to clear.
-   ====  ============  ============================================================================
+   ====  =============  ============================================================================
+   Bit   Name           Meaning
+   ====  =============  ============================================================================
+   0     ``IDLE``       Read only. The pixel input, the DCT, both window halves, the second pass,
+                        the packer and the FIFO are empty, so the tables may be accessed.
+   1     ``OVERRUN``    Sticky. A frame's coded data passed ``FRAME_WORDS``, which only a frame
+                        below the frame-size guarantee's minimum can do. Write 1 to clear.
+   2     ``FRAMING``    Sticky. The pixel input found a framing error. Write 1 to clear.
+   3     ``SHORTENED``  Sticky. The frame-size guarantee left out an AC codeword, so a block of a
+                        frame ended early. Write 1 to clear.
+   ====  =============  ============================================================================
 
 ``FRAME_MBS``, ``FRAME_WORDS``, ``FIXED`` and ``FIXED_SCALE`` are taken at the
 first beat of each frame, so a write takes effect at the next frame. Set
@@ -139,8 +141,11 @@ first beat of each frame, so a write takes effect at the next frame. Set
 tables, and write ``CTRL`` with ``ENABLE`` last. A table write goes to the
 quantizer table and to the analyzer's copy of its factors, and a ``CTABLE``
 write goes to both code table copies. A ``CTABLE`` write to entry 207 also
-goes to the coder's copy of the end-of-block codeword. A ``CTABLE`` read
-returns copy 0.
+goes to the coder's copy of the end-of-block codeword, from which every end
+of block is sent. A ``CTABLE`` read returns copy 0. Write the tables only
+while the channel is drained, with ``ENABLE`` low and the last frame out,
+because a change while a frame is coded would mix two tables in one frame.
+The core refuses a table access with ERROR unless ``IDLE`` is set.
 The settings live on ``clk``, so a read always returns what the core uses.
 
 Register port
@@ -288,8 +293,12 @@ Where requests meet
    AHB access and a core reset                           ERROR once the slave sees the reset. A write
                                                          answered earlier is then cleared by the reset.
    AHB access and a fabric reset                         The access reaches the core whole or not at all.
-   ``QTABLE`` or ``CTABLE`` access while coding          ERROR, and the table is unchanged. The core decides
-                                                         from ``IDLE`` when the access reaches it.
+   ``QTABLE`` or ``CTABLE`` access while coding          ERROR, and the table and the coder's copy of entry
+                                                         207 are unchanged. The core decides from ``IDLE``
+                                                         when the access reaches it. A write that meets a
+                                                         frame's first beat completes before the frame's
+                                                         first codeword, so every frame is coded from one
+                                                         table.
    Setting write during a frame                          ``ENABLE`` and ``STRESS`` act at once.
                                                          ``FRAME_MBS``, ``FRAME_WORDS``, ``FIXED`` and
                                                          ``FIXED_SCALE`` act from the next frame.

@@ -812,9 +812,8 @@ and the content's seed in the model.
    Case (run)                   Content and settings                             Expected outcome
    ===========================  ===============================================  ============================================
    Spare bits 0 at the start    64 macroblocks of camera content at fixed        The frame arrives complete at 292 words,
-   (``+test=corners``)          scale 0, ``FRAME_MBS`` 64, ``FRAME_WORDS`` 292   ``OVERRUN`` stays clear, ``SHORTENED`` is
-                                (``SPARE`` starts at 0)                          set, and the last block sends only its DC
-                                                                                 codeword and end of block
+   (``+test=corners``)          scale 0, ``FRAME_MBS`` 64, ``FRAME_WORDS`` 292   the packer drops nothing, ``OVERRUN``
+                                (``SPARE`` starts at 0)                          stays clear and ``SHORTENED`` is set
    Spare bits -1 at the start   11 macroblocks of camera content at fixed        ``SPARE`` is back at 0 or above after the
    (``+test=corners``)          scale 0, ``FRAME_MBS`` 11, ``FRAME_WORDS`` 51    first DC codeword, so the frame arrives
                                 (``SPARE`` starts at -1, one bit below the       complete and ``OVERRUN`` stays clear
@@ -835,11 +834,11 @@ and the content's seed in the model.
    (``+test=rate``)             minimum size                                     drops codewords, ``OVERRUN`` and
                                                                                  ``SHORTENED`` are set, and the frame ends on
                                                                                  its last word
-   Limits of the spare bits     Entry 207 with ``N = 27``, ``FRAME_MBS`` 65,535, ``SPARE`` starts at -31,129,061. Every AC
-   (``+test=corners``)          ``FRAME_WORDS`` 2, one macroblock of camera      codeword is left out, the frame is 2 words
-                                content at fixed scale 0, then the next frame's  long, and ``OVERRUN``, ``SHORTENED`` and
-                                first beat, which closes the frame early         ``FRAMING`` are set. A counter that wraps
-                                                                                 sends AC codewords and fails the comparison.
+   Limits of the spare bits     Entry 207 with ``N = 27``, ``FRAME_MBS``         ``SPARE`` starts at -31,129,061. Every AC
+   (``+test=corners``)          65,535, ``FRAME_WORDS`` 2, one macroblock of     codeword is left out, the frame is 2 words
+                                camera content at fixed scale 0, then the next   long, and ``OVERRUN``, ``SHORTENED`` and
+                                frame's first beat, which closes the frame       ``FRAMING`` are set. A counter that wraps
+                                early                                            sends AC codewords and fails the comparison.
    ===========================  ===============================================  ============================================
 
 The 40-cycle turnaround is asserted in the RTL in every run. The netlist checks
