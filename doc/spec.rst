@@ -490,7 +490,7 @@ which that codeword would have been sent without the guarantee. The last
 codeword of each window, ``CODED`` and the window turnaround (see Throughput
 and turnaround) therefore keep their timing whatever the guarantee leaves
 out. The frame's reserve is multiplied out while the transfers behind the
-frame's header wait, which takes a fixed 9 cycles.
+frame's header wait, which holds the coder's input for a fixed 12 cycles.
 
 Framing
 -------
