@@ -47,7 +47,9 @@ Limits, errors and mode changes
          the crossing inconsistent                             through the handshake, IDLE decided by      crossing; ``+test=ahb`` in the first
                                                                the core, waiting access ends with ERROR    cycle after each reset
    L3    Nothing limited a frame whose coded bits    Serious   The packer drops codewords past the         ``+test=rate`` with overrunning
-         pass the budget                                       budget and sets the sticky ``OVERRUN``      fixed-scale frames
+         pass the budget                                       budget and sets the sticky ``OVERRUN``.     fixed-scale frames below the minimum
+                                                               Since R1 this only happens to a frame       size, ``+test=corners``
+                                                               below the guarantee's minimum size
    L4    ``BIST_EN`` changed while the functional    Moderate  ``bist_hold`` forces functional and stress  Wrapper assertions; ``+test=bist``
          port was active                                       enables low, and the BIST idles ``MEN``     entered from traffic with ``STRESS``
                                                                around each change
@@ -83,11 +85,14 @@ Second reading
    ====  ==========================================  ========  ==========================================  ==========================================
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
-   R1    The last window of a frame has no later     Serious   Each window aims at 15/16 of its share and  ``+test=rate`` (rate-controlled frames
-         window to absorb its estimate error, so               the last window at 3/4. In the model no     complete without ``OVERRUN``); the
-         an ordinary frame can lose its last                   frame of 40 test pictures overruns, but     guarantee stays open in
-         macroblocks                                           there is no guarantee; a reserve with       ``signoff/pending``
-                                                               early block ends in the coder is not built
+   R1    The last window of a frame has no later     Serious   The coder reserves a DC codeword and an     ``+test=rate`` with a rate-controlled
+         window to absorb its estimate error, so               end of block for every block to come and    frame whose last window is
+         an ordinary frame can lose its last                   ends a block early rather than eat into     underestimated by more than a quarter,
+         macroblocks                                           it, so every frame of at least its          complete without ``OVERRUN``; the
+                                                               minimum size arrives complete               model's guarantee check; run record
+                                                               (specification, Frame size). Every          Margin of the last window
+                                                               window, the last included, then aims at
+                                                               15/16 of its share
    R2    A budget or frame-size write during video   Serious   Frame size, budget and fixed scale are      ``+test=rate`` changes the settings in
          reaches the units in different frames                 taken at a frame's first beat and travel    mid-frame, acting from the next frame
                                                                with the frame
@@ -101,4 +106,44 @@ Second reading
    R5    No outcome was defined for the frame in     Moderate  Framing rules 1 to 5: fill short            ``+test=framing``
          progress on a framing error                           macroblocks, discard surplus beats, close
                                                                a frame early and pad it
+   ====  ==========================================  ========  ==========================================  ==========================================
+
+Frame-size guarantee review
+---------------------------
+
+The change for R1 was reviewed against the requirements and its
+specification text alone. Each row gives the failing case worked from that
+text and what the specification, the model and the RTL now do.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   G1    Entry 207 rewritten with ``N = 12`` after   High      Every end of block comes from the coder's   ``+test=ahb`` refuses a ``CTABLE`` write
+         the first macroblock of a 64-macroblock,              copy, ``E`` is the copy at the frame's      while coding; ``+test=rate`` entry-207
+         292-word frame makes 504 ends of block 8              header, and tables are written only while   write after a frame's first word (case to
+         bits longer than reserved, and the frame              drained. The core already refused table     be added)
+         loses 12 macroblocks                                  writes unless ``IDLE``, which the text
+                                                               did not say. The copy now also skips a
+                                                               write that meets a core reset, as the
+                                                               table does
+   G2    The text implied that blocks end early      Medium    The trigger is restated with a worked       ``+test=rate`` (case to be added);
+         only when the last window is                          16-macroblock example, and the sticky       ``SHORTENED`` in ``+test=ahb``; the
+         underestimated, but a 16-macroblock frame             ``SHORTENED`` status bit reports a frame    model's early-end check
+         of 110 words with busy content first cuts             that lost levels
+         8 blocks although its content fits
+   G3    The time of a cut block's end of block,     Medium    Cut codewords stay in the pipeline as       The RTL's turnaround assertion in every
+         and so the start of the 40-cycle                      zero-length slots, and the end of block     run
+         turnaround, had two readings                          goes in the transfer of the block's last
+                                                               event, so no timing moves
+   G4    No width was given for ``SPARE``, which     Medium    Range from the field limits is              The model's range check;
+         reaches -31,129,061 at 65,535                         -31,129,061 to 1,073,741,696 (31 bits);     ``+test=corners`` limit case (case to be
+         macroblocks and ``E = 27``                            the coder keeps 33 bits                     added)
+   G5    The runs' descriptions contradicted the     Medium    The rate and corners rows are reworded,     ``+test=corners`` and ``+test=rate``
+         guarantee, and its boundaries were not                and the specification lists seven           (cases to be added)
+         listed                                                boundary cases with their settings
+   G6    The DC reserve of 32 bits was called        Low       "At most 31, rounded up to 32" and          The model's early-end check sees a 33-bit
+         exact, and the guarantee relied on DC                 "fixed"; the guarantee is stated for DC     DC codeword take ``SPARE`` to -1
+         entries with ``N`` at most 18 unstated                entries with ``N`` at most 18 only
    ====  ==========================================  ========  ==========================================  ==========================================

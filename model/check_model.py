@@ -69,6 +69,68 @@ def check_dct_range():
     return "largest row result %d, largest coefficient %d" % (worst_row, worst_coefficient)
 
 
+# Activity range
+
+ACTIVITY_PATTERN = ["10000010", "10100111", "00111101", "10001100", "10101010", "01100100", "00011111", "01110111"]
+
+
+def activity_bound():
+    # Bound the AC magnitudes of a block by Cauchy-Schwarz on the exact transform plus the rounding of both stages
+    scaled = [[a / 4096 for a in row] for row in model.DCT_MATRIX]
+    gram = [[sum(scaled[k][i] * scaled[k][j] for k in range(8)) for j in range(8)] for i in range(8)]
+    # Diagonalize the symmetric Gram matrix by Jacobi rotations; its largest eigenvalue is sigma squared
+    matrix = [row[:] for row in gram]
+    for sweep in range(50):
+        for p in range(8):
+            for q in range(p + 1, 8):
+                if abs(matrix[p][q]) < 1e-18:
+                    continue
+                theta = 0.5 * math.atan2(2 * matrix[p][q], matrix[q][q] - matrix[p][p])
+                c = math.cos(theta)
+                t = math.sin(theta)
+                for k in range(8):
+                    kp = matrix[k][p]
+                    kq = matrix[k][q]
+                    matrix[k][p] = c * kp - t * kq
+                    matrix[k][q] = t * kp + c * kq
+                for k in range(8):
+                    pk = matrix[p][k]
+                    qk = matrix[q][k]
+                    matrix[p][k] = c * pk - t * qk
+                    matrix[q][k] = t * pk + c * qk
+    assert max(abs(matrix[i][j]) for i in range(8) for j in range(8) if i != j) < 1e-12, "Jacobi did not converge"
+    largest = max(matrix[i][i] for i in range(8))
+    assert all(sum(row) == 0 for row in model.DCT_MATRIX[1:]), "a row of A but the first does not sum to zero"
+    rounding = 0.5 + max(sum(abs(a) for a in row) for row in model.DCT_MATRIX) * 0.5 / 16384
+    block = math.sqrt(63) * largest * 8 * 511.5 + 63 * rounding
+    return 8 * block, math.sqrt(largest)
+
+
+def activity_fits(width):
+    bound, sigma = activity_bound()
+    assert bound < 1 << width, "ACT may reach %.0f, above %d bits" % (bound, width)
+    return bound, sigma
+
+
+def check_activity_range():
+    # Bound ACT, see the bound reject 17 bits, and measure the largest activity found
+    bound, sigma = activity_fits(18)
+    try:
+        activity_fits(17)
+    except AssertionError as error:
+        seen = str(error)
+    else:
+        raise AssertionError("the bound passed 17 bits")
+    block = [1023 if bit == "1" else 0 for row in ACTIVITY_PATTERN for bit in row]
+    samples = [block[8 * (r % 8) + c % 8] for r in range(16) for c in range(16)]
+    samples += [block[8 * (r % 8) + c] for plane in range(2) for r in range(16) for c in range(8)]
+    blocks = [model.transform_block(b) for b in model.macroblock_blocks(samples)]
+    activity, _ = model.analyze(blocks, [[[0] * 16 for c in range(2)]], 1)
+    assert activity == 247536, "the pattern's activity is %d, not 247,536" % activity
+    assert activity < bound and activity >= 1 << 17
+    return "sigma %.6f, ACT at most %.0f, pattern %d; 17 bits rejected (%s)" % (sigma, bound, activity, seen)
+
+
 # Tables
 
 def check_zigzag():
@@ -151,11 +213,11 @@ def check_window_share():
 def spec_budget(left, frame_mbs, window):
     left_mbs = frame_mbs - 16 * window
     share = (left * ((1 << 24) * min(16, left_mbs) // left_mbs)) >> 24
-    return share - (share >> 4) if left_mbs > 16 else share - (share >> 2)
+    return share - (share >> 4)
 
 
 def check_window_budget():
-    # Hold each window to 15/16 of its share and the frame's last window to 3/4
+    # Hold every window, the frame's last one included, to 15/16 of its share
     generator = random.Random(4)
     largest_left = 64 * 0xFFFFFF - 64
     for frame_mbs in range(1, 8161):
@@ -289,7 +351,7 @@ def check_dropped(report, reader):
         else:
             continue
         break
-    assert used < capacity or used == sum(length for e in report["events"] for _, _, length in e["codewords"])
+    assert used <= capacity
     kept = "".join(expected)
     assert reader.bits[64:64 + len(kept)] == kept, "kept codewords differ"
     assert reader.bits[64 + len(kept):] == "0" * (capacity - len(kept)), "dropped codewords were sent"
@@ -320,7 +382,7 @@ def check_decode(name):
         for m, event in enumerate(report["events"]):
             scale, blocks = decode_macroblock(reader, decode_map)
             assert scale == scales[m], "frame %d macroblock %d: scale" % (report["number"], m)
-            assert blocks == event["levels"], "frame %d macroblock %d: levels" % (report["number"], m)
+            assert blocks == event["sent_levels"], "frame %d macroblock %d: levels" % (report["number"], m)
             decoded += 1
         assert reader.position == report["kept_bits"]
         assert reader.read(reader.size - reader.position) == 0, "padding is not zero"
@@ -330,6 +392,170 @@ def check_decode(name):
                     sum(len(r["windows"]) for r in encoder.reports), encoder.reports[0]["frame_words"],
                     encoder.status()], "info.hex differs from the model"
     return "%d macroblocks decoded" % decoded
+
+
+# Frame-size guarantee
+
+def spec_sent(codewords, spare, eob_length):
+    # Apply the spare-bit table to one macroblock's codewords, as the specification states it
+    sent = []
+    ended = False
+    for i, (kind, value, length) in enumerate(codewords):
+        block_last = kind in ("ac", "escape") and (i + 1 == len(codewords) or codewords[i + 1][0] == "dc")
+        if kind == "scale" or kind == "eob":
+            sent.append(length)
+        elif kind == "dc":
+            ended = False
+            spare += 32 - length
+            sent.append(length)
+        elif not ended and length <= spare + (eob_length if block_last else 0):
+            spare += (eob_length if block_last else 0) - length
+            sent.append(length)
+        else:
+            ended = True
+            if block_last:
+                sent.append(eob_length)
+    return sent, spare
+
+
+def guarantee_holds(encoder, rate_controlled_only=True):
+    # Recompute every frame's sent codewords from the spare-bit table and see it complete
+    eob_length = model.code_entry(encoder.ctable, tables.ENTRY_EOB)[1]
+    ended = 0
+    for report in encoder.reports:
+        spare = 64 * report["frame_words"] - 64 - report["frame_mbs"] * (3 + 8 * (32 + eob_length))
+        fits = spare >= 0
+        for m, event in enumerate(report["events"]):
+            expected, spare = spec_sent(event["quantized_codewords"], spare, eob_length)
+            lengths = [length for _, _, length in event["codewords"]]
+            assert lengths == expected, "frame %d macroblock %d: sent codewords differ from the rule" % (
+                report["number"], m)
+        if fits and not (rate_controlled_only and report["fixed"]):
+            assert not report["overrun"], "frame %d of %d words overran" % (report["number"], report["frame_words"])
+            assert report["kept_bits"] == report["coded_bits"], "frame %d lost codewords" % report["number"]
+        if report["left_out"]:
+            assert encoder.status() & model.STATUS_SHORTENED or encoder.reports[-1] is not report, \
+                "frame %d left codewords out but SHORTENED is clear" % report["number"]
+        ended += report["ended_blocks"]
+    return ended
+
+
+def underestimated_frame(guard_class):
+    # Code flat windows and a last window of sparse noise that the analyzer underestimates twofold
+    sys.path.insert(0, os.path.join(HERE, "..", "tests"))
+    from content import flat_then_noise_macroblocks
+    encoder = model.Encoder()
+    encoder.guard_class = guard_class
+    for address, data in ([(model.QTABLE_BASE + 4 * a, w) for a, w in enumerate(tables.quantizer_table())] +
+                          [(model.CTABLE_BASE + 4 * a, w) for a, w in enumerate(tables.code_table())]):
+        encoder.write(address, data)
+    encoder.write(model.REG_FRAME_MBS, 40)
+    encoder.write(model.REG_FRAME_WORDS, (400 * 40 + 63) // 64 + 1)
+    encoder.write(model.REG_CTRL, model.CTRL_ENABLE)
+    for m, samples in enumerate(flat_then_noise_macroblocks(40, 8, seed=5)):
+        for b in range(256):
+            encoder.push(1 if m == 0 and b == 0 else 0, 1 if b == 255 else 0,
+                         (samples[2 * b + 1] << 16) | samples[2 * b])
+    encoder.finish()
+    return encoder
+
+
+class UnguardedFrame(model.FrameGuard):
+    def macroblock(self, codewords, block_levels):
+        return codewords, block_levels
+
+
+def check_guarantee():
+    # Check the rule on the cases and on an underestimated last window, and see the check reject the same
+    # window coded without the reserve
+    ended = 0
+    for name in ("smoke", "sustained", "virus", "rate", "framing", "corner_single", "corner_activity", "corner_fill"):
+        ended += guarantee_holds(run_case(name)[0])
+    encoder = underestimated_frame(model.FrameGuard)
+    frame_ended = guarantee_holds(encoder)
+    assert frame_ended > 0, "the underestimated frame ended no block early"
+    check_decoded_frame(encoder)
+    try:
+        guarantee_holds(underestimated_frame(UnguardedFrame))
+    except AssertionError as error:
+        seen = str(error)
+    else:
+        raise AssertionError("the check passed a frame coded without the reserve")
+    return "%d blocks ended early in the cases, %d in the underestimated frame; unguarded frame rejected (%s)" % (
+        ended, frame_ended, seen)
+
+
+def spare_range(frame_mbs_max, frame_words_max, eob_max, dc_max=32):
+    # Take SPARE's extremes from the field limits, as the specification derives them
+    highest = 64 * frame_words_max - 64
+    lowest = 64 * 2 - 64 - frame_mbs_max * (3 + 8 * (dc_max + eob_max))
+    return lowest, highest
+
+
+def signed_fits(value, width):
+    return -(1 << (width - 1)) <= value < 1 << (width - 1)
+
+
+def check_spare_range():
+    # Check the stated range and widths, and see the check reject a 30-bit counter
+    lowest, highest = spare_range(65535, (1 << 24) - 1, 27)
+    assert (lowest, highest) == (-31129061, 1073741696), "SPARE ranges from %d to %d" % (lowest, highest)
+    width = next(w for w in range(2, 64) if signed_fits(lowest, w) and signed_fits(highest, w))
+    assert width == 31 and width <= 33, "SPARE needs %d bits" % width
+    assert 65535 * (259 + 8 * 31) < 1 << 25, "the frame's reserve passes 25 bits"
+    try:
+        assert signed_fits(lowest, 30) and signed_fits(highest, 30), "a 30-bit SPARE wraps at %d" % highest
+    except AssertionError as error:
+        seen = str(error)
+    else:
+        raise AssertionError("the range check passed a 30-bit counter")
+    return "SPARE from %d to %d, %d bits; 30 bits rejected (%s)" % (lowest, highest, width, seen)
+
+
+def block_codewords_of(dc, ac, eob):
+    return [("dc", 0, dc)] + [("ac", 0, length) for length in ac] + ([("eob", 0, eob)] if eob else [])
+
+
+def check_early_end_example():
+    # Work the specification's 16-macroblock example: busy content first in a frame that fits
+    busy = [("scale", 0, 3)] + [c for b in range(8) for c in block_codewords_of(6, [8] * 15, 4)]
+    flat = [("scale", 0, 3)] + [c for b in range(8) for c in block_codewords_of(6, [], 4)]
+    assert sum(c[2] for c in busy) == 1043 and sum(c[2] for c in flat) == 83
+    assert 4 * 1043 + 12 * 83 == 5168
+    spare = 64 * 110 - 64 - 16 * 291
+    assert spare == 2320
+    trace = []
+    sent = 0
+    for codewords in [busy] * 4 + [flat] * 12:
+        lengths, spare = spec_sent(codewords, spare, 4)
+        trace.append(spare)
+        sent += sum(lengths)
+    assert trace[:3] == [1568, 816, 64], "SPARE after the first busy macroblocks is %s" % trace[:3]
+    kept_ac = sum(spec_sent(busy, 64, 4)[0]) - 3 - 8 * 10
+    assert kept_ac == 272, "the fourth macroblock keeps %d AC bits" % kept_ac
+    padding = 64 * 110 - 64 - sent
+    assert padding == 2496, "padding %d" % padding
+
+    # See a DC entry of N = 20 take a frame at its minimum one bit below zero
+    _, low = spec_sent([("scale", 0, 3)] + block_codewords_of(33, [], 4), 0, 4)
+    assert low == -1, "a 33-bit DC codeword leaves SPARE at %d" % low
+    return "SPARE %s after the busy macroblocks, 272 AC bits kept, %d bits of padding; a 33-bit DC codeword leaves %d" % (
+        trace[:3], padding, low)
+
+
+def check_decoded_frame(encoder):
+    decode_map = {}
+    for entry in range(tables.USED_ENTRIES):
+        code, length = model.code_entry(encoder.ctable, entry)
+        decode_map[(length, code)] = entry
+    words = [word for _, word in encoder.output]
+    report = encoder.reports[0]
+    reader = BitReader(words)
+    reader.read(64)
+    for m, event in enumerate(report["events"]):
+        scale, blocks = decode_macroblock(reader, decode_map)
+        assert blocks == event["sent_levels"], "underestimated frame macroblock %d: levels" % m
+    assert reader.position == report["kept_bits"] <= 64 * report["frame_words"]
 
 
 def check_virus_levels():
@@ -344,6 +570,7 @@ CHECKS = [
     ("DCT matrix against its formula", check_dct_matrix),
     ("integer DCT against the exact DCT", check_dct_accuracy),
     ("DCT ranges at extreme inputs", check_dct_range),
+    ("activity range", check_activity_range),
     ("zigzag order", check_zigzag),
     ("quantizer table", check_quantizer_table),
     ("code table", check_code_table),
@@ -356,7 +583,11 @@ CHECKS = [
     ("sustained bitstream decodes to its levels", lambda: check_decode("sustained")),
     ("virus bitstream decodes to its levels", lambda: check_decode("virus")),
     ("rate bitstream decodes where not overrun", lambda: check_decode("rate")),
+    ("corner_fill bitstream keeps what fits", lambda: check_decode("corner_fill")),
     ("virus levels are all nonzero", check_virus_levels),
+    ("frame-size guarantee", check_guarantee),
+    ("range of the spare bits", check_spare_range),
+    ("blocks ended early in a frame that fits", check_early_end_example),
 ]
 
 
