@@ -2,7 +2,7 @@
 
 # Each rail is fed through five taps on TopMetal1: VDD at one sixth, one half and five sixths of the
 # width on the north edge and at one third and two thirds on the south edge, VSS the mirror image.
-# A wide bus along each edge spreads a tap's current over its third of the width: VDD along the north
+# A bus along each edge spreads a tap's current over its third of the width: VDD along the north
 # edge and VSS along the south edge. The other rail's straps stop short of the bus, but for the two
 # that carry its taps at one third and two thirds, which pass through a gap in the bus.
 set block [ord::get_db_block]
@@ -13,6 +13,12 @@ set die [$block getDieArea]
 set top_layer [$tech findLayer TopMetal1]
 set bus_height [expr {round($::env(EDGE_BUS_WIDTH) * $dbu)}]
 set gap [expr {round(5.0 * $dbu)}]
+
+# Split each bus along its length by a slot 3 um wide, 10 um inside the core edge. TopMetal1 wider than
+# 30 um needs slits (Slt.c.TM1), and the whole bus, core margin included, is 35.34 um. The rail's own
+# straps cross the slot every strap pitch, and the taps stand on the outer part.
+set slot_offset [expr {round(10.0 * $dbu)}]
+set slot_width [expr {round(3.0 * $dbu)}]
 set core_x0 [$core xMin]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 
@@ -59,7 +65,7 @@ proc remove_vias {net x0 y0 x1 y1} {
 }
 
 # Draw a bus along one edge and shorten the other rail's straps there
-proc edge_bus {bus_net other_net edge bus_height gap} {
+proc edge_bus {bus_net other_net edge bus_height gap slot_offset slot_width} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set die [$block getDieArea]
@@ -69,9 +75,13 @@ proc edge_bus {bus_net other_net edge bus_height gap} {
     if {$edge eq "north"} {
         set bus_y0 [expr {[$core yMax] - $bus_height}]
         set bus_y1 [$die yMax]
+        set slot_y1 [expr {[$core yMax] - $slot_offset}]
+        set slot_y0 [expr {$slot_y1 - $slot_width}]
     } else {
         set bus_y0 [$die yMin]
         set bus_y1 [expr {[$core yMin] + $bus_height}]
+        set slot_y0 [expr {[$core yMin] + $slot_offset}]
+        set slot_y1 [expr {$slot_y0 + $slot_width}]
     }
 
     # Keep the other rail's straps at one third and two thirds, which carry its taps on this edge
@@ -102,15 +112,20 @@ proc edge_bus {bus_net other_net edge bus_height gap} {
         incr cut
     }
 
-    # Draw the bus in pieces around the passing straps
+    # Draw both parts of the bus in pieces around the passing straps
     set swire [lindex [$bus_net getSWires] 0]
-    set start [$die xMin]
-    foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $passing] {
-        odb::dbSBox_create $swire $top_layer $start $bus_y0 [expr {[$box xMin] - $gap}] $bus_y1 STRIPE
-        set start [expr {[$box xMax] + $gap}]
+    foreach {part_y0 part_y1} [list $bus_y0 $slot_y0 $slot_y1 $bus_y1] {
+        set start [$die xMin]
+        foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $passing] {
+            odb::dbSBox_create $swire $top_layer $start $part_y0 [expr {[$box xMin] - $gap}] $part_y1 STRIPE
+            set start [expr {[$box xMax] + $gap}]
+        }
+        odb::dbSBox_create $swire $top_layer $start $part_y0 [$die xMax] $part_y1 STRIPE
     }
-    odb::dbSBox_create $swire $top_layer $start $bus_y0 [$die xMax] $bus_y1 STRIPE
-    puts "Drew the [$bus_net getName] bus along the $edge edge and shortened $cut [$other_net getName] straps"
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "Drew the %s bus along the %s edge in two parts, %.2f and %.2f um wide, and shortened %d %s straps" \
+        [$bus_net getName] $edge [expr {($slot_y0 - $bus_y0) / double($dbu)}] [expr {($bus_y1 - $slot_y1) / double($dbu)}] \
+        $cut [$other_net getName]]
 }
 
 # Give the rail a pin at a tap: a square of 6 um on its TopMetal1, so that metal lies under the whole pin
@@ -132,8 +147,8 @@ proc add_tap_pin {net box x y} {
 
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
-edge_bus $vdd $vss north $bus_height $gap
-edge_bus $vss $vdd south $bus_height $gap
+edge_bus $vdd $vss north $bus_height $gap $slot_offset $slot_width
+edge_bus $vss $vdd south $bus_height $gap $slot_offset $slot_width
 
 # Remove the rail pins that the grid generator drew where the straps meet the die edge. The edge buses cut
 # some of those straps short, which leaves their pins without metal. The taps get pins of their own.
