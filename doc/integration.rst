@@ -65,7 +65,9 @@ the power-virus power is given below for that budget.
    ====  ==========  =================  ============
 
 Each rail carries 110.4 mA in total. The three taps on each rail's own edge
-feed a 24 um TopMetal1 bus along that edge and take most of the current. Each
-tap is a 6 um square pin on TopMetal1 at the position given, in the block's
+feed a TopMetal1 bus along that edge and take most of the current. The bus
+runs from the die edge inward in two parts, 21.34 um and 11 um wide, with a
+3 um slot between them, so that no TopMetal1 shape needs slits. Each tap is a
+6 um square pin on the outer part at the position given, in the block's
 coordinates. The block's own drop from the taps is at most 4.4 mV per rail at
 this current, which leaves the rest of the 24 mV for the chip's straps.

@@ -525,6 +525,11 @@ without fill and decap, over the core area less the macros and their
 keep-outs. It must be 56% on the routed database. The outline is set from the
 first full synthesis and then fixed.
 
+No cell rows stand within 29 um of the core's north and south edges, under the
+TopMetal1 edge buses (see Power grid and IR drop), because the other rail does
+not reach the cell rails there. These strips are keep-outs and count as such
+in the utilization.
+
 Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
 TopMetal2 belongs to the chip.
 
@@ -537,6 +542,29 @@ chip's TopMetal2 straps drop their vias. ``VDD`` has three taps on the north
 edge, at one sixth, one half and five sixths of the width, and two on the
 south edge, at one third and two thirds. ``VSS`` has the mirror arrangement.
 These ten points are the only power sources in the IR analysis.
+
+A TopMetal1 bus of ``VDD`` along the north edge, and one of ``VSS`` along the
+south edge, spreads each tap's current over its third of the width. The bus
+reaches from the die edge to 24 um inside the core, 35.34 um in all. TopMetal1
+wider than 30 um needs slits (the PDK's rule Slt.c.TM1), so each bus is drawn
+as two parallel parts with a 3 um slot between them, 10 um inside the core
+edge. The outer part is 21.34 um wide and holds the taps, 5 um inside the core
+edge. The inner part is 11 um wide. The rail's own TopMetal1 straps cross the
+slot every 45.41 um and join the two parts. The other rail's straps stop 5 um
+short of the bus, except the two that carry its taps at one third and two
+thirds of the width, which pass through 5 um gaps in both parts.
+
+.. table:: TopMetal1 of the edge supply, measured inward from the die edge
+
+   ==============================  =================  ===========
+   Shape                           Extent (um)        Width (um)
+   ==============================  =================  ===========
+   Outer part of the bus           0 to 21.34         21.34
+   Slot                            21.34 to 24.34     3
+   Inner part of the bus           24.34 to 35.34     11
+   Tap pin, a 6 um square          13.34 to 19.34     6
+   End of the other rail's straps  40.34              6 (strap)
+   ==============================  =================  ===========
 
 The static drop must stay within 2% of the supply, 24 mV, per rail at every
 instance at 1.2 times the power-virus power. The drop is linear in the
