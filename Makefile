@@ -73,7 +73,7 @@ endef
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-negative picture clean
 .PHONY: cts route final clock-report clock-report-negative check-routed check-top-metal check-top-metal-negative
-.PHONY: ir-maps ir-maps-negative signoff signoff-timing check-power-sources
+.PHONY: ir-maps ir-maps-negative signoff signoff-timing check-power-sources congestion-picture
 
 all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources
 
@@ -174,6 +174,16 @@ picture: doc/venc_layout.png
 
 doc/venc_layout.png: $(PLACED_DEF) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$< IMAGE=$@ openroad -exit -no_init scripts/picture.tcl > $(WORK)/picture.log 2>&1
+
+# Global-route congestion over the north band macros and the gaps between them, routed afresh by OpenROAD on the
+# final placement
+CONGESTION_PICTURE := runs/global-route-congestion.png
+
+congestion-picture: $(FINAL_STAMP) scripts/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(FINAL)/venc.def IMAGE=$(CONGESTION_PICTURE) WIDTH=400 \
+	AREA="1800 580 2560 940" openroad -exit -no_init -threads $(NUM_CORES) scripts/congestion_picture.tcl \
+	  > $(FINAL_WORK)/congestion_picture.log 2>&1 || { tail -20 $(FINAL_WORK)/congestion_picture.log; exit 1; }
+	@grep -A10 "GRT-0096" $(FINAL_WORK)/congestion_picture.log | tail -2
 
 # Clock trees, the early SRAM branch and repair at both corners
 cts: $(CTS_RESULTS)/4_cts.odb
