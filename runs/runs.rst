@@ -23,6 +23,8 @@ counts). Area is the standard-cell area.
    signoff-2           sign-off        pass      0         pass       1         33     0.998       signoff-first.rst
    signoff-3           sign-off        +0.643    0         +0.071     1         0      0.996       signoff-first.rst
    signoff-4-clean     sign-off        pass      0         pass       1         0      0.996       signoff-first.rst
+   edge-supply         final           +0.905    0         +0.071     1         0      0.995       edge-supply.rst
+   grt-trials          route           --        --        --         0 to 10   0      --          global-route-overflow.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
