@@ -38,7 +38,8 @@ the AHB in the north channel and the pin-edge registers of the window row,
 which must pass the north band macros through the 100 um gaps between them
 (the congestion picture, ``global-route-congestion.png``, drawn by ``make
 congestion-picture`` with OpenROAD's own global router on the final placement,
-colours usage from 50%, blue, to 100%, red). Every change tried below moved
+colours usage from 50%, blue, to 100%, red; that router ends with no overflow
+on the same placement, layers and adjustments). Every change tried below moved
 the overflow to the next corner or the next gap, and none ended with zero in
 more than one placement. The global placer's seed alone gives 0 to 5 edges on
 the unchanged design, so the table gives each change with several seeds where
