@@ -46,6 +46,8 @@ power,ir -j 4`` on the final databases of commits ``31a5267`` (before) and
    Routed utilization (``make check-routed``)   --                55.5%
    Global-route overflow, edges over            2                 1
    Detailed-route violations                    0                 0
+   Setup slack, func, slow corner               +0.643 ns         +0.905 ns
+   Hold slack, fast corner                      +0.071 ns         +0.071 ns
    ===========================================  ================  ================
 
 The limit is 24 mV at 1.2 times the power. The drop rose by 0.13 mV on VDD
@@ -54,8 +56,12 @@ that the bus had. The global-route figure is that
 of the same placement, routed again; the overflow is recorded in
 ``global-route-overflow.rst``.
 
-Timing of the new layout, from ``make signoff-timing`` (output in
-``build/signoff-timing``)::
+The slack before the change is that of ``signoff run signoff/venc.toml
+--only slack,electrical,clocks -j 4`` on the final database of ``31a5267``
+(all three checks passed). The placement is the same, so the 0.26 ns of setup
+that the new layout gains comes from the detailed routes, which differ where
+global routing did. Timing of the new layout, from ``make signoff-timing``
+(output in ``build/signoff-timing``)::
 
     PASS  electrical   28 of 28 items passed, 179 s
     PASS  slack        45 of 45 items passed, 179 s
@@ -81,5 +87,4 @@ last with the ten taps unchanged.
 Not checked: the whole extra-rule deck on the whole GDS (see below), a whole
 sign-off run, LVS, the current density in the outer parts next to the taps,
 and the tap currents of the integration notes, which come from an earlier
-power-virus window and were not measured again. The timing of the layout
-before the change was not run again.
+power-virus window and were not measured again.
