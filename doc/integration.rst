@@ -191,7 +191,9 @@ current of each tap is given below for that budget.
    ====  ==========  =================  ============
 
 Each rail carries 110.4 mA in total. The three taps on each rail's own edge
-feed the edge bus and take most of the current. The positions are the feed
+feed a TopMetal1 bus along that edge and take most of the current. The bus
+runs from the die edge inward in two parts, 21.34 um and 11 um wide, with a
+3 um slot between them, so that no TopMetal1 shape needs slits. The positions are the feed
 points in the block's coordinates, and each lies inside its tap's pin (the
 abstract of *handoff-1* was checked for that). The pins are not always centred
 on these points: the ``VDD`` pin at 1099.52 spans x 1,096.44 to 1,102.44, and
