@@ -21,3 +21,6 @@ SIM_EXE := $(shell command -v poppy)
 # Four-state reset and scan-shift simulations of netlists
 XPROP_CMD = tools/xprop.sh
 SCAN_SIM_CMD = tools/scan_sim.sh
+
+# Power-virus activity inside the channel
+VIRUS_ACTIVITY_CMD = tools/virus_activity.sh
