@@ -365,6 +365,22 @@ scan-sim-negative: $(SCAN_NETLIST) tests/scan_tb.sv
 SIGNOFF_SIMS += scan-sim xprop-sim
 .PHONY: xprop-sim xprop-sim-negative scan-sim scan-sim-negative
 
+# Power-virus window seen inside the channel: every SRAM, clock gate and unit request in every cycle, which the
+# ports cannot show. 13 SRAMs, the two FIFO ports, 12 clock gates and 12 units report.
+VIRUS_WORK ?= build/virus_activity
+VIRUS_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/virus_probe.sv RTL="$(RTL)" PROBES=41
+
+virus-activity: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
+	$(VIRUS_ENV) WORK=$(VIRUS_WORK) $(VIRUS_ACTIVITY_CMD)
+
+# The run with STRESS cleared halfway through the window must fail
+virus-activity-negative: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
+	@if $(VIRUS_ENV) WORK=$(VIRUS_WORK)-negative $(VIRUS_ACTIVITY_CMD) +virus_stress_off; then \
+	  echo "FAIL: the probe passed a window with STRESS cleared"; exit 1; \
+	else echo "PASS: the probe refused a window with STRESS cleared"; fi
+
+.PHONY: virus-activity virus-activity-negative
+
 # Simulate the final netlist at sign-off
 FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
     SCAN_NETLIST=$(FINAL)/venc.v SCAN_WORK=$(FINAL_WORK)/scan_sim

@@ -550,10 +550,80 @@ Power virus
 The ``STRESS`` bit opens every clock gate and turns every idle SRAM cycle into
 a read, so that every SRAM is accessed in every cycle. A FIFO read caused by
 ``STRESS`` uses an address away from the write pointer. The power-virus run
-(``+test=virus``) codes noise-only frames at scale index 0 with ``STRESS`` set,
-so that every level is nonzero and the codes are the longest. Its frame budget
-is above its coded size, so nothing is dropped, and it runs for under 50,000
-cycles. Its activity gives the power for the IR analysis.
+(``+test=virus``) loads both tables in full and codes three noise-only frames
+of 32 macroblocks at scale index 0 with ``STRESS`` set, so that every level is
+nonzero and the codes are the longest. Its frame budget is above its coded
+size, so nothing is dropped. A frame of two windows is one whole period of the
+steady state, in which the second pass sets the pace (see Power-virus rate),
+and three such frames keep the run at about 37,900 cycles, under the limit of
+50,000.
+
+The power-virus power is the average over a window of that run. The window
+opens at the rising edge of ``clk`` that takes the first beat of the second
+frame and closes at the edge that takes the first beat of the third frame. The
+run prints the two edges as ``FIGURE virus_from_ns`` and ``FIGURE
+virus_to_ns``. The table load (515 host writes, about 8,400 cycles), the first
+frame, in which the pipeline fills, and the third frame lie outside it. Before
+the window opens, the first pass has already waited once for a free window
+half, so the window starts in the steady state. Inside it, the second frame's
+pixels arrive, and the second pass codes the last window of the first frame
+and the first window of the second. At its end, the third frame's pixels are
+still arriving, so no unit has fallen idle.
+
+The testbench checks the window at the ports, and it fails the run where a
+condition is not met. It cannot see the SRAMs, the clock gates or the units'
+own requests, because it does not reach inside the design. A probe bound into
+the SRAM wrappers, the clock gates and the top level (``tests/virus_probe.sv``)
+checks those in a separate run of the same testbench, ``make virus-activity``.
+The same run with ``STRESS`` cleared halfway through the window must fail, and
+``make virus-activity-negative`` shows that it does.
+
+.. table:: Power-virus window, measured by ``+test=virus`` and ``make virus-activity`` on the RTL
+
+   =====================  ===========================================  =====================================
+   Condition              Required in the window                       Measured
+   =====================  ===========================================  =====================================
+   Extent                 At most 8,304 cycles, the rate derivation's  Cycles 16,815 to 25,099 (8,284),
+                          figure for two windows                       146,218.9 to 218,256.6 ns
+   Pixel input            A beat offered in every cycle, all 8,192     92 cycles refused, 8 and 84 at the
+                          beats of the frame taken, and a beat         two windows' first beats
+                          refused only at a window's first beat
+   Bitstream              ``bs_tready`` high, a word at least every    5,977 words, longest gap 51 cycles
+                          64 cycles                                    at the frame boundary
+   Settings               ``CTRL`` reads ``STRESS`` set, ``STATUS``    As required
+                          not ``IDLE``
+   SRAM enables           Every SRAM accessed in every cycle           13 of 13 in every cycle
+   FIFO write port        At least 72.0% of the cycles                 72.2%
+   Clock gates            Every enable high in every cycle             12 of 12 in every cycle
+   =====================  ===========================================  =====================================
+
+The FIFO's write port writes only when the packer completes a word, so its
+share follows the coded bits, 5,977 words in 8,284 cycles. Its read port
+reads in every cycle, so every FIFO SRAM is still accessed in every cycle.
+
+Every unit's own clock request, which is ORed with ``STRESS`` into its gate
+enable, shows whether the unit works. The register bank answers only the
+host, and the BIST works only in ``bist`` mode, so both stand idle with their
+clocks running.
+
+.. table:: Unit requests in the power-virus window (``make virus-activity``)
+
+   =====================  ========  ========
+   Unit                   Required  Measured
+   =====================  ========  ========
+   Pixel input            98.5%     98.9%
+   DCT                    99.5%     99.9%
+   Analyzer               98.5%     99.0%
+   Coefficient window     100%      100%
+   Rate controller        92.5%     92.8%
+   Quantizer              100%      100%
+   Run-level coder        99.0%     99.1%
+   Variable-length coder  100%      100%
+   Packer                 99.0%     99.4%
+   Output FIFO            100%      100%
+   Register bank          None      0.1%
+   Memory BIST            None      0%
+   =====================  ========  ========
 
 Verification
 ------------
@@ -572,8 +642,9 @@ model's stream and the status bits at the end of each case.
                              end-of-block codewords in one macroblock
    ``+test=sustained``       128 macroblocks at full rate with rate control, prints
                              ``FIGURE cycles_per_mb`` (at most 256)
-   ``+test=virus``           The power virus, prints ``FIGURE virus_cycles_per_mb`` (at most 281),
-                             under 50,000 cycles
+   ``+test=virus``           The power virus, prints ``FIGURE virus_cycles_per_mb`` (at most 281)
+                             and the window's ``virus_from_ns`` and ``virus_to_ns``, checks the
+                             window at the ports (see Power virus), under 50,000 cycles
    ``+test=backpressure``    Random gaps on ``pix_tvalid`` and ``bs_tready``, with a full FIFO
    ``+test=ahb``             Registers, tables, ERROR responses, the first cycle after each reset
    ``+test=reset``           Each reset alone and both together at the minimum length, in
@@ -595,7 +666,9 @@ word with ``bs_tlast`` in bit 64) and the optional ``hold.hex`` (beats at which
 the input pauses). ``info.hex`` holds the frame, macroblock and window counts,
 the first frame's size and the expected status bits.
 
-The 40-cycle turnaround is asserted in the RTL in every run. The netlist checks
+The 40-cycle turnaround is asserted in the RTL in every run. ``make
+virus-activity`` checks the power-virus window inside the channel (see Power
+virus). The netlist checks
 are ``make xprop-sim`` (no control output unknown after reset, started with
 every clock gate closed) and ``make scan-sim`` (a pattern shifted through all
 eight chains).

@@ -925,6 +925,88 @@ module venc_tb;
         end
     end
 
+    // Power-virus window, from the first beat of the second frame to the first beat of the third
+    bit      virus_watch        = 1'b0;
+    bit      virus_window       = 1'b0;
+    bit      virus_window_done  = 1'b0;
+    int      virus_frame_starts = 0;
+    longint  virus_from_cycle   = 0;
+    longint  virus_to_cycle     = 0;
+    realtime virus_from_time    = 0.0;
+    realtime virus_to_time      = 0.0;
+    int      virus_cycles       = 0;
+    int      virus_beats        = 0;
+    int      virus_words        = 0;
+    int      virus_stall        = 0;
+    int      virus_stall_max    = 0;
+    int      virus_stalls       = 0;
+    int      virus_stall_cycles = 0;
+    int      virus_gap          = 0;
+    int      virus_gap_max      = 0;
+    int      virus_empty        = 0;
+
+    initial begin
+        bit take;
+        bit edge_start;
+        forever begin
+            @(negedge clk);
+            take = (pix_tvalid === 1'b1) && (pix_tready === 1'b1);
+            if (virus_window) begin
+                virus_cycles = virus_cycles + 1;
+
+                // Pixels: a beat offered in every cycle, refused only while the next window half is not free
+                if (pix_tvalid !== 1'b1)
+                    fail("power-virus window: no beat offered");
+                if (take) begin
+                    virus_beats = virus_beats + 1;
+                    virus_stall = 0;
+                end else begin
+                    if (virus_stall == 0)
+                        virus_stalls = virus_stalls + 1;
+                    virus_stall = virus_stall + 1;
+                    virus_stall_cycles = virus_stall_cycles + 1;
+                    if (virus_stall > virus_stall_max)
+                        virus_stall_max = virus_stall;
+                    if ((pix_next - pix_base) % 4096 != 0)
+                        fail($sformatf("power-virus window: beat %0d of a window refused", (pix_next - pix_base) % 4096));
+                end
+
+                // Bitstream: words taken, bs_tready held high
+                if (bs_tvalid === 1'b1 && bs_tready === 1'b1) begin
+                    virus_words = virus_words + 1;
+                    virus_gap = 0;
+                end else begin
+                    virus_gap = virus_gap + 1;
+                    if (virus_gap > virus_gap_max)
+                        virus_gap_max = virus_gap;
+                end
+                if (bs_tvalid !== 1'b1)
+                    virus_empty = virus_empty + 1;
+            end
+            edge_start = virus_watch && take && pix_tuser === 1'b1;
+
+            @(posedge clk);
+            #(DRIVE_DELAY_NS);
+            if (edge_start) begin
+                virus_frame_starts = virus_frame_starts + 1;
+                if (virus_frame_starts == 2) begin
+                    virus_window = 1'b1;
+                    virus_from_cycle = clk_cycle;
+                    virus_from_time = $realtime - DRIVE_DELAY_NS;
+                    $display("%s: power-virus window opens at cycle %0d, %0.1f ns", test_name, virus_from_cycle,
+                             virus_from_time);
+                end else if (virus_frame_starts == 3) begin
+                    virus_window = 1'b0;
+                    virus_window_done = 1'b1;
+                    virus_to_cycle = clk_cycle;
+                    virus_to_time = $realtime - DRIVE_DELAY_NS;
+                    $display("%s: power-virus window closes at cycle %0d, %0.1f ns", test_name, virus_to_cycle,
+                             virus_to_time);
+                end
+            end
+        end
+    end
+
     // Start a stream of beats [beat_first, beat_end) against words [word_first, word_end)
     task automatic stream_start(input int beat_first, input int beat_last, input int word_first, input int word_last,
                                 input int frame_base);
@@ -965,20 +1047,38 @@ module venc_tb;
             fail($sformatf("first frame has %0d words, expected %0d", first_frame_words, first_words));
     endtask
 
-    // Index of the first beat of the second frame, or -1
-    function automatic int second_frame_beat();
-        for (int i = 1; i < beat_count; i++)
-            if (pixel_mem[i + 1][33])
-                return i;
+    // Index of the first beat of frame n (from 0), or -1
+    function automatic int frame_start_beat(input int frame);
+        int seen;
+        seen = 0;
+        for (int i = 0; i < beat_count; i++)
+            if (pixel_mem[i + 1][33]) begin
+                if (seen == frame)
+                    return i;
+                seen = seen + 1;
+            end
         return -1;
     endfunction
 
-    // Number of words up to the first bs_tlast
-    function automatic int first_frame_end();
+    function automatic int second_frame_beat();
+        return frame_start_beat(1);
+    endfunction
+
+    // Number of words up to the end of frame n (from 0)
+    function automatic int frame_end_word(input int frame);
+        int seen;
+        seen = 0;
         for (int i = 0; i < word_count; i++)
-            if (expect_mem[i + 1][64])
-                return i + 1;
+            if (expect_mem[i + 1][64]) begin
+                if (seen == frame)
+                    return i + 1;
+                seen = seen + 1;
+            end
         return word_count;
+    endfunction
+
+    function automatic int first_frame_end();
+        return frame_end_word(0);
     endfunction
 
     // ------------------------------------------------------------------
@@ -1049,51 +1149,98 @@ module venc_tb;
             fail($sformatf("%0.2f cycles per macroblock, above 256", cycles_per_mb));
     endtask
 
+    // Limits of the power-virus window: two windows of the steady state in 8,304 cycles, and a word at least
+    // every 64 cycles
+    localparam int VIRUS_WINDOW_LIMIT = 8304;
+    localparam int VIRUS_GAP_LIMIT    = 64;
+
     task automatic test_virus();
         real cycles_per_mb;
         int  frame_mbs;
+        logic [31:0] value;
         pix_gap_percent = 0;
         bs_ready_percent = 100;
         run_limit = 50000;
-        run_case("virus", 1'b0);
-        if (info_frames < 2 || frames_taken < 2) begin
-            fail("virus case needs two frames");
+        virus_watch = 1'b1;
+        fork
+            run_case("virus", 1'b0);
+
+            // Read the settings and status in mid-window
+            begin
+                wait (virus_window);
+                while (virus_cycles < 2000)
+                    @(posedge clk);
+                read_value(ADDR_CTRL, value);
+                if (value[1] !== 1'b1)
+                    fail($sformatf("CTRL %h in the power-virus window, STRESS expected", value));
+                read_value(ADDR_STATUS, value);
+                if (value[0] !== 1'b0)
+                    fail($sformatf("STATUS %h reports IDLE in the power-virus window", value));
+
+                // Clear STRESS halfway on request, which only the activity probe can see
+                if ($test$plusargs("virus_stress_off")) begin
+                    while (virus_cycles < 4000)
+                        @(posedge clk);
+                    write_ok(ADDR_CTRL, shadow_ctrl & ~CTRL_STRESS);
+                    $display("%s: STRESS cleared at cycle %0d", test_name, clk_cycle);
+                end
+            end
+        join
+        if (info_frames != 3 || frames_taken != 3 || !virus_window_done) begin
+            fail($sformatf("virus case needs three frames and a closed window, %0d frames coded", frames_taken));
             return;
         end
         frame_mbs = info_mbs / info_frames;
-        cycles_per_mb = real'(tlast_cycle[1] - tlast_cycle[0]) / real'(frame_mbs);
-        $display("%s: second frame coded from cycle %0d to %0d, %0d macroblocks",
-                 test_name, tlast_cycle[0], tlast_cycle[1], frame_mbs);
-        $display("FIGURE virus_from_ns %0.1f", tlast_time[0]);
-        $display("FIGURE virus_to_ns %0.1f", tlast_time[1]);
+        cycles_per_mb = real'(virus_to_cycle - virus_from_cycle) / real'(frame_mbs);
+        $display("%s: window of %0d cycles, %0d beats in %0d stalls of at most %0d cycles, %0d stall cycles",
+                 test_name, virus_cycles, virus_beats, virus_stalls, virus_stall_max, virus_stall_cycles);
+        $display("%s: window of %0d cycles, %0d words, longest gap %0d cycles, bs_tvalid low in %0d cycles",
+                 test_name, virus_cycles, virus_words, virus_gap_max, virus_empty);
+        $display("FIGURE virus_from_ns %0.1f", virus_from_time);
+        $display("FIGURE virus_to_ns %0.1f", virus_to_time);
         $display("FIGURE virus_cycles_per_mb %0.2f", cycles_per_mb);
+
+        // Steady state: every beat of the middle frame, refused only for a free window half
+        if (virus_cycles != virus_to_cycle - virus_from_cycle)
+            fail($sformatf("window counted %0d cycles of %0d", virus_cycles, virus_to_cycle - virus_from_cycle));
+        if (virus_beats != 256 * frame_mbs)
+            fail($sformatf("%0d beats in the power-virus window, expected %0d", virus_beats, 256 * frame_mbs));
+        if (virus_cycles > VIRUS_WINDOW_LIMIT)
+            fail($sformatf("power-virus window of %0d cycles, two windows take at most %0d", virus_cycles,
+                           VIRUS_WINDOW_LIMIT));
+        if (virus_gap_max > VIRUS_GAP_LIMIT)
+            fail($sformatf("no word for %0d cycles in the power-virus window, %0d allowed", virus_gap_max,
+                           VIRUS_GAP_LIMIT));
         if (cycles_per_mb > 281.0)
             fail($sformatf("%0.2f cycles per macroblock in the power virus, above 281", cycles_per_mb));
         if (clk_cycle >= 50000)
             fail($sformatf("power virus run took %0d cycles, 50000 allowed", clk_cycle));
     endtask
 
+    // Code the first two frames, so that the first pass needs a half that a stalled second pass still holds
     task automatic test_backpressure();
         string name;
         int beat_end;
-        int word_end_first;
+        int word_end_two;
+        int frames;
         if (!$value$plusargs("case=%s", name))
             name = "virus";
         load_case(name);
         run_writes(1'b0, 1'b0, 1'b0, "setup");
-        beat_end = second_frame_beat();
+        frames = (info_frames < 2) ? info_frames : 2;
+        beat_end = frame_start_beat(frames);
         if (beat_end < 0)
             beat_end = beat_count;
-        word_end_first = first_frame_end();
+        word_end_two = frame_end_word(frames - 1);
 
         pix_gap_percent = 25;
         pix_long_gaps = 3;
         bs_ready_percent = 60;
-        stream_start(0, beat_end, 0, word_end_first, 0);
+        stream_start(0, beat_end, 0, word_end_two, 0);
 
         // Hold the output long enough to fill the FIFO and stall the input
         for (int hold = 0; hold < 2; hold++) begin
-            while (word_next < word_end_first * (1 + 2 * hold) / 10 + 1 && word_next < word_end_first)
+            while (word_next < word_end_two * (1 + 2 * hold) / 10 + 1 && word_next < word_end_two)
                 @(posedge clk);
             bs_hold_cycles = 12000;
             $display("%s: bs_tready held low from word %0d, cycle %0d", test_name, word_next, clk_cycle);
@@ -1101,11 +1248,11 @@ module venc_tb;
                 @(posedge clk);
         end
 
-        stream_finish("first frame with gaps");
-        check_frames(1, info_words0);
+        stream_finish("frames with gaps");
+        check_frames(frames, info_words0);
         if (full_episodes == 0)
             fail("the output FIFO never filled");
-        check_end_status(info_status, 1);
+        check_end_status(info_status, frames);
     endtask
 
     // Table word patterns

@@ -20,6 +20,9 @@ CASE_NAMES = ["smoke", "sustained", "virus", "rate", "framing", "corner_single",
 BITS_PER_MB = 900
 TURNAROUND = 25
 
+# Two windows a power-virus frame, so that the middle one of three is one whole period of the steady state
+VIRUS_FRAME_MBS = 32
+
 
 # Stream building
 
@@ -170,11 +173,11 @@ def replace_block_samples(samples, block, generator):
 def make_virus(trial_scales):
     generator = random.Random(3)
     qtable = quantizer_table()
-    frames = [[virus_macroblock(generator, qtable) for m in range(48)] for f in range(2)]
-    words = coded_words_at_fixed_scale("virus", frames, 48, 0, trial_scales, stress=True)
+    frames = [[virus_macroblock(generator, qtable) for m in range(VIRUS_FRAME_MBS)] for f in range(3)]
+    words = coded_words_at_fixed_scale("virus", frames, VIRUS_FRAME_MBS, 0, trial_scales, stress=True)
 
     case = Case("virus")
-    case.setup = table_writes() + settings_writes(48, max(words) + 16, fixed_ctrl(0, stress=True))
+    case.setup = table_writes() + settings_writes(VIRUS_FRAME_MBS, max(words) + 16, fixed_ctrl(0, stress=True))
     for macroblocks in frames:
         case.beats += frame_beats(macroblocks)
     encoder = case.run(trial_scales)
