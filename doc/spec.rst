@@ -583,8 +583,8 @@ The same run with ``STRESS`` cleared halfway through the window must fail, and
    =====================  ===========================================  =====================================
    Condition              Required in the window                       Measured
    =====================  ===========================================  =====================================
-   Extent                 At most 8,304 cycles, the rate derivation's  Cycles 16,815 to 25,099 (8,284),
-                          figure for two windows                       146,218.9 to 218,256.6 ns
+   Extent                 At most 8,304 cycles, the rate derivation's  Cycles 16,821 to 25,105 (8,284),
+                          figure for two windows                       146,271.1 to 218,308.7 ns
    Pixel input            A beat offered in every cycle, all 8,192     92 cycles refused, 8 and 84 at the
                           beats of the frame taken, and a beat         two windows' first beats
                           refused only at a window's first beat
@@ -645,10 +645,12 @@ model's stream and the status bits at the end of each case.
    ``+test=virus``           The power virus, prints ``FIGURE virus_cycles_per_mb`` (at most 281)
                              and the window's ``virus_from_ns`` and ``virus_to_ns``, checks the
                              window at the ports (see Power virus), under 50,000 cycles
-   ``+test=backpressure``    Random gaps on ``pix_tvalid`` and ``bs_tready``, with a full FIFO
+   ``+test=backpressure``    Random gaps on ``pix_tvalid`` and ``bs_tready`` over two frames, with
+                             a full FIFO that stalls the input
    ``+test=ahb``             Registers, tables, ERROR responses, the first cycle after each reset
    ``+test=reset``           Each reset alone and both together at the minimum length, in
-                             mid-traffic and in each cycle of a crossing
+                             mid-traffic, in each hclk cycle after the release and in each cycle
+                             of a crossing (see the table below)
    ``+test=rate``            Constant frame size, a partial last window, and frames that overrun
                              after a mid-frame change of settings
    ``+test=framing``         Every framing rule
@@ -657,6 +659,40 @@ model's stream and the status bits at the end of each case.
                              exactly before its last codewords
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
+
+Every reset pulse of the testbench is exactly the minimum length of 8 ``hclk``
+cycles. The power-up reset starts at time 0, so in the netlist simulations of
+sign-off, which run every testbench run from three random start states and
+from all ones on the synthesized and the final netlist, it clears a random
+state. The RTL runs of the testbench start from zeros.
+
+.. table:: Reset cases and the runs that cover them
+
+   ==========================  =======================  =======================  =======================
+   Case                        ``rst_n`` alone          ``hresetn`` alone        Both together
+   ==========================  =======================  =======================  =======================
+   From a random start state   ``+test=reset``,         ``+test=ahb``,           Power-up of every
+                               power-up, after          power-up, after          other run
+                               ``hresetn`` alone        ``rst_n`` alone
+   In mid-traffic, with an     ``+test=reset``          ``+test=reset``          ``+test=reset``
+   access waiting
+   Access in each ``hclk``     ``+test=reset``,         ``+test=reset``,         ``+test=reset``,
+   cycle after the release     cycles 1 to 9            cycles 1 to 9            cycles 1 to 9
+   In each cycle of a          ``+test=reset``, 12      ``+test=reset``, 12      ``+test=reset``, 12
+   crossing                    offsets, register and    offsets, register and    offsets, register and
+                               table write              table write              table write
+   First cycle after, with     ``+test=ahb``            ``+test=ahb``            ``+test=reset``
+   the settings afterwards
+   ==========================  =======================  =======================  =======================
+
+The sweep after the release makes one reset pulse for each cycle and each of
+three release times within the ``hclk`` period, with a write and a read. It
+expects the access to be ignored (a zero-wait OKAY without effect) at the
+first and second ``hclk`` edge after ``hresetn`` rises, ERROR before the slave
+has seen the core run after ``rst_n`` rises (3 ``clk`` edges and then 3
+``hclk`` edges, taken from the simulated edges), and an ordinary answer after
+that. The RTL answers ERROR up to edge 3 or 4 after ``rst_n`` and serves from
+edge 4 or 5, depending on where the ``clk`` edges fall.
 
 Each case folder under ``tests/cases`` holds ``$readmemh`` files whose first
 value is a count: ``setup.hex`` and ``mid.hex`` (AHB writes as address and data,

@@ -89,8 +89,8 @@ module venc_tb;
         hclk_cycle <= hclk_cycle + 1;
 
     // Device under test
-    logic        rst_n      = 1'b0;
-    logic        hresetn    = 1'b0;
+    logic        rst_n;
+    logic        hresetn;
     logic [31:0] pix_tdata  = 32'h0;
     logic        pix_tvalid = 1'b0;
     logic        pix_tlast  = 1'b0;
@@ -696,17 +696,17 @@ module venc_tb;
     bit monitor_on = 1'b0;
 
     // Hold the chosen resets low for the minimum length; return just after the edge that ends it
-    task automatic reset_pulse(input bit core, input bit fabric, input bit aligned = 1'b0);
+    task automatic reset_pulse(input bit core, input bit fabric, input bit aligned = 1'b0, input real phase = 0.0);
         if (!aligned) begin
             @(posedge hclk);
-            #(DRIVE_DELAY_NS);
+            #(DRIVE_DELAY_NS + phase);
         end
         if (core)
             rst_n = 1'b0;
         if (fabric)
             hresetn = 1'b0;
         repeat (RESET_HCLK_CYCLES) @(posedge hclk);
-        #(DRIVE_DELAY_NS);
+        #(DRIVE_DELAY_NS + phase);
         if (core)
             rst_n = 1'b1;
         if (fabric)
@@ -1641,12 +1641,125 @@ module venc_tb;
         end
     endtask
 
+    // Access in each hclk cycle after the resets end, one pulse of minimum length for each cycle. The address
+    // phase of access k is taken at the k-th hclk edge after the pins rise. Logic runs again from the third edge
+    // of its clock, so an access at edge 1 or 2 after hresetn is ignored, and one taken before the slave has
+    // seen the core run (3 clk edges and then 3 hclk edges after rst_n) gets ERROR.
+    realtime core_running = 0.0;
+    realtime slave_sees   = 0.0;
+
+    task automatic release_sweep(input bit core, input bit fabric, input bit write, input int cycles);
+        realtime release_edge;
+        realtime address_edge;
+        real phase;
+        logic [31:0] base;
+        logic [31:0] marker;
+        logic [31:0] got;
+        int index;
+        int expected;
+        int status;
+        int waits;
+        logic [31:0] rdata;
+        string line;
+
+        line = "";
+        for (int step = 0; step < 3 * cycles; step++) begin
+            int k;
+            k = 1 + step / 3;
+            base = 32'h0000_0C00 + 32'(k);
+            marker = 32'h0000_0D00 + 32'(k);
+            write_ok(ADDR_FRAME_MBS, base);
+
+            // Release at three places in the first half of the hclk period, before the bus is driven, so that
+            // the clk edges fall differently
+            phase = 2.6 * (step % 3);
+            reset_pulse(core, fabric, 1'b0, phase);
+            release_edge = $realtime - DRIVE_DELAY_NS - phase;
+            core_running = 0.0;
+            slave_sees = 0.0;
+            fork
+                begin
+                    repeat (3) @(posedge clk);
+                    core_running = $realtime;
+                    repeat (3) @(posedge hclk);
+                    slave_sees = $realtime;
+                end
+            join_none
+            if (k > 1) begin
+                repeat (k - 1) @(posedge hclk);
+                #(DRIVE_DELAY_NS);
+            end
+            address_edge = release_edge + k * HCLK_PERIOD_NS;
+
+            op_fill = 0;
+            index = write ? op_add(1'b1, ADDR_FRAME_MBS, marker) : op_add(1'b0, ADDR_ID, 32'h0);
+            ahb_run(1'b1);
+            status = op_status[index];
+            waits = op_waits[index];
+            rdata = op_rdata[index];
+            wait (slave_sees > 0.0);
+            wait_ready(reset_name(core, fabric));
+            read_value(ADDR_FRAME_MBS, got);
+
+            // Expected answer from the edge that takes the address phase
+            if (fabric && k <= 2)
+                expected = OP_ABORTED;
+            else if (core && address_edge < slave_sees - 0.5)
+                expected = OP_ERROR;
+            else
+                expected = OP_OKAY;
+
+            case (expected)
+                OP_ABORTED: begin
+                    if (status != OP_OKAY || waits != 0 || rdata !== 32'h0)
+                        fail($sformatf("%s, access at edge %0d: %s after %0d waits, rdata %h, expected to be ignored",
+                                       reset_name(core, fabric), k, status_name(status), waits,
+                                       rdata));
+                end
+                OP_ERROR: begin
+                    if (status != OP_ERROR)
+                        fail($sformatf("%s, access at edge %0d (%0.1f ns, core seen running at %0.1f ns): %s, expected ERROR",
+                                       reset_name(core, fabric), k, address_edge, slave_sees,
+                                       status_name(status)));
+                end
+                default: begin
+                    if (status != OP_OKAY || waits == 0)
+                        fail($sformatf("%s, access at edge %0d (%0.1f ns, core seen running at %0.1f ns): %s after %0d waits, expected a served OKAY",
+                                       reset_name(core, fabric), k, address_edge, slave_sees,
+                                       status_name(status), waits));
+                    if (!write && rdata !== ID_VALUE)
+                        fail($sformatf("%s, ID read at edge %0d: %h", reset_name(core, fabric), k, rdata));
+                end
+            endcase
+
+            // The setting holds the write only where it was served
+            if (write) begin
+                if (expected == OP_OKAY && got !== marker)
+                    fail($sformatf("%s, write at edge %0d served but FRAME_MBS is %h", reset_name(core, fabric), k, got));
+                if (expected != OP_OKAY && got !== (core ? 32'h0 : base))
+                    fail($sformatf("%s, write at edge %0d not served but FRAME_MBS is %h", reset_name(core, fabric), k,
+                                   got));
+            end
+            if (step % 3 == 0)
+                line = {line, $sformatf(" %0d:", k)};
+            line = {line, $sformatf("%s%s", (status == OP_OKAY && waits == 0) ? "ignored" : status_name(status),
+                                    (step % 3 == 2) ? "" : "/")};
+        end
+        $display("%s: %s %s in each hclk cycle after the release:%s", test_name, reset_name(core, fabric),
+                 write ? "write" : "read", line);
+    endtask
+
     task automatic test_reset();
         load_case("smoke");
         run_writes(1'b0, 1'b0, 1'b0, "setup");
         reset_in_traffic(1'b0, 1'b1, 0);
         reset_in_traffic(1'b1, 1'b0, 1);
         reset_in_traffic(1'b1, 1'b1, 1);
+
+        for (int kind = 0; kind < 3; kind++) begin
+            release_sweep(kind != 0, kind != 1, 1'b1, 9);
+            release_sweep(kind != 0, kind != 1, 1'b0, 9);
+        end
 
         for (int kind = 0; kind < 3; kind++) begin
             crossing_sweep(kind != 0, kind != 1, 1'b0, 12);
@@ -1862,13 +1975,38 @@ module venc_tb;
             test_name = "smoke";
         $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, HCLK_PERIOD_NS);
 
-        // Hold both resets from the start, for the minimum length and more
-        rst_n = 1'b0;
-        hresetn = 1'b0;
-        repeat (RESET_HCLK_CYCLES + 1) @(posedge hclk);
-        #(DRIVE_DELAY_NS);
-        rst_n = 1'b1;
-        hresetn = 1'b1;
+        // Reset from the start for exactly the minimum length, so that the random start of a netlist run is
+        // cleared by the shortest reset allowed. The reset run takes hresetn and then rst_n alone, the register
+        // run the other order, and every other run both together.
+        case (test_name)
+            "reset": begin
+                rst_n = 1'b1;
+                hresetn = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                hresetn = 1'b1;
+                #(HCLK_PERIOD_NS);
+                rst_n = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                rst_n = 1'b1;
+            end
+            "ahb": begin
+                rst_n = 1'b0;
+                hresetn = 1'b1;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                rst_n = 1'b1;
+                #(HCLK_PERIOD_NS);
+                hresetn = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                hresetn = 1'b1;
+            end
+            default: begin
+                rst_n = 1'b0;
+                hresetn = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                rst_n = 1'b1;
+                hresetn = 1'b1;
+            end
+        endcase
         repeat (4) @(posedge clk);
         monitor_on = 1'b1;
         wait_ready("power-up reset");
