@@ -656,7 +656,11 @@ model's stream and the status bits at the end of each case.
    ``+test=framing``         Every framing rule
    ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame filled
-                             exactly before its last codewords
+                             exactly before its last codewords, and the largest activity: a
+                             window of 16 macroblocks of the block pattern of the largest
+                             ``ACT`` (``SUM_ACT`` 3,960,576), then a last window in which that
+                             macroblock lies just above its +1 threshold, so a lost top bit of
+                             ``ACT`` or ``SUM_ACT`` changes the stream
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
 

@@ -1895,6 +1895,7 @@ module venc_tb;
         run_corner("corner_single");
         run_corner("corner_activity");
         run_corner("corner_fill");
+        run_corner("corner_act_max");
     endtask
 
     // In test mode each reset pin acts at the first edge of its clock, without the synchronizer
