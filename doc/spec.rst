@@ -146,7 +146,44 @@ First pass
 The analyzer measures each macroblock from its 512 coefficients.
 
 Its activity ``ACT`` is the sum of ``|F|`` over the 504 AC coefficients (every
-position but DC) of the eight blocks. It fits in 21 bits.
+position but DC) of the eight blocks. It is at most 260,406, so it fits in 18
+bits, and the window sum ``SUM_ACT`` of sixteen macroblocks fits in 22 bits.
+
+The coefficient range alone would allow 504 x 4095 = 2,063,880, which needs
+21 bits, but no block reaches the limit at every position. The bound follows
+from the transform. With ``X`` the block of level-shifted samples and
+``Ã = A / 4096``, each coefficient is ``Ã X Ãᵀ`` plus its rounding error. The
+row stage rounds by at most 0.5, which reaches a coefficient through the
+largest row sum of ``|A|`` (11,584) divided by 16,384, and the column stage
+adds its own 0.5, so each coefficient is within 0.854 of the exact product.
+Every row of ``A`` but the first sums to zero, so the mean of ``X`` reaches
+only DC. By the Cauchy-Schwarz inequality the 63 exact AC magnitudes then sum
+to at most ``sqrt(63) * σ² * 8 * 511.5 = 32,497.0``, where ``σ = 1.000273``
+is the largest singular value of ``Ã`` and ``64 * 511.5²`` is the largest
+energy of 64 samples from 0 to 1023 about their mean. With the rounding a
+block sums to at most 32,550.8, and eight blocks to 260,406 < 2^18.
+
+The largest ``ACT`` that a search over blocks of samples 0 and 1023 found is
+247,536, which sets bit 17. It comes from a macroblock whose eight blocks
+all carry the pattern below, 30,942 a block. A 1 stands for sample 1023 and
+a 0 for sample 0. Luma sample ``(r, c)`` of the macroblock takes the pattern's
+row ``r mod 8`` and column ``c mod 8``, and Cb and Cr sample ``(r, c)`` its
+row ``r mod 8`` and column ``c``.
+
+.. table:: Block pattern of the largest activity found
+
+   ===  ==============
+   Row  Columns 0 to 7
+   ===  ==============
+   0    10000010
+   1    10100111
+   2    00111101
+   3    10001100
+   4    10101010
+   5    01100100
+   6    00011111
+   7    01110111
+   ===  ==============
 
 For each trial scale ``t`` it computes a bit estimate ``EST[t]``. The trial
 scale indices depend on the parameter ``TRIAL_SCALES``:
@@ -206,20 +243,21 @@ first) of the frame it subtracts the bits coded in window ``k - 1``:
 
 ``LEFT = max(0, LEFT - CODED[k - 1])``
 
-``CODED`` of a window is the sum of the lengths of all codewords of its
-macroblocks, scale fields included, whether or not the packer dropped them.
-The window budget is
+``CODED`` of a window is the sum of the lengths of the codewords that the
+coder sends for its macroblocks, scale fields included. Codewords left out by
+the frame-size guarantee (see Frame size) do not count, and codewords that
+the packer drops do. The window budget is
 
-``B = W - (W >> 4)`` where ``M > 16``, and ``B = W - (W >> 2)`` for the
-frame's last window (``M <= 16``), with ``W = (LEFT * INV) >> 24``
+``B = W - (W >> 4)``, with ``W = (LEFT * INV) >> 24``
 
 and ``INV = floor(2^24 * min(16, M) / M)``, where ``M = FRAME_MBS - 16 k`` is
 the number of macroblocks left in the frame. A full window thus gets its share
-of the bits left by macroblock count, and the last window all of them. The
-budget aims at 15/16 of that share to leave a margin for the estimate error,
-and the last window, which no later window can correct, at 3/4. ``INV``
-depends only on the window index, so the hardware computes it while the
-previous window is still being coded.
+of the bits left by macroblock count, and the last window all of them. Every
+budget, the last window's included, aims at 15/16 of that share to leave a
+margin for the estimate error. No later window can correct the last window's
+error, so the frame-size guarantee (see Frame size) keeps the frame complete
+where that estimate falls short. ``INV`` depends only on the window index, so
+the hardware computes it while the previous window is still being coded.
 
 The window's base scale index is the smallest ``s`` from 0 to 7 whose estimate
 passes the test below, or 7 if none does. With ``T[0] < ... < T[K-1]`` the
@@ -289,10 +327,93 @@ bits up to its last word. A codeword that would pass the end of the frame's
 last word is dropped, and so is every later codeword of that frame. The frame
 then ends on its last word as usual, and the sticky ``OVERRUN`` status bit is
 set. The coders keep running, so the activity and the rate controller's
-``CODED`` count do not change.
+``CODED`` count do not change. The frame-size guarantee below keeps every
+frame of at least its minimum size clear of this rule, so the packer drops
+codewords only from a smaller frame.
 
 The format has the structure of VC-3 but is not meant to be read by a SMPTE
 VC-3 decoder.
+
+Frame size
+----------
+
+Every frame must arrive complete at ``FRAME_WORDS`` words, however far its
+last window's estimate falls short. The variable-length coder therefore
+holds back a reserve for the rest of the frame: the shortest coding that it
+can still promise for every block to come, which is a DC codeword and an end
+of block. Before it sends an AC codeword it checks that the bits already sent,
+the codeword itself and the reserve of all that follows still fit in the
+frame. Where they do not, the block ends early. The AC codeword and every
+later AC codeword of the block are left out, and the block's end of block is
+sent as usual. The next block starts afresh.
+
+The reserve is exact and does not depend on the content still to come. With
+``E`` the code length of entry 207 (end of block), it is
+
+- 3 bits for every macroblock of the frame not yet started (its scale field),
+- ``32 + E`` bits for every block not yet started, since a DC codeword is at
+  most 32 bits long (see Bitstream) and an end of block follows it,
+- ``E`` bits for the block in progress, until its end of block is sent or its
+  AC codeword at position 63 is sent in place of one.
+
+The count covers ``FRAME_MBS`` macroblocks from the frame's first codeword.
+The coder keeps the count as the spare bits ``SPARE``, which are the frame's
+bits after the header less the bits sent and less the reserve. At the frame's
+start
+
+``SPARE = 64 * FRAME_WORDS - 64 - FRAME_MBS * (3 + 8 * (32 + E))``
+
+and then for each codeword of length ``n`` in bitstream order:
+
+.. table:: Spare bits of the frame-size guarantee
+
+   ==============================  ============================================  ====================
+   Codeword                        Sent where                                    ``SPARE`` after it
+   ==============================  ============================================  ====================
+   Scale field                     Always                                        ``SPARE``
+   DC codeword                     Always                                        ``SPARE + 32 - n``
+   AC codeword below position 63   The block has not ended, ``n <= SPARE``       ``SPARE - n``
+   AC codeword at position 63      The block has not ended, ``n <= SPARE + E``   ``SPARE + E - n``
+   End of block                    Always                                        ``SPARE``
+   ==============================  ============================================  ====================
+
+An AC codeword that is not sent ends its block, so the block's later AC
+codewords are not sent either. Where the block's last codeword would have
+been its AC codeword at position 63, the end-of-block codeword (entry 207) is
+sent in its place, with ``SPARE`` unchanged. An end of block is never sent
+twice. The scale, the DC codewords and the levels that the coder does not leave out
+are the same as without the guarantee, and the DC predictors follow the DC
+levels as usual.
+
+While ``SPARE`` starts at zero or above it never falls below zero, so the bits
+sent never pass the frame and the packer drops nothing. You must therefore
+give every frame at least
+
+``64 * FRAME_WORDS - 64 >= FRAME_MBS * (3 + 8 * (32 + E))``
+
+which is 291 bits a macroblock with the default code table (``E = 4``). A
+smaller frame starts with ``SPARE`` below zero. Its blocks then end early
+until the reserve that each DC codeword releases brings ``SPARE`` back to
+zero, and the packer's drop rule and ``OVERRUN`` remain the last resort.
+
+A decoder sees an ordinary frame. A block that ended early decodes with zero
+levels after its last sent AC codeword, and nothing in the stream marks it.
+The rule applies to fixed-scale frames as well, whose macroblocks all keep
+the fixed scale. A frame closed early by a new frame start (Framing, rule 1)
+holds back the reserve of the macroblocks that never arrive, and those bits
+become padding. Fill samples and discarded beats (rules 4 and 5) change no
+macroblock count, so they do not touch the reserve.
+
+The rate controller's choice of scales does not change. Its budgets aim
+below the bits left, so in most frames the reserve is never reached and no
+block ends early. The margin of the last window sets how often the guarantee
+acts. At 1/16, the reference model's 40 test pictures fill 0.953 of their
+frames on average, and 19 of their 12,800 blocks end early, in 3 of the 40
+frames (run record Margin of the last window, Results).
+
+The coder keeps its own copy of entry 207, written whenever the host writes
+that entry. A core reset does not clear the copy, just as it does not clear
+the table.
 
 Framing
 -------
@@ -651,8 +772,10 @@ model's stream and the status bits at the end of each case.
    ``+test=reset``           Each reset alone and both together at the minimum length, in
                              mid-traffic, in each hclk cycle after the release and in each cycle
                              of a crossing (see the table below)
-   ``+test=rate``            Constant frame size, a partial last window, and frames that overrun
-                             after a mid-frame change of settings
+   ``+test=rate``            Constant frame size, a partial last window, frames that overrun
+                             after a mid-frame change of settings, and a rate-controlled frame
+                             whose last window is underestimated by more than a quarter, which
+                             arrives complete with blocks ended early
    ``+test=framing``         Every framing rule
    ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame filled
