@@ -1889,6 +1889,18 @@ module venc_tb;
         check_end_status(info_status, info_frames);
     endtask
 
+    // The rate case, then a rate-controlled frame whose last window is underestimated by more than a quarter
+    // With +case=NAME only that case is played.
+    task automatic test_rate();
+        string name;
+        if ($value$plusargs("case=%s", name)) begin
+            run_corner(name);
+            return;
+        end
+        run_case("rate", 1'b0);
+        run_corner("rate_tail");
+    endtask
+
     task automatic test_corners();
         pix_gap_percent = 0;
         bs_ready_percent = 100;
@@ -2020,7 +2032,7 @@ module venc_tb;
             "backpressure": test_backpressure();
             "ahb":          test_ahb();
             "reset":        test_reset();
-            "rate":         run_case("rate", 1'b0);
+            "rate":         test_rate();
             "framing":      run_case("framing", 1'b0);
             "bist":         test_bist();
             "corners":      test_corners();
