@@ -39,6 +39,8 @@ module venc_tb;
     localparam logic [31:0] STATUS_IDLE    = 32'h1;
     localparam logic [31:0] STATUS_OVERRUN = 32'h2;
     localparam logic [31:0] STATUS_FRAMING = 32'h4;
+    localparam logic [31:0] STATUS_SHORTENED = 32'h8;
+    localparam logic [31:0] STICKY_BITS    = STATUS_OVERRUN | STATUS_FRAMING | STATUS_SHORTENED;
 
     localparam logic [31:0] HEADER_MARK = 32'h5643_3031;
 
@@ -680,9 +682,9 @@ module venc_tb;
         end while (status_value[0] !== 1'b1 && tries < 200);
         if (status_value[0] !== 1'b1)
             fail($sformatf("STATUS %h: the channel does not become idle", status_value));
-        if ((status_value & (STATUS_OVERRUN | STATUS_FRAMING)) !== (sticky & (STATUS_OVERRUN | STATUS_FRAMING)))
-            fail($sformatf("STATUS %h: OVERRUN and FRAMING expected %b%b", status_value,
-                           sticky[2], sticky[1]));
+        if ((status_value & STICKY_BITS) !== (sticky & STICKY_BITS))
+            fail($sformatf("STATUS %h: SHORTENED, FRAMING and OVERRUN expected %b%b%b", status_value,
+                           sticky[3], sticky[2], sticky[1]));
         read_expect(ADDR_FRAME_COUNT, frames % 65536, "FRAME_COUNT");
         $display("%s: STATUS %h, %0d frames counted", test_name, status_value, frames);
     endtask
@@ -1451,17 +1453,17 @@ module venc_tb;
             fail($sformatf("header of the two-word frame is %h", seen_word[0]));
         if (seen_word[1][64] !== 1'b1)
             fail("second word of the two-word frame lacks bs_tlast");
-        check_end_status(STATUS_OVERRUN | STATUS_FRAMING, 1);
+        check_end_status(STATUS_OVERRUN | STATUS_FRAMING | STATUS_SHORTENED, 1);
         read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] after a refused write");
         read_expect(ADDR_CTABLE + 12'h24, setup_value(ADDR_CTABLE + 12'h24, ct_pattern(9)), "CTABLE[9] after a refused write");
         $display("%s: table accesses while coding refused", test_name);
 
         // Clear the sticky bits one at a time
         write_ok(ADDR_STATUS, 32'h0);
-        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_OVERRUN | STATUS_FRAMING, "STATUS after writing 0");
+        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_OVERRUN | STATUS_FRAMING | STATUS_SHORTENED, "STATUS after writing 0");
         write_ok(ADDR_STATUS, STATUS_OVERRUN);
-        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_FRAMING, "STATUS after clearing OVERRUN");
-        write_ok(ADDR_STATUS, STATUS_FRAMING | STATUS_IDLE);
+        read_expect(ADDR_STATUS, STATUS_IDLE | STATUS_FRAMING | STATUS_SHORTENED, "STATUS after clearing OVERRUN");
+        write_ok(ADDR_STATUS, STATUS_FRAMING | STATUS_SHORTENED | STATUS_IDLE);
         read_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after clearing FRAMING");
         write_ok(ADDR_QTABLE + 12'h1C, qt_word);
         read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] written while idle");
