@@ -1865,7 +1865,7 @@ module venc_tb;
     endtask
 
     // Play one corner case after a core reset, with its own setup, mid-stream writes and holds
-    task automatic run_corner(input string name);
+    task automatic run_corner(input string name, input bit refuse_eob_write = 1'b0);
         reset_pulse(1'b1, 1'b0);
         wait_ready({"rst_n before ", name});
         check_reset_values({"before ", name});
@@ -1886,13 +1886,26 @@ module venc_tb;
         end
         for (int i = 0; i < hold_count; i++)
             hold_in_frame(int'(hold_mem[1 + 2 * i]), int'(hold_mem[2 + 2 * i]));
+
+        // Refuse a write of the end-of-block entry after the first word, which must leave the table and the
+        // coder's copy as they were
+        if (refuse_eob_write) begin
+            while (words_taken < 1)
+                @(posedge clk);
+            expect_error(1'b1, ADDR_CTABLE + 12'(4 * 207), (32'd12 << 27) | 32'h0000_0ABC, 3'b010,
+                         "end-of-block entry written while coding");
+            $display("%s: end-of-block entry write refused at word %0d, cycle %0d", test_name, words_taken, clk_cycle);
+        end
         stream_finish(name);
         check_frames(info_frames, info_words0);
         check_end_status(info_status, info_frames);
+        if (refuse_eob_write)
+            read_expect(ADDR_CTABLE + 12'(4 * 207), setup_value(ADDR_CTABLE + 12'(4 * 207), 32'h0),
+                        "end-of-block entry after a refused write");
     endtask
 
-    // The rate case, then a rate-controlled frame whose last window is underestimated by more than a quarter
-    // With +case=NAME only that case is played.
+    // The rate case, a rate-controlled frame whose last window is underestimated by more than a quarter, and a
+    // refused end-of-block write in a busy frame. With +case=NAME only that case is played.
     task automatic test_rate();
         string name;
         if ($value$plusargs("case=%s", name)) begin
@@ -1901,6 +1914,7 @@ module venc_tb;
         end
         run_case("rate", 1'b0);
         run_corner("rate_tail");
+        run_corner("guarantee_zero", 1'b1);
     endtask
 
     task automatic test_corners();
@@ -1910,6 +1924,10 @@ module venc_tb;
         run_corner("corner_activity");
         run_corner("corner_fill");
         run_corner("corner_act_max");
+        run_corner("guarantee_zero");
+        run_corner("guarantee_below");
+        run_corner("guarantee_margins");
+        run_corner("guarantee_limits");
     endtask
 
     // In test mode each reset pin acts at the first edge of its clock, without the synchronizer
