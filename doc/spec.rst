@@ -782,9 +782,9 @@ The same run with ``STRESS`` cleared halfway through the window must fail, and
    =====================  ===========================================  =====================================
    Condition              Required in the window                       Measured
    =====================  ===========================================  =====================================
-   Extent                 At most 8,304 cycles, the rate derivation's  Cycles 16,821 to 25,105 (8,284),
-                          figure for two windows                       146,271.1 to 218,308.7 ns
-   Pixel input            A beat offered in every cycle, all 8,192     92 cycles refused, 8 and 84 at the
+   Extent                 At most 8,304 cycles, the rate derivation's  Cycles 16,827 to 25,117 (8,290),
+                          figure for two windows                       146,323.2 to 218,413.1 ns
+   Pixel input            A beat offered in every cycle, all 8,192     98 cycles refused, 8 and 90 at the
                           beats of the frame taken, and a beat         two windows' first beats
                           refused only at a window's first beat
    Bitstream              ``bs_tready`` high, a word at least every    5,977 words, longest gap 51 cycles
@@ -792,12 +792,12 @@ The same run with ``STRESS`` cleared halfway through the window must fail, and
    Settings               ``CTRL`` reads ``STRESS`` set, ``STATUS``    As required
                           not ``IDLE``
    SRAM enables           Every SRAM accessed in every cycle           13 of 13 in every cycle
-   FIFO write port        At least 72.0% of the cycles                 72.2%
+   FIFO write port        At least 72.0% of the cycles                 72.1%
    Clock gates            Every enable high in every cycle             12 of 12 in every cycle
    =====================  ===========================================  =====================================
 
 The FIFO's write port writes only when the packer completes a word, so its
-share follows the coded bits, 5,977 words in 8,284 cycles. Its read port
+share follows the coded bits, 5,977 words in 8,290 cycles. Its read port
 reads in every cycle, so every FIFO SRAM is still accessed in every cycle.
 
 Every unit's own clock request, which is ORed with ``STRESS`` into its gate
@@ -811,10 +811,10 @@ clocks running.
    Unit                   Required  Measured
    =====================  ========  ========
    Pixel input            98.5%     98.9%
-   DCT                    99.5%     99.9%
-   Analyzer               98.5%     99.0%
+   DCT                    99.5%     99.8%
+   Analyzer               98.5%     98.9%
    Coefficient window     100%      100%
-   Rate controller        92.5%     92.8%
+   Rate controller        92.5%     92.9%
    Quantizer              100%      100%
    Run-level coder        99.0%     99.1%
    Variable-length coder  100%      100%
@@ -852,9 +852,11 @@ model's stream and the status bits at the end of each case.
                              of a crossing (see the table below)
    ``+test=rate``            Constant frame size, a partial last window, fixed-scale frames
                              below the guarantee's minimum size that overrun, taken after a
-                             change of settings during the first frame, and a rate-controlled
+                             change of settings during the first frame, a rate-controlled
                              frame whose last window is underestimated by more than a quarter,
-                             which arrives complete with blocks ended early
+                             which arrives complete with blocks ended early, and the first three
+                             windows of a frame of 263,168 words and 8,400 macroblocks, whose
+                             ``LEFT`` stays above 2^24 and still sets base scale 2
    ``+test=framing``         Every framing rule
    ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame below
@@ -863,7 +865,10 @@ model's stream and the status bits at the end of each case.
                              a window of 16 macroblocks of the block pattern of the largest
                              ``ACT`` (``SUM_ACT`` 3,960,576), then a last window in which that
                              macroblock lies just above its +1 threshold, so a lost top bit of
-                             ``ACT`` or ``SUM_ACT`` changes the stream
+                             ``ACT`` or ``SUM_ACT`` changes the stream. Then a window in each
+                             half with seven equal macroblocks whose ``16 * ACT`` passes
+                             ``2 * SUM_ACT`` by 4, so that a lost bit of any of their 14
+                             activity records changes a scale
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
 

@@ -1904,8 +1904,31 @@ module venc_tb;
                         "end-of-block entry after a refused write");
     endtask
 
-    // The rate case, a rate-controlled frame whose last window is underestimated by more than a quarter, and a
-    // refused end-of-block write in a busy frame. With +case=NAME only that case is played.
+    // Play the first windows of a frame too long to send, compare the words they fill, see that no other word
+    // follows while the frame waits for macroblocks, and reset the core
+    task automatic run_first_windows(input string name);
+        reset_pulse(1'b1, 1'b0);
+        wait_ready({"rst_n before ", name});
+        check_reset_values({"before ", name});
+        load_case(name);
+        run_writes(1'b0, 1'b0, 1'b0, {name, " setup"});
+        check_settings({name, " setup"});
+        pix_hold_beat = -1;
+        stream_start(0, beat_count, 0, word_count, 0);
+        while (pix_next < pix_end || word_next < word_end)
+            @(posedge clk);
+        repeat (1000) @(posedge clk);
+        $display("%s: %s, %0d words of the open frame seen, none after them, cycle %0d", test_name, name,
+                 words_taken, clk_cycle);
+        pix_run = 1'b0;
+        reset_pulse(1'b1, 1'b0);
+        wait_ready({"rst_n after ", name});
+        check_reset_values({"after ", name});
+    endtask
+
+    // The rate case, a rate-controlled frame whose last window is underestimated by more than a quarter, a
+    // refused end-of-block write in a busy frame, and a frame of more than 2^24 bits. With +case=NAME only that
+    // case is played.
     task automatic test_rate();
         string name;
         if ($value$plusargs("case=%s", name)) begin
@@ -1915,6 +1938,7 @@ module venc_tb;
         run_case("rate", 1'b0);
         run_corner("rate_tail");
         run_corner("guarantee_zero", 1'b1);
+        run_first_windows("rate_large");
     endtask
 
     task automatic test_corners();
@@ -1928,6 +1952,7 @@ module venc_tb;
         run_corner("guarantee_below");
         run_corner("guarantee_margins");
         run_corner("guarantee_limits");
+        run_corner("corner_records");
     endtask
 
     // In test mode each reset pin acts at the first edge of its clock, without the synchronizer

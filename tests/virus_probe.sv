@@ -41,7 +41,7 @@ module venc_sram_probe (
 
 endmodule
 
-// The FIFO writes a word only when the packer fills one, at 72.2% of the window's cycles, and reads every cycle
+// The FIFO writes a word only when the packer fills one, at 72.1% of the window's cycles, and reads every cycle
 module venc_fifo_probe (
     input clk,
     input wmen,
