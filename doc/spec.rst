@@ -632,7 +632,11 @@ In ``bist`` mode a rising edge of the synchronized ``bist_start`` runs a March
 C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all
 thirteen SRAMs at once through their BIST ports, with a solid and then a
 checkerboard background. ``bist_done`` rises when every SRAM has finished and
-``bist_fail`` is set on any mismatch. Both hold until the next start.
+``bist_fail`` is set on any mismatch. Both hold until the next start. A run
+ends with the reads of the checkerboard background, so it leaves every SRAM
+holding that background, in which each bit differs from the bits beside it in
+its word and from the same bit of the next word. Until you load them again,
+the tables read as alternating words 0x55555555 and 0xAAAAAAAA.
 
 Scan
 ----
@@ -856,9 +860,14 @@ model's stream and the status bits at the end of each case.
                              frame whose last window is underestimated by more than a quarter,
                              which arrives complete with blocks ended early, and the first three
                              windows of a frame of 263,168 words and 8,400 macroblocks, whose
-                             ``LEFT`` stays above 2^24 and still sets base scale 2
+                             ``LEFT`` stays above 2^24 and still sets base scale 2. Then frames
+                             of a flat macroblock and one of activity 2^k (k from 0 to 17),
+                             whose scales must move off the base, and a frame whose copied
+                             factors are all 0 and whose budget passes the estimate by 40 bits,
+                             so a copied factor bit stuck at 1 raises the base scale
    ``+test=framing``         Every framing rule
-   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
+   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set, and the
+                             checkerboard that it leaves in both tables
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame below
                              the guarantee's minimum size filled exactly before its last
                              codewords, which the packer then drops, and the largest activity:
@@ -868,7 +877,10 @@ model's stream and the status bits at the end of each case.
                              ``ACT`` or ``SUM_ACT`` changes the stream. Then a window in each
                              half with seven equal macroblocks whose ``16 * ACT`` passes
                              ``2 * SUM_ACT`` by 4, so that a lost bit of any of their 14
-                             activity records changes a scale
+                             activity records changes a scale. Last, a frame closed early at a
+                             window boundary after new settings were written, and a frame
+                             started at a new fixed scale while the previous frame's window
+                             still waits for the rate controller
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
 

@@ -1769,6 +1769,28 @@ module venc_tb;
         end
     endtask
 
+    // Read a table that a BIST run left behind. The last March element reads the checkerboard background, so
+    // every word is 0x55555555 or 0xAAAAAAAA and each word is the complement of the one before.
+    task automatic check_checkerboard(input logic [11:0] base, input string what);
+        int wrong;
+        op_fill = 0;
+        for (int a = 0; a < 256; a++)
+            void'(op_add(1'b0, base + 12'(4 * a), 32'h0));
+        ahb_run();
+        wrong = 0;
+        for (int a = 0; a < 256; a++) begin
+            if (op_status[a] != OP_OKAY || (op_rdata[a] !== 32'h5555_5555 && op_rdata[a] !== 32'hAAAA_AAAA) ||
+                (a > 0 && op_rdata[a] !== ~op_rdata[a - 1])) begin
+                if (wrong < 4)
+                    fail($sformatf("%s[%0d] reads %h (%s) after BIST, not the checkerboard", what, a, op_rdata[a],
+                                   status_name(op_status[a])));
+                wrong = wrong + 1;
+            end
+        end
+        $display("%s: %s after BIST, %0d of 256 words off the checkerboard, word 0 %h", test_name, what, wrong,
+                 op_rdata[0]);
+    endtask
+
     task automatic test_bist();
         longint start_cycle;
         longint done_cycle;
@@ -1828,6 +1850,8 @@ module venc_tb;
         word_check = 1'b1;
         wait_ready("rst_n after BIST");
         check_reset_values("after BIST");
+        check_checkerboard(ADDR_QTABLE, "QTABLE");
+        check_checkerboard(ADDR_CTABLE, "CTABLE");
         run_writes(1'b0, 1'b0, 1'b0, "setup after BIST");
         stream_start(0, beat_count, 0, word_count, 0);
         stream_finish("stream after BIST");
@@ -1939,9 +1963,12 @@ module venc_tb;
         run_corner("rate_tail");
         run_corner("guarantee_zero", 1'b1);
         run_first_windows("rate_large");
+        run_corner("rate_sums");
+        run_corner("rate_copy");
     endtask
 
     task automatic test_corners();
+        run_limit = 300000;
         pix_gap_percent = 0;
         bs_ready_percent = 100;
         run_corner("corner_single");
@@ -1953,6 +1980,8 @@ module venc_tb;
         run_corner("guarantee_margins");
         run_corner("guarantee_limits");
         run_corner("corner_records");
+        run_corner("corner_close");
+        run_corner("corner_scales");
     endtask
 
     // In test mode each reset pin acts at the first edge of its clock, without the synchronizer
