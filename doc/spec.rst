@@ -878,9 +878,10 @@ model's stream and the status bits at the end of each case.
                              half with seven equal macroblocks whose ``16 * ACT`` passes
                              ``2 * SUM_ACT`` by 4, so that a lost bit of any of their 14
                              activity records changes a scale. Last, a frame closed early at a
-                             window boundary after new settings were written, and a frame
-                             started at a new fixed scale while the previous frame's window
-                             still waits for the rate controller
+                             window boundary, whose empty last window goes to the half that
+                             the frame before used for one macroblock, and a frame started at
+                             a new fixed scale while the previous frame's window still waits
+                             for the rate controller
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
 

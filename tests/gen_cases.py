@@ -772,19 +772,21 @@ def make_rate_large(trial_scales):
 
 
 def make_corner_close(trial_scales):
-    # Close a frame early at a window boundary with new settings already written, which must not reach it
-    pictures = CameraPicture(8, 4, seed=59).macroblocks()
-    first_words = guarantee_words(24) + 600
-    second_words = guarantee_words(6) + 100
+    # Close a frame early at a window boundary, so that its empty last window goes to half B, which the first
+    # frame's one-macroblock window used before. The next frame's settings are written during the first frame.
+    pictures = CameraPicture(8, 7, seed=59).macroblocks()
+    first_words = guarantee_words(17) + 600
+    later_words = guarantee_words(20) + 600
     case = Case("corner_close")
-    case.setup = table_writes() + settings_writes(24, first_words, fixed_ctrl(2))
-    case.mid = settings_writes(6, second_words, fixed_ctrl(5))
-    case.beats = frame_beats(pictures[:16]) + frame_beats(pictures[16:22])
+    case.setup = table_writes() + settings_writes(17, first_words, fixed_ctrl(2))
+    case.mid = settings_writes(20, later_words, fixed_ctrl(5))
+    case.beats = frame_beats(pictures[:17]) + frame_beats(pictures[17:33]) + frame_beats(pictures[33:53])
     encoder = case.run(trial_scales)
     reports = encoder.reports
-    assert [r["macroblocks"] for r in reports] == [16, 6] and reports[0]["closed_early"]
-    assert [r["frame_words"] for r in reports] == [first_words, second_words]
-    assert [r["fixed_scale"] for r in reports] == [2, 5] and not encoder.overrun and not encoder.shortened
+    assert [r["macroblocks"] for r in reports] == [17, 16, 20] and reports[1]["closed_early"]
+    assert [len(r["windows"]) for r in reports] == [2, 2, 2] and reports[1]["windows"][1]["macroblocks"] == 0
+    assert [r["frame_words"] for r in reports] == [first_words, later_words, later_words]
+    assert [r["fixed_scale"] for r in reports] == [2, 5, 5] and not encoder.overrun and not encoder.shortened
     return case
 
 
