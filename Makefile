@@ -403,7 +403,7 @@ signoff: all
 
 # Continuous integration: the sources and bench, then the flow through placement and its checks
 CI_OUT := build/ci
-CI_STEPS := ci-function place equiv ci-early check-floorplan check-floorplan-negative
+CI_STEPS := ci-function virus-activity virus-activity-negative place equiv ci-early check-floorplan check-floorplan-negative
 
 .PHONY: ci ci-function ci-early
 ci:
