@@ -881,7 +881,8 @@ model's stream and the status bits at the end of each case.
                              window boundary, whose empty last window goes to the half that
                              the frame before used for one macroblock, and a frame started at
                              a new fixed scale while the previous frame's window still waits
-                             for the rate controller
+                             for the rate controller, and an input held before the last row of
+                             a frame and then ended, which the DCT must still finish
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
 

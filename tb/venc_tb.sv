@@ -1982,6 +1982,7 @@ module venc_tb;
         run_corner("corner_records");
         run_corner("corner_close");
         run_corner("corner_scales");
+        run_corner("corner_last_row");
     endtask
 
     // In test mode each reset pin acts at the first edge of its clock, without the synchronizer
