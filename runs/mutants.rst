@@ -1,0 +1,106 @@
+Mutants
+=======
+
+The mutant check of sign-off was run in three draws on the RTL that holds the
+frame-size guarantee, the ``SHORTENED`` bit and the 18-bit ``ACT``. Each draw
+was run once with the testbench of commit c7ba58b (before) and once with that
+of commit 3e5d45b (after), each with its own output folder:
+
+.. code-block:: sh
+
+   signoff run signoff/venc.toml --only mutants -j 4 --out build/so-mut
+   signoff run signoff/venc.toml --only mutants -j 4 --seed 2 --out build/so-mut-s2
+   signoff run signoff/venc.toml --only mutants -j 4 --seed 3 --out build/so-mut-s3
+
+The bars are 26 of 30 mutants over all modules (85%) and 14 of 20 in control
+logic (70%). A mutant that sign-off proves equivalent or sets aside is drawn
+again, so every draw counts 30 and 20.
+
+.. table:: Caught mutants by draw
+
+   =======  ===========  ===============  ===========  ===============
+   Draw     All, before  Control, before  All, after   Control, after
+   =======  ===========  ===============  ===========  ===============
+   Default  29 of 30     18 of 20         30 of 30     18 of 20
+   Seed 2   25 of 30     15 of 20         26 of 30     17 of 20
+   Seed 3   28 of 30     18 of 20         30 of 30     19 of 20
+   =======  ===========  ===============  ===========  ===============
+
+Before the new tests the seed-2 draw failed the first bar::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+and after them it passes::
+
+   all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Caught by new tests
+-------------------
+
+Every mutant below is caught in the draws after the new tests. The changes of
+seed-2 mutants 29, 92 and 94 and seed-3 mutants 6, 9 and 93 were also made by
+hand on a copy of the RTL, and each failed its run.
+
+.. table:: Survivors that the new tests catch
+
+   =======  ======  =========================================================  ===============================================
+   Draw     Number  Change                                                     Test (run)
+   =======  ======  =========================================================  ===============================================
+   Default  28      Bit 15 of activity record 29 (half B, slot 13) stuck at 0  Seven equal macroblocks in each half 4 above
+                                                                               their +1 threshold (``+test=corners``)
+   Seed 2   29      Checkerboard term of the BIST pattern stuck at 1           Tables read back after BIST as a checkerboard
+                                                                               (``+test=bist``)
+   Seed 2   92      Half's fixed scale reloaded in every cycle                 New fixed scale while the previous window waits
+                                                                               for the rate controller (``+test=corners``)
+   Seed 2   94      Row-stage terms dropped from the DCT's busy signal         Input held before a frame's last row, then
+                                                                               ended (``+test=corners``)
+   Seed 3   6       Bit 3 of the analyzer's copy of entry 17 stuck at 1        All copied factors 0, budget 40 bits above
+                                                                               the estimate (``+test=rate``)              
+   Seed 3   9       Bit 6 left out of the rate controller's ``SUM_ACT`` zero   ``SUM_ACT`` of 2^0 to 2^17 in two-macroblock
+                    test                                                       frames (``+test=rate``)
+   Seed 3   93      Half B's macroblock count kept at an empty close           Frame closed at a window boundary into half B
+                                                                               after it held a window (``+test=corners``)
+   =======  ======  =========================================================  ===============================================
+
+Survivors that remain
+---------------------
+
+.. table:: Survivors after the new tests, with the reason that no test at the ports sees them
+
+   =======  ======  ===================================================  ==========================================================
+   Draw     Number  Change                                               Reason
+   =======  ======  ===================================================  ==========================================================
+   Default  92      ``needs_budget`` true for an empty window            An empty window never sets ``base_valid``, which the
+                                                                         divider start also needs, so the term has no effect.
+   Default  104     Multiplier step not cleared at a budget start        Adds three cycles to the budget product and changes
+                                                                         ``W`` by at most one unit through a carry. The turnaround
+                                                                         stays within 40 cycles, and the testbench checks no exact
+                                                                         output timing. The frame of more than 2^24 bits in
+                                                                         ``+test=rate`` did not show it.
+   Seed 2   6, 28   Frame settings also taken when a new frame's first   The settings are taken again at that beat before any unit
+                    beat is held or the old frame is closed              reads them, and the empty window of a close carries no
+                                                                         macroblock. A copy of the RTL with change 28 passed
+                                                                         the corners run.
+   Seed 2   16      Address bit 6 of window SRAM B2 inverted             Reads and writes move alike, so the SRAM holds the same
+                                                                         data at other words. The BIST uses its own address pins.
+   Seed 2   19      Test enable of the quantizer's clock gate stuck at   The gate stays open, which changes the power only.
+                    1
+   Seed 2   90      Code-table read enable high during a host write      The read data of a write cycle is not used.
+   Seed 2   96      Code-table address loaded without ``accept``         The SRAM reads that address only when the lookup is
+                                                                         accepted, and then with the same address.
+   Seed 2   100     Window's clock request stuck at 1                    The gate stays open, which changes the power only.
+   Seed 3   108     Quantizer's clock request stuck at 1                 The gate stays open, which changes the power only.
+   =======  ======  ===================================================  ==========================================================
+
+The three gate mutants (19, 100 and 108) show that nothing checks a clock gate
+closing when its unit is idle. The power-virus probe checks only that every
+gate is open. A check of idle gating would need a probe inside the design, as
+the testbench does not reach there.
+
+Coverage, run once at the end with ``signoff run signoff/venc.toml --only
+coverage -j 4 --out build/so-cov``, passed with 99.391% of lines (1,794 of
+1,805) and 99.176% of branches (963 of 971). Among the points not reached are
+a core reset seen by the AHB slave with an access waiting
+(``venc_ahb.v:107``), ``bist_mode`` cleared during a BIST run
+(``venc_bist.v:224``) and a BIST mismatch (``venc_bist.v:260``), which needs a
+faulty SRAM.
