@@ -866,8 +866,9 @@ model's stream and the status bits at the end of each case.
                              factors are all 0 and whose budget passes the estimate by 40 bits,
                              so a copied factor bit stuck at 1 raises the base scale
    ``+test=framing``         Every framing rule
-   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set, and the
-                             checkerboard that it leaves in both tables
+   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set, a run stopped
+                             by clearing ``bist_mode``, and the checkerboard that a whole run
+                             leaves in both tables
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame below
                              the guarantee's minimum size filled exactly before its last
                              codewords, which the packer then drops, and the largest activity:

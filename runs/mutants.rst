@@ -97,10 +97,10 @@ closing when its unit is idle. The power-virus probe checks only that every
 gate is open. A check of idle gating would need a probe inside the design, as
 the testbench does not reach there.
 
-Coverage, run once at the end with ``signoff run signoff/venc.toml --only
-coverage -j 4 --out build/so-cov``, passed with 99.391% of lines (1,794 of
-1,805) and 99.176% of branches (963 of 971). Among the points not reached are
-a core reset seen by the AHB slave with an access waiting
-(``venc_ahb.v:107``), ``bist_mode`` cleared during a BIST run
-(``venc_bist.v:224``) and a BIST mismatch (``venc_bist.v:260``), which needs a
-faulty SRAM.
+Coverage, run with ``signoff run signoff/venc.toml --only coverage -j 4
+--out build/so-cov`` after the last test was added (a BIST run stopped by
+clearing ``bist_mode``), passed with 99.557% of lines (1,797 of 1,805) and
+99.279% of branches (964 of 971). Among the points not reached are a core
+reset seen by the AHB slave with an access waiting (``venc_ahb.v:107``) and a
+BIST mismatch (``venc_bist.v:260``), which needs a faulty SRAM. The mutant
+draws above were not repeated after that last test.

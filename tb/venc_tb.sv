@@ -1813,6 +1813,28 @@ module venc_tb;
         pix_run = 1'b0;
         repeat (20) @(posedge clk);
 
+        // Stop a run by clearing bist_mode; bist_done must stay low
+        #(DRIVE_DELAY_NS);
+        bist_start = 1'b1;
+        repeat (4) @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        bist_start = 1'b0;
+        repeat (1000) @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b0;
+        for (int i = 0; i < 12000; i++) begin
+            @(posedge clk);
+            if (bist_done !== 1'b0) begin
+                fail($sformatf("bist_done %b %0d cycles after bist_mode fell during a run", bist_done, i));
+                break;
+            end
+        end
+        progress_cycle = clk_cycle;
+        $display("%s: run stopped by bist_mode low, bist_done held low, cycle %0d", test_name, clk_cycle);
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b1;
+        repeat (20) @(posedge clk);
+
         #(DRIVE_DELAY_NS);
         bist_start = 1'b1;
         start_cycle = clk_cycle;
