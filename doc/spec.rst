@@ -632,7 +632,11 @@ In ``bist`` mode a rising edge of the synchronized ``bist_start`` runs a March
 C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all
 thirteen SRAMs at once through their BIST ports, with a solid and then a
 checkerboard background. ``bist_done`` rises when every SRAM has finished and
-``bist_fail`` is set on any mismatch. Both hold until the next start.
+``bist_fail`` is set on any mismatch. Both hold until the next start. A run
+ends with the reads of the checkerboard background, so it leaves every SRAM
+holding that background, in which each bit differs from the bits beside it in
+its word and from the same bit of the next word. Until you load them again,
+the tables read as alternating words 0x55555555 and 0xAAAAAAAA.
 
 Scan
 ----
@@ -777,10 +781,80 @@ Power virus
 The ``STRESS`` bit opens every clock gate and turns every idle SRAM cycle into
 a read, so that every SRAM is accessed in every cycle. A FIFO read caused by
 ``STRESS`` uses an address away from the write pointer. The power-virus run
-(``+test=virus``) codes noise-only frames at scale index 0 with ``STRESS`` set,
-so that every level is nonzero and the codes are the longest. Its frame budget
-is above its coded size, so nothing is dropped, and it runs for under 50,000
-cycles. Its activity gives the power for the IR analysis.
+(``+test=virus``) loads both tables in full and codes three noise-only frames
+of 32 macroblocks at scale index 0 with ``STRESS`` set, so that every level is
+nonzero and the codes are the longest. Its frame budget is above its coded
+size, so nothing is dropped. A frame of two windows is one whole period of the
+steady state, in which the second pass sets the pace (see Power-virus rate),
+and three such frames keep the run at about 37,900 cycles, under the limit of
+50,000.
+
+The power-virus power is the average over a window of that run. The window
+opens at the rising edge of ``clk`` that takes the first beat of the second
+frame and closes at the edge that takes the first beat of the third frame. The
+run prints the two edges as ``FIGURE virus_from_ns`` and ``FIGURE
+virus_to_ns``. The table load (515 host writes, about 8,400 cycles), the first
+frame, in which the pipeline fills, and the third frame lie outside it. Before
+the window opens, the first pass has already waited once for a free window
+half, so the window starts in the steady state. Inside it, the second frame's
+pixels arrive, and the second pass codes the last window of the first frame
+and the first window of the second. At its end, the third frame's pixels are
+still arriving, so no unit has fallen idle.
+
+The testbench checks the window at the ports, and it fails the run where a
+condition is not met. It cannot see the SRAMs, the clock gates or the units'
+own requests, because it does not reach inside the design. A probe bound into
+the SRAM wrappers, the clock gates and the top level (``tests/virus_probe.sv``)
+checks those in a separate run of the same testbench, ``make virus-activity``.
+The same run with ``STRESS`` cleared halfway through the window must fail, and
+``make virus-activity-negative`` shows that it does.
+
+.. table:: Power-virus window, measured by ``+test=virus`` and ``make virus-activity`` on the RTL
+
+   =====================  ===========================================  =====================================
+   Condition              Required in the window                       Measured
+   =====================  ===========================================  =====================================
+   Extent                 At most 8,304 cycles, the rate derivation's  Cycles 16,827 to 25,117 (8,290),
+                          figure for two windows                       146,323.2 to 218,413.1 ns
+   Pixel input            A beat offered in every cycle, all 8,192     98 cycles refused, 8 and 90 at the
+                          beats of the frame taken, and a beat         two windows' first beats
+                          refused only at a window's first beat
+   Bitstream              ``bs_tready`` high, a word at least every    5,977 words, longest gap 51 cycles
+                          64 cycles                                    at the frame boundary
+   Settings               ``CTRL`` reads ``STRESS`` set, ``STATUS``    As required
+                          not ``IDLE``
+   SRAM enables           Every SRAM accessed in every cycle           13 of 13 in every cycle
+   FIFO write port        At least 72.0% of the cycles                 72.1%
+   Clock gates            Every enable high in every cycle             12 of 12 in every cycle
+   =====================  ===========================================  =====================================
+
+The FIFO's write port writes only when the packer completes a word, so its
+share follows the coded bits, 5,977 words in 8,290 cycles. Its read port
+reads in every cycle, so every FIFO SRAM is still accessed in every cycle.
+
+Every unit's own clock request, which is ORed with ``STRESS`` into its gate
+enable, shows whether the unit works. The register bank answers only the
+host, and the BIST works only in ``bist`` mode, so both stand idle with their
+clocks running.
+
+.. table:: Unit requests in the power-virus window (``make virus-activity``)
+
+   =====================  ========  ========
+   Unit                   Required  Measured
+   =====================  ========  ========
+   Pixel input            98.5%     98.9%
+   DCT                    99.5%     99.8%
+   Analyzer               98.5%     98.9%
+   Coefficient window     100%      100%
+   Rate controller        92.5%     92.9%
+   Quantizer              100%      100%
+   Run-level coder        99.0%     99.1%
+   Variable-length coder  100%      100%
+   Packer                 99.0%     99.4%
+   Output FIFO            100%      100%
+   Register bank          None      0.1%
+   Memory BIST            None      0%
+   =====================  ========  ========
 
 Verification
 ------------
@@ -799,24 +873,81 @@ model's stream and the status bits at the end of each case.
                              end-of-block codewords in one macroblock
    ``+test=sustained``       128 macroblocks at full rate with rate control, prints
                              ``FIGURE cycles_per_mb`` (at most 256)
-   ``+test=virus``           The power virus, prints ``FIGURE virus_cycles_per_mb`` (at most 281),
-                             under 50,000 cycles
-   ``+test=backpressure``    Random gaps on ``pix_tvalid`` and ``bs_tready``, with a full FIFO
+   ``+test=virus``           The power virus, prints ``FIGURE virus_cycles_per_mb`` (at most 281)
+                             and the window's ``virus_from_ns`` and ``virus_to_ns``, checks the
+                             window at the ports (see Power virus), under 50,000 cycles
+   ``+test=backpressure``    Random gaps on ``pix_tvalid`` and ``bs_tready`` over two frames, with
+                             a full FIFO that stalls the input
    ``+test=ahb``             Registers, tables, ERROR responses, the first cycle after each reset
    ``+test=reset``           Each reset alone and both together at the minimum length, in
-                             mid-traffic and in each cycle of a crossing
+                             mid-traffic, in each hclk cycle after the release and in each cycle
+                             of a crossing (see the table below)
    ``+test=rate``            Constant frame size, a partial last window, fixed-scale frames
                              below the guarantee's minimum size that overrun, taken after a
-                             change of settings during the first frame, and a rate-controlled
+                             change of settings during the first frame, a rate-controlled
                              frame whose last window is underestimated by more than a quarter,
-                             which arrives complete with blocks ended early
+                             which arrives complete with blocks ended early, and the first three
+                             windows of a frame of 263,168 words and 8,400 macroblocks, whose
+                             ``LEFT`` stays above 2^24 and still sets base scale 2. Then frames
+                             of a flat macroblock and one of activity 2^k (k from 0 to 17),
+                             whose scales must move off the base, and a frame whose copied
+                             factors are all 0 and whose budget passes the estimate by 40 bits,
+                             so a copied factor bit stuck at 1 raises the base scale
    ``+test=framing``         Every framing rule
-   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set
+   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set, a run stopped
+                             by clearing ``bist_mode``, and the checkerboard that a whole run
+                             leaves in both tables
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame below
                              the guarantee's minimum size filled exactly before its last
-                             codewords, which the packer then drops
+                             codewords, which the packer then drops, and the largest activity:
+                             a window of 16 macroblocks of the block pattern of the largest
+                             ``ACT`` (``SUM_ACT`` 3,960,576), then a last window in which that
+                             macroblock lies just above its +1 threshold, so a lost top bit of
+                             ``ACT`` or ``SUM_ACT`` changes the stream. Then a window in each
+                             half with seven equal macroblocks whose ``16 * ACT`` passes
+                             ``2 * SUM_ACT`` by 4, so that a lost bit of any of their 14
+                             activity records changes a scale. Last, a frame closed early at a
+                             window boundary, whose empty last window goes to the half that
+                             the frame before used for one macroblock, and a frame started at
+                             a new fixed scale while the previous frame's window still waits
+                             for the rate controller, and an input held before the last row of
+                             a frame and then ended, which the DCT must still finish
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
    ========================  ==============================================================
+
+Every reset pulse of the testbench is exactly the minimum length of 8 ``hclk``
+cycles. The power-up reset starts at time 0, so in the netlist simulations of
+sign-off, which run every testbench run from three random start states and
+from all ones on the synthesized and the final netlist, it clears a random
+state. The RTL runs of the testbench start from zeros.
+
+.. table:: Reset cases and the runs that cover them
+
+   ==========================  =======================  =======================  =======================
+   Case                        ``rst_n`` alone          ``hresetn`` alone        Both together
+   ==========================  =======================  =======================  =======================
+   From a random start state   ``+test=reset``,         ``+test=ahb``,           Power-up of every
+                               power-up, after          power-up, after          other run
+                               ``hresetn`` alone        ``rst_n`` alone
+   In mid-traffic, with an     ``+test=reset``          ``+test=reset``          ``+test=reset``
+   access waiting
+   Access in each ``hclk``     ``+test=reset``,         ``+test=reset``,         ``+test=reset``,
+   cycle after the release     cycles 1 to 9            cycles 1 to 9            cycles 1 to 9
+   In each cycle of a          ``+test=reset``, 12      ``+test=reset``, 12      ``+test=reset``, 12
+   crossing                    offsets, register and    offsets, register and    offsets, register and
+                               table write              table write              table write
+   First cycle after, with     ``+test=ahb``            ``+test=ahb``            ``+test=reset``
+   the settings afterwards
+   ==========================  =======================  =======================  =======================
+
+The sweep after the release makes one reset pulse for each cycle and each of
+three release times within the ``hclk`` period, with a write and a read. It
+expects the access to be ignored (a zero-wait OKAY without effect) at the
+first and second ``hclk`` edge after ``hresetn`` rises, ERROR before the slave
+has seen the core run after ``rst_n`` rises (3 ``clk`` edges and then 3
+``hclk`` edges, taken from the simulated edges), and an ordinary answer after
+that. The RTL answers ERROR up to edge 3 or 4 after ``rst_n`` and serves from
+edge 4 or 5, depending on where the ``clk`` edges fall.
 
 Each case folder under ``tests/cases`` holds ``$readmemh`` files whose first
 value is a count: ``setup.hex`` and ``mid.hex`` (AHB writes as address and data,
@@ -869,7 +1000,9 @@ and the content's seed in the model.
                                 early                                            sends AC codewords and fails the comparison.
    ===========================  ===============================================  ============================================
 
-The 40-cycle turnaround is asserted in the RTL in every run. The netlist checks
+The 40-cycle turnaround is asserted in the RTL in every run. ``make
+virus-activity`` checks the power-virus window inside the channel (see Power
+virus). The netlist checks
 are ``make xprop-sim`` (no control output unknown after reset, started with
 every clock gate closed) and ``make scan-sim`` (a pattern shifted through all
 eight chains).

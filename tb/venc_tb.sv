@@ -40,6 +40,7 @@ module venc_tb;
     localparam logic [31:0] STATUS_OVERRUN = 32'h2;
     localparam logic [31:0] STATUS_FRAMING = 32'h4;
     localparam logic [31:0] STATUS_SHORTENED = 32'h8;
+    localparam logic [31:0] STICKY_BITS    = STATUS_OVERRUN | STATUS_FRAMING | STATUS_SHORTENED;
 
     localparam logic [31:0] HEADER_MARK = 32'h5643_3031;
 
@@ -90,8 +91,8 @@ module venc_tb;
         hclk_cycle <= hclk_cycle + 1;
 
     // Device under test
-    logic        rst_n      = 1'b0;
-    logic        hresetn    = 1'b0;
+    logic        rst_n;
+    logic        hresetn;
     logic [31:0] pix_tdata  = 32'h0;
     logic        pix_tvalid = 1'b0;
     logic        pix_tlast  = 1'b0;
@@ -681,9 +682,9 @@ module venc_tb;
         end while (status_value[0] !== 1'b1 && tries < 200);
         if (status_value[0] !== 1'b1)
             fail($sformatf("STATUS %h: the channel does not become idle", status_value));
-        if ((status_value & (STATUS_OVERRUN | STATUS_FRAMING)) !== (sticky & (STATUS_OVERRUN | STATUS_FRAMING)))
-            fail($sformatf("STATUS %h: OVERRUN and FRAMING expected %b%b", status_value,
-                           sticky[2], sticky[1]));
+        if ((status_value & STICKY_BITS) !== (sticky & STICKY_BITS))
+            fail($sformatf("STATUS %h: SHORTENED, FRAMING and OVERRUN expected %b%b%b", status_value,
+                           sticky[3], sticky[2], sticky[1]));
         read_expect(ADDR_FRAME_COUNT, frames % 65536, "FRAME_COUNT");
         $display("%s: STATUS %h, %0d frames counted", test_name, status_value, frames);
     endtask
@@ -697,17 +698,17 @@ module venc_tb;
     bit monitor_on = 1'b0;
 
     // Hold the chosen resets low for the minimum length; return just after the edge that ends it
-    task automatic reset_pulse(input bit core, input bit fabric, input bit aligned = 1'b0);
+    task automatic reset_pulse(input bit core, input bit fabric, input bit aligned = 1'b0, input real phase = 0.0);
         if (!aligned) begin
             @(posedge hclk);
-            #(DRIVE_DELAY_NS);
+            #(DRIVE_DELAY_NS + phase);
         end
         if (core)
             rst_n = 1'b0;
         if (fabric)
             hresetn = 1'b0;
         repeat (RESET_HCLK_CYCLES) @(posedge hclk);
-        #(DRIVE_DELAY_NS);
+        #(DRIVE_DELAY_NS + phase);
         if (core)
             rst_n = 1'b1;
         if (fabric)
@@ -926,6 +927,88 @@ module venc_tb;
         end
     end
 
+    // Power-virus window, from the first beat of the second frame to the first beat of the third
+    bit      virus_watch        = 1'b0;
+    bit      virus_window       = 1'b0;
+    bit      virus_window_done  = 1'b0;
+    int      virus_frame_starts = 0;
+    longint  virus_from_cycle   = 0;
+    longint  virus_to_cycle     = 0;
+    realtime virus_from_time    = 0.0;
+    realtime virus_to_time      = 0.0;
+    int      virus_cycles       = 0;
+    int      virus_beats        = 0;
+    int      virus_words        = 0;
+    int      virus_stall        = 0;
+    int      virus_stall_max    = 0;
+    int      virus_stalls       = 0;
+    int      virus_stall_cycles = 0;
+    int      virus_gap          = 0;
+    int      virus_gap_max      = 0;
+    int      virus_empty        = 0;
+
+    initial begin
+        bit take;
+        bit edge_start;
+        forever begin
+            @(negedge clk);
+            take = (pix_tvalid === 1'b1) && (pix_tready === 1'b1);
+            if (virus_window) begin
+                virus_cycles = virus_cycles + 1;
+
+                // Pixels: a beat offered in every cycle, refused only while the next window half is not free
+                if (pix_tvalid !== 1'b1)
+                    fail("power-virus window: no beat offered");
+                if (take) begin
+                    virus_beats = virus_beats + 1;
+                    virus_stall = 0;
+                end else begin
+                    if (virus_stall == 0)
+                        virus_stalls = virus_stalls + 1;
+                    virus_stall = virus_stall + 1;
+                    virus_stall_cycles = virus_stall_cycles + 1;
+                    if (virus_stall > virus_stall_max)
+                        virus_stall_max = virus_stall;
+                    if ((pix_next - pix_base) % 4096 != 0)
+                        fail($sformatf("power-virus window: beat %0d of a window refused", (pix_next - pix_base) % 4096));
+                end
+
+                // Bitstream: words taken, bs_tready held high
+                if (bs_tvalid === 1'b1 && bs_tready === 1'b1) begin
+                    virus_words = virus_words + 1;
+                    virus_gap = 0;
+                end else begin
+                    virus_gap = virus_gap + 1;
+                    if (virus_gap > virus_gap_max)
+                        virus_gap_max = virus_gap;
+                end
+                if (bs_tvalid !== 1'b1)
+                    virus_empty = virus_empty + 1;
+            end
+            edge_start = virus_watch && take && pix_tuser === 1'b1;
+
+            @(posedge clk);
+            #(DRIVE_DELAY_NS);
+            if (edge_start) begin
+                virus_frame_starts = virus_frame_starts + 1;
+                if (virus_frame_starts == 2) begin
+                    virus_window = 1'b1;
+                    virus_from_cycle = clk_cycle;
+                    virus_from_time = $realtime - DRIVE_DELAY_NS;
+                    $display("%s: power-virus window opens at cycle %0d, %0.1f ns", test_name, virus_from_cycle,
+                             virus_from_time);
+                end else if (virus_frame_starts == 3) begin
+                    virus_window = 1'b0;
+                    virus_window_done = 1'b1;
+                    virus_to_cycle = clk_cycle;
+                    virus_to_time = $realtime - DRIVE_DELAY_NS;
+                    $display("%s: power-virus window closes at cycle %0d, %0.1f ns", test_name, virus_to_cycle,
+                             virus_to_time);
+                end
+            end
+        end
+    end
+
     // Start a stream of beats [beat_first, beat_end) against words [word_first, word_end)
     task automatic stream_start(input int beat_first, input int beat_last, input int word_first, input int word_last,
                                 input int frame_base);
@@ -966,20 +1049,38 @@ module venc_tb;
             fail($sformatf("first frame has %0d words, expected %0d", first_frame_words, first_words));
     endtask
 
-    // Index of the first beat of the second frame, or -1
-    function automatic int second_frame_beat();
-        for (int i = 1; i < beat_count; i++)
-            if (pixel_mem[i + 1][33])
-                return i;
+    // Index of the first beat of frame n (from 0), or -1
+    function automatic int frame_start_beat(input int frame);
+        int seen;
+        seen = 0;
+        for (int i = 0; i < beat_count; i++)
+            if (pixel_mem[i + 1][33]) begin
+                if (seen == frame)
+                    return i;
+                seen = seen + 1;
+            end
         return -1;
     endfunction
 
-    // Number of words up to the first bs_tlast
-    function automatic int first_frame_end();
+    function automatic int second_frame_beat();
+        return frame_start_beat(1);
+    endfunction
+
+    // Number of words up to the end of frame n (from 0)
+    function automatic int frame_end_word(input int frame);
+        int seen;
+        seen = 0;
         for (int i = 0; i < word_count; i++)
-            if (expect_mem[i + 1][64])
-                return i + 1;
+            if (expect_mem[i + 1][64]) begin
+                if (seen == frame)
+                    return i + 1;
+                seen = seen + 1;
+            end
         return word_count;
+    endfunction
+
+    function automatic int first_frame_end();
+        return frame_end_word(0);
     endfunction
 
     // ------------------------------------------------------------------
@@ -1050,51 +1151,98 @@ module venc_tb;
             fail($sformatf("%0.2f cycles per macroblock, above 256", cycles_per_mb));
     endtask
 
+    // Limits of the power-virus window: two windows of the steady state in 8,304 cycles, and a word at least
+    // every 64 cycles
+    localparam int VIRUS_WINDOW_LIMIT = 8304;
+    localparam int VIRUS_GAP_LIMIT    = 64;
+
     task automatic test_virus();
         real cycles_per_mb;
         int  frame_mbs;
+        logic [31:0] value;
         pix_gap_percent = 0;
         bs_ready_percent = 100;
         run_limit = 50000;
-        run_case("virus", 1'b0);
-        if (info_frames < 2 || frames_taken < 2) begin
-            fail("virus case needs two frames");
+        virus_watch = 1'b1;
+        fork
+            run_case("virus", 1'b0);
+
+            // Read the settings and status in mid-window
+            begin
+                wait (virus_window);
+                while (virus_cycles < 2000)
+                    @(posedge clk);
+                read_value(ADDR_CTRL, value);
+                if (value[1] !== 1'b1)
+                    fail($sformatf("CTRL %h in the power-virus window, STRESS expected", value));
+                read_value(ADDR_STATUS, value);
+                if (value[0] !== 1'b0)
+                    fail($sformatf("STATUS %h reports IDLE in the power-virus window", value));
+
+                // Clear STRESS halfway on request, which only the activity probe can see
+                if ($test$plusargs("virus_stress_off")) begin
+                    while (virus_cycles < 4000)
+                        @(posedge clk);
+                    write_ok(ADDR_CTRL, shadow_ctrl & ~CTRL_STRESS);
+                    $display("%s: STRESS cleared at cycle %0d", test_name, clk_cycle);
+                end
+            end
+        join
+        if (info_frames != 3 || frames_taken != 3 || !virus_window_done) begin
+            fail($sformatf("virus case needs three frames and a closed window, %0d frames coded", frames_taken));
             return;
         end
         frame_mbs = info_mbs / info_frames;
-        cycles_per_mb = real'(tlast_cycle[1] - tlast_cycle[0]) / real'(frame_mbs);
-        $display("%s: second frame coded from cycle %0d to %0d, %0d macroblocks",
-                 test_name, tlast_cycle[0], tlast_cycle[1], frame_mbs);
-        $display("FIGURE virus_from_ns %0.1f", tlast_time[0]);
-        $display("FIGURE virus_to_ns %0.1f", tlast_time[1]);
+        cycles_per_mb = real'(virus_to_cycle - virus_from_cycle) / real'(frame_mbs);
+        $display("%s: window of %0d cycles, %0d beats in %0d stalls of at most %0d cycles, %0d stall cycles",
+                 test_name, virus_cycles, virus_beats, virus_stalls, virus_stall_max, virus_stall_cycles);
+        $display("%s: window of %0d cycles, %0d words, longest gap %0d cycles, bs_tvalid low in %0d cycles",
+                 test_name, virus_cycles, virus_words, virus_gap_max, virus_empty);
+        $display("FIGURE virus_from_ns %0.1f", virus_from_time);
+        $display("FIGURE virus_to_ns %0.1f", virus_to_time);
         $display("FIGURE virus_cycles_per_mb %0.2f", cycles_per_mb);
+
+        // Steady state: every beat of the middle frame, refused only for a free window half
+        if (virus_cycles != virus_to_cycle - virus_from_cycle)
+            fail($sformatf("window counted %0d cycles of %0d", virus_cycles, virus_to_cycle - virus_from_cycle));
+        if (virus_beats != 256 * frame_mbs)
+            fail($sformatf("%0d beats in the power-virus window, expected %0d", virus_beats, 256 * frame_mbs));
+        if (virus_cycles > VIRUS_WINDOW_LIMIT)
+            fail($sformatf("power-virus window of %0d cycles, two windows take at most %0d", virus_cycles,
+                           VIRUS_WINDOW_LIMIT));
+        if (virus_gap_max > VIRUS_GAP_LIMIT)
+            fail($sformatf("no word for %0d cycles in the power-virus window, %0d allowed", virus_gap_max,
+                           VIRUS_GAP_LIMIT));
         if (cycles_per_mb > 281.0)
             fail($sformatf("%0.2f cycles per macroblock in the power virus, above 281", cycles_per_mb));
         if (clk_cycle >= 50000)
             fail($sformatf("power virus run took %0d cycles, 50000 allowed", clk_cycle));
     endtask
 
+    // Code the first two frames, so that the first pass needs a half that a stalled second pass still holds
     task automatic test_backpressure();
         string name;
         int beat_end;
-        int word_end_first;
+        int word_end_two;
+        int frames;
         if (!$value$plusargs("case=%s", name))
             name = "virus";
         load_case(name);
         run_writes(1'b0, 1'b0, 1'b0, "setup");
-        beat_end = second_frame_beat();
+        frames = (info_frames < 2) ? info_frames : 2;
+        beat_end = frame_start_beat(frames);
         if (beat_end < 0)
             beat_end = beat_count;
-        word_end_first = first_frame_end();
+        word_end_two = frame_end_word(frames - 1);
 
         pix_gap_percent = 25;
         pix_long_gaps = 3;
         bs_ready_percent = 60;
-        stream_start(0, beat_end, 0, word_end_first, 0);
+        stream_start(0, beat_end, 0, word_end_two, 0);
 
         // Hold the output long enough to fill the FIFO and stall the input
         for (int hold = 0; hold < 2; hold++) begin
-            while (word_next < word_end_first * (1 + 2 * hold) / 10 + 1 && word_next < word_end_first)
+            while (word_next < word_end_two * (1 + 2 * hold) / 10 + 1 && word_next < word_end_two)
                 @(posedge clk);
             bs_hold_cycles = 12000;
             $display("%s: bs_tready held low from word %0d, cycle %0d", test_name, word_next, clk_cycle);
@@ -1102,11 +1250,11 @@ module venc_tb;
                 @(posedge clk);
         end
 
-        stream_finish("first frame with gaps");
-        check_frames(1, info_words0);
+        stream_finish("frames with gaps");
+        check_frames(frames, info_words0);
         if (full_episodes == 0)
             fail("the output FIFO never filled");
-        check_end_status(info_status, 1);
+        check_end_status(info_status, frames);
     endtask
 
     // Table word patterns
@@ -1305,7 +1453,7 @@ module venc_tb;
             fail($sformatf("header of the two-word frame is %h", seen_word[0]));
         if (seen_word[1][64] !== 1'b1)
             fail("second word of the two-word frame lacks bs_tlast");
-        check_end_status(STATUS_OVERRUN | STATUS_FRAMING, 1);
+        check_end_status(STATUS_OVERRUN | STATUS_FRAMING | STATUS_SHORTENED, 1);
         read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] after a refused write");
         read_expect(ADDR_CTABLE + 12'h24, setup_value(ADDR_CTABLE + 12'h24, ct_pattern(9)), "CTABLE[9] after a refused write");
         $display("%s: table accesses while coding refused", test_name);
@@ -1495,6 +1643,114 @@ module venc_tb;
         end
     endtask
 
+    // Access in each hclk cycle after the resets end, one pulse of minimum length for each cycle. The address
+    // phase of access k is taken at the k-th hclk edge after the pins rise. Logic runs again from the third edge
+    // of its clock, so an access at edge 1 or 2 after hresetn is ignored, and one taken before the slave has
+    // seen the core run (3 clk edges and then 3 hclk edges after rst_n) gets ERROR.
+    realtime core_running = 0.0;
+    realtime slave_sees   = 0.0;
+
+    task automatic release_sweep(input bit core, input bit fabric, input bit write, input int cycles);
+        realtime release_edge;
+        realtime address_edge;
+        real phase;
+        logic [31:0] base;
+        logic [31:0] marker;
+        logic [31:0] got;
+        int index;
+        int expected;
+        int status;
+        int waits;
+        logic [31:0] rdata;
+        string line;
+
+        line = "";
+        for (int step = 0; step < 3 * cycles; step++) begin
+            int k;
+            k = 1 + step / 3;
+            base = 32'h0000_0C00 + 32'(k);
+            marker = 32'h0000_0D00 + 32'(k);
+            write_ok(ADDR_FRAME_MBS, base);
+
+            // Release at three places in the first half of the hclk period, before the bus is driven, so that
+            // the clk edges fall differently
+            phase = 2.6 * (step % 3);
+            reset_pulse(core, fabric, 1'b0, phase);
+            release_edge = $realtime - DRIVE_DELAY_NS - phase;
+            core_running = 0.0;
+            slave_sees = 0.0;
+            fork
+                begin
+                    repeat (3) @(posedge clk);
+                    core_running = $realtime;
+                    repeat (3) @(posedge hclk);
+                    slave_sees = $realtime;
+                end
+            join_none
+            if (k > 1) begin
+                repeat (k - 1) @(posedge hclk);
+                #(DRIVE_DELAY_NS);
+            end
+            address_edge = release_edge + k * HCLK_PERIOD_NS;
+
+            op_fill = 0;
+            index = write ? op_add(1'b1, ADDR_FRAME_MBS, marker) : op_add(1'b0, ADDR_ID, 32'h0);
+            ahb_run(1'b1);
+            status = op_status[index];
+            waits = op_waits[index];
+            rdata = op_rdata[index];
+            wait (slave_sees > 0.0);
+            wait_ready(reset_name(core, fabric));
+            read_value(ADDR_FRAME_MBS, got);
+
+            // Expected answer from the edge that takes the address phase
+            if (fabric && k <= 2)
+                expected = OP_ABORTED;
+            else if (core && address_edge < slave_sees - 0.5)
+                expected = OP_ERROR;
+            else
+                expected = OP_OKAY;
+
+            case (expected)
+                OP_ABORTED: begin
+                    if (status != OP_OKAY || waits != 0 || rdata !== 32'h0)
+                        fail($sformatf("%s, access at edge %0d: %s after %0d waits, rdata %h, expected to be ignored",
+                                       reset_name(core, fabric), k, status_name(status), waits,
+                                       rdata));
+                end
+                OP_ERROR: begin
+                    if (status != OP_ERROR)
+                        fail($sformatf("%s, access at edge %0d (%0.1f ns, core seen running at %0.1f ns): %s, expected ERROR",
+                                       reset_name(core, fabric), k, address_edge, slave_sees,
+                                       status_name(status)));
+                end
+                default: begin
+                    if (status != OP_OKAY || waits == 0)
+                        fail($sformatf("%s, access at edge %0d (%0.1f ns, core seen running at %0.1f ns): %s after %0d waits, expected a served OKAY",
+                                       reset_name(core, fabric), k, address_edge, slave_sees,
+                                       status_name(status), waits));
+                    if (!write && rdata !== ID_VALUE)
+                        fail($sformatf("%s, ID read at edge %0d: %h", reset_name(core, fabric), k, rdata));
+                end
+            endcase
+
+            // The setting holds the write only where it was served
+            if (write) begin
+                if (expected == OP_OKAY && got !== marker)
+                    fail($sformatf("%s, write at edge %0d served but FRAME_MBS is %h", reset_name(core, fabric), k, got));
+                if (expected != OP_OKAY && got !== (core ? 32'h0 : base))
+                    fail($sformatf("%s, write at edge %0d not served but FRAME_MBS is %h", reset_name(core, fabric), k,
+                                   got));
+            end
+            if (step % 3 == 0)
+                line = {line, $sformatf(" %0d:", k)};
+            line = {line, $sformatf("%s%s", (status == OP_OKAY && waits == 0) ? "ignored" : status_name(status),
+                                    (step % 3 == 2) ? "" : "/")};
+        end
+        $display("%s: %s %s in each hclk cycle after the release:%s", test_name, reset_name(core, fabric),
+                 write ? "write" : "read", line);
+    endtask
+
     task automatic test_reset();
         load_case("smoke");
         run_writes(1'b0, 1'b0, 1'b0, "setup");
@@ -1503,9 +1759,36 @@ module venc_tb;
         reset_in_traffic(1'b1, 1'b1, 1);
 
         for (int kind = 0; kind < 3; kind++) begin
+            release_sweep(kind != 0, kind != 1, 1'b1, 9);
+            release_sweep(kind != 0, kind != 1, 1'b0, 9);
+        end
+
+        for (int kind = 0; kind < 3; kind++) begin
             crossing_sweep(kind != 0, kind != 1, 1'b0, 12);
             crossing_sweep(kind != 0, kind != 1, 1'b1, 12);
         end
+    endtask
+
+    // Read a table that a BIST run left behind. The last March element reads the checkerboard background, so
+    // every word is 0x55555555 or 0xAAAAAAAA and each word is the complement of the one before.
+    task automatic check_checkerboard(input logic [11:0] base, input string what);
+        int wrong;
+        op_fill = 0;
+        for (int a = 0; a < 256; a++)
+            void'(op_add(1'b0, base + 12'(4 * a), 32'h0));
+        ahb_run();
+        wrong = 0;
+        for (int a = 0; a < 256; a++) begin
+            if (op_status[a] != OP_OKAY || (op_rdata[a] !== 32'h5555_5555 && op_rdata[a] !== 32'hAAAA_AAAA) ||
+                (a > 0 && op_rdata[a] !== ~op_rdata[a - 1])) begin
+                if (wrong < 4)
+                    fail($sformatf("%s[%0d] reads %h (%s) after BIST, not the checkerboard", what, a, op_rdata[a],
+                                   status_name(op_status[a])));
+                wrong = wrong + 1;
+            end
+        end
+        $display("%s: %s after BIST, %0d of 256 words off the checkerboard, word 0 %h", test_name, what, wrong,
+                 op_rdata[0]);
     endtask
 
     task automatic test_bist();
@@ -1528,6 +1811,28 @@ module venc_tb;
         $display("%s: bist_mode raised at beat %0d, word %0d, cycle %0d", test_name, pix_taken, words_taken, clk_cycle);
         repeat (300) @(posedge clk);
         pix_run = 1'b0;
+        repeat (20) @(posedge clk);
+
+        // Stop a run by clearing bist_mode; bist_done must stay low
+        #(DRIVE_DELAY_NS);
+        bist_start = 1'b1;
+        repeat (4) @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        bist_start = 1'b0;
+        repeat (1000) @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b0;
+        for (int i = 0; i < 12000; i++) begin
+            @(posedge clk);
+            if (bist_done !== 1'b0) begin
+                fail($sformatf("bist_done %b %0d cycles after bist_mode fell during a run", bist_done, i));
+                break;
+            end
+        end
+        progress_cycle = clk_cycle;
+        $display("%s: run stopped by bist_mode low, bist_done held low, cycle %0d", test_name, clk_cycle);
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b1;
         repeat (20) @(posedge clk);
 
         #(DRIVE_DELAY_NS);
@@ -1567,6 +1872,8 @@ module venc_tb;
         word_check = 1'b1;
         wait_ready("rst_n after BIST");
         check_reset_values("after BIST");
+        check_checkerboard(ADDR_QTABLE, "QTABLE");
+        check_checkerboard(ADDR_CTABLE, "CTABLE");
         run_writes(1'b0, 1'b0, 1'b0, "setup after BIST");
         stream_start(0, beat_count, 0, word_count, 0);
         stream_finish("stream after BIST");
@@ -1604,7 +1911,7 @@ module venc_tb;
     endtask
 
     // Play one corner case after a core reset, with its own setup, mid-stream writes and holds
-    task automatic run_corner(input string name);
+    task automatic run_corner(input string name, input bit refuse_eob_write = 1'b0);
         reset_pulse(1'b1, 1'b0);
         wait_ready({"rst_n before ", name});
         check_reset_values({"before ", name});
@@ -1625,17 +1932,79 @@ module venc_tb;
         end
         for (int i = 0; i < hold_count; i++)
             hold_in_frame(int'(hold_mem[1 + 2 * i]), int'(hold_mem[2 + 2 * i]));
+
+        // Refuse a write of the end-of-block entry after the first word, which must leave the table and the
+        // coder's copy as they were
+        if (refuse_eob_write) begin
+            while (words_taken < 1)
+                @(posedge clk);
+            expect_error(1'b1, ADDR_CTABLE + 12'(4 * 207), (32'd12 << 27) | 32'h0000_0ABC, 3'b010,
+                         "end-of-block entry written while coding");
+            $display("%s: end-of-block entry write refused at word %0d, cycle %0d", test_name, words_taken, clk_cycle);
+        end
         stream_finish(name);
         check_frames(info_frames, info_words0);
         check_end_status(info_status, info_frames);
+        if (refuse_eob_write)
+            read_expect(ADDR_CTABLE + 12'(4 * 207), setup_value(ADDR_CTABLE + 12'(4 * 207), 32'h0),
+                        "end-of-block entry after a refused write");
+    endtask
+
+    // Play the first windows of a frame too long to send, compare the words they fill, see that no other word
+    // follows while the frame waits for macroblocks, and reset the core
+    task automatic run_first_windows(input string name);
+        reset_pulse(1'b1, 1'b0);
+        wait_ready({"rst_n before ", name});
+        check_reset_values({"before ", name});
+        load_case(name);
+        run_writes(1'b0, 1'b0, 1'b0, {name, " setup"});
+        check_settings({name, " setup"});
+        pix_hold_beat = -1;
+        stream_start(0, beat_count, 0, word_count, 0);
+        while (pix_next < pix_end || word_next < word_end)
+            @(posedge clk);
+        repeat (1000) @(posedge clk);
+        $display("%s: %s, %0d words of the open frame seen, none after them, cycle %0d", test_name, name,
+                 words_taken, clk_cycle);
+        pix_run = 1'b0;
+        reset_pulse(1'b1, 1'b0);
+        wait_ready({"rst_n after ", name});
+        check_reset_values({"after ", name});
+    endtask
+
+    // The rate case, a rate-controlled frame whose last window is underestimated by more than a quarter, a
+    // refused end-of-block write in a busy frame, and a frame of more than 2^24 bits. With +case=NAME only that
+    // case is played.
+    task automatic test_rate();
+        string name;
+        if ($value$plusargs("case=%s", name)) begin
+            run_corner(name);
+            return;
+        end
+        run_case("rate", 1'b0);
+        run_corner("rate_tail");
+        run_corner("guarantee_zero", 1'b1);
+        run_first_windows("rate_large");
+        run_corner("rate_sums");
+        run_corner("rate_copy");
     endtask
 
     task automatic test_corners();
+        run_limit = 300000;
         pix_gap_percent = 0;
         bs_ready_percent = 100;
         run_corner("corner_single");
         run_corner("corner_activity");
         run_corner("corner_fill");
+        run_corner("corner_act_max");
+        run_corner("guarantee_zero");
+        run_corner("guarantee_below");
+        run_corner("guarantee_margins");
+        run_corner("guarantee_limits");
+        run_corner("corner_records");
+        run_corner("corner_close");
+        run_corner("corner_scales");
+        run_corner("corner_last_row");
     endtask
 
     // In test mode each reset pin acts at the first edge of its clock, without the synchronizer
@@ -1716,13 +2085,38 @@ module venc_tb;
             test_name = "smoke";
         $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, HCLK_PERIOD_NS);
 
-        // Hold both resets from the start, for the minimum length and more
-        rst_n = 1'b0;
-        hresetn = 1'b0;
-        repeat (RESET_HCLK_CYCLES + 1) @(posedge hclk);
-        #(DRIVE_DELAY_NS);
-        rst_n = 1'b1;
-        hresetn = 1'b1;
+        // Reset from the start for exactly the minimum length, so that the random start of a netlist run is
+        // cleared by the shortest reset allowed. The reset run takes hresetn and then rst_n alone, the register
+        // run the other order, and every other run both together.
+        case (test_name)
+            "reset": begin
+                rst_n = 1'b1;
+                hresetn = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                hresetn = 1'b1;
+                #(HCLK_PERIOD_NS);
+                rst_n = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                rst_n = 1'b1;
+            end
+            "ahb": begin
+                rst_n = 1'b0;
+                hresetn = 1'b1;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                rst_n = 1'b1;
+                #(HCLK_PERIOD_NS);
+                hresetn = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                hresetn = 1'b1;
+            end
+            default: begin
+                rst_n = 1'b0;
+                hresetn = 1'b0;
+                #(RESET_HCLK_CYCLES * HCLK_PERIOD_NS);
+                rst_n = 1'b1;
+                hresetn = 1'b1;
+            end
+        endcase
         repeat (4) @(posedge clk);
         monitor_on = 1'b1;
         wait_ready("power-up reset");
@@ -1735,7 +2129,7 @@ module venc_tb;
             "backpressure": test_backpressure();
             "ahb":          test_ahb();
             "reset":        test_reset();
-            "rate":         run_case("rate", 1'b0);
+            "rate":         test_rate();
             "framing":      run_case("framing", 1'b0);
             "bist":         test_bist();
             "corners":      test_corners();
