@@ -90,6 +90,6 @@ reason = "Accesses are whole words, so the byte address bits are ignored. SEQ an
 sources.VDD = [["TopMetal1", 554.56, 1147.90], ["TopMetal1", 1644.48, 1147.90], ["TopMetal1", 2734.40, 1147.90], ["TopMetal1", 1099.52, 16.34], ["TopMetal1", 2189.44, 16.34]]
 sources.VSS = [["TopMetal1", 554.56, 16.34], ["TopMetal1", 1644.48, 16.34], ["TopMetal1", 2734.40, 16.34], ["TopMetal1", 1120.14, 1147.90], ["TopMetal1", 2209.99, 1147.90]]
 
-# The kit's main DRC rules; the extra rules are left out over 10,000 cells, as at a release
+# The kit's main and extra DRC rules, the extra ones included although the block has over 10,000 cells
 [decks]
-extra_rules = false
+extra_rules = true
