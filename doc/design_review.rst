@@ -121,14 +121,14 @@ text and what the specification, the model and the RTL now do.
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
    G1    Entry 207 rewritten with ``N = 12`` after   High      Every end of block comes from the coder's   ``+test=ahb`` refuses a ``CTABLE`` write
-         the first macroblock of a 64-macroblock,              copy, ``E`` is the copy at the frame's      while coding; ``+test=rate`` entry-207
-         292-word frame makes 504 ends of block 8              header, and tables are written only while   write after a frame's first word (case to
-         bits longer than reserved, and the frame              drained. The core already refused table     be added)
+         the first macroblock of a 64-macroblock,              copy, ``E`` is the copy at the frame's      while coding; ``+test=rate`` refuses an
+         292-word frame makes 504 ends of block 8              header, and tables are written only while   entry-207 write in the busy frame of
+         bits longer than reserved, and the frame              drained. The core already refused table     ``guarantee_zero``
          loses 12 macroblocks                                  writes unless ``IDLE``, which the text
                                                                did not say. The copy now also skips a
                                                                write that meets a core reset, as the
                                                                table does
-   G2    The text implied that blocks end early      Medium    The trigger is restated with a worked       ``+test=rate`` (case to be added);
+   G2    The text implied that blocks end early      Medium    The trigger is restated with a worked       ``+test=corners`` (``guarantee_margins``);
          only when the last window is                          16-macroblock example, and the sticky       ``SHORTENED`` in ``+test=ahb``; the
          underestimated, but a 16-macroblock frame             ``SHORTENED`` status bit reports a frame    model's early-end check
          of 110 words with busy content first cuts             that lost levels
@@ -138,11 +138,12 @@ text and what the specification, the model and the RTL now do.
          turnaround, had two readings                          goes in the transfer of the block's last
                                                                event, so no timing moves
    G4    No width was given for ``SPARE``, which     Medium    Range from the field limits is              The model's range check;
-         reaches -31,129,061 at 65,535                         -31,129,061 to 1,073,741,696 (31 bits);     ``+test=corners`` limit case (case to be
-         macroblocks and ``E = 27``                            the coder keeps 33 bits                     added)
-   G5    The runs' descriptions contradicted the     Medium    The rate and corners rows are reworded,     ``+test=corners`` and ``+test=rate``
-         guarantee, and its boundaries were not                and the specification lists seven           (cases to be added)
-         listed                                                boundary cases with their settings
+         reaches -31,129,061 at 65,535                         -31,129,061 to 1,073,741,696 (31 bits);     ``+test=corners`` (``guarantee_limits``)
+         macroblocks and ``E = 27``                            the coder keeps 33 bits
+   G5    The runs' descriptions contradicted the     Medium    The rate and corners rows are reworded,     ``+test=corners`` (``guarantee_zero``,
+         guarantee, and its boundaries were not                and the specification lists seven           ``guarantee_below``, ``guarantee_margins``,
+         listed                                                boundary cases with their settings          ``guarantee_limits``) and ``+test=rate``
+                                                                                                           (``rate_tail``)
    G6    The DC reserve of 32 bits was called        Low       "At most 31, rounded up to 32" and          The model's early-end check sees a 33-bit
          exact, and the guarantee relied on DC                 "fixed"; the guarantee is stated for DC     DC codeword take ``SPARE`` to -1
          entries with ``N`` at most 18 unstated                entries with ``N`` at most 18 only

@@ -5,10 +5,11 @@ The VENC channel is delivered as one hardened block, ``venc``, for the capture
 chip, which carries four copies stacked north to south. This page gives what
 you need to place, supply, time and test it at the chip level.
 
-Figures marked *handoff-1* come from the hand-off run recorded in the run
-record Hand-off views: layout ``final-0ad3cf0a099b`` with the views and checks
-of commit ``ec159bf``. That layout is not yet signed off, and the closure run
-will replace these figures.
+Figures marked *closure-1* come from the closure run (run record Closure):
+``make signoff`` from a clean checkout of commit ``ab25490``, followed by
+``make handoff``, ``make handoff-check`` and ``make handoff-interface-slack``
+on the same build. That commit is the design of release 1.0 (see the Release
+note).
 
 Deliverables
 ------------
@@ -62,7 +63,7 @@ Interfaces
 Every signal pin is a 0.2 um wide pin at the outline. The budgets are the
 specification's and count from the mean clock arrival at the block's
 registers. The slack is the worst of the interface's ports in the flat layout
-with the hand-off SDC and SPEF (*handoff-1*, ``make handoff-interface-slack``),
+with the hand-off SDC and SPEF (*closure-1*, ``make handoff-interface-slack``),
 setup at the slow corner and hold at the fast corner.
 
 .. table::
@@ -70,11 +71,11 @@ setup at the slow corner and hold at the fast corner.
    ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
    Interface                 Edge    Layer   Pins   Position (um)           Clock   Budget      Setup slack  Hold slack
    ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
-   Pixel input               west    Metal3  36     y 207.8 to 956.4        clk     3.5 ns      +1.583 ns    +0.088 ns
-   Bitstream output          east    Metal3  67     y 348.1 to 790.1        clk     4.3 ns      +1.101 ns    +0.109 ns
-   AHB-Lite                  north   Metal2  88     x 1,589.2 to 1,699.8    hclk    6.0 ns      +4.302 ns    +0.123 ns
-   Scan, in ``shift``        south   Metal2  16     x 1,589.2 to 1,699.8    clk     16 ns       +21.025 ns   +0.038 ns
-   BIST results, ``func``    south   Metal2  2      x 1,589.2 to 1,699.8    clk     4.35 ns     +2.004 ns    +0.364 ns
+   Pixel input               west    Metal3  36     y 207.8 to 956.4        clk     3.5 ns      +1.065 ns    +0.079 ns
+   Bitstream output          east    Metal3  67     y 348.1 to 790.1        clk     4.3 ns      +1.377 ns    +0.092 ns
+   AHB-Lite                  north   Metal2  88     x 1,589.2 to 1,699.8    hclk    6.0 ns      +4.787 ns    +0.111 ns
+   Scan, in ``shift``        south   Metal2  16     x 1,589.2 to 1,699.8    clk     16 ns       +20.465 ns   +0.036 ns
+   BIST results, ``func``    south   Metal2  2      x 1,589.2 to 1,699.8    clk     4.35 ns     +1.593 ns    +0.377 ns
    ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
 
 The north pins include ``hclk`` and ``hresetn``. The south pins include
@@ -88,7 +89,7 @@ because ``scan_en`` is low in that mode, and the asynchronous inputs
 where the flat layout bounds them by one core period. Time scan shift and
 those inputs flat, with ``venc.v``, the SPEF and ``venc_shift.sdc``. In a top
 with one copy the views gave every other port's slack within 4 ps of the flat
-layout at every corner (*handoff-1*).
+layout at every corner (*closure-1*).
 
 Clocks and resets
 -----------------
@@ -98,16 +99,16 @@ The clock arcs of the timing views include the block's insertion delay, so
 your tree must deliver each clock pin early by that much to meet the budgets
 as specified.
 
-.. table:: Mean clock arrival at the registers after the clock pin (*handoff-1*, ``make clock-report``, flow parasitics)
+.. table:: Mean clock arrival at the registers after the clock pin (*closure-1*, ``make clock-report`` with sign-off's parasitics)
 
    =========  ========  ========  ========
    Clock      Slow      Typical   Fast
    =========  ========  ========  ========
-   ``clk``    2.322 ns  1.476 ns  1.000 ns
-   ``hclk``   0.530 ns  0.344 ns  0.240 ns
+   ``clk``    2.515 ns  1.581 ns  1.066 ns
+   ``hclk``   0.774 ns  0.497 ns  0.341 ns
    =========  ========  ========  ========
 
-The SRAM clock pins lead the ``clk`` registers by 0.91 to 1.07 ns at the slow
+The SRAM clock pins lead the ``clk`` registers by 0.89 to 1.08 ns at the slow
 corner, by design. Both resets are active low and asynchronous at the pins.
 Each must stay low for at least 8 cycles of ``hclk`` (107 ns) while both clocks
 run. You may release them in either order. The logic runs from the third
@@ -125,23 +126,23 @@ the same edges. A chain shifts on the rising edge, and a pattern reaches its
 ``scan_out`` after exactly its length in cycles. ``scan_out`` is an AND of the
 last element and ``scan_en``, so it is low outside shift.
 
-.. table:: Scan chains (*handoff-1*, the stitch's chain list)
+.. table:: Scan chains (*closure-1*, the stitch's chain list)
 
    =====  ===============  ================  ======  =========================================
    Chain  Input            Output            Length  Content
    =====  ===============  ================  ======  =========================================
-   0      ``scan_in[0]``   ``scan_out[0]``   1,059   ``clk`` flops
-   1      ``scan_in[1]``   ``scan_out[1]``   1,059   ``clk`` flops
-   2      ``scan_in[2]``   ``scan_out[2]``   1,059   ``clk`` flops
-   3      ``scan_in[3]``   ``scan_out[3]``   1,058   ``clk`` flops
-   4      ``scan_in[4]``   ``scan_out[4]``   1,058   ``clk`` flops
-   5      ``scan_in[5]``   ``scan_out[5]``   1,058   122 ``hclk`` flops, a lockup latch, 936 ``clk`` flops
-   6      ``scan_in[6]``   ``scan_out[6]``   1,058   8 ``hclk`` flops, a lockup latch, 1,050 ``clk`` flops
-   7      ``scan_in[7]``   ``scan_out[7]``   1,058   ``clk`` flops
+   0      ``scan_in[0]``   ``scan_out[0]``   1,066   ``clk`` flops
+   1      ``scan_in[1]``   ``scan_out[1]``   1,066   ``clk`` flops
+   2      ``scan_in[2]``   ``scan_out[2]``   1,066   ``clk`` flops
+   3      ``scan_in[3]``   ``scan_out[3]``   1,066   ``clk`` flops
+   4      ``scan_in[4]``   ``scan_out[4]``   1,066   ``clk`` flops
+   5      ``scan_in[5]``   ``scan_out[5]``   1,066   130 ``hclk`` flops, a lockup latch, 936 ``clk`` flops
+   6      ``scan_in[6]``   ``scan_out[6]``   1,066   ``clk`` flops
+   7      ``scan_in[7]``   ``scan_out[7]``   1,066   ``clk`` flops
    =====  ===============  ================  ======  =========================================
 
-The lockup latches (``sg13g2_dllrq_1``) hold the last ``hclk`` bit for half a
-cycle, where the chain passes to the ``clk`` tree. They add no shift cycle.
+The lockup latch (``sg13g2_dllrq_1``) holds the last ``hclk`` bit for half a
+cycle, where chain 5 passes to the ``clk`` tree. It adds no shift cycle.
 The chain lengths change with every new layout. Take them from the chain list
 that the layout build writes (``scan_chains.txt``) and from ``make scan-sim``.
 
@@ -173,49 +174,48 @@ TM2.bR). The drop from the taps to any instance is within the block's 2%
 budget. The drop in your straps up to the taps is the chip's own, and the
 current of each tap is given below for that budget.
 
-.. table:: Tap currents at 1.2 times the power-virus power (sign-off run 3 of the record First whole sign-off runs, layout of commit 04efa82)
+.. table:: Tap currents at 1.2 times the power-virus power (*closure-1*, ``make ir-maps``)
 
    ====  ==========  =================  ============
    Rail  Edge        Position (um)      Current (mA)
    ====  ==========  =================  ============
-   VDD   north       554.56, 1147.90    30.72
-   VDD   north       1644.48, 1147.90   30.31
-   VDD   north       2734.40, 1147.90   29.75
-   VDD   south       1099.52, 16.34     9.70
-   VDD   south       2189.44, 16.34     9.92
-   VSS   south       554.56, 16.34      31.36
-   VSS   south       1644.48, 16.34     30.15
-   VSS   south       2734.40, 16.34     30.51
-   VSS   north       1120.14, 1147.90   8.99
-   VSS   north       2209.99, 1147.90   9.39
+   VDD   north       554.56, 1147.90    44.29
+   VDD   north       1644.48, 1147.90   42.67
+   VDD   north       2734.40, 1147.90   44.89
+   VDD   south       1099.52, 16.34     14.30
+   VDD   south       2189.44, 16.34     14.38
+   VSS   south       554.56, 16.34      44.58
+   VSS   south       1644.48, 16.34     42.56
+   VSS   south       2734.40, 16.34     45.23
+   VSS   north       1120.14, 1147.90   13.93
+   VSS   north       2209.99, 1147.90   14.24
    ====  ==========  =================  ============
 
-Each rail carries 110.4 mA in total. The three taps on each rail's own edge
+Each rail carries 160.5 mA in total. The three taps on each rail's own edge
 feed a TopMetal1 bus along that edge and take most of the current. The bus
 runs from the die edge inward in two parts, 21.34 um and 11 um wide, with a
 3 um slot between them, so that no TopMetal1 shape needs slits. The positions are the feed
 points in the block's coordinates, and each lies inside its tap's pin (the
-abstract of *handoff-1* was checked for that). The pins are not always centred
+abstract of *closure-1* was checked for that). The pins are not always centred
 on these points: the ``VDD`` pin at 1099.52 spans x 1,096.44 to 1,102.44, and
 the ``VSS`` pin at 1120.14 spans x 1,119.15 to 1,125.15. The block's own drop
-from the taps was at most 4.4 mV per rail at this current, which leaves the
-rest of the 24 mV for the chip's straps. The currents of the layout in
-``build/handoff`` were not measured. The closure run will give them.
+from the taps is at most 6.16 mV on ``VDD`` and 6.71 mV on ``VSS`` at this
+current (*closure-1*), which leaves 17.8 mV and 17.3 mV of the 24 mV for the
+chip's straps. The drop maps of each rail are in ``runs/ir/``.
 
 Estimates
 ---------
 
 These figures rest on models rather than on a measurement of this layout:
 
-- The tap currents and the drop rest on the simulated power-virus activity and
-  the Liberty power of the standard cells and SRAMs, on an earlier layout.
+- The tap currents and the drop rest on the simulated power-virus activity, in
+  a simulation without cell delays, and on the Liberty power of the standard
+  cells and SRAMs.
 - The slow and fast parasitics are the one extraction with every capacitance
   scaled by 1.12 and 0.88, as sign-off takes its RC corners. Resistance is
   nominal in all three.
-- The leakage in the timing views (77.4 uW slow, 15.9 uW typical, 37.0 uW fast,
-  *handoff-1*) comes from the Liberty leakage of the cells and SRAMs.
-- The clock arrivals above were read with the flow's single nominal
-  extraction, and carry the flow's via resistance.
+- The leakage in the timing views (78.6 uW slow, 16.2 uW typical, 37.5 uW fast,
+  *closure-1*) comes from the Liberty leakage of the cells and SRAMs.
 
 Bitstream format
 ----------------

@@ -143,13 +143,15 @@ What was not compared
   ``venc_shift.sdc``. The ``bist`` mode has no view of its own either.
 - The SDC check compares the worst setup and hold slack of each corner, not
   every endpoint.
-- The SPEF was not compared with sign-off's own extraction of this layout,
-  since sign-off was not run on it. Against sign-off's typical parasitics of an
-  earlier route of the same inputs, the total capacitance was 2.6% higher, but
-  the routes differ net by net, so no per-net comparison could be made.
+- The SPEF was compared with sign-off's own extraction only in total, not net
+  by net. On the closure layout (run ``closure-1``, views of ``make
+  handoff`` on the same build) the slow view holds 608.4 pF over 56,879 nets,
+  and sign-off's slow parasitics 592.6 pF over 56,864 nets (529.1 pF at a unit
+  of 1.12 pF). The fast view holds 478.0 pF against sign-off's 465.6 pF. Both
+  are 2.7% higher than sign-off's.
 - The abstract was not given to a router at a top: no chip route was tried to
-  the pins or the taps, and whether a pin inside the Metal2 and Metal3
-  obstruction is reached is taken from the usual practice of this writer.
+  the pins or the taps, so whether a pin inside the Metal2 and Metal3
+  obstruction is reached was not shown.
 - The antenna figures of the abstract were not compared with the layout.
 - The GDS was checked for content and extent, not by DRC or LVS of its own.
 
@@ -169,3 +171,15 @@ Weaknesses
 - ``build/flow/final`` still holds the flow's own abstract, views and single
   SPEF from ``flow/views.tcl``. The hand-off files are those in
   ``build/handoff``.
+
+Closure layout
+--------------
+
+``make handoff`` and ``make handoff-check`` were run again on the build of
+the closure run (``closure-1``, commit ``ab25490``). The check ended with
+``handoff-check: 5 passed, 0 failed``. In a top with one instance of the
+block, the 352 port slacks of each corner agreed with the flat layout within
+3.9 ps at slow (``pix_tready`` setup), 1.5 ps at typical and 1.4 ps at fast.
+The views took 368 MB: GDS 82.0 MB, abstract 0.13 MB, netlist 7.8 MB, Liberty
+0.61 to 0.62 MB each, SPEF 91.9 MB each and SDC 0.09 MB each. The leakage in
+the views is 78.6 uW at slow, 16.2 uW at typical and 37.5 uW at fast.

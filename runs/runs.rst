@@ -26,6 +26,9 @@ counts). Area is the standard-cell area.
    handoff-1           hand-off views  +0.644    0         +0.072     --        0      --          handoff.rst
    edge-supply         final           +0.905    0         +0.071     1         0      0.995       edge-supply.rst
    grt-trials          route           --        --        --         0 to 10   0      --          global-route-overflow.rst
+   trial-r1            final           +0.729    0         +0.079     1         0      --          closure.rst
+   trial-r1-review     final           +0.369    0         +0.077     2         --     --          closure.rst
+   trial-merged        final           +0.274    0         +0.076     2         --     --          closure.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
