@@ -1,11 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of the VENC channel is the design of commit ``RELEASE_COMMIT``.
-It is one hardened block for the capture chip, built and signed off from this
-repository alone. ``make signoff SIGNOFF_ARGS=--release`` from a clean
-checkout of that commit gave SIGNOFF PASS (RELEASE_TIME), and the project's
-own checks passed on the same database.
+Release 1.0 of the VENC channel is the design that the closure run signed
+off (commit ``ab25490``, run record Closure). It is one hardened block for the
+capture chip, built and signed off from this repository alone.
 
 Contents
 --------

@@ -75,7 +75,7 @@ What changed, item by item
    ==============================  =================================  =================================  ===========================================
    Item                            Before                             After                              Record
    ==============================  =================================  =================================  ===========================================
-   Power-virus power               110.4 mW, whole run                160.54 mW, steady window        Power-virus power in its steady window
+   Power-virus power               110.4 mW, whole run                160.54 mW, steady window           Power-virus power in its steady window
    Worst drop at 1.2 x power       4.33 / 4.37 mV (VDD / VSS)         6.16 / 6.71 mV                     Power-virus power in its steady window
    Lost macroblocks, last window   Frame tail dropped above 1/4       None; blocks end early and         Frame size (specification), Margin of
    underestimated by over 1/4      error (``rate_tail`` fails from    ``SHORTENED`` is set               the last window
@@ -92,7 +92,7 @@ What changed, item by item
                                    ``hresetn``                        alone and together
    ``NW.b1`` inside 256x32 SRAMs   390 markers (first pass)           0, not reproduced                  NW.b1 markers inside the 256x32 SRAMs
    Synthesized cells               45,461                             47,028                             This record
-   Placed cells                    57,699                             59,116                       This record
+   Placed cells                    57,699                             59,116                             This record
    Routed utilization              55.7%                              56.5%                              This record
    ==============================  =================================  =================================  ===========================================
 
