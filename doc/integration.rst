@@ -8,8 +8,8 @@ you need to place, supply, time and test it at the chip level.
 Figures marked *closure-1* come from the closure run (run record Closure):
 ``make signoff`` from a clean checkout of commit ``ab25490``, followed by
 ``make handoff``, ``make handoff-check`` and ``make handoff-interface-slack``
-on the same build. That commit is the design of release 1.0 (see the Release
-note).
+on the same build. The release run of commit ``c892a01`` rebuilt the same
+database for release 1.0 (see the Release note).
 
 Deliverables
 ------------

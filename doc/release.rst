@@ -1,9 +1,14 @@
 Release 1.0
 ===========
 
-Release 1.0 of the VENC channel is the design that the closure run signed
-off (commit ``ab25490``, run record Closure). It is one hardened block for the
-capture chip, built and signed off from this repository alone.
+Release 1.0 of the VENC channel is commit ``c892a01``. It is one hardened
+block for the capture chip, built and signed off from this repository alone.
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit
+gave SIGNOFF PASS in 17 minutes 20 seconds, and the project's own checks
+passed on the same database (run record Release 1.0 run). The closure run of
+the same design (commit ``ab25490``, run record Closure) gave SIGNOFF PASS
+with the kit's extra DRC rules, which a release of over 10,000 cells leaves
+out, on a byte-identical database.
 
 Contents
 --------
@@ -37,7 +42,7 @@ Measured figures
 ----------------
 
 Figures of the closure run (run record Closure). The release run rebuilt the
-same database.
+same database and gave the same sign-off figures.
 
 .. table::
 

@@ -29,6 +29,8 @@ counts). Area is the standard-cell area.
    trial-r1            final           +0.729    0         +0.079     1         0      --          closure.rst
    trial-r1-review     final           +0.369    0         +0.077     2         --     --          closure.rst
    trial-merged        final           +0.274    0         +0.076     2         --     --          closure.rst
+   closure-1           sign-off        +0.274    0         +0.076     2         0      1.013       closure.rst
+   release-1           sign-off        +0.274    0         +0.076     2         0      1.013       release.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;

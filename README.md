@@ -10,16 +10,19 @@ IHP SG13G2 at 115 MHz with thirteen SRAM macros.
 
 ![Routed layout of the VENC channel with its SRAMs named](doc/venc_routed.png)
 
-The closure run (`make signoff` from a clean checkout of commit `ab25490`,
-run record Closure) gave **SIGNOFF PASS** with the kit's extra DRC rules
-switched on, and every project check passed on the same database. This design
-is release 1.0 (`doc/release.rst`).
+This is release 1.0, from commit `c892a01`. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit gave **SIGNOFF
+PASS** in 17 minutes 20 seconds, and every project check passed on the same
+database (run record Release 1.0 run). The closure run of the same design
+(commit `ab25490`, run record Closure) gave SIGNOFF PASS with the kit's extra
+DRC rules switched on, on a byte-identical database. The release note is
+`doc/release.rst`.
 
 ## Targets and results
 
 Figures are from the closure run `closure-1` (commit `ab25490`) unless a row
-names another run. The release run rebuilt the same database from the same
-design files.
+names another run. The release run (commit `c892a01`) rebuilt the same
+database and gave the same sign-off figures.
 
 | Target | Limit | Measured |
 |---|---|---|
