@@ -76,3 +76,21 @@ run of the table. Not checked: how the overflow moves with the window row's
 pin-edge registers placed elsewhere, a wider north channel, or a move of the
 code tables and the FIFOs together, each a change of the floorplan that the
 specification would have to carry.
+
+Closure layout
+--------------
+
+The closure layout (run ``closure-1``, commit ``ab25490``, and the identical
+database of the release run) ends global routing with two gcell edges one
+track over, one at the north FIFO's south-west pin-edge corner (x 2491.2 to
+2498.4 um, y 655.2 to 662.4 um, capacity 6, usage 7) and one beside the
+quantizer table's south-east corner (x 1879.2 to 1886.4 um, y 756 to 763.2 um,
+capacity 19, usage 20). Detailed routing ended with no violation, and
+sign-off's routing check passed. ``global-route-congestion.png`` was drawn
+again on that database with ``make congestion-picture`` (the north band from
+x 1800 to 2560 um and y 580 to 940 um, around ``u_sram_ct0``). OpenROAD's
+global router ends it with no overflow:
+
+.. code-block:: text
+
+   Total          1716287        477045           27.80%             0 /  0 /  0
