@@ -15,8 +15,8 @@ SIGNOFF_ARGS=--release` from a clean checkout of that commit gave **SIGNOFF
 PASS** in 17 minutes 20 seconds, and every project check passed on the same
 database (run record Release 1.0 run). The closure run of the same design
 (commit `ab25490`, run record Closure) gave SIGNOFF PASS with the kit's extra
-DRC rules switched on, on a byte-identical database. The release note is
-`doc/release.rst`.
+DRC rules switched on, on a byte-identical database. The release note
+(Release 1.0, in `doc/`) gives its contents, limits and open items.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ macros).
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, KLayout's Python module, the `signoff` command, and the in-house
-synthesis, layout, simulation and equivalence tools that `tools/README.rst`
+synthesis, layout, simulation and equivalence tools that the README of `tools/`
 lists with their versions and steps.
 
 | Command | What it does |
