@@ -74,7 +74,7 @@ endef
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-negative picture clean
 .PHONY: cts route final clock-report clock-report-negative check-routed check-top-metal check-top-metal-negative
-.PHONY: ir-maps ir-maps-negative signoff signoff-timing check-power-sources congestion-picture
+.PHONY: ir-maps ir-maps-negative em-check em-check-negative signoff signoff-timing check-power-sources congestion-picture
 
 all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources
 
@@ -352,6 +352,31 @@ ir-maps-negative:
 	  echo "FAIL: the maps passed a 30 mV drop"; exit 1; \
 	else echo "PASS: the maps refused a 30 mV drop"; fi
 
+# Current density of every grid segment, via array and tap from sign-off's current files, at 1.2 times the
+# power-virus power, against the kit's limits
+EM_CHECK := $(SIGNOFF_OUT)/em_check
+EM_CHECK_ARGS = --def $(FINAL)/venc.def --tech-lef $(TECH_LEF) --lefs $(filter-out $(TECH_LEF),$(LEFS)) \
+    --sources signoff/$(TOP).toml --power-report $(SIGNOFF_OUT)/report.json
+
+em-check:
+	python3 scripts/em_check.py --ir $(SIGNOFF_OUT)/ir --out $(EM_CHECK) $(EM_CHECK_ARGS)
+
+# The VDD currents at four times their value, and a VSS row cut short, must each fail the check
+em-check-negative:
+	python3 tests/cases/em_current_scaled.py $(SIGNOFF_OUT)/ir $(EM_CHECK)-negative/scaled VDD 4
+	@python3 scripts/em_check.py --ir $(EM_CHECK)-negative/scaled --out $(EM_CHECK)-negative/scaled $(EM_CHECK_ARGS) \
+	  > $(EM_CHECK)-negative/scaled.log; status=$$?; \
+	grep -E "over its limit|more over|CHECK FAILED" $(EM_CHECK)-negative/scaled.log | head -6; \
+	if [ $$status -ne 0 ] && grep -q "over its limit" $(EM_CHECK)-negative/scaled.log; then \
+	  echo "PASS: the check refused the VDD currents at four times their value"; \
+	else echo "FAIL: the check passed the VDD currents at four times their value"; exit 1; fi
+	python3 tests/cases/em_current_broken.py $(SIGNOFF_OUT)/ir $(EM_CHECK)-negative/broken VSS
+	@if python3 scripts/em_check.py --ir $(EM_CHECK)-negative/broken --out $(EM_CHECK)-negative/broken $(EM_CHECK_ARGS) \
+	  > $(EM_CHECK)-negative/broken.log; then \
+	  echo "FAIL: the check passed a current file with a row cut short"; exit 1; \
+	else grep -A1 "^FAIL" $(EM_CHECK)-negative/broken.log; \
+	  echo "PASS: the check refused a current file with a row cut short"; fi
+
 # Timing sign-off of the routed layout alone
 signoff-timing: $(FINAL_STAMP)
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --only slack,electrical,clocks --out build/signoff-timing
@@ -428,7 +453,7 @@ signoff: all
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
-	for target in ir-maps check-routed check-top-metal check-power-sources $(SIGNOFF_SIMS); do \
+	for target in ir-maps em-check check-routed check-top-metal check-power-sources $(SIGNOFF_SIMS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_SIM_ARGS) || status=1; \
 	done; \
 	for sim in scan-sim xprop-sim; do \
