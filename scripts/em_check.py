@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import math
 import sys
@@ -639,7 +640,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lefs", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--sources", required=True, help="sign-off configuration with [power] sources")
-    parser.add_argument("--power-report", required=True, help="sign-off's report.json with the power figure")
+    parser.add_argument("--power-report", required=True, help="sign-off's report.json with its power and inputs")
     parser.add_argument("--out", required=True, help="folder for the report")
     parser.add_argument("--factor", type=float, default=1.2, help="power over the power-virus power")
     parser.add_argument("--supply", type=float, default=1.2, help="supply of the power rails in volts")
@@ -668,10 +669,21 @@ def check(arguments):
     if not sources:
         raise CheckError(f"{arguments.sources}: no [power] sources")
     with open(arguments.power_report) as stream:
-        power_mw = json.load(stream).get("figures", {}).get("power_mw")
+        signoff_report = json.load(stream)
+    power_mw = signoff_report.get("figures", {}).get("power_mw")
     if not power_mw:
         raise CheckError(f"{arguments.power_report}: no power_mw figure")
     nets = sorted(sources)
+    results = {"inputs": [], "segments": [], "vias": [], "crossings": [], "taps": [], "over": []}
+
+    # Make sure that the DEF is the one that sign-off read
+    digest = hashlib.sha256(Path(arguments.def_file).read_bytes()).hexdigest()
+    if digest in signoff_report.get("inputs", {}).values():
+        line = f"{arguments.def_file} is the DEF that sign-off read (SHA-256 {digest[:12]})"
+    else:
+        line = f"FAIL  {arguments.def_file} is not among the inputs of {arguments.power_report}"
+    print(line)
+    results["inputs"].append(line)
 
     # Read the limits, the cells and the layout
     print(f"Reading {arguments.tech_lef}")
@@ -681,7 +693,6 @@ def check(arguments):
     design = read_def(arguments.def_file, set(nets))
     shapes = build_shapes(design, macros, nets)
 
-    results = {"scale": [], "segments": [], "vias": [], "crossings": [], "taps": [], "over": []}
     for net in nets:
         path = Path(arguments.ir) / f"{net}.current.csv"
         print(f"Reading {path}")
@@ -703,7 +714,7 @@ def check(arguments):
             line = (f"FAIL  {net} taps deliver {delivered:.2f} mA in the current file, not the {expected:.2f} mA "
                     f"of {power_mw:.2f} mW at {arguments.supply} V, so the file's scale is unknown")
         print(line)
-        results["scale"].append(line)
+        results["inputs"].append(line)
 
         judge_rail_segments(net, segments, layers, shapes, arguments.factor, results)
         judge_rail_vias(net, via_rows, arrays, layers, shapes, arguments.factor, results)
@@ -716,7 +727,7 @@ def check(arguments):
               f"{result['limit']:.3f} mA ({result['ratio']:.3f}) at {result['place']}")
     if len(over) > 20:
         print(f"FAIL  and {len(over) - 20} more over their limits")
-    failures = len(over) + sum(line.startswith("FAIL") for line in results["scale"])
+    failures = len(over) + sum(line.startswith("FAIL") for line in results["inputs"])
     return failures, write_report(arguments, results)
 
 
@@ -849,7 +860,7 @@ def write_report(arguments, results):
               + ", ".join(f"{name} {current} mA for {low} to {high} um" for name, (low, high, current)
                           in NARROW_LINES.items()) + ".",
               "A via array's current is shared evenly by its cuts.", ""]
-    report += results["scale"] + [""]
+    report += results["inputs"] + [""]
 
     report += ["Worst segment of each layer", ""]
     report += table(["Rail", "Layer", "Segments", "Measured", "Current (mA)", "Width (um)", "Limit (mA)", "Ratio",
