@@ -174,22 +174,22 @@ TM2.bR). The drop from the taps to any instance is within the block's 2%
 budget. The drop in your straps up to the taps is the chip's own, and the
 current of each tap is given below for that budget.
 
-.. table:: Tap currents at 1.2 times the power-virus power (*closure-1*, ``make ir-maps``)
+.. table:: Tap currents at 1.2 times the power-virus power (*closure-1*, ``make ir-maps``) and the limit of each tap's TopVia2 array (run ``release-1``, ``make em-check``)
 
-   ====  ==========  =================  ============
-   Rail  Edge        Position (um)      Current (mA)
-   ====  ==========  =================  ============
-   VDD   north       554.56, 1147.90    44.29
-   VDD   north       1644.48, 1147.90   42.67
-   VDD   north       2734.40, 1147.90   44.89
-   VDD   south       1099.52, 16.34     14.30
-   VDD   south       2189.44, 16.34     14.38
-   VSS   south       554.56, 16.34      44.58
-   VSS   south       1644.48, 16.34     42.56
-   VSS   south       2734.40, 16.34     45.23
-   VSS   north       1120.14, 1147.90   13.93
-   VSS   north       2209.99, 1147.90   14.24
-   ====  ==========  =================  ============
+   ====  ==========  =================  ============  ==========  =====
+   Rail  Edge        Position (um)      Current (mA)  Limit (mA)  Ratio
+   ====  ==========  =================  ============  ==========  =====
+   VDD   north       554.56, 1147.90    44.29         90          0.492
+   VDD   north       1644.48, 1147.90   42.67         90          0.474
+   VDD   north       2734.40, 1147.90   44.89         90          0.499
+   VDD   south       1099.52, 16.34     14.30         90          0.159
+   VDD   south       2189.44, 16.34     14.38         90          0.160
+   VSS   south       554.56, 16.34      44.58         90          0.495
+   VSS   south       1644.48, 16.34     42.56         90          0.473
+   VSS   south       2734.40, 16.34     45.23         90          0.503
+   VSS   north       1120.14, 1147.90   13.93         90          0.155
+   VSS   north       2209.99, 1147.90   14.24         90          0.158
+   ====  ==========  =================  ============  ==========  =====
 
 Each rail carries 160.5 mA in total. The three taps on each rail's own edge
 feed a TopMetal1 bus along that edge and take most of the current. The bus
@@ -202,6 +202,14 @@ the ``VSS`` pin at 1120.14 spans x 1,119.15 to 1,125.15. The block's own drop
 from the taps is at most 6.16 mV on ``VDD`` and 6.71 mV on ``VSS`` at this
 current (*closure-1*), which leaves 17.8 mV and 17.3 mV of the 24 mV for the
 chip's straps. The drop maps of each rail are in ``runs/ir/``.
+
+A tap's own via array is the TopVia2 array that your strap drops on its 6 um
+pin. The tech LEF's TopVia2 rules (0.9 um cuts, 1.06 um apart, 0.5 um
+enclosure) fit 3 by 3 cuts on the pin, and at the kit's 10 mA per cut these
+carry 90 mA. The limit holds for 11 years at 105 C (SG13G2 Process
+Specification Rev. 1.2, section 2.15 and note A.v), so fill each pin with the
+full array, and derate it yourself if the chip runs hotter. The release run
+rebuilt the closure layout and gave the same tap currents.
 
 Estimates
 ---------
