@@ -65,6 +65,7 @@ lists with their versions and steps.
 | `make ci` | The test command: sign-off of the sources, bench, coverage and mutants, the power-virus activity check, the flow through placement, equivalence, early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/venc.toml` and the project's own checks |
+| `make em-check` | Current density of every grid segment, via array and tap against the kit's limits at 1.2 times the power-virus power, from sign-off's current files (part of `make signoff`) |
 | `make handoff` | The hand-off views (GDS, abstract, netlist, timing views, SPEF and SDC of each corner and mode) in `build/handoff` |
 | `make handoff-check` | Reads every hand-off view back against the DEF and the flat layout |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
