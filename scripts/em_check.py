@@ -350,6 +350,11 @@ class ShapeIndex:
             for j in range(math.floor(rect[1] / BUCKET_UM), math.floor(rect[3] / BUCKET_UM) + 1):
                 self.buckets[(i, j)].append(number)
 
+    def holds(self, x, y):
+        """Whether any rectangle holds the point."""
+        bucket = self.buckets.get((math.floor(x / BUCKET_UM), math.floor(y / BUCKET_UM)), ())
+        return any(contains(self.rects[number], x, y) for number in bucket)
+
     def near(self, x0, y0, x1, y1):
         """Rectangles that may touch the box."""
         found = set()
@@ -511,8 +516,14 @@ def describe(shapes, holding):
 def judge_segments(rail, layer, rows, shapes, factor):
     """Worst row of one layer and every row over its limit, taking the rows in falling order of current.
 
-    Once a row's current is below the limit of the layer's narrowest line times the worst ratio found (or
-    times one), no later row can beat that ratio or fail, and the rest pass on that bound."""
+    Every row's ends must lie on the layer's metal. Once a row's current is below the limit of the layer's
+    narrowest line times the worst ratio found (or times one), no later row can beat that ratio or fail, and
+    the rest pass on that bound."""
+    for line, _, x0, y0, _, x1, y1, _ in rows:
+        for x, y in ((x0, y0), (x1, y1)):
+            if not shapes.holds(x, y):
+                raise CheckError(f"{rail} row at line {line}: ({x}, {y}) lies on no {layer['name']} of the layout")
+
     floor = line_limit(layer, layer["width"])
     rows = sorted(rows, key=lambda row: row[7], reverse=True)
     worst = None
