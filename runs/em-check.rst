@@ -3,7 +3,7 @@ Current density of the power grid
 
 Sign-off's IR analysis writes the current of every grid segment and via of
 each rail, but judges only the drop. ``make em-check`` (``scripts/em_check.py``,
-commit ``14bd6cb``) judges those currents against the kit's limits. This
+commit ``e3a9aff``) judges those currents against the kit's limits. This
 record is its first run, on the sign-off output of run ``release-1`` (release
 1.0, commit ``c892a01``): ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 with 354,454 and 343,577 rows, and the final DEF of the same build, whose
@@ -44,10 +44,11 @@ cells are.
 
 A segment's width is the narrowest extent of the rail's metal across it:
 special wires, via metal, the tap pins and the supply pins of the cells and
-SRAMs. A via row of the solver is added to the via array that its nearer end
-lies on, and the array's current is shared evenly by its cuts. Every one of
-the 76,124 via arrays of the DEF got at least one row, no row lay more than
-1.8 um from its array, and none was nearer a second one.
+SRAMs, and both ends of every segment must lie on that metal. A via row of
+the solver is added to the via array that its nearer end lies on, and the
+array's current is shared evenly by its cuts. Every one of the 76,124 via
+arrays of the DEF got at least one row, no row lay more than 1.8 um from its
+array, and the next array was always at least 1 um farther.
 
 Worst of each layer
 -------------------
@@ -142,6 +143,7 @@ Not checked
   uneven share among the cuts of one array is not seen.
 - Segments are taken in falling order of current. Once a segment's current is
   below the limit of the layer's narrowest line times the worst ratio found,
-  the rest pass on that bound without their width being measured.
+  the rest pass on that bound without their width being measured. Their ends
+  are still checked to lie on the layer's metal.
 - The metal inside the cells and the SRAMs, beyond their supply pins, and the
   chip's straps up to the taps are not in the current files.
