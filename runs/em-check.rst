@@ -7,8 +7,10 @@ commit ``e3a9aff``) judges those currents against the kit's limits. This
 record is its first run, on the sign-off output of run ``release-1`` (release
 1.0, commit ``c892a01``): ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 with 354,454 and 343,577 rows, and the final DEF of the same build, whose
-SHA-256 is among sign-off's inputs. Nothing is over its limit, so the grid
-was not changed. The run took 12 seconds::
+SHA-256 is among sign-off's inputs. The closure record left the current
+density next to the taps unchecked, and this run covers it on the same
+database. Nothing is over its limit, so the grid was not changed. The run took
+12 seconds::
 
     build/flow/final/venc.def is the DEF that sign-off read (SHA-256 40622f31afaf)
     VDD taps deliver 133.77 mA in the current file against 133.78 mA for 160.54 mW at 1.2 V, so the file ...
