@@ -501,10 +501,10 @@ $(HANDOFF_STAMP): $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_VIEWS))
 	@echo "$(FINAL_WORK)" > $@
 
 # Read every view back: the GDS and abstract against the DEF, the netlist's connections against the DEF's, each
-# SDC in the STA and against the slack of the mode's own constraints, and the abstract and timing view in a
-# top against the flat layout at each corner
+# SDC in the STA and against the slack of the mode's own constraints, the abstract and timing view in a
+# top against the flat layout at each corner, and the parasitics against sign-off's net by net
 HANDOFF_CHECK := $(FINAL_WORK)/handoff-check
-HANDOFF_CHECKS := gds lef netlist sdc timing
+HANDOFF_CHECKS := gds lef netlist sdc timing spef
 HANDOFF_LIB_DIR ?= $(HANDOFF)
 HANDOFF_SDC_DIR ?= $(HANDOFF)
 HANDOFF_NETLIST ?= $(HANDOFF)/$(TOP).v
@@ -513,7 +513,7 @@ PORT_TOLERANCE := 0.010
 SDC_TOLERANCE := 0.0005
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
-.PHONY: handoff handoff-check handoff-check-negative $(addprefix handoff-check-,$(HANDOFF_CHECKS))
+.PHONY: handoff handoff-check handoff-check-negative handoff-check-spef-negative $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 
 handoff-check: $(HANDOFF_STAMP)
 	@pass=0; fail=0; \
@@ -604,6 +604,31 @@ handoff-check-timing: $(HANDOFF_CHECK)/$(TOP)_top.v $(foreach corner,$(HANDOFF_C
 	python3 scripts/handoff_clock_to_output.py $(foreach corner,slow typical fast,$(HANDOFF_LIB_DIR)/$(TOP)_$(corner).lib) || status=1; \
 	exit $$status
 
+# Each corner's parasitics against sign-off's extraction of the same corner, over the nets above 10 fF
+HANDOFF_SPEF_DIR ?= $(HANDOFF)
+SPEF_TABLES ?= $(HANDOFF_CHECK)/spef
+SPEF_THRESHOLD_FF := 10
+SPEF_TOLERANCE := 0.01
+
+handoff-check-spef: $(HANDOFF_STAMP)
+	@mkdir -p $(SPEF_TABLES)
+	@status=0; \
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),python3 scripts/spef_compare.py \
+	  $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF_SPEF_DIR)/$(TOP)_$(corner).spef \
+	  --threshold-ff $(SPEF_THRESHOLD_FF) --tolerance $(SPEF_TOLERANCE) --label $(corner) \
+	  --table $(SPEF_TABLES)/$(corner).txt || status=1;) \
+	exit $$status
+
+# A copy of the typical parasitics with one net 2% larger must fail
+handoff-check-spef-negative: $(HANDOFF_STAMP)
+	@mkdir -p $(HANDOFF_NEGATIVE)/spef
+	python3 tests/cases/spef_net_scaled.py $(HANDOFF)/$(TOP)_typical.spef "u_window.ws_ren[7]" 1.02 \
+	  $(HANDOFF_NEGATIVE)/spef/$(TOP)_typical.spef
+	@if $(MAKE) --no-print-directory handoff-check-spef HANDOFF_SPEF_DIR=$(HANDOFF_NEGATIVE)/spef \
+	    HANDOFF_CHECK_CORNERS=typical SPEF_TABLES=$(HANDOFF_NEGATIVE)/spef; then \
+	  echo "FAIL: the check passed parasitics with u_window.ws_ren[7] 2% larger"; exit 1; \
+	else echo "PASS: the check refused parasitics with u_window.ws_ren[7] 2% larger"; fi
+
 # Port slack of each interface against its budget, counted from the mean register arrival as specified. The
 # stem is the mode and the corner, as in func_slow.
 $(HANDOFF_CHECK)/ports_budget_%.txt: $(HANDOFF_STAMP) scripts/handoff_ports.tcl
@@ -621,7 +646,8 @@ INTERFACE_SLACK := $(foreach run,func_slow func_fast shift_slow shift_fast,$(HAN
 handoff-interface-slack: $(INTERFACE_SLACK) scripts/handoff_interface_slack.py
 	python3 scripts/handoff_interface_slack.py $(INTERFACE_SLACK)
 
-# A timing view with one arc removed, an SDC naming a missing pin and a netlist without one tie cell must each fail
+# A timing view with one arc removed, an SDC naming a missing pin, a netlist without one tie cell and
+# parasitics with one net scaled must each fail
 HANDOFF_NEGATIVE := $(HANDOFF_CHECK)/negative
 
 handoff-check-negative: $(HANDOFF_STAMP)
@@ -640,6 +666,7 @@ handoff-check-negative: $(HANDOFF_STAMP)
 	@if $(MAKE) --no-print-directory handoff-check-netlist HANDOFF_NETLIST=$(HANDOFF_NEGATIVE)/$(TOP).v; then \
 	  echo "FAIL: the check passed a netlist without one tie cell"; exit 1; \
 	else echo "PASS: the check refused a netlist without one tie cell"; fi
+	@$(MAKE) --no-print-directory handoff-check-spef-negative
 
 # Continuous integration: the sources and bench, then the flow through placement and its checks
 CI_OUT := build/ci
