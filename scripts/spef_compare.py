@@ -177,7 +177,7 @@ def main():
     if rows:
         signed = [row[1] for row in rows]
         print(f"{label}{len(rows)} nets above {args.threshold_ff:g} fF, difference of the candidate (%):")
-        print("  " + "  ".join(f"{name} {percentile(signed, share) * 100:+.2f}" for name, share in
+        print("  " + "  ".join(f"{name} {percentile(signed, share) * 100:+.3f}" for name, share in
                                (("min", 0), ("p1", 0.01), ("p5", 0.05), ("p25", 0.25), ("median", 0.5),
                                 ("p75", 0.75), ("p95", 0.95), ("p99", 0.99), ("max", 1))))
         low = 0.0
@@ -188,16 +188,17 @@ def main():
             low = high
         print("  |difference| " + ", ".join(counts))
         over = [row for row in rows if row[0] > args.tolerance]
-        print(f"{label}{len(over)} nets differ by more than {args.tolerance * 100:g}%")
+        print(f"{label}{len(over)} nets differ by more than {args.tolerance * 100:g}%, "
+              f"the largest by {rows[0][1] * 100:+.3g}% ({rows[0][2]})")
         for row in over[:10]:
             failures.append(f"{row[2]}: reference {row[3] * 1e3:.3f} fF, candidate {row[4] * 1e3:.3f} fF, "
-                            f"{row[1] * 100:+.2f}%")
+                            f"{row[1] * 100:+.3f}%")
 
         print(f"{label}worst {args.worst} nets:")
         print(f"  {'net':48s} {'ref fF':>9s} {'cand fF':>9s} {'diff':>8s} "
               f"{'ref gnd':>8s} {'ref cc':>8s} {'cand gnd':>8s} {'cand cc':>8s}")
         for _, difference, name, theirs, ours in rows[:args.worst]:
-            print(f"  {name:48s} {theirs * 1e3:9.3f} {ours * 1e3:9.3f} {difference * 100:+7.2f}% "
+            print(f"  {name:48s} {theirs * 1e3:9.3f} {ours * 1e3:9.3f} {difference * 100:+8.3f}% "
                   f"{reference[name].ground * 1e3:8.3f} {reference[name].coupling * 1e3:8.3f} "
                   f"{candidate[name].ground * 1e3:8.3f} {candidate[name].coupling * 1e3:8.3f}")
 
