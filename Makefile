@@ -457,12 +457,17 @@ RC_SCALE_fast := 0.88
 handoff: $(HANDOFF_STAMP)
 	@cat $(HANDOFF)/views.txt
 
+# Extract in OpenROAD from the DEF, as sign-off does. The router's own extractor, with the same rules, gave
+# 2.7% more capacitance than sign-off's and up to 29% more on a net.
+EXTRACTION_EXE ?= openroad
+
 $(HANDOFF_WORK)/$(TOP)_typical.spef: $(FINAL_STAMP) scripts/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "Extraction of the final layout"
-	@IN_DB=$(FINAL_DB) TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_SPEF=$@ \
-	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	@LEFS="$(LEFS)" DEF=$(FINAL)/$(TOP).def RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_SPEF=$@ \
+	$(EXTRACTION_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	@grep -E "RCX-0440|RCX-0045" $(HANDOFF_WORK)/spef.log
 
 $(HANDOFF_WORK)/$(TOP)_slow.spef $(HANDOFF_WORK)/$(TOP)_fast.spef: $(HANDOFF_WORK)/$(TOP)_%.spef: \
     $(HANDOFF_WORK)/$(TOP)_typical.spef scripts/scale_spef.py

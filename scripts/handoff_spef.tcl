@@ -1,34 +1,27 @@
 # Parasitics of the final layout
 
-read_db $::env(IN_DB)
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
 
-# Take each cut layer's resistance from the technology LEF, since the flow's RC settings
-# leave the database with a tenth of the kit's via resistance
-set tech [ord::get_db_tech]
-set layer ""
-set lef [open $::env(TECH_LEF)]
-while {[gets $lef line] >= 0} {
-    set line [string trim $line]
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer $name
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-        set layer ""
-    } elseif {$layer ne "" && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        set db_layer [$tech findLayer $layer]
-        if {[$db_layer getType] eq "CUT"} {
-            $db_layer setResistance $ohms
-            dict set cuts $layer $ohms
-        }
+# Check the cut resistances, which come from the technology LEF when the layout is read from DEF
+set cuts {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set cuts [$layer getName] [$layer getResistance]
     }
 }
-close $lef
-puts "Cut resistances from the technology LEF (ohm a cut): $cuts"
-if {[dict size $cuts] < 7} {
-    utl::error FLW 960 "Found [dict size $cuts] cut resistances in $::env(TECH_LEF), expected 7."
+puts "Cut resistances (ohm a cut): $cuts"
+dict for {layer ohms} $cuts {
+    if {$ohms <= 0} {
+        utl::error FLW 960 "Cut layer $layer has no resistance in the technology LEF."
+    }
 }
 
-# Extract with the platform's rules and write the nominal parasitics
+# Extract with the platform's rules and write the nominal parasitics. Couplings under 0.1 fF are grounded,
+# as in sign-off's extraction.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -coupling_threshold 0.1
 write_spef $::env(OUT_SPEF)
 puts "Wrote $::env(OUT_SPEF)"
