@@ -9,7 +9,9 @@ Figures marked *closure-1* come from the closure run (run record Closure):
 ``make signoff`` from a clean checkout of commit ``ab25490``, followed by
 ``make handoff``, ``make handoff-check`` and ``make handoff-interface-slack``
 on the same build. The release run of commit ``c892a01`` rebuilt the same
-database for release 1.0 (see the Release note).
+database for release 1.0 (see the Release note). Figures marked *spef-1* come
+from the views of that database rebuilt at commit ``6df0cb5`` with sign-off's
+extraction (run record Hand-off views, Parasitics against sign-off).
 
 Deliverables
 ------------
@@ -63,7 +65,7 @@ Interfaces
 Every signal pin is a 0.2 um wide pin at the outline. The budgets are the
 specification's and count from the mean clock arrival at the block's
 registers. The slack is the worst of the interface's ports in the flat layout
-with the hand-off SDC and SPEF (*closure-1*, ``make handoff-interface-slack``),
+with the hand-off SDC and SPEF (*spef-1*, ``make handoff-interface-slack``),
 setup at the slow corner and hold at the fast corner.
 
 .. table::
@@ -71,11 +73,11 @@ setup at the slow corner and hold at the fast corner.
    ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
    Interface                 Edge    Layer   Pins   Position (um)           Clock   Budget      Setup slack  Hold slack
    ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
-   Pixel input               west    Metal3  36     y 207.8 to 956.4        clk     3.5 ns      +1.065 ns    +0.079 ns
-   Bitstream output          east    Metal3  67     y 348.1 to 790.1        clk     4.3 ns      +1.377 ns    +0.092 ns
-   AHB-Lite                  north   Metal2  88     x 1,589.2 to 1,699.8    hclk    6.0 ns      +4.787 ns    +0.111 ns
-   Scan, in ``shift``        south   Metal2  16     x 1,589.2 to 1,699.8    clk     16 ns       +20.465 ns   +0.036 ns
-   BIST results, ``func``    south   Metal2  2      x 1,589.2 to 1,699.8    clk     4.35 ns     +1.593 ns    +0.377 ns
+   Pixel input               west    Metal3  36     y 207.8 to 956.4        clk     3.5 ns      +1.135 ns    +0.076 ns
+   Bitstream output          east    Metal3  67     y 348.1 to 790.1        clk     4.3 ns      +1.387 ns    +0.090 ns
+   AHB-Lite                  north   Metal2  88     x 1,589.2 to 1,699.8    hclk    6.0 ns      +4.824 ns    +0.110 ns
+   Scan, in ``shift``        south   Metal2  16     x 1,589.2 to 1,699.8    clk     16 ns       +20.480 ns   +0.037 ns
+   BIST results, ``func``    south   Metal2  2      x 1,589.2 to 1,699.8    clk     4.35 ns     +1.592 ns    +0.376 ns
    ========================  ======  ======  =====  ======================  ======  ==========  ===========  ==========
 
 The north pins include ``hclk`` and ``hresetn``. The south pins include
@@ -90,6 +92,45 @@ where the flat layout bounds them by one core period. Time scan shift and
 those inputs flat, with ``venc.v``, the SPEF and ``venc_shift.sdc``. In a top
 with one copy the views gave every other port's slack within 4 ps of the flat
 layout at every corner (*closure-1*).
+
+Parasitics
+----------
+
+The SPEF files hold the parasitics that sign-off times the block with. The
+typical file is one extraction of the final DEF in OpenROAD, with the kit's
+rules for that extractor, the via resistances of the technology LEF and every
+coupling under 0.1 fF grounded. The slow and fast files are scaled from it
+as the Estimates below say. ``make handoff-check`` compares each corner with
+sign-off's own extraction net by net and fails on a net above 10 fF that
+differs by more than 1%, or on a net that only one of them lists.
+
+.. table:: Hand-off parasitics against sign-off's (*spef-1*)
+
+   =========  =================  ======  ===============  ==================
+   Corner     Total capacitance  Nets    Nets over 10 fF  Largest difference
+   =========  =================  ======  ===============  ==================
+   slow       592.59 pF          56,864  16,687           0.0005%
+   typical    529.10 pF          56,864  14,795           0
+   fast       465.61 pF          56,864  12,546           0.0005%
+   =========  =================  ======  ===============  ==================
+
+The SPEF files of the release 1.0 views (``views.txt`` naming commit
+``c892a01``) came from the router's own extractor and hold 2.7% more
+capacitance than sign-off's, 608.4 pF against 592.6 pF at the slow corner.
+The rules file, the corner scaling and the layout were the same, and the
+layout has no metal fill. The difference lies in the extractor's model. Over
+the 15,623 nets above 10 fF at typical it ran from -6.1% to +28.7% with a
+median of +2.1%, and 12,186 of those nets differed by more than 1%. It was
+largest on short nets and clock nets (``clknet_leaf_54_u_cg_dct_gclk``,
+14.60 fF against 11.34 fF). Those files also list 15 unconnected input ports
+that sign-off leaves out. With them the setup slacks of the interfaces above
+were up to 70 ps lower (pixel input +1.065 ns) and the hold slacks up to 3 ps
+higher.
+
+If you hold the release 1.0 views, take the SPEF, Liberty and SDC files again
+from a build of commit ``6df0cb5`` or later, since the timing views and the
+resolved budgets are computed with the parasitics. The GDS, abstract and
+netlist do not depend on them.
 
 Clocks and resets
 -----------------

@@ -37,7 +37,10 @@ Cont, 4 for TopVia1, 2.2 for TopVia2) and extracts once with the platform's
 rules. That is the typical corner. The slow and fast files have every
 capacitance scaled by 1.12 and 0.88 (``scripts/scale_spef.py``), which are the
 RC corners that sign-off times with (``slow_1p08V_125C``, ``typ_1p20V_25C``,
-``fast_1p32V_m40C``), with resistance at nominal in all three.
+``fast_1p32V_m40C``), with resistance at nominal in all three. That
+extraction was the router's own. Since run ``spef-1`` (Parasitics against
+sign-off, below) the script extracts in OpenROAD from the final DEF, as
+sign-off does.
 
 Constraints. ``scripts/handoff_sdc.tcl`` loads all three corners with their
 parasitics and reads the mode's own SDC on the built trees. The budgets then
@@ -148,7 +151,8 @@ What was not compared
   handoff`` on the same build) the slow view holds 608.4 pF over 56,879 nets,
   and sign-off's slow parasitics 592.6 pF over 56,864 nets (529.1 pF at a unit
   of 1.12 pF). The fast view holds 478.0 pF against sign-off's 465.6 pF. Both
-  are 2.7% higher than sign-off's.
+  are 2.7% higher than sign-off's. Run ``spef-1`` below compares them net by
+  net and removes the difference.
 - The abstract was not given to a router at a top: no chip route was tried to
   the pins or the taps, so whether a pin inside the Metal2 and Metal3
   obstruction is reached was not shown.
@@ -183,3 +187,147 @@ block, the 352 port slacks of each corner agreed with the flat layout within
 The views took 368 MB: GDS 82.0 MB, abstract 0.13 MB, netlist 7.8 MB, Liberty
 0.61 to 0.62 MB each, SPEF 91.9 MB each and SDC 0.09 MB each. The leakage in
 the views is 78.6 uW at slow, 16.2 uW at typical and 37.5 uW at fast.
+
+Parasitics against sign-off
+---------------------------
+
+Run ``spef-1`` compared the hand-off parasitics of release 1.0 with sign-off's
+extraction of the same layout, net by net. It used the build of run
+``release-1``: layout ``final-dd7e731be3b4`` from commit ``c892a01``, its
+hand-off views and sign-off's parasitics (``build/signoff/venc/parasitics``).
+``make handoff-check-spef`` runs ``scripts/spef_compare.py`` at each corner
+against sign-off's file of that corner. It matches the nets by name and
+compares their ``*D_NET`` totals. It fails on a net above 10 fF in either file
+that differs by more than 1%, on a net that only one file lists and on a line
+that it cannot parse.
+
+Cause. The hand-off SPEF came from the router's own extractor, run on the
+router's database. Sign-off extracts in OpenROAD from the final DEF. Each
+other candidate was ruled out:
+
+- Rules file. Both read the same file. The platform's ``rcx_patterns.rules``
+  is a link to the kit's ``IHP_rcx_patterns.rules``, which sign-off names,
+  with the same content.
+- Corner scaling. Both scale one typical extraction by 1.12 and 0.88. Sign-off
+  sets the ``*C_UNIT`` to 1.12 or 0.88 pF, and the hand-off script scales each
+  value, so the difference is 2.66% at every corner.
+- Coupling treatment. The router kept every coupling (281.5 pF of the 543.2 pF
+  at typical) where sign-off grounds those under 0.1 fF (168.5 pF of 529.1 pF).
+  That moves capacitance between ground and coupling but leaves each net's
+  total, and the router's own threshold setting changed nothing.
+- Nets counted. The router listed 15 unconnected input ports (``ahb_addr[0]``,
+  ``pix_tdata[10]`` and others) that sign-off leaves out, 0.09 fF each. They
+  fail the name match but add 1.3 fF in all.
+- Fill. The layout holds fill cells and no metal fill, and the router gave the
+  same figures from its database as from the DEF.
+
+The rest is the extraction model. The router's extractor gave more
+capacitance to short nets and clock nets. Over the nets above 10 fF at
+typical, the median difference was +3.1% for nets of 10 to 20 fF and +0.04%
+for nets above 100 fF, and +7.6% on the 1,343 clock nets against +1.9% on
+the others. None of its settings brought every net within 1% (Tools, Steps).
+
+.. table:: Router's extraction against sign-off's, nets above 10 fF (``spef-1``, before)
+
+   =========  ==================  ======  ======  ======  ======  ======  ======  ============
+   Corner     Total (pF)          Nets    Min     Median  p95     p99     Max     Over 1%
+   =========  ==================  ======  ======  ======  ======  ======  ======  ============
+   slow       608.38 / 592.59     17,489  -6.1%   +2.3%   +9.5%   +12.8%  +28.7%  13,833
+   typical    543.19 / 529.10     15,623  -6.1%   +2.1%   +9.1%   +12.3%  +28.7%  12,186
+   fast       478.01 / 465.61     13,346  -6.1%   +1.9%   +8.1%   +11.6%  +28.7%  10,174
+   =========  ==================  ======  ======  ======  ======  ======  ======  ============
+
+The totals give the hand-off file and then sign-off's. At typical, 356 nets
+were within 0.1%, 3,081 within 0.1 to 1%, 3,189 within 1 to 2%, 5,621 within
+2 to 5%, 2,855 within 5 to 10% and 521 beyond 10%. The same nets lead at every
+corner, since one extraction was scaled; only the set above 10 fF changes.
+
+.. table:: Ten worst nets at typical (``spef-1``, before; capacitance in fF)
+
+   =====================================  ========  ======  ======  ==================  ================
+   Net                                    Sign-off  Router  Diff.   Sign-off gnd / cpl  Router gnd / cpl
+   =====================================  ========  ======  ======  ==================  ================
+   ``clknet_leaf_54_u_cg_dct_gclk``       11.343    14.601  +28.7%  11.187 / 0.156      8.838 / 5.763
+   ``clknet_leaf_81_u_cg_dct_gclk``       8.789     11.296  +28.5%  8.715 / 0.074       10.181 / 1.116
+   ``clknet_leaf_40_u_cg_window_gclk``    8.804     11.095  +26.0%  8.781 / 0.023       7.618 / 3.478
+   ``clknet_leaf_50_u_cg_analyzer_gclk``  9.123     11.339  +24.3%  8.987 / 0.136       9.954 / 1.385
+   ``clknet_leaf_249_u_cg_dct_gclk``      9.256     11.293  +22.0%  9.192 / 0.064       8.996 / 2.297
+   ``clknet_leaf_180_u_cg_window_gclk``   9.586     11.671  +21.8%  9.153 / 0.433       5.279 / 6.393
+   ``clknet_leaf_47_u_cg_dct_gclk``       10.129    12.308  +21.5%  9.677 / 0.453       9.925 / 2.384
+   ``clknet_leaf_177_u_cg_window_gclk``   9.577     11.636  +21.5%  8.125 / 1.452       5.296 / 6.340
+   ``clknet_leaf_21_u_cg_rate_gclk``      11.597    13.976  +20.5%  11.369 / 0.228      10.377 / 3.599
+   ``clknet_leaf_75_u_cg_quant_gclk``     14.017    16.844  +20.2%  13.944 / 0.073      10.539 / 6.305
+   =====================================  ========  ======  ======  ==================  ================
+
+Fix. ``scripts/handoff_spef.tcl`` now reads the technology, cell and SRAM LEFs
+and the final DEF in OpenROAD, takes the cut resistances from the technology
+LEF, and extracts with the platform's rules and a coupling threshold of
+0.1 fF. The typical file then equals sign-off's line for line below the
+header, and the scaled corners differ by the rounding of six digits.
+``make handoff handoff-check NUM_CORES=4`` on the same build, at commit
+``6df0cb5``, rebuilt the views in 1 minute 41 seconds with the checks and ended
+with ``handoff-check: 6 passed, 0 failed``::
+
+   slow: 16687 nets above 10 fF, difference of the candidate (%):
+   slow: 0 nets differ by more than 1%, the largest by -0.000494% (net12695)
+   typical: 14795 nets above 10 fF, difference of the candidate (%):
+   typical: 0 nets differ by more than 1%, the largest by +0% (u_window.ws_wen[7])
+   fast: 12546 nets above 10 fF, difference of the candidate (%):
+   fast: 0 nets differ by more than 1%, the largest by -0.00048% (net6722)
+
+.. table:: Hand-off parasitics before and after (``spef-1``)
+
+   ===============================  ==================  ==================
+   Figure                           Before              After
+   ===============================  ==================  ==================
+   Total, slow / typical / fast     608.4 / 543.2 /     592.6 / 529.1 /
+                                    478.0 pF            465.6 pF
+   Against sign-off                 +2.66%              0.00%
+   Nets in the file                 56,879              56,864
+   Nets above 10 fF over 1%         13,833 / 12,186 /   0 / 0 / 0
+   (slow / typical / fast)          10,174
+   Largest net difference           +28.7%              0.0005%
+   Size of each file                91.9 MB             66.4 MB
+   ===============================  ==================  ==================
+
+The 12 views now take 291 MB. The timing figures that the checks compare
+moved with the parasitics. The worst slack of the ``func`` constraints, as
+``scripts/handoff_sdc.tcl`` records it, came nearer to sign-off's own. The
+before column is the router's extraction repeated into a scratch folder on the
+same database, with the same totals as the release 1.0 views.
+
+.. table:: Worst slack of ``func`` with the hand-off parasitics (ns)
+
+   =============  ======  ======  ========
+   Check          Before  After   Sign-off
+   =============  ======  ======  ========
+   Setup, slow    0.2608  0.2770  0.2736
+   Hold, slow     0.2547  0.2670  0.2670
+   Setup, typ.    1.8430  1.8498  1.8498
+   Hold, typ.     0.1546  0.1566  0.1567
+   Setup, fast    2.7343  2.7373  2.7361
+   Hold, fast     0.0745  0.0753  0.0763
+   =============  ======  ======  ========
+
+The interface slacks of ``make handoff-interface-slack`` moved by up to 70 ps
+(pixel input setup, from 1.065 to 1.135 ns) and the hold slacks by up to 3 ps.
+The port slacks of the timing views in a top still agreed with the flat
+layout within 3.9 ps at slow, 1.5 ps at typical and 1.4 ps at fast.
+
+``make handoff-check-negative``, which now also scales one net of a copy of
+the typical file by 2%, refused all four bad copies::
+
+   Scaled net u_window.ws_ren[7] (*56937) by 1.02, total 0.14424 to 0.147125, wrote .../negative/spef/venc_typical.spef
+   typical: 1 nets differ by more than 1%, the largest by +2% (u_window.ws_ren[7])
+   FAIL  typical: u_window.ws_ren[7]: reference 144.240 fF, candidate 147.125 fF, +2.000%
+   PASS: the check refused parasitics with u_window.ws_ren[7] 2% larger
+
+Not checked. Resistances were not compared net by net, although the typical
+file equals sign-off's in them too. The check reads sign-off's parasitics from
+the last sign-off run in the build and cannot tell whether that run was of the
+same layout, only that the figures agree. The slack that still differs from
+sign-off's (3.4 ps of setup at slow, 1.0 ps of hold at fast) lies with the two
+timing sessions, since the parasitics are now the same, and was not traced
+further.
+``build/flow/final/venc.spef``, which ``make clock-report`` reads unless it is
+given sign-off's parasitics, is still the router's extraction.
