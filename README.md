@@ -66,7 +66,7 @@ lists with their versions and steps.
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/venc.toml` and the project's own checks |
 | `make handoff` | The hand-off views (GDS, abstract, netlist, timing views, SPEF and SDC of each corner and mode) in `build/handoff` |
-| `make handoff-check` | Reads every hand-off view back against the DEF and the flat layout |
+| `make handoff-check` | Reads every hand-off view back against the DEF, the flat layout and sign-off's parasitics |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed picture above |
 | `python3 tests/gen_cases.py` | Writes the testbench cases from the reference model |
