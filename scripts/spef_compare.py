@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Net-by-net comparison of two SPEF files"""
+"""Net-by-net comparison of two SPEF files."""
 import argparse
 import re
 import sys
@@ -127,7 +127,7 @@ def main():
         print(f"FAIL  {label}{error}")
         return 2
 
-    # Hold each file to its own totals
+    # Report the gap between each net's total and its capacitances
     failures = []
     for side, nets in (("reference", reference), ("candidate", candidate)):
         gaps = [(abs(net.total - net.ground - net.coupling), name) for name, net in nets.items()]
@@ -159,7 +159,7 @@ def main():
         failures.append(f"no net above {args.threshold_ff} fF")
     rows.sort(reverse=True)
 
-    # Totals
+    # Report the totals
     shared = set(reference) & set(candidate)
     for title, pick in (("total", lambda net: net.total), ("ground", lambda net: net.ground),
                         ("coupling", lambda net: net.coupling)):
@@ -173,7 +173,7 @@ def main():
     print(f"{label}total on the {len(shared)} shared nets: reference {theirs:.2f} pF, candidate {ours:.2f} pF, "
           f"{(ours - theirs) / theirs * 100:+.2f}%")
 
-    # Distribution over the nets above the threshold
+    # Report the distribution over the nets above the threshold
     if rows:
         signed = [row[1] for row in rows]
         print(f"{label}{len(rows)} nets above {args.threshold_ff:g} fF, difference of the candidate (%):")
