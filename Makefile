@@ -438,17 +438,27 @@ signoff: all
 	exit $$status
 
 
-# Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, and for each corner
-# the timing view and parasitics, and for each mode the resolved constraints
+# Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, the parasitics of each
+# corner, the resolved constraints of each mode, and a timing view of each mode at each corner
 HANDOFF := build/handoff
 HANDOFF_WORK := $(FINAL_WORK)/handoff
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
-HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-    $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_WORK)/$(TOP)_$(mode).sdc)
+VIEW_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_VIEWS := $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
+    $(foreach mode,$(MODES),$(TOP)_$(mode).sdc) $(foreach run,$(VIEW_RUNS),$(TOP)_$(run).lib)
 HANDOFF_STAMP := $(HANDOFF)/handoff-$(FINAL_KEY).stamp
 FINAL_DB := $(FINAL_RESULTS)/6_final.odb
 CORNER_LIBS = LIBS_slow="$(LIBS_slow)" LIBS_typical="$(LIBS_typical)" LIBS_fast="$(LIBS_fast)"
 CORNER_SPEFS = $(foreach corner,$(VIEW_CORNERS),SPEF_$(corner)=$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
+
+# Mode and corner of a view's stem, as in shift_slow
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+# Ports that shift holds at 1 by case analysis and the shift views still time, at their 16 ns budget, so that
+# the chip can time the enable and test mode through the views
+FREE_PORTS_shift := scan_en test_mode
 
 # Capacitance of sign-off's RC corners against the nominal extraction
 RC_SCALE_slow := 1.12
@@ -476,14 +486,20 @@ $(HANDOFF_WORK)/$(TOP)_%.sdc: $(HANDOFF_SPEFS) $(SDC_SOURCES) scripts/handoff_sd
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
-# Write each corner's timing view in a session of its own, from the functional constraints
-$(HANDOFF_WORK)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.spef $(HANDOFF_WORK)/$(TOP)_func.sdc scripts/handoff_lib.tcl
-	@echo "Timing view at the $* corner"
-	@CORNER=$* TOP=$(TOP) LIBS="$(LIBS_$*)" IN_DB=$(FINAL_DB) SPEF=$(HANDOFF_WORK)/$(TOP)_$*.spef \
-	MODE_SDC=$(HANDOFF_WORK)/$(TOP)_func.sdc OUT_LIB=$@ \
+# Write each timing view in a session of its own, one mode at one corner, from that mode's resolved constraints,
+# then put in the arcs written again for the bounded and freed ports and the leakage
+$(HANDOFF_WORK)/$(TOP)_%.lib: $(HANDOFF_SPEFS) $(HANDOFF_SDCS) scripts/handoff_lib.tcl scripts/handoff_lib_merge.py
+	@echo "Timing view of mode $(call mode_of,$*) at the $(call corner_of,$*) corner"
+	@MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) TOP=$(TOP) LIBS="$(LIBS_$(call corner_of,$*))" \
+	IN_DB=$(FINAL_DB) SPEF=$(HANDOFF_WORK)/$(TOP)_$(call corner_of,$*).spef \
+	MODE_SDC=$(HANDOFF_WORK)/$(TOP)_$(call mode_of,$*).sdc FREE_PORTS="$(FREE_PORTS_$(call mode_of,$*))" OUT_LIB=$@ \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
-	@grep "Leakage" $(HANDOFF_WORK)/lib_$*.log
+	@python3 scripts/handoff_lib_merge.py $@.raw $@.merge $@.tmp >> $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+	@rm -f $@.raw*
+	@mv $@.tmp $@
+	@grep -E "^(Leakage|Bounded input|Timed|Set|Replaced)" $(HANDOFF_WORK)/lib_$*.log
 
 $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/$(TOP).v &: $(FINAL_STAMP) scripts/handoff_layout_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
@@ -497,21 +513,31 @@ $(HANDOFF_STAMP): $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_VIEWS))
 	cp $^ $(HANDOFF)/
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
 	@{ echo "Views of layout $(notdir $(FINAL_WORK)) from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with changes')"; \
-	  cd $(HANDOFF) && ls -l $(TOP).* $(TOP)_* | awk '{printf "%-22s %12d bytes\n", $$9, $$5}'; } > $(HANDOFF)/views.txt
+	  cd $(HANDOFF) && ls -l $(TOP).* $(TOP)_* | awk '{printf "%-24s %12d bytes\n", $$9, $$5}'; } > $(HANDOFF)/views.txt
 	@echo "$(FINAL_WORK)" > $@
 
 # Read every view back: the GDS and abstract against the DEF, the netlist's connections against the DEF's, each
-# SDC in the STA and against the slack of the mode's own constraints, and the abstract and timing view in a
-# top against the flat layout at each corner
+# SDC in the STA and against the slack of the mode's own constraints, and the abstract and each timing view in
+# a top against the flat layout in its mode at its corner
 HANDOFF_CHECK := $(FINAL_WORK)/handoff-check
 HANDOFF_CHECKS := gds lef netlist sdc timing
 HANDOFF_LIB_DIR ?= $(HANDOFF)
 HANDOFF_SDC_DIR ?= $(HANDOFF)
 HANDOFF_NETLIST ?= $(HANDOFF)/$(TOP).v
-HANDOFF_CHECK_CORNERS ?= $(VIEW_CORNERS)
-PORT_TOLERANCE := 0.010
+HANDOFF_CHECK_RUNS ?= $(VIEW_RUNS)
+HANDOFF_VIEWS_CHECK ?= $(HANDOFF_CHECK)/views
+PORT_TOLERANCE := 0.005
 SDC_TOLERANCE := 0.0005
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Outputs that may have no arc in a mode: scan_out is held low outside shift
+BARE_OUTPUTS_func := scan_out*
+BARE_OUTPUTS_bist := scan_out*
+
+# Ports that must have a setup slack in a mode, in the flat layout and in the views alike
+TIMED_PORTS_func := rst_n hresetn bist_mode bist_start bist_done bist_fail scan_in* pix_tvalid pix_tready bs_tready ahb_sel
+TIMED_PORTS_bist := $(TIMED_PORTS_func)
+TIMED_PORTS_shift := scan_in* scan_out* scan_en test_mode rst_n bist_done bist_fail
 
 .PHONY: handoff handoff-check handoff-check-negative $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 
@@ -576,32 +602,46 @@ $(HANDOFF_CHECK)/$(TOP)_top.v: $(HANDOFF_STAMP) scripts/handoff_top.py
 	@mkdir -p $(HANDOFF_CHECK)
 	python3 scripts/handoff_top.py $(HANDOFF)/$(TOP).lef $(TOP) $(TOP)_top $@
 
+# Port slack of the flat layout in one mode at one corner, the stem naming both as in func_slow
 $(HANDOFF_CHECK)/ports_flat_%.txt: $(HANDOFF_STAMP) scripts/handoff_ports.tcl
 	@mkdir -p $(HANDOFF_CHECK)
-	@echo "Port slack of the flat layout at the $* corner"
-	@VIEW=flat CORNER=$* LIBS="$(LIBS_$*)" IN_DB=$(FINAL_DB) SPEF=$(HANDOFF)/$(TOP)_$*.spef \
-	MODE_SDC=$(HANDOFF)/$(TOP)_func.sdc OUT=$@.tmp \
+	@echo "Port slack of the flat layout in mode $(call mode_of,$*) at the $(call corner_of,$*) corner"
+	@VIEW=flat CORNER=$(call corner_of,$*) LIBS="$(LIBS_$(call corner_of,$*))" IN_DB=$(FINAL_DB) \
+	SPEF=$(HANDOFF)/$(TOP)_$(call corner_of,$*).spef MODE_SDC=$(HANDOFF)/$(TOP)_$(call mode_of,$*).sdc \
+	FREE_PORTS="$(FREE_PORTS_$(call mode_of,$*))" OUT=$@.tmp \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $(HANDOFF_CHECK)/ports_flat_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK)/ports_flat_$*.log; exit 1; }
 	@mv $@.tmp $@
 
-# The top may warn that a pin has no arc (STA-9716): scan_out is constant in the functional mode, and a missing
-# arc on any other port fails the comparison with the flat layout
-handoff-check-timing: $(HANDOFF_CHECK)/$(TOP)_top.v $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK)/ports_flat_$(corner).txt)
+# Port slack of one timing view in the top, with the same constraints. The top may warn that an output has no
+# arc (STA-9716), which the comparison judges from the view itself, and that the mode ties the freed ports of
+# the view (STA-3793), whose arcs the comparison times with the ties taken off. Any other warning fails.
+comma := ,
+tied_ports = $(subst $(eval) ,$(comma) ,$(addprefix u_$(TOP)/,$(FREE_PORTS_$(1))))
+$(HANDOFF_VIEWS_CHECK)/ports_%.txt: $(HANDOFF_CHECK)/$(TOP)_top.v $(HANDOFF_STAMP) scripts/handoff_ports.tcl
+	@mkdir -p $(HANDOFF_VIEWS_CHECK)
+	@echo "Port slack of $(HANDOFF_LIB_DIR)/$(TOP)_$*.lib in the top"
+	@VIEW=views CORNER=$(call corner_of,$*) TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(HANDOFF)/$(TOP).lef \
+	BLOCK_LIB=$(HANDOFF_LIB_DIR)/$(TOP)_$*.lib TOP_NETLIST=$(HANDOFF_CHECK)/$(TOP)_top.v TOP=$(TOP)_top \
+	MODE_SDC=$(HANDOFF)/$(TOP)_$(call mode_of,$*).sdc FREE_PORTS="$(FREE_PORTS_$(call mode_of,$*))" OUT=$@.tmp \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $(HANDOFF_VIEWS_CHECK)/ports_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_VIEWS_CHECK)/ports_$*.log; exit 1; }
+	@if grep -E "WARNING|ERROR" $(HANDOFF_VIEWS_CHECK)/ports_$*.log | grep -vE "STA-0347|STA-9716" \
+	  | grep -vxF "[WARNING STA-3793] tied pins may make gates within a model switch as one, unseen here: $(call tied_ports,$(call mode_of,$*))."; then \
+	  echo "FAIL  the top warned on $(HANDOFF_LIB_DIR)/$(TOP)_$*.lib"; exit 1; fi
+	@mv $@.tmp $@
+
+# Every port's slack in the top within the tolerance of the flat layout's, in each mode at each corner, and
+# clock-to-output falling from the slow to the typical to the fast view of each mode
+handoff-check-timing: $(foreach run,$(HANDOFF_CHECK_RUNS),$(HANDOFF_CHECK)/ports_flat_$(run).txt $(HANDOFF_VIEWS_CHECK)/ports_$(run).txt)
 	@status=0; \
-	for corner in $(HANDOFF_CHECK_CORNERS); do \
-	  log=$(HANDOFF_CHECK)/ports_views_$$corner.log; \
-	  VIEW=views CORNER=$$corner TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(HANDOFF)/$(TOP).lef BLOCK_LIB=$(HANDOFF_LIB_DIR)/$(TOP)_$$corner.lib \
-	  TOP_NETLIST=$(HANDOFF_CHECK)/$(TOP)_top.v TOP=$(TOP)_top MODE_SDC=$(HANDOFF)/$(TOP)_func.sdc \
-	  OUT=$(HANDOFF_CHECK)/ports_views_$$corner.txt \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; status=1; continue; }; \
-	  if grep -E "WARNING|ERROR" $$log | grep -vE "STA-0347|STA-9716"; then echo "FAIL  the top warned on the views at $$corner"; status=1; fi; \
-	  python3 scripts/handoff_compare_ports.py --corner $$corner --flat $(HANDOFF_CHECK)/ports_flat_$$corner.txt \
-	    --model $(HANDOFF_CHECK)/ports_views_$$corner.txt --tolerance $(PORT_TOLERANCE) \
-	    --table $(HANDOFF_CHECK)/ports_$$corner.txt || status=1; \
-	done; \
-	python3 scripts/handoff_clock_to_output.py $(foreach corner,slow typical fast,$(HANDOFF_LIB_DIR)/$(TOP)_$(corner).lib) || status=1; \
+	$(foreach run,$(HANDOFF_CHECK_RUNS),python3 scripts/handoff_compare_ports.py --run $(run) \
+	  --flat $(HANDOFF_CHECK)/ports_flat_$(run).txt --model $(HANDOFF_VIEWS_CHECK)/ports_$(run).txt \
+	  --view $(HANDOFF_LIB_DIR)/$(TOP)_$(run).lib --bare $(BARE_OUTPUTS_$(call mode_of,$(run))) \
+	  --timed $(TIMED_PORTS_$(call mode_of,$(run))) --tolerance $(PORT_TOLERANCE) \
+	  --table $(HANDOFF_VIEWS_CHECK)/slack_$(run).txt || status=1;) \
+	$(foreach mode,$(MODES),echo "Clock-to-output of mode $(mode)"; python3 scripts/handoff_clock_to_output.py \
+	  $(foreach corner,slow typical fast,$(HANDOFF_LIB_DIR)/$(TOP)_$(mode)_$(corner).lib) || status=1;) \
 	exit $$status
 
 # Port slack of each interface against its budget, counted from the mean register arrival as specified. The
@@ -621,16 +661,29 @@ INTERFACE_SLACK := $(foreach run,func_slow func_fast shift_slow shift_fast,$(HAN
 handoff-interface-slack: $(INTERFACE_SLACK) scripts/handoff_interface_slack.py
 	python3 scripts/handoff_interface_slack.py $(INTERFACE_SLACK)
 
-# A timing view with one arc removed, an SDC naming a missing pin and a netlist without one tie cell must each fail
+# A func view with one setup arc removed, a shift view without the clock-to-output arcs of one scan_out, a bist
+# view with the setup arc of bist_start 6 ps later, an SDC naming a missing pin and a netlist without one tie cell
+# must each fail
 HANDOFF_NEGATIVE := $(HANDOFF_CHECK)/negative
+NEGATIVE_TIMING = $(MAKE) --no-print-directory handoff-check-timing HANDOFF_LIB_DIR=$(HANDOFF_NEGATIVE)/lib
 
 handoff-check-negative: $(HANDOFF_STAMP)
 	@rm -rf $(HANDOFF_NEGATIVE) && mkdir -p $(HANDOFF_NEGATIVE)/lib $(HANDOFF_NEGATIVE)/sdc
 	@cp $(HANDOFF)/$(TOP)_*.lib $(HANDOFF_NEGATIVE)/lib/
-	python3 tests/cases/handoff_arc_removed.py $(HANDOFF)/$(TOP)_slow.lib "pix_tdata[3]" setup_rising $(HANDOFF_NEGATIVE)/lib/$(TOP)_slow.lib
-	@if $(MAKE) --no-print-directory handoff-check-timing HANDOFF_LIB_DIR=$(HANDOFF_NEGATIVE)/lib HANDOFF_CHECK_CORNERS=slow; then \
-	  echo "FAIL: the check passed a timing view without the setup arc of pix_tdata[3]"; exit 1; \
-	else echo "PASS: the check refused a timing view without the setup arc of pix_tdata[3]"; fi
+	python3 tests/cases/handoff_arc_removed.py $(HANDOFF)/$(TOP)_func_slow.lib "pix_tdata[3]" setup_rising $(HANDOFF_NEGATIVE)/lib/$(TOP)_func_slow.lib
+	@if $(NEGATIVE_TIMING) HANDOFF_VIEWS_CHECK=$(HANDOFF_NEGATIVE)/func HANDOFF_CHECK_RUNS=func_slow; then \
+	  echo "FAIL: the check passed a func view without the setup arc of pix_tdata[3]"; exit 1; \
+	else echo "PASS: the check refused a func view without the setup arc of pix_tdata[3]"; fi
+	@cp $(HANDOFF)/$(TOP)_func_slow.lib $(HANDOFF_NEGATIVE)/lib/
+	python3 tests/cases/handoff_arc_removed.py $(HANDOFF)/$(TOP)_shift_slow.lib "scan_out[3]" rising_edge $(HANDOFF_NEGATIVE)/lib/$(TOP)_shift_slow.lib
+	@if $(NEGATIVE_TIMING) HANDOFF_VIEWS_CHECK=$(HANDOFF_NEGATIVE)/shift HANDOFF_CHECK_RUNS=shift_slow; then \
+	  echo "FAIL: the check passed a shift view without the clock-to-output arcs of scan_out[3]"; exit 1; \
+	else echo "PASS: the check refused a shift view without the clock-to-output arcs of scan_out[3]"; fi
+	@cp $(HANDOFF)/$(TOP)_shift_slow.lib $(HANDOFF_NEGATIVE)/lib/
+	python3 tests/cases/handoff_arc_shifted.py $(HANDOFF)/$(TOP)_bist_fast.lib bist_start setup_rising 0.006 $(HANDOFF_NEGATIVE)/lib/$(TOP)_bist_fast.lib
+	@if $(NEGATIVE_TIMING) HANDOFF_VIEWS_CHECK=$(HANDOFF_NEGATIVE)/bist HANDOFF_CHECK_RUNS=bist_fast; then \
+	  echo "FAIL: the check passed a bist view with the setup arc of bist_start 6 ps later"; exit 1; \
+	else echo "PASS: the check refused a bist view with the setup arc of bist_start 6 ps later"; fi
 	@cp $(HANDOFF)/$(TOP)_*.sdc $(HANDOFF_NEGATIVE)/sdc/
 	python3 tests/cases/handoff_pin_renamed.py $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF_NEGATIVE)/sdc/$(TOP)_func.sdc
 	@if $(MAKE) --no-print-directory handoff-check-sdc HANDOFF_SDC_DIR=$(HANDOFF_NEGATIVE)/sdc MODES=func; then \

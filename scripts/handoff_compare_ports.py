@@ -1,14 +1,32 @@
 #!/usr/bin/env python3
-"""Port slack of the block's views in a top against the flat layout, at one corner."""
+"""Port slack of the block's views in a top against the flat layout, in one mode at one corner."""
 import argparse
 import fnmatch
+import re
 import sys
 
-# Ports whose timing the views cannot repeat. The asynchronous inputs are bounded by set_max_delay
-# -ignore_clock_latency in the flat layout, which a Liberty arc cannot express. In the functional mode the
-# scan ports carry no path, as scan_en and test_mode are held low.
-NOT_COMPARED = ["rst_n", "hresetn", "bist_mode", "bist_start", "scan_en", "test_mode", "scan_in*", "scan_out*",
-                "clk", "hclk", "VDD", "VSS"]
+# Ports that carry no data: the clocks, whose arcs the views give as checks of the others, and the supplies
+NOT_COMPARED = ["clk", "hclk", "VDD", "VSS"]
+
+
+def bare_outputs(path):
+    """Output pins of the view, and those of them with no timing group."""
+    text = open(path).read()
+    outputs = []
+    bare = []
+    for match in re.finditer(r'pin\("([^"]+)"\) \{\s*direction : output;', text):
+        depth = 0
+        at = text.index("{", match.start())
+        start = at
+        while True:
+            depth += {"{": 1, "}": -1}.get(text[at], 0)
+            if depth == 0:
+                break
+            at += 1
+        outputs.append(match.group(1))
+        if "timing()" not in text[start:at]:
+            bare.append(match.group(1))
+    return outputs, bare
 
 
 def read(path):
@@ -23,11 +41,14 @@ def read(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--corner", required=True)
+    parser.add_argument("--run", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--model", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--view", required=True, help="timing view whose outputs must each have an arc")
+    parser.add_argument("--bare", nargs="*", default=[], help="outputs that may have no arc in this mode")
+    parser.add_argument("--timed", nargs="*", default=[], help="ports that must have a setup slack on both sides")
     args = parser.parse_args()
     flat = read(args.flat)
     model = read(args.model)
@@ -55,16 +76,33 @@ def main():
     if compared == 0:
         failures.append("no slack compared")
 
+    # Ports that the mode must time, so that an untimed pair cannot pass
+    for pattern in args.timed:
+        matched = [port for port in flat if fnmatch.fnmatchcase(port, pattern)]
+        if not matched:
+            failures.append(f"no port matches {pattern}")
+        for port in matched:
+            if flat[port][0] is None or model.get(port, [None])[0] is None:
+                failures.append(f"{port} has no setup slack, which this mode must give it")
+
+    # Outputs without an arc, which the top warns of (STA-9716)
+    outputs, bare = bare_outputs(args.view)
+    if not outputs:
+        failures.append(f"found no output pin in {args.view}")
+    for port in bare:
+        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in args.bare):
+            failures.append(f"{port} has no arc in {args.view}")
+
     with open(args.table, "w") as table:
         for row in rows:
-            table.write("%s %s %s %.4f %.4f %+.4f\n" % (args.corner, *row))
+            table.write("%s %s %s %.4f %.4f %+.4f\n" % (args.run, *row))
     worst = max(rows, key=lambda row: abs(row[4])) if rows else None
-    print(f"{args.corner}: compared {compared} port slacks, tolerance {args.tolerance} ns")
+    print(f"{args.run}: compared {compared} port slacks, tolerance {args.tolerance} ns")
     if worst:
-        print(f"{args.corner}: largest difference {worst[4]:+.4f} ns at {worst[0]} {worst[1]}")
+        print(f"{args.run}: largest difference {worst[4]:+.4f} ns at {worst[0]} {worst[1]}")
     for failure in failures:
-        print(f"FAIL  {args.corner} {failure}")
-    print(f"PORT TIMING {args.corner} {'FAILED' if failures else 'PASSED'}")
+        print(f"FAIL  {args.run} {failure}")
+    print(f"PORT TIMING {args.run} {'FAILED' if failures else 'PASSED'}")
     return 1 if failures else 0
 
 

@@ -1,7 +1,9 @@
-# Timing view of the final layout at one corner
+# Timing view of the final layout in one mode at one corner
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set top $::env(TOP)
+set raw $::env(OUT_LIB).raw
 
 # Read this corner alone. With several corners in one session every view gets the slow clock-to-output.
 foreach lib $::env(LIBS) {
@@ -12,22 +14,25 @@ read_spef $::env(SPEF)
 
 # Leave out the driving cells, which write_timing_model would count into every arc on top of the chip's own drivers
 set in [open $::env(MODE_SDC)]
+set commands [split [string map [list "\\\n" " "] [read $in]] "\n"]
+close $in
 set model_sdc [open $::env(OUT_LIB).sdc w]
 set dropped 0
-while {[gets $in line] >= 0} {
-    if {[string match "set_driving_cell *" $line]} {
+foreach command $commands {
+    if {[string match "set_driving_cell *" $command]} {
         incr dropped
         continue
     }
-    puts $model_sdc $line
+    if {[string match "set_max_delay *" $command] && ![string match "*-ignore_clock_latency*" $command]} {
+        utl::error FLW 964 "A max delay without -ignore_clock_latency, which the view cannot carry: $command"
+    }
+    puts $model_sdc $command
 }
-close $in
 close $model_sdc
 puts "Left $dropped set_driving_cell lines out of the constraints of the model"
 read_sdc $::env(OUT_LIB).sdc
 
-set raw $::env(OUT_LIB).raw
-write_timing_model -library_name ${top}_$corner -cell_name $top $raw
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $raw
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -46,24 +51,114 @@ if {$leakage eq "" || ![string is double $leakage]} {
     utl::error FLW 961 "Found no total leakage in the power report."
 }
 puts [format "Leakage at the %s corner: %.3f uW" $corner [expr {$leakage * 1e6}]]
+set manifest [open $::env(OUT_LIB).merge w]
+puts $manifest [format "leakage %.1f" [expr {$leakage * 1e12}]]
 
-# Add the leakage to the cell in the library's unit
-set in [open $raw]
-set text [read $in]
-close $in
-if {![regexp {leakage_power_unit\s*:\s*"?1pW"?\s*;} $text]} {
-    utl::error FLW 962 "The model's leakage unit is not 1pW."
+# Find the inputs that the constraints bound by a max delay alone: the asynchronous inputs, and inputs of one
+# clock that only registers of the other capture. Every setup path from the port to that clock must be bounded.
+set bounded {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    array unset kinds
+    array unset worst
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set clock [get_property $end endpoint_clock]
+        if {$clock eq "" || $clock eq "NULL"} {
+            continue
+        }
+        set clock [get_property $clock full_name]
+        set kinds($clock,[$end is_path_delay]) 1
+        if {![info exists worst($clock)] || [get_property $end slack] < [get_property $worst($clock) slack]} {
+            set worst($clock) $end
+        }
+    }
+    foreach clock [array names worst] {
+        if {[info exists kinds($clock,1)] && [info exists kinds($clock,0)]} {
+            utl::error FLW 965 "$name reaches $clock both through a max delay and through a clocked path."
+        }
+        if {[info exists kinds($clock,1)]} {
+            set pin [[$worst($clock) target_clk_path] pin]
+            lappend bounded [list $name $clock [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] \
+                [get_full_name $pin]]
+        }
+    }
 }
-set cell_line "  cell (\"$top\") \{"
-set at [string first $cell_line $text]
-if {$at < 0} {
-    utl::error FLW 963 "The model has no cell $top."
+foreach port [all_outputs] {
+    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+        if {[$end is_path_delay]} {
+            utl::error FLW 966 "[get_full_name $port] is bounded by a max delay, which the view cannot carry."
+        }
+    }
 }
-set at [expr {$at + [string length $cell_line]}]
-set leakage_line [format "\n    cell_leakage_power : %.1f;" [expr {$leakage * 1e12}]]
-set text "[string range $text 0 $at-1]$leakage_line[string range $text $at end]"
-set out [open $::env(OUT_LIB) w]
-puts -nonewline $out $text
-close $out
-file delete $raw
-puts "Wrote $::env(OUT_LIB)"
+
+# Find the outputs whose latest and earliest paths, clock path included, are one path at either edge. The corner
+# has one delay for each arc and one slew for each pin, so such an output's late clock-to-output delay equals its
+# early one. The model's late arcs come out up to 6 ps above that, and the merge gives them the early tables.
+set single 0
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set same 1
+    set found 0
+    foreach edge {rise fall} {
+        set paths {}
+        foreach side {max min} {
+            set end [lindex [find_timing_paths -to $port -${edge}_to $port -path_delay $side] 0]
+            if {$end eq ""} {
+                continue
+            }
+            set pins {}
+            foreach pin [[$end path] pins] {
+                lappend pins [get_full_name $pin]
+            }
+            lappend paths $pins
+        }
+        if {[llength $paths] == 2} {
+            incr found
+            if {[lindex $paths 0] ne [lindex $paths 1]} {
+                set same 0
+            }
+        } elseif {[llength $paths] == 1} {
+            set same 0
+        }
+    }
+    if {$found && $same} {
+        puts $manifest "single $name"
+        incr single
+    }
+}
+puts "Found $single outputs whose latest and earliest paths are one path"
+
+# Write the setup arcs of the bounded inputs again from ideal clocks, so that they hold the path to the register
+# and its setup without the insertion delay, as -ignore_clock_latency bounds them in the flat layout. The clock
+# transition is set to that at the capturing register, since its setup time follows it.
+if {[llength $bounded]} {
+    unset_propagated_clock [all_clocks]
+}
+set index 0
+foreach item $bounded {
+    lassign $item name clock rise fall pin
+    incr index
+    set_clock_transition -rise $rise [get_clocks $clock]
+    set_clock_transition -fall $fall [get_clocks $clock]
+    write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $raw.$index
+    puts $manifest "bounded $name $clock $raw.$index"
+    puts [format "Bounded input %s: setup against %s from ideal clocks, %s at %.4f ns rise and %.4f ns fall" \
+        $name $clock $pin $rise $fall]
+}
+if {[llength $bounded]} {
+    set_propagated_clock [all_clocks]
+}
+
+# Write the arcs of the ports that the mode holds by case analysis but the chip may time, from the same
+# constraints with that case analysis taken off
+set free [expr {[info exists ::env(FREE_PORTS)] ? $::env(FREE_PORTS) : ""}]
+if {[llength $free]} {
+    foreach name $free {
+        unset_case_analysis [get_ports $name]
+        puts $manifest "free $name $raw.free"
+    }
+    write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $raw.free
+    puts "Timed $free without their case analysis"
+}
+close $manifest
+puts "Wrote $raw and $::env(OUT_LIB).merge"

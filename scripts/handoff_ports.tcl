@@ -18,23 +18,24 @@ if {$view eq "flat"} {
     link_design $::env(TOP)
 }
 
-# Take the clocks, exceptions and case analysis of the mode. The top sees no pin inside the block, and there
-# the view carries those constraints already.
+# Take the clocks, exceptions and case analysis of the mode. The top sees no pin, cell or net inside the block,
+# and there the view carries those constraints already.
 set in [open $::env(MODE_SDC)]
+set commands [split [string map [list "\\\n" " "] [read $in]] "\n"]
+close $in
 set delays {}
 set constraints [open $::env(OUT).sdc w]
-while {[gets $in line] >= 0} {
-    if {[regexp {^set_(input|output)_delay } $line]} {
-        lappend delays $line
-    } elseif {[string match "set_driving_cell *" $line]} {
+foreach command $commands {
+    if {[regexp {^set_(input|output)_delay } $command]} {
+        lappend delays $command
+    } elseif {[string match "set_driving_cell *" $command]} {
         continue
-    } elseif {$view ne "flat" && [string match "*get_pins*" $line]} {
+    } elseif {$view ne "flat" && [regexp {get_(pins|cells|nets|lib_cells|lib_pins) } $command]} {
         continue
     } else {
-        puts $constraints $line
+        puts $constraints $command
     }
 }
-close $in
 close $constraints
 read_sdc $::env(OUT).sdc
 
@@ -51,7 +52,7 @@ foreach line $delays {
 }
 puts "Applied $count port delays counted from the clock $budget_from"
 
-# Record the worst setup and hold slack from each input and to each output
+# Record the worst setup and hold slack from each input and to each output, over every path group
 proc port_slack {port side} {
     set direction [get_property $port direction]
     if {$direction eq "input"} {
@@ -62,14 +63,34 @@ proc port_slack {port side} {
     if {![llength $paths]} {
         return "-"
     }
-    return [format "%.4f" [get_property [lindex $paths 0] slack]]
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return [format "%.4f" $worst]
+}
+
+set rows {}
+foreach port [get_ports *] {
+    dict set rows [get_full_name $port] "[port_slack $port max] [port_slack $port min]"
+}
+
+# Time the ports that the mode holds by case analysis but the view carries arcs for, with that case analysis
+# taken off, as the view was written
+set free [expr {[info exists ::env(FREE_PORTS)] ? $::env(FREE_PORTS) : ""}]
+foreach name $free {
+    unset_case_analysis [get_ports $name]
+}
+foreach name $free {
+    dict set rows $name "[port_slack [get_ports $name] max] [port_slack [get_ports $name] min]"
 }
 
 set out [open $::env(OUT) w]
-set ports 0
-foreach port [lsort -dictionary -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
-    puts $out "[get_full_name $port] [port_slack $port max] [port_slack $port min]"
-    incr ports
+foreach name [lsort -dictionary [dict keys $rows]] {
+    puts $out "$name [dict get $rows $name]"
 }
 close $out
-puts "Wrote the slack of $ports ports at the $corner corner ($view) to $::env(OUT)"
+puts "Wrote the slack of [dict size $rows] ports at the $corner corner ($view) to $::env(OUT)"
+if {[llength $free]} {
+    puts "Timed $free without their case analysis"
+}

@@ -1,6 +1,19 @@
 #!/usr/bin/env python3
-"""Copy of a timing view with one timing group of one pin removed."""
+"""Copy of a timing view with every timing group of one type removed from one pin."""
 import sys
+
+
+def group_end(text, start):
+    depth = 0
+    at = text.index("{", start)
+    while True:
+        if text[at] == "{":
+            depth += 1
+        elif text[at] == "}":
+            depth -= 1
+            if depth == 0:
+                return at + 1
+        at += 1
 
 
 def main():
@@ -9,23 +22,20 @@ def main():
     start = text.find(f'pin("{pin}")')
     if start < 0:
         sys.exit(f"No pin {pin} in {source}")
-    marker = text.find(f"timing_type : {timing_type};", start)
-    group = text.rfind("timing()", start, marker)
-    if marker < 0 or group < 0:
-        sys.exit(f"No {timing_type} group on {pin}")
-    depth = 0
-    end = text.index("{", group)
+    removed = 0
     while True:
-        if text[end] == "{":
-            depth += 1
-        elif text[end] == "}":
-            depth -= 1
-            if depth == 0:
-                break
-        end += 1
+        end = group_end(text, start)
+        marker = text.find(f"timing_type : {timing_type};", start, end)
+        if marker < 0:
+            break
+        group = text.rfind("timing()", start, marker)
+        text = text[:group] + text[group_end(text, group):]
+        removed += 1
+    if not removed:
+        sys.exit(f"No {timing_type} group on {pin}")
     with open(target, "w") as out:
-        out.write(text[:group] + text[end + 1:])
-    print(f"Removed the {timing_type} group of {pin} from {source}, wrote {target}")
+        out.write(text)
+    print(f"Removed {removed} {timing_type} groups of {pin} from {source}, wrote {target}")
 
 
 if __name__ == "__main__":
