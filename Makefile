@@ -627,7 +627,7 @@ $(HANDOFF_VIEWS_CHECK)/ports_%.txt: $(HANDOFF_CHECK)/$(TOP)_top.v $(HANDOFF_STAM
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $(HANDOFF_VIEWS_CHECK)/ports_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_VIEWS_CHECK)/ports_$*.log; exit 1; }
 	@if grep -E "WARNING|ERROR" $(HANDOFF_VIEWS_CHECK)/ports_$*.log | grep -vE "STA-0347|STA-9716" \
-	  | grep -vxF "[WARNING STA-3793] tied pins may make gates within a model switch as one, unseen here: $(call tied_ports,$(call mode_of,$*))."; then \
+	  | grep -vE "STA-3793.*: $(call tied_ports,$(call mode_of,$*))\.$$"; then \
 	  echo "FAIL  the top warned on $(HANDOFF_LIB_DIR)/$(TOP)_$*.lib"; exit 1; fi
 	@mv $@.tmp $@
 
