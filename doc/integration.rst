@@ -9,7 +9,11 @@ Figures marked *closure-1* come from the closure run (run record Closure):
 ``make signoff`` from a clean checkout of commit ``ab25490``, followed by
 ``make handoff``, ``make handoff-check`` and ``make handoff-interface-slack``
 on the same build. The release run of commit ``c892a01`` rebuilt the same
-database for release 1.0 (see the Release note).
+database for release 1.0 (see the Release note). Figures marked *views-1* come
+from ``make handoff`` at commit ``e00b878`` and ``make handoff-check`` and
+``make handoff-check-negative`` at commit ``689ee05``, on the release 1.0 build
+(run record Hand-off views). That run left the layout unchanged and wrote the timing views
+of every mode.
 
 Deliverables
 ------------
@@ -27,14 +31,19 @@ run record Hand-off views, Read-back).
    Abstract       ``venc.lef``                                      Outline, signal pins, supply taps, obstructions
    Netlist        ``venc.v``                                        Final, with scan chains, lockup latches, tie
                                                                     cells and antenna diodes, without fill
-   Timing views   ``venc_slow.lib``, ``_typical``, ``_fast``        ``func`` mode, with leakage
+   Timing views   ``venc_<mode>_<corner>.lib``                      One for each of ``func``, ``shift`` and ``bist``
+                                                                    at the slow, typical and fast corners, with
+                                                                    leakage
    Parasitics     ``venc_slow.spef``, ``_typical``, ``_fast``       Sign-off's three RC corners
    Constraints    ``venc_func.sdc``, ``_shift``, ``_bist``          Every budget resolved to a number
    IR drop maps   ``runs/ir/`` (in the repository)                  One for each rail
    =============  ================================================  ================================================
 
 ``views.txt`` in the same folder names the layout and commit of the views and
-gives each file's size.
+gives each file's size. Up to release 1.0 the views held ``func`` alone, as
+``venc_slow.lib``, ``venc_typical.lib`` and ``venc_fast.lib``. Those names are
+no longer written: the same views are now ``venc_func_slow.lib``,
+``venc_func_typical.lib`` and ``venc_func_fast.lib``.
 
 Outline and placement
 ---------------------
@@ -83,13 +92,7 @@ The north pins include ``hclk`` and ``hresetn``. The south pins include
 ``bist_start``. Outside ``shift`` the specification gives the scan and BIST
 ports no budget, so the constraints give them half the core period.
 
-The timing views hold the ``func`` mode alone. ``scan_out`` has no arc in them
-because ``scan_en`` is low in that mode, and the asynchronous inputs
-(``rst_n``, ``hresetn``, ``bist_mode``, ``bist_start``) get a plain setup arc
-where the flat layout bounds them by one core period. Time scan shift and
-those inputs flat, with ``venc.v``, the SPEF and ``venc_shift.sdc``. In a top
-with one copy the views gave every other port's slack within 4 ps of the flat
-layout at every corner (*closure-1*).
+The timing views carry these ports in every mode (see Timing with the views).
 
 Clocks and resets
 -----------------
@@ -116,6 +119,82 @@ rising edge of its own clock after its pin rises, and the register port
 answers ERROR until ``clk`` has had 3 rising edges and then ``hclk`` 3 after
 ``rst_n`` rises. The VENC interface description (Resets) gives the ports'
 behaviour around each reset.
+
+Timing with the views
+---------------------
+
+You can time every mode of the block with the timing views and the abstract
+alone. Each mode has a view at each corner. In the chip's scene for one mode
+and corner, load that view, ``venc_<mode>_<corner>.lib``, and no other view of
+the block.
+
+.. table::
+
+   =========  ==============================  ============================  ========================================================
+   Mode       Clocks at the block's pins      Held at the block's pins      Arcs in the view
+   =========  ==============================  ============================  ========================================================
+   ``func``   ``clk`` 8.695 ns,               ``test_mode`` 0,              Every port that the logic reads or drives, the resets
+              ``hclk`` 13.333 ns              ``scan_en`` 0                 and the scan inputs included. ``scan_out`` has none,
+                                                                            being held low, nor have the unread inputs
+                                                                            (``pix_tdata[15:10]``, ``pix_tdata[31:26]``,
+                                                                            ``ahb_addr[1:0]``, ``ahb_trans[0]``).
+   ``shift``  ``clk`` and ``hclk`` 40 ns,     ``test_mode`` 1,              ``scan_in`` to the first register of its chain,
+              the same edges                  ``scan_en`` 1                 ``scan_out`` from the last element, ``scan_en``,
+                                                                            ``test_mode``, ``rst_n``, ``pix_tvalid``,
+                                                                            ``pix_tlast`` and ``pix_tuser`` at the clock gates,
+                                                                            and every output. The other inputs reach only
+                                                                            register data inputs, which take the scan input
+                                                                            here, and have none.
+   ``bist``   As in ``func``                  ``test_mode`` 0,              As in ``func``
+                                              ``scan_en`` 0,
+                                              ``bist_mode`` 1
+   =========  ==============================  ============================  ========================================================
+
+The ``bist`` views are the ``func`` views under another library name. The
+``bist`` mode differs from ``func`` only at the synchronized copy of
+``bist_mode`` inside the block, and that changes no path at the ports.
+
+Take the constraints of a mode from its hand-off SDC, ``venc_<mode>.sdc``,
+which is written for the flat layout. Keep its clocks, uncertainty, derates,
+case analysis on ports, exceptions and port delays. Leave out every command
+that names a pin, cell, net or library cell inside the block (the case
+analysis on the ``bist_mode`` synchronizer, and in ``shift`` the disabled data
+checks of the scan registers): the views already carry them. The port delays
+count from a register inside the block through ``-reference_pin``. Drop that
+option, so that they count from the clock pin, and allow for the insertion
+delay that the arcs include (see Clocks and resets). ``make handoff-check`` reads
+each view back in this way.
+
+The asynchronous inputs ``rst_n``, ``hresetn``, ``bist_mode`` and
+``bist_start`` have no clock of their own. In ``func`` and ``bist`` the flat
+layout bounds each of them by ``set_max_delay -ignore_clock_latency`` of one
+core period (8.695 ns) from the pin, with no hold check. Their view keeps that
+bound as a setup arc against ``clk`` (``hclk`` for ``hresetn``). The arc is
+the delay from the pin to the first synchronizer register plus its setup time,
+with no insertion delay in it. Time these pins with the same
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` as the
+hand-off SDC does. A clocked input delay against these arcs would be
+pessimistic by the insertion delay. ``scan_in[5]``, which feeds the ``hclk``
+registers at the head of chain 5, has a ``clk`` input delay in these modes, and
+its arc keeps the bound of the crossing from ``clk`` to ``hclk`` in the same
+way. In ``shift`` the constraints give ``rst_n`` a 16 ns budget like the scan
+ports, and its arcs are ordinary clocked arcs. ``hresetn``, ``bist_mode`` and
+``bist_start`` then reach only register data inputs, whose checks ``shift``
+turns off, so they have no arc there.
+
+``venc_shift.sdc`` holds ``scan_en`` and ``test_mode`` at 1, as sign-off does,
+and that turns their arcs off. The ``shift`` views still carry both pins' arcs
+against the shift clocks at their 16 ns budget: setup and hold at the scan
+registers and clock gates, and ``scan_en`` through the output gate to
+``scan_out``. To time the change of ``scan_en`` around capture, leave out those
+two ``set_case_analysis`` commands. The view's other arcs are written with
+both pins held. With them free, the flat layout moves the hold slack of
+``rst_n`` by 4 ps and no other port's slack but that of ``scan_out`` by more
+than 0.4 ps (a trial at the slow corner on the *views-1* build).
+
+In a top with one copy, every port's setup and hold slack through the views
+came within 1.6 ps of the flat layout with the same SDC and SPEF, in every mode
+at every corner (*views-1*). The run record Hand-off views gives the figures.
 
 Scan
 ----

@@ -3,32 +3,36 @@ Hand-off views
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``
 under stable names, and ``make handoff-check`` reads each of them back. The
-run recorded here is ``handoff-1``: layout ``final-0ad3cf0a099b``, built with
-``make final NUM_CORES=4`` from commit ``31a5267`` (the final key is the same
-at the later commits, which change no layout input), and views and checks of
-commit ``ec159bf``. The views took 28 s and the checks 24 s on four threads.
-The layout itself is not signed off in this run. Its slack (+0.644 ns setup at
-the slow corner, +0.072 ns hold at the fast one, both ``func``) is that of the
-resolved constraints below.
+run recorded here is ``views-1``: ``make handoff``, ``make handoff-check`` and
+``make handoff-check-negative`` with ``NUM_CORES=4`` and ``-j2`` on the
+release 1.0 build (layout ``final-dd7e731be3b4`` of commit ``c892a01``, run
+record Release 1.0 run). The views were written at commit ``e00b878`` and read
+back at commit ``689ee05``, which changes only the read-back's filter of
+warnings. The layout is that of release 1.0, and only the views are new: a
+timing view of each mode at each corner in place of the ``func`` views alone.
+The earlier runs ``handoff-1`` and ``closure-1`` are summarized at the end.
 
 How the views are made
 ----------------------
 
-.. table:: Views in ``build/handoff``
+.. table:: Views in ``build/handoff`` (*views-1*)
 
-   ======================  ==========  ============================================================
-   File                    Size        Source
-   ======================  ==========  ============================================================
-   ``venc.gds``            81.1 MB     The flow's merged GDS, standard cells and SRAMs included
-   ``venc.lef``            0.12 MB     ``write_abstract_lef -bloat_occupied_layers`` of the database
-   ``venc.v``              7.6 MB      ``write_verilog`` without fill cells
-   ``venc_<corner>.lib``   0.61 MB     ``write_timing_model``, one session for each corner
-   ``venc_<corner>.spef``  90.7 MB     One extraction, scaled to each RC corner
-   ``venc_<mode>.sdc``     0.09 MB     ``write_sdc`` after the mode's own constraints, names cleaned
-   ======================  ==========  ============================================================
+   ============================  ===============  ============================================================
+   File                          Size             Source
+   ============================  ===============  ============================================================
+   ``venc.gds``                  82.0 MB          The flow's merged GDS, standard cells and SRAMs included
+   ``venc.lef``                  0.13 MB          ``write_abstract_lef -bloat_occupied_layers`` of the database
+   ``venc.v``                    7.8 MB           ``write_verilog`` without fill cells
+   ``venc_<mode>_<corner>.lib``  0.40 to 0.62 MB  ``write_timing_model``, one session for each mode and corner
+   ``venc_<corner>.spef``        91.9 MB          One extraction, scaled to each RC corner
+   ``venc_<mode>.sdc``           0.09 MB          ``write_sdc`` after the mode's own constraints, names cleaned
+   ============================  ===============  ============================================================
 
-The 12 files take 347 MB. ``views.txt`` beside them names the layout and the
-commit and lists each file's size.
+The 18 files take 371 MB. ``views.txt`` beside them names the layout and the
+commit and lists each file's size. The ``func`` views were named
+``venc_<corner>.lib`` up to release 1.0. Those names are dropped, and every
+consumer (the Makefile, the read-back, the integration notes) uses
+``venc_<mode>_<corner>.lib``.
 
 Parasitics. The database carries the flow's via resistance of 2 ohm a cut,
 a tenth of the kit's. ``scripts/handoff_spef.tcl`` therefore sets every cut
@@ -42,110 +46,193 @@ RC corners that sign-off times with (``slow_1p08V_125C``, ``typ_1p20V_25C``,
 Constraints. ``scripts/handoff_sdc.tcl`` loads all three corners with their
 parasitics and reads the mode's own SDC on the built trees. The budgets then
 count from the register nearest the mean clock arrival at all three corners
-at once (``u_dct.col_acc[5]...`` for ``clk``, ``u_ahb.ahb_rdata[13]...`` for
-``hclk``), so that one file serves every corner. The writer names library cells
-with the slow library (``sg13g2_stdcell_slow_1p08V_125C/sg13g2_sdfrbpq_1``),
+at once (``u_dct.col_out[1][10]...`` for ``clk``, ``u_ahb.word_addr[6]...``
+for ``hclk``), so that one file serves every corner. The writer names library
+cells with the slow library (``sg13g2_stdcell_slow_1p08V_125C/sg13g2_sdfrbpq_1``),
 which the other corners lack, so those names are rewritten as
 ``*/sg13g2_sdfrbpq_1``.
 
-Timing views. Each corner is written in a session of its own, from the
-resolved ``func`` SDC with its 104 ``set_driving_cell`` lines left out. The
-timing model carries no leakage, so the script adds ``cell_leakage_power`` from
-``report_power`` of the same session: 77.4 uW at slow, 15.9 uW at typical and
-37.0 uW at fast.
+Timing views. Each view is written in a session of its own, with only its
+corner's Liberty loaded, from the resolved SDC of its mode with the 104
+``set_driving_cell`` lines left out. With several corners loaded, the fast
+view gets the slow clock-to-output, and a driving cell on the clock port is
+counted into every arc. The script adds ``cell_leakage_power`` from
+``report_power`` of the same session: 78.6 uW at slow, 16.2 uW at typical and
+37.5 uW at fast. ``scripts/handoff_lib_merge.py`` then makes three changes to
+the model, each listed in the session's log and each read back below:
+
+- Bounded inputs. The session finds the inputs whose every setup path to a
+  clock ends in a ``set_max_delay -ignore_clock_latency``: in ``func`` and
+  ``bist`` these are ``rst_n``, ``hresetn``, ``bist_mode``, ``bist_start``,
+  and ``scan_in[5]``, whose ``clk`` input delay meets the ``hclk`` registers
+  at the head of chain 5. The model writer leaves that exception out and gives
+  such an input a setup arc that subtracts the insertion delay, 0.65 to 2.40 ns
+  better than the flat bound at slow. Their setup arcs are written again from
+  ideal clocks, with the clock transition set to the slew at the capturing
+  register (0.031 to 0.069 ns at slow), since its setup time follows it. An
+  input that reaches one clock both through such a bound and through a clocked
+  path, or an output bounded that way, stops the script.
+- Shift enables. The ``shift`` views are written with ``scan_en`` and
+  ``test_mode`` held at 1, as the mode holds them, and the arcs of those two
+  pins, with the ``scan_en`` to ``scan_out`` arcs, come from a second model
+  written with that case analysis taken off.
+- Late clock-to-output. The model gives each output an early and a late
+  clock-to-output group. The early one equals the flat layout's path to the
+  picosecond, but the late one came out 0.5 to 6.1 ps above it at slow (0.5 to
+  3.9 at typical, 0.2 to 2.1 at fast). The difference is not the derates (the
+  model is the same without them), the coupling capacitance, the load index,
+  the clock pin's transition or the thread count, each of which was tried, and
+  it mostly goes away with ideal clocks. Where an output's latest and earliest
+  paths, clock path included, are one path, the corner has one delay for
+  them, so the late group is given the early group's tables. That held for all
+  103 outputs with an arc in ``func`` and ``bist`` and all 111 in ``shift``.
+
+The ``func`` and ``bist`` views came out the same but for the library name.
+The ``bist`` mode differs from ``func`` only at the synchronized copy of
+``bist_mode`` inside the block.
 
 Read-back
 ---------
 
-.. table:: Checks of ``make handoff-check``
+.. table:: Checks of ``make handoff-check`` (*views-1*)
 
    ========  =====================================================================  ======
    Check     What is compared                                                       Result
    ========  =====================================================================  ======
-   gds       One top cell ``venc`` with the DEF's die area, all 61 placed masters   pass
+   gds       One top cell ``venc`` with the DEF's die area, all 62 placed masters   pass
              with layout, 16 empty cells each empty in the kit's GDS too, nothing
              on TopVia2 or TopMetal2
    lef       Size 3288.96 x 1164.24 um, 215 signal pins with the DEF's shape,       pass
              layer and edge, the ten taps of ``signoff/venc.toml`` and of the
              grid's ``power_sources.toml`` each inside one supply pin, Metal1 to
              TopMetal1 closed over the outline, nothing on TopVia2 or TopMetal2
-   netlist   57,712 instances and 55,520 signal nets of the netlist against the     pass
-             DEF, pin by pin (fill left out of both)
+   netlist   59,129 instances and 56,943 signal nets of the netlist against the     pass
+             DEF, pin by pin
    sdc       Each mode: only SDC commands, no variable, expression or ``source``,   pass
              the case analysis of the mode's own file, read by OpenSTA with the
              netlist and no warning, ``check_setup`` clean, and worst setup and
              hold slack at each corner equal to that of the mode's own SDC
              within 0.5 ps (the largest difference was 0.0000 ns)
-   timing    The abstract and timing view under a generated top
+   timing    Each of the nine views with the abstract under a generated top         pass
              (``venc_top`` with one ``u_venc``) against the flat layout with the
-             same parasitics, port by port, within 10 ps; clock-to-output
-             falling from slow to typical to fast on all 103 outputs                pass
+             same mode's SDC and the same corner's SPEF, every port but the
+             clocks and supplies, within 5 ps; an output without an arc only
+             where the mode holds it constant; clock-to-output falling from
+             slow to typical to fast on every output of each mode
    ========  =====================================================================  ======
 
-In the timing comparison both sides get the resolved ``func`` constraints with
+In the timing comparison both sides get the mode's resolved constraints with
 every budget counted from the clock port, since the reference registers lie
-inside the block, and no driving cell. The top keeps the 5% derates, which
-then act on the view's clock-to-output arcs as they act on the flat paths.
-Without them at the top the outputs came out better than flat by the derate
-(67 ps of setup on ``ahb_rdata[0]`` at slow), and the inputs did not move,
-because setup and hold checks are not derated.
+inside the block, and no driving cell. The top leaves out every command that
+names a pin, cell, net or library cell inside the block. In ``shift`` the rows
+of ``scan_en`` and ``test_mode`` are timed on both sides with their case
+analysis taken off, as their arcs were written. The check also fails where a
+named port has no setup slack on either side: the asynchronous inputs, the
+BIST results and ``scan_in`` in ``func`` and ``bist``, and every scan port,
+``scan_en``, ``test_mode`` and ``rst_n`` in ``shift``.
 
-.. table:: Port slack of the flat layout and of the views in the top, ``func`` (ns)
+.. table:: Largest difference of the views from the flat layout, in ps (*views-1*)
 
-   ================  ======  =============  =============  =============
-   Port              Check   Slow           Typical        Fast
-   ================  ======  =============  =============  =============
-   ``pix_tdata[0]``  setup   6.268 / 0.0    5.744 / 0.0    5.482 / 0.0  
-   ``pix_tready``    setup   -0.088 / -2.5  1.869 / -0.3   2.965 / +0.1
-   ``bs_tdata[63]``  setup   0.842 / -1.5   2.070 / -1.2   2.745 / -0.9
-   ``bs_tready``     hold    -1.854 / 0.0   -1.176 / 0.0   -0.811 / 0.0  
-   ``ahb_wdata[0]``  hold    -0.126 / 0.0   -0.120 / 0.0   -0.111 / 0.0  
-   ``ahb_rdata[0]``  setup   5.502 / -0.7   6.035 / -0.1   6.333 / +0.2
-   ``bist_done``     setup   -0.147 / -3.3  1.491 / -0.7   2.407 / -0.5
-   ================  ======  =============  =============  =============
+   =========  ======  =================  ===================================  ===================================
+   Mode       Corner  Compared slacks    Setup                                Hold
+   =========  ======  =================  ===================================  ===================================
+   ``func``   slow    371                +1.6 (``bs_tdata[19]``)              -1.3 (``bs_tdata[10]``)
+   ``func``   typ.    371                +1.1 (``pix_tready``)                -1.5 (``pix_tready``)
+   ``func``   fast    371                +1.3 (``pix_tready``)                -1.2 (``pix_tready``)
+   ``shift``  slow    250                +1.6 (``bs_tdata[19]``)              -1.3 (``bs_tdata[0]``)
+   ``shift``  typ.    250                +1.0 (``pix_tready``)                -1.5 (``pix_tready``)
+   ``shift``  fast    250                +1.3 (``pix_tready``)                -1.2 (``pix_tready``)
+   ``bist``   slow    371                +1.6 (``bs_tdata[19]``)              -1.3 (``bs_tdata[10]``)
+   ``bist``   typ.    371                +1.1 (``pix_tready``)                -1.5 (``pix_tready``)
+   ``bist``   fast    371                +1.3 (``pix_tready``)                -1.2 (``pix_tready``)
+   =========  ======  =================  ===================================  ===================================
 
-Each cell gives the flat slack and then the views' difference from it in ps.
-Over every compared port (352 setup and hold slacks at each corner) the
-largest difference was 4.0 ps at slow (``bist_fail`` setup), 1.2 ps at typical
-and 1.2 ps at fast. The slacks here count from the clock port, so they carry
-the clock insertion delay (2.57 ns at slow, 1.09 ns at fast, from
-``make clock-report`` on the same layout) and are not the slack against the
-budgets. That is measured by ``make handoff-interface-slack`` and given in the
-integration notes.
+A positive difference is a view that is optimistic against the flat layout.
+The ``shift`` views time fewer slacks because every register takes its scan
+input there: ``pix_tdata``, the AHB inputs, ``bs_tready``, ``hresetn``,
+``bist_mode`` and ``bist_start`` have no path on either side.
+
+.. table:: Ports that the changes to the model moved, slow corner, setup slack in ns
+
+   ================  ======  =========  ===================  ===================
+   Port              Mode    Flat       Views, release 1.0   Views, *views-1*
+   ================  ======  =========  ===================  ===================
+   ``rst_n``         func    8.1417     10.3881              8.1417
+   ``hresetn``       func    8.2015     8.8558               8.2014
+   ``bist_mode``     func    7.8582     10.2502              7.8582
+   ``bist_start``    func    7.7777     10.1743              7.7777
+   ``scan_in[5]``    func    3.1060     3.7643               3.1060
+   ``scan_en``       shift   5.5518     none                 5.5511
+   ``test_mode``     shift   21.1993    none                 21.1990
+   ``scan_out[7]``   shift   18.2652    none                 18.2658
+   ``pix_tready``    func    1.1502     1.1463               1.1510
+   ================  ======  =========  ===================  ===================
+
+The release 1.0 column was read back with the same top from a ``func`` view
+that the release's own view script wrote on the same build. It is empty for
+``shift``, which had no view then. Before the late clock-to-output change, the ``shift`` view at slow was
+5.7 ps pessimistic at ``scan_out[7]`` setup (18.2595 ns), outside the 5 ps
+tolerance, and the largest difference of ``func`` at slow was 3.9 ps at
+``pix_tready`` setup.
 
 ``make handoff-check-negative`` showed each check failing once on a bad copy::
 
-    FAIL  slow pix_tdata[3] setup: flat 6.3014, views None
-    PASS: the check refused a timing view without the setup arc of pix_tdata[3]
+    FAIL  func_slow pix_tdata[3] setup: flat 6.34, views None
+    PASS: the check refused a func view without the setup arc of pix_tdata[3]
+    FAIL  shift_slow scan_out[3] setup: flat 19.566, views None
+    FAIL  shift_slow scan_out[3] hold: flat 3.5479, views None
+    FAIL  shift_slow scan_out[3] has no setup slack, which this mode must give it
+    FAIL  the views give clock-to-output for 110, 111 and 111 pins
+    PASS: the check refused a shift view without the clock-to-output arcs of scan_out[3]
+    FAIL  bist_fast bist_start setup: flat 8.3434, views 8.3374, difference -0.0060 ns
+    PASS: the check refused a bist view with the setup arc of bist_start 6 ps later
     Warning 363: venc_func.sdc line 679, pin 'u_bist_mode_sync.second$_DFF_P__renamed/Q' not found.
     PASS: the check refused an SDC that names a missing pin
     FAIL  .../negative/venc.v differs from the DEF in 3 lines
     PASS: the check refused a netlist without one tie cell
 
-``make handoff handoff-check NUM_CORES=4`` in a fresh clone of commit
-``fe0ee03`` with an empty build folder rebuilt the layout from synthesis and
-the views in 3 minutes 13 seconds and closed with
-``handoff-check: 5 passed, 0 failed``. Its layout had the same final key, and
-its timing views, netlist and ``func`` SDC were byte for byte those above.
+.. table:: Run times of *views-1* on four threads, two sessions at a time
+
+   ====================================================  ========  ============
+   Step                                                  Time      Peak memory
+   ====================================================  ========  ============
+   Extraction and the two scaled SPEFs                   5 s       0.4 GB
+   Resolved SDC of the three modes                       7 s       1.1 GB
+   Abstract and netlist                                  1 s       0.4 GB
+   Timing views of ``func``, three corners               22 s      0.6 GB
+   Timing views of ``shift``, three corners              9 s       0.5 GB
+   Timing views of ``bist``, three corners               21 s      0.6 GB
+   ``make handoff-check``                                30 s      0.9 GB
+   ``make handoff-check-negative``                       10 s
+   ====================================================  ========  ============
+
+A ``func`` or ``bist`` view takes longer than a ``shift`` view because its
+session writes the model six times, once for the whole block and once for each
+bounded input.
 
 What was not compared
 ---------------------
 
-- The asynchronous inputs (``rst_n``, ``hresetn``, ``bist_mode``,
-  ``bist_start``) are bounded by ``set_max_delay -ignore_clock_latency`` in the
-  flat layout, which a Liberty arc cannot express. The view gives them a
-  setup arc against their clock that includes the insertion delay, up to
-  2.2 ns apart from the flat figure.
-- The scan ports and ``test_mode`` carry no path in the ``func`` mode, and the
-  views are written in that mode only, so ``scan_out`` has no arc and
-  ``scan_in`` only the arcs of two chains that start on ``hclk`` flops. Scan
-  shift at the chip must be timed flat, with ``venc.v``, the SPEF and
-  ``venc_shift.sdc``. The ``bist`` mode has no view of its own either.
+- The read-back drives every input and clock pin with a transition of 0 and
+  loads every output with 0.01 pF, so it reads the first clock and input slew
+  of each table and one load. A trial outside ``make`` with 0.05 and 0.1 pF
+  on every output (``func``, slow) gave differences of 1.5 ps and 1.0 ps.
+- The arcs of the clock pins themselves (pulse width, minimum period, clock
+  tree paths) were not read back.
+- The bounded inputs' arcs come from ideal clocks, so they do not change with
+  the slew at the clock pin. Their flat bound changes with it only through the
+  leaf slew at the synchronizer, which was not measured.
+- The ``shift`` arcs of ``scan_en`` and ``test_mode`` were compared only with
+  both pins free together, not with one held and the other free. The view's
+  other arcs are written with both held. A trial outside ``make`` timed the
+  flat layout at slow in ``shift`` with both free: ``rst_n`` hold moved by
+  4.0 ps (-0.3228 to -0.3268 ns), ``scan_out`` took its worst path from
+  ``scan_en`` (5.5518 ns at ``scan_out[5]``), and no other port moved by more
+  than 0.4 ps.
 - The SDC check compares the worst setup and hold slack of each corner, not
   every endpoint.
 - The SPEF was compared with sign-off's own extraction only in total, not net
-  by net. On the closure layout (run ``closure-1``, views of ``make
-  handoff`` on the same build) the slow view holds 608.4 pF over 56,879 nets,
+  by net. On the closure layout the slow view holds 608.4 pF over 56,879 nets,
   and sign-off's slow parasitics 592.6 pF over 56,864 nets (529.1 pF at a unit
   of 1.12 pF). The fast view holds 478.0 pF against sign-off's 465.6 pF. Both
   are 2.7% higher than sign-off's.
@@ -158,28 +245,44 @@ What was not compared
 Weaknesses
 ----------
 
-- The timing views time ``func`` alone. Paths that only ``shift`` or ``bist``
-  sense at the ports are absent from them.
+- The timing views are not the model writer's output alone. The bounded
+  inputs, the ``shift`` enables and the late clock-to-output arcs are edited
+  as described above, and only the read-back shows that the edits agree with
+  the flat layout. Why the writer's late clock-to-output arcs stand up to
+  6 ps above the flat layout's path was not found.
+- The late clock-to-output edit holds only while each output has one path. An
+  output fed from two registers or through reconvergent logic keeps the
+  writer's late arc, and the 5 ps tolerance could then fail again.
+- The hand-off SDC is written for the flat layout. To time with the views, the
+  chip must drop the commands that name objects inside the block and the
+  ``-reference_pin`` options by hand, as the integration notes describe. No
+  SDC for the views alone is delivered.
 - The views do not model the block's input hold at the clock pin beyond what
-  the arcs give: relative to the clock pin an input needs up to 1.88 ns of hold
-  at slow (``pix_tdata[0]`` above), all of it from the insertion delay, so the
-  chip's tree must deliver ``clk`` early by that delay, as the integration
-  notes say.
+  the arcs give: relative to the clock pin an input needs up to 2.05 ns of
+  hold at slow (``scan_in[0]``, 1.98 ns for the pixel inputs), nearly all of
+  it from the insertion delay, so the chip's tree must deliver ``clk`` early by
+  that delay, as the integration notes say.
 - The resolved SDC names pins of flat instances with brackets and dollar signs
-  inside braces (``u_ahb.ahb_rdata[13]$_DFF_P_/CLK``). OpenSTA and the router
+  inside braces (``u_ahb.word_addr[6]$_DFFE_PP_/CLK``). OpenSTA and the router
   read them, and no other tool was tried.
-- ``build/flow/final`` still holds the flow's own abstract, views and single
-  SPEF from ``flow/views.tcl``. The hand-off files are those in
-  ``build/handoff``.
+- ``build/flow/final`` still holds the flow's own abstract, ``func`` views of
+  each corner and single SPEF from ``flow/views.tcl``. The hand-off files are
+  those in ``build/handoff``.
 
-Closure layout
---------------
+Earlier runs
+------------
 
-``make handoff`` and ``make handoff-check`` were run again on the build of
-the closure run (``closure-1``, commit ``ab25490``). The check ended with
-``handoff-check: 5 passed, 0 failed``. In a top with one instance of the
-block, the 352 port slacks of each corner agreed with the flat layout within
-3.9 ps at slow (``pix_tready`` setup), 1.5 ps at typical and 1.4 ps at fast.
-The views took 368 MB: GDS 82.0 MB, abstract 0.13 MB, netlist 7.8 MB, Liberty
-0.61 to 0.62 MB each, SPEF 91.9 MB each and SDC 0.09 MB each. The leakage in
-the views is 78.6 uW at slow, 16.2 uW at typical and 37.5 uW at fast.
+``handoff-1`` made the first views from layout ``final-0ad3cf0a099b`` (commit
+``31a5267``), with the scripts of commit ``ec159bf``. The views held ``func``
+alone, named by corner. In a top with one copy the 352 port slacks of each
+corner agreed with the flat layout within 4.0 ps at slow (``bist_fail``
+setup), 1.2 ps at typical and 1.2 ps at fast, against a tolerance of 10 ps. The
+asynchronous inputs and the scan ports were not compared. ``make handoff
+handoff-check NUM_CORES=4`` in a fresh clone of commit ``fe0ee03`` rebuilt the
+layout from synthesis and the views in 3 minutes 13 seconds.
+
+``closure-1`` ran the same checks on the closure build (commit ``ab25490``),
+and release 1.0 (commit ``c892a01``) on a byte-identical layout. Both ended
+with ``handoff-check: 5 passed, 0 failed``, the port slacks within 3.9 ps at
+slow (``pix_tready`` setup), 1.5 ps at typical and 1.4 ps at fast. The views
+then took 368 MB.

@@ -65,8 +65,8 @@ lists with their versions and steps.
 | `make ci` | The test command: sign-off of the sources, bench, coverage and mutants, the power-virus activity check, the flow through placement, equivalence, early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/venc.toml` and the project's own checks |
-| `make handoff` | The hand-off views (GDS, abstract, netlist, timing views, SPEF and SDC of each corner and mode) in `build/handoff` |
-| `make handoff-check` | Reads every hand-off view back against the DEF and the flat layout |
+| `make handoff` | The hand-off views in `build/handoff`: GDS, abstract, netlist, SPEF of each corner, SDC of each mode, and a timing view of each mode at each corner (`venc_func_slow.lib` to `venc_bist_fast.lib`) |
+| `make handoff-check` | Reads every hand-off view back against the DEF and the flat layout, each timing view in its mode within 5 ps |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed picture above |
 | `python3 tests/gen_cases.py` | Writes the testbench cases from the reference model |
