@@ -66,8 +66,8 @@ lists with their versions and steps.
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/venc.toml` and the project's own checks |
 | `make em-check` | Current density of every grid segment, via array and tap against the kit's limits at 1.2 times the power-virus power, from sign-off's current files (part of `make signoff`) |
-| `make handoff` | The hand-off views (GDS, abstract, netlist, timing views, SPEF and SDC of each corner and mode) in `build/handoff` |
-| `make handoff-check` | Reads every hand-off view back against the DEF, the flat layout and sign-off's parasitics |
+| `make handoff` | The hand-off views in `build/handoff`: GDS, abstract, netlist, SPEF of each corner, SDC of each mode, and a timing view of each mode at each corner (`venc_func_slow.lib` to `venc_bist_fast.lib`) |
+| `make handoff-check` | Reads every hand-off view back against the DEF, the flat layout and sign-off's parasitics, each timing view in its mode within 5 ps |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed picture above |
 | `python3 tests/gen_cases.py` | Writes the testbench cases from the reference model |
