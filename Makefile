@@ -679,11 +679,12 @@ HANDOFF_SPEF_DIR ?= $(HANDOFF)
 SPEF_TABLES ?= $(HANDOFF_CHECK)/spef
 SPEF_THRESHOLD_FF := 10
 SPEF_TOLERANCE := 0.01
+SPEF_CHECK_CORNERS ?= $(VIEW_CORNERS)
 
 handoff-check-spef: $(HANDOFF_STAMP)
 	@mkdir -p $(SPEF_TABLES)
-	@status=0; \
-	$(foreach corner,$(HANDOFF_CHECK_CORNERS),python3 scripts/spef_compare.py \
+	@$(if $(strip $(SPEF_CHECK_CORNERS)),,echo "FAIL  no corner to compare"; exit 1;) status=0; \
+	$(foreach corner,$(SPEF_CHECK_CORNERS),python3 scripts/spef_compare.py \
 	  $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF_SPEF_DIR)/$(TOP)_$(corner).spef \
 	  --threshold-ff $(SPEF_THRESHOLD_FF) --tolerance $(SPEF_TOLERANCE) --label $(corner) \
 	  --table $(SPEF_TABLES)/$(corner).txt || status=1;) \
@@ -695,7 +696,7 @@ handoff-check-spef-negative: $(HANDOFF_STAMP)
 	python3 tests/cases/spef_net_scaled.py $(HANDOFF)/$(TOP)_typical.spef "u_window.ws_ren[7]" 1.02 \
 	  $(HANDOFF_NEGATIVE)/spef/$(TOP)_typical.spef
 	@if $(MAKE) --no-print-directory handoff-check-spef HANDOFF_SPEF_DIR=$(HANDOFF_NEGATIVE)/spef \
-	    HANDOFF_CHECK_CORNERS=typical SPEF_TABLES=$(HANDOFF_NEGATIVE)/spef; then \
+	    SPEF_CHECK_CORNERS=typical SPEF_TABLES=$(HANDOFF_NEGATIVE)/spef; then \
 	  echo "FAIL: the check passed parasitics with u_window.ws_ren[7] 2% larger"; exit 1; \
 	else echo "PASS: the check refused parasitics with u_window.ws_ren[7] 2% larger"; fi
 
