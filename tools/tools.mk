@@ -24,3 +24,6 @@ SCAN_SIM_CMD = tools/scan_sim.sh
 
 # Power-virus activity inside the channel
 VIRUS_ACTIVITY_CMD = tools/virus_activity.sh
+
+# Activity of the power workloads in windows of RTL and netlist runs
+POWER_ACTIVITY_CMD = tools/power_activity.sh
