@@ -418,6 +418,148 @@ virus-activity-negative: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
 
 .PHONY: virus-activity virus-activity-negative
 
+# Power of the final layout with sign-off's parasitics at the typical and slow corners, for the power virus, the
+# sustained workload and an idle channel. Each workload runs on the RTL to find its window, then on the final
+# netlist, without cell delays, to write the window's activity.
+POWER_WORK := $(FINAL_WORK)/power
+POWER_WORKLOADS := virus sustained idle
+POWER_CORNERS := typical slow
+POWER_THREADS := 4
+POWER_MAX_UNANNOTATED_PCT := 1
+
+# Windows in pixel beats taken from the run's start: frame 1's first beat to frame 2's for the virus, macroblock
+# 32's to macroblock 96's for the sustained run. The idle window counts clk cycles.
+POWER_TOP_virus := venc_tb
+POWER_TOP_sustained := venc_tb
+POWER_TOP_idle := power_idle_tb
+POWER_ARGS_virus := +test=virus +power_from=8192 +power_to=16384
+POWER_ARGS_sustained := +test=sustained +power_from=8192 +power_to=24576
+POWER_ARGS_idle := +power_from=2000 +power_to=12000 +power_stop
+POWER_BENCH_venc_tb := tb/venc_tb.sv tests/power_window.sv tests/power_bind.sv
+POWER_BENCH_power_idle_tb := tests/power_idle_tb.sv tests/power_window.sv
+POWER_PASS_venc_tb := BENCH PASS
+POWER_PASS_power_idle_tb := POWER WINDOW PASS
+POWER_SOURCES := tests/power_window.sv tests/power_bind.sv tests/power_idle_tb.sv tb/venc_tb.sv
+POWER_ENV = SIM_EXE=$(SIM_EXE) THREADS=$(POWER_THREADS) MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
+
+# The power is reported by OpenROAD, the engine of sign-off's power check. The router's own STA gives the scan
+# flops' state-dependent clock-pin power about 16 mW less on the virus at the typical corner.
+POWER_EXE := openroad
+
+# The STA passes no activity through an SRAM's clocked DOUT arcs, so the DOUT pins would keep none. The power
+# reports therefore read copies of the SRAM Liberty with those arcs marked combinational, and with every
+# power table as it is.
+POWER_LIB_DIR := $(POWER_WORK)/lib
+POWER_LIBS_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach m,$(SRAMS),$(POWER_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
+POWER_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach m,$(SRAMS),$(POWER_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
+POWER_REPORTS := $(foreach w,$(POWER_WORKLOADS),$(foreach c,$(POWER_CORNERS),$(POWER_WORK)/$(w)_$(c).txt))
+POWER_TABLE := $(POWER_WORK)/power_table.rst
+
+.PHONY: power-table power-table-negative
+
+power-table: $(POWER_TABLE)
+
+$(POWER_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
+	@mkdir -p $(POWER_LIB_DIR)
+	sed 's/timing_type *: *rising_edge *;/timing_type : combinational ;/' $< > $@.tmp
+	@test "$$(grep -c 'timing_type : combinational ;' $@.tmp)" -gt 0 || { echo "FAIL: no clocked arc in $<"; exit 1; }
+	@mv $@.tmp $@
+
+# Find each window on the RTL, where the whole testbench run must pass
+$(POWER_WORK)/rtl_%/window.txt: $(RTL) $(POWER_SOURCES) $(POWER_ACTIVITY_CMD)
+	$(POWER_ENV) WORK=$(@D) SOURCES="$(POWER_BENCH_$(POWER_TOP_$*)) $(RTL)" TOP=$(POWER_TOP_$*) \
+	PASS_LINE="$(POWER_PASS_$(POWER_TOP_$*))" $(POWER_ACTIVITY_CMD) $(POWER_ARGS_$*)
+	@grep "^FIGURE power_" $(@D)/sim.log > $@.tmp
+	@test $$(wc -l < $@.tmp) -eq 6 || { echo "FAIL: no window in $(@D)/sim.log"; exit 1; }
+	@mv $@.tmp $@
+
+# Write the window's activity on the final netlist, which must open and close the window at the RTL's times
+$(POWER_WORK)/gate_%/activity.saif: $(POWER_WORK)/rtl_%/window.txt $(FINAL_STAMP)
+	$(POWER_ENV) WORK=$(@D) SOURCES="$(POWER_BENCH_$(POWER_TOP_$*)) $(FINAL)/venc.v" TOP=$(POWER_TOP_$*) \
+	PASS_LINE="POWER WINDOW PASS" SAIF=$@.tmp SAIF_SCOPE=$(POWER_TOP_$*).dut \
+	FROM_NS=$$(awk '$$2 == "power_activity_from_ns" { print $$3 }' $<) \
+	$(POWER_ACTIVITY_CMD) $(POWER_ARGS_$*) +power_stop \
+	  +power_from_ns=$$(awk '$$2 == "power_from_ns" { print $$3 }' $<) \
+	  +power_to_ns=$$(awk '$$2 == "power_to_ns" { print $$3 }' $<)
+	@mv $@.tmp $@
+
+# Give every cell pin the activity of its net
+$(POWER_WORK)/gate_%/pins.saif: $(POWER_WORK)/gate_%/activity.saif scripts/saif_pins.py
+	python3 scripts/saif_pins.py --saif $< --scope $(POWER_TOP_$*)/dut --def $(FINAL)/venc.def --out $@.tmp \
+	  > $(@D)/pins.log || { cat $(@D)/pins.log; exit 1; }
+	@cat $(@D)/pins.log
+	@mv $@.tmp $@
+
+# Clock network and port loads from the functional constraints
+$(POWER_WORK)/setup/clock_cells.txt $(POWER_WORK)/setup/ports.sdc &: $(FINAL_STAMP) scripts/power_setup.tcl \
+    $(POWER_LIBS_typical) $(SDC_SOURCES)
+	@mkdir -p $(POWER_WORK)/setup
+	LEFS="$(LEFS)" LIBS="$(POWER_LIBS_typical)" DEF=$(FINAL)/venc.def MODE_SDC=$(SDC_func) \
+	OUT_CLOCKS=$(POWER_WORK)/setup/clock_cells.txt OUT_PORTS=$(POWER_WORK)/setup/ports.sdc \
+	$(POWER_EXE) -exit -no_init -threads $(POWER_THREADS) scripts/power_setup.tcl > $(POWER_WORK)/setup/setup.log 2>&1 \
+	  || { tail -20 $(POWER_WORK)/setup/setup.log; exit 1; }
+	@grep -E "^(Clock network|Port drivers)" $(POWER_WORK)/setup/setup.log
+
+# Power of one workload at one corner, as in virus_typical
+POWER_REPORT_ENV = LEFS="$(LEFS)" DEF=$(FINAL)/venc.def MAX_UNANNOTATED_PCT=$(POWER_MAX_UNANNOTATED_PCT) \
+    CLOCK_CELLS=$(POWER_WORK)/setup/clock_cells.txt PORTS_SDC=$(POWER_WORK)/setup/ports.sdc
+
+define power_report
+$(POWER_WORK)/%_$(1).txt: $(POWER_WORK)/gate_%/pins.saif $(POWER_WORK)/setup/clock_cells.txt \
+    $(POWER_WORK)/setup/ports.sdc scripts/power_report.tcl $(POWER_LIBS_$(1))
+	@echo "Power of $$* at the $(1) corner"
+	@start=$$$$(date +%s); \
+	$$(POWER_REPORT_ENV) WORKLOAD=$$* CORNER=$(1) LIBS="$(POWER_LIBS_$(1))" \
+	SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef SAIF=$$< SAIF_SCOPE=$$(POWER_TOP_$$*)/dut OUT=$$@ \
+	$(POWER_EXE) -exit -no_init -threads $(POWER_THREADS) scripts/power_report.tcl > $(POWER_WORK)/$$*_$(1).log 2>&1 \
+	  || { tail -20 $(POWER_WORK)/$$*_$(1).log; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(POWER_WORK)/$$*_$(1).seconds
+	@grep -E "^(Activity of|total|clock|macro) " $(POWER_WORK)/$$*_$(1).log
+endef
+$(foreach corner,$(POWER_CORNERS),$(eval $(call power_report,$(corner))))
+
+# Keep each run's files, which make would otherwise take for intermediate ones
+.SECONDARY: $(foreach w,$(POWER_WORKLOADS),$(POWER_WORK)/rtl_$(w)/window.txt $(POWER_WORK)/gate_$(w)/activity.saif \
+    $(POWER_WORK)/gate_$(w)/pins.saif)
+
+$(POWER_TABLE): $(POWER_REPORTS) scripts/power_table.py
+	python3 scripts/power_table.py --work $(POWER_WORK) --workloads $(POWER_WORKLOADS) --corners $(POWER_CORNERS) \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with changes')" \
+	  --layout $(notdir $(FINAL_WORK)) --out $@.tmp
+	@mv $@.tmp $@
+
+# An activity file with an empty window, one without a fiftieth of the cells, a missing activity file and a
+# missing report must each fail
+POWER_NEGATIVE := $(POWER_WORK)/negative
+
+power-table-negative: $(POWER_TABLE)
+	@rm -rf $(POWER_NEGATIVE) && mkdir -p $(POWER_NEGATIVE)
+	python3 tests/cases/saif_window_emptied.py $(POWER_WORK)/gate_virus/activity.saif $(POWER_NEGATIVE)/empty.saif
+	@if python3 scripts/saif_pins.py --saif $(POWER_NEGATIVE)/empty.saif --scope venc_tb/dut --def $(FINAL)/venc.def \
+	    --out $(POWER_NEGATIVE)/empty_pins.saif; then \
+	  echo "FAIL: the pin activity was written from an empty window"; exit 1; \
+	else echo "PASS: no pin activity from an empty window"; fi
+	python3 tests/cases/saif_cells_dropped.py $(POWER_WORK)/gate_virus/pins.saif 50 $(POWER_NEGATIVE)/dropped.saif
+	@for case in dropped.saif missing.saif; do \
+	  if $(POWER_REPORT_ENV) WORKLOAD=virus CORNER=typical LIBS="$(POWER_LIBS_typical)" \
+	      SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_typical).spef SAIF=$(POWER_NEGATIVE)/$$case \
+	      SAIF_SCOPE=venc_tb/dut OUT=$(POWER_NEGATIVE)/$$case.txt \
+	      $(POWER_EXE) -exit -no_init -threads $(POWER_THREADS) scripts/power_report.tcl > $(POWER_NEGATIVE)/$$case.log 2>&1; then \
+	    echo "FAIL: the report gave a power from $$case"; exit 1; \
+	  else grep "POWER REPORT FAIL" $(POWER_NEGATIVE)/$$case.log; echo "PASS: no power from $$case"; fi; \
+	done
+	@for file in $(foreach w,$(POWER_WORKLOADS),rtl_$(w)/window.txt rtl_$(w)/sim.log gate_$(w)/sim.log \
+	    gate_$(w)/seconds.txt) $(notdir $(POWER_REPORTS)) $(notdir $(POWER_REPORTS:.txt=.seconds)); do \
+	  mkdir -p $(POWER_NEGATIVE)/work/$$(dirname $$file) && cp $(POWER_WORK)/$$file $(POWER_NEGATIVE)/work/$$file; \
+	done
+	@rm $(POWER_NEGATIVE)/work/idle_slow.txt
+	@if python3 scripts/power_table.py --work $(POWER_NEGATIVE)/work --workloads $(POWER_WORKLOADS) \
+	    --corners $(POWER_CORNERS) --commit none --layout none --out $(POWER_NEGATIVE)/table.rst; then \
+	  echo "FAIL: the table was written without the idle report at the slow corner"; exit 1; \
+	else echo "PASS: no table without the idle report at the slow corner"; fi
+
 # Simulate the final netlist at sign-off
 FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
     SCAN_NETLIST=$(FINAL)/venc.v SCAN_WORK=$(FINAL_WORK)/scan_sim
