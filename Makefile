@@ -492,11 +492,12 @@ $(POWER_WORK)/gate_%/pins.saif: $(POWER_WORK)/gate_%/activity.saif scripts/saif_
 	@cat $(@D)/pins.log
 	@mv $@.tmp $@
 
-# Clock network and port loads from the functional constraints
+# Clock network and port loads from the functional constraints, with the kit's SRAM Liberty, whose DOUT pins
+# carry no clock
 $(POWER_WORK)/setup/clock_cells.txt $(POWER_WORK)/setup/ports.sdc &: $(FINAL_STAMP) scripts/power_setup.tcl \
-    $(POWER_LIBS_typical) $(SDC_SOURCES)
+    $(SDC_SOURCES)
 	@mkdir -p $(POWER_WORK)/setup
-	LEFS="$(LEFS)" LIBS="$(POWER_LIBS_typical)" DEF=$(FINAL)/venc.def MODE_SDC=$(SDC_func) \
+	LEFS="$(LEFS)" LIBS="$(LIBS_typical)" DEF=$(FINAL)/venc.def MODE_SDC=$(SDC_func) \
 	OUT_CLOCKS=$(POWER_WORK)/setup/clock_cells.txt OUT_PORTS=$(POWER_WORK)/setup/ports.sdc \
 	$(POWER_EXE) -exit -no_init -threads $(POWER_THREADS) scripts/power_setup.tcl > $(POWER_WORK)/setup/setup.log 2>&1 \
 	  || { tail -20 $(POWER_WORK)/setup/setup.log; exit 1; }
@@ -551,7 +552,7 @@ power-table-negative: $(POWER_TABLE)
 	  else grep "POWER REPORT FAIL" $(POWER_NEGATIVE)/$$case.log; echo "PASS: no power from $$case"; fi; \
 	done
 	@for file in $(foreach w,$(POWER_WORKLOADS),rtl_$(w)/window.txt rtl_$(w)/sim.log gate_$(w)/sim.log \
-	    gate_$(w)/seconds.txt) $(notdir $(POWER_REPORTS)) $(notdir $(POWER_REPORTS:.txt=.seconds)); do \
+	    gate_$(w)/pins.log gate_$(w)/seconds.txt) $(notdir $(POWER_REPORTS)) $(notdir $(POWER_REPORTS:.txt=.seconds)); do \
 	  mkdir -p $(POWER_NEGATIVE)/work/$$(dirname $$file) && cp $(POWER_WORK)/$$file $(POWER_NEGATIVE)/work/$$file; \
 	done
 	@rm $(POWER_NEGATIVE)/work/idle_slow.txt
