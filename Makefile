@@ -443,7 +443,7 @@ POWER_SOURCES := tests/power_window.sv tests/power_bind.sv tests/power_idle_tb.s
 POWER_ENV = SIM_EXE=$(SIM_EXE) THREADS=$(POWER_THREADS) MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
 
 # The power is reported by OpenROAD, the engine of sign-off's power check. The router's own STA gives the scan
-# flops' state-dependent clock-pin power about 16 mW less on the virus at the typical corner.
+# flops' state-dependent internal power about 16 mW less on the virus at the typical corner.
 POWER_EXE := openroad
 
 # The STA passes no activity through an SRAM's clocked DOUT arcs, so the DOUT pins would keep none. The power

@@ -122,7 +122,7 @@ low.
 The same report script run through the router's STA (``OPENROAD_EXE``) on the
 same virus activity gave 144.36 mW, all but 0.06 mW of the difference being the
 internal power of the scan flops (27.57 against 43.71 mW for the registers).
-That engine weighs the flops' state-dependent clock-pin power differently, so
+That engine weighs the flops' state-dependent internal power differently, so
 the reports run in OpenROAD, which sign-off uses.
 
 Negative test
