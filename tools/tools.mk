@@ -24,3 +24,6 @@ SCAN_SIM_CMD = tools/scan_sim.sh
 
 # Power-virus activity inside the channel
 VIRUS_ACTIVITY_CMD = tools/virus_activity.sh
+
+# Clock gates closing in the idle channel
+GATING_CHECK_CMD = tools/gating_check.sh
