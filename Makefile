@@ -418,6 +418,32 @@ virus-activity-negative: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
 
 .PHONY: virus-activity virus-activity-negative
 
+# Clock gates closing in the idle channel, seen inside it: after the power-up reset, after the sustained run's last
+# frame and after every idle period of the sustained and register runs. The register run clears STRESS while idle.
+GATING_WORK ?= build/gating_check
+GATING_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/gating_probe.sv GATES=12 QUIET_CYCLES=100
+
+gating-check: $(RTL) tb/venc_tb.sv tests/gating_probe.sv
+	$(GATING_ENV) RTL="$(RTL)" RUNS="sustained:2 ahb:1" WORK=$(GATING_WORK) $(GATING_CHECK_CMD)
+
+# Copies of the RTL with the quantizer gate's test enable, the window's clock request or the quantizer's clock
+# request at 1 must each fail the sustained run
+GATING_NEGATIVE := $(GATING_WORK)-negative
+GATING_CHANGES := quant_test_enable window_request quant_request
+
+gating-check-negative: $(RTL) tb/venc_tb.sv tests/gating_probe.sv tests/cases/gating_mutants.py
+	python3 tests/cases/gating_mutants.py rtl $(GATING_NEGATIVE)
+	@status=0; \
+	for change in $(GATING_CHANGES); do \
+	  if $(GATING_ENV) RTL="$$(ls $(GATING_NEGATIVE)/$$change/*.v)" RUNS="sustained:2" \
+	      WORK=$(GATING_NEGATIVE)/$$change/sim $(GATING_CHECK_CMD); then \
+	    echo "FAIL: the check passed the copy with $$change"; status=1; \
+	  else echo "PASS: the check refused the copy with $$change"; fi; \
+	done; \
+	exit $$status
+
+.PHONY: gating-check gating-check-negative
+
 # Simulate the final netlist at sign-off
 FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
     SCAN_NETLIST=$(FINAL)/venc.v SCAN_WORK=$(FINAL_WORK)/scan_sim
@@ -643,7 +669,7 @@ handoff-check-negative: $(HANDOFF_STAMP)
 
 # Continuous integration: the sources and bench, then the flow through placement and its checks
 CI_OUT := build/ci
-CI_STEPS := ci-function virus-activity virus-activity-negative place equiv ci-early check-floorplan check-floorplan-negative
+CI_STEPS := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early check-floorplan check-floorplan-negative
 
 .PHONY: ci ci-function ci-early
 ci:

@@ -606,6 +606,92 @@ fall, so a fabric reset in mid-access cannot change a setting.
 The exact behaviour at the ports around each reset is given in the interface
 description (VENC interface, Resets).
 
+Clock gating
+~~~~~~~~~~~~
+
+Each gate is a latch clock gate (``sg13g2_slgcp_1``) whose latch is open
+while ``clk`` is low, so the gate passes a rising edge of ``clk`` exactly when
+its enable was high in the cycle before that edge. The enable is the unit's
+own request ORed with the common opening, which is the synchronized core
+reset, ``bist_hold`` or ``STRESS``. ``bist_hold`` rises with the synchronized
+``bist_mode`` and falls once ``BIST_EN`` has been low for a cycle. ``scan_en``
+drives the test enable of every gate, so that scan shift clocks every flop.
+
+A unit is idle when it has no work in flight and nothing is offered to it.
+Once the common opening is low and the unit has gone idle, its gate passes at
+most the number of edges given below, counted from the edge after which the
+unit is idle, and then stays closed until the unit gets work again. Where the
+opening ends after the unit went idle, the count runs from the last edge of
+the opening, and the larger of the two counts applies. A count of 0 means that
+the request falls in the cycle in which the unit goes idle, so the latch
+blocks the next edge. Each count comes from the request terms that outlast
+the idle state.
+
+.. table:: Edges that a gate passes once its unit is idle
+
+   =====================  ==========================================  =====  =======  ========================================
+   Unit                   Idle when                                   After  After    Request terms that outlast idle
+                                                                      idle   opening
+   =====================  ==========================================  =====  =======  ========================================
+   Pixel input            It reports idle, takes no beat and          0      0        None
+                          ``pix_tready`` needs no change
+   DCT                    It reports idle and no sample pair arrives  0      0        None
+   Analyzer               No coefficient pair and no quantizer-table  4      0        Its pipeline: two stages after every
+                          write arrive                                                pair, and two more that write the
+                                                                                      record after a macroblock's last pair
+   Coefficient window     It reports idle and no macroblock start,    0      1        The SRAM enables, which follow
+                          frame close, coefficient pair, record,                      ``STRESS`` one cycle late
+                          window take, window done or read request
+                          arrives
+   Rate controller        It reports idle, no window is offered and   0      0        None
+                          no coded count arrives
+   Quantizer              It reports idle and no scale and no table   0      1        The table SRAM enable, which follows
+                          access arrive                                               ``STRESS`` one cycle late
+   Run-level coder        It reports idle and no group is offered     0      0        None
+   Variable-length coder  It reports idle and no event and no table   0      1        The code-table SRAM enables, which
+                          access arrive                                               follow ``STRESS`` one cycle late
+   Packer                 It reports idle and no codeword is offered  0      0        None
+   Output FIFO            It reports idle and no word is offered      0      1        The read enable, which follows
+                                                                                      ``STRESS`` one cycle late
+   Register bank          The crossing's request and acknowledge are  0      1        ``core_in_reset``, which falls one
+                          low and no table access or status event                     edge after the core reset ends
+                          is pending
+   Memory BIST            The synchronized ``bist_mode`` is low       0      1        ``hold_last`` and ``hold_settled``,
+                                                                                      one edge after ``bist_hold`` falls
+   =====================  ==========================================  =====  =======  ========================================
+
+The units that report idle are the nine whose ``idle`` outputs make up the
+``IDLE`` status bit. Every other term of their requests is work in flight or
+an input that offers work, and the request terms that follow a read, a write
+or a table access are covered by the unit's own idle state until they fall.
+A change of ``ENABLE`` or of the window's credit while the pixel input waits
+at a macroblock boundary reaches ``pix_tready`` at the next edge, and the unit
+counts as busy in that cycle. ``bist_hold`` is still high in the first cycle
+after the synchronized ``bist_mode`` falls, so the BIST always goes idle inside
+the opening, and only its count after the opening applies.
+
+No gate is kept open while its unit is idle in the ``func`` mode. The common
+opening and the test enable keep every gate open on purpose. The core reset
+does so because a synchronous reset needs clock edges, and ``bist`` mode
+because the BIST and the ``DOUT`` registers of every SRAM must capture.
+``STRESS`` does so for the power virus (see Power virus), and scan shift so
+that every chain shifts.
+
+``make gating-check`` binds a probe (``tests/gating_probe.sv``) into the
+channel and runs ``+test=sustained`` and ``+test=ahb`` with
+``+quiet_cycles=100``, which holds every input quiet for 100 cycles after the
+power-up reset and after the sustained run's last frame. The probe counts the
+edges that each gate passes in every idle period of both runs and fails a
+count above the table. At the end of each quiet period every unit must be
+idle. The register run sets and clears ``STRESS`` while the channel is idle,
+which gives the counts after the opening. ``make gating-check-negative`` runs
+the sustained run on three copies of the RTL, with the quantizer gate's test
+enable, the window's request or the quantizer's request held at 1, and each
+must fail. In the run of ``make gating-check`` at the commit that adds it,
+every gate closed within its counts, and every count of the table was reached
+except the BIST's. That one is not reached because every BIST run of the
+testbench ends under ``STRESS`` or a core reset.
+
 Modes
 -----
 
@@ -1002,7 +1088,8 @@ and the content's seed in the model.
 
 The 40-cycle turnaround is asserted in the RTL in every run. ``make
 virus-activity`` checks the power-virus window inside the channel (see Power
-virus). The netlist checks
+virus), and ``make gating-check`` the closing of every clock gate (see Clock
+gating). The netlist checks
 are ``make xprop-sim`` (no control output unknown after reset, started with
 every clock gate closed) and ``make scan-sim`` (a pattern shifted through all
 eight chains).

@@ -1149,6 +1149,7 @@ module venc_tb;
         $display("FIGURE cycles_per_mb %0.2f", cycles_per_mb);
         if (cycles_per_mb > 256.0)
             fail($sformatf("%0.2f cycles per macroblock, above 256", cycles_per_mb));
+        hold_quiet("after the last frame");
     endtask
 
     // Limits of the power-virus window: two windows of the steady state in 8,304 cycles, and a word at least
@@ -2077,6 +2078,26 @@ module venc_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Quiet periods
+    // ------------------------------------------------------------------
+
+    // With +quiet_cycles=N the bench drives nothing for N cycles after the power-up reset and after the sustained
+    // run, so that the clock-gate probe can see every gate close. The flag changes on a falling edge of clk.
+    int quiet_cycles = 0;
+    bit quiet = 1'b0;
+
+    task automatic hold_quiet(input string what);
+        if (quiet_cycles > 0) begin
+            @(negedge clk);
+            $display("%s: quiet for %0d cycles %s, cycle %0d", test_name, quiet_cycles, what, clk_cycle);
+            quiet = 1'b1;
+            repeat (quiet_cycles) @(negedge clk);
+            quiet = 1'b0;
+            repeat (2) @(negedge clk);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------
 
@@ -2084,6 +2105,7 @@ module venc_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "smoke";
         $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, HCLK_PERIOD_NS);
+        void'($value$plusargs("quiet_cycles=%d", quiet_cycles));
 
         // Reset from the start for exactly the minimum length, so that the random start of a netlist run is
         // cleared by the shortest reset allowed. The reset run takes hresetn and then rst_n alone, the register
@@ -2117,6 +2139,7 @@ module venc_tb;
                 hresetn = 1'b1;
             end
         endcase
+        hold_quiet("after the power-up reset");
         repeat (4) @(posedge clk);
         monitor_on = 1'b1;
         wait_ready("power-up reset");
