@@ -649,6 +649,16 @@ module venc #(
     wire       turn_start = q_valid & q_ready & (q_kind != 2'd1) & turn_at_start;
     wire       turn_open = (turn_rises != 3'd0) & (turn_ends != 3'd0);
 
+    // Check only after a core reset has been seen, so that a random start stays quiet
+    reg turn_checking;
+
+    initial turn_checking = 1'b0;
+
+    always @(posedge clk) begin
+        if (core_rst === 1'b1)
+            turn_checking <= 1'b1;
+    end
+
     always @(posedge clk) begin
         if (core_rst) begin
             turn_valid_last <= 1'b0;
@@ -668,7 +678,7 @@ module venc #(
                 turn_cycles <= 6'd0;
             else
                 turn_cycles <= turn_cycles + 6'd1;
-            if (turn_open)
+            if (turn_checking && turn_open)
                 assert (turn_cycles < (turn_start ? 6'd40 : 6'd39))
                     else $error("window turnaround passes 40 cycles");
         end

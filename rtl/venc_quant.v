@@ -213,8 +213,18 @@ module venc_quant (
             side_pipe[d] <= side_pipe[d-1];
     end
 
+    // Check only after a core reset has been seen, so that a random start stays quiet
+    reg checking;
+
+    initial checking = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst)
+        if (rst === 1'b1)
+            checking <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (checking && rst === 1'b0)
             assert (wrd_valid == read_pipe[RETURN-1])
                 else $error("%m: coefficient word outside the expected read latency");
     end
