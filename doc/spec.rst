@@ -972,9 +972,11 @@ model's stream and the status bits at the end of each case.
                              below the guarantee's minimum size that overrun, taken after a
                              change of settings during the first frame, a rate-controlled
                              frame whose last window is underestimated by more than a quarter,
-                             which arrives complete with blocks ended early, and the first three
-                             windows of a frame of 263,168 words and 8,400 macroblocks, whose
-                             ``LEFT`` stays above 2^24 and still sets base scale 2. Then frames
+                             which arrives complete with blocks ended early, and a frame of
+                             264,192 words and 8,100 macroblocks that the next frame closes after
+                             56. Every word of its four windows and its padding is checked,
+                             ``LEFT`` stays above 2^24 in each window, and the three full
+                             windows still set base scale 2. Then frames
                              of a flat macroblock and one of activity 2^k (k from 0 to 17),
                              whose scales must move off the base, and a frame whose copied
                              factors are all 0 and whose budget passes the estimate by 40 bits,

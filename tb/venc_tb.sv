@@ -6,7 +6,7 @@ module venc_tb;
 
     // Case storage
     localparam int BEAT_SLOTS  = 65536;
-    localparam int WORD_SLOTS  = 65536;
+    localparam int WORD_SLOTS  = 524288;
     localparam int WRITE_SLOTS = 4096;
     localparam int OP_SLOTS    = 4096;
     localparam int MB_SLOTS    = 256;
@@ -1951,33 +1951,12 @@ module venc_tb;
                         "end-of-block entry after a refused write");
     endtask
 
-    // Play the first windows of a frame too long to send, compare the words they fill, see that no other word
-    // follows while the frame waits for macroblocks, and reset the core
-    task automatic run_first_windows(input string name);
-        reset_pulse(1'b1, 1'b0);
-        wait_ready({"rst_n before ", name});
-        check_reset_values({"before ", name});
-        load_case(name);
-        run_writes(1'b0, 1'b0, 1'b0, {name, " setup"});
-        check_settings({name, " setup"});
-        pix_hold_beat = -1;
-        stream_start(0, beat_count, 0, word_count, 0);
-        while (pix_next < pix_end || word_next < word_end)
-            @(posedge clk);
-        repeat (1000) @(posedge clk);
-        $display("%s: %s, %0d words of the open frame seen, none after them, cycle %0d", test_name, name,
-                 words_taken, clk_cycle);
-        pix_run = 1'b0;
-        reset_pulse(1'b1, 1'b0);
-        wait_ready({"rst_n after ", name});
-        check_reset_values({"after ", name});
-    endtask
-
     // The rate case, a rate-controlled frame whose last window is underestimated by more than a quarter, a
     // refused end-of-block write in a busy frame, and a frame of more than 2^24 bits. With +case=NAME only that
     // case is played.
     task automatic test_rate();
         string name;
+        run_limit = 500000;
         if ($value$plusargs("case=%s", name)) begin
             run_corner(name);
             return;
@@ -1985,7 +1964,7 @@ module venc_tb;
         run_case("rate", 1'b0);
         run_corner("rate_tail");
         run_corner("guarantee_zero", 1'b1);
-        run_first_windows("rate_large");
+        run_corner("rate_large");
         run_corner("rate_sums");
         run_corner("rate_copy");
     endtask

@@ -735,11 +735,11 @@ def make_corner_records(trial_scales):
 
 def make_rate_large(trial_scales):
     # Take a frame of more than 2^24 bits, so that LEFT reaches its top digit in every window's budget, and so many
-    # macroblocks that each window's share still sets a middle base scale. The testbench sends the first three
-    # windows, compares the words that they fill, and then resets the core, so only those words are kept. In the
-    # model a one-macroblock frame closes the frame early.
-    frame_words = (1 << 18) + 1024
-    macroblocks = CameraPicture(16, 3, seed=53).macroblocks()
+    # macroblocks that each full window's share still sets a middle base scale. The next frame starts after three
+    # and a half windows, which closes the first frame early, so the testbench sees every window and the padding to
+    # the frame's end without sending thousands of macroblocks.
+    frame_words = (1 << 18) + 2048
+    macroblocks = CameraPicture(16, 4, seed=53).macroblocks()[:56]
     for frame_mbs in range(6000, 12000, 50):
         case = Case("rate_large")
         case.setup = table_writes() + settings_writes(frame_mbs, frame_words, model.CTRL_ENABLE)
@@ -751,23 +751,22 @@ def make_rate_large(trial_scales):
             break
     else:
         raise AssertionError("no frame count gives middle base scales")
-    assert all(w["left"] >= 1 << 24 for w in report["windows"][:3]) and report["closed_early"]
+    assert [w["macroblocks"] for w in report["windows"]] == [16, 16, 16, 8]
+    assert all(w["left"] >= 1 << 24 for w in report["windows"]) and report["closed_early"]
     assert not report["ended_blocks"] and not report["overrun"]
-    kept = report["kept_bits"] // 64
 
-    # Check that a budget computed from LEFT without its top six bits changes the kept words
+    # Check that a budget computed from LEFT without its top six bits changes the stream
     budget = model.window_budget
     try:
         model.window_budget = lambda left, mbs, window: budget(left & ((1 << 24) - 1), mbs, window)
-        cut = case.run(trial_scales, lambda e: None).output[:kept]
+        cut = case.run(trial_scales, lambda e: None).output
     finally:
         model.window_budget = budget
-    assert cut != encoder.output[:kept], "LEFT cut to 24 bits is not seen"
+    assert cut != encoder.output, "LEFT cut to 24 bits is not seen"
 
-    case.beats = case.beats[:256 * 48]
-    encoder.output = encoder.output[:kept]
-    print("  rate_large: %d words and %d macroblocks a frame, %d words kept, bases %s" % (
-        frame_words, frame_mbs, kept, "/".join(str(w["base"]) for w in report["windows"][:3])), flush=True)
+    print("  rate_large: %d words and %d macroblocks a frame, closed after %d, bases %s" % (
+        frame_words, frame_mbs, report["macroblocks"], "/".join(str(w["base"]) for w in report["windows"])),
+        flush=True)
     return case
 
 
