@@ -62,7 +62,7 @@ lists with their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the sources, bench, coverage and mutants, the power-virus activity check, the flow through placement, equivalence, early sign-off and the floorplan check |
+| `make ci` | The test command: sign-off of the sources, bench, coverage and mutants, the power-virus activity check, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/venc.toml` and the project's own checks |
 | `make handoff` | The hand-off views (GDS, abstract, netlist, timing views, SPEF and SDC of each corner and mode) in `build/handoff` |
