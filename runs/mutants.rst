@@ -3,36 +3,44 @@ Mutants
 
 The mutant check of sign-off was run in three draws on the RTL that holds the
 frame-size guarantee, the ``SHORTENED`` bit and the 18-bit ``ACT``. Each draw
-was run once with the testbench of commit c7ba58b (before) and once with that
-of commit 3e5d45b (after), each with its own output folder:
+was run with the testbench of four commits, each run with its own output
+folder: c7ba58b and 3e5d45b, before and after the tests for the first
+survivors, then 432ab06 (release 1.0, after the BIST stop test) and cac8722,
+which checks every window of the large-frame rate case and guards two RTL
+assertions by the first core reset. The last two were run as
 
 .. code-block:: sh
 
-   signoff run signoff/venc.toml --only mutants -j 4 --out build/so-mut
-   signoff run signoff/venc.toml --only mutants -j 4 --seed 2 --out build/so-mut-s2
-   signoff run signoff/venc.toml --only mutants -j 4 --seed 3 --out build/so-mut-s3
+   signoff run signoff/venc.toml --only mutants -j 4 --out build/mutants-default
+   signoff run signoff/venc.toml --only mutants -j 4 --seed 2 --out build/mutants-seed2
+   signoff run signoff/venc.toml --only mutants -j 4 --seed 3 --out build/mutants-seed3
 
 The bars are 26 of 30 mutants over all modules (85%) and 14 of 20 in control
 logic (70%). A mutant that sign-off proves equivalent or sets aside is drawn
 again, so every draw counts 30 and 20.
 
-.. table:: Caught mutants by draw
+.. table:: Caught mutants by draw and testbench commit, all modules and control logic
 
-   =======  ===========  ===============  ===========  ===============
-   Draw     All, before  Control, before  All, after   Control, after
-   =======  ===========  ===============  ===========  ===============
-   Default  29 of 30     18 of 20         30 of 30     18 of 20
-   Seed 2   25 of 30     15 of 20         26 of 30     17 of 20
-   Seed 3   28 of 30     18 of 20         30 of 30     19 of 20
-   =======  ===========  ===============  ===========  ===============
+   =======  ============  ============  ============  ============
+   Draw     c7ba58b       3e5d45b       432ab06       cac8722
+   =======  ============  ============  ============  ============
+   Default  29/30, 18/20  30/30, 18/20  30/30, 18/20  30/30, 18/20
+   Seed 2   25/30, 15/20  26/30, 17/20  26/30, 17/20  26/30, 17/20
+   Seed 3   28/30, 18/20  30/30, 19/20  30/30, 19/20  30/30, 19/20
+   =======  ============  ============  ============  ============
 
-Before the new tests the seed-2 draw failed the first bar::
+Before the tests for the first survivors the seed-2 draw failed the first
+bar::
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
 
-and after them it passes::
+and after them it passes, as it still does at cac8722::
 
-   all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The draws of 432ab06 and cac8722 have the same survivors under the same
+numbers. Playing the whole large-frame case caught no further mutant of the
+three draws.
 
 Caught by new tests
 -------------------
@@ -84,23 +92,46 @@ Survivors that remain
    Seed 2   16      Address bit 6 of window SRAM B2 inverted             Reads and writes move alike, so the SRAM holds the same
                                                                          data at other words. The BIST uses its own address pins.
    Seed 2   19      Test enable of the quantizer's clock gate stuck at   The gate stays open, which changes the power only.
-                    1
+                    1                                                    ``make gating-check`` catches it.
    Seed 2   90      Code-table read enable high during a host write      The read data of a write cycle is not used.
    Seed 2   96      Code-table address loaded without ``accept``         The SRAM reads that address only when the lookup is
                                                                          accepted, and then with the same address.
    Seed 2   100     Window's clock request stuck at 1                    The gate stays open, which changes the power only.
+                                                                         ``make gating-check`` catches it.
    Seed 3   108     Quantizer's clock request stuck at 1                 The gate stays open, which changes the power only.
+                                                                         ``make gating-check`` catches it.
    =======  ======  ===================================================  ==========================================================
 
-The three gate mutants (19, 100 and 108) show that nothing checks a clock gate
-closing when its unit is idle. The power-virus probe checks only that every
-gate is open. A check of idle gating would need a probe inside the design, as
-the testbench does not reach there.
+Clock-gate mutants
+------------------
+
+The three gate mutants (19, 100 and 108) showed that nothing checked a clock
+gate closing when its unit is idle, since the power-virus probe checks only
+that every gate is open. ``make gating-check`` now binds a probe into the
+channel that counts the edges each gate passes once its unit is idle, against
+the counts of the specification (VENC channel specification, Clock gating).
+``make gating-check-negative`` makes each of the three changes by hand on a
+copy of the RTL (``tests/cases/gating_mutants.py``), and each copy fails::
+
+   ERROR: tests/gating_probe.sv:87: gating probe: the quantizer gate passed edge 15, 2 edges after the unit went idle at edge 13, 1 allowed
+   PASS: the check refused the copy with quant_test_enable
+   ERROR: tests/gating_probe.sv:87: gating probe: the window gate passed edge 15, 2 edges after the unit went idle at edge 13, 1 allowed
+   PASS: the check refused the copy with window_request
+   ERROR: tests/gating_probe.sv:87: gating probe: the quantizer gate passed edge 15, 2 edges after the unit went idle at edge 13, 1 allowed
+   PASS: the check refused the copy with quant_request
+
+The three are therefore caught by the project's check, but they remain
+survivors of sign-off's own draw. Sign-off's mutant check runs only the
+testbench's runs, which see the ports and cannot reach inside the design, so
+no run of the testbench fails on a gate that stays open.
+
+Coverage
+--------
 
 Coverage, run with ``signoff run signoff/venc.toml --only coverage -j 4
---out build/so-cov`` after the last test was added (a BIST run stopped by
-clearing ``bist_mode``), passed with 99.557% of lines (1,797 of 1,805) and
-99.279% of branches (964 of 971). Among the points not reached are a core
+--out build/coverage`` at cac8722, passed with 99.559% of lines (1,805 of
+1,813) and 99.282% of branches (968 of 975). At 432ab06 the figures were
+99.557% (1,797 of 1,805) and 99.279% (964 of 971). The eight new lines are
+those of the two assertion flags. Among the points not reached are a core
 reset seen by the AHB slave with an access waiting (``venc_ahb.v:107``) and a
-BIST mismatch (``venc_bist.v:260``), which needs a faulty SRAM. The mutant
-draws above were not repeated after that last test.
+BIST mismatch (``venc_bist.v:260``), which needs a faulty SRAM.
