@@ -423,8 +423,11 @@ virus-activity-negative: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
 GATING_WORK ?= build/gating_check
 GATING_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/gating_probe.sv GATES=12 QUIET_CYCLES=100
 
+# Each run with its number of quiet periods
+GATING_RUNS ?= sustained:2 ahb:1
+
 gating-check: $(RTL) tb/venc_tb.sv tests/gating_probe.sv
-	$(GATING_ENV) RTL="$(RTL)" RUNS="sustained:2 ahb:1" WORK=$(GATING_WORK) $(GATING_CHECK_CMD)
+	$(GATING_ENV) RTL="$(RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD)
 
 # Copies of the RTL with the quantizer gate's test enable, the window's clock request or the quantizer's clock
 # request at 1 must each fail the sustained run

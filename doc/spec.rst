@@ -684,13 +684,18 @@ power-up reset and after the sustained run's last frame. The probe counts the
 edges that each gate passes in every idle period of both runs and fails a
 count above the table. At the end of each quiet period every unit must be
 idle. The register run sets and clears ``STRESS`` while the channel is idle,
-which gives the counts after the opening. ``make gating-check-negative`` runs
-the sustained run on three copies of the RTL, with the quantizer gate's test
-enable, the window's request or the quantizer's request held at 1, and each
-must fail. In the run of ``make gating-check`` at the commit that adds it,
-every gate closed within its counts, and every count of the table was reached
-except the BIST's. That one is not reached because every BIST run of the
-testbench ends under ``STRESS`` or a core reset.
+which reaches the count after the opening of the four units whose SRAM
+enables follow ``STRESS``, and the register bank's comes from every core
+reset. ``make gating-check-negative`` runs the sustained run on three copies
+of the RTL, with the quantizer gate's test enable, the window's request or the
+quantizer's request held at 1, and each must fail.
+
+``GATING_RUNS`` names the runs of the check, each with its number of quiet
+periods (``sustained:2 ahb:1``). With all eleven runs of the testbench
+(``smoke:1 sustained:2 virus:1 backpressure:1 ahb:1 reset:1 rate:1 framing:1
+bist:1 corners:1 testmode:1``), every gate closed within its counts, and every
+count of the table was reached except the BIST's. That one is not reached
+because every BIST run of the testbench ends under ``STRESS`` or a core reset.
 
 Modes
 -----
