@@ -27,3 +27,6 @@ VIRUS_ACTIVITY_CMD = tools/virus_activity.sh
 
 # Activity of the power workloads in windows of RTL and netlist runs
 POWER_ACTIVITY_CMD = tools/power_activity.sh
+
+# Clock gates closing in the idle channel
+GATING_CHECK_CMD = tools/gating_check.sh
