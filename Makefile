@@ -464,7 +464,7 @@ POWER_BENCH_venc_tb := tb/venc_tb.sv tests/power_window.sv tests/power_bind.sv
 POWER_BENCH_power_idle_tb := tests/power_idle_tb.sv tests/power_window.sv
 POWER_PASS_venc_tb := BENCH PASS
 POWER_PASS_power_idle_tb := POWER WINDOW PASS
-POWER_SOURCES := tests/power_window.sv tests/power_bind.sv tests/power_idle_tb.sv tb/venc_tb.sv
+POWER_BENCH_SOURCES := tests/power_window.sv tests/power_bind.sv tests/power_idle_tb.sv tb/venc_tb.sv
 POWER_ENV = SIM_EXE=$(SIM_EXE) THREADS=$(POWER_THREADS) MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
 
 # The power is reported by OpenROAD, the engine of sign-off's power check. The router's own STA gives the scan
@@ -493,7 +493,7 @@ $(POWER_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mv $@.tmp $@
 
 # Find each window on the RTL, where the whole testbench run must pass
-$(POWER_WORK)/rtl_%/window.txt: $(RTL) $(POWER_SOURCES) $(POWER_ACTIVITY_CMD)
+$(POWER_WORK)/rtl_%/window.txt: $(RTL) $(POWER_BENCH_SOURCES) $(POWER_ACTIVITY_CMD)
 	$(POWER_ENV) WORK=$(@D) SOURCES="$(POWER_BENCH_$(POWER_TOP_$*)) $(RTL)" TOP=$(POWER_TOP_$*) \
 	PASS_LINE="$(POWER_PASS_$(POWER_TOP_$*))" $(POWER_ACTIVITY_CMD) $(POWER_ARGS_$*)
 	@grep "^FIGURE power_" $(@D)/sim.log > $@.tmp
