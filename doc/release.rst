@@ -1,17 +1,125 @@
+Release note
+============
+
+Release 1.1
+-----------
+
+Release 1.1 of the VENC channel is commit ``8d79eb7``. It closes what release
+1.0 left open for chip integration and in its testbench, and leaves the layout
+as it was. ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+that commit gave SIGNOFF PASS (30 checks) in 19 minutes 18 seconds, and every
+project check passed on the same database, the current-density check included.
+``make handoff`` and ``make handoff-check`` then passed on that build (run
+record Release runs, Release 1.1).
+
+The synthesized netlist, the final DEF and the final netlist are equal byte for
+byte to those of release 1.0, so every layout figure of release 1.0 holds. The
+RTL differs only in two testbench assertions, which synthesis drops.
+
+Changes
+~~~~~~~
+
+- ``make em-check`` judges the current of every grid segment, via array and
+  tap at 1.2 times the power-virus power against the kit's limits, which hold
+  for 11 years at 105 C. It runs in ``make signoff``. Nothing is over: the
+  worst block segment is at 0.311 of its limit (a Metal5 strap), and a tap's
+  TopVia2 array, which the chip draws, would be at 0.503 (run record Current
+  density of the power grid). The grid did not change.
+- The hand-off views hold a timing view of each mode (``func``, ``shift``,
+  ``bist``) at each corner, named ``venc_<mode>_<corner>.lib``, in place of
+  the ``func`` views named by corner. ``shift`` carries the scan chains'
+  ports, ``scan_en`` and ``test_mode``, and the asynchronous inputs keep the
+  bound that the flat layout times them by. In a top with one copy every port
+  came within 1.6 ps of the flat layout, in every mode at every corner.
+- The hand-off SPEF is extracted as sign-off extracts it. Release 1.0's
+  files came from the router's own extractor and held 2.7% more capacitance,
+  up to 28.7% more on a clock net. Every net over 10 fF now matches sign-off's
+  within 0.001%, and ``make handoff-check`` compares them net by net. The
+  release 1.0 Liberty, SPEF and SDC files should be replaced, since they rest
+  on the old extraction.
+- ``make power-table`` gives the power of one channel at the typical and slow
+  corners for the power virus (160.55 mW typical), the sustained workload at
+  the full rate (81.73 mW) and an idle channel with both clocks running
+  (3.07 mW), split into internal, switching, leakage, clock and SRAM power.
+  Each figure is an estimate from a simulation without cell delays.
+- ``make gating-check`` (in ``make ci``) checks with a probe inside the
+  channel that every clock gate closes within the edges that the
+  specification now gives for its unit, after reset and after the end of
+  traffic. Every gate closes as specified. The check refuses each of three
+  hand-made copies of the RTL with a gate forced open, which sign-off's mutant
+  draws leave alive.
+- Two RTL assertions (the quantizer's coefficient latency and the top's window
+  turnaround) fired before reset in runs from a random start state. They now
+  check only after the first core reset.
+- The large-frame rate case checks every window of its frame and every word
+  against the model, where it checked the first three windows.
+- The three mutant draws and coverage were run again after the last test
+  change: 30 of 30 (18 of 20 in control logic), 26 of 30 (17 of 20) and 30 of
+  30 (19 of 20), and 99.56% of lines and 99.28% of branches covered.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Sign-off gave the figures of release 1.0 (setup slack +0.274 ns, hold slack
++0.076 ns, power-virus power 160.54 mW, worst drop 6.16 mV and 6.71 mV). The
+new figures of the release run:
+
+.. table::
+
+   ==============================================  ==============================================
+   Figure                                          Value
+   ==============================================  ==============================================
+   Current density, worst block segment            0.311 of the limit (Metal5, 1.37 mA on 2.2 um)
+   Current density, taps                           0.155 to 0.503 of a 3 x 3 TopVia2 array
+   Timing views against the flat layout            within 1.6 ps, every mode and corner
+   Hand-off SPEF against sign-off's                0 nets over 1%, largest 0.0005%
+   Power, virus / sustained / idle, typical        160.55 / 81.73 / 3.07 mW (estimates)
+   Power, virus / sustained / idle, slow           130.03 / 66.08 / 2.55 mW (estimates)
+   ==============================================  ==============================================
+
+Limits
+~~~~~~
+
+- The limits of release 1.0 below hold, except that the timing views now
+  cover every mode. The views carry no SDC of their own: you take each mode's
+  hand-off SDC and leave out what names the inside of the block, as the
+  integration notes say.
+- The late clock-to-output arcs of the views are set to the early ones where
+  both come from one path, because the writer put them up to 6.1 ps above the
+  flat layout's. This rests on the read-back of this layout alone.
+- The current limits are for 105 C, and the slow corner is at 125 C. The kit
+  gives no derating, and none is applied.
+- The idle power is that of a channel at its reset values, without tables or
+  settings loaded.
+
+Open items
+~~~~~~~~~~
+
+- Global routing still ends with two gcell edges one track over the adjusted
+  capacity at the north band macros' pin-edge corners, while detailed routing
+  ends with no violation (``signoff/pending``).
+- Mutants that survive the three draws are listed with their reasons in the
+  run record Mutants. The three that force a clock gate open are caught by
+  ``make gating-check`` but still survive sign-off's own draw, which runs the
+  testbench alone.
+- The strict antenna deck, dynamic IR, RMS and peak current limits, and glitch
+  power were not run.
+
 Release 1.0
-===========
+-----------
+
 
 Release 1.0 of the VENC channel is commit ``c892a01``. It is one hardened
 block for the capture chip, built and signed off from this repository alone.
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit
 gave SIGNOFF PASS in 17 minutes 20 seconds, and the project's own checks
-passed on the same database (run record Release 1.0 run). The closure run of
+passed on the same database (run record Release runs). The closure run of
 the same design (commit ``ab25490``, run record Closure) gave SIGNOFF PASS
 with the kit's extra DRC rules, which a release of over 10,000 cells leaves
 out, on a byte-identical database.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL of the channel, its testbench, the bit-exact reference model and the
   generated test cases.
@@ -24,7 +132,7 @@ Contents
   test the block.
 
 Changes since the first signed-off layout
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Frames under rate control now arrive complete at their size whatever the
   error of the last window's estimate. The coder reserves the shortest coding
@@ -39,7 +147,7 @@ Changes since the first signed-off layout
   kit's extra DRC rules pass.
 
 Measured figures
-----------------
+~~~~~~~~~~~~~~~~
 
 Figures of the closure run (run record Closure). The release run rebuilt the
 same database and gave the same sign-off figures.
@@ -61,7 +169,7 @@ same database and gave the same sign-off figures.
    ==========================================  ==========================================
 
 Limits
-------
+~~~~~~
 
 - A frame must hold at least 291 bits for each macroblock after its header
   (with the default end-of-block code) for the size guarantee to hold. Below
@@ -78,7 +186,7 @@ Limits
   in capacitance.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Global routing ends with two gcell edges one track over the adjusted
   capacity at the north band macros' pin-edge corners, while detailed routing

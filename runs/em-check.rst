@@ -4,7 +4,7 @@ Current density of the power grid
 Sign-off's IR analysis writes the current of every grid segment and via of
 each rail, but judges only the drop. ``make em-check`` (``scripts/em_check.py``,
 commit ``e3a9aff``) judges those currents against the kit's limits. This
-record is its first run, on the sign-off output of run ``release-1`` (release
+record is its first run (``em-1``), on the sign-off output of run ``release-1`` (release
 1.0, commit ``c892a01``): ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 with 354,454 and 343,577 rows, and the final DEF of the same build, whose
 SHA-256 is among sign-off's inputs. The closure record left the current
@@ -149,3 +149,12 @@ Not checked
   are still checked to lie on the layer's metal.
 - The metal inside the cells and the SRAMs, beyond their supply pins, and the
   chip's straps up to the taps are not in the current files.
+
+Release 1.1
+-----------
+
+The release 1.1 run (``release-1.1``, commit ``8d79eb7``, run record Release
+runs) ran ``make em-check`` inside ``make signoff`` on its own sign-off output
+of the same layout. It printed the same worst figure for every layer and tap as
+``em-1`` and ended with ``EM CHECK PASSED`` in 18 seconds, and ``make
+em-check-negative`` refused both planted inputs on that build.

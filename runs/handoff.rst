@@ -6,10 +6,13 @@ under stable names, and ``make handoff-check`` reads each of them back. The
 run recorded here is ``views-1``: ``make handoff``, ``make handoff-check`` and
 ``make handoff-check-negative`` with ``NUM_CORES=4`` and ``-j2`` on the
 release 1.0 build (layout ``final-dd7e731be3b4`` of commit ``c892a01``, run
-record Release 1.0 run). The views were written at commit ``e00b878`` and read
+record Release runs). The views were written at commit ``e00b878`` and read
 back at commit ``689ee05``, which changes only the read-back's filter of
 warnings. The layout is that of release 1.0, and only the views are new: a
 timing view of each mode at each corner in place of the ``func`` views alone.
+The release 1.1 run (commit ``8d79eb7``, run record Release runs) repeated
+the read-back on the same layout with sign-off's parasitics in the views, and
+every port came within 1.6 ps of the flat layout again.
 The earlier runs ``handoff-1`` and ``closure-1`` are summarized at the end.
 
 How the views are made

@@ -158,3 +158,12 @@ Not covered
 - The power of a workload with gaps in the pixel input or ``bs_tready`` held
   low.
 - ``make power-table`` is not part of ``make signoff`` or CI.
+
+Release 1.1
+-----------
+
+The release 1.1 run (``release-1.1``, commit ``8d79eb7``, run record Release
+runs) ran ``make power-table`` and ``make power-table-negative`` on its own
+build of the same layout, with its own sign-off parasitics. The table was the
+same as that of ``power-1`` in every figure, and every planted input was
+refused.

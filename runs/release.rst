@@ -1,5 +1,101 @@
-Release 1.0 run
-===============
+Release runs
+============
+
+Release 1.1
+-----------
+
+Run ``release-1.1`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone of commit ``8d79eb7``, with the build folder a link to an empty folder
+and an empty ``HOME``. It rebuilt every stage from synthesis to GDS and took
+19 minutes 18 seconds in all.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        45 of 45 items passed, 151 s
+   PASS  power        4 of 4 items passed, 503 s
+   PASS  ir           2 of 2 items passed, 665 s
+   PASS  drc          3 of 3 items passed, 906 s
+   PASS  lvs          12 of 12 items passed, 916 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=47028 die_area_um2=3.8291e+06 power_mw=160.54 setup_slack_ns=0.27358 hold_slack_ns=0.076291
+   SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check of ``make signoff`` then passed on the same database: the
+clock report with sign-off's parasitics, the IR maps, the new current-density
+check (``EM CHECK PASSED``), the routed floorplan check, the TopMetal2 check,
+the power-source check, the scan-shift simulation through all eight chains and
+the four-state reset simulation (``make`` ended with status 0).
+
+The layout did not change. The RTL of release 1.1 differs from release 1.0 only
+in two assertions, which synthesis drops, and the synthesized netlist, the
+final DEF and the final netlist are equal byte for byte to those of release
+1.0:
+
+.. code-block:: text
+
+   b1aa60f1efe56617369094146825b03b5b87cd77  synthesized netlist, both releases (SHA-1)
+   2c9bcccb19c8fd7008de3a636443fb64          final DEF, both releases (MD5)
+   e8714f628126c7719524bedba9bfa95f          final netlist, both releases (MD5)
+
+On the same build, ``make handoff`` wrote the views of layout
+``final-80396b652344`` from commit ``8d79eb7``, and the checks below ended as
+follows (11 minutes 20 seconds for all of them, most of it in the power
+simulations):
+
+.. code-block:: text
+
+   handoff-check: 6 passed, 0 failed
+   func_slow: largest difference +0.0016 ns at bs_tdata[2] setup
+   func_typical: largest difference -0.0015 ns at pix_tready hold
+   func_fast: largest difference +0.0012 ns at pix_tready setup
+   shift_slow: largest difference +0.0016 ns at bs_tdata[29] setup
+   shift_typical: largest difference -0.0015 ns at pix_tready hold
+   shift_fast: largest difference -0.0013 ns at pix_tready hold
+   bist_slow: largest difference +0.0016 ns at bs_tdata[2] setup
+   bist_typical: largest difference -0.0015 ns at pix_tready hold
+   bist_fast: largest difference +0.0012 ns at pix_tready setup
+   slow: 0 nets differ by more than 1%, the largest by -0.000494% (net12695)
+   typical: 0 nets differ by more than 1%, the largest by +0% (u_window.ws_wen[7])
+
+``make handoff-check-negative``, ``make em-check-negative`` and ``make
+power-table-negative`` refused every planted bad input on this build: a
+``func`` view without a setup arc, a ``shift`` view without the arcs of one
+``scan_out``, a ``bist`` view with one arc 6 ps late, an SDC naming a missing
+pin, a netlist without one tie cell, parasitics with one net 2% larger,
+current files at four times their value or with a row cut short, and an
+empty, thinned or missing activity file or power report. ``make power-table``
+gave the same table as run ``power-1``, and ``make handoff-interface-slack``
+the same interface slacks as run ``spef-1``.
+
+.. table:: Hand-off views of release 1.1 (``build/handoff``)
+
+   ===========================  ==========
+   File                         Size
+   ===========================  ==========
+   ``venc.gds``                 82.0 MB
+   ``venc.lef``                 0.13 MB
+   ``venc.v``                   7.8 MB
+   ``venc_func_<corner>.lib``   0.60 to 0.62 MB
+   ``venc_shift_<corner>.lib``  0.39 to 0.41 MB
+   ``venc_bist_<corner>.lib``   0.60 to 0.62 MB
+   ``venc_<corner>.spef``       66.4 MB each
+   ``venc_<mode>.sdc``          0.09 MB each
+   ===========================  ==========
+
+The eighteen files take 294 MB. The SPEF files are 25 MB smaller than those
+of release 1.0 because sign-off's extractor grounds couplings under 0.1 fF.
+
+``make ci`` in a clean clone of commit ``8d79eb7`` with an empty ``HOME``
+ended with ``ci: 10 passed, 0 failed`` in 5 minutes 58 seconds.
+
+Not run in this release: the kit's extra DRC rules (a release of over 10,000
+cells leaves them out; they passed on the same database in ``closure-1``), the
+strict antenna deck, dynamic IR and the three mutant draws, which were run at
+commit ``cac8722`` on the same testbench (run record Mutants).
+
+Release 1.0
+-----------
 
 Run ``release-1`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean
 clone of commit ``c892a01``, with the build folder a link to an empty folder

@@ -31,8 +31,19 @@ counts). Area is the standard-cell area.
    trial-merged        final           +0.274    0         +0.076     2         --     --          closure.rst
    closure-1           sign-off        +0.274    0         +0.076     2         0      1.013       closure.rst
    release-1           sign-off        +0.274    0         +0.076     2         0      1.013       release.rst
+   em-1                current check   --        --        --         --        --     --          em-check.rst
+   spef-1              hand-off views  +0.277    0         +0.075     --        --     --          handoff.rst
+   views-1             hand-off views  --        --        --         --        --     --          handoff.rst
+   power-1             power table     --        --        --         --        --     --          power-table.rst
+   release-1.1         sign-off        +0.274    0         +0.076     2         0      1.013       release.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
 its deck reports were read, but sign-off gave no DRC count. The slack of
 signoff-2 passed, and its figures were overwritten by the next run.
+
+Runs ``em-1``, ``spef-1``, ``views-1`` and ``power-1`` read the build of
+``release-1`` and changed no layout. The slack of ``spef-1`` is that of the
+hand-off SDC with the hand-off parasitics, which then equalled sign-off's.
+``release-1.1`` rebuilt the same layout from commit ``8d79eb7`` and repeated
+those checks on it.

@@ -10,19 +10,23 @@ IHP SG13G2 at 115 MHz with thirteen SRAM macros.
 
 ![Routed layout of the VENC channel with its SRAMs named](doc/venc_routed.png)
 
-This is release 1.0, from commit `c892a01`. `make signoff
+This is release 1.1, from commit `8d79eb7`. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of that commit gave **SIGNOFF
-PASS** in 17 minutes 20 seconds, and every project check passed on the same
-database (run record Release 1.0 run). The closure run of the same design
-(commit `ab25490`, run record Closure) gave SIGNOFF PASS with the kit's extra
-DRC rules switched on, on a byte-identical database. The release note
-(Release 1.0, in `doc/`) gives its contents, limits and open items.
+PASS** (30 checks) in 19 minutes 18 seconds, and every project check passed on
+the same database, the current-density check included (run record Release
+runs). Release 1.1 adds timing views of every mode, sign-off's parasitics in
+the hand-off views, the current-density check, a power table for the chip's
+budget and the clock-gate closing check. Its layout is that of release 1.0
+(commit `c892a01`), with the final DEF and netlist equal byte for byte. The
+closure run of that layout (commit `ab25490`, run record Closure) gave SIGNOFF
+PASS with the kit's extra DRC rules switched on. The release note (Release
+1.1, in `doc/`) gives the changes, contents, limits and open items.
 
 ## Targets and results
 
-Figures are from the closure run `closure-1` (commit `ab25490`) unless a row
-names another run. The release run (commit `c892a01`) rebuilt the same
-database and gave the same sign-off figures.
+Figures are from the release 1.1 run `release-1.1` (commit `8d79eb7`) unless a
+row names another run. The closure run `closure-1` (commit `ab25490`) and the
+release 1.0 run built the same database and gave the same sign-off figures.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -33,6 +37,7 @@ database and gave the same sign-off figures.
 | SRAM clock pins ahead of the registers, slow corner | 0.8 to 1.3 ns | 0.894 to 1.082 ns (`make clock-report`, sign-off parasitics) |
 | Static IR drop per rail at 1.2 x power-virus power | 24 mV | 6.16 mV (VDD), 6.71 mV (VSS); maps in `runs/ir/` |
 | Power-virus power, steady window | | 160.54 mW |
+| Current density of the grid at 1.2 x power-virus power | the kit's limit | 0.311 of it at most (Metal5), 0.503 in the chip's TopVia2 array on a tap (`make em-check`) |
 | Utilization, routed (cells over core less macros and keep-outs) | 56% | 56.5% |
 | Die | rectangle, at most 3,830,000 um2 | 3,288.96 x 1,164.24 um (3,829,139 um2) |
 | Cells | about 31,000 estimated | 47,028 synthesized, 59,116 placed after scan, tree and repair |
@@ -42,7 +47,7 @@ database and gave the same sign-off figures.
 | Window turnaround | at most 40 cycles | RTL assertion in every run, never fired |
 | Frames under rate control | complete at their size | complete; blocks end early when needed (`+test=rate`) |
 | Scan shift and memory BIST on the final netlist | pass | pass (`make scan-sim`, bench `+test=bist` in sign-off's gate simulation) |
-| DRC (kit deck, main and extra rules) and LVS | no marker | 0 and 0 |
+| DRC (kit deck, main and extra rules) and LVS | no marker | 0 and 0 (extra rules in `closure-1`, on the same database) |
 
 ## Open items
 
@@ -68,6 +73,8 @@ lists with their versions and steps.
 | `make em-check` | Current density of every grid segment, via array and tap against the kit's limits at 1.2 times the power-virus power, from sign-off's current files (part of `make signoff`) |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, abstract, netlist, SPEF of each corner, SDC of each mode, and a timing view of each mode at each corner (`venc_func_slow.lib` to `venc_bist_fast.lib`) |
 | `make handoff-check` | Reads every hand-off view back against the DEF, the flat layout and sign-off's parasitics, each timing view in its mode within 5 ps |
+| `make power-table` | Power of one channel at the typical and slow corners for the power virus, the sustained workload and an idle channel, from simulations of the final netlist |
+| `make gating-check` | Every clock gate closes within the specified cycles once its unit is idle (part of `make ci`) |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed picture above |
 | `python3 tests/gen_cases.py` | Writes the testbench cases from the reference model |
