@@ -6,7 +6,7 @@ export OPENROAD_EXE
 
 # Synthesis, run on tools/synth.tcl
 SYNTH_EXE := $(shell command -v gatesyn)
-SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+SYNTH_CMD = SYNTH_EXE=$(SYNTH_EXE) tools/synth.sh
 
 # Reference netlist for the equivalence check
 SYNTH_REF_CMD = $(SYNTH_EXE) ref
