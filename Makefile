@@ -9,6 +9,26 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 
+# Grade of the channel: p50 builds level venc (1080p50, the core clock at 8.695 ns), p60 builds level venc_p60
+# (1080p60, 7.407 ns). Both come from one RTL, in one outline, each with its own constraints, flow settings,
+# sign-off configuration and build folder.
+GRADE ?= p50
+LEVEL_p50 := venc
+LEVEL_p60 := venc_p60
+LEVEL := $(LEVEL_$(GRADE))
+ifeq ($(LEVEL),)
+$(error GRADE is p50 or p60, not $(GRADE))
+endif
+GRADE_BUILD_p50 := build
+GRADE_BUILD_p60 := build/p60
+GRADE_BUILD := $(GRADE_BUILD_$(GRADE))
+CLK_PERIOD_p50 := 8.695
+CLK_PERIOD_p60 := 7.407
+CLK_PERIOD := $(CLK_PERIOD_$(GRADE))
+GRADE_CONFIG_p50 :=
+GRADE_CONFIG_p60 := flow/p60/config.mk
+GRADE_CONFIG := $(GRADE_CONFIG_$(GRADE))
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -22,21 +42,26 @@ RTL := $(sort $(wildcard rtl/*.v))
 # Constraints by mode; the flow times the functional clocks with the test inputs left free
 MODES := func shift bist
 SDC_DIR ?= constraints
-SDC_func ?= $(SDC_DIR)/venc_func.sdc
-SDC_shift ?= $(SDC_DIR)/venc_shift.sdc
-SDC_bist ?= $(SDC_DIR)/venc_bist.sdc
-FLOW_SDC ?= $(SDC_DIR)/venc_flow.sdc
-SDC_SOURCES := $(sort $(wildcard $(SDC_DIR)/*))
+SDC_PREFIX_p50 := $(SDC_DIR)/venc
+SDC_PREFIX_p60 := $(SDC_DIR)/venc_p60
+SDC_func ?= $(SDC_PREFIX_$(GRADE))_func.sdc
+SDC_shift ?= $(SDC_PREFIX_$(GRADE))_shift.sdc
+SDC_bist ?= $(SDC_PREFIX_$(GRADE))_bist.sdc
+FLOW_SDC ?= $(SDC_PREFIX_$(GRADE))_flow.sdc
+SDC_SOURCES_p50 := $(filter-out $(SDC_DIR)/venc_p60_%,$(sort $(wildcard $(SDC_DIR)/*.sdc)))
+SDC_SOURCES_p60 := $(sort $(wildcard $(SDC_DIR)/*.sdc))
+SDC_SOURCES := $(SDC_SOURCES_$(GRADE))
 
 # Key each stage's build folder on the content of its inputs and of the stage before
-BUILD := build/flow
+BUILD := $(GRADE_BUILD)/flow
 SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SDC_SOURCES)
 SYNTH_KEY := $(shell cat $(SYNTH_INPUTS) /dev/null | sha1sum | cut -c1-12)
 CTS_INPUTS := flow/cts.mk flow/cts_sram_pins.tcl flow/cts.tcl
 ROUTE_INPUTS := flow/route.mk flow/sram_antennas.tcl flow/antennas.tcl flow/fill.tcl
 FINAL_INPUTS := flow/views.tcl
-LAYOUT_INPUTS := $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(sort $(wildcard flow/*))) \
-    tools/tools.mk $(SDC_SOURCES)
+GRADE_FLOW_INPUTS_p60 := $(sort $(wildcard flow/p60/*))
+LAYOUT_INPUTS := $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(sort $(wildcard flow/*.tcl flow/*.mk))) \
+    $(GRADE_FLOW_INPUTS_$(GRADE)) tools/tools.mk $(SDC_SOURCES)
 LAYOUT_KEY := $(shell (echo $(SYNTH_KEY); cat $(LAYOUT_INPUTS)) | sha1sum | cut -c1-12)
 CTS_KEY := $(shell (echo $(LAYOUT_KEY); cat $(CTS_INPUTS)) | sha1sum | cut -c1-12)
 ROUTE_KEY := $(shell (echo $(CTS_KEY); cat $(ROUTE_INPUTS)) | sha1sum | cut -c1-12)
@@ -60,7 +85,7 @@ POWER_SOURCES := $(RESULTS)/power_sources.toml
 
 # Run the stock flow in one stage's folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
+    DESIGN_CONFIG=$(abspath flow/config.mk) VENC_GRADE_CONFIG=$(abspath $(GRADE_CONFIG)) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
     OPENROAD_EXE=$(OPENROAD_EXE) \
     VENC_NETLIST=$(RESULTS)/1_2_yosys.v VENC_SDC=$(RESULTS)/1_2_yosys.sdc
 ORFS = $(call orfs,$(WORK)) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -88,7 +113,7 @@ $(NETLIST): | $(SYNTH_INPUTS)
 	SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL)" \
 	SYNTH_DONT_USE="sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp" \
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
-	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+	@grep "^summary: " $(SYNTH_DIR)/synth.log | cut -c10- || true
 	@ln -sfn $(notdir $(SYNTH_DIR)) $(BUILD)/synth
 
 # Floorplan, power grid and placement in the stock flow with the hooks in flow/
@@ -152,10 +177,10 @@ $(WORK)/equiv/pass: $(PLACED_NETLIST) $(NETLIST)
 
 # Constraints and taps before routing
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 # Floorplan and scan targets on the placed design
-CHECK_ENV = LEFS="$(LEFS)" SCAN_CHAINS=$(SCAN_CHAINS) FLOW_CONFIG=flow/config.mk
+CHECK_ENV = LEFS="$(LEFS)" SCAN_CHAINS=$(SCAN_CHAINS) FLOW_CONFIG=flow/config.mk GRADE_CONFIG=$(GRADE_CONFIG)
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_ENV) DEF=$(PLACED_DEF) $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
@@ -333,22 +358,22 @@ check-top-metal-negative: $(FINAL_STAMP)
 # The sign-off configuration's power sources must be the taps that the grid script placed
 check-power-sources: $(RESULTS)/3_place.odb
 	@grep '^sources\.' $(POWER_SOURCES) > $(WORK)/sources_grid.txt
-	@grep '^sources\.' signoff/$(TOP).toml > $(WORK)/sources_signoff.txt
+	@grep '^sources\.' signoff/$(LEVEL).toml > $(WORK)/sources_signoff.txt
 	@if diff $(WORK)/sources_grid.txt $(WORK)/sources_signoff.txt; then \
-	  echo "PASS: the power sources of signoff/$(TOP).toml are the grid's taps"; \
-	else echo "FAIL: copy the taps of $(POWER_SOURCES) into [power] of signoff/$(TOP).toml"; exit 1; fi
+	  echo "PASS: the power sources of signoff/$(LEVEL).toml are the grid's taps"; \
+	else echo "FAIL: copy the taps of $(POWER_SOURCES) into [power] of signoff/$(LEVEL).toml"; exit 1; fi
 
 # Static IR drop maps of each rail from sign-off's drop data, at 1.2 times the power-virus power
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OUT := build/signoff/$(LEVEL)
 IR_MAPS := $(SIGNOFF_OUT)/ir_maps
 
 ir-maps:
-	python3 scripts/ir_maps.py --ir $(SIGNOFF_OUT)/ir --out $(IR_MAPS) --sources signoff/$(TOP).toml
+	python3 scripts/ir_maps.py --ir $(SIGNOFF_OUT)/ir --out $(IR_MAPS) --sources signoff/$(LEVEL).toml
 
 # A drop file with one instance 25 mV below its rail, 30 mV at 1.2 times the power, must fail the maps
 ir-maps-negative:
 	python3 tests/cases/ir_drop_deepened.py $(SIGNOFF_OUT)/ir $(IR_MAPS)-negative/ir
-	@if python3 scripts/ir_maps.py --ir $(IR_MAPS)-negative/ir --out $(IR_MAPS)-negative --sources signoff/$(TOP).toml; then \
+	@if python3 scripts/ir_maps.py --ir $(IR_MAPS)-negative/ir --out $(IR_MAPS)-negative --sources signoff/$(LEVEL).toml; then \
 	  echo "FAIL: the maps passed a 30 mV drop"; exit 1; \
 	else echo "PASS: the maps refused a 30 mV drop"; fi
 
@@ -356,7 +381,7 @@ ir-maps-negative:
 # power-virus power, against the kit's limits
 EM_CHECK := $(SIGNOFF_OUT)/em_check
 EM_CHECK_ARGS = --def $(FINAL)/venc.def --tech-lef $(TECH_LEF) --lefs $(filter-out $(TECH_LEF),$(LEFS)) \
-    --sources signoff/$(TOP).toml --power-report $(SIGNOFF_OUT)/report.json
+    --sources signoff/$(LEVEL).toml --power-report $(SIGNOFF_OUT)/report.json
 
 em-check:
 	python3 scripts/em_check.py --ir $(SIGNOFF_OUT)/ir --out $(EM_CHECK) $(EM_CHECK_ARGS)
@@ -379,7 +404,7 @@ em-check-negative:
 
 # Timing sign-off of the routed layout alone
 signoff-timing: $(FINAL_STAMP)
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --only slack,electrical,clocks --out build/signoff-timing
+	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --only slack,electrical,clocks --out build/signoff-timing/$(LEVEL)
 
 # Simulations of the final netlist for sign-off. The scan-shift (scan-sim) and four-state (xprop-sim) targets
 # add themselves here with SIGNOFF_SIMS += NAME.
@@ -429,7 +454,7 @@ SIGNOFF_SIMS += scan-sim xprop-sim
 
 # Power-virus window seen inside the channel: every SRAM, clock gate and unit request in every cycle, which the
 # ports cannot show. 13 SRAMs, the two FIFO ports, 12 clock gates and 12 units report.
-VIRUS_WORK ?= build/virus_activity
+VIRUS_WORK ?= $(GRADE_BUILD)/virus_activity
 VIRUS_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/virus_probe.sv RTL="$(RTL)" PROBES=41
 
 virus-activity: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
@@ -588,7 +613,7 @@ power-table-negative: $(POWER_TABLE)
 
 # Clock gates closing in the idle channel, seen inside it: after the power-up reset, after the sustained run's last
 # frame and after every idle period of the sustained and register runs. The register run clears STRESS while idle.
-GATING_WORK ?= build/gating_check
+GATING_WORK ?= $(GRADE_BUILD)/gating_check
 GATING_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/gating_probe.sv GATES=12 QUIET_CYCLES=100
 
 # Each run with its number of quiet periods
@@ -623,7 +648,7 @@ FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
 # missing simulation counts as a failure.
 signoff: all
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
 	for target in ir-maps em-check check-routed check-top-metal check-power-sources $(SIGNOFF_SIMS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_SIM_ARGS) || status=1; \
@@ -637,7 +662,7 @@ signoff: all
 
 # Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, the parasitics of each
 # corner, the resolved constraints of each mode, and a timing view of each mode at each corner
-HANDOFF := build/handoff
+HANDOFF := $(GRADE_BUILD)/handoff
 HANDOFF_WORK := $(FINAL_WORK)/handoff
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_WORK)/$(TOP)_$(mode).sdc)
@@ -758,7 +783,7 @@ handoff-check-gds: $(HANDOFF_STAMP)
 	python3 scripts/check_top_metal.py $(HANDOFF)/$(TOP).gds
 
 handoff-check-lef: $(HANDOFF_STAMP)
-	python3 scripts/handoff_lef_check.py $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).def signoff/$(TOP).toml $(POWER_SOURCES)
+	python3 scripts/handoff_lef_check.py $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).def signoff/$(LEVEL).toml $(POWER_SOURCES)
 
 $(HANDOFF_CHECK)/connections_def.txt: $(FINAL_STAMP) scripts/handoff_connectivity.tcl
 	@mkdir -p $(HANDOFF_CHECK)
@@ -924,7 +949,7 @@ handoff-check-negative: $(HANDOFF_STAMP)
 	@$(MAKE) --no-print-directory handoff-check-spef-negative
 
 # Continuous integration: the sources and bench, then the flow through placement and its checks
-CI_OUT := build/ci
+CI_OUT := build/ci/$(LEVEL)
 CI_STEPS := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early check-floorplan check-floorplan-negative
 
 .PHONY: ci ci-function ci-early
@@ -939,10 +964,10 @@ ci:
 	test $$fail -eq 0
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
 
 ci-early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_OUT)/early
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_OUT)/early
 
 clean:
 	rm -rf $(BUILD)

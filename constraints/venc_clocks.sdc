@@ -1,11 +1,15 @@
 # VENC clocks
 
-# Choose the periods of the mode
+# Choose the periods of the mode. A grade sets venc_core_period before it sources a mode's file; the 1080p50
+# grade leaves it unset and takes 8.695 ns.
+if {![info exists venc_core_period]} {
+    set venc_core_period 8.695
+}
 if {$venc_mode eq "shift"} {
     set core_period 40.0
     set fabric_period 40.0
 } else {
-    set core_period 8.695
+    set core_period $venc_core_period
     set fabric_period 13.333
 }
 

@@ -4,7 +4,11 @@
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Set the budgets of the mode
+# Set the budgets of the mode. The scan and BIST ports' functional budget is the grade's own, since the
+# specification budgets them only in shift; the 1080p50 grade takes half its core period, 4.35 ns.
+if {![info exists venc_test_budget]} {
+    set venc_test_budget 4.35
+}
 if {$venc_mode eq "shift"} {
     set pixel_budget 16.0
     set stream_budget 16.0
@@ -14,7 +18,7 @@ if {$venc_mode eq "shift"} {
     set pixel_budget 3.5
     set stream_budget 4.3
     set host_budget 6.0
-    set test_budget 4.35
+    set test_budget $venc_test_budget
 }
 
 # Count every budget from the mean register arrival

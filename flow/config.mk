@@ -69,3 +69,8 @@ export SLEW_MARGIN = 20
 # Clock tree and routing
 include $(FLOW_SCRIPTS)/cts.mk
 include $(FLOW_SCRIPTS)/route.mk
+
+# The grade's own settings, read last so that they replace the ones above
+ifneq ($(strip $(VENC_GRADE_CONFIG)),)
+include $(VENC_GRADE_CONFIG)
+endif

@@ -389,19 +389,26 @@ if {$misplaced == 0} {
 }
 
 # Routing layers of the flow and the grid
-proc config_value {path name} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {[regexp -line "^export $name\\s*\\??=\\s*(\\S+)" $text -> value]} {
-        return $value
+# A setting of the grade's own flow file, which the flow reads last, or else of the common one
+proc config_value {paths name} {
+    foreach path $paths {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        if {[regexp -line "^export $name\\s*\\??=\\s*(\\S+)" $text -> value]} {
+            return $value
+        }
     }
     return {}
 }
 set config $::env(FLOW_CONFIG)
+set configs [list $config]
+if {[info exists ::env(GRADE_CONFIG)] && $::env(GRADE_CONFIG) ne ""} {
+    set configs [linsert $configs 0 $::env(GRADE_CONFIG)]
+}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set low [config_value $config MIN_ROUTING_LAYER]
-set high [config_value $config MAX_ROUTING_LAYER]
+set low [config_value $configs MIN_ROUTING_LAYER]
+set high [config_value $configs MAX_ROUTING_LAYER]
 if {$low in $signal_layers && $high eq "Metal5"} {
     pass "the flow routes signals on $low to $high"
 } else {
