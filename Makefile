@@ -196,16 +196,16 @@ check-floorplan-negative: $(PLACED_DEF)
 	fi
 
 # Picture of the placed design
-picture: doc/venc_layout.png
+picture: doc/$(LEVEL)_layout.png
 
-doc/venc_layout.png: $(PLACED_DEF) scripts/picture.tcl
+doc/$(LEVEL)_layout.png: $(PLACED_DEF) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$< IMAGE=$@ openroad -exit -no_init scripts/picture.tcl > $(WORK)/picture.log 2>&1
 
 # Picture of the routed layout with the SRAMs named, for the README
 .PHONY: picture-routed
-picture-routed: doc/venc_routed.png
+picture-routed: doc/$(LEVEL)_routed.png
 
-doc/venc_routed.png: $(FINAL_STAMP) scripts/picture_routed.py
+doc/$(LEVEL)_routed.png: $(FINAL_STAMP) scripts/picture_routed.py
 	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 \
 	LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PYTHON_EXE) scripts/picture_routed.py
 
@@ -341,6 +341,27 @@ worst-paths: $(FINAL_STAMP)
 	  cat $(WORST_PATHS)/func_$${corner}_$$check.txt; \
 	done
 
+# Every endpoint under 1.5 ns of slack in each mode at the slow and fast corners, by unit and in a histogram, on
+# a routed layout and its sign-off parasitics. ENDPOINT_DEF and ENDPOINT_PARASITICS take another layout, such
+# as a released one timed with this grade's constraints.
+ENDPOINT_DEF ?= $(FINAL)/venc.def
+ENDPOINT_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+ENDPOINT_WORK ?= $(FINAL_WORK)/endpoints
+ENDPOINT_RUNS := $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
+.PHONY: endpoint-slack
+
+endpoint-slack: $(ENDPOINT_DEF)
+	@mkdir -p $(ENDPOINT_WORK)
+	@$(foreach run,$(ENDPOINT_RUNS),echo "Endpoints of mode $(call mode_of,$(run)) at the $(call corner_of,$(run)) corner" && \
+	  LEFS="$(LEFS)" LIBS="$(LIBS_$(call corner_of,$(run)))" DEF=$(ENDPOINT_DEF) \
+	  SPEF=$(ENDPOINT_PARASITICS)/$(SIGNOFF_CORNER_$(call corner_of,$(run))).spef MODE_SDC=$(SDC_$(call mode_of,$(run))) \
+	  CORNER=$(call corner_of,$(run)) MODE=$(call mode_of,$(run)) SLACK_BELOW=1.5 OUT=$(ENDPOINT_WORK)/$(run).txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/endpoint_slack.tcl > $(ENDPOINT_WORK)/$(run).log 2>&1 \
+	  || { tail -20 $(ENDPOINT_WORK)/$(run).log; exit 1; };)
+	python3 scripts/endpoint_table.py --dir $(ENDPOINT_WORK) --runs $(ENDPOINT_RUNS) --period $(CLK_PERIOD) \
+	  > $(ENDPOINT_WORK)/table.rst
+	@head -30 $(ENDPOINT_WORK)/table.rst
+
 # Floorplan, utilization and scan targets on the routed layout
 check-routed: $(FINAL_STAMP)
 	$(CHECK_ENV) STAGE=routed DEF=$(FINAL)/venc.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
@@ -458,11 +479,11 @@ VIRUS_WORK ?= $(GRADE_BUILD)/virus_activity
 VIRUS_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/virus_probe.sv RTL="$(RTL)" PROBES=41
 
 virus-activity: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
-	$(VIRUS_ENV) WORK=$(VIRUS_WORK) $(VIRUS_ACTIVITY_CMD)
+	$(VIRUS_ENV) WORK=$(VIRUS_WORK) $(VIRUS_ACTIVITY_CMD) +period_ns=$(CLK_PERIOD)
 
 # The run with STRESS cleared halfway through the window must fail
 virus-activity-negative: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
-	@if $(VIRUS_ENV) WORK=$(VIRUS_WORK)-negative $(VIRUS_ACTIVITY_CMD) +virus_stress_off; then \
+	@if $(VIRUS_ENV) WORK=$(VIRUS_WORK)-negative $(VIRUS_ACTIVITY_CMD) +period_ns=$(CLK_PERIOD) +virus_stress_off; then \
 	  echo "FAIL: the probe passed a window with STRESS cleared"; exit 1; \
 	else echo "PASS: the probe refused a window with STRESS cleared"; fi
 
@@ -482,9 +503,9 @@ POWER_MAX_UNANNOTATED_PCT := 1
 POWER_TOP_virus := venc_tb
 POWER_TOP_sustained := venc_tb
 POWER_TOP_idle := power_idle_tb
-POWER_ARGS_virus := +test=virus +power_from=8192 +power_to=16384
-POWER_ARGS_sustained := +test=sustained +power_from=8192 +power_to=24576
-POWER_ARGS_idle := +power_from=2000 +power_to=12000 +power_stop
+POWER_ARGS_virus := +test=virus +power_from=8192 +power_to=16384 +period_ns=$(CLK_PERIOD)
+POWER_ARGS_sustained := +test=sustained +power_from=8192 +power_to=24576 +period_ns=$(CLK_PERIOD)
+POWER_ARGS_idle := +power_from=2000 +power_to=12000 +power_stop +period_ns=$(CLK_PERIOD)
 POWER_BENCH_venc_tb := tb/venc_tb.sv tests/power_window.sv tests/power_bind.sv
 POWER_BENCH_power_idle_tb := tests/power_idle_tb.sv tests/power_window.sv
 POWER_PASS_venc_tb := BENCH PASS
@@ -620,7 +641,7 @@ GATING_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/gating_probe.sv GATES=12 QU
 GATING_RUNS ?= sustained:2 ahb:1
 
 gating-check: $(RTL) tb/venc_tb.sv tests/gating_probe.sv
-	$(GATING_ENV) RTL="$(RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD)
+	$(GATING_ENV) RTL="$(RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
 
 # Copies of the RTL with the quantizer gate's test enable, the window's clock request or the quantizer's clock
 # request at 1 must each fail the sustained run
@@ -632,7 +653,7 @@ gating-check-negative: $(RTL) tb/venc_tb.sv tests/gating_probe.sv tests/cases/ga
 	@status=0; \
 	for change in $(GATING_CHANGES); do \
 	  if $(GATING_ENV) RTL="$$(ls $(GATING_NEGATIVE)/$$change/*.v)" RUNS="sustained:2" \
-	      WORK=$(GATING_NEGATIVE)/$$change/sim $(GATING_CHECK_CMD); then \
+	      WORK=$(GATING_NEGATIVE)/$$change/sim $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD); then \
 	    echo "FAIL: the check passed the copy with $$change"; status=1; \
 	  else echo "PASS: the check refused the copy with $$change"; fi; \
 	done; \
@@ -948,17 +969,20 @@ handoff-check-negative: $(HANDOFF_STAMP)
 	else echo "PASS: the check refused a netlist without one tie cell"; fi
 	@$(MAKE) --no-print-directory handoff-check-spef-negative
 
-# Continuous integration: the sources and bench, then the flow through placement and its checks
-CI_OUT := build/ci/$(LEVEL)
-CI_STEPS := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early check-floorplan check-floorplan-negative
+# Continuous integration: the sources and bench, then the flow through placement and its checks, for each grade
+CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
+    check-floorplan check-floorplan-negative
+CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
+CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
 
 .PHONY: ci ci-function ci-early
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "FAILED: $$step"; fi; \
+	  grade=$${step%%:*}; target=$${step#*:}; \
+	  echo "== $$target (grade $$grade)"; \
+	  if $(MAKE) --no-print-directory $$target GRADE=$$grade; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade)"; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
