@@ -969,6 +969,21 @@ handoff-check-negative: $(HANDOFF_STAMP)
 	else echo "PASS: the check refused a netlist without one tie cell"; fi
 	@$(MAKE) --no-print-directory handoff-check-spef-negative
 
+# The abstracts of both grades must be interchangeable: outline, pins and taps alike
+GRADE_ABSTRACTS := build/handoff/$(TOP).lef build/p60/handoff/$(TOP).lef
+.PHONY: handoff-check-grades handoff-check-grades-negative
+
+handoff-check-grades:
+	python3 scripts/compare_abstracts.py $(GRADE_ABSTRACTS)
+
+# A copy of the second abstract with one tap moved 10 um must fail
+handoff-check-grades-negative:
+	@mkdir -p build/handoff-grades-negative
+	python3 tests/cases/lef_tap_moved.py $(word 2,$(GRADE_ABSTRACTS)) build/handoff-grades-negative/$(TOP).lef
+	@if python3 scripts/compare_abstracts.py $(word 1,$(GRADE_ABSTRACTS)) build/handoff-grades-negative/$(TOP).lef; then \
+	  echo "FAIL: the comparison passed an abstract with a tap moved"; exit 1; \
+	else echo "PASS: the comparison refused an abstract with a tap moved"; fi
+
 # Continuous integration: the sources and bench, then the flow through placement and its checks, for each grade
 CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
     check-floorplan check-floorplan-negative
