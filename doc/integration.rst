@@ -377,10 +377,21 @@ chip's straps. The drop maps of each rail are in ``runs/ir/``.
 A tap's own via array is the TopVia2 array that your strap drops on its 6 um
 pin. The tech LEF's TopVia2 rules (0.9 um cuts, 1.06 um apart, 0.5 um
 enclosure) fit 3 by 3 cuts on the pin, and at the kit's 10 mA per cut these
-carry 90 mA. The limit holds for 11 years at 105 C (SG13G2 Process
-Specification Rev. 1.2, section 2.15 and note A.v), so fill each pin with the
-full array, and derate it yourself if the chip runs hotter. The release
-runs rebuilt the closure layout and gave the same tap currents.
+carry 90 mA, so fill each pin with the full array. The release runs rebuilt
+the closure layout and gave the same tap currents.
+
+Every current-density limit here, the 90 mA of a tap's array and the limits
+that ``make em-check`` applies to the block's own grid, is the kit's rating
+for 11 years of operation at 105 C with under 0.01% failures (SG13G2 Process
+Specification Rev. 1.2, section 2.15 and note A.v). The slow corner, at which
+the block is timed, is at 125 C, 20 C above that basis. The kit gives no
+rating at 125 C, and no derating is applied in the ratios above. The currents
+are 1.2 times those of the power virus at the typical corner (1.2 V). If the
+junction of your chip can run above 105 C, or the chip must last longer than
+11 years, derate the limits for your own temperature and lifetime before you
+compare the tap currents with them. The worst tap uses 0.503 of its array,
+and the worst segment of the block's grid 0.311 of its limit (Metal5,
+*release-1.1*, ``make em-check``).
 
 Estimates
 ---------
