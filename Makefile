@@ -8,6 +8,7 @@ PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
+include tools/messages.mk
 
 # Grade of the channel: p50 builds level venc (1080p50, the core clock at 8.695 ns), p60 builds level venc_p60
 # (1080p60, 7.407 ns). Both come from one RTL, in one outline, each with its own constraints, flow settings,
@@ -156,7 +157,7 @@ $(REPORTS)/mode_timing.txt: $(RESULTS)/3_place.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@.tmp \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/mode_timing.tcl > $(WORK)/mode_timing_$(mode).log 2>&1 \
 	  || { tail -20 $(WORK)/mode_timing_$(mode).log; exit 1; };)
-	@if grep -E "STA-0(351|363|364|365|366|367|440)" $(WORK)/mode_timing_*.log; then \
+	@if grep -E "$(MISSING_OBJECT_MESSAGES)" $(WORK)/mode_timing_*.log; then \
 	  echo "The constraints name objects that the design lacks"; exit 1; fi
 	@mv $@.tmp $@
 
@@ -231,8 +232,8 @@ $(CTS_RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 
 # Global route, antenna repair, fill and detailed route
 route: $(ROUTE_RESULTS)/5_route.odb
-	@grep -E "GRT-9010|GRT-0096|Total wirelength" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -3
-	@grep -E "DRT-0199|DRT-9910" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_2_route.log | tail -1
+	@grep -E "$(GLOBAL_ROUTE_MESSAGES)" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -3
+	@grep -E "$(DETAILED_ROUTE_MESSAGES)" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_2_route.log | tail -1
 	@echo "Routed design: $(ROUTE_RESULTS)/5_route.odb"
 
 $(ROUTE_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb
@@ -821,7 +822,7 @@ handoff-check-sdc: $(HANDOFF_STAMP)
 	  $(CORNER_LIBS) $(CORNER_SPEFS) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_sdc_slack.tcl > $(HANDOFF_CHECK)/sdc_slack_$$mode.log 2>&1 \
 	    || status=1; \
-	  grep -E "^(PASS|FAIL)  |SDC SLACK|FLW-09" $(HANDOFF_CHECK)/sdc_slack_$$mode.log || { echo "FAIL  no slack comparison for $$mode"; status=1; }; \
+	  grep -E "^(PASS|FAIL)  |SDC SLACK|$(SDC_SLACK_ERRORS)" $(HANDOFF_CHECK)/sdc_slack_$$mode.log || { echo "FAIL  no slack comparison for $$mode"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -841,8 +842,8 @@ $(HANDOFF_CHECK)/ports_flat_%.txt: $(HANDOFF_STAMP) scripts/handoff_ports.tcl
 	@mv $@.tmp $@
 
 # Port slack of one timing view in the top, with the same constraints. The top may warn that an output has no
-# arc (STA-9716), which the comparison judges from the view itself, and that the mode ties the freed ports of
-# the view (STA-3793), whose arcs the comparison times with the ties taken off. Any other warning fails.
+# arc, which the comparison judges from the view itself, and that the mode ties the freed ports of the view,
+# whose arcs the comparison times with the ties taken off. Any other warning fails.
 comma := ,
 tied_ports = $(subst $(eval) ,$(comma) ,$(addprefix u_$(TOP)/,$(FREE_PORTS_$(1))))
 $(HANDOFF_VIEWS_CHECK)/ports_%.txt: $(HANDOFF_CHECK)/$(TOP)_top.v $(HANDOFF_STAMP) scripts/handoff_ports.tcl
@@ -853,8 +854,8 @@ $(HANDOFF_VIEWS_CHECK)/ports_%.txt: $(HANDOFF_CHECK)/$(TOP)_top.v $(HANDOFF_STAM
 	MODE_SDC=$(HANDOFF)/$(TOP)_$(call mode_of,$*).sdc FREE_PORTS="$(FREE_PORTS_$(call mode_of,$*))" OUT=$@.tmp \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $(HANDOFF_VIEWS_CHECK)/ports_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_VIEWS_CHECK)/ports_$*.log; exit 1; }
-	@if grep -E "WARNING|ERROR" $(HANDOFF_VIEWS_CHECK)/ports_$*.log | grep -vE "STA-0347|STA-9716" \
-	  | grep -vE "STA-3793.*: $(call tied_ports,$(call mode_of,$*))\.$$"; then \
+	@if grep -E "WARNING|ERROR" $(HANDOFF_VIEWS_CHECK)/ports_$*.log | grep -vE "$(CURRENT_DESIGN_WARNING)|$(NO_ARC_WARNING)" \
+	  | grep -vE "$(TIED_PORT_WARNING).*: $(call tied_ports,$(call mode_of,$*))\.$$"; then \
 	  echo "FAIL  the top warned on $(HANDOFF_LIB_DIR)/$(TOP)_$*.lib"; exit 1; fi
 	@mv $@.tmp $@
 

@@ -85,7 +85,7 @@ def main():
             if flat[port][0] is None or model.get(port, [None])[0] is None:
                 failures.append(f"{port} has no setup slack, which this mode must give it")
 
-    # Outputs without an arc, which the top warns of (STA-9716)
+    # Outputs without an arc, which the top warns of
     outputs, bare = bare_outputs(args.view)
     if not outputs:
         failures.append(f"found no output pin in {args.view}")
