@@ -77,6 +77,7 @@ ROUTE_WORK := $(abspath $(BUILD))/route-$(ROUTE_KEY)
 ROUTE_RESULTS := $(ROUTE_WORK)/results/ihp-sg13g2/$(TOP)/base
 FINAL_WORK := $(abspath $(BUILD))/final-$(FINAL_KEY)
 FINAL_RESULTS := $(FINAL_WORK)/results/ihp-sg13g2/$(TOP)/base
+HANDOFF_WORK := $(FINAL_WORK)/handoff
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(WORK)/$(TOP)_placed.def
@@ -253,7 +254,7 @@ FINAL_VIEWS := $(FINAL)/venc.def $(FINAL)/venc.gds $(FINAL)/venc.v $(FINAL)/venc
 # The stable names always hold the views of the current inputs: a stamp names the final stage's key
 FINAL_STAMP := $(FINAL)/final-$(FINAL_KEY).stamp
 
-final: $(FINAL_STAMP)
+final: $(FINAL_STAMP) $(FINAL)/venc.spef
 	@ls -l $(FINAL_VIEWS)
 
 $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
@@ -277,18 +278,23 @@ $(FINAL_STAMP): $(FINAL_WORK)/views.done
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL)/venc.def
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL)/venc.gds
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL)/venc.v
-	cp $(FINAL_RESULTS)/6_final.spef $(FINAL)/venc.spef
 	cp $(FINAL_WORK)/views/venc.sdc $(FINAL_WORK)/views/venc.lef $(FINAL_WORK)/views/venc_*.lib $(FINAL)/
 	@echo "$(FINAL_WORK)" > $@
 
+# Give the stable name the nominal extraction of the hand-off, which equals sign-off's. The router's own,
+# 2.7% higher, stays in the final stage's results for the flow's views.
+$(FINAL)/venc.spef: $(HANDOFF_WORK)/$(TOP)_typical.spef
+	cp $< $@
+
 # Clock skew, insertion delay and SRAM clock lead at every corner and mode of the final layout. They are read
-# with the flow's parasitics, or with sign-off's corner parasitics given as CLOCK_PARASITICS=FOLDER.
+# with the hand-off parasitics of each corner, or with sign-off's given as CLOCK_PARASITICS=FOLDER.
 CLOCK_PARASITICS ?=
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typical := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 CLOCKS := $(FINAL_WORK)/clocks$(if $(CLOCK_PARASITICS),-signoff)
-CLOCK_SPEFS := $(if $(CLOCK_PARASITICS),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_$(corner)).spef),$(FINAL)/venc.spef)
+clock_spef = $(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_$(1)).spef,$(HANDOFF_WORK)/$(TOP)_$(1).spef)
+CLOCK_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call clock_spef,$(corner)))
 CLOCK_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(CLOCKS)/$(corner)_$(mode).txt))
 
 clock-report: $(CLOCKS)/report.txt
@@ -299,9 +305,9 @@ $(CLOCKS)/%.txt: $(FINAL_STAMP) $(CLOCK_SPEFS) scripts/clock_measure.tcl
 	@echo "Clock measurement $*"
 	@corner=$$(echo $* | cut -d_ -f1); mode=$$(echo $* | cut -d_ -f2); \
 	case $$corner in \
-	  slow) libs="$(LIBS_slow)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_slow).spef,$(FINAL)/venc.spef);; \
-	  typical) libs="$(LIBS_typical)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_typical).spef,$(FINAL)/venc.spef);; \
-	  fast) libs="$(LIBS_fast)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_fast).spef,$(FINAL)/venc.spef);; \
+	  slow) libs="$(LIBS_slow)"; spef=$(call clock_spef,slow);; \
+	  typical) libs="$(LIBS_typical)"; spef=$(call clock_spef,typical);; \
+	  fast) libs="$(LIBS_fast)"; spef=$(call clock_spef,fast);; \
 	esac; \
 	case $$mode in func) sdc=$(SDC_func);; shift) sdc=$(SDC_shift);; bist) sdc=$(SDC_bist);; esac; \
 	LEFS="$(LEFS)" LIBS="$$libs" DEF=$(FINAL)/venc.def SPEF=$$spef MODE_SDC=$$sdc \
@@ -664,7 +670,6 @@ signoff: all
 # Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, the parasitics of each
 # corner, the resolved constraints of each mode, and a timing view of each mode at each corner
 HANDOFF := $(GRADE_BUILD)/handoff
-HANDOFF_WORK := $(FINAL_WORK)/handoff
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_WORK)/$(TOP)_$(mode).sdc)
 VIEW_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
