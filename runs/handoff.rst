@@ -436,4 +436,6 @@ sign-off's (3.4 ps of setup at slow, 1.0 ps of hold at fast) lies with the two
 timing sessions, since the parasitics are now the same, and was not traced
 further.
 ``build/flow/final/venc.spef``, which ``make clock-report`` reads unless it is
-given sign-off's parasitics, is still the router's extraction.
+given sign-off's parasitics, is still the router's extraction. Since run
+``clock-1`` (run record Parasitics of the clock report), the file and the
+clock report both use the hand-off extraction.

@@ -36,6 +36,7 @@ counts). Area is the standard-cell area.
    views-1             hand-off views  --        --        --         --        --     --          handoff.rst
    power-1             power table     --        --        --         --        --     --          power-table.rst
    release-1.1         sign-off        +0.274    0         +0.076     2         0      1.013       release.rst
+   clock-1             clock report    --        --        --         --        --     --          clock-parasitics.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -46,4 +47,5 @@ Runs ``em-1``, ``spef-1``, ``views-1`` and ``power-1`` read the build of
 ``release-1`` and changed no layout. The slack of ``spef-1`` is that of the
 hand-off SDC with the hand-off parasitics, which then equalled sign-off's.
 ``release-1.1`` rebuilt the same layout from commit ``8d79eb7`` and repeated
-those checks on it.
+those checks on it. Run ``clock-1`` read the same layout, rebuilt from
+commit ``803c2d6``, and changed no layout.
