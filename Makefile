@@ -8,6 +8,7 @@ PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
+include tools/messages.mk
 
 # Grade of the channel: p50 builds level venc (1080p50, the core clock at 8.695 ns), p60 builds level venc_p60
 # (1080p60, 7.407 ns). Both come from one RTL, in one outline, each with its own constraints, flow settings,
@@ -76,6 +77,7 @@ ROUTE_WORK := $(abspath $(BUILD))/route-$(ROUTE_KEY)
 ROUTE_RESULTS := $(ROUTE_WORK)/results/ihp-sg13g2/$(TOP)/base
 FINAL_WORK := $(abspath $(BUILD))/final-$(FINAL_KEY)
 FINAL_RESULTS := $(FINAL_WORK)/results/ihp-sg13g2/$(TOP)/base
+HANDOFF_WORK := $(FINAL_WORK)/handoff
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(WORK)/$(TOP)_placed.def
@@ -156,7 +158,7 @@ $(REPORTS)/mode_timing.txt: $(RESULTS)/3_place.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@.tmp \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/mode_timing.tcl > $(WORK)/mode_timing_$(mode).log 2>&1 \
 	  || { tail -20 $(WORK)/mode_timing_$(mode).log; exit 1; };)
-	@if grep -E "STA-0(351|363|364|365|366|367|440)" $(WORK)/mode_timing_*.log; then \
+	@if grep -E "$(MISSING_OBJECT_MESSAGES)" $(WORK)/mode_timing_*.log; then \
 	  echo "The constraints name objects that the design lacks"; exit 1; fi
 	@mv $@.tmp $@
 
@@ -231,8 +233,8 @@ $(CTS_RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 
 # Global route, antenna repair, fill and detailed route
 route: $(ROUTE_RESULTS)/5_route.odb
-	@grep -E "GRT-9010|GRT-0096|Total wirelength" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -3
-	@grep -E "DRT-0199|DRT-9910" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_2_route.log | tail -1
+	@grep -E "$(GLOBAL_ROUTE_MESSAGES)" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -3
+	@grep -E "$(DETAILED_ROUTE_MESSAGES)" $(ROUTE_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_2_route.log | tail -1
 	@echo "Routed design: $(ROUTE_RESULTS)/5_route.odb"
 
 $(ROUTE_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb
@@ -252,7 +254,7 @@ FINAL_VIEWS := $(FINAL)/venc.def $(FINAL)/venc.gds $(FINAL)/venc.v $(FINAL)/venc
 # The stable names always hold the views of the current inputs: a stamp names the final stage's key
 FINAL_STAMP := $(FINAL)/final-$(FINAL_KEY).stamp
 
-final: $(FINAL_STAMP)
+final: $(FINAL_STAMP) $(FINAL)/venc.spef
 	@ls -l $(FINAL_VIEWS)
 
 $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
@@ -276,18 +278,23 @@ $(FINAL_STAMP): $(FINAL_WORK)/views.done
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL)/venc.def
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL)/venc.gds
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL)/venc.v
-	cp $(FINAL_RESULTS)/6_final.spef $(FINAL)/venc.spef
 	cp $(FINAL_WORK)/views/venc.sdc $(FINAL_WORK)/views/venc.lef $(FINAL_WORK)/views/venc_*.lib $(FINAL)/
 	@echo "$(FINAL_WORK)" > $@
 
+# Give the stable name the nominal extraction of the hand-off, which equals sign-off's. The router's own,
+# 2.7% higher, stays in the final stage's results for the flow's views.
+$(FINAL)/venc.spef: $(HANDOFF_WORK)/$(TOP)_typical.spef
+	cp $< $@
+
 # Clock skew, insertion delay and SRAM clock lead at every corner and mode of the final layout. They are read
-# with the flow's parasitics, or with sign-off's corner parasitics given as CLOCK_PARASITICS=FOLDER.
+# with the hand-off parasitics of each corner, or with sign-off's given as CLOCK_PARASITICS=FOLDER.
 CLOCK_PARASITICS ?=
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typical := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 CLOCKS := $(FINAL_WORK)/clocks$(if $(CLOCK_PARASITICS),-signoff)
-CLOCK_SPEFS := $(if $(CLOCK_PARASITICS),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_$(corner)).spef),$(FINAL)/venc.spef)
+clock_spef = $(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_$(1)).spef,$(HANDOFF_WORK)/$(TOP)_$(1).spef)
+CLOCK_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call clock_spef,$(corner)))
 CLOCK_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(CLOCKS)/$(corner)_$(mode).txt))
 
 clock-report: $(CLOCKS)/report.txt
@@ -298,9 +305,9 @@ $(CLOCKS)/%.txt: $(FINAL_STAMP) $(CLOCK_SPEFS) scripts/clock_measure.tcl
 	@echo "Clock measurement $*"
 	@corner=$$(echo $* | cut -d_ -f1); mode=$$(echo $* | cut -d_ -f2); \
 	case $$corner in \
-	  slow) libs="$(LIBS_slow)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_slow).spef,$(FINAL)/venc.spef);; \
-	  typical) libs="$(LIBS_typical)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_typical).spef,$(FINAL)/venc.spef);; \
-	  fast) libs="$(LIBS_fast)"; spef=$(if $(CLOCK_PARASITICS),$(CLOCK_PARASITICS)/$(SIGNOFF_CORNER_fast).spef,$(FINAL)/venc.spef);; \
+	  slow) libs="$(LIBS_slow)"; spef=$(call clock_spef,slow);; \
+	  typical) libs="$(LIBS_typical)"; spef=$(call clock_spef,typical);; \
+	  fast) libs="$(LIBS_fast)"; spef=$(call clock_spef,fast);; \
 	esac; \
 	case $$mode in func) sdc=$(SDC_func);; shift) sdc=$(SDC_shift);; bist) sdc=$(SDC_bist);; esac; \
 	LEFS="$(LEFS)" LIBS="$$libs" DEF=$(FINAL)/venc.def SPEF=$$spef MODE_SDC=$$sdc \
@@ -684,7 +691,6 @@ signoff: all
 # Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, the parasitics of each
 # corner, the resolved constraints of each mode, and a timing view of each mode at each corner
 HANDOFF := $(GRADE_BUILD)/handoff
-HANDOFF_WORK := $(FINAL_WORK)/handoff
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_WORK)/$(TOP)_$(mode).sdc)
 VIEW_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -842,7 +848,7 @@ handoff-check-sdc: $(HANDOFF_STAMP)
 	  $(CORNER_LIBS) $(CORNER_SPEFS) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_sdc_slack.tcl > $(HANDOFF_CHECK)/sdc_slack_$$mode.log 2>&1 \
 	    || status=1; \
-	  grep -E "^(PASS|FAIL)  |SDC SLACK|FLW-09" $(HANDOFF_CHECK)/sdc_slack_$$mode.log || { echo "FAIL  no slack comparison for $$mode"; status=1; }; \
+	  grep -E "^(PASS|FAIL)  |SDC SLACK|$(SDC_SLACK_ERRORS)" $(HANDOFF_CHECK)/sdc_slack_$$mode.log || { echo "FAIL  no slack comparison for $$mode"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -862,8 +868,8 @@ $(HANDOFF_CHECK)/ports_flat_%.txt: $(HANDOFF_STAMP) scripts/handoff_ports.tcl
 	@mv $@.tmp $@
 
 # Port slack of one timing view in the top, with the same constraints. The top may warn that an output has no
-# arc (STA-9716), which the comparison judges from the view itself, and that the mode ties the freed ports of
-# the view (STA-3793), whose arcs the comparison times with the ties taken off. Any other warning fails.
+# arc, which the comparison judges from the view itself, and that the mode ties the freed ports of the view,
+# whose arcs the comparison times with the ties taken off. Any other warning fails.
 comma := ,
 tied_ports = $(subst $(eval) ,$(comma) ,$(addprefix u_$(TOP)/,$(FREE_PORTS_$(1))))
 $(HANDOFF_VIEWS_CHECK)/ports_%.txt: $(HANDOFF_CHECK)/$(TOP)_top.v $(HANDOFF_STAMP) scripts/handoff_ports.tcl
@@ -874,8 +880,8 @@ $(HANDOFF_VIEWS_CHECK)/ports_%.txt: $(HANDOFF_CHECK)/$(TOP)_top.v $(HANDOFF_STAM
 	MODE_SDC=$(HANDOFF)/$(TOP)_$(call mode_of,$*).sdc FREE_PORTS="$(FREE_PORTS_$(call mode_of,$*))" OUT=$@.tmp \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_ports.tcl > $(HANDOFF_VIEWS_CHECK)/ports_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_VIEWS_CHECK)/ports_$*.log; exit 1; }
-	@if grep -E "WARNING|ERROR" $(HANDOFF_VIEWS_CHECK)/ports_$*.log | grep -vE "STA-0347|STA-9716" \
-	  | grep -vE "STA-3793.*: $(call tied_ports,$(call mode_of,$*))\.$$"; then \
+	@if grep -E "WARNING|ERROR" $(HANDOFF_VIEWS_CHECK)/ports_$*.log | grep -vE "$(CURRENT_DESIGN_WARNING)|$(NO_ARC_WARNING)" \
+	  | grep -vE "$(TIED_PORT_WARNING).*: $(call tied_ports,$(call mode_of,$*))\.$$"; then \
 	  echo "FAIL  the top warned on $(HANDOFF_LIB_DIR)/$(TOP)_$*.lib"; exit 1; fi
 	@mv $@.tmp $@
 
