@@ -8,6 +8,10 @@ import sys
 # Ports that carry no data: the clocks, whose arcs the views give as checks of the others, and the supplies
 NOT_COMPARED = ["clk", "hclk", "VDD", "VSS"]
 
+# A view is pessimistic where it gives a port less slack than the flat layout, and optimistic where it gives more.
+# The sign is the same for setup and hold, inputs and outputs: a larger setup or hold arc of an input, a later
+# late clock-to-output (setup) or an earlier early clock-to-output (hold) of an output each lower the slack.
+
 
 def bare_outputs(path):
     """Output pins of the view, and those of them with no timing group."""
@@ -44,7 +48,10 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--model", required=True)
-    parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--optimistic", type=float, required=True,
+                        help="largest slack in ns that the views may give above the flat layout")
+    parser.add_argument("--pessimistic", type=float, required=True,
+                        help="largest slack in ns that the views may give below the flat layout")
     parser.add_argument("--table", required=True)
     parser.add_argument("--view", required=True, help="timing view whose outputs must each have an arc")
     parser.add_argument("--bare", nargs="*", default=[], help="outputs that may have no arc in this mode")
@@ -70,9 +77,10 @@ def main():
             difference = model_slack - flat_slack
             compared += 1
             rows.append((port, side, flat_slack, model_slack, difference))
-            if abs(difference) > args.tolerance:
+            if difference > args.optimistic or difference < -args.pessimistic:
+                sense = "optimistic" if difference > 0 else "pessimistic"
                 failures.append(f"{port} {side}: flat {flat_slack:.4f}, views {model_slack:.4f}, "
-                                f"difference {difference:+.4f} ns")
+                                f"difference {difference:+.4f} ns, {sense}")
     if compared == 0:
         failures.append("no slack compared")
 
@@ -96,10 +104,13 @@ def main():
     with open(args.table, "w") as table:
         for row in rows:
             table.write("%s %s %s %.4f %.4f %+.4f\n" % (args.run, *row))
-    worst = max(rows, key=lambda row: abs(row[4])) if rows else None
-    print(f"{args.run}: compared {compared} port slacks, tolerance {args.tolerance} ns")
-    if worst:
-        print(f"{args.run}: largest difference {worst[4]:+.4f} ns at {worst[0]} {worst[1]}")
+    print(f"{args.run}: compared {compared} port slacks, views at most {args.optimistic} ns optimistic "
+          f"and {args.pessimistic} ns pessimistic")
+    if rows:
+        high = max(rows, key=lambda row: row[4])
+        low = min(rows, key=lambda row: row[4])
+        print(f"{args.run}: most optimistic {high[4]:+.4f} ns at {high[0]} {high[1]}, "
+              f"most pessimistic {low[4]:+.4f} ns at {low[0]} {low[1]}")
     for failure in failures:
         print(f"FAIL  {args.run} {failure}")
     print(f"PORT TIMING {args.run} {'FAILED' if failures else 'PASSED'}")
