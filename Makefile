@@ -726,7 +726,7 @@ $(HANDOFF_WORK)/$(TOP)_%.lib: $(HANDOFF_SPEFS) $(HANDOFF_SDCS) scripts/handoff_l
 	  || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
 	@rm -f $@.raw*
 	@mv $@.tmp $@
-	@grep -E "^(Leakage|Bounded input|Timed|Set|Replaced)" $(HANDOFF_WORK)/lib_$*.log
+	@grep -E "^(Leakage|Bounded input|Timed|Replaced)" $(HANDOFF_WORK)/lib_$*.log
 
 $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/$(TOP).v &: $(FINAL_STAMP) scripts/handoff_layout_views.tcl
 	@mkdir -p $(HANDOFF_WORK)

@@ -91,43 +91,6 @@ foreach port [all_outputs] {
     }
 }
 
-# Find the outputs whose latest and earliest paths, clock path included, are one path at either edge. The corner
-# has one delay for each arc and one slew for each pin, so such an output's late clock-to-output delay equals its
-# early one. The model's late arcs come out up to 6 ps above that, and the merge gives them the early tables.
-set single 0
-foreach port [all_outputs] {
-    set name [get_full_name $port]
-    set same 1
-    set found 0
-    foreach edge {rise fall} {
-        set paths {}
-        foreach side {max min} {
-            set end [lindex [find_timing_paths -to $port -${edge}_to $port -path_delay $side] 0]
-            if {$end eq ""} {
-                continue
-            }
-            set pins {}
-            foreach pin [[$end path] pins] {
-                lappend pins [get_full_name $pin]
-            }
-            lappend paths $pins
-        }
-        if {[llength $paths] == 2} {
-            incr found
-            if {[lindex $paths 0] ne [lindex $paths 1]} {
-                set same 0
-            }
-        } elseif {[llength $paths] == 1} {
-            set same 0
-        }
-    }
-    if {$found && $same} {
-        puts $manifest "single $name"
-        incr single
-    }
-}
-puts "Found $single outputs whose latest and earliest paths are one path"
-
 # Write the setup arcs of the bounded inputs again from ideal clocks, so that they hold the path to the register
 # and its setup without the insertion delay, as -ignore_clock_latency bounds them in the flat layout. The clock
 # transition is set to that at the capturing register, since its setup time follows it.

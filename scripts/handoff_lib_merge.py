@@ -45,12 +45,6 @@ def timing_groups(text, span):
         at = end
 
 
-def delays(group):
-    """Every value of the cell delay tables of a timing group."""
-    tables = " ".join(re.findall(r"cell_\w+\(\w+\) \{\s*values\(([^)]*)\)", group))
-    return [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e[-+]?\d+)?", tables)]
-
-
 def pins(text):
     return re.findall(r'pin\("([^"]+)"\)', text)
 
@@ -73,7 +67,6 @@ def main():
     text = open(raw).read()
     leakage = None
     replacements = []
-    single = []
     for line in open(manifest):
         words = line.split()
         if words[:1] == ["leakage"] and len(words) == 2:
@@ -82,8 +75,6 @@ def main():
             replacements.append(("bounded", words[1], words[2], words[3]))
         elif words[:1] == ["free"] and len(words) == 3:
             replacements.append(("free", words[1], None, words[2]))
-        elif words[:1] == ["single"] and len(words) == 2:
-            single.append(words[1])
         else:
             sys.exit(f"Unparsed line in {manifest}: {line.strip()}")
     if leakage is None:
@@ -114,6 +105,10 @@ def main():
             models_index[source] = f"m{len(models_index) + 1}"
         model = models[source]
         span = pin_span(text, pin)
+
+        # A bounded input's flat bound is a max delay with -ignore_clock_latency, which the writer drops, giving
+        # a setup arc less the insertion delay. Take its setup groups against that clock from the model written
+        # with ideal clocks.
         if kind == "bounded":
             def chosen(related, timing, clock=clock):
                 return related == clock and timing.startswith("setup_")
@@ -125,6 +120,9 @@ def main():
             removals.extend(old)
             inserts.setdefault(pin, []).extend(take(model, new))
             print(f"{pin}: {len(new)} setup groups against {clock} from {source}")
+
+        # The mode holds a shift enable by case analysis, so the writer gives it no arc. Take every group of the
+        # pin, and those of other pins related to it, from the model written with that case analysis off.
         else:
             removals.extend((start, end) for start, end, _, _ in timing_groups(text, span))
             new = model.groups(pin, lambda related, timing: True)
@@ -152,34 +150,6 @@ def main():
         close = text.rfind("}", start, end)
         line_start = text.rfind("\n", start, close) + 1
         text = text[:line_start] + "".join(groups) + text[line_start:]
-
-    # Give the late clock-to-output groups of single-path outputs the early group's tables
-    excess = []
-    corrected = 0
-    for pin in single:
-        span = pin_span(text, pin)
-        groups = [group for group in timing_groups(text, span) if group[3] in ("rising_edge", "falling_edge")]
-        edits = []
-        for related, timing in sorted({(group[2], group[3]) for group in groups}):
-            pair = [group for group in groups if group[2:] == (related, timing)]
-            early = [group for group in pair if "sdf_cond" in text[group[0]:group[1]]]
-            late = [group for group in pair if "sdf_cond" not in text[group[0]:group[1]]]
-            if len(early) != 1 or len(late) != 1:
-                sys.exit(f"{pin}: {len(early)} early and {len(late)} late {timing} groups against {related}")
-            early_text = text[early[0][0]:early[0][1]]
-            late_text = text[late[0][0]:late[0][1]]
-            new_text = re.sub(r"\n\s*sdf_cond : [^;]*;", "", early_text, count=1)
-            early_values, late_values = (delays(group) for group in (early_text, late_text))
-            if len(early_values) != len(late_values) or not early_values:
-                sys.exit(f"{pin}: the early and late {timing} groups against {related} differ in shape")
-            excess.extend(late - early for early, late in zip(early_values, late_values))
-            edits.append((late[0][0], late[0][1], new_text))
-            corrected += 1
-        for start, end, new_text in sorted(edits, reverse=True):
-            text = text[:start] + new_text + text[end:]
-    if excess:
-        print(f"Set {corrected} late clock-to-output groups of {len(single)} outputs to their early tables, "
-              f"{min(excess) * 1000:.1f} to {max(excess) * 1000:.1f} ps below them")
 
     # Declare the templates of the new groups beside the model's own
     if added_templates:
