@@ -437,3 +437,115 @@ timing sessions, since the parasitics are now the same, and was not traced
 further.
 ``build/flow/final/venc.spef``, which ``make clock-report`` reads unless it is
 given sign-off's parasitics, is still the router's extraction.
+
+Late clock-to-output arcs
+-------------------------
+
+Run ``views-2`` removed the late clock-to-output edit described under How the
+views are made. It ran ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-negative`` with ``NUM_CORES=4`` on layout ``final-7c01f3af4623``
+of the default grade, whose DEF and netlist equal those of release 1.1 byte
+for byte, with sign-off's release 1.1 parasitics for the SPEF check. The views
+were written and read back at commit ``a5cf1cd``.
+
+Cause. The writer gives each output an early and a late clock-to-output group.
+One-off sessions of the router outside ``make`` wrote the ``shift`` view at
+slow with the derates set to 1 and no load on the outputs, and compared the
+first value of each group with the flat path. The early groups held the flat
+delay within 0.02 ps. The late groups came out higher, by the same amount at
+every clock slew and load of the table, and the trials placed the excess at
+the two ends of the arc:
+
+- Clock input. Holding the flat transitions at the root buffers of the clock
+  nets (``clkbuf_0_clk/A``, ``sram_clock_root/A``, ``clkbuf_0_hclk/A``)
+  removes most of it. The late pass starts the tree with a slower edge than the
+  flat analysis, which has 0.010 ns there. With every other cell delay on the
+  path to ``scan_out[7]`` held at its flat value, each of the first five
+  stages of the tree alone still added 0.4 to 4.4 ps, and every later stage
+  under 0.1 ps. The root transition is 4.9 of the 6.0 ps of ``scan_out[7]``.
+- Output stage. With the root transitions held, 0.2 to 3.1 ps remained over
+  all outputs. At ``scan_out[7]``, with every transition on the path held, all
+  of its 1.1 ps lies in the output buffer and its wire to the pin.
+
+The held transitions are no fix, because they also take the clock slew out of
+the tables, which then have one row::
+
+   late minus flat, shift at slow, no derates, 111 outputs, rise and fall
+   as written                                   +0.74 to +6.01 ps  (scan_out[7] rise)
+   ideal clocks                                 -0.00 to +1.16 ps
+   flat transitions at the three root buffers   +0.19 to +3.11 ps  (bs_tdata[58] rise)
+   early groups as written                      -0.02 to +0.01 ps
+
+Ruled out. The derates: the writer's tables are the same without them, and
+hold no derate (1.05 times the early table is the flat late arrival). CRPR:
+without derates it is zero, and output delays without ``-reference_pin`` gave
+the same tables. The latency model: the clock pin's ``max_clock_tree_path``
+and ``min_clock_tree_path`` at zero slew equal the flat layout's latest and
+earliest latency at a register or SRAM clock pin (2.572 and 1.315 ns). The
+clock port's input slew: ``set_input_transition`` of 0.01, 0.03 or 0.1 ns on
+the clocks gave the same view to the last digit, since the writer sets that
+slew itself for each row. That is why the earlier trial of the clock pin's
+transition showed nothing. Equal rise and fall pin capacitance in a copy of
+the cell library raised the flat layout by up to 18.7 ps and left the excess
+as it was. The excess is inside the writer, and no setting of the session was
+found that removes it.
+
+Fix. The views carry the writer's arcs unedited. The STA that reads a view
+takes the larger of the two groups for setup and the smaller for hold, so the
+late groups make the outputs' setup slack pessimistic and leave hold as it
+was. The read-back now allows a port up to 10 ps less slack than the flat
+layout (pessimistic) and at most 5 ps more (optimistic). The sign is the same
+for setup and hold, inputs and outputs: a larger setup or hold arc of an
+input, a later late clock-to-output arc or an earlier early one of an output
+each lower the slack. The merges of the bounded inputs and the shift enables
+stay, since the writer cannot produce those arcs.
+
+.. table:: Views against the flat layout, in ps, before (*views-1* scripts) and after (*views-2*)
+
+   =========  =======  ================================  =================================  ===============================
+   Mode       Corner   Setup, late arcs edited           Setup, arcs as written             Hold, both
+   =========  =======  ================================  =================================  ===============================
+   ``func``   slow     -0.3 to +1.6 (``bs_tdata[2]``)    -3.9 (``pix_tready``) to +0.1      -1.3 (``bs_tdata[12]``) to +0.1
+   ``func``   typ.     -0.6 to +1.1 (``pix_tready``)     -1.4 (``bs_tdata[12]``) to +0.1    -1.5 (``pix_tready``) to +0.1
+   ``func``   fast     -0.5 to +1.2 (``pix_tready``)     -1.4 (``bist_done``) to +0.1       -1.2 (``pix_tready``) to +0.1
+   ``shift``  slow     -0.7 to +1.6 (``bs_tdata[29]``)   -5.6 (``scan_out[7]``) to +0.0     -1.3 (``bs_tdata[0]``) to +0.1
+   ``shift``  typ.     -0.7 to +1.1 (``pix_tready``)     -3.4 (``scan_out[7]``) to +0.0     -1.5 (``pix_tready``) to +0.0
+   ``shift``  fast     -0.4 to +1.2 (``pix_tready``)     -1.4 (``scan_out[0]``) to +0.1     -1.3 (``pix_tready``) to +0.1
+   ``bist``   slow     -0.3 to +1.6 (``bs_tdata[2]``)    -3.9 (``pix_tready``) to +0.1      -1.3 (``bs_tdata[12]``) to +0.1
+   ``bist``   typ.     -0.6 to +1.1 (``pix_tready``)     -1.4 (``bs_tdata[12]``) to +0.1    -1.5 (``pix_tready``) to +0.1
+   ``bist``   fast     -0.5 to +1.2 (``pix_tready``)     -1.4 (``bist_done``) to +0.1       -1.2 (``pix_tready``) to +0.1
+   =========  =======  ================================  =================================  ===============================
+
+A negative difference is pessimistic. The before column is the same layout
+read back at commit ``803c2d6``, which still had the edit. The edit made setup
+up to 1.6 ps optimistic: the early tables equal the flat path at the pin's own
+load (-0.02 to +0.01 ps above), and the read-back's 0.01 pF lies between their
+first two load points. In the late groups the writer's excess of 0.2 to 6.0 ps
+outweighs that. Hold did not move. ``make handoff-check`` ended with
+``handoff-check: 6 passed, 0 failed``.
+
+``make handoff-check-negative`` refused every bad copy and accepted the copy
+inside the pessimistic tolerance. The ``bist`` case now raises the setup arc
+of ``bist_start`` by 11 ps, because 6 ps is inside the new tolerance::
+
+   FAIL  bist_fast bist_start setup: flat 8.3410, views 8.3300, difference -0.0110 ns, pessimistic
+   PASS: the check refused a bist view with the setup arc of bist_start 11 ps later
+   FAIL  shift_slow scan_in[3] setup: flat 25.2029, views 25.2089, difference +0.0060 ns, optimistic
+   PASS: the check refused a shift view 6 ps optimistic at the setup of scan_in[3]
+   shift_slow: most optimistic +0.0001 ns at rst_n hold, most pessimistic -0.0080 ns at scan_in[3] setup
+   PASS: the check accepted a shift view 8 ps pessimistic at the setup of scan_in[3]
+
+``tests/cases/handoff_slack_moved.py`` moves the check arcs of one input so
+that its slack stands a given amount from the flat layout's. It takes inputs
+only: an output's two clock-to-output groups serve setup and hold together,
+so one of its sides cannot be moved alone past the other group.
+``make handoff`` took 1 minute 21 seconds (the timing views only, since the
+SPEF and SDC were kept), ``make handoff-check`` 62 seconds and ``make
+handoff-check-negative`` 22 seconds.
+
+Not checked. Why the writer's late pass takes a slower edge at the root
+buffers and more delay at the output buffer was not found inside the writer.
+The trials ran in ``shift`` at slow, and the other modes and corners were
+judged by the read-back alone. The tables were read at zero clock slew and one
+load. The chip's clock slew would change the early and late groups alike,
+which was seen in the tables but not timed against the flat layout.
