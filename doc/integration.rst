@@ -232,9 +232,23 @@ both pins held. With them free, the flat layout moves the hold slack of
 ``rst_n`` by 4 ps and no other port's slack but that of ``scan_out`` by more
 than 0.4 ps (a trial at the slow corner on the *views-1* build).
 
-In a top with one copy, every port's setup and hold slack through the views
-came within 1.6 ps of the flat layout with the same SDC and SPEF, in every mode
-at every corner (*release-1.1*). The run record Hand-off views gives the figures.
+Each output has an early and a late clock-to-output arc, and your STA takes the
+late one for setup and the early one for hold. The early arc matches the flat
+layout's path. The late arc stands 0.7 to 6.0 ps above it at the slow corner
+and 0.2 to 2.1 ps at the fast corner, because the model writer's late pass
+times the root of the clock tree and the output buffer slower than the flat
+analysis does. The views carry these arcs as written, so the outputs' setup
+slack is pessimistic by that much.
+
+In a top with one copy, with the same SDC and SPEF, no port had more than
+0.1 ps more slack through the views than in the flat layout, in any mode at any
+corner. The largest loss was 5.6 ps, at the setup of ``scan_out[7]`` in
+``shift`` at slow, and hold came within 1.5 ps (run ``views-2`` on a layout
+equal to release 1.1's, run record Hand-off views). ``make handoff-check``
+accepts a view that gives a port at most 5 ps more slack than the flat layout
+and at most 10 ps less. The release 1.1 views had the late arcs set to the
+early ones, which made the setup slack of some outputs up to 1.6 ps
+optimistic.
 
 Scan
 ----

@@ -1,6 +1,21 @@
 Release note
 ============
 
+After release 1.1
+-----------------
+
+These changes to the hand-off views are not part of release 1.1.
+
+- The timing views carry the model writer's late clock-to-output arcs as
+  written. Release 1.1 set them to the early arcs where both came from one
+  path, which made the setup slack of some outputs up to 1.6 ps optimistic.
+  The late arcs stand up to 6.0 ps above the flat layout's path, so the
+  outputs' setup slack through the views is now pessimistic by up to 5.6 ps
+  (integration notes, Timing with the views).
+- ``make handoff-check`` reads each view back with an asymmetric tolerance. A
+  port may have up to 10 ps less slack through the views than in the flat
+  layout and at most 5 ps more, where release 1.1 allowed 5 ps either way.
+
 Release 1.1
 -----------
 
