@@ -148,3 +148,37 @@ text and what the specification, the model and the RTL now do.
          exact, and the guarantee relied on DC                 "fixed"; the guarantee is stated for DC     DC codeword take ``SPARE`` to -1
          entries with ``N`` at most 18 unstated                entries with ``N`` at most 18 only
    ====  ==========================================  ========  ==========================================  ==========================================
+
+1080p60 grade
+-------------
+
+The plan of the second grade, ``venc_p60``, with the core clock at 7.407 ns
+in the same outline, was reviewed against the requirements, the released
+design's run records and the locked testbench. P5 and P6 were checked and not
+adopted.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   P1    The fixed outline leaves about 9,000 um2    Serious   The grade's cell area is recorded at every  Sign-off's and the routed floorplan
+         of cells at the 56% utilization band                  run. It came from resynthesis at 7.407 ns   check's utilization of the grade's routed
+                                                               and the flow's repair, with no upsizing     layout (56.9%, 6,273 um2 above the
+                                                               pass of its own                             1080p50 grade); the runs table's area
+   P2    The expected misses came from five listed   Serious   The released layout was timed at 7.407 ns   Run record 1080p60 grade: the released
+         paths, not from every endpoint                        in every mode at both corners, and every    layout at 7.407 ns (13 failing setup
+                                                               failing endpoint listed by unit, before     endpoints, none by hold)
+                                                               any change was chosen
+   P3    The bitstream outputs keep about +0.10 ns   Serious   Not needed on the grade's layout: the       The port slack of each interface
+         once 2.8 ns of insertion counts against               outputs were not among the endpoints        (``make handoff-interface-slack``) and
+         their 4.3 ns budget                                   under 1.5 ns of slack at 7.407 ns, and no   the clock report of the grade
+                                                               register was clocked early
+   P4    The locked testbench leaves 14 cycles for   Serious   No RTL change was made, so the cycle        The testbench's ``+test=virus`` at
+         added latency in the window loop                      behaviour is that of release 1.1            7.407 ns in the grade's sign-off
+   P5    The locked open-items row ``*`` might not   Checked   Not adopted                                 The lock check accepts the project's own
+         let the project list its own rows                                                                 row ``global_route_overflow``
+   P6    ``cells = 62000`` read as a ceiling         Checked   Not adopted: sign-off takes it as the       Sign-off's size check
+                                                               planned size and bars a synthesized
+                                                               netlist above 1.5 times it
+   ====  ==========================================  ========  ==========================================  ==========================================

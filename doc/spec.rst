@@ -581,6 +581,27 @@ Clocks and resets
    ``hclk``  75 MHz     13.333 ns  AHB slave and its side of the crossing
    ========  =========  =========  ======================================
 
+The channel comes in two grades from one RTL, in one outline and with the
+same ports, modes, budgets in nanoseconds and taps. The 1080p60 grade, level
+``venc_p60``, runs ``clk`` at 135 MHz in ``func`` and ``bist``. Everything
+else in this specification holds for both.
+
+.. table:: Grades
+
+   ============  ============  ===============  ==========================================
+   Grade         Level         ``clk``          Real time at
+   ============  ============  ===============  ==========================================
+   1080p50       ``venc``      115 MHz, 8.695   281.9 cycles a macroblock (8,160 x 50 a
+                               ns               second)
+   1080p60       ``venc_p60``  135 MHz, 7.407   275.7 cycles a macroblock (8,160 x 60 a
+                               ns               second), 125.3 MHz at the sustained rate
+   ============  ============  ===============  ==========================================
+
+The power virus takes 259.5 cycles a macroblock in either grade, so both keep
+real time. In the 1080p60 grade an SRAM read has 7.407 ns less 0.30 ns of
+uncertainty and 5% derate, about 6.75 ns, before the SRAM clock lead is added,
+against the 512-word macros' 6.4 to 6.7 ns at the slow corner.
+
 The two clocks are asynchronous. Each active-low reset is synchronized into
 its own domain by two flops and then used as a synchronous reset. Every unit
 of the core has its own clock gate. Its enable is the unit's own request ORed
@@ -702,13 +723,13 @@ Modes
 
 .. table:: Modes
 
-   =========  ==================================  ==============================================
-   Mode       Clocks                              Held by case analysis
-   =========  ==================================  ==============================================
-   ``func``   ``clk`` 8.695 ns, ``hclk`` 13.333   ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
-   ``shift``  both 40 ns from the tester          ``test_mode`` 1, ``scan_en`` 1
-   ``bist``   ``clk`` 8.695 ns, ``hclk`` 13.333   ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0
-   =========  ==================================  ==============================================
+   =========  =====================================  ==============================================
+   Mode       Clocks                                 Held by case analysis
+   =========  =====================================  ==============================================
+   ``func``   ``clk`` of the grade, ``hclk`` 13.333   ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+   ``shift``  both 40 ns from the tester             ``test_mode`` 1, ``scan_en`` 1
+   ``bist``   ``clk`` of the grade, ``hclk`` 13.333   ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0
+   =========  =====================================  ==============================================
 
 ``bist_mode`` is synchronized into ``clk``. One sequencer drives the clock
 gates, the functional SRAM enables and ``BIST_EN`` from that copy, so every
