@@ -1,2 +1,8 @@
 # Layout settings of the 1080p60 grade, read after flow/config.mk. The grade shares the outline, pins, grid, taps,
 # floorplan and clock-tree scripts; only the settings below differ.
+
+# Build the register tree from inverters and buffers of size 4 and up, with repeaters up to 240 um apart. With
+# the common settings the grade's tree came out 37 levels deep and reached its latest register 3.05 ns after
+# the clock port at the slow corner, over the 3.0 ns limit; this tree is 28 levels deep.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 240 -max_skew 0.3 \
+    -buf_list "sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16"
