@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """A resolved mode SDC holds plain SDC commands with numbers, and the mode's case analysis."""
 import fnmatch
+import os
 import re
 import sys
 
@@ -26,6 +27,11 @@ def case_analysis(path):
         match = re.match(r"set_case_analysis (\S+) \[get_(ports|pins) \{?([^\]\}]+)\}?\]", line)
         if match:
             found.add((match.group(1), match.group(2), match.group(3).strip()))
+
+        # Follow a file that this one sources from its own folder, as a grade's file sources the mode's
+        included = re.match(r"source \[file join (?:\[file dirname \[info script\]\]|\$constraints) (\S+)\]$", line)
+        if included:
+            found |= case_analysis(os.path.join(os.path.dirname(path), included.group(1)))
     return found
 
 
