@@ -37,6 +37,11 @@ counts). Area is the standard-cell area.
    power-1             power table     --        --        --         --        --     --          power-table.rst
    release-1.1         sign-off        +0.274    0         +0.076     2         0      1.013       release.rst
    clock-1             clock report    --        --        --         --        --     --          clock-parasitics.rst
+   views-2             hand-off views  --        --        --         --        --     --          handoff.rst
+   p60-first           timing          -1.014    -1.563    +0.076     --        --     1.013       p60-first.rst
+   p60-1               sign-off        +0.370    0         +0.050     0         0      1.019       p60-closure.rst
+   p60-tree-a/b/c      final           --        --        --         0 to 1    0      1.012       p60-closure.rst
+   p60-2               sign-off        +0.177    0         +0.082     0         0      1.012       p60-closure.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -49,3 +54,10 @@ hand-off SDC with the hand-off parasitics, which then equalled sign-off's.
 ``release-1.1`` rebuilt the same layout from commit ``8d79eb7`` and repeated
 those checks on it. Run ``clock-1`` read the same layout, rebuilt from
 commit ``803c2d6``, and changed no layout.
+
+Runs whose names begin with ``p60`` and ``release-1.2-p60`` are of the
+1080p60 grade, with the core clock at 7.407 ns. ``p60-first`` timed the
+release 1.1 layout with the grade's constraints and the 1080p50 grade's
+4.35 ns test-port budget; its slack figures are those of that timing, and
+its area that of the released layout. Run ``views-2`` read a layout equal to
+release 1.1's and changed no layout.
