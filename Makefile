@@ -996,6 +996,11 @@ handoff-check-negative: $(HANDOFF_STAMP) $(HANDOFF_CHECK)/ports_flat_shift_slow.
 	else echo "PASS: the check refused a netlist without one tie cell"; fi
 	@$(MAKE) --no-print-directory handoff-check-spef-negative
 
+# Pin positions of the 1080p60 grade, taken from the 1080p50 grade's abstract
+.PHONY: pin-positions
+pin-positions:
+	python3 scripts/pin_positions.py build/handoff/$(TOP).lef flow/p60/pin_positions.tcl
+
 # The abstracts of both grades must be interchangeable: outline, pins and taps alike
 GRADE_ABSTRACTS := build/handoff/$(TOP).lef build/p60/handoff/$(TOP).lef
 .PHONY: handoff-check-grades handoff-check-grades-negative
