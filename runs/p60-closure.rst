@@ -54,14 +54,14 @@ clock-report`` on the hand-off extraction, which equals sign-off's.
 
 .. table::
 
-   =====  ================================================  ======  =============  ===========  ========  ==========  =============
-   Trial  Tree settings (besides 8 sinks a cluster)          Levels  Mean (est.)    Insertion    Skew      Overflow    Cell area
-   =====  ================================================  ======  =============  ===========  ========  ==========  =============
-   p60-1  160 um repeaters, skew 0.3 ns, every cell           37      2.642          3.052        0.300     0           1,019,029
-   a      160 um, skew 0.3 ns, cells of size 4 and up         31      2.361          2.614        0.201     1           1,018,548
-   b      160 um, skew 0.45 ns, every cell                    37      2.642          3.052        0.300     0           not read
-   c      240 um, skew 0.3 ns, cells of size 4 and up         28      2.097          2.376        0.183     0           1,012,323
-   =====  ================================================  ======  =============  ===========  ========  ==========  =============
+   =====  ===========================================  ======  ===========  =========  =====  ========  =========
+   Trial  Tree settings (besides 8 sinks a cluster)    Levels  Mean (est.)  Insertion  Skew   Overflow  Cell area
+   =====  ===========================================  ======  ===========  =========  =====  ========  =========
+   p60-1  160 um repeaters, skew 0.3 ns, every cell    37      2.642        3.052      0.300  0         1,019,029
+   a      160 um, skew 0.3 ns, cells of size 4 and up  31      2.361        2.614      0.201  1         1,018,548
+   b      160 um, skew 0.45 ns, every cell             37      2.642        3.052      0.300  0         not read
+   c      240 um, skew 0.3 ns, cells of size 4 and up  28      2.097        2.376      0.183  0         1,012,323
+   =====  ===========================================  ======  ===========  =========  =====  ========  =========
 
 Insertion and skew are at the slow corner in ns, and the mean is the tree
 builder's estimate after repair. A looser skew limit changed nothing. Leaving
@@ -119,3 +119,40 @@ select into its coefficient register (``u_window.read_sel3[1]`` to
 coder's queue (+0.194 ns). The worst hold path is the output FIFO's data
 register into its SRAM (``u_out_fifo.fs_din[48]``, +0.082 ns at the fast
 corner).
+
+Pin positions
+-------------
+
+The release run's ``make handoff-check-grades`` then refused the pair of
+abstracts: outline and taps matched, but 126 of the 215 signal pins stood
+elsewhere on their edges, because the pin placer orders each edge's pins by
+the placement of their logic, and the grade's netlist differs::
+
+   FAIL  pin bs_tdata[0] differs: [('Metal3', (3288.24, 311.96, 3288.96, 312.16))] against [('Metal3', (3288.24, 455.6, 3288.96, 455.8))]
+   ABSTRACTS DIFFER in 126 items
+
+The grade now places every signal pin with ``place_pin`` where the 1080p50
+grade's abstract has it (``flow/p60/pin_positions.tcl``, written by ``make
+pin-positions`` from that abstract), after the edge constraints of
+``flow/pins.tcl``, and the pin placer then has no pin left to place. Run
+``p60-3`` (commit ``61e7f0f``) laid the grade out again so.
+
+.. table::
+
+   ==========================  ==================  ==================
+   Figure                      p60-2               p60-3
+   ==========================  ==================  ==================
+   Signal pins as 1080p50      89 of 215           215 of 215
+   Setup slack, slow (ns)      +0.177              +0.012
+   Hold slack, fast (ns)       +0.082              +0.089
+   Insertion / skew, slow      2.376 / 0.183       2.300 / 0.163
+   Standard-cell area (um2)    1,012,323           1,019,127
+   Utilization, routed         56.5%               56.9%
+   ==========================  ==================  ==================
+
+The abstracts of the two grades now match in outline, all 215 signal pins
+and the 10 taps. The fixed pins cost setup margin: the worst path is again the
+packer's merge from the coder's queue (``u_vlc.queue_rp[0]`` to
+``u_packer.pk_word[17]``, +0.012 ns at the slow corner), and the cells take
+6,371 um2 more than the 1080p50 grade's, within the 9,000 um2 that the band
+leaves. Global routing ended with no overflow.

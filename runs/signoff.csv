@@ -22,16 +22,16 @@ venc_p60,bench_cycles_per_mb,256
 venc_p60,bench_virus_cycles_per_mb,259.06
 venc_p60,bench_virus_from_ns,130696
 venc_p60,bench_virus_to_ns,192108
-venc_p60,cell_area_um2,1.01232e+06
+venc_p60,cell_area_um2,1.01913e+06
 venc_p60,core_area_um2,3.53487e+06
 venc_p60,die_area_um2,3.82914e+06
 venc_p60,excepted_endpoints,704
 venc_p60,exceptions,15
-venc_p60,hold_slack_ns,0.081591
+venc_p60,hold_slack_ns,0.088891
 venc_p60,max_delays_ns,7.407
 venc_p60,period_ns,7.407
-venc_p60,power_mw,187.88
-venc_p60,setup_slack_ns,0.176595
+venc_p60,power_mw,188.868
+venc_p60,setup_slack_ns,0.011857
 venc_p60,synth_cells,47198
 venc_p60,timed_endpoints,49857
-venc_p60,wire_length_um,3.51221e+06
+venc_p60,wire_length_um,3.5007e+06
