@@ -163,17 +163,20 @@ adopted.
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
    P1    The fixed outline leaves about 9,000 um2    Serious   The grade's cell area is recorded at every  Sign-off's and the routed floorplan
-         of cells at the 56% utilization band                  run. It came from resynthesis at 7.407 ns   check's utilization of the grade's routed
-                                                               and the flow's repair, with no upsizing     layout (56.9%, 6,273 um2 above the
-                                                               pass of its own                             1080p50 grade); the runs table's area
+         of cells at the 56% utilization band                  run. The released layout, with the          check's utilization of the grade's routed
+                                                               1080p50 grade's pin positions and a         layout (56.9%, 6,371 um2 above the
+                                                               shorter tree, adds 6,371 um2, with no       1080p50 grade); the runs table's area
+                                                               upsizing pass of its own
    P2    The expected misses came from five listed   Serious   The released layout was timed at 7.407 ns   Run record 1080p60 grade: the released
          paths, not from every endpoint                        in every mode at both corners, and every    layout at 7.407 ns (13 failing setup
                                                                failing endpoint listed by unit, before     endpoints, none by hold)
                                                                any change was chosen
-   P3    The bitstream outputs keep about +0.10 ns   Serious   Not needed on the grade's layout: the       The port slack of each interface
-         once 2.8 ns of insertion counts against               outputs were not among the endpoints        (``make handoff-interface-slack``) and
-         their 4.3 ns budget                                   under 1.5 ns of slack at 7.407 ns, and no   the clock report of the grade
-                                                               register was clocked early
+   P3    The bitstream outputs keep about +0.10 ns   Serious   The tree was made shorter (2.30 ns of       The port slack of each interface
+         once 2.8 ns of insertion counts against               insertion at the slow corner, 28 levels),   (``make handoff-interface-slack``,
+         their 4.3 ns budget                                   and no register was clocked early. The      bitstream +0.574 ns) and the clock
+                                                               outputs were not among the endpoints        report of the grade
+                                                               under 1.5 ns of slack at 7.407 ns on the
+                                                               released layout either
    P4    The locked testbench leaves 14 cycles for   Serious   No RTL change was made, so the cycle        The testbench's ``+test=virus`` at
          added latency in the window loop                      behaviour is that of release 1.1            7.407 ns in the grade's sign-off
    P5    The locked open-items row ``*`` might not   Checked   Not adopted                                 The lock check accepts the project's own

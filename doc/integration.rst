@@ -5,6 +5,13 @@ The VENC channel is delivered as one hardened block, ``venc``, for the capture
 chip, which carries four copies stacked north to south. This page gives what
 you need to place, supply, time and test it at the chip level.
 
+Figures marked *release-1.2-p60* are of the 1080p60 grade and come from its
+release 1.2 run (run record Release runs): ``make signoff GRADE=p60
+SIGNOFF_ARGS=--release`` from a clean checkout of commit ``8326e4b``, followed
+by the hand-off, power and current targets with ``GRADE=p60`` on the same
+build. Every other figure is of the 1080p50 grade. The release 1.2 run of that
+grade, from the same commit, rebuilt the database of releases 1.0 and 1.1 with
+the final DEF and netlist equal byte for byte, so their figures hold for it.
 Figures marked *release-1.1* come from the release 1.1 run (run record
 Release runs): ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
 commit ``8d79eb7``, followed by ``make handoff``, ``make handoff-check``,
@@ -15,6 +22,93 @@ the release 1.0 run of commit ``c892a01``, built the same database, with the
 final DEF and netlist equal byte for byte, so the figures of one hold for the
 others. Figures marked *views-1* come from a trial on the release 1.0 build
 (run record Hand-off views).
+
+Grades
+------
+
+The channel comes in two grades, built from one RTL into one outline with the
+same pins and taps. Pick the grade by the video rate that your chip captures:
+
+.. table::
+
+   ============  ============  =========  ==================================================
+   Grade         Level         ``clk``    Chips
+   ============  ============  =========  ==================================================
+   1080p50       ``venc``      115 MHz    Up to 1080p50, 8,160 macroblocks 50 times a second
+                                          (102.0 MHz at the sustained rate)
+   1080p60       ``venc_p60``  135 MHz    1080p60, 8,160 macroblocks 60 times a second
+                                          (125.3 MHz at the sustained rate)
+   ============  ============  =========  ==================================================
+
+A chip that captures 1080p60 needs the 1080p60 grade. A chip that captures up
+to 1080p50 can take either, but the 1080p60 grade draws about 18% more power
+under the same traffic, since it runs every clocked cell faster. Each grade is signed off at its own clock only, so do not run
+the 1080p50 grade above 115 MHz.
+
+The grades differ only in what follows. Everything else on this page holds
+for both, with the 1080p60 grade's views in ``build/p60/handoff`` under the same
+file names, and its figures marked *release-1.2-p60*.
+
+- ``clk`` is 7.407 ns in ``func`` and ``bist``. ``shift`` stays at 40 ns.
+- The block's clock tree is shorter: the mean arrival at the registers is
+  2.081 ns at the slow corner, 1.318 ns typical and 0.901 ns fast (with
+  sign-off's parasitics). Your tree must allow for the grade's own insertion
+  delay, which its views carry.
+- The scan and BIST ports have a functional budget of 3.0 ns, where the
+  1080p50 grade has 4.35 ns (half of its period). In ``func`` and ``bist``
+  these ports carry no traffic.
+- Power, tap currents and the drop rise with the clock, as the tables below
+  give.
+
+.. table:: Interface slack of the 1080p60 grade (*release-1.2-p60*, ``make handoff-interface-slack GRADE=p60``)
+
+   ========================  ==========  ===========  ==========
+   Interface                 Budget      Setup slack  Hold slack
+   ========================  ==========  ===========  ==========
+   Pixel input               3.5 ns      +0.639 ns    +0.108 ns
+   Bitstream output          4.3 ns      +0.574 ns    +0.080 ns
+   AHB-Lite                  6.0 ns      +4.694 ns    +0.115 ns
+   Scan, in ``shift``        16 ns       +21.142 ns   +0.047 ns
+   BIST results, ``func``    3.0 ns      +1.762 ns    +0.478 ns
+   ========================  ==========  ===========  ==========
+
+.. table:: Power of one channel of the 1080p60 grade in mW (*release-1.2-p60*, ``make power-table GRADE=p60``)
+
+   ====================  =======  ======  =====  ======  ==========  ========
+   Workload              Corner   Total   Clock  SRAM    4 channels  Kind
+   ====================  =======  ======  =====  ======  ==========  ========
+   Power virus           typical  188.89  20.39  102.18  755.5       Estimate
+   Power virus           slow     152.96  16.36  82.30   611.8       Estimate
+   Sustained, full rate  typical  95.87   15.89  31.22   383.5       Estimate
+   Sustained, full rate  slow     77.50   12.75  24.87   310.0       Estimate
+   Idle, clocks running  typical  3.32    2.72   0.13    13.3        Estimate
+   Idle, clocks running  slow     2.76    2.18   0.16    11.0        Estimate
+   ====================  =======  ======  =====  ======  ==========  ========
+
+.. table:: Tap currents of the 1080p60 grade at 1.2 times its power-virus power (*release-1.2-p60*, ``make em-check GRADE=p60``)
+
+   ====  ==========  =================  ============  ==========  =====
+   Rail  Edge        Position (um)      Current (mA)  Limit (mA)  Ratio
+   ====  ==========  =================  ============  ==========  =====
+   VDD   north       554.56, 1147.90    52.25         90          0.581
+   VDD   north       1644.48, 1147.90   50.47         90          0.561
+   VDD   north       2734.40, 1147.90   52.97         90          0.589
+   VDD   south       1099.52, 16.34     16.40         90          0.182
+   VDD   south       2189.44, 16.34     16.79         90          0.187
+   VSS   south       554.56, 16.34      52.16         90          0.580
+   VSS   south       1644.48, 16.34     49.72         90          0.552
+   VSS   south       2734.40, 16.34     53.34         90          0.593
+   VSS   north       1120.14, 1147.90   16.84         90          0.187
+   VSS   north       2209.99, 1147.90   16.79         90          0.187
+   ====  ==========  =================  ============  ==========  =====
+
+The power, the drop and the tap currents come from the grade's own power-virus
+window at 135 MHz, which is the 1080p50 grade's window of 8,290 cycles at the
+shorter period. Each rail carries 188.9 mA in all at 1.2 times the 188.87 mW of
+sign-off's power check, and the worst segment of the block's own grid uses
+0.363 of its limit (a Metal5 strap). The worst tap uses 0.593 of its 3 x 3 TopVia2 array, and the
+block's own drop is at most 7.16 mV on ``VDD`` and 7.56 mV on ``VSS``,
+against 24 mV. The limits are those of the Supply section, at 105 C.
 
 Deliverables
 ------------
@@ -91,7 +185,8 @@ setup at the slow corner and hold at the fast corner.
 The north pins include ``hclk`` and ``hresetn``. The south pins include
 ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``bist_mode`` and
 ``bist_start``. Outside ``shift`` the specification gives the scan and BIST
-ports no budget, so the constraints give them half the core period.
+ports no budget, so the constraints give them half the core period (3.0 ns in
+the 1080p60 grade).
 
 The timing views carry these ports in every mode (see Timing with the views).
 
@@ -137,7 +232,8 @@ netlist do not depend on them.
 Clocks and resets
 -----------------
 
-``clk`` runs at 115 MHz and ``hclk`` at 75 MHz, asynchronous to each other.
+``clk`` runs at 115 MHz (135 MHz in the 1080p60 grade) and ``hclk`` at
+75 MHz, asynchronous to each other.
 The clock arcs of the timing views include the block's insertion delay, so
 your tree must deliver each clock pin early by that much to meet the budgets
 as specified.
@@ -173,7 +269,7 @@ the block.
    =========  ==============================  ============================  ========================================================
    Mode       Clocks at the block's pins      Held at the block's pins      Arcs in the view
    =========  ==============================  ============================  ========================================================
-   ``func``   ``clk`` 8.695 ns,               ``test_mode`` 0,              Every port that the logic reads or drives, the resets
+   ``func``   ``clk`` 8.695 ns (7.407 ns),    ``test_mode`` 0,              Every port that the logic reads or drives, the resets
               ``hclk`` 13.333 ns              ``scan_en`` 0                 and the scan inputs included. ``scan_out`` has none,
                                                                             being held low, nor have the unread inputs
                                                                             (``pix_tdata[15:10]``, ``pix_tdata[31:26]``,
@@ -208,7 +304,8 @@ each view back in this way.
 The asynchronous inputs ``rst_n``, ``hresetn``, ``bist_mode`` and
 ``bist_start`` have no clock of their own. In ``func`` and ``bist`` the flat
 layout bounds each of them by ``set_max_delay -ignore_clock_latency`` of one
-core period (8.695 ns) from the pin, with no hold check. Their view keeps that
+core period (8.695 ns, or 7.407 ns in the 1080p60 grade) from the pin, with no
+hold check. Their view keeps that
 bound as a setup arc against ``clk`` (``hclk`` for ``hresetn``). The arc is
 the delay from the pin to the first synchronizer register plus its setup time,
 with no insertion delay in it. Time these pins with the same

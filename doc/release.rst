@@ -1,20 +1,109 @@
 Release note
 ============
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-These changes to the hand-off views are not part of release 1.1.
+Release 1.2 of the VENC channel is commit ``8326e4b``. It adds the 1080p60
+grade, level ``venc_p60``, with ``clk`` at 135 MHz in the outline, pins and
+taps of the 1080p50 grade, so that a chip takes either grade by swapping its
+views. Both grades come from one RTL, unchanged since release 1.1, and
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit
+gave SIGNOFF PASS for each, one after the other (run record Release runs,
+Release 1.2). The 1080p50 grade's layout is that of releases 1.0 and 1.1, with
+the final DEF and netlist equal byte for byte.
 
+Changes
+~~~~~~~
+
+- ``make ... GRADE=p60`` builds the 1080p60 grade in ``build/p60`` from
+  ``signoff/venc_p60.toml``, ``design_p60.json``, the constraints
+  ``constraints/venc_p60_*.sdc`` and the flow settings ``flow/p60/config.mk``.
+  Without ``GRADE`` every target builds the 1080p50 grade as before.
+  ``make ci`` runs the flow through placement for both grades.
+- The 1080p60 grade's clock tree is built from inverters and buffers of size
+  4 and up with repeaters up to 240 um apart. With the 1080p50 grade's
+  settings its slow-corner insertion was 3.05 ns, over the 3.0 ns limit (run
+  record 1080p60 grade: closure).
+- The scan and BIST ports' functional budget, which the specification leaves
+  to the project, is 3.0 ns in the 1080p60 grade and 4.35 ns in the 1080p50
+  grade (run record 1080p60 grade: the released layout at 7.407 ns).
 - The timing views carry the model writer's late clock-to-output arcs as
   written. Release 1.1 set them to the early arcs where both came from one
   path, which made the setup slack of some outputs up to 1.6 ps optimistic.
   The late arcs stand up to 6.0 ps above the flat layout's path, so the
-  outputs' setup slack through the views is now pessimistic by up to 5.6 ps
-  (integration notes, Timing with the views).
-- ``make handoff-check`` reads each view back with an asymmetric tolerance. A
-  port may have up to 10 ps less slack through the views than in the flat
-  layout and at most 5 ps more, where release 1.1 allowed 5 ps either way.
+  outputs' setup slack through the views is pessimistic by up to 5.6 ps
+  (integration notes, Timing with the views). ``make handoff-check`` reads
+  each view back with an asymmetric tolerance: a port may have up to 10 ps
+  less slack through the views than in the flat layout and at most 5 ps more.
+- ``make clock-report`` and ``build/flow/final/venc.spef`` use the hand-off
+  extraction of each corner, which equals sign-off's. The router's own file,
+  used before, put the slow corner's insertion 115 ps too low (run record
+  Parasitics of the clock report).
+- ``make handoff-check-grades`` compares the two grades' abstracts for outline,
+  pins and taps. The 1080p60 grade places every signal pin where the 1080p50
+  grade's abstract has it (``make pin-positions``).
+- ``make endpoint-slack`` lists every endpoint under 1.5 ns of slack by unit,
+  with a histogram, in each mode at the slow and fast corners.
+- The integration notes state the temperature basis of the current limits
+  (105 C, 11 years) beside the slow corner's 125 C, and give the 1080p60
+  grade's tap currents, power and interface slacks.
+- Synthesis fails where a line of the constraints could not be run, which the
+  synthesis tool reports only as a warning before mapping for area.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The 1080p50 grade's figures are those of release 1.1. The 1080p60 grade's
+release run gave:
+
+.. table::
+
+   ==============================================  ==============================================
+   Figure                                          1080p60 grade (``venc_p60``)
+   ==============================================  ==============================================
+   Setup / hold slack                              +0.012 ns (slow) / +0.089 ns (fast)
+   Skew / insertion, slow corner                   0.163 ns / 2.300 ns
+   SRAM clock lead, slow corner                    0.876 to 0.971 ns
+   Power-virus power                               188.87 mW
+   Drop at 1.2 times that power                    7.16 mV (VDD), 7.56 mV (VSS)
+   Current density, worst block segment / tap      0.363 (Metal5) / 0.593 of a 3 x 3 TopVia2 array
+   Cells, synthesized / placed                     47,198 / 59,224
+   Cell area, utilization                          1,019,127 um2, 56.9%
+   Power, virus / sustained / idle, typical        188.89 / 95.87 / 3.32 mW (estimates)
+   Power-virus rate                                259.1 cycles a macroblock (275.7 at most)
+   ==============================================  ==============================================
+
+Limits
+~~~~~~
+
+- The limits of release 1.1 below hold for both grades, except that the late
+  clock-to-output arcs of the views are now as the writer gave them.
+- A release run leaves out the kit's extra DRC rules on a block of over 10,000
+  cells. They passed on the 1080p50 grade's database outside the release
+  runs, in run ``closure-1``. For the 1080p60 grade they passed in run
+  ``p60-2`` on the layout before its pins were fixed, and run ``p60-3`` holds
+  them for the released layout (run record 1080p60 grade: closure).
+- The 1080p60 grade's setup margin is thin: +0.012 ns at the slow corner, on
+  the packer's merge from the coder's queue, since its pins stand where the
+  1080p50 grade's placement put them. Neither grade was timed at any clock
+  other than its own.
+- The testbench's clocks at 135 MHz and 75 MHz stand nearly in the ratio 9 to
+  5, so the phases at which the clock-domain crossings are crossed drift
+  slowly and are swept sparsely in the 1080p60 grade's runs. The crossings are
+  signed off structurally in both grades.
+
+Open items
+~~~~~~~~~~
+
+- Global routing of the 1080p50 grade still ends with two gcell edges one
+  track over the adjusted capacity, while detailed routing ends with no
+  violation (``signoff/pending``). The 1080p60 grade's global routing ends
+  with no overflow.
+- Mutants that survive the three draws are listed with their reasons in the
+  run record Mutants, and the RTL is unchanged since those draws.
+- The strict antenna deck, dynamic IR, RMS and peak current limits, and glitch
+  power were not run for either grade.
 
 Release 1.1
 -----------

@@ -1,6 +1,76 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Run ``release-1.2`` is ``make signoff SIGNOFF_ARGS=--release`` and, after it,
+``make signoff GRADE=p60 SIGNOFF_ARGS=--release`` (``release-1.2-p60``), from
+one clean clone of commit ``8326e4b``, with the build folder a link to an
+empty folder and an empty ``HOME``. Each rebuilt every stage of its grade from
+synthesis to GDS. The 1080p50 grade took 18 minutes 9 seconds, the 1080p60
+grade 15 minutes 58 seconds, and ``make`` ended with status 0 for both.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 768 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=47198 cell_area_um2=1.0191e+06 power_mw=188.87 period_ns=7.407 setup_slack_ns=0.011857 ...
+   SIGNOFF PASS venc_p60: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check of ``make signoff`` passed for both grades: the clock
+report with sign-off's parasitics, the IR maps, the current-density check,
+the routed floorplan check, the TopMetal2 check, the power-source check, the
+scan-shift simulation and the four-state reset simulation. For the 1080p60
+grade:
+
+.. code-block:: text
+
+   PASS  slow    func  clk  insertion 2.300 ns, mean arrival 2.081 ns (limit 3.00)
+   PASS  slow    func  SRAM clock pins lead by 0.876 to 0.971 ns (30 pins; window 0.800 to 1.300, scaled 0.800 to 1.300)
+   PASS  VDD: worst drop 7.16 mV at 1.2x power (limit 24 mV) at FILLER_53_783 (385.9, 241.9)
+   PASS  VSS: worst drop 7.56 mV at 1.2x power (limit 24 mV) at FILLER_233_0 (10.1, 926.1)
+   EM CHECK PASSED
+
+Both layouts equal earlier runs. The 1080p50 grade's files are those of
+releases 1.0 and 1.1, and the 1080p60 grade's final DEF is that of run
+``p60-3`` (run record 1080p60 grade: closure):
+
+.. code-block:: text
+
+   b1aa60f1efe56617369094146825b03b5b87cd77  1080p50 synthesized netlist (SHA-1)
+   2c9bcccb19c8fd7008de3a636443fb64          1080p50 final DEF (MD5)
+   e8714f628126c7719524bedba9bfa95f          1080p50 final netlist (MD5)
+   a8b78b6d72abef7e81913cd3ff9796c4da327364  1080p60 synthesized netlist (SHA-1)
+   6fed52c3d769bbabb6a52615037ae213          1080p60 final DEF (MD5), as in p60-3
+   a7c7c47c3cef92f359b3307fb885b13e          1080p60 final netlist (MD5)
+
+On the same build, for each grade, ``make handoff``, ``make handoff-check``,
+``make handoff-check-negative``, ``make em-check-negative``, ``make
+power-table``, ``make power-table-negative`` and ``make
+handoff-interface-slack`` passed, and then ``make handoff-check-grades`` and
+its negative (``ABSTRACTS MATCH``, 215 signal pins and 10 taps; a tap moved
+10 um was refused). The 1080p50 grade's power table and interface
+slacks equal release 1.1's. The views read back within the asymmetric
+tolerance, none more than 0.5 ps optimistic:
+
+.. code-block:: text
+
+   1080p60 grade, handoff-check: 6 passed, 0 failed
+   func_slow: most optimistic +0.0001 ns at scan_in[0] setup, most pessimistic -0.0043 ns at bist_fail setup
+   func_fast: most optimistic +0.0005 ns at ahb_rdata[0] setup, most pessimistic -0.0024 ns at ahb_size[0] setup
+   shift_slow: most optimistic +0.0000 ns at ahb_rdata[18] hold, most pessimistic -0.0058 ns at scan_out[7] setup
+   shift_fast: most optimistic +0.0005 ns at ahb_rdata[0] setup, most pessimistic -0.0012 ns at scan_out[2] hold
+
+An earlier release attempt from commit ``549c8a5`` passed both sign-offs, but
+its ``make handoff-check-grades`` refused the pair of abstracts, since 126 of
+the 1080p60 grade's pins stood elsewhere. The pins were fixed (run ``p60-3``)
+and the release was run again from ``8326e4b``.
+
 Release 1.1
 -----------
 
