@@ -156,3 +156,10 @@ packer's merge from the coder's queue (``u_vlc.queue_rp[0]`` to
 ``u_packer.pk_word[17]``, +0.012 ns at the slow corner), and the cells take
 6,371 um2 more than the 1080p50 grade's, within the 9,000 um2 that the band
 leaves. Global routing ended with no overflow.
+
+The kit's extra DRC rules ran on the same database in a run of their own,
+``signoff run signoff/venc_p60.toml --only drc`` (69 minutes), as part of run
+``p60-3``. Its final DEF (MD5 ``6fed52c3...``) equals that of the release run
+``release-1.2-p60``::
+
+   PASS  drc          3 of 3 items passed, 4154 s

@@ -42,6 +42,9 @@ counts). Area is the standard-cell area.
    p60-1               sign-off        +0.370    0         +0.050     0         0      1.019       p60-closure.rst
    p60-tree-a/b/c      final           --        --        --         0 to 1    0      1.012       p60-closure.rst
    p60-2               sign-off        +0.177    0         +0.082     0         0      1.012       p60-closure.rst
+   p60-3               sign-off        +0.012    0         +0.089     0         0      1.019       p60-closure.rst
+   release-1.2         sign-off        +0.274    0         +0.076     2         0      1.013       release.rst
+   release-1.2-p60     sign-off        +0.012    0         +0.089     0         0      1.019       release.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -55,9 +58,12 @@ hand-off SDC with the hand-off parasitics, which then equalled sign-off's.
 those checks on it. Run ``clock-1`` read the same layout, rebuilt from
 commit ``803c2d6``, and changed no layout.
 
-Runs whose names begin with ``p60`` and ``release-1.2-p60`` are of the
+Runs whose names begin with ``p60``, and ``release-1.2-p60``, are of the
 1080p60 grade, with the core clock at 7.407 ns. ``p60-first`` timed the
 release 1.1 layout with the grade's constraints and the 1080p50 grade's
 4.35 ns test-port budget; its slack figures are those of that timing, and
 its area that of the released layout. Run ``views-2`` read a layout equal to
-release 1.1's and changed no layout.
+release 1.1's and changed no layout. ``release-1.2`` and ``release-1.2-p60`` rebuilt the
+layouts of ``release-1.1`` and ``p60-3`` from commit ``8326e4b``, with the
+final DEF equal byte for byte; their DRC column counts the main rules, and the
+extra rules of the same databases are those of ``closure-1`` and ``p60-3``.
