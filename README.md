@@ -28,9 +28,8 @@ from a clean checkout of that commit each gave **SIGNOFF PASS** (30 checks
 each, in 18 minutes 9 seconds and 15 minutes 58 seconds), and every project check passed
 on the same builds (run record Release runs, Release 1.2). A release run leaves
 out the kit's extra DRC rules on a block of this size. They passed on the
-1080p50 grade's database in run `closure-1`, and ran on the 1080p60 grade's in
-run `p60-3`, whose final DEF equals the release build's byte for byte (see
-the table below). The release note (Release 1.2, in
+1080p50 grade's database in run `closure-1`, and on the 1080p60 grade's in run
+`p60-3`, whose final DEF equals the release build's byte for byte. The release note (Release 1.2, in
 `doc/`) gives the changes, contents, limits and open items.
 
 ## Targets and results
