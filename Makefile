@@ -9,6 +9,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 include tools/messages.mk
+include tools/eco.mk
 
 # Grade of the channel: p50 builds level venc (1080p50, the core clock at 8.695 ns), p60 builds level venc_p60
 # (1080p60, 7.407 ns). Both come from one RTL, in one outline, each with its own constraints, flow settings,
@@ -85,6 +86,47 @@ PLACED_NETLIST := $(WORK)/$(TOP)_placed.v
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 POWER_SOURCES := $(RESULTS)/power_sources.toml
 
+# ECO of release 1.3 on the frozen layout of each grade. The patches in eco/ go onto a copy of the RTL and bench,
+# which is synthesized, and the changed cones enter the frozen routed database. ECO=1 builds and checks the ECO's
+# layout under the level's name with _eco; the frozen layout keeps its own folders and keys.
+ECO ?= 0
+ECO_RTL_PATCHES := eco/fifo_full_rtl.patch
+ECO_PATCHES := $(ECO_RTL_PATCHES) eco/fifo_full_bench.patch
+ECO_SOURCE_KEY := $(shell cat $(RTL) tb/venc_tb.sv $(ECO_PATCHES) /dev/null | sha1sum | cut -c1-12)
+ECO_SOURCES := build/eco/src
+ECO_SOURCE_DIR := build/eco/src-$(ECO_SOURCE_KEY)
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
+ECO_BENCH := $(ECO_SOURCES)/tb/venc_tb.sv
+ECO_BUILD := $(GRADE_BUILD)/eco
+ECO_SYNTH_KEY := $(shell cat $(RTL) $(ECO_RTL_PATCHES) tools/synth.tcl $(SDC_SOURCES) | sha1sum | cut -c1-12)
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth-$(ECO_SYNTH_KEY)
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_INPUTS := $(filter-out flow/eco/eco.mk,$(sort $(wildcard flow/eco/*))) tools/eco_netlist.tcl tools/eco.mk
+ECO_KEY := $(shell (echo $(FINAL_KEY) $(ECO_SYNTH_KEY); cat $(ECO_INPUTS) $(FINAL_INPUTS)) | sha1sum | cut -c1-12)
+ECO_WORK := $(abspath $(ECO_BUILD))/eco-$(ECO_KEY)
+FROZEN_FINAL_RESULTS := $(FINAL_RESULTS)
+FROZEN_SCAN_CHAINS := $(SCAN_CHAINS)
+FROZEN_LEVEL := $(LEVEL)
+
+# Sources of the simulations, and the folders of the final layout's views and checks
+SIM_RTL := $(RTL)
+BENCH := tb/venc_tb.sv
+OUT_BUILD := $(BUILD)
+OUT_GRADE_BUILD := $(GRADE_BUILD)
+ifeq ($(ECO),1)
+LEVEL := $(LEVEL)_eco
+FINAL_KEY := $(ECO_KEY)
+FINAL_WORK := $(ECO_WORK)
+FINAL_RESULTS := $(FINAL_WORK)/results/ihp-sg13g2/$(TOP)/base
+HANDOFF_WORK := $(FINAL_WORK)/handoff
+SCAN_CHAINS := $(FINAL_WORK)/scan_chains.txt
+SIM_RTL := $(ECO_RTL)
+BENCH := $(ECO_BENCH)
+OUT_BUILD := $(ECO_BUILD)
+OUT_GRADE_BUILD := $(ECO_BUILD)
+endif
+CI_OUT := build/ci/$(LEVEL)
+
 # Run the stock flow in one stage's folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) VENC_GRADE_CONFIG=$(abspath $(GRADE_CONFIG)) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
@@ -103,9 +145,21 @@ endef
 .PHONY: cts route final clock-report clock-report-negative check-routed check-top-metal check-top-metal-negative
 .PHONY: ir-maps ir-maps-negative em-check em-check-negative signoff signoff-timing check-power-sources congestion-picture
 
-all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources
+ifeq ($(ECO),1)
+all: final clock-report check-routed check-top-metal check-power-sources eco-compare
+else
+all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources eco
+endif
 
-# Synthesis
+# The ECO's layout and checks after the frozen layout's
+.PHONY: eco
+eco: final
+	$(MAKE) --no-print-directory all ECO=1
+
+# Synthesis, leaving scan flops, lockup latches, clock gates and diodes to the later steps
+SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 \
+    sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+
 synth: $(NETLIST)
 
 $(NETLIST): | $(SYNTH_INPUTS)
@@ -113,7 +167,7 @@ $(NETLIST): | $(SYNTH_INPUTS)
 	@echo "Synthesis into $(SYNTH_DIR)"
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL)" \
-	SYNTH_DONT_USE="sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep "^summary: " $(SYNTH_DIR)/synth.log | cut -c10- || true
 	@ln -sfn $(notdir $(SYNTH_DIR)) $(BUILD)/synth
@@ -243,7 +297,7 @@ $(ROUTE_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb
 	$(call orfs,$(ROUTE_WORK)) do-route
 
 # Final database, GDS and the hand-off views under stable names
-FINAL := $(BUILD)/final
+FINAL := $(OUT_BUILD)/final
 VIEW_CORNERS := slow typical fast
 LIBS_slow := $(SLOW_LIBS)
 LIBS_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -257,10 +311,14 @@ FINAL_STAMP := $(FINAL)/final-$(FINAL_KEY).stamp
 final: $(FINAL_STAMP) $(FINAL)/venc.spef
 	@ls -l $(FINAL_VIEWS)
 
+ifneq ($(ECO),1)
 $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
 	@echo "Final database and GDS in $(FINAL_WORK)"
 	$(call stage_inputs,$(FINAL_WORK),$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.sdc)
 	$(call orfs,$(FINAL_WORK)) do-finish do-gds
+else
+include flow/eco/eco.mk
+endif
 
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output
@@ -482,14 +540,14 @@ SIGNOFF_SIMS += scan-sim xprop-sim
 
 # Power-virus window seen inside the channel: every SRAM, clock gate and unit request in every cycle, which the
 # ports cannot show. 13 SRAMs, the two FIFO ports, 12 clock gates and 12 units report.
-VIRUS_WORK ?= $(GRADE_BUILD)/virus_activity
-VIRUS_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/virus_probe.sv RTL="$(RTL)" PROBES=41
+VIRUS_WORK ?= $(OUT_GRADE_BUILD)/virus_activity
+VIRUS_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/virus_probe.sv RTL="$(SIM_RTL)" PROBES=41
 
-virus-activity: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
+virus-activity: $(SIM_RTL) $(BENCH) tests/virus_probe.sv
 	$(VIRUS_ENV) WORK=$(VIRUS_WORK) $(VIRUS_ACTIVITY_CMD) +period_ns=$(CLK_PERIOD)
 
 # The run with STRESS cleared halfway through the window must fail
-virus-activity-negative: $(RTL) tb/venc_tb.sv tests/virus_probe.sv
+virus-activity-negative: $(SIM_RTL) $(BENCH) tests/virus_probe.sv
 	@if $(VIRUS_ENV) WORK=$(VIRUS_WORK)-negative $(VIRUS_ACTIVITY_CMD) +period_ns=$(CLK_PERIOD) +virus_stress_off; then \
 	  echo "FAIL: the probe passed a window with STRESS cleared"; exit 1; \
 	else echo "PASS: the probe refused a window with STRESS cleared"; fi
@@ -513,11 +571,11 @@ POWER_TOP_idle := power_idle_tb
 POWER_ARGS_virus := +test=virus +power_from=8192 +power_to=16384 +period_ns=$(CLK_PERIOD)
 POWER_ARGS_sustained := +test=sustained +power_from=8192 +power_to=24576 +period_ns=$(CLK_PERIOD)
 POWER_ARGS_idle := +power_from=2000 +power_to=12000 +power_stop +period_ns=$(CLK_PERIOD)
-POWER_BENCH_venc_tb := tb/venc_tb.sv tests/power_window.sv tests/power_bind.sv
+POWER_BENCH_venc_tb := $(BENCH) tests/power_window.sv tests/power_bind.sv
 POWER_BENCH_power_idle_tb := tests/power_idle_tb.sv tests/power_window.sv
 POWER_PASS_venc_tb := BENCH PASS
 POWER_PASS_power_idle_tb := POWER WINDOW PASS
-POWER_BENCH_SOURCES := tests/power_window.sv tests/power_bind.sv tests/power_idle_tb.sv tb/venc_tb.sv
+POWER_BENCH_SOURCES := tests/power_window.sv tests/power_bind.sv tests/power_idle_tb.sv $(BENCH)
 POWER_ENV = SIM_EXE=$(SIM_EXE) THREADS=$(POWER_THREADS) MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
 
 # The power is reported by OpenROAD, the engine of sign-off's power check. The router's own STA gives the scan
@@ -546,8 +604,8 @@ $(POWER_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mv $@.tmp $@
 
 # Find each window on the RTL, where the whole testbench run must pass
-$(POWER_WORK)/rtl_%/window.txt: $(RTL) $(POWER_BENCH_SOURCES) $(POWER_ACTIVITY_CMD)
-	$(POWER_ENV) WORK=$(@D) SOURCES="$(POWER_BENCH_$(POWER_TOP_$*)) $(RTL)" TOP=$(POWER_TOP_$*) \
+$(POWER_WORK)/rtl_%/window.txt: $(SIM_RTL) $(POWER_BENCH_SOURCES) $(POWER_ACTIVITY_CMD)
+	$(POWER_ENV) WORK=$(@D) SOURCES="$(POWER_BENCH_$(POWER_TOP_$*)) $(SIM_RTL)" TOP=$(POWER_TOP_$*) \
 	PASS_LINE="$(POWER_PASS_$(POWER_TOP_$*))" $(POWER_ACTIVITY_CMD) $(POWER_ARGS_$*)
 	@grep "^FIGURE power_" $(@D)/sim.log > $@.tmp
 	@test $$(wc -l < $@.tmp) -eq 6 || { echo "FAIL: no window in $(@D)/sim.log"; exit 1; }
@@ -641,22 +699,22 @@ power-table-negative: $(POWER_TABLE)
 
 # Clock gates closing in the idle channel, seen inside it: after the power-up reset, after the sustained run's last
 # frame and after every idle period of the sustained and register runs. The register run clears STRESS while idle.
-GATING_WORK ?= $(GRADE_BUILD)/gating_check
-GATING_ENV = $(SIM_ENV) TB=tb/venc_tb.sv PROBE=tests/gating_probe.sv GATES=12 QUIET_CYCLES=100
+GATING_WORK ?= $(OUT_GRADE_BUILD)/gating_check
+GATING_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/gating_probe.sv GATES=12 QUIET_CYCLES=100
 
 # Each run with its number of quiet periods
 GATING_RUNS ?= sustained:2 ahb:1
 
-gating-check: $(RTL) tb/venc_tb.sv tests/gating_probe.sv
-	$(GATING_ENV) RTL="$(RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
+gating-check: $(SIM_RTL) $(BENCH) tests/gating_probe.sv
+	$(GATING_ENV) RTL="$(SIM_RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
 
 # Copies of the RTL with the quantizer gate's test enable, the window's clock request or the quantizer's clock
 # request at 1 must each fail the sustained run
 GATING_NEGATIVE := $(GATING_WORK)-negative
 GATING_CHANGES := quant_test_enable window_request quant_request
 
-gating-check-negative: $(RTL) tb/venc_tb.sv tests/gating_probe.sv tests/cases/gating_mutants.py
-	python3 tests/cases/gating_mutants.py rtl $(GATING_NEGATIVE)
+gating-check-negative: $(SIM_RTL) $(BENCH) tests/gating_probe.sv tests/cases/gating_mutants.py
+	python3 tests/cases/gating_mutants.py $(patsubst %/,%,$(dir $(firstword $(SIM_RTL)))) $(GATING_NEGATIVE)
 	@status=0; \
 	for change in $(GATING_CHANGES); do \
 	  if $(GATING_ENV) RTL="$$(ls $(GATING_NEGATIVE)/$$change/*.v)" RUNS="sustained:2" \
@@ -685,12 +743,13 @@ signoff: all
 	  case " $(SIGNOFF_SIMS) " in *" $$sim "*) ;; \
 	  *) echo "FAIL: there is no make $$sim yet, so the final netlist is not simulated"; status=1;; esac; \
 	done; \
+	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco-compare || status=1;,$(MAKE) --no-print-directory signoff ECO=1 || status=1;) \
 	exit $$status
 
 
 # Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, the parasitics of each
 # corner, the resolved constraints of each mode, and a timing view of each mode at each corner
-HANDOFF := $(GRADE_BUILD)/handoff
+HANDOFF := $(OUT_GRADE_BUILD)/handoff
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF_WORK)/$(TOP)_$(mode).sdc)
 VIEW_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -996,17 +1055,57 @@ handoff-check-negative: $(HANDOFF_STAMP) $(HANDOFF_CHECK)/ports_flat_shift_slow.
 	else echo "PASS: the check refused a netlist without one tie cell"; fi
 	@$(MAKE) --no-print-directory handoff-check-spef-negative
 
+# The kit's antenna deck made stricter at run time, so that a diode counts for a gate only where the layers up
+# to the one checked already join them: a net that only a higher metal joins to its diode then shows. The copy is
+# written into the build folder and never kept.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_WORK := $(FINAL_WORK)/antenna_strict
+.PHONY: antenna-strict
+
+antenna-strict: $(FINAL_STAMP)
+	@mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_WORK)/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "FAIL: the strict copy of the antenna deck did not take its four changes"; exit 1; }
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(FINAL))/$(TOP).gds -rd topcell=$(TOP) \
+	  -rd report=$(ANTENNA_WORK)/antenna.lyrdb > $(ANTENNA_WORK)/strict.log 2>&1 \
+	  || { tail -20 $(ANTENNA_WORK)/strict.log; exit 1; }
+	python3 scripts/antenna_markers.py $(ANTENNA_WORK)/antenna.lyrdb --label "strict antenna deck, $(LEVEL)"
+
+# A report with one marker and a report with no rule must each fail the marker check
+antenna-strict-negative:
+	@mkdir -p $(ANTENNA_WORK)-negative
+	python3 tests/cases/antenna_report_planted.py $(ANTENNA_WORK)-negative/marker.lyrdb $(ANTENNA_WORK)-negative/empty.lyrdb
+	@for case in marker empty; do \
+	  if python3 scripts/antenna_markers.py $(ANTENNA_WORK)-negative/$$case.lyrdb; then \
+	    echo "FAIL: the check passed the $$case report"; exit 1; \
+	  else echo "PASS: the check refused the $$case report"; fi; \
+	done
+
+.PHONY: antenna-strict-negative
+
 # Pin positions of the 1080p60 grade, taken from the 1080p50 grade's abstract
 .PHONY: pin-positions
 pin-positions:
 	python3 scripts/pin_positions.py build/handoff/$(TOP).lef flow/p60/pin_positions.tcl
 
-# The abstracts of both grades must be interchangeable: outline, pins and taps alike
+# The abstracts of both grades must be interchangeable: outline, pins and taps alike. The ECO's abstracts must
+# equal each other and the frozen layouts' of the same grade.
 GRADE_ABSTRACTS := build/handoff/$(TOP).lef build/p60/handoff/$(TOP).lef
+ECO_ABSTRACTS := build/eco/handoff/$(TOP).lef build/p60/eco/handoff/$(TOP).lef
+ABSTRACT_PAIRS_0 := $(word 1,$(GRADE_ABSTRACTS)):$(word 2,$(GRADE_ABSTRACTS))
+ABSTRACT_PAIRS_1 := $(word 1,$(ECO_ABSTRACTS)):$(word 2,$(ECO_ABSTRACTS)) \
+    $(word 1,$(GRADE_ABSTRACTS)):$(word 1,$(ECO_ABSTRACTS)) $(word 2,$(GRADE_ABSTRACTS)):$(word 2,$(ECO_ABSTRACTS))
 .PHONY: handoff-check-grades handoff-check-grades-negative
 
 handoff-check-grades:
-	python3 scripts/compare_abstracts.py $(GRADE_ABSTRACTS)
+	@status=0; \
+	for pair in $(ABSTRACT_PAIRS_$(ECO)); do \
+	  echo "== $${pair%%:*} against $${pair##*:}"; \
+	  python3 scripts/compare_abstracts.py $${pair%%:*} $${pair##*:} || status=1; \
+	done; \
+	exit $$status
 
 # A copy of the second abstract with one tap moved 10 um must fail
 handoff-check-grades-negative:
@@ -1020,22 +1119,30 @@ handoff-check-grades-negative:
 CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
     check-floorplan check-floorplan-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
-CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
+CI_STEPS_p50_eco := ci-function gating-check eco-mutants
+CI_STEPS_p60_eco := ci-design
+CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60)) \
+    $(addprefix p50_eco:,$(CI_STEPS_p50_eco)) $(addprefix p60_eco:,$(CI_STEPS_p60_eco))
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-design ci-early
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  grade=$${step%%:*}; target=$${step#*:}; \
-	  echo "== $$target (grade $$grade)"; \
-	  if $(MAKE) --no-print-directory $$target GRADE=$$grade; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade)"; fi; \
+	  build=$${step%%:*}; target=$${step#*:}; grade=$${build%_eco}; eco=0; \
+	  if [ "$$grade" != "$$build" ]; then eco=1; fi; \
+	  echo "== $$target (grade $$grade, ECO=$$eco)"; \
+	  if $(MAKE) --no-print-directory $$target GRADE=$$grade ECO=$$eco; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade, ECO=$$eco)"; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
 ci-function:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
+
+# The sources and the bench's runs alone
+ci-design:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/design
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_OUT)/early
