@@ -109,3 +109,25 @@ eco-compare-negative: $(FINAL_STAMP)
 	  echo "FAIL: the comparison passed a held net with a wire moved"; exit 1; \
 	else grep "DEF COMPARISON" $(FINAL_WORK)/held_net_moved.log; \
 	  echo "PASS: the comparison refused a held net with a wire moved"; fi
+
+# Mutants of the ECO's new logic: the run of the new bit must pass on the patched RTL and fail on every copy with
+# one fault in the new logic
+ECO_MUTANTS := $(ECO_BUILD)/mutants
+ECO_MUTANT_RUN := +test=fifo_full +period_ns=$(CLK_PERIOD)
+BENCH_ENV = $(SIM_ENV) TB=$(ECO_BENCH)
+
+.PHONY: eco-mutants
+eco-mutants: eco-sources tests/cases/eco_mutants.py
+	@rm -rf $(ECO_MUTANTS) && mkdir -p $(ECO_MUTANTS)
+	$(BENCH_ENV) RTL="$(ECO_RTL)" WORK=$(ECO_MUTANTS)/patched $(BENCH_RUN_CMD) $(ECO_MUTANT_RUN)
+	python3 tests/cases/eco_mutants.py $(ECO_SOURCES)/rtl $(ECO_MUTANTS)/copies
+	@status=0; count=0; \
+	for copy in $(ECO_MUTANTS)/copies/*/; do \
+	  name=$$(basename $$copy); count=$$((count + 1)); \
+	  if $(BENCH_ENV) RTL="$$(ls $$copy*.v)" WORK=$(ECO_MUTANTS)/$$name $(BENCH_RUN_CMD) $(ECO_MUTANT_RUN) > /dev/null; then \
+	    echo "SURVIVED: $$name"; status=1; \
+	  else echo "KILLED: $$name ($$(grep -m1 'BENCH FAIL\|ERROR' $(ECO_MUTANTS)/$$name/sim.log | cut -c1-100))"; fi; \
+	done; \
+	test $$count -gt 0 || { echo "FAIL: no mutant was written"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "ECO MUTANTS PASS: $$count of $$count killed"; else echo "ECO MUTANTS FAIL"; fi; \
+	exit $$status
