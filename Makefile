@@ -91,8 +91,8 @@ POWER_SOURCES := $(RESULTS)/power_sources.toml
 # layout under the level's name with _eco; the frozen layout keeps its own folders and keys.
 ECO ?= 0
 ECO_RTL_PATCHES := eco/fifo_full_rtl.patch
-ECO_PATCHES := $(ECO_RTL_PATCHES) eco/fifo_full_bench.patch
-ECO_SOURCE_KEY := $(shell cat $(RTL) tb/venc_tb.sv $(ECO_PATCHES) /dev/null | sha1sum | cut -c1-12)
+ECO_PATCHES := $(ECO_RTL_PATCHES) eco/fifo_full_bench.patch eco/fifo_full_probe.patch
+ECO_SOURCE_KEY := $(shell cat $(RTL) tb/venc_tb.sv tests/gating_probe.sv $(ECO_PATCHES) /dev/null | sha1sum | cut -c1-12)
 ECO_SOURCES := build/eco/src
 ECO_SOURCE_DIR := build/eco/src-$(ECO_SOURCE_KEY)
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
@@ -101,7 +101,7 @@ ECO_BUILD := $(GRADE_BUILD)/eco
 ECO_SYNTH_KEY := $(shell cat $(RTL) $(ECO_RTL_PATCHES) tools/synth.tcl $(SDC_SOURCES) | sha1sum | cut -c1-12)
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth-$(ECO_SYNTH_KEY)
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_INPUTS := $(filter-out flow/eco/eco.mk,$(sort $(wildcard flow/eco/*))) tools/eco_netlist.tcl tools/eco.mk
+ECO_INPUTS := $(filter-out flow/eco/eco.mk,$(sort $(wildcard flow/eco/*))) tools/eco_netlist.tcl
 ECO_KEY := $(shell (echo $(FINAL_KEY) $(ECO_SYNTH_KEY); cat $(ECO_INPUTS) $(FINAL_INPUTS)) | sha1sum | cut -c1-12)
 ECO_WORK := $(abspath $(ECO_BUILD))/eco-$(ECO_KEY)
 FROZEN_FINAL_RESULTS := $(FINAL_RESULTS)
@@ -111,6 +111,7 @@ FROZEN_LEVEL := $(LEVEL)
 # Sources of the simulations, and the folders of the final layout's views and checks
 SIM_RTL := $(RTL)
 BENCH := tb/venc_tb.sv
+GATING_PROBE := tests/gating_probe.sv
 OUT_BUILD := $(BUILD)
 OUT_GRADE_BUILD := $(GRADE_BUILD)
 ifeq ($(ECO),1)
@@ -122,6 +123,7 @@ HANDOFF_WORK := $(FINAL_WORK)/handoff
 SCAN_CHAINS := $(FINAL_WORK)/scan_chains.txt
 SIM_RTL := $(ECO_RTL)
 BENCH := $(ECO_BENCH)
+GATING_PROBE := $(ECO_SOURCES)/tests/gating_probe.sv
 OUT_BUILD := $(ECO_BUILD)
 OUT_GRADE_BUILD := $(ECO_BUILD)
 endif
@@ -700,12 +702,12 @@ power-table-negative: $(POWER_TABLE)
 # Clock gates closing in the idle channel, seen inside it: after the power-up reset, after the sustained run's last
 # frame and after every idle period of the sustained and register runs. The register run clears STRESS while idle.
 GATING_WORK ?= $(OUT_GRADE_BUILD)/gating_check
-GATING_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/gating_probe.sv GATES=12 QUIET_CYCLES=100
+GATING_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=$(GATING_PROBE) GATES=12 QUIET_CYCLES=100
 
 # Each run with its number of quiet periods
-GATING_RUNS ?= sustained:2 ahb:1
+GATING_RUNS ?= sustained:2 ahb:1$(if $(filter 1,$(ECO)), fifo_full:1)
 
-gating-check: $(SIM_RTL) $(BENCH) tests/gating_probe.sv
+gating-check: $(SIM_RTL) $(BENCH) $(GATING_PROBE)
 	$(GATING_ENV) RTL="$(SIM_RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
 
 # Copies of the RTL with the quantizer gate's test enable, the window's clock request or the quantizer's clock
@@ -713,7 +715,7 @@ gating-check: $(SIM_RTL) $(BENCH) tests/gating_probe.sv
 GATING_NEGATIVE := $(GATING_WORK)-negative
 GATING_CHANGES := quant_test_enable window_request quant_request
 
-gating-check-negative: $(SIM_RTL) $(BENCH) tests/gating_probe.sv tests/cases/gating_mutants.py
+gating-check-negative: $(SIM_RTL) $(BENCH) $(GATING_PROBE) tests/cases/gating_mutants.py
 	python3 tests/cases/gating_mutants.py $(patsubst %/,%,$(dir $(firstword $(SIM_RTL)))) $(GATING_NEGATIVE)
 	@status=0; \
 	for change in $(GATING_CHANGES); do \

@@ -5,9 +5,10 @@ ECO_ENV = LEFS="$(ECO_LEFS)" LIBS="$(SLOW_LIBS)"
 FILL_MASTERS := sg13g2_fill_1 sg13g2_fill_2
 
 # Patched copy of the RTL and bench
-$(ECO_SOURCE_DIR)/done: | $(RTL) tb/venc_tb.sv $(ECO_PATCHES)
+$(ECO_SOURCE_DIR)/done: | $(RTL) tb/venc_tb.sv tests/gating_probe.sv $(ECO_PATCHES)
 	@rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
 	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	@mkdir -p $(ECO_SOURCE_DIR)/tests && cp tests/gating_probe.sv $(ECO_SOURCE_DIR)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  (cd $(ECO_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch) || exit 1; \
 	done
@@ -18,7 +19,7 @@ eco-sources: $(ECO_SOURCE_DIR)/done
 	@ln -sfn $(notdir $(ECO_SOURCE_DIR)) $(ECO_SOURCES)
 	@echo "Patched sources: $(ECO_SOURCES) -> $(ECO_SOURCE_DIR)"
 
-$(ECO_RTL) $(ECO_BENCH): eco-sources
+$(ECO_RTL) $(ECO_BENCH) $(ECO_SOURCES)/tests/gating_probe.sv: eco-sources
 
 # Synthesis of the patched RTL, as for the frozen layout
 $(ECO_NETLIST): | $(ECO_SOURCE_DIR)/done
