@@ -185,3 +185,56 @@ adopted.
                                                                planned size and bars a synthesized
                                                                netlist above 1.5 times it
    ====  ==========================================  ========  ==========================================  ==========================================
+
+Late change by ECO
+------------------
+
+The plan of release 1.3, the sticky ``FIFO_FULL`` bit in ``STATUS`` made as an
+ECO on the frozen routed layouts of both grades, was reviewed against the
+requirements, the sign-off command's notes on ECOs and its ``[frozen]``
+table, and the released RTL. The three findings below were taken into the
+plan.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   E1    Bit 4 of the read data was taken for a      Serious   On the read path the bit is one more leg    ``+test=ahb`` and ``+test=fifo_full``,
+         constant and rebuilt on both sides of the             in the cone of the existing                 which read every register with bit 4 set
+         crossing, but it carries ``FIXED_SCALE``              ``hx_rdata[4]``, and the crossing is        and clear, run on the changed netlist
+         bit 0 of ``CTRL`` (``CTRL`` reads 0x52                unchanged (specification, Output FIFO
+         after 0x5A5A5A5A is written) and bit 4 of             and status)
+         the counts and tables, so a rebuilt flop
+         would give ``hx_rdata[4]`` a second driver
+   E2    The event exists only at the FIFO, far      Serious   The bit is set when the FIFO holds the      ``+test=fifo_full`` (``bs_tready`` held
+         from the register bank, and ``pk_ready``              packer back for words or frame marks, and   low with long frames and with frames of 2
+         also falls for ``bist_hold``, so a BIST               not for ``bist_hold``. The FIFO registers   words, a clear in a cycle with a new
+         entry from traffic with ``bs_tready`` high            the event beside its frame-sent event, and  event, and a BIST entry from traffic with
+         would set the bit. Short frames against a             the bank takes it as the sticky set and as  ``bs_tready`` high that leaves the bit
+         stalled DMA fill the frame marks while the            a term of its clock-gate request. The ECO   clear) and ``make gating-check`` on the
+         word count is low, which is a DMA hold too            places cells beside the FIFO and the bank   patched RTL
+   E3    An ordinary incremental route also moves    Serious   The ECO routes only the nets whose pins     The ``[frozen]`` groups of each grade's
+         neighbouring nets and clock trunks, and               change and holds every other net, with the  ECO sign-off, and each grade's ECO run
+         ``[frozen]`` compares whole layers, while             count of rerouted nets as a target.         record with the rerouted nets and the
+         Metal5 carries the straps, the signals                ``[frozen]`` holds Metal5, TopVia1 and      slack before and after
+         across the macro rows and clock wiring.               TopMetal1 whole
+         The 1080p60 grade's worst path (+0.012 ns
+         in run p60-3, the coder's queue into the
+         packer) lies beside the FIFO, where a new
+         cell goes
+   ====  ==========================================  ========  ==========================================  ==========================================
+
+The reading found these points sound. The new bit behaves as the other
+sticky bits do, with a new event winning over a clear, a core reset clearing
+it and a fabric reset alone keeping it. Bit 4 of the write data already
+reaches the bank when ``STATUS`` is written. The crossing's delay bound is set
+per clock, so no new crossing path goes unconstrained.
+
+One point of the plan did not hold. It expected that no run of the locked
+testbench fills the FIFO, but ``+test=backpressure`` does, so on the patched
+RTL it ends with ``STATUS`` at 0x11. The locked testbench compares only bits 1
+to 3 at the end of a case and reads the whole of ``STATUS`` only after a core
+reset or with ``bs_tready`` high throughout, so every one of its runs passes
+on the patched RTL unchanged (the ECO sign-off's bench and gate-level
+groups).

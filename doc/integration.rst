@@ -373,6 +373,9 @@ last element and ``scan_en``, so it is low outside shift.
 
 The lockup latch (``sg13g2_dllrq_1``) holds the last ``hclk`` bit for half a
 cycle, where chain 5 passes to the ``clk`` tree. It adds no shift cycle.
+Release 1.3 adds one ``clk`` flop to chain 5 and one to chain 7, which then
+hold 1,067 flops each, and chain 5 holds 937 ``clk`` flops after its lockup
+latch. The other six chains keep 1,066.
 The chain lengths change with every new layout. Take them from the chain list
 that the layout build writes (``scan_chains.txt``) and from ``make scan-sim``.
 
@@ -392,6 +395,32 @@ interface description (Memory BIST) gives the sequence:
    outputs hold until the next start.
 5. Clear ``bist_mode``, reset the core with ``rst_n`` and load the quantizer
    and code tables again, since the test overwrites them.
+
+DMA stalls
+----------
+
+From release 1.3, bit 4 of ``STATUS`` (``FIFO_FULL``, VENC interface,
+Registers) tells your driver that the bitstream DMA held the channel back. It
+is sticky and is set in every cycle in which the output FIFO is full and
+refuses a word of the packer. A hold for memory BIST does not set it.
+
+Poll ``STATUS`` at the frame rate. A 1 means that the DMA held the channel
+back during the last interval. The coding pipeline then stops behind the
+FIFO, and unless the hold is shorter than the second pass's lead over the
+input, the pixel input stalls (``pix_tready`` low) and the frame-store reader
+has to wait. Take it as a sign that your DMA does not keep up with the
+channel.
+
+To clear the bit, write 0x10 to ``STATUS``. The other sticky bits
+(``OVERRUN``, ``FRAMING`` and ``SHORTENED``) are write-1-to-clear too, so
+write only bit 4 to clear only ``FIFO_FULL``. While the DMA still holds the
+channel back, the bit is set again at once. A core reset clears it, and a
+fabric reset alone keeps it.
+
+Releases 1.0 to 1.2 lack the bit and read 0 there, so on them a 0 says
+nothing about the DMA. No register gives the release, so your driver must
+know from the chip which views it carries. Release 1.3 changes no pin, tap or
+outline, and a chip takes it by swapping the block's views.
 
 Power
 -----

@@ -133,6 +133,9 @@ does not list read as 0, and writes to them are ignored.
    2     ``FRAMING``    Sticky. The pixel input found a framing error. Write 1 to clear.
    3     ``SHORTENED``  Sticky. The frame-size guarantee left out an AC codeword, so a block of a
                         frame ended early. Write 1 to clear.
+   4     ``FIFO_FULL``  Sticky, from release 1.3. The output FIFO was full and held the packer
+                        back, so the bitstream DMA (``bs_tready``) held the channel back. Write 1
+                        to clear. Releases 1.0 to 1.2 read 0.
    ====  =============  ============================================================================
 
 ``FRAME_MBS``, ``FRAME_WORDS``, ``FIXED`` and ``FIXED_SCALE`` are taken at the
@@ -147,6 +150,17 @@ while the channel is drained, with ``ENABLE`` low and the last frame out,
 because a change while a frame is coded would mix two tables in one frame.
 The core refuses a table access with ERROR unless ``IDLE`` is set.
 The settings live on ``clk``, so a read always returns what the core uses.
+
+The output FIFO holds 512 words in its SRAMs, and up to five more that it has
+read towards ``bs_tdata``. Its SRAMs hold the last words of at most four
+frames. A held cycle is a cycle in which the packer offers a word and the FIFO
+refuses it, because its SRAMs hold 512 words, or because the word ends a frame
+and the SRAMs already hold the ends of four frames. Long frames reach the
+first limit while ``bs_tready`` is low, and short frames, such as frames of 2
+words, the second. Every held cycle sets ``FIFO_FULL``. In ``bist`` mode the
+core holds the packer back for the memory BIST (``bist_hold``), from the cycle
+in which it sees ``bist_mode`` until the SRAMs are back in functional use.
+Those cycles are not held cycles, even where the FIFO is also full.
 
 Register port
 -------------
@@ -214,7 +228,8 @@ low together, and you may release them in either order.
    ``rst_n``    The coding pipeline, every setting and status bit,    Both tables and the analyzer's factor copy
                 ``FRAME_COUNT`` and the frame number, the BIST and
                 its outputs
-   ``hresetn``  The AHB slave                                         Every setting and table. The core codes on.
+   ``hresetn``  The AHB slave                                         Every setting, status bit and table. The
+                                                                      core codes on.
    ===========  ====================================================  =============================================
 
 .. table:: Ports around a core reset
@@ -303,13 +318,41 @@ Where requests meet
                                                          ``FRAME_MBS``, ``FRAME_WORDS``, ``FIXED`` and
                                                          ``FIXED_SCALE`` act from the next frame.
    ``STATUS`` clear and a new event in one cycle         The bit stays set.
+   ``FIFO_FULL`` after a held cycle                      The FIFO registers the event at the edge of
+                                                         ``clk`` that ends the held cycle, and the
+                                                         register bank sets the bit at the next edge. The
+                                                         bit reads 1 from the second cycle after the held
+                                                         cycle.
+   ``FIFO_FULL`` clear and its event in one cycle        The event wins and the bit stays 1. The event
+                                                         counts in the cycle after the held cycle, when it
+                                                         reaches the register bank. A clear taken in the
+                                                         held cycle itself clears the bit, and the event
+                                                         sets it again at the next edge.
+   ``STATUS`` read and a ``FIFO_FULL`` event             The register bank takes the read data in the
+                                                         cycle in which it answers. A read answered in the
+                                                         held cycle or in the cycle after it returns the
+                                                         bit as it was before the event. A later read
+                                                         returns 1.
+   ``FIFO_FULL`` and a BIST entry from traffic           ``bist_hold`` holds the packer back, which does
+                                                         not set the bit. With ``bs_tready`` high the bit
+                                                         keeps its value. A held cycle before
+                                                         ``bist_hold`` rises still sets it.
+   ``FIFO_FULL`` and a core reset                        The reset clears the bit and the event on its way
+                                                         from the FIFO, so the bit reads 0 after the reset
+                                                         even where the packer was held in the last cycle
+                                                         before the reset acted.
+   ``FIFO_FULL`` and a fabric reset alone                The bit keeps its value, and held cycles go on
+                                                         setting it, because the register bank is in the
+                                                         core domain. A clear that the reset cuts off
+                                                         reaches the core whole or not at all.
    ``FRAME_COUNT`` read and a frame sent in one cycle    Either count may be read.
    FIFO read and write in one cycle                      Both proceed on different slots. A write into a full
                                                          FIFO waits one cycle for the slot just read, so no
                                                          word is lost or sent twice.
-   ``bist_mode`` set during traffic, with or without     Functional SRAM access stops before the BIST takes
-   ``STRESS``                                            the SRAMs. Coding stops, and the data in flight is
-                                                         lost, so reset the core afterwards.
+   ``bist_mode`` set during traffic                      With or without ``STRESS``, functional SRAM access
+                                                         stops before the BIST takes the SRAMs. Coding
+                                                         stops, and the data in flight is lost, so reset
+                                                         the core afterwards.
    ``bist_start`` during a BIST run                      Ignored
    ``bist_mode`` cleared during a BIST run               The run stops and ``bist_done`` stays low.
    Core reset during a BIST run                          The run stops and both BIST outputs go low.

@@ -569,6 +569,42 @@ That is 259.5 cycles a macroblock. 1080p50 needs 115 MHz / (8,160 x 50) =
 testbench fails above 281. With ordinary content the second pass takes about
 145 cycles a macroblock and the first pass sets the rate, exactly 256 cycles.
 
+Output FIFO and status
+----------------------
+
+The output FIFO keeps the packer's words in its two SRAMs and sends them on
+``bs_*`` through a short read pipeline and a skid buffer, so that
+``bs_tdata`` comes from a register. Beside the words it keeps the slot of
+each frame's last word, a frame mark, from which it sends ``bs_tlast``. It
+holds the packer back while it is full, of words or of frame marks, or while
+``bist_hold`` is high. The VENC interface (Registers) gives both limits.
+
+The register bank on ``clk`` holds the settings and the status. Each sticky
+status bit is set in every cycle in which its unit's registered event is
+high, and a write of 1 clears it only in a cycle without that event. The
+pixel input raises the event of ``FRAMING``, the variable-length coder that of
+``SHORTENED``, and the packer that of ``OVERRUN``. The FIFO raises the
+frame-sent event, which counts ``FRAME_COUNT``, and from release 1.3 the event
+of ``FIFO_FULL``.
+
+``FIFO_FULL`` reports that the bitstream DMA held the channel back. Its event
+is a held cycle, in which the packer offers a word and the FIFO refuses it
+because it is full of words or of frame marks, with ``bist_hold`` low.
+``pk_ready`` alone does not carry it, since it also falls for ``bist_hold``.
+The FIFO stands at the east end of the core and the bank in the middle, so
+the FIFO registers the event in a flop (``st_fifo_full``) beside its
+frame-sent flop (``st_frame_sent``). The bank takes it as it takes that one,
+as the set of the sticky bit and as a term of its clock gate's request, and
+the bit is set one cycle after the held cycle (VENC interface, Where requests
+meet). The FIFO's own request needs no new term, because the FIFO still holds
+words in the cycle after a held cycle, so its gate passes the edge that
+clears the flop.
+
+On the read side the bit is one more leg in the logic cone of bit 4 of the
+bank's answer register (``hx_rdata[4]``), which already carries
+``FIXED_SCALE`` bit 0 of ``CTRL`` and bit 4 of the counts and table words.
+The crossing to the AHB slave is unchanged.
+
 Clocks and resets
 -----------------
 
@@ -717,6 +753,15 @@ periods (``sustained:2 ahb:1``). With all eleven runs of the testbench
 bist:1 corners:1 testmode:1``), every gate closed within its counts, and every
 count of the table was reached except the BIST's. That one is not reached
 because every BIST run of the testbench ends under ``STRESS`` or a core reset.
+
+From release 1.3 the register bank's request also takes the FIFO's
+``FIFO_FULL`` event. The check's own runs hold ``bs_tready`` high and never
+raise that event, so on the patched RTL (``make gating-check ECO=1``) it adds
+``+test=fifo_full``, and a patch of its probe counts the bank as busy while
+the event is pending, as it does for the other status events. All 12 gates
+close in that run's quiet period. The probe judges only gates that stay open,
+so a lost request term is caught by the run itself, whose first read of
+``STATUS`` in a stall then returns 0.
 
 Modes
 -----
@@ -1027,6 +1072,11 @@ model's stream and the status bits at the end of each case.
                              for the rate controller, and an input held before the last row of
                              a frame and then ended, which the DCT must still finish
    ``+test=testmode``        The reset pins acting directly while ``test_mode`` is high
+   ``+test=fifo_full``       From release 1.3, in the testbench patch. Holds ``bs_tready``
+                             low with long frames and with frames of 2 words, reads and
+                             clears ``FIFO_FULL``, and sets it again in the clearing cycle.
+                             Enters BIST from traffic with ``bs_tready`` high and expects the
+                             bit clear, and reads every register with bit 4 set and clear
    ========================  ==============================================================
 
 Every reset pulse of the testbench is exactly the minimum length of 8 ``hclk``
@@ -1121,3 +1171,30 @@ gating). The netlist checks
 are ``make xprop-sim`` (no control output unknown after reset, started with
 every clock gate closed) and ``make scan-sim`` (a pattern shifted through all
 eight chains).
+
+Late changes by ECO
+-------------------
+
+Releases 1.0 to 1.2 are frozen. Their RTL, testbench and scripts stay as they
+are, so that ``make`` rebuilds the routed database of each grade from them. A
+change asked for after that is made as an ECO on the frozen routed database
+of each grade. Its RTL and testbench changes are patches in ``eco/``, which
+``make`` applies to a copy of the sources, and the ECO itself is a script on
+the routed database (``flow/eco/``). Each grade's ECO has its own sign-off
+configuration, ``signoff/venc_eco.toml`` and ``signoff/venc_p60_eco.toml``.
+Each takes the grade's locked limits, adds a ``[frozen]`` table that starts
+from the frozen database, and states the ECO's own targets. ``make signoff``
+builds the frozen database, then the ECO on it, and signs off both.
+
+Release 1.3 adds ``FIFO_FULL`` (see Output FIFO and status) in this way. The
+frozen layouts have no spare cells, so the change is not metal-only. Its new
+cells go into fill space beside the output FIFO and the register bank, and
+every other cell of the frozen layout keeps its place and master, except any
+that the change replaces, each listed with its reason. Only the nets whose
+pins change are routed, with every other net held as it was, and the count of
+rerouted nets is one of the ECO's targets. ``[frozen]`` holds Metal5,
+TopVia1 and TopMetal1 whole, with the pins, ports and outline, so a chip takes
+release 1.3 by swapping views. The two new flops are scan flops on their
+unit's gated ``clk``. Each enters a chain just ahead of a flop of its own unit and
+clock, one in chain 5 and one in chain 7, which then hold 1,067 flops each
+while the other six keep 1,066.

@@ -35,6 +35,7 @@ CTRL_FIXED = 0x04
 STATUS_OVERRUN = 0x2
 STATUS_FRAMING = 0x4
 STATUS_SHORTENED = 0x8
+STATUS_FIFO_FULL = 0x10
 
 
 # Transform
@@ -346,6 +347,9 @@ class Encoder:
         self.overrun = False
         self.framing = False
         self.shortened = False
+
+        # FIFO_FULL follows bs_tready, which a model without output timing never sees, so it stays clear
+        self.fifo_full = False
         self.qtable = [0] * 256
         self.ctable = [0] * 256
         self.analyzer_copy = [[[0] * 16 for c in range(2)] for t in range(trial_scales)]
@@ -378,6 +382,8 @@ class Encoder:
                 self.framing = False
             if data & STATUS_SHORTENED:
                 self.shortened = False
+            if data & STATUS_FIFO_FULL:
+                self.fifo_full = False
         elif address in (REG_FRAME_COUNT, REG_ID, REG_PARAMS):
             pass
         elif QTABLE_BASE <= address < QTABLE_BASE + 0x400:
@@ -393,7 +399,7 @@ class Encoder:
 
     def status(self):
         return ((STATUS_OVERRUN if self.overrun else 0) | (STATUS_FRAMING if self.framing else 0)
-                | (STATUS_SHORTENED if self.shortened else 0))
+                | (STATUS_SHORTENED if self.shortened else 0) | (STATUS_FIFO_FULL if self.fifo_full else 0))
 
     # Pixel input
 

@@ -132,3 +132,18 @@ eco-mutants: eco-sources tests/cases/eco_mutants.py
 	test $$count -gt 0 || { echo "FAIL: no mutant was written"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "ECO MUTANTS PASS: $$count of $$count killed"; else echo "ECO MUTANTS FAIL"; fi; \
 	exit $$status
+
+# Worst setup path at the slow corner and hold path at the fast corner through each new cell, in every mode, on
+# sign-off's parasitics
+ECO_PATHS := $(FINAL_WORK)/eco_paths
+ECO_PATH_RUNS := $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
+
+.PHONY: eco-paths
+eco-paths: eco-compare
+	@mkdir -p $(ECO_PATHS)
+	@$(foreach run,$(ECO_PATH_RUNS),LEFS="$(LEFS)" LIBS="$(LIBS_$(call corner_of,$(run)))" DEF=$(FINAL)/venc.def \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(call corner_of,$(run))).spef MODE_SDC=$(SDC_$(call mode_of,$(run))) \
+	  CORNER=$(call corner_of,$(run)) MODE=$(call mode_of,$(run)) CHANGES=$(FINAL_WORK)/changes.txt OUT=$(ECO_PATHS)/$(run).txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/eco_paths.tcl > $(ECO_PATHS)/$(run).log 2>&1 \
+	  || { tail -20 $(ECO_PATHS)/$(run).log; exit 1; };)
+	@cat $(ECO_PATHS)/func_slow.txt $(ECO_PATHS)/func_fast.txt
