@@ -17,6 +17,24 @@ venc,setup_slack_ns,0.273575
 venc,synth_cells,47028
 venc,timed_endpoints,49857
 venc,wire_length_um,3.48886e+06
+venc_eco,bench_cycles,37877
+venc_eco,bench_cycles_per_mb,256
+venc_eco,bench_virus_cycles_per_mb,259.06
+venc_eco,bench_virus_from_ns,146323
+venc_eco,bench_virus_to_ns,218413
+venc_eco,cell_area_um2,1.01298e+06
+venc_eco,core_area_um2,3.53487e+06
+venc_eco,die_area_um2,3.82914e+06
+venc_eco,excepted_endpoints,708
+venc_eco,exceptions,15
+venc_eco,hold_slack_ns,0.076401
+venc_eco,max_delays_ns,8.695
+venc_eco,period_ns,8.695
+venc_eco,power_mw,160.568
+venc_eco,setup_slack_ns,0.272742
+venc_eco,synth_cells,46891
+venc_eco,timed_endpoints,49867
+venc_eco,wire_length_um,3.49418e+06
 venc_p60,bench_cycles,38699
 venc_p60,bench_cycles_per_mb,256
 venc_p60,bench_virus_cycles_per_mb,259.06
@@ -35,3 +53,21 @@ venc_p60,setup_slack_ns,0.011857
 venc_p60,synth_cells,47198
 venc_p60,timed_endpoints,49857
 venc_p60,wire_length_um,3.5007e+06
+venc_p60_eco,bench_cycles,38699
+venc_p60_eco,bench_cycles_per_mb,256
+venc_p60_eco,bench_virus_cycles_per_mb,259.06
+venc_p60_eco,bench_virus_from_ns,130696
+venc_p60_eco,bench_virus_to_ns,192108
+venc_p60_eco,cell_area_um2,1.01934e+06
+venc_p60_eco,core_area_um2,3.53487e+06
+venc_p60_eco,die_area_um2,3.82914e+06
+venc_p60_eco,excepted_endpoints,708
+venc_p60_eco,exceptions,15
+venc_p60_eco,hold_slack_ns,0.088959
+venc_p60_eco,max_delays_ns,7.407
+venc_p60_eco,period_ns,7.407
+venc_p60_eco,power_mw,188.894
+venc_p60_eco,setup_slack_ns,0.011211
+venc_p60_eco,synth_cells,47356
+venc_p60_eco,timed_endpoints,49867
+venc_p60_eco,wire_length_um,3.50705e+06
