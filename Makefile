@@ -148,7 +148,7 @@ endef
 .PHONY: ir-maps ir-maps-negative em-check em-check-negative signoff signoff-timing check-power-sources congestion-picture
 
 ifeq ($(ECO),1)
-all: final clock-report check-routed check-top-metal check-power-sources eco-compare
+all: eco-sources final clock-report check-routed check-top-metal check-power-sources eco-compare
 else
 all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources eco
 endif
