@@ -5,6 +5,18 @@ The VENC channel is delivered as one hardened block, ``venc``, for the capture
 chip, which carries four copies stacked north to south. This page gives what
 you need to place, supply, time and test it at the chip level.
 
+Release 1.3 adds ``STATUS`` bit 4, ``FIFO_FULL`` (see DMA stalls), as an
+ECO on the frozen layouts of both grades, levels ``venc_eco`` and
+``venc_p60_eco``. Its views are in ``build/eco/handoff`` and
+``build/p60/eco/handoff`` under the file names below, with the same outline,
+pins and taps as release 1.2, so you take it by swapping the views. Figures
+marked *release-1.3* come from its release run (run record Release runs,
+Release 1.3), ``make signoff SIGNOFF_ARGS=--release`` for each grade from a
+clean checkout of commit ``079777d`` followed by the hand-off, power and
+current targets with ``ECO=1``. Where the ECO changed a figure of this page,
+the section Release 1.3 gives it; every other figure holds for the ECO's
+layouts too.
+
 Figures marked *release-1.2-p60* are of the 1080p60 grade and come from its
 release 1.2 run (run record Release runs): ``make signoff GRADE=p60
 SIGNOFF_ARGS=--release`` from a clean checkout of commit ``8326e4b``, followed
@@ -109,6 +121,33 @@ sign-off's power check, and the worst segment of the block's own grid uses
 0.363 of its limit (a Metal5 strap). The worst tap uses 0.593 of its 3 x 3 TopVia2 array, and the
 block's own drop is at most 7.16 mV on ``VDD`` and 7.56 mV on ``VSS``,
 against 24 mV. The limits are those of the Supply section, at 105 C.
+
+Release 1.3
+-----------
+
+The ECO added 15 cells to the 1080p50 grade and 16 to the 1080p60 grade,
+moved none, and rerouted only the nets whose pins changed. Its figures, marked
+*release-1.3*, equal release 1.2's within the rounding of this page, except
+these:
+
+.. table::
+
+   ================================================  ======================  ======================
+   Figure                                            1080p50 (``venc_eco``)  1080p60 (``venc_p60_eco``)
+   ================================================  ======================  ======================
+   Setup / hold slack, worst                         +0.273 / +0.076 ns      +0.011 / +0.089 ns
+   ``shift`` setup slack, slow corner                +18.464 ns              +18.548 ns
+   Register skew / insertion, slow corner            0.231 / 2.812 ns        0.163 / 2.300 ns
+   Power, virus / sustained / idle, typical          160.58 / 81.73 / 3.07   188.91 / 95.87 / 3.32
+                                                     mW (estimates)          mW (estimates)
+   Pixel input setup / hold slack                    1.135 / 0.076 ns        0.639 / 0.108 ns
+   Bitstream output setup / hold slack               1.386 / 0.090 ns        0.574 / 0.080 ns
+   AHB-Lite setup / hold slack                       4.824 / 0.110 ns        4.694 / 0.115 ns
+   ================================================  ======================  ======================
+
+The tap currents and the drop are those of release 1.2 to within 0.05 mA and
+0.01 mV. Chains 5 and 7 hold 1,067 flops each and the others 1,066, so the
+scan pattern for release 1.3 is one bit longer on those two chains (Scan).
 
 Deliverables
 ------------

@@ -1,6 +1,95 @@
 Release note
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 of the VENC channel is commit ``079777d``. It adds bit 4 of
+``STATUS``, ``FIFO_FULL``, which is set in every cycle in which the output
+FIFO holds the packer back because it is full, of words or of frame marks,
+so that your driver learns that the bitstream DMA held the channel back
+(integration notes, DMA stalls). The change is an ECO on the frozen routed
+layout of each grade, levels ``venc_eco`` and ``venc_p60_eco``. Releases 1.0
+to 1.2 are frozen: ``make`` still rebuilds release 1.2's layouts byte for
+byte and then makes the ECO on them. ``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout of that commit gave SIGNOFF PASS for the frozen layout
+and the ECO of each grade, one grade after the other (run record Release
+runs, Release 1.3). No pin, tap or outline changed, so a chip takes release
+1.3 by swapping the block's views.
+
+Changes
+~~~~~~~
+
+- The RTL and testbench changes are patches in ``eco/``, which ``make``
+  applies to a copy in ``build/eco/src``: the FIFO registers its held-back
+  event in a new flop beside its frame-sent event, and the register bank
+  takes it as the sticky bit's set and as a term of its clock-gate request.
+  On the read path the bit is one more leg of read data bit 4.
+- The testbench patch adds ``+test=fifo_full``. Every earlier run passes
+  unchanged on the patched copy, the runs take under 40 seconds together, and
+  the power-virus window stays 8,290 cycles. ``make eco-mutants`` shows the
+  run killing all 13 mutants of the new logic, and ``make gating-check
+  ECO=1`` includes it, with the probe patched to count the new event.
+- The ECO is a script on the frozen routed database (``flow/eco/``): the
+  patched RTL is synthesized, given the frozen scan chains with each new flop
+  ahead of a flop of its own unit and clock, and brought into the routed
+  design by the router's netlist update, which adds only the changed cones.
+  Every frozen cell stays locked while the new cells go into free sites, and
+  the nets whose pins changed are routed on Metal1 to Metal4 with every other
+  net held as special wiring. Fill and the GDS follow as in the flow.
+- Each grade's ECO has its own sign-off configuration with the grade's
+  locked limits, a ``[frozen]`` table that starts from the frozen DEF, and
+  goals on the worst setup and hold slack. ``make eco-compare`` compares the
+  two DEFs, ``make eco-paths`` lists the paths through the new cells, and
+  ``make antenna-strict`` runs the kit's antenna deck made stricter at run
+  time.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+.. table::
+
+   ==============================================  ======================  ======================
+   Figure                                          1080p50 (``venc_eco``)  1080p60 (``venc_p60_eco``)
+   ==============================================  ======================  ======================
+   Cells added / removed / moved                   15 / 1 / 0              16 / 4 / 0
+   Nets rerouted, all with changed pins            36                      46
+   Setup slack, slow corner (frozen layout)        +0.273 (+0.274) ns      +0.011 (+0.012) ns
+   Hold slack, fast corner (frozen layout)         +0.076 (+0.076) ns      +0.089 (+0.089) ns
+   ``shift`` setup slack, slow corner (frozen)     +18.464 (+18.579) ns    +18.548 (+18.547) ns
+   Skew / insertion, slow corner                   0.231 / 2.812 ns        0.163 / 2.300 ns
+   Power-virus power                               160.57 mW               188.89 mW
+   Drop at 1.2 times that power, VDD / VSS         6.16 / 6.71 mV          7.16 / 7.56 mV
+   Utilization                                     56.5%                   56.9%
+   Strict antenna deck on the final GDS            no marker               no marker
+   ==============================================  ======================  ======================
+
+Limits
+~~~~~~
+
+- The limits of release 1.2 hold for both grades.
+- A release run leaves out the kit's extra DRC rules on a block of over
+  10,000 cells. They passed on both ECO databases outside the release runs,
+  in runs ``eco-p50-1`` and ``eco-p60-1``.
+- The 1080p50 grade's ``shift`` setup slack at the slow corner fell by
+  114.7 ps, to +18.464 ns of its 40 ns period: the gates' common opening net,
+  which the new clock-request gate joined, was routed anew below Metal5. Every
+  other worst slack of either grade moved by less than 2 ps.
+- Nine nets of the 1080p50 grade and eleven of the 1080p60 grade that crossed
+  on Metal5 and whose pins changed now run on Metal1 to Metal4. They are
+  listed under ``[frozen]``; Metal5 gained no wire, and the grid's straps are
+  unchanged.
+- Releases 1.0 to 1.2 read 0 in bit 4, and no register tells the releases
+  apart.
+
+Open items
+~~~~~~~~~~
+
+- Global routing of the 1080p50 grade's frozen layout still ends with two
+  gcell edges one track over the adjusted capacity (``signoff/pending``).
+- The fix for the ``shift`` path above, which would keep the frozen Metal5
+  wires of changed nets, was not tried.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,100 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Run ``release-1.3`` is ``make signoff SIGNOFF_ARGS=--release`` and, after it,
+``make signoff GRADE=p60 SIGNOFF_ARGS=--release`` (``release-1.3-p60``), from
+one clean clone of commit ``079777d``, with the build folder a link to an
+empty folder and an empty ``HOME``. Each built its grade's frozen layout from
+synthesis to GDS, signed it off, made the ECO on it and signed that off. The
+1080p50 grade took 27 minutes 44 seconds, the 1080p60 grade 29 minutes 47 seconds, and
+``make`` ended with status 0 for both.
+
+.. code-block:: text
+
+   SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       10 of 10 items passed, 207 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS venc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS venc_p60: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       10 of 10 items passed, 230 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=47356 ... power_mw=188.89 period_ns=7.407 setup_slack_ns=0.011211 hold_slack_ns=0.088959 ...
+   SIGNOFF PASS venc_p60_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every project check of ``make signoff`` passed on all four layouts: the clock
+report with sign-off's parasitics, the IR maps, the current-density check, the
+routed floorplan check with the chains, the TopMetal2 check, the power-source
+check, the scan-shift simulation and the four-state reset simulation, and on
+the ECOs the DEF comparison. On the 1080p50 grade's ECO:
+
+.. code-block:: text
+
+   PASS  slow    func  clk  skew 0.231 ns over 8400 registers (limit 0.60)
+   PASS  slow    func  clk  insertion 2.812 ns, mean arrival 2.515 ns (limit 3.00)
+   PASS  VDD: worst drop 6.16 mV at 1.2x power (limit 24 mV) at sram_clock_delay11894 (390.2, 241.4)
+   PASS  VSS: worst drop 6.71 mV at 1.2x power (limit 24 mV) at FILLER_233_882 (433.4, 926.1)
+   scan: chain 5, 1067 flops and 1 lockup latches, pattern back after 1067 cycles
+   scan: chain 7, 1067 flops and 0 lockup latches, pattern back after 1067 cycles
+   DEF COMPARISON PASS: only nets whose pins changed were rerouted, none gained Metal5 wiring; special nets (the grid's straps), pins and die held
+
+The frozen layouts rebuilt byte for byte, and the ECO layouts equal runs
+``eco-p50-1`` and ``eco-p60-1``:
+
+.. code-block:: text
+
+   b1aa60f1efe56617369094146825b03b5b87cd77  1080p50 synthesized netlist (SHA-1), as in release 1.2
+   2c9bcccb19c8fd7008de3a636443fb64          1080p50 final DEF (MD5), as in release 1.2
+   e8714f628126c7719524bedba9bfa95f          1080p50 final netlist (MD5), as in release 1.2
+   d9324da4d3817a199b0b6c7c193ba4fd          1080p50 ECO final DEF (MD5), as in eco-p50-1
+   a8b78b6d72abef7e81913cd3ff9796c4da327364  1080p60 synthesized netlist (SHA-1), as in release 1.2
+   6fed52c3d769bbabb6a52615037ae213          1080p60 final DEF (MD5), as in release 1.2
+   a7c7c47c3cef92f359b3307fb885b13e          1080p60 final netlist (MD5), as in release 1.2
+   1b62c5efd673c5fadd7bd3c52a8d93da          1080p60 ECO final DEF (MD5), as in eco-p60-1
+
+On the same build, for each grade and for its frozen layout and its ECO,
+``make handoff``, ``handoff-check``, ``handoff-check-negative``,
+``em-check-negative``, ``power-table``, ``power-table-negative`` and
+``handoff-interface-slack`` passed, and with ``ECO=1`` also
+``eco-compare-negative``, ``eco-paths``, ``gating-check`` and
+``picture-routed``. Then ``make eco-mutants`` (13 of 13 killed),
+``make handoff-check-grades`` with and without ``ECO=1`` and its negative
+passed: the ECO's abstracts of the two grades equal each other and the frozen
+layouts' of release 1.2 (outline, 215 signal pins, 10 taps).
+Every view of the ECO layouts read back within the tolerances
+(``handoff-check: 6 passed, 0 failed`` for each grade), and their interface
+slacks equal the frozen layouts' to within 2 ps:
+
+.. code-block:: text
+
+   1080p50 ECO                mode       setup (slow)      hold (fast)
+   Pixel input (west)         func      1.135 ns ( 24)    0.076 ns ( 24)
+   Bitstream output (east)    func      1.386 ns ( 67)    0.090 ns ( 67)
+   AHB-Lite (north)           func      4.824 ns ( 83)    0.110 ns ( 83)
+   BIST results (south)       func      1.590 ns (  2)    0.376 ns (  2)
+   Scan (south)               shift    20.479 ns ( 16)    0.037 ns ( 16)
+
+   1080p60 ECO                mode       setup (slow)      hold (fast)
+   Pixel input (west)         func      0.639 ns ( 24)    0.108 ns ( 24)
+   Bitstream output (east)    func      0.574 ns ( 67)    0.080 ns ( 67)
+   AHB-Lite (north)           func      4.694 ns ( 83)    0.115 ns ( 83)
+   BIST results (south)       func      1.761 ns (  2)    0.478 ns (  2)
+   Scan (south)               shift    21.142 ns ( 16)    0.047 ns ( 16)
+
+The ECOs' power tables (estimates, typical corner): 160.58, 81.73 and
+3.07 mW for the power virus, the sustained workload and an idle channel in the
+1080p50 grade, and 188.91, 95.87 and 3.32 mW in the 1080p60 grade.
+
+A first attempt, from commit ``424f3db``, passed the 1080p50 grade's frozen
+layout (SIGNOFF PASS) but failed the ECO's design check: the ECO's sign-off
+reads the patched sources through the link ``build/eco/src``, which only the
+simulation targets made. Commit ``079777d`` makes the link part of the ECO's
+build.
+
 Release 1.2
 -----------
 

@@ -45,6 +45,10 @@ counts). Area is the standard-cell area.
    p60-3               sign-off        +0.012    0         +0.089     0         0      1.019       p60-closure.rst
    release-1.2         sign-off        +0.274    0         +0.076     2         0      1.013       release.rst
    release-1.2-p60     sign-off        +0.012    0         +0.089     0         0      1.019       release.rst
+   eco-p50-1           sign-off        +0.273    0         +0.076     --        0      1.013       eco-p50.rst
+   eco-p60-1           sign-off        +0.011    0         +0.089     --        0      1.019       eco-p60.rst
+   release-1.3         sign-off        +0.273    0         +0.076     --        0      1.013       release.rst
+   release-1.3-p60     sign-off        +0.011    0         +0.089     --        0      1.019       release.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -67,3 +71,13 @@ release 1.1's and changed no layout. ``release-1.2`` and ``release-1.2-p60`` reb
 layouts of ``release-1.1`` and ``p60-3`` from commit ``8326e4b``, with the
 final DEF equal byte for byte; their DRC column counts the main rules, and the
 extra rules of the same databases are those of ``closure-1`` and ``p60-3``.
+
+Runs ``eco-p50-1`` and ``eco-p60-1`` are the ECO of release 1.3 on the frozen
+layouts of ``release-1.2`` and ``release-1.2-p60``. Their router reached only
+the changed nets, so no overflow figure applies. ``eco-p50-1``'s DRC count
+includes the kit's extra rules; ``eco-p60-1`` ran its DRC with the extra rules
+in a run of its own on the same database.
+``release-1.3`` and ``release-1.3-p60`` rebuilt the frozen layouts of
+``release-1.2`` and ``release-1.2-p60`` byte for byte from commit ``079777d``
+and made the ECO layouts of ``eco-p50-1`` and ``eco-p60-1`` again, with the
+final DEF equal byte for byte; their rows give the ECO layouts' figures.
