@@ -108,6 +108,19 @@ FROZEN_FINAL_RESULTS := $(FINAL_RESULTS)
 FROZEN_SCAN_CHAINS := $(SCAN_CHAINS)
 FROZEN_LEVEL := $(LEVEL)
 
+# Release 1.4 on each grade: spare groups in the fill space of release 1.3's ECO layout (ECO=spare), then the
+# metal-only ECO of STATUS bit INPUT_HELD on those spares (ECO=metal). Each level is a stage on the routed
+# database of the level before, under the level's name with _spare or _metal.
+ECO_FINAL_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/$(TOP)/base
+ECO_LEVEL_SCAN_CHAINS := $(ECO_WORK)/scan_chains.txt
+ECO_HANDOFF_SLOW_SPEF := $(ECO_WORK)/handoff/$(TOP)_slow.spef
+SPARE_BUILD := $(GRADE_BUILD)/spare
+SPARE_INPUTS := $(filter-out flow/spare/spare.mk,$(sort $(wildcard flow/spare/*)))
+SPARE_KEY := $(shell (echo $(ECO_KEY); cat $(SPARE_INPUTS) $(FINAL_INPUTS)) | sha1sum | cut -c1-12)
+SPARE_WORK := $(abspath $(SPARE_BUILD))/spare-$(SPARE_KEY)
+SPARE_FINAL_RESULTS := $(SPARE_WORK)/results/ihp-sg13g2/$(TOP)/base
+SPARE_MAP_FILE := $(SPARE_WORK)/spares.txt
+
 # Sources of the simulations, and the folders of the final layout's views and checks
 SIM_RTL := $(RTL)
 BENCH := tb/venc_tb.sv
@@ -126,6 +139,20 @@ BENCH := $(ECO_BENCH)
 GATING_PROBE := $(ECO_SOURCES)/tests/gating_probe.sv
 OUT_BUILD := $(ECO_BUILD)
 OUT_GRADE_BUILD := $(ECO_BUILD)
+endif
+ifeq ($(ECO),spare)
+LEVEL := $(LEVEL)_spare
+FINAL_KEY := $(SPARE_KEY)
+FINAL_WORK := $(SPARE_WORK)
+FINAL_RESULTS := $(SPARE_FINAL_RESULTS)
+HANDOFF_WORK := $(FINAL_WORK)/handoff
+SCAN_CHAINS := $(ECO_LEVEL_SCAN_CHAINS)
+SIM_RTL := $(ECO_RTL)
+BENCH := $(ECO_BENCH)
+GATING_PROBE := $(ECO_SOURCES)/tests/gating_probe.sv
+OUT_BUILD := $(SPARE_BUILD)
+OUT_GRADE_BUILD := $(SPARE_BUILD)
+SPARE_MAP := $(SPARE_MAP_FILE)
 endif
 CI_OUT := build/ci/$(LEVEL)
 
@@ -148,15 +175,24 @@ endef
 .PHONY: ir-maps ir-maps-negative em-check em-check-negative signoff signoff-timing check-power-sources congestion-picture
 
 ifeq ($(ECO),1)
-all: eco-sources final clock-report check-routed check-top-metal check-power-sources eco-compare
+all: eco-sources final clock-report check-routed check-top-metal check-power-sources eco-compare spare
+else ifeq ($(ECO),spare)
+all: release-1.3-sources final clock-report check-routed check-top-metal check-power-sources spare-compare
 else
 all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources eco
 endif
 
-# The ECO's layout and checks after the frozen layout's
-.PHONY: eco
+# The ECO's layout and checks after the frozen layout's, and the spare base's after the ECO's
+.PHONY: eco spare release-1.3-sources
 eco: final
 	$(MAKE) --no-print-directory all ECO=1
+
+spare: final
+	$(MAKE) --no-print-directory all ECO=spare
+
+# Release 1.3's patched sources, which the spare base keeps
+release-1.3-sources:
+	$(MAKE) --no-print-directory eco-sources ECO=1
 
 # Synthesis, leaving scan flops, lockup latches, clock gates and diodes to the later steps
 SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 \
@@ -313,13 +349,15 @@ FINAL_STAMP := $(FINAL)/final-$(FINAL_KEY).stamp
 final: $(FINAL_STAMP) $(FINAL)/venc.spef
 	@ls -l $(FINAL_VIEWS)
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),0)
 $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
 	@echo "Final database and GDS in $(FINAL_WORK)"
 	$(call stage_inputs,$(FINAL_WORK),$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.sdc)
 	$(call orfs,$(FINAL_WORK)) do-finish do-gds
-else
+else ifeq ($(ECO),1)
 include flow/eco/eco.mk
+else ifeq ($(ECO),spare)
+include flow/spare/spare.mk
 endif
 
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
@@ -705,7 +743,7 @@ GATING_WORK ?= $(OUT_GRADE_BUILD)/gating_check
 GATING_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=$(GATING_PROBE) GATES=12 QUIET_CYCLES=100
 
 # Each run with its number of quiet periods
-GATING_RUNS ?= sustained:2 ahb:1$(if $(filter 1,$(ECO)), fifo_full:1)
+GATING_RUNS ?= sustained:2 ahb:1$(if $(filter 1 spare metal,$(ECO)), fifo_full:1)$(if $(filter metal,$(ECO)), input_held:1)
 
 gating-check: $(SIM_RTL) $(BENCH) $(GATING_PROBE)
 	$(GATING_ENV) RTL="$(SIM_RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
@@ -745,8 +783,17 @@ signoff: all
 	  case " $(SIGNOFF_SIMS) " in *" $$sim "*) ;; \
 	  *) echo "FAIL: there is no make $$sim yet, so the final netlist is not simulated"; status=1;; esac; \
 	done; \
-	$(if $(filter 1,$(ECO)),$(MAKE) --no-print-directory eco-compare || status=1;,$(MAKE) --no-print-directory signoff ECO=1 || status=1;) \
+	$(if $(LEVEL_COMPARE_$(ECO)),$(MAKE) --no-print-directory $(LEVEL_COMPARE_$(ECO)) || status=1;) \
+	$(if $(NEXT_LEVEL_$(ECO)),$(MAKE) --no-print-directory signoff ECO=$(NEXT_LEVEL_$(ECO)) || status=1;) \
 	exit $$status
+
+# Each level's comparison with the level before, and the level that follows it
+LEVEL_COMPARE_1 := eco-compare
+LEVEL_COMPARE_spare := spare-compare
+LEVEL_COMPARE_metal := metal-compare
+NEXT_LEVEL_0 := 1
+NEXT_LEVEL_1 := spare
+NEXT_LEVEL_spare := metal
 
 
 # Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, the parasitics of each
