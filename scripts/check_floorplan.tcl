@@ -9,6 +9,12 @@ set window_clearance 60.0
 set least_channel 110.0
 set chain_count 8
 
+# Spare groups of the plan and their share of the utilization
+set spare_share_most 0.005
+set spare_mix [lsort {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+    sg13g2_buf_4 sg13g2_buf_4 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_antennanp sg13g2_antennanp
+    sg13g2_tiehi sg13g2_tielo}]
+
 set failures 0
 proc pass {text} {
     puts "PASS  $text"
@@ -45,6 +51,44 @@ proc um {value} {
     return [expr {$value / double($dbu)}]
 }
 puts "Checking [$block getName] from $::env(DEF) as a $stage design"
+
+# Read the spare map: instance, master, x and y in um, orientation, group
+# The place is the DEF's placement point. An orientation may be written as in DEF (N, FS) or as OpenDB gives it (R0, MX).
+set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+set with_map [expr {$spare_map ne ""}]
+set spare_entries [dict create]
+set map_faults {}
+set def_orients [dict create N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90]
+if {$with_map} {
+    puts "Reading the spare map $spare_map"
+    if {[catch {open $spare_map} file]} {
+        lappend map_faults "cannot open $spare_map"
+    } else {
+        set number 0
+        while {[gets $file line] >= 0} {
+            incr number
+            set fields [regexp -all -inline {\S+} $line]
+            if {[llength $fields] == 0 || [string match "#*" [lindex $fields 0]]} {
+                continue
+            }
+            lassign $fields name master x y orient group
+            if {[dict exists $def_orients $orient]} {
+                set orient [dict get $def_orients $orient]
+            }
+            if {[llength $fields] != 6 || ![string is double -strict $x] || ![string is double -strict $y] ||
+                $orient ni [dict values $def_orients] ||
+                ![regexp {^spare_g0*(\d+)_[A-Za-z0-9]+$} $name -> name_group] || ![regexp {^g?0*(\d+)$} $group -> group] ||
+                $name_group ne $group} {
+                lappend map_faults "line $number is not 'spare_gNN_ROLE master x_um y_um orient group': $line"
+            } elseif {[dict exists $spare_entries $name]} {
+                lappend map_faults "line $number lists $name again"
+            } else {
+                dict set spare_entries $name [list $master $x $y $orient $group]
+            }
+        }
+        close $file
+    }
+}
 
 # Area of the union of rectangles {x0 y0 x1 y1}
 proc union_area {rects} {
@@ -101,6 +145,8 @@ proc box_rect {box} {
 set macros {}
 set cells {}
 set cell_area 0.0
+set spare_cells {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK"} {
@@ -111,7 +157,16 @@ foreach inst [$block getInsts] {
         continue
     }
     lappend cells $inst
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    set spare [string match spare_* [$inst getName]]
+    if {$spare} {
+        lappend spare_cells $inst
+    }
+    if {$with_map && $spare} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
 set keep_outs {}
 foreach blockage [$block getBlockages] {
@@ -132,15 +187,30 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set taken [union_area [concat $macro_rects $keep_outs]]
 set utilization [expr {$cell_area / ($core_area - $taken)}]
 lassign [dict get $utilization_limits $stage] least most
-set text [format "utilization %.1f%% (cells %.0f um2 over %.0f um2 of the core less macros and keep-outs), %s range %.0f-%.0f%%" \
-    [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {($core_area - $taken) / $dbu / $dbu}] \
-    $stage [expr {100 * $least}] [expr {100 * $most}]]
+set text [format "utilization %.1f%%%s (cells %.0f um2 over %.0f um2 of the core less macros and keep-outs), %s range %.0f-%.0f%%" \
+    [expr {100 * $utilization}] [expr {$with_map ? " without the spares" : ""}] [expr {$cell_area / $dbu / $dbu}] \
+    [expr {($core_area - $taken) / $dbu / $dbu}] $stage [expr {100 * $least}] [expr {100 * $most}]]
 if {$utilization >= $least && $utilization <= $most} {
     pass $text
 } else {
     fail $text
 }
-puts [format "INFO  core %.2f x %.2f um, %d cells, %d macros" [um [$core dx]] [um [$core dy]] [llength $cells] [llength $macros]]
+
+# Hold the spares to their own share beside the band, since the outline was sized from the function alone
+if {$with_map} {
+    set share [expr {$spare_area / ($core_area - $taken)}]
+    set text [format "spares take %.2f points of utilization (%d cells, %.0f um2), at most %.2f" \
+        [expr {100 * $share}] [llength $spare_cells] [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_share_most}]]
+    if {$share <= $spare_share_most} {
+        pass $text
+    } else {
+        fail $text
+    }
+    puts [format "INFO  core %.2f x %.2f um, %d cells (%d of them spares), %d macros" [um [$core dx]] [um [$core dy]] \
+        [llength $cells] [llength $spare_cells] [llength $macros]]
+} else {
+    puts [format "INFO  core %.2f x %.2f um, %d cells, %d macros" [um [$core dx]] [um [$core dy]] [llength $cells] [llength $macros]]
+}
 
 # Find the edge of a macro that holds its signal pins
 proc pin_edge {inst} {
@@ -556,11 +626,190 @@ proc clock_of {inst pin} {
     return [expr {[lindex $source 0] eq "port" && ![lindex $source 2] ? [lindex $source 1] : ""}]
 }
 
+# Spare cells
+proc tie_of {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    switch [[[$driver getInst] getMaster] getName] {
+        sg13g2_tielo {return low}
+        sg13g2_tiehi {return high}
+    }
+    return ""
+}
+
+proc net_name {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+}
+
+proc show_faults {faults} {
+    foreach fault [lrange $faults 0 4] {
+        puts "      $fault"
+    }
+}
+
+set unused_spare_flops [dict create]
+set used_spare_flops [dict create]
+if {!$with_map && [llength $spare_cells] > 0} {
+    fail "[llength $spare_cells] spare cells (spare_*) stand in the layout, but SPARE_MAP gives no map of them"
+}
+if {$with_map} {
+    if {[llength $map_faults] > 0} {
+        show_faults $map_faults
+        fail "the spare map has [llength $map_faults] faulty lines"
+    }
+
+    # Find each cell of the map in the layout with its master and place
+    set groups [dict create]
+    set misplaced {}
+    dict for {name entry} $spare_entries {
+        lassign $entry master x y orient group
+        dict lappend groups $group $master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend misplaced "$name is not in the layout"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend misplaced "$name is a [[$inst getMaster] getName], not a $master"
+            continue
+        }
+        lassign [$inst getLocation] location_x location_y
+        if {[$inst getPlacementStatus] eq "NONE" || $location_x != round($x * $dbu) || $location_y != round($y * $dbu) ||
+            [$inst getOrient] ne $orient} {
+            lappend misplaced [format "%s stands at %.3f %.3f %s (%s), not at %s %s %s" $name [um $location_x] [um $location_y] \
+                [$inst getOrient] [$inst getPlacementStatus] $x $y $orient]
+        }
+    }
+    if {[dict size $spare_entries] == 0} {
+        fail "the spare map lists no spare cells"
+    } elseif {[llength $misplaced] == 0} {
+        pass "the spare map's [dict size $spare_entries] cells in [dict size $groups] groups stand in the layout with their masters and places"
+    } else {
+        show_faults $misplaced
+        fail "[llength $misplaced] of the spare map's [dict size $spare_entries] cells are missing, of another master or elsewhere"
+    }
+
+    # Every spare cell of the layout must be in the map
+    set unlisted {}
+    foreach inst $spare_cells {
+        if {![dict exists $spare_entries [$inst getName]]} {
+            lappend unlisted "[$inst getName] ([[$inst getMaster] getName]) is not in the map"
+        }
+    }
+    if {[llength $unlisted] == 0} {
+        pass "every spare cell of the layout (spare_*) is in the map"
+    } else {
+        show_faults $unlisted
+        fail "[llength $unlisted] spare cells of the layout are not in the map"
+    }
+
+    # Hold each group to the planned mix
+    set odd {}
+    dict for {group masters} $groups {
+        if {[lsort $masters] ne $spare_mix} {
+            lappend odd "group $group holds [llength $masters] cells: [lsort $masters]"
+        }
+    }
+    if {[dict size $groups] > 0 && [llength $odd] == 0} {
+        pass "every spare group holds the planned [llength $spare_mix] cells, its own tie-high and tie-low among them"
+    } else {
+        show_faults $odd
+        fail "[llength $odd] spare groups differ from the planned [llength $spare_mix] cells"
+    }
+
+    # Tie off the unused spares; a spare flop is in use once its clock pin is on a clock net
+    set flop_faults {}
+    set gate_faults {}
+    set used_gates 0
+    set unused_gates 0
+    foreach inst $spare_cells {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master in {sg13g2_tiehi sg13g2_tielo}} {
+            continue
+        }
+        if {$master eq "sg13g2_sdfrbpq_1"} {
+            if {[clock_of $inst CLK] ne ""} {
+                dict set used_spare_flops $name $inst
+                continue
+            }
+            dict set unused_spare_flops $name $inst
+            foreach {pin level} {CLK low D low SCE low SCD low RESET_B high} {
+                set iterm [$inst findITerm $pin]
+                if {[tie_of [$iterm getNet]] ne $level} {
+                    lappend flop_faults "$name/$pin is on [net_name $iterm], not on a tie-$level cell's net"
+                }
+            }
+            continue
+        }
+        set inputs {}
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                incr outputs
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    incr loaded
+                }
+            } else {
+                lappend inputs $iterm
+            }
+        }
+
+        # A diode has no output and is in use once its pin is on a signal net
+        if {$outputs == 0} {
+            foreach iterm $inputs {
+                if {[$iterm getNet] ne "NULL" && [tie_of [$iterm getNet]] eq ""} {
+                    incr loaded
+                }
+            }
+        }
+        if {$loaded > 0} {
+            incr used_gates
+            continue
+        }
+        incr unused_gates
+        foreach iterm $inputs {
+            if {[tie_of [$iterm getNet]] eq ""} {
+                lappend gate_faults "$name/[[$iterm getMTerm] getName] is on [net_name $iterm], not on a tie cell's net"
+            }
+        }
+    }
+    set unused_flops [dict size $unused_spare_flops]
+    if {[llength $flop_faults] == 0} {
+        pass "$unused_flops unused spare flops have CLK, D, SCE and SCD on tie-low nets and RESET_B on a tie-high net"
+    } else {
+        show_faults $flop_faults
+        fail "[llength $flop_faults] pins of the $unused_flops unused spare flops are not tied off"
+    }
+    set text "$unused_gates unused spare gates and diodes have every input on a tie net and the output open, $used_gates are in use"
+    if {[llength $gate_faults] == 0} {
+        pass $text
+    } else {
+        show_faults $gate_faults
+        fail "[llength $gate_faults] inputs of the $unused_gates unused spare gates and diodes are not tied off"
+    }
+}
+
+# Count the function's flops and the spare flops in use
 set chains_ok 1
 set scan_flops [dict create]
 set plain_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+    if {[dict exists $unused_spare_flops [$inst getName]]} {
+        continue
+    }
     if {$master eq "sg13g2_sdfrbpq_1"} {
         dict set scan_flops [$inst getName] $inst
     } elseif {[regexp {^sg13g2_(dfrbp|sdf)} $master]} {
@@ -578,6 +827,7 @@ if {![info exists ::env(SCAN_CHAINS)] || ![file readable $::env(SCAN_CHAINS)]} {
 } else {
     set file [open $::env(SCAN_CHAINS)]
     set chains [dict create]
+    set chained [dict create]
     while {[gets $file line] >= 0} {
         if {[regexp {^#} $line] || [regexp {^chain } $line]} {
             continue
@@ -585,6 +835,7 @@ if {![info exists ::env(SCAN_CHAINS)] || ![file readable $::env(SCAN_CHAINS)]} {
         # Split on blanks alone, since names hold backslashes
         lassign [regexp -all -inline {\S+} $line] chain position name clock kind
         dict lappend chains $chain [list $name $clock $kind]
+        dict set chained $name $chain
     }
     close $file
 
@@ -670,11 +921,38 @@ if {![info exists ::env(SCAN_CHAINS)] || ![file readable $::env(SCAN_CHAINS)]} {
     } else {
         fail "[llength $lengths] chains of $lengths flops, not $chain_count balanced ones"
     }
-    set missing [expr {[dict size $scan_flops] - [dict size $seen]}]
+    set missing 0
+    foreach name [dict keys $scan_flops] {
+        if {![dict exists $seen $name]} {
+            incr missing
+        }
+    }
     if {$missing == 0} {
         pass "every scan flop is in a chain"
     } else {
         fail "$missing scan flops are in no chain"
+    }
+
+    # Keep unused spare flops off the chains and used ones on them
+    if {$with_map} {
+        set faults {}
+        foreach name [dict keys $unused_spare_flops] {
+            if {[dict exists $chained $name]} {
+                lappend faults "unused spare flop $name is in chain [dict get $chained $name]"
+            }
+        }
+        foreach name [dict keys $used_spare_flops] {
+            if {![dict exists $chained $name]} {
+                lappend faults "spare flop $name is in use but in no chain"
+            }
+        }
+        set text "[dict size $unused_spare_flops] unused spare flops are in no chain, [dict size $used_spare_flops] in use are in chains"
+        if {[llength $faults] == 0} {
+            pass $text
+        } else {
+            show_faults $faults
+            fail "[llength $faults] spare flops break the chains' rule: [lindex $faults 0]"
+        }
     }
 }
 
