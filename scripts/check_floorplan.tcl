@@ -598,6 +598,9 @@ proc loads_of {net} {
     while {[llength $queue] > 0} {
         lassign [lindex $queue 0] net inverted
         set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
@@ -716,11 +719,11 @@ if {$with_map} {
             lappend odd "group $group holds [llength $masters] cells: [lsort $masters]"
         }
     }
-    if {[dict size $groups] > 0 && [llength $odd] == 0} {
-        pass "every spare group holds the planned [llength $spare_mix] cells, its own tie-high and tie-low among them"
-    } else {
+    if {[llength $odd] > 0} {
         show_faults $odd
         fail "[llength $odd] spare groups differ from the planned [llength $spare_mix] cells"
+    } elseif {[dict size $groups] > 0} {
+        pass "every spare group holds the planned [llength $spare_mix] cells, its own tie-high and tie-low among them"
     }
 
     # Tie off the unused spares; a spare flop is in use once its clock pin is on a clock net
@@ -790,14 +793,14 @@ if {$with_map} {
         pass "$unused_flops unused spare flops have CLK, D, SCE and SCD on tie-low nets and RESET_B on a tie-high net"
     } else {
         show_faults $flop_faults
-        fail "[llength $flop_faults] pins of the $unused_flops unused spare flops are not tied off"
+        fail "unused spare flops: [llength $flop_faults] of their [expr {5 * $unused_flops}] tied pins are off their tie nets"
     }
     set text "$unused_gates unused spare gates and diodes have every input on a tie net and the output open, $used_gates are in use"
     if {[llength $gate_faults] == 0} {
         pass $text
     } else {
         show_faults $gate_faults
-        fail "[llength $gate_faults] inputs of the $unused_gates unused spare gates and diodes are not tied off"
+        fail "unused spare gates and diodes: [llength $gate_faults] inputs are off tie nets"
     }
 }
 
