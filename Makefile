@@ -237,8 +237,11 @@ $(WORK)/equiv/pass: $(PLACED_NETLIST) $(NETLIST)
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
-# Floorplan and scan targets on the placed design
-CHECK_ENV = LEFS="$(LEFS)" SCAN_CHAINS=$(SCAN_CHAINS) FLOW_CONFIG=flow/config.mk GRADE_CONFIG=$(GRADE_CONFIG)
+# Floorplan and scan targets on the placed design. SPARE_MAP names the map of a layout's spare cells, one line per
+# cell (instance, master, x and y in um, orientation, group); a layout without spares takes none.
+SPARE_MAP ?=
+CHECK_ENV = LEFS="$(LEFS)" SCAN_CHAINS=$(SCAN_CHAINS) FLOW_CONFIG=flow/config.mk GRADE_CONFIG=$(GRADE_CONFIG) \
+    SPARE_MAP=$(SPARE_MAP)
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_ENV) DEF=$(PLACED_DEF) $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
@@ -432,6 +435,33 @@ endpoint-slack: $(ENDPOINT_DEF)
 # Floorplan, utilization and scan targets on the routed layout
 check-routed: $(FINAL_STAMP)
 	$(CHECK_ENV) STAGE=routed DEF=$(FINAL)/venc.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+# Bad copies of a spare layout (SPARE_DEF with its SPARE_MAP) must fail the routed check, each for its own reason: an
+# unused spare flop's D on a signal net, a spare left out of the map, and groups beyond the spares' share
+SPARE_DEF ?=
+SPARE_NEGATIVE := build/spare-negative/$(LEVEL)
+spare_refused = if $(CHECK_ENV) STAGE=routed DEF=$(1) SPARE_MAP=$(2) $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(3) 2>&1; then echo "FAIL: the check passed $(strip $(4))"; exit 1; \
+	elif grep -q "^FAIL  .*$(5)" $(3); then grep "^FAIL" $(3); echo "PASS: the check refused $(strip $(4))"; \
+	else tail -20 $(3); echo "FAIL: the check did not refuse $(strip $(4)) for that reason"; exit 1; fi
+
+.PHONY: check-spare-negative
+check-spare-negative:
+	@test -f "$(SPARE_DEF)" -a -f "$(SPARE_MAP)" || { echo "check-spare-negative needs SPARE_DEF and SPARE_MAP"; exit 1; }
+	@mkdir -p $(SPARE_NEGATIVE)
+	IN_DEF=$(SPARE_DEF) OUT_DEF=$(SPARE_NEGATIVE)/flop_untied.def LEFS="$(LEFS)" \
+	$(OPENROAD_EXE) -exit -no_init tests/cases/spare_flop_untied.tcl > $(SPARE_NEGATIVE)/flop_untied.log 2>&1
+	@grep "^Moved" $(SPARE_NEGATIVE)/flop_untied.log
+	@$(call spare_refused,$(SPARE_NEGATIVE)/flop_untied.def,$(SPARE_MAP),$(SPARE_NEGATIVE)/flop_untied_check.log,\
+	  an unused spare flop with D on a signal net,unused spare flops: .* off their tie nets)
+	python3 tests/cases/spare_map_dropped.py $(SPARE_MAP) $(SPARE_NEGATIVE)/dropped.map
+	@$(call spare_refused,$(SPARE_DEF),$(SPARE_NEGATIVE)/dropped.map,$(SPARE_NEGATIVE)/dropped_check.log,\
+	  a spare missing from the map,spare cells of the layout are not in the map)
+	IN_DEF=$(SPARE_DEF) IN_MAP=$(SPARE_MAP) OUT_DEF=$(SPARE_NEGATIVE)/added.def OUT_MAP=$(SPARE_NEGATIVE)/added.map \
+	LEFS="$(LEFS)" $(OPENROAD_EXE) -exit -no_init tests/cases/spare_groups_added.tcl > $(SPARE_NEGATIVE)/added.log 2>&1
+	@grep "^Adding\|^Placed" $(SPARE_NEGATIVE)/added.log
+	@$(call spare_refused,$(SPARE_NEGATIVE)/added.def,$(SPARE_NEGATIVE)/added.map,$(SPARE_NEGATIVE)/added_check.log,\
+	  spares beyond their share,spares take .* points of utilization)
 
 # Nothing on TopVia2 or TopMetal2, which belong to the chip
 check-top-metal: $(FINAL_STAMP)
