@@ -630,15 +630,16 @@ proc clock_of {inst pin} {
 }
 
 # Spare cells
+# Name the level of a net driven by one tie cell alone
 proc tie_of {net} {
     if {$net eq "NULL"} {
         return ""
     }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
         return ""
     }
-    switch [[[$driver getInst] getMaster] getName] {
+    switch [[[lindex $drivers 0] getMaster] getName] {
         sg13g2_tielo {return low}
         sg13g2_tiehi {return high}
     }
@@ -746,7 +747,7 @@ if {$with_map} {
             foreach {pin level} {CLK low D low SCE low SCD low RESET_B high} {
                 set iterm [$inst findITerm $pin]
                 if {[tie_of [$iterm getNet]] ne $level} {
-                    lappend flop_faults "$name/$pin is on [net_name $iterm], not on a tie-$level cell's net"
+                    lappend flop_faults "$name/$pin is on [net_name $iterm], not on a net that a tie-$level cell alone drives"
                 }
             }
             continue
@@ -784,7 +785,7 @@ if {$with_map} {
         incr unused_gates
         foreach iterm $inputs {
             if {[tie_of [$iterm getNet]] eq ""} {
-                lappend gate_faults "$name/[[$iterm getMTerm] getName] is on [net_name $iterm], not on a tie cell's net"
+                lappend gate_faults "$name/[[$iterm getMTerm] getName] is on [net_name $iterm], not on a net that a tie cell alone drives"
             }
         }
     }
