@@ -139,12 +139,13 @@ def main():
     lines, dbu, rows, components, marks = read_def(args.def_in)
     by_name = {component["name"]: component for component in components}
     critical = [line.strip() for line in open(args.critical) if line.strip() and not line.startswith("#")]
-    avoid = {}
+    # A box that a trial route refused is closed to every group
+    refused = []
     if args.avoid:
         for line in open(args.avoid):
             words = line.split()
             if words:
-                avoid.setdefault(words[0], []).append([float(value) * dbu for value in words[1:5]])
+                refused.append([float(value) * dbu for value in words[1:5]])
 
     # Find the band between the macro rows
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", "\n".join(lines[:200]))
@@ -249,7 +250,6 @@ def main():
     shut_total = 0
     for index, (region, tx, ty) in enumerate(targets):
         group = f"g{index:02d}"
-        refused = avoid.get(group, [])
         radius = int(SEARCH_RADIUS)
         anchors = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-radius, radius + 1, 4)
                           for dy in range(-radius, radius + 1, 4)))
