@@ -36,6 +36,7 @@ STATUS_OVERRUN = 0x2
 STATUS_FRAMING = 0x4
 STATUS_SHORTENED = 0x8
 STATUS_FIFO_FULL = 0x10
+STATUS_INPUT_HELD = 0x20
 
 
 # Transform
@@ -348,8 +349,10 @@ class Encoder:
         self.framing = False
         self.shortened = False
 
-        # FIFO_FULL follows bs_tready, which a model without output timing never sees, so it stays clear
+        # FIFO_FULL follows bs_tready and INPUT_HELD follows pix_tready, which a model without port timing never
+        # sees, so both stay clear
         self.fifo_full = False
+        self.input_held = False
         self.qtable = [0] * 256
         self.ctable = [0] * 256
         self.analyzer_copy = [[[0] * 16 for c in range(2)] for t in range(trial_scales)]
@@ -384,6 +387,8 @@ class Encoder:
                 self.shortened = False
             if data & STATUS_FIFO_FULL:
                 self.fifo_full = False
+            if data & STATUS_INPUT_HELD:
+                self.input_held = False
         elif address in (REG_FRAME_COUNT, REG_ID, REG_PARAMS):
             pass
         elif QTABLE_BASE <= address < QTABLE_BASE + 0x400:
@@ -399,7 +404,8 @@ class Encoder:
 
     def status(self):
         return ((STATUS_OVERRUN if self.overrun else 0) | (STATUS_FRAMING if self.framing else 0)
-                | (STATUS_SHORTENED if self.shortened else 0) | (STATUS_FIFO_FULL if self.fifo_full else 0))
+                | (STATUS_SHORTENED if self.shortened else 0) | (STATUS_FIFO_FULL if self.fifo_full else 0)
+                | (STATUS_INPUT_HELD if self.input_held else 0))
 
     # Pixel input
 
