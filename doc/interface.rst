@@ -123,20 +123,23 @@ does not list read as 0, and writes to them are ignored.
 
 .. table:: STATUS fields
 
-   ====  =============  ============================================================================
-   Bit   Name           Meaning
-   ====  =============  ============================================================================
-   0     ``IDLE``       Read only. The pixel input, the DCT, both window halves, the second pass,
-                        the packer and the FIFO are empty, so the tables may be accessed.
-   1     ``OVERRUN``    Sticky. A frame's coded data passed ``FRAME_WORDS``, which only a frame
-                        below the frame-size guarantee's minimum can do. Write 1 to clear.
-   2     ``FRAMING``    Sticky. The pixel input found a framing error. Write 1 to clear.
-   3     ``SHORTENED``  Sticky. The frame-size guarantee left out an AC codeword, so a block of a
-                        frame ended early. Write 1 to clear.
-   4     ``FIFO_FULL``  Sticky, from release 1.3. The output FIFO was full and held the packer
-                        back, so the bitstream DMA (``bs_tready``) held the channel back. Write 1
-                        to clear. Releases 1.0 to 1.2 read 0.
-   ====  =============  ============================================================================
+   ====  ==============  ============================================================================
+   Bit   Name            Meaning
+   ====  ==============  ============================================================================
+   0     ``IDLE``        Read only. The pixel input, the DCT, both window halves, the second pass,
+                         the packer and the FIFO are empty, so the tables may be accessed.
+   1     ``OVERRUN``     Sticky. A frame's coded data passed ``FRAME_WORDS``, which only a frame
+                         below the frame-size guarantee's minimum can do. Write 1 to clear.
+   2     ``FRAMING``     Sticky. The pixel input found a framing error. Write 1 to clear.
+   3     ``SHORTENED``   Sticky. The frame-size guarantee left out an AC codeword, so a block of a
+                         frame ended early. Write 1 to clear.
+   4     ``FIFO_FULL``   Sticky, from release 1.3. The output FIFO was full and held the packer
+                         back, so the bitstream DMA (``bs_tready``) held the channel back. Write 1
+                         to clear. Releases 1.0 to 1.2 read 0.
+   5     ``INPUT_HELD``  Sticky, from release 1.4. The pixel input held a beat back inside a frame,
+                         so the frame-store reader had to wait. Write 1 to clear. Releases 1.0 to
+                         1.3 read 0.
+   ====  ==============  ============================================================================
 
 ``FRAME_MBS``, ``FRAME_WORDS``, ``FIXED`` and ``FIXED_SCALE`` are taken at the
 first beat of each frame, so a write takes effect at the next frame. Set
@@ -161,6 +164,31 @@ words, the second. Every held cycle sets ``FIFO_FULL``. In ``bist`` mode the
 core holds the packer back for the memory BIST (``bist_hold``), from the cycle
 in which it sees ``bist_mode`` until the SRAMs are back in functional use.
 Those cycles are not held cycles, even where the FIFO is also full.
+
+The pixel input holds a beat back in a cycle in which ``pix_tvalid`` is high
+and ``pix_tready`` low. Such a cycle inside a frame is a held cycle of the
+pixel input, and every one sets ``INPUT_HELD``. These holds are inside a
+frame:
+
+- Between two macroblocks of a frame that has more to come, while the window
+  has no free half for the next macroblock. The second pass is then behind,
+  because the DMA holds the output back or because the content codes slower
+  than one macroblock per 256 cycles.
+- While the pixel input fills a macroblock that ended early with
+  ``pix_tlast`` (VENC channel specification, Framing, rule 4). This holds in a
+  frame's last macroblock too, where the beat held back is the next frame's
+  first.
+
+These holds leave the bit clear:
+
+- The wait at a frame boundary before a frame's first beat is taken, for
+  ``ENABLE`` or for a free window half.
+- The cycles in which a new frame's first beat, taken inside a macroblock or
+  while a frame was open, is held until the new frame starts, while the old
+  macroblock is filled, the old frame is closed and the new frame waits for
+  ``ENABLE`` and a free window half (VENC channel specification, Framing,
+  rule 1).
+- Every cycle with ``bist_hold`` high.
 
 Register port
 -------------
@@ -344,6 +372,44 @@ Where requests meet
    ``FIFO_FULL`` and a fabric reset alone                The bit keeps its value, and held cycles go on
                                                          setting it, because the register bank is in the
                                                          core domain. A clear that the reset cuts off
+                                                         reaches the core whole or not at all.
+   ``INPUT_HELD`` after a held cycle                     The pixel input registers the event at the edge
+                                                         of ``clk`` that ends the held cycle, and the
+                                                         register bank sets the bit at the next edge. The
+                                                         bit reads 1 from the second cycle after the held
+                                                         cycle.
+   ``INPUT_HELD`` clear and its event in one cycle       The event wins and the bit stays 1. The event
+                                                         counts in the cycle after the held cycle, when it
+                                                         reaches the register bank. A clear taken in the
+                                                         held cycle itself clears the bit, and the event
+                                                         sets it again at the next edge. In a hold that
+                                                         goes on, every clear is overridden.
+   ``STATUS`` read and an ``INPUT_HELD`` event           A read answered in the held cycle or in the cycle
+                                                         after it returns the bit as it was before the
+                                                         event. A later read returns 1.
+   Hold at a frame boundary                              The bit keeps its value, whether the first beat
+                                                         waits for ``ENABLE`` or for a free window half,
+                                                         and while a new frame's first beat is held.
+   Hold inside a frame                                   Every held cycle sets the bit, whether the DMA or
+                                                         the second pass holds the input back, and with
+                                                         the pixel input otherwise idle.
+   ``INPUT_HELD`` and a BIST entry during a hold         ``bist_hold`` ends the event from the cycle in
+                                                         which the core sees ``bist_mode``, so a clear in
+                                                         ``bist`` mode then holds. A held cycle before
+                                                         ``bist_hold`` rises still sets the bit. A hold
+                                                         that goes on after ``bist_hold`` falls sets it
+                                                         again, and the core reset that must follow the
+                                                         BIST clears it.
+   ``pix_tvalid`` withdrawn in a hold                    AXI4-Stream does not allow it, but a reset of the
+                                                         frame-store reader can do it. The event ends in
+                                                         that cycle, and a later clear holds.
+   ``INPUT_HELD`` and a core reset                       The reset clears the bit. The event flop has no
+                                                         reset, but it takes 0 at the second edge of the
+                                                         reset, so the bit reads 0 after the reset even
+                                                         where a beat was held in the last cycle before
+                                                         the reset acted.
+   ``INPUT_HELD`` and a fabric reset alone               The bit keeps its value, and held cycles go on
+                                                         setting it. A clear that the reset cuts off
                                                          reaches the core whole or not at all.
    ``FRAME_COUNT`` read and a frame sent in one cycle    Either count may be read.
    FIFO read and write in one cycle                      Both proceed on different slots. A write into a full

@@ -527,7 +527,9 @@ Throughput and turnaround
 
 The first pass takes one beat a cycle, 256 cycles a macroblock. Beat 0 of a
 macroblock is accepted only when the window half that will hold it is free,
-so ``pix_tready`` also falls when the second pass falls behind.
+so ``pix_tready`` also falls when the second pass falls behind. From release
+1.4 such a hold inside a frame sets ``INPUT_HELD`` (see Output FIFO and
+status), and so does a hold while the pixel input fills a macroblock.
 
 The second pass reads four coefficients a cycle, a block in sixteen cycles,
 and emits up to two codewords a cycle. The run-level coder carries events
@@ -585,7 +587,8 @@ high, and a write of 1 clears it only in a cycle without that event. The
 pixel input raises the event of ``FRAMING``, the variable-length coder that of
 ``SHORTENED``, and the packer that of ``OVERRUN``. The FIFO raises the
 frame-sent event, which counts ``FRAME_COUNT``, and from release 1.3 the event
-of ``FIFO_FULL``.
+of ``FIFO_FULL``. From release 1.4 the pixel input also raises the event of
+``INPUT_HELD``.
 
 ``FIFO_FULL`` reports that the bitstream DMA held the channel back. Its event
 is a held cycle, in which the packer offers a word and the FIFO refuses it
@@ -604,6 +607,37 @@ On the read side the bit is one more leg in the logic cone of bit 4 of the
 bank's answer register (``hx_rdata[4]``), which already carries
 ``FIXED_SCALE`` bit 0 of ``CTRL`` and bit 4 of the counts and table words.
 The crossing to the AHB slave is unchanged.
+
+``INPUT_HELD`` reports that the channel held the frame-store reader back
+inside a frame. A DMA stall does so once the pipeline has stopped behind the
+FIFO, and so does content that codes slower than one macroblock per 256
+cycles, such as the power virus at 259.1 in ``+test=virus``. Its event is a
+cycle in which ``pix_tvalid`` is high and ``pix_tready`` low while a
+macroblock is in progress or a frame is open, no new frame's first beat is
+held, and ``bist_hold`` is low. A macroblock is in progress from its beat 0 until its
+beat 255 is taken or filled. A frame is open from its first macroblock until
+its last macroblock starts, or until a new frame closes it. The event thus
+covers the wait for window credit between two macroblocks of a frame and the
+cycles in which the pixel input fills a macroblock after an early
+``pix_tlast`` (Framing, rule 4). It leaves out the wait at a frame boundary,
+for ``ENABLE`` or for window credit, and the cycles in which a new frame's
+first beat is held under rule 1, while the old macroblock is filled and the
+old frame closed. Note that the fill of a frame's last macroblock counts,
+because that macroblock is in progress, although the beat held back is then
+the next frame's first.
+
+The pixel input registers the event in a flop (``st_input_held``) on its own
+gated clock, and the bank takes it as it takes the other status events, as
+the set of the sticky bit and as a term of its clock gate's request. The bit
+is set one cycle after the held cycle. The pixel input requests its clock only
+while it takes or moves a beat, so its gate stays shut through a hold at a
+macroblock boundary. Its request therefore also takes the event's condition,
+so that the flop sets, and the flop's output, so that the gate passes the
+edge that clears it. The flop has no reset. A core reset clears the framing
+state at its first edge, so the flop holds 0 from the second edge on, long
+before the reset ends. On the read side the bit is one more leg of bit 5 of
+the bank's answer register, which already carries ``FIXED_SCALE`` bit 1 of
+``CTRL``.
 
 Clocks and resets
 -----------------
@@ -691,7 +725,10 @@ the idle state.
                                                                       idle   opening
    =====================  ==========================================  =====  =======  ========================================
    Pixel input            It reports idle, takes no beat and          0      0        None
-                          ``pix_tready`` needs no change
+                          ``pix_tready`` needs no change. From
+                          release 1.4 it also holds no beat back
+                          inside a frame and has no ``INPUT_HELD``
+                          event pending.
    DCT                    It reports idle and no sample pair arrives  0      0        None
    Analyzer               No coefficient pair and no quantizer-table  4      0        Its pipeline: two stages after every
                           write arrive                                                pair, and two more that write the
@@ -762,6 +799,22 @@ the event is pending, as it does for the other status events. All 12 gates
 close in that run's quiet period. The probe judges only gates that stay open,
 so a lost request term is caught by the run itself, whose first read of
 ``STATUS`` in a stall then returns 0.
+
+From release 1.4 the pixel input's request also takes a beat held back inside
+a frame and the pending ``INPUT_HELD`` event, and the register bank's request
+takes that event. A held beat is work offered to the pixel input, so a second
+patch of the probe counts the pixel input as busy while it holds a beat back
+inside a frame or the event is pending, and the bank while the event is
+pending. Without that patch the probe fails ``+test=fifo_full`` and
+``+test=input_held`` on the patched RTL, since the pixel input's gate then
+passes edges at a macroblock boundary where the unit reports idle. The check
+adds ``+test=input_held`` with its one quiet period, and all 12 gates close in
+it. With all 13 runs of the patched testbench every gate also closed within
+its counts. Here too the probe cannot see a lost request term. Without the
+hold term the run's first read in a hold returns 0, and without the event term
+the flop stays set after a withdrawn beat, so a clear does not hold. A copy of
+the RTL with either term removed fails the check through the run's own
+verdict.
 
 Modes
 -----
@@ -1077,6 +1130,17 @@ model's stream and the status bits at the end of each case.
                              clears ``FIFO_FULL``, and sets it again in the clearing cycle.
                              Enters BIST from traffic with ``bs_tready`` high and expects the
                              bit clear, and reads every register with bit 4 set and clear
+   ``+test=input_held``      From release 1.4, in the second testbench patch. Holds the input
+                             inside a frame behind a DMA stall with the pixel input otherwise
+                             idle, reads and clears ``INPUT_HELD`` in the hold, withdraws and
+                             offers the beat again, and enters BIST in the hold. Checks that
+                             the waits at a frame boundary, for ``ENABLE`` and for window
+                             credit, a new frame inside a macroblock and a BIST entry from
+                             traffic leave the bit clear, and that fills after an early
+                             ``pix_tlast`` set it with nothing else waking the register bank.
+                             Keeps the bit over ``hresetn``, clears it with ``rst_n``, reads
+                             every register with bit 5 set and clear, and sets it again in
+                             the clearing cycle
    ========================  ==============================================================
 
 Every reset pulse of the testbench is exactly the minimum length of 8 ``hclk``
@@ -1198,3 +1262,18 @@ release 1.3 by swapping views. The two new flops are scan flops on their
 unit's gated ``clk``. Each enters a chain just ahead of a flop of its own unit and
 clock, one in chain 5 and one in chain 7, which then hold 1,067 flops each
 while the other six keep 1,066.
+
+Release 1.4 adds ``INPUT_HELD`` (see Output FIFO and status) as a metal-only
+change. The chip commits the base layers before the block's last changes are
+known, so each grade first gets spare cells in the fill space of its release
+1.3 layout, an all-layer ECO of the same kind (the spare base), and the change
+is then built on those spares with the metal and via masks alone (the
+metal-only ECO). Each stage is a script on the routed database of the level
+before and has its own sign-off configuration with the grade's locked
+limits. The RTL, testbench and probe changes are a second set of patches,
+``eco/input_held_rtl.patch``, ``eco/input_held_bench.patch`` and
+``eco/input_held_probe.patch``, applied after release 1.3's.
+The RTL is written in the form that the spares build gate by gate: the event
+flop without reset on the pixel input's gated clock with its two request
+terms, and the sticky flop in the register bank with its request term and one
+more leg of ``hx_rdata[5]``.
