@@ -120,6 +120,21 @@ SPARE_KEY := $(shell (echo $(ECO_KEY); cat $(SPARE_INPUTS) $(FINAL_INPUTS)) | sh
 SPARE_WORK := $(abspath $(SPARE_BUILD))/spare-$(SPARE_KEY)
 SPARE_FINAL_RESULTS := $(SPARE_WORK)/results/ihp-sg13g2/$(TOP)/base
 SPARE_MAP_FILE := $(SPARE_WORK)/spares.txt
+METAL_RTL_PATCHES := $(ECO_RTL_PATCHES) eco/input_held_rtl.patch
+METAL_PATCHES := $(ECO_PATCHES) eco/input_held_rtl.patch eco/input_held_bench.patch $(wildcard eco/input_held_probe.patch)
+METAL_SOURCE_KEY := $(shell cat $(RTL) tb/venc_tb.sv tests/gating_probe.sv $(METAL_PATCHES) /dev/null | sha1sum | cut -c1-12)
+METAL_SOURCES := build/metal/src
+METAL_SOURCE_DIR := build/metal/src-$(METAL_SOURCE_KEY)
+METAL_RTL := $(addprefix $(METAL_SOURCES)/,$(RTL))
+METAL_BENCH := $(METAL_SOURCES)/tb/venc_tb.sv
+METAL_BUILD := $(GRADE_BUILD)/metal
+METAL_SYNTH_KEY := $(shell cat $(RTL) $(METAL_RTL_PATCHES) tools/synth.tcl $(SDC_SOURCES) /dev/null | sha1sum | cut -c1-12)
+METAL_SYNTH_DIR := $(METAL_BUILD)/synth-$(METAL_SYNTH_KEY)
+METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
+METAL_INPUTS := $(filter-out flow/metal/metal.mk flow/metal/map_%.txt,$(sort $(wildcard flow/metal/*))) \
+    $(wildcard flow/metal/map_$(GRADE).txt)
+METAL_KEY := $(shell (echo $(SPARE_KEY) $(METAL_SYNTH_KEY); cat $(METAL_INPUTS) $(FINAL_INPUTS) /dev/null) | sha1sum | cut -c1-12)
+METAL_WORK := $(abspath $(METAL_BUILD))/metal-$(METAL_KEY)
 
 # Sources of the simulations, and the folders of the final layout's views and checks
 SIM_RTL := $(RTL)
@@ -154,6 +169,20 @@ OUT_BUILD := $(SPARE_BUILD)
 OUT_GRADE_BUILD := $(SPARE_BUILD)
 SPARE_MAP := $(SPARE_MAP_FILE)
 endif
+ifeq ($(ECO),metal)
+LEVEL := $(LEVEL)_metal
+FINAL_KEY := $(METAL_KEY)
+FINAL_WORK := $(METAL_WORK)
+FINAL_RESULTS := $(FINAL_WORK)/results/ihp-sg13g2/$(TOP)/base
+HANDOFF_WORK := $(FINAL_WORK)/handoff
+SCAN_CHAINS := $(FINAL_WORK)/scan_chains.txt
+SIM_RTL := $(METAL_RTL)
+BENCH := $(METAL_BENCH)
+GATING_PROBE := $(METAL_SOURCES)/tests/gating_probe.sv
+OUT_BUILD := $(METAL_BUILD)
+OUT_GRADE_BUILD := $(METAL_BUILD)
+SPARE_MAP := $(SPARE_MAP_FILE)
+endif
 CI_OUT := build/ci/$(LEVEL)
 
 # Run the stock flow in one stage's folder
@@ -177,18 +206,23 @@ endef
 ifeq ($(ECO),1)
 all: eco-sources final clock-report check-routed check-top-metal check-power-sources eco-compare spare
 else ifeq ($(ECO),spare)
-all: release-1.3-sources final clock-report check-routed check-top-metal check-power-sources spare-compare
+all: release-1.3-sources final clock-report check-routed check-top-metal check-power-sources spare-compare metal
+else ifeq ($(ECO),metal)
+all: metal-sources final clock-report check-routed check-top-metal check-power-sources metal-compare
 else
 all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources eco
 endif
 
 # The ECO's layout and checks after the frozen layout's, and the spare base's after the ECO's
-.PHONY: eco spare release-1.3-sources
+.PHONY: eco spare metal release-1.3-sources
 eco: final
 	$(MAKE) --no-print-directory all ECO=1
 
 spare: final
 	$(MAKE) --no-print-directory all ECO=spare
+
+metal: final
+	$(MAKE) --no-print-directory all ECO=metal
 
 # Release 1.3's patched sources, which the spare base keeps
 release-1.3-sources:
@@ -361,6 +395,8 @@ else ifeq ($(ECO),1)
 include flow/eco/eco.mk
 else ifeq ($(ECO),spare)
 include flow/spare/spare.mk
+else ifeq ($(ECO),metal)
+include flow/metal/metal.mk
 endif
 
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
