@@ -120,6 +120,7 @@ SPARE_KEY := $(shell (echo $(ECO_KEY); cat $(SPARE_INPUTS) $(FINAL_INPUTS)) | sh
 SPARE_WORK := $(abspath $(SPARE_BUILD))/spare-$(SPARE_KEY)
 SPARE_FINAL_RESULTS := $(SPARE_WORK)/results/ihp-sg13g2/$(TOP)/base
 SPARE_MAP_FILE := $(SPARE_WORK)/spares.txt
+SPARE_GROUPS := $(SPARE_WORK)/groups.txt
 METAL_RTL_PATCHES := $(ECO_RTL_PATCHES) eco/input_held_rtl.patch
 METAL_PATCHES := $(ECO_PATCHES) eco/input_held_rtl.patch eco/input_held_bench.patch $(wildcard eco/input_held_probe.patch)
 METAL_SOURCE_KEY := $(shell cat $(RTL) tb/venc_tb.sv tests/gating_probe.sv $(METAL_PATCHES) /dev/null | sha1sum | cut -c1-12)
@@ -337,7 +338,7 @@ doc/$(LEVEL)_layout.png: $(PLACED_DEF) scripts/picture.tcl
 picture-routed: doc/$(LEVEL)_routed.png
 
 doc/$(LEVEL)_routed.png: $(FINAL_STAMP) scripts/picture_routed.py
-	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 \
+	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 $(if $(SPARE_MAP),SPARE_GROUPS=$(SPARE_GROUPS)) \
 	LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PYTHON_EXE) scripts/picture_routed.py
 
 # Global-route congestion over the north band macros and the gaps between them, routed afresh by OpenROAD on the
@@ -940,6 +941,7 @@ $(HANDOFF_STAMP): $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_VIEWS))
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $^ $(HANDOFF)/
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	$(if $(SPARE_MAP),cp $(SPARE_MAP) $(HANDOFF)/$(TOP)_spares.txt)
 	@{ echo "Views of layout $(notdir $(FINAL_WORK)) from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with changes')"; \
 	  cd $(HANDOFF) && ls -l $(TOP).* $(TOP)_* | awk '{printf "%-24s %12d bytes\n", $$9, $$5}'; } > $(HANDOFF)/views.txt
 	@echo "$(FINAL_WORK)" > $@
@@ -1212,6 +1214,14 @@ ECO_ABSTRACTS := build/eco/handoff/$(TOP).lef build/p60/eco/handoff/$(TOP).lef
 ABSTRACT_PAIRS_0 := $(word 1,$(GRADE_ABSTRACTS)):$(word 2,$(GRADE_ABSTRACTS))
 ABSTRACT_PAIRS_1 := $(word 1,$(ECO_ABSTRACTS)):$(word 2,$(ECO_ABSTRACTS)) \
     $(word 1,$(GRADE_ABSTRACTS)):$(word 1,$(ECO_ABSTRACTS)) $(word 2,$(GRADE_ABSTRACTS)):$(word 2,$(ECO_ABSTRACTS))
+
+# Release 1.4's levels against release 1.3's ECO of the same grade, and against each other
+SPARE_ABSTRACTS := build/spare/handoff/$(TOP).lef build/p60/spare/handoff/$(TOP).lef
+METAL_ABSTRACTS := build/metal/handoff/$(TOP).lef build/p60/metal/handoff/$(TOP).lef
+ABSTRACT_PAIRS_spare := $(word 1,$(SPARE_ABSTRACTS)):$(word 2,$(SPARE_ABSTRACTS)) \
+    $(word 1,$(ECO_ABSTRACTS)):$(word 1,$(SPARE_ABSTRACTS)) $(word 2,$(ECO_ABSTRACTS)):$(word 2,$(SPARE_ABSTRACTS))
+ABSTRACT_PAIRS_metal := $(word 1,$(METAL_ABSTRACTS)):$(word 2,$(METAL_ABSTRACTS)) \
+    $(word 1,$(ECO_ABSTRACTS)):$(word 1,$(METAL_ABSTRACTS)) $(word 2,$(ECO_ABSTRACTS)):$(word 2,$(METAL_ABSTRACTS))
 .PHONY: handoff-check-grades handoff-check-grades-negative
 
 handoff-check-grades:
@@ -1236,15 +1246,18 @@ CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check 
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS_p50_eco := ci-function gating-check eco-mutants
 CI_STEPS_p60_eco := ci-design
+CI_STEPS_p50_metal := ci-function gating-check metal-mutants metal-equiv-committed
+CI_STEPS_p60_metal := ci-design metal-equiv-committed
 CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60)) \
-    $(addprefix p50_eco:,$(CI_STEPS_p50_eco)) $(addprefix p60_eco:,$(CI_STEPS_p60_eco))
+    $(addprefix p50_eco:,$(CI_STEPS_p50_eco)) $(addprefix p60_eco:,$(CI_STEPS_p60_eco)) \
+    $(addprefix p50_metal:,$(CI_STEPS_p50_metal)) $(addprefix p60_metal:,$(CI_STEPS_p60_metal))
 
 .PHONY: ci ci-function ci-design ci-early
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  build=$${step%%:*}; target=$${step#*:}; grade=$${build%_eco}; eco=0; \
-	  if [ "$$grade" != "$$build" ]; then eco=1; fi; \
+	  build=$${step%%:*}; target=$${step#*:}; grade=$${build%%_*}; \
+	  case $$build in *_eco) eco=1;; *_metal) eco=metal;; *) eco=0;; esac; \
 	  echo "== $$target (grade $$grade, ECO=$$eco)"; \
 	  if $(MAKE) --no-print-directory $$target GRADE=$$grade ECO=$$eco; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade, ECO=$$eco)"; fi; \

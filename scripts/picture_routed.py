@@ -53,6 +53,29 @@ for name, x, y in placed:
     annotation.outline = lay.Annotation.OutlineDiag
     view.insert_annotation(annotation)
 
+# Outline each spare group from the spare stage's list of groups, where one is given
+groups = os.environ.get("SPARE_GROUPS")
+if groups:
+    count = 0
+    for line in open(groups):
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        x0, y0, x1, y1 = (float(value) for value in words[4:8])
+        annotation = lay.Annotation()
+        annotation.p1 = db.DPoint(x0 - 8.0, y0 - 8.0)
+        annotation.p2 = db.DPoint(x1 + 8.0, y1 + 8.0)
+        annotation.fmt = ""
+        annotation.fmt_x = ""
+        annotation.fmt_y = ""
+        annotation.style = lay.Annotation.StyleLine
+        annotation.outline = lay.Annotation.OutlineBox
+        view.insert_annotation(annotation)
+        count += 1
+    if count == 0:
+        sys.exit(f"no spare group in {groups}")
+    print(f"Outlined {count} spare groups")
+
 view.zoom_fit()
 box = cell.dbbox()
 view.save_image(image, width, int(width * box.height() / box.width()))

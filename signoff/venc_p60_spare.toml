@@ -93,6 +93,8 @@ reason = "Accesses are whole words, so the byte address bits are ignored. SEQ an
 start = "build/p60/eco/final/venc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["Metal5", "TopVia1", "TopMetal1"]
+except = ["spare_g*_flop"]
+reason = "The spare groups' flops are new cells with their clock pins tied low by their groups' tie cells: they join no clock tree and are listed only because they are flops."
 
 # The spare base's own targets: every worst setup and hold slack, in each mode and at each corner, at least zero
 # and no more than 5 ps below release 1.3's (sign-off of release 1.3's ECO layout in the release-1.3 run)

@@ -63,3 +63,44 @@ $(METAL_WORK)/equiv/pass: $(METAL_WORK)/mapped.v $(METAL_NETLIST)
 $(METAL_WORK)/scan_chains.txt: $(ECO_LEVEL_SCAN_CHAINS) $(MAP_TABLE) flow/metal/chains.py
 	@mkdir -p $(METAL_WORK)
 	python3 flow/metal/chains.py $(ECO_LEVEL_SCAN_CHAINS) $(MAP_TABLE) --out $@
+
+# The mapped netlists of both grades are kept in eco/ as compressed copies, so that CI can prove them equal to
+# the patched RTL without the layout. make checks that each copy is the one the mapping writes.
+MAPPED_COPY := eco/mapped_$(GRADE).v.gz
+
+.PHONY: metal-netlist-check metal-equiv-committed
+metal-netlist-check: $(METAL_WORK)/mapped.v
+	@if gzip -dc $(MAPPED_COPY) | cmp -s - $(METAL_WORK)/mapped.v; then \
+	  echo "PASS: $(MAPPED_COPY) is the mapped netlist of $(notdir $(METAL_WORK))"; \
+	else echo "FAIL: $(MAPPED_COPY) differs from $(METAL_WORK)/mapped.v; copy it with gzip -n"; exit 1; fi
+
+METAL_CI_EQUIV := build/ci/$(LEVEL)/mapped-equiv
+
+metal-equiv-committed: $(METAL_NETLIST) $(MAPPED_COPY)
+	@rm -rf $(METAL_CI_EQUIV) && mkdir -p $(METAL_CI_EQUIV)
+	gzip -dc $(MAPPED_COPY) > $(METAL_CI_EQUIV)/mapped.v
+	WORK=$(METAL_CI_EQUIV)/equiv TOP=$(TOP) RTL="$(METAL_RTL)" SYNTHESIZED=$(METAL_NETLIST) \
+	NETLIST=$(METAL_CI_EQUIV)/mapped.v STAGES=$(METAL_SYNTH_DIR)/stages LIBS="$(SLOW_LIBS)" SYNTH_EXE=$(SYNTH_EXE) \
+	EQUIV_EXE=$(EQUIV_EXE) THREADS=$(NUM_CORES) $(EQUIV_CMD)
+
+# Mutants of release 1.4's new logic: the run of the new bit must pass on the patched RTL and fail on every copy
+# with one fault in the new logic
+METAL_MUTANTS := $(METAL_BUILD)/mutants
+METAL_MUTANT_RUN := +test=input_held +period_ns=$(CLK_PERIOD)
+METAL_BENCH_ENV = $(SIM_ENV) TB=$(METAL_BENCH)
+
+.PHONY: metal-mutants
+metal-mutants: metal-sources tests/cases/held_mutants.py
+	@rm -rf $(METAL_MUTANTS) && mkdir -p $(METAL_MUTANTS)
+	$(METAL_BENCH_ENV) RTL="$(METAL_RTL)" WORK=$(METAL_MUTANTS)/patched $(BENCH_RUN_CMD) $(METAL_MUTANT_RUN)
+	python3 tests/cases/held_mutants.py $(METAL_SOURCES)/rtl $(METAL_MUTANTS)/copies
+	@status=0; count=0; \
+	for copy in $(METAL_MUTANTS)/copies/*/; do \
+	  name=$$(basename $$copy); count=$$((count + 1)); \
+	  if $(METAL_BENCH_ENV) RTL="$$(ls $$copy*.v)" WORK=$(METAL_MUTANTS)/$$name $(BENCH_RUN_CMD) $(METAL_MUTANT_RUN) > /dev/null; then \
+	    echo "SURVIVED: $$name"; status=1; \
+	  else echo "KILLED: $$name ($$(grep -m1 'BENCH FAIL\|ERROR' $(METAL_MUTANTS)/$$name/sim.log | cut -c1-100))"; fi; \
+	done; \
+	test $$count -gt 0 || { echo "FAIL: no mutant was written"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "METAL MUTANTS PASS: $$count of $$count killed"; else echo "METAL MUTANTS FAIL"; fi; \
+	exit $$status
