@@ -1,5 +1,5 @@
---- a/tb/venc_tb.sv	2026-12-26 00:52:27.962946551 +0000
-+++ b/tb/venc_tb.sv	2026-12-26 01:02:46.926598691 +0000
+--- a/tb/venc_tb.sv
++++ b/tb/venc_tb.sv
 @@ -41,6 +41,7 @@
      localparam logic [31:0] STATUS_FRAMING = 32'h4;
      localparam logic [31:0] STATUS_SHORTENED = 32'h8;
@@ -23,7 +23,7 @@
  
          // Clear with every other bit written 1, then with bit 4 alone
          write_ok(ADDR_STATUS, ~STATUS_FIFO_FULL);
-@@ -2490,6 +2493,454 @@
+@@ -2490,6 +2493,460 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -116,17 +116,21 @@
 +        write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_FIXED);
 +    endtask
 +
-+    // Play scratch beats from first to last and wait for the frames and the idle channel; the words are not
-+    // checked
-+    task automatic play_scratch(input int first, input int last, input int frames, input string what,
-+                                output logic [31:0] status);
-+        longint start_cycle;
-+        int refused_start;
-+        int refused_other;
-+        refused_start = held_start_cycles;
-+        refused_other = held_other_cycles;
++    // Refused cycles counted before a scratch stream
++    int scratch_start_cycles;
++    int scratch_other_cycles;
++
++    // Start the scratch beats from first to last without checking the words
++    task automatic start_scratch(input int first, input int last);
++        scratch_start_cycles = held_start_cycles;
++        scratch_other_cycles = held_other_cycles;
 +        word_check = 1'b0;
 +        stream_start(first, last, 0, 0, 0);
++    endtask
++
++    // Wait for the scratch frames and the idle channel
++    task automatic finish_scratch(input int frames, input string what, output logic [31:0] status);
++        longint start_cycle;
 +        start_cycle = clk_cycle;
 +        while ((pix_next < pix_end || frames_taken < frames) && clk_cycle - start_cycle < HELD_WAIT_MAX)
 +            @(posedge clk);
@@ -136,8 +140,8 @@
 +        wait_idle(status);
 +        word_check = 1'b1;
 +        $display("%s: %s, %0d frames, beats refused in %0d cycles at a frame start and %0d elsewhere, STATUS %h, cycle %0d",
-+                 test_name, what, frames_taken, held_start_cycles - refused_start, held_other_cycles - refused_other,
-+                 status, clk_cycle);
++                 test_name, what, frames_taken, held_start_cycles - scratch_start_cycles,
++                 held_other_cycles - scratch_other_cycles, status, clk_cycle);
 +    endtask
 +
 +    // ------------------------------------------------------------------
@@ -381,14 +385,15 @@
 +        wait_ready("rst_n after BIST mode");
 +        check_reset_values("after BIST mode in a hold");
 +
-+        // Start a new frame inside a macroblock: the pixel input fills the macroblock while it holds the new
-+        // frame's first beat, and the next beat waits behind it, which must leave the bit clear
-+        slot = put_beats(HELD_BEAT_A, 256, 1'b1, 1'b1);
-+        slot = put_beats(slot, 100, 1'b0, 1'b0);
++        // Start a new frame inside the first of a frame's two macroblocks: the pixel input fills the macroblock
++        // and closes the frame while it holds the new frame's first beat, and the next beat waits behind it with
++        // the old frame still open, which must leave the bit clear
++        slot = put_beats(HELD_BEAT_A, 100, 1'b1, 1'b0);
 +        slot = put_beats(slot, 256, 1'b1, 1'b1);
 +        slot = put_beats(slot, 256, 1'b0, 1'b1);
 +        held_settings();
-+        play_scratch(HELD_BEAT_A, slot, 2, "new frame inside a macroblock", value);
++        start_scratch(HELD_BEAT_A, slot);
++        finish_scratch(2, "new frame inside a macroblock", value);
 +        if (value !== (STATUS_IDLE | STATUS_FRAMING))
 +            fail($sformatf("STATUS %h after a new frame inside a macroblock, expected %h", value,
 +                           STATUS_IDLE | STATUS_FRAMING));
@@ -398,17 +403,11 @@
 +        // the register bank in the fill, so the first read sees the bit only if the event opened its clock gate.
 +        slot = put_beats(HELD_BEAT_B, 10, 1'b1, 1'b1);
 +        slot = put_beats(slot, 256, 1'b0, 1'b1);
-+        word_check = 1'b0;
-+        stream_start(HELD_BEAT_B, slot, 0, 0, 0);
++        start_scratch(HELD_BEAT_B, slot);
 +        while (pix_taken < 10)
 +            @(posedge clk);
 +        read_expect(ADDR_STATUS, STATUS_FRAMING | STATUS_INPUT_HELD, "STATUS in a hold while a macroblock is filled");
-+        start_cycle = clk_cycle;
-+        while ((pix_next < pix_end || frames_taken < 1) && clk_cycle - start_cycle < HELD_WAIT_MAX)
-+            @(posedge clk);
-+        pix_run = 1'b0;
-+        wait_idle(value);
-+        word_check = 1'b1;
++        finish_scratch(1, "early pix_tlast in a frame's first macroblock", value);
 +        if (value !== (STATUS_IDLE | STATUS_FRAMING | STATUS_INPUT_HELD))
 +            fail($sformatf("STATUS %h after a hold in a filled macroblock, expected %h", value,
 +                           STATUS_IDLE | STATUS_FRAMING | STATUS_INPUT_HELD));
@@ -423,15 +422,22 @@
 +        check_registers(STATUS_IDLE, 3, "INPUT_HELD clear");
 +
 +        // Fill the frame's last macroblock after pix_tlast on its beat 49 while the source offers the next
-+        // frame's first beat. The event takes every hold inside a macroblock, so this sets the bit.
++        // frame's first beat. The frame's last beat has been taken, so this is a wait at a frame boundary and
++        // the bit must stay clear. The next frame's first macroblock then ends on beat 49 too, and that fill
++        // inside the frame sets the bit.
 +        slot = put_beats(HELD_BEAT_C, 256, 1'b1, 1'b1);
 +        slot = put_beats(slot, 50, 1'b0, 1'b1);
-+        slot = put_beats(slot, 256, 1'b1, 1'b1);
++        slot = put_beats(slot, 50, 1'b1, 1'b1);
 +        slot = put_beats(slot, 256, 1'b0, 1'b1);
 +        held_settings();
-+        play_scratch(HELD_BEAT_C, slot, 2, "early pix_tlast in a frame's last macroblock", value);
++        start_scratch(HELD_BEAT_C, slot);
++        while (pix_taken < 306)
++            @(posedge clk);
++        wait_refused(100, "fill of a frame's last macroblock");
++        read_expect(ADDR_STATUS, STATUS_FRAMING, "STATUS in the fill of a frame's last macroblock");
++        finish_scratch(2, "early pix_tlast in the last macroblock of one frame and the first of the next", value);
 +        if (value !== (STATUS_IDLE | STATUS_FRAMING | STATUS_INPUT_HELD))
-+            fail($sformatf("STATUS %h after a hold in a frame's last macroblock, expected %h", value,
++            fail($sformatf("STATUS %h after a hold in a frame's first macroblock, expected %h", value,
 +                           STATUS_IDLE | STATUS_FRAMING | STATUS_INPUT_HELD));
 +
 +        // Keep the bit over a fabric reset, and clear it with a core reset
@@ -478,7 +484,7 @@
      // Quiet periods
      // ------------------------------------------------------------------
  
-@@ -2570,6 +3021,7 @@
+@@ -2570,6 +3027,7 @@
              "corners":      test_corners();
              "testmode":     test_testmode();
              "fifo_full":    test_fifo_full();

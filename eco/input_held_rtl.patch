@@ -58,7 +58,7 @@ diff -ru a/rtl/venc_pixel_in.v b/rtl/venc_pixel_in.v
  
 -    // Clock request and idle
 +    // Beat held back inside a frame, not for a new frame's held beat and not for BIST
-+    wire hold_inside = pix_tvalid & ~pix_tready & (frame_open | mb_active) & ~held & ~bist_hold;
++    wire hold_inside = pix_tvalid & ~pix_tready & frame_open & ~held & ~bist_hold;
 +
 +    always @(posedge clk)
 +        st_input_held <= hold_inside;
