@@ -5,7 +5,7 @@ import re
 import shutil
 import sys
 
-HOLD = (r"wire hold_inside = pix_tvalid & ~pix_tready & \(frame_open \| mb_active\) & ~held & ~bist_hold;")
+HOLD = r"wire hold_inside = pix_tvalid & ~pix_tready & frame_open & ~held & ~bist_hold;"
 
 REQUEST = r"\| \(ready_next \^ pix_tready\) \| hold_inside \| st_input_held;"
 
@@ -23,19 +23,19 @@ CHANGES = {
                         r"st_input_held <= hold_inside;",
                         "st_input_held <= 1'b0;"),
     "valid_term_dropped": ("venc_pixel_in.v", HOLD,
-                           hold("~pix_tready & (frame_open | mb_active) & ~held & ~bist_hold")),
+                           hold("~pix_tready & frame_open & ~held & ~bist_hold")),
     "ready_term_dropped": ("venc_pixel_in.v", HOLD,
-                           hold("pix_tvalid & (frame_open | mb_active) & ~held & ~bist_hold")),
+                           hold("pix_tvalid & frame_open & ~held & ~bist_hold")),
     "frame_open_dropped": ("venc_pixel_in.v", HOLD,
-                           hold("pix_tvalid & ~pix_tready & mb_active & ~held & ~bist_hold")),
-    "mb_active_dropped": ("venc_pixel_in.v", HOLD,
-                          hold("pix_tvalid & ~pix_tready & frame_open & ~held & ~bist_hold")),
-    "frame_terms_dropped": ("venc_pixel_in.v", HOLD,
-                            hold("pix_tvalid & ~pix_tready & ~held & ~bist_hold")),
+                           hold("pix_tvalid & ~pix_tready & ~held & ~bist_hold")),
+    "mb_active_for_frame_open": ("venc_pixel_in.v", HOLD,
+                                 hold("pix_tvalid & ~pix_tready & mb_active & ~held & ~bist_hold")),
+    "mb_active_added": ("venc_pixel_in.v", HOLD,
+                        hold("pix_tvalid & ~pix_tready & (frame_open | mb_active) & ~held & ~bist_hold")),
     "held_term_dropped": ("venc_pixel_in.v", HOLD,
-                          hold("pix_tvalid & ~pix_tready & (frame_open | mb_active) & ~bist_hold")),
+                          hold("pix_tvalid & ~pix_tready & frame_open & ~bist_hold")),
     "bist_term_dropped": ("venc_pixel_in.v", HOLD,
-                          hold("pix_tvalid & ~pix_tready & (frame_open | mb_active) & ~held")),
+                          hold("pix_tvalid & ~pix_tready & frame_open & ~held")),
     "hold_request_dropped": ("venc_pixel_in.v", REQUEST,
                              "| (ready_next ^ pix_tready) | st_input_held;"),
     "event_request_dropped": ("venc_pixel_in.v", REQUEST,
