@@ -166,23 +166,25 @@ in which it sees ``bist_mode`` until the SRAMs are back in functional use.
 Those cycles are not held cycles, even where the FIFO is also full.
 
 The pixel input holds a beat back in a cycle in which ``pix_tvalid`` is high
-and ``pix_tready`` low. Such a cycle inside a frame is a held cycle of the
-pixel input, and every one sets ``INPUT_HELD``. These holds are inside a
-frame:
+and ``pix_tready`` low. Such a cycle is inside a frame when the frame's first
+beat has been taken and its last has not. It is then a held cycle of the pixel
+input, and every one sets ``INPUT_HELD``. These holds are inside a frame:
 
 - Between two macroblocks of a frame that has more to come, while the window
   has no free half for the next macroblock. The second pass is then behind,
   because the DMA holds the output back or because the content codes slower
   than one macroblock per 256 cycles.
 - While the pixel input fills a macroblock that ended early with
-  ``pix_tlast`` (VENC channel specification, Framing, rule 4). This holds in a
-  frame's last macroblock too, where the beat held back is the next frame's
-  first.
+  ``pix_tlast`` (VENC channel specification, Framing, rule 4), unless it is
+  the frame's last macroblock.
 
 These holds leave the bit clear:
 
 - The wait at a frame boundary before a frame's first beat is taken, for
   ``ENABLE`` or for a free window half.
+- The fill of a frame's last macroblock after an early ``pix_tlast``. The
+  frame's last beat has then been taken, and the beat held back is the next
+  frame's first, so this too is a wait at a frame boundary.
 - The cycles in which a new frame's first beat, taken inside a macroblock or
   while a frame was open, is held until the new frame starts, while the old
   macroblock is filled, the old frame is closed and the new frame waits for
@@ -388,11 +390,14 @@ Where requests meet
                                                          after it returns the bit as it was before the
                                                          event. A later read returns 1.
    Hold at a frame boundary                              The bit keeps its value, whether the first beat
-                                                         waits for ``ENABLE`` or for a free window half,
-                                                         and while a new frame's first beat is held.
+                                                         waits for ``ENABLE``, for a free window half or
+                                                         for the fill of the last macroblock of the frame
+                                                         before, and while a new frame's first beat is
+                                                         held.
    Hold inside a frame                                   Every held cycle sets the bit, whether the DMA or
-                                                         the second pass holds the input back, and with
-                                                         the pixel input otherwise idle.
+                                                         the second pass holds the input back or the pixel
+                                                         input fills a macroblock other than the frame's
+                                                         last, and with the pixel input otherwise idle.
    ``INPUT_HELD`` and a BIST entry during a hold         ``bist_hold`` ends the event from the cycle in
                                                          which the core sees ``bist_mode``, so a clear in
                                                          ``bist`` mode then holds. A held cycle before

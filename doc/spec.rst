@@ -529,7 +529,8 @@ The first pass takes one beat a cycle, 256 cycles a macroblock. Beat 0 of a
 macroblock is accepted only when the window half that will hold it is free,
 so ``pix_tready`` also falls when the second pass falls behind. From release
 1.4 such a hold inside a frame sets ``INPUT_HELD`` (see Output FIFO and
-status), and so does a hold while the pixel input fills a macroblock.
+status), and so does a hold while the pixel input fills a macroblock other
+than the frame's last.
 
 The second pass reads four coefficients a cycle, a block in sixteen cycles,
 and emits up to two codewords a cycle. The run-level coder carries events
@@ -612,19 +613,21 @@ The crossing to the AHB slave is unchanged.
 inside a frame. A DMA stall does so once the pipeline has stopped behind the
 FIFO, and so does content that codes slower than one macroblock per 256
 cycles, such as the power virus at 259.1 in ``+test=virus``. Its event is a
-cycle in which ``pix_tvalid`` is high and ``pix_tready`` low while a
-macroblock is in progress or a frame is open, no new frame's first beat is
-held, and ``bist_hold`` is low. A macroblock is in progress from its beat 0 until its
-beat 255 is taken or filled. A frame is open from its first macroblock until
-its last macroblock starts, or until a new frame closes it. The event thus
-covers the wait for window credit between two macroblocks of a frame and the
-cycles in which the pixel input fills a macroblock after an early
-``pix_tlast`` (Framing, rule 4). It leaves out the wait at a frame boundary,
-for ``ENABLE`` or for window credit, and the cycles in which a new frame's
-first beat is held under rule 1, while the old macroblock is filled and the
-old frame closed. Note that the fill of a frame's last macroblock counts,
-because that macroblock is in progress, although the beat held back is then
-the next frame's first.
+cycle in which ``pix_tvalid`` is high and ``pix_tready`` low while a frame is
+open, no new frame's first beat is held, and ``bist_hold`` is low. A frame is
+open from its first beat until the first beat of its last macroblock is
+taken, or until a new frame closes it, so a frame of one macroblock is never
+open. Inside a macroblock ``pix_tready`` falls only while the pixel input
+fills the macroblock or holds a new frame's first beat. In a frame's last
+macroblock a fill comes only after the frame's last beat, so an open frame
+without a held beat covers exactly the holds after a frame's first beat is
+taken and before its last. The event thus takes the wait for window credit
+between two macroblocks of a frame and the fill of any macroblock but the
+frame's last after an early ``pix_tlast`` (Framing, rule 4). It leaves out
+the wait at a frame boundary, for ``ENABLE``, for window credit or for the
+fill of the last macroblock of the frame before, and the cycles in which a
+new frame's first beat is held under rule 1, while the old macroblock is
+filled and the old frame closed.
 
 The pixel input registers the event in a flop (``st_input_held``) on its own
 gated clock, and the bank takes it as it takes the other status events, as
@@ -1135,9 +1138,11 @@ model's stream and the status bits at the end of each case.
                              idle, reads and clears ``INPUT_HELD`` in the hold, withdraws and
                              offers the beat again, and enters BIST in the hold. Checks that
                              the waits at a frame boundary, for ``ENABLE`` and for window
-                             credit, a new frame inside a macroblock and a BIST entry from
-                             traffic leave the bit clear, and that fills after an early
-                             ``pix_tlast`` set it with nothing else waking the register bank.
+                             credit, the fill of a frame's last macroblock, a new frame
+                             inside a frame's first macroblock and a BIST entry from traffic
+                             leave the bit clear, and that fills of a frame's first
+                             macroblock after an early ``pix_tlast`` set it with nothing else
+                             waking the register bank.
                              Keeps the bit over ``hresetn``, clears it with ``rst_n``, reads
                              every register with bit 5 set and clear, and sets it again in
                              the clearing cycle
