@@ -8,7 +8,24 @@
      localparam logic [31:0] STICKY_BITS    = STATUS_OVERRUN | STATUS_FRAMING | STATUS_SHORTENED;
  
      localparam logic [31:0] HEADER_MARK = 32'h5643_3031;
-@@ -2366,10 +2367,12 @@
+@@ -196,6 +197,7 @@
+     longint progress_cycle = 0;
+     longint stall_limit    = 20000;
+     longint run_limit      = 200000;
++    longint run_start      = 0;
+ 
+     initial begin
+         forever begin
+@@ -206,7 +208,7 @@
+                 fail($sformatf("watchdog: no progress for %0d cycles", stall_limit));
+                 finish_run();
+             end
+-            if (clk_cycle > run_limit) begin
++            if (clk_cycle - run_start > run_limit) begin
+                 fail($sformatf("watchdog: run longer than %0d cycles", run_limit));
+                 finish_run();
+             end
+@@ -2366,10 +2368,12 @@
          stream_finish("long frames");
          check_frames(2, info_words0);
          frames_sent = 2;
@@ -23,7 +40,7 @@
  
          // Clear with every other bit written 1, then with bit 4 alone
          write_ok(ADDR_STATUS, ~STATUS_FIFO_FULL);
-@@ -2490,6 +2493,460 @@
+@@ -2490,6 +2494,460 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -484,11 +501,85 @@
      // Quiet periods
      // ------------------------------------------------------------------
  
-@@ -2570,6 +3027,7 @@
-             "corners":      test_corners();
-             "testmode":     test_testmode();
-             "fifo_full":    test_fifo_full();
+@@ -2513,7 +2971,44 @@
+     // Sequence
+     // ------------------------------------------------------------------
+ 
++    // Run one test by name
++    task automatic run_test(input string name);
++        case (name)
++            "smoke":        run_case("smoke", 1'b1);
++            "sustained":    test_sustained();
++            "virus":        test_virus();
++            "backpressure": test_backpressure();
++            "ahb":          test_ahb();
++            "reset":        test_reset();
++            "rate":         test_rate();
++            "framing":      run_case("framing", 1'b0);
++            "bist":         test_bist();
++            "corners":      test_corners();
++            "testmode":     test_testmode();
++            "fifo_full":    test_fifo_full();
 +            "input_held":   test_input_held();
-             default:        fail($sformatf("unknown test %s", test_name));
-         endcase
++            default:        fail($sformatf("unknown test %s", name));
++        endcase
++    endtask
++
++    // Return the sources to their start values and reset both domains, as at power-up
++    task automatic restart_bench();
++        pix_run = 1'b0;
++        pix_hold_beat = -1;
++        pix_gap_percent = 0;
++        pix_long_gaps = 0;
++        pix_forbidden = 1'b0;
++        release_output();
++        repeat (20) @(posedge clk);
++        reset_pulse(1'b1, 1'b1);
++        word_end = word_next;
++        word_check = 1'b1;
++        wait_ready("rst_n and hresetn before the next test");
++        check_reset_values("before the next test");
++    endtask
++
+     initial begin
++        string next_name;
+         if (!$value$plusargs("test=%s", test_name))
+             test_name = "smoke";
+         $display("%s: clk period %0.3f ns, hclk period %0.3f ns", test_name, period_ns, HCLK_PERIOD_NS);
+@@ -2557,21 +3052,21 @@
+         wait_ready("power-up reset");
+         $display("%s: out of reset, cycle %0d", test_name, clk_cycle);
+ 
+-        case (test_name)
+-            "smoke":        run_case("smoke", 1'b1);
+-            "sustained":    test_sustained();
+-            "virus":        test_virus();
+-            "backpressure": test_backpressure();
+-            "ahb":          test_ahb();
+-            "reset":        test_reset();
+-            "rate":         test_rate();
+-            "framing":      run_case("framing", 1'b0);
+-            "bist":         test_bist();
+-            "corners":      test_corners();
+-            "testmode":     test_testmode();
+-            "fifo_full":    test_fifo_full();
+-            default:        fail($sformatf("unknown test %s", test_name));
+-        endcase
++        run_test(test_name);
++
++        // Run a second test with +then=NAME after a reset of both domains, so that one run covers both
++        if ($value$plusargs("then=%s", next_name)) begin
++            if (next_name == "reset" || next_name == "ahb")
++                fail($sformatf("+then=%s: that test needs its own power-up reset", next_name));
++            else begin
++                restart_bench();
++                $display("%s: done, %0d failures, starting %s at cycle %0d", test_name, failures, next_name,
++                         clk_cycle);
++                test_name = next_name;
++                run_start = clk_cycle;
++                run_test(test_name);
++            end
++        end
          finish_run();
+     end
+ 
