@@ -812,8 +812,9 @@ pending. Without that patch the probe fails ``+test=fifo_full`` and
 ``+test=input_held`` on the patched RTL, since the pixel input's gate then
 passes edges at a macroblock boundary where the unit reports idle. The check
 adds ``+test=input_held`` with its one quiet period, and all 12 gates close in
-it. With all 13 runs of the patched testbench every gate also closed within
-its counts. Here too the probe cannot see a lost request term. Without the
+it. With all 13 runs of the patched testbench, and with
+``+test=fifo_full +then=input_held``, every gate also closed within its
+counts. Here too the probe cannot see a lost request term. Without the
 hold term the run's first read in a hold returns 0, and without the event term
 the flop stays set after a withdrawn beat, so a clear does not hold. A copy of
 the RTL with either term removed fails the check through the run's own
@@ -1146,7 +1147,23 @@ model's stream and the status bits at the end of each case.
                              Keeps the bit over ``hresetn``, clears it with ``rst_n``, reads
                              every register with bit 5 set and clear, and sets it again in
                              the clearing cycle
+   ``+then=input_held``      From release 1.4, with ``+test=fifo_full``. After that test the
+                             testbench resets both domains as at power-up and runs
+                             ``+test=input_held`` in the same simulation. ``+then`` takes any
+                             test but ``reset`` and ``ahb``, which need their own power-up
+                             reset
    ========================  ==============================================================
+
+The sign-off command's bench takes at most twelve runs, and release 1.3's
+level already lists twelve. The metal-only level of release 1.4 therefore
+lists ``+test=fifo_full +then=input_held`` as its twelfth run in place of
+``+test=fifo_full``, so every earlier run still runs and the ``INPUT_HELD``
+checks come within the twelve. The first part runs the same cycles as
+``+test=fifo_full`` alone. The sign-off command's bench check, run on release
+1.3's configuration with this run in place of ``+test=fifo_full``, passed all
+twelve runs in 8.4 s of simulation in Verilator (1.4 s for the combined run),
+well inside the 40 s that it allows, and the power-virus window stayed at
+8,290 cycles.
 
 Every reset pulse of the testbench is exactly the minimum length of 8 ``hclk``
 cycles. The power-up reset starts at time 0, so in the netlist simulations of
@@ -1277,7 +1294,9 @@ metal-only ECO). Each stage is a script on the routed database of the level
 before and has its own sign-off configuration with the grade's locked
 limits. The RTL, testbench and probe changes are a second set of patches,
 ``eco/input_held_rtl.patch``, ``eco/input_held_bench.patch`` and
-``eco/input_held_probe.patch``, applied after release 1.3's.
+``eco/input_held_probe.patch``, applied after release 1.3's. The testbench
+patch also runs two tests in one simulation, so that the metal-only level
+keeps to twelve runs (see Verification).
 The RTL is written in the form that the spares build gate by gate: the event
 flop without reset on the pixel input's gated clock with its two request
 terms, and the sticky flop in the register bank with its request term and one
