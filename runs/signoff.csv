@@ -71,3 +71,21 @@ venc_p60_eco,setup_slack_ns,0.011211
 venc_p60_eco,synth_cells,47356
 venc_p60_eco,timed_endpoints,49867
 venc_p60_eco,wire_length_um,3.50705e+06
+venc_spare,bench_cycles,37877
+venc_spare,bench_cycles_per_mb,256
+venc_spare,bench_virus_cycles_per_mb,259.06
+venc_spare,bench_virus_from_ns,146323
+venc_spare,bench_virus_to_ns,218413
+venc_spare,cell_area_um2,1.02112e+06
+venc_spare,core_area_um2,3.53487e+06
+venc_spare,die_area_um2,3.82914e+06
+venc_spare,excepted_endpoints,708
+venc_spare,exceptions,15
+venc_spare,hold_slack_ns,0.076403
+venc_spare,max_delays_ns,8.695
+venc_spare,period_ns,8.695
+venc_spare,power_mw,160.569
+venc_spare,setup_slack_ns,0.272001
+venc_spare,synth_cells,46891
+venc_spare,timed_endpoints,49867
+venc_spare,wire_length_um,3.49862e+06
