@@ -71,6 +71,24 @@ venc_p60_eco,setup_slack_ns,0.011211
 venc_p60_eco,synth_cells,47356
 venc_p60_eco,timed_endpoints,49867
 venc_p60_eco,wire_length_um,3.50705e+06
+venc_p60_spare,bench_cycles,38699
+venc_p60_spare,bench_cycles_per_mb,256
+venc_p60_spare,bench_virus_cycles_per_mb,259.06
+venc_p60_spare,bench_virus_from_ns,130696
+venc_p60_spare,bench_virus_to_ns,192108
+venc_p60_spare,cell_area_um2,1.02747e+06
+venc_p60_spare,core_area_um2,3.53487e+06
+venc_p60_spare,die_area_um2,3.82914e+06
+venc_p60_spare,excepted_endpoints,708
+venc_p60_spare,exceptions,15
+venc_p60_spare,hold_slack_ns,0.088958
+venc_p60_spare,max_delays_ns,7.407
+venc_p60_spare,period_ns,7.407
+venc_p60_spare,power_mw,188.895
+venc_p60_spare,setup_slack_ns,0.011211
+venc_p60_spare,synth_cells,47356
+venc_p60_spare,timed_endpoints,49867
+venc_p60_spare,wire_length_um,3.51179e+06
 venc_spare,bench_cycles,37877
 venc_spare,bench_cycles_per_mb,256
 venc_spare,bench_virus_cycles_per_mb,259.06
