@@ -322,6 +322,9 @@ else
 include flow/eco/eco.mk
 endif
 
+# Metal-only changes by branches on the ECO layout of the grade
+include flow/metal/metal.mk
+
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output
 $(FINAL_WORK)/views.done: $(FINAL_RESULTS)/6_final.gds | $(FINAL_INPUTS)
