@@ -201,18 +201,25 @@ def landing(design, elements, kept_pins, gained_pins):
             if not wires or shapes_touch(component, kept_shapes) or \
                     any(shapes_touch(component, pin) for pin in gained_shapes):
                 continue
-            reach = [min((gap(shape, pin_shape), shape) for shape in wires for pin_shape in pin)
-                     for pin in gained_shapes]
+            reach = [min((gap(shape, pin_shape), nearest_point(shape, pin_shape)) for shape in wires
+                         for pin_shape in pin) for pin in gained_shapes]
             cost = sum(distance for distance, _ in reach)
             if best is None or cost < best[0]:
-                best = (cost, layer, component, [shape for _, shape in reach])
+                best = (cost, layer, component, [point for _, point in reach])
     if best is None:
         return None
-    _, layer, component, nearest = best
-    boxes = [shape[1:] for pin in gained_shapes for shape in pin] + [shape[1:] for shape in nearest]
+    _, layer, component, points = best
+    boxes = [shape[1:] for pin in gained_shapes for shape in pin] + [point + point for point in points]
     region = (min(box[0] for box in boxes) - GUIDE_MARGIN, min(box[1] for box in boxes) - GUIDE_MARGIN,
               max(box[2] for box in boxes) + GUIDE_MARGIN, max(box[3] for box in boxes) + GUIDE_MARGIN)
     return layer, component, region
+
+
+def nearest_point(shape, other):
+    """The point of a shape nearest another shape."""
+    centre_x = (other[1] + other[3]) // 2
+    centre_y = (other[2] + other[4]) // 2
+    return min(max(centre_x, shape[1]), shape[3]), min(max(centre_y, shape[2]), shape[4])
 
 
 def gap(first, second):
