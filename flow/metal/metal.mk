@@ -58,7 +58,9 @@ metal-compare: $(METAL_WORK)/final.def scripts/metal_compare.py
 	$(METAL_ENV) python3 scripts/metal_compare.py --start $(METAL_START) --final $< --report $(METAL_WORK)/compare.txt
 
 # A changed net rerouted, a held net's wire moved and a fill cell moved must each fail the comparison
-METAL_REROUTED_NET := u_rlc.g_entry\[0\].entry\[10\]
+METAL_REROUTED_NET_p50 := u_rlc.g_entry\[0\].entry\[10\]
+METAL_REROUTED_NET_p60 := _011243_
+METAL_REROUTED_NET ?= $(METAL_REROUTED_NET_$(GRADE))
 METAL_HELD_NET := u_window.ws_ren[7]
 METAL_NEGATIVE := $(METAL_WORK)/negative
 
