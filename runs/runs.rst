@@ -49,6 +49,9 @@ counts). Area is the standard-cell area.
    eco-p60-1           sign-off        +0.011    0         +0.089     --        0      1.019       eco-p60.rst
    release-1.3         sign-off        +0.273    0         +0.076     --        0      1.013       release.rst
    release-1.3-p60     sign-off        +0.011    0         +0.089     --        0      1.019       release.rst
+   metal-trial-p50     branch trial    --        --        --         --        0      --          metal-branch-trial.rst
+   metal-wide-p50      branch trial    --        --        --         --        0      --          metal-branch-trial.rst
+   metal-trial-p60     branch trial    --        --        --         --        0      --          metal-branch-trial.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -81,3 +84,9 @@ in a run of its own on the same database.
 ``release-1.2`` and ``release-1.2-p60`` byte for byte from commit ``079777d``
 and made the ECO layouts of ``eco-p50-1`` and ``eco-p60-1`` again, with the
 final DEF equal byte for byte; their rows give the ECO layouts' figures.
+
+Runs ``metal-trial-p50``, ``metal-wide-p50`` and ``metal-trial-p60`` tried
+the branch method of a metal-only change on the ECO layouts of
+``release-1.3`` and ``release-1.3-p60``. They moved pins between nets and
+changed no cell, so no timing or area figure applies; their DRC column counts
+the router's rule check of the spliced layout.

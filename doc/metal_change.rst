@@ -1,0 +1,111 @@
+Metal-only changes by branches
+==============================
+
+A metal-only change may touch only the metal and via masks: no cell is added,
+removed, moved or resized, and the fill stays as it is. A net that gains or
+loses a pin therefore keeps its wiring and gains or loses only a branch, so
+that no changed net loses its Metal5 wires and no path moves beyond its new
+load. Metal5, TopVia1 and TopMetal1 are never touched, and the branches run on
+Metal1 to Metal4. This page tells you how the scripts in ``flow/metal`` make
+such a change from two DEFs and how the result is checked.
+
+Inputs
+------
+
+You give a start DEF, routed and filled, and a target DEF with the same
+components, special nets, pins and wiring, whose ``NETS`` statements list other
+pins: instance pins moved from one net to another, new nets with no wiring, a
+spare pin moved from its tie net onto a function net, or an open output that
+now drives a new net. The scripts derive the change from the two pin lists
+and refuse a target whose cells, grid, pins or wiring differ from the start.
+
+Steps
+-----
+
+.. table::
+
+   =============  ============================  ===================================================
+   Step           Script                        Output
+   =============  ============================  ===================================================
+   Prune          ``flow/metal/prune.py``       target DEF with the pruned wiring, a report per
+                                                net, and the route list
+   Branch route   ``flow/metal/branch.tcl``     DEF of the routing session, the branch nets, and
+                                                the router's violation report
+   Splice         ``flow/metal/splice.py``      final DEF
+   Layout checks  ``flow/metal/check.tcl``      wiring, rule and antenna counts
+   Comparison     ``scripts/metal_compare.py``  figures per changed net, and PASS or FAIL
+   =============  ============================  ===================================================
+
+Prune. For each net that lost pins, the wiring that served only those pins is
+removed. Starting at a lost pin, a wire goes once one of its ends touches
+nothing that stays, and a via once one of its pads does. A wire that leads to a
+lost pin but also carries other wiring along its length stops the step, since
+it would have to be cut. Patches beside removed pieces go when they would stand
+out as slivers. Where a kept via stack loses the wire that gave its pad the
+least area of the layer, a patch inside the removed wire's footprint gives it
+back. The step then checks that the kept wiring still joins every kept pin and
+no longer touches a pin that left.
+
+Branch route. For each net that gained pins, the prune step picks a landing:
+the piece of the net's own wiring on one layer of Metal2 to Metal4, joined on
+that layer and free of pins, whose wires lie nearest the new pins. The routing
+session reads the pruned DEF, moves the new pins to a branch net of their own,
+and gives that net a port whose shapes are the landing. The rest of the old
+wiring, and every other routed net, is held as special wiring, so the router
+cannot move it. The branch net gets guides over the new pins and the landing,
+6 um wider on each side. New nets with no wiring are routed whole. The router
+runs on Metal1 to Metal4 without antenna cures, since a cure may add cells.
+
+The router sees the branch net and its own net as two nets, so it marks the
+places where their metal meets, such as a held cut whose enclosure now lies in
+the landing. These markers are left to the layout checks of the result, where
+the two are one net. A marker that involves any other net stops the step.
+
+Splice. The branch wires are appended to the net's pruned statement, and the
+wiring of each new net is taken whole. The router draws metal under a port;
+such patches repeat the landing's own metal and are left out.
+
+Running the trial
+-----------------
+
+``make metal-trial`` runs all steps on a trial change of the grade's ECO
+layout (``METAL_START``, by default ``build/eco/final/venc.def``), given as pin
+moves in ``tests/cases/metal_trial_p50.txt`` or ``metal_trial_p60.txt``
+(``METAL_TRIAL``). The results go to ``build/metal/trial`` (``METAL_WORK``).
+The target runs the layout checks on the start and on the result, the
+comparison, and the comparison's three bad inputs. The routing session uses 4
+threads. To run a trial of your own::
+
+   make metal-trial METAL_TRIAL=tests/cases/metal_trial_p50_wide.txt METAL_WORK=$PWD/build/metal/wide
+
+Checks
+------
+
+``make metal-check`` runs the router's wiring check (opens, dead ends and
+joints made by metal alone) on every net, its rule check on the whole layout
+and the antenna check on each changed net. The result must show none of them.
+The comparison fails when any of these holds:
+
+- a cell or fill cell was added, removed, moved or resized;
+- the special nets, pins, outline, rows, tracks or vias differ;
+- a net whose pins did not change has other wiring;
+- a changed net's kept wiring no longer joins the pins it kept, so it was
+  rerouted, or it lost wiring that reached none of its lost pins;
+- new wiring lies above Metal4, or Metal5 or Via4 wiring was removed;
+- a changed net's wiring leaves its pins in more than one group, leaves a piece
+  afloat, or still touches a pin that left it.
+
+``make metal-compare-negative`` feeds it a changed net whose old wiring was
+moved one track over, a held net with one wire moved, and a moved fill cell,
+and passes only when each is refused.
+
+Limits
+------
+
+A branch can land only where the new pin can be reached with every other net
+held. A new pin under a wire that its old net keeps, or in a crowded row,
+may leave a violation that the router cannot clear, and the branch route then
+fails with the marker named. A spare cell must therefore stand where each of
+its pins can be reached with every other net held. The steps do not
+time the changed nets; timing and the kit's own DRC, LVS and antenna decks are
+left to the sign-off of the change.
