@@ -109,3 +109,10 @@ fails with the marker named. A spare cell must therefore stand where each of
 its pins can be reached with every other net held. The steps do not
 time the changed nets; timing and the kit's own DRC, LVS and antenna decks are
 left to the sign-off of the change.
+
+No step adds an antenna diode. An antenna violation of a changed net stops
+``make metal-check``, and you cure it by a layer change or a spare diode. The
+router's own cure by metal bridges is left off in the branch session, because
+there a branch is seen without the driver of its net: on ``metal-wide-p50`` it
+found three violations, and moved two branches to other layers, where the check
+of the spliced layout finds none.

@@ -123,4 +123,8 @@ new pin's cell, with another net or a neighbouring cell. Guides 15 um wider
 did not help. The
 trials did not time the changed nets, and did not run sign-off, the kit's DRC
 and LVS decks or the strict antenna deck on the results; the antenna figures
-above are those of the router's antenna check.
+above are those of the router's antenna check. A branch session of
+``metal-wide-p50`` with the router's metal-bridge cure in place of no cure
+found three antenna violations, on branches that the check of the spliced
+layout passes, and routed two of them again on other layers, so the cure stays
+off.
