@@ -10,7 +10,7 @@ METAL_SCRIPTS := flow/metal/def_geometry.py flow/metal/prune.py flow/metal/branc
 $(METAL_START):
 	@echo "FAIL: $@ is missing; the metal-only change starts from the ECO layout (make final ECO=1)"; exit 1
 
-# Target DEF of the trial: the start's cells and wiring with pins moved between nets
+# Move the trial's pins between nets of the start
 $(METAL_WORK)/target.def: $(METAL_START) $(METAL_TRIAL) tests/cases/metal_trial_change.py
 	@mkdir -p $(METAL_WORK)
 	python3 tests/cases/metal_trial_change.py $(METAL_START) $(METAL_TRIAL) $@
@@ -36,7 +36,7 @@ $(METAL_WORK)/final.def: $(METAL_WORK)/branched.def $(METAL_WORK)/pruned.def
 	$(METAL_ENV) python3 flow/metal/splice.py $(METAL_WORK)/pruned.def $(METAL_WORK)/branched.def \
 	  --routes $(METAL_WORK)/routes.txt --branches $(METAL_WORK)/branches.txt --out $@
 
-# Wiring, rules and antennas of the result, beside those of the start
+# Check the wiring, rules and antennas of the start and of the result
 .PHONY: metal-check
 metal-check: $(METAL_WORK)/final.def flow/metal/check.tcl
 	@for layout in start final; do \
@@ -52,12 +52,13 @@ metal-check: $(METAL_WORK)/final.def flow/metal/check.tcl
 	  && echo "METAL CHECK PASS: the spliced layout has no open, dead end, rule or antenna violation" \
 	  || { echo "METAL CHECK FAIL: see $(METAL_WORK)/check_final.log"; exit 1; }
 
-# Each changed net kept its wiring and gained or lost branches only, and nothing else changed
+# Compare the result with the start
 .PHONY: metal-compare
 metal-compare: $(METAL_WORK)/final.def scripts/metal_compare.py
 	$(METAL_ENV) python3 scripts/metal_compare.py --start $(METAL_START) --final $< --report $(METAL_WORK)/compare.txt
 
-# A changed net rerouted, a held net's wire moved and a fill cell moved must each fail the comparison
+# Give the comparison a changed net rerouted, a held net's wire moved and a fill cell moved, each of which
+# must fail
 METAL_REROUTED_NET_p50 := u_rlc.g_entry\[0\].entry\[10\]
 METAL_REROUTED_NET_p60 := _011243_
 METAL_REROUTED_NET ?= $(METAL_REROUTED_NET_$(GRADE))
@@ -81,6 +82,6 @@ metal-compare-negative: $(METAL_WORK)/final.def scripts/metal_compare.py
 	  else echo "FAIL: the comparison did not run on $$case"; tail -5 $$log; status=1; fi; \
 	done; exit $$status
 
-# The whole trial: prune, branch route, splice, checks and comparisons
+# Run the whole trial
 .PHONY: metal-trial
 metal-trial: metal-check metal-compare metal-compare-negative
