@@ -400,6 +400,9 @@ else ifeq ($(ECO),metal)
 include flow/metal/metal.mk
 endif
 
+# Trial of the branch method of metal-only changes on release 1.3's ECO layout of the grade
+include flow/metal/trial.mk
+
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output
 $(FINAL_WORK)/views.done: $(FINAL_RESULTS)/6_final.gds | $(FINAL_INPUTS)
