@@ -104,3 +104,108 @@ metal-mutants: metal-sources tests/cases/held_mutants.py
 	test $$count -gt 0 || { echo "FAIL: no mutant was written"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "METAL MUTANTS PASS: $$count of $$count killed"; else echo "METAL MUTANTS FAIL"; fi; \
 	exit $$status
+
+# Prove the mapping before any wire is drawn, then take off the wiring that served only the pins that left each
+# net, and plan a branch for each new pin
+METAL_STEP_ENV = LEFS="$(LEFS)"
+
+$(METAL_WORK)/pruned.def $(METAL_WORK)/routes.txt $(METAL_WORK)/prune.txt &: $(METAL_WORK)/target.def \
+    $(METAL_WORK)/equiv/pass flow/metal/prune.py flow/metal/def_geometry.py
+	$(METAL_STEP_ENV) python3 flow/metal/prune.py $(SPARE_FINAL_RESULTS)/6_final.def $(METAL_WORK)/target.def \
+	  --out $(METAL_WORK)/pruned.def --report $(METAL_WORK)/prune.txt --nets $(METAL_WORK)/routes.txt \
+	  > $(METAL_WORK)/prune.log 2>&1 || { tail -20 $(METAL_WORK)/prune.log; exit 1; }
+	@tail -3 $(METAL_WORK)/prune.log
+
+# Route the branches and the new nets on Metal1 to Metal4, every other net held
+$(METAL_WORK)/branched.def $(METAL_WORK)/branches.txt &: $(METAL_WORK)/pruned.def $(METAL_WORK)/routes.txt \
+    flow/metal/branch.tcl
+	@echo "Branch route in $(METAL_WORK)"
+	@$(METAL_STEP_ENV) IN_DEF=$(METAL_WORK)/pruned.def NET_LIST=$(METAL_WORK)/routes.txt \
+	OUT_DEF=$(METAL_WORK)/branched.def BRANCH_LIST=$(METAL_WORK)/branches.txt DRC_REPORT=$(METAL_WORK)/branch_drc.rpt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(METAL_THREADS) flow/metal/branch.tcl > $(METAL_WORK)/branch.log 2>&1 \
+	  || { tail -20 $(METAL_WORK)/branch.log; exit 1; }
+	@grep -E "^(Branch|Held)" $(METAL_WORK)/branch.log
+
+$(METAL_WORK)/spliced.def: $(METAL_WORK)/branched.def $(METAL_WORK)/pruned.def flow/metal/splice.py
+	$(METAL_STEP_ENV) python3 flow/metal/splice.py $(METAL_WORK)/pruned.def $(METAL_WORK)/branched.def \
+	  --routes $(METAL_WORK)/routes.txt --branches $(METAL_WORK)/branches.txt --out $@
+
+# Final database, netlist and the router's extraction, with no cell or fill changed
+$(FINAL_RESULTS)/6_final.odb: $(METAL_WORK)/spliced.def $(METAL_WORK)/scan_chains.txt flow/metal/finish.tcl
+	@mkdir -p $(FINAL_RESULTS)
+	@$(METAL_ENV) IN_DEF=$< OUT_DIR=$(FINAL_RESULTS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/metal/finish.tcl > $(METAL_WORK)/finish.log 2>&1 \
+	  || { tail -20 $(METAL_WORK)/finish.log; exit 1; }
+	@grep -E "^Metal-only wiring" $(METAL_WORK)/finish.log
+
+# GDS merged as the flow merges it
+$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb
+	@cp $(RESULTS)/1_2_yosys.sdc $(FINAL_RESULTS)/
+	@mkdir -p $(METAL_WORK)/logs/ihp-sg13g2/$(TOP)/base $(METAL_WORK)/reports/ihp-sg13g2/$(TOP)/base
+	$(call orfs,$(METAL_WORK)) do-gds > $(METAL_WORK)/gds.log 2>&1 || { tail -20 $(METAL_WORK)/gds.log; exit 1; }
+
+# Wiring, rule and antenna checks of the spare base and of the result. The result may have no wiring fault that
+# the spare base lacks, no rule violation and no antenna violation on a changed net.
+.PHONY: metal-check
+metal-check: $(FINAL_STAMP) flow/metal/check.tcl
+	@for layout in start final; do \
+	  def=$(FINAL)/venc.def; test $$layout = start && def=$(SPARE_FINAL_RESULTS)/6_final.def; \
+	  log=$(METAL_WORK)/check_$$layout.log; \
+	  $(METAL_STEP_ENV) IN_DEF=$$def NET_LIST=$(METAL_WORK)/prune.txt DRC_REPORT=$(METAL_WORK)/check_drc_$$layout.rpt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(METAL_THREADS) flow/metal/check.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep "^Layout checks" $$log; \
+	  grep -E "^(Loop|Open|Dead end|Joint) " $$log | sort > $(METAL_WORK)/wiring_$$layout.txt; \
+	done
+	@new=$$(comm -13 $(METAL_WORK)/wiring_start.txt $(METAL_WORK)/wiring_final.txt | wc -l); \
+	if [ $$new -eq 0 ] && grep -q "^Layout checks.* 0 rule violations, 0 antenna violations" $(METAL_WORK)/check_final.log; then \
+	  echo "METAL CHECK PASS: no new wiring fault, no rule or antenna violation ($$(wc -l < $(METAL_WORK)/wiring_start.txt) faults of the spare base kept)"; \
+	else comm -13 $(METAL_WORK)/wiring_start.txt $(METAL_WORK)/wiring_final.txt | head; \
+	  echo "METAL CHECK FAIL: $$new new wiring faults; see $(METAL_WORK)/check_final.log"; exit 1; fi
+
+# Each changed net kept its wiring and gained or lost branches only, and nothing else changed
+.PHONY: metal-compare metal-compare-negative
+metal-compare: $(FINAL_STAMP) scripts/metal_compare.py
+	$(METAL_STEP_ENV) python3 scripts/metal_compare.py --start $(SPARE_FINAL_RESULTS)/6_final.def --final $(FINAL)/venc.def \
+	  --report $(METAL_WORK)/compare.txt
+
+# A changed net rerouted, a held net's wire moved and a fill cell moved must each fail the comparison
+METAL_REROUTED_NET := u_pixel_in.frame_open
+METAL_HELD_NET := u_window.ws_ren[7]
+METAL_NEGATIVE := $(METAL_WORK)/negative
+
+metal-compare-negative: $(FINAL_STAMP) scripts/metal_compare.py
+	@mkdir -p $(METAL_NEGATIVE)
+	python3 tests/cases/metal_net_rerouted.py $(SPARE_FINAL_RESULTS)/6_final.def $(FINAL)/venc.def '$(METAL_REROUTED_NET)' \
+	  $(METAL_NEGATIVE)/rerouted.def
+	python3 tests/cases/def_wire_moved.py $(FINAL)/venc.def '$(subst [,\[,$(subst ],\],$(METAL_HELD_NET)))' \
+	  $(METAL_NEGATIVE)/held_moved.def
+	python3 tests/cases/metal_fill_moved.py $(FINAL)/venc.def $(METAL_NEGATIVE)/fill_moved.def
+	@status=0; for case in rerouted held_moved fill_moved; do \
+	  log=$(METAL_NEGATIVE)/$$case.log; \
+	  if $(METAL_STEP_ENV) python3 scripts/metal_compare.py --start $(SPARE_FINAL_RESULTS)/6_final.def \
+	      --final $(METAL_NEGATIVE)/$$case.def > $$log 2>&1; then \
+	    echo "FAIL: the comparison passed $$case"; status=1; \
+	  elif grep -q "^METAL COMPARISON FAIL" $$log; then echo "PASS: $$case: $$(grep '^METAL COMPARISON' $$log)"; \
+	  else echo "FAIL: the comparison did not run on $$case"; tail -5 $$log; status=1; fi; \
+	done; exit $$status
+
+# The used spare cells, as new cells for the report of the worst paths through them
+$(METAL_WORK)/changes.txt: $(MAP_TABLE)
+	@mkdir -p $(METAL_WORK)
+	awk '$$1 ~ /^spare_/ { print "cell_added " $$1 }' $(MAP_TABLE) | sort -u > $@
+
+# Worst setup path at the slow corner and hold path at the fast corner through each used spare cell, in every
+# mode, on sign-off's parasitics
+METAL_PATHS := $(METAL_WORK)/eco_paths
+METAL_PATH_RUNS := $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
+
+.PHONY: eco-paths
+eco-paths: $(FINAL_STAMP) $(METAL_WORK)/changes.txt
+	@mkdir -p $(METAL_PATHS)
+	@$(foreach run,$(METAL_PATH_RUNS),LEFS="$(LEFS)" LIBS="$(LIBS_$(call corner_of,$(run)))" DEF=$(FINAL)/venc.def \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(call corner_of,$(run))).spef MODE_SDC=$(SDC_$(call mode_of,$(run))) \
+	  CORNER=$(call corner_of,$(run)) MODE=$(call mode_of,$(run)) CHANGES=$(METAL_WORK)/changes.txt OUT=$(METAL_PATHS)/$(run).txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/eco_paths.tcl > $(METAL_PATHS)/$(run).log 2>&1 \
+	  || { tail -20 $(METAL_PATHS)/$(run).log; exit 1; };)
+	@cat $(METAL_PATHS)/func_slow.txt $(METAL_PATHS)/func_fast.txt
