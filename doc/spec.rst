@@ -1301,3 +1301,201 @@ The RTL is written in the form that the spares build gate by gate: the event
 flop without reset on the pixel input's gated clock with its two request
 terms, and the sticky flop in the register bank with its request term and one
 more leg of ``hx_rdata[5]``.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.4 is built in two stages on each grade, each a script on the routed
+database of the level before and each with its own sign-off configuration. The
+spare base places spare groups in the fill space of release 1.3's ECO layout
+(``flow/spare/``). The metal-only ECO then builds ``INPUT_HELD`` on named
+spares of that base with the metal and via masks alone (``flow/metal/``).
+
+.. table:: Levels of release 1.4
+
+   ==========  ===============  ===================  ==========================  ==============
+   Stage       1080p50          1080p60              Start                       ``make``
+   ==========  ===============  ===================  ==========================  ==============
+   Spare base  ``venc_spare``   ``venc_p60_spare``   Release 1.3's ECO layout    ``ECO=spare``
+   Metal-only  ``venc_metal``   ``venc_p60_metal``   The grade's spare base      ``ECO=metal``
+   ==========  ===============  ===================  ==========================  ==============
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same 17 cells, 55.2 um of row and 208.7 um2 in all. The
+diodes are there because a metal-only change cannot add one, and the buffers
+of drive 4 repeat a long ECO wire.
+
+.. table:: Cells of a spare group
+
+   ==============  ====================  =====  =====================================
+   Cell            Master                Count  Role in the name
+   ==============  ====================  =====  =====================================
+   Scan flop       ``sg13g2_sdfrbpq_1``  1      ``flop``
+   2-input mux     ``sg13g2_mux2_1``     1      ``mux``
+   Buffer          ``sg13g2_buf_4``      2      ``buf0``, ``buf1``
+   XOR2            ``sg13g2_xor2_1``     1      ``xor``
+   AOI21           ``sg13g2_a21oi_1``    1      ``aoi``
+   OAI21           ``sg13g2_o21ai_1``    1      ``oai``
+   NAND2           ``sg13g2_nand2_1``    2      ``nand0``, ``nand1``
+   NOR2            ``sg13g2_nor2_1``     2      ``nor0``, ``nor1``
+   Inverter        ``sg13g2_inv_1``      2      ``inv0``, ``inv1``
+   Antenna diode   ``sg13g2_antennanp``  2      ``diode0``, ``diode1``
+   Tie-low         ``sg13g2_tielo``      1      ``tielo``
+   Tie-high        ``sg13g2_tiehi``      1      ``tiehi``
+   ==============  ====================  =====  =====================================
+
+A cell of group ``gNN`` is named ``spare_gNN_`` and its role. Every input of
+the group is on its tie-low net ``spare_gNN_lo``, except the flop's
+``RESET_B``, which is on the tie-high net ``spare_gNN_hi``, and every output
+is open. An unused spare is therefore no clock sink and no chain flop, and it
+draws no switching power.
+
+Spare base
+~~~~~~~~~~
+
+Each group has a target. Nine targets stand in a 3 x 3 grid at a pitch of 100
+um around each of three units where status and control changes fall, centred
+on the median place of the unit's named cells and kept 10 um inside the band
+between the window SRAM rows. A coarse grid of 8 columns by 2 rows covers the
+rest of the band, with its columns at the centres of eight equal slices of the
+die's width and its rows at a quarter and three quarters of the band's height.
+A coarse target within 250 um in x and 200 um in y of a unit's centre is left
+out. Both grades have 39 targets, so the base holds 39 groups (``g00`` to
+``g38``) and 663 cells.
+
+.. table:: Group targets
+
+   ======================  ==============================================  ======================
+   Targets                 Centre                                          Groups
+   ======================  ==============================================  ======================
+   Pixel input             ``u_pixel_in`` cells without sample registers   ``g00`` to ``g08``
+   Register bank           ``u_regs`` and ``u_ahb`` cells                  ``g09`` to ``g17``
+   Packer and output FIFO  ``u_packer`` and ``u_out_fifo`` cells           ``g18`` to ``g26``
+   Band                    Coarse grid, left out near the three above      ``g27`` on
+   ======================  ==============================================  ======================
+
+The free space is the runs of abutting fill cells in each row of release 1.3's
+layout. A run is cut one site short of every cell on the ten worst setup
+paths, so that no spare or tie wire stands beside them. These are the cells of
+the worst path to each of the ten worst endpoints in ``func``, timed at the
+slow corner with release 1.3's hand-off parasitics and sign-off's 5% OCV.
+
+A group is packed into a window 32 um wide and five rows high around an
+anchor, the flop first. Each cell keeps a site of fill free on either side and
+takes the place nearest the anchor, where a site column crossed by a routed
+Metal2 wire costs 6 um more, because a pin under such a wire is shut in.
+Anchors are tried outward from the target in 4 um steps, up to 200 um away in
+x and in y, nearest first. Of the first 60 windows that hold all 17 cells, the
+one with the fewest crossed columns is taken, and a window with none ends the
+search. A target with no such window stops the stage.
+
+The fill under the new cells is removed, and two routes then run side by side
+on the placed layout, each with every other routed net held as special wiring
+so that the router cannot move it:
+
+- The trial route, on Metal1 to Metal4, takes the tie nets and one trial net
+  per group that joins all outputs of the group, so it must reach every pin of
+  the group. Its wiring is thrown away.
+- The tie route takes the tie nets alone, on Metal1 and Metal2. Its wiring is
+  kept and spliced into the placed layout.
+
+A group is refused where a violation of either route lies within 2 um of its
+cells or either route leaves one of its nets unrouted. The box of a refused
+group is closed to every group, not only to the one that stood there, and all
+groups are placed again, since a later group would otherwise take the same
+shut-in sites. The stage allows four rounds and fails if a group is still
+refused after the fourth.
+
+Fill is then placed in the sites that the groups left open, and nowhere else.
+The spares are marked ``dont_touch``, so that no later repair sizes or removes
+them. ``make spare-compare ECO=spare`` checks against release 1.3's layout
+that no cell moved and that the tie nets are the only new wiring. The sign-off
+configuration holds the ports, pins, pin order, outline, placement, clock
+tree, Metal5, TopVia1 and TopMetal1 of release 1.3's ECO layout, lists the
+spare flops under ``except`` because they are flops that join no tree, and
+holds every worst setup and hold slack, in each mode and at each corner, to at
+least zero and at most 5 ps below release 1.3's.
+
+The stage writes the map of the spares, one line per cell with its instance,
+master, place in um, orientation and group. The routed floorplan check reads
+it (``SPARE_MAP``) and keeps the utilization band on the function's cells,
+with the spares beside it at no more than 0.5 points. It also requires each
+group to hold the 17 cells above, every unused spare to be tied and every
+unused spare flop to be outside the chains, and every used spare flop to be in
+a chain.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The change is written per grade as a mapping table, ``flow/metal/map_p50.txt``
+or ``map_p60.txt``, with one line per cell pin and the net that it joins. A
+pin leaves the net it was on. ``leaf:`` with a gated clock takes the leaf of
+that clock, among those with room under the tree's limit of eight sinks, whose
+driver stands nearest the cell. ``net-of:`` with a cell pin takes that pin's
+net, which is how a used spare flop takes its scan neighbour's scan-enable and
+scan-data nets. A ``chain`` line puts a used spare flop into a chain ahead of
+a named flop. The mapping script moves the pins on the spare base's DEF, fails
+when a clock leaf would drive more than eight sinks or a net would have two
+drivers, and writes the target DEF and the mapped netlist. ``make
+metal-equiv`` proves the mapped netlist equal to the synthesized patched RTL,
+and the layout steps wait for that proof, so no wire is drawn for a mapping
+that differs from the RTL. Compressed copies of both grades' mapped netlists
+in ``eco/`` let ``make ci`` repeat the proof without the layout.
+
+.. table:: ``INPUT_HELD`` on the spares
+
+   ===========================================  ============================  ==============  ==============
+   Part                                         Spare cells                   1080p50         1080p60
+   ===========================================  ============================  ==============  ==============
+   Refused beat at the west pixel port          inverter, NOR2                ``g34``         ``g34``
+   Repeaters east to the pixel input            three buffers, three diodes   ``g34`` to      ``g34`` to
+                                                                              ``g36``, last   ``g36``, last
+                                                                              diode ``g03``   diode ``g06``
+   Event term                                   two NAND2, inverter, NOR2     ``g03``         ``g06``
+   Event flop, on the pixel input's clock       scan flop                     ``g03``,        ``g06``,
+                                                                              chain 3         chain 4
+   Pixel input's clock request                  NOR2, mux                     ``g06``         ``g06``
+   Repeater to the register bank                buffer, diode                 ``g05``,        ``g05``,
+                                                                              ``g10``         ``g10``
+   Sticky bit's next state                      NAND2, AOI21, NOR2            ``g10``         ``g10``
+   Sticky flop, on the register bank's clock    scan flop                     ``g10``,        ``g10``,
+                                                                              chain 4         chain 6
+   Register bank's clock request                mux                           ``g10``         ``g10``
+   Read leg of ``hx_rdata[5]``                  NAND2, OAI21, inverter        ``g10``         ``g10``
+   ===========================================  ============================  ==============  ==============
+
+The refused-beat term, ``pix_tvalid`` high with ``pix_tready`` low, is formed
+at the west pixel port where ``pix_tvalid`` arrives. Three spare buffers carry
+it east to the pixel input, and a spare diode stands at the far end of each
+hop. Beside the pixel input the event term also requires an open frame, no
+held first beat of a new frame and ``bist_hold`` low (see Output FIFO and
+status), and the event flop takes it on a leaf of the pixel input's gated
+clock. A mux ahead of the pixel input's clock gate raises its request while
+the event term or the pending event is high and passes the old request
+otherwise. One more buffer carries the pending event to the register bank.
+There the pending event sets the sticky bit and wins over a clear. A write of
+1 to bit 5 of ``STATUS`` clears the bit, and so does the core reset. The sticky
+flop runs on a leaf of the register bank's gated clock, a mux adds the pending
+event to the bank's request, and the read leg puts the sticky bit, selected by
+a ``STATUS`` read, on an input of a cell in the cone of ``hx_rdata[5]``. Each
+grade uses 25 spare cells.
+
+Each used spare flop joins its chain ahead of its neighbour. It takes the
+neighbour's scan-enable and scan-data nets, and the neighbour's scan data then
+comes from the spare. A chain takes a spare only while it holds the fewest
+flops, 1,066, so the chains stay within one flop of each other.
+
+The layout steps are those of the branch method (Metal-only changes by
+branches). The prune step removes from each net only the wiring that served
+the pins it lost. The branch route joins each net's new pins to its kept
+wiring on Metal1 to Metal4, or routes a new net whole, with every other net
+held as special wiring. The splice appends the branches to each net's kept
+wiring. The final views are written with no cell or fill change, and ``make
+metal-check`` and ``make metal-compare`` check the result against the spare
+base (Metal-only changes by branches, Checks). The sign-off configuration also
+holds the base layers (``base_layers``) of the spare base, lists the two used
+spare flops under ``except`` as new sinks of their clock trees, and holds
+every worst setup and hold slack, in each mode and at each corner, to at least
+zero and at most 5 ps below the spare base's.
