@@ -17,6 +17,16 @@ current targets with ``ECO=1``. Where the ECO changed a figure of this page,
 the section Release 1.3 gives it; every other figure holds for the ECO's
 layouts too.
 
+Release 1.4 adds ``STATUS`` bit 5, ``INPUT_HELD`` (see Status of the pixel
+input). Each grade first gets spare cells in the fill space of its release 1.3
+layout, levels ``venc_spare`` and ``venc_p60_spare``, and the bit is then
+built on those spares by a change of the metal and via masks alone, levels
+``venc_metal`` and ``venc_p60_metal``. The views of release 1.4 are those of
+the metal-only levels, in ``build/metal/handoff`` and
+``build/p60/metal/handoff`` under the file names below. They keep the outline,
+pins and taps of release 1.3, so you take release 1.4 by swapping the views.
+The section Release 1.4 gives what else changes for you.
+
 Figures marked *release-1.2-p60* are of the 1080p60 grade and come from its
 release 1.2 run (run record Release runs): ``make signoff GRADE=p60
 SIGNOFF_ARGS=--release`` from a clean checkout of commit ``8326e4b``, followed
@@ -149,6 +159,22 @@ The tap currents and the drop are those of release 1.2 to within 0.05 mA and
 0.01 mV. Chains 5 and 7 hold 1,067 flops each and the others 1,066, so the
 scan pattern for release 1.3 is one bit longer on those two chains (Scan).
 
+Release 1.4
+-----------
+
+Release 1.4 moves no cell of release 1.3 and changes no pin, tap or outline.
+Each grade gains 39 groups of spare cells where fill stood (see Spare cells),
+and ``INPUT_HELD`` uses 25 of those cells, joined by new wiring on Metal1 to
+Metal4. ``make handoff-check-grades ECO=metal`` compares the abstracts of both
+grades with each other and with release 1.3's. This page gives no figure of
+release 1.4's layouts yet, and those marked *release-1.3* are of the layouts
+that it was built on.
+
+The two spare flops that the bit uses join chains that held 1,066 flops,
+chains 3 and 4 in the 1080p50 grade and chains 4 and 6 in the 1080p60 grade.
+Four chains then hold 1,067 flops, so the scan pattern for release 1.4 is one
+bit longer on those two chains than for release 1.3 (Scan).
+
 Deliverables
 ------------
 
@@ -171,6 +197,8 @@ run record Hand-off views, Read-back).
    Parasitics     ``venc_slow.spef``, ``_typical``, ``_fast``       Sign-off's three RC corners
    Constraints    ``venc_func.sdc``, ``_shift``, ``_bist``          Every budget resolved to a number
    IR drop maps   ``runs/ir/`` (in the repository)                  One for each rail
+   Spare map      ``venc_spares.txt``                               From release 1.4, for information (Spare
+                                                                    cells)
    =============  ================================================  ================================================
 
 ``views.txt`` in the same folder names the layout and commit of the views and
@@ -415,6 +443,7 @@ cycle, where chain 5 passes to the ``clk`` tree. It adds no shift cycle.
 Release 1.3 adds one ``clk`` flop to chain 5 and one to chain 7, which then
 hold 1,067 flops each, and chain 5 holds 937 ``clk`` flops after its lockup
 latch. The other six chains keep 1,066.
+Release 1.4 adds one ``clk`` flop to two more chains (see Release 1.4).
 The chain lengths change with every new layout. Take them from the chain list
 that the layout build writes (``scan_chains.txt``) and from ``make scan-sim``.
 
@@ -460,6 +489,69 @@ Releases 1.0 to 1.2 lack the bit and read 0 there, so on them a 0 says
 nothing about the DMA. No register gives the release, so your driver must
 know from the chip which views it carries. Release 1.3 changes no pin, tap or
 outline, and a chip takes it by swapping the block's views.
+
+Status of the pixel input
+-------------------------
+
+From release 1.4, bit 5 of ``STATUS`` (``INPUT_HELD``, VENC interface,
+Registers) tells your driver that the channel held the frame-store reader
+back inside a frame. It is sticky and is set in every cycle in which the pixel
+input holds a beat back (``pix_tvalid`` high, ``pix_tready`` low) after the
+frame's first beat is taken and before its last. A wait at a frame boundary,
+for ``ENABLE`` or for the channel, does not set it, and neither does a hold
+for memory BIST.
+
+Poll ``STATUS`` at the frame rate and read the bit beside ``FIFO_FULL``:
+
+.. table::
+
+   =============  ==============  ============================================================
+   ``FIFO_FULL``  ``INPUT_HELD``  What held the reader back during the last interval
+   =============  ==============  ============================================================
+   0              0               Nothing inside a frame.
+   1              0               The DMA held the channel back, but the pipeline took up the
+                                  hold before it reached the input.
+   1              1               A DMA stall held the channel back long enough to stop the
+                                  input.
+   0              1               The channel itself, because the content coded slower than
+                                  one macroblock per 256 cycles (the power virus codes at
+                                  259.1), or, with ``FRAMING`` set, because it filled a
+                                  macroblock that ended early with ``pix_tlast``.
+   =============  ==============  ============================================================
+
+A hold behind a DMA stall sets both bits, because the FIFO holds the packer
+back before the input stops. A hold on slow content costs no real time at up
+to the power virus's rate (VENC channel specification, Power-virus rate), but
+your reader must buffer the beats that it could not send meanwhile.
+
+To clear the bit, write 0x20 to ``STATUS``. The other sticky bits are
+write-1-to-clear too, so write 0x10 to clear only ``FIFO_FULL``, 0x20 to
+clear only ``INPUT_HELD``, and 0x30 to clear both after you have read them.
+While the input is still held, the bit is set again at once. A core reset
+clears it, including the one that must follow memory BIST, and a fabric reset
+alone keeps it.
+
+Releases 1.0 to 1.3 lack the bit and read 0 there, so on them a 0 says
+nothing about the reader. As for ``FIFO_FULL``, your driver must know from the
+chip which views it carries.
+
+Spare cells
+-----------
+
+From release 1.4 each grade carries 39 groups of spare cells in its base
+layers (VENC channel specification, Spare cells and metal-only changes). The
+spares serve the block's own metal-only releases, which are made in this
+repository with their own sign-off and reach you as new views with the same
+outline, pins and taps. They are not meant for a change at the chip level.
+Your chip owns only TopMetal2 above the block, the abstract shows no pin of a
+spare, and the four channels share one GDS, so a chip-level edit would land
+in every copy, outside the block's sign-off.
+
+The map of the spares, ``venc_spares.txt`` in the hand-off folder, is handed
+off for information. It gives one spare a line with its instance, master,
+place (x and y in um in the block's coordinates), orientation and group. It
+lists the spares that release 1.4 uses as well as the unused ones, without
+telling them apart.
 
 Power
 -----
