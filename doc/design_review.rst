@@ -253,43 +253,43 @@ records of release 1.3. The five findings below were taken into the plan.
    ====  ==========================================  ========  ==========================================  ==========================================
    ID    Failing case                                Severity  Fix                                         Cover
    ====  ==========================================  ========  ==========================================  ==========================================
-   S1    The first plan's group (two scan flops,     Serious   One flop per group (17 cells, about         The routed floorplan check's two
-         about 272 um2) at 50 groups adds 13,600               210 um2), about 40 groups, placed densely   utilization figures on the spare base and
-         um2, which takes the 1080p60 grade from               only where changes fall. The 56% target     on the metal-only ECO of each grade
-         56.9% to about 57.6% and the 1080p50 grade            sized the outline from the function's
-         to about 57.3%, over the 57% at which the             cells, so the band stays on those, and
-         routed floorplan check fails, since it                the spares are reported beside it and
-         counts every cell but fill and decap. The             held to at most 0.5 points
-         plan's 800 cells did not match its own
+   S1    The first plan's group (two scan flops,     Serious   One flop per group (17 cells, 208.7 um2),   The routed floorplan check's two
+         about 272 um2) at 50 groups adds 13,600               39 groups, placed densely only where        utilization figures, ``make check-routed``
+         um2, which takes the 1080p60 grade from               changes fall. The 56% target sized the      with ``ECO=spare`` and with ``ECO=metal``
+         56.9% to about 57.6% and the 1080p50 grade            outline from the function's cells, so the   for each grade, and its three bad spare
+         to about 57.3%, over the 57% at which the             band stays on those, and the spares are     layouts in ``make check-spare-negative``
+         routed floorplan check fails, since it                reported beside it and held to at most 0.5
+         counts every cell but fill and decap. The             points (specification, Spare cells and
+         plan's 800 cells did not match its own                metal-only changes)
          group either (50 x 18 = 900)
-   S2    No shown way to route a metal-only change   Serious   A changed net keeps its wiring and gains    The spare base's run record (pin reach of
-         inside its own ``[frozen]`` table. Release            or loses a branch, shown first on a trial   every group) and the metal-only ECO's DEF
-         1.3 rerouted each changed net whole below             net of the spare base. A spare site is      comparison (wiring kept per changed net,
-         Metal5 (9 and 11 nets lost Metal5 wires,              taken only where a trial route reaches      Metal5 unchanged)
-         among them ``u_ahb.hx_wdata[4]`` and a                every pin of the group, outputs included,
-         clock leaf) and moved four and five new               with every other net held. A net that
-         cells whose pins lay under held Metal2.               cannot keep its Metal5 wire is listed
-         ``base_layers`` forbids the move, and the             under ``except`` with the reason
-         plan holds Metal5 whole
+   S2    No shown way to route a metal-only change   Serious   A changed net keeps its wiring and gains    The spare base stage's trial route (``make
+         inside its own ``[frozen]`` table. Release            or loses a branch, shown first on trial     final ECO=spare``), which reports the pins
+         1.3 rerouted each changed net whole below             changes of release 1.3's ECO layouts (run   and faults of each group and refuses a
+         Metal5 (9 and 11 nets lost Metal5 wires,              record Branch method trials on the ECO      group that it cannot reach, and ``make
+         among them ``u_ahb.hx_wdata[4]`` and a                layouts). A spare site is taken only where  metal-compare ECO=metal``, which fails a
+         clock leaf) and moved four and five new               a trial route reaches every pin of the      changed net whose kept wiring was rerouted
+         cells whose pins lay under held Metal2.               group, outputs included, with every other   and any removed Metal5 wiring
+         ``base_layers`` forbids the move, and the             net held. Metal5 is held whole, so no
+         plan holds Metal5 whole                               changed net may lose a Metal5 wire
    S3    The pixel input requests its clock only     Serious   The pixel input's request also takes the    ``+test=input_held``, which holds the
          for ``take | busy | (ready_next ^                     event's condition and the pending event,    input inside a frame with the pixel input
          pix_tready)``, so through a hold at a                 and the RTL patch is written so             otherwise idle and reads the bit in the
-         macroblock boundary inside a frame with no            (specification, Output FIFO and status)     hold, and ``make gating-check`` on the
-         window credit (a DMA stall) its gate stays                                                        patched RTL with that run
+         macroblock boundary inside a frame with no            (specification, Output FIFO and status)     hold, and ``make gating-check ECO=metal``,
+         window credit (a DMA stall) its gate stays                                                        which includes that run on the patched RTL
          shut. An event flop on its gated clock
          keeps 0, a driver polling in the stall
          reads ``INPUT_HELD`` 0 with ``FIFO_FULL``
          1, and a BIST entry during the hold loses
          the event
    S4    The floorplan check counts every            Serious   The check reads the map of the spares. An   The routed floorplan check and the scan
-         ``sg13g2_sdfrbpq_1`` and fails on a scan              unused spare flop is tied and outside the   shift simulation on the metal-only ECO of
-         flop in no chain, so the unused spare                 chains, and a used one must be on a chain.  each grade
-         flops fail it. Chain 5, which holds the               The bank's flop joins a chain of 1,066
-         register bank, holds 1,067 flops since                flops, or chain 5's boundary flop moves to
-         release 1.3, so a bank flop stitched                  its neighbour by a metal-only change of
-         beside its neighbour gives a spread of two            the scan nets
-   S5    The chip cannot use the block's spares.     Moderate  The spares serve the block's own            The integration notes' section on the
-         The abstract shows no spare pins, the chip            metal-only releases, made in this           spares
+         ``sg13g2_sdfrbpq_1`` and fails on a scan              unused spare flop is tied and outside the   shift simulation, ``make check-routed``
+         flop in no chain, so the unused spare                 chains, and a used one must be on a chain.  and ``make scan-sim`` with ``ECO=metal``,
+         flops fail it. Chain 5, which holds the               Each used spare flop joins a chain of       on the metal-only ECO of each grade
+         register bank, holds 1,067 flops since                1,066 flops ahead of a neighbour, and a
+         release 1.3, so a bank flop stitched                  chain takes one only while it holds the
+         beside its neighbour gives a spread of two            fewest flops
+   S5    The chip cannot use the block's spares.     Moderate  The spares serve the block's own            The integration notes' section Spare cells
+         The abstract shows no spare pins, the chip            metal-only releases, made in this
          owns only TopMetal2, and the four channels            repository with their own sign-off, and
          share one GDS, so a chip-level edit would             their map is handed off for information
          land in every copy outside the block's
