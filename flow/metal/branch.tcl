@@ -11,6 +11,7 @@ set branch_layers {Metal1 Metal2 Metal3 Metal4}
 # Read the routes: new pins, landing shapes and region of each branch, and the nets routed whole
 set branch_pins [dict create]
 set landings [dict create]
+set rejoins [dict create]
 set regions [dict create]
 set whole [dict create]
 set handle [open $::env(NET_LIST)]
@@ -20,20 +21,19 @@ while {[gets $handle line] >= 0} {
     switch [lindex $words 0] {
         branch {dict lappend branch_pins $name [lrange $words 2 3]}
         landing {dict lappend landings $name [lrange $words 2 6]}
+        rejoin {dict lappend rejoins $name [lrange $words 2 7]}
         guide {dict set regions $name [lrange $words 2 5]}
         whole {dict set whole $name 1}
     }
 }
 close $handle
 
-proc touches {box layer_name boxes} {
+proc touches {box boxes} {
     lassign $box layer x1 y1 x2 y2
-    if {[$layer getName] ne $layer_name} {
-        return 0
-    }
+    set layer_name [$layer getName]
     foreach other $boxes {
-        lassign $other ox1 oy1 ox2 oy2
-        if {$x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2} {
+        lassign $other other_layer ox1 oy1 ox2 oy2
+        if {$other_layer eq $layer_name && $x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2} {
             return 1
         }
     }
@@ -41,7 +41,7 @@ proc touches {box layer_name boxes} {
 }
 
 # Hold a routed net as special wiring, leaving out the shapes that touch the given landing boxes
-proc hold {net {landing_layer ""} {landing_boxes {}}} {
+proc hold {net {landing_boxes {}}} {
     set special [odb::dbSWire_create $net ROUTED]
     set shape [odb::new_dbShape]
     set shapes [odb::new_dbWireShapeItr]
@@ -49,7 +49,7 @@ proc hold {net {landing_layer ""} {landing_boxes {}}} {
     while {[$shapes next $shape]} {
         if {![$shape isVia]} {
             set box [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            if {![touches $box $landing_layer $landing_boxes]} {
+            if {![touches $box $landing_boxes]} {
                 odb::dbSBox_create $special {*}$box NONE
             }
             continue
@@ -64,7 +64,7 @@ proc hold {net {landing_layer ""} {landing_boxes {}}} {
         foreach via_box [$via getBoxes] {
             set box [list [$via_box getTechLayer] [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
                 [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
-            if {[touches $box $landing_layer $landing_boxes]} {
+            if {[touches $box $landing_boxes]} {
                 set split 1
             } else {
                 lappend boxes $box
@@ -84,10 +84,15 @@ proc hold {net {landing_layer ""} {landing_boxes {}}} {
 
 # Give each branch a net of its own from the new pins to a pin made of the old wiring on one layer. That
 # wiring is then the branch net's own metal, so the router may land anywhere on it. The rest of the old
-# wiring is held with the net's kept pins, as every other net is.
+# wiring is held with the net's kept pins, as every other net is. Kept pins that a cut left apart with wiring
+# of their own are reached the same way, by a pin made of that wiring.
 set scratch [dict create]
 set count 0
-dict for {name pins} $branch_pins {
+dict for {name net_landings} $landings {
+    set pins {}
+    if {[dict exists $branch_pins $name]} {
+        set pins [dict get $branch_pins $name]
+    }
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
         utl::error FLW 971 "Branch net $name is not in the design or has no wiring."
@@ -105,18 +110,27 @@ dict for {name pins} $branch_pins {
         $iterm connect $branch
     }
 
-    # Landing pin
-    set bterm [odb::dbBTerm_create $branch "metal_branch_$count"]
-    $bterm setIoType INOUT
-    set bpin [odb::dbBPin_create $bterm]
-    $bpin setPlacementStatus FIRM
-    set landing_boxes {}
-    foreach landing [dict get $landings $name] {
-        lassign $landing landing_layer x1 y1 x2 y2
-        odb::dbBox_create $bpin [$tech findLayer $landing_layer] $x1 $y1 $x2 $y2
-        lappend landing_boxes [list $x1 $y1 $x2 $y2]
+    # Landing pin, and one pin for each piece left apart
+    set groups [dict create 0 $net_landings]
+    if {[dict exists $rejoins $name]} {
+        foreach rejoin [dict get $rejoins $name] {
+            dict lappend groups [lindex $rejoin 0] [lrange $rejoin 1 end]
+        }
     }
-    hold $net $landing_layer $landing_boxes
+    set landing_boxes {}
+    dict for {index boxes} $groups {
+        set bterm [odb::dbBTerm_create $branch "metal_branch_${count}_$index"]
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus FIRM
+        foreach landing $boxes {
+            lassign $landing landing_layer x1 y1 x2 y2
+            odb::dbBox_create $bpin [$tech findLayer $landing_layer] $x1 $y1 $x2 $y2
+            lappend landing_boxes $landing
+        }
+    }
+    set landing_layer [lindex $net_landings 0 0]
+    hold $net $landing_boxes
 
     # Guides over the branch's region on every branch layer
     lassign [dict get $regions $name] x1 y1 x2 y2
@@ -125,8 +139,8 @@ dict for {name pins} $branch_pins {
         odb::dbGuide_create $branch $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
     }
     dict set scratch [$branch getName] $name
-    puts "Branch [$branch getName] of $name: [llength $pins] new pins, lands on $landing_layer\
-        ([llength $landing_boxes] shapes), region $x1 $y1 $x2 $y2"
+    puts "Branch [$branch getName] of $name: [llength $pins] new pins, [expr {[dict size $groups] - 1}] pieces\
+        to rejoin, lands on $landing_layer ([llength $landing_boxes] shapes), region $x1 $y1 $x2 $y2"
 }
 
 # Hold every other net, so that the router cannot move it

@@ -112,6 +112,57 @@ def prune(elements, kept_shapes, lost_shapes, technology):
     return kept, removed, overhangs
 
 
+def cut(elements, kept_shapes, lost_shapes, technology):
+    """Kept and cut elements, once every piece that touches a lost pin is gone with the pieces that then lead
+    nowhere.
+
+    A piece that touches a lost pin cannot stay even where it also serves kept pins, because it would short the
+    net to the pin's new net. The wires and vias behind it that now end in nothing go with it, as in the prune.
+    """
+    touching = [element for element in elements
+                if shapes_touch(conducting(element.shapes, technology), lost_shapes)]
+    if not touching:
+        return elements, [], []
+    keys = {element.key for element in touching}
+    rest = [element for element in elements if element.key not in keys]
+    cut_shapes = [shape for element in touching for shape in conducting(element.shapes, technology)]
+    kept, removed, overhangs = prune(rest, kept_shapes, cut_shapes, technology)
+    return kept, touching + removed, overhangs
+
+
+def pin_groups(design, elements, pins):
+    """Groups of pins that the wiring joins, each with the indices of its elements; wiring that joins no pin is
+    left out."""
+    nodes = [design.pin_shapes(*pin) for pin in pins] + \
+        [conducting(element.shapes, design.technology) for element in elements]
+    groups = []
+    for group in connected_groups(nodes):
+        members = [pins[index] for index in group if index < len(pins)]
+        if members:
+            groups.append((members, [index - len(pins) for index in group if index >= len(pins)]))
+    return groups
+
+
+def tree_pins(design, elements, pins):
+    """Pins on the net's remaining tree, the one that holds its driver or else the most pins, and the pins that
+    the wiring no longer joins to it."""
+    groups = pin_groups(design, elements, pins)
+    if len(groups) < 2:
+        return pins, []
+
+    def drives(group):
+        for instance, pin in group[0]:
+            if instance == "PIN":
+                continue
+            master = design.place(instance)[0]
+            if design.technology.macros[master]["directions"].get(pin) == "OUTPUT":
+                return True
+        return False
+
+    tree = max(groups, key=lambda group: (drives(group), len(group[1]) > 0, len(group[0])))
+    return tree[0], [pin for group in groups if group is not tree for pin in group[0]]
+
+
 def slivers(patch, kept, width):
     """True where a part of the patch outside the kept metal is narrower than the width and has no kept metal
     along either of its long sides."""
@@ -186,11 +237,9 @@ def stub(piece, wire, missing):
     return (x1, start), (0, 0, x2 - x1, end - start)
 
 
-def landing(design, elements, kept_pins, gained_pins):
-    """Layer, shapes and routing region of the wiring, joined on one layer of Metal2 to Metal4, whose wires lie
-    nearest the new pins; None if every such piece touches a pin or has no wire."""
-    kept_shapes = [shape for pin in kept_pins for shape in design.pin_shapes(*pin)]
-    gained_shapes = [design.pin_shapes(*pin) for pin in gained_pins]
+def landing(elements, kept_shapes, targets):
+    """Layer, shapes and reach points of the wiring, joined on one layer of Metal2 to Metal4, whose wires lie
+    nearest the targets (lists of shapes); None if every such piece touches a pin or has no wire."""
     best = None
     for layer in LANDING_LAYERS:
         shapes = [(shape, element.kind == "wire") for element in elements for shape in element.shapes
@@ -199,20 +248,20 @@ def landing(design, elements, kept_pins, gained_pins):
             component = [shapes[index][0] for index in group]
             wires = [shapes[index][0] for index in group if shapes[index][1]]
             if not wires or shapes_touch(component, kept_shapes) or \
-                    any(shapes_touch(component, pin) for pin in gained_shapes):
+                    any(shapes_touch(component, target) for target in targets):
                 continue
-            reach = [min((gap(shape, pin_shape), nearest_point(shape, pin_shape)) for shape in wires
-                         for pin_shape in pin) for pin in gained_shapes]
+            reach = [min((gap(shape, target_shape), nearest_point(shape, target_shape)) for shape in wires
+                         for target_shape in target) for target in targets]
             cost = sum(distance for distance, _ in reach)
             if best is None or cost < best[0]:
                 best = (cost, layer, component, [point for _, point in reach])
-    if best is None:
-        return None
-    _, layer, component, points = best
-    boxes = [shape[1:] for pin in gained_shapes for shape in pin] + [point + point for point in points]
-    region = (min(box[0] for box in boxes) - GUIDE_MARGIN, min(box[1] for box in boxes) - GUIDE_MARGIN,
-              max(box[2] for box in boxes) + GUIDE_MARGIN, max(box[3] for box in boxes) + GUIDE_MARGIN)
-    return layer, component, region
+    return None if best is None else best[1:]
+
+
+def region(boxes):
+    """Routing region of a branch: the boxes and points it joins, with the guide margin."""
+    return (min(box[0] for box in boxes) - GUIDE_MARGIN, min(box[1] for box in boxes) - GUIDE_MARGIN,
+            max(box[2] for box in boxes) + GUIDE_MARGIN, max(box[3] for box in boxes) + GUIDE_MARGIN)
 
 
 def nearest_point(shape, other):
@@ -249,6 +298,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--nets", required=True, help="route list: new pins, landing and region of each branch, "
                                                       "and the nets to route whole")
+    parser.add_argument("--cuts", help="list of the pieces cut back because they touched a pin that left the net")
     args = parser.parse_args()
 
     lefs = args.lef or os.environ.get("LEFS", "").split()
@@ -279,17 +329,41 @@ def main():
     # Prune each net that lost pins, and plan a branch for each net that gained pins
     rows = []
     routes = []
+    cut_lines = []
     for name, change in changes.items():
         elements = [] if change["new"] else start_design.elements(name)
-        kept, removed, overhangs, patches = elements, [], [], []
+        kept, removed, overhangs, patches, cut_pieces, loose = elements, [], [], [], [], []
+        rejoined, apart = [], []
         if change["lost"] and elements:
             kept_shapes = [shape for pin in change["kept"] for shape in start_design.pin_shapes(*pin)]
             lost_shapes = [shape for pin in change["lost"] for shape in start_design.pin_shapes(*pin)]
             kept, removed, overhangs = prune(elements, kept_shapes, lost_shapes, technology)
+
+            # Cut back the kept wiring that still touches a lost pin
+            kept, cut_pieces, cut_overhangs = cut(kept, kept_shapes, lost_shapes, technology)
+            overhangs += cut_overhangs
+            if cut_pieces:
+                groups = pin_groups(start_design, kept, change["kept"])
+                joined_indices = {index for _, indices in groups for index in indices}
+                loose = [element for index, element in enumerate(kept) if index not in joined_indices]
+                tree, off = tree_pins(start_design, kept, change["kept"])
+                apart = [(pins, [kept[index] for index in indices]) for pins, indices in groups
+                         if pins[0] not in tree]
+                rejoined = [pin for pins, _ in apart for pin in pins]
+                kept = [element for index, element in enumerate(kept) if index in joined_indices]
+                for element in cut_pieces:
+                    touched = [f"{instance}/{pin}" for instance, pin in change["lost"]
+                               if shapes_touch(conducting(element.shapes, technology),
+                                               start_design.pin_shapes(instance, pin))]
+                    cut_lines.append(f"{name} {element.kind} {'+'.join(touched) or 'behind_the_cut'} "
+                                     f"{element.text}\n")
+                for element in loose:
+                    cut_lines.append(f"{name} {element.kind} left_without_pin {element.text}\n")
+            removed += cut_pieces + loose
             patches = area_patches(kept, removed, start_design.reader)
             for element in overhangs:
                 faults.append(f"{name}: the wire {element} leads to a lost pin and carries other wiring")
-            if not pins_joined(start_design, kept, change["kept"]):
+            if not pins_joined(start_design, kept, [pin for pin in change["kept"] if pin not in rejoined]):
                 faults.append(f"{name}: the pruned wiring no longer joins the pins that the net keeps")
             if any(shapes_touch(lost_shapes, element.shapes) for element in kept):
                 faults.append(f"{name}: the pruned wiring still touches a pin that left the net")
@@ -297,35 +371,66 @@ def main():
             statement = target_design.statement(name)
             target.nets[name] = net_text(statement.head, kept + patches, statement.tail)
 
+        # Join the new pins and every kept pin that the cut left apart to the remaining tree
         route = "none"
-        if change["gained"] and len(change["kept"]) + len(change["gained"]) > 1:
+        bare = [pins[0] for pins, wiring in apart if not wiring]
+        gained = change["gained"] + bare
+        if (gained or apart) and len(change["kept"]) + len(change["gained"]) > 1:
             if not kept:
                 route = "whole"
                 routes.append(f"whole {name}\n")
             else:
-                place = landing(start_design, kept, change["kept"], change["gained"])
+                kept_shapes = [shape for pin in change["kept"] for shape in start_design.pin_shapes(*pin)]
+                tree_elements = [element for element in kept if not any(element in wiring for _, wiring in apart)]
+                tree_shapes = [shape for element in tree_elements for shape in element.shapes]
+                targets = [start_design.pin_shapes(*pin) for pin in gained]
+                boxes = [shape[1:] for target in targets for shape in target]
+                far = []
+                for pins, wiring in apart:
+                    if not wiring:
+                        continue
+                    place = landing(wiring, kept_shapes, [tree_shapes])
+                    if place is None:
+                        faults.append(f"{name}: the wiring of {pins[0][0]}/{pins[0][1]} and {len(pins) - 1} more "
+                                      f"kept pins, cut off by the cut, has no Metal2 to Metal4 wire away from pins")
+                        continue
+                    far.append(place)
+                    targets.append(place[1])
+                    boxes += [point + point for point in place[2]]
+                place = landing(tree_elements, kept_shapes, targets)
                 if place is None:
                     faults.append(f"{name}: no wire of Metal2 to Metal4 away from its pins can take the branch")
                 else:
-                    layer, component, region = place
-                    route = f"branch on {layer}"
-                    routes += [f"branch {name} {instance} {pin}\n" for instance, pin in change["gained"]]
+                    layer, component, points = place
+                    boxes += [point + point for point in points]
+                    route = f"branch on {layer}" + (f" rejoining {len(rejoined)} pins" if rejoined else "")
+                    routes += [f"branch {name} {instance} {pin}\n" for instance, pin in gained]
                     routes += [f"landing {name} {layer} {' '.join(map(str, shape[1:]))}\n" for shape in component]
-                    routes.append(f"guide {name} {' '.join(map(str, region))}\n")
-        rows.append((name, change, elements, removed, kept, patches, route))
+                    for index, (far_layer, far_component, _) in enumerate(far, 1):
+                        routes += [f"rejoin {name} {index} {far_layer} {' '.join(map(str, shape[1:]))}\n"
+                                   for shape in far_component]
+                    routes.append(f"guide {name} {' '.join(map(str, region(boxes)))}\n")
+        rows.append((name, change, elements, removed, kept, patches, route, cut_pieces + loose, rejoined))
 
     # Report per net
     with open(args.report, "w") as handle:
         handle.write("net pins_lost pins_gained pins_kept elements removed_wires removed_vias removed_patches kept "
-                     "area_patches route\n")
-        for name, change, elements, removed, kept, patches, route in rows:
+                     "area_patches cut_wires cut_vias cut_patches pins_rejoined route\n")
+        for name, change, elements, removed, kept, patches, route, cut_pieces, rejoined in rows:
             kinds = [sum(1 for element in removed if element.kind == kind) for kind in ("wire", "via", "patch")]
+            cuts = [sum(1 for element in cut_pieces if element.kind == kind) for kind in ("wire", "via", "patch")]
             handle.write(f"{name} {len(change['lost'])} {len(change['gained'])} {len(change['kept'])} "
                          f"{len(elements)} {kinds[0]} {kinds[1]} {kinds[2]} {len(kept)} {len(patches)} "
-                         f"{route.replace(' ', '_')}\n")
+                         f"{cuts[0]} {cuts[1]} {cuts[2]} {len(rejoined)} {route.replace(' ', '_')}\n")
             print(f"  {name}: lost {len(change['lost'])}, gained {len(change['gained'])} pins; "
                   f"removed {kinds[0]} wires, {kinds[1]} vias, {kinds[2]} patches; kept {len(kept)} of "
                   f"{len(elements)}; {len(patches)} area patches; route {route}")
+            if cut_pieces:
+                print(f"    cut back {cuts[0]} wires, {cuts[1]} vias, {cuts[2]} patches that touched a lost pin or "
+                      f"led on from one; rejoins {', '.join(f'{instance}/{pin}' for instance, pin in rejoined)}")
+    if args.cuts:
+        with open(args.cuts, "w") as handle:
+            handle.write("net kind reason element\n" + "".join(cut_lines))
     if faults:
         for fault in faults:
             print(f"  {fault}")

@@ -42,7 +42,7 @@ def main():
         words = line.split()
         if words and words[0] == "whole":
             sources[words[1]] = words[1]
-    branched = {line.split()[1] for line in open(args.routes) if line.startswith("branch ")}
+    branched = {line.split()[1] for line in open(args.routes) if line.startswith("landing ")}
     missing = sorted(branched - set(sources))
     if missing:
         sys.exit(f"SPLICE FAIL: the session made no branch net for {len(missing)} nets, as {missing[0]}")
