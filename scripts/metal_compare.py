@@ -115,12 +115,22 @@ def main():
         lost_pins = sorted(pins_before - pins_after)
         net_faults = []
 
-        # Old wiring still joins the pins that the net kept
+        # Old wiring still joins the pins that the net kept, but where a piece that touched a lost pin was cut
+        lost_pin_shapes = [shape for pin in lost_pins for shape in start_design.pin_shapes(*pin)]
+        touching = [element for element in old
+                    if shapes_touch(conducting(element.shapes, technology), lost_pin_shapes)]
+        rejoined = 0
         if len(kept_pins) > 1:
             groups, _ = joined(start_design, kept, kept_pins)
             if len(groups) > 1:
-                net_faults.append(f"its kept wiring no longer joins its {len(kept_pins)} kept pins "
-                                  f"({len(groups)} groups), so it was rerouted")
+                touching_keys = {element.key for element in touching}
+                allowed, _ = joined(start_design, [element for element in old if element.key not in touching_keys],
+                                    kept_pins)
+                if {frozenset(group) for group in groups} != {frozenset(group) for group in allowed}:
+                    net_faults.append(f"its kept wiring no longer joins its {len(kept_pins)} kept pins "
+                                      f"({len(groups)} groups, {len(allowed)} once the pieces on lost pins are "
+                                      f"cut), so it was rerouted")
+                rejoined = len(groups) - 1
 
         # Removed wiring served only lost pins
         if lost_wiring:
@@ -153,19 +163,20 @@ def main():
         added_kinds = collections.Counter(element.kind for element in gained_wiring)
         metal5 = sum(1 for element in kept if layers_of(element) & HELD_LAYERS)
         result = "FAIL" if net_faults else "new" if name not in start.nets else \
-            "removed" if name not in final.nets else "branch" if pins_after - pins_before else "pruned"
+            "removed" if name not in final.nets else "branch" if pins_after - pins_before or rejoined else "pruned"
         rows.append((name, len(lost_pins), len(pins_after - pins_before), len(old), len(kept), kinds,
-                     added_kinds, metal5, result, net_faults))
+                     added_kinds, metal5, rejoined, result, net_faults))
         faults += [f"{name}: {fault}" for fault in net_faults]
 
     # Figures of each changed net
     header = ("net", "pins_lost", "pins_gained", "elements_before", "kept", "removed_wires", "removed_vias",
-              "removed_patches", "added_wires", "added_vias", "added_patches", "metal5_kept", "result")
+              "removed_patches", "added_wires", "added_vias", "added_patches", "metal5_kept", "groups_rejoined",
+              "result")
     lines = [" ".join(header)]
-    for name, lost, gained, before, kept, kinds, added_kinds, metal5, result, _ in rows:
+    for name, lost, gained, before, kept, kinds, added_kinds, metal5, rejoined, result, _ in rows:
         lines.append(" ".join(str(value) for value in (
             name, lost, gained, before, kept, kinds["wire"], kinds["via"], kinds["patch"],
-            added_kinds["wire"], added_kinds["via"], added_kinds["patch"], metal5, result)))
+            added_kinds["wire"], added_kinds["via"], added_kinds["patch"], metal5, rejoined, result)))
     print("\n".join(lines))
     if args.report:
         with open(args.report, "w") as handle:
