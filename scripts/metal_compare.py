@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "metal"))
 from def_geometry import (DefFile, Design, NetStatement, Technology, component_place,  # noqa: E402
-                          conducting, connected_groups, shapes_touch)
+                          conducting, connected_groups, on_pins, shapes_touch)
 
 BRANCH_LAYERS = {"Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"}
 HELD_LAYERS = {"Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"}
@@ -115,10 +115,9 @@ def main():
         lost_pins = sorted(pins_before - pins_after)
         net_faults = []
 
-        # Old wiring still joins the pins that the net kept, but where a piece that touched a lost pin was cut
+        # Old wiring still joins the pins that the net kept, but where a piece on or over a lost pin was cut
         lost_pin_shapes = [shape for pin in lost_pins for shape in start_design.pin_shapes(*pin)]
-        touching = [element for element in old
-                    if shapes_touch(conducting(element.shapes, technology), lost_pin_shapes)]
+        touching = [element for element in old if on_pins(element, lost_pin_shapes, technology)]
         rejoined = 0
         if len(kept_pins) > 1:
             groups, _ = joined(start_design, kept, kept_pins)
@@ -126,7 +125,7 @@ def main():
                 touching_keys = {element.key for element in touching}
                 allowed, _ = joined(start_design, [element for element in old if element.key not in touching_keys],
                                     kept_pins)
-                if {frozenset(group) for group in groups} != {frozenset(group) for group in allowed}:
+                if any(not any(set(group) <= set(kept_group) for kept_group in groups) for group in allowed):
                     net_faults.append(f"its kept wiring no longer joins its {len(kept_pins)} kept pins "
                                       f"({len(groups)} groups, {len(allowed)} once the pieces on lost pins are "
                                       f"cut), so it was rerouted")

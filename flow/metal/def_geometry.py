@@ -647,6 +647,33 @@ def covered(shape, shapes):
     return True
 
 
+def lifted(shapes, technology):
+    """Pin shapes together with their outline on the routing layer just above, where a wire over a pin takes
+    its access."""
+    routing = technology.routing
+    above = [(routing[routing.index(shape[0]) + 1], *shape[1:]) for shape in shapes
+             if shape[0] in routing and routing.index(shape[0]) + 1 < len(routing)]
+    return list(shapes) + above
+
+
+def overlaps(first, second):
+    """Two shapes of one layer that share area."""
+    return first[0] == second[0] and min(first[3], second[3]) > max(first[1], second[1]) and \
+        min(first[4], second[4]) > max(first[2], second[2])
+
+
+def on_pins(element, pin_shapes, technology, covering=True):
+    """True when a wire, via or patch touches one of the pin shapes, or with covering set, covers one on the
+    layer just above."""
+    shapes = conducting(element.shapes, technology)
+    if shapes_touch(shapes, pin_shapes):
+        return True
+    if not covering:
+        return False
+    over = lifted(pin_shapes, technology)[len(pin_shapes):]
+    return any(overlaps(shape, pin) for shape in shapes for pin in over)
+
+
 def conducting(shapes, technology):
     """The routing-layer shapes of a list; cuts join a via's layers within one element."""
     return [shape for shape in shapes if technology.layers[shape[0]]["type"] == "ROUTING"]

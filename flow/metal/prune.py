@@ -7,9 +7,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from def_geometry import (DefFile, Design, NetStatement, Technology, component_place,  # noqa: E402
-                          conducting, connected_groups, connected_pairs, net_text, shapes_touch, union_area)
+                          conducting, connected_groups, connected_pairs, net_text, on_pins, shapes_touch,
+                          union_area)
 
 LANDING_LAYERS = ("Metal2", "Metal3", "Metal4")
+TIE_LAYERS = ("Metal1", "Via1", "Metal2")
 GUIDE_MARGIN = 6000
 GRID = 5
 
@@ -112,15 +114,16 @@ def prune(elements, kept_shapes, lost_shapes, technology):
     return kept, removed, overhangs
 
 
-def cut(elements, kept_shapes, lost_shapes, technology):
-    """Kept and cut elements, once every piece that touches a lost pin is gone with the pieces that then lead
-    nowhere.
+def cut(elements, kept_shapes, lost_shapes, technology, covering):
+    """Kept and cut elements, once every piece on a lost pin, or also over one, is gone with the pieces that
+    then lead nowhere.
 
     A piece that touches a lost pin cannot stay even where it also serves kept pins, because it would short the
-    net to the pin's new net. The wires and vias behind it that now end in nothing go with it, as in the prune.
+    net to the pin's new net. A wire on the layer just above a lost pin covers the pin's access, where the new
+    net's via would short it, so it goes as well when covering is set. The wires and vias behind the cut that
+    now end in nothing go with it, as in the prune.
     """
-    touching = [element for element in elements
-                if shapes_touch(conducting(element.shapes, technology), lost_shapes)]
+    touching = [element for element in elements if on_pins(element, lost_shapes, technology, covering)]
     if not touching:
         return elements, [], []
     keys = {element.key for element in touching}
@@ -144,8 +147,8 @@ def pin_groups(design, elements, pins):
 
 
 def tree_pins(design, elements, pins):
-    """Pins on the net's remaining tree, the one that holds its driver or else the most pins, and the pins that
-    the wiring no longer joins to it."""
+    """Pins on the net's remaining tree, the wired group that holds its driver or else the most pins, and the
+    pins that the wiring no longer joins to it."""
     groups = pin_groups(design, elements, pins)
     if len(groups) < 2:
         return pins, []
@@ -159,7 +162,7 @@ def tree_pins(design, elements, pins):
                 return True
         return False
 
-    tree = max(groups, key=lambda group: (drives(group), len(group[1]) > 0, len(group[0])))
+    tree = max(groups, key=lambda group: (len(group[1]) > 0, drives(group), len(group[0])))
     return tree[0], [pin for group in groups if group is not tree for pin in group[0]]
 
 
@@ -339,22 +342,27 @@ def main():
             lost_shapes = [shape for pin in change["lost"] for shape in start_design.pin_shapes(*pin)]
             kept, removed, overhangs = prune(elements, kept_shapes, lost_shapes, technology)
 
-            # Cut back the kept wiring that still touches a lost pin
-            kept, cut_pieces, cut_overhangs = cut(kept, kept_shapes, lost_shapes, technology)
+            # Cut back the kept wiring on lost pins, and over them on a net of Metal1 and Metal2 alone
+            pruned = kept
+            low = all(shape[0] in TIE_LAYERS for element in pruned for shape in element.shapes)
+            for covering in (True, False) if low else (False,):
+                kept, cut_pieces, cut_overhangs = cut(pruned, kept_shapes, lost_shapes, technology, covering)
+                groups = pin_groups(start_design, kept, change["kept"])
+                tree, _ = tree_pins(start_design, kept, change["kept"])
+                tree_elements = [kept[index] for pins, indices in groups if pins[0] in tree for index in indices]
+                if not covering or landing(tree_elements, kept_shapes, [[(None, 0, 0, 0, 0)]]):
+                    break
             overhangs += cut_overhangs
             if cut_pieces:
-                groups = pin_groups(start_design, kept, change["kept"])
                 joined_indices = {index for _, indices in groups for index in indices}
                 loose = [element for index, element in enumerate(kept) if index not in joined_indices]
-                tree, off = tree_pins(start_design, kept, change["kept"])
                 apart = [(pins, [kept[index] for index in indices]) for pins, indices in groups
                          if pins[0] not in tree]
                 rejoined = [pin for pins, _ in apart for pin in pins]
                 kept = [element for index, element in enumerate(kept) if index in joined_indices]
                 for element in cut_pieces:
                     touched = [f"{instance}/{pin}" for instance, pin in change["lost"]
-                               if shapes_touch(conducting(element.shapes, technology),
-                                               start_design.pin_shapes(instance, pin))]
+                               if on_pins(element, start_design.pin_shapes(instance, pin), technology, True)]
                     cut_lines.append(f"{name} {element.kind} {'+'.join(touched) or 'behind_the_cut'} "
                                      f"{element.text}\n")
                 for element in loose:
@@ -365,7 +373,7 @@ def main():
                 faults.append(f"{name}: the wire {element} leads to a lost pin and carries other wiring")
             if not pins_joined(start_design, kept, [pin for pin in change["kept"] if pin not in rejoined]):
                 faults.append(f"{name}: the pruned wiring no longer joins the pins that the net keeps")
-            if any(shapes_touch(lost_shapes, element.shapes) for element in kept):
+            if any(on_pins(element, lost_shapes, technology, False) for element in kept):
                 faults.append(f"{name}: the pruned wiring still touches a pin that left the net")
         if not change["gone"]:
             statement = target_design.statement(name)
