@@ -43,8 +43,22 @@ lost pin but also carries other wiring along its length stops the step, since
 it would have to be cut. Patches beside removed pieces go when they would stand
 out as slivers. Where a kept via stack loses the wire that gave its pad the
 least area of the layer, a patch inside the removed wire's footprint gives it
-back. The step then checks that the kept wiring still joins every kept pin and
-no longer touches a pin that left.
+back.
+
+A tie net of a spare group often runs its Metal1 and Metal2 wiring through
+or over several input pins of the group, so a piece that serves kept pins can
+still touch or cover a pin that moved to a function net. Such a piece would
+short the two nets, or take the new net's access to its pin, and it is cut:
+every kept wire, via or patch that touches a lost pin, or covers one on the
+layer just above, is removed, with the wires and vias behind it that then
+lead nowhere. The kept pins that the cut leaves apart from the net's remaining
+tree (its largest wired group, the one with the driver first) are joined again
+by the branch route. A bare pin becomes a new pin of the branch, and a group of
+pins with wiring of its own gets a second landing on that wiring. The pieces
+cut for this reason are listed with the lost pin they touched (``--cuts``),
+and the report gives per net the wires, vias and patches cut and the pins
+rejoined. The step then checks that the kept wiring joins every pin on the
+tree and no longer touches or covers a pin that left.
 
 Branch route. For each net that gained pins, the prune step picks a landing:
 the piece of the net's own wiring on one layer of Metal2 to Metal4, joined on
@@ -89,8 +103,9 @@ The comparison fails when any of these holds:
 - a cell or fill cell was added, removed, moved or resized;
 - the special nets, pins, outline, rows, tracks or vias differ;
 - a net whose pins did not change has other wiring;
-- a changed net's kept wiring no longer joins the pins it kept, so it was
-  rerouted, or it lost wiring that reached none of its lost pins;
+- a changed net's kept wiring splits the pins it kept into more groups than
+  the removal of its pieces on or over lost pins does, so it was rerouted, or
+  it lost wiring that reached none of its lost pins;
 - new wiring lies above Metal4, or Metal5 or Via4 wiring was removed;
 - a changed net's wiring leaves its pins in more than one group, leaves a piece
   afloat, or still touches a pin that left it.

@@ -128,3 +128,94 @@ above are those of the router's antenna check. A branch session of
 found three antenna violations, on branches that the check of the spliced
 layout passes, and routed two of them again on other layers, so the cure stays
 off.
+
+The release 1.4 change on the spare bases
+=========================================
+
+The branch method then ran on the real change of both grades: start
+``spare/final/venc.def`` of each grade's spare base (MD5 ``e201ccdd`` and
+``8ccd9a14``) and the target DEFs written by ``flow/metal/map.tcl`` from
+``map_p50.txt`` and ``map_p60.txt`` (MD5 ``15fb2ac9`` and ``7251b1db``). The
+first prune refused both: the tie-low nets of spare groups 3 and 10 (1080p50),
+and 10, 35 and 36 (1080p60) kept wiring that touched a pin that had moved to a
+function net. The prune step now cuts such wiring back and rejoins the pins it
+leaves apart (see Metal-only changes by branches). The runs are from commit
+``3136e02``, each step by hand, with 2 routing threads per grade and both
+grades at once::
+
+   python3 flow/metal/prune.py $START $TARGET --out $WORK/pruned.def --report $WORK/prune.txt \
+       --nets $WORK/routes.txt --cuts $WORK/cuts.txt
+   IN_DEF=$WORK/pruned.def NET_LIST=$WORK/routes.txt OUT_DEF=$WORK/branched.def \
+       BRANCH_LIST=$WORK/branches.txt DRC_REPORT=$WORK/branch_drc.rpt \
+       laypnr -exit -no_init -threads 2 flow/metal/branch.tcl
+   python3 flow/metal/splice.py $WORK/pruned.def $WORK/branched.def --routes $WORK/routes.txt \
+       --branches $WORK/branches.txt --out $WORK/final.def
+   IN_DEF=$WORK/final.def NET_LIST=$WORK/prune.txt DRC_REPORT=$WORK/check_drc.rpt \
+       laypnr -exit -no_init -threads 2 flow/metal/check.tcl
+   python3 scripts/metal_compare.py --start $START --final $WORK/final.def --report $WORK/compare.txt
+
+with ``LEFS`` set as in the Makefile.
+
+.. table:: Results (``compare.txt`` and ``check.log`` of each run)
+
+   ========  =======  ================  ================  ======  ========  ======  =====  =======  ======  ========
+   Grade     Nets     Elements removed  Elements added    Metal5  Groups    Route   Wiring Rule     Antenna Compare
+             changed  (w, v, p)         (w, v, p)         kept    rejoined  (s)     faults viol.    viol.
+   ========  =======  ================  ================  ======  ========  ======  =====  =======  ======  ========
+   1080p50   48       95, 56, 4         341, 283, 73      82      13        8       9      1        1       PASS
+   1080p60   47       67, 55, 6         353, 299, 85      19      10        373     12     17       0       PASS
+   ========  =======  ================  ================  ======  ========  ======  =====  =======  ======  ========
+
+Neither result is clean. The start layouts give 1 and 2 wiring faults (loops
+of ``spare_g09_lo``, ``spare_g10_lo`` and ``spare_g11_lo`` on Metal1) and no
+rule or antenna violation.
+
+.. table:: Nets with pieces cut, 1080p50 (``prune.txt``)
+
+   ================  ==========  ===============  ==============
+   Net               Lost pins   Cut (w, v, p)    Pins rejoined
+   ================  ==========  ===============  ==============
+   ``spare_g03_lo``  12          17, 5, 0         11
+   ``spare_g05_lo``  1           5, 0, 0          11
+   ``spare_g06_lo``  5           5, 0, 0          9
+   ``spare_g10_lo``  20          25, 1, 0         5
+   ``spare_g34_lo``  4           6, 2, 0          2
+   ``spare_g35_lo``  2           5, 0, 0          12
+   ``spare_g36_lo``  2           2, 0, 0          6
+   ================  ==========  ===============  ==============
+
+Cutting only what touched a lost pin cleared the prune faults, but the
+1080p50 branch session then left 15 markers with other nets (a new pin under
+held Metal2 of its old tie net, such as ``spare_g34_buf0/A`` of
+``input_held_refused`` and ``spare_g03_flop/CLK`` of the clock leaf, and
+crowded branches on neighbouring pins of ``spare_g06_mux``,
+``spare_g10_mux`` and ``spare_g10_flop``). With the Metal2 over lost pins cut
+as well, that session had none and took 8 s.
+
+Failed or not checked
+---------------------
+
+1080p50: the 9 wiring faults are the start's loop and 8 dead ends of
+``net12135``, whose lost pin ``u_cg_pixel.u_cell/GATE`` was reached by a stub
+of Metal3, Metal4 and Metal5. The prune keeps it, because a 60 nm Metal3 wire
+lies inside the pads of its vias, and the stub also leaves the one rule
+violation (least area on Metal3 at 1163.36, 792.02). The antenna violation is
+on ``_002961_``. Its branch to ``spare_g03_nand1/B`` lands about 300 um away
+on Metal4, and the cumulative ratio at ``_041430_/C`` becomes 202.5 against
+200. A spare diode on that net, or a nearer spare, would cure it.
+
+1080p60: all 15 markers of the branch session, and the 17 rule violations
+that they leave, lie in spare group 10 (x 1770 to 1783 um, y 644 to 656 um).
+Cutting the Metal2 that covers the 20 lost pins of ``spare_g10_lo`` leaves its
+tree no wire to land on, so the step falls back to cutting only what touches,
+and the held Metal2 still covers ``spare_g10_flop/D`` (``input_held_next``),
+``spare_g10_oai/B1`` (``input_held_read_n``) and ``spare_g10_mux/A0``
+(``u_cg_regs.enable``). Branches of other nets to neighbouring pins crowd the
+same cells (``spare_g10_flop`` SCE and SCD, ``spare_g10_mux`` A1 and S), and
+three Metal1 branches lie too close to the VDD and VSS rails. The wiring
+faults are the start's loops, 2 dead ends of ``spare_g10_lo`` and a loop on
+its Metal3 there, and 8 dead ends of ``u_cg_regs.enable``, a stub of the same
+kind as ``net12135``'s. The session took 373 s.
+
+No run timed the changed nets or ran sign-off, and the runs were not repeated
+to show the same DEFs.
