@@ -158,13 +158,13 @@ with ``LEFS`` set as in the Makefile.
 
 .. table:: Results (``compare.txt`` and ``check.log`` of each run)
 
-   ========  =======  ================  ================  ======  ========  ======  =====  =======  ======  ========
-   Grade     Nets     Elements removed  Elements added    Metal5  Groups    Route   Wiring Rule     Antenna Compare
-             changed  (w, v, p)         (w, v, p)         kept    rejoined  (s)     faults viol.    viol.
-   ========  =======  ================  ================  ======  ========  ======  =====  =======  ======  ========
-   1080p50   48       95, 56, 4         341, 283, 73      82      13        8       9      1        1       PASS
-   1080p60   47       67, 55, 6         353, 299, 85      19      10        373     12     17       0       PASS
-   ========  =======  ================  ================  ======  ========  ======  =====  =======  ======  ========
+   ========  =======  ================  ================  ======  ========  =====  ======  =====  =======  =======
+   Grade     Nets     Elements removed  Elements added    Metal5  Groups    Route  Wiring  Rule   Antenna  Compare
+             changed  (w, v, p)         (w, v, p)         kept    rejoined  (s)    faults  viol.  viol.
+   ========  =======  ================  ================  ======  ========  =====  ======  =====  =======  =======
+   1080p50   48       95, 56, 4         341, 283, 73      82      13        8      9       1      1        PASS
+   1080p60   47       67, 55, 6         353, 299, 85      19      10        373    12      17     0        PASS
+   ========  =======  ================  ================  ======  ========  =====  ======  =====  =======  =======
 
 Neither result is clean. The start layouts give 1 and 2 wiring faults (loops
 of ``spare_g09_lo``, ``spare_g10_lo`` and ``spare_g11_lo`` on Metal1) and no
