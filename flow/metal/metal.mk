@@ -112,7 +112,7 @@ METAL_STEP_ENV = LEFS="$(LEFS)"
 $(METAL_WORK)/pruned.def $(METAL_WORK)/routes.txt $(METAL_WORK)/prune.txt &: $(METAL_WORK)/target.def \
     $(METAL_WORK)/equiv/pass flow/metal/prune.py flow/metal/def_geometry.py
 	$(METAL_STEP_ENV) python3 flow/metal/prune.py $(SPARE_FINAL_RESULTS)/6_final.def $(METAL_WORK)/target.def \
-	  --out $(METAL_WORK)/pruned.def --report $(METAL_WORK)/prune.txt --nets $(METAL_WORK)/routes.txt \
+	  --out $(METAL_WORK)/pruned.def --report $(METAL_WORK)/prune.txt --nets $(METAL_WORK)/routes.txt --cuts $(METAL_WORK)/cuts.txt \
 	  > $(METAL_WORK)/prune.log 2>&1 || { tail -20 $(METAL_WORK)/prune.log; exit 1; }
 	@tail -3 $(METAL_WORK)/prune.log
 
