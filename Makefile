@@ -860,7 +860,7 @@ signoff: all
 # Each level's comparison with the level before, and the level that follows it
 LEVEL_COMPARE_1 := eco-compare
 LEVEL_COMPARE_spare := spare-compare
-LEVEL_COMPARE_metal := metal-compare
+LEVEL_COMPARE_metal := metal-compare metal-check
 NEXT_LEVEL_0 := 1
 NEXT_LEVEL_1 := spare
 NEXT_LEVEL_spare := metal

@@ -184,10 +184,6 @@ if {[dict size $whole] > 0} {
     }
 }
 
-# Route in detail without antenna cures, which could add cells
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -skip_antennas -no_timing \
-    -output_drc $::env(DRC_REPORT) -verbose 1
-
 # Sort the router's markers. The router sees a branch net and the net that it joins as two nets, so it marks
 # where their metal meets, such as the held cuts whose enclosure now lies in the landing pin. Such markers are
 # left to the checks of the spliced layout, where the two are one net. A marker that involves any other net
@@ -197,34 +193,49 @@ dict for {branch name} $scratch {
     dict set own "net:$branch" $branch
     dict set own "net:$name" $branch
 }
-set box_pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-set deferred 0
-set others {}
-set handle [open $::env(DRC_REPORT)]
-set type ""
-set sources {}
-while {[gets $handle line] >= 0} {
-    if {[regexp {violation type: (.*)} $line -> type]} {
-        continue
+proc sort_markers {report own} {
+    set box_pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    set deferred 0
+    set others {}
+    set handle [open $report]
+    set type ""
+    set sources {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {violation type: (.*)} $line -> type]} {
+            continue
+        }
+        if {[regexp {srcs: (.*)} $line -> source_text]} {
+            set sources [regexp -all -inline {\S+} $source_text]
+            continue
+        }
+        if {![regexp $box_pattern $line -> x1 y1 x2 y2 layer]} {
+            continue
+        }
+        set branches {}
+        foreach source $sources {
+            lappend branches [expr {[dict exists $own $source] ? [dict get $own $source] : ""}]
+        }
+        if {[llength [lsort -unique $branches]] == 1 && [lindex $branches 0] ne ""} {
+            incr deferred
+        } else {
+            lappend others "$type ($sources) at $x1 $y1 $x2 $y2 on $layer"
+        }
     }
-    if {[regexp {srcs: (.*)} $line -> source_text]} {
-        set sources [regexp -all -inline {\S+} $source_text]
-        continue
-    }
-    if {![regexp $box_pattern $line -> x1 y1 x2 y2 layer]} {
-        continue
-    }
-    set branches {}
-    foreach source $sources {
-        lappend branches [expr {[dict exists $own $source] ? [dict get $own $source] : ""}]
-    }
-    if {[llength [lsort -unique $branches]] == 1 && [lindex $branches 0] ne ""} {
-        incr deferred
-    } else {
-        lappend others "$type ($sources) at $x1 $y1 $x2 $y2 on $layer"
+    close $handle
+    return [list $deferred $others]
+}
+
+# Route in detail without antenna cures, which could add cells. A call goes on from the wires of the one before,
+# so the route is called again while markers with other nets remain, three times at most.
+for {set round 1} {$round <= 3} {incr round} {
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -skip_antennas -no_timing \
+        -output_drc $::env(DRC_REPORT) -verbose 1
+    lassign [sort_markers $::env(DRC_REPORT) $own] deferred others
+    puts "Branch route round $round: [llength $others] markers with other nets"
+    if {[llength $others] == 0} {
+        break
     }
 }
-close $handle
 puts "Branch route: [expr {$deferred + [llength $others]}] markers, $deferred where a branch meets its own net,\
     [llength $others] others"
 foreach marker $others {

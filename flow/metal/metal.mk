@@ -123,7 +123,7 @@ $(METAL_WORK)/branched.def $(METAL_WORK)/branches.txt &: $(METAL_WORK)/pruned.de
 	@$(METAL_STEP_ENV) IN_DEF=$(METAL_WORK)/pruned.def NET_LIST=$(METAL_WORK)/routes.txt \
 	OUT_DEF=$(METAL_WORK)/branched.def BRANCH_LIST=$(METAL_WORK)/branches.txt DRC_REPORT=$(METAL_WORK)/branch_drc.rpt \
 	$(OPENROAD_EXE) -exit -no_init -threads $(METAL_THREADS) flow/metal/branch.tcl > $(METAL_WORK)/branch.log 2>&1 \
-	  || { tail -20 $(METAL_WORK)/branch.log; exit 1; }
+	  || { rm -f $(METAL_WORK)/branched.def $(METAL_WORK)/branches.txt; tail -20 $(METAL_WORK)/branch.log; exit 1; }
 	@grep -E "^(Branch|Held)" $(METAL_WORK)/branch.log
 
 $(METAL_WORK)/spliced.def: $(METAL_WORK)/branched.def $(METAL_WORK)/pruned.def flow/metal/splice.py
