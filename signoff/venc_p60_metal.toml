@@ -94,8 +94,8 @@ reason = "Accesses are whole words, so the byte address bits are ignored. SEQ an
 start = "build/p60/spare/final/venc.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_g06_flop", "spare_g10_flop"]
-reason = "The event flop (spare_g06_flop) joins a leaf of the pixel input's gated clock and the sticky flop (spare_g10_flop) a leaf of the register bank's, each a new sink of its clock tree with its clock pin moved off its group's tie net."
+except = ["spare_g06_flop", "spare_g09_flop"]
+reason = "The event flop (spare_g06_flop) joins a leaf of the pixel input's gated clock and the sticky flop (spare_g09_flop) a leaf of the register bank's, each a new sink of its clock tree with its clock pin moved off its group's tie net."
 
 # The metal-only ECO's own targets: every worst setup and hold slack, in each mode and at each corner, at least
 # zero and no more than 5 ps below the spare base's (sign-off run spare-p60-1)
