@@ -155,7 +155,7 @@ metal-check: $(FINAL_STAMP) flow/metal/check.tcl
 	  $(OPENROAD_EXE) -exit -no_init -threads $(METAL_THREADS) flow/metal/check.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
 	  grep "^Layout checks" $$log; \
-	  grep -E "^(Loop|Open|Dead end|Joint) " $$log | sort > $(METAL_WORK)/wiring_$$layout.txt; \
+	  grep -E "^[A-Z][A-Za-z]+ \S+ (Metal[1-5]|Via[1-4]|TopMetal1|TopVia1) \(" $$log | sort > $(METAL_WORK)/wiring_$$layout.txt; \
 	done
 	@new=$$(comm -13 $(METAL_WORK)/wiring_start.txt $(METAL_WORK)/wiring_final.txt | wc -l); \
 	if [ $$new -eq 0 ] && grep -q "^Layout checks.* 0 rule violations, 0 antenna violations" $(METAL_WORK)/check_final.log; then \
