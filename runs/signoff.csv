@@ -35,6 +35,24 @@ venc_eco,setup_slack_ns,0.272742
 venc_eco,synth_cells,46891
 venc_eco,timed_endpoints,49867
 venc_eco,wire_length_um,3.49418e+06
+venc_metal,bench_cycles,37877
+venc_metal,bench_cycles_per_mb,256
+venc_metal,bench_virus_cycles_per_mb,259.06
+venc_metal,bench_virus_from_ns,146323
+venc_metal,bench_virus_to_ns,218413
+venc_metal,cell_area_um2,1.02112e+06
+venc_metal,core_area_um2,3.53487e+06
+venc_metal,die_area_um2,3.82914e+06
+venc_metal,excepted_endpoints,712
+venc_metal,exceptions,15
+venc_metal,hold_slack_ns,0.076429
+venc_metal,max_delays_ns,8.695
+venc_metal,period_ns,8.695
+venc_metal,power_mw,160.583
+venc_metal,setup_slack_ns,0.271682
+venc_metal,synth_cells,46830
+venc_metal,timed_endpoints,49877
+venc_metal,wire_length_um,3.50301e+06
 venc_p60,bench_cycles,38699
 venc_p60,bench_cycles_per_mb,256
 venc_p60,bench_virus_cycles_per_mb,259.06

@@ -36,9 +36,12 @@ $(METAL_NETLIST): | $(METAL_SOURCE_DIR)/done
 	@grep "^summary: " $(METAL_SYNTH_DIR)/synth.log | cut -c10- || true
 	@ln -sfn $(notdir $(METAL_SYNTH_DIR)) $(METAL_BUILD)/synth
 
-# The spare base comes from its own build
+# The spare base and release 1.3's chains come from their own builds
 $(SPARE_FINAL_RESULTS)/6_final.def:
 	$(MAKE) --no-print-directory final ECO=spare
+
+$(ECO_LEVEL_SCAN_CHAINS):
+	$(MAKE) --no-print-directory final ECO=1
 
 # The change mapped by the table onto named spare cells: the target connections and the mapped netlist
 $(METAL_WORK)/target.def $(METAL_WORK)/mapped.v &: $(SPARE_FINAL_RESULTS)/6_final.def $(MAP_TABLE) flow/metal/map.tcl

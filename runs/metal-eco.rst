@@ -1,0 +1,97 @@
+Metal-only ECO of both grades (metal-p50-1, metal-p60-1)
+========================================================
+
+Release 1.4's ``STATUS`` bit 5, ``INPUT_HELD``, is built on the spare base of
+each grade by changing only metal and vias (``make final ECO=metal``, levels
+``venc_metal`` and ``venc_p60_metal``). The mapping tables
+(``flow/metal/map_p50.txt``, ``map_p60.txt``) name every pin that moves; the
+mapping script applies them to the spare base's DEF and writes the mapped
+netlist, which the equivalence checker proved equal to the synthesized patched
+RTL on both grades before any wire was drawn.
+
+Mapping
+-------
+
+.. table::
+
+   ==========================================  ==========================  ==========================
+   Function                                    1080p50 spare cells         1080p60 spare cells
+   ==========================================  ==========================  ==========================
+   Valid beat refused, at the west port        g34 inv0, nor0              g34 inv0, nor0
+   Repeaters along the band, diodes            g34, g35, g36 buf0;         g34, g35, g36 buf0;
+                                               g35, g36, g03 diode0        g35, g36, g06 diode0
+   Hold inside a frame (event)                 g03 nand0, inv0, nand1,     g06 nand0, inv0, nand1,
+                                               nor0, diode1                nor0
+   Event flop, pixel gated clock, chain        g03 flop, chain 3           g06 flop, chain 4
+   Pixel input's request term                  g06 nor0, nand0, inv0       g06 nor1, inv1, aoi
+                                               ahead of the enable's last  at the gate's test
+                                               inverter                    enable
+   Repeater toward the bank, diode             g05 buf0; g10 diode0        g05 buf0; g11 diode0
+   Sticky bit (clear, set, core reset)         g10 nand0, aoi, nor0        g11 nand0, aoi, nor0
+   Sticky flop, bank gated clock, chain        g10 flop, chain 4           g09 flop, chain 6
+   Bank's request term                         g11 mux at the enable's     g11 mux at the enable's
+                                               driver                      driver
+   Read leg of bit 5                           g10 nand1, oai, inv0        g11 nand1, inv0, inv1,
+                                                                           nor1
+   ==========================================  ==========================  ==========================
+
+74 and 75 pins moved and 22 and 23 nets are new (1080p50, 1080p60). The two
+used flops join chains of 1,066 flops ahead of a neighbour, so the chains hold
+1,066 and 1,067 flops. The event flop's data input comes from the refused-beat
+term formed at the west edge, where ``pix_tvalid`` enters and the pixel input's
+own logic reads it only as the accept signal, carried about 1,100 um east by
+three spare buffers.
+
+Routing
+-------
+
+Each net whose pins changed kept its wiring and gained or lost only branches,
+on Metal1 to Metal4, with every other net held (``make metal-compare``). The
+prune step cuts back tie wiring that lies on or over a pin that left its tie
+net and joins the tie cell's remaining pins by branches.
+
+.. table::
+
+   ==============================================  ==============  ==============
+   Figure (``make metal-compare``)                 1080p50         1080p60
+   ==============================================  ==============  ==============
+   Changed nets that kept their wiring / new nets  27 / 22         26 / 23
+   Removed wires / vias / patches                  100 / 57 / 3    106 / 59 / 9
+   Added wires / vias / patches                    377 / 295 / 75  381 / 313 / 72
+   Metal5 elements kept on changed nets            77              19
+   Tie pins joined again after a cut               15              14
+   Cells or fill added, removed, moved, resized    0               0
+   ==============================================  ==============  ==============
+
+The router's wiring, rule and antenna checks of the result (``make
+metal-check``) find no fault that the spare base lacks; the spare base's tie
+rings (one and two) remain.
+
+The first mappings did not route or time, and each cause was read off the
+reports before the next run:
+
+- Moving the pixel input's gate enable pin (1080p50) left a stub on Metal3 to
+  Metal5, because the enable climbs to Metal5 at both ends. The term was taken
+  in ahead of the enable's last inverter instead, so the enable keeps all its
+  wiring.
+- The inverted ``bist_hold`` branch of the 1080p50 grade broke the antenna
+  ratio of a gate on that net (202.5 against 200); a spare diode on the branch
+  cured it.
+- In the 1080p60 grade the first bank group's pins lay under held Metal2 of
+  other nets and of its tie wire. The bank logic moved to a second group, the
+  sticky flop to a third group whose data pin is clear, and the read leg to
+  gates whose pins the tie wire does not crowd.
+- The 1080p60 pixel request term through a multiplexer after the enable's
+  driver missed setup by 9 ps at the slow corner (``pix_tvalid`` to the gate).
+  The term now enters at the gate's test enable, which the gate takes as one
+  more enable term (``GATE | SCE``); scan and the equivalence check see the
+  same function.
+- The 1080p50 sticky flop's scan-enable branch ran beside the core reset's
+  buffers on ``shift``'s worst path (``rst_n`` to the window's gate), which cost
+  11.3 ps at the slow corner. A scan-enable copy west of the bank brought it
+  to 3.9 ps.
+
+Sign-off
+--------
+
+SIGN_OFF_TEXT
