@@ -94,4 +94,13 @@ reports before the next run:
 Sign-off
 --------
 
-SIGN_OFF_TEXT
+``signoff run signoff/venc_metal.toml --record`` of every group but DRC passed
+on the 1080p50 layout (29 checks), ``[frozen]`` with ``base_layers``,
+``placement`` and ``clock_tree`` included (11 of 11 items; the two used spare
+flops listed under ``except`` as new clock sinks). Every worst slack per mode
+and corner is within 5 ps of the spare base's: ``shift`` setup at the slow
+corner is 3.9 ps lower (+18.4598 against +18.4637 ns), ``func`` setup at the
+slow corner 0.3 ps lower (+0.2717 ns), and hold is unchanged (+0.0764 ns).
+The 1080p60 layout's timing run (``--only timing,goals``) found every worst
+slack per mode and corner equal to the spare base's within 0.1 ps (+0.0112 ns
+setup, +0.0890 ns hold). Its full record run is in the runs table.
