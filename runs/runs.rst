@@ -52,6 +52,10 @@ counts). Area is the standard-cell area.
    metal-trial-p50     branch trial    --        --        --         --        0      --          metal-branch-trial.rst
    metal-wide-p50      branch trial    --        --        --         --        0      --          metal-branch-trial.rst
    metal-trial-p60     branch trial    --        --        --         --        0      --          metal-branch-trial.rst
+   spare-p50-1         sign-off        +0.272    0         +0.076     --        0      1.021       spare-base.rst
+   spare-p60-1         sign-off        +0.011    0         +0.089     --        0      1.027       spare-base.rst
+   metal-p50-1         sign-off        +0.272    0         +0.076     --        0      1.021       metal-eco.rst
+   metal-p60-1         sign-off        +0.011    0         +0.089     --        0      1.027       metal-eco.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -90,3 +94,12 @@ the branch method of a metal-only change on the ECO layouts of
 ``release-1.3`` and ``release-1.3-p60``. They moved pins between nets and
 changed no cell, so no timing or area figure applies; their DRC column counts
 the router's rule check of the spliced layout.
+
+Runs ``spare-p50-1`` and ``spare-p60-1`` are the spare bases of release 1.4
+on the ECO layouts of ``release-1.3`` and ``release-1.3-p60``, and
+``metal-p50-1`` and ``metal-p60-1`` the metal-only ECOs on them. Each was
+signed off with ``--record`` in every group but DRC; the kit's DRC deck with
+its extra rules ran in a run of its own on the same database (spare bases:
+4,057 s and 9,231 s, both passed). Their area column includes the 8,138 um2 of
+spare cells. Only the tie nets or the changed nets were routed, so no overflow
+figure applies.

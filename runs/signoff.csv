@@ -89,6 +89,24 @@ venc_p60_eco,setup_slack_ns,0.011211
 venc_p60_eco,synth_cells,47356
 venc_p60_eco,timed_endpoints,49867
 venc_p60_eco,wire_length_um,3.50705e+06
+venc_p60_metal,bench_cycles,38699
+venc_p60_metal,bench_cycles_per_mb,256
+venc_p60_metal,bench_virus_cycles_per_mb,259.06
+venc_p60_metal,bench_virus_from_ns,130696
+venc_p60_metal,bench_virus_to_ns,192108
+venc_p60_metal,cell_area_um2,1.02747e+06
+venc_p60_metal,core_area_um2,3.53487e+06
+venc_p60_metal,die_area_um2,3.82914e+06
+venc_p60_metal,excepted_endpoints,712
+venc_p60_metal,exceptions,15
+venc_p60_metal,hold_slack_ns,0.088965
+venc_p60_metal,max_delays_ns,7.407
+venc_p60_metal,period_ns,7.407
+venc_p60_metal,power_mw,188.914
+venc_p60_metal,setup_slack_ns,0.011211
+venc_p60_metal,synth_cells,47130
+venc_p60_metal,timed_endpoints,49879
+venc_p60_metal,wire_length_um,3.51651e+06
 venc_p60_spare,bench_cycles,38699
 venc_p60_spare,bench_cycles_per_mb,256
 venc_p60_spare,bench_virus_cycles_per_mb,259.06

@@ -45,7 +45,7 @@ Sign-off
 both grades (29 checks, ``[frozen]`` with ports, pins, pin order, outline,
 placement, clock tree and the Metal5, TopVia1 and TopMetal1 layers). The kit's
 DRC deck with its extra rules passed on the 1080p50 layout in a run of its own
-(``--only drc``, 3 of 3 items, 4,057 s). The first run of the 1080p50 grade
+(``--only drc``, 3 of 3 items, 4,057 s), and on the 1080p60 layout (9,231 s). The first run of the 1080p50 grade
 failed ``[frozen]`` clock_tree on the 39 spare flops, which are new flops with
 their clock pins tied low; they are listed under ``except`` with that reason.
 
@@ -73,6 +73,4 @@ Open points
 The tie route left a redundant ring on Metal1 in three tie nets
 (``spare_g09_lo`` of the 1080p50 grade, ``spare_g10_lo`` and ``spare_g11_lo``
 of the 1080p60 grade), which the router's wiring check reports as loops. They
-join no other net and pass DRC and LVS. The 1080p60 grade's DRC run with the
-extra rules was started on the same database and is recorded in the runs table
-when it ends.
+join no other net and pass DRC and LVS.
