@@ -51,15 +51,15 @@ their clock pins tied low; they are listed under ``except`` with that reason.
 
 .. table::
 
-   ========================================  ==================  ==================
-   Figure                                    1080p50             1080p60
-   ========================================  ==================  ==================
-   Setup slack, ``func`` slow, 1.3 / spare   +0.2727 / +0.2720   +0.0112 / +0.0112
-   Hold slack, fast, 1.3 / spare             +0.0764 / +0.0764   +0.0890 / +0.0890
-   ``shift`` setup slack, slow, 1.3 / spare  +18.4643 / +18.4637 +18.5475 / +18.5475
-   Power, virus, typical (mW)                160.57 / 160.57     188.89 / 188.90
-   Function's cells / spares' share          56.5% / 0.45 points 56.9% / 0.45 points
-   ========================================  ==================  ==================
+   ==========================================  =====================  =====================
+   Figure                                      1080p50                1080p60
+   ==========================================  =====================  =====================
+   Setup slack, ``func`` slow, 1.3 / spare     +0.2727 / +0.2720      +0.0112 / +0.0112
+   Hold slack, fast, 1.3 / spare               +0.0764 / +0.0764      +0.0890 / +0.0890
+   ``shift`` setup slack, slow, 1.3 / spare    +18.4643 / +18.4637    +18.5475 / +18.5475
+   Power, virus, typical (mW)                  160.57 / 160.57        188.89 / 188.90
+   Function's cells / spares' share            56.5% / 0.45 points    56.9% / 0.45 points
+   ==========================================  =====================  =====================
 
 Every worst slack in each mode and at each corner is within 1 ps of release
 1.3's. The routed floorplan check reads the utilization of the function's
