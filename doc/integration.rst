@@ -164,11 +164,25 @@ Release 1.4
 
 Release 1.4 moves no cell of release 1.3 and changes no pin, tap or outline.
 Each grade gains 39 groups of spare cells where fill stood (see Spare cells),
-and ``INPUT_HELD`` uses 25 of those cells, joined by new wiring on Metal1 to
+and ``INPUT_HELD`` uses 27 of those cells, joined by new wiring on Metal1 to
 Metal4. ``make handoff-check-grades ECO=metal`` compares the abstracts of both
-grades with each other and with release 1.3's. This page gives no figure of
-release 1.4's layouts yet, and those marked *release-1.3* are of the layouts
-that it was built on.
+grades with each other and with release 1.3's. The figures of release 1.4's
+layouts (runs ``metal-p50-1`` and ``metal-p60-1``, sign-off's own) equal
+release 1.3's within the rounding of this page, except these:
+
+.. table::
+
+   ================================================  ==========================  ==============================
+   Figure                                            1080p50 (``venc_metal``)    1080p60 (``venc_p60_metal``)
+   ================================================  ==========================  ==============================
+   Setup / hold slack, worst                         +0.272 / +0.076 ns          +0.011 / +0.089 ns
+   ``shift`` setup slack, slow corner                +18.460 ns                  +18.548 ns
+   Power-virus power, typical                        160.58 mW (estimate)        188.91 mW (estimate)
+   Cells placed, spares included                     59,793                      59,899
+   ================================================  ==========================  ==============================
+
+The spares draw only leakage. Figures marked *release-1.3* elsewhere on this
+page hold for release 1.4's layouts to the same rounding.
 
 The two spare flops that the bit uses join chains that held 1,066 flops,
 chains 3 and 4 in the 1080p50 grade and chains 4 and 6 in the 1080p60 grade.

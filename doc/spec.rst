@@ -1446,25 +1446,25 @@ in ``eco/`` let ``make ci`` repeat the proof without the layout.
 
 .. table:: ``INPUT_HELD`` on the spares
 
-   ===========================================  ============================  ==============  ==============
-   Part                                         Spare cells                   1080p50         1080p60
-   ===========================================  ============================  ==============  ==============
-   Refused beat at the west pixel port          inverter, NOR2                ``g34``         ``g34``
-   Repeaters east to the pixel input            three buffers, three diodes   ``g34`` to      ``g34`` to
-                                                                              ``g36``, last   ``g36``, last
-                                                                              diode ``g03``   diode ``g06``
-   Event term                                   two NAND2, inverter, NOR2     ``g03``         ``g06``
-   Event flop, on the pixel input's clock       scan flop                     ``g03``,        ``g06``,
-                                                                              chain 3         chain 4
-   Pixel input's clock request                  NOR2, mux                     ``g06``         ``g06``
-   Repeater to the register bank                buffer, diode                 ``g05``,        ``g05``,
-                                                                              ``g10``         ``g10``
-   Sticky bit's next state                      NAND2, AOI21, NOR2            ``g10``         ``g10``
-   Sticky flop, on the register bank's clock    scan flop                     ``g10``,        ``g10``,
-                                                                              chain 4         chain 6
-   Register bank's clock request                mux                           ``g10``         ``g10``
-   Read leg of ``hx_rdata[5]``                  NAND2, OAI21, inverter        ``g10``         ``g10``
-   ===========================================  ============================  ==============  ==============
+   ===========================================  ==============================  ==============  ==============
+   Part                                         Spare cells                     1080p50         1080p60
+   ===========================================  ==============================  ==============  ==============
+   Refused beat at the west pixel port          inverter, NOR2                  ``g34``         ``g34``
+   Repeaters east to the pixel input            three buffers, three diodes     ``g34`` to      ``g34`` to
+                                                                                ``g36``, last   ``g36``, last
+                                                                                diode ``g03``   diode ``g06``
+   Event term                                   two NAND2, inverter, NOR2       ``g03``         ``g06``
+   Event flop, on the pixel input's clock       scan flop                       ``g03``,        ``g06``,
+                                                                                chain 3         chain 4
+   Pixel input's clock request                  three gates (see below)         ``g06``         ``g06``
+   Repeater to the register bank                buffer, diode                   ``g05``,        ``g05``,
+                                                                                ``g10``         ``g11``
+   Sticky bit's next state                      NAND2, AOI21, NOR2              ``g10``         ``g11``
+   Sticky flop, on the register bank's clock    scan flop                       ``g10``,        ``g09``,
+                                                                                chain 4         chain 6
+   Register bank's clock request                mux                             ``g11``         ``g11``
+   Read leg of ``hx_rdata[5]``                  three or four gates             ``g10``         ``g11``
+   ===========================================  ==============================  ==============  ==============
 
 The refused-beat term, ``pix_tvalid`` high with ``pix_tready`` low, is formed
 at the west pixel port where ``pix_tvalid`` arrives. Three spare buffers carry
@@ -1472,15 +1472,20 @@ it east to the pixel input, and a spare diode stands at the far end of each
 hop. Beside the pixel input the event term also requires an open frame, no
 held first beat of a new frame and ``bist_hold`` low (see Output FIFO and
 status), and the event flop takes it on a leaf of the pixel input's gated
-clock. A mux ahead of the pixel input's clock gate raises its request while
-the event term or the pending event is high and passes the old request
-otherwise. One more buffer carries the pending event to the register bank.
-There the pending event sets the sticky bit and wins over a clear. A write of
-1 to bit 5 of ``STATUS`` clears the bit, and so does the core reset. The sticky
-flop runs on a leaf of the register bank's gated clock, a mux adds the pending
-event to the bank's request, and the read leg puts the sticky bit, selected by
-a ``STATUS`` read, on an input of a cell in the cone of ``hx_rdata[5]``. Each
-grade uses 25 spare cells.
+clock. The pixel input's clock gate then also opens while the event term or
+the pending event is high. In the 1080p50 grade the term enters ahead of the
+last inverter that drives the gate's enable, so that the enable keeps its
+wiring, which climbs to Metal5 at both ends. In the 1080p60 grade the path
+into the enable has no slack for it, so the term enters at the gate's test
+enable, which the gate takes as one more enable term; with ``scan_en`` high
+the gate is open either way. One more buffer carries the pending event to the
+register bank. There the pending event sets the sticky bit and wins over a
+clear. A write of 1 to bit 5 of ``STATUS`` clears the bit, and so does the
+core reset. The sticky flop runs on a leaf of the register bank's gated
+clock, a mux at the driver of the bank's enable adds the pending event to the
+bank's request, and the read leg puts the sticky bit, selected by a ``STATUS``
+read, on an input of a cell in the cone of ``hx_rdata[5]``. Each grade uses
+27 spare cells, 25 gates and diodes and two flops.
 
 Each used spare flop joins its chain ahead of its neighbour. It takes the
 neighbour's scan-enable and scan-data nets, and the neighbour's scan data then
