@@ -967,6 +967,12 @@ PORT_TOLERANCE_OPTIMISTIC := 0.005
 PORT_TOLERANCE_PESSIMISTIC := 0.010
 
 SDC_TOLERANCE := 0.0005
+
+# The unused spare flops have their clock pins tied low, so the STA reads them as unclocked registers. Exactly
+# that many unclocked pins are accepted on a level with spares, and any other warning still fails.
+SPARE_FLOPS = $(if $(SPARE_MAP),$(shell grep -c "_flop sg13g2_sdfrbpq_1 " $(SPARE_MAP)),0)
+USED_SPARE_FLOPS = $(if $(filter metal,$(ECO)),$(shell grep -cE "^spare_g[0-9]+_flop CLK " $(MAP_TABLE)),0)
+UNCLOCKED_SPARES_WARNING = $(if $(SPARE_MAP),Warning: There are $(shell echo $$(($(SPARE_FLOPS) - $(USED_SPARE_FLOPS)))) unclocked register/latch pins.,no spare flops)
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
 # Outputs that may have no arc in a mode: scan_out is held low outside shift
@@ -1024,7 +1030,7 @@ handoff-check-sdc: $(HANDOFF_STAMP)
 	  python3 scripts/handoff_sdc_syntax.py $$sdc $$own || status=1; \
 	  LIBS="$(LIBS_slow)" NETLIST=$(HANDOFF_NETLIST) TOP=$(TOP) SDC=$$sdc \
 	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/handoff_sdc_read.tcl > $(HANDOFF_CHECK)/sdc_read_$$mode.log 2>&1 || status=1; \
-	  if grep -iE "warning|error" $(HANDOFF_CHECK)/sdc_read_$$mode.log; then \
+	  if grep -iE "warning|error" $(HANDOFF_CHECK)/sdc_read_$$mode.log | grep -vxF "$(UNCLOCKED_SPARES_WARNING)"; then \
 	    echo "FAIL  the STA warned on $$sdc"; status=1; \
 	  elif ! grep -q "Read the constraints" $(HANDOFF_CHECK)/sdc_read_$$mode.log; then \
 	    echo "FAIL  the STA did not finish reading $$sdc"; status=1; \

@@ -61,8 +61,20 @@ foreach name $cells {
                 continue
             }
             set path [lindex $paths 0]
+            # A path cut by the mode's case analysis, as at a clock gate's test enable in func, has no slack
+            if {[catch {get_property $path slack}]} {
+                puts $out [format "%-40s %-18s %-12s untimed" [get_full_name $inst] $master $label]
+                continue
+            }
+            # A path that starts or ends at a clock gate names no pin object there
+            if {[catch {get_full_name [get_property $path startpoint]} start]} {
+                set start "clock gate"
+            }
+            if {[catch {get_full_name [get_property $path endpoint]} finish]} {
+                set finish "clock gate enable"
+            }
             puts $out [format "%-40s %-18s %-12s %8.3f %s %s" [get_full_name $inst] $master $label \
-                [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+                [get_property $path slack] $start $finish]
         }
     }
 }

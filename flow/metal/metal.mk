@@ -196,7 +196,7 @@ metal-compare-negative: $(FINAL_STAMP) scripts/metal_compare.py
 # The used spare cells, as new cells for the report of the worst paths through them
 $(METAL_WORK)/changes.txt: $(MAP_TABLE)
 	@mkdir -p $(METAL_WORK)
-	awk '$$1 ~ /^spare_/ { print "cell_added " $$1 }' $(MAP_TABLE) | sort -u > $@
+	awk '$$1 ~ /^spare_/ && $$1 !~ /_diode/ { print "cell_added " $$1 }' $(MAP_TABLE) | sort -u > $@
 
 # Worst setup path at the slow corner and hold path at the fast corner through each used spare cell, in every
 # mode, on sign-off's parasitics
