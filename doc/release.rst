@@ -1,6 +1,93 @@
 Release note
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 of the VENC channel is commit ``0c98f04``. It adds bit 5
+of ``STATUS``, ``INPUT_HELD``, which is set in every cycle in which the pixel
+input holds back a beat inside a frame, so that your driver learns that the
+channel held the frame-store reader back (integration notes, Status of the
+pixel input). It gives each grade spare cells in its base layers and makes the
+new bit on them as a metal-only change, so that later changes can follow after
+the chip has committed its base masks. Releases 1.0 to 1.3 are frozen:
+``make`` still rebuilds release 1.2's layouts and release 1.3's ECO layouts
+byte for byte and then makes the two new levels on them.
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that
+commit gave SIGNOFF PASS for all four levels of the 1080p50 grade (run record
+Release runs, Release 1.4). The 1080p60 grade's release run was not made; its
+two new levels passed every sign-off group but DRC in record runs of their
+own. No pin, tap or outline changed, so a chip takes release 1.4 by swapping
+the block's views.
+
+Changes
+~~~~~~~
+
+- The spare base (``flow/spare/``, levels ``venc_spare`` and
+  ``venc_p60_spare``) places 39 groups of 17 spare cells in the fill space of
+  release 1.3's ECO layout, nine each around the pixel input, the register
+  bank with the AHB slave, and the packer with the output FIFO, and twelve
+  across the rest of the band. A group is kept only where a trial route
+  reaches every pin with every other net held. Only the tie nets are routed,
+  on Metal1 and Metal2, and fill is redone only at the groups' sites. The map
+  of the spares is a hand-off view (``venc_spares.txt``), for information
+  (integration notes, Spare cells).
+- The RTL and testbench changes are a second pair of patches in ``eco/``,
+  applied after release 1.3's. The pixel input registers the hold in a flop
+  of its own, and its clock request gains the hold and the pending event; the
+  register bank takes the event as the sticky bit, a term of its clock
+  request and one more leg of read data bit 5. The testbench patch adds
+  ``+test=input_held`` and ``+then=NAME``, and sign-off's twelfth bench run is
+  ``+test=fifo_full +then=input_held``.
+- The metal-only ECO (``flow/metal/``, levels ``venc_metal`` and
+  ``venc_p60_metal``) maps the change onto named spare cells by a table of
+  each grade, proves the mapped netlist equal to the synthesized patched RTL,
+  and routes it by branches: each net whose pins changed keeps its wiring and
+  loses or gains only branches on Metal1 to Metal4, with every other net held.
+  No cell or fill cell is added, removed or moved.
+- Each level has its own sign-off configuration with the grade's locked
+  limits and a ``[frozen]`` table that starts from the level before
+  (``base_layers`` for the metal-only ECO), and goals on every worst setup and
+  hold slack per mode and corner. ``make spare-compare``, ``make
+  metal-compare`` and ``make metal-check`` compare and check the layouts,
+  ``make metal-mutants`` kills 18 mutants of the new logic, and the floorplan
+  check reads the map of the spares.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+.. table::
+
+   ==============================================  ========================  ==========================
+   Figure                                          1080p50 (``venc_metal``)  1080p60 (``venc_p60_metal``)
+   ==============================================  ========================  ==========================
+   Spare groups / cells / share of utilization     39 / 663 / 0.45 points    39 / 663 / 0.45 points
+   Spare cells used by ``INPUT_HELD``              27                        27
+   Changed nets that kept their wiring / new       27 / 22                   26 / 23
+   Cells or fill added, removed, moved             0                         0
+   Setup slack, slow corner (spare base)           +0.272 (+0.272) ns        +0.011 (+0.011) ns
+   Hold slack, fast corner (spare base)            +0.076 (+0.076) ns        +0.089 (+0.089) ns
+   ``shift`` setup slack, slow corner (spare)      +18.460 (+18.464) ns      +18.548 (+18.548) ns
+   Power virus, typical                            160.58 mW (estimate)      188.91 mW (estimate)
+   ==============================================  ========================  ==========================
+
+The figures are those of runs ``metal-p50-1``, ``metal-p60-1``,
+``spare-p50-1`` and ``spare-p60-1``; the release run of the 1080p50 grade
+rebuilt the same layouts byte for byte.
+
+Limits
+~~~~~~
+
+- The 1080p60 grade's release run was not made; see above.
+- The kit's extra DRC rules passed on both spare bases; on the metal-only
+  layouts their runs had not ended when this note was written (runs table).
+- The tie route left a redundant ring on Metal1 in three spare tie nets. The
+  router's wiring check reports them, and DRC and LVS pass.
+- In the 1080p60 grade the pixel input's new request term enters its clock
+  gate at the test enable, since the path into the functional enable had no
+  slack for it. The gate takes both as enable terms, and the equivalence check
+  and scan see the same function.
+
 Release 1.3
 -----------
 

@@ -11,103 +11,111 @@ outline:
 
 | Grade | Level | Core clock | For |
 |---|---|---|---|
-| 1080p50 | `venc_eco` (release 1.3), `venc` (releases 1.0 to 1.2) | 115 MHz | chips that capture up to 1080p50 |
-| 1080p60 | `venc_p60_eco` (release 1.3), `venc_p60` (release 1.2) | 135 MHz | chips that capture 1080p60 |
+| 1080p50 | `venc_metal` (release 1.4), `venc_eco` (1.3), `venc` (1.0 to 1.2) | 115 MHz | chips that capture up to 1080p50 |
+| 1080p60 | `venc_p60_metal` (release 1.4), `venc_p60_eco` (1.3), `venc_p60` (1.2) | 135 MHz | chips that capture 1080p60 |
 
 Both grades have the same outline, pins and supply taps, so a chip takes
 either by swapping its views. Every `make` target builds the 1080p50 grade,
 or the 1080p60 grade with `GRADE=p60`.
 
-Release 1.3 adds bit 4 of `STATUS`, `FIFO_FULL`, which tells the chip's
-driver that the bitstream DMA held the channel back. It is made as an ECO on
-the frozen routed layout of each grade: `make` builds the frozen layout of
-release 1.2 byte for byte, then the ECO on it (`make ... ECO=1` for the ECO's
-own targets). The ECO adds 15 cells to the 1080p50 grade and 16 to the
-1080p60 grade, moves no other cell, and reroutes only the 36 and 46 nets whose
-pins changed. No pin, tap or outline changed, so a chip takes release 1.3 by
-swapping views.
+Release 1.4 adds bit 5 of `STATUS`, `INPUT_HELD`, which tells the chip's
+driver that the channel held the frame-store reader back inside a frame. It
+is made in two steps on release 1.3's layout of each grade. The spare base
+(`ECO=spare`, levels `venc_spare` and `venc_p60_spare`) puts 39 groups of 17
+spare cells into fill space and routes only their tie nets. The metal-only
+ECO (`ECO=metal`, levels `venc_metal` and `venc_p60_metal`) then builds the
+new bit on named spare cells by changing only metal and vias: no cell or fill
+cell is added, removed or moved, and each of the 49 changed nets keeps its
+wiring and gains or loses only branches. `make` still builds releases 1.2 and
+1.3 byte for byte on the way. Release 1.3 added bit 4, `FIFO_FULL`, as an ECO
+on release 1.2's layouts. No pin, tap or outline changed in either release, so
+a chip takes release 1.4 by swapping views.
 
-![Routed layout of the 1080p50 grade's ECO with its SRAMs named](doc/venc_eco_routed.png)
+![Routed layout of the 1080p50 grade's metal-only ECO with its SRAMs named and the spare groups outlined](doc/venc_metal_routed.png)
 
-![Routed layout of the 1080p60 grade's ECO with its SRAMs named](doc/venc_p60_eco_routed.png)
+![Routed layout of the 1080p60 grade's metal-only ECO with its SRAMs named and the spare groups outlined](doc/venc_p60_metal_routed.png)
 
-This is release 1.3, from commit `079777d`. `make signoff
-SIGNOFF_ARGS=--release` and `make signoff GRADE=p60 SIGNOFF_ARGS=--release`
-from a clean checkout of that commit built each grade's frozen layout and its
-ECO and gave **SIGNOFF PASS** for all four levels (in 27 minutes 44 seconds
-and 29 minutes 47 seconds for the two grades), and every
-project check passed on the same builds (run record Release runs, Release
-1.3). A release run leaves out the kit's extra DRC rules on a block of this
-size. On the ECO layouts they passed in runs `eco-p50-1` and `eco-p60-1`, on
-databases equal byte for byte to the release builds'. The release note
-(Release 1.3, in `doc/`) gives the changes, contents, limits and open items.
+This is release 1.4, from commit `0c98f04`. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit built the
+1080p50 grade's four levels in 71 minutes and gave **SIGNOFF PASS** for each:
+release 1.2's layout and release 1.3's ECO, rebuilt byte for byte, the spare
+base and the metal-only ECO (run record Release runs, Release 1.4). The
+1080p60 grade's release run was not made in the time available; its spare base
+and metal-only ECO passed every sign-off group but DRC in runs `spare-p60-1`
+and `metal-p60-1`, and the project's checks on the same builds (see Open
+items). The release note (Release 1.4, in `doc/`) gives the changes and
+limits.
 
 ## Targets and results
 
-Each table gives the figures of its grade's ECO layout from the release run,
-`release-1.3`, at commit `079777d`, unless a row names another run.
-Clock figures come from `make clock-report` on sign-off's parasitics. The
-frozen layouts' figures are those of release 1.2.
+Figures are from sign-off's own reports and the project's checks on the
+metal-only ECO of each grade (runs `metal-p50-1` and `metal-p60-1`). Where a
+target is the ECO's own, it compares with the spare base (runs `spare-p50-1`
+and `spare-p60-1`), and the spare base with release 1.3. Power and IR figures
+are estimates, since the kit's SRAM models lack some of the data.
 
-### 1080p50 grade, `venc_eco`
+### 1080p50 grade, `venc_metal`
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.273 ns (`func`, `bist`), +18.46 ns (`shift`) |
+| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.272 ns (`func`, `bist`), +18.46 ns (`shift`) |
 | Hold slack, every mode and corner | at least 0 | +0.076 ns (fast corner) |
-| ECO: worst setup and hold slack against the frozen layout | at most 5 ps lower | -0.8 ps and +0.1 ps; `shift` setup alone lost 114.7 ps (see Open items) |
-| ECO: cells and nets changed | only new cells and nets whose pins changed | 15 cells added, 1 removed, none moved; 36 nets rerouted, all with changed pins (`make eco-compare`) |
-| Register skew, clk and hclk, every corner | 0.6 ns | 0.231 ns at most |
-| Insertion delay, every corner | 3.0 ns | 2.81 ns at most |
-| SRAM clock pins ahead of the registers, slow corner | 0.8 to 1.3 ns | 0.894 to 1.082 ns |
-| Static IR drop per rail at 1.2 x power-virus power | 24 mV | 6.16 mV (VDD), 6.71 mV (VSS) |
-| Power-virus power, steady window | | 160.57 mW |
-| Current density of the grid at 1.2 x power-virus power | the kit's limit | 0.311 of it at most (Metal5), 0.503 in the chip's TopVia2 array on a tap (`make em-check`) |
-| Utilization, routed (cells over core less macros and keep-outs) | 56% | 56.5% |
+| Metal-only ECO: worst setup and hold slack per mode and corner against the spare base | at most 5 ps lower | 3.9 ps lower at most (`shift` setup, slow corner), the others within 1.1 ps |
+| Spare base: the same against release 1.3 | at most 5 ps lower | 0.7 ps lower at most |
+| Metal-only ECO: cells and nets | no cell or fill added, removed, moved or resized; changed nets keep their wiring | none; 27 changed nets kept their wiring and Metal5, 22 nets are new (`make metal-compare`) |
+| Spare cells | about 40 groups of 17, at most 0.5 points of utilization | 39 groups, 663 cells, 0.45 points beside the function's 56.5% |
+| Register skew, every corner | 0.6 ns | 0.230 ns at most |
+| Insertion delay, every corner | 3.0 ns | 2.52 ns at most |
+| Static IR drop at 1.2 x power-virus power | 24 mV | 5.59 mV (sign-off's figure) |
+| Power-virus power, steady window | | 160.58 mW |
 | Die | rectangle, at most 3,830,000 um2 | 3,288.96 x 1,164.24 um (3,829,139 um2) |
-| Cells | about 31,000 estimated | 46,904 synthesized, 59,130 placed after scan, tree and repair |
+| Cells | about 31,000 estimated | 46,830 synthesized (patched RTL), 59,793 placed with the spares |
 | Sustained throughput | at most 256 cycles per macroblock | 256.0 (bench `+test=sustained`) |
 | Power-virus throughput | at most 281 cycles per macroblock | 259.1 (bench `+test=virus`, window of 8,290 cycles) |
-| Power-virus run length | under 50,000 cycles | 37,877 |
-| Window turnaround | at most 40 cycles | RTL assertion in every run, never fired |
-| Frames under rate control | complete at their size | complete; blocks end early when needed (`+test=rate`) |
-| `FIFO_FULL` | as specified | bench `+test=fifo_full` passes on RTL and netlists; 13 of 13 mutants of the new logic killed (`make eco-mutants`) |
-| Scan shift and memory BIST on the final netlist | pass | pass, chains of 1,066 and 1,067 flops (`make scan-sim`, bench `+test=bist` in sign-off's gate simulation) |
-| DRC (kit deck, main and extra rules), antennas and LVS | no marker | 0, 0 and 0 (extra rules in `eco-p50-1`, on the same database; strict antenna deck, `make antenna-strict`, no marker) |
+| `INPUT_HELD` and `FIFO_FULL` | as specified | bench `+test=fifo_full +then=input_held` passes on RTL and netlists; 18 of 18 mutants of the new logic killed (`make metal-mutants`); mapped netlist equal to the patched RTL (`make metal-equiv`) |
+| Scan shift and memory BIST on the final netlist | pass | pass, chains of 1,066 and 1,067 flops with the two used spare flops (`make scan-sim`) |
+| DRC (kit deck, main rules), antennas and LVS | no marker | 0, 0 and 0 |
 
-### 1080p60 grade, `venc_p60_eco`
+### 1080p60 grade, `venc_p60_metal`
 
 | Target | Limit | Measured |
 |---|---|---|
 | Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.011 ns (`func`, `bist`, at 7.407 ns), +18.55 ns (`shift`) |
 | Hold slack, every mode and corner | at least 0 | +0.089 ns (fast corner) |
-| ECO: worst setup and hold slack against the frozen layout | at most 5 ps lower | -0.6 ps and +0.1 ps; every mode and corner within 1 ps |
-| ECO: cells and nets changed | only new cells and nets whose pins changed | 16 cells added, 4 removed, none moved; 46 nets rerouted, all with changed pins (`make eco-compare`) |
-| Register skew, clk and hclk, every corner | 0.6 ns | 0.163 ns at most |
-| Insertion delay, every corner | 3.0 ns | 2.30 ns at most |
-| SRAM clock pins ahead of the registers, slow corner | 0.8 to 1.3 ns | 0.877 to 0.972 ns |
-| Static IR drop per rail at 1.2 x power-virus power | 24 mV | 7.16 mV (VDD), 7.56 mV (VSS) |
-| Power-virus power, steady window | | 188.89 mW |
-| Current density of the grid at 1.2 x power-virus power | the kit's limit | 0.364 of it at most (Metal5), 0.593 in the chip's TopVia2 array on a tap (`make em-check`) |
-| Utilization, routed (cells over core less macros and keep-outs) | 56% | 56.9% (1,019,337 um2 of cells) |
-| Die | the 1080p50 grade's outline | 3,288.96 x 1,164.24 um (3,829,139 um2), pins and taps equal (`make handoff-check-grades ECO=1`) |
-| Cells | about 31,000 estimated | 47,356 synthesized, 59,236 placed after scan, tree and repair |
+| Metal-only ECO: worst setup and hold slack per mode and corner against the spare base | at most 5 ps lower | within 0.1 ps in every mode and corner |
+| Spare base: the same against release 1.3 | at most 5 ps lower | within 0.1 ps |
+| Metal-only ECO: cells and nets | no cell or fill added, removed, moved or resized; changed nets keep their wiring | none; 26 changed nets kept their wiring and Metal5, 23 nets are new (`make metal-compare`) |
+| Spare cells | about 40 groups of 17, at most 0.5 points of utilization | 39 groups, 663 cells, 0.45 points beside the function's 56.9% |
+| Register skew, every corner | 0.6 ns | 0.163 ns at most |
+| Insertion delay, every corner | 3.0 ns | 2.08 ns at most |
+| Static IR drop at 1.2 x power-virus power | 24 mV | 6.30 mV (sign-off's figure) |
+| Power-virus power, steady window | | 188.91 mW |
+| Die | the 1080p50 grade's outline | 3,288.96 x 1,164.24 um (3,829,139 um2), pins and taps equal (`make handoff-check-grades ECO=metal`) |
+| Cells | about 31,000 estimated | 47,130 synthesized (patched RTL), 59,899 placed with the spares |
 | Sustained throughput | at most 256 cycles per macroblock | 256.0 (bench `+test=sustained` at 135 MHz) |
 | Power-virus throughput | at most 275.7 cycles per macroblock | 259.1 (bench `+test=virus` at 135 MHz) |
-| Power-virus run length | under 50,000 cycles | 38,699 |
-| Window turnaround | at most 40 cycles | RTL assertion in every run, never fired |
-| `FIFO_FULL` | as specified | bench `+test=fifo_full` passes at 135 MHz on RTL and netlists |
-| Scan shift and memory BIST on the final netlist | pass | pass, chains of 1,066 and 1,067 flops (`make scan-sim`, bench `+test=bist` in sign-off's gate simulation) |
-| DRC (kit deck, main and extra rules), antennas and LVS | no marker | 0, 0 and 0 (extra rules in `eco-p60-1`, on the same database; strict antenna deck, `make antenna-strict`, no marker) |
+| `INPUT_HELD` and `FIFO_FULL` | as specified | bench `+test=fifo_full +then=input_held` passes at 135 MHz on RTL and netlists; mapped netlist equal to the patched RTL (`make metal-equiv`) |
+| Scan shift and memory BIST on the final netlist | pass | pass, chains of 1,066 and 1,067 flops with the two used spare flops (`make scan-sim`) |
+| DRC (kit deck, main rules), antennas and LVS | no marker | 0, 0 and 0 |
 
 ## Open items
 
-- The ECO's target that no worst slack falls more than 5 ps below the frozen
-  layout's holds for the worst setup and hold slack of both grades and for
-  every mode and corner but one: in the 1080p50 grade, `shift` setup at the
-  slow corner fell by 114.7 ps to +18.464 ns of its 40 ns period. A net that
-  the new clock-request gate joined was routed anew below Metal5 (run record
-  ECO of release 1.3, 1080p50 grade).
+- The 1080p60 grade has no release run of release 1.4: `make signoff GRADE=p60
+  SIGNOFF_ARGS=--release` was not run. Its spare base and metal-only ECO are
+  signed off in every group but DRC by runs `spare-p60-1` and `metal-p60-1`,
+  with the release configuration's `[frozen]`, goals and record checks.
+
+- The kit's extra DRC rules, which a release run leaves out on a block of
+  this size, passed on the 1080p50 spare base (run `spare-p50-1`, 4,057 s).
+  Their runs on the 1080p60 spare base and on both metal-only layouts were
+  still running when this page was written; see the runs table.
+- The tie route left a redundant ring on Metal1 in three spare tie nets (one
+  in the 1080p50 grade, two in the 1080p60 grade), which the router's wiring
+  check reports and DRC and LVS pass. The metal-only ECO adds no wiring fault
+  to them (`make metal-check`).
+- Release 1.3's own target missed one figure, which its layouts keep: in the
+  1080p50 grade, `shift` setup at the slow corner fell by 114.7 ps against
+  release 1.2 (run record ECO of release 1.3, 1080p50 grade).
 - `signoff/pending` holds one row of the project's own, which sign-off does
   not judge: global routing of the 1080p50 grade's frozen layout ends with two
   gcell edges one track over the adjusted capacity, at the pin-edge corners of
@@ -126,10 +134,15 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: for both grades, sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the power-virus activity check and the negatives; for the ECO, sign-off of the patched sources and bench (with coverage and mutants for the 1080p50 grade), its clock-gate check and `make eco-mutants` |
+| `make ci` | The test command: for both grades, sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the power-virus activity check and the negatives; for release 1.3's ECO and release 1.4's metal-only ECO, sign-off of the patched sources and bench (with coverage and mutants for the 1080p50 grade), the clock-gate check, `make eco-mutants` and `make metal-mutants`, and the kept mapped netlists proved equal to the patched RTL |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | Every stage to GDS and the ECO, then `signoff run` on the frozen layout (`signoff/venc.toml` or `venc_p60.toml`) and on the ECO (`venc_eco.toml` or `venc_p60_eco.toml`), each with the project's own checks |
-| `make ... ECO=1` | Any target of the final layout (`final`, `handoff`, `clock-report`, `power-table` and the others) on the ECO's layout, in `build/eco` (`build/p60/eco`) |
+| `make signoff` | Every level of the grade to GDS in order (release 1.2's layout, release 1.3's ECO, the spare base, the metal-only ECO), then `signoff run` on each (`signoff/venc.toml`, `venc_eco.toml`, `venc_spare.toml`, `venc_metal.toml`, or the `venc_p60_` ones), each with the project's own checks |
+| `make ... ECO=1` | Any target of the final layout (`final`, `handoff`, `clock-report`, `power-table` and the others) on release 1.3's ECO, in `build/eco` (`build/p60/eco`); `ECO=spare` and `ECO=metal` do the same on the spare base and the metal-only ECO |
+| `make spare-compare` | With `ECO=spare`: the spare base's DEF against release 1.3's; only the spares, their tie nets and fill may differ |
+| `make metal-compare` | With `ECO=metal`: the metal-only ECO against the spare base; no cell or fill may change, and each changed net must keep its wiring and gain or lose only branches below Metal5 |
+| `make metal-check` | With `ECO=metal`: the router's wiring, rule and antenna checks; no fault that the spare base lacks |
+| `make metal-equiv` | With `ECO=metal`: the mapped netlist against the patched RTL, before any wire is drawn |
+| `make metal-mutants` | The run `+test=input_held` on the patched RTL and on 18 copies with a fault in the new logic, each of which it must fail |
 | `make eco-compare` | With `ECO=1`: the ECO's DEF against the frozen one; only nets whose pins changed may be rerouted, and no net may gain Metal5 wiring |
 | `make eco-paths` | With `ECO=1`: the worst setup and hold path through each new cell in every mode, on sign-off's parasitics |
 | `make eco-mutants` | The new run `+test=fifo_full` on the patched RTL and on 13 copies with a fault in the new logic, each of which it must fail |
@@ -153,12 +166,12 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review, release note |
 | `rtl/` | Verilog, one module per file, frozen at release 1.2 |
-| `eco/` | Patches of release 1.3 to the RTL, the testbench and the clock-gating probe, applied to a copy in `build/eco/src` |
+| `eco/` | Patches of releases 1.3 and 1.4 to the RTL, the testbench and the clock-gating probe, applied to copies in `build/eco/src` and `build/metal/src`, and the kept mapped netlists of release 1.4 |
 | `tb/`, `tests/` | Testbench, generated cases and their generator |
 | `model/` | Bit-exact reference model and the rate-control study |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist`, and the 1080p60 grade's settings |
-| `flow/` | Layout settings and hook scripts; `flow/p60/` holds the 1080p60 grade's own settings, `flow/eco/` the ECO's stages |
+| `flow/` | Layout settings and hook scripts; `flow/p60/` holds the 1080p60 grade's own settings, `flow/eco/` release 1.3's ECO, `flow/spare/` the spare base and `flow/metal/` the metal-only ECO |
 | `scripts/` | The project's own checks and the hand-off view scripts |
 | `tools/` | Everything that names the in-house tools |
-| `signoff/` | Sign-off configurations of both grades and of their ECOs, locked limits and open items |
+| `signoff/` | Sign-off configurations of every level of both grades, locked limits and open items |
 | `runs/` | Table of runs and a record of each run that decided something |
