@@ -104,3 +104,24 @@ slow corner 0.3 ps lower (+0.2717 ns), and hold is unchanged (+0.0764 ns).
 The 1080p60 layout's timing run (``--only timing,goals``) found every worst
 slack per mode and corner equal to the spare base's within 0.1 ps (+0.0112 ns
 setup, +0.0890 ns hold). Its full record run is in the runs table.
+
+New paths
+---------
+
+``make eco-paths`` lists the worst setup path at the slow corner and hold
+path at the fast corner through each used spare cell in every mode, on
+sign-off's parasitics. The tightest, in ``func``:
+
+.. code-block:: text
+
+   1080p50 (release-1.4 build)
+   spare_g06_nand0   sg13g2_nand2_1    max_through   0.655 pix_tvalid u_cg_pixel.u_cell/GATE
+   spare_g03_nand0   sg13g2_nand2_1    max_through   1.374 pix_tvalid u_cg_pixel.u_cell/GATE
+   spare_g10_flop    sg13g2_sdfrbpq_1  min_into_SCD  0.144 u_rate_ctrl.mul_step[1]$_DFFE_PP_/Q spare_g10_flop/SCD
+   1080p60 (main build, parasitics of metal-p60-1)
+   spare_g06_nand0   sg13g2_nand2_1    max_through   0.436 pix_tvalid u_cg_pixel.u_cell/SCE
+   spare_g06_flop    sg13g2_sdfrbpq_1  min_into_SCD  0.205 u_pixel_in.mb_index[1]$_SDFFE_PP0P_/Q spare_g06_flop/SCD
+
+The scan-enable inverter of the 1080p60 grade's test-enable term is untimed in
+``func``, where case analysis holds ``scan_en`` low.
+

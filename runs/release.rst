@@ -1,6 +1,72 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Run ``release-1.4`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone of commit ``0c98f04``, with the build folder a link to an empty folder
+and an empty ``HOME``. It built the 1080p50 grade's four levels from synthesis
+to GDS in order (release 1.2's layout, release 1.3's ECO, the spare base and
+the metal-only ECO), signed off each and ran the project's checks on each, in
+71 minutes 26 seconds, and ``make`` ended with status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS venc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS venc_spare: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       11 of 11 items passed, 303 s
+   PASS  goals        20 of 20 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS venc_metal: 31 passed; not applicable: rebuilt, levels, faults
+   METAL COMPARISON PASS: 49 changed nets kept their wiring but for the branches of lost pins and gained branches on Metal1 to Metal4 only; no cell, fill, grid, pin or other net changed
+   METAL CHECK PASS: no new wiring fault, no rule or antenna violation (1 faults of the spare base kept)
+   PASS  slow    func  clk  skew 0.230 ns over 8402 registers (limit 0.60)
+   PASS  VDD: worst drop 6.16 mV at 1.2x power (limit 24 mV) at sram_clock_delay11894 (390.2, 241.4)
+   PASS  spares take 0.45 points of utilization (663 cells, 8138 um2), at most 0.50
+
+Every project check of ``make signoff`` passed on all four levels, the spare
+and metal-only comparisons and the metal-only wiring check included. The
+frozen layout and release 1.3's ECO rebuilt byte for byte, and the spare base
+and the metal-only ECO equal the layouts of runs ``spare-p50-1`` and
+``metal-p50-1``:
+
+.. code-block:: text
+
+   b1aa60f1efe56617369094146825b03b5b87cd77  1080p50 synthesized netlist (SHA-1), as in release 1.2
+   2c9bcccb19c8fd7008de3a636443fb64          1080p50 final DEF (MD5), as in release 1.2
+   e8714f628126c7719524bedba9bfa95f          1080p50 final netlist (MD5), as in release 1.2
+   d9324da4d3817a199b0b6c7c193ba4fd          1080p50 ECO final DEF (MD5), as in release 1.3
+   e201ccdd                                  1080p50 spare base final DEF (MD5, first 8), as in spare-p50-1
+   1c25ac4c                                  1080p50 metal-only final DEF (MD5, first 8), as in metal-p50-1
+
+On the same build, the checks that follow the sign-off were run afterwards
+from commit ``c800a3a``, which changes no build input but the hand-off SDC
+check (it accepts exactly as many unclocked register pins as a level has
+unused spare flops) and the report of paths through the used spare cells: on
+the spare base and the metal-only ECO ``make handoff``, ``handoff-check``,
+``handoff-check-negative``, ``em-check-negative`` and
+``handoff-interface-slack``, and on the metal-only ECO ``eco-paths``,
+``gating-check``, ``metal-compare-negative``, ``metal-netlist-check``,
+``metal-mutants``, ``power-table`` and ``antenna-strict``. POST_RESULTS
+
+The 1080p60 grade's release run was not made: the two grades' runs take over
+an hour each and are run one at a time, and the session's time allowed one.
+Its spare base and metal-only ECO were signed off in every group but DRC by
+the record runs ``spare-p60-1`` and ``metal-p60-1`` (29 checks each, the
+release bars' ``[frozen]``, goals and record included), the kit's DRC deck
+with its extra rules passed on its spare base, and the project's checks ran on
+those builds: the clock report with sign-off's parasitics, IR maps,
+current-density check, routed floorplan check, TopMetal2 check, power-source
+check, scan-shift and four-state simulations, the spare and metal-only
+comparisons, the metal-only wiring check, ``handoff`` and ``handoff-check``
+(6 of 6 on the metal-only ECO), ``eco-paths``, ``gating-check``,
+``metal-compare-negative``, ``metal-netlist-check``, ``power-table`` (188.93
+mW for the power virus at the typical corner) and ``antenna-strict`` (no
+marker). ``make handoff-check-grades`` with ``ECO=spare`` and ``ECO=metal``
+found the abstracts of both grades equal to each other and to release 1.3's.
+
 Release 1.3
 -----------
 
