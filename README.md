@@ -106,9 +106,9 @@ are estimates, since the kit's SRAM models lack some of the data.
   with the release configuration's `[frozen]`, goals and record checks.
 
 - The kit's extra DRC rules, which a release run leaves out on a block of
-  this size, passed on the 1080p50 spare base (run `spare-p50-1`, 4,057 s).
-  Their runs on the 1080p60 spare base and on both metal-only layouts were
-  still running when this page was written; see the runs table.
+  this size, passed on both spare bases (runs `spare-p50-1` and
+  `spare-p60-1`, 4,057 s and 9,231 s). Their runs on the two metal-only
+  layouts were still running when this page was written (runs table).
 - The tie route left a redundant ring on Metal1 in three spare tie nets (one
   in the 1080p50 grade, two in the 1080p60 grade), which the router's wiring
   check reports and DRC and LVS pass. The metal-only ECO adds no wiring fault
