@@ -65,7 +65,10 @@ net and joins the tie cell's remaining pins by branches.
 
 The router's wiring, rule and antenna checks of the result (``make
 metal-check``) find no fault that the spare base lacks; the spare base's tie
-rings (one and two) remain.
+rings (one and two) remain. The check failed as it should on an earlier
+1080p50 mapping, whose enable net was left with an open and dead ends ("METAL
+CHECK FAIL: 1 new wiring faults"); it then read only some kinds of fault line,
+and now reads them all. It has no planted bad input of its own.
 
 The first mappings did not route or time, and each cause was read off the
 reports before the next run:
