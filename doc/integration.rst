@@ -461,6 +461,21 @@ Release 1.4 adds one ``clk`` flop to two more chains (see Release 1.4).
 The chain lengths change with every new layout. Take them from the chain list
 that the layout build writes (``scan_chains.txt``) and from ``make scan-sim``.
 
+In the 1080p60 grade's release 1.4, one clock gate's test enable carries a
+functional term. The pixel input's gate, ``u_cg_pixel.u_cell``
+(``sg13g2_slgcp_1``), has ``SCE`` = ``scan_en`` OR the ``INPUT_HELD`` event
+term OR the pending event, formed by spare cells of group 6, because the path
+into its functional enable had no slack for the term (see the VENC channel
+specification, Clock gating). In shift the gate is open as every other gate
+is. In capture, with ``scan_en`` low, its ``SCE`` follows the event flop
+``spare_g06_flop`` (chain 4) and the event term's inputs, all of them scan
+flops, so the gate opens on state that the pattern loads, as a functional
+enable does. Your ATPG setup must therefore take this gate's ``SCE`` from the
+netlist. A setup that ties every gate's test enable to ``scan_en`` by rule, or
+constrains each ``SCE`` pin to 0 in capture, models this gate wrongly and can
+predict a closed gate where the silicon's is open. The 1080p50 grade and the
+earlier releases of both grades take ``scan_en`` alone at every gate.
+
 Memory BIST
 -----------
 

@@ -711,6 +711,18 @@ reset, ``bist_hold`` or ``STRESS``. ``bist_hold`` rises with the synchronized
 ``bist_mode`` and falls once ``BIST_EN`` has been low for a cycle. ``scan_en``
 drives the test enable of every gate, so that scan shift clocks every flop.
 
+One gate is the exception. In the 1080p60 grade's metal-only ECO of release
+1.4 (see Metal-only ECO), the pixel input's gate (``u_cg_pixel``) takes the
+new ``INPUT_HELD`` request terms at its test enable, which then is ``scan_en``
+ORed with the event term and the pending event. The functional enable path,
+``pix_tvalid`` to the gate's enable, had no setup slack left at the slow
+corner for one more term. The gate opens on either enable, so the function
+and scan shift are those of the other gates. With ``scan_en`` low, though,
+this gate's test enable is not held at 0, so a capture cycle clocks the
+pixel input whenever the event term or the pending event is high. The
+1080p50 grade and earlier releases of both grades take ``scan_en`` alone at
+every gate's test enable.
+
 A unit is idle when it has no work in flight and nothing is offered to it.
 Once the common opening is low and the unit has gone idle, its gate passes at
 most the number of edges given below, counted from the edge after which the

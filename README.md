@@ -113,6 +113,13 @@ are estimates, since the kit's SRAM models lack some of the data.
   in the 1080p50 grade, two in the 1080p60 grade), which the router's wiring
   check reports and DRC and LVS pass. The metal-only ECO adds no wiring fault
   to them (`make metal-check`).
+- In the 1080p60 grade's metal-only ECO, the pixel input's clock gate
+  (`u_cg_pixel`) takes the new `INPUT_HELD` request terms at its test enable
+  (`SCE` = `scan_en` OR the event term OR the pending event), because the path
+  into its functional enable had no setup slack for them. It is the one gate
+  whose test enable carries a functional term. Shift and the function are
+  unchanged, and equivalence and scan simulation see it, but a chip's ATPG
+  setup must take that pin from the netlist (integration notes, Scan).
 - Release 1.3's own target missed one figure, which its layouts keep: in the
   1080p50 grade, `shift` setup at the slow corner fell by 114.7 ps against
   release 1.2 (run record ECO of release 1.3, 1080p50 grade).
