@@ -1255,7 +1255,7 @@ CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check 
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS_p50_eco := ci-function gating-check eco-mutants
 CI_STEPS_p60_eco := ci-design
-CI_STEPS_p50_metal := ci-function gating-check metal-mutants metal-equiv-committed
+CI_STEPS_p50_metal := ci-function gating-check metal-mutants metal-equiv-committed metal-check-negative
 CI_STEPS_p60_metal := ci-design metal-equiv-committed
 CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60)) \
     $(addprefix p50_eco:,$(CI_STEPS_p50_eco)) $(addprefix p60_eco:,$(CI_STEPS_p60_eco)) \

@@ -97,7 +97,10 @@ Checks
 
 ``make metal-check`` runs the router's wiring check (opens, dead ends and
 joints made by metal alone) on every net, its rule check on the whole layout
-and the antenna check on each changed net. The result must show none of them.
+and the antenna check on each changed net. The result must show no wiring
+fault that the spare base lacks, and no rule or antenna violation. Every
+wiring fault that the router counts must be read as a line, on any layer, so
+a kind of fault that the pattern misses fails the check.
 The comparison fails when any of these holds:
 
 - a cell or fill cell was added, removed, moved or resized;
@@ -113,6 +116,15 @@ The comparison fails when any of these holds:
 ``make metal-compare-negative`` feeds it a changed net whose old wiring was
 moved one track over, a held net with one wire moved, and a moved fill cell,
 and passes only when each is refused.
+
+``make metal-check-negative`` runs the layout checks on a small excerpt of the
+1080p50 layouts kept in ``tests/cases/metal_check_p50``, with one planted
+fault of each kind: an open, a dead end, a loop, an overlap, a loose patch, a
+tie, a wire off the die, a fault on TopMetal2, a spacing violation and an
+antenna violation on a changed net. It passes only when each is refused for
+its own fault and the unplanted excerpt is accepted with the spare base's tie
+ring. After a change to the spare groups g09 or g10 or to their nets, cut the
+excerpt again with ``make metal-check-excerpt ECO=metal``.
 
 Limits
 ------

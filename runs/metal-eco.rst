@@ -68,7 +68,8 @@ metal-check``) find no fault that the spare base lacks; the spare base's tie
 rings (one and two) remain. The check failed as it should on an earlier
 1080p50 mapping, whose enable net was left with an open and dead ends ("METAL
 CHECK FAIL: 1 new wiring faults"); it then read only some kinds of fault line,
-and now reads them all. It has no planted bad input of its own.
+and now reads them all. Its planted faults (below) are refused on every run
+of ``make ci``.
 
 The first mappings did not route or time, and each cause was read off the
 reports before the next run:
@@ -93,6 +94,81 @@ reports before the next run:
   buffers on ``shift``'s worst path (``rst_n`` to the window's gate), which cost
   11.3 ps at the slow corner. A scan-enable copy west of the bank brought it
   to 3.9 ps.
+
+Planted faults
+--------------
+
+``make metal-check-negative`` runs the check on an excerpt of the 1080p50
+spare base and metal-only layout in ``tests/cases/metal_check_p50``, which
+``make metal-check-excerpt ECO=metal`` cuts from the layouts: the cells placed
+between (1625, 635) and (1735, 680) um, and the nets whose every pin lies on
+one of them. The excerpt holds spare groups g09 and g10 with 653 cells, 53 nets
+of the spare base and 58 of the metal-only layout, six of them changed, and the
+tie ring on ``spare_g09_lo`` that the spare base brings. The planting script
+``tests/cases/metal_check_planted.py`` writes one copy of the excerpt's final
+DEF per fault. The check must accept the copy without a fault, keeping the
+spare base's ring, and refuse every other copy with exactly the new wiring
+faults and the rule and antenna counts of the table. A tie cannot stand alone,
+because the router reports a tie where a wire ends on metal off a joint, and
+the net is then also split. Wiring off the die is also a rule violation. The
+run needs no layout and takes a few seconds, so CI runs it with the
+metal-only level's steps.
+
+.. table::
+
+   ==========================================================  ====================  ================
+   Planted fault                                               New wiring faults     Rule, antenna
+   ==========================================================  ====================  ================
+   None                                                        none (ring kept)      0, 0 (accepted)
+   ``input_held_next`` without its wiring                      Open                  0, 0
+   ``input_held_read_n``'s Metal3 run 1.92 um past its via     DeadEnd               0, 0
+   A Metal4 run beside ``input_held_clear_n``'s Metal3 run,    Loop                  0, 0
+   joined at both ends
+   The same Metal3 run drawn twice                             Overlap               0, 0
+   A Metal3 patch of the net 14 um away, touching nothing      LoosePatch            0, 0
+   The net's Metal2 climb 40 nm short of its via               Tie, DeadEnd, Open    0, 0
+   A Metal4 wire of the net past the top of the die            OffDie, DeadEnd       1, 0
+   A TopMetal2 wire of the net, touching nothing               DeadEnd               0, 0
+   A Metal3 patch 0.12 um from ``spare_g10_lo``'s wire         none                  1, 0
+   The net's gate on a 400 um Metal4 run that meets the        none                  0, 1
+   driver on Metal5
+   ==========================================================  ====================  ================
+
+The TopMetal2 case showed a hole. The check read fault lines on Metal1 to
+TopMetal1 only, and the router's rule check does not count a fault above the
+top routing layer, so a dead end on TopMetal2 passed ``make metal-check``. The
+pattern (``WIRING_FAULT_LINES`` in the tools' message list) now names every
+conducting layer, and the check fails when the router counts more wiring
+faults on a layout than it reads, so that a kind of line that the pattern
+misses cannot pass. The negative repeats the TopMetal2 case with the earlier
+pattern, which must fail on that count. ``make metal-check-negative ECO=metal``
+on the unplanted copy and the ten planted ones printed:
+
+.. code-block:: text
+
+   PASS: the check accepted the unplanted excerpt: METAL CHECK PASS: no new wiring fault, no rule or antenna violation (1 faults of the spare base kept)
+   PASS: the check refused open (new wiring faults Open, rule and antenna violations 0:0)
+   PASS: the check refused dead_end (new wiring faults DeadEnd, rule and antenna violations 0:0)
+   PASS: the check refused loop (new wiring faults Loop, rule and antenna violations 0:0)
+   PASS: the check refused overlap (new wiring faults Overlap, rule and antenna violations 0:0)
+   PASS: the check refused loose_patch (new wiring faults LoosePatch, rule and antenna violations 0:0)
+   PASS: the check refused tie (new wiring faults DeadEnd,Open,Tie, rule and antenna violations 0:0)
+   PASS: the check refused off_die (new wiring faults DeadEnd,OffDie, rule and antenna violations 1:0)
+   PASS: the check refused top_metal (new wiring faults DeadEnd, rule and antenna violations 0:0)
+   PASS: the check refused spacing (new wiring faults none, rule and antenna violations 1:0)
+   PASS: the check refused antenna (new wiring faults none, rule and antenna violations 0:1)
+   PASS: the check with the earlier pattern refused top_metal on the count: METAL CHECK FAIL: the router counted 2 wiring faults on the final layout, and 1 were read
+
+With the antenna count left out of the check's verdict and a pattern that read
+only opens, dead ends and loops, the same run ended with ``FAIL: the check
+passed antenna`` and five cases refused for the wrong reason. ``make
+metal-check ECO=metal`` on the whole 1080p50 layouts passed as before (1
+wiring fault of the spare base kept, 0 rule and 0 antenna violations on 49
+changed nets).
+
+The excerpt covers the 1080p50 grade alone, and the check code is the same
+for both grades. Its antenna case is a changed net, since the check reads
+antennas on the changed nets only.
 
 Sign-off
 --------

@@ -148,23 +148,89 @@ $(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb
 	$(call orfs,$(METAL_WORK)) do-gds > $(METAL_WORK)/gds.log 2>&1 || { tail -20 $(METAL_WORK)/gds.log; exit 1; }
 
 # Wiring, rule and antenna checks of the spare base and of the result. The result may have no wiring fault that
-# the spare base lacks, no rule violation and no antenna violation on a changed net.
-.PHONY: metal-check
-metal-check: $(FINAL_STAMP) flow/metal/check.tcl
+# the spare base lacks, no rule violation and no antenna violation on a changed net. Every wiring fault that the
+# router counts must be read as a line, so that a fault of a kind or on a layer that the pattern misses fails.
+METAL_CHECK_START := $(SPARE_FINAL_RESULTS)/6_final.def
+METAL_CHECK_FINAL := $(FINAL)/venc.def
+METAL_CHECK_NETS := $(METAL_WORK)/prune.txt
+METAL_CHECK_DIR := $(METAL_WORK)
+
+.PHONY: metal-check metal-check-layouts
+metal-check: $(FINAL_STAMP)
+	@$(MAKE) --no-print-directory metal-check-layouts
+
+metal-check-layouts: flow/metal/check.tcl
+	@mkdir -p $(METAL_CHECK_DIR)
 	@for layout in start final; do \
-	  def=$(FINAL)/venc.def; test $$layout = start && def=$(SPARE_FINAL_RESULTS)/6_final.def; \
-	  log=$(METAL_WORK)/check_$$layout.log; \
-	  $(METAL_STEP_ENV) IN_DEF=$$def NET_LIST=$(METAL_WORK)/prune.txt DRC_REPORT=$(METAL_WORK)/check_drc_$$layout.rpt \
+	  def=$(METAL_CHECK_FINAL); test $$layout = start && def=$(METAL_CHECK_START); \
+	  log=$(METAL_CHECK_DIR)/check_$$layout.log; \
+	  $(METAL_STEP_ENV) IN_DEF=$$def NET_LIST=$(METAL_CHECK_NETS) DRC_REPORT=$(METAL_CHECK_DIR)/check_drc_$$layout.rpt \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(METAL_THREADS) flow/metal/check.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
 	  grep "^Layout checks" $$log; \
-	  grep -E "^[A-Z][A-Za-z]+ \S+ (Metal[1-5]|Via[1-4]|TopMetal1|TopVia1) \(" $$log | sort > $(METAL_WORK)/wiring_$$layout.txt; \
+	  grep -E '$(WIRING_FAULT_LINES)' $$log | sort > $(METAL_CHECK_DIR)/wiring_$$layout.txt; \
+	  counted=$$(sed -n 's/^Layout checks of .*: \([0-9]*\) wiring faults, .*/\1/p' $$log); \
+	  read=$$(wc -l < $(METAL_CHECK_DIR)/wiring_$$layout.txt); \
+	  if [ "$$counted" != "$$read" ]; then \
+	    echo "METAL CHECK FAIL: the router counted $$counted wiring faults on the $$layout layout, and $$read were read; see $$log"; \
+	    exit 1; fi; \
 	done
-	@new=$$(comm -13 $(METAL_WORK)/wiring_start.txt $(METAL_WORK)/wiring_final.txt | wc -l); \
-	if [ $$new -eq 0 ] && grep -q "^Layout checks.* 0 rule violations, 0 antenna violations" $(METAL_WORK)/check_final.log; then \
-	  echo "METAL CHECK PASS: no new wiring fault, no rule or antenna violation ($$(wc -l < $(METAL_WORK)/wiring_start.txt) faults of the spare base kept)"; \
-	else comm -13 $(METAL_WORK)/wiring_start.txt $(METAL_WORK)/wiring_final.txt | head; \
-	  echo "METAL CHECK FAIL: $$new new wiring faults; see $(METAL_WORK)/check_final.log"; exit 1; fi
+	@new=$$(comm -13 $(METAL_CHECK_DIR)/wiring_start.txt $(METAL_CHECK_DIR)/wiring_final.txt | wc -l); \
+	if [ $$new -eq 0 ] && grep -q "^Layout checks.* 0 rule violations, 0 antenna violations" $(METAL_CHECK_DIR)/check_final.log; then \
+	  echo "METAL CHECK PASS: no new wiring fault, no rule or antenna violation ($$(wc -l < $(METAL_CHECK_DIR)/wiring_start.txt) faults of the spare base kept)"; \
+	else comm -13 $(METAL_CHECK_DIR)/wiring_start.txt $(METAL_CHECK_DIR)/wiring_final.txt | head; \
+	  echo "METAL CHECK FAIL: $$new new wiring faults; see $(METAL_CHECK_DIR)/check_final.log"; exit 1; fi
+
+# Planted faults in an excerpt of the 1080p50 grade's spare base and metal-only layout around spare groups g09
+# and g10, whose tie ring on spare_g09_lo is a wiring fault of the spare base. Each case names the kinds of new
+# wiring fault and the rule and antenna counts that its refusal must show. The tie and the wire off the die
+# cannot stand alone, so their cases name what comes with them. A TopMetal2 fault with the earlier pattern,
+# which read layers up to TopMetal1 only, must fail on the count. The unplanted excerpt must pass.
+METAL_CHECK_EXCERPT := tests/cases/metal_check_p50
+METAL_CHECK_BOX := 1625 635 1735 680
+METAL_CHECK_NEGATIVE := build/ci/$(LEVEL)/metal-check-negative
+METAL_CHECK_CASES := open:Open:0:0 dead_end:DeadEnd:0:0 loop:Loop:0:0 overlap:Overlap:0:0 \
+    loose_patch:LoosePatch:0:0 tie:DeadEnd,Open,Tie:0:0 off_die:DeadEnd,OffDie:1:0 top_metal:DeadEnd:0:0 \
+    spacing:-:1:0 antenna:-:0:1
+METAL_CHECK_EARLIER_LINES := ^[A-Z][A-Za-z]+ \S+ (Metal[1-5]|Via[1-4]|TopMetal1|TopVia1) \(
+METAL_CHECK_CASE = $(MAKE) --no-print-directory metal-check-layouts METAL_THREADS=2 \
+    METAL_CHECK_START=$(METAL_CHECK_EXCERPT)/start.def METAL_CHECK_NETS=$(METAL_CHECK_EXCERPT)/nets.txt
+
+.PHONY: metal-check-negative metal-check-excerpt
+metal-check-negative: tests/cases/metal_check_planted.py
+	@rm -rf $(METAL_CHECK_NEGATIVE) && mkdir -p $(METAL_CHECK_NEGATIVE)
+	python3 tests/cases/metal_check_planted.py $(METAL_CHECK_EXCERPT)/final.def $(METAL_CHECK_NEGATIVE)
+	@status=0; \
+	dir=$(METAL_CHECK_NEGATIVE)/clean.check; \
+	if $(METAL_CHECK_CASE) METAL_CHECK_FINAL=$(METAL_CHECK_NEGATIVE)/clean.def METAL_CHECK_DIR=$$dir > $$dir.log 2>&1; then \
+	  echo "PASS: the check accepted the unplanted excerpt: $$(grep '^METAL CHECK' $$dir.log)"; \
+	else echo "FAIL: the check refused the unplanted excerpt"; tail -5 $$dir.log; status=1; fi; \
+	for spec in $(METAL_CHECK_CASES); do \
+	  case=$${spec%%:*}; expected=$${spec#*:}; dir=$(METAL_CHECK_NEGATIVE)/$$case.check; \
+	  if $(METAL_CHECK_CASE) METAL_CHECK_FINAL=$(METAL_CHECK_NEGATIVE)/$$case.def METAL_CHECK_DIR=$$dir > $$dir.log 2>&1; then \
+	    echo "FAIL: the check passed $$case"; status=1; continue; fi; \
+	  if ! grep -q "^METAL CHECK FAIL" $$dir.log; then echo "FAIL: the check did not run on $$case"; tail -5 $$dir.log; status=1; continue; fi; \
+	  kinds=$$(comm -13 $$dir/wiring_start.txt $$dir/wiring_final.txt | awk '{ print $$1 }' | sort -u | paste -sd, -); \
+	  counts=$$(sed -n 's/^Layout checks of .*, \([0-9]*\) rule violations, \([0-9]*\) antenna violations .*/\1:\2/p' $$dir/check_final.log); \
+	  if [ "$${kinds:--}:$$counts" = "$$expected" ]; then \
+	    echo "PASS: the check refused $$case (new wiring faults $${kinds:-none}, rule and antenna violations $$counts)"; \
+	  else echo "FAIL: the check refused $$case with new wiring faults $${kinds:-none} and rule and antenna violations $$counts, not $$expected"; \
+	    status=1; fi; \
+	done; \
+	dir=$(METAL_CHECK_NEGATIVE)/top_metal_earlier.check; \
+	if $(METAL_CHECK_CASE) METAL_CHECK_FINAL=$(METAL_CHECK_NEGATIVE)/top_metal.def METAL_CHECK_DIR=$$dir \
+	    WIRING_FAULT_LINES='$(METAL_CHECK_EARLIER_LINES)' > $$dir.log 2>&1; then \
+	  echo "FAIL: the check with the earlier pattern passed top_metal"; status=1; \
+	elif grep -q "^METAL CHECK FAIL: the router counted" $$dir.log; then \
+	  echo "PASS: the check with the earlier pattern refused top_metal on the count: $$(grep '^METAL CHECK FAIL' $$dir.log | cut -d';' -f1)"; \
+	else echo "FAIL: the check with the earlier pattern did not refuse top_metal on the count"; tail -5 $$dir.log; status=1; fi; \
+	exit $$status
+
+# Cut the excerpt again from the layouts of the grade
+metal-check-excerpt: $(FINAL_STAMP) tests/cases/metal_check_excerpt.py
+	@test $(GRADE) = p50 || { echo "FAIL: the excerpt is cut from the 1080p50 grade's layouts"; exit 1; }
+	$(METAL_STEP_ENV) python3 tests/cases/metal_check_excerpt.py $(SPARE_FINAL_RESULTS)/6_final.def $(FINAL)/venc.def \
+	  $(METAL_WORK)/prune.txt --box $(METAL_CHECK_BOX) --out $(METAL_CHECK_EXCERPT)
 
 # Each changed net kept its wiring and gained or lost branches only, and nothing else changed
 .PHONY: metal-compare metal-compare-negative
