@@ -1028,19 +1028,61 @@ handoff-check-sdc: $(HANDOFF_STAMP)
 	  sdc=$(HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc; \
 	  case $$mode in func) own=$(SDC_func);; shift) own=$(SDC_shift);; bist) own=$(SDC_bist);; esac; \
 	  python3 scripts/handoff_sdc_syntax.py $$sdc $$own || status=1; \
-	  LIBS="$(LIBS_slow)" NETLIST=$(HANDOFF_NETLIST) TOP=$(TOP) SDC=$$sdc \
-	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/handoff_sdc_read.tcl > $(HANDOFF_CHECK)/sdc_read_$$mode.log 2>&1 || status=1; \
-	  if grep -iE "warning|error" $(HANDOFF_CHECK)/sdc_read_$$mode.log | grep -vxF "$(UNCLOCKED_SPARES_WARNING)"; then \
-	    echo "FAIL  the STA warned on $$sdc"; status=1; \
-	  elif ! grep -q "Read the constraints" $(HANDOFF_CHECK)/sdc_read_$$mode.log; then \
-	    echo "FAIL  the STA did not finish reading $$sdc"; status=1; \
-	  else echo "PASS  the STA read $$sdc without a warning"; fi; \
+	  $(MAKE) --no-print-directory handoff-check-sdc-read SDC_READ_FILE=$$sdc SDC_READ_LOG=$(HANDOFF_CHECK)/sdc_read_$$mode.log \
+	    || status=1; \
 	  MODE=$$mode SDC=$$sdc FIGURES=$(HANDOFF_WORK)/slack_$$mode.txt TOLERANCE=$(SDC_TOLERANCE) IN_DB=$(FINAL_DB) \
 	  $(CORNER_LIBS) $(CORNER_SPEFS) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/handoff_sdc_slack.tcl > $(HANDOFF_CHECK)/sdc_slack_$$mode.log 2>&1 \
 	    || status=1; \
 	  grep -E "^(PASS|FAIL)  |SDC SLACK|$(SDC_SLACK_ERRORS)" $(HANDOFF_CHECK)/sdc_slack_$$mode.log || { echo "FAIL  no slack comparison for $$mode"; status=1; }; \
 	done; \
+	exit $$status
+
+# Read one SDC in the STA on the hand-off netlist. Any warning fails but that of the unused spare flops.
+SDC_READ_FILE ?= $(HANDOFF_SDC_DIR)/$(TOP)_func.sdc
+SDC_READ_NETLIST ?= $(HANDOFF_NETLIST)
+SDC_READ_LOG ?= $(HANDOFF_CHECK)/sdc_read_func.log
+
+handoff-check-sdc-read:
+	@mkdir -p $(dir $(SDC_READ_LOG))
+	@status=0; \
+	LIBS="$(LIBS_slow)" NETLIST=$(SDC_READ_NETLIST) TOP=$(TOP) SDC=$(SDC_READ_FILE) \
+	sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/handoff_sdc_read.tcl > $(SDC_READ_LOG) 2>&1 || status=1; \
+	if grep -iE "warning|error" $(SDC_READ_LOG) | grep -vxF "$(UNCLOCKED_SPARES_WARNING)"; then \
+	  echo "FAIL  the STA warned on $(SDC_READ_FILE)"; status=1; \
+	elif ! grep -q "Read the constraints" $(SDC_READ_LOG); then \
+	  echo "FAIL  the STA did not finish reading $(SDC_READ_FILE)"; status=1; \
+	else echo "PASS  the STA read $(SDC_READ_FILE) without a warning"; fi; \
+	exit $$status
+
+# A small channel with four spare flops, one of them used by the mapping table: its netlist with the three
+# unused clock pins tied low must pass, and with the used flop's clock tied low as well, or with its SDC naming
+# a missing pin, must fail
+SDC_SPARES_NEGATIVE := build/ci/$(LEVEL)/sdc-spares-negative
+SDC_SPARES_READ = $(MAKE) --no-print-directory handoff-check-sdc-read ECO=metal SPARE_MAP=$(SDC_SPARES_NEGATIVE)/spares.txt \
+    MAP_TABLE=$(SDC_SPARES_NEGATIVE)/map.txt
+
+.PHONY: handoff-check-sdc-read handoff-check-sdc-spares-negative
+handoff-check-sdc-spares-negative: tests/cases/sdc_spare_flops.py scripts/handoff_sdc_read.tcl
+	@rm -rf $(SDC_SPARES_NEGATIVE)
+	python3 tests/cases/sdc_spare_flops.py $(SDC_SPARES_NEGATIVE)
+	@status=0; \
+	if $(SDC_SPARES_READ) SDC_READ_NETLIST=$(SDC_SPARES_NEGATIVE)/venc.v SDC_READ_FILE=$(SDC_SPARES_NEGATIVE)/venc.sdc \
+	    SDC_READ_LOG=$(SDC_SPARES_NEGATIVE)/clean.log > $(SDC_SPARES_NEGATIVE)/clean.out 2>&1; then \
+	  echo "PASS: the check accepted three unused spare flops ($$(grep -m1 'unclocked' $(SDC_SPARES_NEGATIVE)/clean.log))"; \
+	else echo "FAIL: the check refused the three unused spare flops"; cat $(SDC_SPARES_NEGATIVE)/clean.out; status=1; fi; \
+	if $(SDC_SPARES_READ) SDC_READ_NETLIST=$(SDC_SPARES_NEGATIVE)/venc_one_more.v SDC_READ_FILE=$(SDC_SPARES_NEGATIVE)/venc.sdc \
+	    SDC_READ_LOG=$(SDC_SPARES_NEGATIVE)/one_more.log > $(SDC_SPARES_NEGATIVE)/one_more.out 2>&1; then \
+	  echo "FAIL: the check passed four unclocked spare flops"; status=1; \
+	elif grep -q "^Warning: There are 4 unclocked" $(SDC_SPARES_NEGATIVE)/one_more.out; then \
+	  echo "PASS: the check refused four unclocked spare flops ($$(grep -m1 '^Warning' $(SDC_SPARES_NEGATIVE)/one_more.out))"; \
+	else echo "FAIL: the check refused four unclocked spare flops for another reason"; cat $(SDC_SPARES_NEGATIVE)/one_more.out; status=1; fi; \
+	if $(SDC_SPARES_READ) SDC_READ_NETLIST=$(SDC_SPARES_NEGATIVE)/venc.v SDC_READ_FILE=$(SDC_SPARES_NEGATIVE)/venc_missing_pin.sdc \
+	    SDC_READ_LOG=$(SDC_SPARES_NEGATIVE)/missing_pin.log > $(SDC_SPARES_NEGATIVE)/missing_pin.out 2>&1; then \
+	  echo "FAIL: the check passed an SDC that names a missing pin beside the spare flops' warning"; status=1; \
+	elif grep -q "not found" $(SDC_SPARES_NEGATIVE)/missing_pin.out && ! grep -q "unclocked" $(SDC_SPARES_NEGATIVE)/missing_pin.out; then \
+	  echo "PASS: the check refused a missing pin beside the spare flops' warning ($$(grep -m1 'not found' $(SDC_SPARES_NEGATIVE)/missing_pin.out))"; \
+	else echo "FAIL: the check refused the missing pin for another reason"; cat $(SDC_SPARES_NEGATIVE)/missing_pin.out; status=1; fi; \
 	exit $$status
 
 $(HANDOFF_CHECK)/$(TOP)_top.v: $(HANDOFF_STAMP) scripts/handoff_top.py
@@ -1255,7 +1297,8 @@ CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check 
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS_p50_eco := ci-function gating-check eco-mutants
 CI_STEPS_p60_eco := ci-design
-CI_STEPS_p50_metal := ci-function gating-check metal-mutants metal-equiv-committed metal-check-negative
+CI_STEPS_p50_metal := ci-function gating-check metal-mutants metal-equiv-committed metal-check-negative \
+    handoff-check-sdc-spares-negative
 CI_STEPS_p60_metal := ci-design metal-equiv-committed
 CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60)) \
     $(addprefix p50_eco:,$(CI_STEPS_p50_eco)) $(addprefix p60_eco:,$(CI_STEPS_p60_eco)) \

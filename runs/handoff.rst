@@ -551,3 +551,30 @@ The trials ran in ``shift`` at slow, and the other modes and corners were
 judged by the read-back alone. The tables were read at zero clock slew and one
 load. The chip's clock slew would change the early and late groups alike,
 which was seen in the tables but not timed against the flat layout.
+
+Spare flops in the SDC check
+----------------------------
+
+On a level with spares, the STA warns that the unused spare flops' clock pins,
+which are tied low, are unclocked. The SDC check accepts that warning with
+exactly as many pins as the map of the spares has flops less those that the
+mapping table gives a clock, and fails on any other warning. ``make
+handoff-check-sdc-spares-negative`` runs the same read of the SDC on a small
+channel from ``tests/cases/sdc_spare_flops.py``: four spare flops, one of them
+clocked by the table, and a functional flop with its ports constrained. The
+netlist with three unclocked pins must pass, the netlist whose used flop also
+has its clock tied low must fail, and so must the first netlist with an SDC
+that names a missing pin. It needs no layout and runs in CI with the metal-only
+level's steps. ``make handoff-check-sdc-spares-negative ECO=metal`` printed:
+
+.. code-block:: text
+
+   PASS: the check accepted three unused spare flops (Warning: There are 3 unclocked register/latch pins.)
+   PASS: the check refused four unclocked spare flops (Warning: There are 4 unclocked register/latch pins.)
+   PASS: the check refused a missing pin beside the spare flops' warning (Warning 363: venc_missing_pin.sdc line 4, pin 'data_reg_renamed/D' not found.)
+
+With the accepted count raised to four, the run failed all three cases. The
+read of each mode's SDC is now the target ``handoff-check-sdc-read``, which
+``make handoff-check-sdc`` calls per mode. On the 1080p50 metal-only level's
+hand-off SDCs it accepted 37 unclocked pins (39 spare flops, 2 used) in
+``func``, ``shift`` and ``bist``.

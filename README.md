@@ -141,7 +141,7 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: for both grades, sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the power-virus activity check and the negatives; for release 1.3's ECO and release 1.4's metal-only ECO, sign-off of the patched sources and bench (with coverage and mutants for the 1080p50 grade), the clock-gate check, `make eco-mutants` and `make metal-mutants`, the kept mapped netlists proved equal to the patched RTL, and for the 1080p50 metal-only ECO the planted faults of the metal-only check |
+| `make ci` | The test command: for both grades, sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the power-virus activity check and the negatives; for release 1.3's ECO and release 1.4's metal-only ECO, sign-off of the patched sources and bench (with coverage and mutants for the 1080p50 grade), the clock-gate check, `make eco-mutants` and `make metal-mutants`, the kept mapped netlists proved equal to the patched RTL, and for the 1080p50 metal-only ECO the planted faults of the metal-only check and the spare flops' case of the hand-off SDC check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | Every level of the grade to GDS in order (release 1.2's layout, release 1.3's ECO, the spare base, the metal-only ECO), then `signoff run` on each (`signoff/venc.toml`, `venc_eco.toml`, `venc_spare.toml`, `venc_metal.toml`, or the `venc_p60_` ones), each with the project's own checks |
 | `make ... ECO=1` | Any target of the final layout (`final`, `handoff`, `clock-report`, `power-table` and the others) on release 1.3's ECO, in `build/eco` (`build/p60/eco`); `ECO=spare` and `ECO=metal` do the same on the spare base and the metal-only ECO |
@@ -149,6 +149,7 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 | `make metal-compare` | With `ECO=metal`: the metal-only ECO against the spare base; no cell or fill may change, and each changed net must keep its wiring and gain or lose only branches below Metal5 |
 | `make metal-check` | With `ECO=metal`: the router's wiring, rule and antenna checks; no fault that the spare base lacks, and every wiring fault the router counts read as a line |
 | `make metal-check-negative` | With `ECO=metal`: the same check on a committed excerpt of the 1080p50 layouts around spare groups g09 and g10, which must accept the excerpt with the spare base's tie ring and refuse an open, a dead end, a loop, an overlap, a loose patch, a tie, a wire off the die, a fault on TopMetal2, a spacing violation and an antenna violation (part of `make ci`) |
+| `make handoff-check-sdc-spares-negative` | With `ECO=metal`: the hand-off SDC check's acceptance of the unused spare flops' unclocked pins, on a small channel with four spare flops of which the mapping table uses one; three unclocked pins pass, four fail, and so does another warning beside the three (part of `make ci`) |
 | `make metal-equiv` | With `ECO=metal`: the mapped netlist against the patched RTL, before any wire is drawn |
 | `make metal-mutants` | The run `+test=input_held` on the patched RTL and on 18 copies with a fault in the new logic, each of which it must fail |
 | `make eco-compare` | With `ECO=1`: the ECO's DEF against the frozen one; only nets whose pins changed may be rerouted, and no net may gain Metal5 wiring |
