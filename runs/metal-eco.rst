@@ -142,7 +142,7 @@ conducting layer, and the check fails when the router counts more wiring
 faults on a layout than it reads, so that a kind of line that the pattern
 misses cannot pass. The negative repeats the TopMetal2 case with the earlier
 pattern, which must fail on that count. ``make metal-check-negative ECO=metal``
-on the unplanted copy and the ten planted ones printed:
+(commits ``afaff7d`` and ``0fe472b``) on the unplanted copy and the ten planted ones printed:
 
 .. code-block:: text
 
@@ -161,10 +161,13 @@ on the unplanted copy and the ten planted ones printed:
 
 With the antenna count left out of the check's verdict and a pattern that read
 only opens, dead ends and loops, the same run ended with ``FAIL: the check
-passed antenna`` and five cases refused for the wrong reason. ``make
-metal-check ECO=metal`` on the whole 1080p50 layouts passed as before (1
-wiring fault of the spare base kept, 0 rule and 0 antenna violations on 49
-changed nets).
+passed antenna`` and five cases refused for the wrong reason. With the new
+pattern and count, ``make metal-check ECO=metal`` (commit ``0fe472b``) passed
+on the whole layouts as before: 1080p50 with the one ring of the spare base
+kept, 1080p60 (``make metal-check-layouts GRADE=p60 ECO=metal`` with the
+grade's layouts given as ``METAL_CHECK_START``, ``METAL_CHECK_FINAL`` and
+``METAL_CHECK_NETS``) with its two, and no rule or antenna violation on the 49
+changed nets of either grade. The check takes about 5 seconds a grade.
 
 The excerpt covers the 1080p50 grade alone, and the check code is the same
 for both grades. Its antenna case is a changed net, since the check reads
