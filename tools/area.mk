@@ -1,0 +1,3 @@
+# In-house synthesis for the area of each unit
+
+UNIT_AREA_CMD = SYNTH_EXE=$(SYNTH_EXE) tools/unit_area.sh

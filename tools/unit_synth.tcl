@@ -1,0 +1,34 @@
+# Synthesis of one unit of the channel on its own
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow corner and the technology
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+
+# Keep the settings of the channel's own synthesis
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_dont_use $::env(SYNTH_DONT_USE)
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared
+
+# Read the unit with the parameters of its source
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+link_design $top
+read_sdc $::env(SYNTH_SDC)
+set_dont_touch [get_cells -quiet -hierarchical *u_cg_*]
+
+synthesize -stages $out/stages
+report_results
+report_cell_usage > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_estimate > $out/estimate.rpt
+report_checks -path_count 5 > $out/paths.rpt
+write_netlist $out/$top.v
