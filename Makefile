@@ -10,6 +10,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include tools/messages.mk
 include tools/eco.mk
+include tools/area.mk
 
 # Grade of the channel: p50 builds level venc (1080p50, the core clock at 8.695 ns), p60 builds level venc_p60
 # (1080p60, 7.407 ns). Both come from one RTL, in one outline, each with its own constraints, flow settings,
@@ -244,6 +245,20 @@ $(NETLIST): | $(SYNTH_INPUTS)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep "^summary: " $(SYNTH_DIR)/synth.log | cut -c10- || true
 	@ln -sfn $(notdir $(SYNTH_DIR)) $(BUILD)/synth
+
+# Area of each unit synthesized on its own, with the settings of the channel's synthesis and its ports at a
+# quarter of the period. UNIT_RTL takes a trial copy of the sources, UNIT_AREA_DIR its own folder.
+UNITS ?= venc_pixel_in venc_dct venc_analyzer venc_window venc_rate_ctrl venc_quant venc_rlc venc_vlc venc_packer \
+    venc_out_fifo venc_regs venc_ahb venc_bist
+UNIT_RTL ?= $(RTL)
+UNIT_AREA_DIR ?= $(GRADE_BUILD)/unit-area
+UNIT_THREADS ?= 3
+
+.PHONY: unit-area
+unit-area: $(UNIT_RTL) tools/unit_synth.tcl scripts/unit_synthesis.sdc
+	UNITS="$(UNITS)" RTL="$(UNIT_RTL)" OUT=$(UNIT_AREA_DIR) PERIOD=$(CLK_PERIOD) THREADS=$(UNIT_THREADS) \
+	LIBS="$(word 1,$(SLOW_LIBS))" TECH_LEF=$(TECH_LEF) DONT_USE="$(SYNTH_DONT_USE)" \
+	$(UNIT_AREA_CMD)
 
 # Floorplan, power grid and placement in the stock flow with the hooks in flow/
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
