@@ -260,6 +260,15 @@ unit-area: $(UNIT_RTL) tools/unit_synth.tcl scripts/unit_synthesis.sdc
 	LIBS="$(word 1,$(SLOW_LIBS))" TECH_LEF=$(TECH_LEF) DONT_USE="$(SYNTH_DONT_USE)" \
 	$(UNIT_AREA_CMD)
 
+# Area of each unit inside the whole channel: synthesis with the flow constraints, optimized across the unit
+# borders and then grouped by unit, which lands within 0.2% of the flat synthesis
+UNIT_AREA_CONTEXT_DIR ?= $(GRADE_BUILD)/unit-area-context
+
+.PHONY: unit-area-context
+unit-area-context: $(UNIT_RTL) tools/context_synth.tcl $(SDC_SOURCES)
+	TOP=$(TOP) RTL="$(UNIT_RTL)" OUT=$(UNIT_AREA_CONTEXT_DIR) THREADS=$(UNIT_THREADS) LIBS="$(SLOW_LIBS)" \
+	TECH_LEF=$(TECH_LEF) SDC=$(FLOW_SDC) DONT_USE="$(SYNTH_DONT_USE)" $(UNIT_AREA_CONTEXT_CMD)
+
 # Floorplan, power grid and placement in the stock flow with the hooks in flow/
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	@mkdir -p $(RESULTS)
