@@ -1277,6 +1277,40 @@ antenna-strict-negative:
 
 .PHONY: antenna-strict-negative
 
+# Standard-cell area of the level's final layout by kind and by unit, written to runs/area/. The parts must add up
+# to sign-off's cell_area_um2 within AREA_TOLERANCE um2, as the exact sum of the cells' LEF areas. AREA_BUILD
+# reads the layout, the synthesized netlist it was made from, the map of its spares and sign-off's report from
+# another build folder of the grade, such as a release's.
+AREA_BUILD ?= build
+AREA_TOLERANCE := 0.01
+area_input = $(patsubst build%,$(AREA_BUILD)%,$(patsubst $(CURDIR)/build%,build%,$(1)))
+AREA_DEF := $(call area_input,$(FINAL)/venc.def)
+AREA_INPUTS = --lefs $(LEFS) --synthesized $(call area_input,$(NETLIST)) \
+    $(if $(SPARE_MAP),--spares $(call area_input,$(SPARE_MAP))) --signoff $(call area_input,$(SIGNOFF_OUT)/report.json) \
+    --flow-config flow/config.mk $(GRADE_CONFIG) --level $(LEVEL) --tolerance $(AREA_TOLERANCE)
+AREA_TABLE := runs/area/$(LEVEL).rst
+AREA_COMMAND = make area-breakdown GRADE=$(GRADE) ECO=$(ECO)$(if $(filter-out build,$(AREA_BUILD)), AREA_BUILD=$(AREA_BUILD))
+.PHONY: area-breakdown area-breakdown-negative
+
+area-breakdown: scripts/area_breakdown.py
+	@mkdir -p $(dir $(AREA_TABLE))
+	python3 scripts/area_breakdown.py --def $(AREA_DEF) $(AREA_INPUTS) --command "$(AREA_COMMAND)" --out $(AREA_TABLE)
+
+# A copy of the layout without its hold buffers must fail the sum
+AREA_NEGATIVE := build/area-negative/$(LEVEL)
+
+area-breakdown-negative: scripts/area_breakdown.py tests/cases/def_cells_dropped.py
+	@mkdir -p $(AREA_NEGATIVE)
+	python3 tests/cases/def_cells_dropped.py $(AREA_DEF) '^hold[0-9]+$$' $(AREA_NEGATIVE)/venc.def
+	@if python3 scripts/area_breakdown.py --def $(AREA_NEGATIVE)/venc.def $(AREA_INPUTS) \
+	    --out $(AREA_NEGATIVE)/table.rst > $(AREA_NEGATIVE)/breakdown.log 2>&1; then \
+	  echo "FAIL: the breakdown passed a layout without its hold buffers"; exit 1; \
+	elif grep -q "^FAIL  the parts add up" $(AREA_NEGATIVE)/breakdown.log; then \
+	  grep "^Parts add up\|^FAIL" $(AREA_NEGATIVE)/breakdown.log; \
+	  echo "PASS: the breakdown refused a layout without its hold buffers"; \
+	else tail -5 $(AREA_NEGATIVE)/breakdown.log; \
+	  echo "FAIL: the breakdown did not refuse the layout for its sum"; exit 1; fi
+
 # Pin positions of the 1080p60 grade, taken from the 1080p50 grade's abstract
 .PHONY: pin-positions
 pin-positions:

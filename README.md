@@ -163,6 +163,7 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 | `make handoff-check-grades` | The two grades' abstracts have the same outline, pins and taps; with `ECO=1`, the ECO's abstracts equal each other and the frozen layouts' |
 | `make power-table` | Power of one channel at the typical and slow corners for the power virus, the sustained workload and an idle channel, from simulations of the final netlist |
 | `make gating-check` | Every clock gate closes within the specified cycles once its unit is idle (part of `make ci`) |
+| `make area-breakdown` | Standard-cell area of the final layout by kind and by unit, against the synthesized netlist, with the causes of ties, hold and repair buffers and the make-up of the outline, in `runs/area/`; fails unless the parts add up to sign-off's cell area (`AREA_BUILD=FOLDER` reads another build, such as a release's) |
 | `make endpoint-slack` | Every endpoint under 1.5 ns of slack by unit, with a histogram, in each mode at the slow and fast corners |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed pictures above |
@@ -183,4 +184,4 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 | `scripts/` | The project's own checks and the hand-off view scripts |
 | `tools/` | Everything that names the in-house tools |
 | `signoff/` | Sign-off configurations of every level of both grades, locked limits and open items |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs and a record of each run that decided something; `runs/area/` holds the generated area tables |
