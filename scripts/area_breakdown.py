@@ -554,6 +554,24 @@ def sinks_through(netlist, start, through):
     return found
 
 
+def loads_through(netlist, net, through):
+    """Pins that a net reaches through the cells of 'through', diodes left out."""
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for load, pin in netlist.loads.get(current, []):
+            if load != "PORT" and load in through:
+                stack.extend(netlist.outputs.get(load, []))
+            elif load == "PORT" or netlist.masters[netlist.instances[load]]["class"] != "CORE ANTENNACELL":
+                found.add((load, pin))
+    return found
+
+
 def source_through(netlist, start, through):
     """The first driver upstream of 'start' that is not one of 'through'."""
     cell = start
@@ -753,6 +771,9 @@ def main():
     fill_cells = Counter()
     kept_synthesized = 0
     scan_swap = 0
+    swap_by_unit = Counter()
+    added = Counter()
+    added_cells = Counter()
     placed = 0
     for name, (master, _) in layout["instances"].items():
         area = area_dbu(master)
@@ -776,10 +797,14 @@ def main():
             cells_of_detail[("resized", "synthesized cells of another size")] += 1
             by_unit[unit]["resized"] += delta
             area -= delta
+        if not original:
+            added[(kind, detail if kind == "logic" else "")] += area
+            added_cells[(kind, detail if kind == "logic" else "")] += 1
         if original:
             kept_synthesized += area_dbu(original)
             if kind == "scan_flop":
                 scan_swap += area - area_dbu(original)
+                swap_by_unit[unit] += area - area_dbu(original)
         by_kind[kind] += area
         cells_of_kind[kind] += 1
         by_detail[(kind, detail)] += area
@@ -817,18 +842,24 @@ def main():
     tie_groups = Counter()
     tie_cells = Counter()
     tie_loads = Counter()
+    tie_single = Counter()
+    tie_pins = defaultdict(set)
     for name, (master, _) in layout["instances"].items():
         if not re.match(r"^sg13g2_tie", master) or name in spares:
             continue
-        loads = sinks_through(netlist, name, set())
-        classes = {sink_class(netlist, load, pin) for load, pin in loads if load == "PORT" or load not in spares}
-        classes.discard(None)
-        spare_loads = sum(1 for load, _ in loads if load in spares)
-        what = summary_of(classes) if classes else ("spare cell inputs" if spare_loads else "nothing")
-        key = (layout_kind(name, master, masters, spares, synthesis.instances)[1], what)
+        loads = [(load, pin) for load, pin in sinks_through(netlist, name, set()) if load not in spares]
+        classes = {sink_class(netlist, load, pin) for load, pin in loads} - {None}
+        if classes and all(item.endswith("RESET_B") for item in classes):
+            key = "register resets"
+        elif any("SRAM" in item for item in classes):
+            key = " and ".join(sorted({item.split(" SRAM")[0] + " SRAM" for item in classes if "SRAM" in item}))
+        else:
+            key = summary_of(classes)
         tie_groups[key] += area_dbu(master)
         tie_cells[key] += 1
         tie_loads[key] += len(loads)
+        tie_single[key] += len(loads) == 1
+        tie_pins[key] |= {item.split()[-1] for item in classes}
 
     # Hold buffers by the pins they delay and where the path starts
     buffers = {name for name, (master, _) in layout["instances"].items()
@@ -850,24 +881,32 @@ def main():
         hold_groups[key] += area_dbu(layout["instances"][name][0])
         hold_cells[key] += 1
 
-    # Repair buffers by the net that they split
+    # Repair buffers by the net that they split and its loads
     repair_names = {name for name in layout["instances"] if re.match(REPAIR_NAMES, name)}
+    inserted = repair_names | hold_names
     repair_groups = Counter()
     repair_cells = Counter()
     repair_roots = defaultdict(set)
     root_area = Counter()
+    tree_loads = {}
     for name in repair_names:
-        driver = source_through(netlist, name, repair_names | hold_names | buffers)
+        driver = source_through(netlist, name, inserted)
         source = source_class(netlist, driver)
-        if source == "logic gate" and driver and driver[0] in synthesis.instances:
-            source = "logic gate"
-        kind = re.match(r"^([a-z_]+?)\d+$", name).group(1)
-        key = (source, kind)
-        repair_groups[key] += area_dbu(layout["instances"][name][0])
+        if source.startswith("input port") and source != "input port scan_en":
+            source = "other input ports"
+        root = driver if driver else ("none", None)
+        if root not in tree_loads:
+            start = next((net for net, pin in netlist.drivers.items() if pin == driver), None) if driver else None
+            tree_loads[root] = len(loads_through(netlist, start, inserted)) if start else 0
+        loads = tree_loads[root]
+        bucket = "1 to 8" if loads <= 8 else ("9 to 64" if loads <= 64 else "over 64")
+        key = (bucket, source)
+        area = area_dbu(layout["instances"][name][0])
+        repair_groups[key] += area
         repair_cells[key] += 1
-        root = driver[1] if driver and driver[0] == "PORT" else (driver[0] if driver else "none")
         repair_roots[key].add(root)
-        root_area[(root, source)] += area_dbu(layout["instances"][name][0])
+        label = root[1] if root[0] == "PORT" else root[0]
+        root_area[(label, source, loads)] += area
 
     # Make-up of the outline
     die = layout["die"]
@@ -972,15 +1011,19 @@ def main():
             totals[column] += value
             row.append(um2(to_um2(value)))
         row += [um2(to_um2(layout_total)), um2(to_um2(synthesis_by_unit.get(unit, 0))),
-                um2(to_um2(layout_total - synthesis_by_unit.get(unit, 0)))]
+                um2(to_um2(swap_by_unit[unit])),
+                um2(to_um2(layout_total - synthesis_by_unit.get(unit, 0) - swap_by_unit[unit]))]
         totals["layout"] += layout_total
         totals["synthesis"] += synthesis_by_unit.get(unit, 0)
         rows_out.append(row)
     rows_out.append(["Total"] + [um2(to_um2(totals[column])) for column, _ in columns]
-                    + [um2(to_um2(totals["layout"])), um2(to_um2(totals["synthesis"])),
-                       um2(to_um2(totals["layout"] - totals["synthesis"]))])
-    lines += table(["Unit"] + [column for column, _ in columns] + ["Layout", "Synthesis", "Added"], rows_out,
-                   "Standard-cell area by unit and kind (um2)", ["l"] + ["r"] * (len(columns) + 3))
+                    + [um2(to_um2(totals["layout"])), um2(to_um2(totals["synthesis"])), um2(to_um2(scan_swap)),
+                       um2(to_um2(totals["layout"] - totals["synthesis"] - scan_swap))])
+    lines += table(["Unit"] + [column for column, _ in columns] + ["Layout", "Synthesis", "Scan swap", "Other added"],
+                   rows_out, "Standard-cell area by unit and kind (um2)", ["l"] + ["r"] * (len(columns) + 4))
+    lines += ["Layout is the unit's area in the layout, by kind in the columns before it. Synthesis is its area in "
+              "the synthesized netlist, scan swap the area that the scan flops add over the synthesized flops, "
+              "and other added the rest of the difference.", ""]
     shared_cells = sum(1 for name, unit in units.items() if unit == SHARED and name not in skip
                        and masters[layout["instances"][name][0]]["class"] not in FILL_CLASSES)
     lines += ["Registers, clock gates, SRAM wrappers and the cells that the RTL instantiates go to their unit by "
@@ -1006,33 +1049,34 @@ def main():
             rows_out.append([label, f"-{removed_cells[kind]:,}", um2(-to_um2(removed[kind]))])
     rows_out.append(["Scan flops in place of the synthesized flops", "", um2(to_um2(scan_swap))])
     rows_out.append(["Resizing of the synthesized cells that stay", "", um2(to_um2(by_kind["resized"]))])
-    added_rows = [("lockup", None), ("scan_out_gate", None), ("tie", None), ("clock_tree", None), ("hold", None),
-                  ("repair", None), ("restructured", None), ("diode", None), ("spare", None)]
-    added_total = 0
-    for kind, _ in added_rows:
-        value = by_kind[kind]
-        count = cells_of_kind[kind]
-        added_total += value
-        rows_out.append([f"Added: {KIND_LABEL[kind].lower()}", f"{count:,}", um2(to_um2(value))])
-    eco = by_detail[("logic", "release 1.3 change")]
-    if cells_of_detail[("logic", "release 1.3 change")]:
-        rows_out.append(["Added: logic of the release 1.3 change", f"{cells_of_detail[('logic', 'release 1.3 change')]:,}",
-                         um2(to_um2(eco))])
-    other = by_detail[("logic", "not in the synthesized netlist")]
-    if cells_of_detail[("logic", "not in the synthesized netlist")]:
-        rows_out.append(["Added: other cells without a synthesized twin",
-                         f"{cells_of_detail[('logic', 'not in the synthesized netlist')]:,}", um2(to_um2(other))])
+    bridge = synthesis_total - sum(removed.values()) + scan_swap + by_kind["resized"]
+    for kind, label in KINDS:
+        for (added_kind, detail), value in sorted(added.items()):
+            if added_kind != kind:
+                continue
+            bridge += value
+            text = KIND_LABEL[kind].lower()
+            if detail == "release 1.3 change":
+                text = "logic of the release 1.3 change"
+            elif kind == "logic":
+                text = "logic without a synthesized twin"
+            elif kind == "scan_flop":
+                text = "scan flops without a synthesized twin"
+            rows_out.append([f"Added: {text}", f"{added_cells[(added_kind, detail)]:,}", um2(to_um2(value))])
+    if bridge != sum(by_kind.values()):
+        fail(f"the steps from synthesis add up to {to_um2(bridge):,.3f} um2, not {total:,.3f} um2")
     rows_out.append(["Layout standard cells", f"{placed:,}", f"{total:,.0f}"])
     lines += table(["Step", "Cells", "Area (um2)"], rows_out, "From the synthesized netlist to the layout",
                    ["l", "r", "r"])
 
     # Ties
     rows_out = []
-    for (detail, what), value in sorted(tie_groups.items(), key=lambda item: -item[1]):
-        rows_out.append([detail, what, f"{tie_cells[(detail, what)]:,}", f"{tie_loads[(detail, what)]:,}",
-                         um2(to_um2(value))])
-    lines += table(["Tie cells", "Pins held", "Cells", "Pins", "Area (um2)"], rows_out,
-                   "Tie cells outside the spare groups, by the pins that they hold", ["l", "l", "r", "r", "r"])
+    for key, value in sorted(tie_groups.items(), key=lambda item: -item[1]):
+        rows_out.append([key, ", ".join(sorted(tie_pins[key])), f"{tie_loads[key]:,}", f"{tie_cells[key]:,}",
+                         f"{tie_single[key]:,}", um2(to_um2(value))])
+    lines += table(["Pins held", "Pin names", "Pins", "Ties", "One pin", "Area (um2)"], rows_out,
+                   "Tie cells outside the spare groups, by the pins that they hold", ["l", "l", "r", "r", "r", "r"])
+    lines += ["One pin counts the ties that hold a single pin.", ""]
 
     # Hold buffers
     rows_out = []
@@ -1048,16 +1092,19 @@ def main():
 
     # Repair buffers
     rows_out = []
-    for (source, kind), value in sorted(repair_groups.items(), key=lambda item: -item[1]):
-        rows_out.append([source, kind, f"{len(repair_roots[(source, kind)]):,}",
-                         f"{repair_cells[(source, kind)]:,}", um2(to_um2(value))])
-    lines += table(["Net driven by", "Repair", "Nets", "Cells", "Area (um2)"], rows_out,
+    order = {"1 to 8": 0, "9 to 64": 1, "over 64": 2}
+    for key, value in sorted(repair_groups.items(), key=lambda item: (order[item[0][0]], -item[1])):
+        rows_out.append([*key, f"{len(repair_roots[key]):,}", f"{repair_cells[key]:,}", um2(to_um2(value))])
+    lines += table(["Loads of the net", "Net driven by", "Nets", "Cells", "Area (um2)"], rows_out,
                    "Other repair buffers by the net that they split", ["l", "l", "r", "r", "r"])
+    lines += ["A net's loads are the pins that its repair and hold buffers reach, diodes left out. The kit's "
+              "Liberty sets a fanout limit of 8, so a net with more loads needs at least one buffer for every "
+              "seven loads beyond the eighth.", ""]
     rows_out = []
-    for (root, source), value in sorted(root_area.items(), key=lambda item: -item[1])[:10]:
-        rows_out.append([root, source, um2(to_um2(value))])
-    lines += table(["Net or port", "Driven by", "Area (um2)"], rows_out, "Ten nets with the most repair buffers",
-                   ["l", "l", "r"])
+    for (root, source, loads), value in sorted(root_area.items(), key=lambda item: -item[1])[:10]:
+        rows_out.append([root, source, f"{loads:,}", um2(to_um2(value))])
+    lines += table(["Net or port", "Driven by", "Loads", "Area (um2)"], rows_out,
+                   "Ten nets with the most repair buffers", ["l", "l", "r", "r"])
 
     # Outline
     rows_out = []
