@@ -375,6 +375,24 @@ congestion-picture: $(FINAL_STAMP) scripts/congestion_picture.tcl
 	  > $(FINAL_WORK)/congestion_picture.log 2>&1 || { tail -20 $(FINAL_WORK)/congestion_picture.log; exit 1; }
 	@grep -A10 "GRT-0096" $(FINAL_WORK)/congestion_picture.log | tail -2
 
+# Area study: global-route usage and capacity along the macros' pin edges, by depth from the edge, routed afresh with
+# the flow's layers and adjustments. AREA_FINAL names the final views to read, a release build's for example.
+AREA_FINAL ?= $(FINAL)
+AREA_DEF ?= $(AREA_FINAL)/venc.def
+AREA_DIR ?= $(GRADE_BUILD)/area
+AREA_THREADS ?= 2
+AREA_LEFS := $(LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+AREA_REFERENCE ?= 800 300 1400 600
+
+.PHONY: area-edge-congestion
+area-edge-congestion: scripts/area_edge_congestion.tcl
+	@mkdir -p $(AREA_DIR)
+	LEFS="$(AREA_LEFS)" DEF=$(AREA_DEF) OUT=$(abspath $(AREA_DIR))/edge_congestion.tsv REFERENCE="$(AREA_REFERENCE)" \
+	$(OPENROAD_EXE) -exit -no_init -threads $(AREA_THREADS) scripts/area_edge_congestion.tcl \
+	  > $(AREA_DIR)/edge_congestion.log 2>&1 || { tail -20 $(AREA_DIR)/edge_congestion.log; exit 1; }
+	@grep -E "$(GLOBAL_ROUTE_MESSAGES)" $(AREA_DIR)/edge_congestion.log | tail -3
+	@echo "Usage along the pin edges: $(AREA_DIR)/edge_congestion.tsv"
+
 # Clock trees, the early SRAM branch and repair at both corners
 cts: $(CTS_RESULTS)/4_cts.odb
 	@grep -A15 "SRAM branch balanced" $(CTS_WORK)/logs/ihp-sg13g2/$(TOP)/base/4_1_cts.log | head -16
