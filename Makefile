@@ -384,7 +384,7 @@ AREA_THREADS ?= 2
 AREA_LEFS := $(LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 AREA_REFERENCE ?= 800 300 1400 600
 
-.PHONY: area-edge-congestion
+.PHONY: area-edge-congestion area-floorplan-trial
 area-edge-congestion: scripts/area_edge_congestion.tcl
 	@mkdir -p $(AREA_DIR)
 	LEFS="$(AREA_LEFS)" DEF=$(AREA_DEF) OUT=$(abspath $(AREA_DIR))/edge_congestion.tsv REFERENCE="$(AREA_REFERENCE)" \
@@ -392,6 +392,40 @@ area-edge-congestion: scripts/area_edge_congestion.tcl
 	  > $(AREA_DIR)/edge_congestion.log 2>&1 || { tail -20 $(AREA_DIR)/edge_congestion.log; exit 1; }
 	@grep -E "$(GLOBAL_ROUTE_MESSAGES)" $(AREA_DIR)/edge_congestion.log | tail -3
 	@echo "Usage along the pin edges: $(AREA_DIR)/edge_congestion.tsv"
+
+# Area study: a trial floorplan and global placement of the final netlist in a shorter outline. AREA_PLAN is rows
+# (today's two window rows) or single_row (four 1024x64 SRAMs along the north edge, band macros along the south
+# edge). The width and the margins stay those of flow/config.mk; AREA_CORE_HEIGHT sets the height.
+AREA_PLAN ?= single_row
+AREA_WINDOW_KEEP_OUT ?= 30
+AREA_BAND_KEEP_OUT ?= 30
+AREA_CORE_HEIGHT ?= 1141.56
+AREA_PLACE_DENSITY ?= $(shell sed -n 's/^export PLACE_DENSITY = //p' flow/config.mk)
+AREA_TRIAL_DIR ?= $(AREA_DIR)/trial-$(AREA_PLAN)-$(AREA_WINDOW_KEEP_OUT)-$(AREA_BAND_KEEP_OUT)-$(AREA_CORE_HEIGHT)
+FLOW_CORE_AREA := $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
+FLOW_DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+AREA_CORE_TOP := $(shell awk 'BEGIN { printf "%.2f", $(word 2,$(FLOW_CORE_AREA)) + $(AREA_CORE_HEIGHT) }')
+AREA_DIE_TOP := $(shell awk 'BEGIN { printf "%.2f", $(AREA_CORE_TOP) + $(word 4,$(FLOW_DIE_AREA)) - $(word 4,$(FLOW_CORE_AREA)) }')
+AREA_LIBS := $(SLOW_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+
+area-floorplan-trial: scripts/area_trial_floorplan.tcl scripts/area_trial_single_row.tcl scripts/area_trial_pins.tcl \
+    scripts/area_trial_picture.tcl
+	@mkdir -p $(AREA_TRIAL_DIR)
+	@echo "Trial of plan $(AREA_PLAN), core height $(AREA_CORE_HEIGHT) um, in $(AREA_TRIAL_DIR)"
+	LEFS="$(AREA_LEFS)" LIBS="$(AREA_LIBS)" NETLIST=$(AREA_FINAL)/venc.v FLOW_DIR=flow SCRIPTS_DIR=scripts \
+	PLAN=$(AREA_PLAN) WINDOW_KEEP_OUT=$(AREA_WINDOW_KEEP_OUT) BAND_KEEP_OUT=$(AREA_BAND_KEEP_OUT) \
+	DIE_AREA="$(wordlist 1,3,$(FLOW_DIE_AREA)) $(AREA_DIE_TOP)" \
+	CORE_AREA="$(wordlist 1,3,$(FLOW_CORE_AREA)) $(AREA_CORE_TOP)" \
+	EDGE_BUS_WIDTH=$(shell sed -n 's/^export EDGE_BUS_WIDTH = //p' flow/config.mk) \
+	PLACE_DENSITY=$(AREA_PLACE_DENSITY) PLACE=1 \
+	RESULTS_DIR=$(abspath $(AREA_TRIAL_DIR)) OUT_DIR=$(abspath $(AREA_TRIAL_DIR)) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(AREA_THREADS) scripts/area_trial_floorplan.tcl \
+	  > $(AREA_TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(AREA_TRIAL_DIR)/trial.log; exit 1; }
+	@grep -E "^(Placed|Core|Cells|Tap|Channel|Narrowed)" $(AREA_TRIAL_DIR)/trial.log
+	QT_QPA_PLATFORM=offscreen LEFS="$(AREA_LEFS)" DEF=$(AREA_TRIAL_DIR)/placed.def IMAGE=$(AREA_TRIAL_DIR)/trial.png \
+	WIDTH=1100 openroad -exit -no_init -threads $(AREA_THREADS) scripts/area_trial_picture.tcl \
+	  > $(AREA_TRIAL_DIR)/picture.log 2>&1 || { tail -20 $(AREA_TRIAL_DIR)/picture.log; exit 1; }
+	@echo "Picture: $(AREA_TRIAL_DIR)/trial.png"
 
 # Clock trees, the early SRAM branch and repair at both corners
 cts: $(CTS_RESULTS)/4_cts.odb
