@@ -147,14 +147,14 @@ grades at once::
        --nets $WORK/routes.txt --cuts $WORK/cuts.txt
    IN_DEF=$WORK/pruned.def NET_LIST=$WORK/routes.txt OUT_DEF=$WORK/branched.def \
        BRANCH_LIST=$WORK/branches.txt DRC_REPORT=$WORK/branch_drc.rpt \
-       laypnr -exit -no_init -threads 2 flow/metal/branch.tcl
+       $ROUTER -exit -no_init -threads 2 flow/metal/branch.tcl
    python3 flow/metal/splice.py $WORK/pruned.def $WORK/branched.def --routes $WORK/routes.txt \
        --branches $WORK/branches.txt --out $WORK/final.def
    IN_DEF=$WORK/final.def NET_LIST=$WORK/prune.txt DRC_REPORT=$WORK/check_drc.rpt \
-       laypnr -exit -no_init -threads 2 flow/metal/check.tcl
+       $ROUTER -exit -no_init -threads 2 flow/metal/check.tcl
    python3 scripts/metal_compare.py --start $START --final $WORK/final.def --report $WORK/compare.txt
 
-with ``LEFS`` set as in the Makefile.
+with ``LEFS`` set as in the Makefile and ``ROUTER`` the router that ``OPENROAD_EXE`` names (see tools/).
 
 .. table:: Results (``compare.txt`` and ``check.log`` of each run)
 
