@@ -1,0 +1,43 @@
+# Synthesis of the channel with the register policy free
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow corner and the technology
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+
+# Let synthesis drop and join registers, to measure what keeping them costs
+set_register_policy free
+set_design_rules -same_polarity
+
+# Leave the scan flops, lockup latches and clock gates to the test steps
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Share tie cells; the layout groups their loads by location
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared
+
+# Read the sources
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+link_design $top
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Keep the instantiated clock gates, open or not
+set_dont_touch [get_cells -hierarchical *u_cg_*]
+
+synthesize -stages $out/stages
+report_results
+report_cell_usage > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_estimate > $out/estimate.rpt
+write_register_record $out/registers.txt
+write_netlist $out/$top.v
+foreach unit {u_rate_ctrl u_analyzer u_window u_out_fifo u_dct} {
+    puts "UNIT_SLACK $unit"
+    report_checks -to [get_cells -quiet $unit.*] -path_count 1 -format end
+}
