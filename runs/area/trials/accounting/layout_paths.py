@@ -14,4 +14,4 @@ SRAM_DIR = os.environ.get('SRAM_DIR',
 SRAMS = ['RM_IHPSG13_1P_512x64_c2_bm_bist', 'RM_IHPSG13_1P_256x32_c2_bm_bist', 'RM_IHPSG13_2P_512x32_c2_bm_bist']
 CELL_LEFS = [os.path.join(PLATFORM_DIR, 'lef', 'sg13g2_stdcell.lef')] + \
     [os.path.join(SRAM_DIR, 'lef', f'{sram}.lef') for sram in SRAMS]
-DEFAULT_DEF = os.path.join('build', 'metal', 'final', 'venc.def')
+DEFAULT_DEF = os.path.join(REPOSITORY, 'build', 'metal', 'final', 'venc.def')
