@@ -56,6 +56,7 @@ counts). Area is the standard-cell area.
    spare-p60-1         sign-off        +0.011    0         +0.089     --        0      1.027       spare-base.rst
    metal-p50-1         sign-off        +0.272    0         +0.076     --        0      1.021       metal-eco.rst
    metal-p60-1         sign-off        +0.011    0         +0.089     --        0      1.027       metal-eco.rst
+   area-study          study           --        --        --         --        --     1.021       area-study.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -103,3 +104,8 @@ its extra rules ran in a run of its own on the same database (spare bases:
 4,057 s and 9,231 s, both passed). Their area column includes the 8,138 um2 of
 spare cells. Only the tie nets or the changed nets were routed, so no overflow
 figure applies.
+
+The runs of ``area-study`` read the layouts of the release build of release 1.4 (1080p50),
+rebuilt release 1.2's layout with one flow change each, and synthesized, simulated and placed
+patched scratch copies of the sources and netlists. They changed no build input, and the area
+column gives the metal-only layout that they read.
