@@ -1336,7 +1336,7 @@ antenna-strict-negative:
 AREA_BUILD ?= build
 AREA_TOLERANCE := 0.01
 area_input = $(patsubst build%,$(AREA_BUILD)%,$(patsubst $(CURDIR)/build%,build%,$(1)))
-AREA_DEF := $(call area_input,$(FINAL)/venc.def)
+AREA_BREAKDOWN_DEF := $(call area_input,$(FINAL)/venc.def)
 AREA_INPUTS = --lefs $(LEFS) --synthesized $(call area_input,$(NETLIST)) \
     $(if $(SPARE_MAP),--spares $(call area_input,$(SPARE_MAP))) --signoff $(call area_input,$(SIGNOFF_OUT)/report.json) \
     --flow-config flow/config.mk $(GRADE_CONFIG) --level $(LEVEL) --tolerance $(AREA_TOLERANCE)
@@ -1346,14 +1346,14 @@ AREA_COMMAND = make area-breakdown GRADE=$(GRADE) ECO=$(ECO)$(if $(filter-out bu
 
 area-breakdown: scripts/area_breakdown.py
 	@mkdir -p $(dir $(AREA_TABLE))
-	python3 scripts/area_breakdown.py --def $(AREA_DEF) $(AREA_INPUTS) --command "$(AREA_COMMAND)" --out $(AREA_TABLE)
+	python3 scripts/area_breakdown.py --def $(AREA_BREAKDOWN_DEF) $(AREA_INPUTS) --command "$(AREA_COMMAND)" --out $(AREA_TABLE)
 
 # A copy of the layout without its hold buffers must fail the sum
 AREA_NEGATIVE := build/area-negative/$(LEVEL)
 
 area-breakdown-negative: scripts/area_breakdown.py tests/cases/def_cells_dropped.py
 	@mkdir -p $(AREA_NEGATIVE)
-	python3 tests/cases/def_cells_dropped.py $(AREA_DEF) '^hold[0-9]+$$' $(AREA_NEGATIVE)/venc.def
+	python3 tests/cases/def_cells_dropped.py $(AREA_BREAKDOWN_DEF) '^hold[0-9]+$$' $(AREA_NEGATIVE)/venc.def
 	@if python3 scripts/area_breakdown.py --def $(AREA_NEGATIVE)/venc.def $(AREA_INPUTS) \
 	    --out $(AREA_NEGATIVE)/table.rst > $(AREA_NEGATIVE)/breakdown.log 2>&1; then \
 	  echo "FAIL: the breakdown passed a layout without its hold buffers"; exit 1; \

@@ -576,7 +576,7 @@ level's steps. ``make handoff-check-sdc-spares-negative ECO=metal`` printed:
 With the accepted count raised to four, the run failed all three cases. The
 read of each mode's SDC is now the target ``handoff-check-sdc-read``, which
 ``make handoff-check-sdc`` calls per mode. On the 1080p50 metal-only level's
-hand-off views (commit ``0fe472b``) ``make handoff-check-sdc ECO=metal``
+hand-off views (commit ``5ea3602``) ``make handoff-check-sdc ECO=metal``
 accepted 37 unclocked pins (39 spare flops, 2 used) in ``func``, ``shift`` and
 ``bist``, and found each mode's slack equal to that of its own SDC within
 0.5 ps. With ``HANDOFF_SDC_DIR`` set to a copy whose ``func`` SDC names a

@@ -142,7 +142,7 @@ conducting layer, and the check fails when the router counts more wiring
 faults on a layout than it reads, so that a kind of line that the pattern
 misses cannot pass. The negative repeats the TopMetal2 case with the earlier
 pattern, which must fail on that count. ``make metal-check-negative ECO=metal``
-(commits ``afaff7d`` and ``0fe472b``) on the unplanted copy and the ten planted ones printed:
+(commits ``8a1ca67`` and ``5ea3602``) on the unplanted copy and the ten planted ones printed:
 
 .. code-block:: text
 
@@ -162,7 +162,7 @@ pattern, which must fail on that count. ``make metal-check-negative ECO=metal``
 With the antenna count left out of the check's verdict and a pattern that read
 only opens, dead ends and loops, the same run ended with ``FAIL: the check
 passed antenna`` and five cases refused for the wrong reason. With the new
-pattern and count, ``make metal-check ECO=metal`` (commit ``0fe472b``) passed
+pattern and count, ``make metal-check ECO=metal`` (commit ``5ea3602``) passed
 on the whole layouts as before: 1080p50 with the one ring of the spare base
 kept, 1080p60 (``make metal-check-layouts GRADE=p60 ECO=metal`` with the
 grade's layouts given as ``METAL_CHECK_START``, ``METAL_CHECK_FINAL`` and

@@ -166,7 +166,7 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 | `make area-breakdown` | Standard-cell area of the final layout by kind and by unit, against the synthesized netlist, with the causes of ties, hold and repair buffers and the make-up of the outline, in `runs/area/`; fails unless the parts add up to sign-off's cell area (`AREA_BUILD=FOLDER` reads another build, such as a release's) |
 | `make unit-area` | Each unit synthesized on its own at the grade's core period with its ports at a quarter of the period (`UNITS` to choose units, `UNIT_RTL` for a trial copy of the sources, `UNIT_AREA_DIR` for its folder) |
 | `make unit-area-context` | Each unit's area inside the whole channel, optimized across the unit borders and then grouped by unit, within 0.2% of the flat synthesis (`UNIT_RTL`, `UNIT_AREA_CONTEXT_DIR`) |
-| `make area-edge-congestion` | The router's usage and capacity on Metal2 to Metal5 in bands of depth from every macro pin edge of a layout, routed afresh with the flow's layers and adjustments, in `build/area` (`AREA_DEF` names the layout and must be given even with `AREA_FINAL`, since the area breakdown's own `AREA_DEF` overrides the default) |
+| `make area-edge-congestion` | The router's usage and capacity on Metal2 to Metal5 in bands of depth from every macro pin edge of a layout, routed afresh with the flow's layers and adjustments, in `build/area` (`AREA_FINAL` names the final views to read, `AREA_DEF` a placed trial instead) |
 | `make area-floorplan-trial` | The final netlist (`AREA_FINAL`) placed without timing in a trial outline of today's width, with today's window rows or four 1024x64 window SRAMs along the north edge (`AREA_PLAN=rows` or `single_row`), chosen pin-edge keep-outs and core height, and a picture |
 | `make endpoint-slack` | Every endpoint under 1.5 ns of slack by unit, with a histogram, in each mode at the slow and fast corners |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
