@@ -187,6 +187,22 @@ The 1080p60 layout's timing run (``--only timing,goals``) found every worst
 slack per mode and corner equal to the spare base's within 0.1 ps (+0.0112 ns
 setup, +0.0890 ns hold). Its full record run is in the runs table.
 
+The kit's DRC deck with its extra rules, which a release run leaves out on a
+block of this size, ran in a run of its own on each grade's metal-only layout
+(``signoff run signoff/venc_metal.toml -j 2 --only drc``, and the same for
+``venc_p60_metal``, each with its own ``--out``). The 1080p50 run read the
+layout of the first release 1.4 build, the 1080p60 run that of ``metal-p60-1``,
+and both layouts equal those of the release runs (DEF byte for byte, GDS equal
+but for its dates by ``strmcmp``). Both passed with no marker:
+
+.. code-block:: text
+
+   venc_metal       PASS  drc  3 of 3 items passed, 9700 s   ran 862 KLayout rules, drc_violations 0
+   venc_p60_metal   PASS  drc  3 of 3 items passed, 9557 s   ran 862 KLayout rules, drc_violations 0
+
+With two jobs the extra rules ran as one KLayout process on one core, which
+took most of each run's time.
+
 New paths
 ---------
 
