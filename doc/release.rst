@@ -4,7 +4,7 @@ Release note
 Release 1.4
 -----------
 
-Release 1.4 of the VENC channel is commit ``0c98f04``. It adds bit 5
+Release 1.4 of the VENC channel is commit ``a15a7f0``. It adds bit 5
 of ``STATUS``, ``INPUT_HELD``, which is set in every cycle in which the pixel
 input holds back a beat inside a frame, so that your driver learns that the
 channel held the frame-store reader back (integration notes, Status of the
@@ -13,11 +13,12 @@ new bit on them as a metal-only change, so that later changes can follow after
 the chip has committed its base masks. Releases 1.0 to 1.3 are frozen:
 ``make`` still rebuilds release 1.2's layouts and release 1.3's ECO layouts
 byte for byte and then makes the two new levels on them.
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that
-commit gave SIGNOFF PASS for all four levels of the 1080p50 grade (run record
-Release runs, Release 1.4). The 1080p60 grade's release run was not made; its
-two new levels passed every sign-off group but DRC in record runs of their
-own. No pin, tap or outline changed, so a chip takes release 1.4 by swapping
+``make signoff SIGNOFF_ARGS=--release`` and ``make signoff GRADE=p60
+SIGNOFF_ARGS=--release`` from one clean checkout of that commit gave SIGNOFF
+PASS for all four levels of each grade (run record Release runs, Release
+1.4), and the kit's extra DRC rules passed on both metal-only layouts. The
+first candidate, commit ``0c98f04``, lacked the sign-off record row of the
+1080p60 metal-only ECO. No pin, tap or outline changed, so a chip takes release 1.4 by swapping
 the block's views.
 
 Changes
@@ -72,21 +73,23 @@ Measured figures
    ==============================================  ========================  ==========================
 
 The figures are those of runs ``metal-p50-1``, ``metal-p60-1``,
-``spare-p50-1`` and ``spare-p60-1``; the release run of the 1080p50 grade
-rebuilt the same layouts byte for byte.
+``spare-p50-1`` and ``spare-p60-1``; the release runs of both grades rebuilt
+the same layouts byte for byte.
 
 Limits
 ~~~~~~
 
-- The 1080p60 grade's release run was not made; see above.
-- The kit's extra DRC rules passed on both spare bases; on the metal-only
-  layouts their runs had not ended when this note was written (runs table).
+- The kit's extra DRC rules ran in runs of their own, since a release run
+  leaves them out on a block of this size. They passed on both spare bases and
+  both metal-only layouts.
 - The tie route left a redundant ring on Metal1 in three spare tie nets. The
   router's wiring check reports them, and DRC and LVS pass.
 - In the 1080p60 grade the pixel input's new request term enters its clock
   gate at the test enable, since the path into the functional enable had no
   slack for it. The gate takes both as enable terms, and the equivalence check
-  and scan see the same function.
+  and scan see the same function. It is the one gate whose test enable is not
+  ``scan_en`` alone, so your ATPG setup must take that pin from the netlist
+  (integration notes, Scan).
 
 Release 1.3
 -----------

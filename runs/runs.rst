@@ -56,6 +56,8 @@ counts). Area is the standard-cell area.
    spare-p60-1         sign-off        +0.011    0         +0.089     --        0      1.027       spare-base.rst
    metal-p50-1         sign-off        +0.272    0         +0.076     --        0      1.021       metal-eco.rst
    metal-p60-1         sign-off        +0.011    0         +0.089     --        0      1.027       metal-eco.rst
+   release-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release.rst
+   release-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release.rst
    area-study          study           --        --        --         --        --     1.021       area-study.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
@@ -104,6 +106,13 @@ its extra rules ran in a run of its own on the same database (spare bases:
 4,057 s and 9,231 s, both passed). Their area column includes the 8,138 um2 of
 spare cells. Only the tie nets or the changed nets were routed, so no overflow
 figure applies.
+
+``release-1.4`` and ``release-1.4-p60`` rebuilt every level of both grades
+from commit ``a15a7f0``, one grade after the other in one clean clone, with
+each final DEF equal byte for byte to its record run's; their rows give the
+metal-only layouts' figures. Their DRC column counts the main rules. The
+extra rules ran on the same metal-only layouts in runs of their own (9,700 s
+and 9,557 s, no marker).
 
 The runs of ``area-study`` read the layouts of the release build of release 1.4 (1080p50),
 rebuilt release 1.2's layout with one flow change each, and synthesized, simulated and placed

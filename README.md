@@ -35,16 +35,15 @@ a chip takes release 1.4 by swapping views.
 
 ![Routed layout of the 1080p60 grade's metal-only ECO with its SRAMs named and the spare groups outlined](doc/venc_p60_metal_routed.png)
 
-This is release 1.4, from commit `0c98f04`. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of that commit built the
-1080p50 grade's four levels in 71 minutes and gave **SIGNOFF PASS** for each:
-release 1.2's layout and release 1.3's ECO, rebuilt byte for byte, the spare
-base and the metal-only ECO (run record Release runs, Release 1.4). The
-1080p60 grade's release run was not made in the time available; its spare base
-and metal-only ECO passed every sign-off group but DRC in runs `spare-p60-1`
-and `metal-p60-1`, and the project's checks on the same builds (see Open
-items). The release note (Release 1.4, in `doc/`) gives the changes and
-limits.
+This is release 1.4, from commit `a15a7f0`. `make signoff
+SIGNOFF_ARGS=--release` and then `make signoff GRADE=p60
+SIGNOFF_ARGS=--release`, from one clean checkout of that commit, built each
+grade's four levels (70 and 67 minutes) and gave **SIGNOFF PASS** for all
+eight: release 1.2's layouts and release 1.3's ECO layouts, rebuilt byte for
+byte, the spare bases and the metal-only ECOs (run record Release runs,
+Release 1.4). The kit's extra DRC rules, which a release run leaves out,
+passed on both metal-only layouts in runs of their own. The release note
+(Release 1.4, in `doc/`) gives the changes and limits.
 
 ## Targets and results
 
@@ -100,15 +99,6 @@ are estimates, since the kit's SRAM models lack some of the data.
 
 ## Open items
 
-- The 1080p60 grade has no release run of release 1.4: `make signoff GRADE=p60
-  SIGNOFF_ARGS=--release` was not run. Its spare base and metal-only ECO are
-  signed off in every group but DRC by runs `spare-p60-1` and `metal-p60-1`,
-  with the release configuration's `[frozen]`, goals and record checks.
-
-- The kit's extra DRC rules, which a release run leaves out on a block of
-  this size, passed on both spare bases (runs `spare-p50-1` and
-  `spare-p60-1`, 4,057 s and 9,231 s). Their runs on the two metal-only
-  layouts were still running when this page was written (runs table).
 - The tie route left a redundant ring on Metal1 in three spare tie nets (one
   in the 1080p50 grade, two in the 1080p60 grade), which the router's wiring
   check reports and DRC and LVS pass. The metal-only ECO adds no wiring fault
@@ -120,6 +110,20 @@ are estimates, since the kit's SRAM models lack some of the data.
   whose test enable carries a functional term. Shift and the function are
   unchanged, and equivalence and scan simulation see it, but a chip's ATPG
   setup must take that pin from the netlist (integration notes, Scan).
+- `make metal-check-negative` plants seven kinds of wiring fault, a rule and
+  an antenna violation in a committed excerpt of the 1080p50 layouts. A fault
+  kind that none of them makes is refused only by the check's count of the
+  router's faults against the lines it read. The metal-only comparison accepts
+  a rejoined net when its kept wiring splits no further than the cut would,
+  and does not check that each removed piece is exactly a cut piece.
+- The area study (run record Area study for a smaller outline) measured where
+  the cell area goes and what each way of recovering it gives, by trials in
+  scratch builds. None of it is built. With today's macros the outline cannot
+  shrink, because the two stacked FIFO SRAMs set the band's height, and its
+  smallest outlines assume four 1024x64 window SRAMs, which the requirements
+  do not allow today.
+- `make ci` took 1,424 s in a clean clone of commit `a220d64` with empty
+  `HOME`, beside the release runs, over the 20-minute aim.
 - Release 1.3's own target missed one figure, which its layouts keep: in the
   1080p50 grade, `shift` setup at the slow corner fell by 114.7 ps against
   release 1.2 (run record ECO of release 1.3, 1080p50 grade).
