@@ -4,33 +4,41 @@ Release runs
 Release 1.4
 -----------
 
-Run ``release-1.4`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean
-clone of commit ``0c98f04``, with the build folder a link to an empty folder
-and an empty ``HOME``. It built the 1080p50 grade's four levels from synthesis
-to GDS in order (release 1.2's layout, release 1.3's ECO, the spare base and
-the metal-only ECO), signed off each and ran the project's checks on each, in
-71 minutes 26 seconds, and ``make`` ended with status 0.
+Run ``release-1.4`` is ``make signoff SIGNOFF_ARGS=--release`` and, after it,
+``make signoff GRADE=p60 SIGNOFF_ARGS=--release`` (``release-1.4-p60``), from
+one clean clone of commit ``a15a7f0``, with the build folder a link to an
+empty folder and an empty ``HOME``. Each built its grade's four levels from
+synthesis to GDS in order (release 1.2's layout, release 1.3's ECO, the spare
+base and the metal-only ECO), signed off each and ran the project's checks on
+each. The 1080p50 grade took 70 minutes 14 seconds, the 1080p60 grade 66 minutes 52 seconds, and
+``make`` ended with status 0 for both.
 
 .. code-block:: text
 
    SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS venc_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS venc_spare: 31 passed; not applicable: rebuilt, levels, faults
-   PASS  frozen       11 of 11 items passed, 303 s
+   SIGNOFF PASS venc_metal: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       11 of 11 items passed, 266 s
    PASS  goals        20 of 20 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
-   SIGNOFF PASS venc_metal: 31 passed; not applicable: rebuilt, levels, faults
-   METAL COMPARISON PASS: 49 changed nets kept their wiring but for the branches of lost pins and gained branches on Metal1 to Metal4 only; no cell, fill, grid, pin or other net changed
    METAL CHECK PASS: no new wiring fault, no rule or antenna violation (1 faults of the spare base kept)
-   PASS  slow    func  clk  skew 0.230 ns over 8402 registers (limit 0.60)
-   PASS  VDD: worst drop 6.16 mV at 1.2x power (limit 24 mV) at sram_clock_delay11894 (390.2, 241.4)
-   PASS  spares take 0.45 points of utilization (663 cells, 8138 um2), at most 0.50
+   SIGNOFF PASS venc_p60: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS venc_p60_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS venc_p60_spare: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS venc_p60_metal: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       11 of 11 items passed, 270 s
+   PASS  goals        21 of 21 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   METAL COMPARISON PASS: 49 changed nets kept their wiring but for the branches of lost pins and gained branches on Metal1 to Metal4 only; no cell, fill, grid, pin or other net changed
+   METAL CHECK PASS: no new wiring fault, no rule or antenna violation (2 faults of the spare base kept)
+   PASS  VDD: worst drop 7.16 mV at 1.2x power (limit 24 mV) at FILLER_53_783 (385.9, 241.9)
 
-Every project check of ``make signoff`` passed on all four levels, the spare
-and metal-only comparisons and the metal-only wiring check included. The
-frozen layout and release 1.3's ECO rebuilt byte for byte, and the spare base
-and the metal-only ECO equal the layouts of runs ``spare-p50-1`` and
-``metal-p50-1``:
+Every project check of ``make signoff`` passed on all eight levels, the spare
+and metal-only comparisons and the metal-only wiring check included. Release
+1.2's layouts and release 1.3's ECO layouts rebuilt byte for byte, and the
+spare bases and metal-only ECOs equal the layouts of the record runs
+``spare-p50-1``, ``spare-p60-1``, ``metal-p50-1`` and ``metal-p60-1``:
 
 .. code-block:: text
 
@@ -38,34 +46,88 @@ and the metal-only ECO equal the layouts of runs ``spare-p50-1`` and
    2c9bcccb19c8fd7008de3a636443fb64          1080p50 final DEF (MD5), as in release 1.2
    e8714f628126c7719524bedba9bfa95f          1080p50 final netlist (MD5), as in release 1.2
    d9324da4d3817a199b0b6c7c193ba4fd          1080p50 ECO final DEF (MD5), as in release 1.3
-   e201ccdd                                  1080p50 spare base final DEF (MD5, first 8), as in spare-p50-1
-   1c25ac4c                                  1080p50 metal-only final DEF (MD5, first 8), as in metal-p50-1
+   e201ccddc572a8b08826921abcd939be          1080p50 spare base final DEF (MD5), as in spare-p50-1
+   1c25ac4c8b7929dceeac8362068e4a0f          1080p50 metal-only final DEF (MD5), as in metal-p50-1
+   6fed52c3d769bbabb6a52615037ae213          1080p60 final DEF (MD5), as in release 1.2
+   1b62c5efd673c5fadd7bd3c52a8d93da          1080p60 ECO final DEF (MD5), as in release 1.3
+   8ccd9a14a794d4f0c926853e468a3a14          1080p60 spare base final DEF (MD5), as in spare-p60-1
+   5684b7383e4638991fd906dfd4244172          1080p60 metal-only final DEF (MD5), as in metal-p60-1
 
-On the same build, the checks that follow the sign-off were run afterwards
-from commit ``c800a3a``, which changes no build input but the hand-off SDC
-check (it accepts exactly as many unclocked register pins as a level has
-unused spare flops) and the report of paths through the used spare cells: on
-the spare base and the metal-only ECO ``make handoff``, ``handoff-check``,
-``handoff-check-negative``, ``em-check-negative`` and
-``handoff-interface-slack``, and on the metal-only ECO ``eco-paths``,
-``gating-check``, ``metal-compare-negative``, ``metal-netlist-check``,
-``metal-mutants``, ``power-table`` and ``antenna-strict``. POST_RESULTS
+A first attempt, from commit ``0c98f04``, gave SIGNOFF PASS for all four
+levels of the 1080p50 grade (71 minutes 26 seconds) and for the 1080p60
+grade's first three levels, but ``venc_p60_metal`` failed sign-off's record
+check: ``runs/signoff.csv`` had no row for that level at ``0c98f04``, since
+the row of run ``metal-p60-1`` was committed after it (``df8b79f``). No build
+input changed between the two commits (every layout key is the same), so
+commit ``a15a7f0`` is release 1.4 and both grades were built again from it.
 
-The 1080p60 grade's release run was not made: the two grades' runs take over
-an hour each and are run one at a time, and the session's time allowed one.
-Its spare base and metal-only ECO were signed off in every group but DRC by
-the record runs ``spare-p60-1`` and ``metal-p60-1`` (29 checks each, the
-release bars' ``[frozen]``, goals and record included), the kit's DRC deck
-with its extra rules passed on its spare base, and the project's checks ran on
-those builds: the clock report with sign-off's parasitics, IR maps,
-current-density check, routed floorplan check, TopMetal2 check, power-source
-check, scan-shift and four-state simulations, the spare and metal-only
-comparisons, the metal-only wiring check, ``handoff`` and ``handoff-check``
-(6 of 6 on the metal-only ECO), ``eco-paths``, ``gating-check``,
-``metal-compare-negative``, ``metal-netlist-check``, ``power-table`` (188.93
-mW for the power virus at the typical corner) and ``antenna-strict`` (no
-marker). ``make handoff-check-grades`` with ``ECO=spare`` and ``ECO=metal``
-found the abstracts of both grades equal to each other and to release 1.3's.
+Checks after sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+On the same build, the checks that follow the sign-off were run from the
+same commit, one grade after the other: on the spare base and the metal-only
+ECO ``make handoff``, ``handoff-check``, ``handoff-check-negative``,
+``em-check-negative`` and ``handoff-interface-slack``; on the metal-only ECO
+``eco-paths``, ``gating-check``, ``metal-compare-negative``,
+``metal-netlist-check``, ``power-table`` and ``antenna-strict``; for the
+1080p50 grade ``metal-mutants``; and ``handoff-check-grades`` with
+``ECO=spare`` and ``ECO=metal``. Each ended with status 0 but the first
+runs of ``handoff-check-grades`` (see below).
+
+.. table:: Checks after sign-off, release 1.4 (run ``release-1.4``, commit ``a15a7f0``)
+
+   ===================================  =================================  =================================
+   Check                                1080p50                            1080p60
+   ===================================  =================================  =================================
+   ``handoff-check``, spare base        6 passed, 0 failed                 6 passed, 0 failed
+   ``handoff-check``, metal-only ECO    6 passed, 0 failed                 6 passed, 0 failed
+   ``handoff-check-negative``           7 bad views refused on each level  7 bad views refused on each level
+   ``em-check-negative``                2 bad inputs refused on each       2 bad inputs refused on each
+                                        level                              level
+   ``handoff-interface-slack``, worst   pixel input 0.736 / 0.076 ns,      pixel input 0.456 / 0.108 ns,
+   setup / hold of the metal-only ECO   bitstream 1.386 / 0.090 ns         bitstream 0.574 / 0.080 ns
+   ``eco-paths``, tightest new setup    +0.655 ns, ``pix_tvalid`` to the   +0.436 ns, ``pix_tvalid`` to the
+                                        pixel gate's ``GATE``              pixel gate's ``SCE``
+   ``eco-paths``, tightest new hold     +0.144 ns into ``spare_g10_flop``  +0.205 ns into ``spare_g06_flop``
+                                        ``SCD``                            ``SCD``
+   ``gating-check``                     PASS, 12 gates                     PASS, 12 gates
+   ``metal-compare-negative``           3 bad layouts refused              3 bad layouts refused
+   ``metal-netlist-check``              kept ``eco/mapped_p50.v.gz``       kept ``eco/mapped_p60.v.gz``
+                                        equal to the mapping's             equal to the mapping's
+   ``power-table``, power virus,        160.60 mW (estimate)               188.93 mW (estimate)
+   typical
+   ``antenna-strict``                   0 markers (31 rules)               0 markers (31 rules)
+   ``metal-mutants``                    18 of 18 killed                              not run (1080p50 grade only)
+   ===================================  =================================  =================================
+
+``make handoff-check-grades`` with ``ECO=spare`` and with ``ECO=metal``
+first failed, because it also compares each new level with release 1.3's
+ECO of the same grade, whose views the run had not made (``No such file or
+directory: 'build/eco/handoff/venc.lef'``). With ``make handoff ECO=1`` of
+both grades made on the same build, both passed: the abstracts of both grades
+are equal to each other and to release 1.3's (3,288.96 x 1,164.24 um, 215
+signal pins and 10 taps on 2 supplies, ``ABSTRACTS MATCH`` for all three
+pairs of each level).
+
+DRC with the kit's extra rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release run leaves the kit's extra DRC rules out on a block of this size.
+They ran with ``signoff run signoff/venc_metal.toml --only drc`` and
+``signoff run signoff/venc_p60_metal.toml --only drc``, each with its own
+``--out``, beside the release runs, on databases equal to the release's:
+
+.. code-block:: text
+
+   venc_metal       PASS  drc  3 of 3 items passed, 9700 s   ran 862 KLayout rules, drc_violations 0
+   venc_p60_metal   PASS  drc  3 of 3 items passed, 9557 s   ran 862 KLayout rules, drc_violations 0
+
+The 1080p50 run read the metal-only layout of the first attempt's build and
+the 1080p60 run that of run ``metal-p60-1``. Both final DEFs equal the
+release build's byte for byte (``1c25ac4c``, ``5684b738``), and ``strmcmp``
+found both GDS files equal to the release build's, which differ only in their
+dates; the same command refused the spare base's GDS against the metal-only
+one (``Instances differ in cell venc``).
 
 Release 1.3
 -----------
