@@ -125,6 +125,8 @@ module venc #(
     wire st_overrun;
     wire st_shortened;
     wire st_frame_sent;
+    wire st_fifo_full;
+    wire st_input_held;
 
     // Table access from the register bank
     wire        qt_req;
@@ -251,6 +253,7 @@ module venc #(
 
     venc_pixel_in u_pixel_in (
         .clk             (clk_pixel),
+        .clk_free        (clk),
         .rst             (core_rst),
         .clk_req         (req_pixel),
         .pix_tdata       (pix_tdata),
@@ -264,6 +267,7 @@ module venc #(
         .cfg_fixed       (cfg_fixed),
         .cfg_fixed_scale (cfg_fixed_scale),
         .mb_credit       (mb_credit),
+        .bist_hold       (bist_hold),
         .px_valid        (px_valid),
         .px_sample0      (px_sample0),
         .px_sample1      (px_sample1),
@@ -277,6 +281,7 @@ module venc #(
         .fr_fixed        (fr_fixed),
         .fr_fixed_scale  (fr_fixed_scale),
         .st_framing      (st_framing),
+        .st_input_held   (st_input_held),
         .idle            (pixel_idle)
     );
 
@@ -628,6 +633,7 @@ module venc #(
         .bs_tready     (bs_tready),
         .bs_tlast      (bs_tlast),
         .st_frame_sent (st_frame_sent),
+        .st_fifo_full  (st_fifo_full),
         .idle          (fifo_idle)
     );
 
@@ -745,6 +751,8 @@ module venc #(
         .st_overrun      (st_overrun),
         .st_shortened    (st_shortened),
         .st_frame_sent   (st_frame_sent),
+        .st_fifo_full    (st_fifo_full),
+        .st_input_held   (st_input_held),
         .qt_req          (qt_req),
         .qt_write        (qt_write),
         .qt_addr         (qt_addr),

@@ -27,6 +27,7 @@ module venc_out_fifo (
     output reg        bs_tlast,
 
     output reg        st_frame_sent,
+    output reg        st_fifo_full,
     output            idle
 );
 
@@ -52,6 +53,9 @@ module venc_out_fifo (
     assign pk_ready = ~full & ~(pk_last & marks_full) & ~bist_hold;
 
     wire        write = pk_valid & pk_ready;
+
+    // Packer held back by a full FIFO or full frame marks, not by a BIST hold
+    wire        held_full = pk_valid & ~bist_hold & (full | (pk_last & marks_full));
 
     reg [2:0]   outstanding;
 
@@ -148,6 +152,7 @@ module venc_out_fifo (
             bs_tvalid <= 1'b0;
             outstanding <= 3'd0;
             st_frame_sent <= 1'b0;
+            st_fifo_full <= 1'b0;
         end else begin
             if (to_skid)
                 skid_wp <= skid_wp + 2'd1;
@@ -160,6 +165,7 @@ module venc_out_fifo (
 
             outstanding <= outstanding + {2'd0, read} - {2'd0, send};
             st_frame_sent <= send & bs_tlast;
+            st_fifo_full <= held_full;
         end
     end
 

@@ -2,6 +2,7 @@
 
 module venc_pixel_in (
     input             clk,
+    input             clk_free,
     input             rst,
     output            clk_req,
 
@@ -18,6 +19,7 @@ module venc_pixel_in (
     input      [2:0]  cfg_fixed_scale,
 
     input             mb_credit,
+    input             bist_hold,
 
     output reg        px_valid,
     output reg [9:0]  px_sample0,
@@ -33,6 +35,7 @@ module venc_pixel_in (
     output reg [2:0]  fr_fixed_scale,
 
     output reg        st_framing,
+    output reg        st_input_held,
     output            idle
 );
 
@@ -289,6 +292,13 @@ module venc_pixel_in (
             fr_fixed_scale  <= cfg_fixed_scale;
         end
     end
+
+    // Beat held back inside a frame, not for a new frame's held beat and not for BIST
+    wire hold_inside = pix_tvalid & ~pix_tready & frame_open & ~held & ~bist_hold;
+
+    // Sample the hold on the ungated clock, since the gate's enable path has no slack for another request term
+    always @(posedge clk_free)
+        st_input_held <= hold_inside;
 
     // Clock request and idle
     wire busy = filling | held | close_wait | px_valid | px_close | st_framing;

@@ -28,6 +28,8 @@ module venc_regs #(
     input             st_overrun,
     input             st_shortened,
     input             st_frame_sent,
+    input             st_fifo_full,
+    input             st_input_held,
 
     output reg        qt_req,
     output            qt_write,
@@ -60,6 +62,8 @@ module venc_regs #(
     reg        overrun;
     reg        framing;
     reg        shortened;
+    reg        fifo_full;
+    reg        input_held;
     reg [15:0] frame_count;
     reg        table_busy;
     reg        table_code;
@@ -87,7 +91,7 @@ module venc_regs #(
             REG_CTRL:        read_data = {25'd0, cfg_fixed_scale, 1'b0, cfg_fixed, cfg_stress, cfg_enable};
             REG_FRAME_MBS:   read_data = {16'd0, cfg_frame_mbs};
             REG_FRAME_WORDS: read_data = {8'd0, cfg_frame_words};
-            REG_STATUS:      read_data = {28'd0, shortened, framing, overrun, core_idle};
+            REG_STATUS:      read_data = {26'd0, input_held, fifo_full, shortened, framing, overrun, core_idle};
             REG_FRAME_COUNT: read_data = {16'd0, frame_count};
             REG_ID:          read_data = ID_VALUE;
             REG_PARAMS:      read_data = TRIAL_SCALES;
@@ -111,6 +115,8 @@ module venc_regs #(
             overrun <= 1'b0;
             framing <= 1'b0;
             shortened <= 1'b0;
+            fifo_full <= 1'b0;
+            input_held <= 1'b0;
             frame_count <= 16'd0;
             table_busy <= 1'b0;
             qt_req <= 1'b0;
@@ -153,6 +159,14 @@ module venc_regs #(
                 shortened <= 1'b1;
             else if (write_status && hx_wdata[3])
                 shortened <= 1'b0;
+            if (st_fifo_full)
+                fifo_full <= 1'b1;
+            else if (write_status && hx_wdata[4])
+                fifo_full <= 1'b0;
+            if (st_input_held)
+                input_held <= 1'b1;
+            else if (write_status && hx_wdata[5])
+                input_held <= 1'b0;
 
             // Count frames sent
             if (st_frame_sent)
@@ -197,6 +211,6 @@ module venc_regs #(
     assign ct_wdata = table_wdata;
 
     // Clock while a request, a table access, an event or the end of reset is pending
-    assign clk_req = (hx_req_sync ^ hx_ack) | table_busy | st_framing | st_overrun | st_shortened | st_frame_sent | core_in_reset;
+    assign clk_req = (hx_req_sync ^ hx_ack) | table_busy | st_framing | st_overrun | st_shortened | st_frame_sent | st_fifo_full | st_input_held | core_in_reset;
 
 endmodule

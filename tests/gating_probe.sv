@@ -126,13 +126,14 @@ endmodule
 // A unit is idle when it reports idle and nothing is offered to it. The analyzer, the register bank and the BIST
 // report no idle of their own: the analyzer is idle while no coefficient or table write arrives, the register bank
 // while its handshake is at rest with no table access or status event, and the BIST while bist_mode is low.
+// The INPUT_HELD event flop runs on the ungated clock, so a held beat is no work for the pixel input's gate.
 bind venc venc_gating_probe u_gating_probe (
     .clk      (clk),
     .forced   (gate_open),
     .gated    ({clk_bist, clk_regs, clk_fifo, clk_packer, clk_vlc, clk_rlc, clk_quant, clk_rate, clk_window,
                 clk_analyzer, clk_dct, clk_pixel}),
     .idle     ({~bist_mode_sync,
-                ~(hx_req_sync | hx_ack) & ~u_regs.table_busy & ~(st_framing | st_overrun | st_shortened | st_frame_sent),
+                ~(hx_req_sync | hx_ack) & ~u_regs.table_busy & ~(st_framing | st_overrun | st_shortened | st_frame_sent | st_fifo_full | st_input_held),
                 fifo_idle & ~pk_valid,
                 packer_idle & ~cw_valid,
                 vlc_idle & ~ev_valid & ~ct_req,
