@@ -9,21 +9,20 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 include tools/messages.mk
-include tools/eco.mk
 include tools/area.mk
 
-# Grade of the channel: p50 builds level venc (1080p50, the core clock at 8.695 ns), p60 builds level venc_p60
+# Grade of the channel: p50 builds level venc2 (1080p50, the core clock at 8.695 ns), p60 builds level venc2_p60
 # (1080p60, 7.407 ns). Both come from one RTL, in one outline, each with its own constraints, flow settings,
-# sign-off configuration and build folder.
+# sign-off configuration and build folder. Releases 1.0 to 1.4 build from their own commits (make release).
 GRADE ?= p50
-LEVEL_p50 := venc
-LEVEL_p60 := venc_p60
+LEVEL_p50 := venc2
+LEVEL_p60 := venc2_p60
 LEVEL := $(LEVEL_$(GRADE))
 ifeq ($(LEVEL),)
 $(error GRADE is p50 or p60, not $(GRADE))
 endif
-GRADE_BUILD_p50 := build
-GRADE_BUILD_p60 := build/p60
+GRADE_BUILD_p50 := build/venc2
+GRADE_BUILD_p60 := build/venc2_p60
 GRADE_BUILD := $(GRADE_BUILD_$(GRADE))
 CLK_PERIOD_p50 := 8.695
 CLK_PERIOD_p60 := 7.407
@@ -87,104 +86,12 @@ PLACED_NETLIST := $(WORK)/$(TOP)_placed.v
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 POWER_SOURCES := $(RESULTS)/power_sources.toml
 
-# ECO of release 1.3 on the frozen layout of each grade. The patches in eco/ go onto a copy of the RTL and bench,
-# which is synthesized, and the changed cones enter the frozen routed database. ECO=1 builds and checks the ECO's
-# layout under the level's name with _eco; the frozen layout keeps its own folders and keys.
-ECO ?= 0
-ECO_RTL_PATCHES := eco/fifo_full_rtl.patch
-ECO_PATCHES := $(ECO_RTL_PATCHES) eco/fifo_full_bench.patch eco/fifo_full_probe.patch
-ECO_SOURCE_KEY := $(shell cat $(RTL) tb/venc_tb.sv tests/gating_probe.sv $(ECO_PATCHES) /dev/null | sha1sum | cut -c1-12)
-ECO_SOURCES := build/eco/src
-ECO_SOURCE_DIR := build/eco/src-$(ECO_SOURCE_KEY)
-ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
-ECO_BENCH := $(ECO_SOURCES)/tb/venc_tb.sv
-ECO_BUILD := $(GRADE_BUILD)/eco
-ECO_SYNTH_KEY := $(shell cat $(RTL) $(ECO_RTL_PATCHES) tools/synth.tcl $(SDC_SOURCES) | sha1sum | cut -c1-12)
-ECO_SYNTH_DIR := $(ECO_BUILD)/synth-$(ECO_SYNTH_KEY)
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_INPUTS := $(filter-out flow/eco/eco.mk,$(sort $(wildcard flow/eco/*))) tools/eco_netlist.tcl
-ECO_KEY := $(shell (echo $(FINAL_KEY) $(ECO_SYNTH_KEY); cat $(ECO_INPUTS) $(FINAL_INPUTS)) | sha1sum | cut -c1-12)
-ECO_WORK := $(abspath $(ECO_BUILD))/eco-$(ECO_KEY)
-FROZEN_FINAL_RESULTS := $(FINAL_RESULTS)
-FROZEN_SCAN_CHAINS := $(SCAN_CHAINS)
-FROZEN_LEVEL := $(LEVEL)
-
-# Release 1.4 on each grade: spare groups in the fill space of release 1.3's ECO layout (ECO=spare), then the
-# metal-only ECO of STATUS bit INPUT_HELD on those spares (ECO=metal). Each level is a stage on the routed
-# database of the level before, under the level's name with _spare or _metal.
-ECO_FINAL_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/$(TOP)/base
-ECO_LEVEL_SCAN_CHAINS := $(ECO_WORK)/scan_chains.txt
-ECO_HANDOFF_SLOW_SPEF := $(ECO_WORK)/handoff/$(TOP)_slow.spef
-SPARE_BUILD := $(GRADE_BUILD)/spare
-SPARE_INPUTS := $(filter-out flow/spare/spare.mk,$(sort $(wildcard flow/spare/*)))
-SPARE_KEY := $(shell (echo $(ECO_KEY); cat $(SPARE_INPUTS) $(FINAL_INPUTS)) | sha1sum | cut -c1-12)
-SPARE_WORK := $(abspath $(SPARE_BUILD))/spare-$(SPARE_KEY)
-SPARE_FINAL_RESULTS := $(SPARE_WORK)/results/ihp-sg13g2/$(TOP)/base
-SPARE_MAP_FILE := $(SPARE_WORK)/spares.txt
-SPARE_GROUPS := $(SPARE_WORK)/groups.txt
-METAL_RTL_PATCHES := $(ECO_RTL_PATCHES) eco/input_held_rtl.patch
-METAL_PATCHES := $(ECO_PATCHES) eco/input_held_rtl.patch eco/input_held_bench.patch $(wildcard eco/input_held_probe.patch)
-METAL_SOURCE_KEY := $(shell cat $(RTL) tb/venc_tb.sv tests/gating_probe.sv $(METAL_PATCHES) /dev/null | sha1sum | cut -c1-12)
-METAL_SOURCES := build/metal/src
-METAL_SOURCE_DIR := build/metal/src-$(METAL_SOURCE_KEY)
-METAL_RTL := $(addprefix $(METAL_SOURCES)/,$(RTL))
-METAL_BENCH := $(METAL_SOURCES)/tb/venc_tb.sv
-METAL_BUILD := $(GRADE_BUILD)/metal
-METAL_SYNTH_KEY := $(shell cat $(RTL) $(METAL_RTL_PATCHES) tools/synth.tcl $(SDC_SOURCES) /dev/null | sha1sum | cut -c1-12)
-METAL_SYNTH_DIR := $(METAL_BUILD)/synth-$(METAL_SYNTH_KEY)
-METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
-METAL_INPUTS := $(filter-out flow/metal/metal.mk flow/metal/map_%.txt,$(sort $(wildcard flow/metal/*))) \
-    $(wildcard flow/metal/map_$(GRADE).txt)
-METAL_KEY := $(shell (echo $(SPARE_KEY) $(METAL_SYNTH_KEY); cat $(METAL_INPUTS) $(FINAL_INPUTS) /dev/null) | sha1sum | cut -c1-12)
-METAL_WORK := $(abspath $(METAL_BUILD))/metal-$(METAL_KEY)
-
 # Sources of the simulations, and the folders of the final layout's views and checks
 SIM_RTL := $(RTL)
 BENCH := tb/venc_tb.sv
 GATING_PROBE := tests/gating_probe.sv
 OUT_BUILD := $(BUILD)
 OUT_GRADE_BUILD := $(GRADE_BUILD)
-ifeq ($(ECO),1)
-LEVEL := $(LEVEL)_eco
-FINAL_KEY := $(ECO_KEY)
-FINAL_WORK := $(ECO_WORK)
-FINAL_RESULTS := $(FINAL_WORK)/results/ihp-sg13g2/$(TOP)/base
-HANDOFF_WORK := $(FINAL_WORK)/handoff
-SCAN_CHAINS := $(FINAL_WORK)/scan_chains.txt
-SIM_RTL := $(ECO_RTL)
-BENCH := $(ECO_BENCH)
-GATING_PROBE := $(ECO_SOURCES)/tests/gating_probe.sv
-OUT_BUILD := $(ECO_BUILD)
-OUT_GRADE_BUILD := $(ECO_BUILD)
-endif
-ifeq ($(ECO),spare)
-LEVEL := $(LEVEL)_spare
-FINAL_KEY := $(SPARE_KEY)
-FINAL_WORK := $(SPARE_WORK)
-FINAL_RESULTS := $(SPARE_FINAL_RESULTS)
-HANDOFF_WORK := $(FINAL_WORK)/handoff
-SCAN_CHAINS := $(ECO_LEVEL_SCAN_CHAINS)
-SIM_RTL := $(ECO_RTL)
-BENCH := $(ECO_BENCH)
-GATING_PROBE := $(ECO_SOURCES)/tests/gating_probe.sv
-OUT_BUILD := $(SPARE_BUILD)
-OUT_GRADE_BUILD := $(SPARE_BUILD)
-SPARE_MAP := $(SPARE_MAP_FILE)
-endif
-ifeq ($(ECO),metal)
-LEVEL := $(LEVEL)_metal
-FINAL_KEY := $(METAL_KEY)
-FINAL_WORK := $(METAL_WORK)
-FINAL_RESULTS := $(FINAL_WORK)/results/ihp-sg13g2/$(TOP)/base
-HANDOFF_WORK := $(FINAL_WORK)/handoff
-SCAN_CHAINS := $(FINAL_WORK)/scan_chains.txt
-SIM_RTL := $(METAL_RTL)
-BENCH := $(METAL_BENCH)
-GATING_PROBE := $(METAL_SOURCES)/tests/gating_probe.sv
-OUT_BUILD := $(METAL_BUILD)
-OUT_GRADE_BUILD := $(METAL_BUILD)
-SPARE_MAP := $(SPARE_MAP_FILE)
-endif
 CI_OUT := build/ci/$(LEVEL)
 
 # Run the stock flow in one stage's folder
@@ -205,30 +112,7 @@ endef
 .PHONY: cts route final clock-report clock-report-negative check-routed check-top-metal check-top-metal-negative
 .PHONY: ir-maps ir-maps-negative em-check em-check-negative signoff signoff-timing check-power-sources congestion-picture
 
-ifeq ($(ECO),1)
-all: eco-sources final clock-report check-routed check-top-metal check-power-sources eco-compare spare
-else ifeq ($(ECO),spare)
-all: release-1.3-sources final clock-report check-routed check-top-metal check-power-sources spare-compare metal
-else ifeq ($(ECO),metal)
-all: metal-sources final clock-report check-routed check-top-metal check-power-sources metal-compare
-else
-all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources eco
-endif
-
-# The ECO's layout and checks after the frozen layout's, and the spare base's after the ECO's
-.PHONY: eco spare metal release-1.3-sources
-eco: final
-	$(MAKE) --no-print-directory all ECO=1
-
-spare: final
-	$(MAKE) --no-print-directory all ECO=spare
-
-metal: final
-	$(MAKE) --no-print-directory all ECO=metal
-
-# Release 1.3's patched sources, which the spare base keeps
-release-1.3-sources:
-	$(MAKE) --no-print-directory eco-sources ECO=1
+all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources
 
 # Synthesis, leaving scan flops, lockup latches, clock gates and diodes to the later steps
 SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 \
@@ -463,21 +347,10 @@ FINAL_STAMP := $(FINAL)/final-$(FINAL_KEY).stamp
 final: $(FINAL_STAMP) $(FINAL)/venc.spef
 	@ls -l $(FINAL_VIEWS)
 
-ifeq ($(ECO),0)
 $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
 	@echo "Final database and GDS in $(FINAL_WORK)"
 	$(call stage_inputs,$(FINAL_WORK),$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.sdc)
 	$(call orfs,$(FINAL_WORK)) do-finish do-gds
-else ifeq ($(ECO),1)
-include flow/eco/eco.mk
-else ifeq ($(ECO),spare)
-include flow/spare/spare.mk
-else ifeq ($(ECO),metal)
-include flow/metal/metal.mk
-endif
-
-# Trial of the branch method of metal-only changes on release 1.3's ECO layout of the grade
-include flow/metal/trial.mk
 
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output
@@ -889,7 +762,7 @@ GATING_WORK ?= $(OUT_GRADE_BUILD)/gating_check
 GATING_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=$(GATING_PROBE) GATES=12 QUIET_CYCLES=100
 
 # Each run with its number of quiet periods
-GATING_RUNS ?= sustained:2 ahb:1$(if $(filter 1 spare metal,$(ECO)), fifo_full:1)$(if $(filter metal,$(ECO)), input_held:1)
+GATING_RUNS ?= sustained:2 ahb:1 fifo_full:1 input_held:1
 
 gating-check: $(SIM_RTL) $(BENCH) $(GATING_PROBE)
 	$(GATING_ENV) RTL="$(SIM_RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
@@ -929,18 +802,7 @@ signoff: all
 	  case " $(SIGNOFF_SIMS) " in *" $$sim "*) ;; \
 	  *) echo "FAIL: there is no make $$sim yet, so the final netlist is not simulated"; status=1;; esac; \
 	done; \
-	$(if $(LEVEL_COMPARE_$(ECO)),$(MAKE) --no-print-directory $(LEVEL_COMPARE_$(ECO)) || status=1;) \
-	$(if $(NEXT_LEVEL_$(ECO)),$(MAKE) --no-print-directory signoff ECO=$(NEXT_LEVEL_$(ECO)) || status=1;) \
 	exit $$status
-
-# Each level's comparison with the level before, and the level that follows it
-LEVEL_COMPARE_1 := eco-compare
-LEVEL_COMPARE_spare := spare-compare
-LEVEL_COMPARE_metal := metal-compare metal-check
-NEXT_LEVEL_0 := 1
-NEXT_LEVEL_1 := spare
-NEXT_LEVEL_spare := metal
-
 
 # Hand-off views of the final layout under stable names: merged GDS, abstract, netlist, the parasitics of each
 # corner, the resolved constraints of each mode, and a timing view of each mode at each corner
@@ -1047,7 +909,7 @@ SDC_TOLERANCE := 0.0005
 # The unused spare flops have their clock pins tied low, so the STA reads them as unclocked registers. Exactly
 # that many unclocked pins are accepted on a level with spares, and any other warning still fails.
 SPARE_FLOPS = $(if $(SPARE_MAP),$(shell grep -c "_flop sg13g2_sdfrbpq_1 " $(SPARE_MAP)),0)
-USED_SPARE_FLOPS = $(if $(filter metal,$(ECO)),$(shell grep -cE "^spare_g[0-9]+_flop CLK " $(MAP_TABLE)),0)
+USED_SPARE_FLOPS = $(if $(MAP_TABLE),$(shell grep -cE "^spare_g[0-9]+_flop CLK " $(MAP_TABLE)),0)
 UNCLOCKED_SPARES_WARNING = $(if $(SPARE_MAP),Warning: There are $(shell echo $$(($(SPARE_FLOPS) - $(USED_SPARE_FLOPS)))) unclocked register/latch pins.,no spare flops)
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
@@ -1135,7 +997,7 @@ handoff-check-sdc-read:
 # unused clock pins tied low must pass, and with the used flop's clock tied low as well, or with its SDC naming
 # a missing pin, must fail
 SDC_SPARES_NEGATIVE := build/ci/$(LEVEL)/sdc-spares-negative
-SDC_SPARES_READ = $(MAKE) --no-print-directory handoff-check-sdc-read ECO=metal SPARE_MAP=$(SDC_SPARES_NEGATIVE)/spares.txt \
+SDC_SPARES_READ = $(MAKE) --no-print-directory handoff-check-sdc-read SPARE_MAP=$(SDC_SPARES_NEGATIVE)/spares.txt \
     MAP_TABLE=$(SDC_SPARES_NEGATIVE)/map.txt
 
 .PHONY: handoff-check-sdc-read handoff-check-sdc-spares-negative
@@ -1341,7 +1203,7 @@ AREA_INPUTS = --lefs $(LEFS) --synthesized $(call area_input,$(NETLIST)) \
     $(if $(SPARE_MAP),--spares $(call area_input,$(SPARE_MAP))) --signoff $(call area_input,$(SIGNOFF_OUT)/report.json) \
     --flow-config flow/config.mk $(GRADE_CONFIG) --level $(LEVEL) --tolerance $(AREA_TOLERANCE)
 AREA_TABLE := runs/area/$(LEVEL).rst
-AREA_COMMAND = make area-breakdown GRADE=$(GRADE) ECO=$(ECO)$(if $(filter-out build,$(AREA_BUILD)), AREA_BUILD=$(AREA_BUILD))
+AREA_COMMAND = make area-breakdown GRADE=$(GRADE)$(if $(filter-out build,$(AREA_BUILD)), AREA_BUILD=$(AREA_BUILD))
 .PHONY: area-breakdown area-breakdown-negative
 
 area-breakdown: scripts/area_breakdown.py
@@ -1366,32 +1228,14 @@ area-breakdown-negative: scripts/area_breakdown.py tests/cases/def_cells_dropped
 # Pin positions of the 1080p60 grade, taken from the 1080p50 grade's abstract
 .PHONY: pin-positions
 pin-positions:
-	python3 scripts/pin_positions.py build/handoff/$(TOP).lef flow/p60/pin_positions.tcl
+	python3 scripts/pin_positions.py $(GRADE_BUILD_p50)/handoff/$(TOP).lef flow/p60/pin_positions.tcl
 
-# The abstracts of both grades must be interchangeable: outline, pins and taps alike. The ECO's abstracts must
-# equal each other and the frozen layouts' of the same grade.
-GRADE_ABSTRACTS := build/handoff/$(TOP).lef build/p60/handoff/$(TOP).lef
-ECO_ABSTRACTS := build/eco/handoff/$(TOP).lef build/p60/eco/handoff/$(TOP).lef
-ABSTRACT_PAIRS_0 := $(word 1,$(GRADE_ABSTRACTS)):$(word 2,$(GRADE_ABSTRACTS))
-ABSTRACT_PAIRS_1 := $(word 1,$(ECO_ABSTRACTS)):$(word 2,$(ECO_ABSTRACTS)) \
-    $(word 1,$(GRADE_ABSTRACTS)):$(word 1,$(ECO_ABSTRACTS)) $(word 2,$(GRADE_ABSTRACTS)):$(word 2,$(ECO_ABSTRACTS))
-
-# Release 1.4's levels against release 1.3's ECO of the same grade, and against each other
-SPARE_ABSTRACTS := build/spare/handoff/$(TOP).lef build/p60/spare/handoff/$(TOP).lef
-METAL_ABSTRACTS := build/metal/handoff/$(TOP).lef build/p60/metal/handoff/$(TOP).lef
-ABSTRACT_PAIRS_spare := $(word 1,$(SPARE_ABSTRACTS)):$(word 2,$(SPARE_ABSTRACTS)) \
-    $(word 1,$(ECO_ABSTRACTS)):$(word 1,$(SPARE_ABSTRACTS)) $(word 2,$(ECO_ABSTRACTS)):$(word 2,$(SPARE_ABSTRACTS))
-ABSTRACT_PAIRS_metal := $(word 1,$(METAL_ABSTRACTS)):$(word 2,$(METAL_ABSTRACTS)) \
-    $(word 1,$(ECO_ABSTRACTS)):$(word 1,$(METAL_ABSTRACTS)) $(word 2,$(ECO_ABSTRACTS)):$(word 2,$(METAL_ABSTRACTS))
+# The abstracts of both grades must be interchangeable: outline, pins and taps alike
+GRADE_ABSTRACTS := $(GRADE_BUILD_p50)/handoff/$(TOP).lef $(GRADE_BUILD_p60)/handoff/$(TOP).lef
 .PHONY: handoff-check-grades handoff-check-grades-negative
 
 handoff-check-grades:
-	@status=0; \
-	for pair in $(ABSTRACT_PAIRS_$(ECO)); do \
-	  echo "== $${pair%%:*} against $${pair##*:}"; \
-	  python3 scripts/compare_abstracts.py $${pair%%:*} $${pair##*:} || status=1; \
-	done; \
-	exit $$status
+	python3 scripts/compare_abstracts.py $(GRADE_ABSTRACTS)
 
 # A copy of the second abstract with one tap moved 10 um must fail
 handoff-check-grades-negative:
@@ -1403,26 +1247,18 @@ handoff-check-grades-negative:
 
 # Continuous integration: the sources and bench, then the flow through placement and its checks, for each grade
 CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
-    check-floorplan check-floorplan-negative
+    check-floorplan check-floorplan-negative handoff-check-sdc-spares-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
-CI_STEPS_p50_eco := ci-function gating-check eco-mutants
-CI_STEPS_p60_eco := ci-design
-CI_STEPS_p50_metal := ci-function gating-check metal-mutants metal-equiv-committed metal-check-negative \
-    handoff-check-sdc-spares-negative
-CI_STEPS_p60_metal := ci-design metal-equiv-committed
-CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60)) \
-    $(addprefix p50_eco:,$(CI_STEPS_p50_eco)) $(addprefix p60_eco:,$(CI_STEPS_p60_eco)) \
-    $(addprefix p50_metal:,$(CI_STEPS_p50_metal)) $(addprefix p60_metal:,$(CI_STEPS_p60_metal))
+CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
 
 .PHONY: ci ci-function ci-design ci-early
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  build=$${step%%:*}; target=$${step#*:}; grade=$${build%%_*}; \
-	  case $$build in *_eco) eco=1;; *_metal) eco=metal;; *) eco=0;; esac; \
-	  echo "== $$target (grade $$grade, ECO=$$eco)"; \
-	  if $(MAKE) --no-print-directory $$target GRADE=$$grade ECO=$$eco; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade, ECO=$$eco)"; fi; \
+	  grade=$${step%%:*}; target=$${step#*:}; \
+	  echo "== $$target (grade $$grade)"; \
+	  if $(MAKE) --no-print-directory $$target GRADE=$$grade; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade)"; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0

@@ -1,116 +1,0 @@
-# VENC channel sign-off, release 1.3: STATUS bit FIFO_FULL by ECO on the frozen layout
-include = "signoff/venc.limits.toml"
-design = "design_eco.json"
-
-[files]
-synth = "build/eco/synth/venc.v"
-def = "build/eco/final/venc.def"
-gds = "build/eco/final/venc.gds"
-
-# Modes, the main one first
-[[mode]]
-name = "func"
-sdc = ["constraints/venc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/venc_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/venc_bist.sdc"]
-
-# Scan and BIST ports outside shift, at half the core period, since the specification budgets them only in shift
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "bist_done", "bist_fail"]
-modes = ["func", "bist"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
-
-# Kit SRAMs
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func", "bist"]
-reason = "Each reset is taken by a two-flop synchronizer of its own domain and then used as a synchronous reset."
-
-# BIST controls
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_mode", "bist_start"]
-modes = ["func", "bist"]
-reason = "The tester drives both pins without regard to the core clock, and each enters a two-flop synchronizer on clk."
-
-# Host handshake, request and acknowledge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.hx_req", "u_regs.hx_ack", "u_regs.core_in_reset"]
-modes = ["func", "bist"]
-reason = "The request crosses from hclk to clk, and the acknowledge and the core's reset state cross back, each through a two-flop synchronizer."
-
-# Host handshake, held payload
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.hx_write", "u_ahb.word_addr", "u_ahb.hx_wdata", "u_regs.hx_error", "u_regs.hx_rdata"]
-modes = ["func", "bist"]
-reason = "The payload is held stable from before its request or acknowledge rises until the other side has seen it fall, and is taken only under the synchronized request or acknowledge."
-
-# Scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops, chains, lockup latches and the gating of scan_out are added during layout, and are compared with scan_en held low."
-
-# Lockup latches
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "A chain that passes from hclk flops to clk flops does so through a lockup latch, sg13g2_dllrq_1, so that shift holds across the two trees."
-
-# Unread inputs
-[[allow]]
-what = "unread_input"
-names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "pix_tdata[10]", "pix_tdata[11]", "pix_tdata[12]", "pix_tdata[13]", "pix_tdata[14]", "pix_tdata[15]", "pix_tdata[26]", "pix_tdata[27]", "pix_tdata[28]", "pix_tdata[29]", "pix_tdata[30]", "pix_tdata[31]"]
-reason = "Accesses are whole words, so the byte address bits are ignored. SEQ and NONSEQ transfers are taken alike. A pixel beat carries its two 10-bit samples in bits 9:0 and 25:16."
-
-# Frozen layout of release 1.2. Only the ECO's new cells, its rerouted nets and fill may differ. The except list
-# names the new flops u_out_fifo.st_fifo_full and u_regs.fifo_full, which are new sinks of the clock tree (the
-# FIFO's and the register bank's gated clocks), and the gates of the old read-data cone of hx_rdata[4] and of
-# the bank's clock request that the netlist change replaced (_066866_).
-[frozen]
-start = "build/flow/final/venc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["Metal5", "TopVia1", "TopMetal1"]
-except = ["u_out_fifo.st_fifo_full$_SDFF_PP0_", "u_regs.fifo_full$_SDFFE_PP0P_", "_066866_", "_000748_", "clknet_leaf_1_u_cg_fifo_gclk", "net12104", "net2903", "net3592", "u_ahb.hx_wdata[4]", "u_packer.pk_valid", "u_regs.cfg_frame_words[13]", "u_regs.cfg_frame_words[4]"]
-reason = "The two flops are the new status event and sticky bit, each a new sink of its unit's gated clock tree. The removed gates belonged to the cones of the read data's bit 4 and of the register bank's clock request, which the patched netlist replaces. The 9 nets had Metal5 wires in the frozen layout and are nets whose pins changed: the ECO routes them anew on Metal1 to Metal4, so Metal5 loses their wires and gains none, and the grid's straps stay as they were (make eco-compare)."
-
-# The ECO's own targets: worst setup and hold slack no more than 5 ps below the frozen layout's
-# (+0.274 and +0.076 ns for the 1080p50 grade)
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.269
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.071
-
-# Power taps: five on each rail's TopMetal1, where the chip's TopMetal2 straps drop their vias. Copied from
-# power_sources.toml of the layout build, which the grid script writes.
-[power]
-sources.VDD = [["TopMetal1", 554.56, 1147.90], ["TopMetal1", 1644.48, 1147.90], ["TopMetal1", 2734.40, 1147.90], ["TopMetal1", 1099.52, 16.34], ["TopMetal1", 2189.44, 16.34]]
-sources.VSS = [["TopMetal1", 554.56, 16.34], ["TopMetal1", 1644.48, 16.34], ["TopMetal1", 2734.40, 16.34], ["TopMetal1", 1120.14, 1147.90], ["TopMetal1", 2209.99, 1147.90]]
-
-# The kit's main and extra DRC rules, the extra ones included although the block has over 10,000 cells
-[decks]
-extra_rules = true
