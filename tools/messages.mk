@@ -17,7 +17,3 @@ SDC_SLACK_ERRORS := FLW-09
 CURRENT_DESIGN_WARNING := STA-0347
 NO_ARC_WARNING := STA-9716
 TIED_PORT_WARNING := STA-3793
-
-# Faults of the router's wiring check, one line each with kind, net, layer and place (DeadEnd, Open, Loop,
-# Overlap, LoosePatch, Tie, OffDie and others), on every conducting layer of the kit
-WIRING_FAULT_LINES := ^[A-Z][A-Za-z]+ \S+ (Cont|GatPoly|Metal[1-5]|Via[1-4]|TopMetal[12]|TopVia[12]) \(
