@@ -587,9 +587,10 @@ status bit is set in every cycle in which its unit's registered event is
 high, and a write of 1 clears it only in a cycle without that event. The
 pixel input raises the event of ``FRAMING``, the variable-length coder that of
 ``SHORTENED``, and the packer that of ``OVERRUN``. The FIFO raises the
-frame-sent event, which counts ``FRAME_COUNT``, and from release 1.3 the event
-of ``FIFO_FULL``. From release 1.4 the pixel input also raises the event of
-``INPUT_HELD``.
+frame-sent event, which counts ``FRAME_COUNT``, and the event of
+``FIFO_FULL``. The pixel input also raises the event of ``INPUT_HELD``. Both
+bits came as late changes in releases 1.3 and 1.4 and are part of the RTL
+from release 2.0.
 
 ``FIFO_FULL`` reports that the bitstream DMA held the channel back. Its event
 is a held cycle, in which the packer offers a word and the FIFO refuses it
@@ -629,16 +630,17 @@ fill of the last macroblock of the frame before, and the cycles in which a
 new frame's first beat is held under rule 1, while the old macroblock is
 filled and the old frame closed.
 
-The pixel input registers the event in a flop (``st_input_held``) on its own
-gated clock, and the bank takes it as it takes the other status events, as
-the set of the sticky bit and as a term of its clock gate's request. The bit
-is set one cycle after the held cycle. The pixel input requests its clock only
-while it takes or moves a beat, so its gate stays shut through a hold at a
-macroblock boundary. Its request therefore also takes the event's condition,
-so that the flop sets, and the flop's output, so that the gate passes the
-edge that clears it. The flop has no reset. A core reset clears the framing
-state at its first edge, so the flop holds 0 from the second edge on, long
-before the reset ends. On the read side the bit is one more leg of bit 5 of
+The pixel input registers the event in a flop (``st_input_held``) on the
+ungated ``clk``, which takes the event's condition in every cycle, and the
+bank takes it as it takes the other status events, as the set of the sticky
+bit and as a term of its clock gate's request. The bit is set one cycle after
+the held cycle. The pixel input requests its clock only while it takes or
+moves a beat, so its gate stays shut through a hold at a macroblock boundary.
+The flop is placed on an ungated leaf for that reason, and because the path
+from ``pix_tvalid`` into the pixel gate's enable has no setup slack for
+another term in the 1080p60 grade. The flop has no reset. A core reset clears
+the framing state at its first edge, so the flop holds 0 from the second edge
+on, long before the reset ends. On the read side the bit is one more leg of bit 5 of
 the bank's answer register, which already carries ``FIXED_SCALE`` bit 1 of
 ``CTRL``.
 
@@ -711,17 +713,9 @@ reset, ``bist_hold`` or ``STRESS``. ``bist_hold`` rises with the synchronized
 ``bist_mode`` and falls once ``BIST_EN`` has been low for a cycle. ``scan_en``
 drives the test enable of every gate, so that scan shift clocks every flop.
 
-One gate is the exception. In the 1080p60 grade's metal-only ECO of release
-1.4 (see Metal-only ECO), the pixel input's gate (``u_cg_pixel``) takes the
-new ``INPUT_HELD`` request terms at its test enable, which then is ``scan_en``
-ORed with the event term and the pending event. The functional enable path,
-``pix_tvalid`` to the gate's enable, had no setup slack left at the slow
-corner for one more term. The gate opens on either enable, so the function
-and scan shift are those of the other gates. With ``scan_en`` low, though,
-this gate's test enable is not held at 0, so a capture cycle clocks the
-pixel input whenever the event term or the pending event is high. The
-1080p50 grade and earlier releases of both grades take ``scan_en`` alone at
-every gate's test enable.
+Every gate of both grades takes ``scan_en`` alone at its test enable. Release
+1.4's 1080p60 metal-only ECO was the one exception (release note, Release
+1.4).
 
 A unit is idle when it has no work in flight and nothing is offered to it.
 Once the common opening is low and the unit has gone idle, its gate passes at
@@ -740,10 +734,7 @@ the idle state.
                                                                       idle   opening
    =====================  ==========================================  =====  =======  ========================================
    Pixel input            It reports idle, takes no beat and          0      0        None
-                          ``pix_tready`` needs no change. From
-                          release 1.4 it also holds no beat back
-                          inside a frame and has no ``INPUT_HELD``
-                          event pending.
+                          ``pix_tready`` needs no change
    DCT                    It reports idle and no sample pair arrives  0      0        None
    Analyzer               No coefficient pair and no quantizer-table  4      0        Its pipeline: two stages after every
                           write arrive                                                pair, and two more that write the
@@ -806,31 +797,16 @@ bist:1 corners:1 testmode:1``), every gate closed within its counts, and every
 count of the table was reached except the BIST's. That one is not reached
 because every BIST run of the testbench ends under ``STRESS`` or a core reset.
 
-From release 1.3 the register bank's request also takes the FIFO's
-``FIFO_FULL`` event. The check's own runs hold ``bs_tready`` high and never
-raise that event, so on the patched RTL (``make gating-check ECO=1``) it adds
-``+test=fifo_full``, and a patch of its probe counts the bank as busy while
-the event is pending, as it does for the other status events. All 12 gates
-close in that run's quiet period. The probe judges only gates that stay open,
-so a lost request term is caught by the run itself, whose first read of
-``STATUS`` in a stall then returns 0.
-
-From release 1.4 the pixel input's request also takes a beat held back inside
-a frame and the pending ``INPUT_HELD`` event, and the register bank's request
-takes that event. A held beat is work offered to the pixel input, so a second
-patch of the probe counts the pixel input as busy while it holds a beat back
-inside a frame or the event is pending, and the bank while the event is
-pending. Without that patch the probe fails ``+test=fifo_full`` and
-``+test=input_held`` on the patched RTL, since the pixel input's gate then
-passes edges at a macroblock boundary where the unit reports idle. The check
-adds ``+test=input_held`` with its one quiet period, and all 12 gates close in
-it. With all 13 runs of the patched testbench, and with
-``+test=fifo_full +then=input_held``, every gate also closed within its
-counts. Here too the probe cannot see a lost request term. Without the
-hold term the run's first read in a hold returns 0, and without the event term
-the flop stays set after a withdrawn beat, so a clear does not hold. A copy of
-the RTL with either term removed fails the check through the run's own
-verdict.
+The register bank's request also takes the ``FIFO_FULL`` and ``INPUT_HELD``
+events. The check's own runs hold ``bs_tready`` high and never hold a beat
+back inside a frame, so it adds ``+test=fifo_full`` and ``+test=input_held``
+with one quiet period each, and the probe counts the bank as busy while
+either event is pending, as it does for the other status events. The
+``INPUT_HELD`` flop runs on the ungated clock, so a held beat is no work for
+the pixel input's gate, whose request and idle condition are those of release
+1.2. The probe judges only gates that stay open, so a lost request term is
+caught by the run itself. Without the bank's ``FIFO_FULL`` term the first
+read of ``STATUS`` in a stall returns 0.
 
 Modes
 -----
