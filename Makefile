@@ -1363,11 +1363,6 @@ area-breakdown-negative: scripts/area_breakdown.py tests/cases/def_cells_dropped
 	else tail -5 $(AREA_NEGATIVE)/breakdown.log; \
 	  echo "FAIL: the breakdown did not refuse the layout for its sum"; exit 1; fi
 
-# Pin positions of the 1080p60 grade, taken from the 1080p50 grade's abstract
-.PHONY: pin-positions
-pin-positions:
-	python3 scripts/pin_positions.py build/handoff/$(TOP).lef flow/p60/pin_positions.tcl
-
 # The abstracts of both grades must be interchangeable: outline, pins and taps alike. The ECO's abstracts must
 # equal each other and the frozen layouts' of the same grade.
 GRADE_ABSTRACTS := build/handoff/$(TOP).lef build/p60/handoff/$(TOP).lef

@@ -26,9 +26,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export KEEP_VARS = 1
 export SKIP_REPORT_METRICS = 1
 
-# Outline for 56% utilization after routing, as measured on the routed layout
-export DIE_AREA = 0 0 3288.96 1164.24
-export CORE_AREA = 9.6 11.34 3279.36 1152.90
+# Outline: 288 rows of core, 56% of the placeable area for the planned 957,000 um2 of cells after routing
+export DIE_AREA = 0 0 3288.96 1111.32
+export CORE_AREA = 9.6 11.34 3279.36 1099.98
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

@@ -63,12 +63,15 @@ proc keep_out {x0 y0 x1 y1 {soft 0}} {
     return $blockage
 }
 
-# Keep-outs around a placed macro, deep along its pin edge
-set ::pin_keep_out 30.0
+# Keep-outs around a placed macro, deep along its pin edge. The window SRAMs keep 15 um, since their Metal5
+# crowding lies beyond the keep-out and not in it. The band macros keep 30 um, because their corners are where
+# the global route overflows.
+set ::window_keep_out 15.0
+set ::band_keep_out 30.0
 set ::side_keep_out 2.4
 set side_keep_out $::side_keep_out
-proc macro_keep_outs {inst pins_face} {
-    global pin_keep_out side_keep_out core_x0 core_y0 core_x1 core_y1
+proc macro_keep_outs {inst pins_face pin_keep_out} {
+    global side_keep_out core_x0 core_y0 core_x1 core_y1
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] / double($dbu)}]
@@ -115,10 +118,10 @@ set window_x [list \
 for {set i 0} {$i < 4} {incr i} {
     set north [find_sram u_sram_win_a$i $window_master]
     put_macro $north [lindex $window_x $i] [expr {$core_y1 - $window_height}] R0
-    macro_keep_outs $north south
+    macro_keep_outs $north south $window_keep_out
     set south [find_sram u_sram_win_b$i $window_master]
     put_macro $south [lindex $window_x $i] $core_y0 MX
-    macro_keep_outs $south north
+    macro_keep_outs $south north $window_keep_out
 }
 
 # Close the narrow gap inside each pair
@@ -138,7 +141,7 @@ keep_out $channel_x0 $core_y0 $channel_x1 [expr {$core_y0 + $window_height}] 1
 # Band macros: pins face the band's center line, and each stands 80 um from its window row's pin edge. Metal2
 # and Metal4 can't cross a macro, so logic left between a band macro and its window row reaches the rest of
 # the band only through the gaps between macros, and those gaps overflowed in global routing. Standing close
-# to the rows, the band macros keep the logic in the band's middle, where the gaps are 100 um wide channels.
+# to the rows, the band macros keep the logic in the band's middle.
 set window_clearance 80.0
 set band_gap 100.0
 set north_edge [expr {$core_y1 - $window_height - $window_clearance}]
@@ -146,25 +149,41 @@ set south_edge [expr {$core_y0 + $window_height + $window_clearance}]
 set table_master RM_IHPSG13_1P_256x32*
 set fifo_master RM_IHPSG13_2P_512x32*
 
+# Close the narrow gap between two macros that stand side by side
+proc close_gap {left right} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set left_box [$left getBBox]
+    set right_box [$right getBBox]
+    keep_out [expr {[$left_box xMax] / double($dbu)}] [expr {[$left_box yMin] / double($dbu)}] \
+        [expr {[$right_box xMin] / double($dbu)}] [expr {[$left_box yMax] / double($dbu)}]
+}
+
+# Put the FIFOs side by side along the south side at the east end, the high half nearest the bitstream pins.
+# Neither stands above the other, so a column of the band holds at most one FIFO and one table.
 lassign [macro_size [find_sram u_sram_fifo_hi $fifo_master]] fifo_width fifo_height
-set fifo_x [expr {$core_x1 - $band_gap - $fifo_width}]
+set fifo_hi_x [expr {$core_x1 - $band_gap - $fifo_width}]
+set fifo_lo_x [expr {$fifo_hi_x - $pair_gap - $fifo_width}]
 set fifo_hi [find_sram u_sram_fifo_hi $fifo_master]
-put_macro $fifo_hi $fifo_x [expr {$north_edge - $fifo_height}] R0
-macro_keep_outs $fifo_hi south
+put_macro $fifo_hi $fifo_hi_x $south_edge MX
+macro_keep_outs $fifo_hi north $band_keep_out
 set fifo_lo [find_sram u_sram_fifo_lo $fifo_master]
-put_macro $fifo_lo $fifo_x $south_edge MX
-macro_keep_outs $fifo_lo north
+put_macro $fifo_lo $fifo_lo_x $south_edge MX
+macro_keep_outs $fifo_lo north $band_keep_out
+close_gap $fifo_lo $fifo_hi
 
-lassign [macro_size [find_sram u_sram_ct0 $table_master]] table_width table_height
-set code_x [expr {$fifo_x - $band_gap - $table_width}]
-set code_north [find_sram u_sram_ct0 $table_master]
-put_macro $code_north $code_x [expr {$north_edge - $table_height}] R0
-macro_keep_outs $code_north south
-set code_south [find_sram u_sram_ct1 $table_master]
-put_macro $code_south $code_x $south_edge MX
-macro_keep_outs $code_south north
-
-set quant_x [expr {$code_x - $band_gap - $table_width}]
-set quant [find_sram u_sram_qt $table_master]
-put_macro $quant $quant_x [expr {$north_edge - $table_height}] R0
-macro_keep_outs $quant south
+# Put the quantizer table and both code tables in one group along the north side, ending where the high FIFO
+# begins, so that the data flow from the tables to the FIFOs runs west to east
+lassign [macro_size [find_sram u_sram_qt $table_master]] table_width table_height
+set table_y [expr {$north_edge - $table_height}]
+set table_x $fifo_hi_x
+set tables {}
+foreach wrapper {u_sram_ct1 u_sram_ct0 u_sram_qt} {
+    set table_x [expr {$table_x - $table_width}]
+    set table [find_sram $wrapper $table_master]
+    put_macro $table $table_x $table_y R0
+    macro_keep_outs $table south $band_keep_out
+    set tables [linsert $tables 0 $table]
+    set table_x [expr {$table_x - $pair_gap}]
+}
+close_gap [lindex $tables 0] [lindex $tables 1]
+close_gap [lindex $tables 1] [lindex $tables 2]

@@ -72,12 +72,12 @@ if {$plan eq "rows"} {
     source $flow/floorplan.tcl
 
     # Narrow the pin-edge keep-outs that the flow draws
-    set depth [expr {round($::pin_keep_out * $dbu)}]
     set narrowed 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} {
             continue
         }
+        set depth [expr {round(([is_window $inst] ? $::window_keep_out : $::band_keep_out) * $dbu)}]
         set width [expr {[is_window $inst] ? $::env(WINDOW_KEEP_OUT) : $::env(BAND_KEEP_OUT)}]
         set new_depth [expr {round($width * $dbu)}]
         set box [$inst getBBox]

@@ -6,6 +6,3 @@
 # the clock port at the slow corner, over the 3.0 ns limit; this tree is 28 levels deep.
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 240 -max_skew 0.3 \
     -buf_list "sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16"
-
-# Place every signal pin where the 1080p50 grade has it (flow/p60/pin_positions.tcl, from make pin-positions)
-export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/p60/pins.tcl
