@@ -351,6 +351,22 @@ check-floorplan-negative: $(PLACED_DEF)
 	  echo "PASS: the check refused a pin on the wrong edge"; \
 	fi
 
+# FIFOs stacked in one column must fail the check, on that line
+.PHONY: check-floorplan-stacked-negative
+check-floorplan-stacked-negative: $(PLACED_DEF)
+	IN_DEF=$(PLACED_DEF) OUT_DEF=$(WORK)/stacked_fifos.def LEFS="$(LEFS)" \
+	$(OPENROAD_EXE) -exit -no_init tests/cases/floorplan_stacked_fifos.tcl > $(WORK)/stacked_fifos.log 2>&1 \
+	  || { tail -20 $(WORK)/stacked_fifos.log; exit 1; }
+	@grep "^Moved" $(WORK)/stacked_fifos.log
+	@if $(CHECK_ENV) DEF=$(WORK)/stacked_fifos.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(WORK)/stacked_fifos_check.log 2>&1; then \
+	  echo "FAIL: the check passed FIFOs stacked in one column"; exit 1; \
+	elif grep "^FAIL  both FIFOs stand in one column" $(WORK)/stacked_fifos_check.log; then \
+	  echo "PASS: the check refused FIFOs stacked in one column"; \
+	else \
+	  grep "^FAIL" $(WORK)/stacked_fifos_check.log; echo "FAIL: the check failed, but not on the FIFO column"; exit 1; \
+	fi
+
 # Picture of the placed design
 picture: doc/$(LEVEL)_layout.png
 

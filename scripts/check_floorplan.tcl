@@ -4,9 +4,13 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 
 # Utilization of the plan: cells over the core less the macros and their keep-outs
 set utilization_limits [dict create placed {0.50 0.55} routed {0.55 0.57}]
-set pin_keep_out 30.0
+set window_keep_out 15.0
+set band_keep_out 30.0
 set window_clearance 60.0
 set least_channel 110.0
+set window_x {9.60 799.68 1704.80 2494.88}
+set least_band_middle 140.0
+set most_pair_gap 5.6
 set chain_count 8
 
 # Spare groups of the plan and their share of the utilization
@@ -259,7 +263,6 @@ proc overlaps {a b} {
 
 # Macro rows, orientation and keep-outs
 set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
-set depth [expr {round($pin_keep_out * $dbu) - round(0.1 * $dbu)}]
 set windows_north {}
 set windows_south {}
 set band {}
@@ -272,6 +275,8 @@ foreach inst $macros {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fail "$where is not fixed"
     }
+    set pin_keep_out [expr {[regexp {u_sram_win_} $name] ? $window_keep_out : $band_keep_out}]
+    set depth [expr {round($pin_keep_out * $dbu) - round(0.1 * $dbu)}]
     if {[regexp {u_sram_win_a[0-3]} $name]} {
         if {[$box yMax] == [$core yMax] && [$inst getOrient] eq "R0" && $edge eq "south"} {
             pass "$where stands in the north window row facing the band"
@@ -365,6 +370,118 @@ foreach inst $band {
     }
 }
 
+# Window rows at release 1.4's x
+set xs [lsort -real [lmap inst [concat $windows_north $windows_south] {format %.2f [um [[$inst getBBox] xMin]]}]]
+set expected [lsort -real [concat $window_x $window_x]]
+if {$xs eq $expected} {
+    pass "both window rows stand at x $window_x"
+} else {
+    fail "the window SRAMs stand at x $xs, not at $window_x in each row"
+}
+
+# Band macros by kind, and the side of the band that each stands on
+set fifos [dict create]
+set tables {}
+foreach inst $band {
+    if {[regexp {u_sram_(fifo_hi|fifo_lo)} [$inst getName] -> half]} {
+        dict set fifos $half $inst
+    } else {
+        lappend tables $inst
+    }
+}
+proc band_side {inst} {
+    global middle
+    set box [$inst getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2.0 > $middle ? "north" : "south"}]
+}
+proc span {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box xMax]]
+}
+
+# Put no two FIFOs in one column, and both on one side at the east end with the high half nearest the east edge
+if {[dict size $fifos] == 2 && [llength $tables] == 3} {
+    set fifo_hi [dict get $fifos fifo_hi]
+    set fifo_lo [dict get $fifos fifo_lo]
+    lassign [span $fifo_hi] hi_x0 hi_x1
+    lassign [span $fifo_lo] lo_x0 lo_x1
+    set shared [expr {min($hi_x1, $lo_x1) - max($hi_x0, $lo_x0)}]
+    if {$shared <= 0} {
+        pass "no column holds both FIFOs"
+    } else {
+        fail [format "both FIFOs stand in one column, %.2f um of x in common" [um $shared]]
+    }
+    set fifo_side [band_side $fifo_hi]
+    set text [format "the FIFOs stand on the band's %s and %s sides, fifo_lo at x %.2f and fifo_hi at x %.2f" \
+        [band_side $fifo_lo] $fifo_side [um $lo_x0] [um $hi_x0]]
+    set east_end [::tcl::mathfunc::max {*}[lmap inst $band {lindex [span $inst] 1}]]
+    if {[band_side $fifo_lo] eq $fifo_side && [[$fifo_lo getBBox] yMin] == [[$fifo_hi getBBox] yMin] &&
+        $hi_x0 >= $lo_x1 && $hi_x1 == $east_end && $hi_x0 - $lo_x1 <= round($most_pair_gap * $dbu)} {
+        pass "$text, side by side"
+    } else {
+        fail "$text; they must stand abutted on one side, fifo_hi the easternmost band macro"
+    }
+
+    # Keep the tables in one abutted group on the other side, west of or over the FIFOs
+    set tables [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tables]
+    set faults {}
+    foreach table $tables {
+        if {[band_side $table] eq $fifo_side} {
+            lappend faults "[$table getName] stands on the FIFOs' side"
+        }
+        if {[[$table getBBox] yMin] != [[[lindex $tables 0] getBBox] yMin]} {
+            lappend faults "[$table getName] stands out of line"
+        }
+    }
+    for {set i 1} {$i < 3} {incr i} {
+        set gap [expr {[lindex [span [lindex $tables $i]] 0] - [lindex [span [lindex $tables [expr {$i - 1}]]] 1]}]
+        if {$gap < 0 || $gap > round($most_pair_gap * $dbu)} {
+            lappend faults [format "%.2f um between %s and %s" [um $gap] [[lindex $tables [expr {$i - 1}]] getName] \
+                [[lindex $tables $i] getName]]
+        }
+    }
+    if {[lindex [span [lindex $tables end]] 1] > $hi_x1} {
+        lappend faults "the tables reach east of fifo_hi"
+    }
+    set names [join [lmap table $tables {regsub {^.*u_sram_(\w+).*$} [$table getName] {\1}}] ", "]
+    if {[llength $faults] == 0} {
+        pass [format "the tables (%s) stand abutted on the other side from x %.2f to %.2f, west of or over the FIFOs" \
+            $names [um [lindex [span [lindex $tables 0]] 0]] [um [lindex [span [lindex $tables end]] 1]]]
+    } else {
+        fail "the tables ($names) are no abutted group opposite the FIFOs: [join $faults {; }]"
+    }
+} else {
+    fail "the band holds [dict size $fifos] FIFOs and [llength $tables] tables, not two and three"
+}
+
+# Leave room between facing band macros' keep-outs wherever they share a column
+set narrowest 1e30
+set where {}
+foreach north $band {
+    if {[band_side $north] ne "north"} {
+        continue
+    }
+    foreach south $band {
+        if {[band_side $south] ne "south" || min([lindex [span $north] 1], [lindex [span $south] 1]) <=
+            max([lindex [span $north] 0], [lindex [span $south] 0])} {
+            continue
+        }
+        set room [expr {[um [expr {[[$north getBBox] yMin] - [[$south getBBox] yMax]}]] - 2 * $band_keep_out}]
+        if {$room < $narrowest} {
+            set narrowest $room
+            set where "[$south getName] and [$north getName]"
+        }
+    }
+}
+if {$where eq ""} {
+    pass "no band macros face each other across the band"
+} elseif {$narrowest >= $least_band_middle} {
+    pass [format "%.2f um between the keep-outs of facing band macros at the least (%s), at least %.0f" $narrowest $where \
+        $least_band_middle]
+} else {
+    fail [format "only %.2f um between the keep-outs of %s, at least %.0f" $narrowest $where $least_band_middle]
+}
+
 # Find the channel that splits each window row
 proc row_channel {row} {
     set spans {}
@@ -456,6 +573,67 @@ if {$misplaced == 0} {
     pass "$counted ports stand on their interface's edge"
 } else {
     fail "$misplaced of $counted ports stand off their interface's edge"
+}
+
+# Keep release 1.4's pin order along every edge, and its x along the north and south edges
+set release_pins [file join [file dirname $::env(FLOW_CONFIG)] pins_release_1.4.tcl]
+set release_order [dict create]
+set unread 0
+if {[catch {open $release_pins} file]} {
+    fail "cannot read release 1.4's pin positions: $file"
+} else {
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}} $line -> name x y]} {
+            incr unread
+            continue
+        }
+        if {$y < 1.0} {
+            set edge south
+        } elseif {$x < 1.0} {
+            set edge west
+        } elseif {$x > [um [$die xMax]] - 1.0} {
+            set edge east
+        } else {
+            set edge north
+        }
+        dict lappend release_order $edge [list $name [expr {$edge in {north south} ? $x : $y}]]
+    }
+    close $file
+    set faults {}
+    if {$unread > 0} {
+        lappend faults "$unread lines of $release_pins unread"
+    }
+    dict for {edge pins} $release_order {
+        set release [lmap pin [lsort -real -index 1 $pins] {lindex $pin 0}]
+        set places {}
+        foreach pin $pins {
+            lassign $pin name position
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                lappend faults "no port $name"
+                continue
+            }
+            set box [$bterm getBBox]
+            set here [expr {$edge in {north south} ? [um [expr {([$box xMin] + [$box xMax]) / 2}]] :
+                [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+            if {$edge in {north south} && abs($here - $position) > 0.001} {
+                lappend faults [format "%s at x %.3f, not %.3f" $name $here $position]
+            }
+            lappend places [list $name $here]
+        }
+        set order [lmap pin [lsort -real -index 1 $places] {lindex $pin 0}]
+        if {$order ne $release} {
+            lappend faults "the $edge edge's pins are out of release 1.4's order"
+        }
+    }
+    if {[dict size $release_order] == 4 && [llength $faults] == 0} {
+        pass "every edge keeps release 1.4's pin order, the north and south edges its x as well"
+    } else {
+        fail "pins against release 1.4: [join [lrange $faults 0 4] {; }]"
+    }
 }
 
 # Routing layers of the flow and the grid
