@@ -159,31 +159,49 @@ proc close_gap {left right} {
 }
 
 # Put the FIFOs side by side along the south side at the east end, the high half nearest the bitstream pins.
-# Neither stands above the other, so a column of the band holds at most one FIFO and one table.
+# Neither stands above the other, so a column of the band holds at most one FIFO and one table. The gap
+# between them lets the pin-edge logic of the south window row reach the band.
 lassign [macro_size [find_sram u_sram_fifo_hi $fifo_master]] fifo_width fifo_height
 set fifo_hi_x [expr {$core_x1 - $band_gap - $fifo_width}]
-set fifo_lo_x [expr {$fifo_hi_x - $pair_gap - $fifo_width}]
+set fifo_lo_x [expr {$fifo_hi_x - $band_gap - $fifo_width}]
 set fifo_hi [find_sram u_sram_fifo_hi $fifo_master]
 put_macro $fifo_hi $fifo_hi_x $south_edge MX
 macro_keep_outs $fifo_hi north $band_keep_out
 set fifo_lo [find_sram u_sram_fifo_lo $fifo_master]
 put_macro $fifo_lo $fifo_lo_x $south_edge MX
 macro_keep_outs $fifo_lo north $band_keep_out
-close_gap $fifo_lo $fifo_hi
 
-# Put the quantizer table and both code tables in one group along the north side, ending where the high FIFO
-# begins, so that the data flow from the tables to the FIFOs runs west to east
+# Put the quantizer table and both code tables in one group along the north side, over the FIFOs and a gap
+# east of the channel. Under the channel the group would send the AHB and the north row's pin-edge traffic
+# along the strip behind it, where the global route overflowed most.
 lassign [macro_size [find_sram u_sram_qt $table_master]] table_width table_height
 set table_y [expr {$north_edge - $table_height}]
-set table_x $fifo_hi_x
+set table_x [expr {[lindex $window_x 2] + $band_gap}]
 set tables {}
-foreach wrapper {u_sram_ct1 u_sram_ct0 u_sram_qt} {
-    set table_x [expr {$table_x - $table_width}]
+foreach wrapper {u_sram_qt u_sram_ct0 u_sram_ct1} {
     set table [find_sram $wrapper $table_master]
     put_macro $table $table_x $table_y R0
     macro_keep_outs $table south $band_keep_out
-    set tables [linsert $tables 0 $table]
-    set table_x [expr {$table_x - $pair_gap}]
+    lappend tables $table
+    set table_x [expr {$table_x + $table_width + $pair_gap}]
 }
 close_gap [lindex $tables 0] [lindex $tables 1]
 close_gap [lindex $tables 1] [lindex $tables 2]
+
+# Steer global placement out of the back half of the strip behind each band macro. Logic that has no pin
+# there (the AHB slave and register bank beside the north channel, for one) otherwise fills the strip, and
+# every net out of it runs along the strip to its ends; the global route overflowed by thousands of tracks
+# there. The half along the window row's pin edge stays open for the window's pin-edge registers.
+set back_depth 35.0
+foreach inst [concat $tables [list $fifo_lo $fifo_hi]] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set y [expr {[$box yMax] / double($dbu)}]
+        keep_out $x0 $y $x1 [expr {$y + $back_depth}] 1
+    } else {
+        set y [expr {[$box yMin] / double($dbu)}]
+        keep_out $x0 [expr {$y - $back_depth}] $x1 $y 1
+    }
+}
