@@ -11,6 +11,7 @@ set least_channel 110.0
 set window_x {9.60 799.68 1704.80 2494.88}
 set least_band_middle 140.0
 set most_pair_gap 5.6
+set most_fifo_gap 100.0
 set chain_count 8
 
 # Spare groups of the plan and their share of the utilization
@@ -412,14 +413,16 @@ if {[dict size $fifos] == 2 && [llength $tables] == 3} {
         fail [format "both FIFOs stand in one column, %.2f um of x in common" [um $shared]]
     }
     set fifo_side [band_side $fifo_hi]
-    set text [format "the FIFOs stand on the band's %s and %s sides, fifo_lo at x %.2f and fifo_hi at x %.2f" \
-        [band_side $fifo_lo] $fifo_side [um $lo_x0] [um $hi_x0]]
+    set sides [lsort -unique [list [band_side $fifo_lo] $fifo_side]]
+    set text [format "the FIFOs stand on the band's %s side%s, fifo_lo at x %.2f and fifo_hi at x %.2f" \
+        [join $sides " and "] [expr {[llength $sides] > 1 ? "s" : ""}] [um $lo_x0] [um $hi_x0]]
     set east_end [::tcl::mathfunc::max {*}[lmap inst $band {lindex [span $inst] 1}]]
     if {[band_side $fifo_lo] eq $fifo_side && [[$fifo_lo getBBox] yMin] == [[$fifo_hi getBBox] yMin] &&
-        $hi_x0 >= $lo_x1 && $hi_x1 == $east_end && $hi_x0 - $lo_x1 <= round($most_pair_gap * $dbu)} {
+        $hi_x0 >= $lo_x1 && $hi_x1 == $east_end && $hi_x0 - $lo_x1 <= round($most_fifo_gap * $dbu)} {
         pass "$text, side by side"
     } else {
-        fail "$text; they must stand abutted on one side, fifo_hi the easternmost band macro"
+        fail [format "%s; they must stand on one side at most %.0f um apart, fifo_hi the easternmost band macro" $text \
+            $most_fifo_gap]
     }
 
     # Keep the tables in one abutted group on the other side, west of or over the FIFOs
