@@ -464,6 +464,26 @@ $(ROUTE_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb
 	$(call stage_inputs,$(ROUTE_WORK),$(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(RESULTS)/1_2_yosys.sdc)
 	$(call orfs,$(ROUTE_WORK)) do-route
 
+# Floorplan trial on the route stage's global route: worst paths by group, unit and plan item in the functional
+# mode, and where the first and the last global route overflow against the macros. The routed floorplan check
+# runs last and shows its failures without stopping the trial, since a trial netlist may miss the utilization band.
+TRIAL_DIR := $(ROUTE_WORK)/trial
+TRIAL_CONGESTION := $(addprefix $(ROUTE_WORK)/reports/ihp-sg13g2/$(TOP)/base/,congestion.rpt congestion_post_recover_power.rpt)
+
+.PHONY: floorplan-trial
+floorplan-trial: $(ROUTE_RESULTS)/5_route.odb scripts/floorplan_trial.tcl
+	@mkdir -p $(TRIAL_DIR)
+	SLOW_LIBS="$(SLOW_LIBS)" IN_DB=$(ROUTE_RESULTS)/5_1_grt.odb GUIDES=$(ROUTE_RESULTS)/route.guide MODE_SDC=$(SDC_func) \
+	PLATFORM_DIR=$(PLATFORM_DIR) CONGESTION="$(TRIAL_CONGESTION)" OUT=$(TRIAL_DIR)/paths.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/floorplan_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+	@echo "Trial figures: $(TRIAL_DIR)/paths.txt"
+	OUT_DEF=$(TRIAL_DIR)/routed.def OUT_NETLIST=$(TRIAL_DIR)/routed.v IN_DB=$(ROUTE_RESULTS)/5_route.odb \
+	$(OPENROAD_EXE) -exit -no_init flow/write_views.tcl > $(TRIAL_DIR)/write_views.log 2>&1
+	-$(CHECK_ENV) STAGE=routed DEF=$(TRIAL_DIR)/routed.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(TRIAL_DIR)/check_routed.log 2>&1
+	@grep -E "^(FAIL|INFO)|utilization|CHECK" $(TRIAL_DIR)/check_routed.log
+
 # Final database, GDS and the hand-off views under stable names
 FINAL := $(OUT_BUILD)/final
 VIEW_CORNERS := slow typical fast
