@@ -76,8 +76,11 @@ foreach half {fifo_lo fifo_hi} {
 named "bitstream registers -> bs_* ports" -from [get_cells {u_out_fifo.bs_t*}] -to [get_ports bs_*]
 named "pix_tvalid -> pixel clock gate enable" -from [get_ports pix_tvalid] -to [get_pins u_cg_pixel.u_cell/GATE]
 named "pix_tvalid -> any" -from [get_ports pix_tvalid]
-named "into the north window SRAMs" -to [get_pins -hierarchical {u_sram_win_a*.u_macro/A_*}]
-named "into the south window SRAMs" -to [get_pins -hierarchical {u_sram_win_b*.u_macro/A_*}]
+foreach {row half} {north a south b} {
+    set inputs [get_pins -hierarchical [lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {format "u_sram_win_%s*.u_macro/%s" $half $pin}]]
+    named "into the $row window SRAMs, functional pins" -to $inputs
+    named "into the $row window SRAMs, BIST pins" -to [get_pins -hierarchical "u_sram_win_${half}*.u_macro/A_BIST_*"]
+}
 named "window macro DOUT -> DOUT registers" -from [get_cells {u_sram_win_*.u_macro}] -to [get_cells {u_sram_win_*.dout*}]
 named "window DOUT registers -> any" -from [get_cells {u_sram_win_*.dout*}]
 named "north window DOUT registers -> any" -from [get_cells {u_sram_win_a*.dout*}]
