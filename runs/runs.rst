@@ -58,6 +58,12 @@ counts). Area is the standard-cell area.
    metal-p60-1         sign-off        +0.011    0         +0.089     --        0      1.027       metal-eco.rst
    release-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release.rst
    release-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release.rst
+   trial-1-p50         route           -0.800    -7.094    not run    5,756     0      --          floorplan-trial.rst
+   trial-1-p60         route           -0.496    -0.890    not run    2,171     0      --          floorplan-trial.rst
+   trial-2-p50         route           +0.665    0         not run    25        0      1.024       floorplan-trial.rst
+   trial-2-p60         route           +0.519    0         not run    8         0      1.017       floorplan-trial.rst
+   trial-2-289-p50     route           +0.743    0         not run    39        0      1.015       floorplan-trial.rst
+   trial-2-289-p60     route           +0.393    0         not run    27        0      1.016       floorplan-trial.rst
    area-study          study           --        --        --         --        --     1.021       area-study.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
@@ -118,3 +124,9 @@ The runs of ``area-study`` read the layouts of the release build of release 1.4 
 rebuilt release 1.2's layout with one flow change each, and synthesized, simulated and placed
 patched scratch copies of the sources and netlists. They changed no build input, and the area
 column gives the metal-only layout that they read.
+
+The ``trial`` runs place and route release 2.0's floorplan on today's merged RTL, which holds about
+5% more cells than release 2.0's estimate. Their WNS is the ``func`` mode's at the slow corner on the
+global route, not sign-off's, and their overflow is in tracks after the first global route.
+``trial-1`` is the first floorplan (commit ``bf77cfa``), ``trial-2`` the floorplan of commit
+``97637fa`` at 288 rows and ``trial-2-289`` the same with one more row.
