@@ -172,6 +172,8 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 | `make unit-area-context` | Each unit's area inside the whole channel, optimized across the unit borders and then grouped by unit, within 0.2% of the flat synthesis (`UNIT_RTL`, `UNIT_AREA_CONTEXT_DIR`) |
 | `make area-edge-congestion` | The router's usage and capacity on Metal2 to Metal5 in bands of depth from every macro pin edge of a layout, routed afresh with the flow's layers and adjustments, in `build/area` (`AREA_FINAL` names the final views to read, `AREA_DEF` a placed trial instead) |
 | `make area-floorplan-trial` | The final netlist (`AREA_FINAL`) placed without timing in a trial outline of today's width, with today's window rows or four 1024x64 window SRAMs along the north edge (`AREA_PLAN=rows` or `single_row`), chosen pin-edge keep-outs and core height, and a picture |
+| `make floorplan-trial` | On the route stage's global route: the `func` mode's worst setup path by group, by unit and for each path of release 2.0's plan, the overflowing gcell edges sorted by where they lie against the macros, and the routed floorplan check, in the route folder's `trial` (run record Floorplan trial of release 2.0) |
+| `make check-floorplan-stacked-negative` | The floorplan check on a copy of the placed layout with `u_sram_fifo_lo` stacked above `u_sram_fifo_hi`, which must fail on the FIFO column |
 | `make endpoint-slack` | Every endpoint under 1.5 ns of slack by unit, with a histogram, in each mode at the slow and fast corners |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed pictures above |
