@@ -90,8 +90,8 @@ reason = "Accesses are whole words, so the byte address bits are ignored. SEQ an
 # Power taps: five on each rail's TopMetal1, where the chip's TopMetal2 straps drop their vias. Copied from
 # power_sources.toml of the layout build, which the grid script writes.
 [power]
-sources.VDD = [["TopMetal1", 554.56, 1147.90], ["TopMetal1", 1644.48, 1147.90], ["TopMetal1", 2734.40, 1147.90], ["TopMetal1", 1099.52, 16.34], ["TopMetal1", 2189.44, 16.34]]
-sources.VSS = [["TopMetal1", 554.56, 16.34], ["TopMetal1", 1644.48, 16.34], ["TopMetal1", 2734.40, 16.34], ["TopMetal1", 1120.14, 1147.90], ["TopMetal1", 2209.99, 1147.90]]
+sources.VDD = [["TopMetal1", 554.56, 1094.98], ["TopMetal1", 1644.48, 1094.98], ["TopMetal1", 2734.40, 1094.98], ["TopMetal1", 1099.52, 16.34], ["TopMetal1", 2189.44, 16.34]]
+sources.VSS = [["TopMetal1", 554.56, 16.34], ["TopMetal1", 1644.48, 16.34], ["TopMetal1", 2734.40, 16.34], ["TopMetal1", 1120.14, 1094.98], ["TopMetal1", 2209.99, 1094.98]]
 
 # The kit's main and extra DRC rules, the extra ones included although the block has over 10,000 cells
 [decks]
