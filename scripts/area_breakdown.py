@@ -58,6 +58,9 @@ KINDS = [
 ]
 KIND_LABEL = dict(KINDS)
 
+# Depths of the pin-edge keep-outs in um: release 2.0 keeps 15 at the window SRAMs, every release 30 at the band macros
+PIN_KEEP_OUT_DEPTHS = (15, 30)
+
 # Instance names that the flow's steps give their cells
 CLOCK_TREE_NAMES = r"^(clkbuf_|sram_clock_root$|sram_clock_delay|register_clock_delay)"
 HOLD_NAMES = r"^hold\d+$"
@@ -932,7 +935,7 @@ def main():
             channels.append(rect)
         elif rect[3] <= rows_box[1] or rect[1] >= rows_box[3]:
             strips.append(rect)
-        elif abs((rect[3] - rect[1]) - 30 * dbu) <= dbu // 10 and any(
+        elif any(abs((rect[3] - rect[1]) - depth * dbu) <= dbu // 10 for depth in PIN_KEEP_OUT_DEPTHS) and any(
                 rect[0] >= box[0] and rect[2] <= box[2] and (rect[1] == box[3] or rect[3] == box[1])
                 for _, _, _, box in macros):
             pin_keep_outs.append(rect)
@@ -1120,7 +1123,8 @@ def main():
                    ["l", "r", "r"])
     lines += [f"The placeable area is the core less the macros and hard keep-outs, {to_um2(placeable):,.0f} um2, "
               "as the floorplan check counts it. The window rows stand over the edge-bus strips, so the strips "
-              "cost area only in the two channels between the window pairs, where soft keep-outs cover "
+              "cost area only in the two channels between the window pairs. Soft keep-outs, over the channels and "
+              "behind the band macros, steer global placement and cover "
               f"{to_um2(channel_area):,.0f} um2 of placeable area. The cells without the spares, {function_area:,.0f} um2, "
               f"fill {100 * function_area / to_um2(placeable):.1f}% of the placeable area, and "
               f"{function_area / args.utilization:,.0f} um2 would hold them at {100 * args.utilization:.0f}%.", ""]
