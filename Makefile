@@ -235,6 +235,22 @@ check-floorplan-negative: $(PLACED_DEF)
 	  echo "PASS: the check refused a pin on the wrong edge"; \
 	fi
 
+# FIFOs stacked in one column must fail the check, on that line
+.PHONY: check-floorplan-stacked-negative
+check-floorplan-stacked-negative: $(PLACED_DEF)
+	IN_DEF=$(PLACED_DEF) OUT_DEF=$(WORK)/stacked_fifos.def LEFS="$(LEFS)" \
+	$(OPENROAD_EXE) -exit -no_init tests/cases/floorplan_stacked_fifos.tcl > $(WORK)/stacked_fifos.log 2>&1 \
+	  || { tail -20 $(WORK)/stacked_fifos.log; exit 1; }
+	@grep "^Moved" $(WORK)/stacked_fifos.log
+	@if $(CHECK_ENV) DEF=$(WORK)/stacked_fifos.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(WORK)/stacked_fifos_check.log 2>&1; then \
+	  echo "FAIL: the check passed FIFOs stacked in one column"; exit 1; \
+	elif grep "^FAIL  both FIFOs stand in one column" $(WORK)/stacked_fifos_check.log; then \
+	  echo "PASS: the check refused FIFOs stacked in one column"; \
+	else \
+	  grep "^FAIL" $(WORK)/stacked_fifos_check.log; echo "FAIL: the check failed, but not on the FIFO column"; exit 1; \
+	fi
+
 # Picture of the placed design
 picture: doc/$(LEVEL)_layout.png
 
@@ -331,6 +347,26 @@ $(ROUTE_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb
 	@echo "Routing in $(ROUTE_WORK)"
 	$(call stage_inputs,$(ROUTE_WORK),$(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(RESULTS)/1_2_yosys.sdc)
 	$(call orfs,$(ROUTE_WORK)) do-route
+
+# Floorplan trial on the route stage's global route: worst paths by group, unit and plan item in the functional
+# mode, and where the first and the last global route overflow against the macros. The routed floorplan check
+# runs last and shows its failures without stopping the trial, since a trial netlist may miss the utilization band.
+TRIAL_DIR := $(ROUTE_WORK)/trial
+TRIAL_CONGESTION := $(addprefix $(ROUTE_WORK)/reports/ihp-sg13g2/$(TOP)/base/,congestion.rpt congestion_post_recover_power.rpt)
+
+.PHONY: floorplan-trial
+floorplan-trial: $(ROUTE_RESULTS)/5_route.odb scripts/floorplan_trial.tcl
+	@mkdir -p $(TRIAL_DIR)
+	SLOW_LIBS="$(SLOW_LIBS)" IN_DB=$(ROUTE_RESULTS)/5_1_grt.odb GUIDES=$(ROUTE_RESULTS)/route.guide MODE_SDC=$(SDC_func) \
+	PLATFORM_DIR=$(PLATFORM_DIR) CONGESTION="$(TRIAL_CONGESTION)" OUT=$(TRIAL_DIR)/paths.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/floorplan_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+	@echo "Trial figures: $(TRIAL_DIR)/paths.txt"
+	OUT_DEF=$(TRIAL_DIR)/routed.def OUT_NETLIST=$(TRIAL_DIR)/routed.v IN_DB=$(ROUTE_RESULTS)/5_route.odb \
+	$(OPENROAD_EXE) -exit -no_init flow/write_views.tcl > $(TRIAL_DIR)/write_views.log 2>&1
+	-$(CHECK_ENV) STAGE=routed DEF=$(TRIAL_DIR)/routed.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(TRIAL_DIR)/check_routed.log 2>&1
+	@grep -E "^(FAIL|INFO)|utilization|CHECK" $(TRIAL_DIR)/check_routed.log
 
 # Final database, GDS and the hand-off views under stable names
 FINAL := $(OUT_BUILD)/final
@@ -1224,11 +1260,6 @@ area-breakdown-negative: scripts/area_breakdown.py tests/cases/def_cells_dropped
 	  echo "PASS: the breakdown refused a layout without its hold buffers"; \
 	else tail -5 $(AREA_NEGATIVE)/breakdown.log; \
 	  echo "FAIL: the breakdown did not refuse the layout for its sum"; exit 1; fi
-
-# Pin positions of the 1080p60 grade, taken from the 1080p50 grade's abstract
-.PHONY: pin-positions
-pin-positions:
-	python3 scripts/pin_positions.py $(GRADE_BUILD_p50)/handoff/$(TOP).lef flow/p60/pin_positions.tcl
 
 # The abstracts of both grades must be interchangeable: outline, pins and taps alike
 GRADE_ABSTRACTS := $(GRADE_BUILD_p50)/handoff/$(TOP).lef $(GRADE_BUILD_p60)/handoff/$(TOP).lef
