@@ -1278,7 +1278,7 @@ handoff-check-grades-negative:
 
 # Continuous integration: the sources and bench, then the flow through placement and its checks, for each grade
 CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
-    check-floorplan check-floorplan-negative handoff-check-sdc-spares-negative
+    check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
 
