@@ -112,9 +112,10 @@ module venc_rate_ctrl #(
     reg [23:0]  w_frame_words;
     reg         w_fixed;
     reg [2:0]   w_fixed_scale;
-    reg         sums_wait;
-    reg [21:0]  act_sum;
-    reg [20*K-1:0] est_sum;
+
+    // Read the window sums from the analyzer, which keeps them until the half is filled again
+    wire [21:0]    act_sum = rec_act_sum;
+    wire [20*K-1:0] est_sum = rec_est_sum;
 
     wire take = win_valid & ~holding;
     wire empty_window = (w_nmb == 5'd0);
@@ -144,7 +145,6 @@ module venc_rate_ctrl #(
     reg [24:0]  mul_acc;
     reg [5:0]   mul_low;
     reg         budget_stage;
-    reg [29:0]  budget;
     reg         test_stage;
     reg         base_valid;
     reg [2:0]   base;
@@ -152,8 +152,9 @@ module venc_rate_ctrl #(
     // Activity adjustment pipeline
     reg [4:0]   adj_reads;
     reg         act_valid;
-    reg [17:0]  act;
+    reg [21:0]  act;
     reg [3:0]   act_mb;
+    reg [2:0]   act_step;
     reg         prod_valid;
     reg [21:0]  prod;
     reg [3:0]   prod_mb;
@@ -219,6 +220,9 @@ module venc_rate_ctrl #(
     wire [30:0] mul_sum = {6'd0, mul_base} + left_digit * inv;
     wire [29:0] window_share = {mul_acc[23:0], mul_low};
 
+    // Take the budget straight from the product, which holds until the next window's budget starts
+    wire [29:0] budget = window_share - {4'd0, window_share[29:4]};
+
     // Base-scale tests
     wire [6:0] pass_now;
 
@@ -268,7 +272,6 @@ module venc_rate_ctrl #(
         if (rst) begin
             holding <= 1'b0;
             win_take <= 1'b0;
-            sums_wait <= 1'b0;
             rec_half <= 1'b0;
             hand_mb <= 5'd0;
             mb_scale_valid <= 1'b0;
@@ -277,15 +280,11 @@ module venc_rate_ctrl #(
 
             if (take) begin
                 holding <= 1'b1;
-                sums_wait <= 1'b1;
                 rec_half <= win_half;
                 hand_mb <= 5'd0;
             end else if (window_done) begin
                 holding <= 1'b0;
             end
-
-            if (sums_wait)
-                sums_wait <= 1'b0;
 
             if (hand_load) begin
                 mb_scale_valid <= 1'b1;
@@ -306,11 +305,6 @@ module venc_rate_ctrl #(
             w_frame_words <= win_frame_words;
             w_fixed <= win_fixed;
             w_fixed_scale <= win_fixed_scale;
-        end
-
-        if (sums_wait) begin
-            act_sum <= rec_act_sum;
-            est_sum <= rec_est_sum;
         end
 
         if (hand_load) begin
@@ -435,9 +429,6 @@ module venc_rate_ctrl #(
             mul_low <= mul_sum[5:0];
         end
 
-        if (budget_stage)
-            budget <= window_share - {4'd0, window_share[29:4]};
-
         if (test_stage)
             base <= base_now;
     end
@@ -446,7 +437,9 @@ module venc_rate_ctrl #(
     wire [22:0] twice_prod = {prod, 1'b0};
     wire [22:0] twice_sum = {act_sum, 1'b0};
     wire        sum_zero = (act_sum == 22'd0);
-    wire        act_read = ~take & (adj_reads != 5'd0);
+    // Multiply n by ACT one bit of n a cycle, reading the next record as the last bit is added
+    wire        act_last = act_valid & (act_step == 3'd4);
+    wire        act_read = ~take & (adj_reads != 5'd0) & (~act_valid | act_last);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -465,8 +458,11 @@ module venc_rate_ctrl #(
                 rec_mb <= rec_mb + 4'd1;
             end
 
-            act_valid <= act_read;
-            prod_valid <= act_valid;
+            if (act_read)
+                act_valid <= 1'b1;
+            else if (act_last)
+                act_valid <= 1'b0;
+            prod_valid <= act_last;
 
             if (prod_valid)
                 adj_count <= adj_count + 5'd1;
@@ -475,12 +471,16 @@ module venc_rate_ctrl #(
 
     always @(posedge clk) begin
         if (act_read) begin
-            act <= rec_act;
+            act <= {4'd0, rec_act};
             act_mb <= rec_mb;
+            act_step <= 3'd0;
+        end else if (act_valid) begin
+            act <= {act[20:0], 1'b0};
+            act_step <= act_step + 3'd1;
         end
 
         if (act_valid) begin
-            prod <= w_nmb * act;
+            prod <= ((act_step == 3'd0) ? 22'd0 : prod) + (w_nmb[act_step] ? act : 22'd0);
             prod_mb <= act_mb;
         end
 
