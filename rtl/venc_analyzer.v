@@ -304,12 +304,15 @@ module venc_analyzer #(
         end
     end
 
-    // Keep the activity records, one kit multiplexer holding each bit
-    wire [17:0] act_record [0:31];
+    // Keep the activity records, one kit multiplexer holding each bit. One bank serves both halves, because the
+    // rate controller reads a window's records within 80 cycles after it takes the window, and the next
+    // window's first record comes at least a macroblock later, since that window fills the half that the
+    // second pass frees only after the take.
+    wire [17:0] act_record [0:15];
 
     generate
-        for (entry = 0; entry < 32; entry = entry + 1) begin : g_record
-            wire        write = s3_end & ({end_half, end_slot} == entry);
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_record
+            wire        write = s3_end & (end_slot == entry);
             reg  [17:0] activity;
             wire [17:0] next;
 
@@ -330,7 +333,7 @@ module venc_analyzer #(
     endgenerate
 
     // Read port for the rate controller
-    assign rec_act     = act_record[{rec_half, rec_mb}];
+    assign rec_act     = act_record[rec_mb];
     assign rec_act_sum = act_sum[rec_half];
 
     generate
