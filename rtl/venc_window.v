@@ -281,16 +281,21 @@ module venc_window (
     wire [5:0] zig0 = zigzag_index(dct_pos0);
     wire [5:0] zig1 = zigzag_index(dct_pos1);
 
+    // Coefficients lie in -4095 to 4095, so thirteen bits are kept and the SRAM word is sign-extended
     reg        pair_valid;
     reg        pair_half;
-    reg [8:0]  pair_addr0;
-    reg [8:0]  pair_addr1;
+    reg [6:0]  pair_block;
+    reg [1:0]  pair_word0;
+    reg [1:0]  pair_word1;
     reg [1:0]  pair_sram0;
     reg [1:0]  pair_sram1;
     reg [3:0]  pair_lane0;
     reg [3:0]  pair_lane1;
-    reg [15:0] pair_coef0;
-    reg [15:0] pair_coef1;
+    reg [12:0] pair_coef0;
+    reg [12:0] pair_coef1;
+
+    wire [8:0] pair_addr0 = {pair_block, pair_word0};
+    wire [8:0] pair_addr1 = {pair_block, pair_word1};
 
     always @(posedge clk) begin
         if (rst)
@@ -301,21 +306,23 @@ module venc_window (
 
     always @(posedge clk) begin
         pair_half  <= fill_half;
-        pair_addr0 <= {fill_slot, dct_block, zig0[5:4]};
-        pair_addr1 <= {fill_slot, dct_block, zig1[5:4]};
+        pair_block <= {fill_slot, dct_block};
+        pair_word0 <= zig0[5:4];
+        pair_word1 <= zig1[5:4];
         pair_sram0 <= zig0[1:0];
         pair_sram1 <= zig1[1:0];
         pair_lane0 <= 4'd1 << zig0[3:2];
         pair_lane1 <= 4'd1 << zig1[3:2];
-        pair_coef0 <= dct_coef0;
-        pair_coef1 <= dct_coef1;
+        pair_coef0 <= dct_coef0[12:0];
+        pair_coef1 <= dct_coef1[12:0];
     end
 
     wire [8:0] read_addr = {wrd_mb, wrd_block, wrd_group[3:2]};
 
+    // Data and lane flops serve the same SRAM of both halves, which always take the same values
     reg [8:0]  sram_addr [0:7];
-    reg [15:0] sram_din  [0:7];
-    reg [3:0]  sram_lane [0:7];
+    reg [12:0] sram_din  [0:3];
+    reg [3:0]  sram_lane [0:3];
 
     integer i;
 
@@ -336,7 +343,7 @@ module venc_window (
     // Data and byte masks matter only in a write, and the address only in an
     // access, so these flops load in every cycle
     always @(posedge clk) begin
-        for (i = 0; i < 8; i = i + 1) begin
+        for (i = 0; i < 4; i = i + 1) begin
             if (pair_sram0 == i[1:0]) begin
                 sram_din[i]  <= pair_coef0;
                 sram_lane[i] <= pair_lane0;
@@ -344,6 +351,8 @@ module venc_window (
                 sram_din[i]  <= pair_coef1;
                 sram_lane[i] <= pair_lane1;
             end
+        end
+        for (i = 0; i < 8; i = i + 1) begin
             if (!write_hit(i))
                 sram_addr[i] <= read_addr;
             else if (pair_sram0 == i[1:0])
@@ -374,9 +383,9 @@ module venc_window (
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_pins
             assign ws_addr[9*s +: 9]  = sram_addr[s];
-            assign ws_din[64*s +: 64] = {4{sram_din[s]}};
-            assign ws_bm[64*s +: 64]  = {{16{sram_lane[s][3]}}, {16{sram_lane[s][2]}},
-                                         {16{sram_lane[s][1]}}, {16{sram_lane[s][0]}}};
+            assign ws_din[64*s +: 64] = {4{{3{sram_din[s % 4][12]}}, sram_din[s % 4]}};
+            assign ws_bm[64*s +: 64]  = {{16{sram_lane[s % 4][3]}}, {16{sram_lane[s % 4][2]}},
+                                         {16{sram_lane[s % 4][1]}}, {16{sram_lane[s % 4][0]}}};
         end
     endgenerate
 
