@@ -136,8 +136,13 @@ module venc_quant (
     reg         host_write;
     reg         table_p1;
     reg         table_p2;
-    reg [7:0]   table_addr1;
-    reg [7:0]   table_addr2;
+
+    // Marks of each read, which also give the table address of its factor two cycles later
+    localparam RETURN = 5;
+
+    reg [12:0]  side_pipe [0:RETURN-1];
+
+    wire [7:0]  table_addr2 = {side_pipe[1][4:2], side_pipe[1][8], side_pipe[1][12:9]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -169,9 +174,6 @@ module venc_quant (
             wrd_group <= group;
         end
 
-        table_addr1 <= {cur_scale, block[2], group};
-        table_addr2 <= table_addr1;
-
         qs_ren <= ~(qt_req & qt_write);
 
         if (qt_req)
@@ -190,9 +192,6 @@ module venc_quant (
     assign qt_rdata = qs_dout;
 
     // Marks of each read, delayed to its returned word
-    localparam RETURN = 5;
-
-    reg [12:0]  side_pipe [0:RETURN-1];
     reg [RETURN-1:0] read_pipe;
 
     wire [12:0] issue_side = {group, block, (block == 3'd0) & (group == 4'd0), cur_scale,
