@@ -187,26 +187,33 @@ module venc_dct (
         end
     end
 
-    // Multiply by the matrix constants through shared multiples.
+    // Multiply by the matrix constants through shared multiples, in five
+    // additions for the sum and seven for the difference.
     // Sums are kept modulo 2^24, which holds every row result exactly.
     wire signed [23:0] row_s1  = {{13{row_sum[0][10]}}, row_sum[0]};
-    wire signed [23:0] row_s3  = (row_s1 <<< 1) + row_s1;
-    wire signed [23:0] row_s49 = (row_s3 <<< 4) + row_s1;
     wire signed [23:0] row_d1  = {{13{row_diff[0][10]}}, row_diff[0]};
-    wire signed [23:0] row_d7  = (row_d1 <<< 3) - row_d1;
-    wire signed [23:0] row_d9  = (row_d1 <<< 3) + row_d1;
-    wire signed [23:0] row_d25 = row_d9 + (row_d1 <<< 4);
-    wire signed [23:0] row_d27 = row_d25 + (row_d1 <<< 1);
+    wire signed [23:0] row_s3    = row_s1 + (row_s1 <<< 1);
+    wire signed [23:0] row_s49   = row_s1 + (row_s3 <<< 4);
+    wire signed [23:0] row_s53   = row_s49 + (row_s1 <<< 2);
+    wire signed [23:0] row_s181  = row_s53 + (row_s1 <<< 7);
+    wire signed [23:0] row_s473  = row_s49 + (row_s53 <<< 3);
+    wire signed [23:0] row_d3    = row_d1 + (row_d1 <<< 1);
+    wire signed [23:0] row_d17   = row_d1 + (row_d1 <<< 4);
+    wire signed [23:0] row_d25   = row_d1 + (row_d3 <<< 3);
+    wire signed [23:0] row_d167  = (row_d3 <<< 6) - row_d25;
+    wire signed [23:0] row_d569  = row_d25 + (row_d17 <<< 5);
+    wire signed [23:0] row_d1703 = row_d167 + (row_d3 <<< 9);
+    wire signed [23:0] row_d2009 = (row_d17 <<< 7) - row_d167;
 
     wire signed [23:0] row_prod [0:6];
 
     // Form 1448, 1892 and 784 times the sum, 2009, 1703, 1138 and 400 times the difference
-    assign row_prod[0] = ((row_s49 <<< 2) - (row_s1 <<< 4) + row_s1) <<< 3;
-    assign row_prod[1] = ((row_s49 <<< 3) + row_s49 + (row_s1 <<< 5)) <<< 2;
+    assign row_prod[0] = row_s181 <<< 3;
+    assign row_prod[1] = row_s473 <<< 2;
     assign row_prod[2] = row_s49 <<< 4;
-    assign row_prod[3] = (row_d1 <<< 11) - (row_d1 <<< 5) - row_d7;
-    assign row_prod[4] = (row_d27 <<< 6) - row_d25;
-    assign row_prod[5] = ((row_d9 <<< 6) - row_d7) <<< 1;
+    assign row_prod[3] = row_d2009;
+    assign row_prod[4] = row_d1703;
+    assign row_prod[5] = row_d569 <<< 1;
     assign row_prod[6] = row_d25 <<< 4;
 
     // Accumulate the eight row outputs, rounding constant first
@@ -458,26 +465,33 @@ module venc_dct (
             col_step <= col_step + 2'd1;
     end
 
-    // Multiply by the matrix constants through shared multiples.
+    // Multiply by the matrix constants through shared multiples, in five
+    // additions for the sum and seven for the difference.
     // A coefficient fits 13 bits, so sums are kept modulo 2^27.
     wire signed [26:0] col_s1  = {{12{fly_sum[14]}}, fly_sum};
-    wire signed [26:0] col_s3  = (col_s1 <<< 1) + col_s1;
-    wire signed [26:0] col_s49 = (col_s3 <<< 4) + col_s1;
     wire signed [26:0] col_d1  = {{12{fly_diff[14]}}, fly_diff};
-    wire signed [26:0] col_d7  = (col_d1 <<< 3) - col_d1;
-    wire signed [26:0] col_d9  = (col_d1 <<< 3) + col_d1;
-    wire signed [26:0] col_d25 = col_d9 + (col_d1 <<< 4);
-    wire signed [26:0] col_d27 = col_d25 + (col_d1 <<< 1);
+    wire signed [26:0] col_s3    = col_s1 + (col_s1 <<< 1);
+    wire signed [26:0] col_s49   = col_s1 + (col_s3 <<< 4);
+    wire signed [26:0] col_s53   = col_s49 + (col_s1 <<< 2);
+    wire signed [26:0] col_s181  = col_s53 + (col_s1 <<< 7);
+    wire signed [26:0] col_s473  = col_s49 + (col_s53 <<< 3);
+    wire signed [26:0] col_d3    = col_d1 + (col_d1 <<< 1);
+    wire signed [26:0] col_d17   = col_d1 + (col_d1 <<< 4);
+    wire signed [26:0] col_d25   = col_d1 + (col_d3 <<< 3);
+    wire signed [26:0] col_d167  = (col_d3 <<< 6) - col_d25;
+    wire signed [26:0] col_d569  = col_d25 + (col_d17 <<< 5);
+    wire signed [26:0] col_d1703 = col_d167 + (col_d3 <<< 9);
+    wire signed [26:0] col_d2009 = (col_d17 <<< 7) - col_d167;
 
     wire signed [26:0] col_prod [0:6];
 
     // Form 1448, 1892 and 784 times the sum, 2009, 1703, 1138 and 400 times the difference
-    assign col_prod[0] = ((col_s49 <<< 2) - (col_s1 <<< 4) + col_s1) <<< 3;
-    assign col_prod[1] = ((col_s49 <<< 3) + col_s49 + (col_s1 <<< 5)) <<< 2;
+    assign col_prod[0] = col_s181 <<< 3;
+    assign col_prod[1] = col_s473 <<< 2;
     assign col_prod[2] = col_s49 <<< 4;
-    assign col_prod[3] = (col_d1 <<< 11) - (col_d1 <<< 5) - col_d7;
-    assign col_prod[4] = (col_d27 <<< 6) - col_d25;
-    assign col_prod[5] = ((col_d9 <<< 6) - col_d7) <<< 1;
+    assign col_prod[3] = col_d2009;
+    assign col_prod[4] = col_d1703;
+    assign col_prod[5] = col_d569 <<< 1;
     assign col_prod[6] = col_d25 <<< 4;
 
     // Accumulate the eight coefficients of the column
