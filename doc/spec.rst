@@ -912,6 +912,106 @@ time without delay cells and gives the read path the same time back. The
 register skew limit of 0.6 ns applies to the registers of each clock, and the
 SRAM clock pins are held to that early window instead.
 
+Registers and arithmetic of the units
+-------------------------------------
+
+From release 2.0 five units hold fewer registers and adders than in release
+1.4. Every port has the same value in every cycle of every testbench run as
+with release 1.4's RTL, at 8.695 ns and at 7.407 ns, so the function, the
+throughput and every latency seen at the ports are unchanged.
+
+The analyzer keeps one bank of sixteen activity records, one for each slot of
+a window, each bit held by a kit multiplexer. The rate controller reads a
+window's records within 80 cycles after it takes the window. The next
+window's first record is written at least a macroblock after the take,
+because that window fills the half that the second pass frees only after the
+take, so no record is overwritten before it is read. ``SUM_ACT`` and
+``SUM_EST[t]`` stay one set for each half.
+
+The rate controller reads ``SUM_ACT`` and ``SUM_EST[t]`` of the half that it
+holds through the analyzer's read port, which it also uses for the records,
+and keeps no copy of them. The analyzer writes the sums of a half only while
+that half fills, and never while the rate controller holds it. The budget
+``B`` is taken from the product ``W`` directly, which holds from the end of
+its multiplication until the next window's budget starts. ``n * ACT(m)`` is
+formed one bit of ``n`` a cycle, five cycles a macroblock, by a shift and an
+addition. Inside the channel only the scale handshake of a window's second
+macroblock moves, by three cycles, and the quantizer takes every scale in the
+same cycle as before.
+
+The window's data and lane flops serve the SRAM of the same number in both
+halves, since the two always take the same value. Each of these flops drives
+one SRAM of the north row and one of the south row across the band, and only
+the address flops stay one for each SRAM at its pin edge. A coefficient lies
+in -4095 to 4095, so the pair stage and the data flops keep 13 bits, which
+are sign-extended to the 16-bit field at the SRAM pins, and the stored word
+is unchanged. The pair stage keeps the block address once for both lanes.
+
+The quantizer takes the table address of each factor read, ``32 s + 16 c +
+g``, from the marks that follow the read to its returned word, since they
+carry the same scale, class and group.
+
+Each DCT pass forms its seven constant products from shared terms, five
+additions for the butterfly sum and seven for the difference, at most four
+additions deep. The equivalence checker proves the DCT equal to release
+1.4's from reset.
+
+.. table:: Constant products of each DCT pass, each term one addition
+
+   ==========  ============================================  =================================
+   Operand     Terms                                         Products
+   ==========  ============================================  =================================
+   Sum         3 = 1 + 2, 49 = 1 + 16 x 3, 53 = 49 + 4,      1448 = 8 x 181, 1892 = 4 x 473,
+               181 = 53 + 128, 473 = 49 + 8 x 53             784 = 16 x 49
+   Difference  3 = 1 + 2, 17 = 1 + 16, 25 = 1 + 8 x 3,       2009, 1703, 1138 = 2 x 569,
+               167 = 64 x 3 - 25, 569 = 25 + 32 x 17,        400 = 16 x 25
+               1703 = 167 + 512 x 3, 2009 = 128 x 17 - 167
+   ==========  ============================================  =================================
+
+Planned size
+------------
+
+The table gives the standard cells of the first synthesis of release 2.0's
+RTL before and after these changes, against release 1.4's RTL (release 1.2's
+sources with the late changes of releases 1.3 and 1.4). Each unit is
+synthesized with the hierarchy kept across the unit borders at the slow
+corner and 8.695 ns, and the flat synthesis has the settings of the layout's.
+
+.. table:: Standard cells by unit, 1080p50 grade
+
+   ===============================  =======  =======  =======  =======  =======  =======
+   Unit                             Release  Area     Merged   Area     Release  Area
+                                    1.4      (um2)    RTL      (um2)    2.0      (um2)
+                                    cells             cells             cells
+   ===============================  =======  =======  =======  =======  =======  =======
+   DCT                              14,046   255,714  13,874   253,980  13,681   252,092
+   Analyzer                         4,212    87,242   4,197    87,117   3,505    66,636
+   Coefficient window               1,818    38,064   1,823    38,039   1,644    32,144
+   Rate controller                  5,374    67,290   5,406    67,437   4,914    60,345
+   Quantizer                        4,109    64,749   4,125    64,683   4,146    64,424
+   Run-level coder                  3,051    39,998   3,044    40,241   3,031    40,084
+   Variable-length coder            5,236    81,408   5,243    81,625   5,236    81,543
+   Packer                           2,559    30,362   2,571    30,487   2,600    30,742
+   Output FIFO                      2,061    37,444   2,057    37,506   2,058    37,532
+   Pixel input                      461      8,933    463      8,962    470      9,014
+   Register bank                    694      12,007   687      11,954   690      12,043
+   Host interface                   405      8,450    406      8,494    404      8,499
+   Memory BIST                      1,506    24,245   1,481    23,995   1,473    23,982
+   SRAM wrappers                    977      35,134   977      35,134   993      35,250
+   Top, clock gates, synchronizers  656      6,685    664      6,545    729      7,135
+   All units                        47,165   797,724  47,018   796,197  45,574   761,465
+   Flat synthesis                   46,843   795,292  46,694   793,753  45,194   758,612
+   Flat synthesis, 1080p60          47,143   796,907  47,217   797,999  45,966   764,781
+   ===============================  =======  =======  =======  =======  =======  =======
+
+The flat synthesis of release 2.0 holds 8,057 registers against 8,532, and
+4.4% less standard-cell area than before the changes. Unit areas move by up
+to about 1,000 um2 between runs as synthesis rebalances the paths, which is
+as much as the quantizer's and the DCT's savings. At the layout's ratio of
+placed to synthesized area in release 1.4 (1.2705, Area study for a smaller
+outline, Summary), the 1080p50 grade places about 964,000 um2 of standard
+cells before the flow's own savings, against 1,012,767 um2 in release 1.4.
+
 Floorplan
 ---------
 
