@@ -34,6 +34,46 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macros] macros inside the core, fixed and apart"
 
+# Every tie cell within its group size, and its net held
+if {[info exists ::env(TIE_GROUP_SIZE)]} {
+    set group_size $::env(TIE_GROUP_SIZE)
+} else {
+    set config [open [file join [file dirname [info script]] config.mk]]
+    regexp -line {^export TIE_GROUP_SIZE = (\d+)} [read $config] -> group_size
+    close $config
+}
+if {![info exists group_size]} {
+    utl::error FLW 965 "No tie group size in TIE_GROUP_SIZE or the flow's config.mk."
+}
+set ties 0
+set tie_area 0
+set widest 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+        continue
+    }
+    incr ties
+    set tie_area [expr {$tie_area + [$master getWidth] * [$master getHeight]}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        set widest [expr {max($widest, $loads)}]
+        if {$loads > $group_size} {
+            utl::error FLW 966 "Tie net [$net getName] holds $loads pins, more than $group_size."
+        }
+        if {[llength [$net getBTerms]] == 0 && ![$net isDoNotTouch]} {
+            utl::error FLW 967 "Tie net [$net getName] is not held."
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "%d tie cells, %.0f um2, at most %d pins a tie net of %d allowed, every net held" \
+    $ties [expr {$tie_area / double($dbu * $dbu)}] $widest $group_size]
+
 # Every supply pin on its rail and every rail in one piece
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

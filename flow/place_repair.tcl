@@ -1,5 +1,11 @@
 # Setup repair after detailed placement
 
+# Group the tie cells again by their loads' final places
+source [file join [file dirname [info script]] ties.tcl]
+regroup_ties $::env(TIE_GROUP_SIZE) 1
+hold_tie_nets
+detailed_placement
+
 # Keep the scan flops at their one size and the test cells out of repair
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -58,6 +58,7 @@ proc regroup_ties {group_size by_location} {
                 continue
             }
             if {$net ne "NULL"} {
+                $net setDoNotTouch 0
                 foreach iterm [$net getITerms] {
                     if {[$iterm getInst] ne $inst} {
                         lappend loads [list $iterm {*}[iterm_center $iterm]]
@@ -95,4 +96,22 @@ proc regroup_ties {group_size by_location} {
         puts "Tied [llength $loads] pins to $master_name in groups of $group_size"
     }
     return $created
+}
+
+# Hold every tie net, so that design repair and timing repair keep the groups whole
+proc hold_tie_nets {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                $net setDoNotTouch 1
+                incr held
+            }
+        }
+    }
+    puts "Held $held tie nets"
 }
