@@ -32,7 +32,7 @@ proc median {values} {
 }
 
 proc um {value} {
-    return [format %.2f [expr {$value / double($::dbu)}]]
+    return [format %.2f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
 # Find the band between the window rows from the macros at the core's south and north edges
@@ -148,8 +148,7 @@ proc clear_once {x y obstacles margin} {
 
 # Start a group's cells in a block of rows around its anchor and legalize them alone, each with a free site on
 # either side; give back the group's span
-proc place_group {insts x y} {
-    global site_width row_height block_width
+proc place_group {insts x y site_width row_height block_width} {
     set offset_x 0
     set offset_row 0
     foreach inst $insts {
@@ -230,7 +229,7 @@ foreach target $targets {
     foreach anchor $anchors {
         lassign $anchor dx dy
         lassign [clear_of [expr {$x + $dx}] [expr {$y + $dy}] $obstacles $margin] anchor_x anchor_y
-        set span [place_group $insts $anchor_x $anchor_y]
+        set span [place_group $insts $anchor_x $anchor_y $site_width $row_height $block_width]
         if {$span <= $most_span} {
             break
         }
