@@ -146,7 +146,7 @@ proc clear_once {x y obstacles margin} {
     return [list $x $y $moved]
 }
 
-# Start a group's cells in a block of rows around its anchor and legalize them alone, each with a free site on
+# Start a group's cells in a block of rows around its anchor and legalize them alone, each with free sites on
 # either side; give back the group's span
 proc place_group {insts x y site_width row_height block_width} {
     set offset_x 0
@@ -162,7 +162,7 @@ proc place_group {insts x y site_width row_height block_width} {
         set offset_x [expr {$offset_x + [[$inst getMaster] getWidth] + $site_width}]
     }
     set cells [get_cells [lmap inst $insts {$inst getName}]]
-    set_placement_padding -instances $cells -left 1 -right 1
+    set_placement_padding -instances $cells -left $::env(SPARE_PADDING) -right $::env(SPARE_PADDING)
     detailed_placement -max_displacement $::env(SPARE_MOST_DISPLACEMENT)
     set_placement_padding -instances $cells -left 0 -right 0
     set x0 [set y0 1e12]
