@@ -62,7 +62,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
-# Tie cells serve this many pins each; their nets are held from the scan stitch on, so that design repair keeps the groups
+# Tie cells serve this many pins each from the placement repair on, with their nets held so that later repair keeps them
 export TIE_GROUP_SIZE = 16
 
 # Leave a fifth of each capacitance and slew limit for the detours of detailed routing

@@ -1,6 +1,8 @@
 # Setup repair after detailed placement
 
-# Group the tie cells again by their loads' final places
+# Group the tie cells again by their loads' final places and hold their nets. Design repair before this gives many
+# SRAM pins a tie of their own; holding the nets before it keeps the groups as well, but the timing repair below then
+# rebuilds fewer buffers and the layout ends about 3,000 um2 larger.
 source [file join [file dirname [info script]] ties.tcl]
 regroup_ties $::env(TIE_GROUP_SIZE) 1
 hold_tie_nets

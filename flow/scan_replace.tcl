@@ -41,4 +41,4 @@ foreach inst $flops {
 puts "Swapped [llength $flops] flops for [$scan_master getName]"
 
 # Split the synthesized tie nets until placement groups them by location
-regroup_ties $::env(TIE_GROUP_SIZE) 0
+regroup_ties 8 0

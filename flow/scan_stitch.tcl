@@ -234,8 +234,7 @@ for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
 }
 
 # Give the tied pins shared tie cells near them
-regroup_ties $::env(TIE_GROUP_SIZE) 1
-hold_tie_nets
+regroup_ties 8 1
 
 # Join the new cells to the rails
 global_connect
