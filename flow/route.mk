@@ -10,6 +10,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill.tcl
 
 # Place the spare groups and then the antenna diodes at the SRAM pins before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 
 # Spare groups at the units where status and control changes fall, named by region, and over the rest of the band.
 # The pixel input's sample registers stand by the window SRAMs, away from its control, so they leave its centre alone.

@@ -248,7 +248,25 @@ foreach inst $held {
 }
 puts "Spare groups placed, $retried anchors tried again"
 
-# Fix the spares and keep them and their tie nets from every later repair
+# Join each group's outputs in a net of its own until detailed routing ends, so that the router leaves a way open to
+# every output; the route stage takes the nets out again
+foreach group [lsort -unique [lmap spare $spares {lindex $spare 1}]] {
+    set reach [odb::dbNet_create $block spare_${group}_reach]
+    foreach spare $spares {
+        lassign $spare inst spare_group
+        if {$spare_group ne $group || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $reach
+            }
+        }
+    }
+    $reach setDoNotTouch 1
+}
+
+# Fix the spares and keep them and their nets from every later repair
 foreach spare $spares {
     set inst [lindex $spare 0]
     $inst setPlacementStatus FIRM
