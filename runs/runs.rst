@@ -59,6 +59,9 @@ counts). Area is the standard-cell area.
    release-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release.rst
    release-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release.rst
    area-study          study           --        --        --         --        --     1.021       area-study.rst
+   ties-place          placement       --        --        --         --        --     0.948       ties-spares-flow.rst
+   spares-cts          spare stage     --        --        --         --        --     --          ties-spares-flow.rst
+   spares-final        final           --        --        --         1         0      1.011       ties-spares-flow.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -113,6 +116,10 @@ each final DEF equal byte for byte to its record run's; their rows give the
 metal-only layouts' figures. Their DRC column counts the main rules. The
 extra rules ran on the same metal-only layouts in runs of their own (9,700 s
 and 9,557 s, no marker).
+
+Runs ``ties-place``, ``spares-cts`` and ``spares-final`` built release 1.x's synthesized netlist of the 1080p50
+grade with release 2.0's flow changes in release 1.4's outline; sign-off did not run on them, and the area of
+``spares-final`` includes its 8,138 um2 of spare cells.
 
 The runs of ``area-study`` read the layouts of the release build of release 1.4 (1080p50),
 rebuilt release 1.2's layout with one flow change each, and synthesized, simulated and placed
