@@ -65,6 +65,9 @@ counts). Area is the standard-cell area.
    trial-2-289-p50     route           +0.743    0         not run    39        0      1.015       floorplan-trial.rst
    trial-2-289-p60     route           +0.393    0         not run    27        0      1.016       floorplan-trial.rst
    area-study          study           --        --        --         --        --     1.021       area-study.rst
+   ties-place          placement       --        --        --         --        --     0.948       ties-spares-flow.rst
+   spares-cts          spare stage     --        --        --         --        --     --          ties-spares-flow.rst
+   spares-final        final           --        --        --         1         0      1.011       ties-spares-flow.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -119,6 +122,10 @@ each final DEF equal byte for byte to its record run's; their rows give the
 metal-only layouts' figures. Their DRC column counts the main rules. The
 extra rules ran on the same metal-only layouts in runs of their own (9,700 s
 and 9,557 s, no marker).
+
+Runs ``ties-place``, ``spares-cts`` and ``spares-final`` built release 1.x's synthesized netlist of the 1080p50
+grade with release 2.0's flow changes in release 1.4's outline; sign-off did not run on them, and the area of
+``spares-final`` includes its 8,138 um2 of spare cells.
 
 The runs of ``area-study`` read the layouts of the release build of release 1.4 (1080p50),
 rebuilt release 1.2's layout with one flow change each, and synthesized, simulated and placed
