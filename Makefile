@@ -217,10 +217,12 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 # Floorplan and scan targets on the placed design. SPARE_MAP names the map of a layout's spare cells, one line per
-# cell (instance, master, x and y in um, orientation, group); a layout without spares takes none.
-SPARE_MAP ?=
+# cell (instance, master, x and y in um, orientation, group), which the route stage writes; the placed design has
+# no spares yet.
+SPARE_MAP ?= $(ROUTE_RESULTS)/spares.txt
+SPARE_GROUPS ?= $(ROUTE_RESULTS)/spare_groups.txt
 CHECK_ENV = LEFS="$(LEFS)" SCAN_CHAINS=$(SCAN_CHAINS) FLOW_CONFIG=flow/config.mk GRADE_CONFIG=$(GRADE_CONFIG) \
-    SPARE_MAP=$(SPARE_MAP)
+    SPARE_MAP=
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_ENV) DEF=$(PLACED_DEF) $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
@@ -497,11 +499,11 @@ endpoint-slack: $(ENDPOINT_DEF)
 
 # Floorplan, utilization and scan targets on the routed layout
 check-routed: $(FINAL_STAMP)
-	$(CHECK_ENV) STAGE=routed DEF=$(FINAL)/venc.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
+	$(CHECK_ENV) SPARE_MAP=$(SPARE_MAP) STAGE=routed DEF=$(FINAL)/venc.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 # Bad copies of a spare layout (SPARE_DEF with its SPARE_MAP) must fail the routed check, each for its own reason: an
 # unused spare flop's D on a signal net, a spare left out of the map, and groups beyond the spares' share
-SPARE_DEF ?=
+SPARE_DEF ?= $(FINAL)/venc.def
 SPARE_NEGATIVE := build/spare-negative/$(LEVEL)
 spare_refused = if $(CHECK_ENV) STAGE=routed DEF=$(1) SPARE_MAP=$(2) $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
 	  > $(3) 2>&1; then echo "FAIL: the check passed $(strip $(4))"; exit 1; \
@@ -944,7 +946,7 @@ SDC_TOLERANCE := 0.0005
 
 # The unused spare flops have their clock pins tied low, so the STA reads them as unclocked registers. Exactly
 # that many unclocked pins are accepted on a level with spares, and any other warning still fails.
-SPARE_FLOPS = $(if $(SPARE_MAP),$(shell grep -c "_flop sg13g2_sdfrbpq_1 " $(SPARE_MAP)),0)
+SPARE_FLOPS = $(if $(SPARE_MAP),$(shell grep -c "_flop sg13g2_sdfrbpq_1 " $(SPARE_MAP) 2>/dev/null),0)
 USED_SPARE_FLOPS = $(if $(MAP_TABLE),$(shell grep -cE "^spare_g[0-9]+_flop CLK " $(MAP_TABLE)),0)
 UNCLOCKED_SPARES_WARNING = $(if $(SPARE_MAP),Warning: There are $(shell echo $$(($(SPARE_FLOPS) - $(USED_SPARE_FLOPS)))) unclocked register/latch pins.,no spare flops)
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
