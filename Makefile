@@ -59,7 +59,8 @@ BUILD := $(GRADE_BUILD)/flow
 SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SDC_SOURCES)
 SYNTH_KEY := $(shell cat $(SYNTH_INPUTS) /dev/null | sha1sum | cut -c1-12)
 CTS_INPUTS := flow/cts.mk flow/cts_sram_pins.tcl flow/cts.tcl
-ROUTE_INPUTS := flow/route.mk flow/sram_antennas.tcl flow/antennas.tcl flow/fill.tcl
+ROUTE_INPUTS := flow/route.mk flow/pre_route.tcl flow/spares.tcl flow/post_route.tcl flow/sram_antennas.tcl \
+    flow/antennas.tcl flow/fill.tcl
 FINAL_INPUTS := flow/views.tcl
 GRADE_FLOW_INPUTS_p60 := $(sort $(wildcard flow/p60/*))
 LAYOUT_INPUTS := $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(sort $(wildcard flow/*.tcl flow/*.mk))) \
@@ -112,7 +113,7 @@ endef
 .PHONY: cts route final clock-report clock-report-negative check-routed check-top-metal check-top-metal-negative
 .PHONY: ir-maps ir-maps-negative em-check em-check-negative signoff signoff-timing check-power-sources congestion-picture
 
-all: place equiv check-floorplan picture final clock-report check-routed check-top-metal check-power-sources
+all: place equiv check-floorplan picture final clock-report check-routed check-spare-reach check-top-metal check-power-sources
 
 # Synthesis, leaving scan flops, lockup latches, clock gates and diodes to the later steps
 SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 \
@@ -219,8 +220,8 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets on the placed design. SPARE_MAP names the map of a layout's spare cells, one line per
 # cell (instance, master, x and y in um, orientation, group), which the route stage writes; the placed design has
 # no spares yet.
-SPARE_MAP ?= $(ROUTE_RESULTS)/spares.txt
-SPARE_GROUPS ?= $(ROUTE_RESULTS)/spare_groups.txt
+SPARE_MAP ?= $(FINAL_RESULTS)/spares.txt
+SPARE_GROUPS ?= $(FINAL_RESULTS)/spare_groups.txt
 CHECK_ENV = LEFS="$(LEFS)" SCAN_CHAINS=$(SCAN_CHAINS) FLOW_CONFIG=flow/config.mk GRADE_CONFIG=$(GRADE_CONFIG) \
     SPARE_MAP=
 
@@ -387,7 +388,8 @@ final: $(FINAL_STAMP) $(FINAL)/venc.spef
 
 $(FINAL_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
 	@echo "Final database and GDS in $(FINAL_WORK)"
-	$(call stage_inputs,$(FINAL_WORK),$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.sdc)
+	$(call stage_inputs,$(FINAL_WORK),$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.sdc \
+	  $(ROUTE_RESULTS)/spares.txt $(ROUTE_RESULTS)/spare_groups.txt)
 	$(call orfs,$(FINAL_WORK)) do-finish do-gds
 
 # Write each timing view in a session of its own, since with several corners loaded every view gets the
@@ -500,6 +502,30 @@ endpoint-slack: $(ENDPOINT_DEF)
 # Floorplan, utilization and scan targets on the routed layout
 check-routed: $(FINAL_STAMP)
 	$(CHECK_ENV) SPARE_MAP=$(SPARE_MAP) STAGE=routed DEF=$(FINAL)/venc.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+# Every output of each spare group must stay reachable on Metal1 to Metal4 with every routed net held
+.PHONY: check-spare-reach check-spare-reach-negative
+check-spare-reach: $(FINAL_STAMP)
+	@mkdir -p $(FINAL_WORK)/spare_reach
+	LEFS="$(LEFS)" DEF=$(FINAL)/venc.def OUT_DIR=$(FINAL_WORK)/spare_reach \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/check_spare_reach.tcl > $(FINAL_WORK)/spare_reach.log 2>&1 \
+	  || { tail -20 $(FINAL_WORK)/spare_reach.log; exit 1; }
+	@grep -q "SPARE REACH PASSED" $(FINAL_WORK)/spare_reach.log || { tail -20 $(FINAL_WORK)/spare_reach.log; exit 1; }
+	@tail -1 $(FINAL_WORK)/spare_reach.log
+
+# A group covered on Metal1 to Metal4 must fail it
+check-spare-reach-negative: $(FINAL_STAMP)
+	@mkdir -p $(FINAL_WORK)/spare_reach_negative
+	IN_DEF=$(FINAL)/venc.def OUT_DEF=$(FINAL_WORK)/spare_reach_negative/blocked.def GROUP=g05 LEFS="$(LEFS)" \
+	$(OPENROAD_EXE) -exit -no_init scripts/spare_reach_blocked.tcl > $(FINAL_WORK)/spare_reach_negative/blocked.log 2>&1 \
+	  || { tail -20 $(FINAL_WORK)/spare_reach_negative/blocked.log; exit 1; }
+	@if LEFS="$(LEFS)" DEF=$(FINAL_WORK)/spare_reach_negative/blocked.def OUT_DIR=$(FINAL_WORK)/spare_reach_negative \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/check_spare_reach.tcl \
+	    > $(FINAL_WORK)/spare_reach_negative/check.log 2>&1; then \
+	  echo "FAIL: the check passed a covered spare group"; exit 1; \
+	elif grep -q "FLW-0991" $(FINAL_WORK)/spare_reach_negative/check.log; then \
+	  echo "PASS: the check refused a covered spare group ($$(grep -m1 FLW-0991 $(FINAL_WORK)/spare_reach_negative/check.log))"; \
+	else tail -5 $(FINAL_WORK)/spare_reach_negative/check.log; echo "FAIL: the check refused the copy for another reason"; exit 1; fi
 
 # Bad copies of a spare layout (SPARE_DEF with its SPARE_MAP) must fail the routed check, each for its own reason: an
 # unused spare flop's D on a signal net, a spare left out of the map, and groups beyond the spares' share
