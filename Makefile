@@ -1439,3 +1439,101 @@ ci-early: $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD)
+
+# Releases rebuilt from their own commits. make release RELEASE=1.4 GRADE=p50 makes a work tree of the release's
+# commit in build/release/1.4-p50/src with its own build folder beside it, runs that commit's sign-off with the
+# release bars, and compares the keys of the results with the release table.
+RELEASES ?= runs/releases.tsv
+RELEASE ?=
+RELEASE_DIR := build/release/$(RELEASE)-$(GRADE)
+RELEASE_TREE := $(RELEASE_DIR)/src
+RELEASE_KEYS_BUILD ?= $(RELEASE_DIR)/build
+RELEASE_GRADE_ARGS_p50 :=
+RELEASE_GRADE_ARGS_p60 := GRADE=p60
+RELEASE_CHECK_DIR := build/release-check
+RELEASE_UNSET = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),-u $(name)))
+
+.PHONY: release release-keys release-check release-check-negative
+
+# The release's own make runs without this make's variables, exports and jobs, as from a fresh shell. An earlier
+# tree of the same release and grade is removed first, so that every stage is built again. The recipe calls make
+# through RELEASE_MAKE, because a line that names MAKE runs even under make -n, and without this make's flags the
+# whole build would start.
+RELEASE_MAKE ?= $(MAKE)
+
+release:
+	@test -n "$(RELEASE)" || { echo "FAIL: name a release, as in RELEASE=1.4"; exit 1; }
+	@commit=$$(python3 scripts/release_keys.py commit $(RELEASES) $(RELEASE) $(GRADE)) || { echo "$$commit"; exit 1; }; \
+	if [ -e $(RELEASE_TREE) ]; then git worktree remove --force $(RELEASE_TREE) || exit 1; fi; \
+	git worktree prune && rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/build $(RELEASE_DIR)/home || exit 1; \
+	git worktree add --detach $(RELEASE_TREE) $$commit || exit 1; \
+	ln -s ../build $(RELEASE_TREE)/build; \
+	echo "Release $(RELEASE) $(GRADE): commit $$commit in $(RELEASE_TREE), build $(RELEASE_DIR)/build"; \
+	echo "Lock in the work tree: $$(cd $(RELEASE_TREE) && signoff lock 2>&1 | tail -1)"; \
+	echo "Sign-off started $$(date '+%Y-%m-%d %H:%M:%S'), log in $(RELEASE_DIR)/signoff.log"; \
+	start=$$(date +%s); \
+	(cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u OPENROAD_EXE $(RELEASE_UNSET) \
+	  HOME=$(abspath $(RELEASE_DIR))/home $(RELEASE_MAKE) signoff SIGNOFF_ARGS=--release $(RELEASE_GRADE_ARGS_$(GRADE))) \
+	  > $(RELEASE_DIR)/signoff.log 2>&1; \
+	status=$$?; \
+	echo "Sign-off ended $$(date '+%Y-%m-%d %H:%M:%S') with status $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)|^(PASS|FAIL|N/A) +lock " $(RELEASE_DIR)/signoff.log; \
+	python3 scripts/release_keys.py compare $(RELEASES) $(RELEASE) $(GRADE) $(RELEASE_KEYS_BUILD) || status=1; \
+	test $$status -eq 0
+
+release-keys:
+	python3 scripts/release_keys.py compare $(RELEASES) $(RELEASE) $(GRADE) $(RELEASE_KEYS_BUILD)
+
+# Every commit of the table must be in the clone and an ancestor of HEAD. A shallow clone fetches its history
+# first, and fails if a commit is still out of reach.
+release-check:
+	@python3 scripts/release_keys.py check $(RELEASES)
+	@if [ "$$(git rev-parse --is-shallow-repository)" != false ]; then \
+	  echo "The clone is shallow, fetching its history"; git fetch --unshallow || true; fi; \
+	commits=$$(python3 scripts/release_keys.py commits $(RELEASES)) || exit 1; \
+	total=0; missing=0; \
+	for commit in $$commits; do \
+	  total=$$((total + 1)); \
+	  if git cat-file -e "$$commit^{commit}" 2>/dev/null && git merge-base --is-ancestor $$commit HEAD; then \
+	    echo "PASS  $$commit $$(git log -1 --format=%cs $$commit)"; \
+	  else echo "FAIL  $$commit is not reachable from HEAD in this clone"; missing=$$((missing + 1)); fi; \
+	done; \
+	test $$total -gt 0 || { echo "FAIL: the table names no commit"; exit 1; }; \
+	echo "release-check: $$((total - missing)) of $$total commits reachable"; \
+	test $$missing -eq 0
+
+# The key comparison and the commit check on fixtures: a table that matches its files passes, and so does a GDS
+# with other dates; a planted key, a missing or cut file, a changed shape, a malformed row and a commit that no
+# clone holds must each be refused.
+RELEASE_FIXTURE_CASES := none:pass dates:pass key:DIFFERS missing:MISSING shape:DIFFERS truncated:UNREAD row:TABLE
+
+release-check-negative:
+	@failed=0; \
+	for case in $(RELEASE_FIXTURE_CASES); do \
+	  plant=$${case%%:*}; expect=$${case#*:}; out=$(RELEASE_CHECK_DIR)/$$plant; \
+	  python3 scripts/release_keys_fixture.py $$out --plant $$plant > /dev/null || { failed=$$((failed + 1)); continue; }; \
+	  python3 scripts/release_keys.py compare $$out/releases.tsv 0.1 p50 $$out/build > $$out/compare.log 2>&1; \
+	  status=$$?; \
+	  if [ $$expect = pass ]; then \
+	    if [ $$status -eq 0 ]; then echo "PASS: the comparison accepted the fixture ($$plant)"; \
+	    else echo "FAIL: the comparison refused the good fixture ($$plant)"; cat $$out/compare.log; failed=$$((failed + 1)); fi; \
+	  elif [ $$status -ne 0 ] && grep -q "^$$expect" $$out/compare.log; then \
+	    echo "PASS: the comparison refused the fixture ($$plant): $$(grep -m1 "^$$expect" $$out/compare.log)"; \
+	  else echo "FAIL: the comparison did not refuse the fixture ($$plant) with $$expect"; cat $$out/compare.log; \
+	    failed=$$((failed + 1)); fi; \
+	done; \
+	out=$(RELEASE_CHECK_DIR)/key; \
+	if $(MAKE) --no-print-directory release-keys RELEASES=$$out/releases.tsv RELEASE=0.1 GRADE=p50 \
+	  RELEASE_KEYS_BUILD=$$out/build > $$out/make.log 2>&1; then \
+	  echo "FAIL: make release-keys passed a planted key"; failed=$$((failed + 1)); \
+	else echo "PASS: make release-keys refused a planted key"; fi; \
+	out=$(RELEASE_CHECK_DIR)/commit; \
+	python3 scripts/release_keys_fixture.py $$out --plant commit --table $(RELEASES) > /dev/null || failed=$$((failed + 1)); \
+	if $(MAKE) --no-print-directory release-check RELEASES=$$out/releases.tsv > $$out/check.log 2>&1; then \
+	  echo "FAIL: make release-check passed a commit that the clone lacks"; failed=$$((failed + 1)); \
+	else echo "PASS: make release-check refused $$(grep -m1 '^FAIL' $$out/check.log)"; fi; \
+	echo "release-check-negative: $$failed failed"; \
+	test $$failed -eq 0
+
+# CI keeps only the cheap checks of the releases
+CI_STEPS += p50:release-check p50:release-check-negative
