@@ -175,6 +175,9 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 | `make endpoint-slack` | Every endpoint under 1.5 ns of slack by unit, with a histogram, in each mode at the slow and fast corners |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed pictures above |
+| `make release RELEASE=1.4` | Rebuilds a release from its own commit: a work tree of the commit in `build/release/1.4-p50/src` (with `GRADE=p60`, `1.4-p60`) with its own build folder and an empty `HOME`, that commit's `make signoff SIGNOFF_ARGS=--release`, and every key of its results compared with the release table `runs/releases.tsv` (about 70 minutes for release 1.4) |
+| `make release-check` | Every commit of the release table is in the clone and an ancestor of `HEAD`; a shallow clone fetches its history first (part of `make ci`) |
+| `make release-check-negative` | The key comparison refuses a planted key, a missing or cut file, a changed GDS shape and a malformed row, and `release-check` a commit that the clone lacks (part of `make ci`) |
 | `python3 tests/gen_cases.py` | Writes the testbench cases from the reference model |
 | `python3 model/check_model.py` | Checks the reference model |
 
@@ -192,6 +195,6 @@ lists with their versions and steps. Add `GRADE=p60` to any target for the
 | `scripts/` | The project's own checks and the hand-off view scripts |
 | `tools/` | Everything that names the in-house tools |
 | `signoff/` | Sign-off configurations of every level of both grades, locked limits and open items |
-| `runs/` | Table of runs and a record of each run that decided something; `runs/area/` holds the generated area tables |
+| `runs/` | Table of runs and a record of each run that decided something; `runs/area/` holds the generated area tables, and `runs/releases.tsv` the commit, levels and result keys of every release |
 
 The run record Area study for a smaller outline measures where the block's area goes and what each way of recovering it would give the next generation's outline.
