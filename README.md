@@ -60,7 +60,6 @@ grade's to `build/venc2_p60`.
 | `make ci` | The test command: for both grades, sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the power-virus activity check, the negatives and the spare flops' case of the hand-off SDC check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | The grade's layout to GDS, then `signoff run` on it (`signoff/venc2.toml` or `venc2_p60.toml`) with the project's own checks |
-| `make release RELEASE=1.4 GRADE=p50` | Release 1.4 of the grade from its own commit in a work tree, with its own release sign-off, and its keys against the table of releases |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (not in `make signoff`, half an hour or less) |
 | `make clock-report` | Skew, insertion delay and SRAM clock lead at every corner and mode, on the hand-off extraction, which equals sign-off's |
 | `make em-check` | Current density of every grid segment, via array and tap against the kit's limits at 1.2 times the power-virus power, from sign-off's current files (part of `make signoff`) |
@@ -79,6 +78,9 @@ grade's to `build/venc2_p60`.
 | `make endpoint-slack` | Every endpoint under 1.5 ns of slack by unit, with a histogram, in each mode at the slow and fast corners |
 | `make worst-paths` | The five worst setup and hold paths of `func` on sign-off's parasitics |
 | `make picture-routed` | The routed pictures above |
+| `make release RELEASE=1.4` | Rebuilds a release from its own commit: a work tree of the commit in `build/release/1.4-p50/src` (with `GRADE=p60`, `1.4-p60`) with its own build folder and an empty `HOME`, that commit's `make signoff SIGNOFF_ARGS=--release`, and every key of its results compared with the release table `runs/releases.tsv` (about 70 minutes for release 1.4) |
+| `make release-check` | Every commit of the release table is in the clone and an ancestor of `HEAD`; a shallow clone fetches its history first (part of `make ci`) |
+| `make release-check-negative` | The key comparison refuses a planted key, a missing or cut file, a changed GDS shape and a malformed row, and `release-check` a commit that the clone lacks (part of `make ci`) |
 | `python3 tests/gen_cases.py` | Writes the testbench cases from the reference model |
 | `python3 model/check_model.py` | Checks the reference model |
 
@@ -95,6 +97,6 @@ grade's to `build/venc2_p60`.
 | `scripts/` | The project's own checks and the hand-off view scripts |
 | `tools/` | Everything that names the in-house tools |
 | `signoff/` | Sign-off configurations of both grades, and the locked limits of release 2.0 and of release 1.x |
-| `runs/` | Table of runs and a record of each run that decided something, and the table of releases; `runs/area/` holds the generated area tables |
+| `runs/` | Table of runs and a record of each run that decided something; `runs/area/` holds the generated area tables, and `runs/releases.tsv` the commit, levels and result keys of every release |
 
 The run record Area study for a smaller outline measures where the block's area goes and what each way of recovering it would give the next generation's outline.
