@@ -4,7 +4,8 @@ set -uo pipefail
 
 # Usage: unit_equiv.sh OUT TOP NETLIST REFERENCE_RTL... Proves the netlist of unit TOP (from make unit-area) equal
 # to TOP in the reference RTL after ten cycles of rst, with the registers free, so that a change that drops or
-# merges registers can be compared. Fails on any verdict but equivalent.
+# merges registers can be compared. LIBS (the standard cells by default), CLOCKS ("clk"), RESET ("{rst: 1}") and
+# CONSTANTS (none) serve a top with more clocks, resets or macros. Fails on any verdict but equivalent.
 out=$1
 top=$2
 netlist=$3
@@ -12,14 +13,20 @@ shift 3
 [ -s "$netlist" ] || { echo "UNIT EQUIV FAIL: no netlist $netlist"; exit 1; }
 mkdir -p "$out"
 work=$(cd "$out" && pwd -P)
-lib=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+libs=${LIBS:-${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}/lib/sg13g2_stdcell_slow_1p08V_125C.lib}
+lib_args=()
+for lib in $libs; do
+    lib_args+=(--lib "$lib")
+done
+lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
+clock_list=$(for clock in ${CLOCKS:-clk}; do printf "'%s', " "$clock"; done | sed 's/, $//')
 threads=${THREADS:-3}
 rm -rf "$work/in"
 mkdir -p "$work/in"
 echo "unit equiv: $top of $netlist against the reference RTL in $work"
 
 # Write the reference netlist, and copy the unit's below the working folder, since the checker refuses links
-"${SYNTH_EXE:-gatesyn}" ref --top "$top" --lib "$lib" --threads "$threads" --findings "$work/in/findings.txt" \
+"${SYNTH_EXE:-gatesyn}" ref --top "$top" "${lib_args[@]}" --threads "$threads" --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; echo "UNIT EQUIV FAIL: reference"; exit 1; }
 cp "$netlist" "$work/in/netlist.v"
 
@@ -34,12 +41,13 @@ input_paths:
   - ['in/netlist.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: ['$lib']
+liberty_files: [$lib_list]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
-reset: {rst: 1}
+clock: [$clock_list]
+reset: ${RESET:-{rst: 1\}}
+${CONSTANTS:+constants: $CONSTANTS}
 reset_cycles: 10
 report_json: 'report.json'
 log_file: 'eqcheck.log'
