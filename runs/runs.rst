@@ -68,6 +68,7 @@ counts). Area is the standard-cell area.
    ties-place          placement       --        --        --         --        --     0.948       ties-spares-flow.rst
    spares-cts          spare stage     --        --        --         --        --     --          ties-spares-flow.rst
    spares-final        final           --        --        --         1         0      1.011       ties-spares-flow.rst
+   area-recovery       synthesis       --        --        --         --        --     0.759       area-recovery.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -137,3 +138,7 @@ The ``trial`` runs place and route release 2.0's floorplan on today's merged RTL
 global route, not sign-off's, and their overflow is in tracks after the first global route.
 ``trial-1`` is the first floorplan (commit ``bf77cfa``), ``trial-2`` the floorplan of commit
 ``97637fa`` at 288 rows and ``trial-2-289`` the same with one more row.
+
+The runs of ``area-recovery`` simulated and synthesized copies of the merged
+RTL with the area candidates of release 2.0, and its area column gives the flat
+synthesis of the recovered RTL at 8.695 ns.
