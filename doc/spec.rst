@@ -891,7 +891,7 @@ SRAM clock pins are held to that early window instead.
 Registers and arithmetic of the units
 -------------------------------------
 
-From release 2.0 five units hold fewer registers and adders than in release
+From release 2.0 five units hold fewer registers or adders than in release
 1.4. Every port has the same value in every cycle of every testbench run as
 with release 1.4's RTL, at 8.695 ns and at 7.407 ns, so the function, the
 throughput and every latency seen at the ports are unchanged.

@@ -22,6 +22,9 @@ ran the twelve runs of the locked testbench in the simulator at 8.695 ns and
 at 7.407 ns, with the study's trace of the ports and unit boundaries and its
 three probes (sums, records, turnaround), and the port columns were compared
 with the merged RTL's trace of the same run and period (runs *trace-NAME*).
+Release 1.4's RTL (``r14``) gave the merged RTL's port trace in all twelve
+runs at both periods too, so the recovered RTL's ports also equal release
+1.4's cycle for cycle.
 
 .. table:: Port traces against the merged RTL, twelve runs at each period
 
