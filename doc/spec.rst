@@ -1004,31 +1004,58 @@ the west edge and the bitstream pins on the east edge.
 The band between the rows holds the logic in data-flow order: pixel input and
 DCT at the west end, the analyzer and the window write port behind them, the
 rate controller and the register bank in the middle, then the quantizer,
-coders and packer, and the output FIFO at the east end. The quantizer table,
-the code tables and the FIFO SRAMs stand in the band with their pins facing
-its center line, never in front of a window row's pin edge. Every macro keeps
-a placement keep-out of about 30 um along its pin edge for its ``DOUT``
-registers and input flops.
+coders and packer, and the output FIFO at the east end. The five band SRAMs
+stand on two sides of the band with their pins facing its center line, never
+in front of a window row's pin edge. The two FIFO SRAMs stand side by side
+along the south side at the east end, ``u_sram_fifo_hi`` nearest the
+bitstream pins, and the quantizer table and both code tables form one abutted
+group along the north side, over the FIFOs. A column of the band thus holds at
+most one FIFO and one table, so the FIFOs no longer set the band's height as
+they did when they stood in one column (releases 1.0 to 1.4). Every window
+SRAM keeps a placement keep-out of 15 um along its pin edge and every band
+SRAM one of 30 um, for its ``DOUT`` registers and input flops. The band
+macros' corners are where global routing runs closest to capacity, so they
+keep the wider keep-out.
 
-.. table:: Sizes of the core, from the plan's estimate
+.. table:: Macro places of release 2.0, lower-left corner in um
+
+   ==========================  ===================================  ===========  ============
+   Macros                      x                                    y            Pins face
+   ==========================  ===================================  ===========  ============
+   North window row (half A)   9.60, 799.68, 1,704.80, 2,494.88     908.64       south
+   South window row (half B)   9.60, 799.68, 1,704.80, 2,494.88     11.34        north
+   ``u_sram_qt``, ``ct0``,     1,804.80, 2,227.04, 2,649.28         709.86       south
+   ``ct1``
+   ``u_sram_fifo_lo``,         1,708.38, 2,493.87                   282.68       north
+   ``u_sram_fifo_hi``
+   ==========================  ===================================  ===========  ============
+
+.. table:: Sizes of release 2.0's core
 
    =========================================================  ===========================
    Item                                                       Value
    =========================================================  ===========================
    Row of four 512x64 SRAMs and the channel                   4 x 784.48 + 120 = 3,258 um
-   Core width                                                 about 3,300 um
-   Band between the rows                                      1,100 - 2 x 191.34 = 717 um
-   Core area                                                  3.63 mm2
-   Macro area                                                 1.65 mm2
-   Pin-edge keep-outs, (8 x 784 + 3 x 417 + 2 x 685) x 30 um  0.27 mm2
-   Placeable area                                             1.71 mm2
+   Die                                                        3,288.96 x 1,111.32 um,
+                                                              3,655,087 um2
+   Core (288 rows)                                            3,269.76 x 1,088.64 um
+   Band between the window pin edges                          706.0 um
+   Least gap between the keep-outs of facing band macros      147.4 um
+   Placeable area (core less macros and keep-outs)            1,712,968 um2
    Standard-cell area at 56%                                  0.96 mm2
    =========================================================  ===========================
 
+The die is 53 um lower than release 1.4's (3,288.96 x 1,164.24 um), which the
+area recovery of the RTL and the flow and the two-sided band give back. The
+width, the window rows, the channels, the pins' order and the x of the north
+and south pins and of the power taps are those of release 1.4. The west and
+east pins keep their order over the shorter edge.
+
 Utilization is the standard-cell area, with scan, tree and repair cells and
-without fill and decap, over the core area less the macros and their
-keep-outs. It must be 56% on the routed database. The outline is set from the
-first full synthesis and then fixed.
+without fill, decap and spare cells, over the core area less the macros and
+their keep-outs. It must be 55 to 57% on the routed database, with the spare
+cells at most 0.5 points beside it. One outline serves both grades and holds
+the larger grade's cells.
 
 No cell rows stand within 29 um of the core's north and south edges, under the
 TopMetal1 edge buses (see Power grid and IR drop), because the other rail does
