@@ -1439,3 +1439,68 @@ ci-early: $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD)
+
+# Checks of the merged sources against release 1.4
+include tools/sources.mk
+
+SOURCE_CHECKS := build/sources/$(GRADE)
+SOURCE_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SOURCE_SRAM_MODELS := $(foreach m,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+    $(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v)
+SOURCE_JOBS ?= 3
+SOURCE_SIM_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODELS="$(SOURCE_SRAM_MODELS)" SIM_EXE=$(SIM_EXE) THREADS=1
+
+# Release 1.4's RTL: the RTL of its commit with the patches of releases 1.3 and 1.4, taken from git history
+RELEASE14_COMMIT := a15a7f0
+RELEASE14_PATCHES := eco/fifo_full_rtl.patch eco/input_held_rtl.patch
+RELEASE14_SOURCES := build/sources/release-1.4
+RELEASE14_RTL = $(sort $(wildcard $(RELEASE14_SOURCES)/rtl/*.v))
+
+$(RELEASE14_SOURCES)/done:
+	@rm -rf $(RELEASE14_SOURCES) && mkdir -p $(RELEASE14_SOURCES)
+	git archive $(RELEASE14_COMMIT) rtl eco | tar -x -C $(RELEASE14_SOURCES)
+	@for patch in $(RELEASE14_PATCHES); do \
+	  (cd $(RELEASE14_SOURCES) && patch -p1 --no-backup-if-mismatch --forward < $$patch) || exit 1; \
+	done
+	@touch $@
+
+.PHONY: release14-sources
+release14-sources: $(RELEASE14_SOURCES)/done
+
+# The bench's runs, as the level's design description lists them
+SOURCE_DESIGN_p50 := design_venc2.json
+SOURCE_DESIGN_p60 := design_venc2_p60.json
+SOURCE_RUNS := $(SOURCE_CHECKS)/runs.txt
+
+$(SOURCE_RUNS): $(SOURCE_DESIGN_$(GRADE))
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
+
+# Port and boundary trace of every bench run on release 1.4's RTL and on rtl/, equal in every cycle
+PORT_TRACE := $(SOURCE_CHECKS)/port_trace
+PORT_TRACE_ENV = $(SOURCE_SIM_ENV) BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=tests/port_trace.sv TB=$(BENCH) \
+    PERIOD=$(CLK_PERIOD) JOBS=$(SOURCE_JOBS)
+
+.PHONY: port-trace port-trace-negative
+port-trace: $(RELEASE14_SOURCES)/done $(SOURCE_RUNS) $(RTL) $(BENCH) tests/port_trace.sv
+	@rm -rf $(PORT_TRACE)
+	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/release-1.4 $(SOURCE_RUNS) $(RELEASE14_RTL)
+	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/rtl $(SOURCE_RUNS) $(RTL)
+	python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl --runs $(SOURCE_RUNS)
+
+# Copies of the traces of rtl/ with a port changed in one cycle, a boundary changed in one cycle, the last cycle
+# cut and one run's trace lost must each be refused
+PORT_TRACE_CASES := port_bit boundary_bit last_cycle_cut trace_lost
+
+port-trace-negative: tests/cases/port_trace_changed.py
+	@test -d $(PORT_TRACE)/rtl || { echo "FAIL: run make port-trace first"; exit 1; }
+	@status=0; \
+	for case in $(PORT_TRACE_CASES); do \
+	  python3 tests/cases/port_trace_changed.py $(PORT_TRACE)/rtl $(PORT_TRACE)-negative/$$case $$case || exit 1; \
+	  if python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)-negative/$$case \
+	      --runs $(SOURCE_RUNS) > $(PORT_TRACE)-negative/$$case.log; then \
+	    echo "FAIL: the comparison passed the traces with $$case"; status=1; \
+	  else echo "PASS: the comparison refused the traces with $$case ($$(grep -m1 -A1 DIFFER $(PORT_TRACE)-negative/$$case.log | tail -1 | sed 's/^ *//'))"; fi; \
+	done; \
+	exit $$status
