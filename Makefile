@@ -1504,3 +1504,21 @@ port-trace-negative: tests/cases/port_trace_changed.py
 	  else echo "PASS: the comparison refused the traces with $$case ($$(grep -m1 -A1 DIFFER $(PORT_TRACE)-negative/$$case.log | tail -1 | sed 's/^ *//'))"; fi; \
 	done; \
 	exit $$status
+
+# Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the locked bench. Each copy runs the
+# status bits' run first, then the bench's other runs until one fails. The unchanged RTL must pass that run.
+LATE_MUTANTS := $(SOURCE_CHECKS)/late_mutants
+LATE_MUTANT_RUN := +test=fifo_full +then=input_held
+LATE_MUTANT_ENV = $(SOURCE_SIM_ENV) BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TB=$(BENCH) PERIOD=$(CLK_PERIOD) \
+    JOBS=$(SOURCE_JOBS) RUN_SECONDS=900
+
+.PHONY: late-mutants
+late-mutants: $(SOURCE_RUNS) $(RTL) $(BENCH) tests/cases/late_mutants.py
+	@rm -rf $(LATE_MUTANTS) && mkdir -p $(LATE_MUTANTS)
+	@(echo "$(LATE_MUTANT_RUN)"; grep -vx -- "$(LATE_MUTANT_RUN)" $(SOURCE_RUNS)) > $(LATE_MUTANTS)/runs.txt
+	$(SOURCE_SIM_ENV) TB=$(BENCH) RTL="$(RTL)" WORK=$(LATE_MUTANTS)/unchanged $(TRACE_BENCH_CMD) \
+	  $(LATE_MUTANT_RUN) +period_ns=$(CLK_PERIOD)
+	python3 tests/cases/late_mutants.py rtl $(LATE_MUTANTS)/copies > $(LATE_MUTANTS)/copies.log \
+	  || { cat $(LATE_MUTANTS)/copies.log; exit 1; }
+	@tail -1 $(LATE_MUTANTS)/copies.log
+	@$(LATE_MUTANT_ENV) scripts/mutant_runs.sh $(LATE_MUTANTS)/copies $(LATE_MUTANTS)/runs $(LATE_MUTANTS)/runs.txt
