@@ -1522,3 +1522,41 @@ late-mutants: $(SOURCE_RUNS) $(RTL) $(BENCH) tests/cases/late_mutants.py
 	  || { cat $(LATE_MUTANTS)/copies.log; exit 1; }
 	@tail -1 $(LATE_MUTANTS)/copies.log
 	@$(LATE_MUTANT_ENV) scripts/mutant_runs.sh $(LATE_MUTANTS)/copies $(LATE_MUTANTS)/runs $(LATE_MUTANTS)/runs.txt
+
+# Equivalence of rtl/ with release 1.4's RTL, scan held off. The INPUT_HELD event flop of release 1.4 runs on the
+# pixel input's gated clock, whose request holds the gate open for the hold and the event, while the merged flop
+# runs on the ungated clock. Both copies take the pixel input's gate as a wire, so that the flop is compared on one
+# clock; the other eleven gates stay cells. With the gate a cell in both the check found no proof in 15 minutes.
+SOURCE_EQUIV := $(SOURCE_CHECKS)/equiv
+SOURCE_EQUIV_GATES := u_cg_pixel
+SOURCE_EQUIV_ENV = TOP=$(TOP) LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SDC=$(FLOW_SDC) DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(SOURCE_JOBS)
+
+.PHONY: equiv-release14 equiv-release14-negative
+equiv-release14: $(RELEASE14_SOURCES)/done $(RTL) scripts/clock_gate_open.py
+	python3 scripts/clock_gate_open.py $(RELEASE14_SOURCES)/rtl $(SOURCE_EQUIV)/release-1.4 $(SOURCE_EQUIV_GATES)
+	python3 scripts/clock_gate_open.py rtl $(SOURCE_EQUIV)/rtl $(SOURCE_EQUIV_GATES)
+	$(SOURCE_EQUIV_ENV) WORK=$(SOURCE_EQUIV)/proof GOLDEN_RTL="$$(ls $(SOURCE_EQUIV)/release-1.4/*.v)" \
+	  CANDIDATE_RTL="$$(ls $(SOURCE_EQUIV)/rtl/*.v)" $(RTL_EQUIV_CMD)
+
+# A copy of rtl/ whose event flop no longer leaves out a new frame's held beat must be refused. The difference
+# shows only through a STATUS read on hclk, and the checker found no trace of it within 15 minutes, so the
+# refusal may be undecided; it must then name the event flop as the point that differs.
+SOURCE_EQUIV_MUTANT := input_held.held_term_dropped
+
+equiv-release14-negative: $(RELEASE14_SOURCES)/done $(RTL) scripts/clock_gate_open.py tests/cases/late_mutants.py
+	python3 tests/cases/late_mutants.py rtl $(SOURCE_EQUIV)-negative/copies > /dev/null
+	python3 scripts/clock_gate_open.py $(RELEASE14_SOURCES)/rtl $(SOURCE_EQUIV)-negative/release-1.4 $(SOURCE_EQUIV_GATES)
+	python3 scripts/clock_gate_open.py $(SOURCE_EQUIV)-negative/copies/$(SOURCE_EQUIV_MUTANT) \
+	  $(SOURCE_EQUIV)-negative/mutant $(SOURCE_EQUIV_GATES)
+	@if $(SOURCE_EQUIV_ENV) BUDGET_SECONDS=300 WORK=$(SOURCE_EQUIV)-negative/proof \
+	    GOLDEN_RTL="$$(ls $(SOURCE_EQUIV)-negative/release-1.4/*.v)" CANDIDATE_RTL="$$(ls $(SOURCE_EQUIV)-negative/mutant/*.v)" \
+	    $(RTL_EQUIV_CMD) > $(SOURCE_EQUIV)-negative/proof.log 2>&1; then \
+	  echo "FAIL: the check passed the copy with $(SOURCE_EQUIV_MUTANT)"; exit 1; \
+	fi; \
+	log=$(SOURCE_EQUIV)-negative/proof/golden-candidate/run.log; \
+	grep -h "Verdict" $$log | cut -c1-160; \
+	if grep -q "Verdict: NOT EQUIVALENT" $$log || grep -q "suspect: u_pixel_in.st_input_held" $$log; then \
+	  echo "PASS: the check refused the copy with $(SOURCE_EQUIV_MUTANT) at the event flop"; \
+	else tail -5 $(SOURCE_EQUIV)-negative/proof.log; \
+	  echo "FAIL: the check refused the copy with $(SOURCE_EQUIV_MUTANT) without naming the event flop"; exit 1; fi
