@@ -889,21 +889,24 @@ GATING_WORK ?= $(OUT_GRADE_BUILD)/gating_check
 GATING_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=$(GATING_PROBE) GATES=12 QUIET_CYCLES=100
 
 # Each run with its number of quiet periods
-GATING_RUNS ?= sustained:2 ahb:1$(if $(filter 1 spare metal,$(ECO)), fifo_full:1)$(if $(filter metal,$(ECO)), input_held:1)
+GATING_RUNS ?= sustained:2 ahb:1 fifo_full:1$(if $(filter 0 metal,$(ECO)), input_held:1)
 
 gating-check: $(SIM_RTL) $(BENCH) $(GATING_PROBE)
 	$(GATING_ENV) RTL="$(SIM_RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
 
 # Copies of the RTL with the quantizer gate's test enable, the window's clock request or the quantizer's clock
-# request at 1 must each fail the sustained run
+# request at 1 must each fail the sustained run, and the copy with release 1.4's hold terms in the pixel input's
+# clock request the INPUT_HELD run. Each change is given with its run.
 GATING_NEGATIVE := $(GATING_WORK)-negative
-GATING_CHANGES := quant_test_enable window_request quant_request
+GATING_CHANGES := quant_test_enable:sustained:2 window_request:sustained:2 quant_request:sustained:2 \
+    $(if $(filter 0,$(ECO)),pixel_hold_request:input_held:1)
 
 gating-check-negative: $(SIM_RTL) $(BENCH) $(GATING_PROBE) tests/cases/gating_mutants.py
 	python3 tests/cases/gating_mutants.py $(patsubst %/,%,$(dir $(firstword $(SIM_RTL)))) $(GATING_NEGATIVE)
 	@status=0; \
-	for change in $(GATING_CHANGES); do \
-	  if $(GATING_ENV) RTL="$$(ls $(GATING_NEGATIVE)/$$change/*.v)" RUNS="sustained:2" \
+	for entry in $(GATING_CHANGES); do \
+	  change=$${entry%%:*}; \
+	  if $(GATING_ENV) RTL="$$(ls $(GATING_NEGATIVE)/$$change/*.v)" RUNS="$${entry#*:}" \
 	      WORK=$(GATING_NEGATIVE)/$$change/sim $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD); then \
 	    echo "FAIL: the check passed the copy with $$change"; status=1; \
 	  else echo "PASS: the check refused the copy with $$change"; fi; \

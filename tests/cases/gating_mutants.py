@@ -7,7 +7,8 @@ import sys
 
 # Each copy makes one change of the sign-off mutant draws by hand: the quantizer gate's test enable at 1 (seed 2,
 # mutant 19), the window's clock request at 1 (seed 2, mutant 100) and the table request term of the quantizer's
-# clock request at 1 (seed 3, mutant 108)
+# clock request at 1 (seed 3, mutant 108). The last puts release 1.4's hold and event terms back into the pixel
+# input's clock request, which opens the gate for a beat held while the unit is idle.
 CHANGES = {
     "quant_test_enable": ("venc.v",
                           r"(u_cg_quant\s*\(.*\.test_enable\()scan_en(\))",
@@ -18,6 +19,9 @@ CHANGES = {
     "quant_request": ("venc_quant.v",
                       r"(assign clk_req = ~idle [^;]*\| )qt_req;",
                       r"\g<1>1'b1;"),
+    "pixel_hold_request": ("venc_pixel_in.v",
+                           r"assign clk_req = take \| busy \| \(ready_next \^ pix_tready\);",
+                           "assign clk_req = take | busy | (ready_next ^ pix_tready) | hold_inside | st_input_held;"),
 }
 
 source = pathlib.Path(sys.argv[1])
