@@ -1480,8 +1480,10 @@ $(SOURCE_RUNS): $(SOURCE_DESIGN_$(GRADE))
 	@mkdir -p $(dir $@)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
 
-# Port and boundary trace of every bench run on release 1.4's RTL and on rtl/, equal in every cycle
+# Port and boundary trace of every bench run on release 1.4's RTL and on rtl/, equal in every cycle. A change
+# that moves a unit boundary but no port is compared with PORT_TRACE_ARGS=--ports-only.
 PORT_TRACE := $(SOURCE_CHECKS)/port_trace
+PORT_TRACE_ARGS ?=
 PORT_TRACE_ENV = $(SOURCE_SIM_ENV) BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=tests/port_trace.sv TB=$(BENCH) \
     PERIOD=$(CLK_PERIOD) JOBS=$(SOURCE_JOBS)
 
@@ -1490,7 +1492,8 @@ port-trace: $(RELEASE14_SOURCES)/done $(SOURCE_RUNS) $(RTL) $(BENCH) tests/port_
 	@rm -rf $(PORT_TRACE)
 	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/release-1.4 $(SOURCE_RUNS) $(RELEASE14_RTL)
 	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/rtl $(SOURCE_RUNS) $(RTL)
-	python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl --runs $(SOURCE_RUNS)
+	python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl --runs $(SOURCE_RUNS) \
+	  $(PORT_TRACE_ARGS)
 
 # Copies of the traces of rtl/ with a port changed in one cycle, a boundary changed in one cycle, the last cycle
 # cut and one run's trace lost must each be refused
