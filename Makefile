@@ -832,15 +832,18 @@ gating-check: $(SIM_RTL) $(BENCH) $(GATING_PROBE)
 	$(GATING_ENV) RTL="$(SIM_RTL)" RUNS="$(GATING_RUNS)" WORK=$(GATING_WORK) $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD)
 
 # Copies of the RTL with the quantizer gate's test enable, the window's clock request or the quantizer's clock
-# request at 1 must each fail the sustained run
+# request at 1 must each fail the sustained run, and the copy with release 1.4's hold terms in the pixel input's
+# clock request the INPUT_HELD run. Each change is given with its run.
 GATING_NEGATIVE := $(GATING_WORK)-negative
-GATING_CHANGES := quant_test_enable window_request quant_request
+GATING_CHANGES := quant_test_enable:sustained:2 window_request:sustained:2 quant_request:sustained:2 \
+    pixel_hold_request:input_held:1
 
 gating-check-negative: $(SIM_RTL) $(BENCH) $(GATING_PROBE) tests/cases/gating_mutants.py
 	python3 tests/cases/gating_mutants.py $(patsubst %/,%,$(dir $(firstword $(SIM_RTL)))) $(GATING_NEGATIVE)
 	@status=0; \
-	for change in $(GATING_CHANGES); do \
-	  if $(GATING_ENV) RTL="$$(ls $(GATING_NEGATIVE)/$$change/*.v)" RUNS="sustained:2" \
+	for entry in $(GATING_CHANGES); do \
+	  change=$${entry%%:*}; \
+	  if $(GATING_ENV) RTL="$$(ls $(GATING_NEGATIVE)/$$change/*.v)" RUNS="$${entry#*:}" \
 	      WORK=$(GATING_NEGATIVE)/$$change/sim $(GATING_CHECK_CMD) +period_ns=$(CLK_PERIOD); then \
 	    echo "FAIL: the check passed the copy with $$change"; status=1; \
 	  else echo "PASS: the check refused the copy with $$change"; fi; \
@@ -1432,3 +1435,138 @@ release-check-negative:
 
 # CI keeps only the cheap checks of the releases
 CI_STEPS += p50:release-check p50:release-check-negative
+
+# Checks of the merged sources against release 1.4
+include tools/sources.mk
+
+SOURCE_CHECKS := build/sources/$(GRADE)
+SOURCE_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SOURCE_SRAM_MODELS := $(foreach m,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+    $(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v)
+SOURCE_JOBS ?= 3
+SOURCE_SIM_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODELS="$(SOURCE_SRAM_MODELS)" SIM_EXE=$(SIM_EXE) THREADS=1
+
+# Release 1.4's RTL: the RTL of its commit with the patches of releases 1.3 and 1.4, taken from git history
+RELEASE14_COMMIT := a15a7f0
+RELEASE14_PATCHES := eco/fifo_full_rtl.patch eco/input_held_rtl.patch
+RELEASE14_SOURCES := build/sources/release-1.4
+RELEASE14_RTL = $(sort $(wildcard $(RELEASE14_SOURCES)/rtl/*.v))
+
+$(RELEASE14_SOURCES)/done:
+	@rm -rf $(RELEASE14_SOURCES) && mkdir -p $(RELEASE14_SOURCES)
+	git archive $(RELEASE14_COMMIT) rtl eco | tar -x -C $(RELEASE14_SOURCES)
+	@for patch in $(RELEASE14_PATCHES); do \
+	  (cd $(RELEASE14_SOURCES) && patch -p1 --no-backup-if-mismatch --forward < $$patch) || exit 1; \
+	done
+	@touch $@
+
+.PHONY: release14-sources
+release14-sources: $(RELEASE14_SOURCES)/done
+
+# The merged RTL before the area recovery, which the equivalence check compares with release 1.4's
+MERGED_COMMIT := a10fee5
+MERGED_SOURCES := build/sources/merged
+
+$(MERGED_SOURCES)/done:
+	@rm -rf $(MERGED_SOURCES) && mkdir -p $(MERGED_SOURCES)
+	git archive $(MERGED_COMMIT) rtl | tar -x -C $(MERGED_SOURCES)
+	@touch $@
+
+# The bench's runs, as the level's design description lists them
+SOURCE_DESIGN_p50 := design_venc2.json
+SOURCE_DESIGN_p60 := design_venc2_p60.json
+SOURCE_RUNS := $(SOURCE_CHECKS)/runs.txt
+
+$(SOURCE_RUNS): $(SOURCE_DESIGN_$(GRADE))
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
+
+# Port and boundary trace of every bench run on release 1.4's RTL and on rtl/, equal in every cycle. The area
+# recovery moves the rate controller's scale handshake, a unit boundary, so rtl/ is compared at the ports alone;
+# PORT_TRACE_ARGS= compares the boundaries too, as for the merged RTL.
+PORT_TRACE := $(SOURCE_CHECKS)/port_trace
+PORT_TRACE_ARGS ?= --ports-only
+PORT_TRACE_ENV = $(SOURCE_SIM_ENV) BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=tests/port_trace.sv TB=$(BENCH) \
+    PERIOD=$(CLK_PERIOD) JOBS=$(SOURCE_JOBS)
+
+.PHONY: port-trace port-trace-negative
+port-trace: $(RELEASE14_SOURCES)/done $(SOURCE_RUNS) $(RTL) $(BENCH) tests/port_trace.sv
+	@rm -rf $(PORT_TRACE)
+	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/release-1.4 $(SOURCE_RUNS) $(RELEASE14_RTL)
+	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/rtl $(SOURCE_RUNS) $(RTL)
+	python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl --runs $(SOURCE_RUNS) \
+	  $(PORT_TRACE_ARGS)
+
+# Copies of the traces of rtl/ with a port changed in one cycle, a boundary changed in one cycle, the last cycle
+# cut and one run's trace lost must each be refused
+PORT_TRACE_CASES := port_bit boundary_bit last_cycle_cut trace_lost
+
+port-trace-negative: tests/cases/port_trace_changed.py
+	@test -d $(PORT_TRACE)/rtl || { echo "FAIL: run make port-trace first"; exit 1; }
+	@status=0; \
+	for case in $(PORT_TRACE_CASES); do \
+	  python3 tests/cases/port_trace_changed.py $(PORT_TRACE)/rtl $(PORT_TRACE)-negative/$$case $$case || exit 1; \
+	  if python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)-negative/$$case \
+	      --runs $(SOURCE_RUNS) > $(PORT_TRACE)-negative/$$case.log; then \
+	    echo "FAIL: the comparison passed the traces with $$case"; status=1; \
+	  else echo "PASS: the comparison refused the traces with $$case ($$(grep -m1 -A1 DIFFER $(PORT_TRACE)-negative/$$case.log | tail -1 | sed 's/^ *//'))"; fi; \
+	done; \
+	exit $$status
+
+# Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the locked bench. Each copy runs the
+# status bits' run first, then the bench's other runs until one fails. The unchanged RTL must pass that run.
+LATE_MUTANTS := $(SOURCE_CHECKS)/late_mutants
+LATE_MUTANT_RUN := +test=fifo_full +then=input_held
+LATE_MUTANT_ENV = $(SOURCE_SIM_ENV) BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TB=$(BENCH) PERIOD=$(CLK_PERIOD) \
+    JOBS=$(SOURCE_JOBS) RUN_SECONDS=900
+
+.PHONY: late-mutants
+late-mutants: $(SOURCE_RUNS) $(RTL) $(BENCH) tests/cases/late_mutants.py
+	@rm -rf $(LATE_MUTANTS) && mkdir -p $(LATE_MUTANTS)
+	@(echo "$(LATE_MUTANT_RUN)"; grep -vx -- "$(LATE_MUTANT_RUN)" $(SOURCE_RUNS)) > $(LATE_MUTANTS)/runs.txt
+	$(SOURCE_SIM_ENV) TB=$(BENCH) RTL="$(RTL)" WORK=$(LATE_MUTANTS)/unchanged $(TRACE_BENCH_CMD) \
+	  $(LATE_MUTANT_RUN) +period_ns=$(CLK_PERIOD)
+	python3 tests/cases/late_mutants.py rtl $(LATE_MUTANTS)/copies > $(LATE_MUTANTS)/copies.log \
+	  || { cat $(LATE_MUTANTS)/copies.log; exit 1; }
+	@tail -1 $(LATE_MUTANTS)/copies.log
+	@$(LATE_MUTANT_ENV) scripts/mutant_runs.sh $(LATE_MUTANTS)/copies $(LATE_MUTANTS)/runs $(LATE_MUTANTS)/runs.txt
+
+# Equivalence of the merged RTL with release 1.4's RTL, scan held off. The area recovery drops registers, so
+# rtl/ itself is compared with the merged RTL by the port trace and the unit proofs instead. The INPUT_HELD event flop of release 1.4 runs on the
+# pixel input's gated clock, whose request holds the gate open for the hold and the event, while the merged flop
+# runs on the ungated clock. Both copies take the pixel input's gate as a wire, so that the flop is compared on one
+# clock; the other eleven gates stay cells. With the gate a cell in both the check found no proof in 15 minutes.
+SOURCE_EQUIV := $(SOURCE_CHECKS)/equiv
+SOURCE_EQUIV_GATES := u_cg_pixel
+SOURCE_EQUIV_ENV = TOP=$(TOP) LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SDC=$(FLOW_SDC) DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(SOURCE_JOBS)
+
+.PHONY: equiv-release14 equiv-release14-negative
+equiv-release14: $(RELEASE14_SOURCES)/done $(MERGED_SOURCES)/done scripts/clock_gate_open.py
+	python3 scripts/clock_gate_open.py $(RELEASE14_SOURCES)/rtl $(SOURCE_EQUIV)/release-1.4 $(SOURCE_EQUIV_GATES)
+	python3 scripts/clock_gate_open.py $(MERGED_SOURCES)/rtl $(SOURCE_EQUIV)/rtl $(SOURCE_EQUIV_GATES)
+	$(SOURCE_EQUIV_ENV) WORK=$(SOURCE_EQUIV)/proof GOLDEN_RTL="$$(ls $(SOURCE_EQUIV)/release-1.4/*.v)" \
+	  CANDIDATE_RTL="$$(ls $(SOURCE_EQUIV)/rtl/*.v)" $(RTL_EQUIV_CMD)
+
+# A copy of the merged RTL whose event flop no longer leaves out a new frame's held beat must be refused. The difference
+# shows only through a STATUS read on hclk, and the checker found no trace of it within 15 minutes, so the
+# refusal may be undecided; it must then name the event flop as the point that differs.
+SOURCE_EQUIV_MUTANT := input_held.held_term_dropped
+
+equiv-release14-negative: $(RELEASE14_SOURCES)/done $(MERGED_SOURCES)/done scripts/clock_gate_open.py tests/cases/late_mutants.py
+	python3 tests/cases/late_mutants.py $(MERGED_SOURCES)/rtl $(SOURCE_EQUIV)-negative/copies > /dev/null
+	python3 scripts/clock_gate_open.py $(RELEASE14_SOURCES)/rtl $(SOURCE_EQUIV)-negative/release-1.4 $(SOURCE_EQUIV_GATES)
+	python3 scripts/clock_gate_open.py $(SOURCE_EQUIV)-negative/copies/$(SOURCE_EQUIV_MUTANT) \
+	  $(SOURCE_EQUIV)-negative/mutant $(SOURCE_EQUIV_GATES)
+	@if $(SOURCE_EQUIV_ENV) BUDGET_SECONDS=300 WORK=$(SOURCE_EQUIV)-negative/proof \
+	    GOLDEN_RTL="$$(ls $(SOURCE_EQUIV)-negative/release-1.4/*.v)" CANDIDATE_RTL="$$(ls $(SOURCE_EQUIV)-negative/mutant/*.v)" \
+	    $(RTL_EQUIV_CMD) > $(SOURCE_EQUIV)-negative/proof.log 2>&1; then \
+	  echo "FAIL: the check passed the copy with $(SOURCE_EQUIV_MUTANT)"; exit 1; \
+	fi; \
+	log=$(SOURCE_EQUIV)-negative/proof/golden-candidate/run.log; \
+	grep -h "Verdict" $$log | cut -c1-160; \
+	if grep -q "Verdict: NOT EQUIVALENT" $$log || grep -q "suspect: u_pixel_in.st_input_held" $$log; then \
+	  echo "PASS: the check refused the copy with $(SOURCE_EQUIV_MUTANT) at the event flop"; \
+	else tail -5 $(SOURCE_EQUIV)-negative/proof.log; \
+	  echo "FAIL: the check refused the copy with $(SOURCE_EQUIV_MUTANT) without naming the event flop"; exit 1; fi
