@@ -1307,8 +1307,10 @@ handoff-check-grades-negative:
 	  echo "FAIL: the comparison passed an abstract with a tap moved"; exit 1; \
 	else echo "PASS: the comparison refused an abstract with a tap moved"; fi
 
-# Continuous integration: the sources and bench, then the flow through placement and its checks, for each grade
-CI_STEPS_p50 := ci-function virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
+# Continuous integration: the releases' commits first, since the checks against release 1.4 read its sources from
+# history, then the sources and bench, the flow through placement and its checks, for each grade
+CI_STEPS_p50 := release-check release-check-negative ci-function port-trace equiv-release14 late-mutants \
+    virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
     check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
@@ -1433,8 +1435,6 @@ release-check-negative:
 	echo "release-check-negative: $$failed failed"; \
 	test $$failed -eq 0
 
-# CI keeps only the cheap checks of the releases
-CI_STEPS += p50:release-check p50:release-check-negative
 
 # Checks of the merged sources against release 1.4
 include tools/sources.mk

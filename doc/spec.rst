@@ -1269,16 +1269,10 @@ model's stream and the status bits at the end of each case.
                              reset
    ========================  ==============================================================
 
-The sign-off command's bench takes at most twelve runs, and release 1.3's
-level already lists twelve. The metal-only level of release 1.4 therefore
-lists ``+test=fifo_full +then=input_held`` as its twelfth run in place of
-``+test=fifo_full``, so every earlier run still runs and the ``INPUT_HELD``
-checks come within the twelve. The first part runs the same cycles as
-``+test=fifo_full`` alone. The sign-off command's bench check, run on release
-1.3's configuration with this run in place of ``+test=fifo_full``, passed all
-twelve runs in 8.4 s of simulation in Verilator (1.4 s for the combined run),
-well inside the 40 s that it allows, and the power-virus window stayed at
-8,290 cycles.
+The sign-off command's bench takes at most twelve runs, so each level lists
+``+test=fifo_full +then=input_held`` as its twelfth run, which covers both
+status bits and keeps every earlier run. The first part runs the same cycles
+as ``+test=fifo_full`` alone.
 
 Every reset pulse of the testbench is exactly the minimum length of 8 ``hclk``
 cycles. The power-up reset starts at time 0, so in the netlist simulations of
@@ -1373,67 +1367,17 @@ are ``make xprop-sim`` (no control output unknown after reset, started with
 every clock gate closed) and ``make scan-sim`` (a pattern shifted through all
 eight chains).
 
-Late changes by ECO
--------------------
+Late changes and spare cells
+----------------------------
 
-Releases 1.0 to 1.2 are frozen. Their RTL, testbench and scripts stay as they
-are, so that ``make`` rebuilds the routed database of each grade from them. A
-change asked for after that is made as an ECO on the frozen routed database
-of each grade. Its RTL and testbench changes are patches in ``eco/``, which
-``make`` applies to a copy of the sources, and the ECO itself is a script on
-the routed database (``flow/eco/``). Each grade's ECO has its own sign-off
-configuration, ``signoff/venc_eco.toml`` and ``signoff/venc_p60_eco.toml``.
-Each takes the grade's locked limits, adds a ``[frozen]`` table that starts
-from the frozen database, and states the ECO's own targets. ``make signoff``
-builds the frozen database, then the ECO on it, and signs off both.
-
-Release 1.3 adds ``FIFO_FULL`` (see Output FIFO and status) in this way. The
-frozen layouts have no spare cells, so the change is not metal-only. Its new
-cells go into fill space beside the output FIFO and the register bank, and
-every other cell of the frozen layout keeps its place and master, except any
-that the change replaces, each listed with its reason. Only the nets whose
-pins change are routed, with every other net held as it was, and the count of
-rerouted nets is one of the ECO's targets. ``[frozen]`` holds Metal5,
-TopVia1 and TopMetal1 whole, with the pins, ports and outline, so a chip takes
-release 1.3 by swapping views. The two new flops are scan flops on their
-unit's gated ``clk``. Each enters a chain just ahead of a flop of its own unit and
-clock, one in chain 5 and one in chain 7, which then hold 1,067 flops each
-while the other six keep 1,066.
-
-Release 1.4 adds ``INPUT_HELD`` (see Output FIFO and status) as a metal-only
-change. The chip commits the base layers before the block's last changes are
-known, so each grade first gets spare cells in the fill space of its release
-1.3 layout, an all-layer ECO of the same kind (the spare base), and the change
-is then built on those spares with the metal and via masks alone (the
-metal-only ECO). Each stage is a script on the routed database of the level
-before and has its own sign-off configuration with the grade's locked
-limits. The RTL, testbench and probe changes are a second set of patches,
-``eco/input_held_rtl.patch``, ``eco/input_held_bench.patch`` and
-``eco/input_held_probe.patch``, applied after release 1.3's. The testbench
-patch also runs two tests in one simulation, so that the metal-only level
-keeps to twelve runs (see Verification).
-The RTL is written in the form that the spares build gate by gate: the event
-flop without reset on the pixel input's gated clock with its two request
-terms, and the sticky flop in the register bank with its request term and one
-more leg of ``hx_rdata[5]``.
-
-Spare cells and metal-only changes
-----------------------------------
-
-Release 1.4 is built in two stages on each grade, each a script on the routed
-database of the level before and each with its own sign-off configuration. The
-spare base places spare groups in the fill space of release 1.3's ECO layout
-(``flow/spare/``). The metal-only ECO then builds ``INPUT_HELD`` on named
-spares of that base with the metal and via masks alone (``flow/metal/``).
-
-.. table:: Levels of release 1.4
-
-   ==========  ===============  ===================  ==========================  ==============
-   Stage       1080p50          1080p60              Start                       ``make``
-   ==========  ===============  ===================  ==========================  ==============
-   Spare base  ``venc_spare``   ``venc_p60_spare``   Release 1.3's ECO layout    ``ECO=spare``
-   Metal-only  ``venc_metal``   ``venc_p60_metal``   The grade's spare base      ``ECO=metal``
-   ==========  ===============  ===================  ==========================  ==============
+Releases 1.0 to 1.2 were frozen layouts, and the two status bits that came
+later were made on them without a new layout: ``FIFO_FULL`` in release 1.3 as
+an ECO on the routed database, and ``INPUT_HELD`` in release 1.4 as a
+metal-only change on spare cells (release note, Releases 1.3 and 1.4). Each
+release builds from its own commit (``make release``). Release 2.0 has both
+bits in its RTL (see Output FIFO and status), so its layout is a new one from
+the RTL, and its spare cells are part of the base layout, so that a later
+change can be made with the metal and via masks alone.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1467,155 +1411,52 @@ the group is on its tie-low net ``spare_gNN_lo``, except the flop's
 is open. An unused spare is therefore no clock sink and no chain flop, and it
 draws no switching power.
 
-Spare base
-~~~~~~~~~~
+Spare stage
+~~~~~~~~~~~
 
-Each group has a target. Nine targets stand in a 3 x 3 grid at a pitch of 100
-um around each of three units where status and control changes fall, centred
-on the median place of the unit's named cells and kept 10 um inside the band
-between the window SRAM rows. A coarse grid of 8 columns by 2 rows covers the
-rest of the band, with its columns at the centres of eight equal slices of the
-die's width and its rows at a quarter and three quarters of the band's height.
-A coarse target within 250 um in x and 200 um in y of a unit's centre is left
-out. Both grades have 39 targets, so the base holds 39 groups (``g00`` to
-``g38``) and 663 cells.
+The route step places the spare groups after the clock trees and before
+global routing (``flow/spares.tcl``), so that the router wires their tie nets
+with every other net and fill comes after. Each group has a site. Nine sites
+stand in a 3 x 3 grid at a pitch of 100 um around the median place of each of
+three units where status and control changes fall, and 12 more over the rest
+of the band between the window rows. A site on a macro or keep-out moves to
+its nearest edge. Both grades have 40 groups, 680 cells.
 
-.. table:: Group targets
+.. table:: Group sites
 
-   ======================  ==============================================  ======================
-   Targets                 Centre                                          Groups
-   ======================  ==============================================  ======================
-   Pixel input             ``u_pixel_in`` cells without sample registers   ``g00`` to ``g08``
-   Register bank           ``u_regs`` and ``u_ahb`` cells                  ``g09`` to ``g17``
-   Packer and output FIFO  ``u_packer`` and ``u_out_fifo`` cells           ``g18`` to ``g26``
-   Band                    Coarse grid, left out near the three above      ``g27`` on
-   ======================  ==============================================  ======================
+   ======================  ==============================================
+   Sites                   Centre
+   ======================  ==============================================
+   Pixel input             ``u_pixel_in`` cells without sample registers
+   Register bank           ``u_regs`` and ``u_ahb`` cells
+   Packer and output FIFO  ``u_packer`` and ``u_out_fifo`` cells
+   Band                    Grid over the rest of the band
+   ======================  ==============================================
 
-The free space is the runs of abutting fill cells in each row of release 1.3's
-layout. A run is cut one site short of every cell on the ten worst setup
-paths, so that no spare or tie wire stands beside them. These are the cells of
-the worst path to each of the ten worst endpoints in ``func``, timed at the
-slow corner with release 1.3's hand-off parasitics and sign-off's 5% OCV.
-
-A group is packed into a window 32 um wide and five rows high around an
-anchor, the flop first. Each cell keeps a site of fill free on either side and
-takes the place nearest the anchor, where a site column crossed by a routed
-Metal2 wire costs 6 um more, because a pin under such a wire is shut in.
-Anchors are tried outward from the target in 4 um steps, up to 200 um away in
-x and in y, nearest first. Of the first 60 windows that hold all 17 cells, the
-one with the fewest crossed columns is taken, and a window with none ends the
-search. A target with no such window stops the stage.
-
-The fill under the new cells is removed, and two routes then run side by side
-on the placed layout, each with every other routed net held as special wiring
-so that the router cannot move it:
-
-- The trial route, on Metal1 to Metal4, takes the tie nets and one trial net
-  per group that joins all outputs of the group, so it must reach every pin of
-  the group. Its wiring is thrown away.
-- The tie route takes the tie nets alone, on Metal1 and Metal2. Its wiring is
-  kept and spliced into the placed layout.
-
-A group is refused where a violation of either route lies within 2 um of its
-cells or either route leaves one of its nets unrouted. The box of a refused
-group is closed to every group, not only to the one that stood there, and all
-groups are placed again, since a later group would otherwise take the same
-shut-in sites. The stage allows four rounds and fails if a group is still
-refused after the fourth.
-
-Fill is then placed in the sites that the groups left open, and nowhere else.
-The spares are marked ``dont_touch``, so that no later repair sizes or removes
-them. ``make spare-compare ECO=spare`` checks against release 1.3's layout
-that no cell moved and that the tie nets are the only new wiring. The sign-off
-configuration holds the ports, pins, pin order, outline, placement, clock
-tree, Metal5, TopVia1 and TopMetal1 of release 1.3's ECO layout, lists the
-spare flops under ``except`` because they are flops that join no tree, and
-holds every worst setup and hold slack, in each mode and at each corner, to at
-least zero and at most 5 ps below release 1.3's.
+A group is legalized alone, with two free sites on either side of each cell,
+while every other cell stands still, and takes the first of 17 anchors round
+its site where it spans at most 50 um. The cells are then fixed and held
+``dont_touch`` with their nets. Until detailed routing ends, the outputs of
+each group share one net, so that the router keeps a way open to each output,
+and ``flow/post_route.tcl`` takes those nets out again and fails if one stayed
+open. ``make check-spare-reach`` then routes a trial net per group on Metal1
+to Metal4 with every routed net held, and fails unless it reaches every
+output.
 
 The stage writes the map of the spares, one line per cell with its instance,
-master, place in um, orientation and group. The routed floorplan check reads
-it (``SPARE_MAP``) and keeps the utilization band on the function's cells,
-with the spares beside it at no more than 0.5 points. It also requires each
-group to hold the 17 cells above, every unused spare to be tied and every
-unused spare flop to be outside the chains, and every used spare flop to be in
-a chain.
+master, place in um, orientation and group, and the group outlines. The
+routed floorplan check reads the map (``SPARE_MAP``) and keeps the utilization
+band on the function's cells, with the spares beside it at no more than 0.5
+points. It also requires each group to hold the 17 cells above, every spare to
+be tied and every spare flop to be outside the chains. The map is part of the
+hand-off (``venc_spares.txt``).
 
-Metal-only ECO
-~~~~~~~~~~~~~~
+Tie cells
+~~~~~~~~~
 
-The change is written per grade as a mapping table, ``flow/metal/map_p50.txt``
-or ``map_p60.txt``, with one line per cell pin and the net that it joins. A
-pin leaves the net it was on. ``leaf:`` with a gated clock takes the leaf of
-that clock, among those with room under the tree's limit of eight sinks, whose
-driver stands nearest the cell. ``net-of:`` with a cell pin takes that pin's
-net, which is how a used spare flop takes its scan neighbour's scan-enable and
-scan-data nets. A ``chain`` line puts a used spare flop into a chain ahead of
-a named flop. The mapping script moves the pins on the spare base's DEF, fails
-when a clock leaf would drive more than eight sinks or a net would have two
-drivers, and writes the target DEF and the mapped netlist. ``make
-metal-equiv`` proves the mapped netlist equal to the synthesized patched RTL,
-and the layout steps wait for that proof, so no wire is drawn for a mapping
-that differs from the RTL. Compressed copies of both grades' mapped netlists
-in ``eco/`` let ``make ci`` repeat the proof without the layout.
-
-.. table:: ``INPUT_HELD`` on the spares
-
-   ===========================================  ==============================  ==============  ==============
-   Part                                         Spare cells                     1080p50         1080p60
-   ===========================================  ==============================  ==============  ==============
-   Refused beat at the west pixel port          inverter, NOR2                  ``g34``         ``g34``
-   Repeaters east to the pixel input            three buffers, three diodes     ``g34`` to      ``g34`` to
-                                                                                ``g36``, last   ``g36``, last
-                                                                                diode ``g03``   diode ``g06``
-   Event term                                   two NAND2, inverter, NOR2       ``g03``         ``g06``
-   Event flop, on the pixel input's clock       scan flop                       ``g03``,        ``g06``,
-                                                                                chain 3         chain 4
-   Pixel input's clock request                  three gates (see below)         ``g06``         ``g06``
-   Repeater to the register bank                buffer, diode                   ``g05``,        ``g05``,
-                                                                                ``g10``         ``g11``
-   Sticky bit's next state                      NAND2, AOI21, NOR2              ``g10``         ``g11``
-   Sticky flop, on the register bank's clock    scan flop                       ``g10``,        ``g09``,
-                                                                                chain 4         chain 6
-   Register bank's clock request                mux                             ``g11``         ``g11``
-   Read leg of ``hx_rdata[5]``                  three or four gates             ``g10``         ``g11``
-   ===========================================  ==============================  ==============  ==============
-
-The refused-beat term, ``pix_tvalid`` high with ``pix_tready`` low, is formed
-at the west pixel port where ``pix_tvalid`` arrives. Three spare buffers carry
-it east to the pixel input, and a spare diode stands at the far end of each
-hop. Beside the pixel input the event term also requires an open frame, no
-held first beat of a new frame and ``bist_hold`` low (see Output FIFO and
-status), and the event flop takes it on a leaf of the pixel input's gated
-clock. The pixel input's clock gate then also opens while the event term or
-the pending event is high. In the 1080p50 grade the term enters ahead of the
-last inverter that drives the gate's enable, so that the enable keeps its
-wiring, which climbs to Metal5 at both ends. In the 1080p60 grade the path
-into the enable has no slack for it, so the term enters at the gate's test
-enable, which the gate takes as one more enable term; with ``scan_en`` high
-the gate is open either way. One more buffer carries the pending event to the
-register bank. There the pending event sets the sticky bit and wins over a
-clear. A write of 1 to bit 5 of ``STATUS`` clears the bit, and so does the
-core reset. The sticky flop runs on a leaf of the register bank's gated
-clock, a mux at the driver of the bank's enable adds the pending event to the
-bank's request, and the read leg puts the sticky bit, selected by a ``STATUS``
-read, on an input of a cell in the cone of ``hx_rdata[5]``. Each grade uses
-27 spare cells, 25 gates and diodes and two flops.
-
-Each used spare flop joins its chain ahead of its neighbour. It takes the
-neighbour's scan-enable and scan-data nets, and the neighbour's scan data then
-comes from the spare. A chain takes a spare only while it holds the fewest
-flops, 1,066, so the chains stay within one flop of each other.
-
-The layout steps are those of the branch method (Metal-only changes by
-branches). The prune step removes from each net only the wiring that served
-the pins it lost. The branch route joins each net's new pins to its kept
-wiring on Metal1 to Metal4, or routes a new net whole, with every other net
-held as special wiring. The splice appends the branches to each net's kept
-wiring. The final views are written with no cell or fill change, and ``make
-metal-check`` and ``make metal-compare`` check the result against the spare
-base (Metal-only changes by branches, Checks). The sign-off configuration also
-holds the base layers (``base_layers``) of the spare base, lists the two used
-spare flops under ``except`` as new sinks of their clock trees, and holds
-every worst setup and hold slack, in each mode and at each corner, to at least
-zero and at most 5 ps below the spare base's.
+Each tie cell drives at most 16 pins (``TIE_GROUP_SIZE``). The tie nets are
+held from the placement's repair on, so that no repair step gives an SRAM pin
+a tie of its own, and they are regrouped by the loads' final places after
+detailed placement. The scan stages keep their ties in groups of 8. The
+placement check fails on a tie net with more pins than the group size or one
+that is not held.
