@@ -313,3 +313,50 @@ patched RTL. Release 1.3's own run ``+test=fifo_full`` does read ``STATUS``
 whole after it drains two power-virus frames, and the drain holds the input
 for 8 cycles inside the second frame, so the second testbench patch adds
 ``INPUT_HELD`` to the value that the run expects there.
+
+Release 2.0: area recovery in a smaller outline
+-----------------------------------------------
+
+The plan of release 2.0, a new layout of both grades from RTL that holds the
+late status bits, takes the area study's candidates and lowers the die, was
+reviewed against the requirements, the area study, the released RTL and
+specification, the release records and the sign-off command's notes on the
+lock and goals. The three findings below were taken into the plan.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   R1    The sketched FIFO stagger still stacks      Serious   The band gets two sides: the FIFOs side by  The placement trial of both grades at the
+         both FIFOs. With ``ct0`` at x 1,977.23 um             side at the east end of its south side,     planned height (run record Floorplan trial
+         and each FIFO 685.49 um wide, the moved               ``fifo_hi`` nearest the bitstream pins,     of release 2.0), the floorplan check with
+         FIFO overlaps the other by 168.85 um, so              and the three tables abutted along its      its stacked-FIFO negative (``make
+         that strip keeps a band of 758.88 um, or              north side, so a column holds at most one   check-floorplan-stacked-negative``, in
+         leaves 46 um between the keep-outs in the             FIFO and one table. The floorplan is        CI), and the routed floorplan check of
+         planned 706 um band                                   placed and routed at its planned height     both grades
+                                                               and its table, coder, packer and
+                                                               FIFO-to-port paths timed before the
+                                                               outline is fixed
+   R2    The ``INPUT_HELD`` term in the pixel        Serious   The event flop runs on an ungated ``clk``   ``make port-trace`` (every run of the
+         gate's enable has no slack in the 1080p60             leaf and takes the hold term in every       bench, at both periods), the bench's
+         grade: the path was -0.235 ns in the first            cycle, the pixel input's clock request      ``+test=fifo_full +then=input_held``,
+         7.407 ns run, and the term missed setup by            stays as in release 1.2, and every gate's   ``make gating-check`` with its
+         9 ps in release 1.4's 1080p60 ECO                     test enable is ``scan_en`` alone            ``pixel_hold_request`` negative, ``make
+                                                                                                           equiv-release14``, and the enable path in
+                                                                                                           the placement trial and sign-off's timing
+   R3    The locked bench stops the patch levels     Medium    The first landing takes the lock's copy,    CI on that landing, and release 1.4 of
+         before the plan lets them go: its bench               the merged RTL, the new levels'             both grades rebuilt by ``make release``
+         patches no longer apply, so the ECO,                  configurations, the release table with      key for key (run record Release 1.4
+         spare and metal-only levels cannot build              ``make release`` and the removal of the     rebuilt from its commit)
+         from main, while a main that keeps release            1.x levels from main together
+         1.2's bench fails the lock check
+   ====  ==========================================  ========  ==========================================  ==========================================
+
+The reading found these points sound: the die arithmetic (288 rows give a
+1,088.64 um core and a 1,111.32 um die, and one more row stays inside the
+goal), the savings of the five candidates, which together keep every port
+cycle with a longest window turnaround of 24 cycles, and the reasons for
+leaving out the other candidates. It left open whether sign-off in a work tree
+finds the locked copies, the synthesized depth of the new request logic, CI's
+time with the new levels and the routability of the two-sided band.
