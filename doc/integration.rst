@@ -5,6 +5,15 @@ The VENC channel is delivered as one hardened block, ``venc``, for the capture
 chip, which carries four copies stacked north to south. This page gives what
 you need to place, supply, time and test it at the chip level.
 
+Release 2.0 is the channel's second generation, levels ``venc2`` (1080p50)
+and ``venc2_p60`` (1080p60), a new layout of both grades from RTL that holds
+``FIFO_FULL`` and ``INPUT_HELD`` and is 52.92 um lower than release 1.4. Its
+views are in ``build/venc2/handoff`` and ``build/venc2_p60/handoff`` under
+the file names below. The section Release 2.0 gives what changes for you and
+its figures, each with the run that made it. The other figures of this page
+are those of releases 1.0 to 1.4, as marked, and each of those releases
+builds from its own commit (``make release``).
+
 Release 1.3 adds ``STATUS`` bit 4, ``FIFO_FULL`` (see DMA stalls), as an
 ECO on the frozen layouts of both grades, levels ``venc_eco`` and
 ``venc_p60_eco``. Its views are in ``build/eco/handoff`` and
@@ -131,6 +140,48 @@ sign-off's power check, and the worst segment of the block's own grid uses
 0.363 of its limit (a Metal5 strap). The worst tap uses 0.593 of its 3 x 3 TopVia2 array, and the
 block's own drop is at most 7.16 mV on ``VDD`` and 7.56 mV on ``VSS``,
 against 24 mV. The limits are those of the Supply section, at 105 C.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the width, the pins and their order, the ten taps' x and
+the TopMetal1 edge buses of release 1.4, and lowers the die from 1,164.24 um
+to 1,111.32 um, so four stacked channels give back 211.68 um of the chip's
+height. What your floorplan and routing must change:
+
+- The outline is 3,288.96 x 1,111.32 um. The north pins and the north taps
+  keep their x and stand at the new north edge, the taps' centres at y
+  1,094.98 um where release 1.4 had 1,147.90 um. The south pins and taps are
+  unchanged.
+- The west (pixel) and east (bitstream) pins keep their order, but they are
+  spread over the shorter edge, so their y changes. Take them from the
+  abstract.
+- Inside the block the band SRAMs moved (VENC channel specification,
+  Floorplan), which changes nothing at the abstract but the obstructions.
+- ``STATUS`` bits 4 and 5 behave as in release 1.4 (see DMA stalls and Status
+  of the pixel input). Every clock gate's test enable is ``scan_en`` alone in
+  both grades, so the 1080p60 exception of release 1.4 (see Scan) is gone.
+- The eight scan chains hold 1,008 flops in chain 0 and 1,007 in the others.
+- Forty groups of spare cells (680 cells) are part of the base layout of both
+  grades, and their map is handed off as in release 1.4 (see Spare cells).
+
+.. table:: Figures of release 2.0
+
+   ================================================  ============================  ============================
+   Figure                                            1080p50 (``venc2``)           1080p60 (``venc2_p60``)
+   ================================================  ============================  ============================
+   Setup slack, ``func`` and ``bist``, slow corner   +0.371 ns                     +0.426 ns
+   Hold slack, fast corner                           +0.093 ns                     +0.089 ns
+   ``shift`` setup slack, slow corner                +18.514 ns                    +19.055 ns
+   Register skew / insertion, slow corner            0.319 / 2.809 ns              0.289 / 2.504 ns
+   Register skew / insertion, fast corner            0.080 / 1.154 ns              0.097 / 1.037 ns
+   Cells placed, spares included                     56,671                        56,709
+   Standard-cell utilization, spares beside          56.1%, spares 0.49 points     56.2%, spares 0.49 points
+   ================================================  ============================  ============================
+
+The slacks are sign-off's with its own extraction (runs ``v2-p50-1`` and
+``v2-p60-1``), and skew and insertion are measured with the hand-off
+parasitics of the same layouts (``make clock-report``).
 
 Release 1.3
 -----------
@@ -461,6 +512,7 @@ Release 1.4 adds one ``clk`` flop to two more chains (see Release 1.4).
 The chain lengths change with every new layout. Take them from the chain list
 that the layout build writes (``scan_chains.txt``) and from ``make scan-sim``.
 
+Release 2.0 takes ``scan_en`` alone at every gate's test enable in both grades.
 In the 1080p60 grade's release 1.4, one clock gate's test enable carries a
 functional term. The pixel input's gate, ``u_cg_pixel.u_cell``
 (``sg13g2_slgcp_1``), has ``SCE`` = ``scan_en`` OR the ``INPUT_HELD`` event
@@ -567,8 +619,9 @@ chip which views it carries.
 Spare cells
 -----------
 
-From release 1.4 each grade carries 39 groups of spare cells in its base
-layers (VENC channel specification, Spare cells and metal-only changes). The
+From release 1.4 each grade carries groups of spare cells in its base
+layers, 39 in release 1.4 and 40 in release 2.0 (VENC channel specification,
+Late changes and spare cells). The
 spares serve the block's own metal-only releases, which are made in this
 repository with their own sign-off and reach you as new views with the same
 outline, pins and taps. They are not meant for a change at the chip level.

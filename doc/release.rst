@@ -1,6 +1,61 @@
 Release note
 ============
 
+Release 2.0
+-----------
+
+Release 2.0 is the channel's second generation: a new layout of both grades
+from RTL, levels ``venc2`` (1080p50) and ``venc2_p60`` (1080p60), in an outline
+52.92 um lower than release 1.4's. The function, throughput, fixed latencies,
+test, thirteen SRAMs, ports, clocks and modes are those of release 1.4, and
+the two late status bits are now ordinary RTL. RELEASE_COMMIT_SENTENCE
+
+What your chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block is 3,288.96 x 1,111.32 um (3,655,087 um2) where release 1.4 is
+  3,288.96 x 1,164.24 um, so the four stacked channels give back 211.68 um of
+  height. Close up the rows by that.
+- The north pins, the north taps and the TopMetal1 ``VDD`` bus move down with
+  the north edge. Their x and the pins' order are unchanged, and the taps'
+  centres stand at y 1,094.98 um. The south edge is unchanged.
+- The west (pixel) and east (bitstream) pins keep their order over the shorter
+  edges, at new y positions. Take them from the abstract.
+- Every clock gate's test enable is ``scan_en`` alone in both grades, so an
+  ATPG setup needs no exception for the pixel input's gate (release 1.4,
+  1080p60 grade). The chains hold 1,008 and 1,007 flops.
+- Take the new views of both grades. Both grades keep one outline, pin set
+  and tap set (``make handoff-check-grades``).
+
+Changes
+~~~~~~~
+
+- ``STATUS`` bits 4 (``FIFO_FULL``) and 5 (``INPUT_HELD``) are in the RTL.
+  The ``INPUT_HELD`` event flop samples the hold on the ungated clock, and the
+  pixel input's clock request is release 1.2's again. The merged RTL's port
+  trace equals release 1.4's patched RTL in every cycle of all twelve bench
+  runs at both periods (``make port-trace``), the equivalence checker proves
+  the two equal with the pixel gate taken as a wire (``make
+  equiv-release14``), and the 31 mutants of releases 1.3 and 1.4, with one
+  more, are killed by the bench (``make late-mutants``).
+- Area recovery in the RTL (VENC channel specification, Registers and
+  arithmetic of the units): one bank of activity records in the analyzer,
+  the rate controller's budget from the held product with the window sums
+  read through the analyzer's port, shared SRAM input flops and 13-bit
+  coefficients in the window, the quantizer's table address from its read
+  marks, and the DCT's shortest adder graphs. Together 35,141 um2 (4.4%) and
+  475 registers less at synthesis, every port cycle kept (run record Area
+  recovery in the RTL).
+- Area recovery in the flow: tie cells in groups of 16 with their nets held
+  from the placement's repair on, and spare groups placed by a stage of the
+  base flow (40 groups, 680 cells), so no spare-base level is needed for a
+  later metal-only change.
+- The band between the window rows holds the FIFOs side by side on its south
+  side and the three tables abutted on its north side, with 15 um pin-edge
+  keep-outs at the window SRAMs and 30 um at the band SRAMs.
+- Releases 1.0 to 1.4 build from their own commits with ``make release``,
+  which compares their keys with the table of releases.
+
 Release 1.4
 -----------
 

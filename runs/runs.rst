@@ -69,6 +69,8 @@ counts). Area is the standard-cell area.
    spares-cts          spare stage     --        --        --         --        --     --          ties-spares-flow.rst
    spares-final        final           --        --        --         1         0      1.011       ties-spares-flow.rst
    area-recovery       synthesis       --        --        --         --        --     0.759       area-recovery.rst
+   v2-p50-1            sign-off        +0.371    0         +0.093     13        0      0.969       venc2-layout.rst
+   v2-p60-1            sign-off        +0.426    0         +0.089     20        0      0.971       venc2-layout.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -142,3 +144,10 @@ global route, not sign-off's, and their overflow is in tracks after the first gl
 The runs of ``area-recovery`` simulated and synthesized copies of the merged
 RTL with the area candidates of release 2.0, and its area column gives the flat
 synthesis of the recovered RTL at 8.695 ns.
+
+Runs ``v2-p50-1`` and ``v2-p60-1`` are the first layouts of release 2.0 in the
+main build. ``v2-p50-1`` is ``make signoff`` with the kit's extra DRC rules,
+whose only failure was the missing record row, and ``v2-p60-1`` is sign-off's
+extra DRC rules in a run of their own with the timing and the record run
+beside it; the record rows come from a run of each grade with every check but
+the decks, the simulations, the equivalence and the crossings.

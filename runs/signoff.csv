@@ -17,6 +17,42 @@ venc,setup_slack_ns,0.273575
 venc,synth_cells,47028
 venc,timed_endpoints,49857
 venc,wire_length_um,3.48886e+06
+venc2,bench_cycles,37877
+venc2,bench_cycles_per_mb,256
+venc2,bench_virus_cycles_per_mb,259.06
+venc2,bench_virus_from_ns,146323
+venc2,bench_virus_to_ns,218413
+venc2,cell_area_um2,968529
+venc2,core_area_um2,3.36184e+06
+venc2,die_area_um2,3.65509e+06
+venc2,excepted_endpoints,704
+venc2,exceptions,15
+venc2,hold_slack_ns,0.092524
+venc2,max_delays_ns,8.695
+venc2,period_ns,8.695
+venc2,power_mw,158.02
+venc2,setup_slack_ns,0.370515
+venc2,synth_cells,45181
+venc2,timed_endpoints,47498
+venc2,wire_length_um,3.5604e+06
+venc2_p60,bench_cycles,38699
+venc2_p60,bench_cycles_per_mb,256
+venc2_p60,bench_virus_cycles_per_mb,259.06
+venc2_p60,bench_virus_from_ns,130696
+venc2_p60,bench_virus_to_ns,192108
+venc2_p60,cell_area_um2,970787
+venc2_p60,core_area_um2,3.36184e+06
+venc2_p60,die_area_um2,3.65509e+06
+venc2_p60,excepted_endpoints,712
+venc2_p60,exceptions,15
+venc2_p60,hold_slack_ns,0.088847
+venc2_p60,max_delays_ns,7.407
+venc2_p60,period_ns,7.407
+venc2_p60,power_mw,184.26
+venc2_p60,setup_slack_ns,0.425585
+venc2_p60,synth_cells,45953
+venc2_p60,timed_endpoints,47501
+venc2_p60,wire_length_um,3.55287e+06
 venc_eco,bench_cycles,37877
 venc_eco,bench_cycles_per_mb,256
 venc_eco,bench_virus_cycles_per_mb,259.06

@@ -1,0 +1,74 @@
+Release 2.0: first layout of both grades
+========================================
+
+Both grades of release 2.0 were built from the recovered RTL (the merged
+status bits and the five area candidates) with the floorplan of the trial
+(run record Floorplan trial of release 2.0), the tie groups of 16 and the
+spare stage (run record Tie groups and spare stage), each with ``make final``
+in the main build at ``NUM_CORES=8``, then ``make all`` and sign-off's timing
+(``signoff run ... --only timing``). Both grades met every timing target in
+the first layout, so no ECO stage was needed and none was run.
+
+Synthesis
+---------
+
+.. table:: Synthesized netlists (``make synth``)
+
+   ======  =======  =========  =====================  ==================================
+   Grade   Cells    Registers  Area, synthesis units  Synthesis estimate
+   ======  =======  =========  =====================  ==================================
+   p50     45,194   8,057      2,409,197              met at 8.695 ns, +0.22 ns
+   p60     45,966   8,057      2,415,366              -0.02 ns with the clock-tree estimate
+   ======  =======  =========  =====================  ==================================
+
+Layout
+------
+
+.. table:: Layout of each grade (runs ``v2-p50-1`` and ``v2-p60-1``)
+
+   =============================================  =========================  =========================
+   Figure                                         1080p50 (``venc2``)        1080p60 (``venc2_p60``)
+   =============================================  =========================  =========================
+   Die                                            3,288.96 x 1,111.32 um     3,288.96 x 1,111.32 um
+   Placed utilization (placed range 50 to 55%)    52.9%                      53.1%
+   Routed utilization without spares (55 to 57%)  56.1%, 960,182 um2         56.2%, 962,441 um2
+   Spares                                         40 groups, 680 cells,      40 groups, 680 cells,
+                                                  0.49 points                0.49 points
+   Cells, spares included                         56,671                     56,709
+   Global-route overflow                          13 gcell edges, 1 track    20 gcell edges, 1 track
+   Detailed-route violations                      0                          0
+   Setup WNS, ``func``, slow corner               +0.371 ns                  +0.426 ns
+   Hold WNS, fast corner                          +0.093 ns                  +0.089 ns
+   ``shift`` setup WNS, slow corner               +18.514 ns                 +19.055 ns
+   Skew / insertion, slow corner                  0.319 / 2.809 ns           0.289 / 2.504 ns
+   =============================================  =========================  =========================
+
+The slacks are sign-off's, on its own extraction. Skew and insertion come
+from ``make clock-report`` on the hand-off parasitics. The routed floorplan
+check passed on both layouts with the spare map, and so did the spare reach
+check (every output of the 40 groups reached on Metal1 to Metal4), the
+TopMetal2 check and the power sources' check.
+
+Compared with release 1.4, the 1080p60 grade gained 0.415 ns of setup slack
+(+0.011 ns in release 1.4), mostly from the recovered analyzer and rate
+controller, whose paths were among the worst, and from the shorter band. The
+1080p50 grade has +0.371 ns against +0.272 ns.
+
+The global route still ends with single-track overflow on 13 (p50) and 20
+(p60) gcell edges. Detailed routing ends with no violation, as in every
+release since 1.0.
+
+Sign-off
+--------
+
+``make signoff`` of the 1080p50 grade in the main build (run ``v2-p50-1``)
+passed every check that ran, and the kit's extra DRC rules ran in the same run.
+The 1080p60 grade's extra DRC rules ran in a run of their own
+(``--only drc``) beside it. The release runs from a clean checkout follow in
+run record Release runs, Release 2.0.
+
+Not run
+-------
+
+No ECO stage, since no violation was left. The layouts were built once each,
+on one placement seed.

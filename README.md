@@ -37,10 +37,28 @@ the release note (Release 1.4).
 
 ## Targets and results
 
-Release 2.0 is being laid out. Its targets are those of the requirements for
-each grade, with a die of at most 3,668,000 um2 (about 3,288.96 x 1,111 um)
-for both grades in one outline. This section gives its figures once a run has
-made them.
+Figures are from sign-off's own reports and the project's checks on the
+first layout of each grade (runs `v2-p50-1` and `v2-p60-1`, run record
+Release 2.0: first layout of both grades). Power and IR figures are
+estimates, since the kit's SRAM models lack some of the data.
+
+![Routed layout of release 2.0, 1080p50 grade, with its SRAMs named and the spare groups outlined](doc/venc2_routed.png)
+
+| Target | Limit | 1080p50, `venc2` | 1080p60, `venc2_p60` |
+|---|---|---|---|
+| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.371 ns (`func`, `bist`, 8.695 ns), +18.51 ns (`shift`) | +0.426 ns (`func`, `bist`, 7.407 ns), +19.06 ns (`shift`) |
+| Hold slack, every mode and corner | at least 0 | +0.093 ns (fast corner) | +0.089 ns (fast corner) |
+| Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.319 / 2.809 ns at most (slow) | 0.289 / 2.504 ns at most (slow) |
+| Static IR drop at 1.2 x power-virus power | 24 mV | 5.11 mV | 6.18 mV |
+| Power-virus power, steady window | | 158.02 mW | 184.26 mW |
+| Die, both grades in one outline | at most 3,668,000 um2 | 3,288.96 x 1,111.32 um (3,655,087 um2) | the same outline |
+| Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 56.1% / 0.49 points (40 groups) | 56.2% / 0.49 points (40 groups) |
+| Cells | at most 62,000 | 45,181 synthesized, 56,671 placed with the spares | 45,953 synthesized, 56,709 placed |
+| Standard-cell area | | 968,529 um2 (release 1.4: 1,021,117) | 970,787 um2 |
+| Sustained throughput | at most 256 cycles per macroblock | 256.0 (`+test=sustained`) | 256.0 at 135 MHz |
+| Power-virus throughput | at most 281 / 275.7 cycles per macroblock | 259.1 (`+test=virus`, window of 8,290 cycles) | 259.1 at 135 MHz |
+| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,007 and 1,008 flops | pass |
+| DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
 
 ## Open items
 
