@@ -8,7 +8,7 @@ Release 2.0 is the channel's second generation: a new layout of both grades
 from RTL, levels ``venc2`` (1080p50) and ``venc2_p60`` (1080p60), in an outline
 52.92 um lower than release 1.4's. The function, throughput, fixed latencies,
 test, thirteen SRAMs, ports, clocks and modes are those of release 1.4, and
-the two late status bits are now ordinary RTL. RELEASE_COMMIT_SENTENCE
+the two late status bits are now ordinary RTL.
 
 What your chip must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
