@@ -59,6 +59,7 @@ counts). Area is the standard-cell area.
    release-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release.rst
    release-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release.rst
    area-study          study           --        --        --         --        --     1.021       area-study.rst
+   rebuild-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release-rebuild.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -118,3 +119,8 @@ The runs of ``area-study`` read the layouts of the release build of release 1.4 
 rebuilt release 1.2's layout with one flow change each, and synthesized, simulated and placed
 patched scratch copies of the sources and netlists. They changed no build input, and the area
 column gives the metal-only layout that they read.
+
+Run ``rebuild-1.4`` rebuilt release 1.4's 1080p50 grade from its commit
+``a15a7f0`` with ``make release`` in a work tree with its own build folder,
+and every key that the release record gives came out equal; its row gives
+the metal-only layout's figures.
