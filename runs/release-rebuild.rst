@@ -87,6 +87,56 @@ the ten unrecorded ones included, was equal in both builds. Its GDS files
 were written half an hour before this run's, so the GDS key was seen to leave
 the dates out and to keep every other byte.
 
+Release 1.4, 1080p60 grade
+--------------------------
+
+Run ``rebuild-1.4-p60`` is ``nohup nice -n 5 make release RELEASE=1.4
+GRADE=p60``, started when ``rebuild-1.4`` ended, from the same commit, in a
+work tree and build folder of its own. The work tree's sign-off ran
+``make signoff GRADE=p60 SIGNOFF_ARGS=--release``, which built and signed off
+the grade's four levels. It took 69 minutes 30 seconds, against the release
+run's 66 minutes 52 seconds, and ``make release`` ended with status 0.
+
+.. code-block:: text
+
+   Sign-off ended 2026-12-26 16:00:03 with status 0 after 4159 s
+   SIGNOFF PASS venc_p60: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS venc_p60_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS venc_p60_spare: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS venc_p60_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   METAL COMPARISON PASS: 49 changed nets kept their wiring but for the branches of lost pins and gained branches on Metal1 to Metal4 only; no cell, fill, grid, pin or other net changed
+   METAL CHECK PASS: no new wiring fault, no rule or antenna violation (2 faults of the spare base kept)
+   RELEASE KEYS PASS release 1.4 p60: 6 equal, 0 differ, 0 missing, 0 unread, 10 not recorded in the table
+
+.. table:: Keys of release 1.4, 1080p60 grade (run ``rebuild-1.4-p60``)
+
+   ==================  ==========  ============================================  ============================================
+   Level               Result      Release record                                Rebuilt
+   ==================  ==========  ============================================  ============================================
+   ``venc_p60``        synthesis   ``a8b78b6d72abef7e81913cd3ff9796c4da327364``  equal
+   ``venc_p60``        DEF         ``6fed52c3d769bbabb6a52615037ae213``          equal
+   ``venc_p60``        netlist     ``a7c7c47c3cef92f359b3307fb885b13e``          equal
+   ``venc_p60``        GDS         not recorded                                  ``1cc1533c092e908fbf4cfd592d5852e5``
+   ``venc_p60_eco``    synthesis   not recorded                                  ``500d9158a004414a6fc1b1cc29736b231bf9a8c8``
+   ``venc_p60_eco``    DEF         ``1b62c5efd673c5fadd7bd3c52a8d93da``          equal
+   ``venc_p60_eco``    netlist     not recorded                                  ``9d3959b16d7b6a3089f43c09dd8f8f24``
+   ``venc_p60_eco``    GDS         not recorded                                  ``2fe27a577f98b6085b4d7ac65ec7267b``
+   ``venc_p60_spare``  synthesis   the ECO's netlist                             ``500d9158a004414a6fc1b1cc29736b231bf9a8c8``
+   ``venc_p60_spare``  DEF         ``8ccd9a14a794d4f0c926853e468a3a14``          equal
+   ``venc_p60_spare``  netlist     not recorded                                  ``1ba8cb22c204ab420df2fa54e6fc47cf``
+   ``venc_p60_spare``  GDS         not recorded                                  ``f38001433f764b35b78ac1093132fe35``
+   ``venc_p60_metal``  synthesis   not recorded                                  ``1d035c4a62cbc8d8611c731fc600735ff36d8da3``
+   ``venc_p60_metal``  DEF         ``5684b7383e4638991fd906dfd4244172``          equal
+   ``venc_p60_metal``  netlist     not recorded                                  ``ec51a468b1890407b50e3c6051d77de8``
+   ``venc_p60_metal``  GDS         not recorded                                  ``6ffbf50718f7410305b436053c65162e``
+   ==================  ==========  ============================================  ============================================
+
+The synthesized and final netlist of ``venc_p60`` take their keys from
+release 1.3's record, and both came out equal. The metal-only layout's
+figures equal the release run's: setup slack +0.011 ns at 7.407 ns, hold
+slack +0.089 ns, cell area 1,027,475 um2 and no DRC marker of the main rules.
+The GDS keys of this grade come from this one build only.
+
 The lock
 --------
 
@@ -134,13 +184,15 @@ Not checked
 -----------
 
 - The GDS files, the patched RTL's synthesized netlists and the later levels'
-  final netlists have no key from a release record. The rebuild gives their
+  final netlists have no key from a release record. The rebuilds give their
   keys, but nothing shows that they equal the released files; the record
   compared those GDS files with ``strmcmp`` only.
-- The 1080p60 grade's synthesized and final netlist of ``venc_p60`` in
-  release 1.4 take their keys from release 1.3's record, since release 1.4's
-  names only the DEF for that grade. No synthesis or layout input changed
-  between the two commits.
+- The synthesized and final netlist of ``venc_p60`` in release 1.4 take
+  their keys from release 1.3's record, since release 1.4's names only the
+  DEF for that grade. No synthesis or layout input changed between the two
+  commits, and the rebuild gave both keys.
+- The build folders were removed after the runs to free the disk, and the
+  logs and sign-off reports kept outside the repository.
 - Only release 1.4 was rebuilt. Releases 1.0 to 1.3 are in the table and
   their commits are checked, but ``make release`` was not run for them.
 - The tools are those installed today. A key that differs with the same

@@ -60,6 +60,7 @@ counts). Area is the standard-cell area.
    release-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release.rst
    area-study          study           --        --        --         --        --     1.021       area-study.rst
    rebuild-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release-rebuild.rst
+   rebuild-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release-rebuild.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -120,7 +121,8 @@ rebuilt release 1.2's layout with one flow change each, and synthesized, simulat
 patched scratch copies of the sources and netlists. They changed no build input, and the area
 column gives the metal-only layout that they read.
 
-Run ``rebuild-1.4`` rebuilt release 1.4's 1080p50 grade from its commit
-``a15a7f0`` with ``make release`` in a work tree with its own build folder,
-and every key that the release record gives came out equal; its row gives
-the metal-only layout's figures.
+Runs ``rebuild-1.4`` and ``rebuild-1.4-p60`` rebuilt release 1.4's two
+grades from its commit ``a15a7f0`` with ``make release``, one after the
+other, each in a work tree with its own build folder, and every key that the
+release records give came out equal; their rows give the metal-only layouts'
+figures.
