@@ -20,9 +20,11 @@ one layout never have the same file sum, and the release records compared
 GDS files with ``strmcmp`` only. The table's GDS key is therefore the MD5 of
 the stream with the twelve date words of every BGNLIB and BGNSTR record set
 to zero. No release record gives such a key, nor the key of a patched RTL's
-synthesis or of a later level's final netlist, so 32 of the table's 64 rows
-have an empty key, each with its reason, and ``make release`` prints the
-built file's key there without comparing it.
+synthesis or of a later level's final netlist. Of the table's 64 rows, 32
+carry a key from a release record, 20 of release 1.4 carry a key from the
+rebuilds below, and 12 of releases 1.0 to 1.3 are empty, each with its
+reason. Where a key is empty, ``make release`` prints the built file's key
+without comparing it.
 
 Release 1.4, 1080p50 grade
 --------------------------
@@ -184,9 +186,10 @@ Not checked
 -----------
 
 - The GDS files, the patched RTL's synthesized netlists and the later levels'
-  final netlists have no key from a release record. The rebuilds give their
-  keys, but nothing shows that they equal the released files; the record
-  compared those GDS files with ``strmcmp`` only.
+  final netlists have no key from a release record. The table takes release
+  1.4's from these rebuilds, so a later rebuild is compared with this one,
+  but nothing shows that they equal the released files; the record compared
+  those GDS files with ``strmcmp`` only. Releases 1.0 to 1.3 have no GDS key.
 - The synthesized and final netlist of ``venc_p60`` in release 1.4 take
   their keys from release 1.3's record, since release 1.4's names only the
   DEF for that grade. No synthesis or layout input changed between the two
