@@ -30,8 +30,8 @@ Release 1.4, 1080p50 grade
 --------------------------
 
 Run ``rebuild-1.4`` is ``nohup nice -n 5 make release RELEASE=1.4
-GRADE=p50`` from commit ``c52b5b9``, in a clone whose build folder held
-nothing of release 1.4. The work tree's sign-off built the four levels
+GRADE=p50`` from commit ``c52b5b9``. The target first removed the work tree
+and build folder of the stopped first attempt (below). The work tree's sign-off built the four levels
 (release 1.2's layout, release 1.3's ECO, the spare base and the metal-only
 ECO) from synthesis to GDS, signed off each with the release bars and ran
 the project's checks on each. It took 84 minutes 16 seconds, against the
