@@ -71,6 +71,8 @@ counts). Area is the standard-cell area.
    area-recovery       synthesis       --        --        --         --        --     0.759       area-recovery.rst
    v2-p50-1            sign-off        +0.371    0         +0.093     13        0      0.969       venc2-layout.rst
    v2-p60-1            sign-off        +0.426    0         +0.089     20        0      0.971       venc2-layout.rst
+   rebuild-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release-rebuild.rst
+   rebuild-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release-rebuild.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -151,3 +153,9 @@ whose only failure was the missing record row, and ``v2-p60-1`` is sign-off's
 extra DRC rules in a run of their own with the timing and the record run
 beside it; the record rows come from a run of each grade with every check but
 the decks, the simulations, the equivalence and the crossings.
+
+Runs ``rebuild-1.4`` and ``rebuild-1.4-p60`` rebuilt release 1.4's two
+grades from its commit ``a15a7f0`` with ``make release``, one after the
+other, each in a work tree with its own build folder, and every key that the
+release records give came out equal; their rows give the metal-only layouts'
+figures.

@@ -60,9 +60,39 @@ estimates, since the kit's SRAM models lack some of the data.
 | Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,007 and 1,008 flops | pass |
 | DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
 
+## Releases
+
+| Release | Commit | Levels | Content |
+|---|---|---|---|
+| 2.0 | see the release note | `venc2`, `venc2_p60` | Second generation in a smaller outline, status bits 4 and 5 in the RTL |
+| 1.4 | `a15a7f0` | `venc_metal`, `venc_p60_metal` (on `venc_spare`, `venc_p60_spare`) | `STATUS` bit 5, `INPUT_HELD`, as a metal-only change on spare cells |
+| 1.3 | `079777d` | `venc_eco`, `venc_p60_eco` | `STATUS` bit 4, `FIFO_FULL`, as an ECO |
+| 1.2 | `8326e4b` | `venc`, `venc_p60` | The 1080p60 grade |
+| 1.1 | `8d79eb7` | `venc` | Closure of release 1.0's open items |
+| 1.0 | `c892a01` | `venc` | First release |
+
+`make release RELEASE=1.4 GRADE=p60` rebuilds a release from its commit and
+compares the keys of its results with `runs/releases.tsv`. Release 1.4 of both
+grades was rebuilt that way, key for key (run record Release runs, Release 1.4
+rebuilt from its commit).
+
 ## Open items
 
-- Release 2.0 is not laid out or signed off yet.
+- The global route of both grades ends with single-track overflow on 13
+  (1080p50) and 20 (1080p60) gcell edges, at band macro corners and in the
+  band. Detailed routing ends with no violation.
+- The equivalence of the merged RTL with release 1.4's takes the pixel
+  input's clock gate as a wire in both, since the checker could not decide
+  with the gate as a cell. The gate's enable, release 1.2's request against
+  release 1.4's, is covered by the port trace and the clock-gating check, not
+  by a proof. The recovered RTL is compared with the merged RTL by the port
+  trace of every bench run and the unit proofs (DCT and quantizer), and a
+  whole-channel proof gave no answer within its budget.
+- Sign-off's mutant draw leaves three survivors in the rate controller, two of
+  them since release 1.0 and one in the area recovery's new logic (bit 1 of
+  the step count of `n x ACT`), which the two-state simulation of sign-off
+  cannot tell apart. The bench is locked, so they are listed (run record Area
+  recovery in the RTL, Mutants).
 
 ## Using it
 
