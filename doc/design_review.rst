@@ -347,8 +347,8 @@ lock and goals. The three findings below were taken into the plan.
                                                                                                            the placement trial and sign-off's timing
    R3    The locked bench stops the patch levels     Medium    The first landing takes the lock's copy,    CI on that landing, and release 1.4 of
          before the plan lets them go: its bench               the merged RTL, the new levels'             both grades rebuilt by ``make release``
-         patches no longer apply, so the ECO,                  configurations, the release table with      key for key (run record Release 1.4
-         spare and metal-only levels cannot build              ``make release`` and the removal of the     rebuilt from its commit)
+         patches no longer apply, so the ECO,                  configurations, the release table with      key for key (run record Releases
+         spare and metal-only levels cannot build              ``make release`` and the removal of the     rebuilt from their commits)
          from main, while a main that keeps release            1.x levels from main together
          1.2's bench fails the lock check
    ====  ==========================================  ========  ==========================================  ==========================================

@@ -73,8 +73,8 @@ estimates, since the kit's SRAM models lack some of the data.
 
 `make release RELEASE=1.4 GRADE=p60` rebuilds a release from its commit and
 compares the keys of its results with `runs/releases.tsv`. Release 1.4 of both
-grades was rebuilt that way, key for key (run record Release runs, Release 1.4
-rebuilt from its commit).
+grades was rebuilt that way, key for key (run record Releases rebuilt from their
+commits).
 
 ## Open items
 
