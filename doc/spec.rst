@@ -1045,6 +1045,14 @@ keep the wider keep-out.
    Standard-cell area at 56%                                  0.96 mm2
    =========================================================  ===========================
 
+The outline is fixed at release 2.0's RTL freeze. The 1080p50 layout places
+968,529 um2 of standard cells with the spares, 52,588 um2 less than release
+1.4's, and 56.1% of the placeable area without them. The 1080p60 layout places
+970,787 um2 (56.2% without the spares), so one outline holds both. The cells by kind and by unit, against
+release 1.4's, are in the generated area tables (Standard-cell area of level
+venc2) and in the run record Release 2.0: first layout of both grades (Area
+against release 1.4).
+
 The die is 53 um lower than release 1.4's (3,288.96 x 1,164.24 um), which the
 area recovery of the RTL and the flow and the two-sided band give back. The
 width, the window rows, the channels, the pins' order and the x of the north

@@ -1,6 +1,47 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Run ``release-2.0`` is ``make signoff SIGNOFF_ARGS=--release`` and, after it,
+``make signoff GRADE=p60 SIGNOFF_ARGS=--release`` (``release-2.0-p60``), from
+one clean clone of commit ``6b0679a``, with the build folder a link to an
+empty folder and an empty ``HOME``. Each built its grade from synthesis to GDS,
+signed it off with the release bars and ran the project's checks. The 1080p50
+grade took 946 s and the 1080p60 grade 888 s, and ``make`` ended with status 0
+for both.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 153 s
+   PASS  lvs          12 of 12 items passed, 722 s
+   PASS  drc          3 of 3 items passed, 732 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS venc2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 6.13 mV at 1.2x power (limit 24 mV) at FILLER_101_0 (10.1, 423.4)
+   PASS  VSS: worst drop 6.07 mV at 1.2x power (limit 24 mV) at FILLER_203_0 (10.1, 812.7)
+   SIGNOFF PASS venc2_p60: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 7.03 mV at 1.2x power (limit 24 mV) at FILLER_48_776 (382.6, 226.8)
+   PASS  VSS: worst drop 7.41 mV at 1.2x power (limit 24 mV) at FILLER_223_0 (10.1, 888.3)
+
+Every project check of ``make signoff`` passed on both levels: the clock
+report, the IR maps per rail, the grid's current density, the placed and
+routed floorplan checks with the spare map, the spare reach check, the
+TopMetal2 check, the power sources, the scan shift simulation through all
+eight chains and the four-state simulation of the final netlist.
+
+The final DEF and GDS of each grade equal those of runs ``v2-p50-1`` and
+``v2-p60-1`` (DEF MD5 ``ab70e1a0`` and ``173482dc``, GDS keys with the dates
+zeroed ``7c857b1b`` and ``85fc9965``), so the kit's extra DRC rules, which a
+release run leaves out, ran on the same layouts: in ``v2-p50-1``, whose
+``make signoff`` ran without the release bars (5,158 s for the decks), and in
+a run of sign-off's decks alone for the 1080p60 grade (``--only drc``, 4,869
+s). Both ended with 0 markers. The keys of both grades are in the release
+table.
+
+POST_RESULTS
+
 Release 1.4
 -----------
 

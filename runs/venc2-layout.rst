@@ -67,6 +67,68 @@ The 1080p60 grade's extra DRC rules ran in a run of their own
 (``--only drc``) beside it. The release runs from a clean checkout follow in
 run record Release runs, Release 2.0.
 
+Area against release 1.4
+------------------------
+
+The tables compare the generated area tables of both layouts (``make
+area-breakdown``): release 1.4's 1080p50 metal-only layout (Standard-cell area
+of level venc_metal) and release 2.0's 1080p50 layout from its release run
+(Standard-cell area of level venc2). Figures are standard-cell area in um2.
+
+.. table:: Standard-cell area by kind, 1080p50
+
+   =========================================  ============  ============  ==========
+   Kind                                        Release 1.4   Release 2.0      Change
+   =========================================  ============  ============  ==========
+   Scan flops                                      541,689       511,652     -30,037
+   Logic at its synthesized size                   342,094       332,084     -10,010
+   Tie cells                                        15,459         4,122     -11,337
+   Clock-tree buffers and inverters                 28,767        28,628        -139
+   Hold buffers                                      4,099         6,109      +2,010
+   Other repair buffers                             55,862        54,655      -1,207
+   Logic rebuilt by repair                           6,989         5,227      -1,762
+   Resizing of synthesized cells                     1,147           816        -331
+   Spare cells                                       8,138         8,346        +208
+   Antenna diodes                                   16,400        16,417         +17
+   Clock gates, lockup latch, scan-out gates           473           472          -1
+   Total                                         1,021,117       968,529     -52,588
+   =========================================  ============  ============  ==========
+
+.. table:: Standard-cell area by unit, 1080p50
+
+   ==================================  ============  ============  ==========
+   Unit                                 Release 1.4   Release 2.0      Change
+   ==================================  ============  ============  ==========
+   Pixel input                               13,345        13,251         -94
+   DCT                                      306,837       303,041      -3,796
+   Analyzer                                 107,060        81,167     -25,893
+   Coefficient window                       115,967       104,553     -11,414
+   Rate controller                           76,542        68,009      -8,533
+   Quantizer                                 82,359        82,494        +135
+   Run-level coder                           47,007        46,583        -424
+   Variable-length coder                    106,454       108,011      +1,557
+   Packer                                    34,900        34,466        -434
+   Output FIFO                               59,734        57,317      -2,417
+   Register bank                             15,604        15,384        -220
+   AHB slave                                 12,572        11,864        -708
+   Memory BIST                               30,627        30,415        -212
+   Clock roots, resets, synchronizers         1,918         2,415        +497
+   Scan chains                                1,499           933        -566
+   Shared by several units                      553           279        -274
+   Spare groups                               8,138         8,346        +208
+   Total                                  1,021,117       968,529     -52,588
+   ==================================  ============  ============  ==========
+
+The cells shrink by 52,588 um2 (5.2%): the scan flops of the 475 registers
+that the RTL dropped (30,037 um2, most of it in the analyzer's records, the
+window and the rate controller), the logic of the same units, and the tie
+cells in groups of 16 (11,337 um2). Hold buffers grow by 2,010 um2 (699
+cells against 502). In release 2.0, 416 of them delay scan shift and 75 the
+table SRAMs' data inputs; the cause of the growth was not traced. The die
+falls from 3,288.96 x 1,164.24 um (3,829,139 um2) to 3,288.96 x 1,111.32 um
+(3,655,087 um2), 174,052 um2 or 4.5% less, at 56.1% utilization on the
+function's cells.
+
 Not run
 -------
 
