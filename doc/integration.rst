@@ -181,7 +181,37 @@ height. What your floorplan and routing must change:
 
 The slacks are sign-off's with its own extraction (runs ``v2-p50-1`` and
 ``v2-p60-1``), and skew and insertion are measured with the hand-off
-parasitics of the same layouts (``make clock-report``).
+parasitics of the same layouts (``make clock-report``). The release runs of
+both grades (*release-2.0*, run record Release runs, Release 2.0) built the
+same layouts byte for byte, so these figures hold for them.
+
+.. table:: Interface slack of release 2.0 (*release-2.0*, ``make handoff-interface-slack``)
+
+   ========================  ==========  =====================  =====================
+   Interface                 Budget      1080p50 setup / hold   1080p60 setup / hold
+   ========================  ==========  =====================  =====================
+   Pixel input               3.5 ns      +1.262 / +0.112 ns     +0.858 / +0.082 ns
+   Bitstream output          4.3 ns      +1.260 / +0.105 ns     +0.527 / +0.099 ns
+   AHB-Lite                  6.0 ns      +4.741 / +0.119 ns     +4.844 / +0.115 ns
+   Scan, in ``shift``        16 ns       +20.219 / +0.048 ns    +20.067 / +0.070 ns
+   BIST results, ``func``    4.35 / 3.0  +2.372 / +0.235 ns     +2.534 / +0.283 ns
+   ========================  ==========  =====================  =====================
+
+.. table:: Power of one channel of release 2.0 in mW (*release-2.0*, ``make power-table``, estimates)
+
+   ====================  =======  =======  ==========  =======  ==========
+   Workload              Corner   1080p50  4 channels  1080p60  4 channels
+   ====================  =======  =======  ==========  =======  ==========
+   Power virus           typical  158.03   632.1       184.28   737.1
+   Power virus           slow     128.02   512.1       149.26   597.0
+   Sustained, full rate  typical  78.64    314.6       91.35    365.4
+   Idle, clocks running  typical  3.02     12.1        3.18     12.7
+   ====================  =======  =======  ==========  =======  ==========
+
+The static drop at 1.2 times the power-virus power is at most 6.13 mV on
+``VDD`` and 6.07 mV on ``VSS`` in the 1080p50 grade and 7.03 and 7.41 mV in
+the 1080p60 grade (``make ir-maps``, limit 24 mV), and ``make em-check``
+passed on both.
 
 Release 1.3
 -----------

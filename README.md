@@ -50,7 +50,7 @@ estimates, since the kit's SRAM models lack some of the data.
 | Hold slack, every mode and corner | at least 0 | +0.093 ns (fast corner) | +0.089 ns (fast corner) |
 | Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.319 / 2.809 ns at most (slow) | 0.289 / 2.504 ns at most (slow) |
 | Static IR drop at 1.2 x power-virus power | 24 mV | 5.11 mV | 6.18 mV |
-| Power-virus power, steady window | | 158.02 mW | 184.26 mW |
+| Power-virus power, steady window, typical corner | | 158.03 mW (estimate, `make power-table`) | 184.28 mW (estimate) |
 | Die, both grades in one outline | at most 3,668,000 um2 | 3,288.96 x 1,111.32 um (3,655,087 um2) | the same outline |
 | Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 56.1% / 0.49 points (40 groups) | 56.2% / 0.49 points (40 groups) |
 | Cells | at most 62,000 | 45,181 synthesized, 56,671 placed with the spares | 45,953 synthesized, 56,709 placed |
