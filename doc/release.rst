@@ -8,7 +8,11 @@ Release 2.0 is the channel's second generation: a new layout of both grades
 from RTL, levels ``venc2`` (1080p50) and ``venc2_p60`` (1080p60), in an outline
 52.92 um lower than release 1.4's. The function, throughput, fixed latencies,
 test, thirteen SRAMs, ports, clocks and modes are those of release 1.4, and
-the two late status bits are now ordinary RTL.
+the two late status bits are now ordinary RTL. Release 2.0 is commit
+``6b0679a``. ``make signoff SIGNOFF_ARGS=--release`` and ``make signoff
+GRADE=p60 SIGNOFF_ARGS=--release`` from one clean checkout of that commit gave
+SIGNOFF PASS for ``venc2`` and ``venc2_p60`` (run record Release runs,
+Release 2.0), and the kit's extra DRC rules passed on both layouts.
 
 What your chip must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -55,6 +59,40 @@ Changes
   keep-outs at the window SRAMs and 30 um at the band SRAMs.
 - Releases 1.0 to 1.4 build from their own commits with ``make release``,
   which compares their keys with the table of releases.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+.. table::
+
+   ================================================  =====================  =====================
+   Figure                                            1080p50 (``venc2``)    1080p60 (``venc2_p60``)
+   ================================================  =====================  =====================
+   Setup / hold slack, worst                         +0.371 / +0.093 ns     +0.426 / +0.089 ns
+   Register skew / insertion, slow corner            0.319 / 2.809 ns       0.289 / 2.504 ns
+   Static drop at 1.2 x power-virus power            6.13 mV                7.41 mV
+   Power, virus / sustained / idle, typical          158.03 / 78.64 /       184.28 / 91.35 /
+                                                     3.02 mW (estimates)    3.18 mW (estimates)
+   Standard cells, spares included                   56,671, 968,529 um2    56,709, 970,787 um2
+   Utilization without spares / spares               56.1% / 0.49 points    56.2% / 0.49 points
+   Die                                               3,288.96 x 1,111.32    the same outline
+                                                     um, 3,655,087 um2
+   DRC main and extra rules, LVS, strict antenna     0 / 0 / 0 / 0          0 / 0 / 0 / 0
+   ================================================  =====================  =====================
+
+Limits
+~~~~~~
+
+- The limits of release 1.x hold for both grades, with the die at most
+  3,668,000 um2.
+- A release run leaves out the kit's extra DRC rules on a block of over
+  10,000 cells. They passed on layouts equal to the release runs', in runs of
+  their own (run record Release runs, Release 2.0).
+- The equivalence of the merged RTL with release 1.4's takes the pixel
+  input's clock gate as a wire. The recovered RTL rests on the port trace of
+  every bench run and the unit proofs, not on a whole-channel proof.
+- Three mutants of sign-off's draw survive in the rate controller, one of them
+  in the area recovery's new logic (run record Area recovery in the RTL).
 
 Release 1.4
 -----------
