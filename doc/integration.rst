@@ -291,7 +291,9 @@ run record Hand-off views, Read-back).
                                                                     leakage
    Parasitics     ``venc_slow.spef``, ``_typical``, ``_fast``       Sign-off's three RC corners
    Constraints    ``venc_func.sdc``, ``_shift``, ``_bist``          Every budget resolved to a number
-   IR drop maps   ``runs/ir/`` (in the repository)                  One for each rail
+   IR drop maps   ``runs/ir/`` (in the repository)                  One for each rail; release 2.0's in
+                                                                    ``runs/ir/venc2`` and ``venc2_p60``, copied
+                                                                    from its release runs (``make ir-maps``)
    Spare map      ``venc_spares.txt``                               From release 1.4, for information (Spare
                                                                     cells)
    =============  ================================================  ================================================
