@@ -40,7 +40,40 @@ a run of sign-off's decks alone for the 1080p60 grade (``--only drc``, 4,869
 s). Both ended with 0 markers. The keys of both grades are in the release
 table.
 
-POST_RESULTS
+Checks after sign-off, on the same build, each ending with status 0 for both
+grades:
+
+.. table::
+
+   ===================================  ======================================================  =========
+   Target                               Result, 1080p50 / 1080p60                               Seconds
+   ===================================  ======================================================  =========
+   ``make handoff``                     Every view of the hand-off folder, the spare map        55 / 83
+                                        included
+   ``make handoff-check``               GDS, LEF, netlist, SPEF of three corners, SDC of three  40 / 50
+                                        modes and every timing view read back: all passed
+   ``make handoff-check-negative``      Seven bad views refused, a pessimistic one accepted     17 / 19
+   ``make em-check-negative``           Both bad current files refused                          22 / 24
+   ``make handoff-interface-slack``     Pixel input +1.262 / +0.858 ns setup, bitstream         2 / 4
+                                        +1.260 / +0.527 ns, AHB +4.741 / +4.844 ns
+   ``make power-table``                 Power virus 158.03 / 184.28 mW typical, estimates       284 / 339
+   ``make power-table-negative``        Four faults refused                                     24 / 25
+   ``make antenna-strict``              31 rules, 0 markers                                     864 / 991
+   ``make area-breakdown``              Parts add up to sign-off's cell area exactly,           27 / 23
+                                        968,528.534 / 970,787.462 um2
+   ``make check-spare-negative``        Three bad spare layouts refused                         7 / 7
+   ``make check-spare-reach-negative``  The covered group refused (FLW-0991)                    64 / 45
+   ``make clock-report-negative``       A skew over 0.05 ns and SRAM clocks outside a           2 / 2
+                                        narrow window refused
+   ``make ir-maps-negative``            The 30 mV drop refused                                  9 / 10
+   ``make check-top-metal-negative``    The TopMetal2 shape refused                             7 / 6
+   ``make handoff-check-grades``        ABSTRACTS MATCH: 3,288.96 x 1,111.32 um, 215 pins
+                                        and 10 taps alike; its negative refused a moved tap
+   ===================================  ======================================================  =========
+
+The area tables that ``make area-breakdown`` wrote in this build are kept as
+``runs/area/venc2.rst`` and ``runs/area/venc2_p60.rst``, and the IR maps of
+both grades in ``runs/ir/venc2`` and ``runs/ir/venc2_p60``.
 
 Release 1.4
 -----------

@@ -73,6 +73,8 @@ counts). Area is the standard-cell area.
    v2-p60-1            sign-off        +0.426    0         +0.089     20        0      0.971       venc2-layout.rst
    rebuild-1.4         sign-off        +0.272    0         +0.076     --        0      1.021       release-rebuild.rst
    rebuild-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release-rebuild.rst
+   release-2.0         sign-off        +0.371    0         +0.093     13        0      0.969       release.rst
+   release-2.0-p60     sign-off        +0.426    0         +0.089     20        0      0.971       release.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;

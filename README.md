@@ -37,10 +37,20 @@ the release note (Release 1.4).
 
 ## Targets and results
 
+This is release 2.0, from commit `6b0679a`. `make signoff
+SIGNOFF_ARGS=--release` and then `make signoff GRADE=p60
+SIGNOFF_ARGS=--release`, from one clean checkout of that commit, gave
+**SIGNOFF PASS** for `venc2` and `venc2_p60` (946 and 888 s, run record
+Release runs, Release 2.0), and the kit's extra DRC rules, which a release run
+leaves out, passed on the same layouts in runs of their own. The release note
+(Release 2.0, in `doc/`) gives what a chip must change.
+
 Figures are from sign-off's own reports and the project's checks on the
 first layout of each grade (runs `v2-p50-1` and `v2-p60-1`, run record
-Release 2.0: first layout of both grades). Power and IR figures are
-estimates, since the kit's SRAM models lack some of the data.
+Release 2.0: first layout of both grades), which the release runs rebuilt
+byte for byte; power comes from the release runs (`make power-table`). Power
+and IR figures are estimates, since the kit's SRAM models lack some of the
+data.
 
 ![Routed layout of release 2.0, 1080p50 grade, with its SRAMs named and the spare groups outlined](doc/venc2_routed.png)
 
@@ -64,7 +74,7 @@ estimates, since the kit's SRAM models lack some of the data.
 
 | Release | Commit | Levels | Content |
 |---|---|---|---|
-| 2.0 | see the release note | `venc2`, `venc2_p60` | Second generation in a smaller outline, status bits 4 and 5 in the RTL |
+| 2.0 | `6b0679a` | `venc2`, `venc2_p60` | Second generation in a smaller outline, status bits 4 and 5 in the RTL |
 | 1.4 | `a15a7f0` | `venc_metal`, `venc_p60_metal` (on `venc_spare`, `venc_p60_spare`) | `STATUS` bit 5, `INPUT_HELD`, as a metal-only change on spare cells |
 | 1.3 | `079777d` | `venc_eco`, `venc_p60_eco` | `STATUS` bit 4, `FIFO_FULL`, as an ECO |
 | 1.2 | `8326e4b` | `venc`, `venc_p60` | The 1080p60 grade |
