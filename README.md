@@ -115,7 +115,7 @@ grade's to `build/venc2_p60`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: for both grades, sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the power-virus activity check, the negatives and the spare flops' case of the hand-off SDC check |
+| `make ci` | The test command: the release table's commits and its negative; for both grades, sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the negatives and the spare flops' case of the hand-off SDC check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | The grade's layout to GDS, then `signoff run` on it (`signoff/venc2.toml` or `venc2_p60.toml`) with the project's own checks |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (not in `make signoff`, half an hour or less) |
@@ -125,6 +125,10 @@ grade's to `build/venc2_p60`.
 | `make handoff-check` | Reads every hand-off view back against the DEF, the flat layout and sign-off's parasitics; a timing view may leave a port up to 10 ps less slack than the flat layout and at most 5 ps more |
 | `make handoff-check-grades` | The two grades' abstracts have the same outline, pins and taps |
 | `make power-table` | Power of one channel at the typical and slow corners for the power virus, the sustained workload and an idle channel, from simulations of the final netlist |
+| `make port-trace` | Every bench run of the grade on release 1.4's RTL (its commit's sources with the two status-bit patches, from history) and on `rtl/`, with the ports traced in every `clk` cycle and compared; `PORT_TRACE_ARGS=` compares the unit boundaries too (part of `make ci`) |
+| `make equiv-release14` | The equivalence checker on the merged RTL of commit `a10fee5` against release 1.4's RTL, both synthesized, with the pixel input's clock gate taken as a wire (part of `make ci`) |
+| `make late-mutants` | 32 mutants of the `FIFO_FULL` and `INPUT_HELD` logic, each of which the bench must fail (part of `make ci`) |
+| `make check-spare-reach` | Every output of each spare group reachable on Metal1 to Metal4 with every routed net held (part of `make all`); its negative covers a group |
 | `make gating-check` | Every clock gate closes within the specified cycles once its unit is idle (part of `make ci`) |
 | `make area-breakdown` | Standard-cell area of the final layout by kind and by unit, against the synthesized netlist, with the causes of ties, hold and repair buffers and the make-up of the outline, in `runs/area/`; fails unless the parts add up to sign-off's cell area (`AREA_BUILD=FOLDER` reads another build, such as a release's) |
 | `make unit-area` | Each unit synthesized on its own at the grade's core period with its ports at a quarter of the period (`UNITS` to choose units, `UNIT_RTL` for a trial copy of the sources, `UNIT_AREA_DIR` for its folder) |
