@@ -23,7 +23,8 @@ a smaller outline. It keeps the function, throughput, fixed latencies, test,
 thirteen SRAMs, ports, clocks, modes, pins and tap positions of release 1.4,
 and its RTL takes the two late status bits of releases 1.3 and 1.4
 (`FIFO_FULL` and `INPUT_HELD`) as ordinary logic. The cells shrink by the
-area recovery of the specification (Area recovery), and the band between the
+area recovery in the RTL and the flow (specification, Registers and arithmetic
+of the units), and the band between the
 two window SRAM rows gets a new macro plan (specification, Floorplan), so the
 die is lower by the height that the band gives back. Spare cells are part of
 the base layout.
@@ -32,7 +33,7 @@ Releases 1.0 to 1.4 build from their own commits. `make release RELEASE=1.4
 GRADE=p50` checks out that release's commit in a work tree under
 `build/release`, runs its own release sign-off there and compares the keys of
 its results with the table of releases (`runs/releases.tsv`). Release 1.4,
-commit `a15a7f0`, is the release that chips take today; its figures are in
+commit `a15a7f0`, is the last release in the first outline; its figures are in
 the release note (Release 1.4).
 
 ## Targets and results
@@ -59,7 +60,7 @@ data.
 | Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.371 ns (`func`, `bist`, 8.695 ns), +18.51 ns (`shift`) | +0.426 ns (`func`, `bist`, 7.407 ns), +19.06 ns (`shift`) |
 | Hold slack, every mode and corner | at least 0 | +0.093 ns (fast corner) | +0.089 ns (fast corner) |
 | Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.319 / 2.809 ns at most (slow) | 0.289 / 2.504 ns at most (slow) |
-| Static IR drop at 1.2 x power-virus power | 24 mV | 5.11 mV | 6.18 mV |
+| Static IR drop at 1.2 x power-virus power | 24 mV | 5.11 mV (sign-off), 6.13 mV (`make ir-maps`, worst rail) | 6.18 mV (sign-off), 7.41 mV (`make ir-maps`) |
 | Power-virus power, steady window, typical corner | | 158.03 mW (estimate, `make power-table`) | 184.28 mW (estimate) |
 | Die, both grades in one outline | at most 3,668,000 um2 | 3,288.96 x 1,111.32 um (3,655,087 um2) | the same outline |
 | Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 56.1% / 0.49 points (40 groups) | 56.2% / 0.49 points (40 groups) |
@@ -67,7 +68,7 @@ data.
 | Standard-cell area | | 968,529 um2 (release 1.4: 1,021,117) | 970,787 um2 |
 | Sustained throughput | at most 256 cycles per macroblock | 256.0 (`+test=sustained`) | 256.0 at 135 MHz |
 | Power-virus throughput | at most 281 / 275.7 cycles per macroblock | 259.1 (`+test=virus`, window of 8,290 cycles) | 259.1 at 135 MHz |
-| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,007 and 1,008 flops | pass |
+| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,007 and 1,008 flops (`make scan-sim`, sign-off's netlist runs) | pass |
 | DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
 
 ## Releases
