@@ -55,6 +55,8 @@ data.
 
 ![Routed layout of release 2.0, 1080p50 grade, with its SRAMs named and the spare groups outlined](doc/venc2_routed.png)
 
+![Routed layout of release 2.0, 1080p60 grade, with its SRAMs named and the spare groups outlined](doc/venc2_p60_routed.png)
+
 | Target | Limit | 1080p50, `venc2` | 1080p60, `venc2_p60` |
 |---|---|---|---|
 | Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.371 ns (`func`, `bist`, 8.695 ns), +18.51 ns (`shift`) | +0.426 ns (`func`, `bist`, 7.407 ns), +19.06 ns (`shift`) |
