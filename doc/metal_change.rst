@@ -7,7 +7,11 @@ loses a pin therefore keeps its wiring and gains or loses only a branch, so
 that no changed net loses its Metal5 wires and no path moves beyond its new
 load. Metal5, TopVia1 and TopMetal1 are never touched, and the branches run on
 Metal1 to Metal4. This page tells you how the scripts in ``flow/metal`` make
-such a change from two DEFs and how the result is checked.
+such a change from two DEFs and how the result is checked. They made release
+1.4's metal-only change and stand in release 1.4's commit (``a15a7f0``, built
+by ``make release RELEASE=1.4``), not in release 2.0's sources, whose spare
+cells are part of the base layout (VENC channel specification, Late changes
+and spare cells).
 
 Inputs
 ------
