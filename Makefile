@@ -13,27 +13,50 @@ include tools/area.mk
 
 # Grade of the channel: p50 builds level venc2 (1080p50, the core clock at 8.695 ns), p60 builds level venc2_p60
 # (1080p60, 7.407 ns). Both come from one RTL, in one outline, each with its own constraints, flow settings,
-# sign-off configuration and build folder. Releases 1.0 to 1.4 build from their own commits (make release).
+# sign-off configuration and build folder. Grades w4 and w4_p60 build the derivative with the coefficient window in
+# four 1024x64 SRAMs (levels venc2_w4 and venc2_w4_p60) from the same RTL with RTL_DEFINES set, in an outline of
+# their own. Releases 1.0 to 2.0 build from their own commits (make release).
 GRADE ?= p50
 LEVEL_p50 := venc2
 LEVEL_p60 := venc2_p60
+LEVEL_w4 := venc2_w4
+LEVEL_w4_p60 := venc2_w4_p60
 LEVEL := $(LEVEL_$(GRADE))
 ifeq ($(LEVEL),)
-$(error GRADE is p50 or p60, not $(GRADE))
+$(error GRADE is p50, p60, w4 or w4_p60, not $(GRADE))
 endif
+GRADE_BUILD := build/$(LEVEL)
 GRADE_BUILD_p50 := build/venc2
 GRADE_BUILD_p60 := build/venc2_p60
-GRADE_BUILD := $(GRADE_BUILD_$(GRADE))
+GRADE_BUILD_w4 := build/venc2_w4
+GRADE_BUILD_w4_p60 := build/venc2_w4_p60
 CLK_PERIOD_p50 := 8.695
 CLK_PERIOD_p60 := 7.407
+CLK_PERIOD_w4 := 8.695
+CLK_PERIOD_w4_p60 := 7.407
 CLK_PERIOD := $(CLK_PERIOD_$(GRADE))
 GRADE_CONFIG_p50 :=
 GRADE_CONFIG_p60 := flow/p60/config.mk
+GRADE_CONFIG_w4 := flow/w4/config.mk
+GRADE_CONFIG_w4_p60 := flow/w4_p60/config.mk
 GRADE_CONFIG := $(GRADE_CONFIG_$(GRADE))
+DESIGN_p50 := design_venc2.json
+DESIGN_p60 := design_venc2_p60.json
+DESIGN_w4 := design_venc2_w4.json
+DESIGN_w4_p60 := design_venc2_w4_p60.json
+DESIGN := $(DESIGN_$(GRADE))
+
+# Window plan: eight 512x64 SRAMs by default, four 1024x64 with VENC_WINDOW_1024. The simulation and synthesis
+# scripts read RTL_DEFINES from the environment.
+RTL_DEFINES_w4 := VENC_WINDOW_1024
+RTL_DEFINES_w4_p60 := VENC_WINDOW_1024
+RTL_DEFINES := $(RTL_DEFINES_$(GRADE))
+export RTL_DEFINES
+WINDOW_SRAM := $(if $(RTL_DEFINES),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAMS := $(WINDOW_SRAM) RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -46,23 +69,29 @@ MODES := func shift bist
 SDC_DIR ?= constraints
 SDC_PREFIX_p50 := $(SDC_DIR)/venc
 SDC_PREFIX_p60 := $(SDC_DIR)/venc_p60
+SDC_PREFIX_w4 := $(SDC_PREFIX_p50)
+SDC_PREFIX_w4_p60 := $(SDC_PREFIX_p60)
 SDC_func ?= $(SDC_PREFIX_$(GRADE))_func.sdc
 SDC_shift ?= $(SDC_PREFIX_$(GRADE))_shift.sdc
 SDC_bist ?= $(SDC_PREFIX_$(GRADE))_bist.sdc
 FLOW_SDC ?= $(SDC_PREFIX_$(GRADE))_flow.sdc
 SDC_SOURCES_p50 := $(filter-out $(SDC_DIR)/venc_p60_%,$(sort $(wildcard $(SDC_DIR)/*.sdc)))
 SDC_SOURCES_p60 := $(sort $(wildcard $(SDC_DIR)/*.sdc))
+SDC_SOURCES_w4 := $(SDC_SOURCES_p50)
+SDC_SOURCES_w4_p60 := $(SDC_SOURCES_p60)
 SDC_SOURCES := $(SDC_SOURCES_$(GRADE))
 
 # Key each stage's build folder on the content of its inputs and of the stage before
 BUILD := $(GRADE_BUILD)/flow
 SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SDC_SOURCES)
-SYNTH_KEY := $(shell cat $(SYNTH_INPUTS) /dev/null | sha1sum | cut -c1-12)
+SYNTH_KEY := $(shell ($(if $(RTL_DEFINES),echo $(RTL_DEFINES);) cat $(SYNTH_INPUTS) /dev/null) | sha1sum | cut -c1-12)
 CTS_INPUTS := flow/cts.mk flow/cts_sram_pins.tcl flow/cts.tcl
 ROUTE_INPUTS := flow/route.mk flow/pre_route.tcl flow/spares.tcl flow/post_route.tcl flow/sram_antennas.tcl \
     flow/antennas.tcl flow/fill.tcl
 FINAL_INPUTS := flow/views.tcl
 GRADE_FLOW_INPUTS_p60 := $(sort $(wildcard flow/p60/*))
+GRADE_FLOW_INPUTS_w4 := $(sort $(wildcard flow/w4/*))
+GRADE_FLOW_INPUTS_w4_p60 := $(sort $(wildcard flow/p60/* flow/w4/* flow/w4_p60/*))
 LAYOUT_INPUTS := $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(sort $(wildcard flow/*.tcl flow/*.mk))) \
     $(GRADE_FLOW_INPUTS_$(GRADE)) tools/tools.mk $(SDC_SOURCES)
 LAYOUT_KEY := $(shell (echo $(SYNTH_KEY); cat $(LAYOUT_INPUTS)) | sha1sum | cut -c1-12)
@@ -1476,6 +1505,8 @@ $(MERGED_SOURCES)/done:
 # The bench's runs, as the level's design description lists them
 SOURCE_DESIGN_p50 := design_venc2.json
 SOURCE_DESIGN_p60 := design_venc2_p60.json
+SOURCE_DESIGN_w4 := design_venc2_w4.json
+SOURCE_DESIGN_w4_p60 := design_venc2_w4_p60.json
 SOURCE_RUNS := $(SOURCE_CHECKS)/runs.txt
 
 $(SOURCE_RUNS): $(SOURCE_DESIGN_$(GRADE))
