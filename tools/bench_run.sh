@@ -7,6 +7,7 @@ set -uo pipefail
 mkdir -p "$WORK"
 {
     echo "$TB"
+    for name in ${RTL_DEFINES:-}; do echo "+define+$name"; done
     for file in $RTL; do echo "$file"; done
     for model in $CELL_MODELS $SRAM_MODELS; do echo "-v $model"; done
 } > "$WORK/files.f"

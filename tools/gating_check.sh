@@ -8,6 +8,7 @@ mkdir -p "$WORK"
 {
     echo "$TB"
     echo "$PROBE"
+    for name in ${RTL_DEFINES:-}; do echo "+define+$name"; done
     for file in $RTL; do echo "$file"; done
     for model in $CELL_MODELS $SRAM_MODELS; do echo "-v $model"; done
 } > "$WORK/files.f"

@@ -7,6 +7,7 @@ set -euo pipefail
 mkdir -p "$WORK"
 
 {
+    for name in ${RTL_DEFINES:-}; do echo "+define+$name"; done
     for file in $SOURCES; do echo "$file"; done
     for model in $MODELS; do echo "-v $model"; done
 } > "$WORK/files.f"
