@@ -4,9 +4,11 @@
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
 
-# Synthesis, run on tools/synth.tcl
+# Synthesis, run on tools/synth.tcl. SYNTH_DEFINES holds the defines of the level's design description, such as
+# VENC_WINDOW_1024 for the four-SRAM window, and stays empty for the base channel.
 SYNTH_EXE := $(shell command -v gatesyn)
-SYNTH_CMD = SYNTH_EXE=$(SYNTH_EXE) tools/synth.sh
+SYNTH_DEFINES ?=
+SYNTH_CMD = SYNTH_EXE=$(SYNTH_EXE) SYNTH_DEFINES="$(SYNTH_DEFINES)" tools/synth.sh
 
 # Reference netlist for the equivalence check
 SYNTH_REF_CMD = $(SYNTH_EXE) ref
