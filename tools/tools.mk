@@ -35,3 +35,6 @@ GATING_CHECK_CMD = tools/gating_check.sh
 
 # One run of the testbench in the simulator
 BENCH_RUN_CMD := tools/bench_run.sh
+
+# One run of a unit testbench in the simulator
+UNIT_SIM_CMD := tools/unit_sim.sh
