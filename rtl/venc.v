@@ -182,6 +182,15 @@ module venc #(
     wire [63:0] wrd_coef;
 
     // SRAM functional ports, registered outputs of the owning units
+`ifdef VENC_WINDOW_1024
+    wire [3:0]   ws_men;
+    wire [3:0]   ws_wen;
+    wire [3:0]   ws_ren;
+    wire [39:0]  ws_addr;
+    wire [255:0] ws_din;
+    wire [255:0] ws_bm;
+    wire [255:0] ws_dout;
+`else
     wire [7:0]   ws_men;
     wire [7:0]   ws_wen;
     wire [7:0]   ws_ren;
@@ -189,6 +198,7 @@ module venc #(
     wire [511:0] ws_din;
     wire [511:0] ws_bm;
     wire [511:0] ws_dout;
+`endif
 
     wire         qs_men;
     wire         qs_wen;
@@ -771,6 +781,15 @@ module venc #(
     // Memory BIST and SRAMs
     // ------------------------------------------------------------------
 
+`ifdef VENC_WINDOW_1024
+    wire [8:0]   mb_en;
+    wire [8:0]   mb_men;
+    wire [8:0]   mb_wen;
+    wire [8:0]   mb_ren;
+    wire [81:0]  mb_addr;
+    wire [17:0]  mb_pattern;
+    wire [415:0] mb_dout;
+`else
     wire [12:0]  mb_en;
     wire [12:0]  mb_men;
     wire [12:0]  mb_wen;
@@ -778,6 +797,7 @@ module venc #(
     wire [116:0] mb_addr;
     wire [25:0]  mb_pattern;
     wire [671:0] mb_dout;
+`endif
 
     // The BIST drives bist_hold from the synchronized bist_mode and keeps it high until BIST_EN has been low for
     // a cycle, so that no unit enables an SRAM around a change of BIST_EN
@@ -799,6 +819,192 @@ module venc #(
         .mb_dout    (mb_dout)
     );
 
+`ifdef VENC_WINDOW_1024
+    // SRAM wrappers
+
+    venc_sram_sp1024x64 u_sram_win_a0 (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_window),
+        .men       (ws_men[0]),
+        .wen       (ws_wen[0]),
+        .ren       (ws_ren[0]),
+        .addr      (ws_addr[9:0]),
+        .din       (ws_din[63:0]),
+        .bm        (ws_bm[63:0]),
+        .dout      (ws_dout[63:0]),
+        .bist_en   (mb_en[0]),
+        .bist_men  (mb_men[0]),
+        .bist_wen  (mb_wen[0]),
+        .bist_ren  (mb_ren[0]),
+        .bist_addr (mb_addr[9:0]),
+        .bist_din  ({32{mb_pattern[1:0]}}),
+        .bist_bm   ({64{1'b1}})
+    );
+
+    venc_sram_sp1024x64 u_sram_win_a1 (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_window),
+        .men       (ws_men[1]),
+        .wen       (ws_wen[1]),
+        .ren       (ws_ren[1]),
+        .addr      (ws_addr[19:10]),
+        .din       (ws_din[127:64]),
+        .bm        (ws_bm[127:64]),
+        .dout      (ws_dout[127:64]),
+        .bist_en   (mb_en[1]),
+        .bist_men  (mb_men[1]),
+        .bist_wen  (mb_wen[1]),
+        .bist_ren  (mb_ren[1]),
+        .bist_addr (mb_addr[19:10]),
+        .bist_din  ({32{mb_pattern[3:2]}}),
+        .bist_bm   ({64{1'b1}})
+    );
+
+    venc_sram_sp1024x64 u_sram_win_b0 (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_window),
+        .men       (ws_men[2]),
+        .wen       (ws_wen[2]),
+        .ren       (ws_ren[2]),
+        .addr      (ws_addr[29:20]),
+        .din       (ws_din[191:128]),
+        .bm        (ws_bm[191:128]),
+        .dout      (ws_dout[191:128]),
+        .bist_en   (mb_en[2]),
+        .bist_men  (mb_men[2]),
+        .bist_wen  (mb_wen[2]),
+        .bist_ren  (mb_ren[2]),
+        .bist_addr (mb_addr[29:20]),
+        .bist_din  ({32{mb_pattern[5:4]}}),
+        .bist_bm   ({64{1'b1}})
+    );
+
+    venc_sram_sp1024x64 u_sram_win_b1 (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_window),
+        .men       (ws_men[3]),
+        .wen       (ws_wen[3]),
+        .ren       (ws_ren[3]),
+        .addr      (ws_addr[39:30]),
+        .din       (ws_din[255:192]),
+        .bm        (ws_bm[255:192]),
+        .dout      (ws_dout[255:192]),
+        .bist_en   (mb_en[3]),
+        .bist_men  (mb_men[3]),
+        .bist_wen  (mb_wen[3]),
+        .bist_ren  (mb_ren[3]),
+        .bist_addr (mb_addr[39:30]),
+        .bist_din  ({32{mb_pattern[7:6]}}),
+        .bist_bm   ({64{1'b1}})
+    );
+
+    venc_sram_sp256x32 u_sram_qt (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_quant),
+        .men       (qs_men),
+        .wen       (qs_wen),
+        .ren       (qs_ren),
+        .addr      (qs_addr),
+        .din       (qs_din),
+        .bm        (qs_bm),
+        .dout      (qs_dout),
+        .bist_en   (mb_en[4]),
+        .bist_men  (mb_men[4]),
+        .bist_wen  (mb_wen[4]),
+        .bist_ren  (mb_ren[4]),
+        .bist_addr (mb_addr[47:40]),
+        .bist_din  ({16{mb_pattern[9:8]}}),
+        .bist_bm   ({32{1'b1}})
+    );
+
+    venc_sram_sp256x32 u_sram_ct0 (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_vlc),
+        .men       (cs_men[0]),
+        .wen       (cs_wen[0]),
+        .ren       (cs_ren[0]),
+        .addr      (cs_addr[7:0]),
+        .din       (cs_din[31:0]),
+        .bm        (cs_bm[31:0]),
+        .dout      (cs_dout[31:0]),
+        .bist_en   (mb_en[5]),
+        .bist_men  (mb_men[5]),
+        .bist_wen  (mb_wen[5]),
+        .bist_ren  (mb_ren[5]),
+        .bist_addr (mb_addr[55:48]),
+        .bist_din  ({16{mb_pattern[11:10]}}),
+        .bist_bm   ({32{1'b1}})
+    );
+
+    venc_sram_sp256x32 u_sram_ct1 (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_vlc),
+        .men       (cs_men[1]),
+        .wen       (cs_wen[1]),
+        .ren       (cs_ren[1]),
+        .addr      (cs_addr[15:8]),
+        .din       (cs_din[63:32]),
+        .bm        (cs_bm[63:32]),
+        .dout      (cs_dout[63:32]),
+        .bist_en   (mb_en[6]),
+        .bist_men  (mb_men[6]),
+        .bist_wen  (mb_wen[6]),
+        .bist_ren  (mb_ren[6]),
+        .bist_addr (mb_addr[63:56]),
+        .bist_din  ({16{mb_pattern[13:12]}}),
+        .bist_bm   ({32{1'b1}})
+    );
+
+    venc_sram_tp512x32 u_sram_fifo_hi (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_fifo),
+        .wmen      (fs_wmen),
+        .wen       (fs_wen),
+        .waddr     (fs_waddr),
+        .din       (fs_din[63:32]),
+        .rmen      (fs_rmen),
+        .ren       (fs_ren),
+        .raddr     (fs_raddr),
+        .dout      (fs_dout[63:32]),
+        .bist_en   (mb_en[7]),
+        .bist_wen  (mb_wen[7]),
+        .bist_ren  (mb_ren[7]),
+        .bist_addr (mb_addr[72:64]),
+        .bist_din  ({16{mb_pattern[15:14]}}),
+        .bist_bm   ({32{1'b1}})
+    );
+
+    venc_sram_tp512x32 u_sram_fifo_lo (
+        .clk       (clk),
+        .rst       (core_rst),
+        .dout_clk  (clk_fifo),
+        .wmen      (fs_wmen),
+        .wen       (fs_wen),
+        .waddr     (fs_waddr),
+        .din       (fs_din[31:0]),
+        .rmen      (fs_rmen),
+        .ren       (fs_ren),
+        .raddr     (fs_raddr),
+        .dout      (fs_dout[31:0]),
+        .bist_en   (mb_en[8]),
+        .bist_wen  (mb_wen[8]),
+        .bist_ren  (mb_ren[8]),
+        .bist_addr (mb_addr[81:73]),
+        .bist_din  ({16{mb_pattern[17:16]}}),
+        .bist_bm   ({32{1'b1}})
+    );
+
+    // Read data of every SRAM back to the BIST
+    assign mb_dout = {fs_dout[31:0], fs_dout[63:32], cs_dout, qs_dout, ws_dout};
+`else
     // SRAM wrappers
 
     venc_sram_sp512x64 u_sram_win_a0 (
@@ -1063,6 +1269,7 @@ module venc #(
 
     // Read data of every SRAM back to the BIST
     assign mb_dout = {fs_dout[31:0], fs_dout[63:32], cs_dout, qs_dout, ws_dout};
+`endif
 
     assign scan_out = 8'b0;
 

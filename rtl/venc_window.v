@@ -49,6 +49,15 @@ module venc_window (
     output reg         wrd_valid,
     output reg [63:0]  wrd_coef,
 
+`ifdef VENC_WINDOW_1024
+    output reg [3:0]   ws_men,
+    output reg [3:0]   ws_wen,
+    output reg [3:0]   ws_ren,
+    output     [39:0]  ws_addr,
+    output     [255:0] ws_din,
+    output     [255:0] ws_bm,
+    input      [255:0] ws_dout,
+`else
     output reg [7:0]   ws_men,
     output reg [7:0]   ws_wen,
     output reg [7:0]   ws_ren,
@@ -56,6 +65,7 @@ module venc_window (
     output     [511:0] ws_din,
     output     [511:0] ws_bm,
     input      [511:0] ws_dout,
+`endif
 
     output             idle
 );
@@ -275,6 +285,184 @@ module venc_window (
     // SRAM ports
     // ------------------------------------------------------------------
 
+`ifdef VENC_WINDOW_1024
+    // Place zigzag position z (group g = z[5:2], place i = z[1:0]) in bank i[1] of its half, at word g[3:1]
+    // and lane {g[0], i[0]}. Groups 9 and 12 take bank i[1] ^ i[0] and lane {g[0], i[1]}, because the plain
+    // rule puts both coefficients of some DCT pairs in one bank there.
+    function split_group;
+        input [3:0] group;
+        begin
+            split_group = (group == 4'd9) | (group == 4'd12);
+        end
+    endfunction
+
+    function bank_of;
+        input [5:0] zig;
+        begin
+            bank_of = split_group(zig[5:2]) ? zig[1] ^ zig[0] : zig[1];
+        end
+    endfunction
+
+    function [1:0] lane_of;
+        input [5:0] zig;
+        begin
+            lane_of = {zig[2], split_group(zig[5:2]) ? zig[1] : zig[0]};
+        end
+    endfunction
+
+    // Register the pair here first, because the SRAM input flops sit at the
+    // macros along the whole width of the core.
+    wire [5:0] zig0 = zigzag_index(dct_pos0);
+    wire [5:0] zig1 = zigzag_index(dct_pos1);
+
+    // Coefficients lie in -4095 to 4095, so thirteen bits are kept and the SRAM word is sign-extended
+    reg        pair_valid;
+    reg        pair_half;
+    reg [6:0]  pair_block;
+    reg [2:0]  pair_word0;
+    reg [2:0]  pair_word1;
+    reg        pair_bank0;
+    reg [3:0]  pair_lane0;
+    reg [3:0]  pair_lane1;
+    reg [12:0] pair_coef0;
+    reg [12:0] pair_coef1;
+
+    wire [9:0] pair_addr0 = {pair_block, pair_word0};
+    wire [9:0] pair_addr1 = {pair_block, pair_word1};
+
+    always @(posedge clk) begin
+        if (rst)
+            pair_valid <= 1'b0;
+        else
+            pair_valid <= dct_valid;
+    end
+
+    // The second coefficient of a pair always lies in the other bank
+    always @(posedge clk) begin
+        pair_half  <= fill_half;
+        pair_block <= {fill_slot, dct_block};
+        pair_word0 <= zig0[5:3];
+        pair_word1 <= zig1[5:3];
+        pair_bank0 <= bank_of(zig0);
+        pair_lane0 <= 4'd1 << lane_of(zig0);
+        pair_lane1 <= 4'd1 << lane_of(zig1);
+        pair_coef0 <= dct_coef0[12:0];
+        pair_coef1 <= dct_coef1[12:0];
+    end
+
+    wire [9:0] read_addr = {wrd_mb, wrd_block, wrd_group[3:1]};
+
+    // Each SRAM has input flops of its own, since the two halves stand 1.6 mm apart
+    reg [9:0]  sram_addr [0:3];
+    reg [12:0] sram_din  [0:3];
+    reg [3:0]  sram_lane [0:3];
+
+    integer i;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ws_men <= 4'd0;
+            ws_wen <= 4'd0;
+            ws_ren <= 4'd0;
+        end else begin
+            for (i = 0; i < 4; i = i + 1) begin
+                ws_men[i] <= ~bist_hold & (write_hit(i) | read_hit(i) | stress);
+                ws_wen[i] <= ~bist_hold & write_hit(i);
+                ws_ren[i] <= ~bist_hold & ~write_hit(i) & (read_hit(i) | stress);
+            end
+        end
+    end
+
+    // Data and byte masks matter only in a write, and the address only in an
+    // access, so these flops load in every cycle
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if (pair_bank0 == i[0]) begin
+                sram_din[i]  <= pair_coef0;
+                sram_lane[i] <= pair_lane0;
+            end else begin
+                sram_din[i]  <= pair_coef1;
+                sram_lane[i] <= pair_lane1;
+            end
+            if (!write_hit(i))
+                sram_addr[i] <= read_addr;
+            else if (pair_bank0 == i[0])
+                sram_addr[i] <= pair_addr0;
+            else
+                sram_addr[i] <= pair_addr1;
+        end
+    end
+
+    // Both banks of the half being filled take a coefficient in every cycle with a pair
+    function write_hit;
+        input integer index;
+        begin
+            write_hit = pair_valid & (pair_half == index[1]);
+        end
+    endfunction
+
+    // Both banks of the half being coded are read this cycle
+    function read_hit;
+        input integer index;
+        begin
+            read_hit = wrd_req & (wrd_half == index[1]);
+        end
+    endfunction
+
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_pins
+            assign ws_addr[10*s +: 10] = sram_addr[s];
+            assign ws_din[64*s +: 64]  = {4{{3{sram_din[s][12]}}, sram_din[s]}};
+            assign ws_bm[64*s +: 64]   = {{16{sram_lane[s][3]}}, {16{sram_lane[s][2]}},
+                                          {16{sram_lane[s][1]}}, {16{sram_lane[s][0]}}};
+        end
+    endgenerate
+
+    // Read data: the SRAM samples one edge after the request and its output
+    // register one edge later, so the word is selected in the third cycle.
+    reg       read_pipe1;
+    reg       read_pipe2;
+    reg       read_pipe3;
+    reg [2:0] read_sel1;
+    reg [2:0] read_sel2;
+    reg [2:0] read_sel3;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_pipe1 <= 1'b0;
+            read_pipe2 <= 1'b0;
+            read_pipe3 <= 1'b0;
+            wrd_valid  <= 1'b0;
+        end else begin
+            read_pipe1 <= wrd_req;
+            read_pipe2 <= read_pipe1;
+            read_pipe3 <= read_pipe2;
+            wrd_valid  <= read_pipe3;
+        end
+    end
+
+    // Carry the half, g[0] and the split flag
+    always @(posedge clk) begin
+        read_sel1 <= {wrd_half, wrd_group[0], split_group(wrd_group)};
+        read_sel2 <= read_sel1;
+        read_sel3 <= read_sel2;
+    end
+
+    // Take lanes {g[0], 0} and {g[0], 1} of both banks of the half
+    wire [63:0] bank0_word = ws_dout[128*read_sel3[2] +: 64];
+    wire [63:0] bank1_word = ws_dout[128*read_sel3[2] + 64 +: 64];
+    wire [31:0] bank0_pair = bank0_word[32*read_sel3[1] +: 32];
+    wire [31:0] bank1_pair = bank1_word[32*read_sel3[1] +: 32];
+
+    // Order the four places; a split group holds places 0 and 3 in bank 0
+    always @(posedge clk) begin
+        if (read_sel3[0])
+            wrd_coef <= {bank0_pair[31:16], bank1_pair, bank0_pair[15:0]};
+        else
+            wrd_coef <= {bank1_pair, bank0_pair};
+    end
+`else
     // Place zigzag position z in SRAM z[1:0], word z[5:4], lane z[3:2].
     // Register the pair here first, because the SRAM input flops sit at the
     // macros along the whole width of the core.
@@ -422,6 +610,7 @@ module venc_window (
         for (i = 0; i < 4; i = i + 1)
             wrd_coef[16*i +: 16] <= ws_dout[64*(4*read_sel3[2] + i) + 16*read_sel3[1:0] +: 16];
     end
+`endif
 
     // Clock request and idle
     wire reading = read_pipe1 | read_pipe2 | read_pipe3 | wrd_valid;
@@ -448,7 +637,11 @@ module venc_window (
             if (px_frame_first & px_mb_start)
                 assert (!fill_open);
             if (dct_valid)
+`ifdef VENC_WINDOW_1024
+                assert (bank_of(zig0) != bank_of(zig1));
+`else
                 assert (zig0[1:0] != zig1[1:0]);
+`endif
             if (pair_valid & wrd_req)
                 assert (pair_half != wrd_half);
             if (win_take)
