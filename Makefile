@@ -1311,7 +1311,8 @@ handoff-check-grades-negative:
 # history, then the sources and bench, the flow through placement and its checks, for each grade
 CI_STEPS_p50 := release-check release-check-negative ci-function port-trace equiv-release14 late-mutants \
     virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
-    check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative
+    check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative \
+    bank-plan bank-plan-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
 
@@ -1570,3 +1571,34 @@ equiv-release14-negative: $(RELEASE14_SOURCES)/done $(MERGED_SOURCES)/done scrip
 	  echo "PASS: the check refused the copy with $(SOURCE_EQUIV_MUTANT) at the event flop"; \
 	else tail -5 $(SOURCE_EQUIV)-negative/proof.log; \
 	  echo "FAIL: the check refused the copy with $(SOURCE_EQUIV_MUTANT) without naming the event flop"; exit 1; fi
+
+# Bank plan of the four-SRAM window. The window's RTL with its define and the four wrappers is simulated: the read
+# side gives the place of every zigzag position, the write side the place of every DCT pair at the SRAM pins, and
+# a written block must read back in zigzag order. Every pair must fall in two banks, a block in 64 places and every
+# group in one word of each bank.
+BANK_PLAN := build/bank-plan
+BANK_PLAN_FILES := rtl/venc_window.v rtl/venc_sram_sp1024x64.v
+BANK_PLAN_MODELS := $(foreach m,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v)
+BANK_PLAN_ENV = SIM_EXE=$(SIM_EXE) TOP=bank_plan_tb MODELS="$(BANK_PLAN_MODELS)" DEFINES=VENC_WINDOW_1024
+
+.PHONY: bank-plan bank-plan-negative
+bank-plan: tests/bank_plan_tb.sv $(BANK_PLAN_FILES) scripts/bank_plan.py
+	@rm -rf $(BANK_PLAN)/rtl
+	@$(BANK_PLAN_ENV) WORK=$(BANK_PLAN)/rtl FILES="tests/bank_plan_tb.sv $(BANK_PLAN_FILES)" $(UNIT_SIM_CMD); \
+	status=$$?; python3 scripts/bank_plan.py $(BANK_PLAN)/rtl/sim.log || status=1; exit $$status
+
+# A copy of the window with the plain rule, bank i[1] in every group, must be refused for its pairs in one bank
+bank-plan-negative: tests/bank_plan_tb.sv $(BANK_PLAN_FILES) scripts/bank_plan.py
+	@rm -rf $(BANK_PLAN)/plain && mkdir -p $(BANK_PLAN)/plain/rtl
+	sed 's/split_group = (group == .*;/split_group = 0;/' rtl/venc_window.v > $(BANK_PLAN)/plain/rtl/venc_window.v
+	@if cmp -s rtl/venc_window.v $(BANK_PLAN)/plain/rtl/venc_window.v; then \
+	  echo "FAIL: the copy with the plain rule is the window itself"; exit 1; fi
+	-@$(BANK_PLAN_ENV) WORK=$(BANK_PLAN)/plain FILES="tests/bank_plan_tb.sv $(BANK_PLAN)/plain/rtl/venc_window.v \
+	  rtl/venc_sram_sp1024x64.v" $(UNIT_SIM_CMD)
+	@if python3 scripts/bank_plan.py $(BANK_PLAN)/plain/sim.log > $(BANK_PLAN)/plain/check.log; then \
+	  echo "FAIL: the check passed the plain rule"; exit 1; \
+	elif grep -q "write pairs in one bank" $(BANK_PLAN)/plain/check.log; then \
+	  echo "PASS: the check refused the plain rule ($$(grep -m1 "write pairs in one bank" $(BANK_PLAN)/plain/check.log \
+	    | sed 's/^fault: //; s/:.*//'))"; \
+	else cat $(BANK_PLAN)/plain/check.log; echo "FAIL: the check refused the plain rule for another reason"; exit 1; fi
