@@ -2,9 +2,6 @@
 
 `timescale 1ns/1ps
 
-// Runs the window's RTL with the four 1024x64 wrappers. It prints the place (bank, word, lane) from which the read
-// path takes each zigzag position, the place at the SRAM pins at which the write path stores each raster position,
-// and the raster position that each read returns after a whole block was written. scripts/bank_plan.py judges them.
 module bank_plan_tb;
 
     logic clk = 1'b0;
@@ -140,7 +137,7 @@ module bank_plan_tb;
     always @(posedge clk)
         cycle <= cycle + 1;
 
-    // Mark of a place: half, bank, word and lane, kept below 2^12 so that it survives the 13-bit path
+    // Mark of a place: half, bank, word and lane
     function automatic logic [15:0] mark_of(int half, int bank, int word, int lane);
         return 16'(1024 + 256 * half + 64 * bank + 8 * word + lane);
     endfunction
