@@ -2,10 +2,11 @@
 # One run of the testbench in the simulator
 set -uo pipefail
 
-# Inputs from the Makefile: WORK, TB, RTL, CELL_MODELS, SRAM_MODELS, SIM_EXE, THREADS; arguments are plusargs. Passes when the
-# bench's last line is BENCH PASS and nothing failed.
+# Inputs from the Makefile: WORK, TB, RTL, CELL_MODELS, SRAM_MODELS, SIM_EXE, THREADS and the optional DEFINES (macro
+# names or NAME=VALUE); arguments are plusargs. Passes when the bench's last line is BENCH PASS and nothing failed.
 mkdir -p "$WORK"
 {
+    for define in ${DEFINES:-}; do echo "+define+$define"; done
     echo "$TB"
     for file in $RTL; do echo "$file"; done
     for model in $CELL_MODELS $SRAM_MODELS; do echo "-v $model"; done
