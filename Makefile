@@ -1515,6 +1515,62 @@ port-trace-negative: tests/cases/port_trace_changed.py
 	done; \
 	exit $$status
 
+# Release 2.0's RTL and design description, taken from git history
+RELEASE20_COMMIT := 6b0679a
+RELEASE20_SOURCES := build/sources/release-2.0
+RELEASE20_DESIGN := $(RELEASE20_SOURCES)/design_venc2.json
+
+$(RELEASE20_SOURCES)/done:
+	@rm -rf $(RELEASE20_SOURCES) && mkdir -p $(RELEASE20_SOURCES)
+	git archive $(RELEASE20_COMMIT) rtl design_venc2.json | tar -x -C $(RELEASE20_SOURCES)
+	@touch $@
+
+# Port and boundary traces of every bench run at both grades' periods, on release 2.0's RTL and on a level of rtl/
+# built as its design description says (files, macros, defines). The base configuration must equal release 2.0
+# in every cycle of every run.
+TRACE_20 := build/sources/trace-2.0
+TRACE_PERIODS := $(CLK_PERIOD_p50) $(CLK_PERIOD_p60)
+TRACE_JOBS ?= 4
+BOUNDARY_TRACE := tests/boundary_trace.sv
+BASE_DESIGN := design_venc2.json
+TRACE_20_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog \
+    SRAM_CORE_MODELS="$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" SIM_EXE=$(SIM_EXE) THREADS=1 \
+    BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=$(BOUNDARY_TRACE) TB=$(BENCH) JOBS=$(TRACE_JOBS)
+TRACE_20_SCRIPTS := scripts/design_trace.sh scripts/design_sources.py scripts/port_trace.sh $(BOUNDARY_TRACE) $(BENCH)
+
+# Trace a design description at both periods: $(call trace_level,OUT,DESIGN,ROOT)
+define trace_level
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/design_sources.py $(2) runs > $(1)/runs.txt
+	@for period in $(TRACE_PERIODS); do \
+	  $(TRACE_20_ENV) PERIOD=$$period scripts/design_trace.sh $(1)/$$period $(2) $(3) $(1)/runs.txt || true; \
+	done
+endef
+
+# Compare a level's traces with release 2.0's at both periods: $(call trace_compare,OUT,OPTIONS)
+define trace_compare
+	@status=0; \
+	for period in $(TRACE_PERIODS); do \
+	  echo "== $$period ns"; \
+	  python3 scripts/port_trace_compare.py $(TRACE_20)/release-2.0/$$period $(1)/$$period --runs $(1)/runs.txt \
+	    --label "release 2.0 at $$period ns" $(2) > $(1)/compare-$$period.log; \
+	  result=$$?; cat $(1)/compare-$$period.log; \
+	  test $$result -eq 0 || status=1; \
+	done; \
+	exit $$status
+endef
+
+$(TRACE_20)/release-2.0/done: $(RELEASE20_SOURCES)/done $(TRACE_20_SCRIPTS)
+	$(call trace_level,$(dir $@),$(RELEASE20_DESIGN),$(RELEASE20_SOURCES))
+	@test -z "$$(grep -l FAIL $(dir $@)*/*/verdict)" || { echo "FAIL: a bench run failed on release 2.0's RTL"; exit 1; }
+	@touch $@
+
+.PHONY: port-trace-base
+port-trace-base: $(TRACE_20)/release-2.0/done $(BASE_DESIGN) $(RTL) scripts/port_trace_compare.py
+	$(call trace_level,$(TRACE_20)/base,$(BASE_DESIGN),.)
+	$(call trace_compare,$(TRACE_20)/base,)
+
 # Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the locked bench. Each copy runs the
 # status bits' run first, then the bench's other runs until one fails. The unchanged RTL must pass that run.
 LATE_MUTANTS := $(SOURCE_CHECKS)/late_mutants
