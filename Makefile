@@ -1526,13 +1526,22 @@ $(RELEASE20_SOURCES)/done:
 	@touch $@
 
 # Port and boundary traces of every bench run at both grades' periods, on release 2.0's RTL and on a level of rtl/
-# built as its design description says (files, macros, defines). The base configuration must equal release 2.0
-# in every cycle of every run.
+# built as its design description says (files, macros, defines). The four-SRAM derivative must equal release 2.0
+# in every cycle at the ports and at every unit boundary but the window's SRAM side, which the trace leaves out.
+# The window's read data count where wrd_valid is high, since in other cycles they show the SRAMs' held output
+# through the read multiplexer, whose lanes follow the bank plan. The BIST run is compared up to the synchronized
+# bist_start of the run that raises bist_done, which must rise exactly W4_BIST_DELAY cycles later with the same
+# bist_fail. The base configuration must equal release 2.0 in every cycle of every run.
 TRACE_20 := build/sources/trace-2.0
 TRACE_PERIODS := $(CLK_PERIOD_p50) $(CLK_PERIOD_p60)
 TRACE_JOBS ?= 4
 BOUNDARY_TRACE := tests/boundary_trace.sv
+W4_DESIGN ?= design_venc2_w4.json
+W4_ROOT ?= .
 BASE_DESIGN := design_venc2.json
+W4_BIST_RUN := +test=bist
+W4_BIST_DELAY := 10240
+W4_COMPARE_ARGS := --qualify read_data=read_valid --bist-run "$(W4_BIST_RUN)" --bist-delay $(W4_BIST_DELAY)
 TRACE_20_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog \
     SRAM_CORE_MODELS="$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" SIM_EXE=$(SIM_EXE) THREADS=1 \
@@ -1566,7 +1575,11 @@ $(TRACE_20)/release-2.0/done: $(RELEASE20_SOURCES)/done $(TRACE_20_SCRIPTS)
 	@test -z "$$(grep -l FAIL $(dir $@)*/*/verdict)" || { echo "FAIL: a bench run failed on release 2.0's RTL"; exit 1; }
 	@touch $@
 
-.PHONY: port-trace-base
+.PHONY: port-trace-w4 port-trace-base
+port-trace-w4: $(TRACE_20)/release-2.0/done $(W4_DESIGN) $(RTL) scripts/port_trace_compare.py
+	$(call trace_level,$(TRACE_20)/w4,$(W4_DESIGN),$(W4_ROOT))
+	$(call trace_compare,$(TRACE_20)/w4,$(W4_COMPARE_ARGS))
+
 port-trace-base: $(TRACE_20)/release-2.0/done $(BASE_DESIGN) $(RTL) scripts/port_trace_compare.py
 	$(call trace_level,$(TRACE_20)/base,$(BASE_DESIGN),.)
 	$(call trace_compare,$(TRACE_20)/base,)
