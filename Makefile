@@ -1575,7 +1575,7 @@ $(TRACE_20)/release-2.0/done: $(RELEASE20_SOURCES)/done $(TRACE_20_SCRIPTS)
 	@test -z "$$(grep -l FAIL $(dir $@)*/*/verdict)" || { echo "FAIL: a bench run failed on release 2.0's RTL"; exit 1; }
 	@touch $@
 
-.PHONY: port-trace-w4 port-trace-base
+.PHONY: port-trace-w4 port-trace-w4-negative port-trace-base
 port-trace-w4: $(TRACE_20)/release-2.0/done $(W4_DESIGN) $(RTL) scripts/port_trace_compare.py
 	$(call trace_level,$(TRACE_20)/w4,$(W4_DESIGN),$(W4_ROOT))
 	$(call trace_compare,$(TRACE_20)/w4,$(W4_COMPARE_ARGS))
@@ -1583,6 +1583,45 @@ port-trace-w4: $(TRACE_20)/release-2.0/done $(W4_DESIGN) $(RTL) scripts/port_tra
 port-trace-base: $(TRACE_20)/release-2.0/done $(BASE_DESIGN) $(RTL) scripts/port_trace_compare.py
 	$(call trace_level,$(TRACE_20)/base,$(BASE_DESIGN),.)
 	$(call trace_compare,$(TRACE_20)/base,)
+
+# A copy of the derivative whose window March stops at word 511 passes the bench, since the bench asks for no more
+# than 10,240 cycles, and must be refused for its early bist_done. Copies of the derivative's traces with a port,
+# a boundary or the read data with wrd_valid high changed in one cycle, the last cycle cut, a lost trace, bist_done
+# one cycle late and bist_fail set must each be refused too, each in the run that was changed.
+W4_SHORT_PATCH ?= tests/window_march_511.patch
+W4_NEGATIVE := $(TRACE_20)/w4-negative
+W4_TRACE_CASES := port_bit boundary_bit read_data_bit last_cycle_cut trace_lost done_late fail_set
+
+port-trace-w4-negative: $(TRACE_20)/release-2.0/done $(W4_SHORT_PATCH) tests/cases/port_trace_changed.py
+	@test -d $(TRACE_20)/w4/$(CLK_PERIOD_p50) || { echo "FAIL: run make port-trace-w4 first"; exit 1; }
+	@rm -rf $(W4_NEGATIVE) && mkdir -p $(W4_NEGATIVE)/copy
+	cp -r $(W4_ROOT)/rtl $(W4_DESIGN) $(W4_NEGATIVE)/copy/
+	cd $(W4_NEGATIVE)/copy && patch -p1 --no-backup-if-mismatch < $(abspath $(W4_SHORT_PATCH))
+	@echo "$(W4_BIST_RUN)" > $(W4_NEGATIVE)/runs.txt
+	@$(TRACE_20_ENV) PERIOD=$(CLK_PERIOD_p50) scripts/design_trace.sh $(W4_NEGATIVE)/march-511 \
+	  $(W4_NEGATIVE)/copy/$(notdir $(W4_DESIGN)) $(W4_NEGATIVE)/copy $(W4_NEGATIVE)/runs.txt || true
+	@status=0; \
+	grep -h "bist_done after" $(W4_NEGATIVE)/march-511/*/sim.log | sed 's/^/march-511 bench: /'; \
+	if python3 scripts/port_trace_compare.py $(TRACE_20)/release-2.0/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/march-511 \
+	    --runs $(W4_NEGATIVE)/runs.txt $(W4_COMPARE_ARGS) > $(W4_NEGATIVE)/march-511.log; then \
+	  echo "FAIL: the comparison passed the copy whose window March stops at word 511"; status=1; \
+	elif grep -q "bist_done rises" $(W4_NEGATIVE)/march-511.log; then \
+	  echo "PASS: the comparison refused the copy whose window March stops at word 511 ($$(grep -m1 'bist_done rises' $(W4_NEGATIVE)/march-511.log | sed 's/^ *//'))"; \
+	else echo "FAIL: the comparison refused the copy whose window March stops at word 511 for another reason"; \
+	  cat $(W4_NEGATIVE)/march-511.log; status=1; fi; \
+	for case in $(W4_TRACE_CASES); do \
+	  changed=$$(python3 tests/cases/port_trace_changed.py $(TRACE_20)/w4/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/$$case $$case) \
+	    || exit 1; \
+	  run=$$(basename "$$(dirname "$${changed#*: }")"); \
+	  (echo "+$$run" | sed 's/,/ +/g'; echo "$(W4_BIST_RUN)") | sort -u > $(W4_NEGATIVE)/$$case.runs; \
+	  if python3 scripts/port_trace_compare.py $(TRACE_20)/release-2.0/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/$$case \
+	      --runs $(W4_NEGATIVE)/$$case.runs $(W4_COMPARE_ARGS) > $(W4_NEGATIVE)/$$case.log; then \
+	    echo "FAIL: the comparison passed the traces with $$case"; status=1; \
+	  elif grep -q "^$$run: DIFFER" $(W4_NEGATIVE)/$$case.log; then \
+	    echo "PASS: the comparison refused $$run with $$case ($$(grep -A1 "^$$run: DIFFER" $(W4_NEGATIVE)/$$case.log | tail -1 | sed 's/^ *//'))"; \
+	  else echo "FAIL: the comparison did not refuse $$run with $$case"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the locked bench. Each copy runs the
 # status bits' run first, then the bench's other runs until one fails. The unchanged RTL must pass that run.
