@@ -1312,7 +1312,7 @@ handoff-check-grades-negative:
 CI_STEPS_p50 := release-check release-check-negative ci-function port-trace equiv-release14 late-mutants \
     virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
     check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative \
-    bank-plan bank-plan-negative
+    bank-plan bank-plan-negative port-trace-base port-trace-w4 port-trace-w4-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
 
