@@ -3,7 +3,9 @@
 module boundary_trace (
     input           clk,
     input [110:0]   ports,
-    input [5:0]     resets,
+    input           core_rst,
+    input           bist_hold,
+    input [3:0]     resets,
     input [11:0]    requests,
     input [79:0]    host,
     input [45:0]    settings,
@@ -21,10 +23,14 @@ module boundary_trace (
     input [68:0]    levels,
     input [70:0]    events,
     input [106:0]   codewords,
-    input [66:0]    words,
+    input           word_valid,
+    input [63:0]    word_data,
+    input [1:0]     words,
     input [106:0]   qtable_sram,
     input [213:0]   ctable_srams,
-    input [149:0]   fifo_srams,
+    input [84:0]    fifo_srams,
+    input           fifo_write,
+    input [63:0]    fifo_data,
     input [219:0]   table_bist,
     input [2:0]     bist
 );
@@ -38,18 +44,20 @@ module boundary_trace (
         if (!$value$plusargs("trace=%s", path))
             path = "boundary_trace.txt";
         fd = $fopen(path, "w");
-        $fwrite(fd, "# cycle ports | resets requests host settings status tables pixels coefficients slots ");
-        $fwrite(fd, "records handover reads read_valid read_data scales levels events codewords words ");
-        $fwrite(fd, "qtable_sram ctable_srams fifo_srams table_bist | start done fail\n");
+        $fwrite(fd, "# cycle ports | core_rst bist_hold resets requests host settings status tables pixels ");
+        $fwrite(fd, "coefficients slots records handover reads read_valid read_data scales levels events codewords ");
+        $fwrite(fd, "word_valid word_data words qtable_sram ctable_srams fifo_srams fifo_write fifo_data table_bist ");
+        $fwrite(fd, "| start done fail\n");
     end
 
     // Write one line a cycle
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        $fwrite(fd, "%0d %h | %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h | %b\n",
-                cycle, ports, resets, requests, host, settings, status, tables, pixels, coefficients, slots, records,
-                handover, reads, read_valid, read_data, scales, levels, events, codewords, words, qtable_sram,
-                ctable_srams, fifo_srams, table_bist, bist);
+        $fwrite(fd, "%0d %h | %b %b %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %b %h %h | %b\n",
+                cycle, ports, core_rst, bist_hold, resets, requests, host, settings, status, tables, pixels,
+                coefficients, slots, records, handover, reads, read_valid, read_data, scales, levels, events,
+                codewords, word_valid, word_data, words, qtable_sram, ctable_srams, fifo_srams, fifo_write,
+                fifo_data, table_bist, bist);
     end
 
 endmodule
@@ -59,8 +67,9 @@ bind venc_tb boundary_trace u_boundary_trace (
     .clk          (clk),
     .ports        ({pix_tready, bs_tvalid, bs_tdata, bs_tlast, ahb_readyout, ahb_resp, ahb_rdata, bist_done,
                    bist_fail, scan_out}),
-    .resets       ({dut.core_rst, dut.fabric_rst, dut.bist_mode_sync, dut.hx_req_sync, dut.core_in_reset,
-                   dut.bist_hold}),
+    .core_rst     (dut.core_rst),
+    .bist_hold    (dut.bist_hold),
+    .resets       ({dut.fabric_rst, dut.bist_mode_sync, dut.hx_req_sync, dut.core_in_reset}),
     .requests     ({dut.req_pixel, dut.req_dct, dut.req_analyzer, dut.req_window, dut.req_rate, dut.req_quant,
                    dut.req_rlc, dut.req_vlc, dut.req_packer, dut.req_fifo, dut.req_regs, dut.req_bist}),
     .host         ({dut.hx_req, dut.hx_write, dut.hx_addr, dut.hx_wdata, dut.hx_ack, dut.hx_error, dut.hx_rdata}),
@@ -91,11 +100,14 @@ bind venc_tb boundary_trace u_boundary_trace (
     .events       ({dut.ev_valid, dut.ev_ctrl, dut.ev_count, dut.ev_data, dut.ev_window_last, dut.ev_ready}),
     .codewords    ({dut.cw_valid, dut.cw_ctrl, dut.cw_bits, dut.cw_len, dut.cw_ready, dut.coded_valid,
                    dut.coded_bits}),
-    .words        ({dut.pk_valid, dut.pk_word, dut.pk_last, dut.pk_ready}),
+    .word_valid   (dut.pk_valid),
+    .word_data    (dut.pk_word),
+    .words        ({dut.pk_last, dut.pk_ready}),
     .qtable_sram  ({dut.qs_men, dut.qs_wen, dut.qs_ren, dut.qs_addr, dut.qs_din, dut.qs_bm, dut.qs_dout}),
     .ctable_srams ({dut.cs_men, dut.cs_wen, dut.cs_ren, dut.cs_addr, dut.cs_din, dut.cs_bm, dut.cs_dout}),
-    .fifo_srams   ({dut.fs_wmen, dut.fs_wen, dut.fs_waddr, dut.fs_din, dut.fs_rmen, dut.fs_ren, dut.fs_raddr,
-                   dut.fs_dout}),
+    .fifo_srams   ({dut.fs_wmen, dut.fs_waddr, dut.fs_rmen, dut.fs_ren, dut.fs_raddr, dut.fs_dout}),
+    .fifo_write   (dut.fs_wen),
+    .fifo_data    (dut.fs_din),
     .table_bist   ({dut.u_sram_qt.bist_en, dut.u_sram_qt.bist_men, dut.u_sram_qt.bist_wen, dut.u_sram_qt.bist_ren,
                    dut.u_sram_qt.bist_addr, dut.u_sram_qt.bist_din, dut.u_sram_ct0.bist_en,
                    dut.u_sram_ct0.bist_men, dut.u_sram_ct0.bist_wen, dut.u_sram_ct0.bist_ren,
