@@ -1529,9 +1529,13 @@ $(RELEASE20_SOURCES)/done:
 # built as its design description says (files, macros, defines). The four-SRAM derivative must equal release 2.0
 # in every cycle at the ports and at every unit boundary but the window's SRAM side, which the trace leaves out.
 # The window's read data count where wrd_valid is high, since in other cycles they show the SRAMs' held output
-# through the read multiplexer, whose lanes follow the bank plan. The BIST run is compared up to the synchronized
-# bist_start of the run that raises bist_done, which must rise exactly W4_BIST_DELAY cycles later with the same
-# bist_fail. The base configuration must equal release 2.0 in every cycle of every run.
+# through the read multiplexer, whose lanes follow the bank plan. The datapath's contents are not specified while
+# the memory BIST holds the channel, because the window drops reads under bist_hold. The boundaries are therefore
+# left out from the first cycle with bist_hold high to the last cycle of the next core_rst. The packer's word and
+# the FIFO's write data have no reset, so they stay left out until the next word is packed and written. The ports
+# count in every cycle. The BIST run is compared up to the synchronized bist_start of the run that raises
+# bist_done, which must rise exactly W4_BIST_DELAY cycles later with the same bist_fail. The base configuration
+# must equal release 2.0 in every cycle of every run.
 TRACE_20 := build/sources/trace-2.0
 TRACE_PERIODS := $(CLK_PERIOD_p50) $(CLK_PERIOD_p60)
 TRACE_JOBS ?= 4
@@ -1541,7 +1545,9 @@ W4_ROOT ?= .
 BASE_DESIGN := design_venc2.json
 W4_BIST_RUN := +test=bist
 W4_BIST_DELAY := 10240
-W4_COMPARE_ARGS := --qualify read_data=read_valid --bist-run "$(W4_BIST_RUN)" --bist-delay $(W4_BIST_DELAY)
+W4_HOLD_ARGS := --hold-span bist_hold=core_rst --stale word_data=word_valid --stale fifo_data=fifo_write
+W4_COMPARE_ARGS := --qualify read_data=read_valid $(W4_HOLD_ARGS) --bist-run "$(W4_BIST_RUN)" \
+    --bist-delay $(W4_BIST_DELAY)
 TRACE_20_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog \
     SRAM_CORE_MODELS="$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" SIM_EXE=$(SIM_EXE) THREADS=1 \

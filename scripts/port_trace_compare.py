@@ -78,26 +78,55 @@ def bist_end(reference_path):
 
 
 # Blank each qualified boundary column in a cycle where its valid column is low in both traces
-def qualified(names, qualify, expected, seen):
-    left = expected.split()
-    right = seen.split()
+def qualified(names, qualify, left, right):
     for column, valid in qualify:
         data = names.index(column)
         flag = names.index(valid)
         if left[flag] == "0" and right[flag] == "0":
             left[data] = right[data] = "-"
-    return " ".join(left), " ".join(right)
+
+
+# Follow the BIST hold in one trace. A span opens in the first cycle with the hold high and closes after the last
+# cycle of the next core reset, even if the hold falls and rises again before it.
+class HoldSpans:
+    def __init__(self, hold, reset):
+        self.hold = hold
+        self.reset = reset
+        self.state = "out"
+        self.spans = []
+
+    def step(self, position, columns):
+        if self.state == "hold" and columns[self.reset] == "1":
+            self.state = "reset"
+        elif self.state == "reset" and columns[self.reset] != "1":
+            self.spans[-1][1] = position - 1
+            self.state = "out"
+        if self.state == "out" and columns[self.hold] == "1":
+            self.spans.append([position, None])
+            self.state = "hold"
+        return self.state != "out"
 
 
 # Compare two traces in one pass. Up to end every field counts; the BIST column is kept for the BIST rule, and the
-# first difference of the boundaries after end is noted.
-def compare(reference_path, trace_path, ports_only, end, qualify):
+# first difference of the boundaries after end is noted. With a hold rule the boundaries are left out in the
+# reference's spans, and each stale column after a span until its load column is high in either trace.
+def compare(reference_path, trace_path, ports_only, end, qualify, hold_rule, stale):
     names, reference = open_trace(reference_path)
     _, trace = open_trace(trace_path)
     differences = {}
     after = None
     counts = [0, 0]
     columns = ([], [])
+    spans = None
+    left_out = {column: [] for column, _ in stale}
+    differing = {column: 0 for column, _ in stale}
+    if hold_rule:
+        hold, reset = (names.index(name) for name in hold_rule)
+        spans = (HoldSpans(hold, reset), HoldSpans(hold, reset))
+        stale_index = [(names.index(column), names.index(load), column) for column, load in stale]
+    pending = []
+    left_out_cycles = 0
+    span_differing = 0
     for expected, seen in itertools.zip_longest(reference, trace):
         position = max(counts)
         for side, cycle in enumerate((expected, seen)):
@@ -107,18 +136,73 @@ def compare(reference_path, trace_path, ports_only, end, qualify):
                     columns[side].append(cycle[3])
         if expected is None or seen is None:
             continue
+        within = end is None or position < end
+
+        # Follow the hold spans, and blank the boundaries inside them and the stale columns after them
+        blank = False
+        left = right = None
+        if spans and within:
+            left = expected[2].split()
+            right = seen[2].split()
+            was_open = spans[0].state != "out"
+            blank = spans[0].step(position, left)
+            spans[1].step(position, right)
+            if was_open and not blank:
+                pending = list(stale_index)
+            if blank:
+                left_out_cycles += 1
+                if expected[2] != seen[2]:
+                    left_copy, right_copy = left[:], right[:]
+                    qualified(names, qualify, left_copy, right_copy)
+                    span_differing += left_copy != right_copy
+            for item in list(pending):
+                data, load, column = item
+                if left[load] == "1" or right[load] == "1":
+                    pending.remove(item)
+                else:
+                    differing[column] += left[data] != right[data]
+                    left[data] = right[data] = "-"
+                    left_out[column].append(position)
+
         for index, what in enumerate(FIELDS):
             if index >= 2 and ports_only:
                 continue
-            left, right = expected[index], seen[index]
-            if left != right and index == 2 and qualify:
-                left, right = qualified(names, qualify, left, right)
-            if left != right:
-                if end is None or position < end:
-                    differences.setdefault(what, (position, describe(names, index, left, right)))
+            if index == 2 and blank:
+                continue
+            left_text, right_text = expected[index], seen[index]
+            if index == 2 and left_text != right_text and (qualify or left is not None):
+                left_columns = left if left is not None else left_text.split()
+                right_columns = right if right is not None else right_text.split()
+                if qualify:
+                    qualified(names, qualify, left_columns, right_columns)
+                left_text, right_text = " ".join(left_columns), " ".join(right_columns)
+            if left_text != right_text:
+                if within:
+                    differences.setdefault(what, (position, describe(names, index, left_text, right_text)))
                 elif after is None and index == 2:
-                    after = (position, describe(names, index, left, right).split()[0])
-    return names, counts, columns, differences, after
+                    after = (position, describe(names, index, left_text, right_text).split()[0])
+    held = None
+    if spans:
+        stale_counts = {column: (cycles, differing[column]) for column, cycles in left_out.items()}
+        held = (spans[0].spans, spans[1].spans, (left_out_cycles, span_differing), stale_counts)
+    return names, counts, columns, differences, after, held
+
+
+def span_text(span, last):
+    start, stop = span
+    if stop is None:
+        return f"{start} to {last} (end of the compared cycles)"
+    return f"{start} to {stop}"
+
+
+def ranges(cycles):
+    parts = []
+    for cycle in cycles:
+        if parts and parts[-1][1] == cycle - 1:
+            parts[-1][1] = cycle
+        else:
+            parts.append([cycle, cycle])
+    return ", ".join(f"{start} to {stop}" for start, stop in parts)
 
 
 parser = argparse.ArgumentParser()
@@ -131,8 +215,17 @@ parser.add_argument("--bist-delay", type=int, default=0, help="cycles by which b
 parser.add_argument("--label", help="name of the reference in the verdict")
 parser.add_argument("--qualify", action="append", default=[], metavar="COLUMN=VALID",
                     help="boundary column compared only in cycles where the column VALID is high in either trace")
+parser.add_argument("--hold-span", metavar="HOLD=RESET",
+                    help="boundaries left out from the first cycle with HOLD high to the end of the next RESET")
+parser.add_argument("--stale", action="append", default=[], metavar="COLUMN=LOAD",
+                    help="boundary column left out after a hold span until LOAD is high in either trace")
 args = parser.parse_args()
 qualify = [tuple(item.split("=", 1)) for item in args.qualify]
+hold_rule = tuple(args.hold_span.split("=", 1)) if args.hold_span else None
+stale = [tuple(item.split("=", 1)) for item in args.stale]
+if stale and not hold_rule:
+    sys.exit("PORT TRACE FAIL: --stale needs --hold-span")
+wanted = [column for pair in qualify + stale + ([hold_rule] if hold_rule else []) for column in pair]
 label = args.label or args.reference.name
 
 runs = [line for line in args.runs.read_text().splitlines() if line.strip()]
@@ -154,16 +247,20 @@ for plusargs in runs:
         if not verdict.exists() or verdict.read_text().strip() != "PASS":
             problems.append(f"the bench run in {folder.name} did not pass")
     counts = None
+    held = None
     try:
         end = bist_end(args.reference / name / "trace.txt") if bist_rule else None
         if bist_rule and end is None:
             problems.append("the reference shows no synchronized bist_start before bist_done")
         else:
-            names, counts, columns, differences, after = compare(
-                args.reference / name / "trace.txt", args.trace / name / "trace.txt", args.ports_only, end, qualify)
-            missing = [column for pair in qualify for column in pair if column not in (names or [])]
+            names, _ = open_trace(args.reference / name / "trace.txt")
+            missing = [column for column in wanted if column not in (names or [])]
             if missing:
                 problems.append(f"the trace has no column {' '.join(missing)}")
+            else:
+                names, counts, columns, differences, after, held = compare(
+                    args.reference / name / "trace.txt", args.trace / name / "trace.txt", args.ports_only, end,
+                    qualify, hold_rule, stale)
     except (OSError, ValueError) as error:
         problems.append(str(error))
 
@@ -180,6 +277,23 @@ for plusargs in runs:
             if what in differences:
                 position, text = differences[what]
                 problems.append(f"{what} differ first in cycle {position}: {text}")
+
+        # Both traces hold the channel in the same cycles, and the cycles left out are listed
+        if held:
+            expected_spans, seen_spans, (left_out_cycles, span_differing), left_out = held
+            last = compared - 1
+            if expected_spans != seen_spans:
+                seen_text = ", ".join(span_text(span, last) for span in seen_spans) or "none"
+                expected_text = ", ".join(span_text(span, last) for span in expected_spans) or "none"
+                problems.append(f"{hold_rule[0]} spans differ: {seen_text} against {expected_text}")
+            elif expected_spans:
+                notes.append(f"boundaries left out in {left_out_cycles} cycles from {hold_rule[0]} to the end of "
+                             f"{hold_rule[1]}, different in {span_differing}: "
+                             f"{', '.join(span_text(span, last) for span in expected_spans)}")
+            for column, (cycles, count) in left_out.items():
+                if cycles:
+                    notes.append(f"{column} left out in {len(cycles)} cycles more, until {dict(stale)[column]}, "
+                                 f"different in {count}: {ranges(cycles)}")
 
         # bist_done rises exactly the delay later, and bist_fail takes the same values
         if bist_rule and not problems:
@@ -230,6 +344,10 @@ for plusargs in runs:
 what = "ports" if args.ports_only else "ports and boundaries"
 for column, valid in qualify:
     what += f", {column} where {valid} is high"
+if hold_rule:
+    what += f", boundaries left out from {hold_rule[0]} to the end of the next {hold_rule[1]}"
+for column, load in stale:
+    what += f", {column} after it until {load}"
 if args.bist_run:
     what += f", {run_name(args.bist_run)} up to the synchronized bist_start with bist_done {args.bist_delay} cycles later"
 if failed:
