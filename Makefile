@@ -1591,14 +1591,19 @@ port-trace-base: $(TRACE_20)/release-2.0/done $(BASE_DESIGN) $(RTL) scripts/port
 	$(call trace_compare,$(TRACE_20)/base,)
 
 # A copy of the derivative whose window March stops at word 511 passes the bench, since the bench asks for no more
-# than 10,240 cycles, and must be refused for its early bist_done. Copies of the derivative's traces with a port,
-# a boundary or the read data with wrd_valid high changed in one cycle, the last cycle cut, a lost trace, bist_done
-# one cycle late and bist_fail set must each be refused too, each in the run that was changed.
+# than 10,240 cycles, and must be refused for its early bist_done. Copies of the derivative's traces with one fault
+# each must be refused for that fault in the run that was changed: a port, a boundary or the read data with
+# wrd_valid high changed in one cycle, the last cycle cut, a lost trace, bist_done one cycle late and bist_fail set.
+# In test=fifo_full,then=input_held a boundary is changed in the cycle before the first BIST hold and in the cycle
+# after its core reset, a port in the middle of the hold, the packer's word where it is next loaded, and bist_hold
+# made to rise a cycle late.
 W4_SHORT_PATCH ?= tests/window_march_511.patch
 W4_NEGATIVE := $(TRACE_20)/w4-negative
-W4_TRACE_CASES := port_bit boundary_bit read_data_bit last_cycle_cut trace_lost done_late fail_set
+W4_TRACE_CASES ?= port_bit boundary_bit read_data_bit last_cycle_cut trace_lost done_late fail_set hold_before \
+    hold_after hold_port hold_load hold_late
 
-port-trace-w4-negative: $(TRACE_20)/release-2.0/done $(W4_SHORT_PATCH) tests/cases/port_trace_changed.py
+port-trace-w4-negative: $(TRACE_20)/release-2.0/done $(W4_SHORT_PATCH) tests/cases/port_trace_changed.py \
+    scripts/port_trace_planted.sh
 	@test -d $(TRACE_20)/w4/$(CLK_PERIOD_p50) || { echo "FAIL: run make port-trace-w4 first"; exit 1; }
 	@rm -rf $(W4_NEGATIVE) && mkdir -p $(W4_NEGATIVE)/copy
 	cp -r $(W4_ROOT)/rtl $(W4_DESIGN) $(W4_NEGATIVE)/copy/
@@ -1615,18 +1620,8 @@ port-trace-w4-negative: $(TRACE_20)/release-2.0/done $(W4_SHORT_PATCH) tests/cas
 	  echo "PASS: the comparison refused the copy whose window March stops at word 511 ($$(grep -m1 'bist_done rises' $(W4_NEGATIVE)/march-511.log | sed 's/^ *//'))"; \
 	else echo "FAIL: the comparison refused the copy whose window March stops at word 511 for another reason"; \
 	  cat $(W4_NEGATIVE)/march-511.log; status=1; fi; \
-	for case in $(W4_TRACE_CASES); do \
-	  changed=$$(python3 tests/cases/port_trace_changed.py $(TRACE_20)/w4/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/$$case $$case) \
-	    || exit 1; \
-	  run=$$(basename "$$(dirname "$${changed#*: }")"); \
-	  (echo "+$$run" | sed 's/,/ +/g'; echo "$(W4_BIST_RUN)") | sort -u > $(W4_NEGATIVE)/$$case.runs; \
-	  if python3 scripts/port_trace_compare.py $(TRACE_20)/release-2.0/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/$$case \
-	      --runs $(W4_NEGATIVE)/$$case.runs $(W4_COMPARE_ARGS) > $(W4_NEGATIVE)/$$case.log; then \
-	    echo "FAIL: the comparison passed the traces with $$case"; status=1; \
-	  elif grep -q "^$$run: DIFFER" $(W4_NEGATIVE)/$$case.log; then \
-	    echo "PASS: the comparison refused $$run with $$case ($$(grep -A1 "^$$run: DIFFER" $(W4_NEGATIVE)/$$case.log | tail -1 | sed 's/^ *//'))"; \
-	  else echo "FAIL: the comparison did not refuse $$run with $$case"; status=1; fi; \
-	done; \
+	ALSO_RUN="$(W4_BIST_RUN)" scripts/port_trace_planted.sh $(TRACE_20)/release-2.0/$(CLK_PERIOD_p50) \
+	  $(TRACE_20)/w4/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/planted "$(W4_TRACE_CASES)" $(W4_COMPARE_ARGS) || status=1; \
 	exit $$status
 
 # Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the locked bench. Each copy runs the
