@@ -1499,21 +1499,16 @@ port-trace: $(RELEASE14_SOURCES)/done $(SOURCE_RUNS) $(RTL) $(BENCH) tests/port_
 	python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl --runs $(SOURCE_RUNS) \
 	  $(PORT_TRACE_ARGS)
 
-# Copies of the traces of rtl/ with a port changed in one cycle, a boundary changed in one cycle, the last cycle
-# cut and one run's trace lost must each be refused
-PORT_TRACE_CASES := port_bit boundary_bit last_cycle_cut trace_lost
+# Copies of the traces of rtl/ with a port changed in one cycle, the last cycle cut and one run's trace lost must
+# each be refused for that fault, compared as port-trace compares. A boundary is not planted, since rtl/ is
+# compared with release 1.4 at the ports alone.
+PORT_TRACE_CASES ?= port_bit last_cycle_cut trace_lost
 
-port-trace-negative: tests/cases/port_trace_changed.py
+port-trace-negative: tests/cases/port_trace_changed.py scripts/port_trace_planted.sh
 	@test -d $(PORT_TRACE)/rtl || { echo "FAIL: run make port-trace first"; exit 1; }
-	@status=0; \
-	for case in $(PORT_TRACE_CASES); do \
-	  python3 tests/cases/port_trace_changed.py $(PORT_TRACE)/rtl $(PORT_TRACE)-negative/$$case $$case || exit 1; \
-	  if python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)-negative/$$case \
-	      --runs $(SOURCE_RUNS) > $(PORT_TRACE)-negative/$$case.log; then \
-	    echo "FAIL: the comparison passed the traces with $$case"; status=1; \
-	  else echo "PASS: the comparison refused the traces with $$case ($$(grep -m1 -A1 DIFFER $(PORT_TRACE)-negative/$$case.log | tail -1 | sed 's/^ *//'))"; fi; \
-	done; \
-	exit $$status
+	@rm -rf $(PORT_TRACE)-negative
+	scripts/port_trace_planted.sh $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl $(PORT_TRACE)-negative \
+	  "$(PORT_TRACE_CASES)" $(PORT_TRACE_ARGS)
 
 # Release 2.0's RTL and design description, taken from git history
 RELEASE20_COMMIT := 6b0679a
