@@ -15,12 +15,16 @@ negative with ``make port-trace-w4-negative`` and the base configuration with
 What is compared
 ----------------
 
-``tests/boundary_trace.sv`` writes the ports, 23 groups of boundary signals
+``tests/boundary_trace.sv`` writes the ports, 29 columns of boundary signals
 and the BIST signals (synchronized ``bist_start``, ``bist_done``,
-``bist_fail``). The groups hold the resets and mode synchronizers, the clock
+``bist_fail``). The columns hold the resets and mode synchronizers, the clock
 requests, the AHB crossing, the settings, the status and idle bits, the table
 access, every unit-to-unit interface from the pixel input to the output FIFO,
 the functional ports of the table and FIFO SRAMs and their BIST pins.
+``core_rst``, ``bist_hold``, the packer's word (``word_data``, with
+``pk_valid`` as ``word_valid``) and the FIFO's write data (``fifo_data``, with
+``fs_wen`` as ``fifo_write``) have columns of their own, because the rules
+below name them.
 
 The window's SRAM side is left out of the trace: ``ws_men``, ``ws_wen``,
 ``ws_ren``, ``ws_addr``, ``ws_din``, ``ws_bm``, ``ws_dout``, the window's
@@ -29,13 +33,25 @@ the window's parts of the BIST buses (``mb_*``). These differ in width between
 the two plans. The gated clocks, ``front_idle``, ``back_idle`` and the
 turnaround check's flops are not traced, since their enables and inputs are.
 
-Two rules differ from equality in every cycle:
+The ports are compared in every cycle of every run, except in the BIST run
+after the synchronized ``bist_start``. Three rules differ from equality in
+every cycle at the boundaries:
 
 - The window's read data (``wrd_coef``, column ``read_data``) count in the
   cycles where ``wrd_valid`` is high in either trace. In other cycles the data
   register shows the SRAMs' held output through the read multiplexer, whose
   lanes follow the bank plan. Every unit after the window is traced in every
   cycle, so a use of those values would show there.
+- While the memory BIST holds the channel, the datapath's contents are not
+  specified in either design. The window drops every read under ``bist_hold``,
+  and the bench resets the core before it codes again. The boundaries are
+  therefore left out from the first cycle with ``bist_hold`` high to the last
+  cycle of the next pulse of ``core_rst``, the synchronized ``rst_n`` from
+  ``u_core_rst_sync``. The span stays open if ``bist_hold`` falls and rises
+  again before that reset. The packer's word and the FIFO's write data have no
+  reset, so they keep a word from the span after it. Each stays left out until
+  it is next loaded, that is until the first cycle with ``pk_valid``, or
+  ``fs_wen``, high in either trace. Both traces must show the same spans.
 - The BIST run (``+test=bist``) is compared up to the synchronized
   ``bist_start`` of the run that raises ``bist_done``. The bench first starts a
   run that it stops after about 1,000 cycles, and that run lies inside the
@@ -44,40 +60,90 @@ Two rules differ from equality in every cycle:
   values from the start to the fall of ``bist_done``. The bench's own checks
   cover the stream after BIST.
 
+Each run's verdict lists the cycles that the second rule left out, and how
+many of them differ.
+
 The base configuration (``design_venc2.json``, no define) is compared without
-either rule.
+these rules.
 
 Results
 -------
 
-Runs *trace-base*, *trace-w4* and *trace-w4-negative* are the three targets at
-commit ``45e8d80``, whose RTL is that of the commit "Four-SRAM window"
-(``54e80e9``), run in turn from an empty build folder (run *trace-ci*). In the
-table below a run that is equal gives the cycles compared, and the run that
-differs gives the cycle of its first difference and the cycles traced. Every
-bench run passed on both RTLs.
+Run *trace-hold* is the five targets ``make port-trace-base``,
+``port-trace-w4``, ``port-trace-w4-negative``, ``port-trace`` and
+``port-trace-negative`` at commit ``8d623e3``, in turn, with the traces of
+release 2.0, release 1.4 and both levels removed first. The derivative's RTL is
+that of the commit "Four-SRAM window" (``54e80e9``). Run *trace-w4* is the
+same comparison at commit ``45e8d80``, before the rule on the BIST hold. Every
+bench run passed on both RTLs. In the table a run that is equal gives the
+cycles compared, and a run that differs gives the cycle of its first
+difference.
 
 .. table::
 
-   ==============================  ==============  =======  ==============  =======
-   Run                             8.695 ns        Verdict  7.407 ns        Verdict
-   ==============================  ==============  =======  ==============  =======
-   test=smoke                      16,133          equal    16,947          equal
-   test=sustained                  44,012          equal    44,834          equal
-   test=virus                      37,877          equal    38,699          equal
-   test=backpressure               60,474          equal    61,928          equal
-   test=ahb                        28,048          equal    30,769          equal
-   test=reset                      65,220          equal    70,132          equal
-   test=rate                       415,142         equal    420,171         equal
-   test=framing                    32,762          equal    33,582          equal
-   test=bist                       23,405          equal    24,218          equal
-   test=corners                    193,362         equal    203,477         equal
-   test=testmode                   28,502          equal    31,024          equal
-   test=fifo_full,then=input_held  56,488 of       differs  57,694 of       differs
-                                   331,670                  334,301
-   ==============================  ==============  =======  ==============  =======
+   ==============================  ==============  ==============  ==============  ==============
+   Run                             *trace-w4*                      *trace-hold*
+   ------------------------------  ------------------------------  ------------------------------
+   \                               8.695 ns        7.407 ns        8.695 ns        7.407 ns
+   ==============================  ==============  ==============  ==============  ==============
+   test=smoke                      16,133          16,947          16,133          16,947
+   test=sustained                  44,012          44,834          44,012          44,834
+   test=virus                      37,877          38,699          37,877          38,699
+   test=backpressure               60,474          61,928          60,474          61,928
+   test=ahb                        28,048          30,769          28,048          30,769
+   test=reset                      65,220          70,132          65,220          70,132
+   test=rate                       415,142         420,171         415,142         420,171
+   test=framing                    32,762          33,582          32,762          33,582
+   test=bist                       23,405          24,218          23,405          24,218
+   test=corners                    193,362         203,477         193,362         203,477
+   test=testmode                   28,502          31,024          28,502          31,024
+   test=fifo_full,then=input_held  differs in      differs in      331,670         334,301
+                                   56,488          57,694
+   ==============================  ==============  ==============  ==============  ==============
 
-The BIST run's figures, in ``clk`` cycles of the trace:
+Run *trace-hold* ends with::
+
+   PORT TRACE PASS: 12 of 12 runs equal to release 2.0 at 8.695 ns in every cycle (ports and boundaries, read_data where read_valid is high, boundaries left out from bist_hold to the end of the next core_rst, word_data after it until word_valid, fifo_data after it until fifo_write, test=bist up to the synchronized bist_start with bist_done 10240 cycles later)
+   PORT TRACE PASS: 12 of 12 runs equal to release 2.0 at 7.407 ns in every cycle (ports and boundaries, read_data where read_valid is high, boundaries left out from bist_hold to the end of the next core_rst, word_data after it until word_valid, fifo_data after it until fifo_write, test=bist up to the synchronized bist_start with bist_done 10240 cycles later)
+
+Only two runs enter BIST mode, so the rule on the BIST hold leaves cycles out
+of no other run. The cycles it left out in run *trace-hold*, with those that
+differ in brackets:
+
+.. table::
+
+   ==============================  ========  =====================  ======================  ===============  ===============
+   Run                             Period    Spans                  Boundaries left out     ``word_data``    ``fifo_data``
+                                   (ns)                                                     after them       after them
+   ==============================  ========  =====================  ======================  ===============  ===============
+   test=bist                       8.695     10,061 to 23,404       13,344 (0)              0                0
+   test=bist                       7.407     10,874 to 24,217       13,344 (0)              0                0
+   test=fifo_full,then=input_held  8.695     56,484 to 56,830       3,366 (18)              6,150 (4,324)    59,490 (4,325)
+                                             66,179 to 66,540
+                                             215,483 to 215,845
+                                             235,230 to 237,523
+   test=fifo_full,then=input_held  7.407     57,690 to 58,041       3,389 (21)              59,594 (4,348)   59,598 (4,349)
+                                             67,416 to 67,784
+                                             217,839 to 218,207
+                                             237,824 to 240,122
+   ==============================  ========  =====================  ======================  ===============  ===============
+
+In the BIST run the bench stops its first BIST without a core reset, so the
+span that opens in cycle 10,061 (10,874 at 7.407 ns) runs past the synchronized
+``bist_start`` and the rest of the compared cycles lose their boundaries. Run
+*trace-w4* compared them, and they were equal there too. In
+``test=fifo_full,then=input_held`` every boundary that differs lies in the
+first span and in the word and write data after it. The other three spans and
+the words after them are equal. At 8.695 ns the ends of the left-out spans in
+the verdict are::
+
+   test=fifo_full,then=input_held: same in 331670 cycles
+     boundaries left out in 3366 cycles from bist_hold to the end of core_rst, different in 18: 56484 to 56830, 66179 to 66540, 215483 to 215845, 235230 to 237523
+     word_data left out in 6150 cycles more, until word_valid, different in 4324: 56831 to 61154, 66541 to 67079, 215846 to 216336, 237524 to 238319
+     fifo_data left out in 59490 cycles more, until fifo_write, different in 4325: 56831 to 61155, 66541 to 67080, 215846 to 216337, 237524 to 291656
+
+The BIST run's figures, in ``clk`` cycles of the trace, are the same in runs
+*trace-w4* and *trace-hold*:
 
 .. table::
 
@@ -113,19 +179,27 @@ flop was set in the cycle before. The window holds its SRAM enables low under
 release 2.0 that word is the one of groups 4 to 7, read two cycles before, so
 the lane of group 6 holds the right coefficients. In the four-SRAM plan groups
 4 and 5 share a word and group 6 lies in the next, so the quantizer takes group
-5's coefficients again::
+5's coefficients again. Run *trace-w4* refused the derivative there at both
+periods::
 
    test=fifo_full,then=input_held: DIFFER
      boundaries differ first in cycle 56488: read_data 0150ffbbff3400d7 against 00720024ff84ff11
 
-The quantized levels, events and codewords then differ in two cycles each, and
-the packer's words into the FIFO SRAMs (``pk_word``, ``fs_din``) for 4,336
-cycles (4,363 at 7.407 ns). The ports stay equal in every cycle, because the
-bench no longer checks the stream in BIST mode and resets the core before it
-codes again. The rule therefore refuses the derivative in this run at both
-periods, and ``make port-trace-w4`` fails. The difference comes from a read
-that release 2.0 also drops, and release 2.0's data are right only because of
-its word layout.
+The quantized levels, events and codewords then differ in two cycles each. The
+last codeword reaches the packer in cycle 56,819, the first cycle of the core
+reset, and the packer offers a word that differs with ``pk_valid`` high. The
+FIFO takes it into its write data register, but the reset clears ``fs_wen``,
+so the word is never written. The reset clears ``pk_valid`` too, but not the
+word registers, so ``pk_word`` and ``fs_din`` hold the differing word for
+4,336 cycles (4,363 at 7.407 ns), until the next frame's header is packed and
+written in cycles 61,155 and 61,156. The ports stay equal in every cycle. The
+difference comes from a read that release 2.0 also drops, and release 2.0's
+data are right only because of its word layout.
+
+The fix is the rule on the BIST hold under What is compared. The span of the
+first hold (cycles 56,484 to 56,830) holds the read data, levels, events and
+codewords that differ, and the word and write data are left out after it until
+they are next loaded.
 
 Without the rule on the read data (run *trace-w4-strict*, the comparison of
 *trace-w4*'s traces without ``--qualify``), ``test=reset`` differs too, first
@@ -138,31 +212,103 @@ of them, cycle 56,488.
 Negatives and the base configuration
 ------------------------------------
 
-Run *trace-w4-negative* (``make port-trace-w4-negative``) applies
-``tests/window_march_511.patch`` to a copy of the derivative in
-``build/sources/trace-2.0/w4-negative/copy``, so that the window's March stops
-at word 511. The copy passes the bench, whose own check asks for at least
-10,240 cycles, and the comparison refuses it::
+``make port-trace-w4-negative`` applies ``tests/window_march_511.patch`` to a
+copy of the derivative in ``build/sources/trace-2.0/w4-negative/copy``, so that
+the window's March stops at word 511. The copy passes the bench, whose own
+check asks for at least 10,240 cycles, and the comparison refuses it::
 
    march-511 bench: bist: bist_done after 10248 cycles, bist_fail 0
    PASS: the comparison refused the copy whose window March stops at word 511 (bist_done rises in cycle 33650 against 33650, 0 cycles later instead of 10240)
 
-Copies of *trace-w4*'s traces at 8.695 ns with one fault each were refused in
-the run that was changed: a port bit and a boundary bit changed in cycle
-207,570 of ``test=rate``, a read data bit with ``wrd_valid`` high in cycle
-380,167, the last cycle cut, the trace lost, ``bist_done`` one cycle late
-(10,241 cycles later) and ``bist_fail`` set in the cycle of ``bist_done``.
+It then plants one fault in each copy of the derivative's traces at 8.695 ns
+(``tests/cases/port_trace_changed.py``). The case gives the run it changed and
+the text that the refusal must hold, the changed cycle and column where there
+is one, and ``scripts/port_trace_planted.sh`` requires that text in the
+refusal of that run. In run *trace-hold* every case was refused for its fault:
 
-Run *trace-base* (``make port-trace-base``) found the base configuration equal
-to release 2.0 in every cycle of all twelve runs at both periods, the BIST run
-included::
+.. table::
+
+   ==============  ==============================  ==========================================================
+   Case            Run                             Refusal
+   ==============  ==============================  ==========================================================
+   port_bit        test=rate                       ports differ first in cycle 207570
+   boundary_bit    test=rate                       boundaries differ first in cycle 207570: core_rst
+   read_data_bit   test=rate                       boundaries differ first in cycle 380167: read_data
+   last_cycle_cut  test=rate                       415141 cycles traced against 415142
+   trace_lost      test=rate                       No such file or directory (the run's trace)
+   done_late       test=bist                       bist_done rises in cycle 43891, 10241 cycles later
+   fail_set        test=bist                       bist_fail takes 0 1 0 against 0
+   hold_before     test=fifo_full,then=input_held  boundaries differ first in cycle 56483: levels
+   hold_after      test=fifo_full,then=input_held  boundaries differ first in cycle 56831: levels
+   hold_port       test=fifo_full,then=input_held  ports differ first in cycle 56657
+   hold_load       test=fifo_full,then=input_held  boundaries differ first in cycle 61155: word_data
+   hold_late       test=fifo_full,then=input_held  bist_hold spans differ: 56485 to 56830 against 56484 to
+                                                   56830
+   ==============  ==============================  ==========================================================
+
+The five ``hold_`` cases test the rule on the BIST hold at its edges. A
+boundary changed in the last cycle before the first hold and in the first
+cycle after its core reset is refused, as is a port changed in the middle of
+the span, where the boundaries are left out. The packer's word changed where
+it is next loaded after the span is refused, and so is a copy whose
+``bist_hold`` rises a cycle late, whose span would otherwise hide its first
+cycle.
+
+``make port-trace-negative`` plants a fault in copies of ``make
+port-trace``'s traces of ``rtl/`` and compares them with release 1.4's. It
+used to compare the copies with the boundaries too, although ``make
+port-trace`` compares ports alone, because the area recovery moved a unit
+boundary. Every copy was then refused for the boundaries, whatever was planted.
+It now compares as ``make port-trace`` does (``PORT_TRACE_ARGS``) and requires
+the refusal to name the planted fault. The boundary case was dropped, since no
+boundary is compared there. In run *trace-hold*::
+
+   PASS: the comparison refused test=rate with port_bit (ports differ first in cycle 207571: 0100000000000000000 10000000000000 against 1100000000000000000 10000000000000)
+   PASS: the comparison refused test=rate with last_cycle_cut (415141 cycles traced against 415142)
+   PASS: the comparison refused test=rate with trace_lost ([Errno 2] No such file or directory: 'build/sources/p50/port_trace-negative/trace_lost/test=rate/trace.txt')
+
+Both negatives fail on a copy with nothing planted (case ``none``, run
+*trace-none*, after *trace-hold*). Compared with the boundaries as before, the
+unchanged copy is refused, but not for a planted fault, and the negative fails
+too::
+
+   $ make port-trace-w4-negative W4_TRACE_CASES=none
+   FAIL: the comparison passed the traces with none
+   $ make port-trace-negative PORT_TRACE_CASES=none
+   FAIL: the comparison passed the traces with none
+   $ make port-trace-negative PORT_TRACE_CASES=none PORT_TRACE_ARGS=
+   FAIL: the comparison refused the traces with none, but not for the planted fault (nothing planted)
+       boundaries differ first in cycle 16820: 03000 0ffff000200010001 1001aa against 14100 0ffff000200010001 1001aa
+
+``make port-trace-base`` found the base configuration equal to release 2.0 in
+every cycle of all twelve runs at both periods, the BIST run included, and
+``make port-trace`` found ``rtl/`` equal to release 1.4 at the ports in all
+twelve runs (run *trace-hold*)::
 
    PORT TRACE PASS: 12 of 12 runs equal to release 2.0 at 8.695 ns in every cycle (ports and boundaries)
    PORT TRACE PASS: 12 of 12 runs equal to release 2.0 at 7.407 ns in every cycle (ports and boundaries)
+   PORT TRACE PASS: 12 of 12 runs equal to release-1.4 in every cycle (ports)
 
-Run *trace-ci* took 2 minutes 50 seconds for the three targets, with 73
-simulations, four at a time and one thread each. The traces take 1.3 GB for
-each level at both periods.
+Run *trace-hold* took 4 minutes 47 seconds, with four simulations at a time
+and one thread each:
+
+.. table::
+
+   ==========================  ==========
+   Target                      Wall time
+   ==========================  ==========
+   ``port-trace-base``         109 s
+   ``port-trace-w4``           55 s
+   ``port-trace-w4-negative``  52 s
+   ``port-trace``              67 s
+   ``port-trace-negative``     4 s
+   ==========================  ==========
+
+``port-trace-base`` includes the traces of release 2.0 at both periods, which
+``port-trace-w4`` then reuses. The three targets that CI runs took 3 minutes
+36 seconds here, against 2 minutes 50 seconds in run *trace-ci* before the
+rule. The
+traces take 1.3 GB for each level at both periods.
 
 What was not checked
 --------------------
@@ -181,3 +327,15 @@ What was not checked
 - The rule on the read data and the choice of the second synchronized
   ``bist_start`` are this record's reading of the design review's R1, which
   names one start and asks for every cycle.
+- The rule on the BIST hold leaves the BIST run's boundaries out from cycle
+  10,061 (10,874 at 7.407 ns) to the synchronized ``bist_start``, 13,344
+  cycles, because the bench stops its first BIST without a core reset. Those
+  cycles were equal in run *trace-w4*, and a count in *trace-hold* found none
+  different, but a fault there would now show only at the ports.
+- The packer's word and the FIFO's write data stay left out after a span until
+  they are next loaded, which in ``test=fifo_full,then=input_held`` lasts up to
+  54,133 cycles after the fourth hold (to cycle 291,656 at 8.695 ns). Only the
+  word's 4,324 cycles after the first hold (4,348 at 7.407 ns) differ there,
+  and the write data's one more.
+- The planted faults are tested at 8.695 ns alone. Both periods use the same
+  comparison.
