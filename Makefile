@@ -1309,8 +1309,8 @@ handoff-check-grades-negative:
 
 # Continuous integration: the releases' commits first, since the checks against release 1.4 read its sources from
 # history, then the sources and bench, the flow through placement and its checks, for each grade
-CI_STEPS_p50 := release-check release-check-negative ci-function port-trace equiv-release14 late-mutants \
-    virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
+CI_STEPS_p50 := release-check release-check-negative ci-function port-trace port-trace-negative equiv-release14 \
+    late-mutants virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
     check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative \
     bank-plan bank-plan-negative port-trace-base port-trace-w4 port-trace-w4-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan

@@ -129,6 +129,7 @@ grade's to `build/venc2_p60`.
 | `make handoff-check-grades` | The two grades' abstracts have the same outline, pins and taps |
 | `make power-table` | Power of one channel at the typical and slow corners for the power virus, the sustained workload and an idle channel, from simulations of the final netlist |
 | `make port-trace` | Every bench run of the grade on release 1.4's RTL (its commit's sources with the two status-bit patches, from history) and on `rtl/`, with the ports traced in every `clk` cycle and compared; `PORT_TRACE_ARGS=` compares the unit boundaries too (part of `make ci`) |
+| `make port-trace-negative` | Copies of `make port-trace`'s traces of `rtl/` with a port changed in one cycle, the last cycle cut and a trace lost, compared as `make port-trace` compares them, each of which must be refused for that fault (part of `make ci`) |
 | `make port-trace-w4` | Every bench run of the four-SRAM derivative (`design_venc2_w4.json`) at 8.695 and 7.407 ns against release 2.0's RTL, traced in every `clk` cycle at the ports and at every unit boundary but the window's SRAM side, the boundaries left out from the first cycle of `bist_hold` to the end of the next core reset, the BIST run up to the synchronized `bist_start` with `bist_done` exactly 10,240 cycles later (run record Port trace of the four-SRAM window against release 2.0; part of `make ci`) |
 | `make port-trace-w4-negative` | The same comparison on a copy of the derivative whose window March stops at word 511, and on traces with one planted fault each, which must each be refused for that fault (part of `make ci`) |
 | `make port-trace-base` | The same trace of the base configuration, equal to release 2.0 in every cycle of every run (part of `make ci`) |
