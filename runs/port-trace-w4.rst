@@ -55,9 +55,10 @@ every cycle at the boundaries:
 - The BIST run (``+test=bist``) is compared up to the synchronized
   ``bist_start`` of the run that raises ``bist_done``. The bench first starts a
   run that it stops after about 1,000 cycles, and that run lies inside the
-  compared cycles. ``bist_done`` must then rise exactly 10,240 cycles later than
-  in release 2.0, stay high as long, and ``bist_fail`` must take the same
-  values from the start to the fall of ``bist_done``. The bench's own checks
+  compared cycles, at the ports alone under the rule above. ``bist_done`` must
+  then rise exactly 10,240 cycles later than in release 2.0, stay high as
+  long, and ``bist_fail`` must take the same values from the start to the fall
+  of ``bist_done``. The bench's own checks
   cover the stream after BIST.
 
 Each run's verdict lists the cycles that the second rule left out, and how
