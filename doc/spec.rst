@@ -1275,12 +1275,22 @@ model's stream and the status bits at the end of each case.
                              ``+test=input_held`` in the same simulation. ``+then`` takes any
                              test but ``reset`` and ``ahb``, which need their own power-up
                              reset
+   ``+case=rate_edge``       From release 2.1, as ``+test=framing +then=rate +case=rate_edge``.
+                             After the framing test the rate test plays this case alone: two
+                             rate-controlled frames that open with the same 16 macroblocks
+                             (estimate 17,097 bits). The first window's budget equals the
+                             estimate in the first frame (base scale 3, met with equality) and
+                             is one bit short of it in the second (base scale 4), so a budget
+                             one bit off changes a scale
    ========================  ==============================================================
 
 The sign-off command's bench takes at most twelve runs, so each level lists
 ``+test=fifo_full +then=input_held`` as its twelfth run, which covers both
 status bits and keeps every earlier run. The first part runs the same cycles
-as ``+test=fifo_full`` alone.
+as ``+test=fifo_full`` alone. In the same way the framing run is listed as
+``+test=framing +then=rate +case=rate_edge``. With ``+case`` the rate test plays
+that case alone, so the first test of such a run must not read ``+case``
+(``rate`` and ``backpressure`` do).
 
 Every reset pulse of the testbench is exactly the minimum length of 8 ``hclk``
 cycles. The power-up reset starts at time 0, so in the netlist simulations of
