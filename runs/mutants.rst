@@ -135,3 +135,120 @@ Coverage, run with ``signoff run signoff/venc.toml --only coverage -j 4
 those of the two assertion flags. Among the points not reached are a core
 reset seen by the AHB slave with an access waiting (``venc_ahb.v:107``) and a
 BIST mismatch (``venc_bist.v:260``), which needs a faulty SRAM.
+
+The budget threshold case
+-------------------------
+
+Seed 3's draw on release 2.0's RTL left mutant 8, which takes bit 4 of the
+window share ``W`` out of the minuend of the budget subtraction
+(``W - W/16``, ``rtl/venc_rate_ctrl.v`` line 224)::
+
+   note: survivor 8 (all): rtl/venc_rate_ctrl.v:224: u_rate_ctrl.window_share[4] stuck at 0 in 'window_share - {4'd0, window_share[29:4]}', in the logic of u_rate_ctrl.budget (Yosys's $sub, pin A, bit 4 of 30)
+
+The fault lowers the budget by 16 bits in every window whose share has bit 4
+set. The base scale only moves where the budget lies less than 16 bits above
+a base-scale threshold, and no case of release 2.0 has such a window. With the
+fault made in the model, all 21 cases give their streams unchanged. A frame of
+16 macroblocks or fewer cannot reach it at all in its first window, since that
+window's share is ``64 * (FRAME_WORDS - 1)``.
+
+The case ``rate_edge`` is written from the model by ``tests/gen_cases.py
+rate_edge``. It holds two rate-controlled frames that open with the same 16
+macroblocks (camera content of seed 96), so their first windows have the same
+estimate of 17,097 bits at trial scale 3. The generator steps ``FRAME_MBS``
+from 17 to 32 and ``FRAME_WORDS`` until the first frame's budget equals the
+estimate, where scale 3 passes its test with equality, and the second frame's
+budget is one bit below it. It then checks in the model that three changes
+alter the stream: the budget one bit lower, one bit higher, and without bit 4
+of the share.
+
+.. table:: First windows of the rate_edge case
+
+   =====  ==========  =============  ======  ======  ========  ==========
+   Frame  FRAME_MBS   FRAME_WORDS    W       Budget  Estimate  Base scale
+   =====  ==========  =============  ======  ======  ========  ==========
+   1      21          375            18,236  17,097  17,097    3
+   2      26          464            18,235  17,096  17,097    4
+   =====  ==========  =============  ======  ======  ========  ==========
+
+With mutant 8 the first frame's budget is 17,081 and its base scale 4, so the
+scale field of the first macroblock, in the frame's second word, already
+differs. The case is played after the framing test, in the run
+``+test=framing +then=rate +case=rate_edge`` of ``design_venc2.json`` and
+``design_venc2_p60.json``, so the bench keeps twelve runs. That run grows
+from 32,762 to 56,647 cycles at 8.695 ns and from 33,582 to 58,328 at
+7.407 ns. The twelve runs together took 7.7 s and 8.7 s of simulation in
+sign-off's bench check (runs *bench-venc2*, *bench-venc2_p60*), against the
+limit of 40 s.
+
+.. table:: Caught mutants before and after the case, all modules and control logic
+
+   =======  ===========  ============  ============  ===================
+   Draw     Level        Before        After         Survivors after
+   =======  ===========  ============  ============  ===================
+   Default  venc2        29/30, 18/20  29/30, 18/20  8, 92, 104
+   Default  venc2_p60    29/30, 18/20  29/30, 18/20  8, 92, 104
+   Seed 3   venc2        29/30, 19/20  30/30, 19/20  107
+   Seed 3   venc2_p60    29/30, 19/20  30/30, 19/20  107
+   =======  ===========  ============  ============  ===================
+
+Each draw held the same mutants before and after. Seed 3's mutant 8 is now
+caught by the new run on both levels, at the first word that it changes::
+
+   8,all,caught,"test=framing,then=rate,case=rate_edge","rtl/venc_rate_ctrl.v:224: u_rate_ctrl.window_share[4] stuck at 0 ...
+   [397607000] rate: FAIL word 1 (frame 0): got 9e8cfc01007c0100 tlast 0, expected 7e81bc0100c40100 tlast 0
+
+The same change was made by hand in a copy of ``rtl/``, as
+``{window_share[29:5], 1'b0, window_share[3:0]}`` in the minuend, and the new
+run was played in the project's simulator on that copy and on ``rtl/`` at
+both periods (runs *hand-NAME*). At each period the copy failed from the
+line above on, until the bench stopped at its limit of 20 failures, and
+``rtl/`` passed.
+
+Seed 3's other survivor, 107, holds the quantizer's clock request with
+``qt_req`` at 1. It changes the power only, and it is the ``quant_request``
+copy that ``make gating-check-negative`` refuses.
+
+The default draw still leaves mutants 8, 92 and 104. Mutants 92 and 104 keep
+the reasons in the table of survivors above. Mutant 8 of the default draw
+compares the step count of ``n * ACT`` with 6 instead of 4 (``act_step ==
+3'd4``, ``rtl/venc_rate_ctrl.v`` line 441), so each product takes two more
+steps, which add ``w_nmb[5]`` and ``w_nmb[6]`` of the 5-bit macroblock count
+times the shifted ``ACT``. Those bits lie outside the vector. Sign-off runs
+the bench in a two-state simulator, which reads them as 0, so every product
+and every scale stays right, and only the records are read every seven cycles
+instead of five. The bench checks the stream, not its exact timing, so every
+run passes. The four-state simulator of the project reads the bits as
+unknown, and the locked bench fails that copy with an unknown ``bs_tdata``
+(record Area recovery in the RTL, Mutants). In sign-off's two-state
+simulation the coded stream is the same for every input, so the mutant is
+listed.
+
+Each change keeps the project's checks on the bench's runs. ``make
+port-trace`` gave equal ports with release 1.4's RTL in all twelve runs at
+both periods, the new run included (56,647 and 58,328 cycles), and ``make
+late-mutants`` killed all 32 mutants with the new run in its list.
+Sign-off's coverage check on ``venc2`` with the new run reached 99.562% of
+lines (1,817 of 1,825) and 99.285% of branches (972 of 979), run
+*coverage-venc2*. It was not run before the change.
+
+.. table:: Runs of the budget threshold case
+
+   ==================  ============================================================================
+   Run                 Command
+   ==================  ============================================================================
+   *mut-LEVEL-DRAW*    ``signoff run signoff/LEVEL.toml --only mutants -j 4 --out OUT``, with
+                       ``--seed 3`` for seed 3's draw, before and after the change
+   *bench-LEVEL*       ``signoff run signoff/LEVEL.toml --only design,bench -j 4 --out
+                       build/bench-gap/bench-LEVEL``
+   *hand-NAME*         ``tools/bench_run.sh +test=framing +then=rate +case=rate_edge
+                       +period_ns=PERIOD`` with ``RTL`` the copy or ``rtl/``, at 8.695 and 7.407 ns
+   *port-trace*        ``make port-trace`` and ``make port-trace GRADE=p60``
+   *late-mutants*      ``make late-mutants``
+   *coverage-venc2*    ``signoff run signoff/venc2.toml --only coverage -j 3 --out
+                       build/bench-gap/coverage-venc2``
+   ==================  ============================================================================
+
+The four-SRAM derivative's levels did not exist when these runs were made,
+so the case was not run on them. Their design descriptions must list the same
+framing run.
