@@ -33,6 +33,9 @@ POWER_ACTIVITY_CMD = tools/power_activity.sh
 # Clock gates closing in the idle channel
 GATING_CHECK_CMD = tools/gating_check.sh
 
+# March C- at the SRAMs' BIST pins in the BIST run
+BIST_CHECK_CMD = tools/bist_check.sh
+
 # One run of the testbench in the simulator
 BENCH_RUN_CMD := tools/bench_run.sh
 
