@@ -881,6 +881,22 @@ gating-check-negative: $(SIM_RTL) $(BENCH) $(GATING_PROBE) tests/cases/gating_mu
 
 .PHONY: gating-check gating-check-negative
 
+# March C- at every SRAM's BIST pins in the BIST run, seen inside the channel: each SRAM's reads and writes in the
+# order, direction, addresses and backgrounds of the March, 10 reads and 10 writes per word, read data as written,
+# no BIST_WEN or BIST_REN without BIST_MEN, the BIST pins low while BIST_EN is, and bist_done exactly at the run
+# length from bist_start as the testbench counts it. The four-SRAM window gives 9 SRAMs and 20,488 cycles, the base
+# channel 13 SRAMs and 10,248 cycles.
+BIST_WORK ?= $(OUT_GRADE_BUILD)/bist_check
+BIST_WINDOW_1024 := $(filter VENC_WINDOW_1024,$(RTL_DEFINES))
+BIST_SRAMS := $(if $(BIST_WINDOW_1024),9,13)
+BIST_CYCLES := $(if $(BIST_WINDOW_1024),20488,10248)
+BIST_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/bist_probe.sv SRAMS=$(BIST_SRAMS)
+
+bist-check: $(SIM_RTL) $(BENCH) tests/bist_probe.sv
+	$(BIST_ENV) RTL="$(SIM_RTL)" WORK=$(BIST_WORK) $(BIST_CHECK_CMD) +period_ns=$(CLK_PERIOD) +bist_cycles=$(BIST_CYCLES)
+
+.PHONY: bist-check
+
 # Simulate the final netlist at sign-off
 FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
     SCAN_NETLIST=$(FINAL)/venc.v SCAN_WORK=$(FINAL_WORK)/scan_sim
