@@ -895,7 +895,31 @@ BIST_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/bist_probe.sv SRAMS=$(BIST_SRAMS)
 bist-check: $(SIM_RTL) $(BENCH) tests/bist_probe.sv
 	$(BIST_ENV) RTL="$(SIM_RTL)" WORK=$(BIST_WORK) $(BIST_CHECK_CMD) +period_ns=$(CLK_PERIOD) +bist_cycles=$(BIST_CYCLES)
 
-.PHONY: bist-check
+# Copies of the RTL with one March fault each must fail: with the four-SRAM window the three survivors of its mutant
+# draw (down elements cut to one word, the FIFO engine done after one access, the window's BIST_REN without the busy
+# flag), in the base channel the table engine's down elements cut to one word. The testbench passes all four.
+BIST_NEGATIVE := $(BIST_WORK)-negative
+BIST_CHANGES := $(if $(BIST_WINDOW_1024),down_stuck_low fifo_final_stuck_high window_read_busy_stuck_high,\
+    table_down_stuck_low)
+
+bist-check-negative: $(SIM_RTL) $(BENCH) tests/bist_probe.sv tests/cases/bist_mutants.py
+	python3 tests/cases/bist_mutants.py $(patsubst %/,%,$(dir $(firstword $(SIM_RTL)))) $(BIST_NEGATIVE) $(BIST_CHANGES)
+	@status=0; \
+	for change in $(BIST_CHANGES); do \
+	  log=$(BIST_NEGATIVE)/$$change/check.log; \
+	  if $(BIST_ENV) RTL="$$(ls $(BIST_NEGATIVE)/$$change/*.v)" WORK=$(BIST_NEGATIVE)/$$change/sim \
+	      $(BIST_CHECK_CMD) +period_ns=$(CLK_PERIOD) +bist_cycles=$(BIST_CYCLES) > $$log; then \
+	    echo "FAIL: the check passed the copy with $$change"; status=1; \
+	  elif ! grep -q "^ERROR.*bist probe: " $$log; then \
+	    tail -3 $$log; echo "FAIL: the copy with $$change failed, but not in the probe"; status=1; \
+	  else \
+	    grep -m2 "^ERROR.*bist probe: " $$log; grep -m1 "^ERROR.*bist probe: bist_done" $$log || true; \
+	    echo "PASS: the check refused the copy with $$change (testbench: $$(tail -1 $(BIST_NEGATIVE)/$$change/sim/sim.log))"; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: bist-check bist-check-negative
 
 # Simulate the final netlist at sign-off
 FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
