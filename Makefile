@@ -1381,9 +1381,10 @@ handoff-check-grades-negative:
 CI_STEPS_p50 := release-check release-check-negative ci-function port-trace equiv-release14 late-mutants \
     virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
     check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative \
-    bank-plan bank-plan-negative
+    bank-plan bank-plan-negative bist-check bist-check-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
-CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
+CI_STEPS_w4 := bist-check bist-check-negative
+CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60)) $(addprefix w4:,$(CI_STEPS_w4))
 
 .PHONY: ci ci-function ci-design ci-early
 ci:

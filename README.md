@@ -133,6 +133,7 @@ grade's to `build/venc2_p60`.
 | `make late-mutants` | 32 mutants of the `FIFO_FULL` and `INPUT_HELD` logic, each of which the bench must fail (part of `make ci`) |
 | `make check-spare-reach` | Every output of each spare group reachable on Metal1 to Metal4 with every routed net held (part of `make all`); its negative covers a group |
 | `make gating-check` | Every clock gate closes within the specified cycles once its unit is idle (part of `make ci`) |
+| `make bist-check` | In the BIST run, every SRAM's BIST reads and writes follow the whole March C- word by word, never without `BIST_MEN`, and `bist_done` rises exactly 20,488 cycles after `bist_start` with the four-SRAM window (10,248 in the base channel); its negative refuses four March faults that the bench passes (part of `make ci` for `GRADE=p50` and `w4`) |
 | `make area-breakdown` | Standard-cell area of the final layout by kind and by unit, against the synthesized netlist, with the causes of ties, hold and repair buffers and the make-up of the outline, in `runs/area/`; fails unless the parts add up to sign-off's cell area (`AREA_BUILD=FOLDER` reads another build, such as a release's) |
 | `make unit-area` | Each unit synthesized on its own at the grade's core period with its ports at a quarter of the period (`UNITS` to choose units, `UNIT_RTL` for a trial copy of the sources, `UNIT_AREA_DIR` for its folder) |
 | `make unit-area-context` | Each unit's area inside the whole channel, optimized across the unit borders and then grouped by unit, within 0.2% of the flat synthesis (`UNIT_RTL`, `UNIT_AREA_CONTEXT_DIR`) |
