@@ -135,3 +135,120 @@ Coverage, run with ``signoff run signoff/venc.toml --only coverage -j 4
 those of the two assertion flags. Among the points not reached are a core
 reset seen by the AHB slave with an access waiting (``venc_ahb.v:107``) and a
 BIST mismatch (``venc_bist.v:260``), which needs a faulty SRAM.
+
+Four-SRAM window derivative
+---------------------------
+
+Sign-off's mutant and coverage checks ran on the derivative's RTL at both
+levels from commit 9cd59c6, whose RTL and testbench are those of 54e80e9, each
+with its own output folder (runs *bist-w4-mutants*, *bist-w4p60-mutants*,
+*bist-w4-coverage* and *bist-w4p60-coverage*):
+
+.. code-block:: sh
+
+   signoff run signoff/venc2_w4.toml --only mutants -j 4 --out build/signoff-runs/bist-w4-mutants
+   signoff run signoff/venc2_w4_p60.toml --only mutants -j 4 --out build/signoff-runs/bist-w4p60-mutants
+   signoff run signoff/venc2_w4.toml --only coverage -j 4 --out build/signoff-runs/bist-w4-coverage
+   signoff run signoff/venc2_w4_p60.toml --only coverage -j 4 --out build/signoff-runs/bist-w4p60-coverage
+
+.. table:: Default draw on the derivative's levels
+
+   ================  ===============  ==============  ========================  ======================
+   Level             All modules      Control logic   Lines                     Branches
+   ================  ===============  ==============  ========================  ======================
+   ``venc2_w4``      26/30 (86.7%)    18/20 (90%)     99.566% (1,837 of 1,845)  99.286% (974 of 981)
+   ``venc2_w4_p60``  26/30 (86.7%)    18/20 (90%)     99.566% (1,837 of 1,845)  99.286% (974 of 981)
+   ================  ===============  ==============  ========================  ======================
+
+Both levels pass the bars with the same survivors under the same numbers, in
+326 s and 294 s. Among the eight lines not covered is the derivative's BIST
+mismatch (``venc_bist.v:381``), which needs a faulty SRAM, as in the base
+channel.
+
+Mutants 8, 92 and 104 lie in the rate controller, which the derivative does
+not change, and are release 2.0's survivors (92 and 104 in the table above, 8
+in the record Area recovery in the RTL, section Mutants). The other three lie
+in the derivative's new BIST logic::
+
+   note: survivor 22 (all): rtl/venc_bist.v:171: u_bist.op_final[2] stuck at 1
+   note: survivor 23 (all): rtl/venc_bist.v:166: 'step >= 3'd3' stuck at 0, in the logic of u_bist.op_last
+   note: survivor 28 (all): rtl/venc_bist.v:354: u_bist.busy[0] stuck at 1 in 'busy[e] & bist_mode', in the logic of u_bist.mb_ren
+
+.. table:: Survivors in the derivative's BIST, with the reason that the testbench passes them and the project check that catches each
+
+   ======  ==========================================  ==========================================  ==========================
+   Number  Change                                      Reason                                      Caught by
+   ======  ==========================================  ==========================================  ==========================
+   23      The down elements (r0 w1, r1 w0, r0) of     Every engine reads what it wrote, so        ``make bist-check`` and the
+           every engine shrink to one word each        ``bist_fail`` stays low, and ``bist_done``  exact ``bist_done`` cycle
+                                                       rises after 10,258 cycles instead of        of ``make port-trace-w4``
+                                                       20,488. The testbench asks for at least
+                                                       10,240.
+   22      The FIFO engine stops after its first       The window engine still sets the run        ``make bist-check``
+           write                                       length. The core is reset after BIST and
+                                                       the FIFO is written before it is read, so
+                                                       no port sees the untested FIFO SRAMs.
+   28      The window SRAMs' ``BIST_REN`` follows the  A macro takes no access without             ``make bist-check``
+           idle engine's March state while             ``BIST_MEN``, so nothing reaches the
+           ``bist_mode`` is high                       SRAMs or a port.
+   ======  ==========================================  ==========================================  ==========================
+
+Mutant 28 shows only where the engine's March state, which no reset clears,
+stands at a read. In the four-state simulator that state is unknown from
+``bist_mode`` to the first start, so ``BIST_REN`` is unknown with
+``BIST_EN`` low and again in the setup cycle with ``BIST_EN`` high and
+``BIST_MEN`` low. The run that the testbench stops ends in the first element,
+a write, so after it ``BIST_REN`` stays low. A simulator that starts every flop
+at 0 would not show the mutant at the pins.
+
+Mutant 23 also moves ``bist_done`` at the ports, so the port trace against
+release 2.0 (``make port-trace-w4``), which requires ``bist_done`` exactly
+10,240 cycles after release 2.0's, refuses it by the run length alone. That
+comparison was not run on a copy with the mutant for this record.
+
+``make bist-check`` binds a probe at the BIST pins of every SRAM macro and
+another at the channel's BIST ports for the ``+test=bist`` run. Every SRAM
+must follow the whole March C- of the VENC channel specification (Memory
+BIST) access by access, on both backgrounds: the order, direction and word of
+each read and write, the written data and mask, the read data one cycle later,
+10 reads and 10 writes per word, and no access after the last. ``BIST_WEN`` or
+``BIST_REN`` without ``BIST_MEN`` fails, as does any BIST enable high or
+unknown while ``BIST_EN`` is low. ``bist_done`` must rise exactly at the run
+length from ``bist_start`` as the testbench counts it, 20,488 cycles with the
+four-SRAM window (nine SRAMs) and 10,248 in the base channel (thirteen SRAMs).
+The SRAM count comes from the window plan, and a probe that does not report
+fails the check.
+
+``make bist-check-negative`` makes each of the three changes by hand on a copy
+of the RTL (``tests/cases/bist_mutants.py``), and each copy fails the check
+while the testbench passes it (grade ``w4``)::
+
+   ERROR: tests/bist_probe.sv:72: bist probe: venc_tb.dut.u_sram_qt.u_bist_probe: read of word 255 where the March has a read of word 254, at background 0, element 3, word 1 of 256, operation 0
+   ERROR: tests/bist_probe.sv:233: bist probe: bist_done 10258 cycles after bist_start, 20488 expected
+   PASS: the check refused the copy with down_stuck_low (testbench: BENCH PASS)
+   ERROR: tests/bist_probe.sv:197: bist probe: venc_tb.dut.u_sram_fifo_hi.u_bist_probe: March not complete at bist_done (background 0, element 0, word 1 of 512, operation 0, 1 writes and 0 reads, 5120 expected each, 0 errors)
+   PASS: the check refused the copy with fifo_final_stuck_high (testbench: BENCH PASS)
+   ERROR: tests/bist_probe.sv:72: bist probe: venc_tb.dut.u_sram_win_a0.u_bist_probe: BIST MEN, WEN, REN 00x and 000 with BIST_EN low
+   PASS: the check refused the copy with window_read_busy_stuck_high (testbench: BENCH PASS)
+
+In the base channel (grade ``p50``) the negative cuts the table engine's down
+elements to one word. The window engine still sets the run length and the
+tables still end on the checkerboard, so the testbench passes it too::
+
+   ERROR: tests/bist_probe.sv:72: bist probe: venc_tb.dut.u_sram_qt.u_bist_probe: read of word 255 where the March has a read of word 254, at background 0, element 3, word 1 of 256, operation 0
+   PASS: the check refused the copy with table_down_stuck_low (testbench: BENCH PASS)
+
+.. table:: ``make bist-check`` and its negative by grade (one BIST run each, wall time including compilation)
+
+   ==========  =======================  ========  =====================  ========
+   Grade       Check                    Time (s)  Negative               Time (s)
+   ==========  =======================  ========  =====================  ========
+   ``w4``      9 SRAMs, 20,488 cycles   3.8       3 of 3 copies refused  8.6
+   ``w4_p60``  9 SRAMs, 20,488 cycles   4.0       3 of 3 copies refused  7.8
+   ``p50``     13 SRAMs, 10,248 cycles  2.9       1 of 1 copy refused    3.2
+   ``p60``     13 SRAMs, 10,248 cycles  3.3       1 of 1 copy refused    3.4
+   ==========  =======================  ========  =====================  ========
+
+The three stay survivors of sign-off's own draw, which runs only the
+testbench and sees only the ports. Seeds 2 and 3 were not drawn on the
+derivative.
