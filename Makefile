@@ -283,6 +283,26 @@ check-floorplan-stacked-negative: $(PLACED_DEF)
 	  grep "^FAIL" $(WORK)/stacked_fifos_check.log; echo "FAIL: the check failed, but not on the FIFO column"; exit 1; \
 	fi
 
+# The derivative's floorplan check must refuse fifo_lo moved west into the opening, and a window SRAM off its x,
+# each on its own line
+.PHONY: check-floorplan-w4-negative
+check-floorplan-w4-negative: $(PLACED_DEF)
+	@for case in fifo:"^FAIL  the FIFOs stand at" window:"^FAIL  the window SRAMs stand at"; do \
+	  move=$${case%%:*}; line=$${case#*:}; \
+	  MOVE=$$move IN_DEF=$(PLACED_DEF) OUT_DEF=$(WORK)/moved_$$move.def LEFS="$(LEFS)" \
+	  $(OPENROAD_EXE) -exit -no_init tests/cases/floorplan_w4_moved.tcl > $(WORK)/moved_$$move.log 2>&1 \
+	    || { tail -20 $(WORK)/moved_$$move.log; exit 1; }; \
+	  grep "^Moved" $(WORK)/moved_$$move.log; \
+	  if $(CHECK_ENV) DEF=$(WORK)/moved_$$move.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
+	      > $(WORK)/moved_$${move}_check.log 2>&1; then \
+	    echo "FAIL: the check passed the moved $$move SRAM"; exit 1; \
+	  elif grep "$$line" $(WORK)/moved_$${move}_check.log; then \
+	    echo "PASS: the check refused the moved $$move SRAM"; \
+	  else \
+	    grep "^FAIL" $(WORK)/moved_$${move}_check.log; echo "FAIL: the check failed, but not on the moved $$move SRAM"; exit 1; \
+	  fi; \
+	done
+
 # Picture of the placed design
 picture: doc/$(LEVEL)_layout.png
 
