@@ -495,19 +495,29 @@ $(CLOCKS)/%.txt: $(FINAL_STAMP) $(CLOCK_SPEFS) scripts/clock_measure.tcl
 	  || { tail -20 $(CLOCKS)/$*.log; exit 1; }
 	@mv $@.tmp $@
 
-$(CLOCKS)/report.txt: $(CLOCK_RUNS) scripts/clock_report.tcl
+# SRAMs with a lead window of their own, as the grade's flow settings give them to the clock script
+SRAM_LEAD_WINDOWS := $(if $(GRADE_CONFIG),$(shell sed -n 's/^export SRAM_LEAD_WINDOWS = //p' $(GRADE_CONFIG)))
+
+$(CLOCKS)/report.txt: $(CLOCK_RUNS) scripts/clock_report.tcl $(GRADE_CONFIG)
 	@echo "Parasitics: $(CLOCK_SPEFS)" > $@.tmp
-	tclsh scripts/clock_report.tcl $(CLOCK_RUNS) >> $@.tmp || { cat $@.tmp; exit 1; }
+	SRAM_LEAD_WINDOWS="$(SRAM_LEAD_WINDOWS)" tclsh scripts/clock_report.tcl $(CLOCK_RUNS) >> $@.tmp || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
-# A tightened skew limit and a narrowed SRAM window must each fail the report
+# A tightened skew limit and a narrowed SRAM window must each fail the report, and so must the SRAMs with a window
+# of their own when they are held to the common one
 clock-report-negative: $(CLOCK_RUNS)
 	@if CLOCK_SKEW_LIMIT=0.05 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "FAIL|FAILED"; then \
 	  echo "PASS: the report refused a skew over a 0.05 ns limit"; \
 	else echo "FAIL: the report passed a skew over a 0.05 ns limit"; exit 1; fi
-	@if SRAM_LEAD_MIN=1.25 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "FAIL|FAILED"; then \
+	@if SRAM_LEAD_WINDOWS="$(SRAM_LEAD_WINDOWS)" SRAM_LEAD_MIN=1.25 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) \
+	    | grep -E "FAIL|FAILED"; then \
 	  echo "PASS: the report refused SRAM clock pins outside a window of 1.25 to 1.3 ns"; \
 	else echo "FAIL: the report passed SRAM clock pins outside a window of 1.25 to 1.3 ns"; exit 1; fi
+	@if [ -n "$(SRAM_LEAD_WINDOWS)" ]; then \
+	  if tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "^FAIL .*SRAM clock pins"; then \
+	    echo "PASS: the report refused $(SRAM_LEAD_WINDOWS) held to 0.8 to 1.3 ns"; \
+	  else echo "FAIL: the report passed $(SRAM_LEAD_WINDOWS) held to 0.8 to 1.3 ns"; exit 1; fi; \
+	fi
 
 # Five worst setup paths of func at the slow corner and hold paths at the fast corner, on sign-off's parasitics
 WORST_PATHS := $(FINAL_WORK)/worst_paths

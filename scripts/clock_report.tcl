@@ -13,6 +13,17 @@ set lead_min [limit SRAM_LEAD_MIN 0.8]
 set lead_max [limit SRAM_LEAD_MAX 1.3]
 set failures 0
 
+# Lead windows of their own for some SRAMs (pattern=least:most on the instance name); the rest keep the one above
+set lead_windows {}
+foreach entry [limit SRAM_LEAD_WINDOWS ""] {
+    if {![regexp {^([^=]+)=([0-9.]+):([0-9.]+)$} $entry -> pattern least most]} {
+        puts "FAIL  SRAM_LEAD_WINDOWS entry $entry is not pattern=least:most"
+        exit 1
+    }
+    lappend lead_windows [list $pattern $least $most]
+}
+lappend lead_windows [list * $lead_min $lead_max]
+
 proc verdict {ok text} {
     if {$ok} {
         puts "PASS  $text"
@@ -63,8 +74,9 @@ foreach key [lsort [dict keys $registers]] {
         $corner $mode $clock $insertion $mean $insertion_limit]
 }
 
-# Lead of each SRAM clock pin over the mean register arrival of clk. The window is planned at the slow
-# corner. At the others it is shown scaled by the tree's delay, and a pin fails only where it lags.
+# Lead of each SRAM clock pin over the mean register arrival of clk, against the window of its SRAM. The window
+# is planned at the slow corner. At the others it is shown scaled by the tree's delay, and a pin fails only where
+# it lags.
 foreach key [lsort [dict keys $srams]] {
     lassign $key corner mode
     if {![dict exists $means [list slow $mode clk]]} {
@@ -73,22 +85,35 @@ foreach key [lsort [dict keys $srams]] {
     }
     set mean [dict get $means [list $corner $mode clk]]
     set scale [expr {$mean / [dict get $means [list slow $mode clk]]}]
-    set low [expr {$corner eq "slow" ? $lead_min : 0.0}]
-    set high [expr {$corner eq "slow" ? $lead_max : 1e9}]
-    set leads [lmap entry [dict get $srams $key] {expr {$mean - [lindex $entry 1]}}]
-    set outside {}
-    foreach entry [dict get $srams $key] lead $leads {
-        if {$lead < $low || $lead > $high} {
-            lappend outside [format "%s %.3f" [lindex $entry 0] $lead]
+
+    # Sort the pins by the first window whose pattern matches their instance
+    set groups [dict create]
+    foreach entry [dict get $srams $key] {
+        set instance [file dirname [lindex $entry 0]]
+        for {set index 0} {![string match [lindex $lead_windows $index 0] $instance]} {incr index} {}
+        dict lappend groups $index $entry
+    }
+    foreach index [lsort -integer [dict keys $groups]] {
+        lassign [lindex $lead_windows $index] pattern least most
+        set entries [dict get $groups $index]
+        set low [expr {$corner eq "slow" ? $least : 0.0}]
+        set high [expr {$corner eq "slow" ? $most : 1e9}]
+        set leads [lmap entry $entries {expr {$mean - [lindex $entry 1]}}]
+        set outside {}
+        foreach entry $entries lead $leads {
+            if {$lead < $low || $lead > $high} {
+                lappend outside [format "%s %.3f" [lindex $entry 0] $lead]
+            }
         }
+        set which [expr {[llength $lead_windows] == 1 ? "" : ($pattern eq "*" ? " of the other SRAMs" : " of $pattern")}]
+        set text [format "%-7s %-5s SRAM clock pins%s lead by %.3f to %.3f ns (%d pins; window %.3f to %.3f, scaled %.3f to %.3f)" \
+            $corner $mode $which [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] $least $most \
+            [expr {$least * $scale}] [expr {$most * $scale}]]
+        if {[llength $outside]} {
+            append text ", outside: [join [lrange $outside 0 3] {, }]"
+        }
+        verdict [expr {[llength $outside] == 0}] $text
     }
-    set text [format "%-7s %-5s SRAM clock pins lead by %.3f to %.3f ns (%d pins; window %.3f to %.3f, scaled %.3f to %.3f)" \
-        $corner $mode [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] $lead_min $lead_max \
-        [expr {$lead_min * $scale}] [expr {$lead_max * $scale}]]
-    if {[llength $outside]} {
-        append text ", outside: [join [lrange $outside 0 3] {, }]"
-    }
-    verdict [expr {[llength $outside] == 0}] $text
 }
 
 if {$failures} {
