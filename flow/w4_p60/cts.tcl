@@ -7,12 +7,12 @@ set db [ord::get_db]
 # Lead of the SRAM clock pins over the mean register arrival at the slow corner: 0.8 to 1.3 ns, or the window that
 # SRAM_LEAD_WINDOWS gives an instance pattern (pattern=least:most). Aim 0.15 ns below each window's middle, since
 # the routed register tree comes out that much later than its estimate here.
-set lead_windows [list * 0.8 1.3]
+set ::lead_windows [list * 0.8 1.3]
 foreach entry $::env(SRAM_LEAD_WINDOWS) {
     if {![regexp {^([^=]+)=([0-9.]+):([0-9.]+)$} $entry -> pattern least most]} {
         utl::error FLW 973 "SRAM_LEAD_WINDOWS entry $entry is not pattern=least:most."
     }
-    set lead_windows [linsert $lead_windows 0 $pattern $least $most]
+    set ::lead_windows [linsert $::lead_windows 0 $pattern $least $most]
 }
 
 proc lead_window {inst_name} {
