@@ -421,6 +421,38 @@ floorplan-trial: $(ROUTE_RESULTS)/5_route.odb scripts/floorplan_trial.tcl
 	  > $(TRIAL_DIR)/check_routed.log 2>&1
 	@grep -E "^(FAIL|INFO)|utilization|CHECK" $(TRIAL_DIR)/check_routed.log
 
+# Floorplan trial of the single window row, before the route stage: a global route in a folder of its own after the
+# clock trees, its worst paths by unit and along the plan, the SRAM clock leads, and where the global route
+# overflows against the macros. A picture of the placement shows the macros and keep-outs.
+GRT_WORK := $(abspath $(BUILD))/grt-$(ROUTE_KEY)
+GRT_RESULTS := $(GRT_WORK)/results/ihp-sg13g2/$(TOP)/base
+GRT_TRIAL_DIR := $(GRT_WORK)/trial
+GRT_CONGESTION := $(addprefix $(GRT_WORK)/reports/ihp-sg13g2/$(TOP)/base/,congestion.rpt congestion_post_recover_power.rpt)
+
+$(GRT_RESULTS)/5_1_grt.odb: $(CTS_RESULTS)/4_cts.odb
+	@echo "Global route of the trial in $(GRT_WORK)"
+	$(call stage_inputs,$(GRT_WORK),$(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(RESULTS)/1_2_yosys.sdc)
+	$(call orfs,$(GRT_WORK)) do-5_1_grt
+
+.PHONY: floorplan-trial-single-row
+floorplan-trial-single-row: $(GRT_RESULTS)/5_1_grt.odb scripts/floorplan_trial_single_row.tcl
+	@mkdir -p $(GRT_TRIAL_DIR)
+	SLOW_LIBS="$(SLOW_LIBS)" IN_DB=$< GUIDES=$(GRT_RESULTS)/route.guide MODE_SDC=$(SDC_func) \
+	PLATFORM_DIR=$(PLATFORM_DIR) CONGESTION="$(GRT_CONGESTION)" OUT=$(GRT_TRIAL_DIR)/paths.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/floorplan_trial_single_row.tcl \
+	  > $(GRT_TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(GRT_TRIAL_DIR)/trial.log; exit 1; }
+	@grep -E "$(GLOBAL_ROUTE_MESSAGES)" $(GRT_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -3
+	@echo "Trial figures: $(GRT_TRIAL_DIR)/paths.txt"
+	OUT_DEF=$(GRT_TRIAL_DIR)/grt.def OUT_NETLIST=$(GRT_TRIAL_DIR)/grt.v IN_DB=$< \
+	$(OPENROAD_EXE) -exit -no_init flow/write_views.tcl > $(GRT_TRIAL_DIR)/write_views.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(GRT_TRIAL_DIR)/grt.def IMAGE=$(GRT_TRIAL_DIR)/trial.png WIDTH=1100 \
+	openroad -exit -no_init -threads $(NUM_CORES) scripts/area_trial_picture.tcl > $(GRT_TRIAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(GRT_TRIAL_DIR)/picture.log; exit 1; }
+	-$(CHECK_ENV) SPARE_MAP=$(GRT_RESULTS)/spares.txt STAGE=routed DEF=$(GRT_TRIAL_DIR)/grt.def \
+	$(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(GRT_TRIAL_DIR)/check.log 2>&1
+	@grep -E "^(FAIL|INFO)|utilization|CHECK" $(GRT_TRIAL_DIR)/check.log
+	@echo "Picture: $(GRT_TRIAL_DIR)/trial.png"
+
 # Final database, GDS and the hand-off views under stable names
 FINAL := $(OUT_BUILD)/final
 VIEW_CORNERS := slow typical fast
