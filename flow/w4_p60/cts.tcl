@@ -89,7 +89,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VENC_SDC)
 set leads [report_leads "SRAM branch built"]
 
-# Delay the register tree at its root until every SRAM leads by about its aim
+# Delay the register tree at its root until every SRAM leads by at least its aim. Stopping short of the aim, as the
+# common script does, left the window SRAMs under 1.25 ns at global route.
 set register_roots {}
 foreach iterm [[$block findNet clk] getITerms] {
     if {[$iterm getInst] ne $root} {
@@ -97,7 +98,7 @@ foreach iterm [[$block findNet clk] getITerms] {
     }
 }
 set location [list [expr {$port_x / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 40}]]
-for {set stage 1} {$stage <= 10 && [least_over_aim $leads] < -0.1} {incr stage} {
+for {set stage 1} {$stage <= 10 && [least_over_aim $leads] < 0.0} {incr stage} {
     set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $register_roots -location $location \
         -buffer_name register_clock_delay -net_name register_clock_delay_net]
     set register_roots [list [$delay getName]/A]
