@@ -423,7 +423,8 @@ floorplan-trial: $(ROUTE_RESULTS)/5_route.odb scripts/floorplan_trial.tcl
 
 # Floorplan trial of the single window row, before the route stage: a global route in a folder of its own after the
 # clock trees, its worst paths by unit and along the plan, the SRAM clock leads, and where the global route
-# overflows against the macros. A picture of the placement shows the macros and keep-outs.
+# overflows against the macros. One picture of the placement shows the macros and keep-outs, another the cells by
+# unit; scripts/unit_map.py stacks several layouts with DEFS and TITLES.
 GRT_WORK := $(abspath $(BUILD))/grt-$(ROUTE_KEY)
 GRT_RESULTS := $(GRT_WORK)/results/ihp-sg13g2/$(TOP)/base
 GRT_TRIAL_DIR := $(GRT_WORK)/trial
@@ -448,10 +449,11 @@ floorplan-trial-single-row: $(GRT_RESULTS)/5_1_grt.odb scripts/floorplan_trial_s
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(GRT_TRIAL_DIR)/grt.def IMAGE=$(GRT_TRIAL_DIR)/trial.png WIDTH=1100 \
 	openroad -exit -no_init -threads $(NUM_CORES) scripts/area_trial_picture.tcl > $(GRT_TRIAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(GRT_TRIAL_DIR)/picture.log; exit 1; }
+	LEFS="$(LEFS)" DEFS=$(GRT_TRIAL_DIR)/grt.def IMAGE=$(GRT_TRIAL_DIR)/units.png $(PYTHON_EXE) scripts/unit_map.py
 	-$(CHECK_ENV) SPARE_MAP=$(GRT_RESULTS)/spares.txt STAGE=routed DEF=$(GRT_TRIAL_DIR)/grt.def \
 	$(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(GRT_TRIAL_DIR)/check.log 2>&1
 	@grep -E "^(FAIL|INFO)|utilization|CHECK" $(GRT_TRIAL_DIR)/check.log
-	@echo "Picture: $(GRT_TRIAL_DIR)/trial.png"
+	@echo "Pictures: $(GRT_TRIAL_DIR)/trial.png, $(GRT_TRIAL_DIR)/units.png"
 
 # Final database, GDS and the hand-off views under stable names
 FINAL := $(OUT_BUILD)/final
