@@ -15,6 +15,9 @@ export TABLE_PLACE = west
 export MACRO_PLACEMENT_TCL = $(W4_SCRIPTS)/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(W4_SCRIPTS)/pins.tcl
 
+# Setup repair after detailed placement, with the port buffers kept
+export POST_DETAIL_PLACE_TCL = $(W4_SCRIPTS)/place_repair.tcl
+
 # Spare groups: seven columns over the band in place of eight, which keeps the spares under half a point of the
 # smaller placeable area
 export SPARE_BAND_COLUMNS = 7
