@@ -87,11 +87,11 @@ what = "unread_input"
 names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "pix_tdata[10]", "pix_tdata[11]", "pix_tdata[12]", "pix_tdata[13]", "pix_tdata[14]", "pix_tdata[15]", "pix_tdata[26]", "pix_tdata[27]", "pix_tdata[28]", "pix_tdata[29]", "pix_tdata[30]", "pix_tdata[31]"]
 reason = "Accesses are whole words, so the byte address bits are ignored. SEQ and NONSEQ transfers are taken alike. A pixel beat carries its two 10-bit samples in bits 9:0 and 25:16."
 
-# Power taps: five on each rail's TopMetal1, where the chip's TopMetal2 straps drop their vias. These are release
-# 2.0's, from its layout build, until the derivative's grid script writes its own power_sources.toml.
+# Power taps: five on each rail's TopMetal1, where the chip's TopMetal2 straps drop their vias, at release 2.0's x
+# and 5 um inside the derivative's core edges, as its grid script writes them (power_sources.toml).
 [power]
-sources.VDD = [["TopMetal1", 554.56, 1094.98], ["TopMetal1", 1644.48, 1094.98], ["TopMetal1", 2734.40, 1094.98], ["TopMetal1", 1099.52, 16.34], ["TopMetal1", 2189.44, 16.34]]
-sources.VSS = [["TopMetal1", 554.56, 16.34], ["TopMetal1", 1644.48, 16.34], ["TopMetal1", 2734.40, 16.34], ["TopMetal1", 1120.14, 1094.98], ["TopMetal1", 2209.99, 1094.98]]
+sources.VDD = [["TopMetal1", 554.56, 1015.60], ["TopMetal1", 1644.48, 1015.60], ["TopMetal1", 2734.40, 1015.60], ["TopMetal1", 1099.52, 16.34], ["TopMetal1", 2189.44, 16.34]]
+sources.VSS = [["TopMetal1", 554.56, 16.34], ["TopMetal1", 1644.48, 16.34], ["TopMetal1", 2734.40, 16.34], ["TopMetal1", 1120.14, 1015.60], ["TopMetal1", 2209.99, 1015.60]]
 
 # The kit's main and extra DRC rules, the extra ones included although the block has over 10,000 cells
 [decks]
