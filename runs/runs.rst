@@ -75,6 +75,17 @@ counts). Area is the standard-cell area.
    rebuild-1.4-p60     sign-off        +0.011    0         +0.089     --        0      1.027       release-rebuild.rst
    release-2.0         sign-off        +0.371    0         +0.093     13        0      0.969       release.rst
    release-2.0-p60     sign-off        +0.426    0         +0.089     20        0      0.971       release.rst
+   trial-w4-A-p50      global route    +0.522    0         not run    4         --     0.916       w4-floorplan-trial.rst
+   trial-w4-B-p50      global route    +0.966    0         not run    0         --     0.917       w4-floorplan-trial.rst
+   trial-w4-A-p60      global route    +0.123    0         not run    4         --     0.925       w4-floorplan-trial.rst
+   trial-w4-B-p60      global route    +0.092    0         not run    2         --     0.923       w4-floorplan-trial.rst
+   trial2-w4-A-p50     global route    +0.907    0         not run    5         --     0.919       w4-floorplan-trial.rst
+   trial2-w4-B-p50     global route    +0.737    0         not run    3         --     0.918       w4-floorplan-trial.rst
+   trial2-w4-A-p60     global route    +0.251    0         not run    6         --     0.924       w4-floorplan-trial.rst
+   trial2-w4-B-p60     global route    +0.206    0         not run    0         --     0.924       w4-floorplan-trial.rst
+   w4-p60-0            final           +0.291    0         +0.050     6         0      0.924       w4-layout.rst
+   w4-p50-1            final           +0.903    0         +0.071     5         0      0.920       w4-layout.rst
+   w4-p60-1            final           +0.246    0         +0.079     5         0      0.922       w4-layout.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -161,3 +172,12 @@ grades from its commit ``a15a7f0`` with ``make release``, one after the
 other, each in a work tree with its own build folder, and every key that the
 release records give came out equal; their rows give the metal-only layouts'
 figures.
+
+Runs ``trial-w4-...`` and ``trial2-w4-...`` are the placement trial of the four-SRAM window
+derivative, with the tables along the south edge at the west (``A``) or over the FIFOs (``B``), at
+271 rows and then at 267 (``A``) or 270 (``B``) rows. Their WNS is the ``func`` mode's at the slow
+corner on the global route, their overflow is in tracks after the first global route, and their area
+includes the spares. Runs ``w4-p50-1`` and ``w4-p60-1`` are the derivative's first layouts at 267
+rows; their slacks are sign-off's (``make signoff-timing``), their DRC the router's count, and
+``w4-p60-0`` is the 1080p60 layout before its port buffer was held, which failed sign-off's
+electrical check.
