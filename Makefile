@@ -52,6 +52,7 @@ RTL_DEFINES_w4 := VENC_WINDOW_1024
 RTL_DEFINES_w4_p60 := VENC_WINDOW_1024
 RTL_DEFINES := $(RTL_DEFINES_$(GRADE))
 export RTL_DEFINES
+SYNTH_DEFINES := $(RTL_DEFINES)
 WINDOW_SRAM := $(if $(RTL_DEFINES),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -283,6 +284,26 @@ check-floorplan-stacked-negative: $(PLACED_DEF)
 	  grep "^FAIL" $(WORK)/stacked_fifos_check.log; echo "FAIL: the check failed, but not on the FIFO column"; exit 1; \
 	fi
 
+# The derivative's floorplan check must refuse fifo_lo moved west into the opening, and a window SRAM off its x,
+# each on its own line
+.PHONY: check-floorplan-w4-negative
+check-floorplan-w4-negative: $(PLACED_DEF)
+	@for case in fifo:"^FAIL  the FIFOs stand at" window:"^FAIL  the window SRAMs stand at"; do \
+	  move=$${case%%:*}; line=$${case#*:}; \
+	  MOVE=$$move IN_DEF=$(PLACED_DEF) OUT_DEF=$(WORK)/moved_$$move.def LEFS="$(LEFS)" \
+	  $(OPENROAD_EXE) -exit -no_init tests/cases/floorplan_w4_moved.tcl > $(WORK)/moved_$$move.log 2>&1 \
+	    || { tail -20 $(WORK)/moved_$$move.log; exit 1; }; \
+	  grep "^Moved" $(WORK)/moved_$$move.log; \
+	  if $(CHECK_ENV) DEF=$(WORK)/moved_$$move.def $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl \
+	      > $(WORK)/moved_$${move}_check.log 2>&1; then \
+	    echo "FAIL: the check passed the moved $$move SRAM"; exit 1; \
+	  elif grep "$$line" $(WORK)/moved_$${move}_check.log; then \
+	    echo "PASS: the check refused the moved $$move SRAM"; \
+	  else \
+	    grep "^FAIL" $(WORK)/moved_$${move}_check.log; echo "FAIL: the check failed, but not on the moved $$move SRAM"; exit 1; \
+	  fi; \
+	done
+
 # Picture of the placed design
 picture: doc/$(LEVEL)_layout.png
 
@@ -400,6 +421,40 @@ floorplan-trial: $(ROUTE_RESULTS)/5_route.odb scripts/floorplan_trial.tcl
 	  > $(TRIAL_DIR)/check_routed.log 2>&1
 	@grep -E "^(FAIL|INFO)|utilization|CHECK" $(TRIAL_DIR)/check_routed.log
 
+# Floorplan trial of the single window row, before the route stage: a global route in a folder of its own after the
+# clock trees, its worst paths by unit and along the plan, the SRAM clock leads, and where the global route
+# overflows against the macros. One picture of the placement shows the macros and keep-outs, another the cells by
+# unit; scripts/unit_map.py stacks several layouts with DEFS and TITLES.
+GRT_WORK := $(abspath $(BUILD))/grt-$(ROUTE_KEY)
+GRT_RESULTS := $(GRT_WORK)/results/ihp-sg13g2/$(TOP)/base
+GRT_TRIAL_DIR := $(GRT_WORK)/trial
+GRT_CONGESTION := $(addprefix $(GRT_WORK)/reports/ihp-sg13g2/$(TOP)/base/,congestion.rpt congestion_post_recover_power.rpt)
+
+$(GRT_RESULTS)/5_1_grt.odb: $(CTS_RESULTS)/4_cts.odb
+	@echo "Global route of the trial in $(GRT_WORK)"
+	$(call stage_inputs,$(GRT_WORK),$(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(RESULTS)/1_2_yosys.sdc)
+	$(call orfs,$(GRT_WORK)) do-5_1_grt
+
+.PHONY: floorplan-trial-single-row
+floorplan-trial-single-row: $(GRT_RESULTS)/5_1_grt.odb scripts/floorplan_trial_single_row.tcl
+	@mkdir -p $(GRT_TRIAL_DIR)
+	SLOW_LIBS="$(SLOW_LIBS)" IN_DB=$< GUIDES=$(GRT_RESULTS)/route.guide MODE_SDC=$(SDC_func) \
+	PLATFORM_DIR=$(PLATFORM_DIR) CONGESTION="$(GRT_CONGESTION)" OUT=$(GRT_TRIAL_DIR)/paths.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) scripts/floorplan_trial_single_row.tcl \
+	  > $(GRT_TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(GRT_TRIAL_DIR)/trial.log; exit 1; }
+	@grep -E "$(GLOBAL_ROUTE_MESSAGES)" $(GRT_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -3
+	@echo "Trial figures: $(GRT_TRIAL_DIR)/paths.txt"
+	OUT_DEF=$(GRT_TRIAL_DIR)/grt.def OUT_NETLIST=$(GRT_TRIAL_DIR)/grt.v IN_DB=$< \
+	$(OPENROAD_EXE) -exit -no_init flow/write_views.tcl > $(GRT_TRIAL_DIR)/write_views.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(GRT_TRIAL_DIR)/grt.def IMAGE=$(GRT_TRIAL_DIR)/trial.png WIDTH=1100 \
+	openroad -exit -no_init -threads $(NUM_CORES) scripts/area_trial_picture.tcl > $(GRT_TRIAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(GRT_TRIAL_DIR)/picture.log; exit 1; }
+	LEFS="$(LEFS)" DEFS=$(GRT_TRIAL_DIR)/grt.def IMAGE=$(GRT_TRIAL_DIR)/units.png $(PYTHON_EXE) scripts/unit_map.py
+	-$(CHECK_ENV) SPARE_MAP=$(GRT_RESULTS)/spares.txt STAGE=routed DEF=$(GRT_TRIAL_DIR)/grt.def \
+	$(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(GRT_TRIAL_DIR)/check.log 2>&1
+	@grep -E "^(FAIL|INFO)|utilization|CHECK" $(GRT_TRIAL_DIR)/check.log
+	@echo "Pictures: $(GRT_TRIAL_DIR)/trial.png, $(GRT_TRIAL_DIR)/units.png"
+
 # Final database, GDS and the hand-off views under stable names
 FINAL := $(OUT_BUILD)/final
 VIEW_CORNERS := slow typical fast
@@ -475,19 +530,29 @@ $(CLOCKS)/%.txt: $(FINAL_STAMP) $(CLOCK_SPEFS) scripts/clock_measure.tcl
 	  || { tail -20 $(CLOCKS)/$*.log; exit 1; }
 	@mv $@.tmp $@
 
-$(CLOCKS)/report.txt: $(CLOCK_RUNS) scripts/clock_report.tcl
+# SRAMs with a lead window of their own, as the grade's flow settings give them to the clock script
+SRAM_LEAD_WINDOWS := $(if $(GRADE_CONFIG),$(shell sed -n 's/^export SRAM_LEAD_WINDOWS = //p' $(GRADE_CONFIG)))
+
+$(CLOCKS)/report.txt: $(CLOCK_RUNS) scripts/clock_report.tcl $(GRADE_CONFIG)
 	@echo "Parasitics: $(CLOCK_SPEFS)" > $@.tmp
-	tclsh scripts/clock_report.tcl $(CLOCK_RUNS) >> $@.tmp || { cat $@.tmp; exit 1; }
+	SRAM_LEAD_WINDOWS="$(SRAM_LEAD_WINDOWS)" tclsh scripts/clock_report.tcl $(CLOCK_RUNS) >> $@.tmp || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
-# A tightened skew limit and a narrowed SRAM window must each fail the report
+# A tightened skew limit and a narrowed SRAM window must each fail the report, and so must the SRAMs with a window
+# of their own when they are held to the common one
 clock-report-negative: $(CLOCK_RUNS)
 	@if CLOCK_SKEW_LIMIT=0.05 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "FAIL|FAILED"; then \
 	  echo "PASS: the report refused a skew over a 0.05 ns limit"; \
 	else echo "FAIL: the report passed a skew over a 0.05 ns limit"; exit 1; fi
-	@if SRAM_LEAD_MIN=1.25 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "FAIL|FAILED"; then \
+	@if SRAM_LEAD_WINDOWS="$(SRAM_LEAD_WINDOWS)" SRAM_LEAD_MIN=1.25 tclsh scripts/clock_report.tcl $(CLOCK_RUNS) \
+	    | grep -E "FAIL|FAILED"; then \
 	  echo "PASS: the report refused SRAM clock pins outside a window of 1.25 to 1.3 ns"; \
 	else echo "FAIL: the report passed SRAM clock pins outside a window of 1.25 to 1.3 ns"; exit 1; fi
+	@if [ -n "$(SRAM_LEAD_WINDOWS)" ]; then \
+	  if tclsh scripts/clock_report.tcl $(CLOCK_RUNS) | grep -E "^FAIL .*SRAM clock pins"; then \
+	    echo "PASS: the report refused $(SRAM_LEAD_WINDOWS) held to 0.8 to 1.3 ns"; \
+	  else echo "FAIL: the report passed $(SRAM_LEAD_WINDOWS) held to 0.8 to 1.3 ns"; exit 1; fi; \
+	fi
 
 # Five worst setup paths of func at the slow corner and hold paths at the fast corner, on sign-off's parasitics
 WORST_PATHS := $(FINAL_WORK)/worst_paths
