@@ -2,7 +2,8 @@
 # Channel synthesis, flat and by unit, with gatesyn
 set -uo pipefail
 
-# Usage: channel_units.sh OUT RTL_DIR GRADE. GRADE p50 or p60 picks the flow constraints. The flat run has the
+# Usage: channel_units.sh OUT RTL_DIR GRADE. GRADE p50 or p60 picks the flow constraints, and w4 or w4_p60 the same
+# constraints for the four-SRAM window, with VENC_WINDOW_1024 defined and the 1024x64 macro read. The flat run has the
 # settings of make synth (tools/area_trials/synth_units.tcl); the second keeps the hierarchy across the unit
 # borders (synth_hier.tcl) so that tools/unit_cells.py can group its cells by unit. Writes OUT/summary.txt.
 out=$1
@@ -10,17 +11,22 @@ rtl_dir=$(cd "$2" && pwd)
 grade=$3
 here=$(cd "$(dirname "$0")" && pwd)
 repository=$(cd "$here/.." && pwd)
+window=RM_IHPSG13_1P_512x64_c2_bm_bist
+defines=
 case $grade in
-    p50) sdc=constraints/venc_flow.sdc ;;
-    p60) sdc=constraints/venc_p60_flow.sdc ;;
+    p50 | w4) sdc=constraints/venc_flow.sdc ;;
+    p60 | w4_p60) sdc=constraints/venc_p60_flow.sdc ;;
     *) echo "CHANNEL UNITS FAIL: no grade $grade"; exit 1 ;;
+esac
+case $grade in
+    w4*) window=RM_IHPSG13_1P_1024x64_c2_bm_bist defines=VENC_WINDOW_1024 ;;
 esac
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
 srams=${SRAM_DIR:-${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram}/lib
-export SYNTH_TOP=venc SYNTH_THREADS=${THREADS:-3} SYNTH_SDC=$sdc
-export SYNTH_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $srams/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $srams/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+export SYNTH_TOP=venc SYNTH_THREADS=${THREADS:-3} SYNTH_SDC=$sdc SYNTH_DEFINES=$defines
+export SYNTH_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $srams/${window}_slow_1p08V_125C.lib $srams/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
 export TECH_LEF=$platform/lef/sg13g2_tech.lef
 export SYNTH_RTL="$(ls $rtl_dir/*.v | tr '\n' ' ')"
 export SYNTH_DONT_USE="sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp"
@@ -30,7 +36,7 @@ cd "$repository"
 for run in flat hier; do
     script=$here/area_trials/synth_units.tcl
     [ $run = hier ] && script=$here/area_trials/synth_hier.tcl
-    echo "channel units: $run synthesis of $rtl_dir at grade $grade"
+    echo "channel units: $run synthesis of $rtl_dir at grade $grade${defines:+ with $defines}"
     rm -rf "$out/$run"
     mkdir -p "$out/$run"
     SYNTH_OUT=$out/$run "${SYNTH_EXE:-gatesyn}" "$script" > "$out/$run/synth.log" 2>&1 \

@@ -26,8 +26,14 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared
 # Keep the hierarchy across the unit borders, so that the cells can be grouped by unit
 set_keep_hierarchy -all -across
 
-# Read the sources
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# Read the sources with the level's defines, none for the base channel
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -23,8 +23,14 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # Share tie cells; the layout groups their loads by location
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared
 
-# Read the sources
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# Read the sources with the level's defines, none for the base channel
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
