@@ -14,7 +14,9 @@ the frame settings over a 32-bit AHB-Lite port.
 
 The block is one hardened level, ``venc``, laid out flat in IHP SG13G2 with
 thirteen SRAM macros. Four channels sit on the capture chip, one for each SDI
-input, each coding 1080p50 in real time at 115 MHz.
+input, each coding 1080p50 in real time at 115 MHz. A derivative for a
+smaller outline holds the coefficient window in four larger SRAMs and is a
+configuration of the same RTL (see Four-SRAM window derivative).
 
 The ports and registers, and the outcome wherever two requests meet on one
 resource, are given in the interface description (VENC interface, all
@@ -1478,3 +1480,293 @@ a tie of its own, and they are regrouped by the loads' final places after
 detailed placement. The scan stages keep their ties in groups of 8. The
 placement check fails on a tie net with more pins than the group size or one
 that is not held.
+
+Four-SRAM window derivative
+---------------------------
+
+A derivative of the channel holds the coefficient window in four
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` instead of eight 512x64, so it has nine
+SRAMs and a smaller outline. It comes from the same RTL and codes exactly as
+the base channel does, cycle for cycle at every port. This section gives what
+the derivative changes, and everything else in this specification holds for
+it as written for the base channel.
+
+Configuration
+~~~~~~~~~~~~~
+
+The define ``VENC_WINDOW_1024`` selects the four-SRAM window. The level's
+design description gives it to synthesis and simulation, and the testbench
+overrides no parameter. Without the define the RTL is release 2.0's channel
+and synthesizes to release 2.0's netlists.
+
+.. table:: Levels of the channel
+
+   ================  ==================  ===============  =======
+   Level             Window              ``clk``          Grade
+   ================  ==================  ===============  =======
+   ``venc2``         Eight 512x64        115 MHz, 8.695   1080p50
+                                         ns
+   ``venc2_p60``     Eight 512x64        135 MHz, 7.407   1080p60
+                                         ns
+   ``venc2_w4``      Four 1024x64        115 MHz, 8.695   1080p50
+                                         ns
+   ``venc2_w4_p60``  Four 1024x64        135 MHz, 7.407   1080p60
+                                         ns
+   ================  ==================  ===============  =======
+
+The top module, ports, clocks, modes, port prefixes and pin order are those
+of the base channel.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: SRAM macros of the derivative
+
+   ================  ====================================  =====  ===============  ==========
+   Use               Macro                                 Count  Size (um)        Area (mm2)
+   ================  ====================================  =====  ===============  ==========
+   Window half A, B  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4      784.48 x 336.46  1.056
+   Quantizer table   ``RM_IHPSG13_1P_256x32_c2_bm_bist``   1      416.64 x 118.78  0.049
+   Code tables       ``RM_IHPSG13_1P_256x32_c2_bm_bist``   2      416.64 x 118.78  0.099
+   Output FIFO       ``RM_IHPSG13_2P_512x32_c2_bm_bist``   2      685.49 x 219.77  0.301
+   Total                                                   9                       1.506
+   ================  ====================================  =====  ===============  ==========
+
+A window half holds its 16 macroblocks of 512 coefficients in two banks of
+1,024 words of four coefficients. ``u_sram_win_a0`` and ``u_sram_win_a1`` are
+banks 0 and 1 of half A, and ``u_sram_win_b0`` and ``u_sram_win_b1`` those of
+half B.
+
+Position ``z`` of a block (group ``g = z[5:2]``, place ``i = z[1:0]``) lies in
+bank ``i[1]`` of its half, except in groups 9 and 12, where it lies in bank
+``i[1] XOR i[0]``. In the bank it takes word ``{slot, block, g[3:1]}`` and
+lane ``{g[0], p}``, where ``p`` is ``i[0]``, or ``i[1]`` in groups 9 and 12.
+Each group thus holds two positions in one word of each bank, and two groups
+share a word.
+
+.. table:: Banks and lanes of the four positions of each group
+
+   ==================  ===================  ===================
+   Groups              Banks of i = 0 to 3  Lanes of i = 0 to 3
+   ==================  ===================  ===================
+   Even groups but 12  0, 0, 1, 1           0, 1, 0, 1
+   Odd groups but 9    0, 0, 1, 1           2, 3, 2, 3
+   9                   0, 1, 1, 0           2, 2, 3, 3
+   12                  0, 1, 1, 0           0, 0, 1, 1
+   ==================  ===================  ===================
+
+The DCT writes ``F[v][u]`` and ``F[v+4][u]`` in one cycle, and the two must
+fall in different banks. The plain rule, bank ``i[1]`` in every group, puts 4
+of a block's 32 pairs into one bank, so groups 9 and 12 split their positions
+across the banks. ``make bank-plan`` simulates the window with its wrappers
+and requires every pair in two banks, a block in 64 places and every group in
+one word of each bank. ``make bank-plan-negative`` shows it refusing the plain
+rule.
+
+.. table:: Window accesses per cycle at full rate
+
+   ======================  ======================================  ======================================
+   Access                  Base channel                            Derivative
+   ======================  ======================================  ======================================
+   Write, half filled      2 of its 4 SRAMs, one lane each         Both banks, one lane each
+   Read, half coded        All 4 SRAMs, one lane each              Both banks, two lanes each
+   Word address            ``{slot, block, z[5:4]}``, 9 bits       ``{slot, block, g[3:1]}``, 10 bits
+   Window SRAMs accessed   6 of 8                                  4 of 4
+   ======================  ======================================  ======================================
+
+Byte masks write single coefficients as in the base channel. A read carries
+the half, ``g[0]`` and a flag for groups 9 and 12 down the three-cycle select
+pipeline, and the multiplexer after the ``DOUT`` registers picks two lanes of
+each bank of the coded half. Read latency, the pair stage, the turnaround and
+the throughput are unchanged, and the power virus still accesses every SRAM in
+every cycle and opens every clock gate.
+
+Every window SRAM has input flops of its own (address, data, lanes and
+enables) at its pin edge. The two halves stand 1.6 mm apart in one row, so
+the data and lane flops that the base channel shares between the halves (see
+Registers and arithmetic of the units) would have to drive both across that
+distance. The wrapper of the window SRAMs, ``venc_sram_sp1024x64``, works as
+the other wrappers do (see Memories) and passes the 10-bit ``A_BIST_ADDR``
+through.
+
+BIST of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The memory BIST runs the same March C- with both backgrounds on all nine
+SRAMs, on three engines that start together. Engine 0 runs the window SRAMs
+with 10-bit addresses up to word 1,023, engine 1 the quantizer and code
+tables, and engine 2 the FIFO SRAMs up to word 511. In the base channel the
+window and the FIFO, both 512 words deep, share engine 0. An engine takes 20
+cycles a word, so the window sets the length of the run. ``bist_done`` rises
+20,488 ``clk`` cycles after ``bist_start`` as the testbench counts them,
+against 10,248 in the base channel. ``make bist-check`` follows the March
+word by word at every SRAM's BIST pins and requires ``bist_done`` at exactly
+that cycle.
+
+SRAM clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024-word macro gives ``DOUT`` 7.17 to 7.58 ns after its clock at the slow
+corner, 0.86 ns later than the 512-word macro, and its inputs have the same
+setup and hold. By the Liberty figures the read keeps about 0.9 ns at 8.695 ns
+with the base channel's lead, so ``venc2_w4`` clocks every SRAM 0.8 to 1.3 ns
+before the mean arrival at the registers. At 7.407 ns the same lead would
+leave the read about 0.15 ns short. In ``venc2_w4_p60`` the four window SRAMs
+therefore lead the register clock by 1.25 to 1.6 ns at the slow corner, which
+their inputs' setup slack pays for, and every other SRAM keeps 0.8 to 1.3 ns.
+The lead is made by delaying the register tree, so the insertion delay rises
+with it and must stay within 3.0 ns. ``make clock-report`` checks each SRAM
+against its own window.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four window SRAMs stand in one row along the north edge at the base
+channel's window x, pins south, with a channel of 120.64 um between the pairs
+for the AHB pins and ``hclk``. The five band macros stand along the south
+edge, pins north. The quantizer table and both code tables form one abutted
+group that ends at the channel's west side, and the two FIFO SRAMs stand side
+by side at the east end, ``u_sram_fifo_hi`` nearest the bitstream pins. The
+south edge between the tables and the FIFOs, x 1,584.16 to 1,902.78 um, is
+left open for ``clk``, the resets, scan and BIST. Every window SRAM keeps a
+placement keep-out of 15 um along its pin edge and every band macro one of
+30 um.
+
+.. table:: Macro places of the derivative, lower-left corner in um
+
+   ==========================  ===================================  ===========  ============
+   Macros                      x                                    y            Pins face
+   ==========================  ===================================  ===========  ============
+   ``u_sram_win_a0``, ``a1``,  9.60, 799.68, 1,704.80, 2,494.88     684.14       south
+   ``b0``, ``b1``
+   ``u_sram_qt``, ``ct0``,     323.04, 745.28, 1,167.52             11.34        north
+   ``ct1``
+   ``u_sram_fifo_lo``,         1,902.78, 2,593.87                   11.34        north
+   ``u_sram_fifo_hi``
+   ==========================  ===================================  ===========  ============
+
+On the south edge the tables take no band area, which gives an outline three
+rows lower than the base channel's table place over the FIFOs (run record
+Floorplan trial of the four-SRAM window derivative, Choice of the table
+place). The placer then puts the DCT in the band east of the opening and the
+quantizer, both coders and the register bank west of it.
+
+At 56% the core height is ``(A / 0.56 + T) / 3,269.76 um``, rounded up to
+whole rows of 3.78 um, with ``A`` the standard-cell area to place and ``T``
+the core area that macros, keep-outs and edge strips take. The 1080p60 grade's
+916,428 um2 in its placement trial (run *trial2-w4-A-p60*) give 266.9 rows, so
+the outline is 267 rows and serves both grades.
+
+.. table:: Sizes of the derivative's core
+
+   =========================================================  ===========================
+   Item                                                       Value
+   =========================================================  ===========================
+   Row of four 1024x64 SRAMs and the channel                  4 x 784.48 + 120.64 =
+                                                              3,258.56 um
+   Die                                                        3,288.96 x 1,031.94 um,
+                                                              3,394,009 um2
+   Core (267 rows)                                            3,269.76 x 1,009.26 um, from
+                                                              (9.60, 11.34)
+   Band from the south core edge to the window pin edge       672.80 um
+   Core that macros, keep-outs and edge strips take (``T``)   1,662,409 um2
+   Placeable area (core less ``T``)                           1,637,629 um2
+   Standard-cell area at 56%                                  0.92 mm2
+   =========================================================  ===========================
+
+The die is 261,078 um2 (7.1%) smaller than the base channel's and keeps its
+width. Utilization is defined as for the base channel and must be 55 to 57%
+on the routed database, with the spare cells at most 0.5 points beside it.
+Forty spare groups would take 0.51 points of the smaller placeable area, so
+the band sites of the spare stage stand in seven columns instead of eight.
+
+The north and south pins keep the base channel's x, the north ones on the new
+top edge. The west and east pins keep their order, and each takes the same
+share of the band above the south macros (y 236.11 to 679.14 um) that it had
+of release 1.4's band between its window rows, on the Metal3 tracks and at
+least two tracks apart.
+
+.. table:: Pins of the derivative
+
+   ====================================  ======  ======  ====  ========================
+   Interface                             Edge    Layer   Pins  Position (um)
+   ====================================  ======  ======  ====  ========================
+   Pixel input                           west    Metal3  36    y 236.46 to 679.14
+   Bitstream output                      east    Metal3  67    y 296.52 to 594.72
+   AHB-Lite, ``hclk``, ``hresetn``       north   Metal2  88    x 1,589.28 to 1,699.68
+   ``clk``, ``rst_n``, scan and BIST     south   Metal2  24    x 1,589.28 to 1,699.68
+   ====================================  ======  ======  ====  ========================
+
+The taps keep the base channel's x, and the north ones stand 5 um inside the
+new top edge of the core. The TopMetal1 edge buses, the grid and the edge
+strips are those of the base channel.
+
+.. table:: Power taps of the derivative, centres in um
+
+   ====  =====  ==========================  ========
+   Rail  Edge   x                           y
+   ====  =====  ==========================  ========
+   VDD   north  554.56, 1,644.48, 2,734.40  1,015.60
+   VDD   south  1,099.52, 2,189.44          16.34
+   VSS   south  554.56, 1,644.48, 2,734.40  16.34
+   VSS   north  1,120.14, 2,209.99          1,015.60
+   ====  =====  ==========================  ========
+
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the standard cells of the derivative's first synthesis
+against release 2.0's, grouped by unit in the same way as in Planned size, at
+the slow corner and 8.695 ns (run record Cells by unit of the four-SRAM window
+derivative). The flat rows count the SRAM macros among the cells, 13 in
+release 2.0 and 9 in the derivative.
+
+.. table:: Standard cells by unit, release 2.0 and the derivative, 1080p50
+
+   ===============================  =======  =======  ==========  =======
+   Unit                             Release  Area     Derivative  Area
+                                    2.0      (um2)    cells       (um2)
+                                    cells
+   ===============================  =======  =======  ==========  =======
+   DCT                              13,681   252,092  13,817      253,086
+   Analyzer                         3,505    66,636   3,484       66,581
+   Coefficient window               1,644    32,144   1,275       26,909
+   Rate controller                  4,914    60,345   4,949       60,612
+   Quantizer                        4,146    64,424   4,136       64,605
+   Run-level coder                  3,031    40,084   3,161       41,011
+   Variable-length coder            5,236    81,543   5,229       81,535
+   Packer                           2,600    30,742   2,636       30,903
+   Output FIFO                      2,058    37,532   2,066       37,744
+   Pixel input                      470      9,014    461         8,998
+   Register bank                    690      12,043   691         12,078
+   Host interface                   404      8,499    408         8,650
+   Memory BIST                      1,473    23,982   1,283       20,486
+   SRAM wrappers                    993      35,250   629         21,925
+   Top, clock gates, synchronizers  729      7,135    656         6,795
+   All units                        45,574   761,465  44,881      741,921
+   Flat synthesis                   45,194   758,612  44,654      740,208
+   Flat synthesis, 1080p60          45,966   764,781  44,987      741,205
+   ===============================  =======  =======  ==========  =======
+
+The derivative holds 7,718 registers against 8,057. It drops 256 ``DOUT``
+registers in the window wrappers, 45 registers in the window and 38 in the
+memory BIST, and those three units give 22,056 um2. The other units keep
+their registers and move by up to about 1,000 um2, as between any two
+syntheses. The flat standard-cell area is 2.4% smaller at 8.695 ns and 3.1%
+smaller at 7.407 ns.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-trace-w4`` runs every testbench run of the derivative at 8.695
+and 7.407 ns against release 2.0's RTL and requires every port and every unit
+boundary but the window's SRAM side to be equal in every cycle. The BIST run
+is compared cycle by cycle up to the synchronized ``bist_start``, and from
+there ``bist_done`` must rise at the cycle given above with ``bist_fail``
+equal. From the first cycle of ``bist_hold`` to the end of the next core
+reset only the ports are compared, because the shared ``DOUT`` registers then
+hold March data that differ with the depth, and the reset after the BIST
+meets ``hclk`` at another phase. ``make port-trace-w4-negative`` shows the
+comparison refusing a copy whose window March stops at word 511. The run
+record Port trace of the four-SRAM window against release 2.0 gives the
+cycles left out in each run.
