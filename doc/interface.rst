@@ -428,3 +428,23 @@ Where requests meet
    ``bist_mode`` cleared during a BIST run               The run stops and ``bist_done`` stays low.
    Core reset during a BIST run                          The run stops and both BIST outputs go low.
    ====================================================  ====================================================
+
+Four-SRAM window derivative
+---------------------------
+
+The derivative of the channel, levels ``venc2_w4`` (1080p50) and
+``venc2_w4_p60`` (1080p60), holds its coefficient window in four larger SRAMs
+(VENC channel specification, Four-SRAM window derivative). Its ports,
+registers, resets and the outcomes above are those of the base channel, and
+it codes the same stream in the same cycles. What differs for you is the
+memory BIST and the place of the pins:
+
+- The BIST tests nine SRAMs instead of thirteen, with the same sequence and
+  the same meaning of ``bist_done`` and ``bist_fail``.
+- ``bist_done`` rises 20,488 ``clk`` cycles after ``bist_start`` rises,
+  within one cycle of synchronizer delay, so allow that long in step 3 of
+  Memory BIST before you read ``bist_fail``.
+- The block is 1,031.94 um high. The pixel pins lie on the west edge at y
+  236.46 to 679.14 um and the bitstream pins on the east edge at y 296.52 to
+  594.72 um, in the base channel's order. The north and south pins keep
+  their x.
