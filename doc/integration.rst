@@ -14,6 +14,11 @@ its figures, each with the run that made it. The other figures of this page
 are those of releases 1.0 to 1.4, as marked, and each of those releases
 builds from its own commit (``make release``).
 
+Release 2.1 adds a derivative of release 2.0's channel with the coefficient
+window in four larger SRAMs, levels ``venc2_w4`` and ``venc2_w4_p60``, in an
+outline 79.38 um lower. The section Release 2.1: four-SRAM window derivative
+gives what changes for you.
+
 Release 1.3 adds ``STATUS`` bit 4, ``FIFO_FULL`` (see DMA stalls), as an
 ECO on the frozen layouts of both grades, levels ``venc_eco`` and
 ``venc_p60_eco``. Its views are in ``build/eco/handoff`` and
@@ -212,6 +217,80 @@ The static drop at 1.2 times the power-virus power is at most 6.13 mV on
 ``VDD`` and 6.07 mV on ``VSS`` in the 1080p50 grade and 7.03 and 7.41 mV in
 the 1080p60 grade (``make ir-maps``, limit 24 mV), and ``make em-check``
 passed on both.
+
+Release 2.1: four-SRAM window derivative
+----------------------------------------
+
+Release 2.1 adds a derivative of release 2.0's channel for a chip that needs
+less area, levels ``venc2_w4`` (1080p50) and ``venc2_w4_p60`` (1080p60). It
+holds the coefficient window in four 1024x64 SRAMs instead of eight 512x64,
+so it has nine SRAMs and a lower outline, and it codes the same stream in the
+same cycles (VENC channel specification, Four-SRAM window derivative). Both
+grades share one outline. Release 2.0's channel stays as it is, and a chip
+takes one or the other. The derivative keeps release 2.0's width, ports, pin
+order, clocks, modes, budgets and TopMetal1 edge buses. What your floorplan,
+routing and test must change:
+
+- The outline is 3,288.96 x 1,031.94 um, 79.38 um lower than release 2.0's,
+  so four stacked channels give back 317.52 um of the chip's height.
+- The north pins and taps keep their x and stand at the new north edge, the
+  taps' centres at y 1,015.60 um where release 2.0 has 1,094.98 um. The south
+  pins and taps are unchanged.
+- The west and east pins keep their order. The pixel pins lie at y 236.46 to
+  679.14 um and the bitstream pins at y 296.52 to 594.72 um, both on Metal3.
+- The memory BIST tests nine SRAMs, and ``bist_done`` rises 20,488 ``clk``
+  cycles after ``bist_start`` rises, within one cycle of synchronizer delay.
+  The rest of the sequence in Memory BIST holds.
+- Inside the block the macros stand as below, which changes nothing at the
+  abstract but the obstructions.
+
+.. table:: Macro places of release 2.1, lower-left corner in um
+
+   ==========================  ===================================  ===========  ============
+   Macros                      x                                    y            Pins face
+   ==========================  ===================================  ===========  ============
+   ``u_sram_win_a0``, ``a1``,  9.60, 799.68, 1,704.80, 2,494.88     684.14       south
+   ``b0``, ``b1``
+   ``u_sram_qt``, ``ct0``,     323.04, 745.28, 1,167.52             11.34        north
+   ``ct1``
+   ``u_sram_fifo_lo``,         1,902.78, 2,593.87                   11.34        north
+   ``u_sram_fifo_hi``
+   ==========================  ===================================  ===========  ============
+
+.. table:: Supply taps of release 2.1, centres in um
+
+   ====  =====  ==========================  ========
+   Rail  Edge   x                           y
+   ====  =====  ==========================  ========
+   VDD   north  554.56, 1,644.48, 2,734.40  1,015.60
+   VDD   south  1,099.52, 2,189.44          16.34
+   VSS   south  554.56, 1,644.48, 2,734.40  16.34
+   VSS   north  1,120.14, 2,209.99          1,015.60
+   ====  =====  ==========================  ========
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+*Preliminary.* The figures below come from the first layout of each grade
+(runs ``w4-p50-1`` and ``w4-p60-1``, run record First layout of the four-SRAM
+window derivative), on which sign-off's timing, electrical and clock checks
+ran with its own extraction. The full sign-off, the hand-off views, power and
+IR drop were not run on them, and the release runs' figures will replace
+these.
+
+.. table:: First-layout figures of release 2.1
+
+   ================================================  ============================  ============================
+   Figure                                            1080p50 (``venc2_w4``)        1080p60 (``venc2_w4_p60``)
+   ================================================  ============================  ============================
+   Setup slack, ``func`` and ``bist``, slow corner   +0.903 ns                     +0.246 ns
+   Hold slack, fast corner                           +0.071 ns                     +0.079 ns
+   Register skew / insertion, slow corner            0.218 / 2.380 ns              0.183 / 2.522 ns
+   SRAM clock lead, slow corner                      0.907 to 1.060 ns, every      window 1.329 to 1.463 ns,
+                                                     SRAM                          others 0.973 to 1.068 ns
+   Cells placed, spares included                     53,077                        53,579
+   Standard-cell utilization, spares beside          55.7%, spares 0.48 points     55.9%, spares 0.46 points
+   ================================================  ============================  ============================
 
 Release 1.3
 -----------
