@@ -35,7 +35,16 @@ lib_args=()
 for lib in $LIBS; do
     lib_args+=(--lib "$lib")
 done
-"$SYNTH_EXE" ref --top "$TOP" "${lib_args[@]}" --remove-port scan_out --threads "$THREADS" \
+
+# Elaborate the reference with the defines that synthesis had, which choose the window plan
+define_args=()
+for name in ${RTL_DEFINES:-}; do
+    define_args+=(-D "$name")
+done
+if [ ${#define_args[@]} -gt 0 ]; then
+    echo "Reference elaborated with ${define_args[*]}"
+fi
+"$SYNTH_EXE" ref --top "$TOP" "${lib_args[@]}" "${define_args[@]}" --remove-port scan_out --threads "$THREADS" \
     --findings "$work/synthesis/in/findings.txt" -o "$work/synthesis/in/ref.v" $RTL > "$work/synthesis/ref.log" 2>&1 \
     || { tail -20 "$work/synthesis/ref.log"; exit 1; }
 strip_scan_out "$SYNTHESIZED" "$work/synthesis/in/netlist.v"
