@@ -1336,25 +1336,28 @@ handoff-check-grades-negative:
 	  echo "FAIL: the comparison passed an abstract with a tap moved"; exit 1; \
 	else echo "PASS: the comparison refused an abstract with a tap moved"; fi
 
-# Continuous integration: the releases' commits first, since the checks against release 1.4 read its sources from
-# history, then the sources and bench, the flow through placement and its checks, for each grade
-CI_STEPS_p50 := release-check release-check-negative ci-function port-trace equiv-release14 late-mutants \
-    virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
-    check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative
+# Continuous integration: the release table's commits first, since the checks against earlier releases read their
+# sources from history, then one job for each grade, side by side, each running its own steps in turn. Each job
+# runs with 4 threads, so that four jobs together keep to the machine's 15 cores. The output of each grade goes to
+# build/ci/GRADE.log.
+CI_FIRST := release-check release-check-negative
+CI_STEPS_p50 := ci-function port-trace equiv-release14 late-mutants virus-activity virus-activity-negative \
+    gating-check gating-check-negative place equiv ci-early check-floorplan check-floorplan-negative \
+    check-floorplan-stacked-negative handoff-check-sdc-spares-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
-CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60))
+CI_GRADES ?= p50 p60
+CI_CORES_p50 := 4
+CI_CORES_p60 := 4
+CI_STEP_COUNT := $(words $(CI_FIRST) $(foreach grade,$(CI_GRADES),$(CI_STEPS_$(grade))))
+
+# As with the releases, the recipe names make through a variable of its own, so that make -n ci only prints it
+CI_MAKE ?= $(MAKE)
 
 .PHONY: ci ci-function ci-design ci-early
 ci:
-	@pass=0; fail=0; \
-	for step in $(CI_STEPS); do \
-	  grade=$${step%%:*}; target=$${step#*:}; \
-	  echo "== $$target (grade $$grade)"; \
-	  if $(MAKE) --no-print-directory $$target GRADE=$$grade; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade)"; fi; \
-	done; \
-	echo "ci: $$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@MAKE="$(CI_MAKE)" CI_LOGS=build/ci CI_FIRST="p50=$(CI_FIRST)" CI_FIRST_CORES=$(CI_CORES_p50) \
+	CI_STEP_COUNT=$(CI_STEP_COUNT) $(foreach grade,$(CI_GRADES),CI_CORES_$(grade)=$(CI_CORES_$(grade))) \
+	scripts/ci.sh $(foreach grade,$(CI_GRADES),"$(grade)=$(CI_STEPS_$(grade))")
 
 ci-function:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
