@@ -53,6 +53,7 @@ RTL_DEFINES_w4_p60 := VENC_WINDOW_1024
 RTL_DEFINES := $(RTL_DEFINES_$(GRADE))
 export RTL_DEFINES
 WINDOW_SRAM := $(if $(RTL_DEFINES),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
+SRAM_COUNT := $(if $(RTL_DEFINES),9,13)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -294,7 +295,8 @@ doc/$(LEVEL)_layout.png: $(PLACED_DEF) scripts/picture.tcl
 picture-routed: doc/$(LEVEL)_routed.png
 
 doc/$(LEVEL)_routed.png: $(FINAL_STAMP) scripts/picture_routed.py
-	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 $(if $(SPARE_MAP),SPARE_GROUPS=$(SPARE_GROUPS)) \
+	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 SRAM_COUNT=$(SRAM_COUNT) \
+	$(if $(SPARE_MAP),SPARE_GROUPS=$(SPARE_GROUPS)) \
 	LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PYTHON_EXE) scripts/picture_routed.py
 
 # Global-route congestion over the north band macros and the gaps between them, routed afresh by OpenROAD on the
@@ -691,9 +693,11 @@ SIGNOFF_SIMS += scan-sim xprop-sim
 .PHONY: xprop-sim xprop-sim-negative scan-sim scan-sim-negative
 
 # Power-virus window seen inside the channel: every SRAM, clock gate and unit request in every cycle, which the
-# ports cannot show. 13 SRAMs, the two FIFO ports, 12 clock gates and 12 units report.
+# ports cannot show. Each SRAM of the window plan (13 or 9), both ports of the two FIFOs, 12 clock gates and 12 units
+# report.
 VIRUS_WORK ?= $(OUT_GRADE_BUILD)/virus_activity
-VIRUS_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/virus_probe.sv RTL="$(SIM_RTL)" PROBES=41
+VIRUS_PROBES := $(shell expr $(SRAM_COUNT) + 4 + 12 + 12)
+VIRUS_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/virus_probe.sv RTL="$(SIM_RTL)" PROBES=$(VIRUS_PROBES)
 
 virus-activity: $(SIM_RTL) $(BENCH) tests/virus_probe.sv
 	$(VIRUS_ENV) WORK=$(VIRUS_WORK) $(VIRUS_ACTIVITY_CMD) +period_ns=$(CLK_PERIOD)

@@ -11,6 +11,7 @@ gds = os.environ["GDS"]
 def_file = os.environ["DEF"]
 image = os.environ["IMAGE"]
 width = int(os.environ.get("WIDTH", "1000"))
+srams = int(os.environ["SRAM_COUNT"])
 
 # Find each SRAM's instance name and origin in the DEF
 units = None
@@ -24,8 +25,8 @@ with open(def_file) as text:
         found = re.match(r"\s*-\s+(\S+)\s+(RM_IHPSG13_\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
         if found:
             placed.append((found.group(1), int(found.group(3)), int(found.group(4))))
-if units is None or len(placed) != 13:
-    sys.exit(f"expected 13 SRAMs in {def_file}, found {len(placed)}")
+if units is None or len(placed) != srams:
+    sys.exit(f"expected {srams} SRAMs in {def_file}, found {len(placed)}")
 
 # Show the layout without the top grid, which would hide the wires
 view = lay.LayoutView()

@@ -64,6 +64,7 @@ module venc_gate_probe (
 endmodule
 
 bind venc_sram_sp512x64 venc_sram_probe u_virus_probe (.clk(clk), .men(men), .bist_en(bist_en));
+bind venc_sram_sp1024x64 venc_sram_probe u_virus_probe (.clk(clk), .men(men), .bist_en(bist_en));
 bind venc_sram_sp256x32 venc_sram_probe u_virus_probe (.clk(clk), .men(men), .bist_en(bist_en));
 bind venc_sram_tp512x32 venc_sram_probe u_virus_probe (.clk(clk), .men(wmen | rmen), .bist_en(bist_en));
 bind venc_sram_tp512x32 venc_fifo_probe u_virus_ports (.clk(clk), .wmen(wmen), .rmen(rmen), .bist_en(bist_en));
