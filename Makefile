@@ -244,6 +244,23 @@ $(WORK)/equiv/pass: $(PLACED_NETLIST) $(NETLIST)
 	$(EQUIV_CMD)
 	@touch $@
 
+# The derivative's netlist against a reference elaborated without the grade's defines, which gives eight 512x64
+# window SRAMs, must be refused by the equivalence check itself
+EQUIV_NEGATIVE := $(WORK)/equiv-negative
+.PHONY: equiv-defines-negative
+
+equiv-defines-negative: $(PLACED_NETLIST) $(NETLIST)
+	@test -n "$(RTL_DEFINES)" || { echo "FAIL: grade $(GRADE) has no defines to leave out"; exit 1; }
+	@mkdir -p $(EQUIV_NEGATIVE)
+	@if RTL_DEFINES= WORK=$(EQUIV_NEGATIVE) TOP=$(TOP) RTL="$(RTL)" SYNTHESIZED=$(NETLIST) NETLIST=$(PLACED_NETLIST) \
+	    STAGES=$(SYNTH_DIR)/stages LIBS="$(SLOW_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	    SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(NUM_CORES) $(EQUIV_CMD) > $(EQUIV_NEGATIVE)/run.log 2>&1; then \
+	  echo "FAIL: the check passed the derivative's netlist against a reference without $(RTL_DEFINES)"; exit 1; \
+	elif grep -q "^Equivalence check in .*/synthesis failed" $(EQUIV_NEGATIVE)/run.log; then \
+	  tail -2 $(EQUIV_NEGATIVE)/run.log; \
+	  echo "PASS: the check refused the derivative's netlist against a reference without $(RTL_DEFINES)"; \
+	else tail -5 $(EQUIV_NEGATIVE)/run.log; echo "FAIL: the reference without $(RTL_DEFINES) was not compared"; exit 1; fi
+
 # Constraints and taps before routing
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
