@@ -1234,15 +1234,18 @@ handoff-check-spef: $(HANDOFF_STAMP)
 	  --table $(SPEF_TABLES)/$(corner).txt || status=1;) \
 	exit $$status
 
-# A copy of the typical parasitics with one net 2% larger must fail
+# A copy of the typical parasitics with one net 2% larger must fail: the last read enable of the window, which has
+# eight SRAMs or four
+SPEF_NEGATIVE_NET := u_window.ws_ren[$(if $(RTL_DEFINES),3,7)]
+
 handoff-check-spef-negative: $(HANDOFF_STAMP)
 	@mkdir -p $(HANDOFF_NEGATIVE)/spef
-	python3 tests/cases/spef_net_scaled.py $(HANDOFF)/$(TOP)_typical.spef "u_window.ws_ren[7]" 1.02 \
+	python3 tests/cases/spef_net_scaled.py $(HANDOFF)/$(TOP)_typical.spef "$(SPEF_NEGATIVE_NET)" 1.02 \
 	  $(HANDOFF_NEGATIVE)/spef/$(TOP)_typical.spef
 	@if $(MAKE) --no-print-directory handoff-check-spef HANDOFF_SPEF_DIR=$(HANDOFF_NEGATIVE)/spef \
 	    SPEF_CHECK_CORNERS=typical SPEF_TABLES=$(HANDOFF_NEGATIVE)/spef; then \
-	  echo "FAIL: the check passed parasitics with u_window.ws_ren[7] 2% larger"; exit 1; \
-	else echo "PASS: the check refused parasitics with u_window.ws_ren[7] 2% larger"; fi
+	  echo "FAIL: the check passed parasitics with $(SPEF_NEGATIVE_NET) 2% larger"; exit 1; \
+	else echo "PASS: the check refused parasitics with $(SPEF_NEGATIVE_NET) 2% larger"; fi
 
 # Port slack of each interface against its budget, counted from the mean register arrival as specified. The
 # stem is the mode and the corner, as in func_slow.
@@ -1373,8 +1376,12 @@ area-breakdown-negative: scripts/area_breakdown.py tests/cases/def_cells_dropped
 	else tail -5 $(AREA_NEGATIVE)/breakdown.log; \
 	  echo "FAIL: the breakdown did not refuse the layout for its sum"; exit 1; fi
 
-# The abstracts of both grades must be interchangeable: outline, pins and taps alike
-GRADE_ABSTRACTS := $(GRADE_BUILD_p50)/handoff/$(TOP).lef $(GRADE_BUILD_p60)/handoff/$(TOP).lef
+# The abstracts of both grades of a product must be interchangeable: outline, pins and taps alike
+ABSTRACT_GRADES_p50 := p50 p60
+ABSTRACT_GRADES_p60 := p50 p60
+ABSTRACT_GRADES_w4 := w4 w4_p60
+ABSTRACT_GRADES_w4_p60 := w4 w4_p60
+GRADE_ABSTRACTS := $(foreach grade,$(ABSTRACT_GRADES_$(GRADE)),$(GRADE_BUILD_$(grade))/handoff/$(TOP).lef)
 .PHONY: handoff-check-grades handoff-check-grades-negative
 
 handoff-check-grades:
