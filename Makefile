@@ -1402,11 +1402,16 @@ handoff-check-grades-negative:
 CI_FIRST := release-check release-check-negative
 CI_STEPS_p50 := ci-function port-trace equiv-release14 late-mutants virus-activity virus-activity-negative \
     gating-check gating-check-negative place equiv ci-early check-floorplan check-floorplan-negative \
-    check-floorplan-stacked-negative handoff-check-sdc-spares-negative bank-plan bank-plan-negative
+    check-floorplan-stacked-negative handoff-check-sdc-spares-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
-CI_GRADES ?= p50 p60
+CI_STEPS_w4 := ci-function bank-plan bank-plan-negative virus-activity virus-activity-negative gating-check \
+    gating-check-negative place equiv equiv-defines-negative ci-early check-floorplan
+CI_STEPS_w4_p60 := ci-function place equiv
+CI_GRADES ?= p50 p60 w4 w4_p60
 CI_CORES_p50 := 4
 CI_CORES_p60 := 4
+CI_CORES_w4 := 4
+CI_CORES_w4_p60 := 4
 CI_STEP_COUNT := $(words $(CI_FIRST) $(foreach grade,$(CI_GRADES),$(CI_STEPS_$(grade))))
 
 # As with the releases, the recipe names make through a variable of its own, so that make -n ci only prints it

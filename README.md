@@ -118,7 +118,7 @@ grade's to `build/venc2_p60`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. It checks the release table's commits and its negative first, then runs one job for each grade side by side, 4 threads each, with the output of each grade in `build/ci/GRADE.log` and a line for each step as it ends. For both grades it runs sign-off of the sources, bench, coverage and mutants, the clock-gate closing check, the flow through placement, equivalence, early sign-off and the floorplan check; for the 1080p50 grade also the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the negatives and the spare flops' case of the hand-off SDC check. It ends with `ci: N passed, M failed` and fails if any step failed or did not run (`CI_GRADES` chooses the grades) |
+| `make ci` | The test command. It checks the release table's commits and its negative first, then runs one job for each grade side by side, 4 threads each, with the output of each grade in `build/ci/GRADE.log` and a line for each step as it ends. For every grade it runs sign-off of the sources, bench, coverage and mutants, the flow through placement and the equivalence of the placed netlist; for both grades of the channel and the derivative's 1080p50 grade also the clock-gate closing check, early sign-off and the floorplan check. The 1080p50 grade adds the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the negatives and the spare flops' case of the hand-off SDC check, and the derivative's 1080p50 grade the bank-plan check, the power-virus activity check and the negatives. It ends with `ci: N passed, M failed` and fails if any step failed or did not run (`CI_GRADES` chooses the grades) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | The grade's layout to GDS, then `signoff run` on it (`signoff/venc2.toml` or `venc2_p60.toml`) with the project's own checks |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (not in `make signoff`, half an hour or less) |
@@ -126,10 +126,11 @@ grade's to `build/venc2_p60`.
 | `make em-check` | Current density of every grid segment, via array and tap against the kit's limits at 1.2 times the power-virus power, from sign-off's current files (part of `make signoff`) |
 | `make handoff` | The hand-off views in `build/venc2/handoff` (`build/venc2_p60/handoff`): GDS, abstract, netlist, SPEF of each corner, SDC of each mode, and a timing view of each mode at each corner (`venc_func_slow.lib` to `venc_bist_fast.lib`) |
 | `make handoff-check` | Reads every hand-off view back against the DEF, the flat layout and sign-off's parasitics; a timing view may leave a port up to 10 ps less slack than the flat layout and at most 5 ps more |
-| `make handoff-check-grades` | The two grades' abstracts have the same outline, pins and taps |
+| `make handoff-check-grades` | The abstracts of the two grades of a product, the channel's or the derivative's, have the same outline, pins and taps |
 | `make power-table` | Power of one channel at the typical and slow corners for the power virus, the sustained workload and an idle channel, from simulations of the final netlist |
 | `make port-trace` | Every bench run of the grade on release 1.4's RTL (its commit's sources with the two status-bit patches, from history) and on `rtl/`, with the ports traced in every `clk` cycle and compared; `PORT_TRACE_ARGS=` compares the unit boundaries too (part of `make ci`) |
 | `make equiv-release14` | The equivalence checker on the merged RTL of commit `a10fee5` against release 1.4's RTL, both synthesized, with the pixel input's clock gate taken as a wire (part of `make ci`) |
+| `make equiv-defines-negative GRADE=w4` | The derivative's placed netlist against a reference elaborated without its defines, as eight 512x64 window SRAMs, which the equivalence check must refuse (part of `make ci`) |
 | `make late-mutants` | 32 mutants of the `FIFO_FULL` and `INPUT_HELD` logic, each of which the bench must fail (part of `make ci`) |
 | `make check-spare-reach` | Every output of each spare group reachable on Metal1 to Metal4 with every routed net held (part of `make all`); its negative covers a group |
 | `make gating-check` | Every clock gate closes within the specified cycles once its unit is idle (part of `make ci`) |
