@@ -1641,10 +1641,12 @@ W4_BIST_DELAY := 10240
 W4_HOLD_ARGS := --hold-span bist_hold=core_rst --stale word_data=word_valid --stale fifo_data=fifo_write
 W4_COMPARE_ARGS := --qualify read_data=read_valid $(W4_HOLD_ARGS) --bist-run "$(W4_BIST_RUN)" \
     --bist-delay $(W4_BIST_DELAY)
+# The grade's own defines are cleared, so that each level takes only those of its design description and the
+# traces are the same whatever GRADE is given
 TRACE_20_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog \
     SRAM_CORE_MODELS="$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" SIM_EXE=$(SIM_EXE) THREADS=1 \
-    BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=$(BOUNDARY_TRACE) TB=$(BENCH) JOBS=$(TRACE_JOBS)
+    BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=$(BOUNDARY_TRACE) TB=$(BENCH) JOBS=$(TRACE_JOBS) RTL_DEFINES=
 TRACE_20_SCRIPTS := scripts/design_trace.sh scripts/design_sources.py scripts/port_trace.sh $(BOUNDARY_TRACE) $(BENCH)
 
 # Trace a design description at both periods: $(call trace_level,OUT,DESIGN,ROOT)
