@@ -933,6 +933,46 @@ gating-check-negative: $(SIM_RTL) $(BENCH) $(GATING_PROBE) tests/cases/gating_mu
 
 .PHONY: gating-check gating-check-negative
 
+# March C- at every SRAM's BIST pins in the BIST run, seen inside the channel: each SRAM's reads and writes in the
+# order, direction, addresses and backgrounds of the March, 10 reads and 10 writes per word, read data as written,
+# no BIST_WEN or BIST_REN without BIST_MEN, the BIST pins low while BIST_EN is, and bist_done exactly at the run
+# length from bist_start as the testbench counts it. The four-SRAM window gives 9 SRAMs and 20,488 cycles, the base
+# channel 13 SRAMs and 10,248 cycles.
+BIST_WORK ?= $(OUT_GRADE_BUILD)/bist_check
+BIST_WINDOW_1024 := $(filter VENC_WINDOW_1024,$(RTL_DEFINES))
+BIST_SRAMS := $(if $(BIST_WINDOW_1024),9,13)
+BIST_CYCLES := $(if $(BIST_WINDOW_1024),20488,10248)
+BIST_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/bist_probe.sv SRAMS=$(BIST_SRAMS)
+
+bist-check: $(SIM_RTL) $(BENCH) tests/bist_probe.sv
+	$(BIST_ENV) RTL="$(SIM_RTL)" WORK=$(BIST_WORK) $(BIST_CHECK_CMD) +period_ns=$(CLK_PERIOD) +bist_cycles=$(BIST_CYCLES)
+
+# Copies of the RTL with one March fault each must fail: with the four-SRAM window the three survivors of its mutant
+# draw (down elements cut to one word, the FIFO engine done after one access, the window's BIST_REN without the busy
+# flag), in the base channel the table engine's down elements cut to one word. The testbench passes all four.
+BIST_NEGATIVE := $(BIST_WORK)-negative
+BIST_CHANGES := $(if $(BIST_WINDOW_1024),down_stuck_low fifo_final_stuck_high window_read_busy_stuck_high,\
+    table_down_stuck_low)
+
+bist-check-negative: $(SIM_RTL) $(BENCH) tests/bist_probe.sv tests/cases/bist_mutants.py
+	python3 tests/cases/bist_mutants.py $(patsubst %/,%,$(dir $(firstword $(SIM_RTL)))) $(BIST_NEGATIVE) $(BIST_CHANGES)
+	@status=0; \
+	for change in $(BIST_CHANGES); do \
+	  log=$(BIST_NEGATIVE)/$$change/check.log; \
+	  if $(BIST_ENV) RTL="$$(ls $(BIST_NEGATIVE)/$$change/*.v)" WORK=$(BIST_NEGATIVE)/$$change/sim \
+	      $(BIST_CHECK_CMD) +period_ns=$(CLK_PERIOD) +bist_cycles=$(BIST_CYCLES) > $$log; then \
+	    echo "FAIL: the check passed the copy with $$change"; status=1; \
+	  elif ! grep -q "^ERROR.*bist probe: " $$log; then \
+	    tail -3 $$log; echo "FAIL: the copy with $$change failed, but not in the probe"; status=1; \
+	  else \
+	    grep -m2 "^ERROR.*bist probe: " $$log; grep -m1 "^ERROR.*bist probe: bist_done" $$log || true; \
+	    echo "PASS: the check refused the copy with $$change (testbench: $$(tail -1 $(BIST_NEGATIVE)/$$change/sim/sim.log))"; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: bist-check bist-check-negative
+
 # Simulate the final netlist at sign-off
 FINAL_SIM_ARGS = XPROP_NETLIST=$(FINAL)/venc.v XPROP_WORK=$(FINAL_WORK)/xprop \
     SCAN_NETLIST=$(FINAL)/venc.v SCAN_WORK=$(FINAL_WORK)/scan_sim
@@ -1402,11 +1442,12 @@ handoff-check-grades-negative:
 CI_FIRST := release-check release-check-negative
 CI_STEPS_p50 := ci-function port-trace port-trace-negative equiv-release14 late-mutants virus-activity \
     virus-activity-negative gating-check gating-check-negative place equiv ci-early check-floorplan \
-    check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative
+    check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative bist-check \
+    bist-check-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
 CI_STEPS_w4 := ci-function bank-plan bank-plan-negative virus-activity virus-activity-negative gating-check \
-    gating-check-negative place equiv equiv-defines-negative ci-early check-floorplan port-trace-base port-trace-w4 \
-    port-trace-w4-negative
+    gating-check-negative bist-check bist-check-negative place equiv equiv-defines-negative ci-early check-floorplan \
+    port-trace-base port-trace-w4 port-trace-w4-negative
 CI_STEPS_w4_p60 := ci-function place equiv
 CI_GRADES ?= p50 p60 w4 w4_p60
 CI_CORES_p50 := 4
