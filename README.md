@@ -118,7 +118,7 @@ grade's to `build/venc2_p60`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. It checks the release table's commits and its negative first, then runs one job for each grade side by side, 4 threads each, with the output of each grade in `build/ci/GRADE.log` and a line for each step as it ends. For every grade it runs sign-off of the sources, bench, coverage and mutants, the flow through placement and the equivalence of the placed netlist; for both grades of the channel and the derivative's 1080p50 grade also the clock-gate closing check, early sign-off and the floorplan check. The 1080p50 grade adds the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the negatives and the spare flops' case of the hand-off SDC check. The derivative's 1080p50 grade adds the bank-plan check, the power-virus activity check, the port traces of the base configuration and of the derivative against release 2.0, and the negatives. It ends with `ci: N passed, M failed` and fails if any step failed or did not run (`CI_GRADES` chooses the grades) |
+| `make ci` | The test command. It checks the release table's commits and its negative first, then runs one job for each grade side by side, 4 threads each, with the output of each grade in `build/ci/GRADE.log` and a line for each step as it ends. For every grade it runs sign-off of the sources, bench, coverage and mutants, the flow through placement and the equivalence of the placed netlist; for both grades of the channel and the derivative's 1080p50 grade also the clock-gate closing check, early sign-off and the floorplan check. The 1080p50 grade adds the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the BIST check, the negatives and the spare flops' case of the hand-off SDC check. The derivative's 1080p50 grade adds the bank-plan check, the power-virus activity check, the BIST check, the port traces of the base configuration and of the derivative against release 2.0, and the negatives. It ends with `ci: N passed, M failed` and fails if any step failed or did not run (`CI_GRADES` chooses the grades) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | The grade's layout to GDS, then `signoff run` on it (`signoff/venc2.toml` or `venc2_p60.toml`) with the project's own checks |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (not in `make signoff`, half an hour or less) |
