@@ -54,6 +54,7 @@ RTL_DEFINES := $(RTL_DEFINES_$(GRADE))
 export RTL_DEFINES
 SYNTH_DEFINES := $(RTL_DEFINES)
 WINDOW_SRAM := $(if $(RTL_DEFINES),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
+SRAM_COUNT := $(if $(RTL_DEFINES),9,13)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -243,6 +244,23 @@ $(WORK)/equiv/pass: $(PLACED_NETLIST) $(NETLIST)
 	$(EQUIV_CMD)
 	@touch $@
 
+# The derivative's netlist against a reference elaborated without the grade's defines, which gives eight 512x64
+# window SRAMs, must be refused by the equivalence check itself
+EQUIV_NEGATIVE := $(WORK)/equiv-negative
+.PHONY: equiv-defines-negative
+
+equiv-defines-negative: $(PLACED_NETLIST) $(NETLIST)
+	@test -n "$(RTL_DEFINES)" || { echo "FAIL: grade $(GRADE) has no defines to leave out"; exit 1; }
+	@mkdir -p $(EQUIV_NEGATIVE)
+	@if RTL_DEFINES= WORK=$(EQUIV_NEGATIVE) TOP=$(TOP) RTL="$(RTL)" SYNTHESIZED=$(NETLIST) NETLIST=$(PLACED_NETLIST) \
+	    STAGES=$(SYNTH_DIR)/stages LIBS="$(SLOW_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	    SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(NUM_CORES) $(EQUIV_CMD) > $(EQUIV_NEGATIVE)/run.log 2>&1; then \
+	  echo "FAIL: the check passed the derivative's netlist against a reference without $(RTL_DEFINES)"; exit 1; \
+	elif grep -q "^Equivalence check in .*/synthesis failed" $(EQUIV_NEGATIVE)/run.log; then \
+	  tail -2 $(EQUIV_NEGATIVE)/run.log; \
+	  echo "PASS: the check refused the derivative's netlist against a reference without $(RTL_DEFINES)"; \
+	else tail -5 $(EQUIV_NEGATIVE)/run.log; echo "FAIL: the reference without $(RTL_DEFINES) was not compared"; exit 1; fi
+
 # Constraints and taps before routing
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
@@ -315,7 +333,8 @@ doc/$(LEVEL)_layout.png: $(PLACED_DEF) scripts/picture.tcl
 picture-routed: doc/$(LEVEL)_routed.png
 
 doc/$(LEVEL)_routed.png: $(FINAL_STAMP) scripts/picture_routed.py
-	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 $(if $(SPARE_MAP),SPARE_GROUPS=$(SPARE_GROUPS)) \
+	GDS=$(FINAL)/venc.gds DEF=$(FINAL)/venc.def IMAGE=$@ WIDTH=1100 SRAM_COUNT=$(SRAM_COUNT) \
+	$(if $(SPARE_MAP),SPARE_GROUPS=$(SPARE_GROUPS)) \
 	LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PYTHON_EXE) scripts/picture_routed.py
 
 # Global-route congestion over the north band macros and the gaps between them, routed afresh by OpenROAD on the
@@ -756,9 +775,11 @@ SIGNOFF_SIMS += scan-sim xprop-sim
 .PHONY: xprop-sim xprop-sim-negative scan-sim scan-sim-negative
 
 # Power-virus window seen inside the channel: every SRAM, clock gate and unit request in every cycle, which the
-# ports cannot show. 13 SRAMs, the two FIFO ports, 12 clock gates and 12 units report.
+# ports cannot show. Each SRAM of the window plan (13 or 9), both ports of the two FIFOs, 12 clock gates and 12 units
+# report.
 VIRUS_WORK ?= $(OUT_GRADE_BUILD)/virus_activity
-VIRUS_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/virus_probe.sv RTL="$(SIM_RTL)" PROBES=41
+VIRUS_PROBES := $(shell expr $(SRAM_COUNT) + 4 + 12 + 12)
+VIRUS_ENV = $(SIM_ENV) TB=$(BENCH) PROBE=tests/virus_probe.sv RTL="$(SIM_RTL)" PROBES=$(VIRUS_PROBES)
 
 virus-activity: $(SIM_RTL) $(BENCH) tests/virus_probe.sv
 	$(VIRUS_ENV) WORK=$(VIRUS_WORK) $(VIRUS_ACTIVITY_CMD) +period_ns=$(CLK_PERIOD)
@@ -1287,15 +1308,18 @@ handoff-check-spef: $(HANDOFF_STAMP)
 	  --table $(SPEF_TABLES)/$(corner).txt || status=1;) \
 	exit $$status
 
-# A copy of the typical parasitics with one net 2% larger must fail
+# A copy of the typical parasitics with one net 2% larger must fail: the last read enable of the window, which has
+# eight SRAMs or four
+SPEF_NEGATIVE_NET := u_window.ws_ren[$(if $(RTL_DEFINES),3,7)]
+
 handoff-check-spef-negative: $(HANDOFF_STAMP)
 	@mkdir -p $(HANDOFF_NEGATIVE)/spef
-	python3 tests/cases/spef_net_scaled.py $(HANDOFF)/$(TOP)_typical.spef "u_window.ws_ren[7]" 1.02 \
+	python3 tests/cases/spef_net_scaled.py $(HANDOFF)/$(TOP)_typical.spef "$(SPEF_NEGATIVE_NET)" 1.02 \
 	  $(HANDOFF_NEGATIVE)/spef/$(TOP)_typical.spef
 	@if $(MAKE) --no-print-directory handoff-check-spef HANDOFF_SPEF_DIR=$(HANDOFF_NEGATIVE)/spef \
 	    SPEF_CHECK_CORNERS=typical SPEF_TABLES=$(HANDOFF_NEGATIVE)/spef; then \
-	  echo "FAIL: the check passed parasitics with u_window.ws_ren[7] 2% larger"; exit 1; \
-	else echo "PASS: the check refused parasitics with u_window.ws_ren[7] 2% larger"; fi
+	  echo "FAIL: the check passed parasitics with $(SPEF_NEGATIVE_NET) 2% larger"; exit 1; \
+	else echo "PASS: the check refused parasitics with $(SPEF_NEGATIVE_NET) 2% larger"; fi
 
 # Port slack of each interface against its budget, counted from the mean register arrival as specified. The
 # stem is the mode and the corner, as in func_slow.
@@ -1426,8 +1450,12 @@ area-breakdown-negative: scripts/area_breakdown.py tests/cases/def_cells_dropped
 	else tail -5 $(AREA_NEGATIVE)/breakdown.log; \
 	  echo "FAIL: the breakdown did not refuse the layout for its sum"; exit 1; fi
 
-# The abstracts of both grades must be interchangeable: outline, pins and taps alike
-GRADE_ABSTRACTS := $(GRADE_BUILD_p50)/handoff/$(TOP).lef $(GRADE_BUILD_p60)/handoff/$(TOP).lef
+# The abstracts of both grades of a product must be interchangeable: outline, pins and taps alike
+ABSTRACT_GRADES_p50 := p50 p60
+ABSTRACT_GRADES_p60 := p50 p60
+ABSTRACT_GRADES_w4 := w4 w4_p60
+ABSTRACT_GRADES_w4_p60 := w4 w4_p60
+GRADE_ABSTRACTS := $(foreach grade,$(ABSTRACT_GRADES_$(GRADE)),$(GRADE_BUILD_$(grade))/handoff/$(TOP).lef)
 .PHONY: handoff-check-grades handoff-check-grades-negative
 
 handoff-check-grades:
@@ -1441,27 +1469,36 @@ handoff-check-grades-negative:
 	  echo "FAIL: the comparison passed an abstract with a tap moved"; exit 1; \
 	else echo "PASS: the comparison refused an abstract with a tap moved"; fi
 
-# Continuous integration: the releases' commits first, since the checks against release 1.4 read its sources from
-# history, then the sources and bench, the flow through placement and its checks, for each grade
-CI_STEPS_p50 := release-check release-check-negative ci-function port-trace port-trace-negative equiv-release14 \
-    late-mutants virus-activity virus-activity-negative gating-check gating-check-negative place equiv ci-early \
-    check-floorplan check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative \
-    bank-plan bank-plan-negative port-trace-base port-trace-w4 port-trace-w4-negative bist-check bist-check-negative
+# Continuous integration: the release table's commits first, since the checks against earlier releases read their
+# sources from history, then one job for each grade, side by side, each running its own steps in turn. Each job
+# runs with 4 threads, so that four jobs together keep to the machine's 15 cores. The output of each grade goes to
+# build/ci/GRADE.log.
+CI_FIRST := release-check release-check-negative
+CI_STEPS_p50 := ci-function port-trace port-trace-negative equiv-release14 late-mutants virus-activity \
+    virus-activity-negative gating-check gating-check-negative place equiv ci-early check-floorplan \
+    check-floorplan-negative check-floorplan-stacked-negative handoff-check-sdc-spares-negative bist-check \
+    bist-check-negative
 CI_STEPS_p60 := ci-function gating-check place equiv ci-early check-floorplan
-CI_STEPS_w4 := bist-check bist-check-negative
-CI_STEPS := $(addprefix p50:,$(CI_STEPS_p50)) $(addprefix p60:,$(CI_STEPS_p60)) $(addprefix w4:,$(CI_STEPS_w4))
+CI_STEPS_w4 := ci-function bank-plan bank-plan-negative virus-activity virus-activity-negative gating-check \
+    gating-check-negative bist-check bist-check-negative place equiv equiv-defines-negative ci-early check-floorplan \
+    check-floorplan-w4-negative \
+    port-trace-base port-trace-w4 port-trace-w4-negative
+CI_STEPS_w4_p60 := ci-function place equiv
+CI_GRADES ?= p50 p60 w4 w4_p60
+CI_CORES_p50 := 4
+CI_CORES_p60 := 4
+CI_CORES_w4 := 4
+CI_CORES_w4_p60 := 4
+CI_STEP_COUNT := $(words $(CI_FIRST) $(foreach grade,$(CI_GRADES),$(CI_STEPS_$(grade))))
+
+# As with the releases, the recipe names make through a variable of its own, so that make -n ci only prints it
+CI_MAKE ?= $(MAKE)
 
 .PHONY: ci ci-function ci-design ci-early
 ci:
-	@pass=0; fail=0; \
-	for step in $(CI_STEPS); do \
-	  grade=$${step%%:*}; target=$${step#*:}; \
-	  echo "== $$target (grade $$grade)"; \
-	  if $(MAKE) --no-print-directory $$target GRADE=$$grade; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "FAILED: $$target (grade $$grade)"; fi; \
-	done; \
-	echo "ci: $$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@MAKE="$(CI_MAKE)" CI_LOGS=build/ci CI_FIRST="p50=$(CI_FIRST)" CI_FIRST_CORES=$(CI_CORES_p50) \
+	CI_STEP_COUNT=$(CI_STEP_COUNT) $(foreach grade,$(CI_GRADES),CI_CORES_$(grade)=$(CI_CORES_$(grade))) \
+	scripts/ci.sh $(foreach grade,$(CI_GRADES),"$(grade)=$(CI_STEPS_$(grade))")
 
 ci-function:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
@@ -1680,10 +1717,12 @@ W4_BIST_DELAY := 10240
 W4_HOLD_ARGS := --hold-span bist_hold=core_rst --stale word_data=word_valid --stale fifo_data=fifo_write
 W4_COMPARE_ARGS := --qualify read_data=read_valid $(W4_HOLD_ARGS) --bist-run "$(W4_BIST_RUN)" \
     --bist-delay $(W4_BIST_DELAY)
+# The grade's own defines are cleared, so that each level takes only those of its design description and the
+# traces are the same whatever GRADE is given
 TRACE_20_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog \
     SRAM_CORE_MODELS="$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" SIM_EXE=$(SIM_EXE) THREADS=1 \
-    BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=$(BOUNDARY_TRACE) TB=$(BENCH) JOBS=$(TRACE_JOBS)
+    BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=$(BOUNDARY_TRACE) TB=$(BENCH) JOBS=$(TRACE_JOBS) RTL_DEFINES=
 TRACE_20_SCRIPTS := scripts/design_trace.sh scripts/design_sources.py scripts/port_trace.sh $(BOUNDARY_TRACE) $(BENCH)
 
 # Trace a design description at both periods: $(call trace_level,OUT,DESIGN,ROOT)
