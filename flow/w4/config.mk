@@ -21,6 +21,3 @@ export POST_DETAIL_PLACE_TCL = $(W4_SCRIPTS)/place_repair.tcl
 # Spare groups: seven columns over the band in place of eight, which keeps the spares under half a point of the
 # smaller placeable area
 export SPARE_BAND_COLUMNS = 7
-
-# Scan chains by location, each chain's core flops then ordered by clock gate
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(W4_SCRIPTS)/scan_stitch.tcl

@@ -1,6 +1,6 @@
 # Setup repair after detailed placement, with a buffer at every input port
 
-# Buffer each input port that placement left on logic, and hold every port buffer through repair. Timing-driven placement
+# Buffer each input port that placement left on logic, and hold that buffer through repair. Timing-driven placement
 # at 7.407 ns removed the port buffer of bs_tready, which sign-off's electrical check wants at every switching port.
 set block [ord::get_db_block]
 set rebuffered {}
@@ -9,22 +9,17 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} {
         continue
     }
-    set loads {}
     set masters {}
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
         if {$master ne "sg13g2_antennanp"} {
-            lappend loads [$iterm getInst]
             lappend masters $master
         }
     }
     if {[llength $masters] == 0 || [$bterm getName] in {clk hclk}} {
         continue
     }
-
-    # Hold a buffer that placement kept as well, since the clock tree stage's setup repair removed that of pix_tvalid
     if {[llength $masters] == 1 && [regexp {^sg13g2_(buf|inv)_} [lindex $masters 0]]} {
-        [lindex $loads 0] setDoNotTouch 1
         continue
     }
     set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer \
