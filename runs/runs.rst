@@ -86,6 +86,15 @@ counts). Area is the standard-cell area.
    w4-p60-0            final           +0.291    0         +0.050     6         0      0.924       w4-layout.rst
    w4-p50-1            final           +0.903    0         +0.071     5         0      0.920       w4-layout.rst
    w4-p60-1            final           +0.246    0         +0.079     5         0      0.922       w4-layout.rst
+   nohold-1.4          global route    --        --        +0.023     1         --     --          hold-buffers.rst
+   nohold-v2-p50       global route    --        --        -0.004     16        --     --          hold-buffers.rst
+   nohold-v2-p60       global route    --        --        +0.040     28        --     --          hold-buffers.rst
+   nohold-w4-p50       global route    --        --        +0.029     2         --     --          hold-buffers.rst
+   nohold-w4-p60       global route    --        --        +0.049     1         --     --          hold-buffers.rst
+   order-w4-p50-1      final           +0.861    0         +0.061     6         0      0.920       hold-buffers.rst
+   order-w4-p60-1      final           +0.165    0         +0.071     7         0      0.922       hold-buffers.rst
+   order-w4-p50-2      final           +0.594    0         +0.060     3         0      0.917       hold-buffers.rst
+   order-w4-p60-2      final           +0.053    0         +0.086     8         0      0.922       hold-buffers.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -181,3 +190,11 @@ includes the spares. Runs ``w4-p50-1`` and ``w4-p60-1`` are the derivative's fir
 rows; their slacks are sign-off's (``make signoff-timing``), their DRC the router's count, and
 ``w4-p60-0`` is the 1080p60 layout before its port buffer was held, which failed sign-off's
 electrical check.
+
+Runs ``nohold-...`` repeat the clock tree and global route stages of release 1.4's first level,
+release 2.0's two grades and the derivative's two grades in scratch folders with no hold repair.
+Their hold column is the worst hold slack at the fast corner on that global route, before any repair
+of those stages, and their overflow is in edges after the first global route. Runs ``order-w4-...``
+are the derivative's layouts with each chain's flops ordered by clock gate (``-1``) and with every
+port buffer held as well (``-2``, commit ``8b6f6e9``). Their slacks are sign-off's, and
+``order-w4-p60-1`` failed sign-off's electrical check on the port buffer of ``pix_tvalid``.

@@ -124,7 +124,8 @@ that the RTL dropped (30,037 um2, most of it in the analyzer's records, the
 window and the rate controller), the logic of the same units, and the tie
 cells in groups of 16 (11,337 um2). Hold buffers grow by 2,010 um2 (699
 cells against 502). In release 2.0, 416 of them delay scan shift and 75 the
-table SRAMs' data inputs; the cause of the growth was not traced. The die
+table SRAMs' data inputs. The run record Hold buffers against release 1.4
+traces the growth. The die
 falls from 3,288.96 x 1,164.24 um (3,829,139 um2) to 3,288.96 x 1,111.32 um
 (3,655,087 um2), 174,052 um2 or 4.5% less, at 56.1% utilization on the
 function's cells.
