@@ -133,6 +133,40 @@ set channel_x1 [lindex $window_x 2]
 keep_out [expr {$channel_x0 + $::side_keep_out}] $window_y [expr {$channel_x1 - $::side_keep_out}] $core_y1 1
 puts [format "Window row channel at x %.2f to %.2f um" $channel_x0 $channel_x1]
 
+# Keep the band's logic out of the strip from 20 to 45 um below the inner windows' keep-out. The window's
+# pin-edge registers stand in the 20 um above it, and the horizontal nets between the halves, which fill the
+# strip along a1 and b0, take the free rows; with band logic there the global route overflowed along both.
+set strip_top [expr {$window_y - $::window_keep_out - 20.0}]
+set strip_bottom [expr {$window_y - $::window_keep_out - 45.0}]
+set strip_x0 [lindex $window_x 1]
+set strip_x1 [expr {[lindex $window_x 2] + $window_width}]
+keep_out $strip_x0 $strip_bottom $strip_x1 $strip_top 1
+puts [format "Pin-edge strip kept clear at x %.2f to %.2f um, y %.2f to %.2f um" $strip_x0 $strip_x1 $strip_bottom $strip_top]
+
+# Hold the AHB slave's registers below the channel, under the strip. Placed freely, the slave and its port
+# buffers stood under the east end of a1, and the AHB data and address nets ran along a1's pin edge from the
+# channel to them, a fifth of the tracks where the global route overflowed.
+set ahb_width 240.0
+set ahb_height 80.0
+set ahb_top [expr {$window_y - $::window_keep_out - 80.0}]
+set ahb_x0 [expr {($channel_x0 + $channel_x1 - $ahb_width) / 2.0}]
+set ahb_region [odb::dbRegion_create $block ahb_slave]
+$ahb_region setRegionType INCLUSIVE
+odb::dbBox_create $ahb_region [expr {round($ahb_x0 * $dbu)}] [expr {round(($ahb_top - $ahb_height) * $dbu)}] \
+    [expr {round(($ahb_x0 + $ahb_width) * $dbu)}] [expr {round($ahb_top * $dbu)}]
+set ahb_group [odb::dbGroup_create $ahb_region ahb_slave]
+foreach inst [$block getInsts] {
+    if {[string match u_ahb.* [$inst getName]]} {
+        $ahb_group addInst $inst
+    }
+}
+set ahb_members [llength [$ahb_group getInsts]]
+if {$ahb_members == 0} {
+    utl::error FLW 903 "No register of u_ahb found for the AHB slave's region."
+}
+puts [format "AHB slave region at x %.2f to %.2f um, y %.2f to %.2f um, %d registers" \
+    $ahb_x0 [expr {$ahb_x0 + $ahb_width}] [expr {$ahb_top - $ahb_height}] $ahb_top $ahb_members]
+
 # FIFOs side by side along the south edge at the east end, pins north, the high half nearest the bitstream pins
 set fifo_master RM_IHPSG13_2P_512x32*
 set fifo_hi [find_sram u_sram_fifo_hi $fifo_master]
