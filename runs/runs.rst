@@ -86,6 +86,12 @@ counts). Area is the standard-cell area.
    w4-p60-0            final           +0.291    0         +0.050     6         0      0.924       w4-layout.rst
    w4-p50-1            final           +0.903    0         +0.071     5         0      0.920       w4-layout.rst
    w4-p60-1            final           +0.246    0         +0.079     5         0      0.922       w4-layout.rst
+   w4-grt-base         global route    +0.159    0         not run    0 to 3    --     --          w4-layout.rst
+   w4-grt-ahb          global route    +0.195    0         not run    0 to 1    --     --          w4-layout.rst
+   w4-grt-strip        global route    +0.149    0         not run    0 to 5    --     --          w4-layout.rst
+   w4-grt-fix          global route    +0.265    0         not run    0 to 1    --     --          w4-layout.rst
+   w4-p50-2            final           +0.395    0         +0.063     1         0      0.925       w4-layout.rst
+   w4-p60-2            final           +0.277    0         +0.058     0         0      0.923       w4-layout.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -181,3 +187,11 @@ includes the spares. Runs ``w4-p50-1`` and ``w4-p60-1`` are the derivative's fir
 rows; their slacks are sign-off's (``make signoff-timing``), their DRC the router's count, and
 ``w4-p60-0`` is the 1080p60 layout before its port buffer was held, which failed sign-off's
 electrical check.
+
+Runs ``w4-grt-base``, ``w4-grt-ahb``, ``w4-grt-strip`` and ``w4-grt-fix`` placed both grades of the
+derivative with four seeds of the global placer each and took them through the clock trees to the global
+route (``make floorplan-trial-single-row``): the first floorplan, the AHB slave's region alone, the soft
+blockage along the window pin edge alone, and both. Their WNS is the worst of the eight runs on the
+global route, and their overflow the range of gcell edges after the last global route. Runs ``w4-p50-2``
+and ``w4-p60-2`` are the derivative's layouts with both changes (commit ``005e199``); their slacks are
+sign-off's, their overflow the gcell edges after the last global route and their DRC the router's count.
