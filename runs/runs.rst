@@ -95,6 +95,12 @@ counts). Area is the standard-cell area.
    order-w4-p60-1      final           +0.165    0         +0.071     7         0      0.922       hold-buffers.rst
    order-w4-p50-2      final           +0.594    0         +0.060     3         0      0.917       hold-buffers.rst
    order-w4-p60-2      final           +0.053    0         +0.086     8         0      0.922       hold-buffers.rst
+   w4-grt-base         global route    +0.159    0         not run    0 to 3    --     --          w4-layout.rst
+   w4-grt-ahb          global route    +0.195    0         not run    0 to 1    --     --          w4-layout.rst
+   w4-grt-strip        global route    +0.149    0         not run    0 to 5    --     --          w4-layout.rst
+   w4-grt-fix          global route    +0.265    0         not run    0 to 1    --     --          w4-layout.rst
+   w4-p50-2            final           +0.395    0         +0.063     1         0      0.925       w4-layout.rst
+   w4-p60-2            final           +0.277    0         +0.058     0         0      0.923       w4-layout.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -198,3 +204,10 @@ of those stages, and their overflow is in edges after the first global route. Ru
 are the derivative's layouts with each chain's flops ordered by clock gate (``-1``) and with every
 port buffer held as well (``-2``, commit ``8b6f6e9``). Their slacks are sign-off's, and
 ``order-w4-p60-1`` failed sign-off's electrical check on the port buffer of ``pix_tvalid``.
+Runs ``w4-grt-base``, ``w4-grt-ahb``, ``w4-grt-strip`` and ``w4-grt-fix`` placed both grades of the
+derivative with four seeds of the global placer each and took them through the clock trees to the global
+route (``make floorplan-trial-single-row``): the first floorplan, the AHB slave's region alone, the soft
+blockage along the window pin edge alone, and both. Their WNS is the worst of the eight runs on the
+global route, and their overflow the range of gcell edges after the last global route. Runs ``w4-p50-2``
+and ``w4-p60-2`` are the derivative's layouts with both changes (commit ``005e199``); their slacks are
+sign-off's, their overflow the gcell edges after the last global route and their DRC the router's count.
