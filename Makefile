@@ -1523,6 +1523,8 @@ RELEASE_TREE := $(RELEASE_DIR)/src
 RELEASE_KEYS_BUILD ?= $(RELEASE_DIR)/build
 RELEASE_GRADE_ARGS_p50 :=
 RELEASE_GRADE_ARGS_p60 := GRADE=p60
+RELEASE_GRADE_ARGS_w4 := GRADE=w4
+RELEASE_GRADE_ARGS_w4_p60 := GRADE=w4_p60
 RELEASE_CHECK_DIR := build/release-check
 RELEASE_UNSET = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),-u $(name)))
 

@@ -10,7 +10,7 @@ from pathlib import Path
 
 COLUMNS = ["release", "grade", "commit", "level", "view", "path", "key", "note"]
 KEY_LENGTHS = {"synth": 40, "def": 32, "netlist": 32, "gds": 32}
-GRADES = ("p50", "p60")
+GRADES = ("p50", "p60", "w4", "w4_p60")
 
 # GDSII records whose twelve 2-byte words are dates
 DATED_RECORDS = {0x0102: "BGNLIB", 0x0502: "BGNSTR"}
