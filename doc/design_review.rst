@@ -360,3 +360,58 @@ cycle with a longest window turnaround of 24 cycles, and the reasons for
 leaving out the other candidates. It left open whether sign-off in a work tree
 finds the locked copies, the synthesized depth of the new request logic, CI's
 time with the new levels and the routability of the two-sided band.
+
+Release 2.1: a derivative with a four-SRAM window
+-------------------------------------------------
+
+The plan of release 2.1, a derivative of the channel that holds the
+coefficient window in four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` in a
+single-row floorplan, was read against the requirements, the area study's
+sections on the four-SRAM window and the smallest outline, the released RTL,
+specification and bench, the kit's SRAM Liberty files and the release records.
+The four findings below were taken into the plan. The last column names the
+check or run that covers each.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==========================================
+   ID    Failing case                                Severity  Fix                                         Cover
+   ====  ==========================================  ========  ==========================================  ==========================================
+   R1    The port trace cannot be equal in the       Serious   The BIST run is compared cycle by cycle     ``make port-trace-w4`` on all twelve
+         BIST run: the window loads the shared                 up to the synchronized ``bist_start``,      runs at 8.695 and 7.407 ns, the unit
+         ``DOUT`` registers with March data that               ``bist_done`` must rise exactly 10,240      boundaries left out from ``bist_hold`` to
+         differ with the depth, ``bist_done``                  cycles later than release 2.0's and         the end of the next core reset (run
+         rises 10,240 cycles later, and the reset              ``bist_fail`` must be equal; the bench's    record Port trace of the four-SRAM window
+         and table reload after BIST meet                      own checks cover the stream after BIST;     against release 2.0); ``make
+         ``hclk`` at another phase. The bench                  the specification states the run length     port-trace-w4-negative`` with a window
+         only asks for at least 10,240 cycles, so              once (20,488 cycles from ``bist_start``)    March that stops at word 511; ``make
+         a March that stopped at word 511 would                                                            bist-check`` and its negative, which
+         pass it                                                                                           also refuse the three BIST mutants that
+                                                                                                           the locked bench cannot see
+   R2    The window SRAMs' clock lead is too small   Serious   The lead depends on the grade:              The placement trial with clock trees at
+         for 1080p60 and too costly for 1080p50:               ``venc2_w4_p60`` leads the window SRAMs     both periods (run record Floorplan trial
+         with the 5% derate the 1024x64 macro                  by 1.25 to 1.6 ns, ``venc2_w4`` keeps 0.8   of the four-SRAM window derivative), and
+         costs 0.90 ns more from clock to                      to 1.3 ns for every SRAM, and the trial     ``make clock-report`` on both final
+         ``DOUT``, so a lead of 1.1 ns leaves                  is judged on the derated ``DOUT`` slack     layouts, each SRAM against its own window
+         -0.08 to +0.04 ns, while a 1.2 ns lead                and ``make clock-report``                   (run record First layout of the
+         pushes the 1080p50 insertion over 3.0 ns                                                          four-SRAM window derivative)
+   R3    A rule of no global-route overflow would    Minor     Detailed routing starts with no overflow    The trial's overflow by place, the
+         stop the flow: every layout of the block              but single-track edges at band macro        congestion fix at the window pin edge
+         ended global routing one or two tracks                corners, which stay listed; detailed        (runs ``w4-grt-base`` to ``w4-grt-fix``),
+         over at the band macros' corners                      routing and sign-off's routing check must   and the route records of both grades
+                                                               be clean
+   R4    The band west of the opening cannot hold    Minor     The trial compares the table group along    The placement trial's record of both
+         the pixel input, DCT, analyzer, quantizer             the south edge at the west against the      places at both periods (runs
+         and both coders at 56%, so the coders or              group over the FIFOs, and times the table   ``trial-w4-*`` and ``trial2-w4-*``)
+         the analyzer stand east of it and the                 ``DOUT`` and the coders' queue at their
+         table and queue paths grow                            real length at 7.407 ns before the outline
+                                                               is fixed
+   ====  ==========================================  ========  ==========================================  ==========================================
+
+The findings' estimates came from Liberty data and the run records, since
+nothing was placed or timed for the review. The layouts settled them: the
+window macro's ``DOUT`` path kept +0.28 ns in the 1080p60 grade with leads of
+1.33 to 1.46 ns; the first layouts overflowed single tracks at the window pin
+edge under ``u_sram_win_a1`` as well, which a floorplan change removed; and the
+placer put the coders west beside the tables and the DCT east over the FIFOs,
+so the queue path into the packer kept +0.51 ns at 7.407 ns.

@@ -53,6 +53,42 @@ venc2_p60,setup_slack_ns,0.425585
 venc2_p60,synth_cells,45953
 venc2_p60,timed_endpoints,47501
 venc2_p60,wire_length_um,3.55287e+06
+venc2_w4,bench_cycles,37877
+venc2_w4,bench_cycles_per_mb,256
+venc2_w4,bench_virus_cycles_per_mb,259.06
+venc2_w4,bench_virus_from_ns,146323
+venc2_w4,bench_virus_to_ns,218413
+venc2_w4,cell_area_um2,924936
+venc2_w4,core_area_um2,3.10228e+06
+venc2_w4,die_area_um2,3.39401e+06
+venc2_w4,excepted_endpoints,716
+venc2_w4,exceptions,15
+venc2_w4,hold_slack_ns,0.062637
+venc2_w4,max_delays_ns,8.695
+venc2_w4,period_ns,8.695
+venc2_w4,power_mw,130.685
+venc2_w4,setup_slack_ns,0.395324
+venc2_w4,synth_cells,44645
+venc2_w4,timed_endpoints,43252
+venc2_w4,wire_length_um,3.06316e+06
+venc2_w4_p60,bench_cycles,38699
+venc2_w4_p60,bench_cycles_per_mb,256
+venc2_w4_p60,bench_virus_cycles_per_mb,259.06
+venc2_w4_p60,bench_virus_from_ns,130696
+venc2_w4_p60,bench_virus_to_ns,192108
+venc2_w4_p60,cell_area_um2,922869
+venc2_w4_p60,core_area_um2,3.10228e+06
+venc2_w4_p60,die_area_um2,3.39401e+06
+venc2_w4_p60,excepted_endpoints,720
+venc2_w4_p60,exceptions,15
+venc2_w4_p60,hold_slack_ns,0.058473
+venc2_w4_p60,max_delays_ns,7.407
+venc2_w4_p60,period_ns,7.407
+venc2_w4_p60,power_mw,150.912
+venc2_w4_p60,setup_slack_ns,0.277289
+venc2_w4_p60,synth_cells,44978
+venc2_w4_p60,timed_endpoints,43254
+venc2_w4_p60,wire_length_um,3.11524e+06
 venc_eco,bench_cycles,37877
 venc_eco,bench_cycles_per_mb,256
 venc_eco,bench_virus_cycles_per_mb,259.06
