@@ -101,6 +101,14 @@ counts). Area is the standard-cell area.
    w4-grt-fix          global route    +0.265    0         not run    0 to 1    --     --          w4-layout.rst
    w4-p50-2            final           +0.395    0         +0.063     1         0      0.925       w4-layout.rst
    w4-p60-2            final           +0.277    0         +0.058     0         0      0.923       w4-layout.rst
+   w4-rec              sign-off        +0.395    0         +0.063     1         --     0.925       release.rst
+   w4p60-rec           sign-off        +0.277    0         +0.058     0         --     0.923       release.rst
+   w4-drc              sign-off        --        --        --         --        0      0.925       release.rst
+   w4p60-drc           sign-off        --        --        --         --        0      0.923       release.rst
+   release-2.1         sign-off        +0.371    0         +0.093     13        0      0.969       release.rst
+   release-2.1-p60     sign-off        +0.426    0         +0.089     20        0      0.971       release.rst
+   release-2.1-w4      sign-off        +0.395    0         +0.063     1         0      0.925       release.rst
+   release-2.1-w4-p60  sign-off        +0.277    0         +0.058     0         0      0.923       release.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -211,3 +219,11 @@ blockage along the window pin edge alone, and both. Their WNS is the worst of th
 global route, and their overflow the range of gcell edges after the last global route. Runs ``w4-p50-2``
 and ``w4-p60-2`` are the derivative's layouts with both changes (commit ``005e199``); their slacks are
 sign-off's, their overflow the gcell edges after the last global route and their DRC the router's count.
+
+Runs ``w4-rec`` and ``w4p60-rec`` signed off the derivative's second layouts (those of ``w4-p50-2``
+and ``w4-p60-2``, rebuilt byte for byte in the main build) in every group but DRC, with ``--record``,
+and wrote the derivative's rows of ``runs/signoff.csv``. Runs ``w4-drc`` and ``w4p60-drc`` are
+sign-off's DRC group alone, with the kit's extra rules, on copies of the same layouts (4,782 s and
+4,718 s, no marker). The four ``release-2.1`` runs built every level from commit ``4d9a119`` in one
+clean clone, one after the other, and gave the same final DEF and GDS as the runs above; their DRC
+column counts the main rules.
