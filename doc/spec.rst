@@ -1755,6 +1755,69 @@ their registers and move by up to about 1,000 um2, as between any two
 syntheses. The flat standard-cell area is 2.4% smaller at 8.695 ns and 3.1%
 smaller at 7.407 ns.
 
+Layout area of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables compare the standard cells of the derivative's released layouts
+with release 2.0's, by kind and by unit, as ``make area-breakdown`` writes
+them for each level (runs *release-2.0*, *release-2.0-p60*, *release-2.1-w4*
+and *release-2.1-w4-p60*). Fill is left out, and the spare cells are counted.
+
+.. table:: Standard-cell area of the layouts by kind, um2 (release runs of releases 2.0 and 2.1, ``make area-breakdown``)
+
+   ==================================  =============  =============  ==========  =============  =============  ==========
+   Kind                                     2.0, p50     Derivative      Change       2.0, p60     Derivative      Change
+   ==================================  =============  =============  ==========  =============  =============  ==========
+   Scan flops                                511,652        490,124     -21,528        511,652        490,124     -21,528
+   Clock gates                                   370            370          +0            370            370          +0
+   Lockup latches                                 29             58         +29             58             58          +0
+   Scan-out gates                                 73             73          +0             73             73          +0
+   Logic at its synthesized size             332,084        334,405      +2,321        345,754        337,166      -8,588
+   Tie cells                                   4,122          3,854        -268          4,122          3,854        -268
+   Clock-tree buffers and inverters           28,628         25,705      -2,923         24,505         20,573      -3,932
+   Hold buffers                                6,109          1,660      -4,449            918            270        -648
+   Other repair buffers                       54,655         48,321      -6,334         56,709         48,902      -7,807
+   Logic rebuilt by repair                     5,227          1,589      -3,638          1,214          3,825      +2,611
+   Resizing of synthesized cells                 816            940        +124            682              0        -682
+   Spare cells                                 8,346          7,512        -834          8,346          7,512        -834
+   Antenna diodes                             16,417         10,326      -6,091         16,384         10,315      -6,069
+   Total                                     968,529        924,936     -43,593        970,787        922,869     -47,918
+   ==================================  =============  =============  ==========  =============  =============  ==========
+
+.. table:: Standard-cell area of the layouts by unit, um2 (the same runs)
+
+   ============================================  =============  =============  ==========  =============  =============  ==========
+   Unit                                               2.0, p50     Derivative      Change       2.0, p60     Derivative      Change
+   ============================================  =============  =============  ==========  =============  =============  ==========
+   Pixel input                                          13,251         12,997        -254         13,158         13,307        +149
+   DCT                                                 303,041        304,482      +1,441        307,454        306,797        -657
+   Analyzer                                             81,167         81,575        +408         81,093         81,360        +267
+   Coefficient window                                  104,553         65,531     -39,022        102,434         64,301     -38,133
+   Rate controller                                      68,009         68,691        +682         68,954         69,034         +80
+   Quantizer                                            82,494         82,229        -265         82,038         81,140        -898
+   Run-level coder                                      46,583         47,033        +450         46,469         46,748        +279
+   Variable-length coder                               108,011        105,743      -2,268        107,777        105,852      -1,925
+   Packer                                               34,466         34,592        +126         34,149         34,192         +43
+   Output FIFO                                          57,317         58,132        +815         57,400         56,798        -602
+   Register bank                                        15,384         15,491        +107         15,373         15,451         +78
+   AHB slave                                            11,864         11,988        +124         11,904         11,926         +22
+   Memory BIST                                          30,415         25,625      -4,790         30,564         25,189      -5,375
+   Clock roots, resets and mode synchronizers            2,415          2,079        -336          2,221          1,921        -300
+   Scan chains                                             933            953         +20          1,236            989        -247
+   Shared by several units                                 279            285          +6            218            352        +134
+   Spare groups                                          8,346          7,512        -834          8,346          7,512        -834
+   Total                                               968,529        924,936     -43,593        970,787        922,869     -47,918
+   ============================================  =============  =============  ==========  =============  =============  ==========
+
+The layouts shrink by 43,593 um2 (4.5%) in the 1080p50 grade and 47,918 um2
+(4.9%) in the 1080p60 grade. The window gives 39,022 um2 of it (its ``DOUT``
+registers, input flops and SRAM pin diodes), and the memory BIST 4,790 um2.
+The rest is repair: the single row puts the FIFOs and tables along the south
+edge, where release 2.0's band between the tables and the FIFOs was crowded,
+so fewer repair and hold buffers are needed. Each grade holds the function's
+cells at 56.0% and 55.9% of the placeable area, with the spare cells 0.46
+points beside.
+
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
