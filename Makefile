@@ -1727,10 +1727,11 @@ TRACE_20_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog
     BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=$(BOUNDARY_TRACE) TB=$(BENCH) JOBS=$(TRACE_JOBS) RTL_DEFINES=
 TRACE_20_SCRIPTS := scripts/design_trace.sh scripts/design_sources.py scripts/port_trace.sh $(BOUNDARY_TRACE) $(BENCH)
 
-# Trace a design description at both periods: $(call trace_level,OUT,DESIGN,ROOT)
+# Trace a design description at both periods: $(call trace_level,OUT,DESIGN,ROOT[,RUNS_DESIGN]). RUNS_DESIGN gives
+# the bench runs when they are not DESIGN's own.
 define trace_level
 	@rm -rf $(1) && mkdir -p $(1)
-	python3 scripts/design_sources.py $(2) runs > $(1)/runs.txt
+	python3 scripts/design_sources.py $(if $(4),$(4),$(2)) runs > $(1)/runs.txt
 	@for period in $(TRACE_PERIODS); do \
 	  $(TRACE_20_ENV) PERIOD=$$period scripts/design_trace.sh $(1)/$$period $(2) $(3) $(1)/runs.txt || true; \
 	done
@@ -1749,8 +1750,9 @@ define trace_compare
 	exit $$status
 endef
 
-$(TRACE_20)/release-2.0/done: $(RELEASE20_SOURCES)/done $(TRACE_20_SCRIPTS)
-	$(call trace_level,$(dir $@),$(RELEASE20_DESIGN),$(RELEASE20_SOURCES))
+# Release 2.0's RTL runs today's bench runs, which chain the rate_edge case after the framing run
+$(TRACE_20)/release-2.0/done: $(RELEASE20_SOURCES)/done $(TRACE_20_SCRIPTS) $(BASE_DESIGN)
+	$(call trace_level,$(dir $@),$(RELEASE20_DESIGN),$(RELEASE20_SOURCES),$(BASE_DESIGN))
 	@test -z "$$(grep -l FAIL $(dir $@)*/*/verdict)" || { echo "FAIL: a bench run failed on release 2.0's RTL"; exit 1; }
 	@touch $@
 
