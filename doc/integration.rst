@@ -271,25 +271,30 @@ routing and test must change:
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-*Preliminary.* The figures below come from the first layout of each grade
-(runs ``w4-p50-1`` and ``w4-p60-1``, run record First layout of the four-SRAM
-window derivative), on which sign-off's timing, electrical and clock checks
-ran with its own extraction. The full sign-off, the hand-off views, power and
-IR drop were not run on them, and the release runs' figures will replace
-these.
+The figures come from the release runs of both grades (*release-2.1-w4* and
+*release-2.1-w4-p60*, run record Release runs, Release 2.1) and the checks
+that followed them on the same build. Power and the drop are estimates, as
+for the channel (Estimates).
 
-.. table:: First-layout figures of release 2.1
+.. table:: Figures of release 2.1's derivative
 
    ================================================  ============================  ============================
    Figure                                            1080p50 (``venc2_w4``)        1080p60 (``venc2_w4_p60``)
    ================================================  ============================  ============================
-   Setup slack, ``func`` and ``bist``, slow corner   +0.903 ns                     +0.246 ns
-   Hold slack, fast corner                           +0.071 ns                     +0.079 ns
-   Register skew / insertion, slow corner            0.218 / 2.380 ns              0.183 / 2.522 ns
-   SRAM clock lead, slow corner                      0.907 to 1.060 ns, every      window 1.329 to 1.463 ns,
-                                                     SRAM                          others 0.973 to 1.068 ns
-   Cells placed, spares included                     53,077                        53,579
-   Standard-cell utilization, spares beside          55.7%, spares 0.48 points     55.9%, spares 0.46 points
+   Setup / hold slack, worst                         +0.395 / +0.063 ns            +0.277 / +0.058 ns
+   ``shift`` setup slack, slow corner                +18.292 ns                    +19.092 ns
+   Register skew / insertion, slow corner            0.212 / 2.503 ns              0.136 / 2.429 ns
+   SRAM clock lead, slow corner                      0.994 to 1.045 ns, every      window 1.361 to 1.395 ns,
+                                                     SRAM                          others 0.976 to 1.034 ns
+   Pixel input setup / hold slack                    +1.323 / +0.113 ns            +0.416 / +0.170 ns
+   Bitstream output setup / hold slack               +1.332 / +0.092 ns            +0.602 / +0.082 ns
+   AHB-Lite setup / hold slack                       +4.390 / +0.124 ns            +4.099 / +0.117 ns
+   Static drop at 1.2 x power-virus power            5.68 mV                       5.98 mV
+   Power, virus / sustained / idle, typical          130.70 / 78.98 / 2.36 mW      150.93 / 91.23 / 2.44 mW
+                                                     (estimates)                   (estimates)
+   Cells placed, spares included                     53,381                        53,555
+   Utilization without spares / spares               56.0% / 0.46 points           55.9% / 0.46 points
+   Scan chains                                       8 of 964 and 965 flops        8 of 964 and 965 flops
    ================================================  ============================  ============================
 
 Release 1.3

@@ -1,6 +1,107 @@
 Release note
 ============
 
+Release 2.1
+-----------
+
+Release 2.1 adds a derivative of the channel for a capture chip that needs it
+in less area, levels ``venc2_w4`` (1080p50) and ``venc2_w4_p60`` (1080p60).
+The derivative codes exactly as release 2.0 does, cycle for cycle at every
+port, but holds the coefficient window in four
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` instead of eight 512x64, so it has nine
+SRAMs and a single-row floorplan 79.38 um lower. Release 2.0's channel,
+levels ``venc2`` and ``venc2_p60``, stays the main product and is unchanged:
+the same RTL without the derivative's define rebuilds its layouts key for
+key. Release 2.1 is commit ``4d9a119``. ``make signoff
+SIGNOFF_ARGS=--release`` for all four grades, one after the other from one
+clean checkout of that commit, gave SIGNOFF PASS for ``venc2``,
+``venc2_p60``, ``venc2_w4`` and ``venc2_w4_p60`` (run record Release runs,
+Release 2.1), and the kit's extra DRC rules passed on both derivative layouts.
+
+What your chip must change to take the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block is 3,288.96 x 1,031.94 um (3,394,009 um2) where release 2.0 is
+  3,288.96 x 1,111.32 um, so four stacked channels give back 317.52 um of
+  height.
+- The north pins and taps keep their x and move down with the north edge, the
+  taps' centres to y 1,015.60 um. The south pins and taps are unchanged.
+- The west and east pins keep their order at new y: the pixel pins at y
+  236.46 to 679.14 um and the bitstream pins at y 296.52 to 594.72 um.
+- The memory BIST tests nine SRAMs, and ``bist_done`` rises 20,488 ``clk``
+  cycles after ``bist_start`` where release 2.0 takes 10,248. Lengthen the
+  tester's wait.
+- Inside the block the four window SRAMs stand in one row along the north
+  edge at x 9.60, 799.68, 1,704.80 and 2,494.88 um (y 684.14 um), and the
+  tables and FIFOs along the south edge (VENC integration notes, Release 2.1).
+- Both grades of the derivative keep one outline, pin set and tap set (``make
+  handoff-check-grades GRADE=w4``). They are not interchangeable with release
+  2.0's views.
+
+Changes
+~~~~~~~
+
+- One RTL serves both products. The define ``VENC_WINDOW_1024`` selects the
+  four-SRAM window: a bank plan that keeps the two coefficients of every DCT
+  pair in different banks (bank ``i[1]``, in groups 9 and 12 ``i[1] XOR
+  i[0]``), input flops for each SRAM, a new wrapper
+  ``venc_sram_sp1024x64``, and a BIST with the FIFO on a third engine.
+- The base configuration synthesizes to release 2.0's netlists byte for byte,
+  and its layouts, netlists and GDS carry release 2.0's keys.
+- The derivative's port trace equals release 2.0's RTL at every port and unit
+  boundary but the window's SRAM side in every cycle of all twelve bench runs
+  at both periods, with ``bist_done`` exactly 10,240 cycles later (``make
+  port-trace-w4``); a window March that stops at word 511 is refused.
+- New checks: the bank plan (``make bank-plan``), the March at every SRAM's
+  BIST pins (``make bist-check``), and a bench case that reaches bit 4 of the
+  rate controller's budget (``tests/cases/rate_edge``).
+- CI runs each grade's steps in a job of its own, side by side.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+.. table::
+
+   ================================================  =========================  =========================
+   Figure                                            1080p50 (``venc2_w4``)     1080p60 (``venc2_w4_p60``)
+   ================================================  =========================  =========================
+   Setup / hold slack, worst                         +0.395 / +0.063 ns         +0.277 / +0.058 ns
+   Register skew / insertion, slow corner            0.212 / 2.503 ns           0.136 / 2.429 ns
+   SRAM clock lead, slow corner                      0.994 to 1.045 ns          window 1.361 to 1.395 ns,
+                                                                                others 0.976 to 1.034 ns
+   Static drop at 1.2 x power-virus power            5.68 mV                    5.98 mV
+   Power, virus / sustained / idle, typical          130.70 / 78.98 /           150.93 / 91.23 /
+                                                     2.36 mW (estimates)        2.44 mW (estimates)
+   Standard cells, spares included                   53,381, 924,936 um2        53,555, 922,869 um2
+   Utilization without spares / spares               56.0% / 0.46 points        55.9% / 0.46 points
+   Die                                               3,288.96 x 1,031.94 um,    the same outline
+                                                     3,394,009 um2
+   Memory BIST, ``bist_start`` to ``bist_done``      20,488 cycles              20,488 cycles
+   DRC main and extra rules, LVS, strict antenna     0 / 0 / 0 / 0              0 / 0 / 0 / 0
+   ================================================  =========================  =========================
+
+Against release 2.0's layouts the standard cells are 43,593 um2 (1080p50) and
+47,918 um2 (1080p60) smaller, and the power virus draws 27.3 and 33.4 mW less
+at the typical corner (VENC channel specification, Layout area of the
+derivative).
+
+Limits
+~~~~~~
+
+- Release 2.0's limits hold for the derivative, with the die at most
+  3,460,000 um2. By design it departs from the requirements' eight window
+  SRAMs and thirteen BIST targets.
+- A release run leaves out the kit's extra DRC rules on a block of over
+  10,000 cells. They passed on the derivative's layouts, equal to the release
+  runs', in runs of their own; the channel's layouts are release 2.0's, on
+  which they passed before.
+- The port trace leaves the unit boundaries out while the memory BIST holds
+  the channel and until the next core reset, and compares the BIST run up to
+  the synchronized ``bist_start``.
+- Three mutants of sign-off's draw survive in the derivative's BIST logic
+  beside the channel's three in the rate controller. They change nothing at a
+  port in the locked bench, and ``make bist-check`` refuses them.
+
 Release 2.0
 -----------
 

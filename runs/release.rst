@@ -1,6 +1,124 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+Runs ``release-2.1``, ``release-2.1-p60``, ``release-2.1-w4`` and
+``release-2.1-w4-p60`` are ``make signoff SIGNOFF_ARGS=--release`` with
+``GRADE=p50``, ``p60``, ``w4`` and ``w4_p60``, one after the other in one clean
+clone of commit ``4d9a119``, with the build folder a link to an empty folder
+and an empty ``HOME``. Each built its level from synthesis to GDS, signed it
+off with the release bars and ran the project's checks, and ``make`` ended
+with status 0 for every level.
+
+.. code-block:: text
+
+   SIGNOFF PASS venc2: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS venc2_p60: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS venc2_w4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 5.68 mV at 1.2x power (limit 24 mV) at FILLER_30_3926 (1894.6, 158.8)
+   PASS  VSS: worst drop 5.03 mV at 1.2x power (limit 24 mV) at FILLER_163_552 (275.0, 661.5)
+   SIGNOFF PASS venc2_w4_p60: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 5.98 mV at 1.2x power (limit 24 mV) at FILLER_20_3930 (1896.5, 121.0)
+   PASS  VSS: worst drop 5.91 mV at 1.2x power (limit 24 mV) at clkbuf_leaf_91_u_cg_window_gclk (2653.9, 661.2)
+
+.. table:: Release runs of release 2.1
+
+   ======================  ================  =======  ==============================================
+   Run                     Level             Seconds  Final DEF (MD5) and GDS key
+   ======================  ================  =======  ==============================================
+   ``release-2.1``         ``venc2``         941      ``ab70e1a0``, ``7c857b1b`` (release 2.0's)
+   ``release-2.1-p60``     ``venc2_p60``     940      ``173482dc``, ``85fc9965`` (release 2.0's)
+   ``release-2.1-w4``      ``venc2_w4``      927      ``653e9b77``, ``fccb9c11``
+   ``release-2.1-w4-p60``  ``venc2_w4_p60``  1,010    ``cf6bc9aa``, ``d3250838``
+   ======================  ================  =======  ==============================================
+
+Every project check of ``make signoff`` passed on all four levels: the clock
+report (each SRAM against its own window), the IR maps per rail, the grid's
+current density, the placed and routed floorplan checks with the spare map,
+the spare reach check, the TopMetal2 check, the power sources, the scan shift
+simulation through all eight chains and the four-state simulation of the
+final netlist.
+
+The base levels' four keys each (synthesized netlist, final DEF, final
+netlist and GDS) equal release 2.0's (``make release-keys RELEASE=2.0`` on
+this build: 4 equal, 0 differ, for both grades), so release 2.0's layouts,
+figures and hand-off carry over to release 2.1's channel. The derivative's
+final DEF and GDS equal those of runs ``w4-p50-2`` and ``w4-p60-2``, rebuilt
+in the main build, on which runs ``w4-drc`` and ``w4p60-drc`` ran sign-off's
+DRC group with the kit's extra rules beside the release runs (``--only drc``,
+own output folders; 862 rules, 4,782 s and 4,718 s, no marker). The keys of
+all four levels are in the release table.
+
+In the clean clone sign-off found no locked copies beside the project and
+gave the lock check as not applicable. ``signoff lock`` on the main checkout
+at the same commit gave LOCK PASS.
+
+Checks after sign-off, on the same build, each ending with status 0 for both
+derivative grades:
+
+.. table::
+
+   ===================================  ======================================================  =========
+   Target                               Result, 1080p50 / 1080p60 (``GRADE=w4`` / ``w4_p60``)   Seconds
+   ===================================  ======================================================  =========
+   ``make handoff``                     Every view of the hand-off folder, the spare map        74 / 148
+                                        included
+   ``make handoff-check``               GDS, LEF, netlist, SPEF of three corners, SDC of three  42 / 50
+                                        modes and every timing view read back: 6 passed
+   ``make handoff-check-negative``      Every bad view refused, among them parasitics with      18 / 23
+                                        ``u_window.ws_ren[3]`` 2% larger
+   ``make em-check-negative``           Both bad current files refused                          21 / 31
+   ``make handoff-interface-slack``     Pixel input +1.323 / +0.416 ns setup, bitstream         3 / 6
+                                        +1.332 / +0.602 ns, AHB +4.390 / +4.099 ns
+   ``make power-table``                 Power virus 130.70 / 150.93 mW typical, estimates       343 / 410
+   ``make power-table-negative``        Every fault refused                                     29 / 27
+   ``make antenna-strict``              31 rules, 0 markers                                     1,038 / 921
+   ``make area-breakdown``              Parts add up to sign-off's cell area exactly,           22 / 22
+                                        924,935.760 / 922,869.158 um2
+   ``make check-spare-negative``        Spares beyond their share refused                       7 / 5
+   ``make check-spare-reach-negative``  The covered group refused (FLW-0991)                    49 / 35
+   ``make clock-report-negative``       SRAM clocks outside a narrow window refused, and the    1 / 2
+                                        1080p60 window SRAMs held to 0.8 to 1.3 ns
+   ``make ir-maps-negative``            The 30 mV drop refused                                  8 / 9
+   ``make check-top-metal-negative``    The TopMetal2 shape refused                             6 / 5
+   ``make picture-routed``              The routed pictures of the README                       7 / 7
+   ``make handoff-check-grades``        ABSTRACTS MATCH for ``GRADE=w4``: 3,288.96 x 1,031.94   0
+                                        um, 215 pins and 10 taps alike; its negative refused a
+                                        moved tap
+   ===================================  ======================================================  =========
+
+.. table:: Power of one channel at the typical corner in mW, estimates (``make power-table`` on the release builds of releases 2.0 and 2.1)
+
+   ====================  ==============  ==============  ==============  ==============
+   Workload              ``venc2``       ``venc2_w4``    ``venc2_p60``   ``venc2_w4_p60``
+   ====================  ==============  ==============  ==============  ==============
+   Power virus           158.03          130.70          184.28          150.93
+   Sustained, full rate  78.64           78.98           91.35           91.23
+   Idle, clocks running  3.02            2.36            3.18            2.44
+   ====================  ==============  ==============  ==============  ==============
+
+The power virus draws 17% and 18% less: its SRAM share falls from 87.05 to
+63.72 mW (1080p50), since four accesses of the larger SRAMs replace the
+channel's accesses of all thirteen in every cycle, and its clock share from
+17.45 to 15.83 mW. At the sustained rate the SRAMs draw more, 30.54 against
+26.59 mW (1080p50), and the logic less, so that workload draws the same within
+0.4 mW.
+
+The area tables that ``make area-breakdown`` wrote in this build are kept as
+``runs/area/venc2_w4.rst`` and ``runs/area/venc2_w4_p60.rst``, the IR maps in
+``runs/ir/venc2_w4`` and ``runs/ir/venc2_w4_p60``. The channel's checks after
+sign-off are release 2.0's, on the same layouts (Release 2.0 below).
+
+CI on a clean clone of the release commit (empty ``HOME``, ``.ci/run``) ended
+``ci: 45 passed, 2 failed`` in 879 s: ``port-trace-base`` and
+``port-trace-w4`` traced release 2.0's RTL on release 2.0's own list of bench
+runs, which lacks the ``rate_edge`` chain after the framing run, and so found
+no reference trace for that run. Commit ``4f16a47`` traces release 2.0's RTL
+on today's runs, a change of the Makefile alone that no build key reads, and
+both targets then passed at both periods.
+
 Release 2.0
 -----------
 

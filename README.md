@@ -6,45 +6,55 @@ macroblock rate control. Pixels arrive on a 32-bit AXI4-Stream, pass a
 two-lane 8x8 DCT and are coded in two passes over windows of sixteen
 macroblocks. The bitstream leaves on a 64-bit AXI4-Stream, and software loads
 the tables and frame settings over AHB-Lite. It is one flat hardened block in
-IHP SG13G2 with thirteen SRAM macros, in two grades from one RTL and one
-outline:
+IHP SG13G2, built from one RTL as two products, each in two grades:
 
-| Grade | Level | Core clock | For |
-|---|---|---|---|
-| 1080p50 | `venc2` (release 2.0) | 115 MHz | chips that capture up to 1080p50 |
-| 1080p60 | `venc2_p60` (release 2.0) | 135 MHz | chips that capture 1080p60 |
+| Product | Grade | Level | Core clock | SRAMs | Die (um) |
+|---|---|---|---|---|---|
+| Channel (release 2.0) | 1080p50 | `venc2` | 115 MHz | 13 | 3,288.96 x 1,111.32 |
+| Channel (release 2.0) | 1080p60 | `venc2_p60` | 135 MHz | 13 | the same outline |
+| Four-SRAM window derivative (release 2.1) | 1080p50 | `venc2_w4` | 115 MHz | 9 | 3,288.96 x 1,031.94 |
+| Four-SRAM window derivative (release 2.1) | 1080p60 | `venc2_w4_p60` | 135 MHz | 9 | the same outline |
 
-Both grades have the same outline, pins and supply taps, so a chip takes
-either by swapping its views. Every `make` target builds the 1080p50 grade,
-or the 1080p60 grade with `GRADE=p60`.
+The two grades of a product have the same outline, pins and supply taps, so a
+chip takes either by swapping its views. Every `make` target builds the
+channel's 1080p50 grade, or another with `GRADE=p60`, `GRADE=w4` or
+`GRADE=w4_p60`.
 
-Release 2.0 is the channel's second generation, a new layout from the RTL in
-a smaller outline. It keeps the function, throughput, fixed latencies, test,
-thirteen SRAMs, ports, clocks, modes, pins and tap positions of release 1.4,
-and its RTL takes the two late status bits of releases 1.3 and 1.4
-(`FIFO_FULL` and `INPUT_HELD`) as ordinary logic. The cells shrink by the
-area recovery in the RTL and the flow (specification, Registers and arithmetic
-of the units), and the band between the
-two window SRAM rows gets a new macro plan (specification, Floorplan), so the
-die is lower by the height that the band gives back. Spare cells are part of
-the base layout.
+The channel is the main product. Release 2.0 is its second generation, a new
+layout from the RTL in a smaller outline, with the function, throughput, fixed
+latencies, test, thirteen SRAMs, ports, clocks, modes, pins and tap positions
+of release 1.4 and the two late status bits (`FIFO_FULL` and `INPUT_HELD`) as
+ordinary logic.
 
-Releases 1.0 to 1.4 build from their own commits. `make release RELEASE=1.4
+The derivative serves a second capture chip that needs the channel in less
+area. It codes exactly as the channel does, cycle for cycle at every port, but
+holds the coefficient window in four `RM_IHPSG13_1P_1024x64_c2_bm_bist`
+instead of eight 512x64, so it has nine SRAMs, a single-row floorplan and a
+die 7.1% smaller. The define `VENC_WINDOW_1024`, which the derivative's design
+descriptions give, selects it; without it the RTL is the channel's. The
+derivative departs from the requirements' eight window SRAMs and thirteen BIST
+targets by design and holds every other requirement (specification, Four-SRAM
+window derivative).
+
+Every release builds from its own commit. `make release RELEASE=2.0
 GRADE=p50` checks out that release's commit in a work tree under
 `build/release`, runs its own release sign-off there and compares the keys of
-its results with the table of releases (`runs/releases.tsv`). Release 1.4,
-commit `a15a7f0`, is the last release in the first outline; its figures are in
-the release note (Release 1.4).
+its results with the table of releases (`runs/releases.tsv`).
 
 ## Targets and results
 
-This is release 2.0, from commit `6b0679a`. `make signoff
-SIGNOFF_ARGS=--release` and then `make signoff GRADE=p60
-SIGNOFF_ARGS=--release`, from one clean checkout of that commit, gave
-**SIGNOFF PASS** for `venc2` and `venc2_p60` (946 and 888 s, run record
-Release runs, Release 2.0), and the kit's extra DRC rules, which a release run
-leaves out, passed on the same layouts in runs of their own. The release note
-(Release 2.0, in `doc/`) gives what a chip must change.
+This is release 2.1, from commit `4d9a119`. `make signoff
+SIGNOFF_ARGS=--release` for `GRADE=p50`, `p60`, `w4` and `w4_p60`, one after
+the other from one clean checkout of that commit with an empty `HOME`, gave
+**SIGNOFF PASS** for `venc2`, `venc2_p60`, `venc2_w4` and `venc2_w4_p60`
+(941, 940, 927 and 1,010 s, run record Release runs, Release 2.1), with every
+project check of `make signoff` passing. The channel's layouts came out with
+release 2.0's keys, so its figures below are release 2.0's. The kit's extra
+DRC rules, which a release run leaves out, passed on both derivative layouts
+in runs of their own (runs `w4-drc` and `w4p60-drc`). The release note
+(Release 2.1, in `doc/`) gives what a chip must change.
+
+### The channel, release 2.0
 
 Figures are from sign-off's own reports and the project's checks on the
 first layout of each grade (runs `v2-p50-1` and `v2-p60-1`, run record
@@ -73,10 +83,41 @@ data.
 | Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,007 and 1,008 flops (`make scan-sim`, sign-off's netlist runs) | pass |
 | DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
 
+### The four-SRAM window derivative, release 2.1
+
+Figures are from sign-off's own reports and the project's checks in the
+release runs (`release-2.1-w4` and `release-2.1-w4-p60`), whose layouts equal
+those of runs `w4-p50-2` and `w4-p60-2` byte for byte (run record First layout
+of the four-SRAM window derivative), and power from `make power-table` on the
+release build. Power and IR figures are estimates, as for the channel.
+
+![Routed layout of the derivative, 1080p50 grade, with its SRAMs named and the spare groups outlined](doc/venc2_w4_routed.png)
+
+![Routed layout of the derivative, 1080p60 grade, with its SRAMs named and the spare groups outlined](doc/venc2_w4_p60_routed.png)
+
+| Target | Limit | 1080p50, `venc2_w4` | 1080p60, `venc2_w4_p60` |
+|---|---|---|---|
+| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.395 ns (`func`, `bist`, 8.695 ns), +18.29 ns (`shift`) | +0.277 ns (`func`, `bist`, 7.407 ns), +19.09 ns (`shift`) |
+| Hold slack, every mode and corner | at least 0 | +0.063 ns (fast corner) | +0.058 ns (fast corner) |
+| Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.212 / 2.503 ns at most (slow) | 0.136 / 2.429 ns at most (slow) |
+| SRAM clock lead, slow corner | 0.8 to 1.3 ns; window SRAMs of the 1080p60 grade 1.25 to 1.6 ns | 0.994 to 1.045 ns, every SRAM | window 1.361 to 1.395 ns, others 0.976 to 1.034 ns |
+| Static IR drop at 1.2 x power-virus power | 24 mV | 4.73 mV (sign-off), 5.68 mV (`make ir-maps`, worst rail) | 4.98 mV (sign-off), 5.98 mV (`make ir-maps`) |
+| Power-virus power, steady window, typical corner | | 130.70 mW (estimate, `make power-table`) | 150.93 mW (estimate) |
+| Die, both grades in one outline | at most 3,460,000 um2 | 3,288.96 x 1,031.94 um (3,394,009 um2) | the same outline |
+| Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 56.0% / 0.46 points (36 groups) | 55.9% / 0.46 points (36 groups) |
+| Cells | at most 62,000 | 44,645 synthesized, 53,381 placed with the spares | 44,978 synthesized, 53,555 placed |
+| Standard-cell area | | 924,936 um2 (release 2.0: 968,529) | 922,869 um2 |
+| Sustained throughput | at most 256 cycles per macroblock | 256.0 (`+test=sustained`) | 256.0 at 135 MHz |
+| Power-virus throughput | at most 281 / 275.7 cycles per macroblock | 259.1 (`+test=virus`) | 259.1 at 135 MHz |
+| Port trace against release 2.0, every run, both periods | equal | equal (`make port-trace-w4`, the BIST run as the specification states) | the same RTL and runs |
+| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 964 and 965 flops, all 9 SRAMs (sign-off's netlist runs); `bist_done` exactly 20,488 cycles after `bist_start` on the RTL (`make bist-check`) | pass |
+| DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
+
 ## Releases
 
 | Release | Commit | Levels | Content |
 |---|---|---|---|
+| 2.1 | `4d9a119` | `venc2`, `venc2_p60`, `venc2_w4`, `venc2_w4_p60` | The four-SRAM window derivative beside release 2.0's channel, which it rebuilds key for key |
 | 2.0 | `6b0679a` | `venc2`, `venc2_p60` | Second generation in a smaller outline, status bits 4 and 5 in the RTL |
 | 1.4 | `a15a7f0` | `venc_metal`, `venc_p60_metal` (on `venc_spare`, `venc_p60_spare`) | `STATUS` bit 5, `INPUT_HELD`, as a metal-only change on spare cells |
 | 1.3 | `079777d` | `venc_eco`, `venc_p60_eco` | `STATUS` bit 4, `FIFO_FULL`, as an ECO |
@@ -91,21 +132,42 @@ commits).
 
 ## Open items
 
-- The global route of both grades ends with single-track overflow on 13
+- The global route of the channel ends with single-track overflow on 13
   (1080p50) and 20 (1080p60) gcell edges, at band macro corners and in the
-  band. Detailed routing ends with no violation.
+  band, and the derivative's 1080p50 grade on one edge at the corner of
+  `u_sram_fifo_hi`. Detailed routing ends with no violation in every level.
 - The equivalence of the merged RTL with release 1.4's takes the pixel
   input's clock gate as a wire in both, since the checker could not decide
-  with the gate as a cell. The gate's enable, release 1.2's request against
-  release 1.4's, is covered by the port trace and the clock-gating check, not
-  by a proof. The recovered RTL is compared with the merged RTL by the port
-  trace of every bench run and the unit proofs (DCT and quantizer), and a
-  whole-channel proof gave no answer within its budget.
-- Sign-off's mutant draw leaves three survivors in the rate controller, two of
-  them since release 1.0 and one in the area recovery's new logic (bit 1 of
-  the step count of `n x ACT`), which the two-state simulation of sign-off
-  cannot tell apart. The bench is locked, so they are listed (run record Area
-  recovery in the RTL, Mutants).
+  with the gate as a cell. The recovered RTL rests on the port trace of every
+  bench run and the unit proofs, and a whole-channel proof gave no answer
+  within its budget.
+- Sign-off's mutant draw leaves three survivors in the rate controller on
+  every level (8, 92 and 104). Mutant 8 sets the step count of `n x ACT` one
+  step longer, which reads bits beyond a 5-bit vector that the two-state
+  simulation of sign-off reads as 0, so no coded word changes (run record
+  Mutants). The derivative adds three in its new BIST logic (22, 23 and
+  28), which change nothing at a port in the locked bench; `make bist-check`
+  refuses all three, mutant 28 only through unknown start values.
+- The port trace of the derivative leaves the unit boundaries out from the
+  first cycle of `bist_hold` to the end of the next core reset, and the
+  packer's and FIFO's data words until they are next loaded, since the
+  datapath holds stale words there in both designs. In the BIST run this
+  leaves the first, stopped BIST compared at the ports alone (run record Port
+  trace of the four-SRAM window against release 2.0).
+- The channel's hold buffers grew by 2,010 um2 against release 1.4 in the
+  global route's repair, from the wider spread of the gated clock trees and
+  the detoured early SRAM branch east of the channel in release 2.0's fuller
+  global route (run record Hold buffers against release 1.4). The channel's layouts stay as
+  released. The derivative has 210 hold buffers (1,660 um2) in the 1080p50 grade
+  and 18 in the 1080p60 grade, and a
+  scan order by clock gate saved no net area there.
+- The derivative's 1080p50 grade keeps +0.395 ns of setup on the window's
+  read select, where three long nets have size-1 drivers; the flow's
+  extraction puts that path 0.66 ns better than sign-off's, so repair left
+  them (run record First layout of the four-SRAM window derivative).
+- In the clean clone of the release runs sign-off found no locked copies
+  beside the project and gave the lock check as not applicable; `signoff lock`
+  on the main checkout of the same commit passed.
 
 ## Using it
 
@@ -113,14 +175,15 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, KLayout's Python module, the `signoff` command, and the in-house
 synthesis, layout, simulation and equivalence tools that the README of `tools/`
 lists with their versions and steps. Add `GRADE=p60` to any target for the
-1080p60 grade. The 1080p50 grade's files go to `build/venc2`, the 1080p60
-grade's to `build/venc2_p60`.
+channel's 1080p60 grade, and `GRADE=w4` or `GRADE=w4_p60` for the
+derivative's grades. Each level's files go to `build/LEVEL`, such as
+`build/venc2` or `build/venc2_w4_p60`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. It checks the release table's commits and its negative first, then runs one job for each grade side by side, 4 threads each, with the output of each grade in `build/ci/GRADE.log` and a line for each step as it ends. For every grade it runs sign-off of the sources, bench, coverage and mutants, the flow through placement and the equivalence of the placed netlist; for both grades of the channel and the derivative's 1080p50 grade also the clock-gate closing check, early sign-off and the floorplan check. The 1080p50 grade adds the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the BIST check, the negatives and the spare flops' case of the hand-off SDC check. The derivative's 1080p50 grade adds the bank-plan check, the power-virus activity check, the BIST check, the port traces of the base configuration and of the derivative against release 2.0, and the negatives. It ends with `ci: N passed, M failed` and fails if any step failed or did not run (`CI_GRADES` chooses the grades) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | The grade's layout to GDS, then `signoff run` on it (`signoff/venc2.toml` or `venc2_p60.toml`) with the project's own checks |
+| `make signoff` | The grade's layout to GDS, then `signoff run` on it (`signoff/LEVEL.toml`) with the project's own checks |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (not in `make signoff`, half an hour or less) |
 | `make clock-report` | Skew, insertion delay and SRAM clock lead at every corner and mode, on the hand-off extraction, which equals sign-off's |
 | `make em-check` | Current density of every grid segment, via array and tap against the kit's limits at 1.2 times the power-virus power, from sign-off's current files (part of `make signoff`) |
@@ -139,6 +202,9 @@ grade's to `build/venc2_p60`.
 | `make check-spare-reach` | Every output of each spare group reachable on Metal1 to Metal4 with every routed net held (part of `make all`); its negative covers a group |
 | `make gating-check` | Every clock gate closes within the specified cycles once its unit is idle (part of `make ci`) |
 | `make bist-check` | In the BIST run, every SRAM's BIST reads and writes follow the whole March C- word by word, never without `BIST_MEN`, and `bist_done` rises exactly 20,488 cycles after `bist_start` with the four-SRAM window (10,248 in the base channel); its negative refuses four March faults that the bench passes (part of `make ci` for `GRADE=p50` and `w4`) |
+| `make bank-plan GRADE=w4` | Simulates the four-SRAM window with its wrappers and requires the two coefficients of every DCT pair in two banks, a block in 64 places and every zigzag group in one word of each bank; its negative refuses the plain rule (part of `make ci`) |
+| `make check-floorplan-w4-negative GRADE=w4` | The floorplan check on copies of the derivative's placed layout with `u_sram_fifo_lo` in the opening and a window SRAM off its x, each of which must fail (part of `make ci`) |
+| `make floorplan-trial-single-row GRADE=w4` | The derivative's placement trial: clock trees and a global route of their own, the plan's paths by unit, the SRAM clock leads and the overflow by place (`TABLE_PLACE=west` or `east`; run record Floorplan trial of the four-SRAM window derivative) |
 | `make area-breakdown` | Standard-cell area of the final layout by kind and by unit, against the synthesized netlist, with the causes of ties, hold and repair buffers and the make-up of the outline, in `runs/area/`; fails unless the parts add up to sign-off's cell area (`AREA_BUILD=FOLDER` reads another build, such as a release's) |
 | `make unit-area` | Each unit synthesized on its own at the grade's core period with its ports at a quarter of the period (`UNITS` to choose units, `UNIT_RTL` for a trial copy of the sources, `UNIT_AREA_DIR` for its folder) |
 | `make unit-area-context` | Each unit's area inside the whole channel, optimized across the unit borders and then grouped by unit, within 0.2% of the flat synthesis (`UNIT_RTL`, `UNIT_AREA_CONTEXT_DIR`) |
@@ -164,10 +230,10 @@ grade's to `build/venc2_p60`.
 | `tb/`, `tests/` | Testbench, generated cases and their generator, probes and the checks' test cases |
 | `model/` | Bit-exact reference model and the rate-control study |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist`, and the 1080p60 grade's settings |
-| `flow/` | Layout settings and hook scripts; `flow/p60/` holds the 1080p60 grade's own settings |
+| `flow/` | Layout settings and hook scripts; `flow/p60/` holds the 1080p60 grade's own settings, `flow/w4/` the derivative's floorplan and settings and `flow/w4_p60/` its 1080p60 grade's |
 | `scripts/` | The project's own checks and the hand-off view scripts |
 | `tools/` | Everything that names the in-house tools |
-| `signoff/` | Sign-off configurations of both grades, and the locked limits of release 2.0 and of release 1.x |
+| `signoff/` | Sign-off configurations of the four levels, and the locked limits of releases 2.1, 2.0 and 1.x |
 | `runs/` | Table of runs and a record of each run that decided something; `runs/area/` holds the generated area tables, and `runs/releases.tsv` the commit, levels and result keys of every release |
 
 The run record Area study for a smaller outline measures where the block's area goes and what each way of recovering it would give the next generation's outline.
