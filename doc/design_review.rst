@@ -410,8 +410,11 @@ check or run that covers each.
 
 The findings' estimates came from Liberty data and the run records, since
 nothing was placed or timed for the review. The layouts settled them: the
-window macro's ``DOUT`` path kept +0.28 ns in the 1080p60 grade with leads of
-1.33 to 1.46 ns; the first layouts overflowed single tracks at the window pin
-edge under ``u_sram_win_a1`` as well, which a floorplan change removed; and the
+window macro's ``DOUT`` path kept +0.28 ns in the first 1080p60 layout with
+leads of 1.33 to 1.46 ns, and the released 1080p60 layout leads the window
+SRAMs by 1.361 to 1.395 ns with 2.429 ns of insertion; the first layouts
+overflowed single tracks at the window pin edge under ``u_sram_win_a1`` as
+well, which a floorplan change removed, and the released layouts overflow one
+edge at the corner of ``u_sram_fifo_hi`` (1080p50) and none (1080p60); and the
 placer put the coders west beside the tables and the DCT east over the FIFOs,
-so the queue path into the packer kept +0.51 ns at 7.407 ns.
+so the queue path into the packer kept +0.51 ns in the first 1080p60 layout.
