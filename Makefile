@@ -983,9 +983,10 @@ bist-check: $(SIM_RTL) $(BENCH) tests/bist_probe.sv
 
 # Copies of the RTL with one March fault each must fail: with the four-SRAM window the three survivors of its mutant
 # draw (down elements cut to one word, the FIFO engine done after one access, the window's BIST_REN without the busy
-# flag), in the base channel the table engine's down elements cut to one word. The testbench passes all four.
+# flag) and the survivor of its seed-3 draw (the window engine's checkerboard with its odd bits never flipped), in
+# the base channel the table engine's down elements cut to one word. The testbench passes all five.
 BIST_NEGATIVE := $(BIST_WORK)-negative
-BIST_CHANGES := $(if $(BIST_WINDOW_1024),down_stuck_low fifo_final_stuck_high window_read_busy_stuck_high,\
+BIST_CHANGES := $(if $(BIST_WINDOW_1024),down_stuck_low fifo_final_stuck_high window_read_busy_stuck_high checkerboard_odd_stuck,\
     table_down_stuck_low)
 
 bist-check-negative: $(SIM_RTL) $(BENCH) tests/bist_probe.sv tests/cases/bist_mutants.py

@@ -367,5 +367,25 @@ tables still end on the checkerboard, so the testbench passes it too::
    ==========  =======================  ========  =====================  ========
 
 The three stay survivors of sign-off's own draw, which runs only the
-testbench and sees only the ports. Seeds 2 and 3 were not drawn on the
-derivative.
+testbench and sees only the ports.
+
+Sign-off's seed-3 draw on the derivative (``signoff run
+signoff/venc2_w4.toml --only mutants --seed 3``, and the same for
+``venc2_w4_p60``, runs *w4-seed3* and *w4p60-seed3* at ``58a5b81``) caught 29
+of 30 and 19 of 20 in control (2 more proved equivalent) on both levels. Its
+mutant 9, bit 4 of the window share stuck at 0 in the budget subtraction, is
+the mutant that the rate_edge case was made for, and the framing run with the
+``rate_edge`` chain caught it. Two survive. Mutant 107 (``qt_req`` stuck at 1
+in the quantizer's clock request) survives as on the channel, and the gating
+check's negative refuses the same change. Mutant 5 (``~here[0]`` stuck at 0
+in the BIST's checkerboard, so that the odd data bits are never flipped)
+writes and reads one consistent pattern, which fault-free SRAMs return, so no
+port changes. The mutant takes one engine's slice of the unrolled loop, and on
+the table engine the testbench would see it in the tables' read-back after
+BIST, so ``make bist-check-negative`` now makes the change on the window
+engine as a fourth copy (``checkerboard_odd_stuck``), which the testbench
+passes and the probe's check of the March data refuses::
+
+   PASS: the check refused the copy with checkerboard_odd_stuck
+
+Seed 2 was not drawn on the derivative.

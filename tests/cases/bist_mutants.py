@@ -17,6 +17,10 @@ CHANGES = {
     "window_read_busy_stuck_high": (r"(e = engine_of\(i\);\n\s+mb_wen\[i\] <= busy\[e\] & bist_mode & op_write\[e\];\n"
                                     r"\s+mb_ren\[i\] <= )busy\[e\]",
                                     r"\g<1>(busy[e] | (e == 0))"),
+    "checkerboard_odd_stuck": (r"(op_pattern\[2\*g\+1\] = value \^ \(background\[g\] & )~here\[0\]\);"
+                               r"(\n\n\s+// Step the address, or start the next element or background\n"
+                               r"\s+if \(!op_last\[g\]\)\n\s+advance_address\[10\*g)",
+                               r"\g<1>((g == 0) ? 1'b0 : ~here[0]));\g<2>"),
     "table_down_stuck_low": (r"(top_address = \(g == 0\) \? LONG_TOP : SHORT_TOP;\n\s+down = )step >= 3'd3;",
                              r"\g<1>(g == 0) && step >= 3'd3;"),
 }
