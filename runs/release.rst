@@ -119,7 +119,7 @@ no reference trace for that run. Commit ``4f16a47`` traces release 2.0's RTL
 on today's runs, a change of the Makefile alone that no build key reads, and
 both targets then passed at both periods. CI on a clean clone of ``14c6425``,
 which holds that fix and the records, ended ``ci: 47 passed, 0 failed`` in
-864 s.
+864 s, and on ``1ec9022``, with the fourth BIST copy, in 931 s.
 
 Release 2.0
 -----------
