@@ -30,12 +30,15 @@ module venc_ahb (
     localparam HOLD  = 3'd2;
     localparam WAIT  = 3'd3;
     localparam ERROR = 3'd4;
+    localparam PARK  = 3'd5;
 
     reg [2:0]  state;
     reg [11:2] stage_addr;
     reg [11:2] word_addr;
     reg        stage_write;
+    reg        stage_size_ok;
     reg [31:0] stage_wdata;
+    reg        tail_take;
 
     wire ack_seen;
     wire core_reset_seen;
@@ -68,8 +71,9 @@ module venc_ahb (
         if (take) begin
             stage_addr <= ahb_addr[11:2];
             stage_write <= ahb_write;
+            stage_size_ok <= size_ok;
         end
-        if (state == FIRST)
+        if (state == FIRST || state == PARK)
             stage_wdata <= ahb_wdata;
         if (launch) begin
             word_addr <= stage_addr;
@@ -78,11 +82,17 @@ module venc_ahb (
         end
     end
 
-    // Transfer sequence and response
+    // Mark a transfer taken while the synchronized reset still acts
+    always @(posedge hclk)
+        tail_take <= take & rst;
+
+    // Transfer sequence and response. The reset acts two hclk edges after hresetn rises, while a master may
+    // start at the first. A transfer taken at either edge waits in PARK until the reset ends and is then served.
+    // The master keeps ahb_trans IDLE while hresetn is low, so nothing else reaches PARK.
     always @(posedge hclk) begin
         if (rst) begin
-            state <= IDLE;
-            ahb_readyout <= 1'b1;
+            state <= (take | tail_take) ? PARK : IDLE;
+            ahb_readyout <= ~(take | tail_take);
             ahb_resp <= 1'b0;
             ahb_rdata <= 32'd0;
             hx_req <= 1'b0;
@@ -99,6 +109,15 @@ module venc_ahb (
                     end else if (take) begin
                         state <= FIRST;
                         ahb_readyout <= 1'b0;
+                    end
+                end
+                // Decide a parked transfer as a new one, with its write data taken at this edge
+                PARK: begin
+                    if (!stage_size_ok || core_reset_seen) begin
+                        state <= ERROR;
+                        ahb_resp <= 1'b1;
+                    end else begin
+                        state <= HOLD;
                     end
                 end
                 // Launch no earlier than two edges after the write data was taken. A transfer that meets a

@@ -728,7 +728,8 @@ module venc_tb;
     endfunction
 
     // Make one access in the first hclk cycle after the resets end, standing just after the edge
-    // that ended them. A fabric reset ignores it; a core reset alone answers ERROR.
+    // that ended them. After a fabric reset alone it is served after wait states, and a read returns data;
+    // a core reset answers ERROR.
     task automatic first_access(input bit core, input bit fabric, input bit write,
                                 input logic [11:0] addr, input logic [31:0] data);
         int index;
@@ -739,13 +740,14 @@ module venc_tb;
         op_fill = 0;
         index = op_add(write, addr, data);
         ahb_run(1'b1);
-        if (fabric) begin
-            if (op_status[index] != OP_OKAY || op_waits[index] != 0 || op_rdata[index] !== 32'h0)
-                fail($sformatf("access in the first cycle after %s: %s after %0d waits, rdata %h, expected to be ignored",
-                               reset_name(core, fabric), status_name(op_status[index]), op_waits[index], op_rdata[index]));
+        if (!core) begin
+            if (op_status[index] != OP_OKAY || op_waits[index] == 0 || (!write && op_rdata[index] !== data))
+                fail($sformatf("access in the first cycle after %s: %s after %0d waits, rdata %h, expected a served OKAY%s",
+                               reset_name(core, fabric), status_name(op_status[index]), op_waits[index], op_rdata[index],
+                               write ? "" : $sformatf(" with %h", data)));
         end else begin
             if (op_status[index] != OP_ERROR)
-                fail($sformatf("access in the first cycle after rst_n: %s, expected ERROR",
+                fail($sformatf("access in the first cycle after %s: %s, expected ERROR", reset_name(core, fabric),
                                status_name(op_status[index])));
         end
     endtask
@@ -1473,12 +1475,12 @@ module venc_tb;
         read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] written while idle");
         $display("%s: sticky status bits cleared", test_name);
 
-        // Ignore an access in the first cycle after hresetn
-        value = CTRL_ENABLE | CTRL_FIXED | 32'h20;
+        // Serve an access in the first cycle after hresetn
+        value = 32'h0000_0052 & MASK_CTRL;
         reset_with_first_access(1'b0, 1'b1, 1'b1, ADDR_CTRL, 32'h0000_0052);
         wait_ready("hresetn");
         read_expect(ADDR_CTRL, value, "CTRL after a write in the first cycle after hresetn");
-        reset_with_first_access(1'b0, 1'b1, 1'b0, ADDR_ID, 32'h0);
+        reset_with_first_access(1'b0, 1'b1, 1'b0, ADDR_ID, ID_VALUE);
         wait_ready("hresetn");
         read_expect(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT after hresetn");
 
@@ -1556,9 +1558,10 @@ module venc_tb;
                     fail($sformatf("%s at offset %0d: settings %h %h %h, expected reset values",
                                    reset_name(core, fabric), offset, got_ctrl, got_mbs, got_words));
             end else begin
-                if (got_ctrl !== base_ctrl || got_mbs !== base_mbs)
-                    fail($sformatf("%s at offset %0d: CTRL %h FRAME_MBS %h, expected %h %h",
-                                   reset_name(core, fabric), offset, got_ctrl, got_mbs, base_ctrl, base_mbs));
+                // The access in the first cycle after the reset has written FRAME_MBS
+                if (got_ctrl !== base_ctrl || got_mbs !== 32'h0000_FFFF)
+                    fail($sformatf("%s at offset %0d: CTRL %h FRAME_MBS %h, expected %h 0000ffff",
+                                   reset_name(core, fabric), offset, got_ctrl, got_mbs, base_ctrl));
                 if (got_words !== base_words && (table_target || got_words !== new_value))
                     fail($sformatf("%s at offset %0d: FRAME_WORDS %h, expected %h%s", reset_name(core, fabric), offset,
                                    got_words, base_words, table_target ? "" : $sformatf(" or %h", new_value)));
@@ -1599,7 +1602,7 @@ module venc_tb;
         if (pix_next >= pix_end)
             fail("the smoke stream ended before its words began");
 
-        // Reset with an access waiting on the bus, then access in the first cycle after it
+        // Reset with an access waiting on the bus, then write CTRL again in the first cycle after it
         op_fill = 0;
         index = op_add(1'b0, ADDR_STATUS, 32'h0);
         waiting = OP_PENDING;
@@ -1614,7 +1617,7 @@ module venc_tb;
                     pix_run = 1'b0;
                 reset_pulse(core, fabric, 1'b1);
                 waiting = op_status[index];
-                first_access(core, fabric, 1'b1, ADDR_CTRL, 32'h0000_0000);
+                first_access(core, fabric, 1'b1, ADDR_CTRL, shadow_ctrl);
             end
         join
         $display("%s: %s in mid-stream at beat %0d and word %0d, waiting access %s, cycle %0d", test_name,
@@ -1648,9 +1651,8 @@ module venc_tb;
     endtask
 
     // Access in each hclk cycle after the resets end, one pulse of minimum length for each cycle. The address
-    // phase of access k is taken at the k-th hclk edge after the pins rise. Logic runs again from the third edge
-    // of its clock, so an access at edge 1 or 2 after hresetn is ignored, and one taken before the slave has
-    // seen the core run (3 clk edges and then 3 hclk edges after rst_n) gets ERROR.
+    // phase of access k is taken at the k-th hclk edge after the pins rise. Every access is served, and one taken
+    // before the slave has seen the core run (3 clk edges and then 3 hclk edges after rst_n) gets ERROR.
     realtime core_running = 0.0;
     realtime slave_sees   = 0.0;
 
@@ -1708,20 +1710,12 @@ module venc_tb;
             read_value(ADDR_FRAME_MBS, got);
 
             // Expected answer from the edge that takes the address phase
-            if (fabric && k <= 2)
-                expected = OP_ABORTED;
-            else if (core && address_edge < slave_sees - 0.5)
+            if (core && address_edge < slave_sees - 0.5)
                 expected = OP_ERROR;
             else
                 expected = OP_OKAY;
 
             case (expected)
-                OP_ABORTED: begin
-                    if (status != OP_OKAY || waits != 0 || rdata !== 32'h0)
-                        fail($sformatf("%s, access at edge %0d: %s after %0d waits, rdata %h, expected to be ignored",
-                                       reset_name(core, fabric), k, status_name(status), waits,
-                                       rdata));
-                end
                 OP_ERROR: begin
                     if (status != OP_ERROR)
                         fail($sformatf("%s, access at edge %0d (%0.1f ns, core seen running at %0.1f ns): %s, expected ERROR",
@@ -1755,6 +1749,38 @@ module venc_tb;
                  write ? "write" : "read", line);
     endtask
 
+    // Release hresetn after a pulse of the given length and start a transfer at once, as a master reset by it may,
+    // so that its address phase is taken at edge 1 or 2 after the release while the slave's synchronized reset
+    // still acts. A write of FRAME_WORDS must reach the setting and a read of ID must return it.
+    task automatic release_first_transfer(input int length, input int address_edge, input bit write);
+        logic [31:0] marker;
+        int index;
+
+        marker = 32'h0012_3400 + 32'(16 * length + address_edge);
+        write_ok(ADDR_FRAME_WORDS, 32'h0000_0777);
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        hresetn = 1'b0;
+        repeat (length) @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        hresetn = 1'b1;
+        repeat (address_edge - 1) @(posedge hclk);
+        if (address_edge > 1)
+            #(DRIVE_DELAY_NS);
+
+        op_fill = 0;
+        index = write ? op_add(1'b1, ADDR_FRAME_WORDS, marker) : op_add(1'b0, ADDR_ID, 32'h0);
+        ahb_run(1'b1);
+        if (op_status[index] != OP_OKAY || op_waits[index] == 0 || (!write && op_rdata[index] !== ID_VALUE))
+            fail($sformatf("%s at edge %0d after a hresetn pulse of %0d cycles: %s after %0d waits, rdata %h, expected a served OKAY",
+                           write ? "FRAME_WORDS write" : "ID read", address_edge, length,
+                           status_name(op_status[index]), op_waits[index], op_rdata[index]));
+        repeat (30) @(posedge hclk);
+        read_expect(ADDR_FRAME_WORDS, write ? marker : 32'h0000_0777,
+                    $sformatf("FRAME_WORDS after a %s at edge %0d after a hresetn pulse of %0d cycles",
+                              write ? "write" : "read", address_edge, length));
+    endtask
+
     task automatic test_reset();
         load_case("smoke");
         run_writes(1'b0, 1'b0, 1'b0, "setup");
@@ -1766,6 +1792,14 @@ module venc_tb;
             release_sweep(kind != 0, kind != 1, 1'b1, 9);
             release_sweep(kind != 0, kind != 1, 1'b0, 9);
         end
+
+        for (int length = 8; length <= 10; length++)
+            for (int address_edge = 1; address_edge <= 2; address_edge++) begin
+                release_first_transfer(length, address_edge, 1'b1);
+                release_first_transfer(length, address_edge, 1'b0);
+            end
+        $display("%s: first transfer at edge 1 and 2 after hresetn pulses of 8 to 10 cycles served, cycle %0d",
+                 test_name, clk_cycle);
 
         for (int kind = 0; kind < 3; kind++) begin
             crossing_sweep(kind != 0, kind != 1, 1'b0, 12);
