@@ -665,8 +665,10 @@ module venc #(
     wire       turn_start = q_valid & q_ready & (q_kind != 2'd1) & turn_at_start;
     wire       turn_open = (turn_rises != 3'd0) & (turn_ends != 3'd0);
 
-    // Check only after a core reset has been seen, so that a random start stays quiet
+    // Check only after a core reset has been seen, so that a random start stays quiet. BIST mode stops coding
+    // and leaves the pipeline as it is until the next core reset, so the check rests from bist_hold until then.
     reg turn_checking;
+    reg turn_bist;
 
     initial turn_checking = 1'b0;
 
@@ -683,7 +685,10 @@ module venc #(
             turn_rises <= 3'd0;
             turn_ends <= 3'd1;
             turn_cycles <= 6'd0;
+            turn_bist <= 1'b0;
         end else begin
+            if (bist_hold)
+                turn_bist <= 1'b1;
             turn_valid_last <= win_valid;
             turn_take_last <= win_take;
             if (q_valid & q_ready & (q_kind != 2'd1))
@@ -694,7 +699,7 @@ module venc #(
                 turn_cycles <= 6'd0;
             else
                 turn_cycles <= turn_cycles + 6'd1;
-            if (turn_checking && turn_open)
+            if (turn_checking && turn_open && !bist_hold && !turn_bist)
                 assert (turn_cycles < (turn_start ? 6'd40 : 6'd39))
                     else $error("window turnaround passes 40 cycles");
         end

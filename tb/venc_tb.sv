@@ -1829,11 +1829,52 @@ module venc_tb;
                  op_rdata[0]);
     endtask
 
+    // Enter BIST mode in a frame of 32 macroblocks at full rate with bs_tready high, 8,192 cycles after the frame's
+    // first beat, when the second window's first pass ends and the first window has been coded. Coding stops
+    // there and resumes only after the core reset that follows, so no check of the running pipeline may fire.
+    localparam int BIST_FRAME_MBS   = 32;
+    localparam int BIST_ENTRY_CYCLE = 8192;
+
+    task automatic bist_in_frame();
+        load_case("sustained");
+        run_writes(1'b0, 1'b0, 1'b0, "setup of the frame cut by BIST mode");
+        write_ok(ADDR_FRAME_MBS, BIST_FRAME_MBS);
+        word_check = 1'b0;
+        stream_start(0, 256 * BIST_FRAME_MBS, 0, 0, 0);
+        while (pix_taken == 0)
+            @(posedge clk);
+        while (clk_cycle < mb_accept_cycle[0] + BIST_ENTRY_CYCLE - 1)
+            @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b1;
+        $display("%s: bist_mode raised %0d cycles after the frame's first beat, at beat %0d, word %0d, cycle %0d",
+                 test_name, clk_cycle - mb_accept_cycle[0], pix_taken, words_taken, clk_cycle);
+        repeat (300) @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        bist_mode = 1'b0;
+        pix_run = 1'b0;
+        repeat (100) @(posedge clk);
+        reset_pulse(1'b1, 1'b0);
+        word_end = word_next;
+        word_check = 1'b1;
+        wait_ready("rst_n after BIST mode in a frame");
+        check_reset_values("after BIST mode in a frame");
+
+        // Code the smoke case again in full
+        load_case("smoke");
+        run_writes(1'b0, 1'b0, 1'b0, "setup after BIST mode in a frame");
+        stream_start(0, beat_count, 0, word_count, 0);
+        stream_finish("stream after BIST mode in a frame");
+        check_frames(info_frames, info_words0);
+        check_end_status(info_status, info_frames);
+    endtask
+
     task automatic test_bist();
         longint start_cycle;
         longint done_cycle;
         logic [31:0] ctrl;
 
+        bist_in_frame();
         load_case("smoke");
         run_writes(1'b0, 1'b0, 1'b0, "setup");
         read_value(ADDR_CTRL, ctrl);
