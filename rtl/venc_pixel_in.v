@@ -293,8 +293,9 @@ module venc_pixel_in (
         end
     end
 
-    // Beat held back inside a frame, not for a new frame's held beat and not for BIST
-    wire hold_inside = pix_tvalid & ~pix_tready & frame_open & ~held & ~bist_hold;
+    // Beat held back inside a frame, not for a new frame's first beat and not for BIST. A first beat that waits
+    // untaken is known by its own pix_tuser, which stays stable while it waits.
+    wire hold_inside = pix_tvalid & ~pix_tready & ~pix_tuser & frame_open & ~held & ~bist_hold;
 
     // Sample the hold on the ungated clock, since the gate's enable path has no slack for another request term
     always @(posedge clk_free)

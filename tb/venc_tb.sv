@@ -2582,6 +2582,10 @@ module venc_tb;
     localparam int HELD_BEAT_B     = SCRATCH_BEAT + 1024;
     localparam int HELD_BEAT_C     = SCRATCH_BEAT + 1536;
     localparam int HELD_TRIAL_BEAT = SCRATCH_BEAT + 2560;
+    localparam int HELD_BEAT_D     = SCRATCH_BEAT + 3072;
+
+    // Frame of the first-beat hold at a full window: the frame's first 32 macroblocks, then a new frame's first beat
+    localparam int HELD_OPEN_BEATS = 32 * 256;
 
     // Count the beats that the channel refuses, by whether the beat starts a frame
     int held_start_cycles = 0;
@@ -3020,6 +3024,58 @@ module venc_tb;
         check_reset_values("after BIST mode from traffic");
 
         test_held_clear_cycle();
+        test_held_first_beat();
+    endtask
+
+    // A new frame's first beat that waits untaken inside an open frame, at a macroblock boundary for a free window
+    // half or behind the fill of a macroblock that is not the frame's last, must leave the bit clear
+    task automatic test_held_first_beat();
+        logic [31:0] value;
+        int slot;
+
+        // Restart the core with frames of 200 macroblocks at fixed scale 0 and the DMA stalled
+        pix_run = 1'b0;
+        word_check = 1'b0;
+        reset_pulse(1'b1, 1'b0);
+        word_end = word_next;
+        release_output();
+        wait_ready("rst_n before the first-beat holds");
+        write_ok(ADDR_FRAME_MBS, 32'd200);
+        write_ok(ADDR_FRAME_WORDS, MASK_FRAME_WORDS);
+        write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_FIXED);
+        bs_hold_cycles = 1000000;
+
+        // Offer the content's first 32 macroblocks at full rate, then a beat with pix_tuser. Both window halves
+        // are then full, so the beat waits at the macroblock boundary with the frame still open.
+        pixel_mem[1 + HELD_OPEN_BEATS][33] = 1'b1;
+        start_scratch(0, HELD_OPEN_BEATS + 1);
+        while (pix_next < HELD_OPEN_BEATS && clk_cycle - progress_cycle < HELD_WAIT_MAX)
+            @(posedge clk);
+        if (pix_next < HELD_OPEN_BEATS)
+            fail($sformatf("only %0d of %0d beats taken before the first-beat hold", pix_next, HELD_OPEN_BEATS));
+        wait_refused(HELD_SETTLE, "new frame's first beat at a full window");
+        write_ok(ADDR_STATUS, STATUS_INPUT_HELD);
+        repeat (40) @(posedge clk);
+        read_expect(ADDR_STATUS, STATUS_FIFO_FULL, "STATUS while a new frame's first beat waits for a window half");
+        pixel_mem[1 + HELD_OPEN_BEATS][33] = 1'b0;
+        pix_run = 1'b0;
+        release_output();
+        reset_pulse(1'b1, 1'b0);
+        word_end = word_next;
+        wait_ready("rst_n after the first-beat hold at a full window");
+        word_check = 1'b1;
+
+        // End a frame's first macroblock with pix_tlast on beat 9 while the source offers a new frame's first
+        // beat, which waits through the fill
+        slot = put_beats(HELD_BEAT_D, 10, 1'b1, 1'b1);
+        slot = put_beats(slot, 256, 1'b1, 1'b1);
+        slot = put_beats(slot, 256, 1'b0, 1'b1);
+        held_settings();
+        start_scratch(HELD_BEAT_D, slot);
+        finish_scratch(2, "new frame's first beat offered in the fill of a frame's first macroblock", value);
+        if (value !== (STATUS_IDLE | STATUS_FRAMING))
+            fail($sformatf("STATUS %h after a new frame's first beat waited in a fill, expected %h", value,
+                           STATUS_IDLE | STATUS_FRAMING));
     endtask
 
     // ------------------------------------------------------------------
