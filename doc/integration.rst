@@ -71,7 +71,7 @@ same pins and taps. Pick the grade by the video rate that your chip captures:
    Grade         Level         ``clk``    Chips
    ============  ============  =========  ==================================================
    1080p50       ``venc``      115 MHz    Up to 1080p50, 8,160 macroblocks 50 times a second
-                                          (102.0 MHz at the sustained rate)
+                                          (104.4 MHz at the sustained rate)
    1080p60       ``venc_p60``  135 MHz    1080p60, 8,160 macroblocks 60 times a second
                                           (125.3 MHz at the sustained rate)
    ============  ============  =========  ==================================================

@@ -95,20 +95,20 @@ does not list read as 0, and writes to them are ignored.
 
 .. table:: Register map
 
-   ===============  ===============  =========  =======  ==============================================
-   Address          Name             Access     Reset    Content
-   ===============  ===============  =========  =======  ==============================================
-   0x000            ``CTRL``         RW         0        Channel control, fields below
-   0x004            ``FRAME_MBS``    RW         0        Bits 15 to 0, macroblocks in a frame
-   0x008            ``FRAME_WORDS``  RW         0        Bits 23 to 0, 64-bit words in a frame
-   0x00C            ``STATUS``       R, W1C     0        Status, fields below
-   0x010            ``FRAME_COUNT``  RO         0        Bits 15 to 0, frames sent on ``bs_*``,
-                                                         counted modulo 65536
-   0x014            ``ID``           RO         fixed    0x56454E43
-   0x018            ``PARAMS``       RO         fixed    Bits 1 and 0, ``TRIAL_SCALES``
-   0x400 + 4a       ``QTABLE[a]``    RW, idle   kept     Quantizer table word a, a from 0 to 255
-   0x800 + 4a       ``CTABLE[a]``    RW, idle   kept     Code table entry a, a from 0 to 255
-   ===============  ===============  =========  =======  ==============================================
+   ===============  ===============  =========  ===============  ==============================================
+   Address          Name             Access     Reset            Content
+   ===============  ===============  =========  ===============  ==============================================
+   0x000            ``CTRL``         RW         0                Channel control, fields below
+   0x004            ``FRAME_MBS``    RW         0                Bits 15 to 0, macroblocks in a frame
+   0x008            ``FRAME_WORDS``  RW         0                Bits 23 to 0, 64-bit words in a frame
+   0x00C            ``STATUS``       R, W1C     0x01 (``IDLE``)  Status, fields below
+   0x010            ``FRAME_COUNT``  RO         0                Bits 15 to 0, frames sent on ``bs_*``,
+                                                                 counted modulo 65536
+   0x014            ``ID``           RO         fixed            0x56454E43
+   0x018            ``PARAMS``       RO         fixed            Bits 1 and 0, ``TRIAL_SCALES``
+   0x400 + 4a       ``QTABLE[a]``    RW, idle   kept             Quantizer table word a, a from 0 to 255
+   0x800 + 4a       ``CTABLE[a]``    RW, idle   kept             Code table entry a, a from 0 to 255
+   ===============  ===============  =========  ===============  ==============================================
 
 .. table:: CTRL fields
 

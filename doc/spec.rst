@@ -319,10 +319,11 @@ zigzag order, and an end-of-block code:
   position 63 is nonzero.
 
 The code table holds 256 words. Bits 31 to 27 of an entry give its code
-length ``N`` (0 to 27) and bits ``N - 1`` to 0 its code. Entries 209 to 255
-are not used. Software must keep every codeword within 32 bits: ``N`` at most
-18 for the DC entries and at most 12 for the escape. The hardware sends what
-the entry says.
+length ``N`` (0 to 27) and bits ``N - 1`` to 0 its code. Bits 26 to ``N`` of
+an entry are ignored. Entries 209 to 255 are not used. Software must keep
+every codeword within 32 bits: ``N`` at most 18 for the DC entries and at most
+12 for the escape. The hardware does not check this. A longer codeword keeps
+its length, but every bit after its 32nd is sent as 0, so it can decode wrong.
 
 After the last macroblock of a frame the packer fills the frame with zero
 bits up to its last word. A codeword that would pass the end of the frame's
@@ -404,8 +405,9 @@ zero, and the packer's drop rule and ``OVERRUN`` remain the last resort.
 The guarantee holds only for a code table that keeps the rule of the section
 Bitstream, ``N`` at most 18 for the DC entries. A DC entry with a longer code
 can make a DC codeword longer than 32 bits (``N = 20`` and ``S = 13`` give 33).
-Each such codeword then takes ``SPARE`` one or more bits below where the
-table above leaves it, so a frame at its minimum size can overrun, and the
+Such a codeword is sent with every bit after its 32nd as 0 (see Bitstream) but
+keeps its length, so it takes ``SPARE`` one or more bits below where the table
+above leaves it. A frame at its minimum size can then overrun, and the
 packer's drop rule and ``OVERRUN`` apply as for a smaller frame.
 
 When blocks end early
