@@ -141,8 +141,11 @@ does not list read as 0, and writes to them are ignored.
                          1.3 read 0.
    ====  ==============  ============================================================================
 
-``FRAME_MBS``, ``FRAME_WORDS``, ``FIXED`` and ``FIXED_SCALE`` are taken at the
-first beat of each frame, so a write takes effect at the next frame. Set
+``FRAME_MBS``, ``FRAME_WORDS``, ``FIXED`` and ``FIXED_SCALE`` are taken when a
+frame's first beat becomes its beat 0 (VENC channel specification, Framing,
+rule 1), so a write takes effect at the next frame. Inside a macroblock such a
+beat is taken at once. At a macroblock boundary of an open frame it is taken
+once a window half is free. Set
 ``FRAME_MBS`` to at least 1 and ``FRAME_WORDS`` to at least 2, load both
 tables, and write ``CTRL`` with ``ENABLE`` last. A table write goes to the
 quantizer table and to the analyzer's copy of its factors, and a ``CTABLE``
@@ -213,6 +216,8 @@ one at a time, in order.
    ERROR decided in the slave        2
    ================================  =====================================
 
+With ``clk`` at 135 MHz no data phase is longer.
+
 An OKAY response ends the data phase with ``ahb_readyout`` high and
 ``ahb_resp`` low. ``ahb_rdata`` then holds the read data of a read and 0 of a
 write. An ERROR response takes the standard two cycles: one with
@@ -248,7 +253,8 @@ the pin falls, and it runs again from the third rising edge after the pin
 rises. ``rst_n`` must stay low for at least 8 cycles of ``hclk`` (107 ns), and
 ``hresetn`` for at least 8 cycles of ``hclk``. That covers the synchronizers,
 the clock gates and one round trip of the handshake. You may hold both resets
-low together, and you may release them in either order.
+low together, and you may release them in either order. You may stop ``hclk``
+between transfers. The core codes on.
 
 .. table:: What each reset does
 
@@ -274,7 +280,8 @@ low together, and you may release them in either order.
    ``bist_done``, ``bist_fail``     Low                                        Low until a BIST run ends
    Register port                    ERROR for every transfer                   ERROR until ``clk`` has had 3 rising edges
                                                                                and then ``hclk`` 3, after ``rst_n`` rises.
-                                                                               Then OKAY as usual.
+                                                                               A transfer sampled at that third ``hclk``
+                                                                               edge is served as usual.
    ===============================  =========================================  ===========================================
 
 The register port reports the core's reset from about 3 ``clk`` and 3
@@ -283,7 +290,8 @@ completes as usual, and the reset then clears a setting that it wrote. A
 transfer still waiting when the slave sees the reset ends with ERROR. Its
 write may or may not have reached the core, so a ``QTABLE`` or ``CTABLE``
 entry then holds either the old or the new word, never a mix. Write it again
-after the reset.
+after the reset. The analyzer's copy of a ``QTABLE`` word can then differ from
+the table until you write the word again.
 
 .. table:: Ports around a fabric reset
 
@@ -422,8 +430,9 @@ Where requests meet
                                                          word is lost or sent twice.
    ``bist_mode`` set during traffic                      With or without ``STRESS``, functional SRAM access
                                                          stops before the BIST takes the SRAMs. Coding
-                                                         stops, and the data in flight is lost, so reset
-                                                         the core afterwards.
+                                                         stops, and the data in flight is lost. Beats that
+                                                         the pixel input takes in ``bist`` mode are lost
+                                                         too, so reset the core afterwards.
    ``bist_start`` during a BIST run                      Ignored
    ``bist_mode`` cleared during a BIST run               The run stops and ``bist_done`` stays low.
    Core reset during a BIST run                          The run stops and both BIST outputs go low.

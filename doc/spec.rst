@@ -329,11 +329,13 @@ After the last macroblock of a frame the packer fills the frame with zero
 bits up to its last word. A codeword that would pass the end of the frame's
 last word is dropped, and so is every later codeword of that frame. The frame
 then ends on its last word as usual, and the sticky ``OVERRUN`` status bit is
-set. The coders keep running, so the activity and the rate controller's
-``CODED`` count do not change. The frame-size guarantee below keeps every
-frame of at least its minimum size clear of this rule, so with a code table
-that keeps the rule above the packer drops codewords only from a smaller
-frame.
+set. This can come before the frame's last macroblocks arrive. They are still
+coded and dropped, so ``IDLE`` stays low, and ``OVERRUN`` and ``SHORTENED``
+can be set, after the frame's last word has left. The coders keep running, so
+the activity and the rate controller's ``CODED`` count do not change. The
+frame-size guarantee below keeps every frame of at least its minimum size
+clear of this rule, so with a code table that keeps the rule above the packer
+drops codewords only from a smaller frame.
 
 The format has the structure of VC-3 but is not meant to be read by a SMPTE
 VC-3 decoder.
@@ -501,14 +503,16 @@ Framing
 
 The pixel input counts beats within a macroblock and macroblocks within a
 frame. ``pix_tlast`` and ``pix_tuser`` are checked against the count, and any
-mismatch sets the sticky ``FRAMING`` status bit. The rules are applied in this
-order:
+mismatch sets the sticky ``FRAMING`` status bit. Rule 3 sets ``FRAMING``, and
+rule 2 does not. The rules are applied in this order:
 
-1. A beat with ``pix_tuser`` starts a new frame. If a macroblock is in
-   progress, it is first completed with fill samples, and the frame in
-   progress, if it has fewer than ``FRAME_MBS`` macroblocks, is closed early.
-   The beat then becomes beat 0 of macroblock 0 of the new frame, and the
-   frame settings are taken.
+1. A beat with ``pix_tuser`` starts a new frame. Inside a macroblock such a
+   beat is taken at once. At a macroblock boundary of an open frame it is
+   taken once a window half is free. If a macroblock is in progress, it is
+   first completed with fill samples, and the frame in progress, if it has
+   fewer than ``FRAME_MBS`` macroblocks, is closed early. The beat then
+   becomes beat 0 of macroblock 0 of the new frame, and the frame settings
+   are taken.
 2. After a core reset, beats are discarded until one carries ``pix_tuser``.
 3. After a frame's last macroblock, a beat without ``pix_tuser`` starts the
    next frame all the same.
@@ -575,6 +579,8 @@ That is 259.5 cycles a macroblock. 1080p50 needs 115 MHz / (8,160 x 50) =
 281.9 cycles a macroblock, so the power virus keeps real time, and the
 testbench fails above 281. With ordinary content the second pass takes about
 145 cycles a macroblock and the first pass sets the rate, exactly 256 cycles.
+This holds for frames of two or more macroblocks. A frame of one macroblock
+can take a few cycles more.
 
 Output FIFO and status
 ----------------------
@@ -1124,11 +1130,11 @@ a read, so that every SRAM is accessed in every cycle. A FIFO read caused by
 ``STRESS`` uses an address away from the write pointer. The power-virus run
 (``+test=virus``) loads both tables in full and codes three noise-only frames
 of 32 macroblocks at scale index 0 with ``STRESS`` set, so that every level is
-nonzero and the codes are the longest. Its frame budget is above its coded
-size, so nothing is dropped. A frame of two windows is one whole period of the
-steady state, in which the second pass sets the pace (see Power-virus rate),
-and three such frames keep the run at about 37,900 cycles, under the limit of
-50,000.
+nonzero and the codes are the longest. ``FRAME_WORDS`` is the largest frame's
+coded words plus 16, so nothing is dropped. A frame of two windows is one
+whole period of the steady state, in which the second pass sets the pace (see
+Power-virus rate), and three such frames keep the run at about 37,900 cycles,
+under the limit of 50,000.
 
 The power-virus power is the average over a window of that run. The window
 opens at the rising edge of ``clk`` that takes the first beat of the second
