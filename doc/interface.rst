@@ -303,9 +303,12 @@ the table until you write the word again.
    ``ahb_resp``, ``ahb_rdata``      0                                          0 until a response
    ===============================  =========================================  ===========================================
 
-A transfer in the fabric reset has no effect. The first transfer after it is
-served as usual. It may get a few more wait states while the core finishes an
-access that the reset cut off. An access that the reset cuts off reaches the
+The slave's own reset ends at the third ``hclk`` edge after ``hresetn``
+rises. A transfer sampled at the first or second edge gets wait states until
+then and is then served as usual, or gets ERROR if the core is in reset. A
+transfer while ``hresetn`` is low has no effect. The first transfer after the
+reset may get a few more wait states while the core finishes an access that
+the reset cut off. An access that the reset cuts off reaches the
 core either whole or not at all, because the handshake's address, data and
 answer registers are not reset. A setting then holds either its old or its
 new value. The slave launches a request only two ``hclk`` edges after it took

@@ -624,21 +624,24 @@ The crossing to the AHB slave is unchanged.
 inside a frame. A DMA stall does so once the pipeline has stopped behind the
 FIFO, and so does content that codes slower than one macroblock per 256
 cycles, such as the power virus at 259.1 in ``+test=virus``. Its event is a
-cycle in which ``pix_tvalid`` is high and ``pix_tready`` low while a frame is
-open, no new frame's first beat is held, and ``bist_hold`` is low. A frame is
+cycle in which ``pix_tvalid`` is high, ``pix_tuser`` and ``pix_tready`` low
+while a frame is open, no new frame's first beat is held, and ``bist_hold`` is
+low. A frame is
 open from its first beat until the first beat of its last macroblock is
 taken, or until a new frame closes it, so a frame of one macroblock is never
 open. Inside a macroblock ``pix_tready`` falls only while the pixel input
 fills the macroblock or holds a new frame's first beat. In a frame's last
 macroblock a fill comes only after the frame's last beat, so an open frame
 without a held beat covers exactly the holds after a frame's first beat is
-taken and before its last. The event thus takes the wait for window credit
-between two macroblocks of a frame and the fill of any macroblock but the
-frame's last after an early ``pix_tlast`` (Framing, rule 4). It leaves out
-the wait at a frame boundary, for ``ENABLE``, for window credit or for the
-fill of the last macroblock of the frame before, and the cycles in which a
-new frame's first beat is held under rule 1, while the old macroblock is
-filled and the old frame closed.
+taken and before its last. A beat with ``pix_tuser`` is a new frame's first
+beat, and AXI4-Stream keeps it stable while the beat waits. The event thus
+takes the wait for window credit between two macroblocks of a frame and the
+fill of any macroblock but the frame's last after an early ``pix_tlast``
+(Framing, rule 4). It leaves out the wait at a frame boundary, for ``ENABLE``,
+for window credit or for the fill of the last macroblock of the frame before,
+the wait of a new frame's first beat inside an open frame, for a free window
+half or behind a fill, and the cycles in which such a beat is held under rule
+1, while the old macroblock is filled and the old frame closed.
 
 The pixel input registers the event in a flop (``st_input_held``) on the
 ungated ``clk``, which takes the event's condition in every cycle, and the
@@ -1243,8 +1246,10 @@ model's stream and the status bits at the end of each case.
                              factors are all 0 and whose budget passes the estimate by 40 bits,
                              so a copied factor bit stuck at 1 raises the base scale
    ``+test=framing``         Every framing rule
-   ``+test=bist``            Memory BIST entered from traffic with ``STRESS`` set, a run stopped
-                             by clearing ``bist_mode``, and the checkerboard that a whole run
+   ``+test=bist``            BIST mode entered 8,192 cycles into a frame of 32 macroblocks at
+                             full rate, then a core reset and the smoke case coded again. Memory
+                             BIST entered from traffic with ``STRESS`` set, a run stopped by
+                             clearing ``bist_mode``, and the checkerboard that a whole run
                              leaves in both tables
    ``+test=corners``         One-macroblock frames, an exact activity threshold, a frame below
                              the guarantee's minimum size filled exactly before its last
@@ -1273,8 +1278,9 @@ model's stream and the status bits at the end of each case.
                              offers the beat again, and enters BIST in the hold. Checks that
                              the waits at a frame boundary, for ``ENABLE`` and for window
                              credit, the fill of a frame's last macroblock, a new frame
-                             inside a frame's first macroblock and a BIST entry from traffic
-                             leave the bit clear, and that fills of a frame's first
+                             inside a frame's first macroblock, a BIST entry from traffic, and
+                             a new frame's first beat that waits in an open frame for a free
+                             window half or behind a fill leave the bit clear, and that fills of a frame's first
                              macroblock after an early ``pix_tlast`` set it with nothing else
                              waking the register bank.
                              Keeps the bit over ``hresetn``, clears it with ``rst_n``, reads
@@ -1329,11 +1335,13 @@ state. The RTL runs of the testbench start from zeros.
 
 The sweep after the release makes one reset pulse for each cycle and each of
 three release times within the ``hclk`` period, with a write and a read. It
-expects the access to be ignored (a zero-wait OKAY without effect) at the
-first and second ``hclk`` edge after ``hresetn`` rises, ERROR before the slave
-has seen the core run after ``rst_n`` rises (3 ``clk`` edges and then 3
-``hclk`` edges, taken from the simulated edges), and an ordinary answer after
-that. The RTL answers ERROR up to edge 3 or 4 after ``rst_n`` and serves from
+expects ERROR before the slave has seen the core run after ``rst_n`` rises (3
+``clk`` edges and then 3 ``hclk`` edges, taken from the simulated edges), and
+an ordinary answer with wait states otherwise, also at the first and second
+``hclk`` edge after ``hresetn`` rises. The reset run then releases ``hresetn``
+after pulses of 8, 9 and 10 cycles and starts a write of ``FRAME_WORDS`` and
+a read of ``ID`` at once, so that they are sampled at edge 1 or 2, and
+expects both served. The RTL answers ERROR up to edge 3 or 4 after ``rst_n`` and serves from
 edge 4 or 5, depending on where the ``clk`` edges fall.
 
 Each case folder under ``tests/cases`` holds ``$readmemh`` files whose first
@@ -1387,7 +1395,9 @@ and the content's seed in the model.
                                 early                                            sends AC codewords and fails the comparison.
    ===========================  ===============================================  ============================================
 
-The 40-cycle turnaround is asserted in the RTL in every run. ``make
+The 40-cycle turnaround is asserted in the RTL in every run while coding
+runs. The check rests from the rise of ``bist_hold`` until the next core
+reset, since BIST mode stops coding. ``make
 virus-activity`` checks the power-virus window inside the channel (see Power
 virus), and ``make gating-check`` the closing of every clock gate (see Clock
 gating). The netlist checks
