@@ -35,7 +35,7 @@ CLK_PERIOD_p60 := 7.407
 CLK_PERIOD_w4 := 8.695
 CLK_PERIOD_w4_p60 := 7.407
 CLK_PERIOD := $(CLK_PERIOD_$(GRADE))
-GRADE_CONFIG_p50 :=
+GRADE_CONFIG_p50 := flow/p50/config.mk
 GRADE_CONFIG_p60 := flow/p60/config.mk
 GRADE_CONFIG_w4 := flow/w4/config.mk
 GRADE_CONFIG_w4_p60 := flow/w4_p60/config.mk
@@ -91,6 +91,7 @@ CTS_INPUTS := flow/cts.mk flow/cts_sram_pins.tcl flow/cts.tcl
 ROUTE_INPUTS := flow/route.mk flow/pre_route.tcl flow/spares.tcl flow/post_route.tcl flow/sram_antennas.tcl \
     flow/antennas.tcl flow/fill.tcl
 FINAL_INPUTS := flow/views.tcl
+GRADE_FLOW_INPUTS_p50 := $(sort $(wildcard flow/p50/*))
 GRADE_FLOW_INPUTS_p60 := $(sort $(wildcard flow/p60/*))
 GRADE_FLOW_INPUTS_w4 := $(sort $(wildcard flow/w4/*))
 GRADE_FLOW_INPUTS_w4_p60 := $(sort $(wildcard flow/p60/* flow/w4/* flow/w4_p60/*))
