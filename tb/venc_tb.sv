@@ -2244,8 +2244,12 @@ module venc_tb;
     longint hclk_period_ps   = 0;
     longint anchor_offset_ps = -1;
 
+    // Read the time in ps from a module whose time unit is 1 ps. Verilator evaluates $realtime inside a function
+    // to whole ns, which left the trials' anchors unmatched there.
+    venc_tb_time u_time ();
+
     function automatic longint now_ps();
-        return longint'($realtime * 1000.0);
+        return u_time.now_ps();
     endfunction
 
     initial begin
@@ -3200,5 +3204,18 @@ module venc_tb;
         end
         finish_run();
     end
+
+endmodule
+
+// Simulation time in ps
+
+module venc_tb_time;
+
+    timeunit 1ps;
+    timeprecision 1ps;
+
+    function automatic longint now_ps();
+        return longint'($time);
+    endfunction
 
 endmodule
