@@ -200,7 +200,9 @@ Register port
 
 The slave takes a transfer in its address phase when ``ahb_sel``,
 ``ahb_trans[1]`` and ``ahb_ready`` are high. It takes the write data in the
-first cycle of the data phase, so ``ahb_wdata`` must be valid in that cycle.
+first cycle of the data phase, so ``ahb_wdata`` must be valid in that cycle. A
+transfer that waits for the end of the slave's reset (see Resets) takes it
+again in each cycle until then.
 Each transfer then crosses to ``clk`` and its answer crosses back, and
 ``ahb_readyout`` stays low until the answer has arrived. Transfers are served
 one at a time, in order.

@@ -1228,7 +1228,8 @@ model's stream and the status bits at the end of each case.
                              window at the ports (see Power virus), under 50,000 cycles
    ``+test=backpressure``    Random gaps on ``pix_tvalid`` and ``bs_tready`` over two frames, with
                              a full FIFO that stalls the input
-   ``+test=ahb``             Registers, tables, ERROR responses, the first cycle after each reset
+   ``+test=ahb``             Registers, tables, ERROR responses, writes whose data is inverted
+                             in the wait states, the first cycle after each reset
    ``+test=reset``           Each reset alone and both together at the minimum length, in
                              mid-traffic, in each hclk cycle after the release and in each cycle
                              of a crossing (see the table below)

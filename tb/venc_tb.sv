@@ -313,6 +313,10 @@ module venc_tb;
     int          op_fill   = 0;
     bit          ahb_busy  = 1'b0;
 
+    // With wdata_wait_flip set, a write's data is inverted in its wait states, since the slave takes it in the
+    // first cycle of the data phase
+    bit          wdata_wait_flip = 1'b0;
+
     function automatic int op_add(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                   input logic [2:0] size = 3'b010, input logic [1:0] trans = 2'b10,
                                   input bit sel = 1'b1);
@@ -450,6 +454,8 @@ module venc_tb;
                     bus_idle();
                     address_op = -1;
                 end
+            end else if (wdata_wait_flip && data_op >= 0 && op_write[data_op]) begin
+                ahb_wdata = ~op_wdata[data_op];
             end
         end
         ahb_busy = 1'b0;
@@ -1474,6 +1480,14 @@ module venc_tb;
         write_ok(ADDR_QTABLE + 12'h1C, qt_word);
         read_expect(ADDR_QTABLE + 12'h1C, qt_word, "QTABLE[7] written while idle");
         $display("%s: sticky status bits cleared", test_name);
+
+        // Take the write data in the first cycle of the data phase, with the data inverted in the wait states
+        wdata_wait_flip = 1'b1;
+        write_ok(ADDR_FRAME_MBS, 32'h0000_3C5A);
+        write_ok(ADDR_FRAME_WORDS, 32'h00A5_0F96);
+        wdata_wait_flip = 1'b0;
+        read_expect(ADDR_FRAME_MBS, 32'h0000_3C5A, "FRAME_MBS written with its data inverted in the wait states");
+        read_expect(ADDR_FRAME_WORDS, 32'h00A5_0F96, "FRAME_WORDS written with its data inverted in the wait states");
 
         // Serve an access in the first cycle after hresetn
         value = 32'h0000_0052 & MASK_CTRL;
