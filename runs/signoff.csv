@@ -22,19 +22,19 @@ venc2,bench_cycles_per_mb,256
 venc2,bench_virus_cycles_per_mb,259.06
 venc2,bench_virus_from_ns,146323
 venc2,bench_virus_to_ns,218413
-venc2,cell_area_um2,968529
+venc2,cell_area_um2,964796
 venc2,core_area_um2,3.36184e+06
 venc2,die_area_um2,3.65509e+06
-venc2,excepted_endpoints,704
+venc2,excepted_endpoints,712
 venc2,exceptions,15
-venc2,hold_slack_ns,0.092524
+venc2,hold_slack_ns,0.054354
 venc2,max_delays_ns,8.695
 venc2,period_ns,8.695
-venc2,power_mw,158.02
-venc2,setup_slack_ns,0.370515
-venc2,synth_cells,45181
-venc2,timed_endpoints,47498
-venc2,wire_length_um,3.5604e+06
+venc2,power_mw,157.006
+venc2,setup_slack_ns,0.531421
+venc2,synth_cells,45500
+venc2,timed_endpoints,47511
+venc2,wire_length_um,3.67524e+06
 venc2_p60,bench_cycles,38699
 venc2_p60,bench_cycles_per_mb,256
 venc2_p60,bench_virus_cycles_per_mb,259.06
@@ -58,19 +58,19 @@ venc2_w4,bench_cycles_per_mb,256
 venc2_w4,bench_virus_cycles_per_mb,259.06
 venc2_w4,bench_virus_from_ns,146323
 venc2_w4,bench_virus_to_ns,218413
-venc2_w4,cell_area_um2,924936
+venc2_w4,cell_area_um2,916319
 venc2_w4,core_area_um2,3.10228e+06
 venc2_w4,die_area_um2,3.39401e+06
-venc2_w4,excepted_endpoints,716
+venc2_w4,excepted_endpoints,720
 venc2_w4,exceptions,15
-venc2_w4,hold_slack_ns,0.062637
+venc2_w4,hold_slack_ns,0.066914
 venc2_w4,max_delays_ns,8.695
 venc2_w4,period_ns,8.695
-venc2_w4,power_mw,130.685
-venc2_w4,setup_slack_ns,0.395324
-venc2_w4,synth_cells,44645
-venc2_w4,timed_endpoints,43252
-venc2_w4,wire_length_um,3.06316e+06
+venc2_w4,power_mw,129.188
+venc2_w4,setup_slack_ns,0.521377
+venc2_w4,synth_cells,44527
+venc2_w4,timed_endpoints,43264
+venc2_w4,wire_length_um,3.06057e+06
 venc2_w4_p60,bench_cycles,38699
 venc2_w4_p60,bench_cycles_per_mb,256
 venc2_w4_p60,bench_virus_cycles_per_mb,259.06
