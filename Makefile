@@ -1660,20 +1660,32 @@ $(SOURCE_RUNS): $(SOURCE_DESIGN_$(GRADE))
 	@mkdir -p $(dir $@)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $@
 
-# Port and boundary trace of every bench run on release 1.4's RTL and on rtl/, equal in every cycle. The area
-# recovery moves the rate controller's scale handshake, a unit boundary, so rtl/ is compared at the ports alone;
+# Bench runs that the changes since release 2.0 leave alone, in which rtl/ must still equal the released RTL in
+# every cycle. The other runs differ on purpose, and the released RTL fails the bench in four of them. A transfer
+# taken at the first or second hclk edge after hresetn rises is now served, where the released RTL answers it
+# without wait states and loses it: test=ahb and test=reset check this, and the reset of both domains before
+# +then=rate and after test mode in test=testmode is followed by a read of ID at such an edge. test=bist sets
+# bist_mode in a running frame, where the released turnaround check fires, and test=fifo_full,then=input_held
+# expects INPUT_HELD to stay clear while a new frame's first beat waits untaken.
+RELEASED_RUNS := +test=smoke +test=sustained +test=virus +test=backpressure +test=rate +test=corners
+
+# Port and boundary trace of those runs on release 1.4's RTL and on rtl/, equal in every cycle. The area recovery
+# moves the rate controller's scale handshake, a unit boundary, so rtl/ is compared at the ports alone;
 # PORT_TRACE_ARGS= compares the boundaries too, as for the merged RTL.
 PORT_TRACE := $(SOURCE_CHECKS)/port_trace
+PORT_TRACE_RUNS := $(PORT_TRACE)/runs.txt
 PORT_TRACE_ARGS ?= --ports-only
 PORT_TRACE_ENV = $(SOURCE_SIM_ENV) BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=tests/port_trace.sv TB=$(BENCH) \
     PERIOD=$(CLK_PERIOD) JOBS=$(SOURCE_JOBS)
 
 .PHONY: port-trace port-trace-negative
-port-trace: $(RELEASE14_SOURCES)/done $(SOURCE_RUNS) $(RTL) $(BENCH) tests/port_trace.sv
-	@rm -rf $(PORT_TRACE)
-	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/release-1.4 $(SOURCE_RUNS) $(RELEASE14_RTL)
-	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/rtl $(SOURCE_RUNS) $(RTL)
-	python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl --runs $(SOURCE_RUNS) \
+port-trace: $(RELEASE14_SOURCES)/done $(SOURCE_DESIGN_$(GRADE)) $(RTL) $(BENCH) tests/port_trace.sv
+	@rm -rf $(PORT_TRACE) && mkdir -p $(PORT_TRACE)
+	python3 scripts/design_sources.py $(SOURCE_DESIGN_$(GRADE)) runs $(addprefix --only=,$(RELEASED_RUNS)) \
+	  > $(PORT_TRACE_RUNS)
+	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/release-1.4 $(PORT_TRACE_RUNS) $(RELEASE14_RTL)
+	-@$(PORT_TRACE_ENV) scripts/port_trace.sh $(PORT_TRACE)/rtl $(PORT_TRACE_RUNS) $(RTL)
+	python3 scripts/port_trace_compare.py $(PORT_TRACE)/release-1.4 $(PORT_TRACE)/rtl --runs $(PORT_TRACE_RUNS) \
 	  $(PORT_TRACE_ARGS)
 
 # Copies of the traces of rtl/ with a port changed in one cycle, the last cycle cut and one run's trace lost must

@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design", type=pathlib.Path)
 parser.add_argument("what", choices=["files", "macros", "defines", "runs"])
 parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path("."))
+parser.add_argument("--only", action="append", default=[], metavar="RUN", help="bench run kept, in the design's order")
 args = parser.parse_args()
 
 try:
@@ -34,4 +35,9 @@ else:
     items = design["bench"]["plusargs"]
     if not items:
         sys.exit(f"{args.design} lists no bench run")
+    missing = [run for run in args.only if run not in items]
+    if missing:
+        sys.exit(f"{args.design} lists no bench run {', '.join(missing)}")
+    if args.only:
+        items = [run for run in items if run in args.only]
 print("\n".join(items))
