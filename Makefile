@@ -1709,18 +1709,22 @@ $(RELEASE20_SOURCES)/done:
 	git archive $(RELEASE20_COMMIT) rtl design_venc2.json | tar -x -C $(RELEASE20_SOURCES)
 	@touch $@
 
-# Port and boundary traces of every bench run at both grades' periods, on release 2.0's RTL and on a level of rtl/
-# built as its design description says (files, macros, defines). The four-SRAM derivative must equal release 2.0
-# in every cycle at the ports and at every unit boundary but the window's SRAM side, which the trace leaves out.
+# Port and boundary traces of bench runs at both grades' periods, each level built as its design description says
+# (files, macros, defines). The four-SRAM derivative must equal the base configuration of the same checkout in
+# every cycle at the ports and at every unit boundary but the window's SRAM side, which the trace leaves out.
 # The window's read data count where wrd_valid is high, since in other cycles they show the SRAMs' held output
 # through the read multiplexer, whose lanes follow the bank plan. The datapath's contents are not specified while
 # the memory BIST holds the channel, because the window drops reads under bist_hold. The boundaries are therefore
 # left out from the first cycle with bist_hold high to the last cycle of the next core_rst. The packer's word and
 # the FIFO's write data have no reset, so they stay left out until the next word is packed and written. The ports
 # count in every cycle. The BIST run is compared up to the synchronized bist_start of the run that raises
-# bist_done, which must rise exactly W4_BIST_DELAY cycles later with the same bist_fail. The base configuration
-# must equal release 2.0 in every cycle of every run.
-TRACE_20 := build/sources/trace-2.0
+# bist_done, which must rise exactly W4_BIST_DELAY cycles later with the same bist_fail. That run first sets
+# bist_mode in a running frame without bist_start, and the span of this hold ends with the core reset after it.
+# The base configuration must equal release 2.0's RTL in every cycle of the runs in RELEASED_RUNS.
+LEVEL_TRACES := build/sources/level-trace
+BASE_TRACES := $(LEVEL_TRACES)/base
+W4_TRACES := $(LEVEL_TRACES)/w4
+RELEASE20_TRACES := $(LEVEL_TRACES)/release-2.0
 TRACE_PERIODS := $(CLK_PERIOD_p50) $(CLK_PERIOD_p60)
 TRACE_JOBS ?= 4
 BOUNDARY_TRACE := tests/boundary_trace.sv
@@ -1732,51 +1736,59 @@ W4_BIST_DELAY := 10240
 W4_HOLD_ARGS := --hold-span bist_hold=core_rst --stale word_data=word_valid --stale fifo_data=fifo_write
 W4_COMPARE_ARGS := --qualify read_data=read_valid $(W4_HOLD_ARGS) --bist-run "$(W4_BIST_RUN)" \
     --bist-delay $(W4_BIST_DELAY)
+
 # The grade's own defines are cleared, so that each level takes only those of its design description and the
 # traces are the same whatever GRADE is given
-TRACE_20_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog \
+LEVEL_TRACE_ENV = CELL_MODELS="$(SOURCE_MODELS)" SRAM_MODEL_DIR=$(SRAM_DIR)/verilog \
     SRAM_CORE_MODELS="$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" SIM_EXE=$(SIM_EXE) THREADS=1 \
     BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TRACE=$(BOUNDARY_TRACE) TB=$(BENCH) JOBS=$(TRACE_JOBS) RTL_DEFINES=
-TRACE_20_SCRIPTS := scripts/design_trace.sh scripts/design_sources.py scripts/port_trace.sh $(BOUNDARY_TRACE) $(BENCH)
+LEVEL_TRACE_SCRIPTS := scripts/design_trace.sh scripts/design_sources.py scripts/port_trace.sh $(BOUNDARY_TRACE) \
+    $(BENCH)
 
-# Trace a design description at both periods: $(call trace_level,OUT,DESIGN,ROOT[,RUNS_DESIGN]). RUNS_DESIGN gives
-# the bench runs when they are not DESIGN's own.
+# Trace a design description at both periods: $(call trace_level,OUT,DESIGN,ROOT[,RUNS_DESIGN[,RUNS]]).
+# RUNS_DESIGN gives the bench runs when they are not DESIGN's own, and RUNS picks some of them.
 define trace_level
 	@rm -rf $(1) && mkdir -p $(1)
-	python3 scripts/design_sources.py $(if $(4),$(4),$(2)) runs > $(1)/runs.txt
+	python3 scripts/design_sources.py $(if $(4),$(4),$(2)) runs $(addprefix --only=,$(5)) > $(1)/runs.txt
 	@for period in $(TRACE_PERIODS); do \
-	  $(TRACE_20_ENV) PERIOD=$$period scripts/design_trace.sh $(1)/$$period $(2) $(3) $(1)/runs.txt || true; \
+	  $(LEVEL_TRACE_ENV) PERIOD=$$period scripts/design_trace.sh $(1)/$$period $(2) $(3) $(1)/runs.txt || true; \
 	done
 endef
 
-# Compare a level's traces with release 2.0's at both periods: $(call trace_compare,OUT,OPTIONS)
+# Compare a level's traces with a reference at both periods:
+# $(call trace_compare,REFERENCE,OUT,RUNS_FILE,LABEL,OPTIONS)
 define trace_compare
 	@status=0; \
 	for period in $(TRACE_PERIODS); do \
 	  echo "== $$period ns"; \
-	  python3 scripts/port_trace_compare.py $(TRACE_20)/release-2.0/$$period $(1)/$$period --runs $(1)/runs.txt \
-	    --label "release 2.0 at $$period ns" $(2) > $(1)/compare-$$period.log; \
-	  result=$$?; cat $(1)/compare-$$period.log; \
+	  python3 scripts/port_trace_compare.py $(1)/$$period $(2)/$$period --runs $(3) \
+	    --label "$(4) at $$period ns" $(5) > $(2)/compare-$$period.log; \
+	  result=$$?; cat $(2)/compare-$$period.log; \
 	  test $$result -eq 0 || status=1; \
 	done; \
 	exit $$status
 endef
 
-# Release 2.0's RTL runs today's bench runs, which chain the rate_edge case after the framing run
-$(TRACE_20)/release-2.0/done: $(RELEASE20_SOURCES)/done $(TRACE_20_SCRIPTS) $(BASE_DESIGN)
-	$(call trace_level,$(dir $@),$(RELEASE20_DESIGN),$(RELEASE20_SOURCES),$(BASE_DESIGN))
+# Release 2.0's RTL runs today's bench, which chains the rate_edge case after the framing run
+$(RELEASE20_TRACES)/done: $(RELEASE20_SOURCES)/done $(LEVEL_TRACE_SCRIPTS) $(BASE_DESIGN)
+	$(call trace_level,$(dir $@),$(RELEASE20_DESIGN),$(RELEASE20_SOURCES),$(BASE_DESIGN),$(RELEASED_RUNS))
 	@test -z "$$(grep -l FAIL $(dir $@)*/*/verdict)" || { echo "FAIL: a bench run failed on release 2.0's RTL"; exit 1; }
 	@touch $@
 
-.PHONY: port-trace-w4 port-trace-w4-negative port-trace-base
-port-trace-w4: $(TRACE_20)/release-2.0/done $(W4_DESIGN) $(RTL) scripts/port_trace_compare.py
-	$(call trace_level,$(TRACE_20)/w4,$(W4_DESIGN),$(W4_ROOT))
-	$(call trace_compare,$(TRACE_20)/w4,$(W4_COMPARE_ARGS))
+# The base configuration of this checkout, the reference of the derivative
+$(BASE_TRACES)/done: $(BASE_DESIGN) $(RTL) $(LEVEL_TRACE_SCRIPTS)
+	$(call trace_level,$(dir $@),$(BASE_DESIGN),.)
+	@test -z "$$(grep -l FAIL $(dir $@)*/*/verdict)" || { echo "FAIL: a bench run failed on the base configuration"; exit 1; }
+	@touch $@
 
-port-trace-base: $(TRACE_20)/release-2.0/done $(BASE_DESIGN) $(RTL) scripts/port_trace_compare.py
-	$(call trace_level,$(TRACE_20)/base,$(BASE_DESIGN),.)
-	$(call trace_compare,$(TRACE_20)/base,)
+.PHONY: port-trace-w4 port-trace-w4-negative port-trace-base
+port-trace-w4: $(BASE_TRACES)/done $(W4_DESIGN) $(RTL) scripts/port_trace_compare.py
+	$(call trace_level,$(W4_TRACES),$(W4_DESIGN),$(W4_ROOT))
+	$(call trace_compare,$(BASE_TRACES),$(W4_TRACES),$(W4_TRACES)/runs.txt,the base configuration,$(W4_COMPARE_ARGS))
+
+port-trace-base: $(RELEASE20_TRACES)/done $(BASE_TRACES)/done scripts/port_trace_compare.py
+	$(call trace_compare,$(RELEASE20_TRACES),$(BASE_TRACES),$(RELEASE20_TRACES)/runs.txt,release 2.0,)
 
 # A copy of the derivative whose window March stops at word 511 passes the bench, since the bench asks for no more
 # than 10,240 cycles, and must be refused for its early bist_done. Copies of the derivative's traces with one fault
@@ -1786,30 +1798,31 @@ port-trace-base: $(TRACE_20)/release-2.0/done $(BASE_DESIGN) $(RTL) scripts/port
 # after its core reset, a port in the middle of the hold, the packer's word where it is next loaded, and bist_hold
 # made to rise a cycle late.
 W4_SHORT_PATCH ?= tests/window_march_511.patch
-W4_NEGATIVE := $(TRACE_20)/w4-negative
+W4_NEGATIVE := $(LEVEL_TRACES)/w4-negative
+W4_REFERENCE := $(BASE_TRACES)/$(CLK_PERIOD_p50)
 W4_TRACE_CASES ?= port_bit boundary_bit read_data_bit last_cycle_cut trace_lost done_late fail_set hold_before \
     hold_after hold_port hold_load hold_late
 
-port-trace-w4-negative: $(TRACE_20)/release-2.0/done $(W4_SHORT_PATCH) tests/cases/port_trace_changed.py \
+port-trace-w4-negative: $(BASE_TRACES)/done $(W4_SHORT_PATCH) tests/cases/port_trace_changed.py \
     scripts/port_trace_planted.sh
-	@test -d $(TRACE_20)/w4/$(CLK_PERIOD_p50) || { echo "FAIL: run make port-trace-w4 first"; exit 1; }
+	@test -d $(W4_TRACES)/$(CLK_PERIOD_p50) || { echo "FAIL: run make port-trace-w4 first"; exit 1; }
 	@rm -rf $(W4_NEGATIVE) && mkdir -p $(W4_NEGATIVE)/copy
 	cp -r $(W4_ROOT)/rtl $(W4_DESIGN) $(W4_NEGATIVE)/copy/
 	cd $(W4_NEGATIVE)/copy && patch -p1 --no-backup-if-mismatch < $(abspath $(W4_SHORT_PATCH))
 	@echo "$(W4_BIST_RUN)" > $(W4_NEGATIVE)/runs.txt
-	@$(TRACE_20_ENV) PERIOD=$(CLK_PERIOD_p50) scripts/design_trace.sh $(W4_NEGATIVE)/march-511 \
+	@$(LEVEL_TRACE_ENV) PERIOD=$(CLK_PERIOD_p50) scripts/design_trace.sh $(W4_NEGATIVE)/march-511 \
 	  $(W4_NEGATIVE)/copy/$(notdir $(W4_DESIGN)) $(W4_NEGATIVE)/copy $(W4_NEGATIVE)/runs.txt || true
 	@status=0; \
 	grep -h "bist_done after" $(W4_NEGATIVE)/march-511/*/sim.log | sed 's/^/march-511 bench: /'; \
-	if python3 scripts/port_trace_compare.py $(TRACE_20)/release-2.0/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/march-511 \
+	if python3 scripts/port_trace_compare.py $(W4_REFERENCE) $(W4_NEGATIVE)/march-511 \
 	    --runs $(W4_NEGATIVE)/runs.txt $(W4_COMPARE_ARGS) > $(W4_NEGATIVE)/march-511.log; then \
 	  echo "FAIL: the comparison passed the copy whose window March stops at word 511"; status=1; \
 	elif grep -q "bist_done rises" $(W4_NEGATIVE)/march-511.log; then \
 	  echo "PASS: the comparison refused the copy whose window March stops at word 511 ($$(grep -m1 'bist_done rises' $(W4_NEGATIVE)/march-511.log | sed 's/^ *//'))"; \
 	else echo "FAIL: the comparison refused the copy whose window March stops at word 511 for another reason"; \
 	  cat $(W4_NEGATIVE)/march-511.log; status=1; fi; \
-	ALSO_RUN="$(W4_BIST_RUN)" scripts/port_trace_planted.sh $(TRACE_20)/release-2.0/$(CLK_PERIOD_p50) \
-	  $(TRACE_20)/w4/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/planted "$(W4_TRACE_CASES)" $(W4_COMPARE_ARGS) || status=1; \
+	ALSO_RUN="$(W4_BIST_RUN)" scripts/port_trace_planted.sh $(W4_REFERENCE) \
+	  $(W4_TRACES)/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/planted "$(W4_TRACE_CASES)" $(W4_COMPARE_ARGS) || status=1; \
 	exit $$status
 
 # Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the locked bench. Each copy runs the
