@@ -10,7 +10,9 @@ HELD_FULL = r"wire        held_full = pk_valid & ~bist_hold & \(full \| \(pk_las
 FULL_SET_AND_CLEAR = (r"if \(st_fifo_full\)\n(\s+)fifo_full <= 1'b1;\n(\s+)else if \(write_status && hx_wdata\[4\]\)\n"
                       r"\s+fifo_full <= 1'b0;")
 
-HOLD = r"wire hold_inside = pix_tvalid & ~pix_tready & frame_open & ~held & ~bist_hold;"
+# The first-beat term came after the merged RTL, so the pattern takes the hold with and without it
+HOLD = (r"wire hold_inside = pix_tvalid & ~pix_tready & (?P<first>~pix_tuser & )?frame_open & ~held & "
+        r"~bist_hold;")
 
 EVENT = r"st_input_held <= hold_inside;"
 
@@ -20,8 +22,9 @@ HELD_SET_AND_CLEAR = (r"if \(st_input_held\)\n(\s+)input_held <= 1'b1;\n(\s+)els
 STATUS = r"\{26'd0, input_held, fifo_full, shortened,"
 
 
+# A changed hold keeps the first-beat term where the source has it
 def hold(term):
-    return f"wire hold_inside = {term};"
+    return f"wire hold_inside = {term};".replace("{first}", r"\g<first>")
 
 
 # Each change: file, pattern, replacement; the pattern must match exactly once. The fifo_full set holds release
@@ -51,19 +54,22 @@ CHANGES = {
 
     "input_held.event_stuck_low": ("venc_pixel_in.v", EVENT, "st_input_held <= 1'b0;"),
     "input_held.valid_term_dropped": ("venc_pixel_in.v", HOLD,
-                                      hold("~pix_tready & frame_open & ~held & ~bist_hold")),
+                                      hold("~pix_tready & {first}frame_open & ~held & ~bist_hold")),
     "input_held.ready_term_dropped": ("venc_pixel_in.v", HOLD,
-                                      hold("pix_tvalid & frame_open & ~held & ~bist_hold")),
+                                      hold("pix_tvalid & {first}frame_open & ~held & ~bist_hold")),
     "input_held.frame_open_dropped": ("venc_pixel_in.v", HOLD,
-                                      hold("pix_tvalid & ~pix_tready & ~held & ~bist_hold")),
+                                      hold("pix_tvalid & ~pix_tready & {first}~held & ~bist_hold")),
     "input_held.mb_active_for_frame_open": ("venc_pixel_in.v", HOLD,
-                                            hold("pix_tvalid & ~pix_tready & mb_active & ~held & ~bist_hold")),
+                                            hold("pix_tvalid & ~pix_tready & {first}mb_active & ~held & ~bist_hold")),
     "input_held.mb_active_added": ("venc_pixel_in.v", HOLD,
-                                   hold("pix_tvalid & ~pix_tready & (frame_open | mb_active) & ~held & ~bist_hold")),
+                                   hold("pix_tvalid & ~pix_tready & {first}(frame_open | mb_active) & ~held & "
+                                        "~bist_hold")),
     "input_held.held_term_dropped": ("venc_pixel_in.v", HOLD,
-                                     hold("pix_tvalid & ~pix_tready & frame_open & ~bist_hold")),
+                                     hold("pix_tvalid & ~pix_tready & {first}frame_open & ~bist_hold")),
     "input_held.bist_term_dropped": ("venc_pixel_in.v", HOLD,
-                                     hold("pix_tvalid & ~pix_tready & frame_open & ~held")),
+                                     hold("pix_tvalid & ~pix_tready & {first}frame_open & ~held")),
+    "input_held.first_beat_term_dropped": ("venc_pixel_in.v", HOLD,
+                                           hold("pix_tvalid & ~pix_tready & frame_open & ~held & ~bist_hold")),
 
     # The pixel input's clock request no longer carries the hold and the event, since the event flop runs on the
     # ungated clock. Each request mutant becomes the same sampling written as the flop's enable: the flop then
