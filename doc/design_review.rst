@@ -380,7 +380,7 @@ check or run that covers each.
    R1    The port trace cannot be equal in the       Serious   The BIST run is compared cycle by cycle     ``make port-trace-w4`` on all twelve
          BIST run: the window loads the shared                 up to the synchronized ``bist_start``,      runs at 8.695 and 7.407 ns, the unit
          ``DOUT`` registers with March data that               ``bist_done`` must rise exactly 10,240      boundaries left out from ``bist_hold`` to
-         differ with the depth, ``bist_done``                  cycles later than release 2.0's and         the end of the next core reset (run
+         differ with the depth, ``bist_done``                  cycles later than the channel's and         the end of the next core reset (run
          rises 10,240 cycles later, and the reset              ``bist_fail`` must be equal; the bench's    record Port trace of the four-SRAM window
          and table reload after BIST meet                      own checks cover the stream after BIST;     against release 2.0); ``make
          ``hclk`` at another phase. The bench                  the specification states the run length     port-trace-w4-negative`` with a window

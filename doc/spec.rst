@@ -1839,15 +1839,15 @@ points beside.
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make port-trace-w4`` runs every testbench run of the derivative at 8.695
-and 7.407 ns against release 2.0's RTL and requires every port and every unit
-boundary but the window's SRAM side to be equal in every cycle. The BIST run
-is compared cycle by cycle up to the synchronized ``bist_start``, and from
-there ``bist_done`` must rise at the cycle given above with ``bist_fail``
-equal. From the first cycle of ``bist_hold`` to the end of the next core
-reset only the ports are compared, because the shared ``DOUT`` registers then
-hold March data that differ with the depth, and the reset after the BIST
-meets ``hclk`` at another phase. ``make port-trace-w4-negative`` shows the
-comparison refusing a copy whose window March stops at word 511. The run
-record Port trace of the four-SRAM window against release 2.0 gives the
-cycles left out in each run.
+``make port-trace-w4`` runs every testbench run of the derivative at 8.695 and
+7.407 ns against the base configuration of the same sources and requires every
+port and every unit boundary but the window's SRAM side to be equal in every
+cycle. The BIST run is compared cycle by cycle up to the synchronized
+``bist_start``, and from there ``bist_done`` must rise at the cycle given
+above with ``bist_fail`` equal. From the first cycle of ``bist_hold`` to the
+end of the next core reset only the ports are compared, because the shared
+``DOUT`` registers then hold March data that differ with the depth, and the
+reset after the BIST meets ``hclk`` at another phase. ``make
+port-trace-w4-negative`` shows the comparison refusing a copy whose window
+March stops at word 511. The run record Port trace of the four-SRAM window
+against release 2.0 gives the cycles left out in each run.

@@ -2,15 +2,20 @@ Port trace of the four-SRAM window against release 2.0
 ======================================================
 
 The four-SRAM derivative (level ``venc2_w4``, define ``VENC_WINDOW_1024``)
-must code exactly as release 2.0 does. Its proof is a trace of every bench run
+must code exactly as the channel does. Its proof is a trace of every bench run
 of ``design_venc2_w4.json`` at 8.695 ns and at 7.407 ns, written in every
 ``clk`` cycle at the ports and at every unit boundary of ``venc``, on the
-derivative and on release 2.0's RTL (``rtl/`` of commit ``6b0679a``, taken from
-git history). Each level is simulated as its design description says: its
-files, the kit's models of its macros (``RM_IHPSG13_1P_1024x64_c2_bm_bist`` for
-the derivative) and its defines. You run it with ``make port-trace-w4``, its
-negative with ``make port-trace-w4-negative`` and the base configuration with
-``make port-trace-base``. The traces go to ``build/sources/trace-2.0``.
+derivative and on a reference. Up to run *trace-hold* the reference was release
+2.0's RTL (``rtl/`` of commit ``6b0679a``, taken from git history). Since the
+fixes of the AHB port, ``INPUT_HELD`` and the turnaround check it is the base
+configuration of the same checkout (``design_venc2.json``), and the base
+configuration is compared with release 2.0 on the runs that the fixes leave
+alone (Reference after the fixes, below). Each level is simulated as its
+design description says: its files, the kit's models of its macros
+(``RM_IHPSG13_1P_1024x64_c2_bm_bist`` for the derivative) and its defines. You
+run it with ``make port-trace-w4``, its negative with ``make
+port-trace-w4-negative`` and the base configuration with ``make
+port-trace-base``. The traces go to ``build/sources/level-trace``.
 
 What is compared
 ----------------
@@ -214,7 +219,7 @@ Negatives and the base configuration
 ------------------------------------
 
 ``make port-trace-w4-negative`` applies ``tests/window_march_511.patch`` to a
-copy of the derivative in ``build/sources/trace-2.0/w4-negative/copy``, so that
+copy of the derivative in ``build/sources/level-trace/w4-negative/copy``, so that
 the window's March stops at word 511. The copy passes the bench, whose own
 check asks for at least 10,240 cycles, and the comparison refuses it::
 
@@ -310,6 +315,110 @@ and one thread each:
 36 seconds here, against 2 minutes 50 seconds in run *trace-ci* before the
 rule. The
 traces take 1.3 GB for each level at both periods.
+
+Reference after the fixes
+-------------------------
+
+Three fixes changed the RTL and the bench on purpose. A transfer taken at the
+first or second ``hclk`` edge after ``hresetn`` rises is parked and served, a
+new frame's first beat that waits untaken leaves ``INPUT_HELD`` clear, and the
+turnaround check rests from ``bist_hold`` to the next core reset. The BIST run
+now opens with a section that sets ``bist_mode`` 8,192 cycles into a frame of
+32 macroblocks, resets the core and codes the smoke case again. On commit
+``daa4021`` release 2.0's RTL fails four of today's runs, and ``make
+port-trace-base`` stopped before any comparison::
+
+   8.695: 8 of 12 runs passed
+   7.407: 8 of 12 runs passed
+   FAIL: a bench run failed on release 2.0's RTL
+
+``make port-trace-w4`` depends on the same traces and failed with it, and
+``make port-trace`` against release 1.4 differed in the same six runs. Run
+*trace-fixes* traced the base configuration of ``daa4021`` and release 2.0's
+RTL on all twelve runs to find which runs the fixes touch. The table gives
+release 2.0's bench verdict and the cycle in which the ports first differ:
+
+.. table::
+
+   ==============================  ============  =============  =============
+   Run                             Release 2.0   8.695 ns       7.407 ns
+   ==============================  ============  =============  =============
+   test=smoke                      pass          equal          equal
+   test=sustained                  pass          equal          equal
+   test=virus                      pass          equal          equal
+   test=backpressure               pass          equal          equal
+   test=rate                       pass          equal          equal
+   test=corners                    pass          equal          equal
+   test=ahb                        fail          27,818         30,502
+   test=reset                      fail          12,976         13,802
+   test=framing,then=rate          pass          32,797         33,620
+   test=bist                       fail          equal          equal
+   test=testmode                   pass          18,608         20,284
+   test=fifo_full,then=input_held  fail          51,771         52,937
+   ==============================  ============  =============  =============
+
+In ``test=framing,then=rate`` and ``test=testmode`` the difference is
+``ahb_readyout``: the reset of both domains before ``+then=rate`` and after
+test mode is followed by a read of ``ID`` at such an edge, which is now parked.
+``test=bist`` is equal in every cycle, but release 2.0's turnaround check
+fires in the run's new section, so its bench fails. The three other runs fail
+the bench's new checks.
+
+The derivative's claim does not depend on release 2.0, so ``make
+port-trace-w4`` now compares it with the base configuration of the same
+checkout in all twelve runs, with the same options. ``make port-trace-base``
+compares the base configuration with release 2.0's RTL in every cycle of the
+six runs that the fixes leave alone (``RELEASED_RUNS`` in the Makefile, which
+gives the reason for each other run), and traces release 2.0 on those alone.
+``make port-trace`` compares ``rtl/`` with release 1.4 on the same six runs.
+
+The new section of the BIST run needs no change of the comparison. It raises
+no ``bist_start``, so the BIST rule still ends the compared cycles at the
+synchronized start of the run that raises ``bist_done``. Its hold opens a span
+that the core reset after it closes, and nothing in that span differs. Results
+of run *trace-fixes* on commit ``745de06``:
+
+.. table::
+
+   ==============================  ==============  ==============  ==============  ==============
+   Target                          Before (``daa4021``)            After (``745de06``)
+   ------------------------------  ------------------------------  ------------------------------
+   \                               8.695 ns        7.407 ns        8.695 ns        7.407 ns
+   ==============================  ==============  ==============  ==============  ==============
+   ``port-trace-base``             no traces       no traces       6 of 6 equal    6 of 6 equal
+   ``port-trace-w4``               no traces       no traces       12 of 12 equal  12 of 12 equal
+   ``port-trace-w4-negative``      not run         not run         13 refused      not run
+   ``port-trace``                  6 of 12 differ  not run         6 of 6 equal    not run
+   ==============================  ==============  ==============  ==============  ==============
+
+The BIST run of the derivative against the base configuration at 8.695 ns::
+
+   test=bist: same in 56674 cycles up to the synchronized bist_start
+     boundaries left out in 13756 cycles from bist_hold to the end of core_rst, different in 0: 16701 to 17112, 43330 to 56673 (end of the compared cycles)
+     word_data left out in 12736 cycles more, until word_valid, different in 0: 17113 to 29848
+     fifo_data left out in 12737 cycles more, until fifo_write, different in 0: 17113 to 29849
+     bist_done rises in cycle 77159 against 66919, 20486 and 10246 cycles after the synchronized bist_start in cycle 56673
+     bist_fail 0 in both from the start to the fall of bist_done
+
+At 7.407 ns the spans are 17,512 to 17,925 and 45,793 to 59,136, and
+``bist_done`` rises in cycle 79,622 against 69,382. The derivative's BIST run
+is 10,238 cycles longer at both periods, as before. In
+``test=fifo_full,then=input_held`` the boundaries left out differ in 18 cycles
+(21 at 7.407 ns), and the packer's word after them in 4,324 (4,348), as
+against release 2.0 in run *trace-hold*. The March-511 copy and the twelve
+planted faults are refused against the new reference::
+
+   PASS: the comparison refused the copy whose window March stops at word 511 (bist_done rises in cycle 66919 against 66919, 0 cycles later instead of 10240)
+   PASS: the comparison refused test=bist with done_late (bist_done rises in cycle 77160 against 66919, 10241 cycles later instead of 10240)
+   PASS: the comparison refused test=fifo_full,then=input_held with hold_late (bist_hold spans differ: 56480 to 56824, ...)
+
+``port-trace-base`` took 115 s, ``port-trace-w4`` 66 s and
+``port-trace-w4-negative`` 60 s, with ``make port-trace`` beside them.
+
+The six runs that the fixes change are no longer compared with any release,
+only the derivative with the base configuration in them, and the bench's own
+checks cover the fixes. The hold cases of the negative are planted in
+``test=fifo_full,then=input_held`` alone, not at the new span of the BIST run.
 
 What was not checked
 --------------------

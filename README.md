@@ -197,11 +197,11 @@ derivative's grades. Each level's files go to `build/LEVEL`, such as
 | `make handoff-check` | Reads every hand-off view back against the DEF, the flat layout and sign-off's parasitics; a timing view may leave a port up to 10 ps less slack than the flat layout and at most 5 ps more |
 | `make handoff-check-grades` | The abstracts of the two grades of a product, the channel's or the derivative's, have the same outline, pins and taps |
 | `make power-table` | Power of one channel at the typical and slow corners for the power virus, the sustained workload and an idle channel, from simulations of the final netlist |
-| `make port-trace` | Every bench run of the grade on release 1.4's RTL (its commit's sources with the two status-bit patches, from history) and on `rtl/`, with the ports traced in every `clk` cycle and compared; `PORT_TRACE_ARGS=` compares the unit boundaries too (part of `make ci`) |
+| `make port-trace` | The bench runs of the grade that the fixes since release 2.0 leave alone (`RELEASED_RUNS` in the Makefile), on release 1.4's RTL (its commit's sources with the two status-bit patches, from history) and on `rtl/`, with the ports traced in every `clk` cycle and compared; `PORT_TRACE_ARGS=` compares the unit boundaries too (part of `make ci`) |
 | `make port-trace-negative` | Copies of `make port-trace`'s traces of `rtl/` with a port changed in one cycle, the last cycle cut and a trace lost, compared as `make port-trace` compares them, each of which must be refused for that fault (part of `make ci`) |
-| `make port-trace-w4` | Every bench run of the four-SRAM derivative (`design_venc2_w4.json`) at 8.695 and 7.407 ns against release 2.0's RTL, traced in every `clk` cycle at the ports and at every unit boundary but the window's SRAM side, the boundaries left out from the first cycle of `bist_hold` to the end of the next core reset, the BIST run up to the synchronized `bist_start` with `bist_done` exactly 10,240 cycles later (run record Port trace of the four-SRAM window against release 2.0; part of `make ci`) |
+| `make port-trace-w4` | Every bench run of the four-SRAM derivative (`design_venc2_w4.json`) at 8.695 and 7.407 ns against the base configuration (`design_venc2.json`) of the same checkout, traced in every `clk` cycle at the ports and at every unit boundary but the window's SRAM side, the boundaries left out from the first cycle of `bist_hold` to the end of the next core reset, the BIST run up to the synchronized `bist_start` with `bist_done` exactly 10,240 cycles later (run record Port trace of the four-SRAM window against release 2.0; part of `make ci`) |
 | `make port-trace-w4-negative` | The same comparison on a copy of the derivative whose window March stops at word 511, and on traces with one planted fault each, which must each be refused for that fault (part of `make ci`) |
-| `make port-trace-base` | The same trace of the base configuration, equal to release 2.0 in every cycle of every run (part of `make ci`) |
+| `make port-trace-base` | The same trace of the base configuration, equal to release 2.0's RTL in every cycle of the runs in `RELEASED_RUNS` (part of `make ci`) |
 | `make equiv-release14` | The equivalence checker on the merged RTL of commit `a10fee5` against release 1.4's RTL, both synthesized, with the pixel input's clock gate taken as a wire (part of `make ci`) |
 | `make equiv-defines-negative GRADE=w4` | The derivative's placed netlist against a reference elaborated without its defines, as eight 512x64 window SRAMs, which the equivalence check must refuse (part of `make ci`) |
 | `make late-mutants` | 33 mutants of the `FIFO_FULL` and `INPUT_HELD` logic, each of which the bench must fail but the two known survivors that the Makefile names with their reason, which must survive (part of `make ci`) |
