@@ -389,3 +389,47 @@ passes and the probe's check of the March data refuses::
    PASS: the check refused the copy with checkerboard_odd_stuck
 
 Seed 2 was not drawn on the derivative.
+
+Late mutants after the first-beat term
+--------------------------------------
+
+The fix that leaves ``INPUT_HELD`` clear while a new frame's first beat waits
+untaken added ``~pix_tuser`` to the hold term in ``rtl/venc_pixel_in.v``.
+``make late-mutants`` then wrote no copy, because the pattern of the hold no
+longer matched. The pattern now takes the term as optional, every changed hold
+keeps it where the source has it, and the copy without it
+(``input_held.first_beat_term_dropped``, the previous RTL) is a new mutant.
+Two mutants that the same run killed before now pass all twelve runs:
+
+.. table:: ``make late-mutants`` at 8.695 ns
+
+   =======================================  ====================================  ============================
+   Mutant                                   Previous RTL (``6ef17a3``)            RTL with the first-beat term
+   =======================================  ====================================  ============================
+   ``input_held.frame_open_dropped``        killed: STATUS in a stall on FIFO     survives 12 runs
+                                            words read 0x30, 0x10 expected
+   ``input_held.mb_active_added``           killed: STATUS in the fill of a       survives 12 runs
+                                            frame's last macroblock read 0x24
+   ``input_held.first_beat_term_dropped``   (the RTL itself)                      killed by the first run
+   All 33                                   32 of 32 killed                       31 of 33 killed
+   =======================================  ====================================  ============================
+
+Both kills came from a new frame's first beat, waiting for window credit
+between frames or behind the fill of a frame's last macroblock, which the new
+term leaves out in the RTL and in the mutants alike. The mutants now differ
+from the RTL only for a beat without ``pix_tuser`` that waits outside an open
+frame, for ``ENABLE``, for credit or behind such a fill. No run of the locked
+bench offers one, and the bench's end-of-case status check masks
+``INPUT_HELD``. Both are listed as known survivors in the Makefile, and
+``scripts/mutant_runs.sh`` requires each of them to survive and every other
+mutant to be killed::
+
+   KNOWN SURVIVOR: input_held.frame_open_dropped
+   KNOWN SURVIVOR: input_held.mb_active_added
+   MUTANTS PASS: 31 of 33 killed, 2 known survivors
+
+The list was seen to refuse a killed mutant named as a survivor and a name
+that is no mutant (a copy with ``input_held.event_stuck_low`` and
+``input_held.frame_open_dropped`` on the first run alone), and without the
+list the check fails with ``MUTANTS FAIL: 31 of 33 killed``. A test of a
+first beat without ``pix_tuser`` that waits outside a frame would kill both.
