@@ -413,7 +413,9 @@ planted faults are refused against the new reference::
    PASS: the comparison refused test=fifo_full,then=input_held with hold_late (bist_hold spans differ: 56480 to 56824, ...)
 
 ``port-trace-base`` took 115 s, ``port-trace-w4`` 66 s and
-``port-trace-w4-negative`` 60 s, with ``make port-trace`` beside them.
+``port-trace-w4-negative`` 60 s, with ``make port-trace`` beside them. In
+``make ci`` from an empty build folder at commit ``6e6536a`` the three passed
+in 130, 82 and 68 s, and ``port-trace`` in 52 s.
 
 The six runs that the fixes change are no longer compared with any release,
 only the derivative with the base configuration in them, and the bench's own
