@@ -1826,15 +1826,12 @@ port-trace-w4-negative: $(BASE_TRACES)/done $(W4_SHORT_PATCH) tests/cases/port_t
 	  $(W4_TRACES)/$(CLK_PERIOD_p50) $(W4_NEGATIVE)/planted "$(W4_TRACE_CASES)" $(W4_COMPARE_ARGS) || status=1; \
 	exit $$status
 
-# Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the locked bench. Each copy runs the
+# Mutants of the FIFO_FULL and INPUT_HELD logic, each killed by a run of the bench. Each copy runs the
 # status bits' run first, then the bench's other runs until one fails. The unchanged RTL must pass that run.
-# Two mutants of the hold term are known survivors, which must survive while every other one is killed. Since the
-# hold leaves out a beat with pix_tuser, dropping frame_open or adding mb_active changes the event only for a beat
-# without pix_tuser that waits outside an open frame (for ENABLE, for window credit between frames or behind the
-# fill of a frame's last macroblock), and no run of the bench offers such a beat.
+# KNOWN_SURVIVORS may name mutants that must survive while every other one is killed; none is named.
 LATE_MUTANTS := $(SOURCE_CHECKS)/late_mutants
 LATE_MUTANT_RUN := +test=fifo_full +then=input_held
-LATE_MUTANT_SURVIVORS := input_held.frame_open_dropped input_held.mb_active_added
+LATE_MUTANT_SURVIVORS :=
 LATE_MUTANT_ENV = $(SOURCE_SIM_ENV) BENCH_RUN_CMD=$(TRACE_BENCH_CMD) TB=$(BENCH) PERIOD=$(CLK_PERIOD) \
     JOBS=$(SOURCE_JOBS) RUN_SECONDS=900 KNOWN_SURVIVORS="$(LATE_MUTANT_SURVIVORS)"
 

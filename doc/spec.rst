@@ -1279,9 +1279,10 @@ model's stream and the status bits at the end of each case.
                              offers the beat again, and enters BIST in the hold. Checks that
                              the waits at a frame boundary, for ``ENABLE`` and for window
                              credit, the fill of a frame's last macroblock, a new frame
-                             inside a frame's first macroblock, a BIST entry from traffic, and
-                             a new frame's first beat that waits in an open frame for a free
-                             window half or behind a fill leave the bit clear, and that fills of a frame's first
+                             inside a frame's first macroblock, a BIST entry from traffic, a
+                             new frame's first beat that waits in an open frame for a free
+                             window half or behind a fill, and a beat without ``pix_tuser``
+                             behind the fill of a frame's last macroblock leave the bit clear, and that fills of a frame's first
                              macroblock after an early ``pix_tlast`` set it with nothing else
                              waking the register bank.
                              Keeps the bit over ``hresetn``, clears it with ``rst_n``, reads
@@ -1515,8 +1516,7 @@ Configuration
 
 The define ``VENC_WINDOW_1024`` selects the four-SRAM window. The level's
 design description gives it to synthesis and simulation, and the testbench
-overrides no parameter. Without the define the RTL is release 2.0's channel
-and synthesizes to release 2.0's netlists.
+overrides no parameter. Without the define the RTL is the channel.
 
 .. table:: Levels of the channel
 

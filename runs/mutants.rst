@@ -433,3 +433,14 @@ that is no mutant (a copy with ``input_held.event_stuck_low`` and
 ``input_held.frame_open_dropped`` on the first run alone), and without the
 list the check fails with ``MUTANTS FAIL: 31 of 33 killed``. A test of a
 first beat without ``pix_tuser`` that waits outside a frame would kill both.
+
+The bench then gained the missing case at the end of ``+test=input_held``: a
+frame's last macroblock ends with ``pix_tlast`` on its beat 49, and the source
+offers a beat without ``pix_tuser``, which starts the next frame under rule 3
+and waits behind the fill outside an open frame. ``STATUS`` must read 0x05
+(``IDLE`` and ``FRAMING``) after the two frames. Both survivors fail it with
+0x25, the RTL passes it, and the list of known survivors is empty::
+
+   KILLED: input_held.frame_open_dropped by +test=fifo_full +then=input_held (... STATUS 00000025 after a beat without pix_tuser waited behind the fill of a ...)
+   KILLED: input_held.mb_active_added by +test=fifo_full +then=input_held (... STATUS 00000025 after a beat without pix_tuser waited behind the fill of a ...)
+   MUTANTS PASS: 33 of 33 killed

@@ -2601,6 +2601,7 @@ module venc_tb;
     localparam int HELD_BEAT_C     = SCRATCH_BEAT + 1536;
     localparam int HELD_TRIAL_BEAT = SCRATCH_BEAT + 2560;
     localparam int HELD_BEAT_D     = SCRATCH_BEAT + 3072;
+    localparam int HELD_BEAT_E     = SCRATCH_BEAT + 3712;
 
     // Frame of the first-beat hold at a full window: the frame's first 32 macroblocks, then a new frame's first beat
     localparam int HELD_OPEN_BEATS = 32 * 256;
@@ -3094,6 +3095,22 @@ module venc_tb;
         if (value !== (STATUS_IDLE | STATUS_FRAMING))
             fail($sformatf("STATUS %h after a new frame's first beat waited in a fill, expected %h", value,
                            STATUS_IDLE | STATUS_FRAMING));
+
+        // Fill a frame's last macroblock after pix_tlast on its beat 49 while the source offers a beat without
+        // pix_tuser, which starts the next frame under rule 3 and so waits outside an open frame
+        write_ok(ADDR_STATUS, STATUS_FRAMING);
+        slot = put_beats(HELD_BEAT_E, 256, 1'b1, 1'b1);
+        slot = put_beats(slot, 50, 1'b0, 1'b1);
+        slot = put_beats(slot, 256, 1'b0, 1'b1);
+        slot = put_beats(slot, 256, 1'b0, 1'b1);
+        start_scratch(HELD_BEAT_E, slot);
+        while (pix_taken < 306)
+            @(posedge clk);
+        wait_refused(100, "beat without pix_tuser behind the fill of a frame's last macroblock");
+        finish_scratch(2, "next frame started without pix_tuser after the fill of a frame's last macroblock", value);
+        if (value !== (STATUS_IDLE | STATUS_FRAMING))
+            fail($sformatf("STATUS %h after a beat without pix_tuser waited behind the fill of a frame's last macroblock, expected %h",
+                           value, STATUS_IDLE | STATUS_FRAMING));
     endtask
 
     // ------------------------------------------------------------------

@@ -148,12 +148,6 @@ commits).
   Mutants). The derivative adds three in its new BIST logic (22, 23 and
   28), which change nothing at a port in the locked bench; `make bist-check`
   refuses all three, mutant 28 only through unknown start values.
-- Two of the 33 late mutants, `input_held.frame_open_dropped` and
-  `input_held.mb_active_added`, survive the locked bench. Since `INPUT_HELD`
-  leaves out a beat with `pix_tuser`, they change the bit only for a beat
-  without `pix_tuser` that waits outside an open frame, and no bench run
-  offers one. `make late-mutants` requires both to survive and every other
-  mutant to be killed.
 - The port trace of the derivative leaves the unit boundaries out from the
   first cycle of `bist_hold` to the end of the next core reset, and the
   packer's and FIFO's data words until they are next loaded, since the
@@ -204,7 +198,7 @@ derivative's grades. Each level's files go to `build/LEVEL`, such as
 | `make port-trace-base` | The same trace of the base configuration, equal to release 2.0's RTL in every cycle of the runs in `RELEASED_RUNS` (part of `make ci`) |
 | `make equiv-release14` | The equivalence checker on the merged RTL of commit `a10fee5` against release 1.4's RTL, both synthesized, with the pixel input's clock gate taken as a wire (part of `make ci`) |
 | `make equiv-defines-negative GRADE=w4` | The derivative's placed netlist against a reference elaborated without its defines, as eight 512x64 window SRAMs, which the equivalence check must refuse (part of `make ci`) |
-| `make late-mutants` | 33 mutants of the `FIFO_FULL` and `INPUT_HELD` logic, each of which the bench must fail but the two known survivors that the Makefile names with their reason, which must survive (part of `make ci`) |
+| `make late-mutants` | 33 mutants of the `FIFO_FULL` and `INPUT_HELD` logic, each of which the bench must fail (part of `make ci`) |
 | `make check-spare-reach` | Every output of each spare group reachable on Metal1 to Metal4 with every routed net held (part of `make all`); its negative covers a group |
 | `make gating-check` | Every clock gate closes within the specified cycles once its unit is idle (part of `make ci`) |
 | `make bist-check` | In the BIST run, every SRAM's BIST reads and writes follow the whole March C- word by word, never without `BIST_MEN`, and `bist_done` rises exactly 20,488 cycles after `bist_start` with the four-SRAM window (10,248 in the base channel); its negative refuses four March faults that the bench passes (part of `make ci` for `GRADE=p50` and `w4`) |
