@@ -109,6 +109,12 @@ counts). Area is the standard-cell area.
    release-2.1-p60     sign-off        +0.426    0         +0.089     20        0      0.971       release.rst
    release-2.1-w4      sign-off        +0.395    0         +0.063     1         0      0.925       release.rst
    release-2.1-w4-p60  sign-off        +0.277    0         +0.058     0         0      0.923       release.rst
+   v22-p50-1           clock report    --        --        --         18        0      --          rtl-faults.rst
+   v22-p60-1           sign-off        not read  --        not read   19        0      --          rtl-faults.rst
+   v22-p50-rec         sign-off        +0.531    0         +0.054     24        --     0.965       rtl-faults.rst
+   v22-w4-rec          sign-off        +0.521    0         +0.067     1         --     0.916       rtl-faults.rst
+   v22-p60-rec         sign-off        +0.076    0         +0.073     16        --     0.970       rtl-faults.rst
+   v22-w4p60-rec       sign-off        +0.006    0         +0.075     0         --     0.925       rtl-faults.rst
    ==================  ==============  ========  ========  =========  ========  =====  ==========  ============================
 
 Run signoff-1 was stopped during its DRC once the crossing failure was known;
@@ -227,3 +233,10 @@ sign-off's DRC group alone, with the kit's extra rules, on copies of the same la
 4,718 s, no marker). The four ``release-2.1`` runs built every level from commit ``4d9a119`` in one
 clean clone, one after the other, and gave the same final DEF and GDS as the runs above; their DRC
 column counts the main rules.
+
+Runs ``v22-p50-1`` and ``v22-p60-1`` are the first layouts of the mended RTL.
+The first stopped at the clock report (insertion 3.219 ns). The second failed
+sign-off's electrical group with one pin 0.3 fF over its capacitance limit,
+and its run was stopped there, so its slacks were not kept. Runs
+``v22-*-rec`` signed off the layouts that followed in every group but DRC,
+with ``--record`` (run record RTL faults of release 2.1).

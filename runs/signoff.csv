@@ -40,19 +40,19 @@ venc2_p60,bench_cycles_per_mb,256
 venc2_p60,bench_virus_cycles_per_mb,259.06
 venc2_p60,bench_virus_from_ns,130696
 venc2_p60,bench_virus_to_ns,192108
-venc2_p60,cell_area_um2,970787
+venc2_p60,cell_area_um2,970290
 venc2_p60,core_area_um2,3.36184e+06
 venc2_p60,die_area_um2,3.65509e+06
-venc2_p60,excepted_endpoints,712
+venc2_p60,excepted_endpoints,704
 venc2_p60,exceptions,15
-venc2_p60,hold_slack_ns,0.088847
+venc2_p60,hold_slack_ns,0.073467
 venc2_p60,max_delays_ns,7.407
 venc2_p60,period_ns,7.407
-venc2_p60,power_mw,184.26
-venc2_p60,setup_slack_ns,0.425585
-venc2_p60,synth_cells,45953
-venc2_p60,timed_endpoints,47501
-venc2_p60,wire_length_um,3.55287e+06
+venc2_p60,power_mw,184.103
+venc2_p60,setup_slack_ns,0.075904
+venc2_p60,synth_cells,46021
+venc2_p60,timed_endpoints,47508
+venc2_p60,wire_length_um,3.6024e+06
 venc2_w4,bench_cycles,37877
 venc2_w4,bench_cycles_per_mb,256
 venc2_w4,bench_virus_cycles_per_mb,259.06
@@ -76,19 +76,19 @@ venc2_w4_p60,bench_cycles_per_mb,256
 venc2_w4_p60,bench_virus_cycles_per_mb,259.06
 venc2_w4_p60,bench_virus_from_ns,130696
 venc2_w4_p60,bench_virus_to_ns,192108
-venc2_w4_p60,cell_area_um2,922869
+venc2_w4_p60,cell_area_um2,925036
 venc2_w4_p60,core_area_um2,3.10228e+06
 venc2_w4_p60,die_area_um2,3.39401e+06
-venc2_w4_p60,excepted_endpoints,720
+venc2_w4_p60,excepted_endpoints,716
 venc2_w4_p60,exceptions,15
-venc2_w4_p60,hold_slack_ns,0.058473
+venc2_w4_p60,hold_slack_ns,0.075087
 venc2_w4_p60,max_delays_ns,7.407
 venc2_w4_p60,period_ns,7.407
-venc2_w4_p60,power_mw,150.912
-venc2_w4_p60,setup_slack_ns,0.277289
-venc2_w4_p60,synth_cells,44978
-venc2_w4_p60,timed_endpoints,43254
-venc2_w4_p60,wire_length_um,3.11524e+06
+venc2_w4_p60,power_mw,151.874
+venc2_w4_p60,setup_slack_ns,0.006123
+venc2_w4_p60,synth_cells,45105
+venc2_w4_p60,timed_endpoints,43262
+venc2_w4_p60,wire_length_um,3.12352e+06
 venc_eco,bench_cycles,37877
 venc_eco,bench_cycles_per_mb,256
 venc_eco,bench_virus_cycles_per_mb,259.06
