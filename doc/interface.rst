@@ -300,8 +300,8 @@ the table until you write the word again.
    ===============================  =========================================  ===========================================
    Port                             While the slave is in reset                After the reset ends
    ===============================  =========================================  ===========================================
-   ``ahb_readyout``                 High                                       High. A transfer is taken in the first
-                                                                               cycle.
+   ``ahb_readyout``                 High, and low in the wait states of a      High. A transfer is taken in the first
+                                    transfer taken after ``hresetn`` rises     cycle.
    ``ahb_resp``, ``ahb_rdata``      0                                          0 until a response
    ===============================  =========================================  ===========================================
 
