@@ -708,7 +708,10 @@ quantizer and code tables keep their contents. An AHB access that needs the
 core gets an ERROR response while the core is in reset.
 
 A fabric reset alone returns the AHB slave to its reset state. The core codes
-on with its own settings. The crossing payload registers are not reset and
+on with its own settings. The synchronized reset acts until the third
+``hclk`` edge after ``hresetn`` rises, while a master may start at the first,
+so the slave parks a transfer that it takes at the first or second edge, with
+``ahb_readyout`` low, and decides it as a new transfer when its reset ends. The crossing payload registers are not reset and
 hold their value until the other side has seen the request or acknowledge
 fall, so a fabric reset in mid-access cannot change a setting.
 
