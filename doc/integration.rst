@@ -19,6 +19,11 @@ window in four larger SRAMs, levels ``venc2_w4`` and ``venc2_w4_p60``, in an
 outline 79.38 um lower. The section Release 2.1: four-SRAM window derivative
 gives what changes for you.
 
+Release 2.2 lays out all four levels afresh from RTL with three faults
+mended, in the outlines, pins and taps of releases 2.0 and 2.1. The section
+Release 2.2 gives what changes for you and its figures, which replace those
+of releases 2.0 and 2.1 for every level.
+
 Release 1.3 adds ``STATUS`` bit 4, ``FIFO_FULL`` (see DMA stalls), as an
 ECO on the frozen layouts of both grades, levels ``venc_eco`` and
 ``venc_p60_eco``. Its views are in ``build/eco/handoff`` and
@@ -296,6 +301,52 @@ for the channel (Estimates).
    Utilization without spares / spares               56.0% / 0.46 points           55.9% / 0.46 points
    Scan chains                                       8 of 964 and 965 flops        8 of 964 and 965 flops
    ================================================  ============================  ============================
+
+Release 2.2
+-----------
+
+Release 2.2 keeps every outline, pin and tap of releases 2.0 (channel) and
+2.1 (derivative), placed by the same scripts, so your floorplan and routing
+stay as they are. Take the new views of the level you use: the cells,
+wiring, obstructions, timing views and parasitics are new. What else changes
+for you:
+
+- A transfer sampled at the first or second ``hclk`` edge after ``hresetn``
+  rises is served after wait states, or gets ERROR while the core is in
+  reset (VENC interface description, Resets). A master reset by ``hresetn``
+  may therefore start at once.
+- ``INPUT_HELD`` stays clear while a new frame's first beat waits untaken
+  inside an open frame (see Status of the pixel input).
+- The channel's scan chains hold 1,008 flops in chains 0 to 2 and 1,007 in
+  the others, and the derivative's 965 in each.
+- The spare groups number 39 in both channel grades, 35 in ``venc2_w4`` and
+  38 in ``venc2_w4_p60``, and their maps are handed off as before (see Spare
+  cells).
+
+.. table:: Figures of release 2.2 (release runs, run record Release runs, Release 2.2)
+
+   ===============================================  =====================  =====================  =====================  =====================
+   Figure                                           ``venc2``              ``venc2_p60``          ``venc2_w4``           ``venc2_w4_p60``
+   ===============================================  =====================  =====================  =====================  =====================
+   Setup slack, ``func`` and ``bist``, slow corner  +0.531 ns              +0.076 ns              +0.521 ns              +0.006 ns
+   Hold slack, fast corner                          +0.054 ns              +0.073 ns              +0.067 ns              +0.075 ns
+   ``shift`` setup slack, slow corner               +18.19 ns              +18.99 ns              +18.20 ns              +18.80 ns
+   Register skew / insertion, slow corner           0.262 / 2.658          0.325 / 2.605          0.238 / 2.536          0.186 / 2.437
+   Register skew / insertion, fast corner           0.068 / 1.104          0.152 / 1.158          0.063 / 1.073          0.064 / 1.044
+   Pixel input setup / hold                         +1.583 / +0.070        +0.366 / +0.078        +1.238 / +0.096        +0.049 / +0.151
+   Bitstream output setup / hold                    +1.201 / +0.095        +0.432 / +0.089        +1.049 / +0.125        +0.325 / +0.256
+   AHB-Lite setup / hold                            +4.784 / +0.118        +4.746 / +0.119        +4.565 / +0.126        +4.633 / +0.133
+   Power virus / sustained / idle, typical, mW      157.02 / 78.07 / 3.24  184.12 / 91.36 / 3.26  129.20 / 78.17 / 2.80  151.89 / 91.64 / 2.46
+   Static drop, 1.2 x power-virus power             6.03 mV                7.36 mV                5.38 mV                6.31 mV
+   Cells placed, spares included                    56,390                 57,037                 52,924                 53,741
+   ===============================================  =====================  =====================  =====================  =====================
+
+Slacks, skew and insertion are in ns, the clock figures from ``make
+clock-report`` on sign-off's parasitics. The interface slacks are ``make
+handoff-interface-slack`` at the ports' budgets (3.5 ns pixel input, 4.3 ns
+bitstream, 6.0 ns AHB-Lite), the power ``make power-table`` (estimates) and
+the drop ``make ir-maps`` (worst rail, limit 24 mV) on the release builds. ``make em-check`` passed on
+all four levels.
 
 Release 1.3
 -----------

@@ -1,6 +1,84 @@
 Release note
 ============
 
+Release 2.2
+-----------
+
+Release 2.2 mends three faults of the RTL and lays out all four levels
+afresh: the channel, ``venc2`` (1080p50) and ``venc2_p60`` (1080p60), and the
+four-SRAM window derivative, ``venc2_w4`` and ``venc2_w4_p60``. Release 2.2 is
+commit ``4ada98e``. ``make signoff SIGNOFF_ARGS=--release`` for all four
+grades, one after the other from one clean checkout of that commit, gave
+SIGNOFF PASS for every level (run record Release runs, Release 2.2).
+
+What your chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Take the new views of every level. The outlines, pins and taps come from
+  the same floorplan and pin scripts as releases 2.0 (channel) and 2.1
+  (derivative), so a chip floorplan stays as it is, but the cells, wiring,
+  obstructions, timing views and parasitics are new.
+- An AHB-Lite master reset by ``hresetn`` may now start its first transfer
+  in the cycle after the release. A transfer sampled at the first or second
+  ``hclk`` edge after ``hresetn`` rises gets wait states until the slave's
+  own reset ends and is then served, or answered with ERROR while the core
+  is in reset. Release 2.1 answered it with a zero-wait OKAY and dropped it.
+- ``INPUT_HELD`` stays clear while a new frame's first beat waits untaken
+  inside an open frame, for a free window half or behind the fill of a
+  macroblock. Release 2.1 set it there.
+- The scan chains hold 1,008 flops in chains 0 to 2 and 1,007 in the others
+  in the channel, and 965 in every chain of the derivative. Take the chains
+  from the netlist, as before.
+
+Changes
+~~~~~~~
+
+- The AHB slave parks a transfer taken while its synchronized reset still
+  acts and decides it as a new transfer when that reset ends.
+- The pixel input leaves out of the hold event a beat that carries
+  ``pix_tuser``, which AXI4-Stream keeps stable while the beat waits.
+- The RTL's window turnaround check rests from ``bist_hold`` until the next
+  core reset, so BIST mode entered during traffic no longer stops a
+  simulation. The netlist does not change by it.
+- The testbench checks each mend, takes its time in ps from a module of its
+  own so that its clearing-cycle trials match in sign-off's simulator, and
+  checks that a write's data is taken in the first cycle of the data phase.
+- The channel's 1080p50 clock tree is built from cells of size 4 and up, as
+  the 1080p60 grade's was, and both 1080p60 grades repair the design once
+  more after the global route's timing repair, with 30% of each pin's
+  capacitance limit kept free.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+.. table::
+
+   ======================================  ================  ================  ================  ================
+   Figure                                  ``venc2``         ``venc2_p60``     ``venc2_w4``      ``venc2_w4_p60``
+   ======================================  ================  ================  ================  ================
+   Setup / hold slack, worst (ns)          +0.531 / +0.054   +0.076 / +0.073   +0.521 / +0.067   +0.006 / +0.075
+   Register skew / insertion, slow (ns)    0.262 / 2.658     0.325 / 2.605     0.238 / 2.536     0.186 / 2.437
+   Static drop at 1.2 x power-virus power  6.03 mV           7.36 mV           5.38 mV           6.31 mV
+   Power virus, typical (mW, estimate)     157.02            184.12            129.20            151.89
+   Standard cells, spares included         56,390            57,037            52,924            53,741
+   Standard-cell area (um2)                964,796           970,290           916,319           925,036
+   Utilization without spares / spares     55.8% / 0.48      56.2% / 0.48      55.5% / 0.45      56.0% / 0.48
+   ======================================  ================  ================  ================  ================
+
+Against release 2.0 the channel's standard cells are 3,733 um2 (1080p50) and
+497 um2 (1080p60) smaller, and against release 2.1 the derivative's are
+8,617 um2 smaller (1080p50) and 2,167 um2 larger (1080p60).
+
+Limits
+~~~~~~
+
+- The limits of releases 2.0 and 2.1 hold unchanged.
+- The 1080p60 grades meet timing with little margin: +0.076 ns in the
+  channel and +0.006 ns in the derivative, on the path from the quantizer's
+  queue pointer into the run-level coder.
+- A release run leaves out the kit's extra DRC rules on a block of over
+  10,000 cells. Runs of sign-off's DRC group with those rules on this release's layouts timed out after 180 minutes (1080p50 grades) or were stopped unfinished (1080p60 grades), so the extra rules are not known to pass. The main rules, the antenna rules and LVS passed in the release runs.
+
 Release 2.1
 -----------
 

@@ -1,6 +1,113 @@
 Release runs
 ============
 
+Release 2.2
+-----------
+
+Runs ``release-2.2``, ``release-2.2-p60``, ``release-2.2-w4`` and
+``release-2.2-w4-p60`` are ``make signoff SIGNOFF_ARGS=--release`` with
+``GRADE=p50``, ``p60``, ``w4`` and ``w4_p60``, one after the other in one clean
+clone of commit ``4ada98e``, with the build folder a link to an empty folder
+and an empty ``HOME``. The clone stood beside the locked copies, so the lock
+check ran. Each built its level from synthesis to GDS, signed it off with the
+release bars and ran the project's checks, and ``make`` ended with status 0
+for every level.
+
+.. code-block:: text
+
+   SIGNOFF PASS venc2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 6.01 mV at 1.2x power (limit 24 mV) at FILLER_49_782 (385.4, 226.8)
+   PASS  VSS: worst drop 6.03 mV at 1.2x power (limit 24 mV) at FILLER_223_194 (103.2, 888.3)
+   SIGNOFF PASS venc2_p60: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 7.05 mV at 1.2x power (limit 24 mV) at clkbuf_13_19_0_u_cg_window_gclk (298.1, 226.4)
+   PASS  VSS: worst drop 7.36 mV at 1.2x power (limit 24 mV) at FILLER_223_764 (376.8, 888.3)
+   SIGNOFF PASS venc2_w4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 5.38 mV at 1.2x power (limit 24 mV) at FILLER_20_3915 (1889.3, 121.0)
+   PASS  VSS: worst drop 4.95 mV at 1.2x power (limit 24 mV) at FILLER_163_0 (10.1, 661.5)
+   SIGNOFF PASS venc2_w4_p60: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  VDD: worst drop 6.31 mV at 1.2x power (limit 24 mV) at FILLER_10_3908 (1885.9, 83.2)
+   PASS  VSS: worst drop 6.05 mV at 1.2x power (limit 24 mV) at FILLER_121_0 (10.1, 502.7)
+
+.. table:: Release runs of release 2.2
+
+   ======================  ================  =======  ==============================================
+   Run                     Level             Seconds  Final DEF (MD5) and GDS key
+   ======================  ================  =======  ==============================================
+   ``release-2.2``         ``venc2``         1,158    ``579a86d3``, ``9972b3b8``
+   ``release-2.2-p60``     ``venc2_p60``     1,750    ``2e41b057``, ``96aa3eaf``
+   ``release-2.2-w4``      ``venc2_w4``      1,437    ``c7a9e8ef``, ``7635387c``
+   ``release-2.2-w4-p60``  ``venc2_w4_p60``  1,494    ``8c38ab1b``, ``4e66e28b``
+   ======================  ================  =======  ==============================================
+
+Seconds are those of the whole ``make``, synthesis and layout included. Every
+project check of ``make signoff`` passed on all four levels: the clock report
+on sign-off's parasitics (each SRAM against its own window), the IR maps per
+rail, the grid's current density, the placed and routed floorplan checks with
+the spare map, the spare reach check, the TopMetal2 check, the power sources,
+the scan shift simulation through all eight chains and the four-state
+simulation of the final netlist. The final DEF of every level equals that of
+the main build on which runs ``v22-*-rec`` signed off every group but DRC.
+The keys of all four levels are in the release table.
+
+The kit's extra DRC rules, which a release run leaves out, were run as
+sign-off's DRC group alone (``--only drc -j 2``, own output folders) on the
+main build's layouts, equal to the release runs'. They did not finish. On
+``venc2`` and ``venc2_w4`` the deck's extra part ran past sign-off's time-out
+while the release runs, CI and the checks after sign-off loaded the machine::
+
+   ERROR drc          2 of 3 items passed, 11267 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra.log
+
+(``venc2_w4``: 11,328 s, the same error). The main rules passed in both runs
+and in every release run. The runs on ``venc2_p60`` and ``venc2_w4_p60``,
+started an hour later, were stopped unfinished. The extra rules are therefore
+not known to pass on release 2.2's layouts; release 2.1's derivative layouts
+took 4,782 and 4,718 s in runs of their own on a quieter machine.
+
+Checks after sign-off, on the same build, each ending with status 0:
+
+.. table::
+
+   ===================================  ======================================================  ================================================
+   Target                               Result                                                  Seconds, ``p50`` / ``p60`` / ``w4`` / ``w4_p60``
+   ===================================  ======================================================  ================================================
+   ``make handoff``                     Every view of the hand-off folder, the spare map        90 / 128 / 114 / 86
+                                        included
+   ``make handoff-check``               GDS, LEF, netlist, SPEF of three corners, SDC of three  75 / 68 / 102 / 56
+                                        modes and every timing view read back: 6 passed
+   ``make handoff-check-negative``      Every bad view refused                                  38 / 21 / 43 / 21
+   ``make em-check-negative``           Both bad current files refused                          45 / 34 / 36 / 31
+   ``make handoff-interface-slack``     Every interface at its budget (integration notes,       8 / 5 / 6 / 4
+                                        Release 2.2)
+   ``make power-table``                 Power virus 157.02 / 184.12 / 129.20 / 151.89 mW        780 / 49 / 567 / 433
+                                        typical, estimates
+   ``make power-table-negative``        Every fault refused                                     46 / 34 / 36 / 34
+   ``make antenna-strict``              31 rules, 0 markers                                     1,524 / 1,463 / 1,266 / 1,248
+   ``make area-breakdown``              Parts add up to sign-off's cell area within 0.01 um2    33 / 30 / 29 / 31
+   ``make check-spare-negative``        Spares beyond their share refused                       8 / 9 / 7 / 8
+   ``make check-spare-reach-negative``  The covered group refused (FLW-0991)                    57 / 53 / 54 / 48
+   ``make clock-report-negative``       SRAM clocks outside a narrow window refused             3 / 2 / 3 / 4
+   ``make ir-maps-negative``            The 30 mV drop refused                                  11 / 12 / 11 / 13
+   ``make check-top-metal-negative``    The TopMetal2 shape refused                             8 / 7 / 7 / 8
+   ``make picture-routed``              The routed pictures of the README                       13 / 11 / 11 / 11
+   ``make handoff-check-grades``        ABSTRACTS MATCH for ``GRADE=p50`` and ``GRADE=w4``:     1 / -- / 0 / --
+                                        215 pins and 10 taps alike in each product; its
+                                        negative refused a moved tap
+   ===================================  ======================================================  ================================================
+
+``make power-table GRADE=p60`` first stopped with status 2 ("no file
+.../sustained_slow.seconds"): its first run had been stopped by hand during
+that simulation, and a second run found the cut report. With the cut files
+removed, the third run passed, and its table is the one above.
+
+The area tables that ``make area-breakdown`` wrote in this build are kept as
+``runs/area/venc2.rst``, ``venc2_p60.rst``, ``venc2_w4.rst`` and
+``venc2_w4_p60.rst``, and the IR maps in ``runs/ir/``. The hold buffers number 382 cells
+(3,567 um2), 123 (1,061 um2), 94 (840 um2) and 17 (189 um2) in ``venc2``,
+``venc2_p60``, ``venc2_w4`` and ``venc2_w4_p60``, against 699, 111, 210 and 18
+in releases 2.0 and 2.1. The channel's 1080p50 grade lost most of them with
+its tree of cells of size 4 and up.
+
 Release 2.1
 -----------
 

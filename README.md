@@ -10,10 +10,10 @@ IHP SG13G2, built from one RTL as two products, each in two grades:
 
 | Product | Grade | Level | Core clock | SRAMs | Die (um) |
 |---|---|---|---|---|---|
-| Channel (release 2.0) | 1080p50 | `venc2` | 115 MHz | 13 | 3,288.96 x 1,111.32 |
-| Channel (release 2.0) | 1080p60 | `venc2_p60` | 135 MHz | 13 | the same outline |
-| Four-SRAM window derivative (release 2.1) | 1080p50 | `venc2_w4` | 115 MHz | 9 | 3,288.96 x 1,031.94 |
-| Four-SRAM window derivative (release 2.1) | 1080p60 | `venc2_w4_p60` | 135 MHz | 9 | the same outline |
+| Channel | 1080p50 | `venc2` | 115 MHz | 13 | 3,288.96 x 1,111.32 |
+| Channel | 1080p60 | `venc2_p60` | 135 MHz | 13 | the same outline |
+| Four-SRAM window derivative | 1080p50 | `venc2_w4` | 115 MHz | 9 | 3,288.96 x 1,031.94 |
+| Four-SRAM window derivative | 1080p60 | `venc2_w4_p60` | 135 MHz | 9 | the same outline |
 
 The two grades of a product have the same outline, pins and supply taps, so a
 chip takes either by swapping its views. Every `make` target builds the
@@ -43,53 +43,47 @@ its results with the table of releases (`runs/releases.tsv`).
 
 ## Targets and results
 
-This is release 2.1, from commit `4d9a119`. `make signoff
+This is release 2.2, from commit `4ada98e`, which lays out all four levels
+afresh from the RTL with three faults mended: a transfer at the first or
+second `hclk` edge after `hresetn` rises is served, `INPUT_HELD` stays clear
+while a new frame's first beat waits untaken, and the RTL's turnaround check
+rests in BIST mode (release note, Release 2.2). `make signoff
 SIGNOFF_ARGS=--release` for `GRADE=p50`, `p60`, `w4` and `w4_p60`, one after
 the other from one clean checkout of that commit with an empty `HOME`, gave
-**SIGNOFF PASS** for `venc2`, `venc2_p60`, `venc2_w4` and `venc2_w4_p60`
-(941, 940, 927 and 1,010 s, run record Release runs, Release 2.1), with every
-project check of `make signoff` passing. The channel's layouts came out with
-release 2.0's keys, so its figures below are release 2.0's. The kit's extra
-DRC rules, which a release run leaves out, passed on both derivative layouts
-in runs of their own (runs `w4-drc` and `w4p60-drc`). The release note
-(Release 2.1, in `doc/`) gives what a chip must change.
+**SIGNOFF PASS** for `venc2`, `venc2_p60`, `venc2_w4` and `venc2_w4_p60`, each
+with 30 checks passed and the lock check among them, and every project check
+of `make signoff` passed (`make` took 1,158, 1,750, 1,437 and 1,494 s,
+layout included; run record Release runs, Release 2.2). The kit's extra DRC rules, which a release run leaves out, were not run to the end on these layouts: sign-off's DRC group with them timed out after 180 minutes on `venc2` and `venc2_w4` (main rules passed) on a machine loaded by the release runs, and the runs on the 1080p60 layouts were stopped unfinished (run record Release runs, Release 2.2).
 
-### The channel, release 2.0
+Figures are from sign-off's own reports and the project's checks in the
+release runs (`release-2.2`, `release-2.2-p60`, `release-2.2-w4` and
+`release-2.2-w4-p60`). Power and IR figures are estimates, since the kit's
+SRAM models lack some of the data.
 
-Figures are from sign-off's own reports and the project's checks on the
-first layout of each grade (runs `v2-p50-1` and `v2-p60-1`, run record
-Release 2.0: first layout of both grades), which the release runs rebuilt
-byte for byte; power comes from the release runs (`make power-table`). Power
-and IR figures are estimates, since the kit's SRAM models lack some of the
-data.
+### The channel
 
-![Routed layout of release 2.0, 1080p50 grade, with its SRAMs named and the spare groups outlined](doc/venc2_routed.png)
+![Routed layout of the channel, 1080p50 grade, with its SRAMs named and the spare groups outlined](doc/venc2_routed.png)
 
-![Routed layout of release 2.0, 1080p60 grade, with its SRAMs named and the spare groups outlined](doc/venc2_p60_routed.png)
+![Routed layout of the channel, 1080p60 grade, with its SRAMs named and the spare groups outlined](doc/venc2_p60_routed.png)
 
 | Target | Limit | 1080p50, `venc2` | 1080p60, `venc2_p60` |
 |---|---|---|---|
-| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.371 ns (`func`, `bist`, 8.695 ns), +18.51 ns (`shift`) | +0.426 ns (`func`, `bist`, 7.407 ns), +19.06 ns (`shift`) |
-| Hold slack, every mode and corner | at least 0 | +0.093 ns (fast corner) | +0.089 ns (fast corner) |
-| Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.319 / 2.809 ns at most (slow) | 0.289 / 2.504 ns at most (slow) |
-| Static IR drop at 1.2 x power-virus power | 24 mV | 5.11 mV (sign-off), 6.13 mV (`make ir-maps`, worst rail) | 6.18 mV (sign-off), 7.41 mV (`make ir-maps`) |
-| Power-virus power, steady window, typical corner | | 158.03 mW (estimate, `make power-table`) | 184.28 mW (estimate) |
+| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.531 ns (`func`, `bist`, 8.695 ns), +18.19 ns (`shift`) | +0.076 ns (`func`, `bist`, 7.407 ns), +18.99 ns (`shift`) |
+| Hold slack, every mode and corner | at least 0 | +0.054 ns (fast corner) | +0.073 ns (fast corner) |
+| Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.262 / 2.658 ns at most (slow) | 0.325 / 2.605 ns at most (slow) |
+| SRAM clock lead, slow corner | 0.8 to 1.3 ns | 0.858 to 1.026 ns | 0.943 to 1.046 ns |
+| Static IR drop at 1.2 x power-virus power | 24 mV | 5.02 mV (sign-off), 6.03 mV (`make ir-maps`, worst rail) | 6.13 mV (sign-off), 7.36 mV (`make ir-maps`) |
+| Power-virus power, steady window, typical corner | | 157.02 mW (estimate, `make power-table`) | 184.12 mW (estimate) |
 | Die, both grades in one outline | at most 3,668,000 um2 | 3,288.96 x 1,111.32 um (3,655,087 um2) | the same outline |
-| Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 56.1% / 0.49 points (40 groups) | 56.2% / 0.49 points (40 groups) |
-| Cells | at most 62,000 | 45,181 synthesized, 56,671 placed with the spares | 45,953 synthesized, 56,709 placed |
-| Standard-cell area | | 968,529 um2 (release 1.4: 1,021,117) | 970,787 um2 |
+| Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 55.8% / 0.48 points (39 groups) | 56.2% / 0.48 points (39 groups) |
+| Cells | at most 62,000 | 45,500 synthesized, 56,390 placed with the spares | 46,021 synthesized, 57,037 placed |
+| Standard-cell area | | 964,796 um2 (release 2.0: 968,529) | 970,290 um2 (release 2.0: 970,787) |
 | Sustained throughput | at most 256 cycles per macroblock | 256.0 (`+test=sustained`) | 256.0 at 135 MHz |
 | Power-virus throughput | at most 281 / 275.7 cycles per macroblock | 259.1 (`+test=virus`, window of 8,290 cycles) | 259.1 at 135 MHz |
-| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,007 and 1,008 flops (`make scan-sim`, sign-off's netlist runs) | pass |
-| DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
+| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,008 and 1,007 flops (`make scan-sim`, sign-off's netlist runs) | pass |
+| DRC (main and extra rules), antennas and LVS | no marker | main rules 0 (extra rules timed out), 0 and 0 | main rules 0 (extra rules not run to the end), 0 and 0 |
 
-### The four-SRAM window derivative, release 2.1
-
-Figures are from sign-off's own reports and the project's checks in the
-release runs (`release-2.1-w4` and `release-2.1-w4-p60`), whose layouts equal
-those of runs `w4-p50-2` and `w4-p60-2` byte for byte (run record First layout
-of the four-SRAM window derivative), and power from `make power-table` on the
-release build. Power and IR figures are estimates, as for the channel.
+### The four-SRAM window derivative
 
 ![Routed layout of the derivative, 1080p50 grade, with its SRAMs named and the spare groups outlined](doc/venc2_w4_routed.png)
 
@@ -97,26 +91,27 @@ release build. Power and IR figures are estimates, as for the channel.
 
 | Target | Limit | 1080p50, `venc2_w4` | 1080p60, `venc2_w4_p60` |
 |---|---|---|---|
-| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.395 ns (`func`, `bist`, 8.695 ns), +18.29 ns (`shift`) | +0.277 ns (`func`, `bist`, 7.407 ns), +19.09 ns (`shift`) |
-| Hold slack, every mode and corner | at least 0 | +0.063 ns (fast corner) | +0.058 ns (fast corner) |
-| Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.212 / 2.503 ns at most (slow) | 0.136 / 2.429 ns at most (slow) |
-| SRAM clock lead, slow corner | 0.8 to 1.3 ns; window SRAMs of the 1080p60 grade 1.25 to 1.6 ns | 0.994 to 1.045 ns, every SRAM | window 1.361 to 1.395 ns, others 0.976 to 1.034 ns |
-| Static IR drop at 1.2 x power-virus power | 24 mV | 4.73 mV (sign-off), 5.68 mV (`make ir-maps`, worst rail) | 4.98 mV (sign-off), 5.98 mV (`make ir-maps`) |
-| Power-virus power, steady window, typical corner | | 130.70 mW (estimate, `make power-table`) | 150.93 mW (estimate) |
+| Setup slack, every mode, slow corner (1.08 V, 125 C, 5% OCV) | at least 0 | +0.521 ns (`func`, `bist`, 8.695 ns), +18.20 ns (`shift`) | +0.006 ns (`func`, `bist`, 7.407 ns), +18.80 ns (`shift`) |
+| Hold slack, every mode and corner | at least 0 | +0.067 ns (fast corner) | +0.075 ns (fast corner) |
+| Register skew / insertion delay, every corner | 0.6 / 3.0 ns | 0.238 / 2.536 ns at most (slow) | 0.186 / 2.437 ns at most (slow) |
+| SRAM clock lead, slow corner | 0.8 to 1.3 ns; window SRAMs of the 1080p60 grade 1.25 to 1.6 ns | 1.003 to 1.050 ns, every SRAM | window 1.368 to 1.396 ns, others 0.977 to 1.033 ns |
+| Static IR drop at 1.2 x power-virus power | 24 mV | 4.48 mV (sign-off), 5.38 mV (`make ir-maps`, worst rail) | 5.26 mV (sign-off), 6.31 mV (`make ir-maps`) |
+| Power-virus power, steady window, typical corner | | 129.20 mW (estimate, `make power-table`) | 151.89 mW (estimate) |
 | Die, both grades in one outline | at most 3,460,000 um2 | 3,288.96 x 1,031.94 um (3,394,009 um2) | the same outline |
-| Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 56.0% / 0.46 points (36 groups) | 55.9% / 0.46 points (36 groups) |
-| Cells | at most 62,000 | 44,645 synthesized, 53,381 placed with the spares | 44,978 synthesized, 53,555 placed |
-| Standard-cell area | | 924,936 um2 (release 2.0: 968,529) | 922,869 um2 |
+| Utilization on the function's cells / spares beside | 55 to 57% / at most 0.5 points | 55.5% / 0.45 points (35 groups) | 56.0% / 0.48 points (38 groups) |
+| Cells | at most 62,000 | 44,527 synthesized, 52,924 placed with the spares | 45,105 synthesized, 53,741 placed |
+| Standard-cell area | | 916,319 um2 (release 2.1: 924,936) | 925,036 um2 (release 2.1: 922,869) |
 | Sustained throughput | at most 256 cycles per macroblock | 256.0 (`+test=sustained`) | 256.0 at 135 MHz |
 | Power-virus throughput | at most 281 / 275.7 cycles per macroblock | 259.1 (`+test=virus`) | 259.1 at 135 MHz |
-| Port trace against release 2.0, every run, both periods | equal | equal (`make port-trace-w4`, the BIST run as the specification states) | the same RTL and runs |
-| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 964 and 965 flops, all 9 SRAMs (sign-off's netlist runs); `bist_done` exactly 20,488 cycles after `bist_start` on the RTL (`make bist-check`) | pass |
-| DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
+| Port trace against the channel, every run, both periods | equal | equal (`make port-trace-w4`, the BIST run as the specification states) | the same RTL and runs |
+| Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 965 flops, all 9 SRAMs (sign-off's netlist runs); `bist_done` exactly 20,488 cycles after `bist_start` on the RTL (`make bist-check`) | pass |
+| DRC (main and extra rules), antennas and LVS | no marker | main rules 0 (extra rules timed out), 0 and 0 | main rules 0 (extra rules not run to the end), 0 and 0 |
 
 ## Releases
 
 | Release | Commit | Levels | Content |
 |---|---|---|---|
+| 2.2 | `4ada98e` | `venc2`, `venc2_p60`, `venc2_w4`, `venc2_w4_p60` | Three RTL faults mended (AHB transfer after `hresetn`, `INPUT_HELD` at a waiting first beat, turnaround check in BIST mode), all four levels laid out afresh |
 | 2.1 | `4d9a119` | `venc2`, `venc2_p60`, `venc2_w4`, `venc2_w4_p60` | The four-SRAM window derivative beside release 2.0's channel, which it rebuilds key for key |
 | 2.0 | `6b0679a` | `venc2`, `venc2_p60` | Second generation in a smaller outline, status bits 4 and 5 in the RTL |
 | 1.4 | `a15a7f0` | `venc_metal`, `venc_p60_metal` (on `venc_spare`, `venc_p60_spare`) | `STATUS` bit 5, `INPUT_HELD`, as a metal-only change on spare cells |
@@ -132,42 +127,44 @@ commits).
 
 ## Open items
 
-- The global route of the channel ends with single-track overflow on 13
-  (1080p50) and 20 (1080p60) gcell edges, at band macro corners and in the
-  band, and the derivative's 1080p50 grade on one edge at the corner of
-  `u_sram_fifo_hi`. Detailed routing ends with no violation in every level.
+- The global route ends with single-track overflow on 24 (channel, 1080p50),
+  16 (channel, 1080p60) and 1 (derivative, 1080p50) gcell edges, at band
+  macro corners and in the band, and on none in the derivative's 1080p60
+  grade. Detailed routing ends with no violation in every level.
+- The 1080p60 grades meet setup with little margin: +0.076 ns in the channel
+  (the window's read select into `u_window.wrd_coef[33]`) and +0.006 ns in
+  the derivative (the quantizer's queue pointer into the run-level coder's
+  entries), with `pix_tuser` into the pixel input's clock gate next at
+  +0.014 ns in the derivative (run record RTL faults of release 2.1).
 - The equivalence of the merged RTL with release 1.4's takes the pixel
   input's clock gate as a wire in both, since the checker could not decide
   with the gate as a cell. The recovered RTL rests on the port trace of every
   bench run and the unit proofs, and a whole-channel proof gave no answer
   within its budget.
-- Sign-off's mutant draw leaves three survivors in the rate controller on
-  every level (8, 92 and 104). Mutant 8 sets the step count of `n x ACT` one
+- Sign-off's mutant draw leaves mutants 8 and 105 in the rate controller
+  alive on every level, and the derivative's draw also 92 (rate controller)
+  and 22, 23 and 28 (its BIST). Mutant 8 sets the step count of `n x ACT` one
   step longer, which reads bits beyond a 5-bit vector that the two-state
   simulation of sign-off reads as 0, so no coded word changes (run record
-  Mutants). The derivative adds three in its new BIST logic (22, 23 and
-  28), which change nothing at a port in the locked bench; `make bist-check`
-  refuses all three, mutant 28 only through unknown start values.
+  Mutants). The three BIST survivors change nothing at a port in the bench;
+  `make bist-check` refuses all three, mutant 28 only through unknown start
+  values.
 - The port trace of the derivative leaves the unit boundaries out from the
   first cycle of `bist_hold` to the end of the next core reset, and the
   packer's and FIFO's data words until they are next loaded, since the
   datapath holds stale words there in both designs. In the BIST run this
   leaves the first, stopped BIST compared at the ports alone (run record Port
   trace of the four-SRAM window against release 2.0).
-- The channel's hold buffers grew by 2,010 um2 against release 1.4 in the
-  global route's repair, from the wider spread of the gated clock trees and
-  the detoured early SRAM branch east of the channel in release 2.0's fuller
-  global route (run record Hold buffers against release 1.4). The channel's layouts stay as
-  released. The derivative has 210 hold buffers (1,660 um2) in the 1080p50 grade
-  and 18 in the 1080p60 grade, and a
-  scan order by clock gate saved no net area there.
-- The derivative's 1080p50 grade keeps +0.395 ns of setup on the window's
-  read select, where three long nets have size-1 drivers; the flow's
-  extraction puts that path 0.66 ns better than sign-off's, so repair left
-  them (run record First layout of the four-SRAM window derivative).
-- In the clean clone of the release runs sign-off found no locked copies
-  beside the project and gave the lock check as not applicable; `signoff lock`
-  on the main checkout of the same commit passed.
+- The port traces against releases 1.4 and 2.0 compare only the bench runs
+  that the three mends leave alone, since the others now differ by design
+  (run record Port trace of the four-SRAM window against release 2.0).
+- The testbench, now the project's own rather than a locked file, was
+  changed beyond its fabric-reset expectation and the three new checks: its
+  time in ps now comes from a module of its own, without which sign-off's
+  simulator ran the clearing-cycle trials at unmatched phases, and two checks
+  were added for surviving mutants (a write's data taken in the first cycle
+  of the data phase, and a beat without `pix_tuser` behind the fill of a
+  frame's last macroblock).
 
 ## Using it
 
@@ -181,7 +178,7 @@ derivative's grades. Each level's files go to `build/LEVEL`, such as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. It checks the release table's commits and its negative first, then runs one job for each grade side by side, 4 threads each, with the output of each grade in `build/ci/GRADE.log` and a line for each step as it ends. For every grade it runs sign-off of the sources, bench, coverage and mutants, the flow through placement and the equivalence of the placed netlist; for both grades of the channel and the derivative's 1080p50 grade also the clock-gate closing check, early sign-off and the floorplan check. The 1080p50 grade adds the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the BIST check, the negatives and the spare flops' case of the hand-off SDC check. The derivative's 1080p50 grade adds the bank-plan check, the power-virus activity check, the BIST check, the port traces of the base configuration and of the derivative against release 2.0, and the negatives. It ends with `ci: N passed, M failed` and fails if any step failed or did not run (`CI_GRADES` chooses the grades) |
+| `make ci` | The test command. It checks the release table's commits and its negative first, then runs one job for each grade side by side, 4 threads each, with the output of each grade in `build/ci/GRADE.log` and a line for each step as it ends. For every grade it runs sign-off of the sources, bench, coverage and mutants, the flow through placement and the equivalence of the placed netlist; for both grades of the channel and the derivative's 1080p50 grade also the clock-gate closing check, early sign-off and the floorplan check. The 1080p50 grade adds the port trace, equivalence and late-logic mutants against release 1.4, the power-virus activity check, the BIST check, the negatives and the spare flops' case of the hand-off SDC check. The derivative's 1080p50 grade adds the bank-plan check, the power-virus activity check, the BIST check, the port traces of the base configuration against release 2.0 and of the derivative against the base, and the negatives. It ends with `ci: N passed, M failed` and fails if any step failed or did not run (`CI_GRADES` chooses the grades) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make signoff` | The grade's layout to GDS, then `signoff run` on it (`signoff/LEVEL.toml`) with the project's own checks |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (not in `make signoff`, half an hour or less) |
@@ -230,7 +227,8 @@ derivative's grades. Each level's files go to `build/LEVEL`, such as
 | `tb/`, `tests/` | Testbench, generated cases and their generator, probes and the checks' test cases |
 | `model/` | Bit-exact reference model and the rate-control study |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist`, and the 1080p60 grade's settings |
-| `flow/` | Layout settings and hook scripts; `flow/p60/` holds the 1080p60 grade's own settings, `flow/w4/` the derivative's floorplan and settings and `flow/w4_p60/` its 1080p60 grade's |
+| `flow/` | Layout settings and hook scripts; `flow/p50/` and `flow/p60/` hold each grade's own settings (the 1080p60 ones also serve the derivative's 1080p60 grade), `flow/w4/` the derivative's floorplan and settings and `flow/w4_p60/` its 1080p60 grade's |
+| `eco/` | The late-change patches and scripts of releases 1.3 and 1.4, outside the build and CI; they run at those releases' commits, `079777d` and `a15a7f0` (`make release RELEASE=1.3` or `1.4`) |
 | `scripts/` | The project's own checks and the hand-off view scripts |
 | `tools/` | Everything that names the in-house tools |
 | `signoff/` | Sign-off configurations of the four levels, and the locked limits of releases 2.1, 2.0 and 1.x |
