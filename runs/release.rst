@@ -108,6 +108,11 @@ The area tables that ``make area-breakdown`` wrote in this build are kept as
 in releases 2.0 and 2.1. The channel's 1080p50 grade lost most of them with
 its tree of cells of size 4 and up.
 
+CI on clean clones (empty ``HOME``, ``.ci/run``): ``cd95ac0``, which adds a
+table row of the interface description to the release commit, ended ``ci: 47 passed, 0 failed``
+in 1,643 s while the release runs shared the machine, and ``c2811bb``, which
+holds these records, ``ci: 47 passed, 0 failed`` in 1,070 s.
+
 Release 2.1
 -----------
 
