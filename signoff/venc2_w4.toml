@@ -2,6 +2,10 @@
 include = "signoff/venc2_w4.limits.toml"
 design = "design_venc2_w4.json"
 
+# The kit's extra DRC rules run on one core for over an hour on this die;
+# twice sign-off's time-outs let them finish on a machine doing other work.
+patience = 2
+
 [files]
 synth = "build/venc2_w4/flow/synth/venc.v"
 def = "build/venc2_w4/flow/final/venc.def"
