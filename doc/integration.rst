@@ -346,7 +346,8 @@ clock-report`` on sign-off's parasitics. The interface slacks are ``make
 handoff-interface-slack`` at the ports' budgets (3.5 ns pixel input, 4.3 ns
 bitstream, 6.0 ns AHB-Lite), the power ``make power-table`` (estimates) and
 the drop ``make ir-maps`` (worst rail, limit 24 mV) on the release builds. ``make em-check`` passed on
-all four levels.
+all four levels, and sign-off's DRC with the kit's extra rules found no marker
+on any of them.
 
 Release 1.3
 -----------

@@ -49,20 +49,42 @@ simulation of the final netlist. The final DEF of every level equals that of
 the main build on which runs ``v22-*-rec`` signed off every group but DRC.
 The keys of all four levels are in the release table.
 
-The kit's extra DRC rules, which a release run leaves out, were run as
-sign-off's DRC group alone (``--only drc -j 2``, own output folders) on the
-main build's layouts, equal to the release runs'. They did not finish. On
-``venc2`` and ``venc2_w4`` the deck's extra part ran past sign-off's time-out
-while the release runs, CI and the checks after sign-off loaded the machine::
+The kit's extra DRC rules, which a release run leaves out, ran as
+sign-off's DRC group alone (``signoff run signoff/LEVEL.toml --only drc -j 2``,
+each with its own ``--out``). A first attempt on the main build's layouts,
+equal to the release runs', did not finish. On ``venc2`` and ``venc2_w4`` the
+deck's extra part ran past sign-off's time-out while the release runs, CI and
+the checks after sign-off loaded the machine::
 
    ERROR drc          2 of 3 items passed, 11267 s
            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra.log
 
-(``venc2_w4``: 11,328 s, the same error). The main rules passed in both runs
-and in every release run. The runs on ``venc2_p60`` and ``venc2_w4_p60``,
-started an hour later, were stopped unfinished. The extra rules are therefore
-not known to pass on release 2.2's layouts; release 2.1's derivative layouts
-took 4,782 and 4,718 s in runs of their own on a quieter machine.
+(``venc2_w4``: 11,328 s, the same error). The main rules passed in both runs.
+The runs on ``venc2_p60`` and ``venc2_w4_p60``, started an hour later, were
+stopped unfinished.
+
+Commit ``b0f2292`` then set ``patience = 2`` in the four levels' sign-off
+configurations, which doubles every time-out and changes no rule. The four
+runs ``v22-drc-p50``, ``v22-drc-p60``, ``v22-drc-w4`` and ``v22-drc-w4-p60``
+read the release runs' own build (the clean clone's ``build``, whose keys
+``make release-keys RELEASE=2.2 RELEASE_KEYS_BUILD=build`` found 4 equal for
+each grade) from a checkout of ``b0f2292`` with an empty ``HOME``. They ran side by side, with nothing else on the machine but
+one CI run of 816 s. Every level passed with no marker:
+
+.. code-block:: text
+
+   venc2          PASS  drc  3 of 3 items passed,  9438 s   ran 862 KLayout rules, drc_violations 0
+   venc2_p60      PASS  drc  3 of 3 items passed,  9308 s   ran 862 KLayout rules, drc_violations 0
+   venc2_w4       PASS  drc  3 of 3 items passed, 10091 s   ran 862 KLayout rules, drc_violations 0
+   venc2_w4_p60   PASS  drc  3 of 3 items passed,  9810 s   ran 862 KLayout rules, drc_violations 0
+
+In each the GDS held to the database (0 shapes missing, 0 cells differing),
+and the deck's extra part ended with ``Number of DRC errors for maximum rule
+set: 0`` after 9,072, 8,936, 9,665 and 9,383 s on one core (292 rules listed
+in each log). These are about twice the 4,782 s that the whole group took on
+release 2.1's derivative layouts; the cause was not looked into. The SRAMs
+are the kit's black boxes, not checked inside, and density was not checked
+(sign-off's notes).
 
 Checks after sign-off, on the same build, each ending with status 0:
 

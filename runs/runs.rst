@@ -117,6 +117,10 @@ counts). Area is the standard-cell area.
    v22-w4p60-rec       sign-off        +0.006    0         +0.075     0         --     0.925       rtl-faults.rst
    v22-p50-drc         sign-off        --        --        --         --        --     0.965       release.rst
    v22-w4-drc          sign-off        --        --        --         --        --     0.916       release.rst
+   v22-drc-p50         sign-off        --        --        --         --        0      0.965       release.rst
+   v22-drc-p60         sign-off        --        --        --         --        0      0.970       release.rst
+   v22-drc-w4          sign-off        --        --        --         --        0      0.916       release.rst
+   v22-drc-w4-p60      sign-off        --        --        --         --        0      0.925       release.rst
    release-2.2         sign-off        +0.531    0         +0.054     24        0      0.965       release.rst
    release-2.2-p60     sign-off        +0.076    0         +0.073     16        0      0.970       release.rst
    release-2.2-w4      sign-off        +0.521    0         +0.067     1         0      0.916       release.rst
@@ -249,7 +253,9 @@ with ``--record`` (run record RTL faults of release 2.1).
 
 Runs ``v22-p50-drc`` and ``v22-w4-drc`` are sign-off's DRC group alone with
 the kit's extra rules on the main build's layouts; both timed out in the
-extra rules after 180 minutes (main rules passed). The four ``release-2.2``
+extra rules after 180 minutes (main rules passed). Runs ``v22-drc-*`` are
+the same group with twice the time-outs on the release runs' layouts; all
+four passed with no marker. The four ``release-2.2``
 runs built every level from commit ``4ada98e`` in one clean clone, with the
 same final DEF as the ``v22-*-rec`` runs; their DRC column counts the main
 rules.

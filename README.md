@@ -53,7 +53,7 @@ the other from one clean checkout of that commit with an empty `HOME`, gave
 **SIGNOFF PASS** for `venc2`, `venc2_p60`, `venc2_w4` and `venc2_w4_p60`, each
 with 30 checks passed and the lock check among them, and every project check
 of `make signoff` passed (`make` took 1,158, 1,750, 1,437 and 1,494 s,
-layout included; run record Release runs, Release 2.2). The kit's extra DRC rules, which a release run leaves out, were not run to the end on these layouts: sign-off's DRC group with them timed out after 180 minutes on `venc2` and `venc2_w4` (main rules passed) on a machine loaded by the release runs, and the runs on the 1080p60 layouts were stopped unfinished (run record Release runs, Release 2.2).
+layout included; run record Release runs, Release 2.2). The kit's extra DRC rules, which a release run leaves out, ran as sign-off's DRC group alone on the release runs' databases and found no marker on any of the four layouts (run record Release runs, Release 2.2).
 
 Figures are from sign-off's own reports and the project's checks in the
 release runs (`release-2.2`, `release-2.2-p60`, `release-2.2-w4` and
@@ -81,7 +81,7 @@ SRAM models lack some of the data.
 | Sustained throughput | at most 256 cycles per macroblock | 256.0 (`+test=sustained`) | 256.0 at 135 MHz |
 | Power-virus throughput | at most 281 / 275.7 cycles per macroblock | 259.1 (`+test=virus`, window of 8,290 cycles) | 259.1 at 135 MHz |
 | Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 1,008 and 1,007 flops (`make scan-sim`, sign-off's netlist runs) | pass |
-| DRC (main and extra rules), antennas and LVS | no marker | main rules 0 (extra rules timed out), 0 and 0 | main rules 0 (extra rules not run to the end), 0 and 0 |
+| DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
 
 ### The four-SRAM window derivative
 
@@ -105,7 +105,7 @@ SRAM models lack some of the data.
 | Power-virus throughput | at most 281 / 275.7 cycles per macroblock | 259.1 (`+test=virus`) | 259.1 at 135 MHz |
 | Port trace against the channel, every run, both periods | equal | equal (`make port-trace-w4`, the BIST run as the specification states) | the same RTL and runs |
 | Scan shift and memory BIST on the final netlist | pass | pass, 8 chains of 965 flops, all 9 SRAMs (sign-off's netlist runs); `bist_done` exactly 20,488 cycles after `bist_start` on the RTL (`make bist-check`) | pass |
-| DRC (main and extra rules), antennas and LVS | no marker | main rules 0 (extra rules timed out), 0 and 0 | main rules 0 (extra rules not run to the end), 0 and 0 |
+| DRC (main and extra rules), antennas and LVS | no marker | 0, 0 and 0 | 0, 0 and 0 |
 
 ## Releases
 
