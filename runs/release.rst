@@ -134,6 +134,9 @@ CI on clean clones (empty ``HOME``, ``.ci/run``): ``cd95ac0``, which adds a
 table row of the interface description to the release commit, ended ``ci: 47 passed, 0 failed``
 in 1,643 s while the release runs shared the machine, and ``c2811bb``, which
 holds these records, ``ci: 47 passed, 0 failed`` in 1,070 s.
+After the extra DRC runs, ``b0f2292`` (the four levels' ``patience``) ended
+``ci: 47 passed, 0 failed`` in 816 s beside them, and ``0001ab6`` (their
+records) in 680 s.
 
 Release 2.1
 -----------
