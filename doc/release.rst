@@ -76,8 +76,9 @@ Limits
 
 - The limits of releases 2.0 and 2.1 hold unchanged.
 - The 1080p60 grades meet timing with little margin: +0.076 ns in the
-  channel and +0.006 ns in the derivative, on the path from the quantizer's
-  queue pointer into the run-level coder.
+  channel (the window's read select into its read data,
+  ``u_window.wrd_coef[33]``) and +0.006 ns in the derivative (the
+  quantizer's queue pointer into the run-level coder's entries).
 
 Release 2.1
 -----------
